@@ -1,0 +1,429 @@
+..
+   ===========================================================================
+   interface.rst : ports, words, registers and transfer rules
+   ===========================================================================
+
+==========================
+Athyrium-CCT interface
+==========================
+
+Athyrium-CCT groups the hits of one 32x32-pixel anode tile into charge
+clusters. This document gives what is seen at the ports of the top
+(``cct_top``) and of the quadrant partition (``quad_labeler``), the formats of
+every word that crosses them, the APB registers, and the outcome wherever two
+requests can meet on one address or resource. The function behind the ports is
+given in the Athyrium-CCT specification.
+
+1 Conventions
+=============
+
+All ports except the APB group are synchronous to ``clk_core``. The APB group
+is synchronous to ``pclk``. A valid/ready transfer takes place at a rising
+clock edge where both valid and ready are high. Data is held stable while
+valid is high and ready is low, and valid is never withdrawn before the
+transfer. Every ready output is driven from a flop.
+
+Serial numbers. Bucket numbers (27 bits) and slice numbers (29 bits) wrap. For
+a width of n bits, a is later than b when (a - b) mod 2^n lies in
+1 to 2^(n-1) - 1, and a is at or before b otherwise. Every comparison of bucket
+or slice numbers in the design is such a serial comparison.
+
+2 Word formats
+==============
+
+2.1 Hit word
+------------
+
+The two hit streams carry the hit word below. Row 0 is the south edge of the
+tile and column 0 its west edge.
+
+=========  ==========  ====================================================
+Bits       Field       Meaning
+=========  ==========  ====================================================
+4:0        row         pixel row, 0 to 31
+9:5        column      pixel column, 0 to 31
+40:10      timestamp   31 bits, in 10 MHz ticks
+48:41      adc         charge, 0 to 255
+62:49      reserved    written as 0, ignored
+63         parity      even parity: the XOR of all 64 bits is 0
+=========  ==========  ====================================================
+
+The following numbers are derived from a hit word.
+
+================  ====================  ====================================
+Name              Value                 Meaning
+================  ====================  ====================================
+bucket            timestamp[30:4]       1.6 us bucket, 27 bits
+slice             timestamp[30:2]       0.4 us slice (4 ticks), 29 bits
+tick              timestamp[1:0]        tick within the slice
+quadrant          {row[4], column[4]}   0 SW, 1 SE, 2 NW, 3 NE
+local row         row[4] ? 15 - row[3:0] : row[3:0]
+local column      column[4] ? 15 - column[3:0] : column[3:0]
+================  ====================  ====================================
+
+Local coordinates mirror each quadrant so that its inner edges are local row
+15 and local column 15.
+
+2.2 Lane word
+-------------
+
+Dispatch sends each hit to its quadrant as the lane word below.
+
+=========  ==============  ==============================================
+Bits       Field           Meaning
+=========  ==============  ==============================================
+3:0        local row       see 2.1
+7:4        local column    see 2.1
+38:8       timestamp       as in the hit word
+46:39      adc             as in the hit word
+63:47      zero            driven as 0 and not read by the partition
+=========  ==============  ==============================================
+
+2.3 Fragment record
+-------------------
+
+A partition sends each closed local cluster as a fragment record of two beats
+on ``frag_data``, the second marked by ``frag_last``. It also sends a one-beat
+slice-done record after each slice marker. Bits 63:62 of the first beat give
+the type. Sums use local coordinates and saturate at their width.
+
+Fragment, first beat (``frag_last`` = 0):
+
+=========  ==============  ==============================================
+Bits       Field           Meaning
+=========  ==============  ==============================================
+5:0        label           the class's root label
+21:6       charge          sum of adc, saturating at 65,535
+29:22      count           number of hits, saturating at 255
+37:30      duration        last minus first timestamp in ticks, saturating
+                           at 255
+57:38      column sum      sum of adc x local column, saturating at 2^20 - 1
+61:58      zero
+63:62      type            2'b01
+=========  ==============  ==============================================
+
+Fragment, second beat (``frag_last`` = 1):
+
+=========  ==============  ==============================================
+Bits       Field           Meaning
+=========  ==============  ==============================================
+30:0       first time      the earliest timestamp of the class
+50:31      row sum         sum of adc x local row, saturating at 2^20 - 1
+63:51      zero
+=========  ==============  ==============================================
+
+Slice done (one beat, ``frag_last`` = 1):
+
+=========  ==============  ==============================================
+Bits       Field           Meaning
+=========  ==============  ==============================================
+15:0       label drops     hits dropped for a full label table since the
+                           previous slice-done record, saturating
+61:16      zero
+63:62      type            2'b10
+=========  ==============  ==============================================
+
+2.4 Equivalence record
+----------------------
+
+A partition sends up to ``LANES`` equivalence records in a cycle, 16 bits
+each, in slots of ``equiv_data``. Slot k lies in bits 16k+15 to 16k. Slot 0 is
+the oldest, and slot k is valid only if every lower slot is valid. Bits 15:14
+give the type.
+
+================  =======  ==================================================
+Type              15:14    Fields
+================  =======  ==================================================
+boundary hit      2'b00    13:8 label, 7:3 position, 2:1 tick, 0 adjacent
+local join        2'b01    13:8 absorbed label, 7:6 zero, 5:0 surviving label
+slice done        2'b10    13:0 zero
+================  =======  ==================================================
+
+A boundary hit record is sent for every hit on local row 15 or local
+column 15, with the label that the hit was given. Position is the local
+column (0 to 15) for a hit on local row 15, and 16 plus the local row (16 to
+30) for a hit on local column 15 below row 15. Adjacent is 1 when the hit's
+slice directly follows the slice of the last marker that the partition
+received, and 0 otherwise and before the first marker after reset.
+
+A local join record is sent when a label that has appeared in a boundary hit
+record, or as the surviving label of an earlier join, is absorbed into
+another class. From then on the absorbed label belongs to the surviving
+label's class and gets no fragment record of its own.
+
+A slice-done record is sent after the records of every hit that came before
+the slice marker.
+
+2.5 Cluster record
+------------------
+
+The north port carries one 64-bit cluster record for each cluster, in global
+coordinates.
+
+=========  ================  ============================================
+Bits       Field             Meaning
+=========  ================  ============================================
+30:0       start time        the earliest timestamp of the cluster
+35:31      duration          last minus first timestamp in ticks,
+                             saturating at 31
+41:36      centroid row      floor(2 x row sum / charge), in half pixels
+47:42      centroid column   floor(2 x column sum / charge), in half pixels
+58:48      charge            sum of adc, saturating at 2,047
+63:59      count             number of hits, saturating at 31
+=========  ================  ============================================
+
+Row sum and column sum are the sums of adc x row and adc x column over the
+cluster in global coordinates. Both centroid fields are 0 when the charge is
+0. The centroid, charge and count are exact for clusters of up to 255 hits.
+
+3 Top ports
+===========
+
+The top's ports are listed below by edge. ``N`` is the number of scan chains,
+``SCAN_TOP_CHAINS`` + 4 x ``SCAN_QUAD_CHAINS`` (package ``cct_pkg``).
+
+=======  ========================  =====  ===================================
+Edge     Port                      Dir    Description
+=======  ========================  =====  ===================================
+West     ``hit0_valid``            in     stream 0 hit offered
+West     ``hit0_ready``            out    stream 0 can accept
+West     ``hit0_data[63:0]``       in     stream 0 hit word
+West     ``hit1_valid``            in     stream 1 hit offered
+West     ``hit1_ready``            out    stream 1 can accept
+West     ``hit1_data[63:0]``       in     stream 1 hit word
+West     ``wave_in_valid``         in     waveform word valid
+West     ``wave_in_data[127:0]``   in     waveform word
+East     ``wave_out_valid``        out    ``wave_in_valid`` two cycles later
+East     ``wave_out_data[127:0]``  out    ``wave_in_data`` two cycles later
+North    ``cluster_valid``         out    cluster record offered
+North    ``cluster_ready``         in     trigger-decision block can accept
+North    ``cluster_data[63:0]``    out    cluster record
+South    ``pclk``                  in     APB clock, 25 MHz
+South    ``presetn``               in     APB reset, active low
+South    ``apb_psel``              in     APB select
+South    ``apb_penable``           in     APB enable
+South    ``apb_pwrite``            in     APB write
+South    ``apb_paddr[11:0]``       in     APB byte address
+South    ``apb_pwdata[31:0]``      in     APB write data
+South    ``apb_prdata[31:0]``      out    APB read data
+South    ``apb_pready``            out    APB ready
+South    ``apb_pslverr``           out    APB error
+South    ``test_mode``             in     1 in scan test
+South    ``scan_en``               in     1 in scan shift
+South    ``scan_in[N-1:0]``        in     scan chain inputs
+South    ``scan_out[N-1:0]``       out    scan chain outputs
+South    ``mbist_en``              in     1 runs the memory test
+South    ``mbist_done``            out    memory test finished
+South    ``mbist_fail``            out    a macro failed the memory test
+South    ``clk_core``              in     core clock, 104 MHz
+South    ``rst_core_n``            in     core reset, active low
+=======  ========================  =====  ===================================
+
+Scan inputs 0 to ``SCAN_TOP_CHAINS`` - 1 feed the top's own chains. Scan input
+``SCAN_TOP_CHAINS`` + ``SCAN_QUAD_CHAINS`` x q + i feeds chain i of
+``u_quad<q>``, and the scan outputs are numbered alike.
+
+4 Partition ports
+=================
+
+Every instance of ``quad_labeler`` has the ports below. Each input goes
+straight into a flop and each output comes straight from a flop. The
+partition's ready inputs feed only the enables of its output registers.
+
+=============================  =====  =======================================
+Port                           Dir    Description
+=============================  =====  =======================================
+``clk_core``                   in     core clock
+``rst_n``                      in     the top's synchronized core reset
+``test_mode``                  in     1 in scan test
+``scan_en``                    in     1 in scan shift
+``scan_in[SCAN_QUAD_CHAINS-1:0]``  in  scan chain inputs
+``scan_out[SCAN_QUAD_CHAINS-1:0]`` out scan chain outputs
+``lane_valid[LANES-1:0]``      in     lane k carries a hit
+``lane_data[64*LANES-1:0]``    in     lane k's lane word in bits 64k+63:64k
+``lane_ready``                 out    every lane can accept
+``slice_valid``                in     slice marker offered
+``slice_ready``                out    marker can be accepted
+``slice_number[28:0]``         in     the slice that ends
+``slice_split[1:0]``           in     lanes of this cycle ahead of the marker
+``frag_valid``                 out    fragment beat offered
+``frag_ready``                 in     top can accept
+``frag_last``                  out    last beat of a record
+``frag_data[63:0]``            out    fragment beat
+``equiv_valid[LANES-1:0]``     out    slot k holds a record
+``equiv_ready``                in     top can accept every valid slot
+``equiv_data[16*LANES-1:0]``   out    equivalence records
+=============================  =====  =======================================
+
+5 Transfer rules
+================
+
+5.1 Hit streams
+---------------
+
+Each stream accepts at most one hit per cycle. ``hitN_ready`` is low while
+``rst_core_n`` is asserted, until the third ``clk_core`` edge after its
+release, and while ``mbist_en`` is high. Hits taken in one cycle are handled
+stream 0 first. A hit with a parity error is dropped and counted. A hit whose
+bucket is at or before the closed-through bucket is dropped as late and
+counted. The first hit after a reset or a restart sets the present bucket and
+the closed-through bucket to its bucket minus 4, so a hit up to three buckets
+older than the first is accepted.
+
+5.2 Lanes and slice markers
+---------------------------
+
+Within a quadrant, hits are delivered in non-decreasing slice order, lane 0
+before lane 1 before lane 2 in a cycle, and lane k is valid only if every
+lower lane is valid. A marker with ``slice_split`` = k is placed after the
+first k lanes of the same cycle: those lanes belong to the ending slice or
+earlier, and the later lanes of that cycle to later slices. Every hit of slice
+s comes before the marker of s, and no hit of a slice after the next marked
+slice comes before it. A marker is sent for each of the four slices of every
+bucket that holds a hit, to all four quadrants in the same cycle, and buckets
+without hits are skipped. ``slice_ready`` high implies ``lane_ready`` high.
+
+5.3 Records from the partitions
+-------------------------------
+
+Fragment and equivalence records of one partition are each in order. The
+fragments closed at marker m are sent before the slice-done record of m on
+``frag_data``. The boundary and join records of every hit before marker m are
+sent before the slice-done record of m on ``equiv_data``.
+
+5.4 Cluster port
+----------------
+
+``cluster_valid`` is low while the core domain is in reset and while
+``mbist_en`` is high. The order of cluster records is free. A full output
+queue stops merge, and the stop reaches the hit ports only through the ready
+of each stage, so no hit, slice marker or record is lost.
+
+5.5 Pass-through
+----------------
+
+``wave_out_valid`` and ``wave_out_data`` equal ``wave_in_valid`` and
+``wave_in_data`` exactly two ``clk_core`` cycles earlier, in every mode but
+scan shift. Neither stage is reset, so ``rst_core_n`` and ``mbist_en`` do not
+interrupt the bus. ``wave_out_valid`` is known two edges after ``clk_core``
+starts.
+
+5.6 Memory test
+---------------
+
+The test starts at the first ``clk_core`` edge at which ``mbist_en`` is high
+and the core domain is out of reset, and runs once. ``mbist_done`` then rises
+and holds, with ``mbist_fail`` high if any macro failed, until the next core
+reset. The test overwrites the memories, so functional use after it needs a
+core reset. The macros are numbered as below for the fail bits.
+
+=======  ==========================================
+Number   Macro
+=======  ==========================================
+2b       bucket store bank b (0 to 3), low word
+2b+1     bucket store bank b, high word
+8        output queue, low word
+9        output queue, high word
+=======  ==========================================
+
+6 APB registers
+===============
+
+The register file is reached over APB3 with 12-bit byte addresses. Every
+access but one to ``ID`` is carried to the core domain by a request and
+acknowledge handshake, so ``apb_pready`` stays low for several ``pclk``
+cycles. An access to an address that is not listed, a write to a read-only
+register, or an access while the core domain is in reset completes with
+``apb_pslverr`` high and no effect, and reads 0.
+
+======  ==============  ======  ==============  ==============================
+Offset  Name            Access  Reset           Contents
+======  ==============  ======  ==============  ==============================
+0x000   ID              RO      0x4343_5401     block identifier
+0x004   CONTROL         WO      0               bit 0 FLUSH: 1 closes every
+                                                open bucket
+0x008   STATUS          RO      0               bit 0 MBIST_DONE, bit 1
+                                                MBIST_FAIL, bit 2 STORE_EMPTY
+0x00C   MBIST_FAIL      RO      0               bits 9:0, sticky fail bit of
+                                                each macro (section 5.6)
+0x010   IDLE_LIMIT      RW      104,000,000     cycles without a hit after
+                                                which the store restarts; 0
+                                                disables
+0x020   HITS_ACCEPTED   RO      0               hits written to the store
+0x024   PARITY_DROPS    RO      0               hits dropped for parity
+0x028   LATE_DROPS      RO      0               hits dropped as late
+0x02C   LABEL_DROPS     RO      0               hits dropped for a full label
+                                                table, all quadrants
+0x030   CLUSTERS_OUT    RO      0               records sent on the north port
+0x034   FREE_PAGES      RO      256             free pages in the bucket store
+======  ==============  ======  ==============  ==============================
+
+Counters are 32 bits, wrap, and are cleared only by the core reset. A write of
+CONTROL with bit 0 at 0 has no effect. Reads of CONTROL fail as a read of a
+write-only register.
+
+7 Resets at the ports
+=====================
+
+The table below gives what each reset does at the ports while it is asserted.
+
+==============  ===========================================================
+Reset           Ports while asserted
+==============  ===========================================================
+``rst_core_n``  ``hit0_ready``, ``hit1_ready``, ``cluster_valid`` and
+                ``mbist_done`` low; APB accesses fail; the pass-through runs
+``presetn``     ``apb_pready`` and ``apb_pslverr`` low; the core domain runs
+==============  ===========================================================
+
+Each reset must be held low for at least 4 edges of its own clock with that
+clock running, and for at least 4 ``clk_core`` edges and 4 ``pclk`` edges when
+both are asserted together. The specification derives these lengths.
+
+8 Requests that meet
+====================
+
+The table below gives the outcome wherever two requests can meet on one
+address or resource.
+
+===============================================  ============================
+Case                                             Outcome
+===============================================  ============================
+Both streams in one cycle                        Stream 0 is handled first,
+                                                 against the closed-through
+                                                 bucket before either hit
+Both streams to one chain in one cycle           Both take slots of the tail
+                                                 page in different banks; if
+                                                 one slot is left, stream 0
+                                                 takes it and stream 1 a new
+                                                 page
+Both streams to one bank                         Stream 1 takes a free slot of
+                                                 its tail page in another
+                                                 bank, or waits one cycle
+Two hits on one pixel and tick                   Both are kept and counted
+FLUSH while hits arrive                          The flush takes effect after
+                                                 the hits handled in the same
+                                                 cycle
+Store full                                       Hits wait at the ports; if no
+                                                 closed bucket holds pages,
+                                                 the oldest open bucket closes
+Hit for a bucket whose slot still holds an       The hit waits at its port
+undispatched bucket
+Hit in the cycle the idle limit is reached       The hit counts as activity
+                                                 and no restart follows
+Counter read while it counts                     All 32 bits come from one
+                                                 ``clk_core`` cycle
+APB during the memory test                       Reads and writes complete
+                                                 normally
+APB while the core domain is in reset            ``apb_pslverr`` high, no
+                                                 effect
+``rst_core_n`` during an APB access              The access completes after
+                                                 the core domain leaves reset
+``presetn`` during an APB access                 The access is abandoned; the
+                                                 next one starts once the
+                                                 core domain has answered
+Marker and lane hits in one cycle                Ordered by ``slice_split``
+Output queue full                                Merge stops; every stage up
+                                                 to the hit ports waits
+Equivalences of two quadrants in one cycle       Order is free; the clusters
+                                                 do not depend on it
+===============================================  ============================

@@ -1,0 +1,342 @@
+..
+   ===========================================================================
+   specification.rst : function, clocking, memories, floorplan and sizes
+   ===========================================================================
+
+=============================
+Athyrium-CCT specification
+=============================
+
+1 Design
+========
+
+Athyrium-CCT groups the self-triggered hits of one 32x32-pixel anode tile of
+a liquid-argon TPC into charge clusters. Two hit streams enter on the west
+edge and are written by coarse timestamp into a bucket store of eight SRAMs.
+When a bucket closes, dispatch reads it slice by slice and steers every hit
+to one of four quadrant labelers, which are hardened partitions. Each labeler
+links neighboring hits of its 16x16 pixels into local clusters. The merge unit
+joins local clusters that touch across quadrant boundaries, and the output
+stage turns each cluster into a 64-bit record, queued in two SRAMs for the
+north port. A 128-bit raw-waveform bus passes from west to east through two
+flop stages.
+
+The block is built in sky130hd at 104 MHz. It has two levels, the top
+``cct_top`` and the partition ``quad_labeler``, which is placed four times
+from one layout as ``u_quad0`` (SW), ``u_quad1`` (SE), ``u_quad2`` (NW) and
+``u_quad3`` (NE). Ports, word formats and registers are given in the
+Athyrium-CCT interface document.
+
+1.1 Clusters
+------------
+
+Two accepted hits are linked when their pixels are equal or 8-neighbors
+(row and column each differ by at most 1) and their timestamps differ by at
+most 3 ticks. A cluster is a connected set of linked hits. The block sends one
+record for each cluster once no later hit can join it. Hits dropped for
+parity, as late, or for a full label table are in no cluster.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has two clocks, which are asynchronous to each other.
+
+==============  ==========================  ===================================
+Clock           Period                      Domain
+==============  ==========================  ===================================
+``clk_core``    9.615 ns; 40 ns in shift    datapath, SRAMs, memory test,
+                                            partitions
+``pclk``        40 ns                       APB interface
+==============  ==========================  ===================================
+
+Every APB access is carried to the core domain by a four-phase request and
+acknowledge handshake. The request and acknowledge bits each pass a two-flop
+synchronizer, and the address, write data and read data are held stable in
+registers while the handshake is in progress. The core domain's ready state is
+passed to ``pclk`` by a third synchronizer. Each crossing is bounded by
+``set_max_delay -ignore_clock_latency`` of one ``clk_core`` period.
+
+2.2 Resets
+----------
+
+``rst_core_n`` resets the core domain and ``presetn`` the ``pclk`` domain.
+Each is asserted asynchronously and released through a two-flop reset
+synchronizer of its own domain. Every partition takes the top's synchronized
+core reset on its ``rst_n`` pin. In scan test (``test_mode`` high) both
+synchronized resets are held inactive so that scan controls every flop.
+
+While a domain is in reset, every ready and valid output that it drives is
+low, except the pass-through's, which is not reset. A core reset alone clears
+the hit path, the store's page lists, the partitions, merge, the output queue
+pointers, the counters and the memory test. It leaves the pass-through
+running. An APB access that is waiting on the core completes after the core
+leaves reset, because the request stays high and the core answers it then. A
+``pclk`` reset alone clears the APB interface. The core drops its acknowledge
+once it sees the request fall, and the interface starts no new access until
+that acknowledge has fallen.
+
+The minimum length of each reset follows from the synchronizers. The table
+below gives the derivation.
+
+==============  ====================================================  ========
+Reset           Derivation                                            Minimum
+==============  ====================================================  ========
+``rst_core_n``  two edges to flush the release synchronizer, one for  4 edges
+                the registered ready outputs, and one of margin for
+                the asynchronous assertion to settle before the first
+                counted edge
+``presetn``     the same synchronizer and registered ``apb_pready``   4 edges
+Both together   each domain's own minimum, counted on its own clock   4 + 4
+==============  ====================================================  ========
+
+The acknowledge synchronizer in ``pclk`` needs two ``pclk`` edges to see the
+core's acknowledge fall after a core reset, and the request synchronizer in
+the core needs two ``clk_core`` edges to see the request fall after an APB
+reset. Both fall within the minimum lengths above, so no handshake survives a
+reset in a half state.
+
+2.3 Modes
+---------
+
+Every constraint and limit is written for each of the three modes below.
+
+========  ==============================================  ======================
+Mode      Case analysis                                   Clocks
+========  ==============================================  ======================
+func      ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 0  ``clk_core`` 9.615 ns
+shift     ``test_mode`` 1, ``scan_en`` 1                  ``clk_core`` 40 ns
+mbist     ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 1  ``clk_core`` 9.615 ns
+========  ==============================================  ======================
+
+``pclk`` runs at 40 ns in every mode.
+
+3 Data path
+===========
+
+3.1 Intake
+----------
+
+Each stream accepts one hit per cycle. Its ready is registered, and a
+two-entry skid buffer holds what arrives in the cycle after ready falls. The
+intake stage takes at most one hit from each skid buffer in a cycle, stream 0
+first. A hit with a parity error is dropped and counted. The newest bucket
+seen on either stream is the present bucket P, and intake keeps a
+closed-through bucket C. A hit at or before C is dropped as late and counted.
+Every other hit is written to the store.
+
+The first hit after a reset or a restart sets P to its bucket and C to P - 4.
+A hit after P sets P to its bucket and C to the later of C and P - 4, so
+bucket k closes once a hit of bucket k + 4 or later has been written. A FLUSH
+sets C to P after the hits of that cycle.
+
+When ``IDLE_LIMIT`` cycles pass without a hit written, intake sets C to P,
+holds both streams until the store is empty, and then forgets P, so that the
+next hit sets P and C as after a reset. This keeps the serial comparison of
+27-bit bucket numbers valid after a pause of any length, since differences
+stay far below 2^26 buckets (107 s) while hits flow.
+
+3.2 Bucket store
+----------------
+
+The store has four banks of 512 words of 64 bits. Each bank is built from
+two ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, for the low and high word.
+Intake writes through port 0 and dispatch reads through port 1.
+
+The 2,048 words form 256 pages of 8 slots. Slot j of page p is word 2p + j/4
+of bank j mod 4, so every page is striped across all four banks. Pages come
+from a free list kept as a bitmap. Each slice of an open bucket is a chain of
+pages linked by a next-page table, with a head, a tail and the tail page's
+slot mask. Every page of a chain but the tail is full.
+
+A bucket lives in slot b mod 8 of a ring of eight bucket slots. A hit for a
+bucket whose slot still holds an older bucket that dispatch has not finished
+waits at its port.
+
+Each cycle, stream 0 takes the lowest free slot of its chain's tail page.
+Stream 1 takes a free slot of its own tail page in a bank that stream 0 does
+not use. If both hits go to one chain and only one slot is left, stream 1
+takes a slot of a new page in a bank that stream 0 does not use. If stream 1
+finds no slot in another bank, it waits one cycle. A full tail page gets a new
+page with the next hit of its chain.
+
+When a hit needs a page and none is free, the hit waits at its port. If no
+closed bucket then holds pages, the oldest open bucket that holds pages is
+closed, so that dispatch can free them. Closing never drops a hit that is
+waiting because the store is full while dispatch still has pages to free.
+
+3.3 Dispatch
+------------
+
+Dispatch takes closed buckets in bucket order, oldest first, and skips
+buckets without hits. For each bucket it reads slices 0 to 3 in turn. For each
+slice it follows the chain, reads each page in two steps (words 2p and
+2p + 1 of all four banks through port 1, skipping a word with no occupied
+slot), and returns the page to the free list once both words are read. It
+steers each hit by quadrant into that quadrant's queue, converting to the
+lane word. After the last hit of a slice it sends the slice marker to all four
+quadrants, and sends markers for all four slices of each bucket that holds a
+hit.
+
+Each quadrant queue holds at least eight lane words and issues the oldest on
+lane 0 and the next on lane 1 in each cycle that ``lane_ready`` is high. A
+queue holds back hits of the next slice until the marker of the current slice
+is sent. The marker is sent in the first cycle in which every quadrant has at
+most ``LANES`` hits of the ending slice left, with ``slice_split`` giving each
+quadrant's count, and all four ``slice_ready`` are high. A lane is never left
+idle while a hit for it waits, so with every hit in one quadrant two hits
+reach that quadrant in every cycle.
+
+3.4 Quadrant labeler
+--------------------
+
+Each labeler handles one hit per lane per cycle. Its label map holds, for
+each of its 256 pixels and for two slices, a valid bit, a 6-bit label and the
+newest tick. The two map banks are chosen by the slice's lowest bit and carry
+the slice number as a tag. The first hit of a new slice clears the valid bits
+of its bank. A map write whose slice no longer matches its bank's tag is
+dropped.
+
+A hit is linked to a map entry of its own slice at any of the nine pixels of
+its neighborhood, and to an entry of the previous slice when that slice
+directly precedes its own (the adjacent flag of section 2.4 of the interface)
+and the stored tick is greater than the hit's tick. Any two hits of one slice
+are within 3 ticks of each other, so the order of hits inside a slice does not
+change the clusters, and the newest tick per pixel is enough. Hits that have
+read the map but not yet written it are compared with each hit in flight by
+pixel and full timestamp.
+
+The pipeline has four stages.
+
+======  ==============================================================
+Stage   Work
+======  ==============================================================
+S1      read the 3x3 neighborhood of both banks
+S2      link tests against the map and the hits in flight
+S3      root lookup, label choice, union and closure decision
+S4      sum update and map write
+======  ==============================================================
+
+The label table has 64 label entries and 32 sum entries. A label entry holds
+its parent label, which is always the root of its class. A root label also
+owns one sum entry, a last-epoch bit, and a reported bit. A sum entry holds
+charge (16 bits), count (8), first timestamp (31), duration (8) and the row
+and column sums (20 each), all saturating.
+
+In S3, the labels that a hit links to are resolved to their roots. With no
+root, the hit takes a new label and a new sum entry. Otherwise the lowest root
+survives, every other root is joined to it by setting each parent that points
+to it, and their sum entries are queued for folding. The lanes are ordered
+within a cycle: lane 1 sees the roots and labels that lane 0 chose in that
+cycle, and in S4 it adds its hit to the sums that lane 0 left. A fold engine
+adds one queued sum entry per cycle into the sums of its class's current root
+and frees it, one cycle after the join so that no lane write to it is still
+in flight. When no label or no sum entry is free for a hit that needs a new
+label, the hit is dropped and counted, so a lane never stalls on a full table
+of live classes.
+
+Each marker starts a new epoch. At marker m, every class whose last hit is in
+epoch m - 1 or earlier closes, because no later hit can be within 3 ticks of
+it. The closure engine takes the closing roots one at a time, waits until no
+fold of that class is queued, sends its fragment record, and frees its sum
+entry and every label whose parent is that root. A slice that follows its
+predecessor by more than one leaves no previous-slice entries, so every class
+without a hit in the new slice closes at its marker.
+
+Every hit on local row 15 or local column 15 produces a boundary record. A
+join of a reported label produces a local join record, and the surviving root
+becomes reported. Records wait in an equivalence queue of eight entries.
+``lane_ready`` falls when the equivalence or fragment queue cannot take the
+worst case of the hits in flight, or when closed classes are waiting to be
+sent while the label or sum entries are nearly used up. A partition then waits
+for the top instead of dropping hits.
+
+3.5 Merge
+---------
+
+Merge collects the equivalence and fragment records of all four quadrants.
+It keeps a map of the 124 inner-boundary pixels for two slices in the form of
+the label map, with the quadrant and label of the newest hit. For each
+boundary record it looks up the pixels across the boundary in the other
+quadrants, applies the same link test as the labeler, and joins every linked
+label's cluster with the record's.
+
+Merge gives joined clusters its own identifiers. A table maps each quadrant
+and label to an identifier while that label is open. The identifier table has
+32 entries, each with a parent identifier, a count of open local roots, and
+the sums in global coordinates. A local join record moves the absorbed
+label's mapping to its surviving label. Joining two identifiers adds their
+open counts and sums.
+
+Merge takes fragments closed at marker m only after it has taken the
+slice-done records of m from the equivalence streams of all four quadrants.
+A fragment whose label has no identifier is converted to global coordinates
+and passed to the output at once. Otherwise its sums are added into its
+identifier, its mappings are removed, and the open count falls by one. When
+the count reaches zero, the identifier's record goes to the output and the
+identifier is freed. Merge takes up to two boundary records in a cycle when
+neither links across the boundary, and one when either does.
+
+Conversion to global coordinates uses the quadrant's mirroring. For a
+mirrored axis, the global sum is 31 x charge minus the local sum, and
+otherwise it is the local sum, plus 16 x charge for the north or east half.
+
+3.6 Output
+----------
+
+The output stage divides the row and column sums by the charge in a pipelined
+restoring divider with a 6-bit quotient, formats the record, and writes it
+into a 256-deep queue of two ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros
+(port 0 writes, port 1 reads). The queue drives ``cluster_valid`` and
+``cluster_data`` from a two-entry register stage and follows
+``cluster_ready``. A full queue stops merge.
+
+3.7 Pass-through
+----------------
+
+``wave_in_valid`` and ``wave_in_data`` are registered by stage 1 at the west
+edge and stage 2 at the east edge, and leave exactly two cycles after entry.
+Neither stage is reset.
+
+4 Memories, BIST and scan
+=========================
+
+All ten macros sit behind wrappers (``cct_sram_512x32``, ``cct_sram_256x32``)
+and a BIST collar on every pin. Each macro input is driven by a flop through
+the collar mux and at most one more gate. Read data leaves the macro after the
+falling edge of its clock and is captured at the next rising edge by a row of
+capture flops within 60 um of the data-out pins, then registered again where
+it is used. The port-1 address flops and collar muxes of each 512x32 macro
+sit at its port-1 corner. The memory timing figures rest on the kit's
+typical-only models and are estimates.
+
+One March C- controller drives all ten collars in parallel. Port 0 runs the
+six elements (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0), and
+every read also reads the same address through port 1 in the same cycle and
+compares both. The 256-word macros take part only for addresses below 256.
+Each macro has a sticky fail bit. A 512-word pass takes 10 x 512 = 5,120
+cycles plus the pipeline, against the limit of 12,000.
+
+Scan is full scan. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` behind the
+wrapper ``cct_clock_gate``, with ``scan_en`` on the test enable. Chains stay
+inside their instance, and all chains have lengths within 10% of each other.
+Collars and pass-through flops are on chains. A chain that passes from
+``clk_core`` flops to ``pclk`` flops passes a lockup latch. Scan ports are
+declared in the RTL, with outputs tied low until the chains are stitched.
+
+5 Throughput
+============
+
+With every hit in one quadrant, dispatch delivers two hits per cycle, one to
+each lane. The testbench's workload prints ``FIGURE hits_per_kcycle N``, the
+hits delivered to the quadrant lanes per 1,000 cycles over a steady window of
+at least 4,096 cycles, and the target is 2,000. In that run every hit lands in
+one quadrant, timestamps advance at 10 MHz against the 104 MHz clock, some
+hits lie on the quadrant's inner edges, and no hit is dropped.
+
+A 1.6 us bucket is 166.4 cycles, so two hits per cycle put 333 hits in a
+bucket. Four open buckets and one draining bucket then hold 1,665 hits, and
+part-filled pages waste at most 7 slots in each of 20 chains, which totals
+1,805 of 2,048 words.
