@@ -235,8 +235,7 @@ Port                           Dir    Description
 =============================  =====  =======================================
 ``clk_core``                   in     core clock
 ``rst_n``                      in     the top's synchronized core reset
-``test_mode``                  in     1 in scan test
-``scan_en``                    in     1 in scan shift
+``scan_en``                    in     1 in scan shift, test enable of the clock gates
 ``scan_in[SCAN_QUAD_CHAINS-1:0]``  in  scan chain inputs
 ``scan_out[SCAN_QUAD_CHAINS-1:0]`` out scan chain outputs
 ``lane_valid[LANES-1:0]``      in     lane k carries a hit

@@ -11,7 +11,6 @@ module quad_labeler
   input  logic                        rst_n,
 
   // Test
-  input  logic                        test_mode,
   input  logic                        scan_en,
   input  logic [SCAN_QUAD_CHAINS-1:0] scan_in,
   output logic [SCAN_QUAD_CHAINS-1:0] scan_out,
