@@ -355,6 +355,13 @@ Offset  Name            Access  Reset           Contents
                                                 table, all quadrants
 0x030   CLUSTERS_OUT    RO      0               records sent on the north port
 0x034   FREE_PAGES      RO      256             free pages in the bucket store
+0x038   HITS_DISPATCHED RO      0               hits delivered to the quadrant
+                                                lanes; a read also copies the
+                                                cycle counter into
+                                                CYCLE_SNAPSHOT
+0x03C   CYCLE_SNAPSHOT  RO      0               ``clk_core`` cycles since the
+                                                core reset, taken in the cycle
+                                                that HITS_DISPATCHED was read
 ======  ==============  ======  ==============  ==============================
 
 Counters are 32 bits, wrap, and are cleared only by the core reset. A write of
@@ -397,7 +404,8 @@ Both streams to one chain in one cycle           Both take slots of the tail
                                                  page
 Both streams to one bank                         Stream 1 takes a free slot of
                                                  its tail page in another
-                                                 bank, or waits one cycle
+                                                 bank, or a slot of a new
+                                                 page, so neither waits
 Two hits on one pixel and tick                   Both are kept and counted
 FLUSH while hits arrive                          The flush takes effect after
                                                  the hits handled in the same
