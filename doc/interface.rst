@@ -50,16 +50,17 @@ Bits       Field       Meaning
 
 The following numbers are derived from a hit word.
 
-================  ====================  ====================================
-Name              Value                 Meaning
-================  ====================  ====================================
-bucket            timestamp[30:4]       1.6 us bucket, 27 bits
-slice             timestamp[30:2]       0.4 us slice (4 ticks), 29 bits
-tick              timestamp[1:0]        tick within the slice
-quadrant          {row[4], column[4]}   0 SW, 1 SE, 2 NW, 3 NE
-local row         row[4] ? 15 - row[3:0] : row[3:0]
-local column      column[4] ? 15 - column[3:0] : column[3:0]
-================  ====================  ====================================
+=============  ============================================  =================
+Name           Value                                         Meaning
+=============  ============================================  =================
+bucket         timestamp[30:4]                               1.6 us, 27 bits
+slice          timestamp[30:2]                               0.4 us, 29 bits
+tick           timestamp[1:0]                                tick in the slice
+quadrant       {row[4], column[4]}                           0 SW, 1 SE,
+                                                             2 NW, 3 NE
+local row      row[4] ? 15 - row[3:0] : row[3:0]             0 to 15
+local column   column[4] ? 15 - column[3:0] : column[3:0]    0 to 15
+=============  ============================================  =================
 
 Local coordinates mirror each quadrant so that its inner edges are local row
 15 and local column 15.
@@ -230,29 +231,29 @@ Every instance of ``quad_labeler`` has the ports below. Each input goes
 straight into a flop and each output comes straight from a flop. The
 partition's ready inputs feed only the enables of its output registers.
 
-=============================  =====  =======================================
-Port                           Dir    Description
-=============================  =====  =======================================
-``clk_core``                   in     core clock
-``rst_n``                      in     the top's synchronized core reset
-``scan_en``                    in     1 in scan shift, test enable of the clock gates
-``scan_in[SCAN_QUAD_CHAINS-1:0]``  in  scan chain inputs
-``scan_out[SCAN_QUAD_CHAINS-1:0]`` out scan chain outputs
-``lane_valid[LANES-1:0]``      in     lane k carries a hit
-``lane_data[64*LANES-1:0]``    in     lane k's lane word in bits 64k+63:64k
-``lane_ready``                 out    every lane can accept
-``slice_valid``                in     slice marker offered
-``slice_ready``                out    marker can be accepted
-``slice_number[28:0]``         in     the slice that ends
-``slice_split[1:0]``           in     lanes of this cycle ahead of the marker
-``frag_valid``                 out    fragment beat offered
-``frag_ready``                 in     top can accept
-``frag_last``                  out    last beat of a record
-``frag_data[63:0]``            out    fragment beat
-``equiv_valid[LANES-1:0]``     out    slot k holds a record
-``equiv_ready``                in     top can accept every valid slot
-``equiv_data[16*LANES-1:0]``   out    equivalence records
-=============================  =====  =======================================
+====================================  =====  =======================================
+Port                                  Dir    Description
+====================================  =====  =======================================
+``clk_core``                          in     core clock
+``rst_n``                             in     the top's synchronized core reset
+``scan_en``                           in     1 in scan shift, test enable of the clock gates
+``scan_in[SCAN_QUAD_CHAINS-1:0]``     in     scan chain inputs
+``scan_out[SCAN_QUAD_CHAINS-1:0]``    out    scan chain outputs
+``lane_valid[LANES-1:0]``             in     lane k carries a hit
+``lane_data[64*LANES-1:0]``           in     lane k's lane word in bits 64k+63:64k
+``lane_ready``                        out    every lane can accept
+``slice_valid``                       in     slice marker offered
+``slice_ready``                       out    marker can be accepted
+``slice_number[28:0]``                in     the slice that ends
+``slice_split[1:0]``                  in     lanes of this cycle ahead of the marker
+``frag_valid``                        out    fragment beat offered
+``frag_ready``                        in     top can accept
+``frag_last``                         out    last beat of a record
+``frag_data[63:0]``                   out    fragment beat
+``equiv_valid[LANES-1:0]``            out    slot k holds a record
+``equiv_ready``                       in     top can accept every valid slot
+``equiv_data[16*LANES-1:0]``          out    equivalence records
+====================================  =====  =======================================
 
 5 Transfer rules
 ================
@@ -329,40 +330,40 @@ Number   Macro
 ===============
 
 The register file is reached over APB3 with 12-bit byte addresses. Every
-access but one to ``ID`` is carried to the core domain by a request and
-acknowledge handshake, so ``apb_pready`` stays low for several ``pclk``
+access, except a read of ``ID``, is carried to the core domain by a request
+and acknowledge handshake, so ``apb_pready`` stays low for several ``pclk``
 cycles. An access to an address that is not listed, a write to a read-only
 register, or an access while the core domain is in reset completes with
 ``apb_pslverr`` high and no effect, and reads 0.
 
-======  ==============  ======  ==============  ==============================
-Offset  Name            Access  Reset           Contents
-======  ==============  ======  ==============  ==============================
-0x000   ID              RO      0x4343_5401     block identifier
-0x004   CONTROL         WO      0               bit 0 FLUSH: 1 closes every
-                                                open bucket
-0x008   STATUS          RO      0               bit 0 MBIST_DONE, bit 1
-                                                MBIST_FAIL, bit 2 STORE_EMPTY
-0x00C   MBIST_FAIL      RO      0               bits 9:0, sticky fail bit of
-                                                each macro (section 5.6)
-0x010   IDLE_LIMIT      RW      104,000,000     cycles without a hit after
-                                                which the store restarts; 0
-                                                disables
-0x020   HITS_ACCEPTED   RO      0               hits written to the store
-0x024   PARITY_DROPS    RO      0               hits dropped for parity
-0x028   LATE_DROPS      RO      0               hits dropped as late
-0x02C   LABEL_DROPS     RO      0               hits dropped for a full label
-                                                table, all quadrants
-0x030   CLUSTERS_OUT    RO      0               records sent on the north port
-0x034   FREE_PAGES      RO      256             free pages in the bucket store
-0x038   HITS_DISPATCHED RO      0               hits delivered to the quadrant
-                                                lanes; a read also copies the
-                                                cycle counter into
-                                                CYCLE_SNAPSHOT
-0x03C   CYCLE_SNAPSHOT  RO      0               ``clk_core`` cycles since the
-                                                core reset, taken in the cycle
-                                                that HITS_DISPATCHED was read
-======  ==============  ======  ==============  ==============================
+======  ===============  ======  ==============  ==============================
+Offset  Name             Access  Reset           Contents
+======  ===============  ======  ==============  ==============================
+0x000   ID               RO      0x4343_5401     block identifier
+0x004   CONTROL          WO      0               bit 0 FLUSH: 1 closes every
+                                                 open bucket
+0x008   STATUS           RO      0               bit 0 MBIST_DONE, bit 1
+                                                 MBIST_FAIL, bit 2 STORE_EMPTY
+0x00C   MBIST_FAIL       RO      0               bits 9:0, sticky fail bit of
+                                                 each macro (section 5.6)
+0x010   IDLE_LIMIT       RW      104,000,000     cycles without a hit after
+                                                 which the store restarts, or
+                                                 0 for never
+0x020   HITS_ACCEPTED    RO      0               hits written to the store
+0x024   PARITY_DROPS     RO      0               hits dropped for parity
+0x028   LATE_DROPS       RO      0               hits dropped as late
+0x02C   LABEL_DROPS      RO      0               hits dropped for a full label
+                                                 table, all quadrants
+0x030   CLUSTERS_OUT     RO      0               records sent on the north port
+0x034   FREE_PAGES       RO      256             free pages in the bucket store
+0x038   HITS_DISPATCHED  RO      0               hits delivered to the quadrant
+                                                 lanes; a read also copies the
+                                                 cycle counter into
+                                                 CYCLE_SNAPSHOT
+0x03C   CYCLE_SNAPSHOT   RO      0               ``clk_core`` cycles since the
+                                                 core reset, taken in the cycle
+                                                 that HITS_DISPATCHED was read
+======  ===============  ======  ==============  ==============================
 
 Counters are 32 bits, wrap, and are cleared only by the core reset. A write of
 CONTROL with bit 0 at 0 has no effect. Reads of CONTROL fail as a read of a

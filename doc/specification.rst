@@ -81,16 +81,16 @@ that acknowledge has fallen.
 The minimum length of each reset follows from the synchronizers. The table
 below gives the derivation.
 
-==============  ====================================================  ========
+==============  ====================================================  =========
 Reset           Derivation                                            Minimum
-==============  ====================================================  ========
+==============  ====================================================  =========
 ``rst_core_n``  two edges to flush the release synchronizer, one for  4 edges
                 the registered ready outputs, and one of margin for
-                the asynchronous assertion to settle before the first
-                counted edge
+                the asynchronous assertion to settle before the
+                first counted edge
 ``presetn``     the same synchronizer and registered ``apb_pready``   4 edges
-Both together   each domain's own minimum, counted on its own clock   4 + 4
-==============  ====================================================  ========
+Both together   each domain's own minimum, counted on its own clock   4 and 4
+==============  ====================================================  =========
 
 The acknowledge synchronizer in ``pclk`` needs two ``pclk`` edges to see the
 core's acknowledge fall after a core reset, and the request synchronizer in

@@ -1,0 +1,152 @@
+..
+   ===========================================================================
+   design_review.rst : faults found in the plan and their fixes
+   ===========================================================================
+
+=============================
+Athyrium-CCT design review
+=============================
+
+1 Method
+========
+
+The plan was read against the requirements by reviewers who had no part in
+it, working concrete cases through it step by step. A second reading of the
+plan after the first fixes found six more cases. Each finding below gives the
+failing case, its severity, the fix now in the specification or the reason
+for none, and the testbench run or flow run that covers it. Testbench runs
+are named by their ``+test=`` argument.
+
+2 Findings
+==========
+
+The table below lists every finding. Severity is one of: breaks function,
+blocks throughput, blocks timing, blocks the floorplan, or breaks a rule of
+the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 12 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two hits per cycle put 333 hits in a 1.6 us bucket, against a fixed
+       slot of 256, and the throughput figure counted accepted hits.
+     - blocks throughput
+     - 256 pages of 8 hits from a shared free list. The figure counts hits
+       delivered to the lanes, and the workload fails on any drop.
+     - ``workload``, ``backpressure`` (store full)
+   * - R2
+     - Pixel (5,5) at ticks 0 and 10 and (5,6) at tick 1 arriving last: one
+       map entry per 16-tick slice lost the join.
+     - breaks function
+     - 4-tick labeling slices delivered in order, two-slice maps in the
+       labeler and in merge.
+     - ``directed`` (exact sequence), ``random`` (hits permuted in each
+       bucket)
+   * - R3
+     - 128 to 192 live labels against 32 entries, and a full table that
+       lowered ``lane_ready`` deadlocked behind the slice marker.
+     - blocks throughput
+     - Closure at the end of the next slice. Exhaustion drops and counts the
+       hit. See also S3.
+     - ``exhaust``, model's live-label peak
+   * - R4
+     - Both lanes join through one label in one cycle and one write is lost.
+     - breaks function
+     - Lanes ordered within a cycle, lane 1 sees lane 0's join and sums.
+     - ``directed`` (exact sequence), ``random``
+   * - R5
+     - A late hit accepted after a flush, a timestamp wrap that drops every
+       hit, a bucket gap that reused a stale slot, and a first hit that
+       closed 2^27 buckets.
+     - breaks function
+     - Closed-through bucket, serial comparison, first hit sets the present,
+       empty buckets skipped, slice numbers on the sideband.
+     - ``directed`` (flush then late, wrap, gap, first hit after each reset)
+   * - R6
+     - Waveform words in the pass-through were lost during ``rst_core_n``.
+     - breaks a rule of the requirements
+     - Neither pass-through stage is reset.
+     - ``reset_core`` (every word two cycles later)
+   * - R7
+     - Hit ready as a same-cycle function of the offered hit left 0.7 ns.
+     - blocks timing
+     - Registered ready with a two-entry skid buffer on each stream.
+     - port budgets in the constraints, placed timing, ``backpressure``
+   * - R8
+     - Capture flops in the spine were 144 to 1,222 um from the 512x32
+       macro's data-out pins.
+     - blocks the floorplan
+     - A capture row along every data-out edge, data registered again in the
+       spine, port-1 address flops at the port-1 corner.
+     - floorplan check (capture distance), half-cycle read paths at the slow
+       corner
+   * - R9
+     - About 8,000 flops of label state could not fit a 640 um partition at
+       60%, and the bands held APB and BIST logic.
+     - blocks the floorplan
+     - Partition sized from its flops (about 700 um), bands kept free of
+       cells, APB and BIST control in the spine.
+     - synthesis cell and area counts, floorplan check, global routing of
+       the top
+   * - S1
+     - Q0 closes label 5 of a track that runs on in Q1, then reuses label 5
+       for an unrelated cluster, which merge added to the old track.
+     - breaks function
+     - Merge keeps its own cluster identifiers and maps a quadrant's label to
+       one only while that label is open. Partitions report local joins of
+       labels they have reported.
+     - ``boundary``
+   * - S2
+     - With ``cluster_ready`` low, partitions dropped hits once their tables
+       filled, and a slice marker without a ready was lost, which stopped
+       merge for good.
+     - breaks function
+     - ``slice_ready`` on every partition, markers sent only when all four
+       can take them, and ``lane_ready`` falls instead of dropping while
+       closed classes wait.
+     - ``backpressure``
+   * - S3
+     - A straight track arriving out of order takes several labels, so 32
+       entries overflow at the plan's own load, and doubling them breaks the
+       die budget.
+     - blocks throughput
+     - 64 small label entries and 32 sum entries. A join folds the absorbed
+       sums into the survivor and frees that sum entry.
+     - ``exhaust``, model's live-label and sum-entry peaks
+   * - S4
+     - A full store with dispatch stalled closed every open bucket, so hits
+       at most three buckets late were dropped as late.
+     - breaks function
+     - A full store closes an open bucket only when no closed bucket still
+       holds pages, and otherwise hits wait at the ports.
+     - ``backpressure`` (store full)
+   * - S5
+     - Two boundary hits per cycle need two equivalence records per cycle,
+       against one port of 41-bit records.
+     - blocks throughput
+     - ``LANES`` slots of 16-bit records per cycle (label, position, tick,
+       adjacent bit), and merge takes two per cycle when neither links
+       across the boundary.
+     - ``workload`` (hits on the inner edges), ``boundary``
+   * - S6
+     - After a pause of more than 2^26 buckets (107 s), the serial
+       comparison called every new hit late for about 95 s.
+     - breaks function
+     - After ``IDLE_LIMIT`` cycles without a hit, the store drains and the
+       next hit sets the present again.
+     - ``idle`` (small ``IDLE_LIMIT``)
+
+3 Open points
+=============
+
+The requirements ask the labeler to keep a bounding box for each label. The
+64-bit cluster record that they define has no field for it, so the labeler
+keeps none, and no cell computes a value that no port shows. Adding it needs
+a wider record or a second record word, which is a change to the north
+interface.
