@@ -1,0 +1,37 @@
+# ============================================================================
+# tools.mk : commands of the synthesis, layout and simulation tools
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Executables
+# ----------------------------------------------------------------------------
+
+SYNTH_EXE  ?= gatesyn
+PNR_EXE    ?= laypnr
+SIM_EXE    ?= poppy
+EQUIV_EXE  ?= eqcheck
+TOOLS      := $(SYNTH_EXE) $(PNR_EXE) $(SIM_EXE) $(EQUIV_EXE)
+
+# ----------------------------------------------------------------------------
+# Commands used by the flow rules
+# ----------------------------------------------------------------------------
+
+# The SDC sources the sign-off helper for its port budgets, so synthesis may
+# read from that folder too.
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+SYNTHESIZE  = $(SYNTH_EXE) tools/synth.tcl
+PLACE_ROUTE = $(PNR_EXE) -exit -no_init -no_splash -threads $(THREADS)
+SIMULATE    = $(SIM_EXE) sim
+EQUIVALENCE = $(EQUIV_EXE) --config
+
+# ----------------------------------------------------------------------------
+# Versions
+# ----------------------------------------------------------------------------
+
+.PHONY: tool-versions
+tool-versions:
+	$(SYNTH_EXE) --version
+	$(PNR_EXE) -version
+	$(SIM_EXE) --version
+	$(EQUIV_EXE) --version
