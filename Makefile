@@ -1,0 +1,173 @@
+# ============================================================================
+# Makefile : Athyrium-CCT build from RTL to hand-off views
+# ============================================================================
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eu -o pipefail -c
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+.SUFFIXES:
+
+# ----------------------------------------------------------------------------
+# Run settings
+# ----------------------------------------------------------------------------
+
+# Thread count and seed are pinned so that a rerun gives the same layout.
+BUILD   ?= build
+THREADS ?= 6
+SEED    ?= 17
+export THREADS SEED
+
+# ----------------------------------------------------------------------------
+# Process kit
+# ----------------------------------------------------------------------------
+
+PDK_ROOT     ?= /opt/pdk
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+export PDK_ROOT FLOW_HOME PLATFORM_DIR
+
+export TECH_LEF       := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export CELL_LEF       := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+export CELL_GDS       := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
+export LIB_DIR        := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export RCX_DIR        := $(PDK_ROOT)/sky130A/libs.tech/openlane
+export CORNER_SLOW    := ss_100C_1v60
+export CORNER_TYPICAL := tt_025C_1v80
+export CORNER_FAST    := ff_n40C_1v95
+
+# Probe, power-domain and delay cells serve no logic; scan flops are placed
+# by the scan swap after the floorplan, never by synthesis.
+export DONT_USE_CELLS := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* \
+                         sky130_fd_sc_hd__lpflow_*
+export SYNTH_DONT_USE := $(DONT_USE_CELLS) \
+                         sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* \
+                         sky130_fd_sc_hd__clkdly* sky130_fd_sc_hd__sdf* \
+                         sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf* \
+                         sky130_fd_sc_hd__dl[rx]*
+export SYNTH_EFFORT   ?= medium
+
+# ----------------------------------------------------------------------------
+# Tools and parts
+# ----------------------------------------------------------------------------
+
+BLOCKS :=
+
+include tools/tools.mk
+include $(wildcard flow/*/block.mk)
+include $(wildcard model/model.mk tests/tests.mk)
+
+need_tools = @for tool in $(1); do command -v $$tool >/dev/null || { echo "error: $$tool is not on PATH" >&2; exit 1; }; done
+need_files = @for file in $(1); do test -e $$file || { echo "error: $$file is missing" >&2; exit 1; }; done
+
+KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(LIB_DIR)/sky130_fd_sc_hd__$(CORNER_SLOW).lib \
+             $(LIB_DIR)/sky130_fd_sc_hd__$(CORNER_TYPICAL).lib \
+             $(LIB_DIR)/sky130_fd_sc_hd__$(CORNER_FAST).lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(BUILD)/%/synth.v: $$($$*_RTL) constraints/%/func.sdc tools/synth.tcl tools/tools.mk
+	$(call need_tools,$(SYNTH_EXE))
+	$(call need_files,$(KIT_FILES) $($*_RTL))
+	@mkdir -p $(@D)/logs
+	SYNTH_TOP=$* SYNTH_RTL="$($*_RTL_READ)" SYNTH_RTL_DIR=rtl \
+	SYNTH_SDC=constraints/$*/func.sdc SYNTH_NETLIST=$@.part \
+	SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	  $(SYNTHESIZE) 2>&1 | tee $(@D)/logs/synth.log
+	mv $@.part $@
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+# Every stage reads the database of the one before and writes its own
+# STAGE.odb, .def, .v and .sdc, so a change reruns only the stages after it.
+FLOW_LIBRARY := flow/common/setup.tcl flow/common/steps.tcl
+
+define run_stage
+$(call need_tools,$(PNR_EXE))
+$(call need_files,$(KIT_FILES))
+@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+BLOCK=$(1) STAGE=$(2) BLOCK_DIR=$(BUILD)/$(1) \
+  $(PLACE_ROUTE) flow/common/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log
+endef
+
+block_files = flow/$(1)/setup.tcl $(wildcard flow/$(1)/$(2).tcl) $($(1)_SDC)
+
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v flow/common/floorplan.tcl flow/common/scan.tcl \
+                          $(FLOW_LIBRARY) $$(call block_files,$$*,floorplan)
+	$(call run_stage,$*,floorplan)
+
+$(BUILD)/%/pdn.odb: $(BUILD)/%/floorplan.odb flow/common/pdn.tcl \
+                    $(FLOW_LIBRARY) $$(call block_files,$$*,pdn)
+	$(call run_stage,$*,pdn)
+
+$(BUILD)/%/place.odb: $(BUILD)/%/pdn.odb flow/common/place.tcl flow/common/scan.tcl \
+                      $(FLOW_LIBRARY) $$(call block_files,$$*,place)
+	$(call run_stage,$*,place)
+
+$(BUILD)/%/cts.odb: $(BUILD)/%/place.odb flow/common/cts.tcl \
+                    $(FLOW_LIBRARY) $$(call block_files,$$*,clock)
+	$(call run_stage,$*,cts)
+
+$(BUILD)/%/route.odb: $(BUILD)/%/cts.odb flow/common/route.tcl \
+                      $(FLOW_LIBRARY) $$(call block_files,$$*,route)
+	$(call run_stage,$*,route)
+
+$(BUILD)/%/abstract/done: $(BUILD)/%/$$($$*_ABSTRACT_FROM).odb flow/common/abstract.tcl \
+                          $(FLOW_LIBRARY) $$(call block_files,$$*,abstract)
+	@mkdir -p $(@D)
+	$(call run_stage,$*,abstract)
+	for corner in $(CORNER_SLOW) $(CORNER_TYPICAL) $(CORNER_FAST); do \
+	  VIEW_CORNER=$$corner BLOCK=$* STAGE=view BLOCK_DIR=$(BUILD)/$* \
+	    $(PLACE_ROUTE) flow/common/view.tcl 2>&1 | tee $(BUILD)/$*/logs/view_$$corner.log; \
+	done
+	touch $@
+
+$(BUILD)/%.def: $(BUILD)/%.odb
+	test -e $@
+
+# ----------------------------------------------------------------------------
+# Pictures and early sign-off
+# ----------------------------------------------------------------------------
+
+$(BUILD)/%/reports/place.png: $(BUILD)/%/place.def flow/common/picture.tcl
+	$(call need_tools,openroad)
+	QT_QPA_PLATFORM=offscreen BLOCK=$* PICTURE_DEF=$< PICTURE=$@ \
+	  openroad -gui -no_init -no_splash -threads $(THREADS) flow/common/picture.tcl \
+	  2>&1 | tee $(BUILD)/$*/logs/picture.log
+	test -s $@
+
+# ----------------------------------------------------------------------------
+# Targets of each block
+# ----------------------------------------------------------------------------
+
+define block_targets
+.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route \
+        $(1)-abstract $(1)-picture $(1)-early $(1)-clean
+$(1): $(1)-$($(1)_LAST_STAGE)
+$(1)-synth:     $(BUILD)/$(1)/synth.v
+$(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
+$(1)-pdn:       $(BUILD)/$(1)/pdn.odb
+$(1)-place:     $(BUILD)/$(1)/place.odb
+$(1)-cts:       $(BUILD)/$(1)/cts.odb
+$(1)-route:     $(BUILD)/$(1)/route.odb
+$(1)-abstract:  $(BUILD)/$(1)/abstract/done
+$(1)-picture:   $(BUILD)/$(1)/reports/place.png
+$(1)-early: $(BUILD)/$(1)/place.def
+	$$(call need_tools,signoff)
+	$$(call need_files,signoff/$(1).toml)
+	signoff run signoff/$(1).toml -j $$(THREADS) --early $$< --out $$($(1)_EARLY_OUT)
+$(1)-clean:
+	rm -rf $(BUILD)/$(1)
+endef
+
+$(foreach block,$(BLOCKS),$(eval $(call block_targets,$(block))))
+
+.PHONY: all
+all: $(BLOCKS)
+
+.PRECIOUS: $(BUILD)/%/synth.v $(BUILD)/%.odb $(BUILD)/%.def

@@ -1,0 +1,60 @@
+# ============================================================================
+# place.tcl : placement, scan stitching and timing repair
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
+
+load_stage pdn
+read_constraints
+set_layers
+set_dont_use $::env(DONT_USE_CELLS)
+
+# conb_1 abutting some cells breaks the npc.2 rule, so it keeps one site
+# free on each side through every legalization.
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# ----------------------------------------------------------------------------
+# First placement and scan chains
+# ----------------------------------------------------------------------------
+
+global_placement -density $place_density -random_seed $::env(SEED)
+
+if {$scan_chains > 0} {
+    scan_stitch $scan_chains scan_in scan_out
+}
+
+# ----------------------------------------------------------------------------
+# Timing-driven placement
+# ----------------------------------------------------------------------------
+
+global_placement -incremental -timing_driven -routability_driven \
+    -density $place_density -random_seed $::env(SEED)
+
+# ----------------------------------------------------------------------------
+# Port buffers and electrical repair
+# ----------------------------------------------------------------------------
+
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+
+# scan_en is constant under the functional case analysis, which would leave
+# its net of every scan flop unbuffered. The case is lifted for this repair.
+unset_case_analysis [get_ports scan_en]
+insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets -of_objects [get_ports scan_en]] \
+    -buffer_name scan_en_port -net_name scan_en_buffered
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Timing repair and legal placement
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage
+save_stage

@@ -1,0 +1,49 @@
+# ============================================================================
+# setup.tcl : kit, corners and block settings of every stage
+# ============================================================================
+
+set block      $::env(BLOCK)
+set stage      $::env(STAGE)
+set block_dir  $::env(BLOCK_DIR)
+set report_dir $block_dir/reports
+set flow_dir   [file normalize [file dirname [info script]]]
+
+source $flow_dir/steps.tcl
+
+# ----------------------------------------------------------------------------
+# Defaults, which a block's setup.tcl may override
+# ----------------------------------------------------------------------------
+
+set site              unithd
+set tap_cell          sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance      14
+set tie_cell          sky130_fd_sc_hd__conb_1
+set fill_cells        {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set min_layer         met1
+set max_layer         met4
+set clock_min_layer   met3
+set pin_layer_h       met3
+set pin_layer_v       met2
+set place_density     0.70
+set corners           [list $::env(CORNER_SLOW)]
+set modes             {func shift}
+set scan_chains       0
+set scan_no_end       {*sync*stage1}
+
+source flow/$block/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+
+if {[llength $corners] == 1} {
+    read_liberty [liberty_file [lindex $corners 0]]
+} else {
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_liberty -corner $corner [liberty_file $corner]
+    }
+}

@@ -1,0 +1,12 @@
+# ============================================================================
+# block.mk : make settings of the quadrant labeler partition
+# ============================================================================
+
+BLOCKS += quad_labeler
+
+quad_labeler_RTL_READ      := rtl/cct_pkg.sv rtl/quad_labeler.sv
+quad_labeler_RTL           := $(wildcard rtl/*.sv)
+quad_labeler_SDC           := constraints/quad_labeler/func.sdc constraints/quad_labeler/shift.sdc
+quad_labeler_ABSTRACT_FROM := place
+quad_labeler_LAST_STAGE    := abstract
+quad_labeler_EARLY_OUT     := $(BUILD)/signoff_early_quad
