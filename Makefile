@@ -118,11 +118,13 @@ $(BUILD)/%/route.odb: $(BUILD)/%/cts.odb flow/common/route.tcl \
 	$(call run_stage,$*,route)
 
 $(BUILD)/%/abstract/done: $(BUILD)/%/$$($$*_ABSTRACT_FROM).odb flow/common/abstract.tcl \
-                          $(FLOW_LIBRARY) $$(call block_files,$$*,abstract)
-	@mkdir -p $(@D)
-	$(call run_stage,$*,abstract)
+                          flow/common/view.tcl $(FLOW_LIBRARY) $$($$*_SDC)
+	$(call need_tools,$(PNR_EXE))
+	@mkdir -p $(@D) $(BUILD)/$*/logs
+	ABSTRACT_FROM=$($*_ABSTRACT_FROM) BLOCK=$* STAGE=abstract BLOCK_DIR=$(BUILD)/$* \
+	  $(PLACE_ROUTE) flow/common/abstract.tcl 2>&1 | tee $(BUILD)/$*/logs/abstract.log
 	for corner in $(CORNER_SLOW) $(CORNER_TYPICAL) $(CORNER_FAST); do \
-	  VIEW_CORNER=$$corner BLOCK=$* STAGE=view BLOCK_DIR=$(BUILD)/$* \
+	  STAGE_CORNER=$$corner ABSTRACT_FROM=$($*_ABSTRACT_FROM) BLOCK=$* STAGE=view BLOCK_DIR=$(BUILD)/$* \
 	    $(PLACE_ROUTE) flow/common/view.tcl 2>&1 | tee $(BUILD)/$*/logs/view_$$corner.log; \
 	done
 	touch $@
@@ -137,7 +139,7 @@ $(BUILD)/%.def: $(BUILD)/%.odb
 $(BUILD)/%/reports/place.png: $(BUILD)/%/place.def flow/common/picture.tcl
 	$(call need_tools,openroad)
 	QT_QPA_PLATFORM=offscreen BLOCK=$* PICTURE_DEF=$< PICTURE=$@ \
-	  openroad -gui -no_init -no_splash -threads $(THREADS) flow/common/picture.tcl \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/common/picture.tcl \
 	  2>&1 | tee $(BUILD)/$*/logs/picture.log
 	test -s $@
 

@@ -134,7 +134,8 @@ proc scan_domain {inst} {
 # of a chain lie near the north edge, where the scan ports are.
 proc scan_order {flops chains} {
     set core [[ord::get_db_block] getCoreArea]
-    set band [expr {2 * [[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]}]
+    set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
+    set band [expr {2 * [$site getHeight]}]
 
     set by_x [lsort -integer -index 1 [lmap inst $flops { list $inst [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1] }]]
     set count [llength $by_x]

@@ -32,6 +32,11 @@ set scan_no_end       {*sync*stage1}
 
 source flow/$block/setup.tcl
 
+# A stage that writes one view at a time names its own corner.
+if {[info exists ::env(STAGE_CORNER)]} {
+    set corners [list $::env(STAGE_CORNER)]
+}
+
 # ----------------------------------------------------------------------------
 # Kit
 # ----------------------------------------------------------------------------

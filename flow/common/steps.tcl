@@ -81,21 +81,33 @@ proc report_stage {} {
 }
 
 proc report_cell_area {} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set cells 0
-    set area 0.0
     set taps 0
-    foreach inst [[ord::get_db_block] getInsts] {
+    set cell_area 0.0
+    set tap_area 0.0
+    foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isFiller]} continue
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
         if {[$master getName] eq $::tap_cell} {
             incr taps
-            continue
+            set tap_area [expr {$tap_area + $area}]
+        } else {
+            incr cells
+            set cell_area [expr {$cell_area + $area}]
         }
-        incr cells
-        set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
     }
-    set core [[ord::get_db_block] getCoreArea]
-    set core_area [expr {[$core dx] * [$core dy] / 1e6}]
-    format "cells            %d\ncell_area_um2    %.1f\ntap_cells        %d\ncore_area_um2    %.1f\nutilization_pct  %.1f" \
-        $cells $area $taps $core_area [expr {100.0 * $area / $core_area}]
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    set die [$block getDieArea]
+    join [list \
+        [format "cells            %d" $cells] \
+        [format "cell_area_um2    %.1f" $cell_area] \
+        [format "tap_cells        %d" $taps] \
+        [format "core_um          %.2f x %.2f" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]] \
+        [format "die_um           %.2f x %.2f" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]] \
+        [format "core_area_um2    %.1f" $core_area] \
+        [format "utilization_pct  %.1f" [expr {100.0 * ($cell_area + $tap_area) / $core_area}]]] "\n"
 }

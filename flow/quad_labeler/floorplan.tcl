@@ -8,9 +8,9 @@
 
 # A square core holds the cells, counted as scan flops, at the target
 # utilization. Its sides are whole rows and sites.
-set site_master [[ord::get_db_tech] findSite $site]
-if {$site_master eq "NULL"} {
-    set site_master [lindex [[[ord::get_db] findLib sky130_fd_sc_hd] getSites] 0]
+foreach library [[ord::get_db] getLibs] {
+    set site_master [$library findSite $site]
+    if {$site_master ne "NULL"} break
 }
 set dbu         [[ord::get_db_tech] getDbUnitsPerMicron]
 set site_width  [expr {double([$site_master getWidth]) / $dbu}]
@@ -32,6 +32,7 @@ initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin_x $core_margin_y \
                      [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+source $::env(PLATFORM_DIR)/make_tracks.tcl
 
 # ----------------------------------------------------------------------------
 # Pins

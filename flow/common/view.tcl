@@ -1,0 +1,33 @@
+# ============================================================================
+# view.tcl : partition timing view of one corner
+# ============================================================================
+
+# One corner is loaded per session, because with several loaded every view
+# takes the slow corner's clock-to-output and hides hold at the top.
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage $::env(ABSTRACT_FROM)
+
+# The port drivers are left out, since the view would count the driving
+# cell into every arc and the top times its own drivers.
+set functional [open [need_file constraints/$block/func.sdc]]
+set view_sdc $block_dir/abstract/func_view.sdc
+set stripped [open $view_sdc w]
+foreach line [split [read $functional] "\n"] {
+    if {![string match "*set_driving_cell*" $line]} {
+        puts $stripped $line
+    }
+}
+close $stripped
+close $functional
+
+read_sdc $view_sdc
+set_layers
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
+
+set corner [lindex $corners 0]
+write_timing_model -library_name ${block}_$corner -cell_name $block \
+    $block_dir/abstract/${block}_$corner.lib
