@@ -143,13 +143,18 @@ $(BUILD)/%/reports/place.png: $(BUILD)/%/place.def flow/common/picture.tcl
 	  2>&1 | tee $(BUILD)/$*/logs/picture.log
 	test -s $@
 
+$(BUILD)/%/reports/place.congestion.rpt: $(BUILD)/%/place.odb flow/common/congestion.tcl $(FLOW_LIBRARY)
+	$(call need_tools,$(PNR_EXE))
+	CONGESTION_FROM=place BLOCK=$* STAGE=congestion BLOCK_DIR=$(BUILD)/$* \
+	  $(PLACE_ROUTE) flow/common/congestion.tcl 2>&1 | tee $(BUILD)/$*/logs/congestion.log
+
 # ----------------------------------------------------------------------------
 # Targets of each block
 # ----------------------------------------------------------------------------
 
 define block_targets
 .PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route \
-        $(1)-abstract $(1)-picture $(1)-early $(1)-clean
+        $(1)-abstract $(1)-picture $(1)-congestion $(1)-early $(1)-clean
 $(1): $(1)-$($(1)_LAST_STAGE)
 $(1)-synth:     $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
@@ -159,6 +164,7 @@ $(1)-cts:       $(BUILD)/$(1)/cts.odb
 $(1)-route:     $(BUILD)/$(1)/route.odb
 $(1)-abstract:  $(BUILD)/$(1)/abstract/done
 $(1)-picture:   $(BUILD)/$(1)/reports/place.png
+$(1)-congestion: $(BUILD)/$(1)/reports/place.congestion.rpt
 $(1)-early: $(BUILD)/$(1)/place.def
 	$$(call need_tools,signoff)
 	$$(call need_files,signoff/$(1).toml)

@@ -26,13 +26,22 @@ set pin_layer_h       met3
 set pin_layer_v       met2
 set place_density     0.70
 set corners           [list $::env(CORNER_SLOW)]
+set hold_corners      [list $::env(CORNER_SLOW) $::env(CORNER_FAST)]
+set hold_margin       0.10
+set clock_buffers     {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set route_adjustment  {met1 0.60 met2 0.45 met3 0.20 met4 0.15 met5 0.15}
 set modes             {func shift}
 set scan_chains       0
 set scan_no_end       {*sync*stage1}
 
 source flow/$block/setup.tcl
 
-# A stage that writes one view at a time names its own corner.
+# Stages behind the clock tree repair hold, so they load the fast corner
+# too. A stage that writes one view at a time names its own corner.
+if {$stage in {cts route}} {
+    set corners $hold_corners
+}
 if {[info exists ::env(STAGE_CORNER)]} {
     set corners [list $::env(STAGE_CORNER)]
 }

@@ -1,0 +1,43 @@
+# ============================================================================
+# cts.tcl : clock tree, port budgets behind the tree, timing repair
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage place
+read_constraints
+set_layers
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+if {[file exists flow/$block/clock.tcl]} {
+    source flow/$block/clock.tcl
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
+detailed_placement
+
+# The budgets count from the mean clock arrival at the registers, which
+# exists only once the tree is built, so the SDC is read again.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew > $report_dir/cts.skew.rpt
+report_stage
+save_stage
