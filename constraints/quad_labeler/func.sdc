@@ -39,15 +39,15 @@ set_load 0.020 [all_outputs]
 # One budget set holds for all four instances. The top delivers each input
 # 5.0 ns after its clock edge and needs each output 5.5 ns before the next.
 source /opt/signoff/sdc.tcl
-set outside     [at_mean_arrival clk_core]
-set input_max   5.0
-set output_max  5.5
+set outside    [at_mean_arrival clk_core]
+set input_max  5.0
+set output_max 5.5
 
-set reset_inputs [get_ports rst_n]
-set lane_inputs  [get_ports {lane_valid[*] lane_data[*]}]
-set slice_inputs [get_ports {slice_valid slice_number[*] slice_split[*]}]
+set reset_inputs   [get_ports rst_n]
+set lane_inputs    [get_ports {lane_valid[*] lane_data[*]}]
+set slice_inputs   [get_ports {slice_valid slice_number[*] slice_split[*]}]
 set record_readies [get_ports {frag_ready equiv_ready}]
-set scan_inputs  [get_ports {scan_in[*]}]
+set scan_inputs    [get_ports {scan_in[*]}]
 
 set lane_outputs   [get_ports {lane_ready slice_ready}]
 set frag_outputs   [get_ports {frag_valid frag_last frag_data[*]}]
@@ -55,8 +55,8 @@ set equiv_outputs  [get_ports {equiv_valid[*] equiv_data[*]}]
 set scan_outputs   [get_ports {scan_out[*]}]
 
 # Reset
-set_input_delay {*}$outside -max $input_max $reset_inputs
-set_input_delay {*}$outside -min 0.0        $reset_inputs
+set_input_delay  {*}$outside -max $input_max  $reset_inputs
+set_input_delay  {*}$outside -min 0.0         $reset_inputs
 
 # Hit lanes and slice markers
 set_input_delay  {*}$outside -max $input_max  $lane_inputs
