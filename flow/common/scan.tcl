@@ -281,8 +281,8 @@ proc scan_lockup {upstream domain source} {
     return $output
 }
 
-# The RTL ties each scan output low; the tie goes, and the port takes the
-# chain's last flop.
+# The RTL ties each scan output low. The port takes the chain's last flop, and
+# the tie with the buffers that synthesis put behind it is swept away.
 proc scan_drive_port {port net} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $port]
@@ -292,24 +292,39 @@ proc scan_drive_port {port net} {
     set old [$bterm getNet]
     if {$old ne "NULL"} {
         $bterm disconnect
-        foreach term [$old getITerms] {
-            set inst [$term getInst]
-            if {[[$inst getMaster] getName] eq $::tie_cell} {
-                $term disconnect
-                set used 0
-                foreach other [$inst getITerms] {
-                    if {[$other getNet] ne "NULL" && [[$other getMTerm] getSigType] ni {POWER GROUND}} {
-                        set used 1
-                    }
-                }
-                if {!$used} {
-                    odb::dbInst_destroy $inst
-                }
-            }
-        }
-        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-            odb::dbNet_destroy $old
-        }
+        scan_sweep $old
     }
     $bterm connect $net
+}
+
+proc scan_sweep {net} {
+    if {[llength [$net getBTerms]] > 0} return
+    set driver ""
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} return
+        if {[$term isOutputSignal]} {
+            set driver $term
+        }
+    }
+    if {$driver eq ""} {
+        odb::dbNet_destroy $net
+        return
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {$master_name ne $::tie_cell && ![regexp {__(buf|inv)_[0-9]+$} $master_name]} return
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [$term getNet] ne $net} return
+    }
+    set inputs {}
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+            lappend inputs [$term getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        scan_sweep $input
+    }
 }
