@@ -3,7 +3,7 @@
 # ============================================================================
 
 set scan_prefix   sky130_fd_sc_hd__
-set scan_lockup   {rise sky130_fd_sc_hd__dlxtn_1 fall sky130_fd_sc_hd__dlxtp_1}
+set scan_lockup   {CLK sky130_fd_sc_hd__dlxtn_1 CLK_N sky130_fd_sc_hd__dlxtp_1}
 
 # ----------------------------------------------------------------------------
 # Flop twins
@@ -234,8 +234,9 @@ proc scan_stitch {chains scan_in scan_out} {
         set previous_inst ""
         foreach entry [scan_arrange $path] {
             lassign $entry inst domain
-            if {$previous_domain ne "" && $domain ne $previous_domain} {
-                set source [scan_lockup $previous_inst $previous_domain $source]
+            set clock [file dirname $domain]
+            if {$previous_domain ne "" && $clock ne [file dirname $previous_domain]} {
+                set source [scan_lockup $previous_inst $source]
                 incr lockups
             }
             [$inst findITerm SCD] connect $source
@@ -261,16 +262,16 @@ proc scan_stitch {chains scan_in scan_out} {
     return $lengths
 }
 
-# A latch clocked by the upstream flop's clock holds its bit for half a
-# cycle, so the next domain may capture late without a hold race.
-proc scan_lockup {upstream domain source} {
+# A latch on the upstream flop's own clock pin net, open while that flop
+# holds, keeps its bit for half a cycle, so the next domain may capture late
+# without a hold race.
+proc scan_lockup {upstream source} {
     set block [ord::get_db_block]
-    set edge [lindex [split $domain /] end]
-    set master [[ord::get_db] findMaster [dict get $::scan_lockup $edge]]
+    set clock_pin [expr {[$upstream findITerm CLK_N] ne "NULL" ? "CLK_N" : "CLK"}]
+    set master [[ord::get_db] findMaster [dict get $::scan_lockup $clock_pin]]
     set name "scan_lockup_[$upstream getName]"
     set latch [odb::dbInst_create $block $master $name]
-    set clock_pin [expr {$edge eq "fall" ? "CLK_N" : "CLK"}]
-    set gate_pin [expr {$edge eq "fall" ? "GATE" : "GATE_N"}]
+    set gate_pin [expr {$clock_pin eq "CLK_N" ? "GATE" : "GATE_N"}]
     [$latch findITerm $gate_pin] connect [[$upstream findITerm $clock_pin] getNet]
     [$latch findITerm D] connect $source
     set output [odb::dbNet_create $block "${name}_q"]
