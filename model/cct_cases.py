@@ -1,0 +1,881 @@
+#!/usr/bin/env python3
+# ============================================================================
+# cct_cases.py : generator of the testbench case files
+# ============================================================================
+
+"""Writes one script per testbench run into tests/cases/.
+
+A script is a list of 128-bit words for $readmemh. Bits 127:120 hold the
+operation, 111:96 an address or flags, 95:64 a count or value, and 63:0 a hit
+word or record. The model runs alongside every step, so each expected record
+and counter is the model's. Seeds are fixed, so the files are reproducible.
+"""
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+import cct_model as model
+from cct_model import make_hit, is_later, serial_difference, BUCKET_BITS
+
+# ----------------------------------------------------------------------------
+# Script operations
+# ----------------------------------------------------------------------------
+
+OP_END = 0x00
+OP_HIT = 0x01
+OP_RUN = 0x02
+OP_JOIN = 0x03
+OP_WAIT = 0x04
+OP_WRITE = 0x10
+OP_READ = 0x11
+OP_READ_BACKGROUND = 0x12
+OP_RECORD = 0x20
+OP_CHECK = 0x21
+OP_LOOSE_CHECK = 0x22
+OP_CONSERVE = 0x23
+OP_DISCARD = 0x24
+OP_RESET_CORE = 0x30
+OP_RESET_APB = 0x31
+OP_RESET_BOTH = 0x32
+OP_RESET_IN_ACCESS = 0x33
+OP_ACCESS_IN_RESET = 0x34
+OP_APB_RESET_SWEEP = 0x35
+OP_CORE_RESET_SWEEP = 0x36
+OP_READY = 0x40
+OP_STALL = 0x41
+OP_MEASURE = 0x50
+OP_SNAPSHOT = 0x51
+OP_MBIST = 0x60
+
+READY_HIGH = 0
+READY_LOW = 1
+READY_RANDOM = 2
+READY_PATTERN = 3
+
+READ_ERROR = 1 << 12
+READ_ANY = 1 << 13
+READ_AT_LEAST = 1 << 14
+READ_AT_MOST = 1 << 15
+RUN_BACKGROUND = 1
+RESET_ACCESS_AFTER = 1
+
+# Hits within this many places of each other may be handled in either order.
+REORDER_WINDOW = 24
+
+# Cycles in five buckets: 5 x 16 ticks x 10.4 cycles.
+FIVE_BUCKETS = 832
+
+HITS_PER_TICK = 20.8
+
+
+class CaseError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Script writer
+# ----------------------------------------------------------------------------
+
+class Script:
+    """Builds a script and runs the model on it step by step."""
+
+    def __init__(self, name, summary):
+        self.name = name
+        self.summary = list(summary)
+        self.words = []
+        self.block = model.Block()
+        self.phase = []
+        self.pending_records = []
+        self.all_records = []
+        self.peaks = None
+        self.background = False
+        self.unmodeled = False
+
+    def emit(self, operation, address=0, value=0, data=0):
+        self.words.append(operation << 120 | (address & 0xFFFF) << 96 | (value & 0xFFFFFFFF) << 64 | data & ((1 << 64) - 1))
+
+    # Hits and phases
+
+    def hit(self, stream, cycle, word):
+        self.phase.append((cycle, stream, len(self.phase), word))
+
+    def hits_in_order(self, hits, streams=2, rate=2.0, start=0):
+        """Place hits on the streams in the given order at rate hits per cycle."""
+        for index, word in enumerate(hits):
+            self.hit(index % streams, start + int(index / rate), word)
+
+    def run(self, after=0, background=False, modeled=True):
+        ordered = sorted(self.phase)
+        for cycle, stream, _, word in ordered:
+            self.emit(OP_HIT, stream, cycle, word)
+        self.emit(OP_RUN, RUN_BACKGROUND if background else 0, after)
+        if modeled:
+            words = [word for _, _, _, word in ordered]
+            self.check_order(words)
+            for word in words:
+                self.block.hit(word)
+            self.collect()
+        else:
+            self.unmodeled = True
+        self.background = background
+        self.phase = []
+
+    def join(self, after=0):
+        self.emit(OP_JOIN, 0, after)
+        self.background = False
+
+    def check_order(self, words):
+        """Every late decision must hold whatever order nearby hits take."""
+        valid = [word for word in words if not model.parity_of(word)]
+        if not valid:
+            return
+        present = self.block.present
+        closed = self.block.closed_through
+        reference = present if present is not None else valid[0] >> 14 & ((1 << BUCKET_BITS) - 1)
+        offsets = [serial_difference(word >> 14 & ((1 << BUCKET_BITS) - 1), reference, BUCKET_BITS) for word in valid]
+        prefix = []
+        highest = None
+        for offset in offsets:
+            highest = offset if highest is None else max(highest, offset)
+            prefix.append(highest)
+        count = len(offsets)
+        first_few = min(offsets[:REORDER_WINDOW + 1])
+        for index, offset in enumerate(offsets):
+            latest = prefix[min(count - 1, index + REORDER_WINDOW)]
+            if present is not None:
+                closed_offset = serial_difference(closed, reference, BUCKET_BITS)
+                high = max(closed_offset, latest - 4)
+                earliest_known = prefix[index - REORDER_WINDOW - 1] if index > REORDER_WINDOW else None
+                low = max(closed_offset, max(0, earliest_known if earliest_known is not None else 0) - 4)
+                can_be_first = False
+            else:
+                high = latest - 4
+                low = first_few - 4
+                if index > REORDER_WINDOW:
+                    low = max(low, prefix[index - REORDER_WINDOW - 1] - 4)
+                can_be_first = index <= REORDER_WINDOW
+            accepted = offset > high
+            dropped = offset <= low and not can_be_first
+            if not accepted and not dropped:
+                raise CaseError(f"{self.name}: hit {index} of a phase, bucket offset {offset}, is late or not depending on order "
+                                f"(closed-through between {low} and {high})")
+
+    def collect(self):
+        records = self.block.take_records()
+        self.pending_records += records
+        self.all_records += records
+
+    # Register actions
+
+    def write(self, address, value, error=False):
+        self.emit(OP_WRITE, address | (READ_ERROR if error else 0), value)
+        if not error:
+            self.block.write_register(address, value)
+            self.collect()
+
+    def read(self, address, value=None, error=False, at_least=None, at_most=None):
+        flags = READ_ERROR if error else 0
+        if at_least is not None:
+            flags |= READ_AT_LEAST
+            value = at_least
+        elif at_most is not None:
+            flags |= READ_AT_MOST
+            value = at_most
+        elif value is None and not error:
+            value = self.block.register(address)
+        elif value is None:
+            value = 0
+        self.emit(OP_READ, address | flags, value)
+
+    def read_any(self, address):
+        self.emit(OP_READ, address | READ_ANY, 0)
+
+    def flush(self):
+        self.write(model.REG_CONTROL, 1)
+
+    def wait(self, cycles):
+        self.emit(OP_WAIT, 0, cycles)
+
+    def idle_restart(self, cycles):
+        limit = self.block.idle_limit
+        if not limit or cycles < limit + 3000:
+            raise CaseError(f"{self.name}: an idle wait of {cycles} cycles does not pass IDLE_LIMIT {limit} with margin")
+        self.emit(OP_WAIT, 0, cycles)
+        self.block.idle_restart()
+        self.collect()
+
+    # Records and counters
+
+    def check(self, timeout=20000):
+        for record in self.pending_records:
+            self.emit(OP_RECORD, 0, 0, record)
+        self.emit(OP_CHECK, 0, timeout)
+        self.pending_records = []
+
+    def loose_check(self, first_time, last_time, timeout=20000):
+        """Records that start inside the window are unchecked; all others must match."""
+        for record in self.pending_records:
+            start = record & 0x7FFFFFFF
+            if not (is_later(start, first_time, 31) or start == first_time) or is_later(start, last_time, 31):
+                self.emit(OP_RECORD, 0, 0, record)
+        self.emit(OP_LOOSE_CHECK, 0, timeout, last_time << 32 | first_time)
+        self.pending_records = []
+
+    def conserve(self):
+        self.emit(OP_CONSERVE)
+
+    def discard(self):
+        self.emit(OP_DISCARD)
+        self.pending_records = []
+
+    def counters(self, label_drops=True, free_pages=True):
+        for address in (model.REG_HITS_ACCEPTED, model.REG_PARITY_DROPS, model.REG_LATE_DROPS,
+                        model.REG_CLUSTERS_OUT, model.REG_HITS_DISPATCHED):
+            self.read(address)
+        if label_drops:
+            self.read(model.REG_LABEL_DROPS)
+        if free_pages:
+            self.read(model.REG_FREE_PAGES)
+
+    # Resets and special steps
+
+    def reset_core(self, edges=4, access_after=False):
+        self.emit(OP_RESET_CORE, RESET_ACCESS_AFTER if access_after else 0, edges)
+        self.after_core_reset()
+
+    def reset_apb(self, edges=4, access_after=False):
+        self.emit(OP_RESET_APB, RESET_ACCESS_AFTER if access_after else 0, edges)
+
+    def reset_both(self, edges=4, access_after=False):
+        self.emit(OP_RESET_BOTH, RESET_ACCESS_AFTER if access_after else 0, edges)
+        self.after_core_reset()
+
+    def after_core_reset(self):
+        self.block.reset_core()
+        self.pending_records = []
+        self.unmodeled = False
+        self.background = False
+
+    def ready(self, mode):
+        self.emit(OP_READY, 0, mode)
+
+    # Ending
+
+    def sweep(self, pixel=(31, 0)):
+        """A lone hit in the bucket after the present, then a flush, so that every cluster closes."""
+        present = self.block.present
+        bucket = (present + 1) % (1 << BUCKET_BITS)
+        self.hit(0, 0, make_hit(pixel[0], pixel[1], bucket << 4, 9))
+        self.run()
+        self.flush()
+
+    def finish(self):
+        if self.background:
+            raise CaseError(f"{self.name}: a background phase was never joined")
+        self.emit(OP_END)
+
+    def write_file(self, folder, generator):
+        lines = [f"// {self.name}.hex: generated by {generator}; do not edit.",
+                 "// Regenerate with make cases; the seeds are fixed."]
+        lines += [f"// {line}" for line in self.summary]
+        lines += [f"{word:032x}" for word in self.words]
+        (folder / f"{self.name}.hex").write_text("\n".join(lines) + "\n")
+
+
+# ----------------------------------------------------------------------------
+# Traffic shapes
+# ----------------------------------------------------------------------------
+
+def global_pixel(quadrant, local_row, local_column):
+    row = 31 - local_row if quadrant >> 1 else local_row
+    column = 31 - local_column if quadrant & 1 else local_column
+    return row, column
+
+
+def block_clusters(generate, quadrant, cycles, base_tick, sizes, starts, blocks_used=None):
+    """Compact clusters of 2x2 pixels at 2 hits per cycle in one quadrant.
+
+    Blocks sit on a grid of pitch 3, so clusters at neighboring blocks never
+    touch, and a block is reused only about ten ticks later.
+    """
+    positions = [(row, column) for row in starts for column in starts]
+    hits = []
+    time = 0.0
+    index = 0
+    total = 2 * cycles
+    while len(hits) < total:
+        size = generate.randint(*sizes)
+        local_row, local_column = positions[index % len(positions)]
+        tick = int(time)
+        for _ in range(size):
+            row, column = global_pixel(quadrant, local_row + generate.randint(0, 1), local_column + generate.randint(0, 1))
+            stamp = base_tick + tick + generate.randint(0, 2)
+            hits.append((stamp + generate.random(), make_hit(row, column, stamp, generate.randint(1, 255))))
+        time += size / HITS_PER_TICK
+        index += 1
+    hits.sort()
+    return [word for _, word in hits[:total]], index
+
+
+def edge_clusters(generate, quadrant, cycles, base_tick, size):
+    """Clusters of two neighboring pixels on the quadrant's inner edges."""
+    edge = [(15, column) for column in range(0, 15)] + [(row, 15) for row in range(14, -1, -1)]
+    positions = edge[::3]
+    hits = []
+    time = 0.0
+    index = 0
+    total = 2 * cycles
+    while len(hits) < total:
+        local_row, local_column = positions[index % len(positions)]
+        following = edge[edge.index((local_row, local_column)) + 1]
+        tick = int(time)
+        for number in range(size):
+            pixel = (local_row, local_column) if number % 2 else following
+            row, column = global_pixel(quadrant, *pixel)
+            stamp = base_tick + tick + generate.randint(0, 2)
+            hits.append((stamp + generate.random(), make_hit(row, column, stamp, generate.randint(1, 255))))
+        time += size / HITS_PER_TICK
+        index += 1
+    hits.sort()
+    return [word for _, word in hits[:total]]
+
+
+def delay_some(generate, words, share, bucket_hits, window=REORDER_WINDOW):
+    """Move a share of the hits later in the order by up to three buckets' worth of hits.
+
+    A moved hit never arrives four buckets behind any hit that may be handled
+    before it, so it is accepted in any order.
+    """
+    count = len(words)
+    buckets = [word >> 14 & ((1 << BUCKET_BITS) - 1) for word in words]
+    keys = [float(index) for index in range(count)]
+    chosen = generate.sample(range(count // 20, count - 4 * bucket_hits), int(share * count))
+    lateness = {1: 0, 2: 0, 3: 0}
+    for index in chosen:
+        for attempt in range(6):
+            shift = generate.randint(bucket_hits // 2, 3 * bucket_hits) >> attempt
+            target = min(count - 1, index + shift + window)
+            newest = max(buckets[index:target + 1], key=lambda bucket: serial_difference(bucket, buckets[index], BUCKET_BITS))
+            behind = serial_difference(newest, buckets[index], BUCKET_BITS)
+            if behind <= 3:
+                keys[index] = index + shift + 0.5
+                seen = max(buckets[index:index + shift + 1], key=lambda bucket: serial_difference(bucket, buckets[index], BUCKET_BITS))
+                late = serial_difference(seen, buckets[index], BUCKET_BITS)
+                if late:
+                    lateness[min(3, late)] += 1
+                break
+    order = sorted(range(count), key=lambda index: keys[index])
+    return [words[index] for index in order], lateness
+
+
+def random_clusters(generate, cycles, base_tick, rate, boundary_share=0.3, corner_share=0.1, sizes=(1, 14)):
+    """Clusters of random shape over the whole tile, some across boundaries and the corner."""
+    hits = []
+    time = 0.0
+    total = int(rate * cycles)
+    while len(hits) < total:
+        choice = generate.random()
+        if choice < corner_share:
+            row, column = generate.randint(14, 17), generate.randint(14, 17)
+        elif choice < corner_share + boundary_share:
+            if generate.random() < 0.5:
+                row, column = generate.randint(14, 17), generate.randint(0, 31)
+            else:
+                row, column = generate.randint(0, 31), generate.randint(14, 17)
+        else:
+            row, column = generate.randint(0, 31), generate.randint(0, 31)
+        size = generate.randint(*sizes)
+        stamp = base_tick + int(time)
+        cluster = [(row, column, stamp)]
+        for _ in range(size - 1):
+            row, column, stamp = generate.choice(cluster)
+            row = min(31, max(0, row + generate.randint(-1, 1)))
+            column = min(31, max(0, column + generate.randint(-1, 1)))
+            stamp += generate.randint(0, 2)
+            cluster.append((row, column, stamp))
+        for row, column, stamp in cluster:
+            hits.append((stamp, generate.random(), make_hit(row, column, stamp, generate.randint(0, 255))))
+        time += size / (rate * 10.4)
+    hits.sort()
+    return [word for _, _, word in hits[:total]]
+
+
+def permute_buckets(generate, words):
+    """Shuffle the hits inside each bucket, keeping buckets in order."""
+    buckets = {}
+    order = []
+    for word in words:
+        bucket = word >> 14 & ((1 << BUCKET_BITS) - 1)
+        if bucket not in buckets:
+            buckets[bucket] = []
+            order.append(bucket)
+        buckets[bucket].append(word)
+    result = []
+    for bucket in order:
+        generate.shuffle(buckets[bucket])
+        result += buckets[bucket]
+    return result
+
+
+def peaks_line(block):
+    labels = " ".join(str(value) for value in block.peak_labels)
+    sums = " ".join(str(value) for value in block.peak_sums)
+    return f"model peaks per quadrant 0 to 3: labels {labels}, sum entries {sums}, pages {block.peak_pages}"
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+
+def case_workload():
+    generate = random.Random(1001)
+    quadrant = 3
+    cycles = 9000
+    base_tick = 0x0123_4560
+    words, clusters = block_clusters(generate, quadrant, cycles, base_tick, (9, 12), (2, 5, 8, 11, 14))
+    words, lateness = delay_some(generate, words, 0.015, 333)
+    edge = sum(1 for word in words if (word & 0x1F) == 16 or (word >> 5 & 0x1F) == 16)
+    script = Script("workload", [
+        f"Quadrant {quadrant} only, {len(words)} hits at 2 per cycle, timestamps at 10 MHz against 104 MHz.",
+        f"{clusters} clusters of 9 to 12 hits on 2x2 pixels within 3 ticks, {edge} hits on the inner edges.",
+        f"Hits moved late: {lateness[1]} one bucket, {lateness[2]} two buckets, {lateness[3]} three buckets.",
+    ])
+    script.hits_in_order(words)
+    script.run(background=True)
+    script.wait(1600)
+    script.emit(OP_MEASURE, 0, 6 * FIVE_BUCKETS)
+    script.join()
+    script.sweep(pixel=global_pixel(quadrant, 0, 0))
+    script.check()
+    script.counters()
+    script.finish()
+    script.summary.append(peaks_line(script.block))
+    return script
+
+
+def case_mbist():
+    generate = random.Random(1002)
+    script = Script("mbist", ["Memory test from a core reset, then a core reset and traffic over all quadrants."])
+    script.emit(OP_MBIST, 0, 12000)
+    script.reset_core()
+    words = random_clusters(generate, 600, 0x0200_0000, 1.0)
+    script.hits_in_order(words, rate=1.0)
+    script.run()
+    script.sweep()
+    script.check()
+    script.counters()
+    script.finish()
+    return script
+
+
+def case_random():
+    generate = random.Random(1003)
+    words = random_clusters(generate, 5000, 0x3000_0000, 1.3)
+    words = permute_buckets(generate, words)
+    words, lateness = delay_some(generate, words, 0.02, 216)
+    script = Script("random", [
+        f"{len(words)} hits over all quadrants at 1.3 per cycle, clusters of 1 to 14 hits, some across the",
+        "boundaries and the corner, hits shuffled inside each bucket.",
+        f"Hits moved late: {lateness[1]} one bucket, {lateness[2]} two buckets, {lateness[3]} three buckets.",
+    ])
+    for index, word in enumerate(words):
+        script.hit(generate.randint(0, 1), int(index / 1.3), word)
+    script.run()
+    script.sweep()
+    script.check()
+    script.counters()
+    script.finish()
+    script.summary.append(peaks_line(script.block))
+    return script
+
+
+def case_directed():
+    script = Script("directed", [
+        "Directed cases: first hit after reset, parity, R2, R4, one pixel and tick, saturation, zero",
+        "charge, a long track, flush then late, a gap of many buckets, the timestamp wrap, and a core",
+        "reset followed by a hit that the old present would have called late.",
+    ])
+    bucket = (1 << BUCKET_BITS) - 12000
+
+    def at(bucket_number, tick=0):
+        return ((bucket_number % (1 << BUCKET_BITS)) << 4) + tick
+
+    def single(words, after=0):
+        for index, word in enumerate(words):
+            script.hit(0, index, word)
+        script.run(after)
+
+    # First hit sets the present; three buckets older is accepted, four is late
+    single([make_hit(3, 3, at(bucket, 5), 40)])
+    single([make_hit(3, 4, at(bucket - 3, 5), 41), make_hit(3, 5, at(bucket - 4, 5), 42)])
+
+    # Parity error, and reserved bits that parity covers
+    single([make_hit(7, 7, at(bucket, 6), 43, bad_parity=True), make_hit(7, 8, at(bucket, 6), 44, reserved=0x2A5A)])
+    script.check()
+
+    # R2: pixel (5,5) at ticks 0 and 10, (5,6) at tick 1 arriving last
+    bucket += 20
+    single([make_hit(5, 5, at(bucket, 0), 60), make_hit(5, 5, at(bucket, 10), 61), make_hit(5, 6, at(bucket, 1), 62)])
+
+    # R4: both lanes join through one label, with 0 to 3 hits ahead to vary the lane pairing
+    for fillers in range(4):
+        bucket += 2
+        words = [make_hit(5, column, at(bucket, 4), 30 + column) for column in (3, 5, 7)]
+        words += [make_hit(12, 12 - number, at(bucket, 4), 20) for number in range(fillers)]
+        words += [make_hit(5, 4, at(bucket, 5), 70), make_hit(5, 6, at(bucket, 5), 71)]
+        single(words)
+    bucket += 2
+    for column in (3, 5, 7):
+        script.hit(0, column, make_hit(5, column, at(bucket, 4), 90))
+    script.hit(0, 10, make_hit(5, 4, at(bucket, 5), 91))
+    script.hit(1, 10, make_hit(5, 6, at(bucket, 5), 92))
+    script.run()
+
+    # Two hits on one pixel and tick
+    bucket += 2
+    script.hit(0, 0, make_hit(9, 20, at(bucket, 6), 100))
+    script.hit(1, 0, make_hit(9, 20, at(bucket, 6), 101))
+    script.hit(0, 1, make_hit(9, 21, at(bucket, 6), 102))
+    script.run()
+
+    # Saturating count and charge, a zero charge, a track longer than 31 ticks
+    bucket += 2
+    single([make_hit(20, 8, at(bucket, number % 4), 200) for number in range(40)])
+    single([make_hit(22, 2, at(bucket, 9), 0), make_hit(23, 2, at(bucket, 10), 0)])
+    single([make_hit(25, 25 + number % 2, at(bucket, 2 * number), 17) for number in range(23)])
+    script.check()
+
+    # Flush, then hits of the present and an older bucket are late
+    bucket += 6
+    single([make_hit(11, 27, at(bucket, 3), 55), make_hit(11, 28, at(bucket, 4), 56)])
+    script.flush()
+    single([make_hit(11, 29, at(bucket, 5), 57), make_hit(11, 29, at(bucket - 1, 5), 58)])
+    single([make_hit(11, 29, at(bucket + 1, 5), 59)])
+    script.write(model.REG_CONTROL, 0)
+    script.check()
+
+    # A gap of many buckets, then a bucket that reuses the slot of one still in the store
+    bucket += 5000
+    single([make_hit(2, 18, at(bucket, 1), 80), make_hit(2, 19, at(bucket, 2), 81)])
+    single([make_hit(2, 18, at(bucket + 8, 1), 82), make_hit(2, 19, at(bucket + 8, 2), 83)])
+    single([make_hit(2, 18, at(bucket + 16, 1), 84)])
+    script.check()
+
+    # Timestamp wrap: traffic across the end of the 31-bit range
+    generate = random.Random(1004)
+    start_tick = (1 << 31) - 40
+    words = random_clusters(generate, 900, start_tick, 1.0, sizes=(2, 8))
+    words.append(make_hit(16, 16, (1 << 31) - 2, 120))
+    words.append(make_hit(16, 16, (1 << 31) - 1, 121))
+    words.append(make_hit(16, 16, 0, 122))
+    words.append(make_hit(16, 16, 1, 123))
+    words.sort(key=lambda word: serial_difference(word >> 10 & 0x7FFFFFFF, start_tick, 31))
+    script.hits_in_order(words, rate=1.0)
+    script.run()
+    script.check()
+
+    # Core reset, then a first hit far before the old present
+    script.sweep()
+    script.check()
+    script.counters()
+    script.reset_core()
+    old_bucket = (1 << BUCKET_BITS) - 50000
+    single([make_hit(14, 1, at(old_bucket, 2), 66), make_hit(14, 2, at(old_bucket - 3, 2), 67)])
+    script.sweep()
+    script.check()
+    script.counters()
+    script.finish()
+    return script
+
+
+def case_reset_core():
+    generate = random.Random(1005)
+    script = Script("reset_core", [
+        "Core reset alone at its minimum length in mid-traffic, with the pass-through checked every",
+        "cycle. A hit and an APB write are offered in the first cycle after the reset ends.",
+        "Then an APB read in flight at a core reset, and an APB read during a long core reset.",
+    ])
+    words = random_clusters(generate, 2000, 0x0500_0000, 1.6)
+    script.hits_in_order(words)
+    script.run(background=True, modeled=False)
+    script.wait(1200)
+    script.reset_core(edges=4, access_after=True)
+    script.discard()
+    words = random_clusters(generate, 1200, 0x0100_0000, 1.6)
+    script.hits_in_order(words)
+    script.run()
+    script.emit(OP_RESET_IN_ACCESS, 0, 12)
+    script.after_core_reset()
+    script.emit(OP_ACCESS_IN_RESET, 0, 60)
+    script.after_core_reset()
+    words = random_clusters(generate, 600, 0x0080_0000, 1.6)
+    script.hits_in_order(words)
+    script.run()
+    script.sweep()
+    script.check()
+    script.counters()
+    script.finish()
+    return script
+
+
+def case_reset_apb():
+    generate = random.Random(1006)
+    script = Script("reset_apb", [
+        "APB reset alone at its minimum length in each pclk cycle of a transfer in turn, while traffic",
+        "runs in the core; an access follows in the first pclk cycle after each reset. Every record of",
+        "the traffic is checked, since an APB reset leaves the core running.",
+    ])
+    words = random_clusters(generate, 3000, 0x0600_0000, 1.6)
+    script.hits_in_order(words)
+    script.run(background=True)
+    script.emit(OP_APB_RESET_SWEEP, 0, 12)
+    script.join()
+    script.sweep()
+    script.check()
+    script.counters()
+    script.finish()
+    return script
+
+
+def case_reset_both():
+    generate = random.Random(1007)
+    script = Script("reset_both", [
+        "Both resets together at their minimum lengths in mid-traffic and during an APB transfer, each",
+        "followed by a hit and an APB write in the first cycle after the resets end.",
+    ])
+    words = random_clusters(generate, 1500, 0x0700_0000, 1.6)
+    script.hits_in_order(words)
+    script.run(background=True, modeled=False)
+    script.wait(900)
+    script.reset_both(edges=4, access_after=True)
+    script.discard()
+    words = random_clusters(generate, 900, 0x0010_0000, 1.6)
+    script.hits_in_order(words)
+    script.run(background=True, modeled=False)
+    script.wait(300)
+    script.emit(OP_READ_BACKGROUND, model.REG_HITS_ACCEPTED)
+    script.reset_both(edges=4, access_after=True)
+    script.discard()
+    words = random_clusters(generate, 900, 0x0011_0000, 1.6)
+    script.hits_in_order(words)
+    script.run()
+    script.sweep()
+    script.check()
+    script.counters()
+    script.finish()
+    return script
+
+
+def case_reset_cdc():
+    script = Script("reset_cdc", [
+        "Core reset at its minimum length in each clk_core cycle of an APB transfer in turn; each",
+        "transfer must complete, and a hit is offered in the first cycle after each reset.",
+    ])
+    steps = 48
+    word = make_hit(17, 3, 0x0000_4440, 77)
+    script.emit(OP_CORE_RESET_SWEEP, 0, steps, word)
+    for _ in range(steps):
+        script.after_core_reset()
+        script.block.hit(word)
+    script.sweep()
+    script.check()
+    script.counters()
+    script.finish()
+    return script
+
+
+def case_backpressure():
+    generate = random.Random(1009)
+    script = Script("backpressure", [
+        "cluster_ready toggling under traffic at 2 hits per cycle, then held low until the output queue",
+        "and the store fill and the hit ports wait, with late hits that must not be dropped; then",
+        "released. No hit, marker or record may be lost.",
+    ])
+    script.ready(READY_RANDOM)
+    words = random_clusters(generate, 2500, 0x0900_0000, 2.0, sizes=(2, 10))
+    words = permute_buckets(generate, words)
+    words, first_late = delay_some(generate, words, 0.02, 333)
+    script.hits_in_order(words)
+    script.run()
+    script.check()
+    script.ready(READY_LOW)
+    words = random_clusters(generate, 4500, 0x0900_8000, 2.0, sizes=(2, 4), boundary_share=0.2)
+    words, second_late = delay_some(generate, words, 0.02, 333)
+    script.summary.append(f"Late hits: {sum(first_late.values())} while toggling, {sum(second_late.values())} while held low "
+                          f"({second_late[3]} three buckets late).")
+    script.hits_in_order(words)
+    script.run(background=True)
+    script.emit(OP_STALL, 0, 200)
+    script.read(model.REG_FREE_PAGES, at_most=8)
+    script.ready(READY_PATTERN)
+    script.join()
+    script.ready(READY_RANDOM)
+    script.sweep()
+    script.check(timeout=60000)
+    script.counters()
+    script.finish()
+    script.summary.append(peaks_line(script.block))
+    return script
+
+
+def case_exhaust():
+    generate = random.Random(1010)
+    script = Script("exhaust", [
+        "A burst of unordered three-hit clusters in quadrant 1 over two slices needs more label and sum",
+        "entries than the table holds. LABEL_DROPS must count, records that start in the burst are",
+        "checked only for conservation of hits, and clusters before and after must be exact.",
+    ])
+    words = random_clusters(generate, 800, 0x0A00_0000, 1.0)
+    script.hits_in_order(words, rate=1.0)
+    script.run()
+    burst_bucket = (script.block.present + 4) % (1 << BUCKET_BITS)
+    first_time = burst_bucket << 4
+    burst = []
+    for part, tick in ((0, 0), (1, 3)):
+        ends = []
+        middles = []
+        for local_row in range(0, 14, 2):
+            for local_column in (0, 4, 8, 12):
+                for offset in (0, 2):
+                    ends.append(make_hit(*global_pixel(1, local_row, local_column + offset), first_time + 4 * part + tick, 50))
+                middles.append(make_hit(*global_pixel(1, local_row, local_column + 1), first_time + 4 * part + tick, 51))
+        generate.shuffle(ends)
+        generate.shuffle(middles)
+        burst += ends + middles
+    last_time = first_time + 7
+    script.hits_in_order(burst, rate=2.0)
+    script.run()
+    words = random_clusters(generate, 1200, first_time + 64, 1.0)
+    script.hits_in_order(words, rate=1.0)
+    script.run()
+    script.sweep()
+    script.loose_check(first_time, last_time)
+    script.conserve()
+    script.read(model.REG_LABEL_DROPS, at_least=1)
+    script.counters(label_drops=False)
+    script.finish()
+    script.summary.append(f"The burst has {len(burst)} hits in 56 clusters; the abstract labeler drops "
+                          f"{script.block.counters['label']} of them.")
+    return script
+
+
+def case_boundary():
+    generate = random.Random(1011)
+    script = Script("boundary", [
+        "A track that leaves quadrant 0 for quadrant 1 and runs on there while quadrant 0 closes its part",
+        "and labels many new clusters; likewise from quadrant 0 into quadrant 2. Then two boundary hits",
+        "per cycle on the inner edges of quadrant 2 at full rate, with the throughput measured.",
+    ])
+    base = 0x0B00_0000
+
+    def track(points, first_tick):
+        return [make_hit(row, column, first_tick + tick, 33) for row, column, tick in points]
+
+    east = [(5, 12, 0), (5, 13, 1), (5, 14, 2), (5, 15, 3), (5, 16, 4)]
+    east += [(5 + number % 2, 17 + number // 4, 6 + 2 * number) for number in range(20)]
+    north = [(12, 3, 0), (13, 3, 1), (14, 3, 2), (15, 3, 3), (16, 3, 4)]
+    north += [(17 + number // 4, 3 + number % 2, 6 + 2 * number) for number in range(20)]
+    words = [(tick, word) for tick, word in ((word >> 10 & 0x7FFFFFFF, word) for word in track(east, base) + track(north, base + 1))]
+    for tick in range(8, 48, 4):
+        for row in (0, 2):
+            for column in range(0, 16, 2):
+                if generate.random() < 0.6:
+                    words.append((base + tick, make_hit(row, column, base + tick, generate.randint(1, 255))))
+    words.sort(key=lambda pair: (pair[0], generate.random()))
+    script.hits_in_order([word for _, word in words], rate=0.5)
+    script.run()
+    script.sweep()
+    script.check()
+    words = edge_clusters(generate, 2, 7000, base + 256, 16)
+    script.hits_in_order(words)
+    script.run(background=True)
+    script.wait(1200)
+    script.emit(OP_MEASURE, 1, 6 * FIVE_BUCKETS)
+    script.join()
+    script.sweep()
+    script.check()
+    script.counters()
+    script.finish()
+    script.summary.append(peaks_line(script.block))
+    return script
+
+
+def case_idle():
+    generate = random.Random(1012)
+    script = Script("idle", [
+        "APB registers: ID, reset values, PSLVERR for unlisted addresses, read-only writes and CONTROL",
+        "reads, the counter snapshot. Then an idle restart with IDLE_LIMIT at 2,000 cycles: after a pause,",
+        "hits 2^26 + 1,000 buckets on are accepted, and with IDLE_LIMIT at 0 they are late.",
+    ])
+    script.read(model.REG_ID)
+    script.read(model.REG_IDLE_LIMIT)
+    script.read(model.REG_FREE_PAGES)
+    script.read(model.REG_STATUS, 0x4)
+    script.read(model.REG_CONTROL, error=True)
+    for address in (0x001, 0x014, 0x040, 0x800, 0xFFC):
+        script.read(address, error=True)
+    script.write(0x044, 5, error=True)
+    script.write(model.REG_STATUS, 0xFF, error=True)
+    script.write(model.REG_HITS_ACCEPTED, 0x1234, error=True)
+    script.write(model.REG_ID, 0, error=True)
+    script.write(model.REG_CONTROL, 0)
+    script.read(model.REG_ID)
+    script.read(model.REG_HITS_ACCEPTED)
+    script.emit(OP_SNAPSHOT, 0, 1500)
+    script.write(model.REG_IDLE_LIMIT, 2000)
+    script.read(model.REG_IDLE_LIMIT)
+    bucket = 0x0C0_0000
+    words = random_clusters(generate, 300, bucket << 4, 1.0)
+    script.hits_in_order(words, rate=1.0)
+    script.run()
+    script.idle_restart(6000)
+    script.read(model.REG_STATUS, 0x4)
+    script.read(model.REG_FREE_PAGES)
+    far = (bucket + (1 << 26) + 1000) % (1 << BUCKET_BITS)
+    words = random_clusters(generate, 300, far << 4, 1.0)
+    script.hits_in_order(words, rate=1.0)
+    script.run()
+    script.write(model.REG_IDLE_LIMIT, 0)
+    script.read(model.REG_LATE_DROPS)
+    script.wait(3000)
+    beyond = (far + (1 << 26) + 1000) % (1 << BUCKET_BITS)
+    words = [make_hit(4, 4, (beyond << 4) + number, 5) for number in range(4)]
+    script.hits_in_order(words, rate=1.0)
+    script.run()
+    script.write(model.REG_IDLE_LIMIT, model.IDLE_LIMIT_RESET)
+    script.sweep()
+    script.check()
+    script.counters()
+    script.finish()
+    return script
+
+
+CASES = [case_workload, case_mbist, case_random, case_directed, case_reset_core, case_reset_apb,
+         case_reset_both, case_reset_cdc, case_backpressure, case_exhaust, case_boundary, case_idle]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser.add_argument("--out", default="tests/cases", help="folder for the case files")
+    parser.add_argument("--only", nargs="*", help="case names to write")
+    arguments = parser.parse_args()
+    folder = Path(arguments.out)
+    folder.mkdir(parents=True, exist_ok=True)
+    for case in CASES:
+        name = case.__name__[len("case_"):]
+        if arguments.only and name not in arguments.only:
+            continue
+        script = case()
+        script.write_file(folder, "model/cct_cases.py")
+        counters = script.block.counters
+        print(f"{name:13s} {len(script.words):6d} words, {len(script.all_records):5d} records, "
+              f"{counters['accepted']:6d} hits accepted, {counters['late']} late, {counters['label']} label drops")
+        if name in ("workload", "random", "backpressure", "boundary"):
+            print(f"{'':13s} {peaks_line(script.block)}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

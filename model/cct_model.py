@@ -1,0 +1,541 @@
+#!/usr/bin/env python3
+# ============================================================================
+# cct_model.py : bit-exact cluster and counter model
+# ============================================================================
+
+"""Reference model of Athyrium-CCT at the level of its ports.
+
+The model takes hits in the order in which intake handles them, together with
+flushes, idle restarts and core resets, and gives the cluster records and the
+APB counters that the block must produce. Dispatch is modeled at the level of
+slice markers, which is the level at which clusters close. Label usage is
+modeled by an abstract labeler per quadrant, which sizes the label table.
+"""
+
+import sys
+
+# ----------------------------------------------------------------------------
+# Sizes and word fields
+# ----------------------------------------------------------------------------
+
+TS_BITS = 31
+BUCKET_BITS = 27
+SLICE_BITS = 29
+
+LABEL_ENTRIES = 64
+SUM_ENTRIES = 32
+IDLE_LIMIT_RESET = 104_000_000
+STORE_PAGES = 256
+
+CHARGE_MAX = (1 << 16) - 1
+COUNT_MAX = (1 << 8) - 1
+WEIGHTED_MAX = (1 << 20) - 1
+
+RECORD_DURATION_MAX = 31
+RECORD_CHARGE_MAX = 2047
+RECORD_COUNT_MAX = 31
+LINK_TICKS = 3
+
+REG_ID = 0x000
+REG_CONTROL = 0x004
+REG_STATUS = 0x008
+REG_MBIST_FAIL = 0x00C
+REG_IDLE_LIMIT = 0x010
+REG_HITS_ACCEPTED = 0x020
+REG_PARITY_DROPS = 0x024
+REG_LATE_DROPS = 0x028
+REG_LABEL_DROPS = 0x02C
+REG_CLUSTERS_OUT = 0x030
+REG_FREE_PAGES = 0x034
+REG_HITS_DISPATCHED = 0x038
+REG_CYCLE_SNAPSHOT = 0x03C
+ID_VALUE = 0x4343_5401
+
+MASK32 = (1 << 32) - 1
+
+
+# ----------------------------------------------------------------------------
+# Serial numbers
+# ----------------------------------------------------------------------------
+
+def is_later(a, b, bits):
+    """True when a is later than b as serial numbers of the given width."""
+    difference = (a - b) % (1 << bits)
+    return 1 <= difference <= (1 << (bits - 1)) - 1
+
+
+def serial_difference(a, b, bits):
+    """a - b as a signed serial difference."""
+    difference = (a - b) % (1 << bits)
+    if difference >= 1 << (bits - 1):
+        difference -= 1 << bits
+    return difference
+
+
+# ----------------------------------------------------------------------------
+# Hit words
+# ----------------------------------------------------------------------------
+
+def parity_of(word):
+    return bin(word).count("1") & 1
+
+
+def make_hit(row, column, timestamp, adc, reserved=0, bad_parity=False):
+    """The 64-bit hit word, with even parity unless bad_parity is set."""
+    word = (row & 0x1F) | (column & 0x1F) << 5 | (timestamp % (1 << TS_BITS)) << 10
+    word |= (adc & 0xFF) << 41 | (reserved & 0x3FFF) << 49
+    if parity_of(word) != bad_parity:
+        word |= 1 << 63
+    return word
+
+
+class Hit:
+    """One accepted hit with its derived numbers."""
+
+    __slots__ = ("row", "column", "timestamp", "adc", "bucket", "slice", "tick",
+                 "quadrant", "local_row", "local_column", "group", "global_parent",
+                 "local_parent", "dropped")
+
+    def __init__(self, word):
+        self.row = word & 0x1F
+        self.column = word >> 5 & 0x1F
+        self.timestamp = word >> 10 & ((1 << TS_BITS) - 1)
+        self.adc = word >> 41 & 0xFF
+        self.bucket = self.timestamp >> 4
+        self.slice = self.timestamp >> 2
+        self.tick = self.timestamp & 3
+        self.quadrant = (self.row >> 4) << 1 | self.column >> 4
+        self.local_row = 15 - (self.row & 15) if self.row >> 4 else self.row & 15
+        self.local_column = 15 - (self.column & 15) if self.column >> 4 else self.column & 15
+        self.group = None
+        self.global_parent = self
+        self.local_parent = self
+        self.dropped = False
+
+
+def find(hit, field):
+    root = hit
+    while getattr(root, field) is not root:
+        root = getattr(root, field)
+    while getattr(hit, field) is not root:
+        following = getattr(hit, field)
+        setattr(hit, field, root)
+        hit = following
+    return root
+
+
+def is_linked(new, old, adjacent_slice):
+    """The link rule between a hit and an earlier hit of this or the previous slice."""
+    if abs(new.row - old.row) > 1 or abs(new.column - old.column) > 1:
+        return False
+    if new.slice == old.slice:
+        return True
+    return adjacent_slice and old.tick > new.tick
+
+
+# ----------------------------------------------------------------------------
+# Records
+# ----------------------------------------------------------------------------
+
+def fragment_sums(hits):
+    """Saturating sums of one local class in local coordinates."""
+    charge = min(CHARGE_MAX, sum(hit.adc for hit in hits))
+    count = min(COUNT_MAX, len(hits))
+    row_sum = min(WEIGHTED_MAX, sum(hit.adc * hit.local_row for hit in hits))
+    column_sum = min(WEIGHTED_MAX, sum(hit.adc * hit.local_column for hit in hits))
+    return charge, count, row_sum, column_sum
+
+
+def to_global(quadrant, charge, row_sum, column_sum):
+    """Merge's conversion of local sums to global coordinates."""
+    north, east = quadrant >> 1, quadrant & 1
+    global_row = 31 * charge - row_sum if north else row_sum
+    global_column = 31 * charge - column_sum if east else column_sum
+    return global_row, global_column
+
+
+def cluster_record(hits):
+    """The 64-bit cluster record of one closed cluster."""
+    classes = {}
+    for hit in hits:
+        classes.setdefault(id(find(hit, "local_parent")), []).append(hit)
+    charge = count = row_sum = column_sum = 0
+    for members in classes.values():
+        local_charge, local_count, local_row, local_column = fragment_sums(members)
+        global_row, global_column = to_global(members[0].quadrant, local_charge, local_row, local_column)
+        charge += local_charge
+        count += local_count
+        row_sum += global_row
+        column_sum += global_column
+    first = hits[0].timestamp
+    last = hits[0].timestamp
+    for hit in hits[1:]:
+        if is_later(first, hit.timestamp, TS_BITS):
+            first = hit.timestamp
+        if is_later(hit.timestamp, last, TS_BITS):
+            last = hit.timestamp
+    duration = min(RECORD_DURATION_MAX, (last - first) % (1 << TS_BITS))
+    centroid_row = min(63, 2 * row_sum // charge) if charge else 0
+    centroid_column = min(63, 2 * column_sum // charge) if charge else 0
+    record = first
+    record |= duration << 31
+    record |= centroid_row << 36
+    record |= centroid_column << 42
+    record |= min(RECORD_CHARGE_MAX, charge) << 48
+    record |= min(RECORD_COUNT_MAX, count) << 59
+    return record
+
+
+def describe_record(record):
+    return (f"start {record & 0x7FFFFFFF:#010x} duration {record >> 31 & 31} "
+            f"row {(record >> 36 & 63) / 2:g} column {(record >> 42 & 63) / 2:g} "
+            f"charge {record >> 48 & 2047} count {record >> 59 & 31}")
+
+
+# ----------------------------------------------------------------------------
+# Abstract labeler of one quadrant
+# ----------------------------------------------------------------------------
+
+class Labeler:
+    """Label and sum-entry use of one quadrant under the abstract labeler.
+
+    A hit with no linked root takes a label and a sum entry. A join keeps the
+    absorbed labels until their class closes and frees the absorbed sum
+    entries. A class closes at the marker after the slice of its last hit.
+    """
+
+    def __init__(self):
+        self.labels = 0
+        self.sums = 0
+        self.peak_labels = 0
+        self.peak_sums = 0
+        self.drops = 0
+        self.open_roots = {}
+
+    def take(self, hit, roots, limited):
+        if not roots:
+            if limited and (self.labels >= LABEL_ENTRIES or self.sums >= SUM_ENTRIES):
+                self.drops += 1
+                return False
+            self.labels += 1
+            self.sums += 1
+            self.open_roots[id(hit)] = [hit, 1]
+        else:
+            self.sums -= len(roots) - 1
+        self.peak_labels = max(self.peak_labels, self.labels)
+        self.peak_sums = max(self.peak_sums, self.sums)
+        return True
+
+    def join(self, survivor, absorbed):
+        entry = self.open_roots.pop(id(absorbed))
+        self.open_roots[id(survivor)][1] += entry[1]
+
+    def close(self, last_group_of, group):
+        for key, (root, labels) in list(self.open_roots.items()):
+            if last_group_of[id(root)] <= group - 1:
+                del self.open_roots[key]
+                self.labels -= labels
+                self.sums -= 1
+
+
+# ----------------------------------------------------------------------------
+# Block model
+# ----------------------------------------------------------------------------
+
+class Block:
+    """Athyrium-CCT from its hit streams and APB actions to records and counters."""
+
+    def __init__(self, table_limits=True):
+        self.table_limits = table_limits
+        self.peak_labels = [0] * 4
+        self.peak_sums = [0] * 4
+        self.peak_pages = 0
+        self.reset_core()
+
+    # Reset and register actions
+
+    def reset_core(self):
+        self.present = None
+        self.closed_through = None
+        self.store = {}
+        self.chain_counts = {}
+        self.pages = 0
+        self.idle_limit = IDLE_LIMIT_RESET
+        self.counters = dict.fromkeys(("accepted", "parity", "late", "label", "clusters", "dispatched"), 0)
+        self.group = 0
+        self.previous_slice = None
+        self.previous_hits = []
+        self.labelers = [Labeler() for _ in range(4)]
+        self.open_clusters = {}
+        self.last_group = {}
+        self.records = []
+
+    def flush(self):
+        if self.present is not None:
+            self.close_through(self.present)
+
+    def idle_restart(self):
+        self.flush()
+        self.present = None
+        self.closed_through = None
+
+    def write_register(self, address, value):
+        if address == REG_CONTROL and value & 1:
+            self.flush()
+        elif address == REG_IDLE_LIMIT:
+            self.idle_limit = value & MASK32
+
+    def register(self, address):
+        """The value that a read of a register gives once the block is idle."""
+        values = {
+            REG_ID: ID_VALUE,
+            REG_MBIST_FAIL: 0,
+            REG_IDLE_LIMIT: self.idle_limit,
+            REG_HITS_ACCEPTED: self.counters["accepted"],
+            REG_PARITY_DROPS: self.counters["parity"],
+            REG_LATE_DROPS: self.counters["late"],
+            REG_LABEL_DROPS: self.counters["label"],
+            REG_CLUSTERS_OUT: self.counters["clusters"],
+            REG_FREE_PAGES: STORE_PAGES - self.pages,
+            REG_HITS_DISPATCHED: self.counters["dispatched"],
+        }
+        return values[address] & MASK32
+
+    # Intake
+
+    def hit(self, word):
+        """Intake of one hit word. Returns 'parity', 'late' or 'accepted'."""
+        if parity_of(word):
+            self.counters["parity"] += 1
+            return "parity"
+        hit = Hit(word)
+        if self.present is None:
+            self.present = hit.bucket
+            self.closed_through = (hit.bucket - 4) % (1 << BUCKET_BITS)
+        elif not is_later(hit.bucket, self.closed_through, BUCKET_BITS):
+            self.counters["late"] += 1
+            return "late"
+        self.counters["accepted"] += 1
+        self.store.setdefault(hit.bucket, []).append(hit)
+        chain = (hit.bucket, hit.slice & 3)
+        if self.chain_counts.get(chain, 0) % 8 == 0:
+            self.pages += 1
+        self.chain_counts[chain] = self.chain_counts.get(chain, 0) + 1
+        self.peak_pages = max(self.peak_pages, self.pages)
+        if is_later(hit.bucket, self.present, BUCKET_BITS):
+            self.present = hit.bucket
+            oldest_open = (self.present - 4) % (1 << BUCKET_BITS)
+            if is_later(oldest_open, self.closed_through, BUCKET_BITS):
+                self.close_through(oldest_open)
+        return "accepted"
+
+    def close_through(self, bucket):
+        self.closed_through = bucket
+        closing = [number for number in self.store if not is_later(number, bucket, BUCKET_BITS)]
+        closing.sort(key=lambda number: serial_difference(number, bucket, BUCKET_BITS))
+        for number in closing:
+            self.dispatch(number, self.store.pop(number))
+
+    # Dispatch and labeling
+
+    def dispatch(self, bucket, hits):
+        for part in range(4):
+            self.pages -= -(-self.chain_counts.pop((bucket, part), 0) // 8)
+            slice_number = (bucket << 2 | part) % (1 << SLICE_BITS)
+            members = [hit for hit in hits if hit.slice == slice_number]
+            self.label_slice(slice_number, members)
+            self.marker()
+
+    def label_slice(self, slice_number, hits):
+        self.group += 1
+        adjacent = self.previous_slice is not None and \
+            (slice_number - self.previous_slice) % (1 << SLICE_BITS) == 1
+        by_pixel = {}
+        if adjacent:
+            for old in self.previous_hits:
+                by_pixel.setdefault((old.row, old.column), []).append(old)
+        kept = []
+        for hit in hits:
+            self.counters["dispatched"] += 1
+            hit.group = self.group
+            linked = []
+            for row in (hit.row - 1, hit.row, hit.row + 1):
+                for column in (hit.column - 1, hit.column, hit.column + 1):
+                    linked += [old for old in by_pixel.get((row, column), ()) if is_linked(hit, old, adjacent)]
+            local_roots = []
+            for old in linked:
+                if old.quadrant == hit.quadrant:
+                    root = find(old, "local_parent")
+                    if all(root is not other for other in local_roots):
+                        local_roots.append(root)
+            labeler = self.labelers[hit.quadrant]
+            if not labeler.take(hit, local_roots, self.table_limits):
+                hit.dropped = True
+                self.counters["label"] += 1
+                continue
+            self.join_local(hit, local_roots)
+            self.join_global(hit, linked)
+            by_pixel.setdefault((hit.row, hit.column), []).append(hit)
+            kept.append(hit)
+        for quadrant in range(4):
+            self.peak_labels[quadrant] = max(self.peak_labels[quadrant], self.labelers[quadrant].peak_labels)
+            self.peak_sums[quadrant] = max(self.peak_sums[quadrant], self.labelers[quadrant].peak_sums)
+        self.previous_slice = slice_number
+        self.previous_hits = kept
+
+    def join_local(self, hit, roots):
+        labeler = self.labelers[hit.quadrant]
+        if not roots:
+            self.last_group[id(hit)] = hit.group
+            return
+        survivor = roots[0]
+        for root in roots[1:]:
+            root.local_parent = survivor
+            labeler.join(survivor, root)
+            self.last_group[id(survivor)] = max(self.last_group[id(survivor)], self.last_group.pop(id(root)))
+        hit.local_parent = survivor
+        self.last_group[id(survivor)] = hit.group
+
+    def join_global(self, hit, linked):
+        roots = []
+        for old in linked:
+            root = find(old, "global_parent")
+            if all(root is not other for other in roots):
+                roots.append(root)
+        if not roots:
+            self.open_clusters[id(hit)] = [hit, [hit], hit.group]
+            return
+        survivor = self.open_clusters[id(roots[0])]
+        for root in roots[1:]:
+            root.global_parent = roots[0]
+            absorbed = self.open_clusters.pop(id(root))
+            survivor[1] += absorbed[1]
+        hit.global_parent = roots[0]
+        survivor[1].append(hit)
+        survivor[2] = hit.group
+
+    def marker(self):
+        for labeler in self.labelers:
+            labeler.close(self.last_group, self.group)
+        for key, (root, members, last) in list(self.open_clusters.items()):
+            if last <= self.group - 1:
+                del self.open_clusters[key]
+                self.records.append(cluster_record(members))
+                self.counters["clusters"] += 1
+
+    def take_records(self):
+        records, self.records = self.records, []
+        return records
+
+
+# ----------------------------------------------------------------------------
+# Self-test
+# ----------------------------------------------------------------------------
+
+def fields(record):
+    return {
+        "start": record & 0x7FFFFFFF,
+        "duration": record >> 31 & 31,
+        "row": record >> 36 & 63,
+        "column": record >> 42 & 63,
+        "charge": record >> 48 & 2047,
+        "count": record >> 59 & 31,
+    }
+
+
+def self_test():
+    failures = []
+    checks = []
+
+    def expect(name, condition):
+        checks.append(name)
+        if not condition:
+            failures.append(name)
+
+    # Serial numbers
+    expect("serial later", is_later(5, 3, 27) and not is_later(3, 5, 27))
+    expect("serial wrap", is_later(1, (1 << 27) - 2, 27))
+    expect("serial half range", not is_later(1 << 26, 0, 27) and is_later((1 << 26) - 1, 0, 27))
+    expect("parity", parity_of(make_hit(3, 4, 12345, 77)) == 0 and parity_of(make_hit(3, 4, 1, 2, bad_parity=True)) == 1)
+
+    # Mirroring and conversion
+    hit = Hit(make_hit(16, 31, 0, 10))
+    expect("local coordinates", (hit.quadrant, hit.local_row, hit.local_column) == (3, 15, 0))
+
+    # R2: out-of-order hit inside a slice
+    block = Block()
+    base = 0x1000
+    for row, column, tick in ((5, 5, 0), (5, 5, 10), (5, 6, 1)):
+        block.hit(make_hit(row, column, base + tick, 100))
+    block.hit(make_hit(30, 30, base + 16 * 6, 1))
+    records = sorted(fields(record)["count"] for record in block.take_records())
+    expect("R2 two clusters", records == [1, 2])
+
+    # R4: two joins through one label
+    block = Block()
+    for column in (3, 5, 7):
+        block.hit(make_hit(5, column, base + 4, 50))
+    block.hit(make_hit(5, 4, base + 5, 50))
+    block.hit(make_hit(5, 6, base + 5, 50))
+    block.hit(make_hit(30, 30, base + 16 * 6, 1))
+    records = [fields(record) for record in block.take_records()]
+    expect("R4 one cluster", [record["count"] for record in records] == [5])
+    expect("R4 centroid", records and records[0]["row"] == 10 and records[0]["column"] == 10)
+
+    # Late rule: first hit, three buckets older, four buckets older
+    block = Block()
+    block.hit(make_hit(1, 1, 100 * 16, 1))
+    expect("three buckets older", block.hit(make_hit(1, 1, 97 * 16, 1)) == "accepted")
+    expect("four buckets older", block.hit(make_hit(1, 1, 96 * 16, 1)) == "late")
+    block.flush()
+    expect("late after flush", block.hit(make_hit(1, 1, 100 * 16 + 3, 1)) == "late")
+    expect("after flush", block.hit(make_hit(1, 1, 101 * 16, 1)) == "accepted")
+
+    # Timestamp wrap
+    block = Block()
+    top = (1 << TS_BITS) - 2
+    for offset in range(4):
+        block.hit(make_hit(2, 2, top + offset, 20))
+    block.hit(make_hit(20, 20, 16 * 8, 1))
+    records = [fields(record) for record in block.take_records()]
+    expect("wrap cluster", len(records) == 1 and records[0]["start"] == top and records[0]["duration"] == 3)
+    expect("wrap no drop", block.counters["late"] == 0)
+
+    # Quadrant boundary and corner, global centroid
+    block = Block()
+    for row, column in ((15, 15), (15, 16), (16, 15), (16, 16)):
+        block.hit(make_hit(row, column, base, 10))
+    block.hit(make_hit(1, 1, base + 16 * 6, 1))
+    records = [fields(record) for record in block.take_records()]
+    expect("corner cluster", len(records) == 1 and records[0]["count"] == 4 and records[0]["row"] == 31 and records[0]["column"] == 31)
+
+    # Saturation of the record fields and a zero charge
+    block = Block()
+    for index in range(40):
+        block.hit(make_hit(8, 8, base + index % 4, 200))
+    block.hit(make_hit(3, 3, base + 16, 0))
+    block.hit(make_hit(1, 30, base + 16 * 6, 1))
+    records = sorted((fields(record) for record in block.take_records()), key=lambda record: record["count"])
+    expect("saturation", len(records) == 2 and records[1]["count"] == 31 and records[1]["charge"] == 2047 and records[1]["row"] == 16)
+    expect("zero charge", len(records) == 2 and records[0]["row"] == 0 and records[0]["charge"] == 0)
+
+    # Abstract labeler: unordered track takes two labels, then one sum entry
+    block = Block()
+    for column in (0, 2, 4, 6, 1, 3, 5):
+        block.hit(make_hit(4, column, base, 5))
+    block.flush()
+    expect("unordered track labels", block.peak_labels[0] == 4 and block.peak_sums[0] == 4 and block.labelers[0].labels == 0)
+
+    return len(checks), failures
+
+
+def main():
+    count, failures = self_test()
+    for name in failures:
+        print(f"model self-test failed: {name}")
+    print(f"model self-test: {count - len(failures)} passed, {len(failures)} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
