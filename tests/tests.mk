@@ -1,0 +1,93 @@
+# ============================================================================
+# tests.mk : testbench build and the project's own simulation tests
+# ============================================================================
+
+TB_BUILD    := $(or $(BUILD),build)/tb
+SRAM_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+TB_THREADS  ?= 4
+
+TB_RTL      := rtl/cct_pkg.sv $(filter-out rtl/cct_pkg.sv,$(wildcard rtl/*.sv))
+TB_FILES    := tb/cct_tb_stream.sv tb/cct_tb_wave.sv tb/cct_tb_port_rules.sv tb/cct_tb.sv
+TB_MACROS   := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+# Runs of the testbench, one per line of the design description; commas
+# stand for spaces
+BENCH_RUNS  ?= +test=workload \
+               +test=mbist \
+               +test=random \
+               +test=directed \
+               +test=reset_core,+verilator+rand+reset+2,+verilator+seed+11 \
+               +test=reset_apb,+verilator+rand+reset+2,+verilator+seed+12 \
+               +test=reset_both,+verilator+rand+reset+2,+verilator+seed+13 \
+               +test=reset_cdc,+verilator+rand+reset+2,+verilator+seed+14 \
+               +test=backpressure \
+               +test=exhaust \
+               +test=boundary \
+               +test=idle
+
+comma := ,
+
+.PHONY: bench tests mbist_fault reset_x
+
+# ----------------------------------------------------------------------------
+# Kit models
+# ----------------------------------------------------------------------------
+
+# The kit's SRAM models print every access; the copies are quiet.
+$(TB_BUILD)/models/%.v: $(SRAM_MODELS)/%.v
+	@mkdir -p $(@D)
+	sed 's/parameter VERBOSE = 1\b/parameter VERBOSE = 0/' $< > $@
+
+TB_MODEL_FILES := $(TB_MACROS:%=$(TB_BUILD)/models/%.v)
+TB_CELL_FILES  := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v
+
+VERILATE = verilator --binary --timing --timescale 1ns/1ps -j $(TB_THREADS) \
+           -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY -Wno-MODDUP \
+           -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique
+
+# ----------------------------------------------------------------------------
+# Testbench
+# ----------------------------------------------------------------------------
+
+$(TB_BUILD)/obj/bench: $(TB_RTL) $(TB_FILES) $(TB_MODEL_FILES)
+	$(VERILATE) --top-module cct_tb -o bench --Mdir $(@D) $(TB_CELL_FILES) $(TB_MODEL_FILES) $(TB_RTL) $(TB_FILES) \
+	  > $(TB_BUILD)/build.log 2>&1 || { tail -20 $(TB_BUILD)/build.log; exit 1; }
+
+# Every run from the project's root, as the sign-off runs them; TEST=name
+# runs one
+bench: $(TB_BUILD)/obj/bench
+	@passed=0; failed=0; \
+	for run in $(if $(TEST),+test=$(TEST),$(BENCH_RUNS)); do \
+	  name=$${run%%,*}; name=$${name#+test=}; \
+	  timeout 300 $(TB_BUILD)/obj/bench $$(echo $$run | tr '$(comma)' ' ') +period_ns=9.615 > $(TB_BUILD)/$$name.log 2>&1 || true; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(TB_BUILD)/$$name.log | tail -1 || true); \
+	  seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $(TB_BUILD)/$$name.log || true); \
+	  grep '^FIGURE' $(TB_BUILD)/$$name.log || true; \
+	  if [ "$$verdict" = "BENCH PASS" ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); \
+	    grep -m 5 '^ERROR' $(TB_BUILD)/$$name.log || tail -3 $(TB_BUILD)/$$name.log; fi; \
+	  printf '%-14s %-11s %s s\n' $$name "$${verdict:-NO VERDICT}" "$${seconds:-?}"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Tests outside the testbench
+# ----------------------------------------------------------------------------
+
+tests: mbist_fault reset_x
+
+MBIST_FAULT_CASES ?= tests/mbist_fault/cases.txt
+
+mbist_fault: $(TB_MODEL_FILES)
+	BUILD_DIR=$(TB_BUILD)/mbist_fault CELL_FILES="$(TB_CELL_FILES)" \
+	SRAM_256="$(TB_BUILD)/models/sky130_sram_1kbyte_1rw1r_32x256_8.v" RTL_FILES="$(TB_RTL)" \
+	VERILATE="$(VERILATE)" \
+	  bash tests/mbist_fault/run.sh $(MBIST_FAULT_CASES)
+
+RESET_X_CASES ?= tests/reset_x/cases.txt
+
+reset_x: $(TB_MODEL_FILES)
+	BUILD_DIR=$(TB_BUILD)/reset_x CELL_FILES="$(TB_CELL_FILES)" MODEL_FILES="$(TB_MODEL_FILES)" \
+	RTL_FILES="$(TB_RTL)" \
+	  bash tools/sim/reset_x.sh $(RESET_X_CASES)
