@@ -14,8 +14,8 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # Clock tree
 # ----------------------------------------------------------------------------
 
-if {[file exists flow/$block/clock.tcl]} {
-    source flow/$block/clock.tcl
+if {[file exists flow/$block_name/clock.tcl]} {
+    source flow/$block_name/clock.tcl
 }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
 detailed_placement

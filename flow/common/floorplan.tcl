@@ -6,14 +6,14 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
 
 read_verilog [need_file $block_dir/synth.v]
-link_design $block
+link_design $block_name
 read_constraints
 
 # ----------------------------------------------------------------------------
 # Outline and pins
 # ----------------------------------------------------------------------------
 
-source flow/$block/floorplan.tcl
+source flow/$block_name/floorplan.tcl
 
 # ----------------------------------------------------------------------------
 # Taps

@@ -24,7 +24,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Grid
 # ----------------------------------------------------------------------------
 
-source flow/$block/pdn.tcl
+source flow/$block_name/pdn.tcl
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -14,6 +14,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 # free on each side through every legalization.
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
+if {[file exists flow/$block_name/place.tcl]} {
+    source flow/$block_name/place.tcl
+}
+
 # ----------------------------------------------------------------------------
 # First placement and scan chains
 # ----------------------------------------------------------------------------

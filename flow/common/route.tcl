@@ -17,6 +17,9 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # ----------------------------------------------------------------------------
 
 set_route_adjustments
+if {[file exists flow/$block_name/route.tcl]} {
+    source flow/$block_name/route.tcl
+}
 global_route -congestion_report_file $report_dir/route.congestion.rpt
 repair_antennas -iterations 5 -ratio_margin 30
 

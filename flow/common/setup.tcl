@@ -2,7 +2,7 @@
 # setup.tcl : kit, corners and block settings of every stage
 # ============================================================================
 
-set block      $::env(BLOCK)
+set block_name $::env(BLOCK)
 set stage      $::env(STAGE)
 set block_dir  $::env(BLOCK_DIR)
 set report_dir $block_dir/reports
@@ -34,8 +34,14 @@ set route_adjustment  {met1 0.60 met2 0.45 met3 0.20 met4 0.15 met5 0.15}
 set modes             {func shift}
 set scan_chains       0
 set scan_no_end       {*.stage1 *.stage1$*}
+set block_lefs        {}
 
-source flow/$block/setup.tcl
+# Liberty of the block's macros and partitions at one corner
+proc block_libs {corner} {
+    return {}
+}
+
+source flow/$block_name/setup.tcl
 
 # Stages behind the clock tree repair hold, so they load the fast corner
 # too. A stage that writes one view at a time names its own corner.
@@ -52,12 +58,20 @@ if {[info exists ::env(STAGE_CORNER)]} {
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
+foreach lef $block_lefs {
+    read_lef [need_file $lef]
+}
 
 if {[llength $corners] == 1} {
-    read_liberty [liberty_file [lindex $corners 0]]
+    set corner [lindex $corners 0]
+    foreach lib [list [liberty_file $corner] {*}[block_libs $corner]] {
+        read_liberty [need_file $lib]
+    }
 } else {
     define_corners {*}$corners
     foreach corner $corners {
-        read_liberty -corner $corner [liberty_file $corner]
+        foreach lib [list [liberty_file $corner] {*}[block_libs $corner]] {
+            read_liberty -corner $corner [need_file $lib]
+        }
     }
 }

@@ -12,7 +12,7 @@ proc liberty_file {corner} {
 
 proc need_file {path} {
     if {![file exists $path]} {
-        error "$path is missing; build the stage before $::stage first"
+        error "$path is missing"
     }
     return $path
 }
@@ -26,7 +26,7 @@ proc load_stage {previous} {
 }
 
 proc read_constraints {{mode func}} {
-    read_sdc [need_file constraints/$::block/$mode.sdc]
+    read_sdc [need_file constraints/$::block_name/$mode.sdc]
 }
 
 # The database is written last, so that a stage that stops early leaves no

@@ -10,7 +10,7 @@ load_stage $::env(ABSTRACT_FROM)
 
 # The port drivers are left out, since the view would count the driving
 # cell into every arc and the top times its own drivers.
-set functional [open [need_file constraints/$block/func.sdc]]
+set functional [open [need_file constraints/$block_name/func.sdc]]
 set view_sdc $block_dir/abstract/func_view.sdc
 set stripped [open $view_sdc w]
 foreach line [split [read $functional] "\n"] {
@@ -29,5 +29,5 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 estimate_parasitics -placement
 
 set corner [lindex $corners 0]
-write_timing_model -library_name ${block}_$corner -cell_name $block \
-    $block_dir/abstract/${block}_$corner.lib
+write_timing_model -library_name ${block_name}_$corner -cell_name $block_name \
+    $block_dir/abstract/${block_name}_$corner.lib

@@ -4,7 +4,7 @@
 
 BLOCKS += quad_labeler
 
-quad_labeler_RTL_READ      := rtl/cct_pkg.sv rtl/quad_labeler.sv
+quad_labeler_RTL_READ      := rtl/cct_pkg.sv $(wildcard rtl/quad_pkg.sv) rtl/quad_labeler.sv
 quad_labeler_RTL           := $(wildcard rtl/*.sv)
 quad_labeler_SDC           := constraints/quad_labeler/func.sdc constraints/quad_labeler/shift.sdc
 quad_labeler_ABSTRACT_FROM := place
