@@ -1,0 +1,445 @@
+// ============================================================================
+// cct_dispatch.sv : bucket reads, steering and slice markers
+// ============================================================================
+
+module cct_dispatch
+  import cct_pkg::*;
+#(
+  parameter int LANES = QUAD_LANES
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  func_enable,
+
+  // Bucket ring
+  input  logic [7:0]            slot_used,
+  input  logic [7:0]            slot_open,
+  input  logic [8*BUCKET_W-1:0] slot_tag,
+  input  logic [8*4-1:0]        slot_seq,
+  output logic                  bucket_done,
+  output logic [2:0]            done_slot,
+
+  // Store tables
+  output logic [2:0]            read_slot,
+  output logic [1:0]            read_slice,
+  input  logic                  read_chain_valid,
+  input  logic [7:0]            read_chain_head,
+  input  logic [7:0]            read_chain_tail,
+  output logic [7:0]            table_page,
+  input  logic [7:0]            table_next,
+  input  logic [7:0]            table_mask,
+  output logic                  free_valid,
+  output logic [7:0]            free_page,
+
+  // Memory port 1
+  output logic [3:0]            mem_csb1,
+  output logic [4*9-1:0]        mem_addr1,
+  input  logic [4*64-1:0]       mem_dout1,
+
+  // Quadrants
+  output logic [4*LANES-1:0]    lane_valid,
+  output logic [4*64*LANES-1:0] lane_data,
+  input  logic [3:0]            lane_ready,
+  output logic                  slice_valid,
+  input  logic [3:0]            slice_ready,
+  output logic [SLICE_W-1:0]    slice_number,
+  output logic [4*2-1:0]        slice_split,
+  output logic [3:0]            ev_dispatched
+);
+
+  localparam int         HIT_W  = HIT_ADC_LSB + 8;
+  localparam logic [5:0] SETTLE = 6'd63;
+
+  // ==========================================================================
+  // Slice epochs
+  // ==========================================================================
+
+  logic [2:0]         epoch;
+  logic [2:0]         epoch_now;
+  logic [SLICE_W-1:0] slice_table [4];
+
+  // The marker register shows that the last marker went out
+  assign epoch_now = epoch + 3'(slice_valid);
+
+  // ==========================================================================
+  // Walker: one page or empty slice per cycle, in bucket and slice order
+  // ==========================================================================
+
+  logic       walk_active;
+  logic [2:0] walk_slot;
+  logic [1:0] walk_slice;
+  logic       walk_in_chain;
+  logic [3:0] walk_seq;
+  logic [2:0] walk_epoch;
+
+  logic       item_valid;
+  logic [7:0] item_page;
+  logic [1:0] item_epoch;
+  logic       item_empty;
+  logic       item_bucket_last;
+  logic [2:0] item_slot;
+
+  logic [7:0] page_fifo_page        [4];
+  logic [7:0] page_fifo_mask        [4];
+  logic [1:0] page_fifo_epoch       [4];
+  logic       page_fifo_empty       [4];
+  logic       page_fifo_bucket_last [4];
+  logic [2:0] page_fifo_slot        [4];
+  logic [1:0] page_fifo_read;
+  logic [2:0] page_fifo_count;
+
+  logic [7:0] ready_slots;
+  logic [2:0] found_slot;
+  logic       room;
+  logic       epoch_room;
+  logic       emit;
+  logic [7:0] emit_page;
+  logic       emit_empty;
+  logic       emit_last;
+
+  assign read_slot  = walk_slot;
+  assign read_slice = walk_slice;
+  assign table_page = item_page;
+
+  // Next closed bucket
+  always_comb begin
+    found_slot = 3'd0;
+    for (int s = 0; s < 8; s++) begin
+      ready_slots[s] = slot_used[s] & ~slot_open[s] & (slot_seq[4*s +: 4] == walk_seq);
+      if (ready_slots[s]) begin
+        found_slot = 3'(s);
+      end
+    end
+  end
+
+  assign room       = (3'(page_fifo_count) + 3'(item_valid)) <= 3'd3;
+  assign epoch_room = 3'(walk_epoch - epoch_now) <= 3'd3;
+  assign emit       = func_enable & walk_active & room & (walk_in_chain | epoch_room);
+  assign emit_page  = walk_in_chain ? table_next : read_chain_head;
+  assign emit_empty = ~walk_in_chain & ~read_chain_valid;
+  assign emit_last  = emit_empty | (emit_page == read_chain_tail);
+
+  // When dispatch has caught up with the closed buckets, the next one waits
+  // SETTLE cycles.  The lanes then keep that much work in hand against the
+  // jitter of closing times, which would otherwise show as bubbles at full rate.
+  logic [5:0] settle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= SETTLE;
+    end else if (walk_active) begin
+      settle <= '0;
+    end else if (ready_slots == '0) begin
+      settle <= SETTLE;
+    end else if (settle != '0) begin
+      settle <= settle - 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_active   <= 1'b0;
+      walk_slot     <= '0;
+      walk_slice    <= '0;
+      walk_in_chain <= 1'b0;
+      walk_seq      <= '0;
+      walk_epoch    <= '0;
+      item_valid    <= 1'b0;
+    end else begin
+      item_valid <= emit;
+      if (~walk_active) begin
+        if (func_enable & (ready_slots != '0) & (settle == '0)) begin
+          walk_active <= 1'b1;
+          walk_slot   <= found_slot;
+          walk_slice  <= '0;
+          walk_seq    <= walk_seq + 4'd1;
+        end
+      end else if (emit) begin
+        if (emit_last) begin
+          walk_in_chain <= 1'b0;
+          walk_slice    <= walk_slice + 2'd1;
+          walk_epoch    <= walk_epoch + 3'd1;
+          if (walk_slice == 2'd3) begin
+            walk_active <= 1'b0;
+          end
+        end else begin
+          walk_in_chain <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      item_page        <= emit_page;
+      item_epoch       <= walk_epoch[1:0];
+      item_empty       <= emit_empty;
+      item_bucket_last <= emit_last & (walk_slice == 2'd3);
+      item_slot        <= walk_slot;
+    end
+    if (emit & ~walk_in_chain) begin
+      slice_table[walk_epoch[1:0]] <= {slot_tag[BUCKET_W*walk_slot +: BUCKET_W], walk_slice};
+    end
+  end
+
+  // ==========================================================================
+  // Page FIFO, with the slot mask looked up on entry
+  // ==========================================================================
+
+  logic [7:0] head_page;
+  logic [7:0] head_mask;
+  logic       head_empty;
+  logic       head_valid;
+  logic [1:0] word_used;
+  logic       word;
+  logic       last_word;
+  logic       issue_phase;
+  logic       credit;
+  logic       issue;
+  logic       pop;
+  logic [1:0] page_fifo_write;
+
+  assign head_valid = (page_fifo_count != '0);
+  assign head_page  = page_fifo_page[page_fifo_read];
+  assign head_mask  = page_fifo_mask[page_fifo_read];
+  assign head_empty = page_fifo_empty[page_fifo_read];
+  assign page_fifo_write = page_fifo_read + 2'(page_fifo_count);
+
+  always_ff @(posedge clk) begin
+    if (item_valid) begin
+      page_fifo_page[page_fifo_write]        <= item_page;
+      page_fifo_mask[page_fifo_write]        <= table_mask;
+      page_fifo_epoch[page_fifo_write]       <= item_epoch;
+      page_fifo_empty[page_fifo_write]       <= item_empty;
+      page_fifo_bucket_last[page_fifo_write] <= item_bucket_last;
+      page_fifo_slot[page_fifo_write]        <= item_slot;
+    end
+  end
+
+  // ==========================================================================
+  // Read issue: one word of all four banks per cycle
+  // ==========================================================================
+
+  logic       stage_valid [3];
+  logic [3:0] stage_slots [3];
+  logic [1:0] stage_epoch [3];
+  logic [2:0] return_count;
+  logic [1:0] return_read;
+  logic [2:0] in_flight;
+  logic       steer;
+
+  assign in_flight = 3'(stage_valid[0]) + 3'(stage_valid[1]) + 3'(stage_valid[2]);
+  assign credit    = (return_count + in_flight) <= 3'd3;
+  assign word_used = {head_mask[7:4] != '0, head_mask[3:0] != '0};
+  assign word      = ~(word_used[0] & ~issue_phase);
+  assign last_word = word | ~word_used[1];
+  assign issue     = func_enable & head_valid & ~head_empty & credit;
+  assign pop       = (func_enable & head_valid & head_empty) | (issue & last_word);
+
+  // A page returns to the free list once its last word is read
+  assign free_valid  = issue & last_word;
+  assign free_page   = head_page;
+  assign bucket_done = pop & page_fifo_bucket_last[page_fifo_read];
+  assign done_slot   = page_fifo_slot[page_fifo_read];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      page_fifo_read  <= '0;
+      page_fifo_count <= '0;
+      issue_phase     <= 1'b0;
+      mem_csb1        <= '1;
+      for (int k = 0; k < 3; k++) begin
+        stage_valid[k] <= 1'b0;
+      end
+    end else begin
+      page_fifo_read  <= page_fifo_read + 2'(pop);
+      page_fifo_count <= page_fifo_count + 3'(item_valid) - 3'(pop);
+      if (pop) begin
+        issue_phase <= 1'b0;
+      end else if (issue) begin
+        issue_phase <= 1'b1;
+      end
+      mem_csb1       <= issue ? ~head_mask[4*word +: 4] : 4'hf;
+      stage_valid[0] <= issue;
+      stage_valid[1] <= stage_valid[0];
+      stage_valid[2] <= stage_valid[1];
+    end
+  end
+
+  // Each macro gets its own address register at its port-1 corner
+  logic [8:0] read_address [4];
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      for (int b = 0; b < 4; b++) begin
+        read_address[b] <= {head_page, word};
+      end
+      stage_slots[0] <= head_mask[4*word +: 4];
+      stage_epoch[0] <= page_fifo_epoch[page_fifo_read];
+    end
+    stage_slots[1] <= stage_slots[0];
+    stage_epoch[1] <= stage_epoch[0];
+    stage_slots[2] <= stage_slots[1];
+    stage_epoch[2] <= stage_epoch[1];
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      mem_addr1[9*b +: 9] = read_address[b];
+    end
+  end
+
+  // ==========================================================================
+  // Return FIFO: read data registered at E3
+  // ==========================================================================
+
+  logic [HIT_W-1:0] return_hit   [4][4];
+  logic [3:0]       return_slots [4];
+  logic [1:0]       return_epoch [4];
+  logic [1:0]       return_write;
+
+  assign return_write = return_read + 2'(return_count);
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[2]) begin
+      for (int b = 0; b < 4; b++) begin
+        return_hit[return_write][b] <= mem_dout1[64*b +: HIT_W];
+      end
+      return_slots[return_write] <= stage_slots[2];
+      return_epoch[return_write] <= stage_epoch[2];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      return_read  <= '0;
+      return_count <= '0;
+    end else begin
+      return_read  <= return_read + 2'(steer);
+      return_count <= return_count + 3'(stage_valid[2]) - 3'(steer);
+    end
+  end
+
+  // ==========================================================================
+  // Steering into the quadrant queues
+  // ==========================================================================
+
+  logic [3:0]    select [4];
+  logic [3:0]    fits;
+  logic [3:0]    free_count [4];
+  logic [4*49-1:0] queue_word;
+  logic [HIT_W-1:0] hit;
+  logic [46:0]   lane;
+  logic [1:0]    quadrant;
+
+  // Lane word with mirrored local coordinates
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      select[q] = '0;
+    end
+    for (int j = 0; j < 4; j++) begin
+      hit      = return_hit[return_read][j];
+      quadrant = {hit[HIT_ROW_LSB+4], hit[HIT_COL_LSB+4]};
+      select[quadrant][j] = return_slots[return_read][j];
+      lane                         = '0;
+      lane[LANE_ROW_LSB +: 4]      = hit[HIT_ROW_LSB +: 4] ^ {4{hit[HIT_ROW_LSB+4]}};
+      lane[LANE_COL_LSB +: 4]      = hit[HIT_COL_LSB +: 4] ^ {4{hit[HIT_COL_LSB+4]}};
+      lane[LANE_TS_LSB +: TS_W]    = hit[HIT_TS_LSB +: TS_W];
+      lane[LANE_ADC_LSB +: 8]      = hit[HIT_ADC_LSB +: 8];
+      queue_word[49*j +: 49]       = {return_epoch[return_read], lane};
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      fits[q] = (4'(select[q][0]) + 4'(select[q][1]) + 4'(select[q][2]) + 4'(select[q][3])) <= free_count[q];
+    end
+  end
+
+  assign steer = func_enable & (return_count != '0) & (fits == 4'hf);
+
+  // ==========================================================================
+  // Slice markers
+  // ==========================================================================
+
+  logic       walked;
+  logic       pending;
+  logic [3:0] near_end;
+  logic [1:0] split [4];
+  logic       marker_due;
+  logic       all_slice_ready;
+
+  // The ending slice is complete once nothing of it is left before the queues
+  always_comb begin
+    pending = item_valid & (item_epoch == epoch_now[1:0]);
+    for (int i = 0; i < 4; i++) begin
+      if ((3'(i) < page_fifo_count) & (page_fifo_epoch[2'(page_fifo_read + 2'(i))] == epoch_now[1:0])) begin
+        pending = 1'b1;
+      end
+      if ((3'(i) < return_count) & (return_epoch[2'(return_read + 2'(i))] == epoch_now[1:0])) begin
+        pending = 1'b1;
+      end
+    end
+    for (int k = 0; k < 3; k++) begin
+      if (stage_valid[k] & (stage_epoch[k] == epoch_now[1:0])) begin
+        pending = 1'b1;
+      end
+    end
+  end
+
+  assign walked          = (walk_epoch != epoch_now);
+  assign marker_due      = func_enable & walked & ~pending & (near_end == 4'hf);
+  assign all_slice_ready = (slice_ready == 4'hf);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch       <= '0;
+      slice_valid <= 1'b0;
+    end else begin
+      epoch       <= epoch_now;
+      slice_valid <= marker_due & all_slice_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slice_number <= slice_table[epoch_now[1:0]];
+    for (int q = 0; q < 4; q++) begin
+      slice_split[2*q +: 2] <= split[q];
+    end
+  end
+
+  // ==========================================================================
+  // Quadrant queues
+  // ==========================================================================
+
+  for (genvar q = 0; q < 4; q++) begin : g_quad
+    cct_quad_queue #(
+      .LANES (LANES),
+      .DEPTH (8)
+    ) u_queue (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .enable          (func_enable),
+      .write_valid     (steer & (select[q] != '0)),
+      .write_select    (select[q]),
+      .write_data      (queue_word),
+      .free_count      (free_count[q]),
+      .epoch           (epoch_now[1:0]),
+      .marker_due      (marker_due),
+      .all_slice_ready (all_slice_ready),
+      .near_end        (near_end[q]),
+      .split           (split[q]),
+      .lane_ready      (lane_ready[q]),
+      .lane_valid      (lane_valid[LANES*q +: LANES]),
+      .lane_data       (lane_data[64*LANES*q +: 64*LANES])
+    );
+  end
+
+  always_comb begin
+    ev_dispatched = '0;
+    for (int k = 0; k < 4*LANES; k++) begin
+      ev_dispatched = ev_dispatched + 4'(lane_valid[k]);
+    end
+  end
+
+endmodule

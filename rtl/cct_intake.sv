@@ -1,0 +1,465 @@
+// ============================================================================
+// cct_intake.sv : hit ports, late rule and bucket ring
+// ============================================================================
+
+module cct_intake
+  import cct_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  func_enable,
+
+  // Hit streams
+  input  logic                  hit0_valid,
+  output logic                  hit0_ready,
+  input  logic [63:0]           hit0_data,
+  input  logic                  hit1_valid,
+  output logic                  hit1_ready,
+  input  logic [63:0]           hit1_data,
+
+  // Commands
+  input  logic                  flush_req,
+  input  logic [31:0]           idle_limit,
+
+  // Store requests
+  output logic                  head1_valid,
+  output logic [48:0]           head0_word,
+  output logic [48:0]           head1_word,
+  input  logic                  room0,
+  input  logic                  room1_after0,
+  input  logic                  room1_alone,
+  input  logic                  store_full,
+  output logic [1:0]            write,
+
+  // Bucket ring
+  output logic [7:0]            slot_used,
+  output logic [7:0]            slot_open,
+  output logic [8*BUCKET_W-1:0] slot_tag,
+  output logic [8*4-1:0]        slot_seq,
+  input  logic                  bucket_done,
+  input  logic [2:0]            done_slot,
+
+  // Status
+  output logic [1:0]            ev_accepted,
+  output logic [1:0]            ev_parity_drop,
+  output logic [1:0]            ev_late_drop,
+  output logic                  store_empty
+);
+
+  localparam int BUCKET_LSB = HIT_TS_LSB + 4;
+
+  function automatic logic later(input logic [BUCKET_W-1:0] diff);
+    return ~diff[BUCKET_W-1] & (diff != '0);
+  endfunction
+
+  function automatic logic [3:0] saturate8(input logic [BUCKET_W-1:0] diff);
+    return (diff[BUCKET_W-1:3] != '0) ? 4'd8 : {1'b0, diff[2:0]};
+  endfunction
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+
+  logic                present_valid;
+  logic [BUCKET_W-1:0] present;
+  logic [BUCKET_W-1:0] closed;
+  logic                flush_pending;
+  logic                restart_pending;
+  logic                hold;
+  logic                page_wait;
+  logic [31:0]         idle_count;
+  logic [3:0]          close_count;
+  logic [BUCKET_W-1:0] tag  [8];
+  logic [3:0]          seq  [8];
+
+  // ==========================================================================
+  // Skid buffers
+  // ==========================================================================
+
+  logic                port_enable;
+  logic [1:0]          consume;
+  logic [1:0]          head_valid;
+  logic [63:0]         head0_data;
+  logic [63:0]         head1_data;
+
+  assign port_enable = func_enable & ~hold & ~restart_pending;
+
+  cct_skid_buffer #(.WIDTH(64)) u_skid0 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (port_enable),
+    .in_valid  (hit0_valid),
+    .in_ready  (hit0_ready),
+    .in_data   (hit0_data),
+    .out_valid (head_valid[0]),
+    .out_ready (consume[0]),
+    .out_data  (head0_data)
+  );
+
+  cct_skid_buffer #(.WIDTH(64)) u_skid1 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (port_enable),
+    .in_valid  (hit1_valid),
+    .in_ready  (hit1_ready),
+    .in_data   (hit1_data),
+    .out_valid (head_valid[1]),
+    .out_ready (consume[1]),
+    .out_data  (head1_data)
+  );
+
+  // ==========================================================================
+  // Head fields
+  // ==========================================================================
+
+  assign head1_valid = head_valid[1];
+  assign head0_word  = head0_data[48:0];
+  assign head1_word  = head1_data[48:0];
+
+  logic [BUCKET_W-1:0] bucket0;
+  logic [BUCKET_W-1:0] bucket1;
+  logic [2:0]          slot0;
+  logic [2:0]          slot1;
+  logic                parity_error0;
+  logic                parity_error1;
+
+  assign bucket0       = head0_data[BUCKET_LSB +: BUCKET_W];
+  assign bucket1       = head1_data[BUCKET_LSB +: BUCKET_W];
+  assign slot0         = bucket0[2:0];
+  assign slot1         = bucket1[2:0];
+  assign parity_error0 = ^head0_data;
+  assign parity_error1 = ^head1_data;
+
+  // Differences against present, closed-through and each other
+  logic [BUCKET_W-1:0] diff0_present;
+  logic [BUCKET_W-1:0] diff0_present_m4;
+  logic [BUCKET_W-1:0] diff0_closed;
+  logic [BUCKET_W-1:0] diff0_closed_m4;
+  logic [BUCKET_W-1:0] diff1_present;
+  logic [BUCKET_W-1:0] diff1_present_m4;
+  logic [BUCKET_W-1:0] diff1_closed;
+  logic [BUCKET_W-1:0] diff1_closed_m4;
+  logic [BUCKET_W-1:0] diff10;
+  logic [BUCKET_W-1:0] diff10_p4;
+  logic [BUCKET_W-1:0] bucket0_m4;
+  logic [BUCKET_W-1:0] bucket1_m4;
+
+  assign diff0_present    = bucket0 - present;
+  assign diff0_present_m4 = bucket0 - present - BUCKET_W'(4);
+  assign diff0_closed     = bucket0 - closed;
+  assign diff0_closed_m4  = bucket0 - closed - BUCKET_W'(4);
+  assign diff1_present    = bucket1 - present;
+  assign diff1_present_m4 = bucket1 - present - BUCKET_W'(4);
+  assign diff1_closed     = bucket1 - closed;
+  assign diff1_closed_m4  = bucket1 - closed - BUCKET_W'(4);
+  assign diff10           = bucket1 - bucket0;
+  assign diff10_p4        = bucket1 - bucket0 + BUCKET_W'(4);
+  assign bucket0_m4       = bucket0 - BUCKET_W'(4);
+  assign bucket1_m4       = bucket1 - BUCKET_W'(4);
+
+  // ==========================================================================
+  // Cycle kind
+  // ==========================================================================
+
+  logic [7:0] closed_used;
+  logic [2:0] ring_distance [8];
+  logic [2:0] oldest_slot;
+  logic       force_close;
+  logic       judge;
+
+  assign closed_used = slot_used & ~slot_open;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      ring_distance[s] = 3'(s - closed[2:0]);
+    end
+  end
+
+  // Oldest open bucket
+  always_comb begin
+    oldest_slot = 3'd0;
+    for (int k = 7; k >= 1; k--) begin
+      if (slot_open[3'(closed[2:0] + k)]) begin
+        oldest_slot = 3'(closed[2:0] + k);
+      end
+    end
+  end
+
+  // A full store with nothing left to drain closes its oldest open bucket
+  assign force_close = func_enable & ~hold & ~restart_pending & page_wait & store_full &
+                       (closed_used == '0) & (slot_open != '0);
+  assign judge       = func_enable & ~hold & ~restart_pending & ~force_close;
+
+  // ==========================================================================
+  // Stream 0
+  // ==========================================================================
+
+  logic                judge0;
+  logic                first0;
+  logic                late0;
+  logic                newer0;
+  logic                update0;
+  logic                advance0;
+  logic [BUCKET_W-1:0] diff0_start;
+  logic [BUCKET_W-1:0] diff0_start_m4;
+  logic [BUCKET_W-1:0] closed_start;
+  logic [BUCKET_W-1:0] closed_after0;
+  logic                slot_free0;
+  logic                write0;
+  logic                parity_drop0;
+  logic                drop0;
+  logic                wait0;
+
+  assign closed_start   = flush_pending ? present : closed;
+  assign diff0_start    = flush_pending ? diff0_present : diff0_closed;
+  assign diff0_start_m4 = flush_pending ? diff0_present_m4 : diff0_closed_m4;
+
+  assign judge0     = judge & head_valid[0] & ~parity_error0;
+  assign first0     = judge0 & ~present_valid;
+  assign late0      = judge0 & present_valid & ~later(diff0_start);
+  assign newer0     = judge0 & present_valid & ~late0 & later(diff0_present);
+  assign update0    = first0 | newer0;
+  assign advance0   = first0 | (newer0 & later(diff0_start_m4));
+  assign closed_after0 = advance0 ? bucket0_m4 : closed_start;
+
+  assign slot_free0 = ~slot_used[slot0] | (tag[slot0] == bucket0);
+  assign write0     = judge0 & ~late0 & slot_free0 & room0;
+  assign drop0      = parity_drop0 | late0;
+  assign wait0      = judge0 & ~late0 & slot_free0 & ~room0;
+
+  // ==========================================================================
+  // Stream 1, after stream 0
+  // ==========================================================================
+
+  logic                judge1_try;
+  logic                judge1;
+  logic                valid_after0;
+  logic [BUCKET_W-1:0] diff1_new;
+  logic [BUCKET_W-1:0] diff1_start;
+  logic [BUCKET_W-1:0] diff1_start_m4;
+  logic                first1;
+  logic                late1;
+  logic                newer1;
+  logic                moves1;
+  logic                group0;
+  logic                stall1;
+  logic                update1;
+  logic                advance1;
+  logic                slot_free1;
+  logic                room1;
+  logic                write1;
+  logic                parity_drop1;
+  logic                drop1;
+  logic                wait1;
+
+  assign valid_after0   = present_valid | first0;
+  assign diff1_new      = update0 ? diff10 : diff1_present;
+  assign diff1_start    = advance0 ? diff10_p4 : (flush_pending ? diff1_present : diff1_closed);
+  assign diff1_start_m4 = advance0 ? diff10 : (flush_pending ? diff1_present_m4 : diff1_closed_m4);
+
+  assign judge1_try = judge & head_valid[1] & ~parity_error1;
+  assign first1     = judge1_try & ~valid_after0;
+  assign late1      = judge1_try & valid_after0 & ~later(diff1_start);
+  assign newer1     = judge1_try & valid_after0 & ~late1 & later(diff1_new);
+  assign moves1     = newer1 & later(diff1_start_m4);
+
+  // One group of buckets closes per cycle, so stream 1 waits when it would
+  // close a second one.  This needs two new present buckets in one cycle.
+  assign group0   = flush_pending | advance0;
+  assign stall1   = moves1 & group0;
+  assign judge1   = judge1_try & ~stall1;
+  assign update1  = judge1 & (first1 | newer1);
+  assign advance1 = judge1 & (first1 | moves1);
+
+  assign slot_free1 = (write0 & (slot1 == slot0)) ? (bucket1 == bucket0)
+                                                  : (~slot_used[slot1] | (tag[slot1] == bucket1));
+  assign room1  = write0 ? room1_after0 : room1_alone;
+  assign write1 = judge1 & ~late1 & slot_free1 & room1;
+  assign drop1  = parity_drop1 | (judge1 & late1);
+  assign wait1  = judge1 & ~late1 & slot_free1 & ~room1;
+
+  assign parity_drop0 = judge & head_valid[0] & parity_error0;
+  assign parity_drop1 = judge & head_valid[1] & parity_error1;
+  assign consume      = {write1 | drop1, write0 | drop0};
+  assign write   = {write1, write0};
+
+  // ==========================================================================
+  // Buckets that close
+  // ==========================================================================
+
+  logic [7:0] opened0;
+  logic [7:0] opened1;
+  logic [7:0] open_after0;
+  logic [7:0] closing;
+  logic [3:0] advance_size0;
+  logic [3:0] advance_size1;
+  logic       any_write;
+  logic       restart_now;
+
+  assign opened0     = (write0 & ~slot_used[slot0]) ? (8'd1 << slot0) : 8'd0;
+  assign opened1     = (write1 & ~slot_used[slot1] & ~opened0[slot1]) ? (8'd1 << slot1) : 8'd0;
+  assign open_after0 = slot_open | opened0;
+
+  assign advance_size0 = saturate8(diff0_start_m4);
+  assign advance_size1 = saturate8(diff1_start_m4);
+
+  always_comb begin
+    closing = '0;
+    for (int s = 0; s < 8; s++) begin
+      if (restart_pending) begin
+        closing[s] = slot_open[s];
+      end else if (force_close) begin
+        closing[s] = slot_open[s] & (3'(s) == oldest_slot);
+      end else if (judge & flush_pending) begin
+        closing[s] = slot_open[s];
+      end else if (advance0 & present_valid) begin
+        closing[s] = slot_open[s] & ({1'b0, ring_distance[s]} <= advance_size0);
+      end else if (advance1 & valid_after0) begin
+        closing[s] = open_after0[s] & ({1'b0, ring_distance[s]} <= advance_size1);
+      end
+    end
+  end
+
+  // Dispatch order: ring order from the old closed-through bucket
+  logic [3:0] closing_rank [8];
+  logic [3:0] closing_total;
+
+  always_comb begin
+    closing_total = '0;
+    for (int s = 0; s < 8; s++) begin
+      closing_rank[s] = '0;
+      for (int t = 0; t < 8; t++) begin
+        if (closing[t] & (ring_distance[t] < ring_distance[s])) begin
+          closing_rank[s] = closing_rank[s] + 4'd1;
+        end
+      end
+      closing_total = closing_total + 4'(closing[s]);
+    end
+  end
+
+  // ==========================================================================
+  // Present and closed-through
+  // ==========================================================================
+
+  assign any_write   = write0 | write1;
+  assign restart_now = present_valid & ~hold & ~restart_pending & (idle_limit != '0) &
+                       ~any_write & (idle_count >= idle_limit - 32'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      present_valid   <= 1'b0;
+      present         <= '0;
+      closed          <= '0;
+      flush_pending   <= 1'b0;
+      restart_pending <= 1'b0;
+      hold            <= 1'b0;
+      page_wait       <= 1'b0;
+      idle_count      <= '0;
+    end else begin
+      page_wait <= wait0 | wait1;
+
+      if (restart_pending) begin
+        closed          <= present;
+        hold            <= 1'b1;
+        restart_pending <= 1'b0;
+        flush_pending   <= 1'b0;
+      end else if (hold) begin
+        flush_pending <= 1'b0;
+        if (slot_used == '0) begin
+          present_valid <= 1'b0;
+          hold          <= 1'b0;
+        end
+      end else if (force_close) begin
+        closed          <= tag[oldest_slot];
+        restart_pending <= restart_now;
+      end else if (judge) begin
+        if (update1) begin
+          present <= bucket1;
+        end else if (update0) begin
+          present <= bucket0;
+        end
+        if (advance1) begin
+          closed <= bucket1_m4;
+        end else begin
+          closed <= closed_after0;
+        end
+        if (update0 | update1) begin
+          present_valid <= 1'b1;
+        end
+        flush_pending   <= 1'b0;
+        restart_pending <= restart_now;
+      end else begin
+        restart_pending <= restart_now;
+      end
+
+      if (flush_req) begin
+        flush_pending <= 1'b1;
+      end
+
+      if (any_write | ~present_valid | hold) begin
+        idle_count <= '0;
+      end else begin
+        idle_count <= idle_count + 32'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Bucket ring
+  // ==========================================================================
+
+  logic [7:0] done_mask;
+
+  assign done_mask = bucket_done ? (8'd1 << done_slot) : 8'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_used   <= '0;
+      slot_open   <= '0;
+      close_count <= '0;
+    end else begin
+      slot_used   <= (slot_used | opened0 | opened1) & ~done_mask;
+      slot_open   <= (slot_open | opened0 | opened1) & ~closing;
+      close_count <= close_count + closing_total;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
+      if (opened0[s]) begin
+        tag[s] <= bucket0;
+      end else if (opened1[s]) begin
+        tag[s] <= bucket1;
+      end
+      if (closing[s]) begin
+        seq[s] <= close_count + closing_rank[s];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      slot_tag[BUCKET_W*s +: BUCKET_W] = tag[s];
+      slot_seq[4*s +: 4]               = seq[s];
+    end
+  end
+
+  // ==========================================================================
+  // Events
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_accepted    <= '0;
+      ev_parity_drop <= '0;
+      ev_late_drop   <= '0;
+    end else begin
+      ev_accepted    <= 2'(write0) + 2'(write1);
+      ev_parity_drop <= 2'(parity_drop0) + 2'(parity_drop1);
+      ev_late_drop   <= 2'(late0) + 2'(judge1 & late1);
+    end
+  end
+
+  assign store_empty = (slot_used == '0);
+
+endmodule
