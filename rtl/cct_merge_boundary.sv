@@ -68,6 +68,8 @@ module cct_merge_boundary
   logic [1:0]               is_join;
   logic [1:0][LABEL_W-1:0]  label;
   logic [1:0][4:0]          position;
+  logic [1:0]               known;
+  logic [1:0][4:0]          pixel;
   logic [1:0][1:0]          tick;
   logic [1:0]               adjacent;
   logic [1:0][4:0]          slot_valid;
@@ -79,19 +81,24 @@ module cct_merge_boundary
     assign is_join[r]     = stage_valid[r] && stage_record[r][15:14] == EQUIV_TYPE_JOIN;
     assign label[r]       = stage_record[r][13:8];
     assign position[r]    = stage_record[r][7:3];
+
+    // Position 31 is not a pixel. Such a record writes nothing and links
+    // nowhere, and its reads are kept inside the map.
+    assign known[r]       = position[r] != 5'd31;
+    assign pixel[r]       = known[r] ? position[r] : 5'd0;
     assign tick[r]        = stage_record[r][2:1];
     assign adjacent[r]    = stage_record[r][0];
 
     // Slots 0 and 2 run along the edge, slots 3 and 4 serve the corner only.
-    assign slot_valid[r][0] = position[r] != 5'd0 && position[r] != 5'd16 && position[r] != 5'd31;
-    assign slot_valid[r][1] = position[r] != 5'd31;
-    assign slot_valid[r][2] = position[r] != 5'd31;
+    assign slot_valid[r][0] = known[r] && position[r] != 5'd0 && position[r] != 5'd16;
+    assign slot_valid[r][1] = known[r];
+    assign slot_valid[r][2] = known[r];
     assign slot_valid[r][3] = position[r] == 5'd15;
     assign slot_valid[r][4] = position[r] == 5'd15;
 
     cct_merge_slots u_slots (
       .quadrant      (stage_quadrant[r]),
-      .position      (position[r]),
+      .position      (pixel[r]),
       .slot_quadrant (slot_quadrant[r]),
       .slot_position (slot_position[r])
     );
@@ -108,7 +115,6 @@ module cct_merge_boundary
   logic [1:0]       own_valid;
   logic [1:0][1:0]  own_tick;
   logic [1:0][1:0]  new_tick;
-  logic [1:0]       known;
   logic             same_pixel;
 
   assign same_pixel = is_boundary[0]
@@ -117,8 +123,6 @@ module cct_merge_boundary
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
-      known[r] = position[r] != 5'd31;
-
       for (int s = 0; s < 5; s++) begin
         logic [1:0] target_quadrant;
         logic [4:0] target_position;
@@ -145,14 +149,14 @@ module cct_merge_boundary
   end
 
   always_comb begin
-    own_valid[0] = known[0] && map_valid[bank][stage_quadrant[0]][position[0]];
-    own_tick[0]  = map_tick[bank][stage_quadrant[0]][position[0]];
+    own_valid[0] = known[0] && map_valid[bank][stage_quadrant[0]][pixel[0]];
+    own_tick[0]  = map_tick[bank][stage_quadrant[0]][pixel[0]];
 
     // Keep the latest tick of the slice at the pixel.
     new_tick[0]  = (own_valid[0] && own_tick[0] > tick[0]) ? own_tick[0] : tick[0];
 
-    own_valid[1] = known[1] && map_valid[bank][stage_quadrant[1]][position[1]];
-    own_tick[1]  = map_tick[bank][stage_quadrant[1]][position[1]];
+    own_valid[1] = known[1] && map_valid[bank][stage_quadrant[1]][pixel[1]];
+    own_tick[1]  = map_tick[bank][stage_quadrant[1]][pixel[1]];
     if (same_pixel) begin
       own_valid[1] = 1'b1;
       own_tick[1]  = new_tick[0];
@@ -199,7 +203,7 @@ module cct_merge_boundary
     end else begin
       for (int r = 0; r < 2; r++) begin
         if (is_boundary[r] && known[r]) begin
-          map_valid[bank][stage_quadrant[r]][position[r]] <= 1'b1;
+          map_valid[bank][stage_quadrant[r]][pixel[r]] <= 1'b1;
         end
       end
     end
@@ -210,8 +214,8 @@ module cct_merge_boundary
   always_ff @(posedge clk) begin
     for (int r = 0; r < 2; r++) begin
       if (is_boundary[r] && known[r]) begin
-        map_label[bank][stage_quadrant[r]][position[r]] <= label[r];
-        map_tick[bank][stage_quadrant[r]][position[r]]  <= new_tick[r];
+        map_label[bank][stage_quadrant[r]][pixel[r]] <= label[r];
+        map_tick[bank][stage_quadrant[r]][pixel[r]]  <= new_tick[r];
       end
     end
 

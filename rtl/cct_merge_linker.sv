@@ -87,6 +87,8 @@ module cct_merge_linker
   logic             fire;
   logic [4:0][1:0]  slot_quadrant;
   logic [4:0][4:0]  slot_position;
+  logic [1:0]       target_quadrant;
+  logic [4:0]       target_position;
 
   assign head          = entry[read_pointer];
   assign head_join     = head[24];
@@ -112,6 +114,15 @@ module cct_merge_linker
     chosen      = 10'd1 << chosen_index;
     chosen_slot = (chosen_index >= 4'd5) ? 3'(chosen_index - 4'd5) : chosen_index[2:0];
     last        = head_join || (remaining & ~chosen) == '0;
+
+    target_quadrant = slot_quadrant[0];
+    target_position = slot_position[0];
+    for (int s = 1; s < 5; s++) begin
+      if (chosen_slot == 3'(s)) begin
+        target_quadrant = slot_quadrant[s];
+        target_position = slot_position[s];
+      end
+    end
   end
 
   assign fire   = !hold && !blocked && count != '0;
@@ -153,8 +164,8 @@ module cct_merge_linker
       pair_first           <= head_first;
       pair_second          <= head_second;
       pair_previous        <= chosen_index >= 4'd5;
-      pair_target_quadrant <= slot_quadrant[chosen_slot];
-      pair_target_position <= slot_position[chosen_slot];
+      pair_target_quadrant <= target_quadrant;
+      pair_target_position <= target_position;
     end
   end
 

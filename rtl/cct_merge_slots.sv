@@ -20,9 +20,9 @@ module cct_merge_slots (
     corner = position == 5'd15;
     across = (position <= 5'd15) ? (quadrant ^ 2'd2) : (quadrant ^ 2'd1);
 
-    // Previous pixel along the edge
+    // Previous pixel along the edge, absent at positions 0 and 16
     slot_quadrant[0] = across;
-    slot_position[0] = position - 5'd1;
+    slot_position[0] = (position == 5'd0) ? 5'd0 : position - 5'd1;
 
     // Pixel straight across
     slot_quadrant[1] = across;
