@@ -1,0 +1,231 @@
+# ============================================================================
+# floorplan.tcl : cct_top outline, macros, bands and pins
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+    expr {double($value) / $::dbu}
+}
+
+proc snap {value grid} {
+    expr {round(floor($value / $grid + 1e-6)) * $grid}
+}
+
+proc insts_of {master_pattern name_pattern} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {![string match $master_pattern [[$inst getMaster] getName]]} continue
+        if {![regexp $name_pattern [$inst getName]]} continue
+        lappend found $inst
+    }
+    return $found
+}
+
+# ----------------------------------------------------------------------------
+# Macros and partitions
+# ----------------------------------------------------------------------------
+
+set store_srams [insts_of $store_sram {^u_collar_bank[0-3]_(lo|hi)\.}]
+set queue_srams [insts_of $queue_sram {^u_collar_queue_(lo|hi)\.}]
+set partitions  [insts_of quad_labeler {^u_quad[0-3]$}]
+
+if {[llength $store_srams] != 8 || [llength $queue_srams] != 2 || [llength $partitions] != 4} {
+    error "expected 8 store SRAMs, 2 queue SRAMs and 4 partitions, found\
+           [llength $store_srams], [llength $queue_srams] and [llength $partitions]"
+}
+
+set store_w [microns [[[lindex $store_srams 0] getMaster] getWidth]]
+set store_h [microns [[[lindex $store_srams 0] getMaster] getHeight]]
+set queue_w [microns [[[lindex $queue_srams 0] getMaster] getWidth]]
+set queue_h [microns [[[lindex $queue_srams 0] getMaster] getHeight]]
+set quad_w  [microns [[[lindex $partitions 0] getMaster] getWidth]]
+set quad_h  [microns [[[lindex $partitions 0] getMaster] getHeight]]
+
+# Cell area as it will be after the scan swap
+set logic_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+        set master $twin
+    }
+    set logic_area [expr {$logic_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+set core_h [expr {$south_band + 2 * $quad_h + $quad_channel + $north_band \
+                  + $queue_south + $queue_h + $queue_north}]
+set core_h [expr {max($core_h, 4 * $store_h + 8 * $store_edge_min)}]
+set core_h [snap [expr {$core_h + $row_h - 1e-6}] $row_h]
+
+# Every column but the spine has a fixed width, so the spine takes the area
+# that the utilization target leaves over from the others.
+set store_row_w  [expr {2 * $store_w + $store_gap}]
+set quad_block_w [expr {2 * $quad_w + $quad_channel}]
+set fixed_w      [expr {$west_w + $store_row_w + $quad_block_w + $east_w}]
+
+proc halo_area {w h count} {
+    expr {$count * ($w + 2 * $::macro_halo) * ($h + 2 * $::macro_halo)}
+}
+set closed [expr {[halo_area $store_w $store_h 8] + [halo_area $queue_w $queue_h 2] \
+                  + [halo_area $quad_w $quad_h 4] \
+                  + $quad_block_w * ($south_band + $north_band + $quad_channel) \
+                  + $quad_channel * 2 * $quad_h}]
+set fixed_free [expr {$fixed_w * $core_h - $closed}]
+set spine_w    [expr {($logic_area / $top_utilization - $fixed_free) / $core_h}]
+set spine_w    [snap [expr {max($spine_w, $spine_min_w)}] $site_w]
+set core_w     [snap [expr {$fixed_w + $spine_w + $site_w - 1e-6}] $site_w]
+
+set die_w [expr {$core_w + 2 * $margin_x}]
+set die_h [expr {$core_h + 2 * $margin_y}]
+
+initialize_floorplan -site $site \
+    -die_area  [list 0 0 $die_w $die_h] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_w}] [expr {$margin_y + $core_h}]]
+source $::env(PLATFORM_DIR)/make_tracks.tcl
+
+puts [format "floorplan: cell area %.0f um2 as scan flops, spine %.2f um, core %.2f x %.2f um, die %.2f x %.2f um (%.3f mm2)" \
+    $logic_area $spine_w $core_w $core_h $die_w $die_h [expr {$die_w * $die_h / 1e6}]]
+
+# Column and row edges. Partition origins sit on the met4 pitch and the row
+# grid, so that their pins stay on the top's tracks in both orientations.
+set track_w      [expr {2 * $site_w}]
+set core_x0      $margin_x
+set core_y0      $margin_y
+set store_x0     [snap [expr {$core_x0 + $west_w}] $site_w]
+set spine_x0     [snap [expr {$store_x0 + $store_row_w}] $site_w]
+set quad_west_x  [snap [expr {$spine_x0 + $spine_w}] $track_w]
+set quad_east_x  [snap [expr {$quad_west_x + $quad_w + $quad_channel}] $track_w]
+set quad_x1      [expr {$quad_east_x + $quad_w}]
+set quad_south_y [expr {$core_y0 + [snap $south_band $row_h]}]
+set quad_north_y [expr {$core_y0 + [snap [expr {$quad_south_y - $core_y0 + $quad_h + $quad_channel}] $row_h]}]
+set north_band_y [expr {$quad_north_y + $quad_h}]
+set queue_y      [expr {$north_band_y + $north_band + $queue_south}]
+
+# ----------------------------------------------------------------------------
+# Macro placement
+# ----------------------------------------------------------------------------
+
+# SRAM top edges sit 0.8 um above a multiple of 6.9 um. Other offsets left
+# the pins off the routing grid and overflowed there.
+proc sram_y {bottom height} {
+    set top [expr {floor(($bottom + $height - 0.8) / 6.9) * 6.9 + 0.8}]
+    expr {round(($top - $height) * 1000) / 1000.0}
+}
+
+proc place_firm {inst x y orient args} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient {*}$args
+    $inst setPlacementStatus FIRM
+}
+
+# Store rows alternate R0 and MX, so that each inner channel faces either two
+# port-0 edges (write data, dout0 capture) or two port-1 edges (dout1
+# capture). The port-1 corners all face the spine.
+set store_edge [expr {($core_h - 4 * $store_h) / 8.0}]
+foreach inst $store_srams {
+    regexp {^u_collar_bank([0-3])_(lo|hi)\.} [$inst getName] -> bank half
+    set bottom [expr {$core_y0 + $store_edge + $bank * ($store_h + 2 * $store_edge)}]
+    set x      [expr {$half eq "lo" ? $store_x0 : $store_x0 + $store_w + $store_gap}]
+    set orient [expr {$bank % 2 ? "MX" : "R0"}]
+    place_firm $inst [snap $x $site_w] [sram_y $bottom $store_h] $orient -exact
+}
+
+# The output queue sits at the east end of the output corner with port 1 on
+# the north edge, where the cluster port leaves.
+foreach inst $queue_srams {
+    regexp {^u_collar_queue_(lo|hi)\.} [$inst getName] -> half
+    set x [expr {$quad_x1 - $queue_w - ($half eq "lo" ? $queue_w + $queue_gap : 0)}]
+    place_firm $inst [snap $x $site_w] [sram_y $queue_y $queue_h] R0 -exact
+}
+
+# The south pair of partitions is mirrored, so that every pin edge faces a
+# band.
+foreach inst $partitions {
+    regexp {^u_quad([0-3])$} [$inst getName] -> quad
+    set x      [expr {$quad % 2 ? $quad_east_x : $quad_west_x}]
+    set y      [expr {$quad < 2 ? $quad_south_y : $quad_north_y}]
+    set orient [expr {$quad < 2 ? "MX" : "R0"}]
+    place_firm $inst $x $y $orient -exact
+}
+
+# ----------------------------------------------------------------------------
+# Rows, halos and keep-outs
+# ----------------------------------------------------------------------------
+
+proc to_dbu {box} {
+    lmap value $box { expr {round($value * $::dbu)} }
+}
+
+proc cut_rows_under {box} {
+    lassign [to_dbu $box] x0 y0 x1 y1
+    foreach row [$::block getRows] {
+        set bounds [$row getBBox]
+        if {[$bounds yMin] >= $y1 || [$bounds yMax] <= $y0} continue
+        if {[$bounds xMin] >= $x1 || [$bounds xMax] <= $x0} continue
+        set site   [$row getSite]
+        set pitch  [$site getWidth]
+        set name   [$row getName]
+        set orient [$row getOrient]
+        set row_x0 [$bounds xMin]
+        set row_x1 [$bounds xMax]
+        set row_y  [$bounds yMin]
+        odb::dbRow_destroy $row
+        set west_sites [expr {($x0 - $row_x0) / $pitch}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $::block ${name}_w $site $row_x0 $row_y $orient HORIZONTAL $west_sites $pitch
+        }
+        set east_x0    [expr {$row_x0 + (($x1 - $row_x0 + $pitch - 1) / $pitch) * $pitch}]
+        set east_sites [expr {($row_x1 - $east_x0) / $pitch}]
+        if {$east_sites > 0} {
+            odb::dbRow_create $::block ${name}_e $site $east_x0 $row_y $orient HORIZONTAL $east_sites $pitch
+        }
+    }
+}
+
+foreach inst [concat $store_srams $queue_srams $partitions] {
+    set box [$inst getBBox]
+    cut_rows_under [list [expr {[microns [$box xMin]] - $macro_halo}] [expr {[microns [$box yMin]] - $macro_halo}] \
+                         [expr {[microns [$box xMax]] + $macro_halo}] [expr {[microns [$box yMax]] + $macro_halo}]]
+}
+
+# The bands and the channels between partitions carry only wires. They get
+# no rows and a hard blockage, which also takes them out of the utilization.
+set keepouts [list \
+    [list $quad_west_x $core_y0 $quad_x1 $quad_south_y] \
+    [list $quad_west_x $north_band_y $quad_x1 [expr {$north_band_y + $north_band}]] \
+    [list $quad_west_x [expr {$quad_south_y + $quad_h}] $quad_x1 $quad_north_y] \
+    [list [expr {$quad_west_x + $quad_w}] $quad_south_y $quad_east_x $north_band_y]]
+
+foreach box $keepouts {
+    cut_rows_under $box
+    odb::dbBlockage_create $block {*}[to_dbu $box]
+}
+
+# ----------------------------------------------------------------------------
+# Pins by edge
+# ----------------------------------------------------------------------------
+
+# Hit streams and the waveform bus enter on the west edge in three stretches,
+# and the waveform bus leaves the east edge level with its entry. The cluster
+# port leaves the north edge above the output queue, and every APB, test,
+# clock and reset pin sits on the south edge below the spine and store.
+set third   [expr {$die_h / 3.0}]
+set west_y0 [expr {$margin_y + $pin_corner}]
+set west_y1 [expr {$die_h - $margin_y - $pin_corner}]
+
+set_io_pin_constraint -pin_names [get_ports {hit0_*}]    -region left:$west_y0-[expr {$third - 10}]
+set_io_pin_constraint -pin_names [get_ports {wave_in_*}] -region left:[expr {$third + 10}]-[expr {2 * $third - 10}]
+set_io_pin_constraint -pin_names [get_ports {hit1_*}]    -region left:[expr {2 * $third + 10}]-$west_y1
+set_io_pin_constraint -pin_names [get_ports {wave_out_*}] -region right:[expr {$third + 10}]-[expr {2 * $third - 10}]
+set_io_pin_constraint -pin_names [get_ports {cluster_*}] \
+    -region top:[expr {$quad_x1 - 2 * $queue_w - $queue_gap}]-$quad_x1
+set_io_pin_constraint -pin_names [get_ports {clk_core rst_core_n pclk presetn apb_* test_mode scan_en scan_in* scan_out* mbist_*}] \
+    -region bottom:[expr {$store_x0 + $store_w}]-[expr {$quad_west_x - $pin_corner}]
+
+place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance $pin_corner

@@ -1,0 +1,46 @@
+# ============================================================================
+# checks.mk : floorplan and scan check of each placed level
+# ============================================================================
+
+# The report is written only when every item passes, so make reruns a
+# failed check. A level names the LEFs of its blocks in <block>_CHECK_LEFS
+# and the chain lengths of other levels in <block>_CHECK_WITH.
+$(BUILD)/%/reports/floorplan_check.rpt: $(BUILD)/%/place.def flow/checks/floorplan_check.tcl \
+                                        flow/%/setup.tcl signoff/%.limits.toml
+	$(call need_tools,openroad)
+	@mkdir -p $(@D)
+	CHECK_BLOCK=$* CHECK_DEF=$< CHECK_LEFS="$($*_CHECK_LEFS)" CHECK_CHAINS=$(@D)/chains.txt \
+	CHECK_CHAINS_WITH="$($*_CHECK_WITH)" \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/checks/floorplan_check.tcl \
+	  2>&1 | tee $@.part | grep -E '^(PASS|FAIL) |floorplan check'
+	mv $@.part $@
+
+.PHONY: cct_top-check quad_labeler-check cct_top-check-case
+cct_top-check:      $(BUILD)/cct_top/reports/floorplan_check.rpt
+quad_labeler-check: $(BUILD)/quad_labeler/reports/floorplan_check.rpt
+
+# ----------------------------------------------------------------------------
+# Failing case
+# ----------------------------------------------------------------------------
+
+# The case puts four faults into a copy of the placed top, and the check must
+# fail on each of them.
+CHECK_CASE_DIR := $(BUILD)/cct_top/check_case
+
+cct_top-check-case: $(BUILD)/cct_top/place.def tests/cases/floorplan_faults.tcl \
+                    flow/checks/floorplan_check.tcl $(cct_top_CHECK_LEFS)
+	$(call need_tools,openroad)
+	@mkdir -p $(CHECK_CASE_DIR)
+	CASE_DEF_IN=$< CASE_DEF_OUT=$(CHECK_CASE_DIR)/place.def CHECK_LEFS="$(cct_top_CHECK_LEFS)" \
+	  openroad -exit -no_init -no_splash tests/cases/floorplan_faults.tcl > $(CHECK_CASE_DIR)/faults.log 2>&1
+	if CHECK_BLOCK=cct_top CHECK_DEF=$(CHECK_CASE_DIR)/place.def CHECK_LEFS="$(cct_top_CHECK_LEFS)" \
+	   CHECK_CHAINS=$(CHECK_CASE_DIR)/chains.txt CHECK_CHAINS_WITH= \
+	   openroad -exit -no_init -no_splash -threads $(THREADS) flow/checks/floorplan_check.tcl \
+	   > $(CHECK_CASE_DIR)/check.log 2>&1; then \
+	  echo "error: the check passed a layout with four faults" >&2; exit 1; \
+	fi
+	for item in capture_rows keepouts macros pin_sides; do \
+	  grep -q "^FAIL  $$item " $(CHECK_CASE_DIR)/check.log || \
+	    { echo "error: the check missed the fault in $$item" >&2; exit 1; }; \
+	done
+	grep -E '^(PASS|FAIL) ' $(CHECK_CASE_DIR)/check.log
