@@ -363,6 +363,8 @@ Offset  Name             Access  Reset           Contents
 0x03C   CYCLE_SNAPSHOT   RO      0               ``clk_core`` cycles since the
                                                  core reset, taken in the cycle
                                                  that HITS_DISPATCHED was read
+0x040   MERGE_SPLITS     RO      0               boundary links not made for
+                                                 want of a merge identifier
 ======  ===============  ======  ==============  ==============================
 
 Counters are 32 bits, wrap, and are cleared only by the core reset. A write of

@@ -267,10 +267,20 @@ label's cluster with the record's.
 
 Merge gives joined clusters its own identifiers. A table maps each quadrant
 and label to an identifier while that label is open. The identifier table has
-32 entries, each with a parent identifier, a count of open local roots, and
-the sums in global coordinates. A local join record moves the absorbed
-label's mapping to its surviving label. Joining two identifiers adds their
-open counts and sums.
+16 entries, each with a parent identifier, a count of open local roots, and
+the sums in global coordinates. The sums are updated by one read-modify-write
+in each cycle, which serves both the fold of a fragment and the join of two
+identifiers. A local join record renames the absorbed label to the surviving
+one in the boundary map and moves its mapping. Joining two identifiers adds
+their open counts and sums.
+
+A link that needs a new identifier when none is free is not made. The
+clusters on either side then leave as separate records, and MERGE_SPLITS
+counts the link. Merge never waits on a full identifier table, because the
+identifiers are freed only by fragments that may themselves wait behind the
+link. Sixteen identifiers hold the clusters that cross a boundary in two
+slices at the full rate spread over all quadrants, with a margin of about
+three.
 
 Merge takes fragments closed at marker m only after it has taken the
 slice-done records of m from the equivalence streams of all four quadrants.
@@ -281,9 +291,10 @@ the count reaches zero, the identifier's record goes to the output and the
 identifier is freed. Merge takes up to two boundary records in a cycle when
 neither links across the boundary, and one when either does.
 
-Conversion to global coordinates uses the quadrant's mirroring. For a
-mirrored axis, the global sum is 31 x charge minus the local sum, and
-otherwise it is the local sum, plus 16 x charge for the north or east half.
+Conversion to global coordinates uses the quadrant's mirroring. The north
+and east halves are mirrored, so for the row sum of a north quadrant and the
+column sum of an east quadrant the global sum is 31 x charge minus the local
+sum. Every other global sum equals the local sum.
 
 3.6 Output
 ----------
