@@ -139,9 +139,11 @@ $(BUILD)/%.def: $(BUILD)/%.odb
 $(BUILD)/%/reports/place.png: $(BUILD)/%/place.def flow/common/picture.tcl
 	$(call need_tools,openroad)
 	QT_QPA_PLATFORM=offscreen BLOCK=$* PICTURE_DEF=$< PICTURE=$@ \
+	PICTURE_LEFS="$($*_PICTURE_LEFS)" PICTURE_MAX_LAYER=$($*_MAX_LAYER) \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/common/picture.tcl \
 	  2>&1 | tee $(BUILD)/$*/logs/picture.log
 	test -s $@
+	test -s $(@D)/place_congestion.png
 
 $(BUILD)/%/reports/place.congestion.rpt: $(BUILD)/%/place.odb flow/common/congestion.tcl $(FLOW_LIBRARY)
 	$(call need_tools,$(PNR_EXE))

@@ -1,20 +1,33 @@
 # ============================================================================
-# picture.tcl : layout picture of a stage DEF
+# picture.tcl : layout and congestion pictures of a stage DEF
 # ============================================================================
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
+foreach lef $::env(PICTURE_LEFS) {
+    read_lef $lef
+}
 read_def $::env(PICTURE_DEF)
 
-# The image is drawn inside the viewer's event loop, about 1000 pixels high.
+# Congestion from a trial global route on the block's layers
+set_routing_layers -signal met1-$::env(PICTURE_MAX_LAYER)
+global_route -allow_congestion
+
+# The images are drawn inside the viewer's event loop, about 1000 pixels high.
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
 set resolution [expr {$height / 1000.0}]
 set picture [file normalize $::env(PICTURE)]
+set congestion [file rootname $picture]_congestion.png
 
-gui::show [list apply {{resolution picture} {
+gui::show [list apply {{resolution picture congestion} {
     gui::fit
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Nets/Signal" visible false
+    gui::set_display_controls "Nets/Clock" visible false
     gui::set_display_controls "Instances/Physical/*" visible false
     save_image -resolution $resolution $picture
-}} $resolution $picture] false
+    gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+    gui::set_heatmap Routing rebuild
+    save_image -resolution $resolution $congestion
+}} $resolution $picture $congestion] false

@@ -10,3 +10,4 @@ quad_labeler_SDC           := constraints/quad_labeler/func.sdc constraints/quad
 quad_labeler_ABSTRACT_FROM := place
 quad_labeler_LAST_STAGE    := abstract
 quad_labeler_EARLY_OUT     := $(BUILD)/signoff_early_quad
+quad_labeler_MAX_LAYER     := met4
