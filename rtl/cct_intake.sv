@@ -68,6 +68,7 @@ module cct_intake
   logic                hold;
   logic                page_wait;
   logic [31:0]         idle_count;
+  logic                idle_due;
   logic [3:0]          close_count;
   logic [BUCKET_W-1:0] tag  [8];
   logic [3:0]          seq  [8];
@@ -343,7 +344,7 @@ module cct_intake
 
   assign any_write   = write0 | write1;
   assign restart_now = present_valid & ~hold & ~restart_pending & (idle_limit != '0) &
-                       ~any_write & (idle_count >= idle_limit - 32'd1);
+                       ~any_write & idle_due;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -355,6 +356,7 @@ module cct_intake
       hold            <= 1'b0;
       page_wait       <= 1'b0;
       idle_count      <= '0;
+      idle_due        <= 1'b0;
     end else begin
       page_wait <= wait0 | wait1;
 
@@ -396,10 +398,14 @@ module cct_intake
         flush_pending <= 1'b1;
       end
 
+      // The limit test is made a cycle early for both outcomes of this cycle,
+      // so the write decision only selects between them.
       if (any_write | ~present_valid | hold) begin
         idle_count <= '0;
+        idle_due   <= (idle_limit == 32'd1);
       end else begin
         idle_count <= idle_count + 32'd1;
+        idle_due   <= ((idle_count + 32'd1) >= (idle_limit - 32'd1));
       end
     end
   end

@@ -59,17 +59,22 @@ module cct_quad_queue #(
   // Head entries
   // ==========================================================================
 
-  logic [48:0]    head      [LANES+1];
+  logic [48:0]    head      [LANES];
+  logic [1:0]     head_epoch [LANES+1];
   logic [LANES:0] current;
   logic [LANES:0] following;
   logic [LANES:0] go;
   logic           issue_enable;
 
+  // The entry behind the lanes is read for its slice tag alone
   always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      head[k] = entry[PW'(read_now + PW'(k))];
+    end
     for (int k = 0; k <= LANES; k++) begin
-      head[k]      = entry[PW'(read_now + PW'(k))];
-      current[k]   = (count_now > (PW+1)'(k)) & (head[k][48:47] == epoch);
-      following[k] = (count_now > (PW+1)'(k)) & (head[k][48:47] == epoch + 2'd1);
+      head_epoch[k] = entry[PW'(read_now + PW'(k))][48:47];
+      current[k]    = (count_now > (PW+1)'(k)) & (head_epoch[k] == epoch);
+      following[k]  = (count_now > (PW+1)'(k)) & (head_epoch[k] == epoch + 2'd1);
     end
   end
 

@@ -267,22 +267,42 @@ module cct_store
 
   assign allocated = 2'(write[0] & new0) + 2'(write[1] & new1_final);
 
+  // Lowest and highest free page by a balanced tree, with a count up to two
+  logic       node_any   [9][256];
+  logic [1:0] node_count [9][256];
+  logic [7:0] node_low   [9][256];
+  logic [7:0] node_high  [9][256];
+
   always_comb begin
-    found_low  = 8'd0;
-    found_high = 8'd0;
-    for (int p = 255; p >= 0; p--) begin
-      if (free_map[p]) begin
-        found_low = 8'(p);
-      end
+    for (int i = 0; i < 256; i++) begin
+      node_any[0][i]   = free_map[i];
+      node_count[0][i] = 2'(free_map[i]);
+      node_low[0][i]   = 8'd0;
+      node_high[0][i]  = 8'd0;
     end
-    for (int p = 0; p < 256; p++) begin
-      if (free_map[p]) begin
-        found_high = 8'(p);
+    for (int level = 1; level <= 8; level++) begin
+      for (int i = 0; i < 256; i++) begin
+        node_any[level][i]   = 1'b0;
+        node_count[level][i] = 2'd0;
+        node_low[level][i]   = 8'd0;
+        node_high[level][i]  = 8'd0;
+      end
+      for (int i = 0; i < (256 >> level); i++) begin
+        node_any[level][i]   = node_any[level-1][2*i] | node_any[level-1][2*i+1];
+        node_count[level][i] = (node_count[level-1][2*i][1] | node_count[level-1][2*i+1][1] |
+                                (node_count[level-1][2*i][0] & node_count[level-1][2*i+1][0])) ?
+                               2'd2 : (node_count[level-1][2*i] | node_count[level-1][2*i+1]);
+        node_low[level][i]   = node_any[level-1][2*i] ? node_low[level-1][2*i]
+                                                      : (node_low[level-1][2*i+1] | (8'd1 << (level-1)));
+        node_high[level][i]  = node_any[level-1][2*i+1] ? (node_high[level-1][2*i+1] | (8'd1 << (level-1)))
+                                                        : node_high[level-1][2*i];
       end
     end
   end
 
-  assign found_count = (free_map == '0) ? 2'd0 : ((found_low == found_high) ? 2'd1 : 2'd2);
+  assign found_low   = node_low[8][0];
+  assign found_high  = node_high[8][0];
+  assign found_count = node_count[8][0];
   assign pushed      = (spare_count <= 3'd2) ? found_count : 2'd0;
 
   always_comb begin
