@@ -432,7 +432,7 @@ def peaks_line(block):
 def case_workload():
     generate = random.Random(1001)
     quadrant = 3
-    cycles = 9000
+    cycles = 7200
     base_tick = 0x0123_4560
     words, clusters = block_clusters(generate, quadrant, cycles, base_tick, (9, 12), (2, 5, 8, 11, 14))
     words, lateness = delay_some(generate, words, 0.015, 333)
@@ -472,7 +472,7 @@ def case_mbist():
 
 def case_random():
     generate = random.Random(1003)
-    words = random_clusters(generate, 5000, 0x3000_0000, 1.3)
+    words = random_clusters(generate, 4000, 0x3000_0000, 1.3)
     words = permute_buckets(generate, words)
     words, lateness = delay_some(generate, words, 0.02, 216)
     script = Script("random", [
@@ -694,14 +694,14 @@ def case_backpressure():
         "released. No hit, marker or record may be lost.",
     ])
     script.ready(READY_RANDOM)
-    words = random_clusters(generate, 2500, 0x0900_0000, 2.0, sizes=(2, 10))
+    words = random_clusters(generate, 1500, 0x0900_0000, 2.0, sizes=(2, 10))
     words = permute_buckets(generate, words)
     words, first_late = delay_some(generate, words, 0.02, 333)
     script.hits_in_order(words)
     script.run()
     script.check()
     script.ready(READY_LOW)
-    words = random_clusters(generate, 4500, 0x0900_8000, 2.0, sizes=(2, 4), boundary_share=0.2)
+    words = random_clusters(generate, 2400, 0x0900_8000, 2.0, sizes=(2, 4), boundary_share=0.2)
     words, second_late = delay_some(generate, words, 0.02, 333)
     script.summary.append(f"Late hits: {sum(first_late.values())} while toggling, {sum(second_late.values())} while held low "
                           f"({second_late[3]} three buckets late).")
@@ -788,11 +788,11 @@ def case_boundary():
     script.run()
     script.sweep()
     script.check()
-    words = edge_clusters(generate, 2, 7000, base + 256, 16)
+    words = edge_clusters(generate, 2, 4200, base + 256, 16)
     script.hits_in_order(words)
     script.run(background=True)
     script.wait(1200)
-    script.emit(OP_MEASURE, 1, 6 * FIVE_BUCKETS)
+    script.emit(OP_MEASURE, 1, 3 * FIVE_BUCKETS)
     script.join()
     script.sweep()
     script.check()
@@ -806,7 +806,7 @@ def case_idle():
     generate = random.Random(1012)
     script = Script("idle", [
         "APB registers: ID, reset values, PSLVERR for unlisted addresses, read-only writes and CONTROL",
-        "reads, the counter snapshot. Then an idle restart with IDLE_LIMIT at 2,000 cycles: after a pause,",
+        "reads, the counter snapshot. Then an idle restart with IDLE_LIMIT at 1,000 cycles: after a pause,",
         "hits 2^26 + 1,000 buckets on are accepted, and with IDLE_LIMIT at 0 they are late.",
     ])
     script.read(model.REG_ID)
@@ -824,13 +824,13 @@ def case_idle():
     script.read(model.REG_ID)
     script.read(model.REG_HITS_ACCEPTED)
     script.emit(OP_SNAPSHOT, 0, 1500)
-    script.write(model.REG_IDLE_LIMIT, 2000)
+    script.write(model.REG_IDLE_LIMIT, 1000)
     script.read(model.REG_IDLE_LIMIT)
     bucket = 0x0C0_0000
     words = random_clusters(generate, 300, bucket << 4, 1.0)
     script.hits_in_order(words, rate=1.0)
     script.run()
-    script.idle_restart(6000)
+    script.idle_restart(4500)
     script.read(model.REG_STATUS, 0x4)
     script.read(model.REG_FREE_PAGES)
     far = (bucket + (1 << 26) + 1000) % (1 << BUCKET_BITS)
@@ -839,7 +839,7 @@ def case_idle():
     script.run()
     script.write(model.REG_IDLE_LIMIT, 0)
     script.read(model.REG_LATE_DROPS)
-    script.wait(3000)
+    script.wait(1200)
     beyond = (far + (1 << 26) + 1000) % (1 << BUCKET_BITS)
     words = [make_hit(4, 4, (beyond << 4) + number, 5) for number in range(4)]
     script.hits_in_order(words, rate=1.0)

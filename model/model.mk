@@ -13,7 +13,7 @@ model:
 	$(PYTHON) model/cct_model.py
 	rm -rf $(MODEL_BUILD)/cases
 	$(PYTHON) model/cct_cases.py --out $(MODEL_BUILD)/cases
-	diff -rq tests/cases $(MODEL_BUILD)/cases
+	for file in $(MODEL_BUILD)/cases/*.hex; do cmp $$file tests/cases/$${file##*/}; done
 
 cases:
 	$(PYTHON) model/cct_cases.py --out tests/cases

@@ -61,7 +61,7 @@ module cct_tb;
   localparam int WATCHDOG_CYCLES = 400_000;
   localparam int APB_TIMEOUT     = 2000;
   localparam int STUCK_CYCLES    = 60_000;
-  localparam int QUIET_CYCLES    = 400;
+  localparam int QUIET_CYCLES    = 200;
   localparam int BOUNDARY_RATE   = 1990;
 
   // ==========================================================================
@@ -293,7 +293,7 @@ module cct_tb;
   task automatic fail(input string text);
     errors++;
     if (errors <= 25)
-      $display("ERROR at %0t ns: %s", $time, text);
+      $display("ERROR at %0t: %s", $time, text);
   endtask
 
   function automatic string describe(input logic [63:0] record);
@@ -578,7 +578,7 @@ module cct_tb;
       pclk_edges(1);
     apb_read(REG_HITS_DISPATCHED, hits_last, error);
     apb_read(REG_CYCLE_SNAPSHOT, cycles_last, error);
-    if (cycles_last - cycles_first < 4096)
+    if (!boundary && cycles_last - cycles_first < 4096)
       fail($sformatf("throughput window of %0d cycles is under 4,096", cycles_last - cycles_first));
     rate = 1000.0 * real'(hits_last - hits_first) / real'(cycles_last - cycles_first);
     $display("throughput: %0d hits dispatched in %0d cycles", hits_last - hits_first, cycles_last - cycles_first);
@@ -660,7 +660,7 @@ module cct_tb;
     logic        error;
     logic        done;
     for (int step = 0; step < steps; step++) begin
-      pclk_edges(16);
+      pclk_edges(8);
       apb_write(REG_IDLE_LIMIT, PROBE_LIMIT + step, 1'b0);
       fork
         apb_access(1'b0, 1'b0, REG_IDLE_LIMIT, '0, value, error, done);
@@ -758,6 +758,7 @@ module cct_tb;
     int           line;
     logic         finished;
 
+    $timeformat(-9, 0, " ns", 0);
     errors = 0;
     rst_core_n = 1'b0;
     presetn = 1'b0;

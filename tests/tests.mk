@@ -7,7 +7,7 @@ SRAM_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 TB_THREADS  ?= 4
 
-TB_RTL      := rtl/cct_pkg.sv $(filter-out rtl/cct_pkg.sv,$(wildcard rtl/*.sv))
+TB_RTL      := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 TB_FILES    := tb/cct_tb_stream.sv tb/cct_tb_wave.sv tb/cct_tb_port_rules.sv tb/cct_tb.sv
 TB_MACROS   := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
