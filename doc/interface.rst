@@ -19,7 +19,8 @@ given in the Athyrium-CCT specification.
 
 All ports except the APB group are synchronous to ``clk_core``. The APB group
 is synchronous to ``pclk``. A valid/ready transfer takes place at a rising
-clock edge where both valid and ready are high. Data is held stable while
+clock edge where both valid and ready are high, except on the lanes and slice
+markers of section 5.2. Data is held stable while
 valid is high and ready is low, and valid is never withdrawn before the
 transfer. Every ready output is driven from a flop.
 
@@ -282,6 +283,14 @@ s comes before the marker of s, and no hit of a slice after the next marked
 slice comes before it. A marker is sent for each of the four slices of every
 bucket that holds a hit, to all four quadrants in the same cycle, and buckets
 without hits are skipped. ``slice_ready`` high implies ``lane_ready`` high.
+
+Lanes and markers do not use the transfer rule of section 1, because one
+``slice_valid`` serves all four partitions and both sides are registered. The
+top shows a lane word or a marker for exactly one cycle, and only in a cycle
+that follows a cycle in which the partition's ready was high. The partition
+takes every valid lane word and marker that it is shown, whatever its ready
+in that cycle. A partition that lowers its ready must therefore still have
+room for one more cycle of lane words and one marker.
 
 5.3 Records from the partitions
 -------------------------------

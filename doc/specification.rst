@@ -129,7 +129,10 @@ Every other hit is written to the store.
 
 The first hit after a reset or a restart sets P to its bucket and C to P - 4.
 A hit after P sets P to its bucket and C to the later of C and P - 4, so
-bucket k closes once a hit of bucket k + 4 or later has been written. A FLUSH
+bucket k closes once a hit of bucket k + 4 or later has been taken by the
+intake stage, even if that hit then waits for a page or a bucket slot. Stream
+1 waits one cycle when its hit would move P again in the cycle that stream 0
+moved it. A FLUSH
 sets C to P after the hits of that cycle.
 
 When ``IDLE_LIMIT`` cycles pass without a hit written, intake sets C to P,
@@ -190,6 +193,11 @@ most ``LANES`` hits of the ending slice left, with ``slice_split`` giving each
 quadrant's count, and all four ``slice_ready`` are high. A lane is never left
 idle while a hit for it waits, so with every hit in one quadrant two hits
 reach that quadrant in every cycle.
+
+When dispatch has caught up with closing, it starts the next closed bucket
+63 cycles after that bucket closed. The lanes then keep that much work in
+hand, and the jitter in closing times, which follows the jitter of the hits'
+arrival, does not leave a lane idle.
 
 3.4 Quadrant labeler
 --------------------
