@@ -69,6 +69,9 @@ FIVE_BUCKETS = 832
 
 HITS_PER_TICK = 20.8
 
+# Share of the label, sum-entry and merge-identifier tables that an exact case may use
+TABLE_MARGIN = 0.8
+
 
 class CaseError(Exception):
     pass
@@ -232,7 +235,7 @@ class Script:
 
     def counters(self, label_drops=True, free_pages=True):
         for address in (model.REG_HITS_ACCEPTED, model.REG_PARITY_DROPS, model.REG_LATE_DROPS,
-                        model.REG_CLUSTERS_OUT, model.REG_HITS_DISPATCHED):
+                        model.REG_CLUSTERS_OUT, model.REG_HITS_DISPATCHED, model.REG_MERGE_SPLITS):
             self.read(address)
         if label_drops:
             self.read(model.REG_LABEL_DROPS)
@@ -271,9 +274,15 @@ class Script:
         self.run()
         self.flush()
 
-    def finish(self):
+    def finish(self, exact_tables=True):
+        """Ends the script. Exact cases keep a margin below every table that the model cannot follow."""
         if self.background:
             raise CaseError(f"{self.name}: a background phase was never joined")
+        block = self.block
+        if exact_tables and (max(block.peak_labels) > TABLE_MARGIN * model.LABEL_ENTRIES
+                             or max(block.peak_sums) > TABLE_MARGIN * model.SUM_ENTRIES
+                             or block.peak_identifiers > TABLE_MARGIN * model.MERGE_IDENTIFIERS):
+            raise CaseError(f"{self.name}: {peaks_line(block)} leaves too little margin")
         self.emit(OP_END)
 
     def write_file(self, folder, generator):
@@ -422,7 +431,8 @@ def permute_buckets(generate, words):
 def peaks_line(block):
     labels = " ".join(str(value) for value in block.peak_labels)
     sums = " ".join(str(value) for value in block.peak_sums)
-    return f"model peaks per quadrant 0 to 3: labels {labels}, sum entries {sums}, pages {block.peak_pages}"
+    return (f"model peaks per quadrant 0 to 3: labels {labels}, sum entries {sums}; "
+            f"merge identifiers {block.peak_identifiers}, pages {block.peak_pages}")
 
 
 # ----------------------------------------------------------------------------
@@ -755,7 +765,7 @@ def case_exhaust():
     script.conserve()
     script.read(model.REG_LABEL_DROPS, at_least=1)
     script.counters(label_drops=False)
-    script.finish()
+    script.finish(exact_tables=False)
     script.summary.append(f"The burst has {len(burst)} hits in 56 clusters; the abstract labeler drops "
                           f"{script.block.counters['label']} of them.")
     return script
@@ -814,9 +824,9 @@ def case_idle():
     script.read(model.REG_FREE_PAGES)
     script.read(model.REG_STATUS, 0x4)
     script.read(model.REG_CONTROL, error=True)
-    for address in (0x001, 0x014, 0x040, 0x800, 0xFFC):
+    for address in (0x001, 0x014, 0x044, 0x800, 0xFFC):
         script.read(address, error=True)
-    script.write(0x044, 5, error=True)
+    script.write(0x048, 5, error=True)
     script.write(model.REG_STATUS, 0xFF, error=True)
     script.write(model.REG_HITS_ACCEPTED, 0x1234, error=True)
     script.write(model.REG_ID, 0, error=True)

@@ -24,6 +24,7 @@ SLICE_BITS = 29
 
 LABEL_ENTRIES = 64
 SUM_ENTRIES = 32
+MERGE_IDENTIFIERS = 16
 IDLE_LIMIT_RESET = 104_000_000
 STORE_PAGES = 256
 
@@ -49,6 +50,7 @@ REG_CLUSTERS_OUT = 0x030
 REG_FREE_PAGES = 0x034
 REG_HITS_DISPATCHED = 0x038
 REG_CYCLE_SNAPSHOT = 0x03C
+REG_MERGE_SPLITS = 0x040
 ID_VALUE = 0x4343_5401
 
 MASK32 = (1 << 32) - 1
@@ -250,6 +252,7 @@ class Block:
         self.peak_labels = [0] * 4
         self.peak_sums = [0] * 4
         self.peak_pages = 0
+        self.peak_identifiers = 0
         self.reset_core()
 
     # Reset and register actions
@@ -298,6 +301,7 @@ class Block:
             REG_CLUSTERS_OUT: self.counters["clusters"],
             REG_FREE_PAGES: STORE_PAGES - self.pages,
             REG_HITS_DISPATCHED: self.counters["dispatched"],
+            REG_MERGE_SPLITS: 0,
         }
         return values[address] & MASK32
 
@@ -415,6 +419,9 @@ class Block:
         survivor[2] = hit.group
 
     def marker(self):
+        crossing = sum(1 for _, members, _ in self.open_clusters.values()
+                       if any(member.quadrant != members[0].quadrant for member in members))
+        self.peak_identifiers = max(self.peak_identifiers, crossing)
         for labeler in self.labelers:
             labeler.close(self.last_group, self.group)
         for key, (root, members, last) in list(self.open_clusters.items()):
