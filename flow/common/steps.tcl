@@ -43,9 +43,12 @@ proc save_stage {} {
 # Routing layers and parasitics
 # ----------------------------------------------------------------------------
 
+# Wire estimates follow the kit's extraction rules at maximum RC, the ones
+# that sign-off extracts the slow corner with.
 proc set_layers {} {
     set_routing_layers -signal $::min_layer-$::max_layer -clock $::clock_min_layer-$::max_layer
     source $::env(PLATFORM_DIR)/setRC.tcl
+    set_extraction_rules_file [need_file $::env(RCX_DIR)/rules.openrcx.sky130A.max.calibre]
 }
 
 # Lower layers keep more room for pin access, which halves the detailed
