@@ -75,7 +75,7 @@ set_input_delay  {*}$core_outside -min 0.0 $cluster_inputs
 set_output_delay {*}$core_outside -max 3.8 $cluster_outputs
 set_output_delay {*}$core_outside -min 0.0 $cluster_outputs
 
-# Test and memory-test status
+# Test and memory-test status, 40% of the shift period
 set test_inputs  [get_ports {scan_in[*]}]
 set test_outputs [get_ports {scan_out[*] mbist_done mbist_fail}]
 set_input_delay  {*}$core_outside -max 16.0 $test_inputs
@@ -101,10 +101,14 @@ set_output_delay {*}$apb_outside -min 0.0  $apb_outputs
 # Resets
 # ----------------------------------------------------------------------------
 
+set_input_delay {*}$core_outside 0.0 [get_ports rst_core_n]
+set_input_delay {*}$apb_outside  0.0 [get_ports presetn]
+
 # Both resets assert asynchronously and are released through a two-flop
-# synchronizer of their own domain, so the port is bounded by one core period
-# and has no hold check.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n presetn}]
+# synchronizer of their own domain, so each port is bounded by one period of
+# that domain and has no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $apb_period  -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports {rst_core_n presetn}]
 
 # ----------------------------------------------------------------------------
