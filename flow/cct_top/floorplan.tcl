@@ -79,6 +79,15 @@ set closed [expr {[halo_area $store_w $store_h 8] + [halo_area $queue_w $queue_h
                   + $quad_channel * 2 * $quad_h}]
 set fixed_free [expr {$fixed_w * $core_h - $closed}]
 set spine_w    [expr {($logic_area / $top_utilization - $fixed_free) / $core_h}]
+
+# The outline limit binds before the utilization target, so a larger netlist
+# fills the spine beyond the target instead of growing the die.
+set spine_max_w [expr {$die_area_max / ($core_h + 2 * $margin_y) - 2 * $margin_x - $fixed_w - $site_w}]
+if {$spine_w > $spine_max_w} {
+    puts [format "floorplan: the cells need a %.0f um spine at the target utilization, the outline allows %.0f um" \
+        $spine_w $spine_max_w]
+    set spine_w $spine_max_w
+}
 set spine_w    [snap [expr {max($spine_w, $spine_min_w)}] $site_w]
 set core_w     [snap [expr {$fixed_w + $spine_w + $site_w - 1e-6}] $site_w]
 

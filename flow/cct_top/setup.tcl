@@ -41,6 +41,7 @@ set queue_north      50.0
 set store_edge_min   40.0
 set macro_halo       4.0
 set top_utilization  0.55
+set die_area_max     7.0e6
 
 # Capture flops: rows tried beside each data-out edge, and the farthest a
 # flop may sit from its own pin along the edge, in um

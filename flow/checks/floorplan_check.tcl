@@ -12,6 +12,8 @@ set utilization_min   [dict create cct_top 55.0 quad_labeler 60.0]
 set channel_max       25.0
 set capture_max       60.0
 set chain_spread_max  0.10
+set die_area_limit    7.0
+set aspect_range      {1.4 1.6}
 set sram_grid         6.9
 set sram_grid_offset  0.8
 
@@ -134,10 +136,19 @@ verdict utilization [expr {$utilization >= $target}] \
     [format "%.1f%% (at least %.0f%%): %.0f um2 of cells in %.0f um2" $utilization $target $cell_area $open_area]
 
 # ----------------------------------------------------------------------------
-# Partitions, channels and bands
+# Outline, partitions, channels and bands
 # ----------------------------------------------------------------------------
 
 if {$block eq "cct_top"} {
+    set die_rect [$db_block getDieArea]
+    set die_w  [microns [$die_rect dx]]
+    set die_h  [microns [$die_rect dy]]
+    set aspect [expr {$die_w / $die_h}]
+    set area   [expr {$die_w * $die_h / 1e6}]
+    verdict outline [expr {$area <= $die_area_limit && $aspect >= [lindex $aspect_range 0] && $aspect <= [lindex $aspect_range 1]}] \
+        [format "%.1f x %.1f um, %.3f mm2 (at most %.1f), aspect %.2f (%s to %s)" \
+            $die_w $die_h $area $die_area_limit $aspect {*}$aspect_range]
+
     set boxes [lmap inst $partitions { box_of $inst }]
     set widest 0.0
     set channel_ok [expr {[llength $partitions] == 4}]
@@ -350,8 +361,10 @@ verdict routing_layers [expr {$max_layer eq $limit_layer && [llength $above] == 
 # ----------------------------------------------------------------------------
 
 # A chain runs from scan_in[i] through the scan inputs (SCD) of its flops to
-# scan_out[i]. Buffers, inverters and lockup latches on the way are stepped
-# over.
+# scan_out[i]. Buffers, inverters, delay cells and lockup latches on the way
+# are stepped over.
+set pass_cells {__(buf|bufinv|clkbuf|inv|clkinv|clkinvlp|dlygate|dlymetal|clkdlybuf|dlxtn|dlxtp)[a-z0-9]*_[0-9]+$}
+
 proc next_in_chain {net end} {
     set frontier [list $net]
     for {set depth 0} {$depth < 30 && [llength $frontier]} {incr depth} {
@@ -369,7 +382,7 @@ proc next_in_chain {net end} {
                 if {[[$load getMTerm] getName] eq "SCD"} {
                     return [list flop $inst]
                 }
-                if {[regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlxtn|dlxtp)_} [$master getName]]} {
+                if {[regexp $::pass_cells [$master getName]]} {
                     foreach out [$inst getITerms] {
                         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                             lappend following [$out getNet]
@@ -461,7 +474,7 @@ if {$block eq "cct_top"} {
                         set master [[$load getInst] getMaster]
                         if {[$master isSequential]} {
                             lappend flops $load
-                        } elseif {[regexp {__(buf|clkbuf|inv|clkinv)_} [$master getName]]} {
+                        } elseif {[regexp $pass_cells [$master getName]] && ![string match *dlx* [$master getName]]} {
                             foreach out [[$load getInst] getITerms] {
                                 if {[$out isOutputSignal]} {
                                     lappend following [$out getNet]
