@@ -9,12 +9,16 @@ module cct_merge
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   // Fragment records
   input  logic [3:0]                   frag_valid,
   output logic [3:0]                   frag_ready,
   input  logic [3:0]                   frag_last,
+  // Bits 62:58 of every beat are zero in all record types and not stored.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [4*64-1:0]              frag_data,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Equivalence records
   input  logic [4*LANES-1:0]           equiv_valid,
@@ -32,58 +36,59 @@ module cct_merge
   output logic [20:0]                  cl_col_sum,
 
   // Events
-  output logic [17:0]                  ev_label_drops
+  output logic [17:0]                  ev_label_drops,
+  output logic                         ev_merge_split
 );
-
-  localparam int EQUIV_DEPTH = (LANES > 2) ? 16 : 8;
-  localparam int FRAG_DEPTH  = 4;
-  localparam int LINK_DEPTH  = 8;
-  localparam int LINK_CW     = $clog2(LINK_DEPTH + 1);
 
   // ---------------------------------------------------------------------------
   // Input queues
   // ---------------------------------------------------------------------------
 
-  logic [3:0][1:0]         equiv_available;
+  logic [3:0]              equiv_head_valid;
   logic [3:0][EQUIV_W-1:0] equiv_head;
-  logic [3:0][EQUIV_W-1:0] equiv_next;
-  logic [3:0][1:0]         equiv_pop;
-  logic [3:0][1:0]         frag_available;
-  logic [3:0][64:0]        frag_head;
-  logic [3:0][64:0]        frag_next;
-  logic [3:0][1:0]         frag_pop;
+  logic [3:0]              equiv_second_valid;
+  logic [3:0][EQUIV_W-1:0] equiv_second;
+  logic [3:0][1:0]         equiv_take;
+  logic [3:0]              frag_first_full;
+  logic [3:0]              frag_last_full;
+  logic [3:0]              frag_last_slice;
+  logic [3:0][57:0]        frag_first_beat;
+  logic [3:0][50:0]        frag_last_beat;
+  logic [3:0]              frag_barrier_pop;
+  logic [3:0]              frag_fold_pop;
 
   for (genvar q = 0; q < 4; q++) begin : g_quadrant
-    cct_merge_queue #(
-      .WIDTH (EQUIV_W),
-      .SLOTS (LANES),
-      .DEPTH (EQUIV_DEPTH)
+    cct_merge_equiv_queue #(
+      .SLOTS (LANES)
     ) u_equiv_queue (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .in_valid  (equiv_valid[LANES*q +: LANES]),
-      .in_ready  (equiv_ready[q]),
-      .in_data   (equiv_data[EQUIV_W*LANES*q +: EQUIV_W*LANES]),
-      .available (equiv_available[q]),
-      .head      (equiv_head[q]),
-      .next      (equiv_next[q]),
-      .pop       (equiv_pop[q])
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .in_valid      (equiv_valid[LANES*q +: LANES]),
+      .in_ready      (equiv_ready[q]),
+      .in_data       (equiv_data[EQUIV_W*LANES*q +: EQUIV_W*LANES]),
+      .head_valid    (equiv_head_valid[q]),
+      .head_record   (equiv_head[q]),
+      .second_valid  (equiv_second_valid[q]),
+      .second_record (equiv_second[q]),
+      .take          (equiv_take[q])
     );
 
-    cct_merge_queue #(
-      .WIDTH (65),
-      .SLOTS (1),
-      .DEPTH (FRAG_DEPTH)
-    ) u_frag_queue (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .in_valid  (frag_valid[q]),
-      .in_ready  (frag_ready[q]),
-      .in_data   ({frag_last[q], frag_data[64*q +: 64]}),
-      .available (frag_available[q]),
-      .head      (frag_head[q]),
-      .next      (frag_next[q]),
-      .pop       (frag_pop[q])
+    cct_merge_frag_queue u_frag_queue (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .in_valid     (frag_valid[q]),
+      .in_ready     (frag_ready[q]),
+      .in_last      (frag_last[q]),
+      .in_first     (frag_data[64*q +: 58]),
+      .in_last_beat ({frag_data[64*q+63], frag_data[64*q +: 51]}),
+      .first_full   (frag_first_full[q]),
+      .last_full    (frag_last_full[q]),
+      .first_beat   (frag_first_beat[q]),
+      .last_beat    (frag_last_beat[q]),
+      .last_slice   (frag_last_slice[q]),
+      .pop          (frag_barrier_pop[q] || frag_fold_pop[q])
     );
   end
 
@@ -91,183 +96,167 @@ module cct_merge
   // Issue and slice barriers
   // ---------------------------------------------------------------------------
 
-  logic [1:0]              issue_valid;
-  logic [1:0][1:0]         issue_quadrant;
-  logic [1:0][EQUIV_W-1:0] issue_record;
-  logic [1:0]              boundary_pending;
+  logic                    stage_ready;
+  logic                    boundary_idle;
+  logic                    union_idle;
+  logic                    load;
+  logic [1:0]              load_valid;
+  logic [1:0]              load_quadrant;
+  logic [1:0][EQUIV_W-1:0] load_record;
   logic                    advance_epoch;
-  logic [LINK_CW-1:0]      link_count;
-  logic                    link_idle;
-  logic                    frag_pending;
-  logic                    hold;
-  logic                    frag_op_valid;
-  logic [1:0]              frag_quadrant;
-  logic [LABEL_W-1:0]      frag_label;
-  logic [15:0]             frag_charge;
-  logic [7:0]              frag_count;
-  logic [7:0]              frag_duration;
-  logic [TS_W-1:0]         frag_first;
-  logic [19:0]             frag_row_sum;
-  logic [19:0]             frag_col_sum;
+  logic                    frag_phase;
+  logic                    pick_valid;
+  logic [1:0]              pick_quadrant;
+  logic                    pick_taken;
+  logic                    lookup_valid;
+  logic [1:0]              lookup_quadrant;
+  logic [3:0][15:0]        frag_drops;
 
-  cct_merge_issue #(
-    .LINK_DEPTH (LINK_DEPTH)
-  ) u_issue (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .equiv_available  (equiv_available),
-    .equiv_head       (equiv_head),
-    .equiv_next       (equiv_next),
-    .equiv_pop        (equiv_pop),
-    .frag_available   (frag_available),
-    .frag_head        (frag_head),
-    .frag_next        (frag_next),
-    .frag_pop         (frag_pop),
-    .issue_valid      (issue_valid),
-    .issue_quadrant   (issue_quadrant),
-    .issue_record     (issue_record),
-    .boundary_pending (boundary_pending),
-    .advance_epoch    (advance_epoch),
-    .link_count       (link_count),
-    .link_idle        (link_idle),
-    .frag_pending     (frag_pending),
-    .hold             (hold),
-    .frag_valid       (frag_op_valid),
-    .frag_quadrant    (frag_quadrant),
-    .frag_label       (frag_label),
-    .frag_charge      (frag_charge),
-    .frag_count       (frag_count),
-    .frag_duration    (frag_duration),
-    .frag_first       (frag_first),
-    .frag_row_sum     (frag_row_sum),
-    .frag_col_sum     (frag_col_sum),
-    .ev_label_drops   (ev_label_drops)
+  for (genvar q = 0; q < 4; q++) begin : g_drops
+    assign frag_drops[q] = frag_last_beat[q][15:0];
+  end
+
+  cct_merge_issue u_issue (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .equiv_head_valid   (equiv_head_valid),
+    .equiv_head         (equiv_head),
+    .equiv_second_valid (equiv_second_valid),
+    .equiv_second       (equiv_second),
+    .equiv_take         (equiv_take),
+    .stage_ready        (stage_ready),
+    .equiv_idle         (boundary_idle && union_idle),
+    .load               (load),
+    .load_valid         (load_valid),
+    .load_quadrant      (load_quadrant),
+    .load_record        (load_record),
+    .advance_epoch      (advance_epoch),
+    .frag_first_full    (frag_first_full),
+    .frag_last_full     (frag_last_full),
+    .frag_last_slice    (frag_last_slice),
+    .frag_drops         (frag_drops),
+    .frag_barrier_pop   (frag_barrier_pop),
+    .frag_phase         (frag_phase),
+    .pick_valid         (pick_valid),
+    .pick_quadrant      (pick_quadrant),
+    .pick_taken         (pick_taken),
+    .lookup_valid       (lookup_valid),
+    .lookup_quadrant    (lookup_quadrant),
+    .ev_label_drops     (ev_label_drops)
   );
 
   // ---------------------------------------------------------------------------
-  // Boundary map and linker
+  // Boundary map
   // ---------------------------------------------------------------------------
 
-  logic [1:0]         link_valid;
-  logic [1:0][24:0]   link_entry;
-  logic               read_previous;
-  logic [1:0]         read_quadrant;
-  logic [4:0]         read_position;
-  logic [LABEL_W-1:0] read_label;
-  logic               link_op_valid;
-  logic               link_op_join;
-  logic [7:0]         link_op_x;
-  logic [7:0]         link_op_y;
+  logic       op_valid;
+  logic       op_join;
+  logic [7:0] op_x;
+  logic [7:0] op_y;
+  logic       op_ready;
 
   cct_merge_boundary u_boundary (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .issue_valid    (issue_valid),
-    .issue_quadrant (issue_quadrant),
-    .issue_record   (issue_record),
-    .advance_epoch  (advance_epoch),
-    .pending        (boundary_pending),
-    .link_valid     (link_valid),
-    .link_entry     (link_entry),
-    .read_previous  (read_previous),
-    .read_quadrant  (read_quadrant),
-    .read_position  (read_position),
-    .read_label     (read_label)
-  );
-
-  cct_merge_linker #(
-    .DEPTH (LINK_DEPTH)
-  ) u_linker (
     .clk           (clk),
     .rst_n         (rst_n),
-    .link_valid    (link_valid),
-    .link_entry    (link_entry),
-    .count         (link_count),
-    .idle          (link_idle),
-    .blocked       (frag_pending),
-    .hold          (hold),
-    .read_previous (read_previous),
-    .read_quadrant (read_quadrant),
-    .read_position (read_position),
-    .read_label    (read_label),
-    .op_valid      (link_op_valid),
-    .op_join       (link_op_join),
-    .op_x          (link_op_x),
-    .op_y          (link_op_y)
+    .scan_en       (scan_en),
+    .load          (load),
+    .load_valid    (load_valid),
+    .load_quadrant (load_quadrant),
+    .load_record   (load_record),
+    .advance_epoch (advance_epoch),
+    .stage_ready   (stage_ready),
+    .idle          (boundary_idle),
+    .op_valid      (op_valid),
+    .op_join       (op_join),
+    .op_x          (op_x),
+    .op_y          (op_y),
+    .op_ready      (op_ready)
   );
 
   // ---------------------------------------------------------------------------
-  // Identifiers and sums
+  // Labels and identifiers
   // ---------------------------------------------------------------------------
 
-  // Link operations and fragments never overlap: the linker is blocked while
-  // the fragments of a marker are taken.
-  logic              sum_valid;
-  logic              sum_accumulate;
-  logic              sum_from_entry;
-  logic              sum_clear;
-  logic              sum_write;
-  logic              sum_emit;
-  logic [4:0]        sum_target;
-  logic [4:0]        sum_absorbed;
-  logic [15:0]       sum_charge;
-  logic [7:0]        sum_count;
-  logic [TS_W-1:0]   sum_first;
-  logic [7:0]        sum_duration;
-  logic [20:0]       sum_row_sum;
-  logic [20:0]       sum_col_sum;
-  logic              sum_hold;
+  logic       sum_valid;
+  logic       sum_join;
+  logic       sum_fresh;
+  logic       sum_emit;
+  logic       sum_owned;
+  logic [3:0] sum_target;
+  logic [3:0] sum_absorbed;
+  logic       sum_hold;
+  logic       allocate;
+  logic [3:0] allocate_id;
+  logic       release_valid;
+  logic [3:0] release_id;
 
   cct_merge_union u_union (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .op_valid       (frag_pending ? frag_op_valid : link_op_valid),
-    .op_join        (!frag_pending && link_op_join),
-    .op_fragment    (frag_pending),
-    .op_x           (frag_pending ? {frag_quadrant, frag_label} : link_op_x),
-    .op_y           (link_op_y),
-    .frag_charge    (frag_charge),
-    .frag_count     (frag_count),
-    .frag_duration  (frag_duration),
-    .frag_first     (frag_first),
-    .frag_row_sum   (frag_row_sum),
-    .frag_col_sum   (frag_col_sum),
-    .hold           (hold),
-    .sum_valid      (sum_valid),
-    .sum_accumulate (sum_accumulate),
-    .sum_from_entry (sum_from_entry),
-    .sum_clear      (sum_clear),
-    .sum_write      (sum_write),
-    .sum_emit       (sum_emit),
-    .sum_target     (sum_target),
-    .sum_absorbed   (sum_absorbed),
-    .sum_charge     (sum_charge),
-    .sum_count      (sum_count),
-    .sum_first      (sum_first),
-    .sum_duration   (sum_duration),
-    .sum_row_sum    (sum_row_sum),
-    .sum_col_sum    (sum_col_sum),
-    .sum_hold       (sum_hold)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .op_valid        (op_valid),
+    .op_join         (op_join),
+    .op_x            (op_x),
+    .op_y            (op_y),
+    .op_ready        (op_ready),
+    .idle            (union_idle),
+    .frag_phase      (frag_phase),
+    .pick_valid      (pick_valid),
+    .pick_quadrant   (pick_quadrant),
+    .pick_label      (frag_first_beat[pick_quadrant][5:0]),
+    .pick_taken      (pick_taken),
+    .lookup_valid    (lookup_valid),
+    .lookup_quadrant (lookup_quadrant),
+    .lookup_complete (frag_last_full[lookup_quadrant]),
+    .frag_pop        (frag_fold_pop),
+    .sum_valid       (sum_valid),
+    .sum_join        (sum_join),
+    .sum_fresh       (sum_fresh),
+    .sum_emit        (sum_emit),
+    .sum_owned       (sum_owned),
+    .sum_target      (sum_target),
+    .sum_absorbed    (sum_absorbed),
+    .sum_hold        (sum_hold),
+    .allocate        (allocate),
+    .allocate_id     (allocate_id),
+    .release_valid   (release_valid),
+    .release_id      (release_id),
+    .ev_merge_split  (ev_merge_split)
   );
+
+  // ---------------------------------------------------------------------------
+  // Sums
+  // ---------------------------------------------------------------------------
+
+  logic [57:6] first_beat;
+  logic [50:0] last_beat;
+
+  assign first_beat = frag_first_beat[lookup_quadrant][57:6];
+  assign last_beat  = frag_last_beat[lookup_quadrant];
 
   cct_merge_sums u_sums (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .sum_valid      (sum_valid),
-    .sum_accumulate (sum_accumulate),
-    .sum_from_entry (sum_from_entry),
-    .sum_clear      (sum_clear),
-    .sum_write      (sum_write),
+    .sum_join       (sum_join),
+    .sum_fresh      (sum_fresh),
     .sum_emit       (sum_emit),
+    .sum_owned      (sum_owned),
     .sum_target     (sum_target),
     .sum_absorbed   (sum_absorbed),
-    .sum_charge     (sum_charge),
-    .sum_count      (sum_count),
-    .sum_first      (sum_first),
-    .sum_duration   (sum_duration),
-    .sum_row_sum    (sum_row_sum),
-    .sum_col_sum    (sum_col_sum),
     .sum_hold       (sum_hold),
+    .allocate       (allocate),
+    .allocate_id    (allocate_id),
+    .release_valid  (release_valid),
+    .release_id     (release_id),
+    .frag_quadrant  (lookup_quadrant),
+    .frag_charge    (first_beat[21:6]),
+    .frag_count     (first_beat[29:22]),
+    .frag_duration  (first_beat[37:30]),
+    .frag_first     (last_beat[30:0]),
+    .frag_row_sum   (last_beat[50:31]),
+    .frag_col_sum   (first_beat[57:38]),
     .cl_valid       (cl_valid),
     .cl_ready       (cl_ready),
     .cl_charge      (cl_charge),

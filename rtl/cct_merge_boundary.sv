@@ -1,239 +1,458 @@
 // ============================================================================
-// cct_merge_boundary.sv : inner-boundary map and link test
+// cct_merge_boundary.sv : inner-boundary map, link test and link sequencer
 // ============================================================================
 
 module cct_merge_boundary
   import cct_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  rst_n,
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
 
-  // Issued records
-  input  logic [1:0]            issue_valid,
-  input  logic [1:0][1:0]       issue_quadrant,
-  input  logic [1:0][15:0]      issue_record,
-  input  logic                  advance_epoch,
-  output logic [1:0]            pending,
+  // Issued records, both of one quadrant
+  input  logic                    load,
+  input  logic [1:0]              load_valid,
+  input  logic [1:0]              load_quadrant,
+  input  logic [1:0][EQUIV_W-1:0] load_record,
+  input  logic                    advance_epoch,
+  output logic                    stage_ready,
+  output logic                    idle,
 
-  // Link entries
-  output logic [1:0]            link_valid,
-  output logic [1:0][24:0]      link_entry,
-
-  // Label read for the linker
-  input  logic                  read_previous,
-  input  logic [1:0]            read_quadrant,
-  input  logic [4:0]            read_position,
-  output logic [LABEL_W-1:0]    read_label
+  // Label operations
+  output logic                    op_valid,
+  output logic                    op_join,
+  output logic [7:0]              op_x,
+  output logic [7:0]              op_y,
+  input  logic                    op_ready
 );
 
   // ---------------------------------------------------------------------------
   // Map storage
   // ---------------------------------------------------------------------------
 
-  // Two banks of 4 x 31 pixels. The current bank holds the epoch being
-  // processed and the other one the epoch before it.
+  // Two banks of 4 x 31 pixels. Bank "bank" holds the epoch being processed
+  // and the other one the epoch before it. Position 0 to 15 is local row 15
+  // at that column, and 16 + r is local column 15 at row r below 15.
   logic               map_valid [2][4][31];
-  logic [LABEL_W-1:0] map_label [2][4][31];
   logic [1:0]         map_tick  [2][4][31];
+  logic [LABEL_W-1:0] map_label [2][4][31];
   logic               bank;
 
   // ---------------------------------------------------------------------------
-  // Stage registers
+  // Record stage
   // ---------------------------------------------------------------------------
 
-  logic [1:0]       stage_valid;
-  logic [1:0][1:0]  stage_quadrant;
-  logic [1:0][15:0] stage_record;
+  logic [1:0]              stage_valid;
+  logic [1:0]              stage_quadrant;
+  logic [1:0][EQUIV_W-1:0] stage_record;
+  logic                    fire;
+  logic                    link_busy;
+  logic                    pick_valid;
+
+  // The stage writes the map and hands its links on only when the link
+  // sequencer is empty, so links reach the label tables in record order.
+  assign fire        = stage_valid[0] && !link_busy && !pick_valid;
+  assign stage_ready = !stage_valid[0] || fire;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
-    end else begin
-      stage_valid <= issue_valid;
+    end else if (stage_ready) begin
+      stage_valid <= load ? load_valid : 2'b00;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_quadrant <= issue_quadrant;
-    stage_record   <= issue_record;
+    if (load && stage_ready) begin
+      stage_quadrant <= load_quadrant;
+      stage_record   <= load_record;
+    end
   end
-
-  assign pending = {stage_valid[1] & stage_valid[0], stage_valid[1] ^ stage_valid[0]};
 
   // ---------------------------------------------------------------------------
   // Record fields
   // ---------------------------------------------------------------------------
 
   logic [1:0]               is_boundary;
-  logic [1:0]               is_join;
+  logic                     is_join;
   logic [1:0][LABEL_W-1:0]  label;
   logic [1:0][4:0]          position;
-  logic [1:0]               known;
-  logic [1:0][4:0]          pixel;
   logic [1:0][1:0]          tick;
   logic [1:0]               adjacent;
-  logic [1:0][4:0]          slot_valid;
-  logic [1:0][4:0][1:0]     slot_quadrant;
-  logic [1:0][4:0][4:0]     slot_position;
+  logic [1:0]               on_column;
+  logic [1:0][3:0]          index;
+  logic [1:0]               corner;
 
-  for (genvar r = 0; r < 2; r++) begin : g_record
-    assign is_boundary[r] = stage_valid[r] && stage_record[r][15:14] == EQUIV_TYPE_BOUNDARY;
-    assign is_join[r]     = stage_valid[r] && stage_record[r][15:14] == EQUIV_TYPE_JOIN;
+  for (genvar r = 0; r < 2; r++) begin : g_field
+    // Position 31 is not a pixel, so such a record writes and links nothing.
+    assign is_boundary[r] = stage_valid[r]
+                         && stage_record[r][15:14] == EQUIV_TYPE_BOUNDARY
+                         && stage_record[r][7:3] != 5'd31;
     assign label[r]       = stage_record[r][13:8];
     assign position[r]    = stage_record[r][7:3];
-
-    // Position 31 is not a pixel. Such a record writes nothing and links
-    // nowhere, and its reads are kept inside the map.
-    assign known[r]       = position[r] != 5'd31;
-    assign pixel[r]       = known[r] ? position[r] : 5'd0;
     assign tick[r]        = stage_record[r][2:1];
     assign adjacent[r]    = stage_record[r][0];
+    assign on_column[r]   = position[r][4];
+    assign index[r]       = position[r][3:0];
+    assign corner[r]      = position[r] == 5'd15;
+  end
 
-    // Slots 0 and 2 run along the edge, slots 3 and 4 serve the corner only.
-    assign slot_valid[r][0] = known[r] && position[r] != 5'd0 && position[r] != 5'd16;
-    assign slot_valid[r][1] = known[r];
-    assign slot_valid[r][2] = known[r];
-    assign slot_valid[r][3] = position[r] == 5'd15;
-    assign slot_valid[r][4] = position[r] == 5'd15;
+  assign is_join = stage_valid[0] && stage_record[0][15:14] == EQUIV_TYPE_JOIN;
 
-    cct_merge_slots u_slots (
-      .quadrant      (stage_quadrant[r]),
-      .position      (pixel[r]),
-      .slot_quadrant (slot_quadrant[r]),
-      .slot_position (slot_position[r])
-    );
+  // ---------------------------------------------------------------------------
+  // Facing edges
+  // ---------------------------------------------------------------------------
+
+  // A row-edge pixel faces the quadrant across the row edge (q ^ 2) and a
+  // column-edge pixel the one across the column edge (q ^ 1). Both edges are
+  // read as 16 pixels ordered by column or row, the corner last.
+  logic [1:0]      row_quadrant;
+  logic [1:0]      column_quadrant;
+  logic [1:0]      diagonal_quadrant;
+  logic [1:0][15:0] face_current;
+  logic [1:0][15:0] face_previous;
+  logic [1:0][15:0][1:0] face_tick;
+  logic            diagonal_current;
+  logic            diagonal_previous;
+  logic [1:0]      diagonal_tick;
+
+  assign row_quadrant      = stage_quadrant ^ 2'd2;
+  assign column_quadrant   = stage_quadrant ^ 2'd1;
+  assign diagonal_quadrant = stage_quadrant ^ 2'd3;
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      face_current[0][k]  = map_valid[bank][row_quadrant][k];
+      face_previous[0][k] = map_valid[!bank][row_quadrant][k];
+      face_tick[0][k]     = map_tick[!bank][row_quadrant][k];
+      face_current[1][k]  = map_valid[bank][column_quadrant][(k == 15) ? 15 : 16 + k];
+      face_previous[1][k] = map_valid[!bank][column_quadrant][(k == 15) ? 15 : 16 + k];
+      face_tick[1][k]     = map_tick[!bank][column_quadrant][(k == 15) ? 15 : 16 + k];
+    end
+    diagonal_current  = map_valid[bank][diagonal_quadrant][15];
+    diagonal_previous = map_valid[!bank][diagonal_quadrant][15];
+    diagonal_tick     = map_tick[!bank][diagonal_quadrant][15];
   end
 
   // ---------------------------------------------------------------------------
   // Link test
   // ---------------------------------------------------------------------------
 
-  // Record 1 follows record 0 within the cycle, so it sees the pixel that
-  // record 0 writes as a current-bank entry.
-  logic [1:0][4:0]  link_current;
-  logic [1:0][4:0]  link_previous;
-  logic [1:0]       own_valid;
-  logic [1:0][1:0]  own_tick;
-  logic [1:0][1:0]  new_tick;
-  logic             same_pixel;
-
-  assign same_pixel = is_boundary[0]
-                   && stage_quadrant[1] == stage_quadrant[0]
-                   && position[1] == position[0];
+  // Slots 0 to 2 are the facing pixels before, across and after the record's
+  // pixel. Slots 3 and 4 are the column-edge pixels next to a corner, and
+  // slot 5 the diagonal corner. Links are {record, slot, previous}.
+  logic [1:0][5:0] slot_ok;
+  logic [1:0][5:0] slot_current;
+  logic [1:0][5:0] slot_previous;
+  logic [1:0][5:0][1:0] slot_tick;
+  logic [23:0]     links;
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
-      for (int s = 0; s < 5; s++) begin
-        logic [1:0] target_quadrant;
-        logic [4:0] target_position;
-        logic       current_valid;
-        logic       previous_valid;
-        logic [1:0] previous_tick;
+      slot_ok[r][0] = index[r] != 4'd0;
+      slot_ok[r][1] = 1'b1;
+      slot_ok[r][2] = index[r] != 4'd15;
+      slot_ok[r][3] = corner[r];
+      slot_ok[r][4] = corner[r];
+      slot_ok[r][5] = corner[r];
 
-        target_quadrant = slot_quadrant[r][s];
-        target_position = slot_position[r][s];
-        current_valid   = slot_valid[r][s] && map_valid[bank][target_quadrant][target_position];
-        previous_valid  = slot_valid[r][s] && map_valid[!bank][target_quadrant][target_position];
-        previous_tick   = map_tick[!bank][target_quadrant][target_position];
+      slot_current[r][0]  = face_current[on_column[r]][index[r] - 4'd1];
+      slot_previous[r][0] = face_previous[on_column[r]][index[r] - 4'd1];
+      slot_tick[r][0]     = face_tick[on_column[r]][index[r] - 4'd1];
+      slot_current[r][1]  = face_current[on_column[r]][index[r]];
+      slot_previous[r][1] = face_previous[on_column[r]][index[r]];
+      slot_tick[r][1]     = face_tick[on_column[r]][index[r]];
+      slot_current[r][2]  = face_current[on_column[r]][index[r] + 4'd1];
+      slot_previous[r][2] = face_previous[on_column[r]][index[r] + 4'd1];
+      slot_tick[r][2]     = face_tick[on_column[r]][index[r] + 4'd1];
+      slot_current[r][3]  = face_current[1][14];
+      slot_previous[r][3] = face_previous[1][14];
+      slot_tick[r][3]     = face_tick[1][14];
+      slot_current[r][4]  = face_current[1][15];
+      slot_previous[r][4] = face_previous[1][15];
+      slot_tick[r][4]     = face_tick[1][15];
+      slot_current[r][5]  = diagonal_current;
+      slot_previous[r][5] = diagonal_previous;
+      slot_tick[r][5]     = diagonal_tick;
 
-        if (r == 1 && is_boundary[0]
-            && target_quadrant == stage_quadrant[0]
-            && target_position == position[0]) begin
-          current_valid = slot_valid[r][s];
-        end
-
-        link_current[r][s]  = current_valid;
-        link_previous[r][s] = previous_valid && adjacent[r] && previous_tick > tick[r];
+      for (int s = 0; s < 6; s++) begin
+        links[12*r + 2*s]     = is_boundary[r] && slot_ok[r][s] && slot_current[r][s];
+        links[12*r + 2*s + 1] = is_boundary[r] && slot_ok[r][s] && adjacent[r]
+                             && slot_previous[r][s] && slot_tick[r][s] > tick[r];
       end
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Quadrant view
+  // ---------------------------------------------------------------------------
+
+  // One quadrant's 62 entries are selected once and shared by the own-pixel
+  // read, the rename compare and the label read of the link sequencer.
+  logic [1:0]               view_quadrant;
+  logic [1:0]               pick_quadrant;
+  logic                     view_valid [2][31];
+  logic [1:0]               view_tick  [2][31];
+  logic [LABEL_W-1:0]       view_label [2][31];
+
+  assign view_quadrant = pick_valid ? pick_quadrant : stage_quadrant;
+
   always_comb begin
-    own_valid[0] = known[0] && map_valid[bank][stage_quadrant[0]][pixel[0]];
-    own_tick[0]  = map_tick[bank][stage_quadrant[0]][pixel[0]];
-
-    // Keep the latest tick of the slice at the pixel.
-    new_tick[0]  = (own_valid[0] && own_tick[0] > tick[0]) ? own_tick[0] : tick[0];
-
-    own_valid[1] = known[1] && map_valid[bank][stage_quadrant[1]][pixel[1]];
-    own_tick[1]  = map_tick[bank][stage_quadrant[1]][pixel[1]];
-    if (same_pixel) begin
-      own_valid[1] = 1'b1;
-      own_tick[1]  = new_tick[0];
+    for (int b = 0; b < 2; b++) begin
+      for (int p = 0; p < 31; p++) begin
+        view_valid[b][p] = map_valid[b][view_quadrant][p];
+        view_tick[b][p]  = map_tick[b][view_quadrant][p];
+        view_label[b][p] = map_label[b][view_quadrant][p];
+      end
     end
-    new_tick[1]  = (own_valid[1] && own_tick[1] > tick[1]) ? own_tick[1] : tick[1];
+  end
+
+  // Keep the latest tick of the slice at the record's own pixel.
+  logic [1:0][1:0] new_tick;
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      logic       own_valid;
+      logic [1:0] own_tick;
+
+      own_valid   = view_valid[bank][position[r]];
+      own_tick    = view_tick[bank][position[r]];
+      new_tick[r] = (own_valid && own_tick > tick[r]) ? own_tick : tick[r];
+    end
   end
 
   // ---------------------------------------------------------------------------
-  // Link entries
+  // Map write
   // ---------------------------------------------------------------------------
 
-  for (genvar r = 0; r < 2; r++) begin : g_link
-    logic [9:0] links;
+  // Entries at one position share their data, so the two records of a cycle,
+  // which never share a position, need one mux per position.
+  logic [30:0]              write_first;
+  logic [30:0]              write_second;
+  logic [LABEL_W-1:0]       label_bus [31];
+  logic [1:0]               tick_bus  [31];
+  logic                     rename [2][31];
 
-    assign links = {link_previous[r], link_current[r]};
-
-    assign link_valid[r] = (is_boundary[r] && links != '0) || (r == 0 && is_join[r]);
-    assign link_entry[r] = is_join[r]
-                         ? {1'b1, stage_quadrant[r], stage_record[r][13:8], stage_record[r][5:0], 10'd0}
-                         : {1'b0, stage_quadrant[r], 1'b0, position[r], label[r], links};
+  always_comb begin
+    for (int p = 0; p < 31; p++) begin
+      write_first[p]  = fire && is_boundary[0] && position[0] == 5'(p);
+      write_second[p] = fire && is_boundary[1] && position[1] == 5'(p);
+      if (is_join) begin
+        label_bus[p] = stage_record[0][5:0];
+      end else if (write_second[p]) begin
+        label_bus[p] = label[1];
+      end else begin
+        label_bus[p] = label[0];
+      end
+      tick_bus[p] = write_second[p] ? new_tick[1] : new_tick[0];
+      for (int b = 0; b < 2; b++) begin
+        rename[b][p] = fire && is_join && view_label[b][p] == stage_record[0][13:8];
+      end
+    end
   end
 
-  // ---------------------------------------------------------------------------
-  // Map update
-  // ---------------------------------------------------------------------------
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    for (genvar q = 0; q < 4; q++) begin : g_quadrant
+      for (genvar p = 0; p < 31; p++) begin : g_pixel
+        logic written;
+        logic label_clk;
+        logic state_clk;
+
+        assign written = bank == 1'(b)
+                      && stage_quadrant == 2'(q)
+                      && (write_first[p] || write_second[p]);
+
+        // A join renames the absorbed label in both banks of its quadrant,
+        // so that the map holds only labels that are still roots.
+        cct_clock_gate u_label_gate (
+          .clk         (clk),
+          .enable      (written || (rename[b][p] && stage_quadrant == 2'(q))),
+          .test_enable (scan_en),
+          .gated_clk   (label_clk)
+        );
+
+        cct_clock_gate u_state_gate (
+          .clk         (clk),
+          .enable      (written || (advance_epoch && bank != 1'(b))),
+          .test_enable (scan_en),
+          .gated_clk   (state_clk)
+        );
+
+        logic               stored_valid;
+        logic [1:0]         stored_tick;
+        logic [LABEL_W-1:0] stored_label;
+
+        always_ff @(posedge label_clk) begin
+          stored_label <= label_bus[p];
+        end
+
+        always_ff @(posedge state_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            stored_valid <= 1'b0;
+          end else begin
+            stored_valid <= !advance_epoch;
+          end
+        end
+
+        always_ff @(posedge state_clk) begin
+          stored_tick <= tick_bus[p];
+        end
+
+        assign map_valid[b][q][p] = stored_valid;
+        assign map_tick[b][q][p]  = stored_tick;
+        assign map_label[b][q][p] = stored_label;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank <= 1'b0;
-      for (int b = 0; b < 2; b++) begin
-        for (int q = 0; q < 4; q++) begin
-          for (int p = 0; p < 31; p++) begin
-            map_valid[b][q][p] <= 1'b0;
-          end
-        end
-      end
     end else if (advance_epoch) begin
       bank <= !bank;
-      for (int q = 0; q < 4; q++) begin
-        for (int p = 0; p < 31; p++) begin
-          map_valid[!bank][q][p] <= 1'b0;
-        end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Link stage
+  // ---------------------------------------------------------------------------
+
+  logic [23:0]              link_left;
+  logic                     join_left;
+  logic [1:0]               link_quadrant;
+  logic [1:0][LABEL_W-1:0]  link_label;
+  logic [1:0][4:0]          link_position;
+  logic [LABEL_W-1:0]       join_survivor;
+  logic                     pick;
+  logic [4:0]               pick_index;
+  logic                     pick_record;
+  logic [2:0]               pick_slot;
+  logic                     send_join;
+  logic                     op_load;
+
+  assign link_busy = link_left != '0 || join_left;
+  assign op_load   = !op_valid || op_ready;
+  assign pick      = link_left != '0 && (!pick_valid || op_load);
+  assign send_join = join_left && !pick_valid && op_load;
+
+  always_comb begin
+    pick_index = '0;
+    for (int i = 23; i >= 0; i--) begin
+      if (link_left[i]) begin
+        pick_index = 5'(i);
       end
+    end
+    pick_record = pick_index >= 5'd12;
+    pick_slot   = 3'((pick_record ? pick_index - 5'd12 : pick_index) >> 1);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_left <= '0;
+      join_left <= 1'b0;
+    end else if (fire) begin
+      link_left <= links;
+      join_left <= is_join;
     end else begin
-      for (int r = 0; r < 2; r++) begin
-        if (is_boundary[r] && known[r]) begin
-          map_valid[bank][stage_quadrant[r]][pixel[r]] <= 1'b1;
-        end
+      if (pick) begin
+        link_left[pick_index] <= 1'b0;
+      end
+      if (send_join) begin
+        join_left <= 1'b0;
       end
     end
   end
 
-  // A join renames the absorbed label in both banks of its quadrant, so that
-  // the map holds only labels that are still roots. Joins issue alone.
   always_ff @(posedge clk) begin
-    for (int r = 0; r < 2; r++) begin
-      if (is_boundary[r] && known[r]) begin
-        map_label[bank][stage_quadrant[r]][pixel[r]] <= label[r];
-        map_tick[bank][stage_quadrant[r]][pixel[r]]  <= new_tick[r];
-      end
-    end
-
-    if (is_join[0]) begin
-      for (int b = 0; b < 2; b++) begin
-        for (int p = 0; p < 31; p++) begin
-          if (map_label[b][stage_quadrant[0]][p] == stage_record[0][13:8]) begin
-            map_label[b][stage_quadrant[0]][p] <= stage_record[0][5:0];
-          end
-        end
-      end
+    if (fire) begin
+      link_quadrant    <= stage_quadrant;
+      link_label       <= label;
+      link_position    <= position;
+      join_survivor    <= stage_record[0][5:0];
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Label read
+  // Pick register
   // ---------------------------------------------------------------------------
 
-  assign read_label = map_label[bank ^ read_previous][read_quadrant][read_position];
+  logic [7:0]  pick_x;
+  logic [4:0]  pick_position;
+  logic        pick_previous;
+  logic [1:0]  target_quadrant;
+  logic [4:0]  target_position;
+
+  // The facing pixel of the picked slot, as in the link test
+  always_comb begin
+    logic [4:0] own;
+    logic [3:0] step;
+
+    own  = link_position[pick_record];
+    step = own[3:0];
+    if (pick_slot == 3'd0) begin
+      step = own[3:0] - 4'd1;
+    end else if (pick_slot == 3'd2) begin
+      step = own[3:0] + 4'd1;
+    end
+
+    target_quadrant = link_quadrant ^ (own[4] ? 2'd1 : 2'd2);
+    target_position = (own[4] && step != 4'd15) ? {1'b1, step} : {1'b0, step};
+
+    if (pick_slot == 3'd3) begin
+      target_quadrant = link_quadrant ^ 2'd1;
+      target_position = 5'd30;
+    end else if (pick_slot == 3'd4) begin
+      target_quadrant = link_quadrant ^ 2'd1;
+      target_position = 5'd15;
+    end else if (pick_slot == 3'd5) begin
+      target_quadrant = link_quadrant ^ 2'd3;
+      target_position = 5'd15;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+    end else if (pick) begin
+      pick_valid <= 1'b1;
+    end else if (op_load) begin
+      pick_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick) begin
+      pick_x        <= {link_quadrant, link_label[pick_record]};
+      pick_quadrant <= target_quadrant;
+      pick_position <= target_position;
+      pick_previous <= pick_index[0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Operation register
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_valid <= 1'b0;
+    end else if (op_load) begin
+      op_valid <= pick_valid || send_join;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (op_load && pick_valid) begin
+      op_join <= 1'b0;
+      op_x    <= pick_x;
+      op_y    <= {pick_quadrant, view_label[bank ^ pick_previous][pick_position]};
+    end else if (op_load && send_join) begin
+      op_join <= 1'b1;
+      op_x    <= {link_quadrant, link_label[0]};
+      op_y    <= {link_quadrant, join_survivor};
+    end
+  end
+
+  assign idle = !stage_valid[0] && !link_busy && !pick_valid && !op_valid;
 
 endmodule

@@ -1,5 +1,5 @@
 // ============================================================================
-// cct_merge_union.sv : label mapping and cluster identifier table
+// cct_merge_union.sv : label mapping and cluster identifier control
 // ============================================================================
 
 module cct_merge_union
@@ -7,470 +7,367 @@ module cct_merge_union
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
-  // Operations: a link of labels x and y, a local join of x into y, or the
-  // fragment of label x
+  // Links of labels x and y, and local joins of x into y
   input  logic              op_valid,
   input  logic              op_join,
-  input  logic              op_fragment,
   input  logic [7:0]        op_x,
   input  logic [7:0]        op_y,
-  input  logic [15:0]       frag_charge,
-  input  logic [7:0]        frag_count,
-  input  logic [7:0]        frag_duration,
-  input  logic [TS_W-1:0]   frag_first,
-  input  logic [19:0]       frag_row_sum,
-  input  logic [19:0]       frag_col_sum,
-  output logic              hold,
+  output logic              op_ready,
+  output logic              idle,
+
+  // Fragments
+  input  logic              frag_phase,
+  input  logic              pick_valid,
+  input  logic [1:0]        pick_quadrant,
+  input  logic [LABEL_W-1:0] pick_label,
+  output logic              pick_taken,
+  output logic              lookup_valid,
+  output logic [1:0]        lookup_quadrant,
+  input  logic              lookup_complete,
+  output logic [3:0]        frag_pop,
 
   // Sum operations
   output logic              sum_valid,
-  output logic              sum_accumulate,
-  output logic              sum_from_entry,
-  output logic              sum_clear,
-  output logic              sum_write,
+  output logic              sum_join,
+  output logic              sum_fresh,
   output logic              sum_emit,
-  output logic [4:0]        sum_target,
-  output logic [4:0]        sum_absorbed,
-  output logic [15:0]       sum_charge,
-  output logic [7:0]        sum_count,
-  output logic [TS_W-1:0]   sum_first,
-  output logic [7:0]        sum_duration,
-  output logic [20:0]       sum_row_sum,
-  output logic [20:0]       sum_col_sum,
-  input  logic              sum_hold
+  output logic              sum_owned,
+  output logic [3:0]        sum_target,
+  output logic [3:0]        sum_absorbed,
+  input  logic              sum_hold,
+  output logic              allocate,
+  output logic [3:0]        allocate_id,
+  input  logic              release_valid,
+  input  logic [3:0]        release_id,
+
+  // Events
+  output logic              ev_merge_split
 );
 
   // ---------------------------------------------------------------------------
-  // Tables
+  // Label table
   // ---------------------------------------------------------------------------
 
-  // The mapping is indexed by {quadrant, label}. Every identifier's parent is
-  // the root of its cluster, and only a root's open count is kept up to date.
+  // Indexed by {quadrant, label}. An entry maps an open local root to an
+  // identifier, whose parent is always the root of its cluster.
   logic       map_valid [256];
-  logic [4:0] map_id    [256];
-  logic [4:0] parent    [32];
-  logic [7:0] open      [32];
-  logic [31:0] free;
+  logic [3:0] map_id    [256];
+  logic [7:0] read_address;
+  logic       read_mapped;
+  logic [3:0] read_root;
+  logic       write_valid;
+  logic [7:0] write_address;
+  logic       write_mapped;
+  logic [3:0] write_id;
+  logic [3:0] parent [16];
+
+  assign read_mapped = map_valid[read_address];
+  assign read_root   = parent[map_id[read_address]];
+
+  for (genvar a = 0; a < 256; a++) begin : g_map
+    logic map_clk;
+
+    cct_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_valid && write_address == 8'(a)),
+      .test_enable (scan_en),
+      .gated_clk   (map_clk)
+    );
+
+    logic       stored_valid;
+    logic [3:0] stored_id;
+
+    always_ff @(posedge map_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored_valid <= 1'b0;
+      end else begin
+        stored_valid <= write_mapped;
+      end
+    end
+
+    always_ff @(posedge map_clk) begin
+      stored_id <= write_id;
+    end
+
+    assign map_valid[a] = stored_valid;
+    assign map_id[a]    = stored_id;
+  end
 
   // ---------------------------------------------------------------------------
-  // Stage R results, forwarded to stages L and P
+  // Link sequence
   // ---------------------------------------------------------------------------
 
-  logic       write_x;
-  logic       write_x_valid;
-  logic [4:0] write_x_id;
-  logic       write_y;
-  logic       write_y_valid;
-  logic [4:0] write_y_id;
-  logic       merge;
-  logic [4:0] survivor;
-  logic [4:0] absorbed;
-  logic       fire;
+  typedef enum logic [1:0] {
+    IDLE,
+    READ_Y,
+    DECIDE,
+    SECOND
+  } state_t;
 
-  logic       r_valid;
-  logic       r_join;
-  logic       r_fragment;
-  logic [7:0] r_x;
-  logic [7:0] r_y;
+  state_t     state;
+  logic       link_join;
+  logic [7:0] link_x;
+  logic [7:0] link_y;
+  logic       x_mapped;
+  logic [3:0] x_root;
+  logic       y_mapped;
+  logic [3:0] y_root;
+
+  assign op_ready = state == IDLE && !frag_phase;
+  assign idle     = state == IDLE;
 
   // ---------------------------------------------------------------------------
-  // Stage L: mapping read and global conversion
+  // Fragment lookup
   // ---------------------------------------------------------------------------
 
-  logic              l_valid;
-  logic              l_join;
-  logic              l_fragment;
-  logic [7:0]        l_x;
-  logic [7:0]        l_y;
-  logic [15:0]       l_charge;
-  logic [7:0]        l_count;
-  logic [7:0]        l_duration;
-  logic [TS_W-1:0]   l_first;
-  logic [19:0]       l_row_sum;
-  logic [19:0]       l_col_sum;
+  // A picked fragment reads its label's mapping here, and its sums are
+  // folded in the next stage once its last beat is in.
+  logic       lookup_mapped;
+  logic [3:0] lookup_root;
+  logic [7:0] lookup_address;
+  logic       fold;
+
+  assign fold       = lookup_valid && lookup_complete && !sum_hold;
+  assign pick_taken = pick_valid && (!lookup_valid || fold);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      l_valid <= 1'b0;
-    end else if (!hold) begin
-      l_valid <= op_valid;
+      lookup_valid <= 1'b0;
+    end else if (!lookup_valid || fold) begin
+      lookup_valid <= pick_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!hold) begin
-      l_join     <= op_join;
-      l_fragment <= op_fragment;
-      l_x        <= op_x;
-      l_y        <= op_y;
-      l_charge   <= frag_charge;
-      l_count    <= frag_count;
-      l_duration <= frag_duration;
-      l_first    <= frag_first;
-      l_row_sum  <= frag_row_sum;
-      l_col_sum  <= frag_col_sum;
+    if (pick_taken) begin
+      lookup_quadrant <= pick_quadrant;
+      lookup_address  <= {pick_quadrant, pick_label};
+      lookup_mapped   <= read_mapped;
+      lookup_root     <= read_root;
     end
   end
 
-  logic        l_x_valid;
-  logic [4:0]  l_x_id;
-  logic        l_y_valid;
-  logic [4:0]  l_y_id;
-  logic [20:0] charge_x31;
-  logic [20:0] l_row_global;
-  logic [20:0] l_col_global;
+  assign read_address = frag_phase ? {pick_quadrant, pick_label}
+                      : (state == IDLE) ? op_x : link_y;
 
   always_comb begin
-    l_x_valid = map_valid[l_x];
-    l_x_id    = map_id[l_x];
-    l_y_valid = map_valid[l_y];
-    l_y_id    = map_id[l_y];
-
-    if (write_x && r_x == l_x) begin
-      l_x_valid = write_x_valid;
-      l_x_id    = write_x_id;
-    end else if (write_y && r_y == l_x) begin
-      l_x_valid = write_y_valid;
-      l_x_id    = write_y_id;
-    end
-
-    if (write_x && r_x == l_y) begin
-      l_y_valid = write_x_valid;
-      l_y_id    = write_x_id;
-    end else if (write_y && r_y == l_y) begin
-      l_y_valid = write_y_valid;
-      l_y_id    = write_y_id;
-    end
-  end
-
-  // A mirrored axis counts its pixels from the tile's far edge, so its global
-  // sum is 31 x charge minus the local sum. Bit 1 of the quadrant is north.
-  assign charge_x31   = {l_charge, 5'd0} - 21'(l_charge);
-  assign l_row_global = l_x[7] ? charge_x31 - 21'(l_row_sum) : 21'(l_row_sum);
-  assign l_col_global = l_x[6] ? charge_x31 - 21'(l_col_sum) : 21'(l_col_sum);
-
-  // ---------------------------------------------------------------------------
-  // Stage P: root lookup
-  // ---------------------------------------------------------------------------
-
-  logic              p_valid;
-  logic              p_join;
-  logic              p_fragment;
-  logic [7:0]        p_x;
-  logic [7:0]        p_y;
-  logic              p_x_valid;
-  logic [4:0]        p_x_id;
-  logic              p_y_valid;
-  logic [4:0]        p_y_id;
-  logic [15:0]       p_charge;
-  logic [7:0]        p_count;
-  logic [7:0]        p_duration;
-  logic [TS_W-1:0]   p_first;
-  logic [20:0]       p_row_sum;
-  logic [20:0]       p_col_sum;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      p_valid <= 1'b0;
-    end else if (!hold) begin
-      p_valid <= l_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!hold) begin
-      p_join     <= l_join;
-      p_fragment <= l_fragment;
-      p_x        <= l_x;
-      p_y        <= l_y;
-      p_x_valid  <= l_x_valid;
-      p_x_id     <= l_x_id;
-      p_y_valid  <= l_y_valid;
-      p_y_id     <= l_y_id;
-      p_charge   <= l_charge;
-      p_count    <= l_count;
-      p_duration <= l_duration;
-      p_first    <= l_first;
-      p_row_sum  <= l_row_global;
-      p_col_sum  <= l_col_global;
-    end
-  end
-
-  logic       p_x_mapped;
-  logic [4:0] p_x_root;
-  logic       p_y_mapped;
-  logic [4:0] p_y_root;
-
-  // An identifier written by stage R is already a root. A parent read in the
-  // cycle of a merge is corrected for that merge.
-  always_comb begin
-    p_x_mapped = p_x_valid;
-    p_x_root   = parent[p_x_id];
-    p_y_mapped = p_y_valid;
-    p_y_root   = parent[p_y_id];
-
-    if (merge && p_x_root == absorbed) begin
-      p_x_root = survivor;
-    end
-    if (merge && p_y_root == absorbed) begin
-      p_y_root = survivor;
-    end
-
-    if (write_x && r_x == p_x) begin
-      p_x_mapped = write_x_valid;
-      p_x_root   = write_x_id;
-    end else if (write_y && r_y == p_x) begin
-      p_x_mapped = write_y_valid;
-      p_x_root   = write_y_id;
-    end
-
-    if (write_x && r_x == p_y) begin
-      p_y_mapped = write_x_valid;
-      p_y_root   = write_x_id;
-    end else if (write_y && r_y == p_y) begin
-      p_y_mapped = write_y_valid;
-      p_y_root   = write_y_id;
+    frag_pop = '0;
+    if (fold) begin
+      frag_pop[lookup_quadrant] = 1'b1;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Stage R: decision and table update
+  // Identifier table
   // ---------------------------------------------------------------------------
 
-  logic              r_x_mapped;
-  logic [4:0]        r_x_root;
-  logic              r_y_mapped;
-  logic [4:0]        r_y_root;
-  logic [15:0]       r_charge;
-  logic [7:0]        r_count;
-  logic [7:0]        r_duration;
-  logic [TS_W-1:0]   r_first;
-  logic [20:0]       r_row_sum;
-  logic [20:0]       r_col_sum;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      r_valid <= 1'b0;
-    end else if (!hold) begin
-      r_valid <= p_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!hold) begin
-      r_join     <= p_join;
-      r_fragment <= p_fragment;
-      r_x        <= p_x;
-      r_y        <= p_y;
-      r_x_mapped <= p_x_mapped;
-      r_x_root   <= p_x_root;
-      r_y_mapped <= p_y_mapped;
-      r_y_root   <= p_y_root;
-      r_charge   <= p_charge;
-      r_count    <= p_count;
-      r_duration <= p_duration;
-      r_first    <= p_first;
-      r_row_sum  <= p_row_sum;
-      r_col_sum  <= p_col_sum;
-    end
-  end
-
-  logic [4:0] free_id;
+  logic [7:0] open [16];
+  logic [15:0] free;
+  logic [3:0] free_id;
   logic       free_any;
-  logic [7:0] open_x;
-  logic [7:0] open_y;
-  logic       need_id;
-  logic       open_write;
-  logic [4:0] open_target;
-  logic [7:0] open_value;
-  logic       release_cluster;
-  logic       sum_request;
+  logic [7:0] x_open;
+  logic [7:0] y_open;
+  logic [7:0] lookup_open;
 
   always_comb begin
     free_id = '0;
-    for (int i = 31; i >= 0; i--) begin
+    for (int i = 15; i >= 0; i--) begin
       if (free[i]) begin
-        free_id = 5'(i);
+        free_id = 4'(i);
       end
     end
   end
 
-  assign free_any = free != '0;
-  assign open_x   = open[r_x_root];
-  assign open_y   = open[r_y_root];
-
-  always_comb begin
-    write_x         = 1'b0;
-    write_x_valid   = 1'b0;
-    write_x_id      = r_x_root;
-    write_y         = 1'b0;
-    write_y_valid   = 1'b0;
-    write_y_id      = r_x_root;
-    merge           = 1'b0;
-    survivor        = r_x_root;
-    absorbed        = r_y_root;
-    need_id         = 1'b0;
-    open_write      = 1'b0;
-    open_target     = r_x_root;
-    open_value      = open_x - 8'd1;
-    release_cluster = 1'b0;
-    sum_request     = 1'b0;
-    sum_accumulate  = 1'b0;
-    sum_from_entry  = 1'b0;
-    sum_clear       = 1'b0;
-    sum_write       = 1'b0;
-    sum_emit        = 1'b0;
-    sum_target      = r_x_root;
-
-    if (r_fragment) begin
-      // Fragment: add to its cluster, or pass it on when it has none
-      sum_request = 1'b1;
-      if (r_x_mapped) begin
-        write_x         = 1'b1;
-        open_write      = 1'b1;
-        sum_accumulate  = 1'b1;
-        sum_write       = 1'b1;
-        sum_emit        = open_x == 8'd1;
-        release_cluster = open_x == 8'd1;
-      end else begin
-        sum_emit = 1'b1;
-      end
-    end else if (r_join) begin
-      // Local join: x is absorbed into y within one quadrant
-      if (r_x_mapped && !r_y_mapped) begin
-        write_x       = 1'b1;
-        write_y       = 1'b1;
-        write_y_valid = 1'b1;
-      end else if (r_x_mapped && r_x_root == r_y_root) begin
-        write_x    = 1'b1;
-        open_write = 1'b1;
-      end else if (r_x_mapped) begin
-        write_x        = 1'b1;
-        merge          = 1'b1;
-        survivor       = r_y_root;
-        absorbed       = r_x_root;
-        open_write     = 1'b1;
-        open_target    = r_y_root;
-        open_value     = open_x + open_y - 8'd1;
-        sum_request    = 1'b1;
-        sum_accumulate = 1'b1;
-        sum_from_entry = 1'b1;
-        sum_write      = 1'b1;
-        sum_target     = r_y_root;
-      end
-    end else begin
-      // Link across a boundary
-      if (!r_x_mapped && !r_y_mapped) begin
-        need_id       = 1'b1;
-        write_x       = 1'b1;
-        write_x_valid = 1'b1;
-        write_x_id    = free_id;
-        write_y       = 1'b1;
-        write_y_valid = 1'b1;
-        write_y_id    = free_id;
-        open_write    = 1'b1;
-        open_target   = free_id;
-        open_value    = 8'd2;
-        sum_request   = 1'b1;
-        sum_clear     = 1'b1;
-        sum_write     = 1'b1;
-        sum_target    = free_id;
-      end else if (r_x_mapped && !r_y_mapped) begin
-        write_y       = 1'b1;
-        write_y_valid = 1'b1;
-        write_y_id    = r_x_root;
-        open_write    = 1'b1;
-        open_value    = open_x + 8'd1;
-      end else if (!r_x_mapped) begin
-        write_x       = 1'b1;
-        write_x_valid = 1'b1;
-        write_x_id    = r_y_root;
-        open_write    = 1'b1;
-        open_target   = r_y_root;
-        open_value    = open_y + 8'd1;
-      end else if (r_x_root != r_y_root) begin
-        merge          = 1'b1;
-        open_write     = 1'b1;
-        open_value     = open_x + open_y;
-        sum_request    = 1'b1;
-        sum_accumulate = 1'b1;
-        sum_from_entry = 1'b1;
-        sum_write      = 1'b1;
-      end
-    end
-
-    if (!fire) begin
-      write_x         = 1'b0;
-      write_y         = 1'b0;
-      merge           = 1'b0;
-      open_write      = 1'b0;
-      release_cluster = 1'b0;
-    end
-  end
-
-  // The stage waits for the sums pipeline, and for a free identifier when a
-  // link needs a new one.
-  assign hold = r_valid && ((need_id && !free_any) || (sum_request && sum_hold));
-  assign fire = r_valid && !hold;
-
-  assign sum_valid    = r_valid && sum_request && !(need_id && !free_any);
-  assign sum_absorbed = absorbed;
-  assign sum_charge   = r_charge;
-  assign sum_count    = r_count;
-  assign sum_first    = r_first;
-  assign sum_duration = r_duration;
-  assign sum_row_sum  = r_row_sum;
-  assign sum_col_sum  = r_col_sum;
+  assign free_any    = free != '0;
+  assign x_open      = open[x_root];
+  assign y_open      = open[y_root];
+  assign lookup_open = open[lookup_root];
 
   // ---------------------------------------------------------------------------
-  // Table update
+  // Decisions
+  // ---------------------------------------------------------------------------
+
+  // Links and joins both keep y's root when two clusters meet. A link that
+  // needs a new identifier when none is free is dropped and counted.
+  logic       decide;
+  logic       need_id;
+  logic       merge;
+  logic       open_write;
+  logic [3:0] open_target;
+  logic [7:0] open_value;
+  logic       second_write_next;
+
+  always_comb begin
+    write_valid       = 1'b0;
+    write_address     = link_x;
+    write_mapped      = 1'b1;
+    write_id          = y_root;
+    need_id           = 1'b0;
+    merge             = 1'b0;
+    open_write        = 1'b0;
+    open_target       = y_root;
+    open_value        = x_open + y_open;
+    second_write_next = 1'b0;
+    sum_valid         = 1'b0;
+    sum_join          = 1'b0;
+    sum_fresh         = 1'b0;
+    sum_emit          = 1'b0;
+    sum_owned         = 1'b0;
+    sum_target        = y_root;
+    sum_absorbed      = x_root;
+    ev_merge_split    = 1'b0;
+
+    if (frag_phase) begin
+      // Fragment: fold into its cluster, or pass it on when it has none
+      write_address = lookup_address;
+      write_mapped  = 1'b0;
+      sum_valid     = lookup_valid && lookup_complete;
+      sum_target    = lookup_root;
+      if (lookup_mapped) begin
+        write_valid = fold;
+        open_write  = fold;
+        open_target = lookup_root;
+        open_value  = lookup_open - 8'd1;
+        sum_emit    = lookup_open == 8'd1;
+        sum_owned   = 1'b1;
+      end else begin
+        sum_fresh = 1'b1;
+        sum_emit  = 1'b1;
+      end
+    end else if (state == SECOND) begin
+      // Second mapping write of a new cluster or a moved mapping
+      write_valid   = 1'b1;
+      write_address = link_join ? link_x : link_y;
+      write_mapped  = !link_join;
+      write_id      = x_root;
+    end else if (state == DECIDE) begin
+      if (link_join) begin
+        // Local join: x is absorbed into y within one quadrant
+        if (x_mapped && !y_mapped) begin
+          write_valid       = 1'b1;
+          write_address     = link_y;
+          write_id          = x_root;
+          second_write_next = 1'b1;
+        end else if (x_mapped) begin
+          write_valid   = 1'b1;
+          write_mapped  = 1'b0;
+          open_write    = 1'b1;
+          open_value    = x_open + y_open - 8'd1;
+          merge         = x_root != y_root;
+          sum_valid     = x_root != y_root;
+          sum_join      = 1'b1;
+          if (x_root == y_root) begin
+            open_value = y_open - 8'd1;
+          end
+        end
+      end else begin
+        // Link across a boundary
+        if (!x_mapped && !y_mapped) begin
+          need_id        = free_any;
+          write_valid    = free_any;
+          write_id       = free_id;
+          open_write     = free_any;
+          open_target    = free_id;
+          open_value     = 8'd2;
+          ev_merge_split = !free_any;
+          second_write_next = free_any;
+        end else if (x_mapped && !y_mapped) begin
+          write_valid   = 1'b1;
+          write_address = link_y;
+          write_id      = x_root;
+          open_write    = 1'b1;
+          open_target   = x_root;
+          open_value    = x_open + 8'd1;
+        end else if (!x_mapped) begin
+          write_valid   = 1'b1;
+          open_write    = 1'b1;
+          open_value    = y_open + 8'd1;
+        end else if (x_root != y_root) begin
+          merge      = 1'b1;
+          open_write = 1'b1;
+          sum_valid  = 1'b1;
+          sum_join   = 1'b1;
+        end
+      end
+
+      // The decision waits for the sums stage when it needs it.
+      if (sum_hold && sum_valid) begin
+        write_valid       = 1'b0;
+        need_id           = 1'b0;
+        merge             = 1'b0;
+        open_write        = 1'b0;
+        second_write_next = 1'b0;
+        ev_merge_split    = 1'b0;
+      end
+    end
+  end
+
+  assign decide      = state == DECIDE && !(sum_hold && sum_valid);
+  assign allocate    = need_id;
+  assign allocate_id = free_id;
+
+  // ---------------------------------------------------------------------------
+  // Sequence
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 256; i++) begin
-        map_valid[i] <= 1'b0;
-      end
+      state <= IDLE;
     end else begin
-      if (write_x) begin
-        map_valid[r_x] <= write_x_valid;
-      end
-      if (write_y) begin
-        map_valid[r_y] <= write_y_valid;
-      end
+      case (state)
+        IDLE:    if (op_valid && op_ready) state <= READ_Y;
+        READ_Y:  state <= DECIDE;
+        DECIDE:  if (decide) state <= second_write_next ? SECOND : IDLE;
+        default: state <= IDLE;
+      endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_x) begin
-      map_id[r_x] <= write_x_id;
+    if (state == IDLE && op_valid && op_ready) begin
+      link_join <= op_join;
+      link_x    <= op_x;
+      link_y    <= op_y;
+      x_mapped  <= read_mapped;
+      x_root    <= read_root;
     end
-    if (write_y) begin
-      map_id[r_y] <= write_y_id;
+    if (state == READ_Y) begin
+      y_mapped <= read_mapped;
+      y_root   <= read_root;
+    end
+    // A new cluster maps y to the identifier that x got.
+    if (need_id) begin
+      x_root <= free_id;
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Identifier update
+  // ---------------------------------------------------------------------------
+
+  // A cluster's identifiers are freed together when its record is sent.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free <= '1;
-      for (int i = 0; i < 32; i++) begin
-        parent[i] <= 5'(i);
+      for (int i = 0; i < 16; i++) begin
+        parent[i] <= 4'(i);
         open[i]   <= '0;
       end
     end else begin
-      if (need_id && fire) begin
-        free[free_id]   <= 1'b0;
-        parent[free_id] <= free_id;
-      end
-
-      for (int i = 0; i < 32; i++) begin
-        if (merge && parent[i] == absorbed) begin
-          parent[i] <= survivor;
+      for (int i = 0; i < 16; i++) begin
+        if (merge && parent[i] == x_root) begin
+          parent[i] <= y_root;
         end
-        if (release_cluster && parent[i] == r_x_root) begin
+        if (release_valid && parent[i] == release_id) begin
           free[i] <= 1'b1;
         end
+      end
+
+      if (need_id) begin
+        free[free_id]   <= 1'b0;
+        parent[free_id] <= free_id;
       end
 
       if (open_write) begin
