@@ -9,6 +9,7 @@ set chain_file $::env(CHECK_CHAINS)
 
 # Targets of the Athyrium-CCT specification, floorplan and scan sections
 set utilization_min   [dict create cct_top 55.0 quad_labeler 60.0]
+set utilization_over  15.0
 set channel_max       25.0
 set capture_max       60.0
 set chain_spread_max  0.10
@@ -131,9 +132,12 @@ foreach inst $cells {
 lassign $core cx0 cy0 cx1 cy1
 set open_area [expr {[microns [expr {$cx1 - $cx0}]] * [microns [expr {$cy1 - $cy0}]] - [union_area $closed $core]}]
 set utilization [expr {100.0 * $cell_area / $open_area}]
+# Taps, repair and the clock tree add up to about 15 points to the outline's
+# target. More than that means the outline is too small for its netlist.
 set target [dict get $utilization_min $block]
-verdict utilization [expr {$utilization >= $target}] \
-    [format "%.1f%% (at least %.0f%%): %.0f um2 of cells in %.0f um2" $utilization $target $cell_area $open_area]
+set ceiling [expr {$target + $utilization_over}]
+verdict utilization [expr {$utilization >= $target && $utilization <= $ceiling}] \
+    [format "%.1f%% (%.0f%% to %.0f%%): %.0f um2 of cells in %.0f um2" $utilization $target $ceiling $cell_area $open_area]
 
 # ----------------------------------------------------------------------------
 # Outline, partitions, channels and bands
