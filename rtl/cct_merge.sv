@@ -178,12 +178,12 @@ module cct_merge
   // ---------------------------------------------------------------------------
 
   logic       sum_valid;
+  logic       sum_load;
   logic       sum_join;
   logic       sum_fresh;
   logic       sum_emit;
   logic       sum_owned;
   logic [3:0] sum_target;
-  logic [3:0] sum_absorbed;
   logic       sum_hold;
   logic       allocate;
   logic [3:0] allocate_id;
@@ -210,12 +210,12 @@ module cct_merge
     .lookup_complete (frag_last_full[lookup_quadrant]),
     .frag_pop        (frag_fold_pop),
     .sum_valid       (sum_valid),
+    .sum_load        (sum_load),
     .sum_join        (sum_join),
     .sum_fresh       (sum_fresh),
     .sum_emit        (sum_emit),
     .sum_owned       (sum_owned),
     .sum_target      (sum_target),
-    .sum_absorbed    (sum_absorbed),
     .sum_hold        (sum_hold),
     .allocate        (allocate),
     .allocate_id     (allocate_id),
@@ -239,12 +239,12 @@ module cct_merge
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .sum_valid      (sum_valid),
+    .sum_load       (sum_load),
     .sum_join       (sum_join),
     .sum_fresh      (sum_fresh),
     .sum_emit       (sum_emit),
     .sum_owned      (sum_owned),
     .sum_target     (sum_target),
-    .sum_absorbed   (sum_absorbed),
     .sum_hold       (sum_hold),
     .allocate       (allocate),
     .allocate_id    (allocate_id),

@@ -226,12 +226,13 @@ module cct_merge_boundary
   // ---------------------------------------------------------------------------
 
   // Entries at one position share their data, so the two records of a cycle,
-  // which never share a position, need one mux per position.
+  // which never share a position, need one mux per position. A rename keeps
+  // the entry's tick, which the view holds in that cycle.
   logic [30:0]              write_first;
   logic [30:0]              write_second;
   logic [LABEL_W-1:0]       label_bus [31];
-  logic [1:0]               tick_bus  [31];
-  logic                     rename [2][31];
+  logic [1:0]               tick_bus  [2][31];
+  logic                     rename    [2][31];
 
   always_comb begin
     for (int p = 0; p < 31; p++) begin
@@ -244,9 +245,13 @@ module cct_merge_boundary
       end else begin
         label_bus[p] = label[0];
       end
-      tick_bus[p] = write_second[p] ? new_tick[1] : new_tick[0];
       for (int b = 0; b < 2; b++) begin
-        rename[b][p] = fire && is_join && view_label[b][p] == stage_record[0][13:8];
+        if (is_join) begin
+          tick_bus[b][p] = view_tick[b][p];
+        end else begin
+          tick_bus[b][p] = write_second[p] ? new_tick[1] : new_tick[0];
+        end
+        rename[b][p] = fire && is_join && view_valid[b][p] && view_label[b][p] == stage_record[0][13:8];
       end
     end
   end
@@ -255,47 +260,39 @@ module cct_merge_boundary
     for (genvar q = 0; q < 4; q++) begin : g_quadrant
       for (genvar p = 0; p < 31; p++) begin : g_pixel
         logic written;
-        logic label_clk;
-        logic state_clk;
+        logic entry_clk;
 
         assign written = bank == 1'(b)
                       && stage_quadrant == 2'(q)
                       && (write_first[p] || write_second[p]);
 
         // A join renames the absorbed label in both banks of its quadrant,
-        // so that the map holds only labels that are still roots.
-        cct_clock_gate u_label_gate (
+        // so that the map holds only labels that are still roots. A cleared
+        // entry takes any label and tick, which stay unread while invalid.
+        cct_clock_gate u_gate (
           .clk         (clk),
-          .enable      (written || (rename[b][p] && stage_quadrant == 2'(q))),
+          .enable      (written
+                        || (rename[b][p] && stage_quadrant == 2'(q))
+                        || (advance_epoch && bank != 1'(b))),
           .test_enable (scan_en),
-          .gated_clk   (label_clk)
-        );
-
-        cct_clock_gate u_state_gate (
-          .clk         (clk),
-          .enable      (written || (advance_epoch && bank != 1'(b))),
-          .test_enable (scan_en),
-          .gated_clk   (state_clk)
+          .gated_clk   (entry_clk)
         );
 
         logic               stored_valid;
         logic [1:0]         stored_tick;
         logic [LABEL_W-1:0] stored_label;
 
-        always_ff @(posedge label_clk) begin
+        always_ff @(posedge entry_clk) begin
           stored_label <= label_bus[p];
+          stored_tick  <= tick_bus[b][p];
         end
 
-        always_ff @(posedge state_clk or negedge rst_n) begin
+        always_ff @(posedge entry_clk or negedge rst_n) begin
           if (!rst_n) begin
             stored_valid <= 1'b0;
           end else begin
             stored_valid <= !advance_epoch;
           end
-        end
-
-        always_ff @(posedge state_clk) begin
-          stored_tick <= tick_bus[p];
         end
 
         assign map_valid[b][q][p] = stored_valid;

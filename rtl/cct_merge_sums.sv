@@ -11,12 +11,12 @@ module cct_merge_sums
 
   // Sum operations
   input  logic              sum_valid,
+  input  logic              sum_load,
   input  logic              sum_join,
   input  logic              sum_fresh,
   input  logic              sum_emit,
   input  logic              sum_owned,
   input  logic [3:0]        sum_target,
-  input  logic [3:0]        sum_absorbed,
   output logic              sum_hold,
   input  logic              allocate,
   input  logic [3:0]        allocate_id,
@@ -64,6 +64,15 @@ module cct_merge_sums
   logic [7:0]      result_duration;
   logic [20:0]     result_row_sum;
   logic [20:0]     result_col_sum;
+  logic            result_valid;
+  logic            result_load;
+  logic            result_emit;
+  logic            result_owned;
+  logic            result_single;
+  logic            result_large;
+  logic [7:0]      result_gap;
+  logic [7:0]      result_early;
+  logic [7:0]      result_late;
 
   for (genvar i = 0; i < 16; i++) begin : g_entry
     logic entry_clk;
@@ -107,7 +116,6 @@ module cct_merge_sums
   logic            stall;
   logic            hazard;
   logic            target_empty;
-  logic            absorbed_empty;
   logic [15:0]     a_charge;
   logic [7:0]      a_count;
   logic [TS_W-1:0] a_first;
@@ -124,8 +132,7 @@ module cct_merge_sums
   logic [20:0]     row_global;
   logic [20:0]     col_global;
 
-  assign target_empty   = sum_fresh || empty[sum_target];
-  assign absorbed_empty = empty[sum_absorbed];
+  assign target_empty = sum_fresh || empty[sum_target];
 
   // A mirrored axis counts its pixels from the tile's far edge. Only the
   // north quadrants' rows and the east quadrants' columns are mirrored.
@@ -141,13 +148,23 @@ module cct_merge_sums
     a_row_sum  = target_empty ? '0 : table_row_sum[sum_target];
     a_col_sum  = target_empty ? '0 : table_col_sum[sum_target];
 
+    // Two identifiers are joined in two passes over the one read port. The
+    // first loads the absorbed entry into the result stage, and the second
+    // adds the result stage to the surviving entry.
     if (sum_join) begin
-      b_charge   = absorbed_empty ? '0 : table_charge[sum_absorbed];
-      b_count    = absorbed_empty ? '0 : table_count[sum_absorbed];
-      b_first    = table_first[sum_absorbed];
-      b_duration = table_duration[sum_absorbed];
-      b_row_sum  = absorbed_empty ? '0 : table_row_sum[sum_absorbed];
-      b_col_sum  = absorbed_empty ? '0 : table_col_sum[sum_absorbed];
+      b_charge   = result_charge;
+      b_count    = result_count;
+      b_first    = result_first;
+      b_duration = result_early;
+      b_row_sum  = result_row_sum;
+      b_col_sum  = result_col_sum;
+    end else if (sum_load) begin
+      b_charge   = '0;
+      b_count    = '0;
+      b_first    = frag_first;
+      b_duration = frag_duration;
+      b_row_sum  = '0;
+      b_col_sum  = '0;
     end else begin
       b_charge   = frag_charge;
       b_count    = frag_count;
@@ -211,22 +228,12 @@ module cct_merge_sums
   // Result stage
   // ---------------------------------------------------------------------------
 
-  logic              result_valid;
-  logic              result_emit;
-  logic              result_owned;
-  logic              result_single;
-  logic              result_large;
-  logic [7:0]        result_gap;
-  logic [7:0]        result_early;
-  logic [7:0]        result_late;
-
   assign stall  = result_valid && result_emit && !cl_ready;
   assign accept = sum_valid && !sum_hold;
 
   // An operation waits while the result stage still has to write an entry
   // that it reads.
-  assign hazard   = result_valid && !result_emit
-                 && (write_target == sum_target || (sum_join && write_target == sum_absorbed));
+  assign hazard   = write && write_target == sum_target;
   assign sum_hold = stall || hazard;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -247,6 +254,7 @@ module cct_merge_sums
   );
 
   always_ff @(posedge result_clk) begin
+    result_load    <= sum_load;
     result_emit    <= sum_emit;
     result_owned   <= sum_owned;
     write_target   <= sum_target;
@@ -274,7 +282,7 @@ module cct_merge_sums
     end
   end
 
-  assign write = result_valid && !result_emit;
+  assign write = result_valid && !result_emit && !result_load;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

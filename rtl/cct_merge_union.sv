@@ -30,12 +30,12 @@ module cct_merge_union
 
   // Sum operations
   output logic              sum_valid,
+  output logic              sum_load,
   output logic              sum_join,
   output logic              sum_fresh,
   output logic              sum_emit,
   output logic              sum_owned,
   output logic [3:0]        sum_target,
-  output logic [3:0]        sum_absorbed,
   input  logic              sum_hold,
   output logic              allocate,
   output logic [3:0]        allocate_id,
@@ -99,11 +99,12 @@ module cct_merge_union
   // Link sequence
   // ---------------------------------------------------------------------------
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     READ_Y,
     DECIDE,
-    SECOND
+    SECOND,
+    JOIN_SUMS
   } state_t;
 
   state_t     state;
@@ -211,12 +212,12 @@ module cct_merge_union
     open_value        = x_open + y_open;
     second_write_next = 1'b0;
     sum_valid         = 1'b0;
+    sum_load          = 1'b0;
     sum_join          = 1'b0;
     sum_fresh         = 1'b0;
     sum_emit          = 1'b0;
     sum_owned         = 1'b0;
-    sum_target        = y_root;
-    sum_absorbed      = x_root;
+    sum_target        = x_root;
     ev_merge_split    = 1'b0;
 
     if (frag_phase) begin
@@ -242,6 +243,11 @@ module cct_merge_union
       write_address = link_join ? link_x : link_y;
       write_mapped  = !link_join;
       write_id      = x_root;
+    end else if (state == JOIN_SUMS) begin
+      // Second pass of an identifier join
+      sum_valid  = 1'b1;
+      sum_join   = 1'b1;
+      sum_target = y_root;
     end else if (state == DECIDE) begin
       if (link_join) begin
         // Local join: x is absorbed into y within one quadrant
@@ -257,7 +263,7 @@ module cct_merge_union
           open_value    = x_open + y_open - 8'd1;
           merge         = x_root != y_root;
           sum_valid     = x_root != y_root;
-          sum_join      = 1'b1;
+          sum_load      = 1'b1;
           if (x_root == y_root) begin
             open_value = y_open - 8'd1;
           end
@@ -288,7 +294,7 @@ module cct_merge_union
           merge      = 1'b1;
           open_write = 1'b1;
           sum_valid  = 1'b1;
-          sum_join   = 1'b1;
+          sum_load   = 1'b1;
         end
       end
 
@@ -319,8 +325,15 @@ module cct_merge_union
       case (state)
         IDLE:    if (op_valid && op_ready) state <= READ_Y;
         READ_Y:  state <= DECIDE;
-        DECIDE:  if (decide) state <= second_write_next ? SECOND : IDLE;
-        default: state <= IDLE;
+        DECIDE: begin
+          if (decide && merge) begin
+            state <= JOIN_SUMS;
+          end else if (decide) begin
+            state <= second_write_next ? SECOND : IDLE;
+          end
+        end
+        JOIN_SUMS: if (!sum_hold) state <= IDLE;
+        default:   state <= IDLE;
       endcase
     end
   end
