@@ -1,57 +1,44 @@
 # ============================================================================
-# place.tcl : cct_top capture rows along the SRAM data-out edges
+# place.tcl : cct_top capture rows and pass-through stages
 # ============================================================================
 
-# Read data leaves an SRAM after the falling clock edge and is captured at the
-# next rising edge, so every capture flop is put by hand into the rows along
-# its data-out edge, next to its own pin, before global placement. The flops
-# stay FIRM, so the placer and the legalizer work around them.
+# A few groups of flops are put by hand before global placement and stay
+# FIRM, so the placer and the legalizer work around them:
+#   - every SRAM capture flop beside its own data-out pin, because read data
+#     leaves the macro after the falling edge and is taken half a cycle later
+#   - pass-through stage 1 at the west edge and stage 2 at the east edge, so
+#     that each stage has one cycle for its half of the die
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# Capture flops by connection
-# ----------------------------------------------------------------------------
-
-proc capture_flops {sram bus} {
-    set flops {}
-    foreach iterm [$sram getITerms] {
-        if {![string match "${bus}\\\[*" [[$iterm getMTerm] getName]]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        foreach load [$net getITerms] {
-            set inst [$load getInst]
-            if {[$load isInputSignal] && [[$inst getMaster] isSequential]} {
-                lappend flops [list $pin_x $pin_y $inst]
-            }
-        }
-    }
-    lsort -integer -index 0 $flops
-}
-
-# ----------------------------------------------------------------------------
-# Free sites in the rows beside an edge
+# Free sites
 # ----------------------------------------------------------------------------
 
 # Each row is kept as a list of taken intervals, filled from the cells that
-# are already placed there (taps and earlier capture flops).
+# are already placed there (taps and flops put by this script).
+set taken [dict create]
+
 proc taken_in_row {row} {
+    if {[dict exists $::taken $row]} {
+        return [dict get $::taken $row]
+    }
     set bounds [$row getBBox]
-    set taken {}
+    set intervals {}
     foreach inst [$::block getInsts] {
         if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
         set box [$inst getBBox]
         if {[$box yMin] >= [$bounds yMax] || [$box yMax] <= [$bounds yMin]} continue
         if {[$box xMin] >= [$bounds xMax] || [$box xMax] <= [$bounds xMin]} continue
-        lappend taken [list [$box xMin] [$box xMax]]
+        lappend intervals [list [$box xMin] [$box xMax]]
     }
-    return $taken
+    dict set ::taken $row $intervals
+    return $intervals
 }
 
-proc is_free {taken x0 x1} {
-    foreach interval $taken {
+proc is_free {intervals x0 x1} {
+    foreach interval $intervals {
         lassign $interval a b
         if {$x0 < $b && $a < $x1} {
             return 0
@@ -60,76 +47,97 @@ proc is_free {taken x0 x1} {
     return 1
 }
 
-# Rows beside the edge, nearest first
-proc edge_rows {sram below} {
-    set box [$sram getBBox]
-    set rows {}
+# Puts a flop into the first of the rows, nearest first, that has room for it
+# within reach of x.
+proc place_near {inst rows x reach} {
+    set width [[$inst getMaster] getWidth]
+    foreach row $rows {
+        set bounds [$row getBBox]
+        set pitch  [[$row getSite] getWidth]
+        set start  [expr {[$bounds xMin] + (($x - $width / 2 - [$bounds xMin]) / $pitch) * $pitch}]
+        for {set step 0} {$step * $pitch <= $reach} {incr step} {
+            foreach left [list [expr {$start + $step * $pitch}] [expr {$start - $step * $pitch}]] {
+                if {$left < [$bounds xMin] || $left + $width > [$bounds xMax]} continue
+                if {![is_free [taken_in_row $row] $left [expr {$left + $width}]]} continue
+                $inst setOrient [$row getOrient]
+                $inst setLocation $left [$bounds yMin]
+                $inst setPlacementStatus FIRM
+                dict lappend ::taken $row [list $left [expr {$left + $width}]]
+                return
+            }
+        }
+    }
+    error "no room for [$inst getName] within [expr {$reach / $::dbu}] um of its place"
+}
+
+# Rows that overlap the x range, ordered by their distance from y
+proc rows_by_distance {x0 x1 y {side both}} {
+    set found {}
     foreach row [$::block getRows] {
         set bounds [$row getBBox]
-        if {[$bounds xMax] <= [$box xMin] || [$bounds xMin] >= [$box xMax]} continue
-        if {$below} {
-            set gap [expr {[$box yMin] - [$bounds yMax]}]
+        if {[$bounds xMax] <= $x0 || [$bounds xMin] >= $x1} continue
+        if {$side eq "above" && [$bounds yMin] < $y} continue
+        if {$side eq "below" && [$bounds yMax] > $y} continue
+        lappend found [list [expr {abs(([$bounds yMin] + [$bounds yMax]) / 2 - $y)}] $row]
+    }
+    lmap pair [lsort -integer -index 0 $found] { lindex $pair 1 }
+}
+
+# ----------------------------------------------------------------------------
+# Capture rows
+# ----------------------------------------------------------------------------
+
+set reach    [expr {round($capture_reach * $dbu)}]
+set captured 0
+foreach sram [$block getInsts] {
+    if {[[$sram getMaster] getName] ni [list $store_sram $queue_sram]} continue
+    set box [$sram getBBox]
+    foreach iterm [$sram getITerms] {
+        if {![string match dout* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set below [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y}]
+        set edge  [expr {$below ? [$box yMin] : [$box yMax]}]
+        set rows  [lrange [rows_by_distance [$box xMin] [$box xMax] $edge [expr {$below ? "below" : "above"}]] \
+                       0 [expr {$capture_rows - 1}]]
+        foreach load [[$iterm getNet] getITerms] {
+            set inst [$load getInst]
+            if {[$load isInputSignal] && [[$inst getMaster] isSequential]} {
+                place_near $inst $rows $pin_x $reach
+                incr captured
+            }
+        }
+    }
+}
+puts "place: $captured capture flops beside their SRAM data-out pins"
+
+# ----------------------------------------------------------------------------
+# Pass-through stages
+# ----------------------------------------------------------------------------
+
+# Stage 1 takes wave_in straight from its port, and stage 2 drives wave_out
+# straight to its port. Each flop goes into the rows nearest its pin.
+set core    [$block getCoreArea]
+set reach   [expr {round($stage_reach * $dbu)}]
+set staged  0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match wave_* $name] || [$bterm getNet] eq "NULL"} continue
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isSequential]} continue
+        if {[string match wave_in* $name] && [$iterm isInputSignal]} {
+            set x0 [$core xMin]
+        } elseif {[string match wave_out* $name] && [$iterm isOutputSignal]} {
+            set x0 [expr {[$core xMax] - $reach}]
         } else {
-            set gap [expr {[$bounds yMin] - [$box yMax]}]
+            continue
         }
-        if {$gap >= 0} {
-            lappend rows [list $gap $row]
-        }
-    }
-    lmap pair [lsort -integer -index 0 $rows] { lindex $pair 1 }
-}
-
-# ----------------------------------------------------------------------------
-# Placement
-# ----------------------------------------------------------------------------
-
-set reach  [expr {round($capture_reach * $dbu)}]
-set placed 0
-set srams  {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in [list $store_sram $queue_sram]} {
-        lappend srams $inst
+        set rows [lrange [rows_by_distance $x0 [expr {$x0 + $reach}] $pin_y] 0 7]
+        place_near $inst $rows [expr {min(max($pin_x, [$core xMin]), [$core xMax])}] $reach
+        incr staged
     }
 }
-
-foreach sram $srams {
-    foreach bus {dout0 dout1} {
-        set flops [capture_flops $sram $bus]
-        if {[llength $flops] == 0} continue
-
-        set below  [expr {abs([lindex $flops 0 1] - [[$sram getBBox] yMin]) < [[$sram getBBox] yMax] - [lindex $flops 0 1]}]
-        set rows   [lrange [edge_rows $sram $below] 0 [expr {$capture_rows - 1}]]
-        set taken  [dict create]
-        foreach flop $flops {
-            lassign $flop pin_x pin_y inst
-            set width [[$inst getMaster] getWidth]
-            set done  0
-            foreach row $rows {
-                set bounds [$row getBBox]
-                if {![dict exists $taken $row]} {
-                    dict set taken $row [taken_in_row $row]
-                }
-                set pitch [[$row getSite] getWidth]
-                set start [expr {[$bounds xMin] + (($pin_x - $width / 2 - [$bounds xMin]) / $pitch) * $pitch}]
-                for {set step 0} {$step * $pitch <= $reach && !$done} {incr step} {
-                    foreach x [list [expr {$start + $step * $pitch}] [expr {$start - $step * $pitch}]] {
-                        if {$x < [$bounds xMin] || $x + $width > [$bounds xMax]} continue
-                        if {![is_free [dict get $taken $row] $x [expr {$x + $width}]]} continue
-                        $inst setOrient [$row getOrient]
-                        $inst setLocation $x [$bounds yMin]
-                        $inst setPlacementStatus FIRM
-                        dict lappend taken $row [list $x [expr {$x + $width}]]
-                        set done 1
-                        break
-                    }
-                }
-                if {$done} break
-            }
-            if {!$done} {
-                error "no room for capture flop [$inst getName] beside [$sram getName]"
-            }
-            incr placed
-        }
-    }
-}
-puts "place: $placed capture flops placed along their SRAM data-out edges"
+puts "place: $staged pass-through flops beside their ports"

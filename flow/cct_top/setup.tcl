@@ -48,6 +48,10 @@ set die_area_max     7.0e6
 set capture_rows     3
 set capture_reach    30.0
 
+# Pass-through flops: the farthest a flop may sit from the core edge at its
+# port, in um
+set stage_reach      40.0
+
 # ----------------------------------------------------------------------------
 # Layers, pins and placement
 # ----------------------------------------------------------------------------
