@@ -416,8 +416,9 @@ Both streams to one chain in one cycle           Both take slots of the tail
                                                  page
 Both streams to one bank                         Stream 1 takes a free slot of
                                                  its tail page in another
-                                                 bank, or a slot of a new
-                                                 page, so neither waits
+                                                 bank; if that page has room
+                                                 only in stream 0's bank,
+                                                 stream 1 waits one cycle
 Two hits on one pixel and tick                   Both are kept and counted
 FLUSH while hits arrive                          The flush takes effect after
                                                  the hits handled in the same

@@ -150,22 +150,30 @@ Intake writes through port 0 and dispatch reads through port 1.
 
 The 2,048 words form 256 pages of 8 slots. Slot j of page p is word 2p + j/4
 of bank j mod 4, so every page is striped across all four banks. Pages come
-from a free list kept as a bitmap. Each slice of an open bucket is a chain of
-pages linked by a next-page table, with a head and a tail. Each page has a
-slot mask of the slots that hold a hit, which dispatch reads.
+from a free list kept as a bitmap, which is searched 16 pages a cycle to keep
+up to four free pages ready. Each slice of an open bucket is a chain of pages
+linked by a next-page table, with a head, a tail and the slot mask of the
+tail page. A chain takes a new page only when its tail page is full, so every
+page before the tail is full and only the tail's mask is kept. Links wait in
+two registers for the table's single write port.
 
 A bucket lives in slot b mod 8 of a ring of eight bucket slots. A hit for a
 bucket whose slot still holds an older bucket that dispatch has not finished
 waits at its port.
 
-Each cycle, stream 0 takes a free slot of its chain's tail page, choosing
-its bank so as to leave stream 1 a bank where it can. Stream 1 takes a free
-slot of its own tail page in a bank that stream 0 does not use. If both hits
-go to one chain and only one slot is left, or if stream 1's tail page has
-free slots only in stream 0's bank, stream 1 takes a slot of a new page in a
-bank that stream 0 does not use, and the new page becomes the tail. Two
-streams therefore never wait on each other. A full tail page gets a new page
-with the next hit of its chain.
+Each cycle, stream 0 takes a free slot of its chain's tail page in a bank
+with the most free slots of that page. Where that leaves a choice, it avoids
+the bank that holds the only free slots of stream 1's tail page. Stream 1
+then takes a free slot of its own tail page in a bank with the most free
+slots other than stream 0's bank. Ties go to the first bank in ring order
+from bank p mod 4 of page p, so that two pages seldom end on one bank. A bank
+takes its lower word first. If both hits go to one chain and stream 0 takes
+the last slot, stream 1 takes a slot of a new page, which becomes the tail. A
+full tail page gets a new page with the next hit of its chain.
+
+Stream 1 waits one cycle when its tail page has free slots only in stream
+0's bank, and when both streams link a new page while two earlier links
+still wait for the next-page table.
 
 When a hit needs a page and none is free, the hit waits at its port. If no
 closed bucket then holds pages, the oldest open bucket that holds pages is

@@ -9,6 +9,7 @@ module cct_dispatch
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  func_enable,
 
   // Bucket ring
@@ -25,9 +26,9 @@ module cct_dispatch
   input  logic                  read_chain_valid,
   input  logic [7:0]            read_chain_head,
   input  logic [7:0]            read_chain_tail,
+  input  logic [7:0]            read_chain_mask,
   output logic [7:0]            table_page,
   input  logic [7:0]            table_next,
-  input  logic [7:0]            table_mask,
   output logic                  free_valid,
   output logic [7:0]            free_page,
 
@@ -47,8 +48,9 @@ module cct_dispatch
   output logic [3:0]            ev_dispatched
 );
 
-  localparam int         HIT_W  = HIT_ADC_LSB + 8;
   localparam logic [5:0] SETTLE = 6'd63;
+  localparam int         RETURN_DEPTH = 4;
+  localparam int         RW = $clog2(RETURN_DEPTH);
 
   // ==========================================================================
   // Slice epochs
@@ -74,6 +76,7 @@ module cct_dispatch
 
   logic       item_valid;
   logic [7:0] item_page;
+  logic [7:0] item_mask;
   logic [1:0] item_epoch;
   logic       item_empty;
   logic       item_bucket_last;
@@ -96,6 +99,7 @@ module cct_dispatch
   logic [7:0] emit_page;
   logic       emit_empty;
   logic       emit_last;
+  logic [7:0] emit_mask;
 
   assign read_slot  = walk_slot;
   assign read_slice = walk_slice;
@@ -118,6 +122,7 @@ module cct_dispatch
   assign emit_page  = walk_in_chain ? table_next : read_chain_head;
   assign emit_empty = ~walk_in_chain & ~read_chain_valid;
   assign emit_last  = emit_empty | (emit_page == read_chain_tail);
+  assign emit_mask  = emit_last ? read_chain_mask : 8'hff;
 
   // When dispatch has caught up with the closed buckets, the next one waits
   // SETTLE cycles.  The lanes then keep that much work in hand against the
@@ -172,6 +177,7 @@ module cct_dispatch
   always_ff @(posedge clk) begin
     if (emit) begin
       item_page        <= emit_page;
+      item_mask        <= emit_mask;
       item_epoch       <= walk_epoch[1:0];
       item_empty       <= emit_empty;
       item_bucket_last <= emit_last & (walk_slice == 2'd3);
@@ -183,7 +189,7 @@ module cct_dispatch
   end
 
   // ==========================================================================
-  // Page FIFO, with the slot mask looked up on entry
+  // Page FIFO
   // ==========================================================================
 
   logic [7:0] head_page;
@@ -208,7 +214,7 @@ module cct_dispatch
   always_ff @(posedge clk) begin
     if (item_valid) begin
       page_fifo_page[page_fifo_write]        <= item_page;
-      page_fifo_mask[page_fifo_write]        <= table_mask;
+      page_fifo_mask[page_fifo_write]        <= item_mask;
       page_fifo_epoch[page_fifo_write]       <= item_epoch;
       page_fifo_empty[page_fifo_write]       <= item_empty;
       page_fifo_bucket_last[page_fifo_write] <= item_bucket_last;
@@ -220,16 +226,16 @@ module cct_dispatch
   // Read issue: one word of all four banks per cycle
   // ==========================================================================
 
-  logic       stage_valid [3];
-  logic [3:0] stage_slots [3];
-  logic [1:0] stage_epoch [3];
-  logic [2:0] return_count;
-  logic [1:0] return_read;
-  logic [2:0] in_flight;
-  logic       steer;
+  logic          stage_valid [3];
+  logic [3:0]    stage_slots [3];
+  logic [1:0]    stage_epoch [3];
+  logic [RW:0]   return_count;
+  logic [RW-1:0] return_read;
+  logic [2:0]    in_flight;
+  logic          pop_return;
 
   assign in_flight = 3'(stage_valid[0]) + 3'(stage_valid[1]) + 3'(stage_valid[2]);
-  assign credit    = (return_count + in_flight) <= 3'd3;
+  assign credit    = (4'(return_count) + 4'(in_flight)) < 4'(RETURN_DEPTH);
   assign word_used = {head_mask[7:4] != '0, head_mask[3:0] != '0};
   assign word      = ~(word_used[0] & ~issue_phase);
   assign last_word = word | ~word_used[1];
@@ -293,17 +299,35 @@ module cct_dispatch
   // Return FIFO: read data registered at E3
   // ==========================================================================
 
-  logic [HIT_W-1:0] return_hit   [4][4];
-  logic [3:0]       return_slots [4];
-  logic [1:0]       return_epoch [4];
-  logic [1:0]       return_write;
+  // A hit keeps its quadrant, local coordinates, tick and adc. The rest of
+  // its timestamp is the slice number of its epoch.
+  logic [1:0]    return_quad  [RETURN_DEPTH][4];
+  logic [17:0]   return_hit   [RETURN_DEPTH][4];
+  logic [3:0]    return_slots [RETURN_DEPTH];
+  logic [1:0]    return_epoch [RETURN_DEPTH];
+  logic [RW-1:0] return_write;
+  logic [1:0]    read_quad [4];
+  logic [17:0]   read_hit  [4];
+  logic [63:0]   read_word;
 
-  assign return_write = return_read + 2'(return_count);
+  assign return_write = RW'(return_read + RW'(return_count));
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      read_word    = mem_dout1[64*b +: 64];
+      read_quad[b] = {read_word[HIT_ROW_LSB+4], read_word[HIT_COL_LSB+4]};
+      read_hit[b]  = {read_word[HIT_ADC_LSB +: 8],
+                      read_word[HIT_TS_LSB +: 2],
+                      read_word[HIT_COL_LSB +: 4] ^ {4{read_word[HIT_COL_LSB+4]}},
+                      read_word[HIT_ROW_LSB +: 4] ^ {4{read_word[HIT_ROW_LSB+4]}}};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (stage_valid[2]) begin
       for (int b = 0; b < 4; b++) begin
-        return_hit[return_write][b] <= mem_dout1[64*b +: HIT_W];
+        return_quad[return_write][b] <= read_quad[b];
+        return_hit[return_write][b]  <= read_hit[b];
       end
       return_slots[return_write] <= stage_slots[2];
       return_epoch[return_write] <= stage_epoch[2];
@@ -315,8 +339,8 @@ module cct_dispatch
       return_read  <= '0;
       return_count <= '0;
     end else begin
-      return_read  <= return_read + 2'(steer);
-      return_count <= return_count + 3'(stage_valid[2]) - 3'(steer);
+      return_read  <= RW'(return_read + RW'(pop_return));
+      return_count <= return_count + (RW+1)'(stage_valid[2]) - (RW+1)'(pop_return);
     end
   end
 
@@ -324,39 +348,46 @@ module cct_dispatch
   // Steering into the quadrant queues
   // ==========================================================================
 
-  logic [3:0]    select [4];
-  logic [3:0]    fits;
-  logic [3:0]    free_count [4];
-  logic [4*49-1:0] queue_word;
-  logic [HIT_W-1:0] hit;
-  logic [46:0]   lane;
-  logic [1:0]    quadrant;
+  // Each queue takes the oldest hits of the head word that it has room for,
+  // and the word leaves once every hit of it has been taken.
+  logic [3:0]      head_taken;
+  logic [3:0]      remaining;
+  logic [3:0]      select [4];
+  logic [3:0]      member [4];
+  logic [3:0]      free_count [4];
+  logic [3:0]      taken_now;
+  logic [2:0]      rank;
+  logic [4*20-1:0] queue_word;
 
-  // Lane word with mirrored local coordinates
+  assign remaining = (return_count != '0) ? (return_slots[return_read] & ~head_taken) : 4'd0;
+
   always_comb begin
+    taken_now = '0;
     for (int q = 0; q < 4; q++) begin
-      select[q] = '0;
+      rank = '0;
+      for (int j = 0; j < 4; j++) begin
+        member[q][j] = remaining[j] & (return_quad[return_read][j] == 2'(q));
+        select[q][j] = func_enable & member[q][j] & ({1'b0, rank} < free_count[q]);
+        rank         = rank + 3'(member[q][j]);
+      end
+      taken_now = taken_now | select[q];
     end
     for (int j = 0; j < 4; j++) begin
-      hit      = return_hit[return_read][j];
-      quadrant = {hit[HIT_ROW_LSB+4], hit[HIT_COL_LSB+4]};
-      select[quadrant][j] = return_slots[return_read][j];
-      lane                         = '0;
-      lane[LANE_ROW_LSB +: 4]      = hit[HIT_ROW_LSB +: 4] ^ {4{hit[HIT_ROW_LSB+4]}};
-      lane[LANE_COL_LSB +: 4]      = hit[HIT_COL_LSB +: 4] ^ {4{hit[HIT_COL_LSB+4]}};
-      lane[LANE_TS_LSB +: TS_W]    = hit[HIT_TS_LSB +: TS_W];
-      lane[LANE_ADC_LSB +: 8]      = hit[HIT_ADC_LSB +: 8];
-      queue_word[49*j +: 49]       = {return_epoch[return_read], lane};
+      queue_word[20*j +: 20] = {return_epoch[return_read], return_hit[return_read][j]};
     end
   end
 
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      fits[q] = (4'(select[q][0]) + 4'(select[q][1]) + 4'(select[q][2]) + 4'(select[q][3])) <= free_count[q];
+  assign pop_return = (return_count != '0) & ((remaining & ~taken_now) == '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_taken <= '0;
+    end else if (pop_return) begin
+      head_taken <= '0;
+    end else begin
+      head_taken <= head_taken | taken_now;
     end
   end
-
-  assign steer = func_enable & (return_count != '0) & (fits == 4'hf);
 
   // ==========================================================================
   // Slice markers
@@ -376,7 +407,10 @@ module cct_dispatch
       if ((3'(i) < page_fifo_count) & (page_fifo_epoch[2'(page_fifo_read + 2'(i))] == epoch_now[1:0])) begin
         pending = 1'b1;
       end
-      if ((3'(i) < return_count) & (return_epoch[2'(return_read + 2'(i))] == epoch_now[1:0])) begin
+    end
+    for (int i = 0; i < RETURN_DEPTH; i++) begin
+      if (((RW+1)'(i) < return_count) &
+          (return_epoch[RW'(return_read + RW'(i))] == epoch_now[1:0])) begin
         pending = 1'b1;
       end
     end
@@ -412,19 +446,27 @@ module cct_dispatch
   // Quadrant queues
   // ==========================================================================
 
+  logic [4*SLICE_W-1:0] epoch_slices;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      epoch_slices[SLICE_W*e +: SLICE_W] = slice_table[e];
+    end
+  end
+
   for (genvar q = 0; q < 4; q++) begin : g_quad
     cct_quad_queue #(
-      .LANES (LANES),
-      .DEPTH (8)
+      .LANES (LANES)
     ) u_queue (
       .clk             (clk),
       .rst_n           (rst_n),
+      .scan_en         (scan_en),
       .enable          (func_enable),
-      .write_valid     (steer & (select[q] != '0)),
       .write_select    (select[q]),
       .write_data      (queue_word),
       .free_count      (free_count[q]),
       .epoch           (epoch_now[1:0]),
+      .epoch_slices    (epoch_slices),
       .marker_due      (marker_due),
       .all_slice_ready (all_slice_ready),
       .near_end        (near_end[q]),

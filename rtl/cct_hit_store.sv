@@ -9,6 +9,7 @@ module cct_hit_store
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  func_enable,
 
   // Hit streams
@@ -54,6 +55,7 @@ module cct_hit_store
   logic                  room0;
   logic                  room1_after0;
   logic                  room1_alone;
+  logic                  conflict1;
   logic                  store_full;
   logic [1:0]            write;
   logic [7:0]            slot_used;
@@ -67,9 +69,9 @@ module cct_hit_store
   logic                  read_chain_valid;
   logic [7:0]            read_chain_head;
   logic [7:0]            read_chain_tail;
+  logic [7:0]            read_chain_mask;
   logic [7:0]            table_page;
   logic [7:0]            table_next;
-  logic [7:0]            table_mask;
   logic                  free_valid;
   logic [7:0]            free_page;
 
@@ -91,6 +93,7 @@ module cct_hit_store
     .room0          (room0),
     .room1_after0   (room1_after0),
     .room1_alone    (room1_alone),
+    .conflict1      (conflict1),
     .store_full     (store_full),
     .write          (write),
     .slot_used      (slot_used),
@@ -108,6 +111,7 @@ module cct_hit_store
   cct_store u_store (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .head1_valid      (head1_valid),
     .head0_data       (head0_word),
     .head1_data       (head1_word),
@@ -115,6 +119,7 @@ module cct_hit_store
     .room0            (room0),
     .room1_after0     (room1_after0),
     .room1_alone      (room1_alone),
+    .conflict1        (conflict1),
     .store_full       (store_full),
     .free_pages       (free_pages),
     .read_slot        (read_slot),
@@ -122,9 +127,9 @@ module cct_hit_store
     .read_chain_valid (read_chain_valid),
     .read_chain_head  (read_chain_head),
     .read_chain_tail  (read_chain_tail),
+    .read_chain_mask  (read_chain_mask),
     .table_page       (table_page),
     .table_next       (table_next),
-    .table_mask       (table_mask),
     .free_valid       (free_valid),
     .free_page        (free_page),
     .bucket_done      (bucket_done),
@@ -140,6 +145,7 @@ module cct_hit_store
   ) u_dispatch (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .func_enable      (func_enable),
     .slot_used        (slot_used),
     .slot_open        (slot_open),
@@ -152,9 +158,9 @@ module cct_hit_store
     .read_chain_valid (read_chain_valid),
     .read_chain_head  (read_chain_head),
     .read_chain_tail  (read_chain_tail),
+    .read_chain_mask  (read_chain_mask),
     .table_page       (table_page),
     .table_next       (table_next),
-    .table_mask       (table_mask),
     .free_valid       (free_valid),
     .free_page        (free_page),
     .mem_csb1         (mem_csb1),

@@ -28,6 +28,7 @@ module cct_intake
   input  logic                  room0,
   input  logic                  room1_after0,
   input  logic                  room1_alone,
+  input  logic                  conflict1,
   input  logic                  store_full,
   output logic [1:0]            write,
 
@@ -67,7 +68,7 @@ module cct_intake
   logic                restart_pending;
   logic                hold;
   logic                page_wait;
-  logic [31:0]         idle_count;
+  logic [31:0]         idle_left;
   logic                idle_due;
   logic [3:0]          close_count;
   logic [BUCKET_W-1:0] tag  [8];
@@ -77,33 +78,34 @@ module cct_intake
   // Skid buffers
   // ==========================================================================
 
-  logic                port_enable;
-  logic [1:0]          consume;
-  logic [1:0]          head_valid;
-  logic [63:0]         head0_data;
-  logic [63:0]         head1_data;
+  logic        port_enable;
+  logic [1:0]  consume;
+  logic [1:0]  head_valid;
+  logic [49:0] head0_data;
+  logic [49:0] head1_data;
 
   assign port_enable = func_enable & ~hold & ~restart_pending;
 
-  cct_skid_buffer #(.WIDTH(64)) u_skid0 (
+  // Parity is checked on entry, so the buffers keep the used fields alone
+  cct_skid_buffer #(.WIDTH(50)) u_skid0 (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (port_enable),
     .in_valid  (hit0_valid),
     .in_ready  (hit0_ready),
-    .in_data   (hit0_data),
+    .in_data   ({^hit0_data, hit0_data[48:0]}),
     .out_valid (head_valid[0]),
     .out_ready (consume[0]),
     .out_data  (head0_data)
   );
 
-  cct_skid_buffer #(.WIDTH(64)) u_skid1 (
+  cct_skid_buffer #(.WIDTH(50)) u_skid1 (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (port_enable),
     .in_valid  (hit1_valid),
     .in_ready  (hit1_ready),
-    .in_data   (hit1_data),
+    .in_data   ({^hit1_data, hit1_data[48:0]}),
     .out_valid (head_valid[1]),
     .out_ready (consume[1]),
     .out_data  (head1_data)
@@ -128,8 +130,8 @@ module cct_intake
   assign bucket1       = head1_data[BUCKET_LSB +: BUCKET_W];
   assign slot0         = bucket0[2:0];
   assign slot1         = bucket1[2:0];
-  assign parity_error0 = ^head0_data;
-  assign parity_error1 = ^head1_data;
+  assign parity_error0 = head0_data[49];
+  assign parity_error1 = head1_data[49];
 
   // Differences against present, closed-through and each other
   logic [BUCKET_W-1:0] diff0_present;
@@ -275,7 +277,7 @@ module cct_intake
   assign slot_free1 = (write0 & (slot1 == slot0)) ? (bucket1 == bucket0)
                                                   : (~slot_used[slot1] | (tag[slot1] == bucket1));
   assign room1  = write0 ? room1_after0 : room1_alone;
-  assign write1 = judge1 & ~late1 & slot_free1 & room1;
+  assign write1 = judge1 & ~late1 & slot_free1 & room1 & ~(write0 & conflict1);
   assign drop1  = parity_drop1 | (judge1 & late1);
   assign wait1  = judge1 & ~late1 & slot_free1 & ~room1;
 
@@ -355,7 +357,7 @@ module cct_intake
       restart_pending <= 1'b0;
       hold            <= 1'b0;
       page_wait       <= 1'b0;
-      idle_count      <= '0;
+      idle_left       <= '0;
       idle_due        <= 1'b0;
     end else begin
       page_wait <= wait0 | wait1;
@@ -399,13 +401,14 @@ module cct_intake
       end
 
       // The limit test is made a cycle early for both outcomes of this cycle,
-      // so the write decision only selects between them.
+      // so the write decision only selects between them. The count runs down
+      // from the limit to keep arithmetic off the register's path.
       if (any_write | ~present_valid | hold) begin
-        idle_count <= '0;
-        idle_due   <= (idle_limit == 32'd1);
-      end else begin
-        idle_count <= idle_count + 32'd1;
-        idle_due   <= ((idle_count + 32'd1) >= (idle_limit - 32'd1));
+        idle_left <= idle_limit;
+        idle_due  <= (idle_limit == 32'd1);
+      end else if (idle_left != '0) begin
+        idle_left <= idle_left - 32'd1;
+        idle_due  <= (idle_left <= 32'd2);
       end
     end
   end

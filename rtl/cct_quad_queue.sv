@@ -2,39 +2,54 @@
 // cct_quad_queue.sv : lane queue and issue registers of one quadrant
 // ============================================================================
 
-module cct_quad_queue #(
-  parameter int LANES = cct_pkg::QUAD_LANES,
+module cct_quad_queue
+  import cct_pkg::*;
+#(
+  parameter int LANES = QUAD_LANES,
   parameter int DEPTH = 8
 ) (
-  input  logic                clk,
-  input  logic                rst_n,
-  input  logic                enable,
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 enable,
 
   // Steering
-  input  logic                write_valid,
-  input  logic [3:0]          write_select,
-  input  logic [4*49-1:0]     write_data,
-  output logic [3:0]          free_count,
+  input  logic [3:0]           write_select,
+  input  logic [4*20-1:0]      write_data,
+  output logic [3:0]           free_count,
 
   // Slice order
-  input  logic [1:0]          epoch,
-  input  logic                marker_due,
-  input  logic                all_slice_ready,
-  output logic                near_end,
-  output logic [1:0]          split,
+  input  logic [1:0]           epoch,
+  input  logic [4*SLICE_W-1:0] epoch_slices,
+  input  logic                 marker_due,
+  input  logic                 all_slice_ready,
+  output logic                 near_end,
+  output logic [1:0]           split,
 
   // Lanes
-  input  logic                lane_ready,
-  output logic [LANES-1:0]    lane_valid,
-  output logic [64*LANES-1:0] lane_data
+  input  logic                 lane_ready,
+  output logic [LANES-1:0]     lane_valid,
+  output logic [64*LANES-1:0]  lane_data
 );
 
   localparam int PW = $clog2(DEPTH);
 
-  logic [48:0]   entry [DEPTH];
-  logic [PW-1:0] read_pointer;
-  logic [PW:0]   count;
-  logic [46:0]   issue_data [LANES];
+  // Entry: epoch, adc, tick, local column, local row
+  localparam int ENTRY_W = 20;
+
+  function automatic logic [PW-1:0] advance(input logic [PW-1:0] pointer, input logic [PW:0] step);
+    logic [PW+1:0] sum;
+    sum = (PW+2)'(pointer) + (PW+2)'(step);
+    if (sum >= (PW+2)'(DEPTH)) begin
+      sum = sum - (PW+2)'(DEPTH);
+    end
+    return sum[PW-1:0];
+  endfunction
+
+  logic [ENTRY_W-1:0] entry [DEPTH];
+  logic [PW-1:0]      read_pointer;
+  logic [PW:0]        count;
+  logic [46:0]        issue_data [LANES];
 
   // ==========================================================================
   // Entries issued in the last cycle leave now
@@ -51,7 +66,7 @@ module cct_quad_queue #(
     end
   end
 
-  assign read_now   = read_pointer + PW'(issued);
+  assign read_now   = advance(read_pointer, issued);
   assign count_now  = count - issued;
   assign free_count = 4'(DEPTH) - 4'(count_now);
 
@@ -59,20 +74,20 @@ module cct_quad_queue #(
   // Head entries
   // ==========================================================================
 
-  logic [48:0]    head      [LANES];
-  logic [1:0]     head_epoch [LANES+1];
-  logic [LANES:0] current;
-  logic [LANES:0] following;
-  logic [LANES:0] go;
-  logic           issue_enable;
+  logic [ENTRY_W-1:0] head       [LANES];
+  logic [1:0]         head_epoch [LANES+1];
+  logic [LANES:0]     current;
+  logic [LANES:0]     following;
+  logic [LANES:0]     go;
+  logic               issue_enable;
 
   // The entry behind the lanes is read for its slice tag alone
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      head[k] = entry[PW'(read_now + PW'(k))];
+      head[k] = entry[advance(read_now, (PW+1)'(k))];
     end
     for (int k = 0; k <= LANES; k++) begin
-      head_epoch[k] = entry[PW'(read_now + PW'(k))][48:47];
+      head_epoch[k] = entry[advance(read_now, (PW+1)'(k))][19:18];
       current[k]    = (count_now > (PW+1)'(k)) & (head_epoch[k] == epoch);
       following[k]  = (count_now > (PW+1)'(k)) & (head_epoch[k] == epoch + 2'd1);
     end
@@ -116,9 +131,22 @@ module cct_quad_queue #(
     end
   end
 
+  // The timestamp is the slice number of the entry's epoch and its tick
+  logic [46:0] issue_word [LANES];
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      issue_word[k]                        = '0;
+      issue_word[k][LANE_ROW_LSB +: 4]     = head[k][3:0];
+      issue_word[k][LANE_COL_LSB +: 4]     = head[k][7:4];
+      issue_word[k][LANE_TS_LSB +: TS_W]   = {epoch_slices[SLICE_W*head[k][19:18] +: SLICE_W], head[k][9:8]};
+      issue_word[k][LANE_ADC_LSB +: 8]     = head[k][17:10];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < LANES; k++) begin
-      issue_data[k] <= head[k][46:0];
+      issue_data[k] <= issue_word[k];
     end
   end
 
@@ -132,28 +160,48 @@ module cct_quad_queue #(
   // Writes
   // ==========================================================================
 
-  logic [PW:0]   rank  [4];
-  logic [PW:0]   written;
+  logic [2:0]    written;
+  logic [1:0]    source [4];
   logic [PW-1:0] write_pointer;
 
+  // Source of the k-th write
   always_comb begin
     written = '0;
+    for (int k = 0; k < 4; k++) begin
+      source[k] = '0;
+    end
     for (int j = 0; j < 4; j++) begin
-      rank[j] = written;
-      written = written + (PW+1)'(write_select[j]);
+      if (write_select[j]) begin
+        source[written[1:0]] = 2'(j);
+      end
+      written = written + 3'(write_select[j]);
     end
   end
 
-  assign write_pointer = read_now + PW'(count_now);
+  assign write_pointer = advance(read_now, count_now);
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      for (int j = 0; j < 4; j++) begin
-        if (write_valid & write_select[j] & (PW'(write_pointer + PW'(rank[j])) == PW'(i))) begin
-          entry[i] <= write_data[49*j +: 49];
-        end
-      end
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic [PW-1:0] offset;
+    logic          entry_write;
+    logic          entry_clk;
+
+    assign offset      = advance(PW'(i), (PW+1)'(DEPTH) - (PW+1)'(write_pointer));
+    assign entry_write = (3'(offset) < written);
+
+    cct_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [ENTRY_W-1:0] held;
+
+    always_ff @(posedge entry_clk) begin
+      held <= write_data[ENTRY_W*source[2'(offset)] +: ENTRY_W];
     end
+
+    assign entry[i] = held;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -162,7 +210,7 @@ module cct_quad_queue #(
       count        <= '0;
     end else begin
       read_pointer <= read_now;
-      count        <= count_now + (write_valid ? written : '0);
+      count        <= count_now + (PW+1)'(written);
     end
   end
 

@@ -7,6 +7,7 @@ module cct_store
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   // Intake
   input  logic            head1_valid,
@@ -16,6 +17,7 @@ module cct_store
   output logic            room0,
   output logic            room1_after0,
   output logic            room1_alone,
+  output logic            conflict1,
   output logic            store_full,
   output logic [8:0]      free_pages,
 
@@ -25,9 +27,9 @@ module cct_store
   output logic            read_chain_valid,
   output logic [7:0]      read_chain_head,
   output logic [7:0]      read_chain_tail,
+  output logic [7:0]      read_chain_mask,
   input  logic [7:0]      table_page,
   output logic [7:0]      table_next,
-  output logic [7:0]      table_mask,
   input  logic            free_valid,
   input  logic [7:0]      free_page,
   input  logic            bucket_done,
@@ -43,40 +45,53 @@ module cct_store
   localparam int CHAIN_LSB = HIT_TS_LSB + 2;
   localparam int STORED_W  = HIT_ADC_LSB + 8;
 
-  function automatic logic [2:0] lowest(input logic [7:0] slots);
-    logic [2:0] index;
-    index = 3'd0;
-    for (int j = 7; j >= 0; j--) begin
-      if (slots[j]) begin
-        index = 3'(j);
+  // First set bank at or after start, in ring order
+  function automatic logic [1:0] first_from(input logic [3:0] banks, input logic [1:0] start);
+    logic [1:0] index;
+    index = start;
+    for (int k = 3; k >= 0; k--) begin
+      if (banks[2'(start + 2'(k))]) begin
+        index = 2'(start + 2'(k));
       end
     end
     return index;
   endfunction
 
-  function automatic logic [7:0] bank_slots(input logic [1:0] bank);
-    return (8'd1 << bank) | (8'd16 << bank);
+  function automatic logic [3:0] banks_open(input logic [7:0] slots);
+    return slots[3:0] | slots[7:4];
   endfunction
 
-  function automatic logic single_bank(input logic [7:0] slots);
-    logic [3:0] banks;
-    banks = slots[3:0] | slots[7:4];
+  // A bank with the most free slots among the allowed ones, as slot index
+  // {word, bank}. Ties go round from a bank given by the page number, so
+  // that two pages seldom end on the same bank.
+  function automatic logic [2:0] choose(input logic [7:0] slots, input logic [3:0] allowed,
+                                        input logic [1:0] start);
+    logic [3:0] two;
+    logic [3:0] one;
+    logic [1:0] bank;
+    two  = slots[3:0] & slots[7:4] & allowed;
+    one  = banks_open(slots) & allowed;
+    bank = first_from((two != '0) ? two : one, start);
+    return {~slots[{1'b0, bank}], bank};
+  endfunction
+
+  function automatic logic single_bank(input logic [3:0] banks);
     return (banks != '0) & ((banks & (banks - 4'd1)) == '0);
   endfunction
 
   // ==========================================================================
-  // Tables
+  // Chain descriptors
   // ==========================================================================
 
+  // The mask covers the tail page alone. Every earlier page of a chain is
+  // full, because a chain takes a new page only when its tail is full.
   logic [31:0] chain_valid;
   logic [7:0]  chain_head [32];
   logic [7:0]  chain_tail [32];
   logic [7:0]  chain_mask [32];
-  logic [7:0]  next_page  [256];
-  logic [7:0]  page_mask  [256];
-  logic [255:0] free_map;
   logic [7:0]  spare      [4];
   logic [2:0]  spare_count;
+  logic [1:0]  link_count;
 
   // ==========================================================================
   // Stream 0
@@ -89,8 +104,13 @@ module cct_store
   logic [7:0] mask0;
   logic       new0;
   logic [7:0] free_slots0;
-  logic [7:0] avoid0;
-  logic [7:0] pick0;
+  logic       valid1;
+  logic [7:0] tail1;
+  logic [7:0] mask1;
+  logic       new1;
+  logic [7:0] free_slots1;
+  logic [3:0] avoid0;
+  logic [3:0] allowed0;
   logic [2:0] slot0;
   logic [7:0] page0;
   logic [7:0] head_after0;
@@ -105,26 +125,19 @@ module cct_store
   assign new0        = ~valid0 | (mask0 == 8'hff);
   assign free_slots0 = new0 ? 8'hff : ~mask0;
 
-  // Stream 1 alone
-  logic       valid1;
-  logic [7:0] tail1;
-  logic [7:0] mask1;
-  logic       new1;
-  logic [7:0] free_slots1;
-
   assign valid1      = chain_valid[chain1];
   assign tail1       = chain_tail[chain1];
   assign mask1       = chain_mask[chain1];
   assign new1        = ~valid1 | (mask1 == 8'hff);
   assign free_slots1 = new1 ? 8'hff : ~mask1;
 
-  // Leave stream 1 its only bank
-  assign avoid0 = (head1_valid & (chain1 != chain0) & single_bank(free_slots1)) ?
-                  (free_slots1 | {free_slots1[3:0], free_slots1[7:4]}) : 8'd0;
-  assign pick0  = free_slots0 & ~avoid0;
-  assign slot0  = (pick0 != '0) ? lowest(pick0) : lowest(free_slots0);
-  assign page0  = new0 ? spare[0] : tail0;
-  assign room0  = ~new0 | (spare_count != '0);
+  // Leave stream 1 its only bank where stream 0 has another
+  assign avoid0   = (head1_valid & (chain1 != chain0) & single_bank(banks_open(free_slots1))) ?
+                    banks_open(free_slots1) : 4'd0;
+  assign allowed0 = ((banks_open(free_slots0) & ~avoid0) != '0) ? ~avoid0 : 4'hf;
+  assign slot0    = choose(free_slots0, allowed0, page0[1:0]);
+  assign page0    = new0 ? spare[0] : tail0;
+  assign room0    = ~new0 | (spare_count != '0);
 
   assign head_after0 = valid0 ? chain_head[chain0] : page0;
   assign mask_after0 = (new0 ? 8'd0 : mask0) | (8'd1 << slot0);
@@ -139,9 +152,10 @@ module cct_store
   logic [7:0] base_tail;
   logic [7:0] base_mask;
   logic       base_new;
-  logic [7:0] bank0_free;
-  logic [7:0] candidates;
-  logic       new1_after0;
+  logic [7:0] base_free;
+  logic [3:0] allowed1;
+  logic       bank_wait;
+  logic       link_wait;
   logic [2:0] slot1_after0;
   logic [7:0] page1_after0;
 
@@ -151,15 +165,19 @@ module cct_store
   assign base_tail  = same ? page0 : tail1;
   assign base_mask  = same ? mask_after0 : mask1;
   assign base_new   = ~base_valid | (base_mask == 8'hff);
-  assign bank0_free = ~bank_slots(slot0[1:0]);
-  assign candidates = (base_new ? 8'hff : ~base_mask) & bank0_free;
+  assign base_free  = base_new ? 8'hff : ~base_mask;
+  assign allowed1   = ~(4'd1 << slot0[1:0]);
 
-  assign new1_after0  = base_new | (candidates == '0);
-  assign slot1_after0 = lowest(new1_after0 ? bank0_free : candidates);
-  assign page1_after0 = new1_after0 ? (new0 ? spare[1] : spare[0]) : base_tail;
-  assign room1_after0 = ~new1_after0 | (spare_count > (new0 ? 3'd1 : 3'd0));
+  // Stream 1 waits a cycle when its tail page has room only in stream 0's
+  // bank, or when both streams link pages while two links are still queued.
+  assign bank_wait  = ~base_new & ((banks_open(base_free) & allowed1) == '0);
+  assign link_wait  = (link_count == 2'd2) & new0 & valid0 & base_new & base_valid;
+  assign conflict1  = bank_wait | link_wait;
 
-  assign room1_alone = ~new1 | (spare_count != '0);
+  assign slot1_after0 = choose(base_free, allowed1, page1_after0[1:0]);
+  assign page1_after0 = base_new ? (new0 ? spare[1] : spare[0]) : base_tail;
+  assign room1_after0 = ~base_new | (spare_count > (new0 ? 3'd1 : 3'd0));
+  assign room1_alone  = ~new1 | (spare_count != '0);
 
   // Stream 1 as written
   logic       new1_final;
@@ -172,21 +190,21 @@ module cct_store
 
   always_comb begin
     if (write[0]) begin
-      new1_final  = new1_after0;
+      new1_final  = base_new;
       slot1       = slot1_after0;
       page1       = page1_after0;
       link_valid1 = base_valid;
       link_tail1  = base_tail;
-      head_after1 = (new1_after0 & ~base_valid) ? page1_after0 : base_head;
-      mask_after1 = (new1_after0 ? 8'd0 : base_mask) | (8'd1 << slot1_after0);
+      head_after1 = (base_new & ~base_valid) ? page1_after0 : base_head;
+      mask_after1 = (base_new ? 8'd0 : base_mask) | (8'd1 << slot1_after0);
     end else begin
       new1_final  = new1;
-      slot1       = lowest(free_slots1);
+      slot1       = choose(free_slots1, 4'hf, page1[1:0]);
       page1       = new1 ? spare[0] : tail1;
       link_valid1 = valid1;
       link_tail1  = tail1;
       head_after1 = valid1 ? chain_head[chain1] : page1;
-      mask_after1 = (new1 ? 8'd0 : mask1) | (8'd1 << lowest(free_slots1));
+      mask_after1 = (new1 ? 8'd0 : mask1) | (8'd1 << slot1);
     end
   end
 
@@ -195,11 +213,17 @@ module cct_store
   // ==========================================================================
 
   logic [31:0] done_chains;
+  logic [31:0] chain_write0;
+  logic [31:0] chain_write1;
 
   always_comb begin
     done_chains = '0;
     if (bucket_done) begin
       done_chains[{done_slot, 2'd0} +: 4] = 4'hf;
+    end
+    for (int k = 0; k < 32; k++) begin
+      chain_write0[k] = write[0] & (chain0 == 5'(k));
+      chain_write1[k] = write[1] & (chain1 == 5'(k));
     end
   end
 
@@ -207,112 +231,147 @@ module cct_store
     if (!rst_n) begin
       chain_valid <= '0;
     end else begin
-      for (int k = 0; k < 32; k++) begin
-        if ((write[0] & (chain0 == 5'(k))) | (write[1] & (chain1 == 5'(k)))) begin
-          chain_valid[k] <= 1'b1;
-        end else if (done_chains[k]) begin
-          chain_valid[k] <= 1'b0;
-        end
+      chain_valid <= (chain_valid & ~done_chains) | chain_write0 | chain_write1;
+    end
+  end
+
+  for (genvar k = 0; k < 32; k++) begin : g_chain
+    logic chain_clk;
+
+    cct_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (chain_write0[k] | chain_write1[k]),
+      .test_enable (scan_en),
+      .gated_clk   (chain_clk)
+    );
+
+    logic [7:0] head;
+    logic [7:0] tail;
+    logic [7:0] mask;
+
+    always_ff @(posedge chain_clk) begin
+      if (chain_write1[k]) begin
+        head <= head_after1;
+        tail <= page1;
+        mask <= mask_after1;
+      end else begin
+        head <= head_after0;
+        tail <= page0;
+        mask <= mask_after0;
       end
+    end
+
+    assign chain_head[k] = head;
+    assign chain_tail[k] = tail;
+    assign chain_mask[k] = mask;
+  end
+
+  // ==========================================================================
+  // Next-page table
+  // ==========================================================================
+
+  // Links queue in two registers ahead of the single write port. Stream 1
+  // waits rather than overflow them, so a link is written at most two
+  // cycles after its hit. Dispatch reads a link no earlier than three
+  // cycles after the hit that closed its bucket.
+  logic       link0;
+  logic       link1;
+  logic [7:0] link_page   [2];
+  logic [7:0] link_target [2];
+  logic       link_kept;
+  logic [7:0] next_page   [256];
+
+  assign link0     = write[0] & new0 & valid0;
+  assign link1     = write[1] & new1_final & link_valid1;
+  assign link_kept = (link_count == 2'd2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_count <= '0;
+    end else begin
+      link_count <= 2'(link_kept) + 2'(link0) + 2'(link1);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 32; k++) begin
-      if (write[1] & (chain1 == 5'(k))) begin
-        chain_head[k] <= head_after1;
-        chain_tail[k] <= page1;
-        chain_mask[k] <= mask_after1;
-      end else if (write[0] & (chain0 == 5'(k))) begin
-        chain_head[k] <= head_after0;
-        chain_tail[k] <= page0;
-        chain_mask[k] <= mask_after0;
-      end
+    if (link_kept) begin
+      link_page[0]   <= link_page[1];
+      link_target[0] <= link_target[1];
+      link_page[1]   <= link0 ? tail0 : link_tail1;
+      link_target[1] <= link0 ? page0 : page1;
+    end else begin
+      link_page[0]   <= link0 ? tail0 : link_tail1;
+      link_target[0] <= link0 ? page0 : page1;
+      link_page[1]   <= link_tail1;
+      link_target[1] <= page1;
     end
   end
 
-  // Page links and slot masks
-  logic link0;
-  logic link1;
+  for (genvar p = 0; p < 256; p++) begin : g_page
+    logic page_clk;
 
-  assign link0 = write[0] & new0 & valid0;
-  assign link1 = write[1] & new1_final & link_valid1;
+    cct_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((link_count != '0) & (link_page[0] == 8'(p))),
+      .test_enable (scan_en),
+      .gated_clk   (page_clk)
+    );
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 256; p++) begin
-      if (link1 & (link_tail1 == 8'(p))) begin
-        next_page[p] <= page1;
-      end else if (link0 & (tail0 == 8'(p))) begin
-        next_page[p] <= page0;
-      end
-      if (write[1] & (page1 == 8'(p))) begin
-        page_mask[p] <= mask_after1;
-      end else if (write[0] & (page0 == 8'(p))) begin
-        page_mask[p] <= mask_after0;
-      end
+    logic [7:0] next;
+
+    always_ff @(posedge page_clk) begin
+      next <= link_target[0];
     end
+
+    assign next_page[p] = next;
   end
 
   // ==========================================================================
   // Free pages
   // ==========================================================================
 
-  logic [1:0]   allocated;
-  logic [7:0]   found_low;
-  logic [7:0]   found_high;
+  // A window of 16 pages of the free map is searched each cycle, and up to
+  // two pages found there join the spare list.
+  logic [255:0] free_map;
+  logic [3:0]   scan;
+  logic [15:0]  window;
+  logic [3:0]   found_low;
+  logic [3:0]   found_high;
   logic [1:0]   found_count;
   logic [1:0]   pushed;
+  logic [1:0]   allocated;
   logic [255:0] taken_map;
   logic [255:0] freed_map;
 
-  assign allocated = 2'(write[0] & new0) + 2'(write[1] & new1_final);
-
-  // Lowest and highest free page by a balanced tree, with a count up to two
-  logic       node_any   [9][256];
-  logic [1:0] node_count [9][256];
-  logic [7:0] node_low   [9][256];
-  logic [7:0] node_high  [9][256];
+  assign window = free_map[16*scan +: 16];
 
   always_comb begin
-    for (int i = 0; i < 256; i++) begin
-      node_any[0][i]   = free_map[i];
-      node_count[0][i] = 2'(free_map[i]);
-      node_low[0][i]   = 8'd0;
-      node_high[0][i]  = 8'd0;
-    end
-    for (int level = 1; level <= 8; level++) begin
-      for (int i = 0; i < 256; i++) begin
-        node_any[level][i]   = 1'b0;
-        node_count[level][i] = 2'd0;
-        node_low[level][i]   = 8'd0;
-        node_high[level][i]  = 8'd0;
+    found_low  = 4'd0;
+    found_high = 4'd0;
+    for (int i = 15; i >= 0; i--) begin
+      if (window[i]) begin
+        found_low = 4'(i);
       end
-      for (int i = 0; i < (256 >> level); i++) begin
-        node_any[level][i]   = node_any[level-1][2*i] | node_any[level-1][2*i+1];
-        node_count[level][i] = (node_count[level-1][2*i][1] | node_count[level-1][2*i+1][1] |
-                                (node_count[level-1][2*i][0] & node_count[level-1][2*i+1][0])) ?
-                               2'd2 : (node_count[level-1][2*i] | node_count[level-1][2*i+1]);
-        node_low[level][i]   = node_any[level-1][2*i] ? node_low[level-1][2*i]
-                                                      : (node_low[level-1][2*i+1] | (8'd1 << (level-1)));
-        node_high[level][i]  = node_any[level-1][2*i+1] ? (node_high[level-1][2*i+1] | (8'd1 << (level-1)))
-                                                        : node_high[level-1][2*i];
+    end
+    for (int i = 0; i < 16; i++) begin
+      if (window[i]) begin
+        found_high = 4'(i);
       end
     end
   end
 
-  assign found_low   = node_low[8][0];
-  assign found_high  = node_high[8][0];
-  assign found_count = node_count[8][0];
+  assign found_count = (window == '0) ? 2'd0 : ((found_low == found_high) ? 2'd1 : 2'd2);
   assign pushed      = (spare_count <= 3'd2) ? found_count : 2'd0;
+  assign allocated   = 2'(write[0] & new0) + 2'(write[1] & new1_final);
 
   always_comb begin
     taken_map = '0;
     freed_map = '0;
     if (pushed != 2'd0) begin
-      taken_map[found_low] = 1'b1;
+      taken_map[{scan, found_low}] = 1'b1;
     end
     if (pushed == 2'd2) begin
-      taken_map[found_high] = 1'b1;
+      taken_map[{scan, found_high}] = 1'b1;
     end
     if (free_valid) begin
       freed_map[free_page] = 1'b1;
@@ -329,9 +388,9 @@ module cct_store
       if (source < spare_count) begin
         spare_next[i] = spare[source[1:0]];
       end else if (source == spare_count) begin
-        spare_next[i] = found_low;
+        spare_next[i] = {scan, found_low};
       end else begin
-        spare_next[i] = found_high;
+        spare_next[i] = {scan, found_high};
       end
     end
   end
@@ -339,10 +398,12 @@ module cct_store
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_map    <= '1;
+      scan        <= '0;
       spare_count <= '0;
       free_pages  <= 9'd256;
     end else begin
       free_map    <= (free_map & ~taken_map) | freed_map;
+      scan        <= scan + 4'(pushed == found_count);
       spare_count <= spare_count - 3'(allocated) + 3'(pushed);
       free_pages  <= free_pages - 9'(allocated) + 9'(free_valid);
     end
@@ -363,24 +424,22 @@ module cct_store
   assign read_chain_valid = chain_valid[{read_slot, read_slice}];
   assign read_chain_head  = chain_head[{read_slot, read_slice}];
   assign read_chain_tail  = chain_tail[{read_slot, read_slice}];
+  assign read_chain_mask  = chain_mask[{read_slot, read_slice}];
   assign table_next       = next_page[table_page];
-  assign table_mask       = page_mask[table_page];
 
   // ==========================================================================
   // Memory port 0
   // ==========================================================================
 
   logic [3:0]          bank_write;
+  logic [3:0]          bank_stream1;
   logic [8:0]          address [4];
   logic [STORED_W-1:0] word    [4];
 
   always_comb begin
-    bank_write = '0;
-    if (write[0]) begin
-      bank_write[slot0[1:0]] = 1'b1;
-    end
-    if (write[1]) begin
-      bank_write[slot1[1:0]] = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      bank_stream1[b] = write[1] & (slot1[1:0] == 2'(b));
+      bank_write[b]   = bank_stream1[b] | (write[0] & (slot0[1:0] == 2'(b)));
     end
   end
 
@@ -392,16 +451,31 @@ module cct_store
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (write[1] & (slot1[1:0] == 2'(b))) begin
-        address[b] <= {page1, slot1[2]};
-        word[b]    <= head1_data;
-      end else if (write[0] & (slot0[1:0] == 2'(b))) begin
-        address[b] <= {page0, slot0[2]};
-        word[b]    <= head0_data;
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic bank_clk;
+
+    cct_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (bank_write[b]),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
+    logic [8:0]          held_address;
+    logic [STORED_W-1:0] held_word;
+
+    always_ff @(posedge bank_clk) begin
+      if (bank_stream1[b]) begin
+        held_address <= {page1, slot1[2]};
+        held_word    <= head1_data;
+      end else begin
+        held_address <= {page0, slot0[2]};
+        held_word    <= head0_data;
       end
     end
+
+    assign address[b] = held_address;
+    assign word[b]    = held_word;
   end
 
   // Port 0 only writes in function mode, and bits above the ADC are never read
