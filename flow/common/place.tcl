@@ -44,18 +44,22 @@ estimate_parasitics -placement
 
 # scan_en is constant under the functional case analysis, which would leave
 # its net of every scan flop unbuffered. The case is lifted for this repair.
-unset_case_analysis [get_ports scan_en]
-insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets -of_objects [get_ports scan_en]] \
-    -buffer_name scan_en_port -net_name scan_en_buffered
+if {$scan_chains > 0} {
+    unset_case_analysis [get_ports scan_en]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets -of_objects [get_ports scan_en]] \
+        -buffer_name scan_en_port -net_name scan_en_buffered
+}
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+if {$scan_chains > 0} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Timing repair and legal placement
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 

@@ -31,7 +31,6 @@ set hold_margin       0.10
 set clock_buffers     {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set route_adjustment  {met1 0.60 met2 0.45 met3 0.20 met4 0.15 met5 0.15}
-set modes             {func shift}
 set scan_chains       0
 set scan_no_end       {*.stage1 *.stage1$*}
 set block_lefs        {}
