@@ -1,13 +1,6 @@
 # ============================================================================
 # macro_views.tcl : run-time SRAM views for the top
 # ============================================================================
-#
-# tclsh macro_views.tcl OUTDIR
-#
-# The kit's SRAM Liberty limits address and mask slew to 0.04 ns, which no
-# cell meets, so the copy drops that limit and the SDC's own transition limit
-# holds those pins. The kit's SRAM LEF has no antenna values, so every input
-# pin gets a gate area in the copy and the router repairs nets into it.
 
 set out_dir   [lindex $argv 0]
 set sram_root $env(PDK_ROOT)/$env(PDK)/libs.ref/sky130_sram_macros
@@ -18,7 +11,8 @@ file mkdir $out_dir
 
 foreach macro $macros {
 
-  # Liberty without the pin slew limit
+  # The kit's Liberty limits address and mask slew to 0.04 ns, which no cell
+  # meets. The copy drops that limit, and the SDC's own limit holds the pins.
   set in [open $sram_root/lib/${macro}_TT_1p8V_25C.lib]
   set out [open $out_dir/$macro.lib w]
   set dropped 0
@@ -35,7 +29,8 @@ foreach macro $macros {
     error "$macro: no 0.04 ns max_transition found in the kit's Liberty"
   }
 
-  # LEF with antenna gate area on inputs
+  # The kit's LEF has no antenna values, so every input pin gets a gate area
+  # in the copy and the router repairs the nets into it.
   set in [open $sram_root/lef/$macro.lef]
   set out [open $out_dir/$macro.lef w]
   set added 0

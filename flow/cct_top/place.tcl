@@ -2,13 +2,6 @@
 # place.tcl : cct_top capture rows and pass-through stages
 # ============================================================================
 
-# A few groups of flops are put by hand before global placement and stay
-# FIRM, so the placer and the legalizer work around them:
-#   - every SRAM capture flop beside its own data-out pin, because read data
-#     leaves the macro after the falling edge and is taken half a cycle later
-#   - pass-through stage 1 at the west edge and stage 2 at the east edge, so
-#     that each stage has one cycle for its half of the die
-
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -16,8 +9,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # Free sites
 # ----------------------------------------------------------------------------
 
-# Each row is kept as a list of taken intervals, filled from the cells that
-# are already placed there (taps and flops put by this script).
+# The flops below are put by hand before global placement and stay FIRM, so
+# the placer and the legalizer work around them. Each row is kept as a list
+# of taken intervals, filled from the cells already placed there.
 set taken [dict create]
 
 proc taken_in_row {row} {
@@ -87,6 +81,8 @@ proc rows_by_distance {x0 x1 y {side both}} {
 # Capture rows
 # ----------------------------------------------------------------------------
 
+# Read data leaves an SRAM after the falling clock edge and is taken half a
+# cycle later, so every capture flop sits beside its own data-out pin.
 set reach    [expr {round($capture_reach * $dbu)}]
 set captured 0
 foreach sram [$block getInsts] {
@@ -114,8 +110,9 @@ puts "place: $captured capture flops beside their SRAM data-out pins"
 # Pass-through stages
 # ----------------------------------------------------------------------------
 
-# Stage 1 takes wave_in straight from its port, and stage 2 drives wave_out
-# straight to its port. Each flop goes into the rows nearest its pin.
+# Stage 1 sits at the west edge and stage 2 at the east edge, so that each
+# stage has one cycle for its half of the die. Stage 1 takes wave_in straight
+# from its port, and stage 2 drives wave_out straight to its port.
 set core    [$block getCoreArea]
 set reach   [expr {round($stage_reach * $dbu)}]
 set staged  0

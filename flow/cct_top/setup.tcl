@@ -6,12 +6,12 @@
 # Macros and partitions
 # ----------------------------------------------------------------------------
 
-set store_sram   sky130_sram_2kbyte_1rw1r_32x512_8
-set queue_sram   sky130_sram_1kbyte_1rw1r_32x256_8
-set macro_dir    $block_dir/macros
-set quad_dir     [file dirname $block_dir]/quad_labeler/abstract
+set store_sram       sky130_sram_2kbyte_1rw1r_32x512_8
+set queue_sram       sky130_sram_1kbyte_1rw1r_32x256_8
+set macro_dir        $block_dir/macros
+set quad_dir         [file dirname $block_dir]/quad_labeler/abstract
 
-set block_lefs   [list $macro_dir/$store_sram.lef $macro_dir/$queue_sram.lef $quad_dir/quad_labeler.lef]
+set block_lefs       [list $macro_dir/$store_sram.lef $macro_dir/$queue_sram.lef $quad_dir/quad_labeler.lef]
 
 # The SRAMs have a typical view only, which serves every corner.
 proc block_libs {corner} {
@@ -23,7 +23,8 @@ proc block_libs {corner} {
 # ----------------------------------------------------------------------------
 
 # Column widths west to east and band heights south to north, in um. The
-# spine's width follows from the cell area and the utilization target.
+# spine's width follows from the cell area and the utilization target, up to
+# the die area limit (in um2).
 set margin_x         10.12
 set margin_y         5.44
 set site_w           0.46
