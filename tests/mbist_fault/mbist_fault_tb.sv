@@ -83,6 +83,7 @@ module mbist_fault_tb;
     logic [31:0] fails;
     int          cycles;
     int          waits;
+    logic        done;
 
     expected = '0;
     void'($value$plusargs("expect=%h", expected));
@@ -113,19 +114,21 @@ module mbist_fault_tb;
     #1;
     apb_penable = 1'b1;
     waits = 0;
-    do begin
+    done = 1'b0;
+    while (!done && waits < 1000) begin
       @(negedge pclk);
+      done = apb_pready;
       fails = apb_prdata;
       @(posedge pclk);
       #1;
       waits++;
-    end while (!apb_pready && waits < 1000);
+    end
     apb_psel = 1'b0;
     apb_penable = 1'b0;
 
     $display("memory test: %0d cycles, done %b, fail %b, MBIST_FAIL %h, expected %h", cycles, mbist_done, mbist_fail,
              fails, expected);
-    if (mbist_done && waits < 1000 && fails == expected && mbist_fail == (expected != 0))
+    if (mbist_done && done && fails == expected && mbist_fail == (expected != 0))
       $display("MBIST_FAULT PASS");
     else
       $display("MBIST_FAULT FAIL");
