@@ -32,9 +32,11 @@ set_max_transition 1.0 [current_design]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Functional mode: scan and memory test are off.
+# Functional mode: scan test is off
 set_case_analysis 0 [get_ports test_mode]
+# No scan shift
 set_case_analysis 0 [get_ports scan_en]
+# The memory test is idle and the collars pass the functional side
 set_case_analysis 0 [get_ports mbist_en]
 
 # ----------------------------------------------------------------------------
@@ -105,10 +107,12 @@ set_input_delay {*}$core_outside 0.0 [get_ports rst_core_n]
 set_input_delay {*}$apb_outside  0.0 [get_ports presetn]
 
 # Both resets assert asynchronously and are released through a two-flop
-# synchronizer of their own domain, so each port is bounded by one period of
-# that domain and has no hold check.
+# synchronizer of their own domain. The core reset is bounded by one core
+# period to its synchronizer.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
+# The APB reset is bounded by one pclk period in the same way.
 set_max_delay $apb_period  -ignore_clock_latency -from [get_ports presetn]
+# Neither reset has a hold check, since its release is synchronized.
 set_false_path -hold -from [get_ports {rst_core_n presetn}]
 
 # ----------------------------------------------------------------------------
@@ -117,8 +121,11 @@ set_false_path -hold -from [get_ports {rst_core_n presetn}]
 
 # clk_core and pclk are asynchronous. Every crossing is a four-phase handshake
 # whose control bits pass two-flop synchronizers and whose data is held stable
-# meanwhile, so each path is bounded by one core period and has no hold check.
+# meanwhile. Core to APB paths are bounded by one core period.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+# APB to core paths are bounded by one core period as well.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+# Core to APB paths have no hold check, since the data is held stable.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
+# APB to core paths have no hold check for the same reason.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
