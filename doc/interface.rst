@@ -341,9 +341,10 @@ Number   Macro
 The register file is reached over APB3 with 12-bit byte addresses. Every
 access, except a read of ``ID``, is carried to the core domain by a request
 and acknowledge handshake, so ``apb_pready`` stays low for several ``pclk``
-cycles. An access to an address that is not listed, a write to a read-only
-register, or an access while the core domain is in reset completes with
-``apb_pslverr`` high and no effect, and reads 0.
+cycles. An access to an address that is not listed, or a write to a read-only
+register, completes with ``apb_pslverr`` high and no effect, and reads 0. An
+access while the core domain is in reset does the same after 6 ``pclk``
+cycles, the time the interface waits for the core to answer.
 
 ======  ===============  ======  ==============  ==============================
 Offset  Name             Access  Reset           Contents
@@ -351,7 +352,7 @@ Offset  Name             Access  Reset           Contents
 0x000   ID               RO      0x4343_5401     block identifier
 0x004   CONTROL          WO      0               bit 0 FLUSH: 1 closes every
                                                  open bucket
-0x008   STATUS           RO      0               bit 0 MBIST_DONE, bit 1
+0x008   STATUS           RO      0x4             bit 0 MBIST_DONE, bit 1
                                                  MBIST_FAIL, bit 2 STORE_EMPTY
 0x00C   MBIST_FAIL       RO      0               bits 9:0, sticky fail bit of
                                                  each macro (section 5.6)
