@@ -30,7 +30,7 @@ set margin_y         5.44
 set site_w           0.46
 set row_h            2.72
 set west_w           100.0
-set store_gap        60.0
+set store_gap        100.0
 set spine_min_w      180.0
 set east_w           50.0
 set quad_channel     25.0
