@@ -538,6 +538,12 @@ module cct_tb;
         continue;
       counts[record] = counts.exists(record) ? counts[record] - 1 : -1;
     end
+    if ($test$plusargs("show_records")) begin
+      foreach (expected[index])
+        $display("expected %s", describe(expected[index]));
+      foreach (received[index])
+        $display("received %s", describe(received[index]));
+    end
     shown = 0;
     foreach (counts[key]) begin
       if (counts[key] != 0) begin
