@@ -211,13 +211,13 @@ class Script:
 
     # Records and counters
 
-    def check(self, timeout=20000):
+    def check(self, timeout=4000):
         for record in self.pending_records:
             self.emit(OP_RECORD, 0, 0, record)
         self.emit(OP_CHECK, 0, timeout)
         self.pending_records = []
 
-    def loose_check(self, first_time, last_time, timeout=20000):
+    def loose_check(self, first_time, last_time, timeout=4000):
         """Records that start inside the window are unchecked; all others must match."""
         for record in self.pending_records:
             start = record & 0x7FFFFFFF
@@ -723,7 +723,7 @@ def case_backpressure():
     script.join()
     script.ready(READY_RANDOM)
     script.sweep()
-    script.check(timeout=60000)
+    script.check(timeout=8000)
     script.counters()
     script.finish()
     script.summary.append(peaks_line(script.block))

@@ -60,7 +60,7 @@ module cct_tb;
   localparam int SCRIPT_LINES    = 65536;
   localparam int WATCHDOG_CYCLES = 400_000;
   localparam int APB_TIMEOUT     = 2000;
-  localparam int STUCK_CYCLES    = 60_000;
+  localparam int STUCK_CYCLES    = 10_000;
   localparam int QUIET_CYCLES    = 200;
   localparam int BOUNDARY_RATE   = 1990;
 
@@ -517,8 +517,12 @@ module cct_tb;
     int          waited;
     int          exact;
     int          shown;
+    int          seen;
     logic [63:0] record;
+
+    // Wait for the expected count, giving up after timeout cycles without a new record
     waited = 0;
+    seen = received.size();
     forever begin
       exact = 0;
       foreach (received[index])
@@ -527,7 +531,8 @@ module cct_tb;
       if (exact >= expected.size() || waited >= timeout)
         break;
       core_edges(16);
-      waited += 16;
+      waited = received.size() == seen ? waited + 16 : 0;
+      seen = received.size();
     end
     core_edges(QUIET_CYCLES);
     foreach (expected[index])
