@@ -4,6 +4,7 @@
 
 module quad_labeler
   import cct_pkg::*;
+  import quad_pkg::*;
 #(
   parameter int LANES = QUAD_LANES
 ) (
@@ -37,5 +38,262 @@ module quad_labeler
   input  logic                        equiv_ready,
   output logic [EQUIV_W*LANES-1:0]    equiv_data
 );
+
+  // ==========================================================================
+  // Test
+  // ==========================================================================
+
+  // Chains are stitched in the layout flow
+  assign scan_out = '0;
+
+  // ==========================================================================
+  // Flow control
+  // ==========================================================================
+
+  logic advance;
+  logic hold_lanes;
+  logic entries_low;
+  logic markers_pending;
+  logic job_done;
+
+  // Classes that a pending marker closes will free entries, so the lanes wait
+  // for them rather than drop hits for want of a label.
+  assign hold_lanes = markers_pending && entries_low;
+
+  // ==========================================================================
+  // Intake
+  // ==========================================================================
+
+  logic [LANES-1:0]      front_lanes;
+  quad_hit_t [LANES-1:0] front_hits;
+  logic                  front_marker;
+  logic [SLICE_W-1:0]    front_slice;
+  logic [1:0]            front_split;
+
+  quad_intake #(
+    .LANES (LANES)
+  ) u_intake (
+    .clk_core        (clk_core),
+    .rst_n           (rst_n),
+    .lane_valid      (lane_valid),
+    .lane_data       (lane_data),
+    .lane_ready      (lane_ready),
+    .slice_valid     (slice_valid),
+    .slice_ready     (slice_ready),
+    .slice_number    (slice_number),
+    .slice_split     (slice_split),
+    .advance         (advance),
+    .hold_lanes      (hold_lanes),
+    .marker_retired  (job_done),
+    .markers_pending (markers_pending),
+    .front_lanes     (front_lanes),
+    .front_hits      (front_hits),
+    .front_marker    (front_marker),
+    .front_slice     (front_slice),
+    .front_split     (front_split)
+  );
+
+  // ==========================================================================
+  // Label map
+  // ==========================================================================
+
+  logic [LANES-1:0]                       map_lanes;
+  quad_hit_t [LANES-1:0]                  map_hits;
+  logic [LANES-1:0][EPOCH_W-1:0]          map_epoch;
+  logic [LANES-1:0]                       map_adjacent;
+  quad_entry_t [LANES-1:0][NEIGHBORS-1:0] map_current;
+  quad_entry_t [LANES-1:0][NEIGHBORS-1:0] map_previous;
+  logic                                   map_marker;
+  logic [1:0]                             map_split;
+  logic                                   map_marker_parity;
+
+  logic [LANES-1:0]                       union_lanes;
+  quad_hit_t [LANES-1:0]                  union_hits;
+  logic [LANES-1:0][LABEL_W-1:0]          union_choice;
+  logic [LANES-1:0][LABEL_W-1:0]          union_image;
+  logic [LANES-1:0][LABELS-1:0]           union_joins;
+  logic [LANES-1:0]                       union_boundary;
+  logic [LANES-1:0]                       union_adjacent;
+  logic [LANES-1:0][1:0]                  union_tick;
+  logic [LANES-1:0]                       union_fresh;
+  logic [LANES-1:0][11:0]                 union_row_weight;
+  logic [LANES-1:0][11:0]                 union_col_weight;
+  logic                                   union_marker;
+  logic [1:0]                             union_split;
+  logic [LANES-1:0][SUM_INDEX_W-1:0]      union_sum;
+  logic [SUMS-1:0]                        union_absorbed_sums;
+
+  quad_label_map #(
+    .LANES (LANES)
+  ) u_map (
+    .clk_core          (clk_core),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .advance           (advance),
+    .front_lanes       (front_lanes),
+    .front_hits        (front_hits),
+    .front_marker      (front_marker),
+    .front_slice       (front_slice),
+    .front_split       (front_split),
+    .write_valid       (union_lanes),
+    .write_hits        (union_hits),
+    .write_label       (union_image),
+    .write_tick        (union_tick),
+    .map_lanes         (map_lanes),
+    .map_hits          (map_hits),
+    .map_epoch         (map_epoch),
+    .map_adjacent      (map_adjacent),
+    .map_current       (map_current),
+    .map_previous      (map_previous),
+    .map_marker        (map_marker),
+    .map_split         (map_split),
+    .map_marker_parity (map_marker_parity)
+  );
+
+  // ==========================================================================
+  // Union
+  // ==========================================================================
+
+  logic                   job_push;
+  logic [LABELS-1:0]      job_mask;
+  logic [DROP_W-1:0]      job_drops;
+  logic [LABEL_W-1:0]     close_root;
+  logic [SUM_INDEX_W-1:0] close_sum;
+  logic                   close_free;
+  logic                   close_read;
+  logic [SUM_INDEX_W-1:0] fold_source;
+  logic [LABEL_W-1:0]     fold_root;
+  logic [LABEL_W-1:0]     fold_target_root;
+  logic [SUM_INDEX_W-1:0] fold_target_sum;
+  logic                   fold_free;
+
+  quad_union #(
+    .LANES (LANES)
+  ) u_union (
+    .clk_core            (clk_core),
+    .rst_n               (rst_n),
+    .advance             (advance),
+    .map_lanes           (map_lanes),
+    .map_hits            (map_hits),
+    .map_epoch           (map_epoch),
+    .map_adjacent        (map_adjacent),
+    .map_current         (map_current),
+    .map_previous        (map_previous),
+    .map_marker          (map_marker),
+    .map_split           (map_split),
+    .map_marker_parity   (map_marker_parity),
+    .union_lanes         (union_lanes),
+    .union_hits          (union_hits),
+    .union_choice        (union_choice),
+    .union_image         (union_image),
+    .union_joins         (union_joins),
+    .union_boundary      (union_boundary),
+    .union_adjacent      (union_adjacent),
+    .union_tick          (union_tick),
+    .union_fresh         (union_fresh),
+    .union_row_weight    (union_row_weight),
+    .union_col_weight    (union_col_weight),
+    .union_marker        (union_marker),
+    .union_split         (union_split),
+    .union_sum           (union_sum),
+    .union_absorbed_sums (union_absorbed_sums),
+    .job_push            (job_push),
+    .job_mask            (job_mask),
+    .job_drops           (job_drops),
+    .close_root          (close_root),
+    .close_sum           (close_sum),
+    .close_free          (close_free),
+    .fold_source         (fold_source),
+    .fold_root           (fold_root),
+    .fold_target_root    (fold_target_root),
+    .fold_target_sum     (fold_target_sum),
+    .fold_free           (fold_free),
+    .entries_low         (entries_low)
+  );
+
+  // ==========================================================================
+  // Equivalence records
+  // ==========================================================================
+
+  quad_equiv_out #(
+    .LANES (LANES)
+  ) u_equiv (
+    .clk_core       (clk_core),
+    .rst_n          (rst_n),
+    .union_lanes    (union_lanes),
+    .union_hits     (union_hits),
+    .union_choice   (union_choice),
+    .union_joins    (union_joins),
+    .union_boundary (union_boundary),
+    .union_adjacent (union_adjacent),
+    .union_marker   (union_marker),
+    .union_split    (union_split),
+    .advance        (advance),
+    .equiv_valid    (equiv_valid),
+    .equiv_ready    (equiv_ready),
+    .equiv_data     (equiv_data)
+  );
+
+  // ==========================================================================
+  // Sums
+  // ==========================================================================
+
+  quad_sum_t       read_value;
+  logic [SUMS-1:0] fold_pending;
+  logic            fold_busy;
+  logic            marker_passed;
+
+  quad_sum_table #(
+    .LANES (LANES)
+  ) u_sums (
+    .clk_core            (clk_core),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .advance             (advance),
+    .union_lanes         (union_lanes),
+    .union_hits          (union_hits),
+    .union_image         (union_image),
+    .union_fresh         (union_fresh),
+    .union_row_weight    (union_row_weight),
+    .union_col_weight    (union_col_weight),
+    .union_marker        (union_marker),
+    .union_sum           (union_sum),
+    .union_absorbed_sums (union_absorbed_sums),
+    .fold_source         (fold_source),
+    .fold_root           (fold_root),
+    .fold_target_root    (fold_target_root),
+    .fold_target_sum     (fold_target_sum),
+    .fold_free           (fold_free),
+    .close_read          (close_read),
+    .close_read_sum      (close_sum),
+    .read_value          (read_value),
+    .fold_pending        (fold_pending),
+    .fold_busy           (fold_busy),
+    .marker_passed       (marker_passed)
+  );
+
+  // ==========================================================================
+  // Closure
+  // ==========================================================================
+
+  quad_closure u_closure (
+    .clk_core      (clk_core),
+    .rst_n         (rst_n),
+    .job_push      (job_push),
+    .job_mask      (job_mask),
+    .job_drops     (job_drops),
+    .marker_passed (marker_passed),
+    .job_done      (job_done),
+    .fold_pending  (fold_pending),
+    .fold_busy     (fold_busy),
+    .close_root    (close_root),
+    .close_read    (close_read),
+    .close_free    (close_free),
+    .read_value    (read_value),
+    .frag_valid    (frag_valid),
+    .frag_ready    (frag_ready),
+    .frag_last     (frag_last),
+    .frag_data     (frag_data)
+  );
 
 endmodule

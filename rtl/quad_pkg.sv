@@ -1,0 +1,129 @@
+// ============================================================================
+// quad_pkg.sv : quadrant labeler sizes, types and helpers
+// ============================================================================
+
+package quad_pkg;
+
+  import cct_pkg::*;
+
+  // ==========================================================================
+  // Sizes
+  // ==========================================================================
+
+  localparam int LABELS        = 64;
+  localparam int SUMS          = 32;
+  localparam int SUM_INDEX_W   = 5;
+  localparam int EPOCH_W       = 3;
+  localparam int NEIGHBORS     = 9;
+  localparam int EQUIV_DEPTH   = 8;
+  localparam int DROP_W        = 16;
+  localparam int HIT_W         = 8 + TS_W + 8;
+
+  // Neighborhood positions, row offset major (south row first)
+  localparam int POS_SW        = 0;
+  localparam int POS_S         = 1;
+  localparam int POS_SE        = 2;
+  localparam int POS_W         = 3;
+  localparam int POS_CENTER    = 4;
+  localparam int POS_E         = 5;
+  localparam int POS_NW        = 6;
+  localparam int POS_N         = 7;
+  localparam int POS_NE        = 8;
+
+  // ==========================================================================
+  // Types
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [3:0]      row;
+    logic [3:0]      col;
+    logic [TS_W-1:0] ts;
+    logic [7:0]      adc;
+  } quad_hit_t;
+
+  typedef struct packed {
+    logic [15:0]     charge;
+    logic [7:0]      count;
+    logic [TS_W-1:0] first;
+    logic [7:0]      duration;
+    logic [19:0]     row_sum;
+    logic [19:0]     col_sum;
+  } quad_sum_t;
+
+  typedef struct packed {
+    logic               valid;
+    logic [LABEL_W-1:0] label;
+    logic [1:0]         tick;
+  } quad_entry_t;
+
+  // ==========================================================================
+  // Vector helpers
+  // ==========================================================================
+
+  function automatic logic [LABELS-1:0] lowest_label(input logic [LABELS-1:0] vector);
+    logic [LABELS-1:0] below;
+    below = vector << 1;
+    for (int shift = 1; shift < LABELS; shift = shift * 2) begin
+      below = below | (below << shift);
+    end
+    return vector & ~below;
+  endfunction
+
+  function automatic logic [SUMS-1:0] lowest_sum(input logic [SUMS-1:0] vector);
+    logic [SUMS-1:0] below;
+    below = vector << 1;
+    for (int shift = 1; shift < SUMS; shift = shift * 2) begin
+      below = below | (below << shift);
+    end
+    return vector & ~below;
+  endfunction
+
+  function automatic logic [LABEL_W-1:0] label_index(input logic [LABELS-1:0] onehot);
+    logic [LABEL_W-1:0] index;
+    index = '0;
+    for (int i = 0; i < LABELS; i++) begin
+      if (onehot[i]) begin
+        index = index | LABEL_W'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [SUM_INDEX_W-1:0] sum_index(input logic [SUMS-1:0] onehot);
+    logic [SUM_INDEX_W-1:0] index;
+    index = '0;
+    for (int i = 0; i < SUMS; i++) begin
+      if (onehot[i]) begin
+        index = index | SUM_INDEX_W'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [LABELS-1:0] label_onehot(input logic [LABEL_W-1:0] index);
+    logic [LABELS-1:0] onehot;
+    onehot = '0;
+    onehot[index] = 1'b1;
+    return onehot;
+  endfunction
+
+  // Serial order of 2-bit ticks inside one slice is plain magnitude
+  function automatic logic [1:0] tick_max(input logic [1:0] left, input logic [1:0] right);
+    return (left > right) ? left : right;
+  endfunction
+
+  // One hit as a class sum
+  function automatic quad_sum_t hit_sum(input quad_hit_t hit,
+                                        input logic [11:0] row_weight,
+                                        input logic [11:0] col_weight);
+    quad_sum_t sum;
+    sum.charge   = {8'd0, hit.adc};
+    sum.count    = 8'd1;
+    sum.first    = hit.ts;
+    sum.duration = 8'd0;
+    sum.row_sum  = {8'd0, row_weight};
+    sum.col_sum  = {8'd0, col_weight};
+    return sum;
+  endfunction
+
+endpackage
