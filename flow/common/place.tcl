@@ -22,7 +22,7 @@ if {[file exists flow/$block_name/place.tcl]} {
 # First placement and scan chains
 # ----------------------------------------------------------------------------
 
-global_placement -density $place_density -random_seed $::env(SEED)
+global_placement -timing_driven -density $place_density -random_seed $::env(SEED)
 
 if {$scan_chains > 0} {
     scan_stitch $scan_chains scan_in scan_out
