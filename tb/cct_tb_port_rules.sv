@@ -21,6 +21,8 @@ module cct_tb_port_rules (
 
   logic        core_reset_settled;
   logic        apb_reset_settled;
+  logic        core_started;
+  logic        apb_started;
   int          edges_since_release;
   int          mbist_edges;
   logic        held;
@@ -30,6 +32,8 @@ module cct_tb_port_rules (
     errors = 0;
     core_reset_settled = 1'b0;
     apb_reset_settled = 1'b0;
+    core_started = 1'b0;
+    apb_started = 1'b0;
     edges_since_release = 1000;
     mbist_edges = 0;
     held = 1'b0;
@@ -42,6 +46,9 @@ module cct_tb_port_rules (
       $display("ERROR port rule at %0t: %s", $time, text);
   endtask
 
+  // A reset that is already low when the simulation starts gives no event,
+  // so flops from a random start clear only at their first clock edge.
+  // Outputs are judged from the second edge on.
   always @(negedge clk_core) begin
     core_reset_settled <= !rst_core_n;
   end
@@ -50,12 +57,20 @@ module cct_tb_port_rules (
     apb_reset_settled <= !presetn;
   end
 
+  always @(posedge clk_core) begin
+    core_started <= 1'b1;
+  end
+
+  always @(posedge pclk) begin
+    apb_started <= 1'b1;
+  end
+
   // Core reset, memory test and cluster port
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       edges_since_release = 0;
       held = 1'b0;
-      if (core_reset_settled && (hit0_ready || hit1_ready || cluster_valid || mbist_done))
+      if (core_started && core_reset_settled && (hit0_ready || hit1_ready || cluster_valid || mbist_done))
         complain($sformatf("core reset asserted, but ready %b%b, cluster_valid %b, mbist_done %b",
                            hit0_ready, hit1_ready, cluster_valid, mbist_done));
     end else begin
@@ -78,7 +93,7 @@ module cct_tb_port_rules (
 
   // APB reset
   always @(posedge pclk) begin
-    if (!presetn && apb_reset_settled && (apb_pready || apb_pslverr))
+    if (!presetn && apb_started && apb_reset_settled && (apb_pready || apb_pslverr))
       complain($sformatf("APB reset asserted, but pready %b, pslverr %b", apb_pready, apb_pslverr));
   end
 
