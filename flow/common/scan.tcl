@@ -66,6 +66,9 @@ proc scan_swap {scan_enable} {
         if {$twin eq ""} continue
 
         set name [$inst getName]
+        set status [$inst getPlacementStatus]
+        set orient [$inst getOrient]
+        lassign [$inst getLocation] x y
         set pins {}
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -80,6 +83,11 @@ proc scan_swap {scan_enable} {
             [$scan_inst findITerm $pin] connect $net
         }
         [$scan_inst findITerm SCE] connect $enable_net
+        if {$status ni {NONE UNPLACED}} {
+            $scan_inst setOrient $orient
+            $scan_inst setLocation $x $y
+            $scan_inst setPlacementStatus $status
+        }
         incr swapped
     }
     puts "scan: swapped $swapped flops to scan flops"
