@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 load_stage place
 read_constraints
+free_scan_enable
 set_layers
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -masters $tie_cell -left 1 -right 1
@@ -24,6 +25,7 @@ detailed_placement
 # exists only once the tree is built, so the SDC is read again.
 set ::clock_tree_built 1
 read_constraints
+free_scan_enable
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

@@ -7,6 +7,7 @@ source $flow_dir/scan.tcl
 
 load_stage pdn
 read_constraints
+free_scan_enable
 set_layers
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -42,17 +43,7 @@ global_placement -incremental -timing_driven -routability_driven \
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 
-# scan_en is constant under the functional case analysis, which would leave
-# its net of every scan flop unbuffered. The case is lifted for this repair.
-if {$scan_chains > 0} {
-    unset_case_analysis [get_ports scan_en]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets -of_objects [get_ports scan_en]] \
-        -buffer_name scan_en_port -net_name scan_en_buffered
-}
 repair_design
-if {$scan_chains > 0} {
-    set_case_analysis 0 [get_ports scan_en]
-}
 
 # ----------------------------------------------------------------------------
 # Timing repair and legal placement

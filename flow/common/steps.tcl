@@ -39,6 +39,15 @@ proc save_stage {} {
     write_db $base.odb
 }
 
+# The functional SDC holds scan_en at 0, which would leave the scan_en tree
+# unbuffered and the shift paths without hold repair. The stages that repair
+# lift that case analysis.
+proc free_scan_enable {} {
+    if {$::scan_chains > 0} {
+        unset_case_analysis [get_ports scan_en]
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Routing layers and parasitics
 # ----------------------------------------------------------------------------
