@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage cts
 set ::clock_tree_built 1
 read_constraints
+free_scan_enable
 set_propagated_clock [all_clocks]
 set_layers
 set_dont_use $::env(DONT_USE_CELLS)
