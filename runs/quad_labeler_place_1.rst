@@ -45,22 +45,30 @@ down in the RTL before the top can be floorplanned around it.
 
 The first run placed wirelength-driven, stitched the chains and then placed
 again timing-driven. The worst paths ran 1.7 to 5.2 times their Manhattan
-distance, so the first pass was made timing-driven as well.
+distance, so the first pass was made timing-driven as well. The third run
+lifts the functional hold of ``scan_en`` in every repairing stage, so that
+the shift paths get hold repair and the enable gets its buffer tree from the
+port buffer and the electrical repair. It adds no functional path, and its
+worst path is of the same kind (``u_map.map_current`` to
+``u_union.link_roots``), so the difference between the second and third runs
+is taken as the spread of placement.
 
-==========================  ===============  ===============
-Figure                      First pass by    First pass
-                            wirelength       timing-driven
-==========================  ===============  ===============
-Setup WNS                   -2.393 ns        -2.205 ns
-Setup TNS                   -9,130 ns        -10,406 ns
-Hold WNS (ideal clock)      +0.270 ns        +0.269 ns
-Trial route overflow        38,407 tracks    30,147 tracks
-met1 / met2 / met3 usage    105 / 93 / 95%   103 / 93 / 95%
-==========================  ===============  ===============
+======================  =============  =============  =============
+Figure                  Wirelength     Timing-driven  ``scan_en``
+                        first pass     first pass     free
+======================  =============  =============  =============
+Setup WNS               -2.393 ns      -2.205 ns      -2.598 ns
+Setup TNS               -9,130 ns      -10,406 ns     -11,337 ns
+Hold WNS (ideal clock)  +0.270 ns      +0.269 ns      +0.267 ns
+Cells after placement   113,488        114,315        113,190
+Utilization             67.7%          68.1%          67.4%
+Trial route overflow    38,407 tracks  30,147 tracks  29,927 tracks
+met1, met2, met3 usage  105, 93, 95%   103, 93, 95%   102, 93, 95%
+======================  =============  =============  =============
 
-The limit is -0.48 ns (5% of the period), so placement misses it by 1.7 ns.
-The worst endpoints by register are listed below, with the time of each path
-split into logic, buffers and wire (ns).
+The limit is -0.48 ns (5% of the period), so placement misses it by 1.7 to
+2.1 ns. The worst endpoints by register of the second run are listed below,
+with the time of each path split into logic, buffers and wire (ns).
 
 ===========================  ========================  ======  =====  ======  =====
 Endpoint                     Start                     Slack   Logic  Buffer  Wire
