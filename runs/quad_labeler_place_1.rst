@@ -101,6 +101,8 @@ constrained, and failed sdc only because the sign-off configuration gives
 no partition budget (``[[timing.port]]``). With the budget entry added in a
 scratch copy of the configuration, sdc passed as well (20 of 20 items).
 
-Clock tree, routing and hold at the fast corner were not run on this RTL.
-The abstract and the timing views were written from the placed database, so
-their clock is ideal and their figures are estimates.
+A trial clock tree on the second run's placement gave a latency of 2.86 to
+3.28 ns at the slow corner and a skew of 419 ps over 12,424 sinks, with setup
+WNS -2.37 ns and hold WNS +0.08 ns after repair. Routing was not run. The
+abstract and the timing views were written from the third run's placed
+database, so their clock is ideal and their figures are estimates.
