@@ -44,7 +44,8 @@ read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 # Build and write
 # ----------------------------------------------------------------------------
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence proof and leave the netlist as it is.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
 
 report_results
 report_design_area

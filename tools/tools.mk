@@ -10,7 +10,6 @@ SYNTH_EXE  ?= gatesyn
 PNR_EXE    ?= laypnr
 SIM_EXE    ?= poppy
 EQUIV_EXE  ?= eqcheck
-TOOLS      := $(SYNTH_EXE) $(PNR_EXE) $(SIM_EXE) $(EQUIV_EXE)
 
 # ----------------------------------------------------------------------------
 # Commands used by the flow rules
@@ -23,7 +22,7 @@ SIGNOFF_SDC_DIR ?= /opt/signoff
 SYNTHESIZE  = $(SYNTH_EXE) tools/synth.tcl
 PLACE_ROUTE = $(PNR_EXE) -exit -no_init -no_splash -threads $(THREADS)
 SIMULATE    = $(SIM_EXE) sim
-EQUIVALENCE = $(EQUIV_EXE) --config
+EQUIV_CHECK = tclsh tools/equiv.tcl
 
 # ----------------------------------------------------------------------------
 # Versions
