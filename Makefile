@@ -74,7 +74,7 @@ $(BUILD)/%/synth.v: $$($$*_RTL) constraints/%/func.sdc tools/synth.tcl tools/too
 	$(call need_files,$(KIT_FILES) $($*_RTL))
 	@mkdir -p $(@D)/logs
 	SYNTH_TOP=$* SYNTH_RTL="$($*_RTL_READ)" SYNTH_RTL_DIR=rtl \
-	SYNTH_SDC=constraints/$*/func.sdc SYNTH_NETLIST=$@.part \
+	SYNTH_SDC=constraints/$*/func.sdc SYNTH_NETLIST=$@.part SYNTH_STAGES=$(@D)/equiv/in/stages \
 	SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	  $(SYNTHESIZE) 2>&1 | tee $(@D)/logs/synth.log
 	mv $@.part $@
@@ -133,6 +133,23 @@ $(BUILD)/%.def: $(BUILD)/%.odb
 	test -e $@
 
 # ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The layout netlist of a stage is proved equal to the RTL, with the scan
+# enable held off and the scan outputs, which the RTL only ties, left out.
+EQUIV_IGNORE := sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 \
+                sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+
+$(BUILD)/%/equiv/done: $(BUILD)/%/$$($$*_EQUIV_FROM).odb $(BUILD)/%/synth.v tools/equiv.tcl
+	$(call need_tools,$(SYNTH_EXE) $(EQUIV_EXE))
+	EQUIV_TOP=$* EQUIV_NETLIST=$(BUILD)/$*/$($*_EQUIV_FROM).v EQUIV_DIR=$(@D) \
+	EQUIV_RTL="$($*_RTL_READ)" EQUIV_RTL_DIR=rtl EQUIV_CLOCKS="$($*_CLOCKS)" \
+	EQUIV_REMOVE="$($*_EQUIV_REMOVE)" EQUIV_HOLD="$($*_EQUIV_HOLD)" EQUIV_IGNORE="$(EQUIV_IGNORE)" \
+	  $(EQUIV_CHECK) 2>&1 | tee $(BUILD)/$*/logs/equiv.log
+	touch $@
+
+# ----------------------------------------------------------------------------
 # Pictures and early sign-off
 # ----------------------------------------------------------------------------
 
@@ -156,7 +173,7 @@ $(BUILD)/%/reports/place.congestion.rpt: $(BUILD)/%/place.odb flow/common/conges
 
 define block_targets
 .PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route \
-        $(1)-abstract $(1)-picture $(1)-congestion $(1)-early $(1)-clean
+        $(1)-abstract $(1)-equiv $(1)-picture $(1)-congestion $(1)-early $(1)-clean
 $(1): $(1)-$($(1)_LAST_STAGE)
 $(1)-synth:     $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
@@ -165,6 +182,7 @@ $(1)-place:     $(BUILD)/$(1)/place.odb
 $(1)-cts:       $(BUILD)/$(1)/cts.odb
 $(1)-route:     $(BUILD)/$(1)/route.odb
 $(1)-abstract:  $(BUILD)/$(1)/abstract/done
+$(1)-equiv:     $(BUILD)/$(1)/equiv/done
 $(1)-picture:   $(BUILD)/$(1)/reports/place.png
 $(1)-congestion: $(BUILD)/$(1)/reports/place.congestion.rpt
 $(1)-early: $(BUILD)/$(1)/place.def

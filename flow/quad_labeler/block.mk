@@ -11,3 +11,7 @@ quad_labeler_ABSTRACT_FROM := place
 quad_labeler_LAST_STAGE    := abstract
 quad_labeler_EARLY_OUT     := $(BUILD)/signoff_early_quad
 quad_labeler_MAX_LAYER     := met4
+quad_labeler_CLOCKS        := clk_core
+quad_labeler_EQUIV_FROM    := place
+quad_labeler_EQUIV_REMOVE  := scan_out
+quad_labeler_EQUIV_HOLD    := scan_en=0
