@@ -125,7 +125,7 @@ $(BUILD)/%/abstract/done: $(BUILD)/%/$$($$*_ABSTRACT_FROM).odb flow/common/abstr
 	  $(PLACE_ROUTE) flow/common/abstract.tcl 2>&1 | tee $(BUILD)/$*/logs/abstract.log
 	for corner in $(CORNER_SLOW) $(CORNER_TYPICAL) $(CORNER_FAST); do \
 	  STAGE_CORNER=$$corner ABSTRACT_FROM=$($*_ABSTRACT_FROM) BLOCK=$* STAGE=view BLOCK_DIR=$(BUILD)/$* \
-	    $(PLACE_ROUTE) flow/common/view.tcl 2>&1 | tee $(BUILD)/$*/logs/view_$$corner.log; \
+	    $(PLACE_ROUTE) flow/common/view.tcl 2>&1 | tee $(BUILD)/$*/logs/view_$$corner.log || exit 1; \
 	done
 	touch $@
 
