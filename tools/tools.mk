@@ -15,13 +15,12 @@ EQUIV_EXE  ?= eqcheck
 # Commands used by the flow rules
 # ----------------------------------------------------------------------------
 
-# The SDC sources the sign-off helper for its port budgets, so synthesis may
-# read from that folder too.
+# The SDC sources the sign-off command's procedures for its port budgets, so
+# synthesis may read from their folder too.
 SIGNOFF_SDC_DIR ?= /opt/signoff
 
 SYNTHESIZE  = $(SYNTH_EXE) tools/synth.tcl
 PLACE_ROUTE = $(PNR_EXE) -exit -no_init -no_splash -threads $(THREADS)
-SIMULATE    = $(SIM_EXE) sim
 EQUIV_CHECK = tclsh tools/equiv.tcl
 
 # ----------------------------------------------------------------------------
