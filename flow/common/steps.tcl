@@ -1,5 +1,5 @@
 # ============================================================================
-# steps.tcl : procedures shared by the flow stages
+# steps.tcl : procedures common to the flow stages
 # ============================================================================
 
 proc liberty_file {corner} {
