@@ -25,3 +25,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched on the placed database, after synthesis"
+
+# Partition budgets, one set for all four instances: the top reaches an input
+# 5.0 ns after its clock edge and needs an output 5.5 ns before the next one
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.5]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 20
