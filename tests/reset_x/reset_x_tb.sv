@@ -87,8 +87,8 @@ module reset_x_tb;
   // released, which must fail
   initial begin
     unknown = 0;
-    rst_core_n = !$test$plusargs("no_reset");
-    presetn = !$test$plusargs("no_reset");
+    rst_core_n = $test$plusargs("no_reset") ? 1'b1 : 1'b0;
+    presetn = $test$plusargs("no_reset") ? 1'b1 : 1'b0;
     repeat (4) @(posedge pclk);
     #1;
     check("during reset", 8'b0000_0000);
