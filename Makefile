@@ -58,6 +58,42 @@ include tools/tools.mk
 include $(wildcard flow/*/block.mk)
 include $(wildcard model/model.mk tests/tests.mk)
 
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A checkout gives every source a new date, so no stage rule reads a source
+# directly. Each source has a stamp holding its SHA-256, which is rewritten
+# only when the hash changes, and the stage rules depend on the stamps. Make
+# still runs the stamp recipe for a source newer than its stamp, but a stamp
+# left as it was does not rerun the stage. Kit files outside the repository
+# are stamped under kit/ by their absolute path.
+STAMPS := $(BUILD)/stamps
+
+stamp = $(foreach file,$(1),$(if $(filter /%,$(file)),$(STAMPS)/kit$(file),$(STAMPS)/src/$(file)).sha256)
+
+define write_stamp
+@mkdir -p $(@D)
+@sum=$$(sha256sum < $< | cut -d ' ' -f 1); \
+ if [ "$$(cat $@ 2>/dev/null)" != "$$sum" ]; then echo "$$sum" > $@; echo "stamp: $< changed"; fi
+endef
+
+$(STAMPS)/src/%.sha256: %
+	$(write_stamp)
+
+$(STAMPS)/kit/%.sha256: /%
+	$(write_stamp)
+
+# The list of a block's RTL files is stamped as well, so that a file taken
+# out of the list reruns synthesis.
+$(STAMPS)/list/%_RTL.txt: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(sort $($*_RTL)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: file list of $* changed"; fi
+
+.PHONY: FORCE
+FORCE:
+
 need_tools = @for tool in $(1); do command -v $$tool >/dev/null || { echo "error: $$tool is not on PATH" >&2; exit 1; }; done
 need_files = @for file in $(1); do test -e $$file || { echo "error: $$file is missing" >&2; exit 1; }; done
 
@@ -69,11 +105,17 @@ KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(LIB_DIR)/sky130_fd_sc_hd__$(CORNER_SLOW).
 # Synthesis
 # ----------------------------------------------------------------------------
 
-$(BUILD)/%/synth.v: $$($$*_RTL) constraints/%/func.sdc tools/synth.tcl tools/tools.mk
+SYNTH_KIT := $(TECH_LEF) $(CELL_LEF) $(LIB_DIR)/sky130_fd_sc_hd__$(CORNER_SLOW).lib
+
+# A level's macros and partitions are read as Liberty cells with their LEF,
+# in <block>_SYNTH_LIBS and <block>_SYNTH_LEFS, and keep their instances.
+$(BUILD)/%/synth.v: $$(call stamp,$$($$*_RTL) constraints/$$*/func.sdc tools/synth.tcl tools/tools.mk $(SYNTH_KIT)) \
+                    $(STAMPS)/list/%_RTL.txt $$($$*_SYNTH_LIBS) $$($$*_SYNTH_LEFS)
 	$(call need_tools,$(SYNTH_EXE))
-	$(call need_files,$(KIT_FILES) $($*_RTL))
+	$(call need_files,$(KIT_FILES) $($*_RTL) $($*_SYNTH_LIBS) $($*_SYNTH_LEFS))
 	@mkdir -p $(@D)/logs
-	SYNTH_TOP=$* SYNTH_RTL="$($*_RTL_READ)" SYNTH_RTL_DIR=rtl \
+	SYNTH_TOP=$* SYNTH_RTL="$($*_RTL_READ)" SYNTH_RTL_DIR=$($*_RTL_DIR) \
+	SYNTH_BLOCK_LIBS="$($*_SYNTH_LIBS)" SYNTH_BLOCK_LEFS="$($*_SYNTH_LEFS)" \
 	SYNTH_SDC=constraints/$*/func.sdc SYNTH_NETLIST=$@.part SYNTH_STAGES=$(@D)/equiv/in/stages \
 	SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	  $(SYNTHESIZE) 2>&1 | tee $(@D)/logs/synth.log
@@ -85,7 +127,7 @@ $(BUILD)/%/synth.v: $$($$*_RTL) constraints/%/func.sdc tools/synth.tcl tools/too
 
 # Every stage reads the database of the one before and writes its own
 # STAGE.odb, .def, .v and .sdc, so a change reruns only the stages after it.
-FLOW_LIBRARY := flow/common/setup.tcl flow/common/steps.tcl
+FLOW_LIBRARY := $(call stamp,flow/common/setup.tcl flow/common/steps.tcl $(KIT_FILES))
 
 define run_stage
 $(call need_tools,$(PNR_EXE))
@@ -95,30 +137,30 @@ BLOCK=$(1) STAGE=$(2) BLOCK_DIR=$(BUILD)/$(1) \
   $(PLACE_ROUTE) flow/common/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log
 endef
 
-block_files = flow/$(1)/setup.tcl $(wildcard flow/$(1)/$(2).tcl) $($(1)_SDC)
+block_files = $(call stamp,flow/$(1)/setup.tcl $(wildcard flow/$(1)/$(2).tcl) $($(1)_SDC))
 
-$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v flow/common/floorplan.tcl flow/common/scan.tcl \
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v $(call stamp,flow/common/floorplan.tcl flow/common/scan.tcl) \
                           $(FLOW_LIBRARY) $$(call block_files,$$*,floorplan)
 	$(call run_stage,$*,floorplan)
 
-$(BUILD)/%/pdn.odb: $(BUILD)/%/floorplan.odb flow/common/pdn.tcl \
+$(BUILD)/%/pdn.odb: $(BUILD)/%/floorplan.odb $(call stamp,flow/common/pdn.tcl) \
                     $(FLOW_LIBRARY) $$(call block_files,$$*,pdn)
 	$(call run_stage,$*,pdn)
 
-$(BUILD)/%/place.odb: $(BUILD)/%/pdn.odb flow/common/place.tcl flow/common/scan.tcl \
+$(BUILD)/%/place.odb: $(BUILD)/%/pdn.odb $(call stamp,flow/common/place.tcl flow/common/scan.tcl) \
                       $(FLOW_LIBRARY) $$(call block_files,$$*,place)
 	$(call run_stage,$*,place)
 
-$(BUILD)/%/cts.odb: $(BUILD)/%/place.odb flow/common/cts.tcl \
+$(BUILD)/%/cts.odb: $(BUILD)/%/place.odb $(call stamp,flow/common/cts.tcl) \
                     $(FLOW_LIBRARY) $$(call block_files,$$*,clock)
 	$(call run_stage,$*,cts)
 
-$(BUILD)/%/route.odb: $(BUILD)/%/cts.odb flow/common/route.tcl \
+$(BUILD)/%/route.odb: $(BUILD)/%/cts.odb $(call stamp,flow/common/route.tcl) \
                       $(FLOW_LIBRARY) $$(call block_files,$$*,route)
 	$(call run_stage,$*,route)
 
-$(BUILD)/%/abstract/done: $(BUILD)/%/$$($$*_ABSTRACT_FROM).odb flow/common/abstract.tcl \
-                          flow/common/view.tcl $(FLOW_LIBRARY) $$($$*_SDC)
+$(BUILD)/%/abstract/done: $(BUILD)/%/$$($$*_ABSTRACT_FROM).odb $(call stamp,flow/common/abstract.tcl flow/common/view.tcl) \
+                          $(FLOW_LIBRARY) $$(call stamp,$$($$*_SDC))
 	$(call need_tools,$(PNR_EXE))
 	@mkdir -p $(@D) $(BUILD)/$*/logs
 	ABSTRACT_FROM=$($*_ABSTRACT_FROM) BLOCK=$* STAGE=abstract BLOCK_DIR=$(BUILD)/$* \
@@ -141,7 +183,7 @@ $(BUILD)/%.def: $(BUILD)/%.odb
 EQUIV_IGNORE := sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 \
                 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
-$(BUILD)/%/equiv/done: $(BUILD)/%/$$($$*_EQUIV_FROM).odb $(BUILD)/%/synth.v tools/equiv.tcl
+$(BUILD)/%/equiv/done: $(BUILD)/%/$$($$*_EQUIV_FROM).odb $(BUILD)/%/synth.v $(call stamp,tools/equiv.tcl)
 	$(call need_tools,$(SYNTH_EXE) $(EQUIV_EXE))
 	EQUIV_TOP=$* EQUIV_NETLIST=$(BUILD)/$*/$($*_EQUIV_FROM).v EQUIV_DIR=$(@D) \
 	EQUIV_RTL="$($*_RTL_READ)" EQUIV_RTL_DIR=rtl EQUIV_CLOCKS="$($*_CLOCKS)" \
@@ -153,16 +195,18 @@ $(BUILD)/%/equiv/done: $(BUILD)/%/$$($$*_EQUIV_FROM).odb $(BUILD)/%/synth.v tool
 # Pictures and early sign-off
 # ----------------------------------------------------------------------------
 
-$(BUILD)/%/reports/place.png: $(BUILD)/%/place.def flow/common/picture.tcl
+$(BUILD)/%/reports/place.png: $(BUILD)/%/place.def $(call stamp,flow/common/picture.tcl) $$($$*_PICTURE_LEFS)
 	$(call need_tools,openroad)
+	$(call need_files,$($*_PICTURE_LEFS))
 	QT_QPA_PLATFORM=offscreen BLOCK=$* PICTURE_DEF=$< PICTURE=$@ \
 	PICTURE_LEFS="$($*_PICTURE_LEFS)" PICTURE_MAX_LAYER=$($*_MAX_LAYER) \
+	PICTURE_CONGESTION=$(if $(filter 0,$($*_PICTURE_CONGESTION)),0,1) \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/common/picture.tcl \
 	  2>&1 | tee $(BUILD)/$*/logs/picture.log
 	test -s $@
-	test -s $(@D)/place_congestion.png
+	$(if $(filter 0,$($*_PICTURE_CONGESTION)),,test -s $(@D)/place_congestion.png)
 
-$(BUILD)/%/reports/place.congestion.rpt: $(BUILD)/%/place.odb flow/common/congestion.tcl $(FLOW_LIBRARY)
+$(BUILD)/%/reports/place.congestion.rpt: $(BUILD)/%/place.odb $(call stamp,flow/common/congestion.tcl) $(FLOW_LIBRARY)
 	$(call need_tools,$(PNR_EXE))
 	CONGESTION_FROM=place BLOCK=$* STAGE=congestion BLOCK_DIR=$(BUILD)/$* \
 	  $(PLACE_ROUTE) flow/common/congestion.tcl 2>&1 | tee $(BUILD)/$*/logs/congestion.log
@@ -199,3 +243,4 @@ $(foreach block,$(BLOCKS),$(eval $(call block_targets,$(block))))
 all: $(BLOCKS)
 
 .PRECIOUS: $(BUILD)/%/synth.v $(BUILD)/%.odb $(BUILD)/%.def
+.NOTINTERMEDIATE: $(STAMPS)/%.sha256 $(STAMPS)/list/%_RTL.txt

@@ -4,12 +4,17 @@
 
 BLOCKS += cct_top
 
-cct_top_RTL_READ      := rtl/cct_pkg.sv rtl/cct_top.sv
-cct_top_RTL           := $(wildcard rtl/*.sv)
+# The top reads its own files alone, so the partition's RTL never enters its
+# synthesis and the partition is linked as the Liberty cell of its abstract.
+cct_top_RTL           := $(wildcard rtl/cct_*.sv)
+cct_top_RTL_READ      := rtl/cct_pkg.sv $(filter-out rtl/cct_pkg.sv rtl/cct_top.sv,$(sort $(cct_top_RTL))) \
+                         rtl/cct_top.sv
+cct_top_RTL_DIR       :=
 cct_top_SDC           := constraints/cct_top/func.sdc constraints/cct_top/shift.sdc \
                          constraints/cct_top/mbist.sdc
 cct_top_LAST_STAGE    := place
 cct_top_EARLY_OUT     := $(BUILD)/signoff_early_top
+cct_top_MAX_LAYER     := met5
 
 # ----------------------------------------------------------------------------
 # Views of the SRAMs and the partition
@@ -18,11 +23,33 @@ cct_top_EARLY_OUT     := $(BUILD)/signoff_early_top
 CCT_TOP_SRAMS  := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 CCT_TOP_VIEWS  := $(foreach sram,$(CCT_TOP_SRAMS),$(BUILD)/cct_top/macros/$(sram).lef \
                                                   $(BUILD)/cct_top/macros/$(sram).lib)
+CCT_TOP_KIT    := $(foreach sram,$(CCT_TOP_SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(sram).lef \
+                    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)
 CCT_TOP_QUAD   := $(BUILD)/quad_labeler/abstract/done
+CCT_TOP_QUAD_LEF := $(BUILD)/quad_labeler/abstract/quad_labeler.lef
 
-$(CCT_TOP_VIEWS) &: flow/cct_top/macro_views.tcl
-	$(call need_files,$(foreach sram,$(CCT_TOP_SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(sram).lef))
+$(CCT_TOP_VIEWS) &: $(call stamp,flow/cct_top/macro_views.tcl $(CCT_TOP_KIT))
+	$(call need_files,$(CCT_TOP_KIT))
 	PDK=sky130A tclsh flow/cct_top/macro_views.tcl $(BUILD)/cct_top/macros
+
+# The abstract's files are written before its done mark, so they are taken
+# through it.
+$(CCT_TOP_QUAD_LEF): $(CCT_TOP_QUAD)
+	@test -e $@
+
+$(BUILD)/quad_labeler/abstract/quad_labeler_%.lib: $(CCT_TOP_QUAD)
+	@test -e $@
+
+cct_top_SYNTH_LIBS    := $(filter %.lib,$(CCT_TOP_VIEWS)) \
+                         $(BUILD)/quad_labeler/abstract/quad_labeler_$(CORNER_SLOW).lib
+cct_top_SYNTH_LEFS    := $(filter %.lef,$(CCT_TOP_VIEWS)) $(CCT_TOP_QUAD_LEF)
+cct_top_PICTURE_LEFS  := $(cct_top_SYNTH_LEFS)
+
+# The viewer's own trial route stops on the top (GRT-0228, an edge usage past
+# its 16-bit count), and with the flow's layer adjustments it ran for over
+# 40 minutes. The top's congestion is therefore read from the router's trial
+# route (cct_top-congestion), and its picture shows the placement alone.
+cct_top_PICTURE_CONGESTION := 0
 
 $(BUILD)/cct_top/floorplan.odb: $(CCT_TOP_VIEWS) $(CCT_TOP_QUAD)
 
@@ -30,7 +57,7 @@ $(BUILD)/cct_top/floorplan.odb: $(CCT_TOP_VIEWS) $(CCT_TOP_QUAD)
 # Floorplan and scan check
 # ----------------------------------------------------------------------------
 
-cct_top_CHECK_LEFS := $(filter %.lef,$(CCT_TOP_VIEWS)) $(BUILD)/quad_labeler/abstract/quad_labeler.lef
+cct_top_CHECK_LEFS := $(cct_top_SYNTH_LEFS)
 cct_top_CHECK_WITH := $(BUILD)/quad_labeler/reports/chains.txt
 
 $(BUILD)/cct_top/reports/floorplan_check.rpt: $(BUILD)/quad_labeler/reports/floorplan_check.rpt

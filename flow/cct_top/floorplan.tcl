@@ -81,10 +81,12 @@ set fixed_free [expr {$fixed_w * $core_h - $closed}]
 set spine_w    [expr {($logic_area / $top_utilization - $fixed_free) / $core_h}]
 
 # The outline limit binds before the utilization target, so a larger netlist
-# fills the spine beyond the target instead of growing the die.
+# fills the spine beyond the target instead of growing the die. Partitions and
+# macros too large for the limit are placed at their own size all the same,
+# so that the later stages still run, and the excess is reported.
 set spine_max_w [expr {$die_area_max / ($core_h + 2 * $margin_y) - 2 * $margin_x - $fixed_w - $site_w}]
-if {$spine_w > $spine_max_w} {
-    puts [format "floorplan: the cells need a %.0f um spine at the target utilization, the outline allows %.0f um" \
+if {$spine_w > $spine_max_w && $spine_max_w >= $spine_min_w} {
+    puts [format "floorplan: the cells need a %.0f um spine at the target utilization, the outline limit allows %.0f um" \
         $spine_w $spine_max_w]
     set spine_w $spine_max_w
 }
@@ -93,6 +95,13 @@ set core_w     [snap [expr {$fixed_w + $spine_w + $site_w - 1e-6}] $site_w]
 
 set die_w [expr {$core_w + 2 * $margin_x}]
 set die_h [expr {$core_h + 2 * $margin_y}]
+
+set die_area [expr {$die_w * $die_h}]
+if {$die_area > $die_area_max} {
+    puts [format "floorplan: FAIL the die is %.2f mm2 against the specification's limit of %.2f mm2,\
+                  with partitions of %.0f x %.0f um and a core of %.0f x %.0f um" \
+        [expr {$die_area / 1e6}] [expr {$die_area_max / 1e6}] $quad_w $quad_h $core_w $core_h]
+}
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_w $die_h] \
