@@ -1,0 +1,48 @@
+..
+   ===========================================================================
+   runs.rst : table of layout runs at both levels
+   ===========================================================================
+
+=====================
+Athyrium-CCT runs
+=====================
+
+1 Runs
+======
+
+Every run that decided something is listed below, newest last, with its
+record. Timing is setup and hold at the slow corner with ideal clocks, from
+placed databases, so every figure is an estimate until the clock tree and
+routing have run. Overflow is that of the router's trial global route, in
+tracks. A dash marks a figure that was not measured.
+
+=====================  ==========  ========  =========  =======  =========  =====  ====================
+Run                    Stage       WNS (ns)  TNS (ns)   Hold     Overflow   DRC    Area
+=====================  ==========  ========  =========  =======  =========  =====  ====================
+quad_labeler_place_1   place       -2.393    -9,130     +0.270   38,407     --     1.50 mm2, 67.7%
+(wirelength first)
+quad_labeler_place_1   place       -2.205    -10,406    +0.269   30,147     --     1.50 mm2, 68.1%
+(timing first)
+quad_labeler_place_1   place       -2.598    -11,337    +0.267   29,927     --     1.50 mm2, 67.4%
+(``scan_en`` free)
+cct_top_place_1        place       -7.198    -557.1     +0.270   --         --     13.72 mm2 die
+=====================  ==========  ========  =========  =======  =========  =====  ====================
+
+Each record is the file of the same name in this folder. The partition's
+third run was repeated by the content-stamped flow with the same figures,
+and its placement is the one that the top's first run used. No run has been
+routed, so no level has a DRC count.
+
+2 Pictures
+==========
+
+The table below gives the picture of each level's latest placement, drawn by
+``make <block>-picture`` and scaled down for this folder.
+
+==================  ================================  =====================
+Level               Picture                           Placement
+==================  ================================  =====================
+``quad_labeler``    ``runs/quad_labeler_place.png``   quad_labeler_place_1,
+                                                      third run
+``cct_top``         ``runs/cct_top_place.png``        cct_top_place_1
+==================  ================================  =====================
