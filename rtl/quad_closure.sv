@@ -16,15 +16,12 @@ module quad_closure
   input  logic                   marker_passed,
   output logic                   job_done,
 
-  // Fold engine state
-  input  logic [SUMS-1:0]        fold_pending,
-  input  logic                   fold_busy,
-
   // Label table and sums
-  output logic [LABEL_W-1:0]     close_root,
-  output logic                   close_read,
+  output logic [INDEX_W-1:0]     close_root,
+  input  logic [LABELS-1:0]      close_members,
   output logic                   close_free,
-  input  quad_sum_t              read_value,
+  output logic [INDEX_W-1:0]     close_entry,
+  input  quad_sum_t              close_value,
 
   // Fragment port
   output logic                   frag_valid,
@@ -37,34 +34,86 @@ module quad_closure
   // Jobs
   // ==========================================================================
 
-  logic [1:0]                   job_valid;
-  logic [1:0]                   job_ready;
-  logic [1:0][LABELS-1:0]       job_roots;
-  logic [1:0][DROP_W-1:0]       job_drop_count;
-  logic [1:0][SUMS-1:0]         job_barrier;
-  logic                         job_head;
-  logic                         job_tail;
-  logic                         job_next_ready;
+  logic [JOB_DEPTH-1:0]              job_valid;
+  logic [JOB_DEPTH-1:0]              job_ready;
+  logic [JOB_DEPTH-1:0][LABELS-1:0]  job_roots;
+  logic [JOB_DEPTH-1:0][DROP_W-1:0]  job_drop_count;
+  logic                              job_head;
+  logic                              job_tail;
+  logic                              job_next_ready;
 
-  logic [LABELS-1:0]            head_roots;
-  logic                         head_go;
-  logic                         head_folding;
-  logic                         buffer_empty;
-  logic                         send_fragment;
-  logic                         send_done;
+  logic [LABELS-1:0] head_roots;
+  logic              head_go;
+  logic              buffer_empty;
 
-  // A class is read once the marker has passed the sum write stage and every
-  // fold that was queued by then has landed.
+  assign head_roots = job_roots[job_head];
+  assign head_go    = job_valid[job_head] && job_ready[job_head];
+  assign close_root = label_index(lowest_label(head_roots));
+
+  // ==========================================================================
+  // Class sums
+  // ==========================================================================
+
+  // Every label of a closing class holds the sums it gathered while it was a
+  // root, so the class's sums are the merge of all its labels' entries.
+  logic [LABELS-1:0]  pending;
+  logic               gathering;
+  logic               reading;
+  logic               have_sum;
+  logic [LABELS-1:0]  left;
+  logic [LABELS-1:0]  pick;
+  logic               issue;
+  logic               send_fragment;
+  logic               send_done;
+  quad_sum_t          total;
+  quad_sum_t          merged;
+
+  quad_sum_merge u_merge (
+    .left   (total),
+    .right  (close_value),
+    .merged (merged)
+  );
+
+  // Entries are picked one cycle and read and merged the next
   always_comb begin
-    head_roots    = job_roots[job_head];
-    head_go       = job_valid[job_head] && job_ready[job_head];
-    head_folding  = (fold_pending & job_barrier[job_head]) != '0 || fold_busy;
-    close_root    = label_index(lowest_label(head_roots));
-    send_fragment = head_go && head_roots != '0 && !head_folding && buffer_empty;
-    send_done     = head_go && head_roots == '0 && buffer_empty;
-    close_read    = send_fragment;
+    left          = gathering ? pending : close_members;
+    pick          = lowest_label(left);
+    issue         = head_go && head_roots != '0 && left != '0;
+    send_fragment = gathering && pending == '0 && !reading && buffer_empty;
+    send_done     = head_go && head_roots == '0 && !gathering && buffer_empty;
     close_free    = send_fragment;
     job_done      = send_done;
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      gathering <= 1'b0;
+      reading   <= 1'b0;
+      have_sum  <= 1'b0;
+      pending   <= '0;
+    end else begin
+      reading <= issue;
+      if (issue) begin
+        gathering <= 1'b1;
+        pending   <= left & ~pick;
+      end
+      if (reading) begin
+        have_sum <= 1'b1;
+      end
+      if (send_fragment) begin
+        gathering <= 1'b0;
+        have_sum  <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (issue) begin
+      close_entry <= label_index(pick);
+    end
+    if (reading) begin
+      total <= have_sum ? merged : close_value;
+    end
   end
 
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -99,9 +148,6 @@ module quad_closure
     if (send_fragment) begin
       job_roots[job_head] <= head_roots & ~lowest_label(head_roots);
     end
-    if (marker_passed) begin
-      job_barrier[job_next_ready] <= fold_pending;
-    end
   end
 
   // ==========================================================================
@@ -109,7 +155,6 @@ module quad_closure
   // ==========================================================================
 
   logic [1:0][63:0] beat;
-  logic [1:0]       beat_last;
   logic [1:0]       beats_left;
   logic             load;
 
@@ -136,17 +181,14 @@ module quad_closure
 
   always_ff @(posedge clk_core) begin
     if (send_fragment) begin
-      beat[1]      <= {FRAG_TYPE_FRAGMENT, 4'd0, read_value.col_sum, read_value.duration, read_value.count, read_value.charge, close_root};
-      beat[0]      <= {13'd0, read_value.row_sum, read_value.first};
-      beat_last[1] <= 1'b0;
-      beat_last[0] <= 1'b1;
+      beat[1] <= {FRAG_TYPE_FRAGMENT, 4'd0, total.col_sum, total.duration, total.count, total.charge, {(LABEL_W-INDEX_W){1'b0}}, close_root};
+      beat[0] <= {13'd0, total.row_sum, total.first};
     end else if (send_done) begin
-      beat[0]      <= {FRAG_TYPE_SLICE, 46'd0, job_drop_count[job_head]};
-      beat_last[0] <= 1'b1;
+      beat[0] <= {FRAG_TYPE_SLICE, 46'd0, job_drop_count[job_head]};
     end
     if (load && !buffer_empty) begin
       frag_data <= beats_left[1] ? beat[1] : beat[0];
-      frag_last <= beats_left[1] ? beat_last[1] : beat_last[0];
+      frag_last <= !beats_left[1];
     end
   end
 

@@ -14,7 +14,7 @@ module quad_equiv_out
   // Union register
   input  logic [LANES-1:0]              union_lanes,
   input  quad_hit_t [LANES-1:0]         union_hits,
-  input  logic [LANES-1:0][LABEL_W-1:0] union_choice,
+  input  logic [LANES-1:0][INDEX_W-1:0] union_image,
   input  logic [LANES-1:0][LABELS-1:0]  union_joins,
   input  logic [LANES-1:0]              union_boundary,
   input  logic [LANES-1:0]              union_adjacent,
@@ -49,7 +49,7 @@ module quad_equiv_out
   logic [3:0]                    queue_count;
 
   function automatic logic [EQUIV_W-1:0] boundary_record(input quad_hit_t hit,
-                                                         input logic [LABEL_W-1:0] label,
+                                                         input logic [INDEX_W-1:0] label,
                                                          input logic adjacent);
     logic [4:0] position;
     if (hit.row == 4'd15) begin
@@ -57,7 +57,7 @@ module quad_equiv_out
     end else begin
       position = 5'd16 + {1'b0, hit.row};
     end
-    return {EQUIV_TYPE_BOUNDARY, label, position, hit.ts[1:0], adjacent};
+    return {EQUIV_TYPE_BOUNDARY, {(LABEL_W-INDEX_W){1'b0}}, label, position, hit.ts[1:0], adjacent};
   endfunction
 
   // A lane with more than one join left sends one and holds the rest of the
@@ -86,7 +86,7 @@ module quad_equiv_out
         remaining = union_joins[lane] & ~sent_joins[lane];
         if (remaining != '0) begin
           pick                  = lowest_label(remaining);
-          record[record_count]  = {EQUIV_TYPE_JOIN, label_index(pick), 2'b00, union_choice[lane]};
+          record[record_count]  = {EQUIV_TYPE_JOIN, {(LABEL_W-INDEX_W){1'b0}}, label_index(pick), 2'b00, {(LABEL_W-INDEX_W){1'b0}}, union_image[lane]};
           record_count          = record_count + 1'b1;
           sent_joins_next[lane] = sent_joins_next[lane] | pick;
           remaining             = remaining & ~pick;
@@ -94,7 +94,7 @@ module quad_equiv_out
         if (remaining != '0) begin
           blocked = 1'b1;
         end else if (union_boundary[lane] && !sent_boundary[lane]) begin
-          record[record_count]     = boundary_record(union_hits[lane], union_choice[lane], union_adjacent[lane]);
+          record[record_count]     = boundary_record(union_hits[lane], union_image[lane], union_adjacent[lane]);
           record_count             = record_count + 1'b1;
           sent_boundary_next[lane] = 1'b1;
         end

@@ -38,25 +38,21 @@ module quad_intake
   // Port registers
   // ==========================================================================
 
+  // Every lane word and marker shown is taken, whatever ready is now
   logic [LANES-1:0]      in_lanes;
   quad_hit_t [LANES-1:0] in_hits;
   logic                  in_marker;
   logic [SLICE_W-1:0]    in_slice;
   logic [1:0]            in_split;
-  logic                  lanes_taken;
-  logic                  marker_taken;
+  logic                  arrived;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      in_lanes     <= '0;
-      in_marker    <= 1'b0;
-      lanes_taken  <= 1'b0;
-      marker_taken <= 1'b0;
+      in_lanes  <= '0;
+      in_marker <= 1'b0;
     end else begin
-      in_lanes     <= lane_valid;
-      in_marker    <= slice_valid;
-      lanes_taken  <= lane_ready;
-      marker_taken <= slice_ready;
+      in_lanes  <= lane_valid;
+      in_marker <= slice_valid;
     end
   end
 
@@ -69,33 +65,30 @@ module quad_intake
     in_split <= slice_split;
   end
 
-  logic [LANES-1:0] arrived_lanes;
-  logic             arrived_marker;
-  logic             arrived;
-
-  assign arrived_lanes  = in_lanes & {LANES{lanes_taken}};
-  assign arrived_marker = in_marker & marker_taken;
-  assign arrived        = (|arrived_lanes) | arrived_marker;
+  assign arrived = (|in_lanes) | in_marker;
 
   // ==========================================================================
   // Skid buffer
   // ==========================================================================
 
-  logic [1:0][LANES-1:0]      skid_lanes;
-  quad_hit_t [1:0][LANES-1:0] skid_hits;
-  logic [1:0]                 skid_marker;
-  logic [1:0][SLICE_W-1:0]    skid_slice;
-  logic [1:0][1:0]            skid_split;
-  logic                       skid_head;
-  logic [1:0]                 skid_count;
-  logic [1:0]                 skid_count_next;
-  logic                       skid_push;
-  logic                       skid_pop;
-  logic                       skid_slot;
+  logic [SKID_DEPTH-1:0][LANES-1:0]      skid_lanes;
+  quad_hit_t [SKID_DEPTH-1:0][LANES-1:0] skid_hits;
+  logic [SKID_DEPTH-1:0]                 skid_marker;
+  logic [SKID_DEPTH-1:0][SLICE_W-1:0]    skid_slice;
+  logic [SKID_DEPTH-1:0][1:0]            skid_split;
+  logic [1:0]                            skid_head;
+  logic [1:0]                            skid_tail;
+  logic [1:0]                            skid_count;
+  logic [1:0]                            skid_count_next;
+  logic                                  skid_push;
+  logic                                  skid_pop;
+
+  function automatic logic [1:0] ring_next(input logic [1:0] index);
+    return (int'(index) == SKID_DEPTH - 1) ? 2'd0 : index + 2'd1;
+  endfunction
 
   assign skid_pop  = advance && skid_count != 2'd0;
   assign skid_push = arrived && !(advance && skid_count == 2'd0);
-  assign skid_slot = skid_head ^ skid_count[0];
 
   always_comb begin
     skid_count_next = skid_count;
@@ -109,41 +102,52 @@ module quad_intake
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      skid_head   <= 1'b0;
+      skid_head   <= 2'd0;
+      skid_tail   <= 2'd0;
       skid_count  <= 2'd0;
       skid_lanes  <= '0;
       skid_marker <= '0;
     end else begin
       skid_count <= skid_count_next;
       if (skid_pop) begin
-        skid_head <= ~skid_head;
+        skid_head <= ring_next(skid_head);
       end
       if (skid_push) begin
-        skid_lanes[skid_slot]  <= arrived_lanes;
-        skid_marker[skid_slot] <= arrived_marker;
+        skid_tail              <= ring_next(skid_tail);
+        skid_lanes[skid_tail]  <= in_lanes;
+        skid_marker[skid_tail] <= in_marker;
       end
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (skid_push) begin
-      skid_hits[skid_slot]  <= in_hits;
-      skid_slice[skid_slot] <= in_slice;
-      skid_split[skid_slot] <= in_split;
+      skid_hits[skid_tail]  <= in_hits;
+      skid_slice[skid_tail] <= in_slice;
+      skid_split[skid_tail] <= in_split;
     end
   end
 
   always_comb begin
     if (skid_count != 2'd0) begin
-      front_lanes  = skid_lanes[skid_head];
-      front_hits   = skid_hits[skid_head];
-      front_marker = skid_marker[skid_head];
-      front_slice  = skid_slice[skid_head];
-      front_split  = skid_split[skid_head];
+      front_lanes  = skid_lanes[0];
+      front_hits   = skid_hits[0];
+      front_marker = skid_marker[0];
+      front_slice  = skid_slice[0];
+      front_split  = skid_split[0];
+      for (int slot = 1; slot < SKID_DEPTH; slot++) begin
+        if (int'(skid_head) == slot) begin
+          front_lanes  = skid_lanes[slot];
+          front_hits   = skid_hits[slot];
+          front_marker = skid_marker[slot];
+          front_slice  = skid_slice[slot];
+          front_split  = skid_split[slot];
+        end
+      end
     end else begin
-      front_lanes  = arrived_lanes;
+      front_lanes  = in_lanes;
       front_hits   = in_hits;
-      front_marker = arrived_marker;
+      front_marker = in_marker;
       front_slice  = in_slice;
       front_split  = in_split;
     end
@@ -153,31 +157,37 @@ module quad_intake
   // Ready
   // ==========================================================================
 
-  // The top may send one more group in the cycle after ready falls, and the
-  // port register already holds one, so ready stays high only while the skid
-  // buffer could still take both.
+  // The top sees ready one cycle late, so a group may still be shown in each
+  // of the two cycles after ready was last high. Ready stays high only while
+  // the skid buffer could hold those groups and one more.
+  logic       lane_ready_seen;
+  logic       slice_ready_seen;
   logic       lane_ready_next;
   logic [1:0] markers_open;
   logic [1:0] markers_open_next;
   logic       slice_ready_next;
 
   always_comb begin
-    lane_ready_next   = ({1'b0, skid_count_next} + {2'b0, lane_ready} <= 3'd1) && !hold_lanes;
-    markers_open_next = markers_open + {1'b0, arrived_marker} - {1'b0, marker_retired};
-    slice_ready_next  = lane_ready_next && ({1'b0, markers_open_next} + {2'b0, slice_ready} <= 3'd1);
+    lane_ready_next   = {1'b0, skid_count_next} + {2'b0, lane_ready_seen} + {2'b0, lane_ready} <= 3'(SKID_DEPTH - 1) && !hold_lanes;
+    markers_open_next = markers_open + {1'b0, in_marker} - {1'b0, marker_retired};
+    slice_ready_next  = lane_ready_next && {1'b0, markers_open_next} + {2'b0, slice_ready_seen} + {2'b0, slice_ready} <= 3'(JOB_DEPTH - 1);
   end
 
-  assign markers_pending = markers_open != 2'd0 || arrived_marker;
+  assign markers_pending = markers_open != 2'd0 || in_marker;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      lane_ready   <= 1'b0;
-      slice_ready  <= 1'b0;
-      markers_open <= 2'd0;
+      lane_ready       <= 1'b0;
+      lane_ready_seen  <= 1'b0;
+      slice_ready      <= 1'b0;
+      slice_ready_seen <= 1'b0;
+      markers_open     <= 2'd0;
     end else begin
-      lane_ready   <= lane_ready_next;
-      slice_ready  <= slice_ready_next;
-      markers_open <= markers_open_next;
+      lane_ready       <= lane_ready_next;
+      lane_ready_seen  <= lane_ready;
+      slice_ready      <= slice_ready_next;
+      slice_ready_seen <= slice_ready;
+      markers_open     <= markers_open_next;
     end
   end
 

@@ -8,82 +8,74 @@ module quad_label_map
 #(
   parameter int LANES = QUAD_LANES
 ) (
-  input  logic                                  clk_core,
-  input  logic                                  rst_n,
-  input  logic                                  scan_en,
-  input  logic                                  advance,
+  input  logic                                   clk_core,
+  input  logic                                   rst_n,
+  input  logic                                   scan_en,
+  input  logic                                   advance,
 
   // Group entering the read stage
-  input  logic [LANES-1:0]                      front_lanes,
-  input  quad_hit_t [LANES-1:0]                 front_hits,
-  input  logic                                  front_marker,
-  input  logic [SLICE_W-1:0]                    front_slice,
-  input  logic [1:0]                            front_split,
+  input  logic [LANES-1:0]                       front_lanes,
+  input  quad_hit_t [LANES-1:0]                  front_hits,
+  input  logic                                   front_marker,
+  input  logic [SLICE_W-1:0]                     front_slice,
+  input  logic [1:0]                             front_split,
 
-  // Write port of the hits leaving the record stage
-  input  logic [LANES-1:0]                      write_valid,
-  input  quad_hit_t [LANES-1:0]                 write_hits,
-  input  logic [LANES-1:0][LABEL_W-1:0]         write_label,
-  input  logic [LANES-1:0][1:0]                 write_tick,
+  // Write port of the hits leaving the union stage
+  input  logic [LANES-1:0]                       write_valid,
+  input  quad_hit_t [LANES-1:0]                  write_hits,
+  input  logic [LANES-1:0][INDEX_W-1:0]          write_label,
+  input  logic [LANES-1:0][1:0]                  write_tick,
 
   // Neighborhood register
-  output logic [LANES-1:0]                      map_lanes,
-  output quad_hit_t [LANES-1:0]                 map_hits,
-  output logic [LANES-1:0][EPOCH_W-1:0]         map_epoch,
-  output logic [LANES-1:0]                      map_adjacent,
+  output logic [LANES-1:0]                       map_lanes,
+  output quad_hit_t [LANES-1:0]                  map_hits,
+  output logic [LANES-1:0][EPOCH_W-1:0]          map_epoch,
+  output logic [LANES-1:0]                       map_adjacent,
   output quad_entry_t [LANES-1:0][NEIGHBORS-1:0] map_current,
   output quad_entry_t [LANES-1:0][NEIGHBORS-1:0] map_previous,
-  output logic                                  map_marker,
-  output logic [1:0]                            map_split,
-  output logic                                  map_marker_parity
+  output logic                                   map_marker,
+  output logic [1:0]                             map_split,
+  output logic                                   map_marker_parity
 );
 
-  // ==========================================================================
-  // Storage
-  // ==========================================================================
-
-  logic [1:0][15:0][15:0]      store_valid;
-  logic [1:0][15:0][15:0][7:0] store_data;
-  logic [1:0][15:0][15:0]      write_enable;
-  logic [1:0][15:0][15:0][1:0] write_select;
-  logic [1:0][SLICE_W-1:0]     tag;
-  logic [1:0][SLICE_W-1:0]     tag_next;
-  logic [1:0]                  bank_clear;
+  localparam int WORD_W = INDEX_W + 2;
 
   // ==========================================================================
   // Slice bookkeeping
   // ==========================================================================
 
-  logic [EPOCH_W-1:0]          epoch;
-  logic [SLICE_W-1:0]          last_marker;
-  logic                        marker_seen;
-  logic [SLICE_W-1:0]          last_marker_next;
-  logic [SLICE_W-1:0]          front_slice_next;
-  logic [LANES-1:0]            lane_post;
+  logic [1:0][SLICE_W-1:0]       tag;
+  logic [1:0]                    tag_valid;
+  logic [EPOCH_W-1:0]            epoch;
+  logic [SLICE_W-1:0]            last_marker;
+  logic                          marker_seen;
+  logic [SLICE_W-1:0]            last_marker_next;
+  logic [SLICE_W-1:0]            front_slice_next;
+  logic [LANES-1:0]              lane_post;
   logic [LANES-1:0][SLICE_W-1:0] lane_slice;
-  logic [LANES-1:0]            lane_bank;
+  logic [LANES-1:0]              lane_bank;
   logic [LANES-1:0][EPOCH_W-1:0] lane_epoch;
-  logic [LANES-1:0]            lane_adjacent;
-  logic [LANES-1:0]            lane_current_ok;
-  logic [LANES-1:0]            lane_previous_ok;
+  logic [LANES-1:0]              lane_adjacent;
+  logic [LANES-1:0]              lane_current_ok;
+  logic [LANES-1:0]              lane_previous_ok;
 
   assign last_marker_next = last_marker + 1'b1;
   assign front_slice_next = front_slice + 1'b1;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_slice[lane]    = front_hits[lane].ts[TS_W-1:2];
-      lane_bank[lane]     = front_hits[lane].ts[2];
-      lane_post[lane]     = front_marker && (lane >= int'(front_split));
-      lane_epoch[lane]    = epoch + {{(EPOCH_W-1){1'b0}}, lane_post[lane]};
+      lane_slice[lane] = front_hits[lane].ts[TS_W-1:2];
+      lane_bank[lane]  = front_hits[lane].ts[2];
+      lane_post[lane]  = front_marker && (lane >= int'(front_split));
+      lane_epoch[lane] = epoch + {{(EPOCH_W-1){1'b0}}, lane_post[lane]};
       if (lane_post[lane]) begin
-        lane_adjacent[lane]    = lane_slice[lane] == front_slice_next;
-        lane_previous_ok[lane] = lane_adjacent[lane] && tag[~lane_bank[lane]] == front_slice;
+        lane_adjacent[lane] = lane_slice[lane] == front_slice_next;
+        lane_previous_ok[lane] = lane_adjacent[lane] && tag_valid[~lane_bank[lane]] && tag[~lane_bank[lane]] == front_slice;
       end else begin
-        lane_adjacent[lane]    = marker_seen && lane_slice[lane] == last_marker_next;
-        lane_previous_ok[lane] = lane_adjacent[lane] && tag[~lane_bank[lane]] == last_marker;
+        lane_adjacent[lane] = marker_seen && lane_slice[lane] == last_marker_next;
+        lane_previous_ok[lane] = lane_adjacent[lane] && tag_valid[~lane_bank[lane]] && tag[~lane_bank[lane]] == last_marker;
       end
-      lane_current_ok[lane] = tag[lane_bank[lane]] == lane_slice[lane];
+      lane_current_ok[lane] = tag_valid[lane_bank[lane]] && tag[lane_bank[lane]] == lane_slice[lane];
     end
   end
 
@@ -105,14 +97,20 @@ module quad_label_map
 
   // The first hit of a new slice clears its bank; reads of that bank in the
   // same cycle already miss on the old tag.
+  logic [1:0][SLICE_W-1:0] tag_next;
+  logic [1:0]              tag_valid_next;
+  logic [1:0]              bank_clear;
+
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      tag_next[bank]   = tag[bank];
-      bank_clear[bank] = 1'b0;
+      tag_next[bank]       = tag[bank];
+      tag_valid_next[bank] = tag_valid[bank];
+      bank_clear[bank]     = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
         if (advance && front_lanes[lane] && lane_bank[lane] == bank[0] && !lane_current_ok[lane]) begin
-          tag_next[bank]   = lane_slice[lane];
-          bank_clear[bank] = 1'b1;
+          tag_next[bank]       = lane_slice[lane];
+          tag_valid_next[bank] = 1'b1;
+          bank_clear[bank]     = 1'b1;
         end
       end
     end
@@ -120,9 +118,11 @@ module quad_label_map
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      tag <= '0;
+      tag       <= '0;
+      tag_valid <= '0;
     end else begin
-      tag <= tag_next;
+      tag       <= tag_next;
+      tag_valid <= tag_valid_next;
     end
   end
 
@@ -130,30 +130,20 @@ module quad_label_map
   // Write decode
   // ==========================================================================
 
-  // A hit whose slice no longer owns its bank is not written
-  logic [LANES-1:0] write_ok;
+  // A hit whose slice no longer owns its bank is not written. A bank that
+  // the read stage clears in the same cycle has passed to a newer slice.
+  logic [LANES-1:0]              write_ok;
+  logic [LANES-1:0][1:0][15:0]   write_row;
+  logic [LANES-1:0][15:0]        write_col;
+  logic [LANES-1:0][WORD_W-1:0]  write_word;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      write_ok[lane] = advance && write_valid[lane] && tag_next[write_hits[lane].ts[2]] == write_hits[lane].ts[TS_W-1:2];
-    end
-  end
-
-  always_comb begin
-    write_enable = '0;
-    write_select = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (write_ok[lane]) begin
-        write_enable[write_hits[lane].ts[2]][write_hits[lane].row][write_hits[lane].col] = 1'b1;
-        write_select[write_hits[lane].ts[2]][write_hits[lane].row][write_hits[lane].col] = 2'(lane);
-      end
-    end
-  end
-
-  logic [LANES-1:0][7:0] write_word;
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
+      write_ok[lane]   = advance && write_valid[lane] && tag_valid[write_hits[lane].ts[2]] && tag[write_hits[lane].ts[2]] == write_hits[lane].ts[TS_W-1:2];
+      write_row[lane]  = '0;
+      write_col[lane]  = '0;
+      write_row[lane][write_hits[lane].ts[2]][write_hits[lane].row] = 1'b1;
+      write_col[lane][write_hits[lane].col] = 1'b1;
       write_word[lane] = {write_label[lane], write_tick[lane]};
     end
   end
@@ -162,37 +152,46 @@ module quad_label_map
   // Pixel cells
   // ==========================================================================
 
+  logic [1:0][15:0][15:0]              store_valid;
+  logic [1:0][15:0][15:0][WORD_W-1:0]  store_word;
+
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     for (genvar row = 0; row < 16; row++) begin : g_row
       for (genvar col = 0; col < 16; col++) begin : g_col
 
-        logic gated_clk;
+        logic [LANES-1:0]  hit;
+        logic              written;
+        logic              gated_clk;
+        logic [WORD_W-1:0] word;
 
-        always_ff @(posedge clk_core or negedge rst_n) begin
-          if (!rst_n) begin
-            store_valid[bank][row][col] <= 1'b0;
-          end else if (write_enable[bank][row][col]) begin
-            store_valid[bank][row][col] <= 1'b1;
-          end else if (bank_clear[bank]) begin
-            store_valid[bank][row][col] <= 1'b0;
+        // The highest lane on the pixel carries the newest tick
+        always_comb begin
+          written = 1'b0;
+          word    = write_word[0];
+          for (int lane = 0; lane < LANES; lane++) begin
+            hit[lane] = write_row[lane][bank][row] && write_col[lane][col];
+            if (hit[lane]) begin
+              word = write_word[lane];
+            end
+            if (hit[lane] && write_ok[lane] && !bank_clear[bank]) begin
+              written = 1'b1;
+            end
           end
         end
 
+        // A bank clear opens every gate of the bank; the word taken then is
+        // never read, because the valid bit falls with it.
         cct_clock_gate u_gate (
           .clk         (clk_core),
-          .enable      (write_enable[bank][row][col]),
+          .enable      (written || bank_clear[bank]),
           .test_enable (scan_en),
           .gated_clk   (gated_clk)
         );
 
-        // The highest lane that writes the pixel carries the newest tick
-        logic [7:0] held;
-
         always_ff @(posedge gated_clk) begin
-          held <= write_word[write_select[bank][row][col]];
+          store_valid[bank][row][col] <= !bank_clear[bank];
+          store_word[bank][row][col]  <= word;
         end
-
-        assign store_data[bank][row][col] = held;
 
       end
     end
@@ -204,14 +203,14 @@ module quad_label_map
 
   // Rows r-1, r and r+1 fall in the three residue classes modulo 3, one each,
   // so a 3x3 read takes one row and one column per class from at most six.
-  quad_entry_t [1:0][2:0][7:0][15:0] class_rows;
+  quad_entry_t [1:0][2:0][5:0][15:0] class_rows;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_class_bank
     for (genvar residue = 0; residue < 3; residue++) begin : g_class_residue
-      for (genvar step = 0; step < 8; step++) begin : g_class_step
+      for (genvar step = 0; step < 6; step++) begin : g_class_step
         for (genvar col = 0; col < 16; col++) begin : g_class_col
           if (3 * step + residue < 16) begin : g_present
-            assign class_rows[bank][residue][step][col] = {store_valid[bank][3*step+residue][col], store_data[bank][3*step+residue][col]};
+            assign class_rows[bank][residue][step][col] = {store_valid[bank][3*step+residue][col], store_word[bank][3*step+residue][col]};
           end else begin : g_absent
             assign class_rows[bank][residue][step][col] = '0;
           end
@@ -229,14 +228,14 @@ module quad_label_map
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_read
 
-    logic [2:0]                     row_ok;
-    logic [2:0][2:0]                row_step;
-    logic [2:0]                     col_ok;
-    logic [2:0][2:0]                col_step;
-    logic [1:0]                     row_residue;
-    logic [1:0]                     col_residue;
-    quad_entry_t [1:0][2:0][15:0]   class_row;
-    quad_entry_t [1:0][3:0][3:0]    class_entry;
+    logic [2:0]                       row_ok;
+    logic [2:0][2:0]                  row_step;
+    logic [2:0]                       col_ok;
+    logic [2:0][2:0]                  col_step;
+    logic [1:0]                       row_residue;
+    logic [1:0]                       col_residue;
+    quad_entry_t [1:0][2:0][15:0]     class_row;
+    quad_entry_t [1:0][2:0][2:0]      class_entry;
     quad_entry_t [1:0][NEIGHBORS-1:0] window;
 
     // Class of each neighbor row and column
@@ -266,10 +265,13 @@ module quad_label_map
     // One row, then one column, per class
     always_comb begin
       for (int bank = 0; bank < 2; bank++) begin
-        class_entry[bank][3] = '0;
         for (int residue = 0; residue < 3; residue++) begin
-          class_entry[bank][residue][3] = '0;
-          class_row[bank][residue] = class_rows[bank][residue][row_step[residue]];
+          class_row[bank][residue] = '0;
+          for (int step = 0; step < 6; step++) begin
+            if (int'(row_step[residue]) == step) begin
+              class_row[bank][residue] = class_rows[bank][residue][step];
+            end
+          end
           for (int col_class = 0; col_class < 3; col_class++) begin
             class_entry[bank][residue][col_class] = '0;
             for (int step = 0; step < 6; step++) begin
@@ -298,8 +300,8 @@ module quad_label_map
 
     always_comb begin
       for (int position = 0; position < NEIGHBORS; position++) begin
-        read_current[lane][position]  = window[lane_bank[lane]][position];
-        read_previous[lane][position] = window[~lane_bank[lane]][position];
+        read_current[lane][position]        = window[lane_bank[lane]][position];
+        read_previous[lane][position]       = window[~lane_bank[lane]][position];
         read_current[lane][position].valid  = window[lane_bank[lane]][position].valid && lane_current_ok[lane];
         read_previous[lane][position].valid = window[~lane_bank[lane]][position].valid && lane_previous_ok[lane];
       end
@@ -323,12 +325,12 @@ module quad_label_map
 
   always_ff @(posedge clk_core) begin
     if (advance) begin
-      map_hits         <= front_hits;
-      map_epoch        <= lane_epoch;
-      map_adjacent     <= lane_adjacent;
-      map_current      <= read_current;
-      map_previous     <= read_previous;
-      map_split        <= front_split;
+      map_hits          <= front_hits;
+      map_epoch         <= lane_epoch;
+      map_adjacent      <= lane_adjacent;
+      map_current       <= read_current;
+      map_previous      <= read_previous;
+      map_split         <= front_split;
       map_marker_parity <= epoch[0];
     end
   end

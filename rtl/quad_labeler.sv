@@ -109,8 +109,7 @@ module quad_labeler
 
   logic [LANES-1:0]                       union_lanes;
   quad_hit_t [LANES-1:0]                  union_hits;
-  logic [LANES-1:0][LABEL_W-1:0]          union_choice;
-  logic [LANES-1:0][LABEL_W-1:0]          union_image;
+  logic [LANES-1:0][INDEX_W-1:0]          union_image;
   logic [LANES-1:0][LABELS-1:0]           union_joins;
   logic [LANES-1:0]                       union_boundary;
   logic [LANES-1:0]                       union_adjacent;
@@ -120,8 +119,6 @@ module quad_labeler
   logic [LANES-1:0][11:0]                 union_col_weight;
   logic                                   union_marker;
   logic [1:0]                             union_split;
-  logic [LANES-1:0][SUM_INDEX_W-1:0]      union_sum;
-  logic [SUMS-1:0]                        union_absorbed_sums;
 
   quad_label_map #(
     .LANES (LANES)
@@ -154,61 +151,47 @@ module quad_labeler
   // Union
   // ==========================================================================
 
-  logic                   job_push;
-  logic [LABELS-1:0]      job_mask;
-  logic [DROP_W-1:0]      job_drops;
-  logic [LABEL_W-1:0]     close_root;
-  logic [SUM_INDEX_W-1:0] close_sum;
-  logic                   close_free;
-  logic                   close_read;
-  logic [SUM_INDEX_W-1:0] fold_source;
-  logic [LABEL_W-1:0]     fold_root;
-  logic [LABEL_W-1:0]     fold_target_root;
-  logic [SUM_INDEX_W-1:0] fold_target_sum;
-  logic                   fold_free;
+  logic               job_push;
+  logic [LABELS-1:0]  job_mask;
+  logic [DROP_W-1:0]  job_drops;
+  logic [INDEX_W-1:0] close_root;
+  logic [LABELS-1:0]  close_members;
+  logic               close_free;
 
   quad_union #(
     .LANES (LANES)
   ) u_union (
-    .clk_core            (clk_core),
-    .rst_n               (rst_n),
-    .advance             (advance),
-    .map_lanes           (map_lanes),
-    .map_hits            (map_hits),
-    .map_epoch           (map_epoch),
-    .map_adjacent        (map_adjacent),
-    .map_current         (map_current),
-    .map_previous        (map_previous),
-    .map_marker          (map_marker),
-    .map_split           (map_split),
-    .map_marker_parity   (map_marker_parity),
-    .union_lanes         (union_lanes),
-    .union_hits          (union_hits),
-    .union_choice        (union_choice),
-    .union_image         (union_image),
-    .union_joins         (union_joins),
-    .union_boundary      (union_boundary),
-    .union_adjacent      (union_adjacent),
-    .union_tick          (union_tick),
-    .union_fresh         (union_fresh),
-    .union_row_weight    (union_row_weight),
-    .union_col_weight    (union_col_weight),
-    .union_marker        (union_marker),
-    .union_split         (union_split),
-    .union_sum           (union_sum),
-    .union_absorbed_sums (union_absorbed_sums),
-    .job_push            (job_push),
-    .job_mask            (job_mask),
-    .job_drops           (job_drops),
-    .close_root          (close_root),
-    .close_sum           (close_sum),
-    .close_free          (close_free),
-    .fold_source         (fold_source),
-    .fold_root           (fold_root),
-    .fold_target_root    (fold_target_root),
-    .fold_target_sum     (fold_target_sum),
-    .fold_free           (fold_free),
-    .entries_low         (entries_low)
+    .clk_core          (clk_core),
+    .rst_n             (rst_n),
+    .advance           (advance),
+    .map_lanes         (map_lanes),
+    .map_hits          (map_hits),
+    .map_epoch         (map_epoch),
+    .map_adjacent      (map_adjacent),
+    .map_current       (map_current),
+    .map_previous      (map_previous),
+    .map_marker        (map_marker),
+    .map_split         (map_split),
+    .map_marker_parity (map_marker_parity),
+    .union_lanes       (union_lanes),
+    .union_hits        (union_hits),
+    .union_image       (union_image),
+    .union_joins       (union_joins),
+    .union_boundary    (union_boundary),
+    .union_adjacent    (union_adjacent),
+    .union_tick        (union_tick),
+    .union_fresh       (union_fresh),
+    .union_row_weight  (union_row_weight),
+    .union_col_weight  (union_col_weight),
+    .union_marker      (union_marker),
+    .union_split       (union_split),
+    .job_push          (job_push),
+    .job_mask          (job_mask),
+    .job_drops         (job_drops),
+    .close_root        (close_root),
+    .close_members     (close_members),
+    .close_free        (close_free),
+    .entries_low       (entries_low)
   );
 
   // ==========================================================================
@@ -222,7 +205,7 @@ module quad_labeler
     .rst_n          (rst_n),
     .union_lanes    (union_lanes),
     .union_hits     (union_hits),
-    .union_choice   (union_choice),
+    .union_image    (union_image),
     .union_joins    (union_joins),
     .union_boundary (union_boundary),
     .union_adjacent (union_adjacent),
@@ -238,38 +221,27 @@ module quad_labeler
   // Sums
   // ==========================================================================
 
-  quad_sum_t       read_value;
-  logic [SUMS-1:0] fold_pending;
-  logic            fold_busy;
-  logic            marker_passed;
+  logic [INDEX_W-1:0] close_entry;
+  quad_sum_t          close_value;
+  logic               marker_passed;
 
   quad_sum_table #(
     .LANES (LANES)
   ) u_sums (
-    .clk_core            (clk_core),
-    .rst_n               (rst_n),
-    .scan_en             (scan_en),
-    .advance             (advance),
-    .union_lanes         (union_lanes),
-    .union_hits          (union_hits),
-    .union_image         (union_image),
-    .union_fresh         (union_fresh),
-    .union_row_weight    (union_row_weight),
-    .union_col_weight    (union_col_weight),
-    .union_marker        (union_marker),
-    .union_sum           (union_sum),
-    .union_absorbed_sums (union_absorbed_sums),
-    .fold_source         (fold_source),
-    .fold_root           (fold_root),
-    .fold_target_root    (fold_target_root),
-    .fold_target_sum     (fold_target_sum),
-    .fold_free           (fold_free),
-    .close_read          (close_read),
-    .close_read_sum      (close_sum),
-    .read_value          (read_value),
-    .fold_pending        (fold_pending),
-    .fold_busy           (fold_busy),
-    .marker_passed       (marker_passed)
+    .clk_core         (clk_core),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .advance          (advance),
+    .union_lanes      (union_lanes),
+    .union_hits       (union_hits),
+    .union_image      (union_image),
+    .union_fresh      (union_fresh),
+    .union_row_weight (union_row_weight),
+    .union_col_weight (union_col_weight),
+    .union_marker     (union_marker),
+    .close_entry      (close_entry),
+    .close_value      (close_value),
+    .marker_passed    (marker_passed)
   );
 
   // ==========================================================================
@@ -284,12 +256,11 @@ module quad_labeler
     .job_drops     (job_drops),
     .marker_passed (marker_passed),
     .job_done      (job_done),
-    .fold_pending  (fold_pending),
-    .fold_busy     (fold_busy),
     .close_root    (close_root),
-    .close_read    (close_read),
+    .close_members (close_members),
     .close_free    (close_free),
-    .read_value    (read_value),
+    .close_entry   (close_entry),
+    .close_value   (close_value),
     .frag_valid    (frag_valid),
     .frag_ready    (frag_ready),
     .frag_last     (frag_last),

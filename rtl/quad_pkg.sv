@@ -10,11 +10,14 @@ package quad_pkg;
   // Sizes
   // ==========================================================================
 
-  localparam int LABELS        = 64;
-  localparam int SUMS          = 32;
-  localparam int SUM_INDEX_W   = 5;
+  // Each root label owns the sum entry of the same index
+  localparam int LABELS        = 32;
+  localparam int INDEX_W       = 5;
   localparam int EPOCH_W       = 3;
   localparam int NEIGHBORS     = 9;
+  localparam int SLOTS         = 4;
+  localparam int SKID_DEPTH    = 3;
+  localparam int JOB_DEPTH     = 2;
   localparam int EQUIV_DEPTH   = 8;
   localparam int DROP_W        = 16;
   localparam int HIT_W         = 8 + TS_W + 8;
@@ -52,7 +55,7 @@ package quad_pkg;
 
   typedef struct packed {
     logic               valid;
-    logic [LABEL_W-1:0] label;
+    logic [INDEX_W-1:0] label;
     logic [1:0]         tick;
   } quad_entry_t;
 
@@ -69,45 +72,25 @@ package quad_pkg;
     return vector & ~below;
   endfunction
 
-  function automatic logic [SUMS-1:0] lowest_sum(input logic [SUMS-1:0] vector);
-    logic [SUMS-1:0] below;
-    below = vector << 1;
-    for (int shift = 1; shift < SUMS; shift = shift * 2) begin
-      below = below | (below << shift);
-    end
-    return vector & ~below;
-  endfunction
-
-  function automatic logic [LABEL_W-1:0] label_index(input logic [LABELS-1:0] onehot);
-    logic [LABEL_W-1:0] index;
+  function automatic logic [INDEX_W-1:0] label_index(input logic [LABELS-1:0] onehot);
+    logic [INDEX_W-1:0] index;
     index = '0;
     for (int i = 0; i < LABELS; i++) begin
       if (onehot[i]) begin
-        index = index | LABEL_W'(i);
+        index = index | INDEX_W'(i);
       end
     end
     return index;
   endfunction
 
-  function automatic logic [SUM_INDEX_W-1:0] sum_index(input logic [SUMS-1:0] onehot);
-    logic [SUM_INDEX_W-1:0] index;
-    index = '0;
-    for (int i = 0; i < SUMS; i++) begin
-      if (onehot[i]) begin
-        index = index | SUM_INDEX_W'(i);
-      end
-    end
-    return index;
-  endfunction
-
-  function automatic logic [LABELS-1:0] label_onehot(input logic [LABEL_W-1:0] index);
+  function automatic logic [LABELS-1:0] label_onehot(input logic [INDEX_W-1:0] index);
     logic [LABELS-1:0] onehot;
     onehot = '0;
     onehot[index] = 1'b1;
     return onehot;
   endfunction
 
-  // Serial order of 2-bit ticks inside one slice is plain magnitude
+  // Ticks of one slice compare as plain magnitudes
   function automatic logic [1:0] tick_max(input logic [1:0] left, input logic [1:0] right);
     return (left > right) ? left : right;
   endfunction

@@ -23,11 +23,10 @@ module quad_union
   input  logic [1:0]                             map_split,
   input  logic                                   map_marker_parity,
 
-  // Union register, read by the record stage
+  // Union register, read by the sum, map and record stages
   output logic [LANES-1:0]                       union_lanes,
   output quad_hit_t [LANES-1:0]                  union_hits,
-  output logic [LANES-1:0][LABEL_W-1:0]          union_choice,
-  output logic [LANES-1:0][LABEL_W-1:0]          union_image,
+  output logic [LANES-1:0][INDEX_W-1:0]          union_image,
   output logic [LANES-1:0][LABELS-1:0]           union_joins,
   output logic [LANES-1:0]                       union_boundary,
   output logic [LANES-1:0]                       union_adjacent,
@@ -38,26 +37,13 @@ module quad_union
   output logic                                   union_marker,
   output logic [1:0]                             union_split,
 
-  // Sum entries of the union register's classes
-  output logic [LANES-1:0][SUM_INDEX_W-1:0]      union_sum,
-  output logic [SUMS-1:0]                        union_absorbed_sums,
-
-  // Closure capture
+  // Closure
   output logic                                   job_push,
   output logic [LABELS-1:0]                      job_mask,
   output logic [DROP_W-1:0]                      job_drops,
-
-  // Closure engine
-  input  logic [LABEL_W-1:0]                     close_root,
-  output logic [SUM_INDEX_W-1:0]                 close_sum,
+  input  logic [INDEX_W-1:0]                     close_root,
+  output logic [LABELS-1:0]                      close_members,
   input  logic                                   close_free,
-
-  // Fold engine
-  input  logic [SUM_INDEX_W-1:0]                 fold_source,
-  output logic [LABEL_W-1:0]                     fold_root,
-  input  logic [LABEL_W-1:0]                     fold_target_root,
-  output logic [SUM_INDEX_W-1:0]                 fold_target_sum,
-  input  logic                                   fold_free,
 
   output logic                                   entries_low
 );
@@ -66,13 +52,12 @@ module quad_union
   // Label table
   // ==========================================================================
 
-  logic [LABELS-1:0][LABEL_W-1:0] parent;
+  // Every used label points straight at the root of its class
+  logic [LABELS-1:0][INDEX_W-1:0] parent;
   logic [LABELS-1:0]              used;
   logic [LABELS-1:0]              root;
   logic [LABELS-1:0]              parity;
   logic [LABELS-1:0]              reported;
-  logic [SUMS-1:0][LABEL_W-1:0]   owner;
-  logic [SUMS-1:0]                sum_used;
 
   // ==========================================================================
   // Link rule
@@ -82,7 +67,7 @@ module quad_union
     return left == right || {1'b0, left} == {1'b0, right} + 5'd1 || {1'b0, right} == {1'b0, left} + 5'd1;
   endfunction
 
-  // Hit E came earlier than hit H in serial order; one epoch is one slice
+  // The early hit comes first in serial order; one epoch is one slice
   function automatic logic linked(input quad_hit_t early, input logic [EPOCH_W-1:0] early_epoch,
                                   input quad_hit_t late, input logic [EPOCH_W-1:0] late_epoch,
                                   input logic late_adjacent);
@@ -105,52 +90,59 @@ module quad_union
   // ==========================================================================
 
   // Link register
-  logic [LANES-1:0]                 link_lanes;
-  quad_hit_t [LANES-1:0]            link_hits;
-  logic [LANES-1:0][EPOCH_W-1:0]    link_epoch;
-  logic [LANES-1:0]                 link_adjacent;
-  logic [LANES-1:0][LABELS-1:0]     link_roots;
-  logic [LANES-1:0][LANES-1:0]      link_prior;
-  logic [LANES-1:0][LANES-1:0]      link_prior_pixel;
-  logic [LANES-1:0][LANES-1:0]      link_group;
-  logic [LANES-1:0][LANES-1:0]      link_group_pixel;
-  logic [LANES-1:0][1:0]            link_tick;
-  logic [LANES-1:0][11:0]           link_row_weight;
-  logic [LANES-1:0][11:0]           link_col_weight;
-  logic                             link_marker;
-  logic [1:0]                       link_split;
-  logic                             link_marker_parity;
+  logic [LANES-1:0]              link_lanes;
+  quad_hit_t [LANES-1:0]         link_hits;
+  logic [LANES-1:0][EPOCH_W-1:0] link_epoch;
+  logic [LANES-1:0]              link_adjacent;
+  logic [LANES-1:0][LABELS-1:0]  link_roots;
+  logic [LANES-1:0][LANES-1:0]   link_prior;
+  logic [LANES-1:0][LANES-1:0]   link_prior_pixel;
+  logic [LANES-1:0][LANES-1:0]   link_group;
+  logic [LANES-1:0][LANES-1:0]   link_group_pixel;
+  logic [LANES-1:0][1:0]         link_tick;
+  logic [LANES-1:0][11:0]        link_row_weight;
+  logic [LANES-1:0][11:0]        link_col_weight;
+  logic                          link_marker;
+  logic [1:0]                    link_split;
+  logic                          link_marker_parity;
 
   // Union register extras for the hits behind it
-  logic [LANES-1:0][EPOCH_W-1:0]    union_epoch;
-  logic [LANES-1:0][LABELS-1:0]     union_members;
-  logic [LANES-1:0][LABELS-1:0]     union_image_onehot;
-  logic [LABELS-1:0]                union_absorbed;
+  logic [LANES-1:0][EPOCH_W-1:0] union_epoch;
+  logic [LANES-1:0][LABELS-1:0]  union_members;
+  logic [LANES-1:0][LABELS-1:0]  union_image_onehot;
 
-  // Hits one stage further on
-  logic [LANES-1:0]                 later_lanes;
-  quad_hit_t [LANES-1:0]            later_hits;
-  logic [LANES-1:0][EPOCH_W-1:0]    later_epoch;
-  logic [LANES-1:0][LABEL_W-1:0]    later_image;
+  // Hits one stage further on, already in the map
+  logic [LANES-1:0]              later_lanes;
+  quad_hit_t [LANES-1:0]         later_hits;
+  logic [LANES-1:0][EPOCH_W-1:0] later_epoch;
+  logic [LANES-1:0][INDEX_W-1:0] later_image;
 
   // ==========================================================================
   // Link stage
   // ==========================================================================
 
-  logic [LANES-1:0][LABELS-1:0]     look_roots;
-  logic [LANES-1:0][LANES-1:0]      look_prior;
-  logic [LANES-1:0][LANES-1:0]      look_prior_pixel;
-  logic [LANES-1:0][LANES-1:0]      look_group;
-  logic [LANES-1:0][LANES-1:0]      look_group_pixel;
-  logic [LANES-1:0][1:0]            look_tick;
+  // The later group's labels may have been absorbed by the union register's
+  // group, whose joins are already in the table.
+  logic [LANES-1:0][INDEX_W-1:0] later_root;
+
+  always_comb begin
+    for (int other = 0; other < LANES; other++) begin
+      later_root[other] = parent[later_image[other]];
+    end
+  end
+
+  logic [LANES-1:0][LABELS-1:0]  look_roots;
+  logic [LANES-1:0][LANES-1:0]   look_prior;
+  logic [LANES-1:0][LANES-1:0]   look_prior_pixel;
+  logic [LANES-1:0][LANES-1:0]   look_group;
+  logic [LANES-1:0][LANES-1:0]   look_group_pixel;
+  logic [LANES-1:0][1:0]         look_tick;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_link
 
-    quad_entry_t [3:0] current_slot;
-    quad_entry_t [3:0] previous_slot;
     quad_entry_t [NEIGHBORS-1:0] previous_linked;
-    logic [LABELS-1:0] older_roots;
-    logic [LABELS-1:0] older_corrected;
+    quad_entry_t [SLOTS-1:0]     current_slot;
+    quad_entry_t [SLOTS-1:0]     previous_slot;
 
     // Adjacent entries of one slice share a class, so four entries per bank
     // stand for all nine.
@@ -171,10 +163,10 @@ module quad_union
       previous_slot[3] = previous_linked[POS_W].valid ? previous_linked[POS_W] : previous_linked[POS_NW];
     end
 
-    // Roots of the map entries and of the hits in flight
+    // Roots of the map entries and of the hits not yet in the map
     always_comb begin
       look_roots[lane] = '0;
-      for (int slot = 0; slot < 4; slot++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
         if (current_slot[slot].valid) begin
           look_roots[lane] = look_roots[lane] | label_onehot(parent[current_slot[slot].label]);
         end
@@ -182,32 +174,14 @@ module quad_union
           look_roots[lane] = look_roots[lane] | label_onehot(parent[previous_slot[slot].label]);
         end
       end
-
-      // Two stages ahead: images as of the union register
       for (int other = 0; other < LANES; other++) begin
         if (union_lanes[other] && linked(union_hits[other], union_epoch[other], map_hits[lane], map_epoch[lane], map_adjacent[lane])) begin
           look_roots[lane] = look_roots[lane] | union_image_onehot[other];
         end
-      end
-
-      // Three stages ahead: images corrected by the union register's joins
-      older_roots = '0;
-      for (int other = 0; other < LANES; other++) begin
         if (later_lanes[other] && linked(later_hits[other], later_epoch[other], map_hits[lane], map_epoch[lane], map_adjacent[lane])) begin
-          older_roots = older_roots | label_onehot(later_image[other]);
+          look_roots[lane] = look_roots[lane] | label_onehot(later_root[other]);
         end
       end
-      older_corrected = older_roots;
-      for (int other = 0; other < LANES; other++) begin
-        older_corrected = older_corrected & ~union_members[other];
-      end
-      for (int other = 0; other < LANES; other++) begin
-        if ((older_roots & union_members[other]) != '0) begin
-          older_corrected = older_corrected | union_image_onehot[other];
-        end
-      end
-      look_roots[lane] = look_roots[lane] | older_corrected;
-
       if (!map_lanes[lane]) begin
         look_roots[lane] = '0;
       end
@@ -247,16 +221,16 @@ module quad_union
 
   always_ff @(posedge clk_core) begin
     if (advance) begin
-      link_hits         <= map_hits;
-      link_epoch        <= map_epoch;
-      link_adjacent     <= map_adjacent;
-      link_roots        <= look_roots;
-      link_prior        <= look_prior;
-      link_prior_pixel  <= look_prior_pixel;
-      link_group        <= look_group;
-      link_group_pixel  <= look_group_pixel;
-      link_tick         <= look_tick;
-      link_split        <= map_split;
+      link_hits          <= map_hits;
+      link_epoch         <= map_epoch;
+      link_adjacent      <= map_adjacent;
+      link_roots         <= look_roots;
+      link_prior         <= look_prior;
+      link_prior_pixel   <= look_prior_pixel;
+      link_group         <= look_group;
+      link_group_pixel   <= look_group_pixel;
+      link_tick          <= look_tick;
+      link_split         <= map_split;
       link_marker_parity <= map_marker_parity;
       for (int lane = 0; lane < LANES; lane++) begin
         link_row_weight[lane] <= map_hits[lane].adc * map_hits[lane].row;
@@ -266,24 +240,19 @@ module quad_union
   end
 
   // ==========================================================================
-  // Free entries
+  // Free labels
   // ==========================================================================
 
   logic [LANES-1:0][LABELS-1:0] spare_label;
-  logic [LANES-1:0][SUMS-1:0]   spare_sum;
   logic [LANES-1:0]             spare_ok;
 
   always_comb begin
-    logic [LABELS-1:0] label_pool;
-    logic [SUMS-1:0]   sum_pool;
-    label_pool = ~used;
-    sum_pool   = ~sum_used;
+    logic [LABELS-1:0] pool;
+    pool = ~used;
     for (int index = 0; index < LANES; index++) begin
-      spare_label[index] = lowest_label(label_pool);
-      spare_sum[index]   = lowest_sum(sum_pool);
-      spare_ok[index]    = label_pool != '0 && sum_pool != '0;
-      label_pool         = label_pool & ~spare_label[index];
-      sum_pool           = sum_pool & ~spare_sum[index];
+      spare_label[index] = lowest_label(pool);
+      spare_ok[index]    = pool != '0;
+      pool               = pool & ~spare_label[index];
     end
   end
 
@@ -291,135 +260,154 @@ module quad_union
   // Union stage
   // ==========================================================================
 
-  logic [LANES-1:0][LABELS-1:0]  base_roots;
-  logic [LANES-1:0][LABELS-1:0]  members;
-  logic [LANES-1:0][LABELS-1:0]  choice;
-  logic [LANES-1:0][LABELS-1:0]  image;
-  logic [LANES-1:0][LABELS-1:0]  joins;
-  logic [LANES-1:0]              live;
-  logic [LANES-1:0]              dropped;
-  logic [LANES-1:0]              allocate;
-  logic [LANES-1:0][LABELS-1:0]  allocate_label;
-  logic [LANES-1:0][SUMS-1:0]    allocate_sum;
-  logic [LANES-1:0]              fresh;
-  logic [LANES-1:0]              survive;
-  logic [LANES-1:0][1:0]         write_tick;
-  logic [LANES-1:0]              boundary;
-  logic [LABELS-1:0]             touched;
-  logic [LABELS-1:0]             allocated_labels;
-  logic [LABELS-1:0]             images;
-  logic [LABELS-1:0]             reported_next;
-  logic [LABELS-1:0]             parity_next;
-  logic [LABELS-1:0]             closing;
-  logic [DROP_W:0]               drops_before;
-  logic [DROP_W:0]               drops_after;
-  logic [DROP_W-1:0]             drop_count;
+  logic [LANES-1:0][LABELS-1:0] base;
+  logic [LANES-1:0]             live;
+  logic [LANES-1:0]             dropped;
+  logic [LANES-1:0][LABELS-1:0] own;
+  logic [LANES-1:0][LANES-1:0]  reach;
+  logic [LANES-1:0]             first;
+  logic [LANES-1:0][LABELS-1:0] members;
+  logic [LANES-1:0][LABELS-1:0] image;
+  logic [LANES-1:0][LABELS-1:0] joins;
+  logic [LANES-1:0]             fresh;
+  logic [LANES-1:0]             boundary;
+  logic [LANES-1:0][1:0]        write_tick;
+  logic [LABELS-1:0]            allocated;
+  logic [LABELS-1:0]            touched;
+  logic [LABELS-1:0]            images;
+  logic [LABELS-1:0]            reported_next;
+  logic [LABELS-1:0]            parity_next;
+  logic [LABELS-1:0]            closing;
 
-  // Joins made one group earlier have not reached the label table yet
+  // Joins of the union register's group have not reached the label table
+  // when the link register's roots were looked up.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      base_roots[lane] = link_roots[lane];
+      base[lane] = link_roots[lane];
       for (int other = 0; other < LANES; other++) begin
-        base_roots[lane] = base_roots[lane] & ~union_members[other];
+        base[lane] = base[lane] & ~union_members[other];
       end
       for (int other = 0; other < LANES; other++) begin
-        if ((link_roots[lane] & union_members[other]) != '0) begin
-          base_roots[lane] = base_roots[lane] | union_image_onehot[other];
+        if ((link_roots[lane] & union_members[other]) != '0 || (link_prior[lane][other] && union_lanes[other])) begin
+          base[lane] = base[lane] | union_image_onehot[other];
         end
-        if (link_prior[lane][other] && union_lanes[other]) begin
-          base_roots[lane] = base_roots[lane] | union_image_onehot[other];
+      end
+      if (!link_lanes[lane]) begin
+        base[lane] = '0;
+      end
+    end
+  end
+
+  // New labels, in lane order
+  always_comb begin
+    int               taken;
+    logic             joined;
+    logic [LANES-1:0] alive;
+    taken = 0;
+    alive = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      joined = 1'b0;
+      for (int other = 0; other < lane; other++) begin
+        joined = joined || (link_group[lane][other] && alive[other]);
+      end
+      own[lane]     = base[lane];
+      alive[lane]   = link_lanes[lane];
+      dropped[lane] = 1'b0;
+      if (link_lanes[lane] && base[lane] == '0 && !joined) begin
+        if (spare_ok[taken]) begin
+          own[lane] = spare_label[taken];
+          taken     = taken + 1;
+        end else begin
+          alive[lane]   = 1'b0;
+          dropped[lane] = 1'b1;
+        end
+      end
+    end
+    live = alive;
+  end
+
+  // Lanes of one group that link, directly or through each other, form one
+  // class whose lowest label survives. This equals taking the lanes in order.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int other = 0; other < LANES; other++) begin
+        if (other < lane) begin
+          reach[lane][other] = live[lane] && live[other] && (link_group[lane][other] || (base[lane] & base[other]) != '0);
+        end else if (other > lane) begin
+          reach[lane][other] = live[lane] && live[other] && (link_group[other][lane] || (base[lane] & base[other]) != '0);
+        end else begin
+          reach[lane][other] = live[lane];
+        end
+      end
+    end
+    for (int step = 0; step < LANES; step++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int other = 0; other < LANES; other++) begin
+          for (int middle = 0; middle < LANES; middle++) begin
+            if (reach[lane][middle] && reach[middle][other]) begin
+              reach[lane][other] = 1'b1;
+            end
+          end
         end
       end
     end
   end
 
-  // Lanes in order: each lane sees the joins and labels of the lanes before it
   always_comb begin
-    int                allocated;
-    logic [LABELS-1:0] roots;
-    logic [LABELS-1:0] earlier;
+    logic [LABELS-1:0] gathered;
+    allocated = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (live[lane] && base[lane] == '0) begin
+        allocated = allocated | own[lane];
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      gathered      = '0;
+      members[lane] = '0;
+      first[lane]   = live[lane];
+      for (int other = 0; other < LANES; other++) begin
+        if (reach[lane][other]) begin
+          gathered      = gathered | own[other];
+          members[lane] = members[lane] | base[other];
+          if (other < lane) begin
+            first[lane] = 1'b0;
+          end
+        end
+      end
+      image[lane] = lowest_label(gathered);
+      fresh[lane] = (image[lane] & allocated) != '0;
+      joins[lane] = first[lane] ? (members[lane] & reported & ~image[lane]) : '0;
+    end
+  end
 
-    allocated     = 0;
-    earlier       = '0;
+  // A new label that a lower root absorbs in its own group is never used, so
+  // it holds no sums for the closure to gather.
+
+  // Label flags after the group
+  always_comb begin
+    logic reports;
+    touched       = '0;
+    images        = '0;
     reported_next = reported;
     parity_next   = parity;
-    members       = '0;
-    choice        = '0;
-    image         = '0;
-    joins         = '0;
-    live          = '0;
-    dropped       = '0;
-    allocate      = '0;
-    allocate_label = '0;
-    allocate_sum  = '0;
-
     for (int lane = 0; lane < LANES; lane++) begin
       boundary[lane] = link_hits[lane].row == 4'd15 || link_hits[lane].col == 4'd15;
-
-      roots = base_roots[lane] & ~earlier;
-      for (int other = 0; other < lane; other++) begin
-        if ((base_roots[lane] & members[other]) != '0 || (link_group[lane][other] && live[other])) begin
-          roots = roots | image[other];
+      touched        = touched | members[lane];
+      images         = images | image[lane];
+    end
+    reported_next = reported & ~touched;
+    for (int lane = 0; lane < LANES; lane++) begin
+      reports = (members[lane] & reported) != '0;
+      for (int other = 0; other < LANES; other++) begin
+        if (reach[lane][other] && boundary[other]) begin
+          reports = 1'b1;
         end
       end
-
-      if (!link_lanes[lane]) begin
-        roots = '0;
-      end
-
-      if (roots != '0) begin
-        live[lane]   = 1'b1;
-        choice[lane] = lowest_label(roots);
-      end else if (link_lanes[lane] && spare_ok[allocated]) begin
-        live[lane]           = 1'b1;
-        allocate[lane]       = 1'b1;
-        allocate_label[lane] = spare_label[allocated];
-        allocate_sum[lane]   = spare_sum[allocated];
-        choice[lane]         = spare_label[allocated];
-        allocated            = allocated + 1;
-      end else begin
-        dropped[lane] = link_lanes[lane];
-      end
-
-      members[lane] = roots;
-      joins[lane]   = roots & ~choice[lane] & reported_next;
-      if (live[lane] && (boundary[lane] || (roots & reported_next) != '0)) begin
-        reported_next = reported_next | choice[lane];
+      if (live[lane] && reports) begin
+        reported_next = reported_next | image[lane];
       end
       if (live[lane]) begin
-        parity_next = (parity_next & ~choice[lane]) | (link_epoch[lane][0] ? choice[lane] : '0);
-      end
-
-      for (int other = 0; other < lane; other++) begin
-        if ((image[other] & roots) != '0) begin
-          image[other] = choice[lane];
-        end
-      end
-      image[lane] = choice[lane];
-      earlier     = earlier | roots;
-    end
-  end
-
-  // Group totals
-  always_comb begin
-    touched          = '0;
-    images           = '0;
-    allocated_labels = '0;
-    fresh            = '0;
-    survive          = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      touched          = touched | members[lane];
-      images           = images | image[lane];
-      allocated_labels = allocated_labels | allocate_label[lane];
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
-      survive[lane] = allocate[lane] && image[lane] == allocate_label[lane];
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int other = 0; other < LANES; other++) begin
-        if (survive[other] && image[lane] == allocate_label[other]) begin
-          fresh[lane] = 1'b1;
-        end
+        parity_next = (parity_next & ~image[lane]) | (link_epoch[lane][0] ? image[lane] : '0);
       end
     end
     closing = root & ~touched & (parity ^ {LABELS{link_marker_parity}});
@@ -440,7 +428,14 @@ module quad_union
     end
   end
 
+  // ==========================================================================
   // Drops on each side of the marker
+  // ==========================================================================
+
+  logic [DROP_W:0]   drops_before;
+  logic [DROP_W:0]   drops_after;
+  logic [DROP_W-1:0] drop_count;
+
   always_comb begin
     drops_before = {1'b0, drop_count};
     drops_after  = '0;
@@ -478,33 +473,24 @@ module quad_union
   // Label table update
   // ==========================================================================
 
-  logic [LABELS-1:0] close_members;
-
   always_comb begin
     for (int label = 0; label < LABELS; label++) begin
-      close_members[label] = close_free && used[label] && parent[label] == close_root;
+      close_members[label] = used[label] && parent[label] == close_root;
     end
   end
 
-  // Every label whose root joined keeps pointing at the class's root
+  logic [LABELS-1:0] freed;
+
+  assign freed = close_free ? close_members : '0;
+
+  // A free label's stale parent may name a joined root, so a new label takes
+  // its own lane's image first.
   always_ff @(posedge clk_core) begin
     if (advance) begin
       for (int label = 0; label < LABELS; label++) begin
-        for (int lane = LANES - 1; lane >= 0; lane--) begin
-          if (members[lane][parent[label]]) begin
-            parent[label] <= label_index(image[lane]);
-          end
-        end
         for (int lane = 0; lane < LANES; lane++) begin
-          if (allocate[lane] && allocate_label[lane][label]) begin
+          if (allocated[label] ? own[lane][label] : members[lane][parent[label]]) begin
             parent[label] <= label_index(image[lane]);
-          end
-        end
-      end
-      for (int lane = 0; lane < LANES; lane++) begin
-        for (int entry = 0; entry < SUMS; entry++) begin
-          if (survive[lane] && allocate_sum[lane][entry]) begin
-            owner[entry] <= label_index(allocate_label[lane]);
           end
         end
       end
@@ -517,29 +503,14 @@ module quad_union
       root     <= '0;
       parity   <= '0;
       reported <= '0;
-      sum_used <= '0;
+    end else if (advance) begin
+      used     <= (used & ~freed) | (allocated & images);
+      root     <= ((root & ~touched) | images) & ~(link_marker ? closing : '0);
+      parity   <= parity_next;
+      reported <= reported_next & ~freed;
     end else begin
-      if (advance) begin
-        used     <= (used & ~close_members) | allocated_labels;
-        root     <= ((root & ~touched) | images) & ~(link_marker ? closing : '0);
-        parity   <= parity_next;
-        reported <= reported_next & ~close_members;
-      end else begin
-        used     <= used & ~close_members;
-        reported <= reported & ~close_members;
-      end
-      for (int entry = 0; entry < SUMS; entry++) begin
-        if (advance) begin
-          for (int lane = 0; lane < LANES; lane++) begin
-            if (survive[lane] && allocate_sum[lane][entry]) begin
-              sum_used[entry] <= 1'b1;
-            end
-          end
-        end
-        if ((close_free && close_sum == SUM_INDEX_W'(entry)) || (fold_free && fold_source == SUM_INDEX_W'(entry))) begin
-          sum_used[entry] <= 1'b0;
-        end
-      end
+      used     <= used & ~freed;
+      reported <= reported & ~freed;
     end
   end
 
@@ -573,10 +544,8 @@ module quad_union
       union_members      <= members;
       union_image_onehot <= image;
       union_joins        <= joins;
-      union_absorbed     <= touched & ~images;
       for (int lane = 0; lane < LANES; lane++) begin
-        union_choice[lane] <= label_index(choice[lane]);
-        union_image[lane]  <= label_index(image[lane]);
+        union_image[lane] <= label_index(image[lane]);
       end
       later_hits  <= union_hits;
       later_epoch <= union_epoch;
@@ -585,51 +554,19 @@ module quad_union
   end
 
   // ==========================================================================
-  // Sum entry lookups
-  // ==========================================================================
-
-  function automatic logic [SUM_INDEX_W-1:0] sum_of(input logic [LABEL_W-1:0] label,
-                                                    input logic [SUMS-1:0][LABEL_W-1:0] owners,
-                                                    input logic [SUMS-1:0] present);
-    logic [SUMS-1:0] match;
-    for (int entry = 0; entry < SUMS; entry++) begin
-      match[entry] = present[entry] && owners[entry] == label;
-    end
-    return sum_index(match);
-  endfunction
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      union_sum[lane] = sum_of(union_image[lane], owner, sum_used);
-    end
-    for (int entry = 0; entry < SUMS; entry++) begin
-      union_absorbed_sums[entry] = sum_used[entry] && union_absorbed[owner[entry]];
-    end
-    close_sum       = sum_of(close_root, owner, sum_used);
-    fold_root       = parent[owner[fold_source]];
-    fold_target_sum = sum_of(fold_target_root, owner, sum_used);
-  end
-
-  // ==========================================================================
   // Entries held back for closure
   // ==========================================================================
 
-  // Groups that can still reach the union stage after ready falls: the link
-  // and neighborhood registers, the skid buffer, the port register and one
-  // more transfer.
-  localparam int RESERVE = 6 * LANES;
+  // Hits that can still reach the union stage once ready falls: the link and
+  // neighborhood registers and the two groups that the top may still show.
+  localparam int RESERVE = 4 * LANES;
 
-  logic [6:0] free_labels;
-  logic [5:0] free_sums;
+  logic [INDEX_W:0] free_labels;
 
   always_comb begin
     free_labels = '0;
-    free_sums   = '0;
     for (int label = 0; label < LABELS; label++) begin
-      free_labels = free_labels + {6'd0, ~used[label]};
-    end
-    for (int entry = 0; entry < SUMS; entry++) begin
-      free_sums = free_sums + {5'd0, ~sum_used[entry]};
+      free_labels = free_labels + {{INDEX_W{1'b0}}, ~used[label]};
     end
   end
 
@@ -637,7 +574,7 @@ module quad_union
     if (!rst_n) begin
       entries_low <= 1'b0;
     end else begin
-      entries_low <= int'(free_labels) < RESERVE || int'(free_sums) < RESERVE;
+      entries_low <= int'(free_labels) < RESERVE;
     end
   end
 
