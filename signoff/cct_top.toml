@@ -43,3 +43,16 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched on the placed database, after synthesis"
+
+# Clock and port settings that the specification leaves to the project
+[[timing.clock]]
+name           = "pclk"
+uncertainty_ns = [0.05, 0.3]
+
+# Test, reset and scan ports, and the driver and load of every port
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 10

@@ -19,6 +19,14 @@ sdc  = ["constraints/quad_labeler/func.sdc"]
 name = "shift"
 sdc  = ["constraints/quad_labeler/shift.sdc"]
 
+# Macros of the rest of the RTL, which the testbench simulates around the
+# partition
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -34,7 +34,7 @@ set_max_transition 1.0 [current_design]
 
 # Scan test holds both synchronized resets inactive
 set_case_analysis 1 [get_ports test_mode]
-# Scan shift
+# Every scan flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
 # The memory test stays idle, so that no collar mux changes during shift
 set_case_analysis 0 [get_ports mbist_en]
