@@ -57,6 +57,7 @@ BLOCKS :=
 include tools/tools.mk
 include $(wildcard flow/*/block.mk)
 include $(wildcard model/model.mk tests/tests.mk)
+include .ci/ci.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps

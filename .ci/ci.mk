@@ -1,0 +1,53 @@
+# ============================================================================
+# ci.mk : checks that continuous integration runs
+# ============================================================================
+
+SIGNOFF ?= signoff
+CI_OUT  := $(BUILD)/ci
+
+.PHONY: ci ci-function ci-flow ci-early ci-checks ci-gate-case
+
+ci: ci-function ci-flow ci-early ci-checks
+
+# ----------------------------------------------------------------------------
+# Function: model, testbench and own simulation tests
+# ----------------------------------------------------------------------------
+
+ci-function:
+	$(MAKE) model
+	$(SIGNOFF) run signoff/quad_labeler.toml --only lock,design,bench --out $(CI_OUT)/function_quad
+	$(SIGNOFF) run signoff/cct_top.toml --only lock,design,bench --out $(CI_OUT)/function_top
+	$(MAKE) tests
+
+# ----------------------------------------------------------------------------
+# Flow at full size, as far as each level goes, and its gate
+# ----------------------------------------------------------------------------
+
+ci-flow:
+	$(MAKE) quad_labeler-place quad_labeler-abstract quad_labeler-equiv cct_top-place
+	python3 .ci/flow_gate.py --build $(BUILD) quad_labeler:place cct_top:place
+
+# ----------------------------------------------------------------------------
+# Constraints and taps of the placed levels
+# ----------------------------------------------------------------------------
+
+ci-early:
+	$(SIGNOFF) run signoff/quad_labeler.toml --early $(BUILD)/quad_labeler/place.def --out $(CI_OUT)/early_quad
+	$(SIGNOFF) run signoff/cct_top.toml --early $(BUILD)/cct_top/place.def --out $(CI_OUT)/early_top
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets, and the cases that show the checks fail
+# ----------------------------------------------------------------------------
+
+# A failing item leaves its report as .part; the gate then holds it to the
+# pending list.
+ci-checks: ci-gate-case
+	-$(MAKE) quad_labeler-check cct_top-check
+	python3 .ci/flow_gate.py --build $(BUILD) --floorplan quad_labeler cct_top
+	$(MAKE) cct_top-check-case
+
+# The gate must fail on a placement with negative slack that nothing lists
+ci-gate-case:
+	if python3 .ci/flow_gate.py --build tests/cases/flow_gate/build \
+	     --pending tests/cases/flow_gate/pending bad_block:place; then \
+	  echo "error: the flow gate passed its failing case" >&2; exit 1; fi
