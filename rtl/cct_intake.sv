@@ -65,6 +65,8 @@ module cct_intake
   logic [BUCKET_W-1:0] present;
   logic [BUCKET_W-1:0] closed;
   logic                flush_pending;
+  logic                flush_apply;
+  logic                waiting;
   logic                restart_pending;
   logic                hold;
   logic                page_wait;
@@ -213,9 +215,14 @@ module cct_intake
   logic                drop0;
   logic                wait0;
 
-  assign closed_start   = flush_pending ? present : closed;
-  assign diff0_start    = flush_pending ? diff0_present : diff0_closed;
-  assign diff0_start_m4 = flush_pending ? diff0_present_m4 : diff0_closed_m4;
+  // A hit that waits for a page or a bucket slot has already been judged
+  // against the old closed-through bucket, so a flush waits until it is
+  // written. Applied at once, the flush would drop it as late.
+  assign flush_apply = flush_pending & ~waiting;
+
+  assign closed_start   = flush_apply ? present : closed;
+  assign diff0_start    = flush_apply ? diff0_present : diff0_closed;
+  assign diff0_start_m4 = flush_apply ? diff0_present_m4 : diff0_closed_m4;
 
   assign judge0     = judge & head_valid[0] & ~parity_error0;
   assign first0     = judge0 & ~present_valid;
@@ -257,8 +264,8 @@ module cct_intake
 
   assign valid_after0   = present_valid | first0;
   assign diff1_new      = update0 ? diff10 : diff1_present;
-  assign diff1_start    = advance0 ? diff10_p4 : (flush_pending ? diff1_present : diff1_closed);
-  assign diff1_start_m4 = advance0 ? diff10 : (flush_pending ? diff1_present_m4 : diff1_closed_m4);
+  assign diff1_start    = advance0 ? diff10_p4 : (flush_apply ? diff1_present : diff1_closed);
+  assign diff1_start_m4 = advance0 ? diff10 : (flush_apply ? diff1_present_m4 : diff1_closed_m4);
 
   assign judge1_try = judge & head_valid[1] & ~parity_error1;
   assign first1     = judge1_try & ~valid_after0;
@@ -268,7 +275,7 @@ module cct_intake
 
   // One group of buckets closes per cycle, so stream 1 waits when it would
   // close a second one.  This needs two new present buckets in one cycle.
-  assign group0   = flush_pending | advance0;
+  assign group0   = flush_apply | advance0;
   assign stall1   = moves1 & group0;
   assign judge1   = judge1_try & ~stall1;
   assign update1  = judge1 & (first1 | newer1);
@@ -313,7 +320,7 @@ module cct_intake
         closing[s] = slot_open[s];
       end else if (force_close) begin
         closing[s] = slot_open[s] & (3'(s) == oldest_slot);
-      end else if (judge & flush_pending) begin
+      end else if (judge & flush_apply) begin
         closing[s] = slot_open[s];
       end else if (advance0 & present_valid) begin
         closing[s] = slot_open[s] & ({1'b0, ring_distance[s]} <= advance_size0);
@@ -354,6 +361,7 @@ module cct_intake
       present         <= '0;
       closed          <= '0;
       flush_pending   <= 1'b0;
+      waiting         <= 1'b0;
       restart_pending <= 1'b0;
       hold            <= 1'b0;
       page_wait       <= 1'b0;
@@ -367,6 +375,7 @@ module cct_intake
         hold            <= 1'b1;
         restart_pending <= 1'b0;
         flush_pending   <= 1'b0;
+        waiting         <= 1'b0;
       end else if (hold) begin
         flush_pending <= 1'b0;
         if (slot_used == '0) begin
@@ -390,7 +399,10 @@ module cct_intake
         if (update0 | update1) begin
           present_valid <= 1'b1;
         end
-        flush_pending   <= 1'b0;
+        if (flush_apply) begin
+          flush_pending <= 1'b0;
+        end
+        waiting         <= (judge0 & ~late0 & ~write0) | (judge1 & ~late1 & ~write1);
         restart_pending <= restart_now;
       end else begin
         restart_pending <= restart_now;
