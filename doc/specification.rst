@@ -211,7 +211,7 @@ arrival, does not leave a lane idle.
 --------------------
 
 Each labeler handles one hit per lane per cycle. Its label map holds, for
-each of its 256 pixels and for two slices, a valid bit, a 6-bit label and the
+each of its 256 pixels and for two slices, a valid bit, a 5-bit label and the
 newest tick. The two map banks are chosen by the slice's lowest bit and carry
 the slice number as a tag. The first hit of a new slice clears the valid bits
 of its bank. A map write whose slice no longer matches its bank's tag is
@@ -226,7 +226,7 @@ change the clusters, and the newest tick per pixel is enough. Hits that have
 read the map but not yet written it are compared with each hit in flight by
 pixel and full timestamp.
 
-The pipeline has four stages.
+The pipeline has five stages.
 
 ======  ==============================================================
 Stage   Work
@@ -234,42 +234,53 @@ Stage   Work
 S1      read the 3x3 neighborhood of both banks
 S2      link tests against the map and the hits in flight
 S3      root lookup, label choice, union and closure decision
-S4      sum update and map write
+S4      map write, record queue and merge of one group's hits per class
+S5      sum entry read, merge and write
 ======  ==============================================================
 
-The label table has 64 label entries and 32 sum entries. A label entry holds
-its parent label, which is always the root of its class. A root label also
-owns one sum entry, a last-epoch bit, and a reported bit. A sum entry holds
-charge (16 bits), count (8), first timestamp (31), duration (8) and the row
-and column sums (20 each), all saturating.
+The label table has 32 entries, and each label owns the sum entry of the same
+index. A label entry holds its parent label, which is always the root of its
+class, a last-epoch bit and a reported bit. A sum entry holds charge (16 bits),
+count (8), first timestamp (31), duration (8) and the row and column sums (20
+each), all saturating. Label fields of the records are 6 bits wide, and their
+top bit is 0.
+
+The table is sized from the reference model's peak use of labels, which is 22
+on the workload and 25 on random traffic over all quadrants. A label is held
+a few cycles beyond the model's release, until its class has been read out, so
+32 entries leave a margin of about a quarter over the higher peak.
 
 In S3, the labels that a hit links to are resolved to their roots. With no
-root, the hit takes a new label and a new sum entry. Otherwise the lowest root
-survives, every other root is joined to it by setting each parent that points
-to it, and their sum entries are queued for folding. The lanes are ordered
-within a cycle: lane 1 sees the roots and labels that lane 0 chose in that
-cycle, and in S4 it adds its hit to the sums that lane 0 left. A fold engine
-adds one queued sum entry per cycle into the sums of its class's current root
-and frees it, one cycle after the join so that no lane write to it is still
-in flight. When no label or no sum entry is free for a hit that needs a new
+root, the hit takes a new label. Lanes of one group that link to each other or
+share a root form one class with the roots of all of them, and the lowest of
+these labels survives. Every parent that points to another of the roots is set
+to the survivor. This gives the same classes as taking the lanes in order
+(lane 1 sees the roots and labels that lane 0 chose in that cycle). A new label
+that a lower root absorbs in its own group is not kept. In S4 the hits of one
+class in a group are merged, and each class's sum entry is then read, merged
+and written back in one cycle. An absorbed root keeps its sum entry, which
+later hits no longer update. When no label is free for a hit that needs a new
 label, the hit is dropped and counted, so a lane never stalls on a full table
 of live classes.
 
 Each marker starts a new epoch. At marker m, every class whose last hit is in
 epoch m - 1 or earlier closes, because no later hit can be within 3 ticks of
-it. The closure engine takes the closing roots one at a time, waits until no
-fold of that class is queued, sends its fragment record, and frees its sum
-entry and every label whose parent is that root. A slice that follows its
-predecessor by more than one leaves no previous-slice entries, so every class
-without a hit in the new slice closes at its marker.
+it. Once the marker's sum updates are written, the closure engine takes the
+closing roots one at a time, merges the sum entries of every label whose parent
+is that root, one entry per cycle, sends the fragment record, and frees those
+labels. A slice that follows its predecessor by more than one leaves no
+previous-slice entries, so every class without a hit in the new slice closes
+at its marker.
 
-Every hit on local row 15 or local column 15 produces a boundary record. A
-join of a reported label produces a local join record, and the surviving root
-becomes reported. Records wait in an equivalence queue of eight entries.
-``lane_ready`` falls when the equivalence or fragment queue cannot take the
-worst case of the hits in flight, or when closed classes are waiting to be
-sent while the label or sum entries are nearly used up. A partition then waits
-for the top instead of dropping hits.
+Every hit on local row 15 or local column 15 produces a boundary record, which
+carries the survivor of its group. A join of a reported label produces a local
+join record from the absorbed label to the survivor, and the survivor becomes
+reported. Records wait in an equivalence queue of eight entries. ``lane_ready``
+falls when the skid buffer could not hold the groups that the top may still
+show, or when a marker is pending while fewer than 4 x ``LANES`` labels are
+free. A partition then waits for the closure instead of dropping hits. Hits
+already past the port when the table fills are still dropped, for example in
+the cycle of a closing marker.
 
 3.5 Merge
 ---------
