@@ -116,8 +116,11 @@ the requirements.
        entries overflow at the plan's own load, and doubling them breaks the
        die budget.
      - blocks throughput
-     - 64 small label entries and 32 sum entries. A join folds the absorbed
-       sums into the survivor and frees that sum entry.
+     - 32 labels, each owning its sum entry, sized from the reference model's
+       peaks (22 on the workload, 25 on random traffic). A first design of 64
+       labels and 32 folded sum entries came to 103,000 cells and was cut.
+       Small unordered clusters beyond the table are dropped and counted, so
+       the case stays open for loads above the model's peaks.
      - ``exhaust``, model's live-label and sum-entry peaks
    * - S4
      - A full store with dispatch stalled closed every open bucket, so hits

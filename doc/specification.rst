@@ -132,8 +132,8 @@ A hit after P sets P to its bucket and C to the later of C and P - 4, so
 bucket k closes once a hit of bucket k + 4 or later has been taken by the
 intake stage, even if that hit then waits for a page or a bucket slot. Stream
 1 waits one cycle when its hit would move P again in the cycle that stream 0
-moved it. A FLUSH
-sets C to P after the hits of that cycle.
+moved it. A FLUSH sets C to P after the hits of that cycle and after any hit
+that waits at its port for a page or a bucket slot.
 
 When ``IDLE_LIMIT`` cycles pass without a hit written, intake sets C to P,
 holds both streams until the store is empty, and then forgets P, so that the
@@ -380,3 +380,55 @@ A 1.6 us bucket is 166.4 cycles, so two hits per cycle put 333 hits in a
 bucket. Four open buckets and one draining bucket then hold 1,665 hits, and
 part-filled pages waste at most 7 slots in each of 20 chains, which totals
 1,805 of 2,048 words.
+
+6 Floorplan
+===========
+
+The floorplan follows the data flow from west to east. The bucket store lies
+in the west, with its four banks as rows and each bank's low and high macro
+side by side. A capture row of flops lies along every data-out edge, and the
+port-1 address flops sit at each macro's port-1 corner. The spine between
+the store and the partitions holds dispatch, merge, APB, the memory test and
+the top-side partition registers. The four partitions form a 2x2 block with
+channels of at most 25 um, ``u_quad2`` (NW) and ``u_quad3`` (NE) in R0 and
+``u_quad0`` (SW) and ``u_quad1`` (SE) in MX, so that every partition's pins,
+which all sit on its north edge, face a band. The north and south bands carry
+the partitions' wires and hold no cells. The output queue's macros lie north
+of the north band. Hit and waveform inputs are on the west edge, waveform
+outputs on the east edge, cluster records on the north edge, and APB, test,
+clock and reset on the south edge.
+
+The partition routes on met1 to met4 with met4 straps as its supply pins. The
+top routes on met1 to met5, and its met5 straps join the partitions' met4
+straps and the macros' met4 rings. The static IR-drop limit of 3% per rail is
+shared as 2% for the top and 1% inside a partition.
+
+7 Sizes and margins
+===================
+
+``LANES`` is 2. At 1 lane the partition is about half its size, but a
+quadrant then takes one hit per cycle, so the single-quadrant throughput of
+2,000 hits per 1,000 cycles cannot be reached. The table below gives the
+planned sizes against those measured by synthesis at the slow corner.
+
+==================  ===============  ===============  ======================
+Level               Planned cells    Measured cells   Measured cell area
+==================  ===============  ===============  ======================
+``quad_labeler``    20,000           62,644           568,176 um2
+``quad_labeler``    (LANES 1)        31,683           341,534 um2
+``cct_top``         25,000           52,581           standard cells only
+Whole block         105,000          303,157          four partitions + top
+==================  ===============  ===============  ======================
+
+The planned sizes of the partition and of the top are corrected here to the
+measured ones, because the function that the specification asks for does not
+fit the plan's estimates. At 60% utilization the partition is 1,040 um
+square, and four of them beside the ten SRAMs give a die of 11.1 mm2, which
+misses the limit of 7 mm2. The partition's state is 10,220 flops against the
+plan's 8,100, and the excess is the logic of the two lanes' neighborhood
+reads, map writes and sum updates. A die of 7 mm2 needs a partition of about
+700 um, which means about 300,000 um2 of cells.
+
+The memory test takes 10 x 512 = 5,120 operations on the 512-word macros and
+8 cycles of pipeline, 5,128 cycles in all, against the limit of 12,000. The
+partition has 8 scan chains of 1,277 or 1,278 flops.
