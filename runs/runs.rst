@@ -26,6 +26,8 @@ quad_labeler_place_1   place       -2.205    -10,406    +0.269   30,147     --  
 quad_labeler_place_1   place       -2.598    -11,337    +0.267   29,927     --     1.50 mm2, 67.4%
 (``scan_en`` free)
 cct_top_place_1        place       -7.198    -557.1     +0.270   --         --     13.72 mm2 die
+quad_labeler_place_2   place       -0.332    -115.9     +0.263   --         --     1.08 mm2, 65.5%
+cct_top_place_2        place       -8.449    -1,076.5   +0.272   --         --     11.09 mm2 die
 =====================  ==========  ========  =========  =======  =========  =====  ====================
 
 Each record is the file of the same name in this folder. The partition's
@@ -44,5 +46,5 @@ Level               Picture                           Placement
 ==================  ================================  =====================
 ``quad_labeler``    ``runs/quad_labeler_place.png``   quad_labeler_place_1,
                                                       third run
-``cct_top``         ``runs/cct_top_place.png``        cct_top_place_1
+``cct_top``         ``runs/cct_top_place.png``        cct_top_place_2
 ==================  ================================  =====================
