@@ -290,7 +290,10 @@ top shows a lane word or a marker for exactly one cycle, and only in a cycle
 that follows a cycle in which the partition's ready was high. The partition
 takes every valid lane word and marker that it is shown, whatever its ready
 in that cycle. A partition that lowers its ready must therefore still have
-room for one more cycle of lane words and one marker.
+room for one more cycle of lane words and one marker. Because the top sends a
+marker only after a cycle in which all four ``slice_ready`` were high, a
+partition that has raised ``slice_ready`` holds it high until it is shown a
+marker, and may lower it before then only while it also lowers ``lane_ready``.
 
 5.3 Records from the partitions
 -------------------------------
