@@ -160,6 +160,10 @@ $(BUILD)/%/route.odb: $(BUILD)/%/cts.odb $(call stamp,flow/common/route.tcl) \
                       $(FLOW_LIBRARY) $$(call block_files,$$*,route)
 	$(call run_stage,$*,route)
 
+$(BUILD)/%/eco.odb: $(BUILD)/%/route.odb $(call stamp,flow/common/eco.tcl) \
+                    $(FLOW_LIBRARY) $$(call block_files,$$*,none)
+	$(call run_stage,$*,eco)
+
 $(BUILD)/%/abstract/done: $(BUILD)/%/$$($$*_ABSTRACT_FROM).odb $(call stamp,flow/common/abstract.tcl flow/common/view.tcl) \
                           $(FLOW_LIBRARY) $$(call stamp,$$($$*_SDC))
 	$(call need_tools,$(PNR_EXE))
@@ -174,6 +178,41 @@ $(BUILD)/%/abstract/done: $(BUILD)/%/$$($$*_ABSTRACT_FROM).odb $(call stamp,flow
 
 $(BUILD)/%.def: $(BUILD)/%.odb
 	test -e $@
+
+# ----------------------------------------------------------------------------
+# GDS and hand-off views
+# ----------------------------------------------------------------------------
+
+# The GDS is streamed from the last stage's DEF with the cells' layouts. A
+# level names the LEF and GDS of its macros and partitions in <block>_GDS_LEFS
+# and <block>_GDS_CELLS, and a partition sets <block>_GDS_PIN_DRAWING to 1.
+PYTHON_EXE ?= python3
+final_stage = $(or $($(1)_FINAL_FROM),eco)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/$$(call final_stage,$$*).def $(call stamp,flow/common/gds.py) \
+                      $$($$*_GDS_LEFS) $$($$*_GDS_CELLS)
+	$(call need_files,$(TECH_LEF) $(CELL_LEF) $(CELL_GDS))
+	GDS_DEF=$< GDS_OUT=$@.part GDS_LEFS="$(TECH_LEF) $(CELL_LEF) $($*_GDS_LEFS)" \
+	GDS_CELLS="$(CELL_GDS) $($*_GDS_CELLS)" GDS_PIN_DRAWING=$(or $($*_GDS_PIN_DRAWING),0) \
+	  $(PYTHON_EXE) flow/common/gds.py 2>&1 | tee $(BUILD)/$*/logs/gds.log
+	mv $@.part $@
+
+# GDS, LEF, Liberty and SPEF of each corner, netlist and one SDC a mode
+$(BUILD)/%/handoff/done: $(BUILD)/%/final.gds $(BUILD)/%/abstract/done $(call stamp,flow/common/sdc.tcl) \
+                         $$(call stamp,$$($$*_SDC))
+	@mkdir -p $(@D)
+	for mode in $($*_MODES); do \
+	  SDC_MODE=$$mode SDC_FROM=$(call final_stage,$*) BLOCK=$* STAGE=sdc BLOCK_DIR=$(BUILD)/$* \
+	    $(PLACE_ROUTE) flow/common/sdc.tcl 2>&1 | tee $(BUILD)/$*/logs/sdc_$$mode.log || exit 1; \
+	done
+	cp $(BUILD)/$*/final.gds $(@D)/$*.gds
+	cp $(BUILD)/$*/$(call final_stage,$*).v $(@D)/$*.v
+	cp $(BUILD)/$*/abstract/$*.lef $(@D)/$*.lef
+	for corner in $(CORNER_SLOW) $(CORNER_TYPICAL) $(CORNER_FAST); do \
+	  cp $(BUILD)/$*/abstract/$*_$$corner.lib $(@D)/$*_$$corner.lib && \
+	  cp $(BUILD)/$*/parasitics/$(call final_stage,$*)_$$corner.spef $(@D)/$*_$$corner.spef || exit 1; \
+	done
+	touch $@
 
 # ----------------------------------------------------------------------------
 # Equivalence
@@ -217,8 +256,8 @@ $(BUILD)/%/reports/place.congestion.rpt: $(BUILD)/%/place.odb $(call stamp,flow/
 # ----------------------------------------------------------------------------
 
 define block_targets
-.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route \
-        $(1)-abstract $(1)-equiv $(1)-picture $(1)-congestion $(1)-early $(1)-clean
+.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-eco \
+        $(1)-gds $(1)-handoff $(1)-abstract $(1)-equiv $(1)-picture $(1)-congestion $(1)-early $(1)-clean
 $(1): $(1)-$($(1)_LAST_STAGE)
 $(1)-synth:     $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
@@ -226,6 +265,9 @@ $(1)-pdn:       $(BUILD)/$(1)/pdn.odb
 $(1)-place:     $(BUILD)/$(1)/place.odb
 $(1)-cts:       $(BUILD)/$(1)/cts.odb
 $(1)-route:     $(BUILD)/$(1)/route.odb
+$(1)-eco:       $(BUILD)/$(1)/eco.odb
+$(1)-gds:       $(BUILD)/$(1)/final.gds
+$(1)-handoff:   $(BUILD)/$(1)/handoff/done
 $(1)-abstract:  $(BUILD)/$(1)/abstract/done
 $(1)-equiv:     $(BUILD)/$(1)/equiv/done
 $(1)-picture:   $(BUILD)/$(1)/reports/place.png

@@ -5,10 +5,14 @@
 include = "signoff/quad_labeler.limits.toml"
 design  = "designs/quad_labeler.json"
 
+# The build folder may be moved with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/quad_labeler/synth.v"
-def   = "build/quad_labeler/final.def"
-gds   = "build/quad_labeler/final.gds"
+synth = "$build/quad_labeler/synth.v"
+def   = "$build/quad_labeler/eco.def"
+gds   = "$build/quad_labeler/final.gds"
 
 # Modes
 [[mode]]

@@ -18,7 +18,7 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 if {[file exists flow/$block_name/clock.tcl]} {
     source flow/$block_name/clock.tcl
 }
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_args
 detailed_placement
 
 # The budgets count from the mean clock arrival at the registers, which
@@ -39,7 +39,13 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
 estimate_parasitics -placement
-report_clock_skew > $report_dir/cts.skew.rpt
+foreach corner $corners {
+    report_clock_skew -corner $corner > $report_dir/cts.skew.$corner.rpt
+}
 report_stage
 save_stage

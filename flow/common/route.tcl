@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl : global and detailed routing, antennas and fill
+# route.tcl : global and detailed routing with antenna repair
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -14,7 +14,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # ----------------------------------------------------------------------------
-# Global routing
+# Global routing and repair on its wires
 # ----------------------------------------------------------------------------
 
 set_route_adjustments
@@ -22,25 +22,39 @@ if {[file exists flow/$block_name/route.tcl]} {
     source flow/$block_name/route.tcl
 }
 global_route -congestion_report_file $report_dir/route.congestion.rpt
-repair_antennas -iterations 5 -ratio_margin 30
 
 global_route -start_incremental
 estimate_parasitics -global_routing
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 
+repair_antennas -ratio_margin 30
+check_placement -verbose
+
 # ----------------------------------------------------------------------------
-# Detailed routing and fill
+# Detailed routing
 # ----------------------------------------------------------------------------
 
 detailed_route -or_seed $::env(SEED) -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
     -output_drc $report_dir/route.drc.rpt -verbose 0
-filler_placement $fill_cells
-check_antennas -report_file $report_dir/route.antenna.rpt
-global_connect
 
-extract_parasitics -ext_model_file $::env(RCX_DIR)/rules.openrcx.sky130A.max.calibre
-report_stage
+# Long nets that the router had to detour can break the antenna rule again.
+for {set round 1} {$round <= 3 && [check_antennas -report_file $report_dir/route.antenna.rpt] > 0} {incr round} {
+    repair_antennas -ratio_margin 30
+    detailed_route -or_seed $::env(SEED) -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+        -output_drc $report_dir/route.drc.rpt -verbose 0
+}
+
+check_placement -verbose
 save_stage
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+
+write_stage_parasitics
+read_stage_parasitics route
+report_stage

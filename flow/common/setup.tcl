@@ -30,6 +30,7 @@ set hold_corners      [list $::env(CORNER_SLOW) $::env(CORNER_FAST)]
 set hold_margin       0.10
 set clock_buffers     {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_tree_args {}
 set route_adjustment  {met1 0.60 met2 0.45 met3 0.20 met4 0.15 met5 0.15}
 set scan_chains       0
 set scan_no_end       {*.stage1 *.stage1$*}
@@ -44,7 +45,7 @@ source flow/$block_name/setup.tcl
 
 # Stages behind the clock tree repair hold, so they load the fast corner
 # too. A stage that writes one view at a time names its own corner.
-if {$stage in {cts route}} {
+if {$stage in {cts route eco}} {
     set corners $hold_corners
 }
 if {[info exists ::env(STAGE_CORNER)]} {

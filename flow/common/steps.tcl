@@ -57,7 +57,38 @@ proc free_scan_enable {} {
 proc set_layers {} {
     set_routing_layers -signal $::min_layer-$::max_layer -clock $::clock_min_layer-$::max_layer
     source $::env(PLATFORM_DIR)/setRC.tcl
-    set_extraction_rules_file [need_file $::env(RCX_DIR)/rules.openrcx.sky130A.max.calibre]
+    set_extraction_rules_file [rc_rules $::env(CORNER_SLOW)]
+}
+
+# Slow corner with maximum RC, fast with minimum, typical with nominal
+proc rc_rules {corner} {
+    set rc [dict get [list $::env(CORNER_SLOW) max $::env(CORNER_TYPICAL) nom $::env(CORNER_FAST) min] $corner]
+    need_file $::env(RCX_DIR)/rules.openrcx.sky130A.$rc.calibre
+}
+
+proc spef_file {stage corner} {
+    return $::block_dir/parasitics/${stage}_$corner.spef
+}
+
+# Extraction drops the router's patches from the database in memory, so it
+# runs only after the stage is saved.
+proc write_stage_parasitics {} {
+    file mkdir $::block_dir/parasitics
+    foreach corner [list $::env(CORNER_SLOW) $::env(CORNER_TYPICAL) $::env(CORNER_FAST)] {
+        extract_parasitics -ext_model_file [rc_rules $corner]
+        write_spef [spef_file $::stage $corner]
+    }
+}
+
+# Each loaded corner takes the extraction of its own RC rules.
+proc read_stage_parasitics {stage} {
+    foreach corner $::corners {
+        if {[llength $::corners] == 1} {
+            read_spef [need_file [spef_file $stage $corner]]
+        } else {
+            read_spef -corner $corner [need_file [spef_file $stage $corner]]
+        }
+    }
 }
 
 # Lower layers keep more room for pin access, which halves the detailed
@@ -68,6 +99,53 @@ proc set_route_adjustments {} {
             set_global_routing_layer_adjustment $layer $adjustment
         }
     }
+}
+
+# ----------------------------------------------------------------------------
+# Changes of an ECO
+# ----------------------------------------------------------------------------
+
+# Master and place of every instance, and the pins of every net, so that the
+# nets an edit touched can be found and routed again.
+proc layout_snapshot {} {
+    set block [ord::get_db_block]
+    set insts [dict create]
+    foreach inst [$block getInsts] {
+        dict set insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set nets [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+        dict set nets [$net getName] [lsort $pins]
+    }
+    list $insts $nets
+}
+
+proc touched_nets {before} {
+    lassign $before insts nets
+    set block [ord::get_db_block]
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {[dict exists $insts $name] && [dict get $insts $name] eq $now} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        set pins [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
+        if {![dict exists $nets $name] || [dict get $nets $name] ne $pins} {
+            dict set touched $name $net
+        }
+    }
+    dict values $touched
 }
 
 # ----------------------------------------------------------------------------

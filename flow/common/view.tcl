@@ -6,7 +6,8 @@
 # takes the slow corner's clock-to-output and hides hold at the top.
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage $::env(ABSTRACT_FROM)
+set from $::env(ABSTRACT_FROM)
+load_stage $from
 
 # The port drivers are left out, since the view would count the driving
 # cell into every arc and the top times its own drivers.
@@ -21,12 +22,23 @@ foreach line [split [read $functional] "\n"] {
 close $stripped
 close $functional
 
-read_sdc $view_sdc
+# ----------------------------------------------------------------------------
+# Clock and wires of the stage
+# ----------------------------------------------------------------------------
+
 set_layers
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+if {$from in {cts route eco}} {
+    set ::clock_tree_built 1
+}
+read_sdc $view_sdc
+if {$from in {cts route eco}} {
     set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {$from in {route eco}} {
+    read_stage_parasitics $from
+} else {
+    estimate_parasitics -placement
+}
 
 set corner [lindex $corners 0]
 write_timing_model -library_name ${block_name}_$corner -cell_name $block_name \

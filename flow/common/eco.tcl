@@ -1,0 +1,69 @@
+# ============================================================================
+# eco.tcl : repair on extracted wires of the routed database, fill
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage route
+set ::clock_tree_built 1
+read_constraints
+free_scan_enable
+set_propagated_clock [all_clocks]
+set_layers
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -masters $tie_cell -left 1 -right 1
+read_stage_parasitics route
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set before [layout_snapshot]
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Every net whose pins changed or moved loses its wires and is routed again.
+set touched [touched_nets $before]
+foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [llength $touched] nets routed again"
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+if {[llength $touched] > 0} {
+    detailed_route -or_seed $::env(SEED) -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+        -output_drc $report_dir/eco.drc.rpt -verbose 0
+}
+for {set round 1} {$round <= 3 && [check_antennas -report_file $report_dir/eco.antenna.rpt] > 0} {incr round} {
+    repair_antennas -ratio_margin 30
+    detailed_route -or_seed $::env(SEED) -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+        -output_drc $report_dir/eco.drc.rpt -verbose 0
+}
+
+# ----------------------------------------------------------------------------
+# Fill and supplies
+# ----------------------------------------------------------------------------
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+save_stage
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+
+write_stage_parasitics
+read_stage_parasitics eco
+report_stage
