@@ -59,44 +59,67 @@ foreach inst [$block getInsts] {
 # Outline
 # ----------------------------------------------------------------------------
 
-set core_h [expr {$south_band + 2 * $quad_h + $quad_channel + $north_band \
-                  + $queue_south + $queue_h + $queue_north}]
-set core_h [expr {max($core_h, 4 * $store_h + 8 * $store_edge_min)}]
-set core_h [snap [expr {$core_h + $row_h - 1e-6}] $row_h]
-
 # Every column but the spine has a fixed width, so the spine takes the area
-# that the utilization target leaves over from the others.
-set store_row_w  [expr {2 * $store_w + $store_gap}]
-set quad_block_w [expr {2 * $quad_w + $quad_channel}]
-set fixed_w      [expr {$west_w + $store_row_w + $quad_block_w + $east_w}]
-
+# that the utilization target leaves over from the others. The outline limit
+# binds before the utilization target, so a larger netlist fills the spine
+# beyond the target instead of growing the die.
 proc halo_area {w h count} {
     expr {$count * ($w + 2 * $::macro_halo) * ($h + 2 * $::macro_halo)}
 }
-set closed [expr {[halo_area $store_w $store_h 8] + [halo_area $queue_w $queue_h 2] \
-                  + [halo_area $quad_w $quad_h 4] \
-                  + $quad_block_w * ($south_band + $north_band + $quad_channel) \
-                  + $quad_channel * 2 * $quad_h}]
-set fixed_free [expr {$fixed_w * $core_h - $closed}]
-set spine_w    [expr {($logic_area / $top_utilization - $fixed_free) / $core_h}]
 
-# The outline limit binds before the utilization target, so a larger netlist
-# fills the spine beyond the target instead of growing the die. Partitions and
-# macros too large for the limit are placed at their own size all the same,
-# so that the later stages still run, and the excess is reported.
-set spine_max_w [expr {$die_area_max / ($core_h + 2 * $margin_y) - 2 * $margin_x - $fixed_w - $site_w}]
-if {$spine_w > $spine_max_w && $spine_max_w >= $spine_min_w} {
-    puts [format "floorplan: the cells need a %.0f um spine at the target utilization, the outline limit allows %.0f um" \
-        $spine_w $spine_max_w]
-    set spine_w $spine_max_w
+proc outline {quad_w quad_h} {
+    global south_band north_band quad_channel queue_south queue_h queue_north store_h store_w queue_w
+    global store_edge_min row_h site_w west_w store_gap east_w logic_area top_utilization
+    global die_area_max margin_x margin_y spine_min_w
+
+    set core_h [expr {$south_band + 2 * $quad_h + $quad_channel + $north_band \
+                      + $queue_south + $queue_h + $queue_north}]
+    set core_h [expr {max($core_h, 4 * $store_h + 8 * $store_edge_min)}]
+    set core_h [snap [expr {$core_h + $row_h - 1e-6}] $row_h]
+
+    set quad_block_w [expr {2 * $quad_w + $quad_channel}]
+    set fixed_w      [expr {$west_w + 2 * $store_w + $store_gap + $quad_block_w + $east_w}]
+    set closed [expr {[halo_area $store_w $store_h 8] + [halo_area $queue_w $queue_h 2] \
+                      + [halo_area $quad_w $quad_h 4] \
+                      + $quad_block_w * ($south_band + $north_band + $quad_channel) \
+                      + $quad_channel * 2 * $quad_h}]
+    set spine_w [expr {($logic_area / $top_utilization - ($fixed_w * $core_h - $closed)) / $core_h}]
+
+    set spine_max_w [expr {$die_area_max / ($core_h + 2 * $margin_y) - 2 * $margin_x - $fixed_w - $site_w}]
+    if {$spine_w > $spine_max_w && $spine_max_w >= $spine_min_w} {
+        set spine_w $spine_max_w
+    }
+    set spine_w [snap [expr {max($spine_w, $spine_min_w)}] $site_w]
+    set core_w  [snap [expr {$fixed_w + $spine_w + $site_w - 1e-6}] $site_w]
+    set free    [expr {$core_w * $core_h - $closed}]
+
+    dict create core_w $core_w core_h $core_h spine_w $spine_w \
+        die_w [expr {$core_w + 2 * $margin_x}] die_h [expr {$core_h + 2 * $margin_y}] \
+        utilization [expr {100.0 * $logic_area / $free}]
 }
-set spine_w    [snap [expr {max($spine_w, $spine_min_w)}] $site_w]
-set core_w     [snap [expr {$fixed_w + $spine_w + $site_w - 1e-6}] $site_w]
 
-set die_w [expr {$core_w + 2 * $margin_x}]
-set die_h [expr {$core_h + 2 * $margin_y}]
+set fitted [outline $quad_w $quad_h]
+dict with fitted {}
+set store_row_w [expr {2 * $store_w + $store_gap}]
+set die_area    [expr {$die_w * $die_h}]
 
-set die_area [expr {$die_w * $die_h}]
+# The largest square partition for which the outline keeps to the limit.
+# Partitions and macros too large for it are placed at their own size all the
+# same, so that the later stages still run, and the excess is reported.
+set fit_low  100.0
+set fit_high 3000.0
+for {set step 0} {$step < 40} {incr step} {
+    set size [expr {($fit_low + $fit_high) / 2}]
+    set trial [outline $size $size]
+    if {[dict get $trial die_w] * [dict get $trial die_h] <= $die_area_max} {
+        set fit_low $size
+    } else {
+        set fit_high $size
+    }
+}
+puts [format "floorplan: the outline holds %.2f mm2 with partitions of at most %.0f um square" \
+    [expr {$die_area_max / 1e6}] $fit_low]
+
 if {$die_area > $die_area_max} {
     puts [format "floorplan: FAIL the die is %.2f mm2 against the specification's limit of %.2f mm2,\
                   with partitions of %.0f x %.0f um and a core of %.0f x %.0f um" \
@@ -108,8 +131,8 @@ initialize_floorplan -site $site \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_w}] [expr {$margin_y + $core_h}]]
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 
-puts [format "floorplan: cell area %.0f um2 as scan flops, spine %.2f um, core %.2f x %.2f um, die %.2f x %.2f um (%.3f mm2)" \
-    $logic_area $spine_w $core_w $core_h $die_w $die_h [expr {$die_w * $die_h / 1e6}]]
+puts [format "floorplan: cell area %.0f um2 as scan flops, spine %.2f um, core %.2f x %.2f um, die %.2f x %.2f um (%.3f mm2, aspect %.2f), top utilization %.1f%%" \
+    $logic_area $spine_w $core_w $core_h $die_w $die_h [expr {$die_w * $die_h / 1e6}] [expr {$die_w / $die_h}] $utilization]
 
 # Column and row edges. Partition origins sit on the met4 pitch and the row
 # grid, so that their pins stay on the top's tracks in both orientations.
