@@ -19,6 +19,15 @@ set pin_layer_v      met2
 set pin_layer_h      met3
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The registers behind one clock gate can lie far apart, and a leaf buffer
+# that gathered them over 280 um gave a 150 ps edge at the typical corner,
+# the sign-off limit. Leaves are held to a 120 um span.
+set clock_tree_args  {-sink_clustering_max_diameter 120}
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
