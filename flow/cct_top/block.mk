@@ -12,7 +12,7 @@ cct_top_RTL_READ      := rtl/cct_pkg.sv $(filter-out rtl/cct_pkg.sv rtl/cct_top.
 cct_top_RTL_DIR       :=
 cct_top_SDC           := constraints/cct_top/func.sdc constraints/cct_top/shift.sdc \
                          constraints/cct_top/mbist.sdc
-cct_top_LAST_STAGE    := place
+cct_top_LAST_STAGE    := gds
 cct_top_EARLY_OUT     := $(BUILD)/signoff_early_top
 cct_top_MAX_LAYER     := met5
 
@@ -52,6 +52,17 @@ cct_top_PICTURE_LEFS  := $(cct_top_SYNTH_LEFS)
 cct_top_PICTURE_CONGESTION := 0
 
 $(BUILD)/cct_top/floorplan.odb: $(CCT_TOP_VIEWS) $(CCT_TOP_QUAD)
+
+# ----------------------------------------------------------------------------
+# GDS and hand-off
+# ----------------------------------------------------------------------------
+
+# The partition's GDS comes from its own flow, with its pin shapes already on
+# the drawing layers.
+cct_top_MODES     := func shift mbist
+cct_top_GDS_LEFS  := $(filter %.lef,$(CCT_TOP_VIEWS)) $(CCT_TOP_QUAD_LEF)
+cct_top_GDS_CELLS := $(foreach sram,$(CCT_TOP_SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds) \
+                     $(BUILD)/quad_labeler/final.gds
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan check
