@@ -177,11 +177,14 @@ foreach inst $store_srams {
     place_firm $inst [snap $x $site_w] [sram_y $bottom $store_h] $orient -exact
 }
 
-# The output queue sits at the east end of the output corner with port 1 on
-# the north edge, where the cluster port leaves.
+# The output queue sits at the west end of the output corner with port 1 on
+# the north edge, where the cluster port leaves. The east end stays open for
+# merge, which the placer draws towards the record pins of the east
+# partitions, and for the output stage. With the queue at the east end, that
+# logic crowded into the east strip and the corner overflowed.
 foreach inst $queue_srams {
     regexp {^u_collar_queue_(lo|hi)\.} [$inst getName] -> half
-    set x [expr {$quad_x1 - $queue_w - ($half eq "lo" ? $queue_w + $queue_gap : 0)}]
+    set x [expr {$quad_west_x + ($half eq "hi" ? $queue_w + $queue_gap : 0)}]
     place_firm $inst [snap $x $site_w] [sram_y $queue_y $queue_h] R0 -exact
 }
 
@@ -265,7 +268,7 @@ set_io_pin_constraint -pin_names [get_ports {wave_in_*}] -region left:[expr {$th
 set_io_pin_constraint -pin_names [get_ports {hit1_*}]    -region left:[expr {2 * $third + 10}]-$west_y1
 set_io_pin_constraint -pin_names [get_ports {wave_out_*}] -region right:[expr {$third + 10}]-[expr {2 * $third - 10}]
 set_io_pin_constraint -pin_names [get_ports {cluster_*}] \
-    -region top:[expr {$quad_x1 - 2 * $queue_w - $queue_gap}]-$quad_x1
+    -region top:$quad_west_x-[expr {$quad_west_x + 2 * $queue_w + $queue_gap}]
 set_io_pin_constraint -pin_names [get_ports {clk_core rst_core_n pclk presetn apb_* test_mode scan_en scan_in* scan_out* mbist_*}] \
     -region bottom:[expr {$store_x0 + $store_w}]-[expr {$quad_west_x - $pin_corner}]
 

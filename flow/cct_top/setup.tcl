@@ -32,13 +32,13 @@ set row_h            2.72
 set west_w           100.0
 set store_gap        100.0
 set spine_min_w      450.0
-set east_w           90.0
+set east_w           120.0
 set quad_channel     25.0
 set south_band       230.0
-set north_band       150.0
+set north_band       230.0
 set queue_south      30.0
-set queue_gap        60.0
-set queue_north      50.0
+set queue_gap        100.0
+set queue_north      100.0
 set store_edge_min   40.0
 set macro_halo       4.0
 set top_utilization  0.55
@@ -62,6 +62,14 @@ set pin_layer_v      met2
 set pin_layer_h      met3
 set pin_corner       20.0
 set place_density    0.60
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Leaves aim at 0.2 ns at the slow corner, so that register clock pins stay
+# under the 150 ps limit at the typical corner.
+set clock_tree_args  {-max_sink_slew 0.2}
 
 # ----------------------------------------------------------------------------
 # Modes and scan
