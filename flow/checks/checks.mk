@@ -4,8 +4,9 @@
 
 # The report is written only when every item passes, so make reruns a
 # failed check. A level names the LEFs of its blocks in <block>_CHECK_LEFS
-# and the chain lengths of other levels in <block>_CHECK_WITH.
-$(BUILD)/%/reports/floorplan_check.rpt: $(BUILD)/%/place.def flow/checks/floorplan_check.tcl \
+# and the chain lengths of other levels in <block>_CHECK_WITH. The layout
+# checked is that of <block>_CHECK_STAGE (netlist.mk), placed or routed.
+$(BUILD)/%/reports/floorplan_check.rpt: $(BUILD)/$$*/$$($$*_CHECK_STAGE).def flow/checks/floorplan_check.tcl \
                                         flow/%/setup.tcl signoff/%.limits.toml
 	$(call need_tools,openroad)
 	@mkdir -p $(@D)
@@ -44,3 +45,5 @@ cct_top-check-case: $(BUILD)/cct_top/place.def tests/cases/floorplan_faults.tcl 
 	    { echo "error: the check missed the fault in $$item" >&2; exit 1; }; \
 	done
 	grep -E '^(PASS|FAIL) ' $(CHECK_CASE_DIR)/check.log
+
+include flow/checks/netlist.mk

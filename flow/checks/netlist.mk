@@ -1,0 +1,251 @@
+# ============================================================================
+# netlist.mk : flat timing and netlist simulations of both levels
+# ============================================================================
+
+# Every check takes a level's files from its CHECK_STAGE. The partition is
+# checked at its last stage, the top at placement until its routing lands.
+cct_top_CHECK_STAGE      ?= place
+quad_labeler_CHECK_STAGE ?= $(call final_stage,quad_labeler)
+
+CHECK_OUT   := $(BUILD)/checks
+NETLIST_SIM := bash tools/sim/netlist_sim.sh
+
+# A routed stage has the flow's own extraction beside its database. A stage
+# without wires gets an estimate from its placement here.
+UNROUTED_STAGES := floorplan pdn place cts
+
+check_db      = $(BUILD)/$(1)/$($(1)_CHECK_STAGE).odb
+check_netlist = $(BUILD)/$(1)/$($(1)_CHECK_STAGE).v
+check_routed  = $(if $(filter $(UNROUTED_STAGES),$($(1)_CHECK_STAGE)),,1)
+check_spef    = $(if $(call check_routed,$(1)),$(BUILD)/$(1)/parasitics,$(CHECK_OUT)/parasitics/$(1))/$($(1)_CHECK_STAGE)_$(2).spef
+check_source  = $(1) $($(1)_CHECK_STAGE): $(if $(call check_routed,$(1)),extracted by the flow (maximum RC slow, minimum RC fast),estimated from the placement (one estimate for both corners))
+estimate_spef = $(if $(call check_routed,$(1)),,$(call check_spef,$(1),$(2)))
+
+.PHONY: netlist-checks netlist-check-cases flat-timing flat-timing-case scan-shift scan-shift-case \
+        netlist-mbist netlist-mbist-case netlist-reset netlist-reset-case
+
+netlist-checks:      flat-timing scan-shift netlist-mbist netlist-reset
+netlist-check-cases: flat-timing-case scan-shift-case netlist-mbist-case netlist-reset-case
+
+# ----------------------------------------------------------------------------
+# Parasitics of an unrouted stage
+# ----------------------------------------------------------------------------
+
+# The stem is <block>/<stage>.
+$(CHECK_OUT)/parasitics/%_$(CORNER_SLOW).spef $(CHECK_OUT)/parasitics/%_$(CORNER_FAST).spef: $(BUILD)/%.odb \
+                                                                                         flow/checks/parasitics.tcl
+	$(call need_tools,$(PNR_EXE))
+	@mkdir -p $(@D)
+	BLOCK=$(patsubst %/,%,$(dir $*)) STAGE=parasitics BLOCK_DIR=$(BUILD)/$(patsubst %/,%,$(dir $*)) \
+	PARASITICS_FROM=$(notdir $*) PARASITICS_DIR=$(@D) \
+	  $(PLACE_ROUTE) flow/checks/parasitics.tcl > $(@D)/$(notdir $*).log 2>&1 || { tail -5 $(@D)/$(notdir $*).log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+# The top is linked with the partition's netlist in all four instances, and
+# each instance reads the partition's parasitics. Each mode and corner runs
+# in a session of its own. The SRAMs have a typical view only, which serves
+# both corners.
+FLAT_DIR       := $(CHECK_OUT)/flat_timing
+FLAT_MODES     := func shift mbist
+FLAT_CORNERS   := slow fast
+FLAT_INSTANCES := u_quad0 u_quad1 u_quad2 u_quad3
+FLAT_SRAM_LIBS := $(filter %.lib,$(CCT_TOP_VIEWS))
+FLAT_SUMMARIES := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode).$(corner).summary.txt))
+corner_slow    := $(CORNER_SLOW)
+corner_fast    := $(CORNER_FAST)
+
+# Clocks are ideal until the top has a clock tree.
+flat_propagated = $(if $(filter floorplan pdn place,$(cct_top_CHECK_STAGE)),0,1)
+
+flat_corner = $(corner_$(subst .,,$(suffix $(1))))
+flat_spefs  = - $(call check_spef,cct_top,$(1)) \
+              $(foreach instance,$(FLAT_INSTANCES),$(instance) $(call check_spef,quad_labeler,$(1)))
+
+$(FLAT_DIR)/%.summary.txt: $$(call check_db,cct_top) $$(call check_db,quad_labeler) \
+                           $$(call estimate_spef,cct_top,$$(call flat_corner,$$*)) \
+                           $$(call estimate_spef,quad_labeler,$$(call flat_corner,$$*)) \
+                           constraints/cct_top/$$(basename $$*).sdc $$(FLAT_SRAM_LIBS) flow/checks/flat_timing.tcl
+	$(call need_tools,$(PNR_EXE))
+	$(call need_files,$(call check_netlist,cct_top) $(call check_netlist,quad_labeler) \
+	  $(call check_spef,cct_top,$(call flat_corner,$*)) $(call check_spef,quad_labeler,$(call flat_corner,$*)))
+	@mkdir -p $(@D)
+	@rm -f $@
+	FLAT_TOP=cct_top FLAT_MODE=$(basename $*) FLAT_CORNER=$(subst .,,$(suffix $*)) FLAT_OUT=$(FLAT_DIR)/$* \
+	FLAT_LIBS="$(LIB_DIR)/sky130_fd_sc_hd__$(call flat_corner,$*).lib $(FLAT_SRAM_LIBS)" \
+	FLAT_NETLISTS="$(call check_netlist,cct_top) $(call check_netlist,quad_labeler)" \
+	FLAT_INSTANCES="$(FLAT_INSTANCES)" FLAT_SPEFS="$(call flat_spefs,$(call flat_corner,$*))" \
+	FLAT_SDC=constraints/cct_top/$(basename $*).sdc FLAT_PROPAGATED=$(flat_propagated) \
+	  $(PLACE_ROUTE) flow/checks/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 || { tail -5 $(FLAT_DIR)/$*.log; exit 1; }
+
+# The table is kept as .part while any mode or corner has negative slack.
+$(FLAT_DIR)/flat_timing.rpt: $(FLAT_SUMMARIES) flow/checks/slack_table.tcl
+	@echo "parasitics: $(call check_source,cct_top)" > $@.part
+	@echo "parasitics: $(call check_source,quad_labeler)" >> $@.part
+	tclsh flow/checks/slack_table.tcl $(FLAT_SUMMARIES) >> $@.part || { cat $@.part; exit 1; }
+	cat $@.part
+	mv $@.part $@
+
+flat-timing: $(FLAT_DIR)/flat_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Flat timing case
+# ----------------------------------------------------------------------------
+
+# Two instances of a small partition, timed at a relaxed and a tight clock.
+# The relaxed mode must pass, the tight one must fail the table, and a run
+# that lacks one instance's parasitics must stop.
+FLAT_CASE     := tests/flat_timing/cases
+FLAT_CASE_DIR := $(CHECK_OUT)/flat_timing_case
+flat_case_run = FLAT_TOP=case_top FLAT_MODE=$(1) FLAT_CORNER=slow FLAT_OUT=$(FLAT_CASE_DIR)/$(1).slow \
+	FLAT_LIBS=$(LIB_DIR)/sky130_fd_sc_hd__$(CORNER_SLOW).lib FLAT_NETLISTS="$(FLAT_CASE)/case_top.v $(FLAT_CASE)/case_part.v" \
+	FLAT_INSTANCES="u_part0 u_part1" FLAT_SDC=$(FLAT_CASE)/$(1).sdc FLAT_PROPAGATED=0 \
+	FLAT_SPEFS="- $(FLAT_CASE)/case_top.spef u_part0 $(FLAT_CASE)/case_part.spef $(2)" \
+	  $(PLACE_ROUTE) flow/checks/flat_timing.tcl > $(FLAT_CASE_DIR)/$(1)$(3).log 2>&1
+
+flat-timing-case: flow/checks/flat_timing.tcl flow/checks/slack_table.tcl
+	$(call need_tools,$(PNR_EXE))
+	@rm -rf $(FLAT_CASE_DIR)
+	@mkdir -p $(FLAT_CASE_DIR)
+	$(call flat_case_run,relaxed,u_part1 $(FLAT_CASE)/case_part.spef)
+	$(call flat_case_run,tight,u_part1 $(FLAT_CASE)/case_part.spef)
+	tclsh flow/checks/slack_table.tcl $(FLAT_CASE_DIR)/relaxed.slow.summary.txt
+	if tclsh flow/checks/slack_table.tcl $(FLAT_CASE_DIR)/relaxed.slow.summary.txt \
+	     $(FLAT_CASE_DIR)/tight.slow.summary.txt > $(FLAT_CASE_DIR)/table.txt; then \
+	  cat $(FLAT_CASE_DIR)/table.txt; echo "error: flat timing passed a path of negative slack" >&2; exit 1; fi
+	grep -E '^tight +slow .*FAIL$$' $(FLAT_CASE_DIR)/table.txt
+	if $(call flat_case_run,relaxed,,_unread); then \
+	  echo "error: flat timing ran with an instance that has no parasitics" >&2; exit 1; fi
+	grep 'loaded drivers have no parasitics' $(FLAT_CASE_DIR)/relaxed_unread.log
+	@echo "flat timing case: failed as expected"
+
+# ----------------------------------------------------------------------------
+# Netlists for simulation
+# ----------------------------------------------------------------------------
+
+# The kit's cell models, and the quiet copies of its SRAM models that the
+# testbench build makes. The top's list carries the partition's netlist.
+NETLIST_CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+                       $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+
+$(CHECK_OUT)/lists/quad_labeler.f: $$(call check_db,quad_labeler) FORCE
+	$(call need_files,$(call check_netlist,quad_labeler))
+	@mkdir -p $(@D)
+	@printf '%s\n' rtl/cct_pkg.sv $(NETLIST_CELL_MODELS) $(call check_netlist,quad_labeler) > $@
+
+$(CHECK_OUT)/lists/cct_top.f: $$(call check_db,cct_top) $$(call check_db,quad_labeler) $$(TB_MODEL_FILES) FORCE
+	$(call need_files,$(call check_netlist,cct_top) $(call check_netlist,quad_labeler))
+	@mkdir -p $(@D)
+	@printf '%s\n' rtl/cct_pkg.sv $(NETLIST_CELL_MODELS) $(TB_MODEL_FILES) \
+	  $(call check_netlist,quad_labeler) $(call check_netlist,cct_top) > $@
+
+# ----------------------------------------------------------------------------
+# Chain maps
+# ----------------------------------------------------------------------------
+
+# The floorplan check writes a level's chain map before its verdict, so the
+# map is taken from it whatever that verdict is. A map that is not written
+# stops the scan check.
+$(BUILD)/%/reports/chain_map.txt: $(BUILD)/$$*/$$($$*_CHECK_STAGE).def flow/checks/floorplan_check.tcl \
+                                  flow/$$*/setup.tcl
+	$(call need_tools,openroad)
+	@mkdir -p $(@D)
+	@rm -f $@
+	-CHECK_BLOCK=$* CHECK_DEF=$< CHECK_LEFS="$($*_CHECK_LEFS)" CHECK_CHAINS=$@ CHECK_CHAINS_WITH= \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/checks/floorplan_check.tcl > $(@D)/chain_map.log 2>&1
+	@test -s $@ || { echo "error: no chain map was written for $* (see $(@D)/chain_map.log)" >&2; exit 1; }
+	cat $@
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+# A random pattern goes through every chain with scan_en and test_mode high,
+# and each chain's output must equal its input exactly its length later.
+SCAN_DIR             := $(CHECK_OUT)/scan_shift
+SCAN_TB              := -Itests/scan_shift tests/scan_shift/scan_shift_check.sv
+SCAN_TB_quad_labeler := quad_scan_tb tests/scan_shift/quad_scan_tb.sv
+SCAN_TB_cct_top      := top_scan_tb tests/scan_shift/top_scan_tb.sv
+SCAN_MAP_QUAD        := $(BUILD)/quad_labeler/reports/chain_map.txt
+SCAN_MAP_TOP         := $(BUILD)/cct_top/reports/chain_map.txt
+SCAN_CASES           := tests/scan_shift/bad_maps.txt
+
+scan-shift: $(CHECK_OUT)/lists/quad_labeler.f $(CHECK_OUT)/lists/cct_top.f $(SCAN_MAP_QUAD) $(SCAN_MAP_TOP)
+	@failed=0; \
+	$(NETLIST_SIM) $(SCAN_DIR)/quad_labeler.log $(CHECK_OUT)/lists/quad_labeler.f SCAN_SHIFT pass \
+	  $(SCAN_TB_quad_labeler) $(SCAN_TB) +chains=$(SCAN_MAP_QUAD) || failed=1; \
+	$(NETLIST_SIM) $(SCAN_DIR)/cct_top.log $(CHECK_OUT)/lists/cct_top.f SCAN_SHIFT pass \
+	  $(SCAN_TB_cct_top) $(SCAN_TB) +chains=$(SCAN_MAP_TOP) +quad_chains=$(SCAN_MAP_QUAD) || failed=1; \
+	test $$failed -eq 0
+
+# Each case adds flops to one chain of the flow's map, and the check must
+# then fail on that chain.
+scan-shift-case: $(CHECK_OUT)/lists/quad_labeler.f $(CHECK_OUT)/lists/cct_top.f $(SCAN_MAP_QUAD) $(SCAN_MAP_TOP) \
+                 $(SCAN_CASES)
+	@mkdir -p $(SCAN_DIR)/cases
+	@failed=0; \
+	while read -r name level chain added; do \
+	  case "$$name" in ''|\#*) continue ;; esac; \
+	  case "$$level" in \
+	    quad_labeler) bench="$(SCAN_TB_quad_labeler)" ;; \
+	    cct_top)      bench="$(SCAN_TB_cct_top) +quad_chains=$(SCAN_MAP_QUAD)" ;; \
+	    *) echo "error: $(SCAN_CASES): unknown level $$level" >&2; failed=1; continue ;; \
+	  esac; \
+	  awk -v column=$$((chain + 2)) -v added=$$added 'NF > column - 1 { $$column = $$column + added; print }' \
+	    $(BUILD)/$$level/reports/chain_map.txt > $(SCAN_DIR)/cases/$$name.txt; \
+	  $(NETLIST_SIM) $(SCAN_DIR)/cases/$$name.log $(CHECK_OUT)/lists/$$level.f SCAN_SHIFT "fail:chain $$chain: " \
+	    $$bench $(SCAN_TB) +chains=$(SCAN_DIR)/cases/$$name.txt || failed=1; \
+	done < $(SCAN_CASES); \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Memory test
+# ----------------------------------------------------------------------------
+
+# March C- on the top's netlist within 12,000 cycles, with every fail bit
+# read over APB. The cases inject a macro with stuck read data.
+MBIST_DIR := $(CHECK_OUT)/netlist_mbist
+
+# Each case line gives a name, the level, the expectation and options.
+# $(1) cases, $(2) log folder, $(3) marker, $(4) and $(5) the testbench top
+# and file of the partition and of the top.
+define sim_cases
+@failed=0; \
+while read -r name level expect options; do \
+  case "$$name" in ''|\#*) continue ;; esac; \
+  case "$$level" in \
+    quad_labeler) bench="$(4)" ;; \
+    cct_top)      bench="$(5)" ;; \
+    *) echo "error: $(1): unknown level $$level" >&2; failed=1; continue ;; \
+  esac; \
+  if [ -z "$$bench" ]; then echo "error: $(1): no testbench for $$level" >&2; failed=1; continue; fi; \
+  $(NETLIST_SIM) $(2)/$$name.log $(CHECK_OUT)/lists/$$level.f $(3) $$expect $$bench $$options || failed=1; \
+done < $(1); \
+test $$failed -eq 0
+endef
+
+MBIST_TB := mbist_netlist_tb tests/netlist_mbist/mbist_netlist_tb.sv
+
+netlist-mbist: $(CHECK_OUT)/lists/cct_top.f tests/netlist_mbist/cases.txt
+	$(call sim_cases,tests/netlist_mbist/cases.txt,$(MBIST_DIR),MBIST_NETLIST,,$(MBIST_TB))
+
+netlist-mbist-case: $(CHECK_OUT)/lists/cct_top.f tests/netlist_mbist/bad_cases.txt
+	$(call sim_cases,tests/netlist_mbist/bad_cases.txt,$(MBIST_DIR)/cases,MBIST_NETLIST,,$(MBIST_TB))
+
+# ----------------------------------------------------------------------------
+# Control outputs after reset
+# ----------------------------------------------------------------------------
+
+# Four-state runs from x and from a random start. The top takes the RTL
+# test's own testbench, the partition a testbench of its ports.
+RESET_DIR      := $(CHECK_OUT)/netlist_reset
+RESET_TB_QUAD  := quad_reset_tb tests/netlist_reset/quad_reset_tb.sv
+RESET_TB_TOP   := reset_x_tb tests/reset_x/reset_x_tb.sv
+
+netlist-reset: $(CHECK_OUT)/lists/quad_labeler.f $(CHECK_OUT)/lists/cct_top.f tests/netlist_reset/cases.txt
+	$(call sim_cases,tests/netlist_reset/cases.txt,$(RESET_DIR),RESET_X,$(RESET_TB_QUAD),$(RESET_TB_TOP))
+
+netlist-reset-case: $(CHECK_OUT)/lists/quad_labeler.f $(CHECK_OUT)/lists/cct_top.f tests/netlist_reset/bad_cases.txt
+	$(call sim_cases,tests/netlist_reset/bad_cases.txt,$(RESET_DIR)/cases,RESET_X,$(RESET_TB_QUAD),$(RESET_TB_TOP))
