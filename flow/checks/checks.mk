@@ -11,12 +11,12 @@ $(BUILD)/%/reports/floorplan_check.rpt: $(BUILD)/$$*/$$($$*_CHECK_STAGE).def flo
 	$(call need_tools,openroad)
 	@mkdir -p $(@D)
 	CHECK_BLOCK=$* CHECK_DEF=$< CHECK_LEFS="$($*_CHECK_LEFS)" CHECK_CHAINS=$(@D)/chains.txt \
-	CHECK_CHAINS_WITH="$($*_CHECK_WITH)" \
+	CHECK_CHAINS_WITH="$($*_CHECK_WITH)" CHECK_ROUTED=$(if $(call check_routed,$*),1,0) \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/checks/floorplan_check.tcl \
 	  2>&1 | tee $@.part | grep -E '^(PASS|FAIL) |floorplan check'
 	mv $@.part $@
 
-.PHONY: cct_top-check quad_labeler-check cct_top-check-case
+.PHONY: cct_top-check quad_labeler-check cct_top-check-case routed-layers-case
 cct_top-check:      $(BUILD)/cct_top/reports/floorplan_check.rpt
 quad_labeler-check: $(BUILD)/quad_labeler/reports/floorplan_check.rpt
 
@@ -45,5 +45,26 @@ cct_top-check-case: $(BUILD)/cct_top/place.def tests/cases/floorplan_faults.tcl 
 	    { echo "error: the check missed the fault in $$item" >&2; exit 1; }; \
 	done
 	grep -E '^(PASS|FAIL) ' $(CHECK_CASE_DIR)/check.log
+
+# The routed partition gets a net on met5, and a copy loses every signal
+# wire. The routed layers item must fail on both.
+ROUTE_CASE_DIR := $(BUILD)/checks/routed_layers_case
+ROUTE_CASE_DEF  = $(BUILD)/quad_labeler/$(call final_stage,quad_labeler).def
+
+routed-layers-case: $$(ROUTE_CASE_DEF) tests/floorplan_check/route_faults.tcl flow/checks/floorplan_check.tcl
+	$(call need_tools,openroad)
+	@mkdir -p $(ROUTE_CASE_DIR)
+	CASE_DEF_IN=$< CASE_DEF_OUT=$(ROUTE_CASE_DIR)/met5.def CASE_DEF_BARE=$(ROUTE_CASE_DIR)/bare.def \
+	  openroad -exit -no_init -no_splash tests/floorplan_check/route_faults.tcl > $(ROUTE_CASE_DIR)/faults.log 2>&1
+	for fault in met5 bare; do \
+	  if CHECK_BLOCK=quad_labeler CHECK_DEF=$(ROUTE_CASE_DIR)/$$fault.def CHECK_LEFS= CHECK_ROUTED=1 \
+	     CHECK_CHAINS=$(ROUTE_CASE_DIR)/chains.txt CHECK_CHAINS_WITH= \
+	     openroad -exit -no_init -no_splash -threads $(THREADS) flow/checks/floorplan_check.tcl \
+	     > $(ROUTE_CASE_DIR)/$$fault.log 2>&1; then \
+	    echo "error: the check passed the $$fault layout" >&2; exit 1; \
+	  fi; \
+	  grep "^FAIL  routed_layers " $(ROUTE_CASE_DIR)/$$fault.log || \
+	    { echo "error: the routed layers item missed the $$fault fault" >&2; exit 1; }; \
+	done
 
 include flow/checks/netlist.mk

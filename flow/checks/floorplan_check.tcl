@@ -17,6 +17,7 @@ set die_area_limit    7.0
 set aspect_range      {1.4 1.6}
 set sram_grid         6.9
 set sram_grid_offset  0.8
+set lowest_layer      met1
 
 source flow/common/steps.tcl
 source flow/$block/setup.tcl
@@ -359,6 +360,71 @@ foreach bterm [$db_block getBTerms] {
 }
 verdict routing_layers [expr {$max_layer eq $limit_layer && [llength $above] == 0}] \
     "flow up to $max_layer, limit $limit_layer, [llength $above] wires or pins above"
+
+# ----------------------------------------------------------------------------
+# Layers used by the routed wires
+# ----------------------------------------------------------------------------
+
+# Segments, vias and patches of every signal net are counted by layer from
+# the database, and supply shapes alike. Signal segments must lie between
+# the lowest and highest routing layer, and nothing may lie above the limit.
+# Opcodes of dbWireDecoder: 0 to 3 start a path, 4 and 5 are points, 6 and 7
+# vias, 8 a patch and 12 the end.
+set lowest [[$tech findLayer $lowest_layer] getRoutingLevel]
+set used [dict create]
+set outside {}
+set segments 0
+foreach net [$db_block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set points 0
+    while {[set op [$decoder next]] != 12} {
+        if {$op <= 3} {
+            set points 0
+            continue
+        }
+        set layer [$decoder getLayer]
+        set level [$layer getRoutingLevel]
+        if {$op == 4 || $op == 5} {
+            if {[incr points] < 2} continue
+            dict incr used [$layer getName]
+            incr segments
+            if {$level < $lowest || $level > $highest} {
+                lappend outside "[$net getName]:[$layer getName]"
+            }
+        } elseif {$op in {6 7 8} && $level > $highest} {
+            lappend outside "[$net getName]:[$layer getName]"
+        }
+        if {$op in {6 7}} {
+            set points 1
+        }
+    }
+}
+foreach net [$db_block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            set layer [$box getTechLayer]
+            if {[$layer getRoutingLevel] > $highest} {
+                lappend outside "[$net getName]:[$layer getName]"
+            }
+        }
+    }
+}
+set tally [join [lmap {name count} $used { string cat $name " " $count }] ", "]
+
+# A stage that the flow routes must have wires, or the check has nothing to
+# judge and fails. An unrouted stage is left to its routed successor.
+set expect_wires [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
+if {$segments == 0 && !$expect_wires} {
+    puts [format "%-5s %-22s %s" note routed_layers "no signal wires in this layout, judged at the routed stage"]
+} else {
+    verdict routed_layers [expr {$segments > 0 && [llength $outside] == 0}] \
+        "$segments signal segments ($tally), [llength $outside] shapes outside $lowest_layer to $max_layer [lrange $outside 0 3]"
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains
