@@ -38,9 +38,9 @@ module quad_closure
   logic [JOB_DEPTH-1:0]              job_ready;
   logic [JOB_DEPTH-1:0][LABELS-1:0]  job_roots;
   logic [JOB_DEPTH-1:0][DROP_W-1:0]  job_drop_count;
-  logic                              job_head;
-  logic                              job_tail;
-  logic                              job_next_ready;
+  logic [JOB_INDEX_W-1:0]            job_head;
+  logic [JOB_INDEX_W-1:0]            job_tail;
+  logic [JOB_INDEX_W-1:0]            job_next_ready;
 
   logic [LABELS-1:0] head_roots;
   logic              head_go;
@@ -120,22 +120,22 @@ module quad_closure
     if (!rst_n) begin
       job_valid      <= '0;
       job_ready      <= '0;
-      job_head       <= 1'b0;
-      job_tail       <= 1'b0;
-      job_next_ready <= 1'b0;
+      job_head       <= '0;
+      job_tail       <= '0;
+      job_next_ready <= '0;
     end else begin
       if (job_push) begin
         job_valid[job_tail] <= 1'b1;
-        job_tail            <= ~job_tail;
+        job_tail            <= job_tail + 1'b1;
       end
       if (marker_passed) begin
         job_ready[job_next_ready] <= 1'b1;
-        job_next_ready            <= ~job_next_ready;
+        job_next_ready            <= job_next_ready + 1'b1;
       end
       if (send_done) begin
         job_valid[job_head] <= 1'b0;
         job_ready[job_head] <= 1'b0;
-        job_head            <= ~job_head;
+        job_head            <= job_head + 1'b1;
       end
     end
   end

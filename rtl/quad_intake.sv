@@ -59,7 +59,10 @@ module quad_intake
   // Lane word bits 63:47 carry no information and are not registered
   always_ff @(posedge clk_core) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      in_hits[lane] <= lane_data[64*lane +: HIT_W];
+      in_hits[lane].row <= lane_data[64*lane +: 4];
+      in_hits[lane].col <= lane_data[64*lane+4 +: 4];
+      in_hits[lane].ts  <= lane_data[64*lane+8 +: TS_W];
+      in_hits[lane].adc <= lane_data[64*lane+8+TS_W +: 8];
     end
     in_slice <= slice_number;
     in_split <= slice_split;
@@ -160,34 +163,34 @@ module quad_intake
   // The top sees ready one cycle late, so a group may still be shown in each
   // of the two cycles after ready was last high. Ready stays high only while
   // the skid buffer could hold those groups and one more.
-  logic       lane_ready_seen;
-  logic       slice_ready_seen;
-  logic       lane_ready_next;
-  logic [1:0] markers_open;
-  logic [1:0] markers_open_next;
-  logic       slice_ready_next;
+  logic                   lane_ready_seen;
+  logic                   lane_ready_next;
+  logic [MARKER_W-1:0]    markers_open;
+  logic [MARKER_W-1:0]    markers_open_next;
+  logic                   slice_ready_next;
 
+  // Once raised, slice_ready stays high until a marker arrives, and two more
+  // markers may follow before its fall is seen. It therefore rises only with
+  // room for three, and falls early only together with lane_ready.
   always_comb begin
     lane_ready_next   = {1'b0, skid_count_next} + {2'b0, lane_ready_seen} + {2'b0, lane_ready} <= 3'(SKID_DEPTH - 1) && !hold_lanes;
-    markers_open_next = markers_open + {1'b0, in_marker} - {1'b0, marker_retired};
-    slice_ready_next  = lane_ready_next && {1'b0, markers_open_next} + {2'b0, slice_ready_seen} + {2'b0, slice_ready} <= 3'(JOB_DEPTH - 1);
+    markers_open_next = markers_open + MARKER_W'(in_marker) - MARKER_W'(marker_retired);
+    slice_ready_next  = lane_ready_next && ((slice_ready && !in_marker) || int'(markers_open_next) + 3 <= JOB_DEPTH);
   end
 
-  assign markers_pending = markers_open != 2'd0 || in_marker;
+  assign markers_pending = markers_open != '0 || in_marker;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      lane_ready       <= 1'b0;
-      lane_ready_seen  <= 1'b0;
-      slice_ready      <= 1'b0;
-      slice_ready_seen <= 1'b0;
-      markers_open     <= 2'd0;
+      lane_ready      <= 1'b0;
+      lane_ready_seen <= 1'b0;
+      slice_ready     <= 1'b0;
+      markers_open    <= '0;
     end else begin
-      lane_ready       <= lane_ready_next;
-      lane_ready_seen  <= lane_ready;
-      slice_ready      <= slice_ready_next;
-      slice_ready_seen <= slice_ready;
-      markers_open     <= markers_open_next;
+      lane_ready      <= lane_ready_next;
+      lane_ready_seen <= lane_ready;
+      slice_ready     <= slice_ready_next;
+      markers_open    <= markers_open_next;
     end
   end
 

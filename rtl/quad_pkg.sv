@@ -17,10 +17,11 @@ package quad_pkg;
   localparam int NEIGHBORS     = 9;
   localparam int SLOTS         = 4;
   localparam int SKID_DEPTH    = 3;
-  localparam int JOB_DEPTH     = 2;
+  localparam int JOB_DEPTH     = 4;
+  localparam int JOB_INDEX_W   = 2;
+  localparam int MARKER_W      = 3;
   localparam int EQUIV_DEPTH   = 8;
   localparam int DROP_W        = 16;
-  localparam int HIT_W         = 8 + TS_W + 8;
 
   // Neighborhood positions, row offset major (south row first)
   localparam int POS_SW        = 0;
