@@ -132,6 +132,8 @@ module quad_label_map
 
   // A hit whose slice no longer owns its bank is not written. A bank that
   // the read stage clears in the same cycle has passed to a newer slice.
+  // Only written lanes decode, since an idle lane may still hold a stale hit
+  // on the same pixel.
   logic [LANES-1:0]              write_ok;
   logic [LANES-1:0][1:0][15:0]   write_row;
   logic [LANES-1:0][15:0]        write_col;
@@ -142,8 +144,10 @@ module quad_label_map
       write_ok[lane]   = advance && write_valid[lane] && tag_valid[write_hits[lane].ts[2]] && tag[write_hits[lane].ts[2]] == write_hits[lane].ts[TS_W-1:2];
       write_row[lane]  = '0;
       write_col[lane]  = '0;
-      write_row[lane][write_hits[lane].ts[2]][write_hits[lane].row] = 1'b1;
-      write_col[lane][write_hits[lane].col] = 1'b1;
+      if (write_ok[lane]) begin
+        write_row[lane][write_hits[lane].ts[2]][write_hits[lane].row] = 1'b1;
+        write_col[lane][write_hits[lane].col] = 1'b1;
+      end
       write_word[lane] = {write_label[lane], write_tick[lane]};
     end
   end
@@ -173,7 +177,7 @@ module quad_label_map
             if (hit[lane]) begin
               word = write_word[lane];
             end
-            if (hit[lane] && write_ok[lane] && !bank_clear[bank]) begin
+            if (hit[lane] && !bank_clear[bank]) begin
               written = 1'b1;
             end
           end
