@@ -46,7 +46,7 @@ module quad_equiv_out
   logic [3:0]                    record_count;
   logic                          group_done;
   logic                          queue_room;
-  logic [3:0]                    queue_count;
+  logic [EQUIV_INDEX_W:0]        queue_count;
 
   function automatic logic [EQUIV_W-1:0] boundary_record(input quad_hit_t hit,
                                                          input logic [INDEX_W-1:0] label,
@@ -107,7 +107,7 @@ module quad_equiv_out
     end
 
     group_done = !blocked;
-    queue_room = {1'b0, record_count} + {1'b0, queue_count} <= 5'(EQUIV_DEPTH);
+    queue_room = 6'(record_count) + 6'(queue_count) <= 6'(EQUIV_DEPTH);
     advance    = queue_room && group_done;
   end
 
@@ -132,14 +132,14 @@ module quad_equiv_out
   // ==========================================================================
 
   logic [EQUIV_DEPTH-1:0][EQUIV_W-1:0] queue;
-  logic [2:0]                          write_pointer;
-  logic [2:0]                          read_pointer;
-  logic [3:0]                          pushed;
-  logic [3:0]                          popped;
+  logic [EQUIV_INDEX_W-1:0]            write_pointer;
+  logic [EQUIV_INDEX_W-1:0]            read_pointer;
+  logic [EQUIV_INDEX_W:0]              pushed;
+  logic [EQUIV_INDEX_W:0]              popped;
   logic                                load;
   logic [LANES-1:0]                    slot_fill;
 
-  assign pushed = queue_room ? record_count : 4'd0;
+  assign pushed = queue_room ? (EQUIV_INDEX_W+1)'(record_count) : '0;
   assign load   = equiv_ready || !equiv_valid[0];
 
   always_comb begin
@@ -156,7 +156,7 @@ module quad_equiv_out
   always_ff @(posedge clk_core) begin
     for (int index = 0; index < MOST; index++) begin
       if (index < int'(pushed)) begin
-        queue[write_pointer + 3'(index)] <= record[index];
+        queue[write_pointer + EQUIV_INDEX_W'(index)] <= record[index];
       end
     end
   end
@@ -167,8 +167,8 @@ module quad_equiv_out
       read_pointer  <= '0;
       queue_count   <= '0;
     end else begin
-      write_pointer <= write_pointer + pushed[2:0];
-      read_pointer  <= read_pointer + popped[2:0];
+      write_pointer <= write_pointer + pushed[EQUIV_INDEX_W-1:0];
+      read_pointer  <= read_pointer + popped[EQUIV_INDEX_W-1:0];
       queue_count   <= queue_count + pushed - popped;
     end
   end
@@ -188,7 +188,7 @@ module quad_equiv_out
   always_ff @(posedge clk_core) begin
     if (load) begin
       for (int slot = 0; slot < LANES; slot++) begin
-        equiv_data[EQUIV_W*slot +: EQUIV_W] <= queue[read_pointer + 3'(slot)];
+        equiv_data[EQUIV_W*slot +: EQUIV_W] <= queue[read_pointer + EQUIV_INDEX_W'(slot)];
       end
     end
   end
