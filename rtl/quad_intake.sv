@@ -131,28 +131,58 @@ module quad_intake
     end
   end
 
+  // ==========================================================================
+  // Front register
+  // ==========================================================================
+
+  // The neighborhood read starts from a register, so the skid buffer's
+  // select is not in its path.
+  logic [LANES-1:0]      next_lanes;
+  quad_hit_t [LANES-1:0] next_hits;
+  logic                  next_marker;
+  logic [SLICE_W-1:0]    next_slice;
+  logic [1:0]            next_split;
+
   always_comb begin
     if (skid_count != 2'd0) begin
-      front_lanes  = skid_lanes[0];
-      front_hits   = skid_hits[0];
-      front_marker = skid_marker[0];
-      front_slice  = skid_slice[0];
-      front_split  = skid_split[0];
+      next_lanes  = skid_lanes[0];
+      next_hits   = skid_hits[0];
+      next_marker = skid_marker[0];
+      next_slice  = skid_slice[0];
+      next_split  = skid_split[0];
       for (int slot = 1; slot < SKID_DEPTH; slot++) begin
         if (int'(skid_head) == slot) begin
-          front_lanes  = skid_lanes[slot];
-          front_hits   = skid_hits[slot];
-          front_marker = skid_marker[slot];
-          front_slice  = skid_slice[slot];
-          front_split  = skid_split[slot];
+          next_lanes  = skid_lanes[slot];
+          next_hits   = skid_hits[slot];
+          next_marker = skid_marker[slot];
+          next_slice  = skid_slice[slot];
+          next_split  = skid_split[slot];
         end
       end
     end else begin
-      front_lanes  = in_lanes;
-      front_hits   = in_hits;
-      front_marker = in_marker;
-      front_slice  = in_slice;
-      front_split  = in_split;
+      next_lanes  = in_lanes;
+      next_hits   = in_hits;
+      next_marker = in_marker;
+      next_slice  = in_slice;
+      next_split  = in_split;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      front_lanes  <= '0;
+      front_marker <= 1'b0;
+    end else if (advance) begin
+      front_lanes  <= next_lanes;
+      front_marker <= next_marker;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (advance) begin
+      front_hits  <= next_hits;
+      front_slice <= next_slice;
+      front_split <= next_split;
     end
   end
 

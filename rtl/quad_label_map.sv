@@ -31,8 +31,10 @@ module quad_label_map
   output quad_hit_t [LANES-1:0]                  map_hits,
   output logic [LANES-1:0][EPOCH_W-1:0]          map_epoch,
   output logic [LANES-1:0]                       map_adjacent,
-  output quad_entry_t [LANES-1:0][NEIGHBORS-1:0] map_current,
-  output quad_entry_t [LANES-1:0][NEIGHBORS-1:0] map_previous,
+  output quad_slot_t [LANES-1:0][SLOTS-1:0]     map_current,
+  output quad_slot_t [LANES-1:0][SLOTS-1:0]     map_previous,
+  output logic [LANES-1:0]                       map_center_valid,
+  output logic [LANES-1:0][1:0]                  map_center_tick,
   output logic                                   map_marker,
   output logic [1:0]                             map_split,
   output logic                                   map_marker_parity
@@ -227,8 +229,17 @@ module quad_label_map
   // Neighborhood read
   // ==========================================================================
 
-  quad_entry_t [LANES-1:0][NEIGHBORS-1:0] read_current;
-  quad_entry_t [LANES-1:0][NEIGHBORS-1:0] read_previous;
+  quad_slot_t [LANES-1:0][SLOTS-1:0] slot_current;
+  quad_slot_t [LANES-1:0][SLOTS-1:0] slot_previous;
+  logic [LANES-1:0]                  center_valid;
+  logic [LANES-1:0][1:0]             center_tick;
+
+  // First valid entry of a run of neighbors
+  function automatic quad_slot_t pick(input quad_entry_t first, input quad_entry_t second, input quad_entry_t third);
+    quad_entry_t chosen;
+    chosen = first.valid ? first : second.valid ? second : third;
+    return {chosen.valid, chosen.label};
+  endfunction
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_read
 
@@ -241,6 +252,8 @@ module quad_label_map
     quad_entry_t [1:0][2:0][15:0]     class_row;
     quad_entry_t [1:0][2:0][2:0]      class_entry;
     quad_entry_t [1:0][NEIGHBORS-1:0] window;
+    quad_entry_t [NEIGHBORS-1:0]      current;
+    quad_entry_t [NEIGHBORS-1:0]      previous;
 
     // Class of each neighbor row and column
     always_comb begin
@@ -304,11 +317,26 @@ module quad_label_map
 
     always_comb begin
       for (int position = 0; position < NEIGHBORS; position++) begin
-        read_current[lane][position]        = window[lane_bank[lane]][position];
-        read_previous[lane][position]       = window[~lane_bank[lane]][position];
-        read_current[lane][position].valid  = window[lane_bank[lane]][position].valid && lane_current_ok[lane];
-        read_previous[lane][position].valid = window[~lane_bank[lane]][position].valid && lane_previous_ok[lane];
+        current[position]        = window[lane_bank[lane]][position];
+        previous[position]       = window[~lane_bank[lane]][position];
+        current[position].valid  = window[lane_bank[lane]][position].valid && lane_current_ok[lane];
+        previous[position].valid = window[~lane_bank[lane]][position].valid && lane_previous_ok[lane] && window[~lane_bank[lane]][position].tick > front_hits[lane].ts[1:0];
       end
+    end
+
+    // Adjacent entries of one slice share a class, so four entries per bank
+    // stand for all nine.
+    always_comb begin
+      slot_current[lane][0]  = pick(current[POS_CENTER], current[POS_N], current[POS_NE]);
+      slot_current[lane][1]  = pick(current[POS_E], current[POS_SE], '0);
+      slot_current[lane][2]  = pick(current[POS_S], current[POS_SW], '0);
+      slot_current[lane][3]  = pick(current[POS_W], current[POS_NW], '0);
+      slot_previous[lane][0] = pick(previous[POS_CENTER], previous[POS_N], previous[POS_NE]);
+      slot_previous[lane][1] = pick(previous[POS_E], previous[POS_SE], '0);
+      slot_previous[lane][2] = pick(previous[POS_S], previous[POS_SW], '0);
+      slot_previous[lane][3] = pick(previous[POS_W], previous[POS_NW], '0);
+      center_valid[lane]     = current[POS_CENTER].valid;
+      center_tick[lane]      = current[POS_CENTER].tick;
     end
 
   end
@@ -332,8 +360,10 @@ module quad_label_map
       map_hits          <= front_hits;
       map_epoch         <= lane_epoch;
       map_adjacent      <= lane_adjacent;
-      map_current       <= read_current;
-      map_previous      <= read_previous;
+      map_current       <= slot_current;
+      map_previous      <= slot_previous;
+      map_center_valid  <= center_valid;
+      map_center_tick   <= center_tick;
       map_split         <= front_split;
       map_marker_parity <= epoch[0];
     end

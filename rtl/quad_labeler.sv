@@ -101,8 +101,10 @@ module quad_labeler
   quad_hit_t [LANES-1:0]                  map_hits;
   logic [LANES-1:0][EPOCH_W-1:0]          map_epoch;
   logic [LANES-1:0]                       map_adjacent;
-  quad_entry_t [LANES-1:0][NEIGHBORS-1:0] map_current;
-  quad_entry_t [LANES-1:0][NEIGHBORS-1:0] map_previous;
+  quad_slot_t [LANES-1:0][SLOTS-1:0]      map_current;
+  quad_slot_t [LANES-1:0][SLOTS-1:0]      map_previous;
+  logic [LANES-1:0]                       map_center_valid;
+  logic [LANES-1:0][1:0]                  map_center_tick;
   logic                                   map_marker;
   logic [1:0]                             map_split;
   logic                                   map_marker_parity;
@@ -142,6 +144,8 @@ module quad_labeler
     .map_adjacent      (map_adjacent),
     .map_current       (map_current),
     .map_previous      (map_previous),
+    .map_center_valid  (map_center_valid),
+    .map_center_tick   (map_center_tick),
     .map_marker        (map_marker),
     .map_split         (map_split),
     .map_marker_parity (map_marker_parity)
@@ -170,6 +174,8 @@ module quad_labeler
     .map_adjacent      (map_adjacent),
     .map_current       (map_current),
     .map_previous      (map_previous),
+    .map_center_valid  (map_center_valid),
+    .map_center_tick   (map_center_tick),
     .map_marker        (map_marker),
     .map_split         (map_split),
     .map_marker_parity (map_marker_parity),

@@ -61,6 +61,11 @@ package quad_pkg;
     logic [1:0]         tick;
   } quad_entry_t;
 
+  typedef struct packed {
+    logic               valid;
+    logic [INDEX_W-1:0] label;
+  } quad_slot_t;
+
   // ==========================================================================
   // Vector helpers
   // ==========================================================================

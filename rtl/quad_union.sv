@@ -17,8 +17,10 @@ module quad_union
   input  quad_hit_t [LANES-1:0]                  map_hits,
   input  logic [LANES-1:0][EPOCH_W-1:0]          map_epoch,
   input  logic [LANES-1:0]                       map_adjacent,
-  input  quad_entry_t [LANES-1:0][NEIGHBORS-1:0] map_current,
-  input  quad_entry_t [LANES-1:0][NEIGHBORS-1:0] map_previous,
+  input  quad_slot_t [LANES-1:0][SLOTS-1:0]     map_current,
+  input  quad_slot_t [LANES-1:0][SLOTS-1:0]     map_previous,
+  input  logic [LANES-1:0]                       map_center_valid,
+  input  logic [LANES-1:0][1:0]                  map_center_tick,
   input  logic                                   map_marker,
   input  logic [1:0]                             map_split,
   input  logic                                   map_marker_parity,
@@ -140,38 +142,15 @@ module quad_union
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_link
 
-    quad_entry_t [NEIGHBORS-1:0] previous_linked;
-    quad_entry_t [SLOTS-1:0]     current_slot;
-    quad_entry_t [SLOTS-1:0]     previous_slot;
-
-    // Adjacent entries of one slice share a class, so four entries per bank
-    // stand for all nine.
-    always_comb begin
-      for (int position = 0; position < NEIGHBORS; position++) begin
-        previous_linked[position]       = map_previous[lane][position];
-        previous_linked[position].valid = map_previous[lane][position].valid && map_previous[lane][position].tick > map_hits[lane].ts[1:0];
-      end
-      current_slot[0]  = map_current[lane][POS_CENTER].valid ? map_current[lane][POS_CENTER] :
-                         map_current[lane][POS_N].valid ? map_current[lane][POS_N] : map_current[lane][POS_NE];
-      current_slot[1]  = map_current[lane][POS_E].valid ? map_current[lane][POS_E] : map_current[lane][POS_SE];
-      current_slot[2]  = map_current[lane][POS_S].valid ? map_current[lane][POS_S] : map_current[lane][POS_SW];
-      current_slot[3]  = map_current[lane][POS_W].valid ? map_current[lane][POS_W] : map_current[lane][POS_NW];
-      previous_slot[0] = previous_linked[POS_CENTER].valid ? previous_linked[POS_CENTER] :
-                         previous_linked[POS_N].valid ? previous_linked[POS_N] : previous_linked[POS_NE];
-      previous_slot[1] = previous_linked[POS_E].valid ? previous_linked[POS_E] : previous_linked[POS_SE];
-      previous_slot[2] = previous_linked[POS_S].valid ? previous_linked[POS_S] : previous_linked[POS_SW];
-      previous_slot[3] = previous_linked[POS_W].valid ? previous_linked[POS_W] : previous_linked[POS_NW];
-    end
-
     // Roots of the map entries and of the hits not yet in the map
     always_comb begin
       look_roots[lane] = '0;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (current_slot[slot].valid) begin
-          look_roots[lane] = look_roots[lane] | label_onehot(parent[current_slot[slot].label]);
+        if (map_current[lane][slot].valid) begin
+          look_roots[lane] = look_roots[lane] | label_onehot(parent[map_current[lane][slot].label]);
         end
-        if (previous_slot[slot].valid) begin
-          look_roots[lane] = look_roots[lane] | label_onehot(parent[previous_slot[slot].label]);
+        if (map_previous[lane][slot].valid) begin
+          look_roots[lane] = look_roots[lane] | label_onehot(parent[map_previous[lane][slot].label]);
         end
       end
       for (int other = 0; other < LANES; other++) begin
@@ -190,8 +169,8 @@ module quad_union
     // Links resolved in the union stage, and the newest tick of the pixel
     always_comb begin
       look_tick[lane] = map_hits[lane].ts[1:0];
-      if (map_current[lane][POS_CENTER].valid) begin
-        look_tick[lane] = tick_max(look_tick[lane], map_current[lane][POS_CENTER].tick);
+      if (map_center_valid[lane]) begin
+        look_tick[lane] = tick_max(look_tick[lane], map_center_tick[lane]);
       end
       for (int other = 0; other < LANES; other++) begin
         look_prior[lane][other]       = map_lanes[lane] && link_lanes[other] && linked(link_hits[other], link_epoch[other], map_hits[lane], map_epoch[lane], map_adjacent[lane]);
@@ -557,9 +536,10 @@ module quad_union
   // Entries held back for closure
   // ==========================================================================
 
-  // Hits that can still reach the union stage once ready falls: the link and
-  // neighborhood registers and the two groups that the top may still show.
-  localparam int RESERVE = 4 * LANES;
+  // Hits that can still reach the union stage once ready falls: the link,
+  // neighborhood and front registers and the two groups that the top may
+  // still show.
+  localparam int RESERVE = 5 * LANES;
 
   logic [INDEX_W:0] free_labels;
 
