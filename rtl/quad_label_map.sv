@@ -161,45 +161,46 @@ module quad_label_map
   logic [1:0][15:0][15:0]              store_valid;
   logic [1:0][15:0][15:0][WORD_W-1:0]  store_word;
 
+  // One clock gate serves a row of one bank, which keeps the gate count and
+  // the simulator's clock events low. A bank clear opens every row gate of
+  // the bank and drops the valid bits alone.
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     for (genvar row = 0; row < 16; row++) begin : g_row
-      for (genvar col = 0; col < 16; col++) begin : g_col
 
-        logic [LANES-1:0]  hit;
-        logic              written;
-        logic              gated_clk;
-        logic [WORD_W-1:0] word;
+      logic row_written;
+      logic gated_clk;
 
-        // The highest lane on the pixel carries the newest tick
-        always_comb begin
-          written = 1'b0;
-          word    = write_word[0];
-          for (int lane = 0; lane < LANES; lane++) begin
-            hit[lane] = write_row[lane][bank][row] && write_col[lane][col];
-            if (hit[lane]) begin
-              word = write_word[lane];
-            end
-            if (hit[lane] && !bank_clear[bank]) begin
-              written = 1'b1;
-            end
+      always_comb begin
+        row_written = bank_clear[bank];
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (write_row[lane][bank][row]) begin
+            row_written = 1'b1;
           end
         end
-
-        // A bank clear opens every gate of the bank; the word taken then is
-        // never read, because the valid bit falls with it.
-        cct_clock_gate u_gate (
-          .clk         (clk_core),
-          .enable      (written || bank_clear[bank]),
-          .test_enable (scan_en),
-          .gated_clk   (gated_clk)
-        );
-
-        always_ff @(posedge gated_clk) begin
-          store_valid[bank][row][col] <= !bank_clear[bank];
-          store_word[bank][row][col]  <= word;
-        end
-
       end
+
+      cct_clock_gate u_gate (
+        .clk         (clk_core),
+        .enable      (row_written),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      // The highest lane on a pixel carries the newest tick
+      always_ff @(posedge gated_clk) begin
+        for (int col = 0; col < 16; col++) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (write_row[lane][bank][row] && write_col[lane][col]) begin
+              store_valid[bank][row][col] <= 1'b1;
+              store_word[bank][row][col]  <= write_word[lane];
+            end
+          end
+          if (bank_clear[bank]) begin
+            store_valid[bank][row][col] <= 1'b0;
+          end
+        end
+      end
+
     end
   end
 
