@@ -142,14 +142,30 @@ module quad_equiv_out
   assign pushed = queue_room ? (EQUIV_INDEX_W+1)'(record_count) : '0;
   assign load   = equiv_ready || !equiv_valid[0];
 
+  // The top takes about one transfer every second cycle whatever its slot
+  // count, so a partly filled transfer waits until its oldest record has
+  // spent a cycle in the queue, to let a following record share it.
+  logic held;
+  logic send;
+
+  assign send = load && (int'(queue_count) >= LANES || held);
+
   always_comb begin
     slot_fill = '0;
     popped    = '0;
     for (int slot = 0; slot < LANES; slot++) begin
-      if (load && slot < int'(queue_count)) begin
+      if (send && slot < int'(queue_count)) begin
         slot_fill[slot] = 1'b1;
         popped          = popped + 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+    end else begin
+      held <= queue_count != popped;
     end
   end
 

@@ -20,8 +20,8 @@ package quad_pkg;
   localparam int JOB_DEPTH     = 4;
   localparam int JOB_INDEX_W   = 2;
   localparam int MARKER_W      = 3;
-  localparam int EQUIV_DEPTH   = 16;
-  localparam int EQUIV_INDEX_W = 4;
+  localparam int EQUIV_DEPTH   = 32;
+  localparam int EQUIV_INDEX_W = 5;
   localparam int DROP_W        = 16;
 
   // Neighborhood positions, row offset major (south row first)
