@@ -48,7 +48,11 @@ module quad_closure
 
   assign head_roots = job_roots[job_head];
   assign head_go    = job_valid[job_head] && job_ready[job_head];
-  assign close_root = label_index(lowest_label(head_roots));
+
+  // The closing root is registered, so the label table's member match
+  // starts from a flop. It is one cycle behind the head job, and a cycle
+  // that changes the jobs holds off the next class until it has caught up.
+  logic root_settled;
 
   // ==========================================================================
   // Class sums
@@ -78,11 +82,21 @@ module quad_closure
   always_comb begin
     left          = gathering ? pending : close_members;
     pick          = lowest_label(left);
-    issue         = head_go && head_roots != '0 && left != '0;
+    issue         = head_go && root_settled && head_roots != '0 && left != '0;
     send_fragment = gathering && pending == '0 && !reading && buffer_empty;
     send_done     = head_go && head_roots == '0 && !gathering && buffer_empty;
     close_free    = send_fragment;
     job_done      = send_done;
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      close_root   <= '0;
+      root_settled <= 1'b0;
+    end else begin
+      close_root   <= label_index(lowest_label(head_roots));
+      root_settled <= !(job_push || send_fragment || send_done);
+    end
   end
 
   always_ff @(posedge clk_core or negedge rst_n) begin
