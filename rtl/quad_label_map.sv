@@ -31,8 +31,10 @@ module quad_label_map
   output quad_hit_t [LANES-1:0]                  map_hits,
   output logic [LANES-1:0][EPOCH_W-1:0]          map_epoch,
   output logic [LANES-1:0]                       map_adjacent,
-  output quad_entry_t [LANES-1:0][NEIGHBORS-1:0] map_current,
-  output quad_entry_t [LANES-1:0][NEIGHBORS-1:0] map_previous,
+  output quad_slot_t [LANES-1:0][SLOTS-1:0]     map_current,
+  output quad_slot_t [LANES-1:0][SLOTS-1:0]     map_previous,
+  output logic [LANES-1:0]                       map_center_valid,
+  output logic [LANES-1:0][1:0]                  map_center_tick,
   output logic                                   map_marker,
   output logic [1:0]                             map_split,
   output logic                                   map_marker_parity
@@ -132,6 +134,8 @@ module quad_label_map
 
   // A hit whose slice no longer owns its bank is not written. A bank that
   // the read stage clears in the same cycle has passed to a newer slice.
+  // Only written lanes decode, since an idle lane may still hold a stale hit
+  // on the same pixel.
   logic [LANES-1:0]              write_ok;
   logic [LANES-1:0][1:0][15:0]   write_row;
   logic [LANES-1:0][15:0]        write_col;
@@ -142,8 +146,10 @@ module quad_label_map
       write_ok[lane]   = advance && write_valid[lane] && tag_valid[write_hits[lane].ts[2]] && tag[write_hits[lane].ts[2]] == write_hits[lane].ts[TS_W-1:2];
       write_row[lane]  = '0;
       write_col[lane]  = '0;
-      write_row[lane][write_hits[lane].ts[2]][write_hits[lane].row] = 1'b1;
-      write_col[lane][write_hits[lane].col] = 1'b1;
+      if (write_ok[lane]) begin
+        write_row[lane][write_hits[lane].ts[2]][write_hits[lane].row] = 1'b1;
+        write_col[lane][write_hits[lane].col] = 1'b1;
+      end
       write_word[lane] = {write_label[lane], write_tick[lane]};
     end
   end
@@ -155,45 +161,46 @@ module quad_label_map
   logic [1:0][15:0][15:0]              store_valid;
   logic [1:0][15:0][15:0][WORD_W-1:0]  store_word;
 
+  // One clock gate serves a row of one bank, which keeps the gate count and
+  // the simulator's clock events low. A bank clear opens every row gate of
+  // the bank and drops the valid bits alone.
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     for (genvar row = 0; row < 16; row++) begin : g_row
-      for (genvar col = 0; col < 16; col++) begin : g_col
 
-        logic [LANES-1:0]  hit;
-        logic              written;
-        logic              gated_clk;
-        logic [WORD_W-1:0] word;
+      logic row_written;
+      logic gated_clk;
 
-        // The highest lane on the pixel carries the newest tick
-        always_comb begin
-          written = 1'b0;
-          word    = write_word[0];
-          for (int lane = 0; lane < LANES; lane++) begin
-            hit[lane] = write_row[lane][bank][row] && write_col[lane][col];
-            if (hit[lane]) begin
-              word = write_word[lane];
-            end
-            if (hit[lane] && write_ok[lane] && !bank_clear[bank]) begin
-              written = 1'b1;
-            end
+      always_comb begin
+        row_written = bank_clear[bank];
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (write_row[lane][bank][row]) begin
+            row_written = 1'b1;
           end
         end
-
-        // A bank clear opens every gate of the bank; the word taken then is
-        // never read, because the valid bit falls with it.
-        cct_clock_gate u_gate (
-          .clk         (clk_core),
-          .enable      (written || bank_clear[bank]),
-          .test_enable (scan_en),
-          .gated_clk   (gated_clk)
-        );
-
-        always_ff @(posedge gated_clk) begin
-          store_valid[bank][row][col] <= !bank_clear[bank];
-          store_word[bank][row][col]  <= word;
-        end
-
       end
+
+      cct_clock_gate u_gate (
+        .clk         (clk_core),
+        .enable      (row_written),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      // The highest lane on a pixel carries the newest tick
+      always_ff @(posedge gated_clk) begin
+        for (int col = 0; col < 16; col++) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (write_row[lane][bank][row] && write_col[lane][col]) begin
+              store_valid[bank][row][col] <= 1'b1;
+              store_word[bank][row][col]  <= write_word[lane];
+            end
+          end
+          if (bank_clear[bank]) begin
+            store_valid[bank][row][col] <= 1'b0;
+          end
+        end
+      end
+
     end
   end
 
@@ -223,8 +230,17 @@ module quad_label_map
   // Neighborhood read
   // ==========================================================================
 
-  quad_entry_t [LANES-1:0][NEIGHBORS-1:0] read_current;
-  quad_entry_t [LANES-1:0][NEIGHBORS-1:0] read_previous;
+  quad_slot_t [LANES-1:0][SLOTS-1:0] slot_current;
+  quad_slot_t [LANES-1:0][SLOTS-1:0] slot_previous;
+  logic [LANES-1:0]                  center_valid;
+  logic [LANES-1:0][1:0]             center_tick;
+
+  // First valid entry of a run of neighbors
+  function automatic quad_slot_t pick(input quad_entry_t first, input quad_entry_t second, input quad_entry_t third);
+    quad_entry_t chosen;
+    chosen = first.valid ? first : second.valid ? second : third;
+    return {chosen.valid, chosen.label};
+  endfunction
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_read
 
@@ -237,6 +253,8 @@ module quad_label_map
     quad_entry_t [1:0][2:0][15:0]     class_row;
     quad_entry_t [1:0][2:0][2:0]      class_entry;
     quad_entry_t [1:0][NEIGHBORS-1:0] window;
+    quad_entry_t [NEIGHBORS-1:0]      current;
+    quad_entry_t [NEIGHBORS-1:0]      previous;
 
     // Class of each neighbor row and column
     always_comb begin
@@ -300,11 +318,26 @@ module quad_label_map
 
     always_comb begin
       for (int position = 0; position < NEIGHBORS; position++) begin
-        read_current[lane][position]        = window[lane_bank[lane]][position];
-        read_previous[lane][position]       = window[~lane_bank[lane]][position];
-        read_current[lane][position].valid  = window[lane_bank[lane]][position].valid && lane_current_ok[lane];
-        read_previous[lane][position].valid = window[~lane_bank[lane]][position].valid && lane_previous_ok[lane];
+        current[position]        = window[lane_bank[lane]][position];
+        previous[position]       = window[~lane_bank[lane]][position];
+        current[position].valid  = window[lane_bank[lane]][position].valid && lane_current_ok[lane];
+        previous[position].valid = window[~lane_bank[lane]][position].valid && lane_previous_ok[lane] && window[~lane_bank[lane]][position].tick > front_hits[lane].ts[1:0];
       end
+    end
+
+    // Adjacent entries of one slice share a class, so four entries per bank
+    // stand for all nine.
+    always_comb begin
+      slot_current[lane][0]  = pick(current[POS_CENTER], current[POS_N], current[POS_NE]);
+      slot_current[lane][1]  = pick(current[POS_E], current[POS_SE], '0);
+      slot_current[lane][2]  = pick(current[POS_S], current[POS_SW], '0);
+      slot_current[lane][3]  = pick(current[POS_W], current[POS_NW], '0);
+      slot_previous[lane][0] = pick(previous[POS_CENTER], previous[POS_N], previous[POS_NE]);
+      slot_previous[lane][1] = pick(previous[POS_E], previous[POS_SE], '0);
+      slot_previous[lane][2] = pick(previous[POS_S], previous[POS_SW], '0);
+      slot_previous[lane][3] = pick(previous[POS_W], previous[POS_NW], '0);
+      center_valid[lane]     = current[POS_CENTER].valid;
+      center_tick[lane]      = current[POS_CENTER].tick;
     end
 
   end
@@ -328,8 +361,10 @@ module quad_label_map
       map_hits          <= front_hits;
       map_epoch         <= lane_epoch;
       map_adjacent      <= lane_adjacent;
-      map_current       <= read_current;
-      map_previous      <= read_previous;
+      map_current       <= slot_current;
+      map_previous      <= slot_previous;
+      map_center_valid  <= center_valid;
+      map_center_tick   <= center_tick;
       map_split         <= front_split;
       map_marker_parity <= epoch[0];
     end
