@@ -44,18 +44,20 @@ module cct_merge
   // Input queues
   // ---------------------------------------------------------------------------
 
-  logic [3:0]              equiv_head_valid;
-  logic [3:0][EQUIV_W-1:0] equiv_head;
-  logic [3:0]              equiv_second_valid;
-  logic [3:0][EQUIV_W-1:0] equiv_second;
-  logic [3:0][1:0]         equiv_take;
-  logic [3:0]              frag_first_full;
-  logic [3:0]              frag_last_full;
-  logic [3:0]              frag_last_slice;
-  logic [3:0][57:0]        frag_first_beat;
-  logic [3:0][50:0]        frag_last_beat;
-  logic [3:0]              frag_barrier_pop;
-  logic [3:0]              frag_fold_pop;
+  logic [3:0]                      equiv_head_valid;
+  logic [3:0][EQUIV_W-1:0]         equiv_head;
+  logic [3:0]                      equiv_second_valid;
+  logic [3:0][EQUIV_W-1:0]         equiv_second;
+  logic [3:0][1:0]                 equiv_take;
+  logic [3:0]                      frag_available;
+  logic [3:0][LABEL_W-1:0]         frag_label;
+  logic [3:0]                      frag_pick;
+  logic [3:0]                      frag_complete;
+  logic [3:0]                      frag_slice;
+  logic [3:0][57:6]                frag_first;
+  logic [3:0][50:0]                frag_second;
+  logic [3:0]                      frag_barrier_pop;
+  logic [3:0]                      frag_fold_pop;
 
   for (genvar q = 0; q < 4; q++) begin : g_quadrant
     cct_merge_equiv_queue #(
@@ -75,20 +77,22 @@ module cct_merge
     );
 
     cct_merge_frag_queue u_frag_queue (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .scan_en      (scan_en),
-      .in_valid     (frag_valid[q]),
-      .in_ready     (frag_ready[q]),
-      .in_last      (frag_last[q]),
-      .in_first     (frag_data[64*q +: 58]),
-      .in_last_beat ({frag_data[64*q+63], frag_data[64*q +: 51]}),
-      .first_full   (frag_first_full[q]),
-      .last_full    (frag_last_full[q]),
-      .first_beat   (frag_first_beat[q]),
-      .last_beat    (frag_last_beat[q]),
-      .last_slice   (frag_last_slice[q]),
-      .pop          (frag_barrier_pop[q] || frag_fold_pop[q])
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .in_valid       (frag_valid[q]),
+      .in_ready       (frag_ready[q]),
+      .in_last        (frag_last[q]),
+      .in_first       (frag_data[64*q +: 58]),
+      .in_last_beat   ({frag_data[64*q+63], frag_data[64*q +: 51]}),
+      .pick_available (frag_available[q]),
+      .pick_label     (frag_label[q]),
+      .pick           (frag_pick[q]),
+      .head_complete  (frag_complete[q]),
+      .head_slice     (frag_slice[q]),
+      .head_first     (frag_first[q]),
+      .head_last      (frag_second[q]),
+      .pop            (frag_barrier_pop[q] || frag_fold_pop[q])
     );
   end
 
@@ -97,23 +101,24 @@ module cct_merge
   // ---------------------------------------------------------------------------
 
   logic                    stage_ready;
-  logic                    boundary_idle;
+  logic                    links_idle;
   logic                    union_idle;
   logic                    load;
   logic [1:0]              load_valid;
   logic [1:0]              load_quadrant;
   logic [1:0][EQUIV_W-1:0] load_record;
   logic                    advance_epoch;
+  logic                    frag_wait;
   logic                    frag_phase;
   logic                    pick_valid;
   logic [1:0]              pick_quadrant;
+  logic [LABEL_W-1:0]      pick_label;
   logic                    pick_taken;
-  logic                    lookup_valid;
-  logic [1:0]              lookup_quadrant;
+  logic                    frag_idle;
   logic [3:0][15:0]        frag_drops;
 
   for (genvar q = 0; q < 4; q++) begin : g_drops
-    assign frag_drops[q] = frag_last_beat[q][15:0];
+    assign frag_drops[q] = frag_second[q][15:0];
   end
 
   cct_merge_issue u_issue (
@@ -125,23 +130,27 @@ module cct_merge
     .equiv_second       (equiv_second),
     .equiv_take         (equiv_take),
     .stage_ready        (stage_ready),
-    .equiv_idle         (boundary_idle && union_idle),
+    .links_idle         (links_idle),
+    .union_idle         (union_idle),
     .load               (load),
     .load_valid         (load_valid),
     .load_quadrant      (load_quadrant),
     .load_record        (load_record),
     .advance_epoch      (advance_epoch),
-    .frag_first_full    (frag_first_full),
-    .frag_last_full     (frag_last_full),
-    .frag_last_slice    (frag_last_slice),
+    .frag_available     (frag_available),
+    .frag_label         (frag_label),
+    .frag_pick          (frag_pick),
+    .frag_complete      (frag_complete),
+    .frag_slice         (frag_slice),
     .frag_drops         (frag_drops),
     .frag_barrier_pop   (frag_barrier_pop),
+    .frag_wait          (frag_wait),
     .frag_phase         (frag_phase),
     .pick_valid         (pick_valid),
     .pick_quadrant      (pick_quadrant),
+    .pick_label         (pick_label),
     .pick_taken         (pick_taken),
-    .lookup_valid       (lookup_valid),
-    .lookup_quadrant    (lookup_quadrant),
+    .frag_idle          (frag_idle),
     .ev_label_drops     (ev_label_drops)
   );
 
@@ -164,8 +173,10 @@ module cct_merge
     .load_quadrant (load_quadrant),
     .load_record   (load_record),
     .advance_epoch (advance_epoch),
+    .fire_hold     (frag_wait),
+    .link_hold     (frag_phase),
     .stage_ready   (stage_ready),
-    .idle          (boundary_idle),
+    .links_idle    (links_idle),
     .op_valid      (op_valid),
     .op_join       (op_join),
     .op_x          (op_x),
@@ -177,18 +188,24 @@ module cct_merge
   // Labels and identifiers
   // ---------------------------------------------------------------------------
 
-  logic       sum_valid;
-  logic       sum_load;
-  logic       sum_join;
-  logic       sum_fresh;
-  logic       sum_emit;
-  logic       sum_owned;
-  logic [3:0] sum_target;
-  logic       sum_hold;
-  logic       allocate;
-  logic [3:0] allocate_id;
-  logic       release_valid;
-  logic [3:0] release_id;
+  logic            sum_valid;
+  logic            sum_load;
+  logic            sum_join;
+  logic            sum_fresh;
+  logic            sum_emit;
+  logic            sum_owned;
+  logic [3:0]      sum_target;
+  logic            sum_hold;
+  logic [15:0]     fold_charge;
+  logic [7:0]      fold_count;
+  logic [7:0]      fold_duration;
+  logic [TS_W-1:0] fold_first;
+  logic [20:0]     fold_row_sum;
+  logic [20:0]     fold_col_sum;
+  logic            allocate;
+  logic [3:0]      allocate_id;
+  logic            release_valid;
+  logic [3:0]      release_id;
 
   cct_merge_union u_union (
     .clk             (clk),
@@ -203,12 +220,13 @@ module cct_merge
     .frag_phase      (frag_phase),
     .pick_valid      (pick_valid),
     .pick_quadrant   (pick_quadrant),
-    .pick_label      (frag_first_beat[pick_quadrant][5:0]),
+    .pick_label      (pick_label),
     .pick_taken      (pick_taken),
-    .lookup_valid    (lookup_valid),
-    .lookup_quadrant (lookup_quadrant),
-    .lookup_complete (frag_last_full[lookup_quadrant]),
+    .head_complete   (frag_complete),
+    .head_first      (frag_first),
+    .head_last       (frag_second),
     .frag_pop        (frag_fold_pop),
+    .frag_idle       (frag_idle),
     .sum_valid       (sum_valid),
     .sum_load        (sum_load),
     .sum_join        (sum_join),
@@ -217,6 +235,12 @@ module cct_merge
     .sum_owned       (sum_owned),
     .sum_target      (sum_target),
     .sum_hold        (sum_hold),
+    .fold_charge     (fold_charge),
+    .fold_count      (fold_count),
+    .fold_duration   (fold_duration),
+    .fold_first      (fold_first),
+    .fold_row_sum    (fold_row_sum),
+    .fold_col_sum    (fold_col_sum),
     .allocate        (allocate),
     .allocate_id     (allocate_id),
     .release_valid   (release_valid),
@@ -227,12 +251,6 @@ module cct_merge
   // ---------------------------------------------------------------------------
   // Sums
   // ---------------------------------------------------------------------------
-
-  logic [57:6] first_beat;
-  logic [50:0] last_beat;
-
-  assign first_beat = frag_first_beat[lookup_quadrant][57:6];
-  assign last_beat  = frag_last_beat[lookup_quadrant];
 
   cct_merge_sums u_sums (
     .clk            (clk),
@@ -250,13 +268,12 @@ module cct_merge
     .allocate_id    (allocate_id),
     .release_valid  (release_valid),
     .release_id     (release_id),
-    .frag_quadrant  (lookup_quadrant),
-    .frag_charge    (first_beat[21:6]),
-    .frag_count     (first_beat[29:22]),
-    .frag_duration  (first_beat[37:30]),
-    .frag_first     (last_beat[30:0]),
-    .frag_row_sum   (last_beat[50:31]),
-    .frag_col_sum   (first_beat[57:38]),
+    .frag_charge    (fold_charge),
+    .frag_count     (fold_count),
+    .frag_duration  (fold_duration),
+    .frag_first     (fold_first),
+    .frag_row_sum   (fold_row_sum),
+    .frag_col_sum   (fold_col_sum),
     .cl_valid       (cl_valid),
     .cl_ready       (cl_ready),
     .cl_charge      (cl_charge),

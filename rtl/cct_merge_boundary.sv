@@ -15,8 +15,10 @@ module cct_merge_boundary
   input  logic [1:0]              load_quadrant,
   input  logic [1:0][EQUIV_W-1:0] load_record,
   input  logic                    advance_epoch,
+  input  logic                    fire_hold,
+  input  logic                    link_hold,
   output logic                    stage_ready,
-  output logic                    idle,
+  output logic                    links_idle,
 
   // Label operations
   output logic                    op_valid,
@@ -51,7 +53,7 @@ module cct_merge_boundary
 
   // The stage writes the map and hands its links on only when the link
   // sequencer is empty, so links reach the label tables in record order.
-  assign fire        = stage_valid[0] && !link_busy && !pick_valid;
+  assign fire        = stage_valid[0] && !link_busy && !pick_valid && !fire_hold;
   assign stage_ready = !stage_valid[0] || fire;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -187,37 +189,43 @@ module cct_merge_boundary
   // Quadrant view
   // ---------------------------------------------------------------------------
 
-  // One quadrant's 62 entries are selected once and shared by the own-pixel
-  // read, the rename compare and the label read of the link sequencer.
-  logic [1:0]               view_quadrant;
-  logic [1:0]               pick_quadrant;
+  // The stage quadrant's 62 entries are selected once and shared by the
+  // own-pixel read and the rename compare.
   logic                     view_valid [2][31];
   logic [1:0]               view_tick  [2][31];
   logic [LABEL_W-1:0]       view_label [2][31];
 
-  assign view_quadrant = pick_valid ? pick_quadrant : stage_quadrant;
-
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       for (int p = 0; p < 31; p++) begin
-        view_valid[b][p] = map_valid[b][view_quadrant][p];
-        view_tick[b][p]  = map_tick[b][view_quadrant][p];
-        view_label[b][p] = map_label[b][view_quadrant][p];
+        view_valid[b][p] = map_valid[b][stage_quadrant][p];
+        view_tick[b][p]  = map_tick[b][stage_quadrant][p];
+        view_label[b][p] = map_label[b][stage_quadrant][p];
       end
     end
   end
 
-  // Keep the latest tick of the slice at the record's own pixel.
+  // Keep the latest tick of the slice at the record's own pixel. Two
+  // records at one pixel write once, with the later record's label and the
+  // later of both ticks.
+  logic            same_pixel;
   logic [1:0][1:0] new_tick;
+
+  assign same_pixel = is_boundary[1] && position[0] == position[1];
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       logic       own_valid;
       logic [1:0] own_tick;
+      logic [1:0] record_tick;
 
       own_valid   = view_valid[bank][position[r]];
       own_tick    = view_tick[bank][position[r]];
-      new_tick[r] = (own_valid && own_tick > tick[r]) ? own_tick : tick[r];
+      record_tick = tick[r];
+      if (same_pixel && tick[r ^ 1] > tick[r]) begin
+        record_tick = tick[r ^ 1];
+      end
+      new_tick[r] = (own_valid && own_tick > record_tick) ? own_tick : record_tick;
     end
   end
 
@@ -225,9 +233,9 @@ module cct_merge_boundary
   // Map write
   // ---------------------------------------------------------------------------
 
-  // Entries at one position share their data, so the two records of a cycle,
-  // which never share a position, need one mux per position. A rename keeps
-  // the entry's tick, which the view holds in that cycle.
+  // Entries at one position share their data, so the two records of a cycle
+  // need one mux per position. A rename keeps the entry's tick, which the
+  // view holds in that cycle.
   logic [30:0]              write_first;
   logic [30:0]              write_second;
   logic [LABEL_W-1:0]       label_bus [31];
@@ -260,22 +268,29 @@ module cct_merge_boundary
     for (genvar q = 0; q < 4; q++) begin : g_quadrant
       for (genvar p = 0; p < 31; p++) begin : g_pixel
         logic written;
+        logic clear;
         logic entry_clk;
+        logic valid_clk;
 
-        assign written = bank == 1'(b)
-                      && stage_quadrant == 2'(q)
-                      && (write_first[p] || write_second[p]);
+        assign written = (bank == 1'(b) && stage_quadrant == 2'(q) && (write_first[p] || write_second[p]))
+                      || (rename[b][p] && stage_quadrant == 2'(q));
+        assign clear   = advance_epoch && bank != 1'(b);
 
         // A join renames the absorbed label in both banks of its quadrant,
-        // so that the map holds only labels that are still roots. A cleared
-        // entry takes any label and tick, which stay unread while invalid.
+        // so that the map holds only labels that are still roots. Clearing a
+        // bank leaves its labels in place for links that still wait.
         cct_clock_gate u_gate (
           .clk         (clk),
-          .enable      (written
-                        || (rename[b][p] && stage_quadrant == 2'(q))
-                        || (advance_epoch && bank != 1'(b))),
+          .enable      (written),
           .test_enable (scan_en),
           .gated_clk   (entry_clk)
+        );
+
+        cct_clock_gate u_valid_gate (
+          .clk         (clk),
+          .enable      (written || clear),
+          .test_enable (scan_en),
+          .gated_clk   (valid_clk)
         );
 
         logic               stored_valid;
@@ -287,11 +302,11 @@ module cct_merge_boundary
           stored_tick  <= tick_bus[b][p];
         end
 
-        always_ff @(posedge entry_clk or negedge rst_n) begin
+        always_ff @(posedge valid_clk or negedge rst_n) begin
           if (!rst_n) begin
             stored_valid <= 1'b0;
           end else begin
-            stored_valid <= !advance_epoch;
+            stored_valid <= !clear;
           end
         end
 
@@ -320,6 +335,7 @@ module cct_merge_boundary
   logic [1:0][LABEL_W-1:0]  link_label;
   logic [1:0][4:0]          link_position;
   logic [LABEL_W-1:0]       join_survivor;
+  logic                     link_bank;
   logic                     pick;
   logic [4:0]               pick_index;
   logic                     pick_record;
@@ -329,8 +345,8 @@ module cct_merge_boundary
 
   assign link_busy = link_left != '0 || join_left;
   assign op_load   = !op_valid || op_ready;
-  assign pick      = link_left != '0 && (!pick_valid || op_load);
-  assign send_join = join_left && !pick_valid && op_load;
+  assign pick      = link_left != '0 && (!pick_valid || op_load) && !link_hold;
+  assign send_join = join_left && !pick_valid && op_load && !link_hold;
 
   always_comb begin
     pick_index = '0;
@@ -366,6 +382,7 @@ module cct_merge_boundary
       link_label       <= label;
       link_position    <= position;
       join_survivor    <= stage_record[0][5:0];
+      link_bank        <= bank;
     end
   end
 
@@ -374,8 +391,9 @@ module cct_merge_boundary
   // ---------------------------------------------------------------------------
 
   logic [7:0]  pick_x;
+  logic [1:0]  pick_quadrant;
   logic [4:0]  pick_position;
-  logic        pick_previous;
+  logic        pick_bank;
   logic [1:0]  target_quadrant;
   logic [4:0]  target_position;
 
@@ -422,7 +440,7 @@ module cct_merge_boundary
       pick_x        <= {link_quadrant, link_label[pick_record]};
       pick_quadrant <= target_quadrant;
       pick_position <= target_position;
-      pick_previous <= pick_index[0];
+      pick_bank     <= link_bank ^ pick_index[0];
     end
   end
 
@@ -442,7 +460,7 @@ module cct_merge_boundary
     if (op_load && pick_valid) begin
       op_join <= 1'b0;
       op_x    <= pick_x;
-      op_y    <= {pick_quadrant, view_label[bank ^ pick_previous][pick_position]};
+      op_y    <= {pick_quadrant, map_label[pick_bank][pick_quadrant][pick_position]};
     end else if (op_load && send_join) begin
       op_join <= 1'b1;
       op_x    <= {link_quadrant, link_label[0]};
@@ -450,6 +468,6 @@ module cct_merge_boundary
     end
   end
 
-  assign idle = !stage_valid[0] && !link_busy && !pick_valid && !op_valid;
+  assign links_idle = !link_busy && !pick_valid && !op_valid;
 
 endmodule

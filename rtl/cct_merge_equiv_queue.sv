@@ -1,5 +1,5 @@
 // ============================================================================
-// cct_merge_equiv_queue.sv : two-cycle equivalence record queue
+// cct_merge_equiv_queue.sv : three-cycle equivalence record queue
 // ============================================================================
 
 module cct_merge_equiv_queue
@@ -24,7 +24,8 @@ module cct_merge_equiv_queue
   input  logic [1:0]               take
 );
 
-  localparam int OW = (SLOTS > 1) ? $clog2(SLOTS + 1) : 1;
+  localparam int OW      = (SLOTS > 1) ? $clog2(SLOTS) : 1;
+  localparam int ENTRIES = 3;
 
   // ---------------------------------------------------------------------------
   // Entries
@@ -32,21 +33,23 @@ module cct_merge_equiv_queue
 
   // Each entry holds the slots of one partition cycle. The port data goes
   // straight into the entry flops, which are clocked only when written.
+  // Pointers are one-hot, so that an entry is read through one AND-OR level.
   logic                     push;
-  logic                     write_pointer;
-  logic                     read_pointer;
+  logic [ENTRIES-1:0]       write_pointer;
+  logic [ENTRIES-1:0]       read_pointer;
+  logic [ENTRIES-1:0]       next_pointer;
   logic [1:0]               count;
-  logic [SLOTS-1:0]         entry_slots [2];
-  logic [EQUIV_W*SLOTS-1:0] entry_data  [2];
+  logic [SLOTS-1:0]         entry_slots [ENTRIES];
+  logic [EQUIV_W*SLOTS-1:0] entry_data  [ENTRIES];
 
   assign push = in_valid[0] && in_ready;
 
-  for (genvar e = 0; e < 2; e++) begin : g_entry
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic entry_clk;
 
     cct_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && write_pointer == 1'(e)),
+      .enable      (push && write_pointer[e]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -67,71 +70,120 @@ module cct_merge_equiv_queue
   // Head records
   // ---------------------------------------------------------------------------
 
+  // The second record is the next slot of the head entry, or the first slot
+  // of the entry after it.
   logic [OW-1:0]            offset;
   logic [SLOTS-1:0]         slots;
   logic [EQUIV_W*SLOTS-1:0] data;
-  logic [OW-1:0]            next_offset;
+  logic [EQUIV_W*SLOTS-1:0] next_data;
+  logic                     last_slot;
   logic                     entry_done;
   logic                     pop;
+  logic                     pop_both;
+  logic [OW-1:0]            next_offset;
 
-  assign slots = entry_slots[read_pointer];
-  assign data  = entry_data[read_pointer];
+  logic [SLOTS-1:0] next_slots;
+
+  assign next_pointer = {read_pointer[ENTRIES-2:0], read_pointer[ENTRIES-1]};
 
   always_comb begin
-    head_record   = data[EQUIV_W-1:0];
-    second_record = data[EQUIV_W-1:0];
-    second_valid  = 1'b0;
+    slots      = '0;
+    data       = '0;
+    next_slots = '0;
+    next_data  = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (read_pointer[e]) begin
+        slots = slots | entry_slots[e];
+        data  = data | entry_data[e];
+      end
+      if (next_pointer[e]) begin
+        next_slots = next_slots | entry_slots[e];
+        next_data  = next_data | entry_data[e];
+      end
+    end
+  end
+
+  always_comb begin
+    head_record = data[EQUIV_W-1:0];
+    last_slot   = 1'b1;
     for (int k = 0; k < SLOTS; k++) begin
       if (offset == OW'(k)) begin
         head_record = data[EQUIV_W*k +: EQUIV_W];
       end
       if (k > 0 && offset == OW'(k - 1)) begin
+        last_slot = !slots[k];
+      end
+    end
+  end
+
+  always_comb begin
+    second_record = next_data[EQUIV_W-1:0];
+    second_valid  = count >= 2'd2;
+    for (int k = 1; k < SLOTS; k++) begin
+      if (offset == OW'(k - 1) && slots[k]) begin
         second_record = data[EQUIV_W*k +: EQUIV_W];
-        second_valid  = count != 2'd0 && slots[k];
+        second_valid  = 1'b1;
       end
     end
   end
 
   assign head_valid = count != 2'd0;
 
-  // The entry is done when the next slot is past the end or empty.
+  // Taking two records from the last slot of an entry ends it and takes the
+  // first slot of the next one.
+  logic pop_second;
+
+  assign pop_both   = take == 2'd2 && last_slot;
+  assign pop_second = pop_both && (SLOTS == 1 || !next_slots[SLOTS > 1 ? 1 : 0]);
+
   always_comb begin
-    next_offset = offset + OW'(take);
     entry_done  = 1'b1;
+    next_offset = '0;
     for (int k = 1; k < SLOTS; k++) begin
-      if (next_offset == OW'(k)) begin
-        entry_done = !slots[k];
+      if (32'(offset) + 32'(take) == k && slots[k]) begin
+        entry_done  = 1'b0;
+        next_offset = OW'(k);
       end
+    end
+    if (pop_both && !pop_second) begin
+      next_offset = OW'(1);
+    end
+    if (take == 2'd0) begin
+      next_offset = offset;
     end
   end
 
-  assign pop = take != 2'd0 && entry_done;
+  assign pop = take != 2'd0 && (entry_done || pop_both);
 
   // ---------------------------------------------------------------------------
   // Pointers and ready
   // ---------------------------------------------------------------------------
 
-  logic [1:0] count_next;
+  // Ready looks at the pushes alone, so it never waits on the issue choice,
+  // and the third entry takes the push of the cycle after ready falls.
+  logic [1:0] popped;
 
-  assign count_next = count + 2'(push) - 2'(pop);
+  assign popped = pop_second ? 2'd2 : 2'(pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= 1'b0;
-      read_pointer  <= 1'b0;
+      write_pointer <= ENTRIES'(1);
+      read_pointer  <= ENTRIES'(1);
       count         <= '0;
       offset        <= '0;
       in_ready      <= 1'b0;
     end else begin
-      write_pointer <= write_pointer ^ push;
-      read_pointer  <= read_pointer ^ pop;
-      count         <= count_next;
-      in_ready      <= count_next != 2'd2;
-      if (pop) begin
-        offset <= '0;
-      end else begin
-        offset <= next_offset;
+      if (push) begin
+        write_pointer <= {write_pointer[ENTRIES-2:0], write_pointer[ENTRIES-1]};
       end
+      if (pop_second) begin
+        read_pointer <= {next_pointer[ENTRIES-2:0], next_pointer[ENTRIES-1]};
+      end else if (pop) begin
+        read_pointer <= next_pointer;
+      end
+      count    <= count + 2'(push) - popped;
+      offset   <= next_offset;
+      in_ready <= 3'(count) + 3'(push) <= 3'd2;
     end
   end
 

@@ -1,83 +1,140 @@
 // ============================================================================
-// cct_merge_frag_queue.sv : fragment beat registers of one quadrant
+// cct_merge_frag_queue.sv : two-record fragment queue of one quadrant
 // ============================================================================
 
-module cct_merge_frag_queue (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
+module cct_merge_frag_queue
+  import cct_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
 
   // Partition side
-  input  logic        in_valid,
-  output logic        in_ready,
-  input  logic        in_last,
-  input  logic [57:0] in_first,
-  input  logic [51:0] in_last_beat,
+  input  logic               in_valid,
+  output logic               in_ready,
+  input  logic               in_last,
+  input  logic [57:0]        in_first,
+  input  logic [51:0]        in_last_beat,
 
-  // Issue side
-  output logic        first_full,
-  output logic        last_full,
-  output logic [57:0] first_beat,
-  output logic [50:0] last_beat,
-  output logic        last_slice,
-  input  logic        pop
+  // Label of the oldest record not yet picked
+  output logic               pick_available,
+  output logic [LABEL_W-1:0] pick_label,
+  input  logic               pick,
+
+  // Head record
+  output logic               head_complete,
+  output logic               head_slice,
+  output logic [57:6]        head_first,
+  output logic [50:0]        head_last,
+  input  logic               pop
 );
 
   // ---------------------------------------------------------------------------
-  // Beat registers
+  // Record slots
   // ---------------------------------------------------------------------------
 
-  // A first beat always lands in the first register and a last beat or a
-  // slice-done record in the last register, so the head needs no mux.
-  logic push_first;
-  logic push_last;
-  logic first_clk;
-  logic last_clk;
+  // A first beat goes into the first half of the slot at the write pointer,
+  // and a last beat or a slice-done record completes that slot.
+  logic       write_pointer;
+  logic       read_pointer;
+  logic [1:0] picked;
+  logic [1:0] count;
+  logic [1:0] has_first;
+  logic       half;
+  logic       push_first;
+  logic       push_last;
 
   assign push_first = in_valid && in_ready && !in_last;
   assign push_last  = in_valid && in_ready && in_last;
 
-  cct_clock_gate u_first_gate (
-    .clk         (clk),
-    .enable      (push_first),
-    .test_enable (scan_en),
-    .gated_clk   (first_clk)
-  );
+  logic [57:0] slot_first [2];
+  logic [50:0] slot_last  [2];
+  logic [1:0]  slot_slice;
 
-  cct_clock_gate u_last_gate (
-    .clk         (clk),
-    .enable      (push_last),
-    .test_enable (scan_en),
-    .gated_clk   (last_clk)
-  );
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic first_clk;
+    logic last_clk;
 
-  always_ff @(posedge first_clk) begin
-    first_beat <= in_first;
-  end
+    cct_clock_gate u_first_gate (
+      .clk         (clk),
+      .enable      (push_first && write_pointer == 1'(s)),
+      .test_enable (scan_en),
+      .gated_clk   (first_clk)
+    );
 
-  always_ff @(posedge last_clk) begin
-    {last_slice, last_beat} <= in_last_beat;
+    cct_clock_gate u_last_gate (
+      .clk         (clk),
+      .enable      (push_last && write_pointer == 1'(s)),
+      .test_enable (scan_en),
+      .gated_clk   (last_clk)
+    );
+
+    logic [57:0] stored_first;
+    logic [50:0] stored_last;
+    logic        stored_slice;
+
+    always_ff @(posedge first_clk) begin
+      stored_first <= in_first;
+    end
+
+    always_ff @(posedge last_clk) begin
+      {stored_slice, stored_last} <= in_last_beat;
+    end
+
+    assign slot_first[s] = stored_first;
+    assign slot_last[s]  = stored_last;
+    assign slot_slice[s] = stored_slice;
   end
 
   // ---------------------------------------------------------------------------
-  // Occupancy and ready
+  // Views
   // ---------------------------------------------------------------------------
 
-  // After a first beat only a last beat can follow, so ready stays high until
-  // the last register fills.
-  logic last_full_next;
+  logic pick_slot;
 
-  assign last_full_next = (last_full && !pop) || push_last;
+  assign pick_slot      = read_pointer ^ picked[0];
+  assign pick_available = picked != 2'd2 && has_first[pick_slot];
+  assign pick_label     = slot_first[pick_slot][LABEL_W-1:0];
+
+  assign head_complete = count != 2'd0;
+  assign head_slice    = slot_slice[read_pointer];
+  assign head_first    = slot_first[read_pointer][57:6];
+  assign head_last     = slot_last[read_pointer];
+
+  // ---------------------------------------------------------------------------
+  // Pointers and ready
+  // ---------------------------------------------------------------------------
+
+  // A record's last beat always follows its first, so ready stays high while
+  // a slot is half written. Otherwise a slot must be free after this cycle.
+  logic [1:0] count_next;
+  logic       half_next;
+
+  assign count_next = count + 2'(push_last) - 2'(pop);
+  assign half_next  = (half && !push_last) || push_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_full <= 1'b0;
-      last_full  <= 1'b0;
-      in_ready   <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+      picked        <= '0;
+      count         <= '0;
+      has_first     <= '0;
+      half          <= 1'b0;
+      in_ready      <= 1'b0;
     end else begin
-      first_full <= (first_full && !pop) || push_first;
-      last_full  <= last_full_next;
-      in_ready   <= !last_full_next;
+      write_pointer <= write_pointer ^ push_last;
+      read_pointer  <= read_pointer ^ pop;
+      picked        <= picked + 2'(pick) - 2'(pop && !head_slice);
+      count         <= count_next;
+      half          <= half_next;
+      if (push_first) begin
+        has_first[write_pointer] <= 1'b1;
+      end
+      if (pop) begin
+        has_first[read_pointer] <= 1'b0;
+      end
+      in_ready <= half_next || count_next != 2'd2;
     end
   end
 

@@ -17,7 +17,8 @@ module cct_merge_issue
 
   // Boundary stage
   input  logic                    stage_ready,
-  input  logic                    equiv_idle,
+  input  logic                    links_idle,
+  input  logic                    union_idle,
   output logic                    load,
   output logic [1:0]              load_valid,
   output logic [1:0]              load_quadrant,
@@ -25,19 +26,22 @@ module cct_merge_issue
   output logic                    advance_epoch,
 
   // Fragment queues
-  input  logic [3:0]              frag_first_full,
-  input  logic [3:0]              frag_last_full,
-  input  logic [3:0]              frag_last_slice,
+  input  logic [3:0]              frag_available,
+  input  logic [3:0][LABEL_W-1:0] frag_label,
+  output logic [3:0]              frag_pick,
+  input  logic [3:0]              frag_complete,
+  input  logic [3:0]              frag_slice,
   input  logic [3:0][15:0]        frag_drops,
   output logic [3:0]              frag_barrier_pop,
 
   // Fragment lookup
+  output logic                    frag_wait,
   output logic                    frag_phase,
   output logic                    pick_valid,
   output logic [1:0]              pick_quadrant,
+  output logic [LABEL_W-1:0]      pick_label,
   input  logic                    pick_taken,
-  input  logic                    lookup_valid,
-  input  logic [1:0]              lookup_quadrant,
+  input  logic                    frag_idle,
 
   // Events
   output logic [17:0]             ev_label_drops
@@ -61,11 +65,8 @@ module cct_merge_issue
     assign at_slice[q] = equiv_head_valid[q] && equiv_head[q][15:14] == EQUIV_TYPE_SLICE;
     assign eligible[q] = equiv_head_valid[q] && equiv_head[q][15:14] != EQUIV_TYPE_SLICE;
 
-    // Two boundary records of one quadrant at different pixels share a cycle.
-    assign pairable[q] = head_boundary
-                      && equiv_second_valid[q]
-                      && second_boundary
-                      && equiv_head[q][7:3] != equiv_second[q][7:3];
+    // Two boundary records of one quadrant share a cycle.
+    assign pairable[q] = head_boundary && equiv_second_valid[q] && second_boundary;
   end
 
   // ---------------------------------------------------------------------------
@@ -88,8 +89,10 @@ module cct_merge_issue
     end
   end
 
-  assign equiv_barrier = at_slice == 4'hf && equiv_idle && !frag_phase;
-  assign load          = found && stage_ready && !frag_phase;
+  // The epoch advances as the last records of the slice leave the stage.
+  // Their links may still wait, and the fragment phase waits for them.
+  assign equiv_barrier = at_slice == 4'hf && stage_ready && !frag_wait && !frag_phase;
+  assign load          = found && stage_ready;
   assign advance_epoch = equiv_barrier;
 
   assign load_quadrant  = chosen;
@@ -120,25 +123,16 @@ module cct_merge_issue
   // Fragment pick
   // ---------------------------------------------------------------------------
 
-  // A quadrant whose fragment is already picked or looked up is skipped, so
-  // each fragment is taken once.
   logic [1:0] frag_pointer;
-  logic [3:0] candidate;
   logic       frag_found;
   logic [1:0] frag_choice;
   logic       pick_load;
-
-  for (genvar q = 0; q < 4; q++) begin : g_candidate
-    assign candidate[q] = frag_first_full[q]
-                       && !(pick_valid && pick_quadrant == 2'(q))
-                       && !(lookup_valid && lookup_quadrant == 2'(q));
-  end
 
   always_comb begin
     frag_found  = 1'b0;
     frag_choice = frag_pointer;
     for (int i = 3; i >= 0; i--) begin
-      if (candidate[frag_pointer + 2'(i)]) begin
+      if (frag_available[frag_pointer + 2'(i)]) begin
         frag_found  = 1'b1;
         frag_choice = frag_pointer + 2'(i);
       end
@@ -147,19 +141,31 @@ module cct_merge_issue
 
   assign pick_load = frag_phase && frag_found && (!pick_valid || pick_taken);
 
+  always_comb begin
+    frag_pick = '0;
+    if (pick_load) begin
+      frag_pick[frag_choice] = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pick_valid    <= 1'b0;
-      pick_quadrant <= '0;
-      frag_pointer  <= '0;
+      pick_valid   <= 1'b0;
+      frag_pointer <= '0;
     end else begin
       if (pick_load) begin
-        pick_valid    <= 1'b1;
-        pick_quadrant <= frag_choice;
-        frag_pointer  <= frag_choice + 2'd1;
+        pick_valid   <= 1'b1;
+        frag_pointer <= frag_choice + 2'd1;
       end else if (pick_taken) begin
         pick_valid <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_load) begin
+      pick_quadrant <= frag_choice;
+      pick_label    <= frag_label[frag_choice];
     end
   end
 
@@ -168,32 +174,45 @@ module cct_merge_issue
   // ---------------------------------------------------------------------------
 
   // Fragments closed at a marker are taken only after the slice-done records
-  // of that marker from all four equivalence streams. The fragment barrier
-  // needs every fragment of the marker popped, which the queue heads show.
+  // of that marker from all four equivalence streams and after every link
+  // of that slice. Links of the next slice wait for the fragment barrier.
+  logic        frag_start;
   logic        frag_barrier;
-  logic [17:0] drop_sum;
+  logic        drops_valid;
+  logic [16:0] drops_low;
+  logic [16:0] drops_high;
 
-  assign frag_barrier     = frag_phase && (frag_last_full & frag_last_slice & ~frag_first_full) == 4'hf;
+  assign frag_start       = frag_wait && links_idle && union_idle;
+  assign frag_barrier     = frag_phase && (frag_complete & frag_slice) == 4'hf && frag_idle;
   assign frag_barrier_pop = frag_barrier ? 4'hf : 4'h0;
-
-  always_comb begin
-    drop_sum = '0;
-    for (int q = 0; q < 4; q++) begin
-      drop_sum = drop_sum + 18'(frag_drops[q]);
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      frag_wait      <= 1'b0;
       frag_phase     <= 1'b0;
+      drops_valid    <= 1'b0;
       ev_label_drops <= '0;
     end else begin
       if (equiv_barrier) begin
+        frag_wait <= 1'b1;
+      end else if (frag_start) begin
+        frag_wait <= 1'b0;
+      end
+      if (frag_start) begin
         frag_phase <= 1'b1;
       end else if (frag_barrier) begin
         frag_phase <= 1'b0;
       end
-      ev_label_drops <= frag_barrier ? drop_sum : '0;
+      drops_valid    <= frag_barrier;
+      ev_label_drops <= drops_valid ? 18'(drops_low) + 18'(drops_high) : '0;
+    end
+  end
+
+  // The drop counts are added over two cycles.
+  always_ff @(posedge clk) begin
+    if (frag_barrier) begin
+      drops_low  <= 17'(frag_drops[0]) + 17'(frag_drops[1]);
+      drops_high <= 17'(frag_drops[2]) + 17'(frag_drops[3]);
     end
   end
 

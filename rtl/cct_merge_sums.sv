@@ -23,14 +23,13 @@ module cct_merge_sums
   output logic              release_valid,
   output logic [3:0]        release_id,
 
-  // Fragment in local coordinates
-  input  logic [1:0]        frag_quadrant,
+  // Fragment in global coordinates
   input  logic [15:0]       frag_charge,
   input  logic [7:0]        frag_count,
   input  logic [7:0]        frag_duration,
   input  logic [TS_W-1:0]   frag_first,
-  input  logic [19:0]       frag_row_sum,
-  input  logic [19:0]       frag_col_sum,
+  input  logic [20:0]       frag_row_sum,
+  input  logic [20:0]       frag_col_sum,
 
   // Clusters
   output logic              cl_valid,
@@ -128,17 +127,8 @@ module cct_merge_sums
   logic [7:0]      b_duration;
   logic [20:0]     b_row_sum;
   logic [20:0]     b_col_sum;
-  logic [20:0]     charge_x31;
-  logic [20:0]     row_global;
-  logic [20:0]     col_global;
 
   assign target_empty = sum_fresh || empty[sum_target];
-
-  // A mirrored axis counts its pixels from the tile's far edge. Only the
-  // north quadrants' rows and the east quadrants' columns are mirrored.
-  assign charge_x31 = {frag_charge, 5'd0} - 21'(frag_charge);
-  assign row_global = frag_quadrant[1] ? charge_x31 - 21'(frag_row_sum) : 21'(frag_row_sum);
-  assign col_global = frag_quadrant[0] ? charge_x31 - 21'(frag_col_sum) : 21'(frag_col_sum);
 
   always_comb begin
     a_charge   = target_empty ? '0 : table_charge[sum_target];
@@ -170,8 +160,8 @@ module cct_merge_sums
       b_count    = frag_count;
       b_first    = frag_first;
       b_duration = frag_duration;
-      b_row_sum  = row_global;
-      b_col_sum  = col_global;
+      b_row_sum  = frag_row_sum;
+      b_col_sum  = frag_col_sum;
     end
   end
 

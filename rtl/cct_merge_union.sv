@@ -18,15 +18,16 @@ module cct_merge_union
   output logic              idle,
 
   // Fragments
-  input  logic              frag_phase,
-  input  logic              pick_valid,
-  input  logic [1:0]        pick_quadrant,
+  input  logic               frag_phase,
+  input  logic               pick_valid,
+  input  logic [1:0]         pick_quadrant,
   input  logic [LABEL_W-1:0] pick_label,
-  output logic              pick_taken,
-  output logic              lookup_valid,
-  output logic [1:0]        lookup_quadrant,
-  input  logic              lookup_complete,
-  output logic [3:0]        frag_pop,
+  output logic               pick_taken,
+  input  logic [3:0]         head_complete,
+  input  logic [3:0][57:6]   head_first,
+  input  logic [3:0][50:0]   head_last,
+  output logic [3:0]         frag_pop,
+  output logic               frag_idle,
 
   // Sum operations
   output logic              sum_valid,
@@ -37,6 +38,12 @@ module cct_merge_union
   output logic              sum_owned,
   output logic [3:0]        sum_target,
   input  logic              sum_hold,
+  output logic [15:0]       fold_charge,
+  output logic [7:0]        fold_count,
+  output logic [7:0]        fold_duration,
+  output logic [TS_W-1:0]   fold_first,
+  output logic [20:0]       fold_row_sum,
+  output logic [20:0]       fold_col_sum,
   output logic              allocate,
   output logic [3:0]        allocate_id,
   input  logic              release_valid,
@@ -50,45 +57,53 @@ module cct_merge_union
   // Label table
   // ---------------------------------------------------------------------------
 
-  // Indexed by {quadrant, label}. An entry maps an open local root to an
-  // identifier, whose parent is always the root of its cluster.
+  // Indexed by {quadrant, label}. An entry maps an open local root to the
+  // identifier of its cluster. When two clusters meet, every entry of the
+  // absorbed identifier is moved to the surviving one in the same cycle, so
+  // the absorbed identifier is free at once.
   logic       map_valid [256];
   logic [3:0] map_id    [256];
   logic [7:0] read_address;
   logic       read_mapped;
-  logic [3:0] read_root;
+  logic [3:0] read_id;
   logic       write_valid;
   logic [7:0] write_address;
   logic       write_mapped;
   logic [3:0] write_id;
-  logic [3:0] parent [16];
+  logic       merge;
+  logic [3:0] x_root;
+  logic [3:0] y_root;
 
   assign read_mapped = map_valid[read_address];
-  assign read_root   = parent[map_id[read_address]];
+  assign read_id     = map_id[read_address];
 
   for (genvar a = 0; a < 256; a++) begin : g_map
-    logic map_clk;
+    logic       written;
+    logic       moved;
+    logic       map_clk;
+    logic       stored_valid;
+    logic [3:0] stored_id;
+
+    assign written = write_valid && write_address == 8'(a);
+    assign moved   = merge && stored_valid && stored_id == x_root;
 
     cct_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_valid && write_address == 8'(a)),
+      .enable      (written || moved),
       .test_enable (scan_en),
       .gated_clk   (map_clk)
     );
-
-    logic       stored_valid;
-    logic [3:0] stored_id;
 
     always_ff @(posedge map_clk or negedge rst_n) begin
       if (!rst_n) begin
         stored_valid <= 1'b0;
       end else begin
-        stored_valid <= write_mapped;
+        stored_valid <= !written || write_mapped;
       end
     end
 
     always_ff @(posedge map_clk) begin
-      stored_id <= write_id;
+      stored_id <= written ? write_id : y_root;
     end
 
     assign map_valid[a] = stored_valid;
@@ -108,13 +123,13 @@ module cct_merge_union
   } state_t;
 
   state_t     state;
+  logic       reading_y;
+  logic [3:0] link_target;
   logic       link_join;
   logic [7:0] link_x;
   logic [7:0] link_y;
   logic       x_mapped;
-  logic [3:0] x_root;
   logic       y_mapped;
-  logic [3:0] y_root;
 
   assign op_ready = state == IDLE && !frag_phase;
   assign idle     = state == IDLE;
@@ -123,40 +138,82 @@ module cct_merge_union
   // Fragment lookup
   // ---------------------------------------------------------------------------
 
-  // A picked fragment reads its label's mapping here, and its sums are
-  // folded in the next stage once its last beat is in.
-  logic       lookup_mapped;
-  logic [3:0] lookup_root;
-  logic [7:0] lookup_address;
+  // A picked fragment reads its label's mapping, and takes its sums from
+  // the queue head once its last beat is in. The fold follows in the next
+  // cycle.
+  logic       first_valid;
+  logic [1:0] first_quadrant;
+  logic [7:0] first_address;
+  logic       first_mapped;
+  logic [3:0] first_id;
+  logic       fold_valid;
+  logic [7:0] fold_address;
+  logic       fold_mapped;
+  logic [3:0] fold_root;
+  logic       capture;
   logic       fold;
 
-  assign fold       = lookup_valid && lookup_complete && !sum_hold;
-  assign pick_taken = pick_valid && (!lookup_valid || fold);
+  assign fold       = fold_valid && !sum_hold;
+  assign capture    = first_valid && head_complete[first_quadrant] && (!fold_valid || fold);
+  assign pick_taken = pick_valid && (!first_valid || capture);
+  assign frag_idle  = !first_valid && !fold_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lookup_valid <= 1'b0;
-    end else if (!lookup_valid || fold) begin
-      lookup_valid <= pick_valid;
+      first_valid <= 1'b0;
+      fold_valid  <= 1'b0;
+    end else begin
+      if (!first_valid || capture) begin
+        first_valid <= pick_valid;
+      end
+      if (!fold_valid || fold) begin
+        fold_valid <= capture;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (pick_taken) begin
-      lookup_quadrant <= pick_quadrant;
-      lookup_address  <= {pick_quadrant, pick_label};
-      lookup_mapped   <= read_mapped;
-      lookup_root     <= read_root;
+      first_quadrant <= pick_quadrant;
+      first_address  <= {pick_quadrant, pick_label};
+      first_mapped   <= read_mapped;
+      first_id       <= read_id;
     end
   end
 
   assign read_address = frag_phase ? {pick_quadrant, pick_label}
-                      : (state == IDLE) ? op_x : link_y;
+                      : reading_y ? link_y : op_x;
 
   always_comb begin
     frag_pop = '0;
-    if (fold) begin
-      frag_pop[lookup_quadrant] = 1'b1;
+    if (capture) begin
+      frag_pop[first_quadrant] = 1'b1;
+    end
+  end
+
+  // Sums in global coordinates. The north and east halves are mirrored, so
+  // a mirrored sum is 31 x charge minus the local sum.
+  logic [57:6] beat_first;
+  logic [50:0] beat_last;
+  logic [15:0] beat_charge;
+  logic [20:0] charge_x31;
+
+  assign beat_first  = head_first[first_quadrant];
+  assign beat_last   = head_last[first_quadrant];
+  assign beat_charge = beat_first[21:6];
+  assign charge_x31  = {beat_charge, 5'd0} - 21'(beat_charge);
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      fold_address  <= first_address;
+      fold_mapped   <= first_mapped;
+      fold_root     <= first_id;
+      fold_charge   <= beat_charge;
+      fold_count    <= beat_first[29:22];
+      fold_duration <= beat_first[37:30];
+      fold_first    <= beat_last[30:0];
+      fold_row_sum  <= first_quadrant[1] ? charge_x31 - 21'(beat_last[50:31]) : 21'(beat_last[50:31]);
+      fold_col_sum  <= first_quadrant[0] ? charge_x31 - 21'(beat_first[57:38]) : 21'(beat_first[57:38]);
     end
   end
 
@@ -170,7 +227,7 @@ module cct_merge_union
   logic       free_any;
   logic [7:0] x_open;
   logic [7:0] y_open;
-  logic [7:0] lookup_open;
+  logic [7:0] fold_open;
 
   always_comb begin
     free_id = '0;
@@ -184,7 +241,7 @@ module cct_merge_union
   assign free_any    = free != '0;
   assign x_open      = open[x_root];
   assign y_open      = open[y_root];
-  assign lookup_open = open[lookup_root];
+  assign fold_open   = open[fold_root];
 
   // ---------------------------------------------------------------------------
   // Decisions
@@ -194,7 +251,6 @@ module cct_merge_union
   // needs a new identifier when none is free is dropped and counted.
   logic       decide;
   logic       need_id;
-  logic       merge;
   logic       open_write;
   logic [3:0] open_target;
   logic [7:0] open_value;
@@ -217,21 +273,21 @@ module cct_merge_union
     sum_fresh         = 1'b0;
     sum_emit          = 1'b0;
     sum_owned         = 1'b0;
-    sum_target        = x_root;
+    sum_target        = link_target;
     ev_merge_split    = 1'b0;
 
     if (frag_phase) begin
       // Fragment: fold into its cluster, or pass it on when it has none
-      write_address = lookup_address;
+      write_address = fold_address;
       write_mapped  = 1'b0;
-      sum_valid     = lookup_valid && lookup_complete;
-      sum_target    = lookup_root;
-      if (lookup_mapped) begin
+      sum_valid     = fold_valid;
+      sum_target    = fold_root;
+      if (fold_mapped) begin
         write_valid = fold;
         open_write  = fold;
-        open_target = lookup_root;
-        open_value  = lookup_open - 8'd1;
-        sum_emit    = lookup_open == 8'd1;
+        open_target = fold_root;
+        open_value  = fold_open - 8'd1;
+        sum_emit    = fold_open == 8'd1;
         sum_owned   = 1'b1;
       end else begin
         sum_fresh = 1'b1;
@@ -247,7 +303,6 @@ module cct_merge_union
       // Second pass of an identifier join
       sum_valid  = 1'b1;
       sum_join   = 1'b1;
-      sum_target = y_root;
     end else if (state == DECIDE) begin
       if (link_join) begin
         // Local join: x is absorbed into y within one quadrant
@@ -318,10 +373,13 @@ module cct_merge_union
   // Sequence
   // ---------------------------------------------------------------------------
 
+  // The read address and the link's sum target come straight from flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= IDLE;
+      state     <= IDLE;
+      reading_y <= 1'b0;
     end else begin
+      reading_y <= state == IDLE && op_valid && op_ready;
       case (state)
         IDLE:    if (op_valid && op_ready) state <= READ_Y;
         READ_Y:  state <= DECIDE;
@@ -343,12 +401,16 @@ module cct_merge_union
       link_join <= op_join;
       link_x    <= op_x;
       link_y    <= op_y;
-      x_mapped  <= read_mapped;
-      x_root    <= read_root;
+      x_mapped    <= read_mapped;
+      x_root      <= read_id;
+      link_target <= read_id;
     end
     if (state == READ_Y) begin
       y_mapped <= read_mapped;
-      y_root   <= read_root;
+      y_root   <= read_id;
+    end
+    if (decide && merge) begin
+      link_target <= y_root;
     end
     // A new cluster maps y to the identifier that x got.
     if (need_id) begin
@@ -360,27 +422,22 @@ module cct_merge_union
   // Identifier update
   // ---------------------------------------------------------------------------
 
-  // A cluster's identifiers are freed together when its record is sent.
+  // An identifier is freed when its record is sent or when it is absorbed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free <= '1;
       for (int i = 0; i < 16; i++) begin
-        parent[i] <= 4'(i);
-        open[i]   <= '0;
+        open[i] <= '0;
       end
     end else begin
-      for (int i = 0; i < 16; i++) begin
-        if (merge && parent[i] == x_root) begin
-          parent[i] <= y_root;
-        end
-        if (release_valid && parent[i] == release_id) begin
-          free[i] <= 1'b1;
-        end
+      if (release_valid) begin
+        free[release_id] <= 1'b1;
       end
-
+      if (merge) begin
+        free[x_root] <= 1'b1;
+      end
       if (need_id) begin
-        free[free_id]   <= 1'b0;
-        parent[free_id] <= free_id;
+        free[free_id] <= 1'b0;
       end
 
       if (open_write) begin
