@@ -161,9 +161,18 @@ module cct_merge_equiv_queue
 
   // Ready looks at the pushes alone, so it never waits on the issue choice,
   // and the third entry takes the push of the cycle after ready falls.
+  // The port's push selects between two counts formed before it arrives.
   logic [1:0] popped;
+  logic [1:0] count_kept;
+  logic [1:0] count_pushed;
+  logic       ready_kept;
+  logic       ready_pushed;
 
-  assign popped = pop_second ? 2'd2 : 2'(pop);
+  assign popped       = pop_second ? 2'd2 : 2'(pop);
+  assign count_kept   = count - popped;
+  assign count_pushed = count_kept + 2'd1;
+  assign ready_kept   = count != 2'd3;
+  assign ready_pushed = count <= 2'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -181,9 +190,9 @@ module cct_merge_equiv_queue
       end else if (pop) begin
         read_pointer <= next_pointer;
       end
-      count    <= count + 2'(push) - popped;
+      count    <= push ? count_pushed : count_kept;
       offset   <= next_offset;
-      in_ready <= 3'(count) + 3'(push) <= 3'd2;
+      in_ready <= push ? ready_pushed : ready_kept;
     end
   end
 

@@ -107,11 +107,19 @@ module cct_merge_frag_queue
 
   // A record's last beat always follows its first, so ready stays high while
   // a slot is half written. Otherwise a slot must be free after this cycle.
+  // Both outcomes are formed before the port's beat arrives, which then
+  // only selects one.
+  logic [1:0] count_kept;
   logic [1:0] count_next;
-  logic       half_next;
+  logic       ready_kept;
+  logic       ready_completed;
+  logic       ready_next;
 
-  assign count_next = count + 2'(push_last) - 2'(pop);
-  assign half_next  = (half && !push_last) || push_first;
+  assign count_kept      = count - 2'(pop);
+  assign count_next      = push_last ? count_kept + 2'd1 : count_kept;
+  assign ready_kept      = half || count_kept != 2'd2;
+  assign ready_completed = count_kept == 2'd0;
+  assign ready_next      = push_first || (push_last ? ready_completed : ready_kept);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -127,14 +135,14 @@ module cct_merge_frag_queue
       read_pointer  <= read_pointer ^ pop;
       picked        <= picked + 2'(pick) - 2'(pop && !head_slice);
       count         <= count_next;
-      half          <= half_next;
+      half          <= (half && !push_last) || push_first;
       if (push_first) begin
         has_first[write_pointer] <= 1'b1;
       end
       if (pop) begin
         has_first[read_pointer] <= 1'b0;
       end
-      in_ready <= half_next || count_next != 2'd2;
+      in_ready <= ready_next;
     end
   end
 

@@ -66,6 +66,8 @@ module cct_merge_union
   logic [7:0] read_address;
   logic       read_mapped;
   logic [3:0] read_id;
+  logic       y_read_mapped;
+  logic [3:0] y_read_id;
   logic       write_valid;
   logic [7:0] write_address;
   logic       write_mapped;
@@ -74,8 +76,11 @@ module cct_merge_union
   logic [3:0] x_root;
   logic [3:0] y_root;
 
-  assign read_mapped = map_valid[read_address];
-  assign read_id     = map_id[read_address];
+  // Two read ports take both labels of a link in one cycle.
+  assign read_mapped   = map_valid[read_address];
+  assign read_id       = map_id[read_address];
+  assign y_read_mapped = map_valid[op_y];
+  assign y_read_id     = map_id[op_y];
 
   for (genvar a = 0; a < 256; a++) begin : g_map
     logic       written;
@@ -116,14 +121,12 @@ module cct_merge_union
 
   typedef enum logic [2:0] {
     IDLE,
-    READ_Y,
     DECIDE,
     SECOND,
     JOIN_SUMS
   } state_t;
 
   state_t     state;
-  logic       reading_y;
   logic [3:0] link_target;
   logic       link_join;
   logic [7:0] link_x;
@@ -181,8 +184,7 @@ module cct_merge_union
     end
   end
 
-  assign read_address = frag_phase ? {pick_quadrant, pick_label}
-                      : reading_y ? link_y : op_x;
+  assign read_address = frag_phase ? {pick_quadrant, pick_label} : op_x;
 
   always_comb begin
     frag_pop = '0;
@@ -373,16 +375,12 @@ module cct_merge_union
   // Sequence
   // ---------------------------------------------------------------------------
 
-  // The read address and the link's sum target come straight from flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state     <= IDLE;
-      reading_y <= 1'b0;
+      state <= IDLE;
     end else begin
-      reading_y <= state == IDLE && op_valid && op_ready;
       case (state)
-        IDLE:    if (op_valid && op_ready) state <= READ_Y;
-        READ_Y:  state <= DECIDE;
+        IDLE:    if (op_valid && op_ready) state <= DECIDE;
         DECIDE: begin
           if (decide && merge) begin
             state <= JOIN_SUMS;
@@ -404,10 +402,8 @@ module cct_merge_union
       x_mapped    <= read_mapped;
       x_root      <= read_id;
       link_target <= read_id;
-    end
-    if (state == READ_Y) begin
-      y_mapped <= read_mapped;
-      y_root   <= read_id;
+      y_mapped    <= y_read_mapped;
+      y_root      <= y_read_id;
     end
     if (decide && merge) begin
       link_target <= y_root;
