@@ -66,6 +66,20 @@ module cct_top
     .rst_out_n (core_rst_n)
   );
 
+  // Each partition has its own reset register beside its pins, so the core
+  // synchronizer drives no wire across the quadrant block. The partitions
+  // leave reset one edge after the top's units, before any lane word.
+  logic [3:0] quad_rst_n;
+
+  for (genvar q = 0; q < 4; q++) begin : g_quad_reset
+    cct_reset_stage u_stage (
+      .clk       (clk_core),
+      .rst_in_n  (core_rst_n),
+      .test_mode (test_mode),
+      .rst_out_n (quad_rst_n[q])
+    );
+  end
+
   cct_reset_sync u_apb_reset_sync (
     .clk       (pclk),
     .rst_in_n  (presetn),
@@ -178,7 +192,7 @@ module cct_top
 
   quad_labeler u_quad0 (
     .clk_core     (clk_core),
-    .rst_n        (core_rst_n),
+    .rst_n        (quad_rst_n[0]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[SCAN_TOP_CHAINS+0*SCAN_QUAD_CHAINS +: SCAN_QUAD_CHAINS]),
     .scan_out     (scan_out[SCAN_TOP_CHAINS+0*SCAN_QUAD_CHAINS +: SCAN_QUAD_CHAINS]),
@@ -200,7 +214,7 @@ module cct_top
 
   quad_labeler u_quad1 (
     .clk_core     (clk_core),
-    .rst_n        (core_rst_n),
+    .rst_n        (quad_rst_n[1]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[SCAN_TOP_CHAINS+1*SCAN_QUAD_CHAINS +: SCAN_QUAD_CHAINS]),
     .scan_out     (scan_out[SCAN_TOP_CHAINS+1*SCAN_QUAD_CHAINS +: SCAN_QUAD_CHAINS]),
@@ -222,7 +236,7 @@ module cct_top
 
   quad_labeler u_quad2 (
     .clk_core     (clk_core),
-    .rst_n        (core_rst_n),
+    .rst_n        (quad_rst_n[2]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[SCAN_TOP_CHAINS+2*SCAN_QUAD_CHAINS +: SCAN_QUAD_CHAINS]),
     .scan_out     (scan_out[SCAN_TOP_CHAINS+2*SCAN_QUAD_CHAINS +: SCAN_QUAD_CHAINS]),
@@ -244,7 +258,7 @@ module cct_top
 
   quad_labeler u_quad3 (
     .clk_core     (clk_core),
-    .rst_n        (core_rst_n),
+    .rst_n        (quad_rst_n[3]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[SCAN_TOP_CHAINS+3*SCAN_QUAD_CHAINS +: SCAN_QUAD_CHAINS]),
     .scan_out     (scan_out[SCAN_TOP_CHAINS+3*SCAN_QUAD_CHAINS +: SCAN_QUAD_CHAINS]),
