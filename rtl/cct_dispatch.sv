@@ -76,11 +76,13 @@ module cct_dispatch
 
   logic       item_valid;
   logic [7:0] item_page;
-  logic [7:0] item_mask;
+  logic [7:0] item_tail;
+  logic [7:0] item_tail_mask;
   logic [1:0] item_epoch;
   logic       item_empty;
-  logic       item_bucket_last;
+  logic       item_final_slice;
   logic [2:0] item_slot;
+  logic       item_last;
 
   logic [7:0] page_fifo_page        [4];
   logic [7:0] page_fifo_mask        [4];
@@ -95,11 +97,10 @@ module cct_dispatch
   logic [2:0] found_slot;
   logic       room;
   logic       epoch_room;
+  logic       chain_end;
   logic       emit;
   logic [7:0] emit_page;
   logic       emit_empty;
-  logic       emit_last;
-  logic [7:0] emit_mask;
 
   assign read_slot  = walk_slot;
   assign read_slice = walk_slice;
@@ -116,13 +117,18 @@ module cct_dispatch
     end
   end
 
+  // Whether a page ends its chain is decided a cycle after it is emitted, from
+  // the item register, to keep the compare off the next-page table's read.
+  // The walker then spends one idle cycle at the end of each chain, which
+  // the page FIFO hides, since a page takes two read cycles.
+  assign item_last  = item_empty | (item_page == item_tail);
+  assign chain_end  = walk_in_chain & item_last;
+
   assign room       = (3'(page_fifo_count) + 3'(item_valid)) <= 3'd3;
   assign epoch_room = 3'(walk_epoch - epoch_now) <= 3'd3;
-  assign emit       = func_enable & walk_active & room & (walk_in_chain | epoch_room);
+  assign emit       = func_enable & walk_active & room & ~chain_end & (walk_in_chain | epoch_room);
   assign emit_page  = walk_in_chain ? table_next : read_chain_head;
   assign emit_empty = ~walk_in_chain & ~read_chain_valid;
-  assign emit_last  = emit_empty | (emit_page == read_chain_tail);
-  assign emit_mask  = emit_last ? read_chain_mask : 8'hff;
 
   // When dispatch has caught up with the closed buckets, the next one waits
   // SETTLE cycles.  The lanes then keep that much work in hand against the
@@ -159,17 +165,15 @@ module cct_dispatch
           walk_slice  <= '0;
           walk_seq    <= walk_seq + 4'd1;
         end
-      end else if (emit) begin
-        if (emit_last) begin
-          walk_in_chain <= 1'b0;
-          walk_slice    <= walk_slice + 2'd1;
-          walk_epoch    <= walk_epoch + 3'd1;
-          if (walk_slice == 2'd3) begin
-            walk_active <= 1'b0;
-          end
-        end else begin
-          walk_in_chain <= 1'b1;
+      end else if (func_enable & (chain_end | (emit & emit_empty))) begin
+        walk_in_chain <= 1'b0;
+        walk_slice    <= walk_slice + 2'd1;
+        walk_epoch    <= walk_epoch + 3'd1;
+        if (walk_slice == 2'd3) begin
+          walk_active <= 1'b0;
         end
+      end else if (emit) begin
+        walk_in_chain <= 1'b1;
       end
     end
   end
@@ -177,10 +181,11 @@ module cct_dispatch
   always_ff @(posedge clk) begin
     if (emit) begin
       item_page        <= emit_page;
-      item_mask        <= emit_mask;
+      item_tail        <= read_chain_tail;
+      item_tail_mask   <= read_chain_mask;
       item_epoch       <= walk_epoch[1:0];
       item_empty       <= emit_empty;
-      item_bucket_last <= emit_last & (walk_slice == 2'd3);
+      item_final_slice <= (walk_slice == 2'd3);
       item_slot        <= walk_slot;
     end
     if (emit & ~walk_in_chain) begin
@@ -214,10 +219,10 @@ module cct_dispatch
   always_ff @(posedge clk) begin
     if (item_valid) begin
       page_fifo_page[page_fifo_write]        <= item_page;
-      page_fifo_mask[page_fifo_write]        <= item_mask;
+      page_fifo_mask[page_fifo_write]        <= item_last ? item_tail_mask : 8'hff;
       page_fifo_epoch[page_fifo_write]       <= item_epoch;
       page_fifo_empty[page_fifo_write]       <= item_empty;
-      page_fifo_bucket_last[page_fifo_write] <= item_bucket_last;
+      page_fifo_bucket_last[page_fifo_write] <= item_last & item_final_slice;
       page_fifo_slot[page_fifo_write]        <= item_slot;
     end
   end
