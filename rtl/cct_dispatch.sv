@@ -473,7 +473,7 @@ module cct_dispatch
       .epoch           (epoch_now[1:0]),
       .epoch_slices    (epoch_slices),
       .marker_due      (marker_due),
-      .all_slice_ready (all_slice_ready),
+      .slice_ready     (slice_ready),
       .near_end        (near_end[q]),
       .split           (split[q]),
       .lane_ready      (lane_ready[q]),

@@ -22,7 +22,7 @@ module cct_quad_queue
   input  logic [1:0]           epoch,
   input  logic [4*SLICE_W-1:0] epoch_slices,
   input  logic                 marker_due,
-  input  logic                 all_slice_ready,
+  input  logic [3:0]           slice_ready,
   output logic                 near_end,
   output logic [1:0]           split,
 
@@ -79,7 +79,8 @@ module cct_quad_queue
   logic [LANES:0]     current;
   logic [LANES:0]     following;
   logic [LANES:0]     go;
-  logic               issue_enable;
+  logic [LANES-1:0]   go_marker;
+  logic [LANES-1:0]   go_lane;
 
   // The entry behind the lanes is read for its slice tag alone
   always_comb begin
@@ -112,8 +113,11 @@ module cct_quad_queue
 
   assign near_end = ~current[LANES];
 
-  // A marker cycle waits for every quadrant so that its lanes and marker load together
-  assign issue_enable = marker_due ? all_slice_ready : lane_ready;
+  // A marker cycle waits for every quadrant so that its lanes and marker load
+  // together. The partitions' readies arrive late over long wires, so they
+  // meet the lanes already chosen in the last gate before the flops.
+  assign go_marker = marker_due ? go[LANES-1:0] : '0;
+  assign go_lane   = marker_due ? '0 : go[LANES-1:0];
 
   // ==========================================================================
   // Issue registers
@@ -127,7 +131,7 @@ module cct_quad_queue
     if (!rst_n) begin
       lane_valid <= '0;
     end else begin
-      lane_valid <= issue_enable ? go[LANES-1:0] : '0;
+      lane_valid <= (go_marker & {LANES{&slice_ready}}) | (go_lane & {LANES{lane_ready}});
     end
   end
 
