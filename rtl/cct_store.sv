@@ -79,6 +79,10 @@ module cct_store
     return (banks != '0) & ((banks & (banks - 4'd1)) == '0);
   endfunction
 
+  function automatic logic single_slot(input logic [7:0] slots);
+    return (slots != '0) & ((slots & (slots - 8'd1)) == '0);
+  endfunction
+
   // ==========================================================================
   // Chain descriptors
   // ==========================================================================
@@ -170,13 +174,29 @@ module cct_store
 
   // Stream 1 waits a cycle when its tail page has room only in stream 0's
   // bank, or when both streams link pages while two links are still queued.
-  assign bank_wait  = ~base_new & ((banks_open(base_free) & allowed1) == '0);
-  assign link_wait  = (link_count == 2'd2) & new0 & valid0 & base_new & base_valid;
+  // Both tests are taken from the two chain descriptors alone, not from
+  // stream 0's bank choice, to keep the choice off the intake's write path.
+  // On one chain, stream 1 waits only when the page's free slots are the
+  // two words of a single bank. On two chains, stream 0 leaves stream 1 its
+  // only bank unless that bank is all that stream 0 has as well.
+  logic [3:0] banks0;
+  logic [3:0] banks1;
+  logic       full_after0;
+  logic       new_base;
+
+  assign banks0      = banks_open(free_slots0);
+  assign banks1      = banks_open(free_slots1);
+  assign full_after0 = ~new0 & single_slot(free_slots0);
+  assign new_base    = same ? full_after0 : new1;
+
+  assign bank_wait  = same ? (single_bank(banks0) & ((free_slots0[3:0] & free_slots0[7:4]) != '0))
+                           : (~new1 & single_bank(banks1) & (banks0 == banks1));
+  assign link_wait  = (link_count == 2'd2) & new0 & valid0 & new_base & base_valid;
   assign conflict1  = bank_wait | link_wait;
 
   assign slot1_after0 = choose(base_free, allowed1, page1_after0[1:0]);
   assign page1_after0 = base_new ? (new0 ? spare[1] : spare[0]) : base_tail;
-  assign room1_after0 = ~base_new | (spare_count > (new0 ? 3'd1 : 3'd0));
+  assign room1_after0 = ~new_base | (spare_count > (new0 ? 3'd1 : 3'd0));
   assign room1_alone  = ~new1 | (spare_count != '0);
 
   // Stream 1 as written
@@ -364,6 +384,10 @@ module cct_store
   assign pushed      = (spare_count <= 3'd2) ? found_count : 2'd0;
   assign allocated   = 2'(write[0] & new0) + 2'(write[1] & new1_final);
 
+  logic [8:0] free_returned;
+
+  assign free_returned = free_pages + 9'(free_valid);
+
   always_comb begin
     taken_map = '0;
     freed_map = '0;
@@ -405,7 +429,7 @@ module cct_store
       free_map    <= (free_map & ~taken_map) | freed_map;
       scan        <= scan + 4'(pushed == found_count);
       spare_count <= spare_count - 3'(allocated) + 3'(pushed);
-      free_pages  <= free_pages - 9'(allocated) + 9'(free_valid);
+      free_pages  <= free_returned - 9'(allocated);
     end
   end
 
@@ -432,14 +456,16 @@ module cct_store
   // ==========================================================================
 
   logic [3:0]          bank_write;
+  logic [3:0]          bank_stream0;
   logic [3:0]          bank_stream1;
   logic [8:0]          address [4];
   logic [STORED_W-1:0] word    [4];
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
+      bank_stream0[b] = write[0] & (slot0[1:0] == 2'(b));
       bank_stream1[b] = write[1] & (slot1[1:0] == 2'(b));
-      bank_write[b]   = bank_stream1[b] | (write[0] & (slot0[1:0] == 2'(b)));
+      bank_write[b]   = bank_stream0[b] | bank_stream1[b];
     end
   end
 
@@ -465,7 +491,10 @@ module cct_store
     logic [STORED_W-1:0] held_word;
 
     always_ff @(posedge bank_clk) begin
-      if (bank_stream1[b]) begin
+      // The streams never share a bank in one cycle, so a written bank that
+      // stream 0 does not take is stream 1's, and the late write of stream 1
+      // only enables the clock
+      if (~bank_stream0[b]) begin
         held_address <= {page1, slot1[2]};
         held_word    <= head1_data;
       end else begin
