@@ -20,6 +20,7 @@ module cct_tb;
   localparam logic [7:0] OP_WRITE            = 8'h10;
   localparam logic [7:0] OP_READ             = 8'h11;
   localparam logic [7:0] OP_READ_BACKGROUND  = 8'h12;
+  localparam logic [7:0] OP_POLL             = 8'h13;
   localparam logic [7:0] OP_RECORD           = 8'h20;
   localparam logic [7:0] OP_CHECK            = 8'h21;
   localparam logic [7:0] OP_LOOSE_CHECK      = 8'h22;
@@ -61,7 +62,8 @@ module cct_tb;
   localparam int WATCHDOG_CYCLES = 400_000;
   localparam int APB_TIMEOUT     = 2000;
   localparam int STUCK_CYCLES    = 10_000;
-  localparam int QUIET_CYCLES    = 200;
+  localparam int QUIET_CYCLES    = 100;
+  localparam int HITS_RATE       = 2000;
   localparam int BOUNDARY_RATE   = 1990;
 
   // ==========================================================================
@@ -251,6 +253,7 @@ module cct_tb;
   // Cluster port
   // ==========================================================================
 
+  logic        trace;
   int          ready_mode;
   logic [63:0] received [$];
   int unsigned received_total;
@@ -258,6 +261,7 @@ module cct_tb;
   logic        count_saturated;
 
   initial begin
+    trace = $test$plusargs("trace");
     ready_mode = READY_HIGH;
     cluster_ready = 1'b1;
     received_total = 0;
@@ -278,6 +282,8 @@ module cct_tb;
     if (rst_core_n && cluster_valid && cluster_ready) begin
       received.push_back(cluster_data);
       received_total++;
+      if (trace)
+        $display("record %0d at cycle %0d", received_total, core_cycle);
       record_hits += 32'(cluster_data[63:59]);
       if (cluster_data[63:59] == 5'd31)
         count_saturated = 1'b1;
@@ -316,9 +322,11 @@ module cct_tb;
   // ==========================================================================
 
   logic apb_busy;
+  int   apb_completions;
 
   initial begin
     apb_busy = 1'b0;
+    apb_completions = 0;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
@@ -355,6 +363,7 @@ module cct_tb;
         read_data = apb_prdata;
         error = apb_pslverr;
         done = 1'b1;
+        apb_completions++;
       end
       pclk_edges(1);
       waits++;
@@ -495,7 +504,9 @@ module cct_tb;
     presetn = 1'b1;
   endtask
 
-  task automatic reset_both(input int edges, input int from);
+  // With separate set, each reset is released after its own minimum count of
+  // its own clock, so the core leaves reset while the APB side is still in it.
+  task automatic reset_both(input int edges, input int from, input logic separate);
     @(posedge pclk);
     #1;
     rst_core_n = 1'b0;
@@ -505,9 +516,22 @@ module cct_tb;
     fork
       hold_streams(from);
     join_none
-    pclk_edges(edges);
-    rst_core_n = 1'b1;
-    presetn = 1'b1;
+    if (separate) begin
+      fork
+        begin
+          core_edges(edges);
+          rst_core_n = 1'b1;
+        end
+        begin
+          pclk_edges(edges);
+          presetn = 1'b1;
+        end
+      join
+    end else begin
+      pclk_edges(edges);
+      rst_core_n = 1'b1;
+      presetn = 1'b1;
+    end
   endtask
 
   // Records since the last check against the expected multiset
@@ -599,6 +623,8 @@ module cct_tb;
         fail($sformatf("boundary hits at %0.1f per 1,000 cycles, under %0d", rate, BOUNDARY_RATE));
     end else begin
       $display("FIGURE hits_per_kcycle %0.1f", rate);
+      if (rate < HITS_RATE)
+        fail($sformatf("hits dispatched at %0.1f per 1,000 cycles, under %0d", rate, HITS_RATE));
     end
   endtask
 
@@ -639,9 +665,11 @@ module cct_tb;
         apb_read(REG_ID, value, error);
         if (error || value != ID_VALUE)
           fail($sformatf("ID reads %h, pslverr %b during the memory test", value, error));
+        apb_write(REG_IDLE_LIMIT, PROBE_LIMIT, 1'b0);
         apb_read(REG_IDLE_LIMIT, value, error);
-        if (error || value != IDLE_LIMIT_RESET)
-          fail($sformatf("IDLE_LIMIT reads %h, pslverr %b during the memory test", value, error));
+        if (error || value != PROBE_LIMIT)
+          fail($sformatf("IDLE_LIMIT reads %h, pslverr %b after a write during the memory test", value, error));
+        apb_write(REG_IDLE_LIMIT, IDLE_LIMIT_RESET, 1'b0);
       end
     join_none
     while (!mbist_done && cycles < 3 * limit) begin
@@ -664,21 +692,34 @@ module cct_tb;
       fail($sformatf("STATUS reads %h after the memory test, expected 5", value));
     mbist_en = 1'b0;
     core_edges(4);
+    if (!mbist_done)
+      fail("mbist_done fell when mbist_en fell");
   endtask
 
+  // Core reset in each clk_core cycle of an APB read in turn. The sweep ends
+  // at the first step whose reset starts after the read has completed, and
+  // fails if steps runs out before that.
   task automatic reset_in_access(input int steps, input logic offer_hit, input logic [63:0] word);
     logic [31:0] value;
     logic        error;
     logic        done;
-    for (int step = 0; step < steps; step++) begin
-      pclk_edges(8);
+    logic        beyond;
+    int          completions;
+    int          steps_done;
+    beyond = 1'b0;
+    steps_done = 0;
+    for (int step = 0; step < steps && !beyond; step++) begin
+      steps_done++;
+      pclk_edges(2);
       apb_write(REG_IDLE_LIMIT, PROBE_LIMIT + step, 1'b0);
       fork
         apb_access(1'b0, 1'b0, REG_IDLE_LIMIT, '0, value, error, done);
         begin
           wait (apb_psel);
+          completions = apb_completions;
           repeat (step) @(posedge clk_core);
           #1;
+          beyond = apb_completions != completions;
           rst_core_n = 1'b0;
           record_hits = 0;
           if (offer_hit) begin
@@ -701,6 +742,9 @@ module cct_tb;
       if (offer_hit)
         wait_streams();
     end
+    $display("core reset sweep: %0d steps", steps_done);
+    if (!beyond)
+      fail($sformatf("%0d core reset steps did not reach the end of the APB read", steps));
   endtask
 
   task automatic access_in_reset(input int edges);
@@ -723,6 +767,8 @@ module cct_tb;
       fail($sformatf("IDLE_LIMIT reads %h, pslverr %b after a write during the core reset", value, error));
   endtask
 
+  // APB reset in each pclk cycle of a transfer in turn, ending as the core
+  // reset sweep does
   task automatic apb_reset_sweep(input int steps);
     logic [31:0] value;
     logic [31:0] probe;
@@ -730,14 +776,22 @@ module cct_tb;
     logic        done;
     logic        probe_error;
     logic        probe_done;
-    for (int step = 0; step < steps; step++) begin
-      pclk_edges(8);
+    logic        beyond;
+    int          completions;
+    int          steps_done;
+    beyond = 1'b0;
+    steps_done = 0;
+    for (int step = 0; step < steps && !beyond; step++) begin
+      steps_done++;
+      pclk_edges(2);
       fork
         apb_access(1'b0, step % 3 == 1, step % 3 == 2 ? REG_HITS_ACCEPTED : (step % 3 == 1 ? REG_CONTROL : REG_IDLE_LIMIT),
                    '0, value, error, done);
         begin
           wait (apb_psel);
+          completions = apb_completions;
           pclk_edges(step);
+          beyond = apb_completions != completions;
           presetn = 1'b0;
           pclk_edges(4);
           presetn = 1'b1;
@@ -748,6 +802,9 @@ module cct_tb;
         fail($sformatf("read in the first cycle after an APB reset %0d cycles into a transfer: done %b pslverr %b value %h",
                        step, probe_done, probe_error, probe));
     end
+    $display("APB reset sweep: %0d steps", steps_done);
+    if (!beyond)
+      fail($sformatf("%0d APB reset steps did not reach the end of the transfer", steps));
   endtask
 
   // ==========================================================================
@@ -768,6 +825,7 @@ module cct_tb;
     logic [31:0]  dropped;
     int           line;
     logic         finished;
+    int unsigned  poll_start;
 
     $timeformat(-9, 0, " ns", 0);
     errors = 0;
@@ -814,6 +872,8 @@ module cct_tb;
       address = word[111:96];
       value = word[95:64];
       data = word[63:0];
+      if (trace && operation != OP_HIT && operation != OP_RECORD)
+        $display("step %0d: operation %h value %0d at cycle %0d", line, operation, value, core_cycle);
       case (operation)
         OP_HIT: begin
           if (group_first < 0)
@@ -849,6 +909,15 @@ module cct_tb;
           join_none
           wait (apb_psel);
         end
+        OP_POLL: begin
+          poll_start = core_cycle;
+          do
+            apb_read(address[11:0], read_value, error);
+          while ((error || (read_value & data[31:0]) != value) && core_cycle - poll_start < data[63:32]);
+          if (error || (read_value & data[31:0]) != value)
+            fail($sformatf("read of %h still gave %h, pslverr %b, after %0d cycles, expected %h under mask %h",
+                           address[11:0], read_value, error, data[63:32], value, data[31:0]));
+        end
         OP_RECORD: expected.push_back(data);
         OP_CHECK: compare_records(1'b0, '0, '0, value);
         OP_LOOSE_CHECK: compare_records(1'b1, data[30:0], data[62:32], value);
@@ -881,7 +950,7 @@ module cct_tb;
           end
         end
         OP_RESET_BOTH: begin
-          reset_both(value, line + 1);
+          reset_both(value, line + 1, address[1]);
           if (address[0])
             fork
               probe_after_core_reset();

@@ -27,6 +27,7 @@ module cct_tb_port_rules (
   int          mbist_edges;
   logic        held;
   logic [63:0] held_data;
+  logic        done_seen;
 
   initial begin
     errors = 0;
@@ -38,6 +39,7 @@ module cct_tb_port_rules (
     mbist_edges = 0;
     held = 1'b0;
     held_data = '0;
+    done_seen = 1'b0;
   end
 
   task automatic complain(input string text);
@@ -86,6 +88,9 @@ module cct_tb_port_rules (
       held = cluster_valid && !cluster_ready;
       held_data = cluster_data;
     end
+    if (rst_core_n && done_seen && !mbist_done)
+      complain("mbist_done fell without a core reset");
+    done_seen = rst_core_n && mbist_done;
     mbist_edges = mbist_en ? mbist_edges + 1 : 0;
     if (mbist_edges > 2 && (hit0_ready || hit1_ready || cluster_valid))
       complain($sformatf("memory test on, but ready %b%b, cluster_valid %b", hit0_ready, hit1_ready, cluster_valid));
