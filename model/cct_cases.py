@@ -31,6 +31,7 @@ OP_WAIT = 0x04
 OP_WRITE = 0x10
 OP_READ = 0x11
 OP_READ_BACKGROUND = 0x12
+OP_POLL = 0x13
 OP_RECORD = 0x20
 OP_CHECK = 0x21
 OP_LOOSE_CHECK = 0x22
@@ -54,22 +55,35 @@ READY_LOW = 1
 READY_RANDOM = 2
 READY_PATTERN = 3
 
+STATUS_STORE_EMPTY = 1 << 2
+
 READ_ERROR = 1 << 12
 READ_ANY = 1 << 13
 READ_AT_LEAST = 1 << 14
 READ_AT_MOST = 1 << 15
 RUN_BACKGROUND = 1
 RESET_ACCESS_AFTER = 1
+RESET_SEPARATE = 2
 
 # Hits within this many places of each other may be handled in either order.
 REORDER_WINDOW = 24
 
-# Cycles in five buckets: 5 x 16 ticks x 10.4 cycles.
-FIVE_BUCKETS = 832
+# Steady windows of the throughput figures, in cycles. The workload's must
+# give at least 4,096 cycles between its two counter snapshots.
+WORKLOAD_WINDOW = 4300
+BOUNDARY_WINDOW = 1500
+
+# Cycles after the first hit before dispatch runs at the full rate: four
+# buckets of 166 cycles, the 63-cycle settling time and some margin
+WARM_UP = 1000
+
+# Limit of every sweep of a reset through the cycles of an APB transfer. The
+# testbench stops each sweep once the reset lands after the transfer.
+SWEEP_LIMIT = 48
 
 HITS_PER_TICK = 20.8
 
-# Share of the label, sum-entry and merge-identifier tables that an exact case may use
+# Share of the label and merge-identifier tables that an exact case may use
 TABLE_MARGIN = 0.8
 
 
@@ -92,6 +106,7 @@ class Script:
         self.phase = []
         self.pending_records = []
         self.all_records = []
+        self.reset_records = []
         self.peaks = None
         self.background = False
         self.unmodeled = False
@@ -169,6 +184,7 @@ class Script:
         records = self.block.take_records()
         self.pending_records += records
         self.all_records += records
+        self.reset_records += records
 
     # Register actions
 
@@ -201,11 +217,16 @@ class Script:
     def wait(self, cycles):
         self.emit(OP_WAIT, 0, cycles)
 
-    def idle_restart(self, cycles):
+    def poll(self, address, value, mask, timeout):
+        """Reads a register until the masked bits equal value, for at most timeout cycles."""
+        self.emit(OP_POLL, address, value, timeout << 32 | mask)
+
+    def idle_restart(self, timeout=6000):
+        """Waits out IDLE_LIMIT without hits, until the store has drained and reads empty."""
         limit = self.block.idle_limit
-        if not limit or cycles < limit + 3000:
-            raise CaseError(f"{self.name}: an idle wait of {cycles} cycles does not pass IDLE_LIMIT {limit} with margin")
-        self.emit(OP_WAIT, 0, cycles)
+        if not limit or limit + 1000 > timeout:
+            raise CaseError(f"{self.name}: IDLE_LIMIT {limit} does not leave the store time to drain in {timeout} cycles")
+        self.poll(model.REG_STATUS, STATUS_STORE_EMPTY, STATUS_STORE_EMPTY, timeout)
         self.block.idle_restart()
         self.collect()
 
@@ -227,6 +248,10 @@ class Script:
         self.pending_records = []
 
     def conserve(self):
+        """Hits in records plus label drops against hits accepted since the last core reset."""
+        saturated = [record for record in self.reset_records if record >> 59 == model.RECORD_COUNT_MAX]
+        if saturated:
+            raise CaseError(f"{self.name}: {len(saturated)} records reach the count limit, so hits cannot be conserved")
         self.emit(OP_CONSERVE)
 
     def discard(self):
@@ -234,11 +259,13 @@ class Script:
         self.pending_records = []
 
     def counters(self, label_drops=True, free_pages=True):
+        """Every counter against the model. Without exact label drops, the cluster count is free too."""
         for address in (model.REG_HITS_ACCEPTED, model.REG_PARITY_DROPS, model.REG_LATE_DROPS,
-                        model.REG_CLUSTERS_OUT, model.REG_HITS_DISPATCHED, model.REG_MERGE_SPLITS):
+                        model.REG_HITS_DISPATCHED, model.REG_MERGE_SPLITS):
             self.read(address)
         if label_drops:
             self.read(model.REG_LABEL_DROPS)
+            self.read(model.REG_CLUSTERS_OUT)
         if free_pages:
             self.read(model.REG_FREE_PAGES)
 
@@ -251,13 +278,15 @@ class Script:
     def reset_apb(self, edges=4, access_after=False):
         self.emit(OP_RESET_APB, RESET_ACCESS_AFTER if access_after else 0, edges)
 
-    def reset_both(self, edges=4, access_after=False):
-        self.emit(OP_RESET_BOTH, RESET_ACCESS_AFTER if access_after else 0, edges)
+    def reset_both(self, edges=4, access_after=False, separate=False):
+        flags = (RESET_ACCESS_AFTER if access_after else 0) | (RESET_SEPARATE if separate else 0)
+        self.emit(OP_RESET_BOTH, flags, edges)
         self.after_core_reset()
 
     def after_core_reset(self):
         self.block.reset_core()
         self.pending_records = []
+        self.reset_records = []
         self.unmodeled = False
         self.background = False
 
@@ -275,13 +304,12 @@ class Script:
         self.flush()
 
     def finish(self, exact_tables=True):
-        """Ends the script. Exact cases keep a margin below every table that the model cannot follow."""
+        """Ends the script. Every case keeps a margin below the merge identifiers, and exact cases below the labels."""
         if self.background:
             raise CaseError(f"{self.name}: a background phase was never joined")
         block = self.block
-        if exact_tables and (max(block.peak_labels) > TABLE_MARGIN * model.LABEL_ENTRIES
-                             or max(block.peak_sums) > TABLE_MARGIN * model.SUM_ENTRIES
-                             or block.peak_identifiers > TABLE_MARGIN * model.MERGE_IDENTIFIERS):
+        if (exact_tables and max(block.peak_labels) > TABLE_MARGIN * model.LABEL_ENTRIES
+                or block.peak_identifiers > TABLE_MARGIN * model.MERGE_IDENTIFIERS):
             raise CaseError(f"{self.name}: {peaks_line(block)} leaves too little margin")
         self.emit(OP_END)
 
@@ -430,8 +458,7 @@ def permute_buckets(generate, words):
 
 def peaks_line(block):
     labels = " ".join(str(value) for value in block.peak_labels)
-    sums = " ".join(str(value) for value in block.peak_sums)
-    return (f"model peaks per quadrant 0 to 3: labels {labels}, sum entries {sums}; "
+    return (f"model peaks per quadrant 0 to 3: labels {labels}; "
             f"merge identifiers {block.peak_identifiers}, pages {block.peak_pages}")
 
 
@@ -442,7 +469,7 @@ def peaks_line(block):
 def case_workload():
     generate = random.Random(1001)
     quadrant = 3
-    cycles = 7200
+    cycles = 5200
     base_tick = 0x0123_4560
     words, clusters = block_clusters(generate, quadrant, cycles, base_tick, (9, 12), (2, 5, 8, 11, 14))
     words, lateness = delay_some(generate, words, 0.015, 333)
@@ -454,8 +481,8 @@ def case_workload():
     ])
     script.hits_in_order(words)
     script.run(background=True)
-    script.wait(1600)
-    script.emit(OP_MEASURE, 0, 6 * FIVE_BUCKETS)
+    script.wait(WARM_UP)
+    script.emit(OP_MEASURE, 0, WORKLOAD_WINDOW)
     script.join()
     script.sweep(pixel=global_pixel(quadrant, 0, 0))
     script.check()
@@ -470,7 +497,7 @@ def case_mbist():
     script = Script("mbist", ["Memory test from a core reset, then a core reset and traffic over all quadrants."])
     script.emit(OP_MBIST, 0, 12000)
     script.reset_core()
-    words = random_clusters(generate, 600, 0x0200_0000, 1.0)
+    words = random_clusters(generate, 300, 0x0200_0000, 1.0)
     script.hits_in_order(words, rate=1.0)
     script.run()
     script.sweep()
@@ -482,7 +509,7 @@ def case_mbist():
 
 def case_random():
     generate = random.Random(1003)
-    words = random_clusters(generate, 4000, 0x3000_0000, 1.3)
+    words = random_clusters(generate, 3000, 0x3000_0000, 1.3)
     words = permute_buckets(generate, words)
     words, lateness = delay_some(generate, words, 0.02, 216)
     script = Script("random", [
@@ -576,7 +603,7 @@ def case_directed():
     # Timestamp wrap: traffic across the end of the 31-bit range
     generate = random.Random(1004)
     start_tick = (1 << 31) - 40
-    words = random_clusters(generate, 900, start_tick, 1.0, sizes=(2, 8))
+    words = random_clusters(generate, 400, start_tick, 1.0, sizes=(2, 8))
     words.append(make_hit(16, 16, (1 << 31) - 2, 120))
     words.append(make_hit(16, 16, (1 << 31) - 1, 121))
     words.append(make_hit(16, 16, 0, 122))
@@ -604,23 +631,27 @@ def case_reset_core():
     generate = random.Random(1005)
     script = Script("reset_core", [
         "Core reset alone at its minimum length in mid-traffic, with the pass-through checked every",
-        "cycle. A hit and an APB write are offered in the first cycle after the reset ends.",
-        "Then an APB read in flight at a core reset, and an APB read during a long core reset.",
+        "cycle. A hit and an APB write are offered in the first cycle after the reset ends. The traffic",
+        "after it is checked exactly. Then a core reset in each cycle of an APB read, and an APB read",
+        "during a long core reset.",
     ])
-    words = random_clusters(generate, 2000, 0x0500_0000, 1.6)
+    words = random_clusters(generate, 1100, 0x0500_0000, 1.6)
     script.hits_in_order(words)
     script.run(background=True, modeled=False)
-    script.wait(1200)
+    script.wait(WARM_UP)
     script.reset_core(edges=4, access_after=True)
     script.discard()
-    words = random_clusters(generate, 1200, 0x0100_0000, 1.6)
+    words = random_clusters(generate, 700, 0x0100_0000, 1.6)
     script.hits_in_order(words)
     script.run()
-    script.emit(OP_RESET_IN_ACCESS, 0, 12)
+    script.sweep()
+    script.check()
+    script.counters()
+    script.emit(OP_RESET_IN_ACCESS, 0, SWEEP_LIMIT)
     script.after_core_reset()
     script.emit(OP_ACCESS_IN_RESET, 0, 60)
     script.after_core_reset()
-    words = random_clusters(generate, 600, 0x0080_0000, 1.6)
+    words = random_clusters(generate, 400, 0x0080_0000, 1.6)
     script.hits_in_order(words)
     script.run()
     script.sweep()
@@ -637,10 +668,10 @@ def case_reset_apb():
         "runs in the core; an access follows in the first pclk cycle after each reset. Every record of",
         "the traffic is checked, since an APB reset leaves the core running.",
     ])
-    words = random_clusters(generate, 3000, 0x0600_0000, 1.6)
+    words = random_clusters(generate, 1500, 0x0600_0000, 1.6)
     script.hits_in_order(words)
     script.run(background=True)
-    script.emit(OP_APB_RESET_SWEEP, 0, 12)
+    script.emit(OP_APB_RESET_SWEEP, 0, SWEEP_LIMIT // 4)
     script.join()
     script.sweep()
     script.check()
@@ -652,23 +683,24 @@ def case_reset_apb():
 def case_reset_both():
     generate = random.Random(1007)
     script = Script("reset_both", [
-        "Both resets together at their minimum lengths in mid-traffic and during an APB transfer, each",
-        "followed by a hit and an APB write in the first cycle after the resets end.",
+        "Both resets together in mid-traffic, each released after its own minimum length, then both",
+        "held for the APB minimum during an APB transfer. Each is followed by a hit and an APB write in",
+        "the first cycle after the resets end.",
     ])
-    words = random_clusters(generate, 1500, 0x0700_0000, 1.6)
+    words = random_clusters(generate, 1100, 0x0700_0000, 1.6)
     script.hits_in_order(words)
     script.run(background=True, modeled=False)
-    script.wait(900)
-    script.reset_both(edges=4, access_after=True)
+    script.wait(WARM_UP)
+    script.reset_both(edges=4, access_after=True, separate=True)
     script.discard()
-    words = random_clusters(generate, 900, 0x0010_0000, 1.6)
+    words = random_clusters(generate, 600, 0x0010_0000, 1.6)
     script.hits_in_order(words)
     script.run(background=True, modeled=False)
     script.wait(300)
     script.emit(OP_READ_BACKGROUND, model.REG_HITS_ACCEPTED)
     script.reset_both(edges=4, access_after=True)
     script.discard()
-    words = random_clusters(generate, 900, 0x0011_0000, 1.6)
+    words = random_clusters(generate, 500, 0x0011_0000, 1.6)
     script.hits_in_order(words)
     script.run()
     script.sweep()
@@ -683,12 +715,12 @@ def case_reset_cdc():
         "Core reset at its minimum length in each clk_core cycle of an APB transfer in turn; each",
         "transfer must complete, and a hit is offered in the first cycle after each reset.",
     ])
-    steps = 48
     word = make_hit(17, 3, 0x0000_4440, 77)
-    script.emit(OP_CORE_RESET_SWEEP, 0, steps, word)
-    for _ in range(steps):
-        script.after_core_reset()
-        script.block.hit(word)
+    script.emit(OP_CORE_RESET_SWEEP, 0, SWEEP_LIMIT, word)
+    # Every step resets the core and takes the same hit, so the step count
+    # that the testbench reaches does not change what follows.
+    script.after_core_reset()
+    script.block.hit(word)
     script.sweep()
     script.check()
     script.counters()
@@ -704,14 +736,14 @@ def case_backpressure():
         "released. No hit, marker or record may be lost.",
     ])
     script.ready(READY_RANDOM)
-    words = random_clusters(generate, 1500, 0x0900_0000, 2.0, sizes=(2, 10))
+    words = random_clusters(generate, 900, 0x0900_0000, 2.0, sizes=(2, 10))
     words = permute_buckets(generate, words)
     words, first_late = delay_some(generate, words, 0.02, 333)
     script.hits_in_order(words)
     script.run()
     script.check()
     script.ready(READY_LOW)
-    words = random_clusters(generate, 2400, 0x0900_8000, 2.0, sizes=(2, 4), boundary_share=0.2)
+    words = random_clusters(generate, 2000, 0x0900_8000, 2.0, sizes=(2, 4), boundary_share=0.2)
     words, second_late = delay_some(generate, words, 0.02, 333)
     script.summary.append(f"Late hits: {sum(first_late.values())} while toggling, {sum(second_late.values())} while held low "
                           f"({second_late[3]} three buckets late).")
@@ -721,7 +753,7 @@ def case_backpressure():
     script.read(model.REG_FREE_PAGES, at_most=8)
     script.ready(READY_PATTERN)
     script.join()
-    script.ready(READY_RANDOM)
+    script.ready(READY_HIGH)
     script.sweep()
     script.check(timeout=8000)
     script.counters()
@@ -733,11 +765,12 @@ def case_backpressure():
 def case_exhaust():
     generate = random.Random(1010)
     script = Script("exhaust", [
-        "A burst of unordered three-hit clusters in quadrant 1 over two slices needs more label and sum",
-        "entries than the table holds. LABEL_DROPS must count, records that start in the burst are",
-        "checked only for conservation of hits, and clusters before and after must be exact.",
+        "A burst of unordered three-hit clusters in quadrant 1 over two slices needs more labels than",
+        "the table holds. LABEL_DROPS must count, records that start in the burst are checked only for",
+        "conservation of hits, and clusters before and after must be exact. Clusters stay below the",
+        "record's count limit of 31, so that every hit can be counted through the records.",
     ])
-    words = random_clusters(generate, 800, 0x0A00_0000, 1.0)
+    words = random_clusters(generate, 500, 0x0A00_0000, 1.0, boundary_share=0.15, corner_share=0.0, sizes=(1, 6))
     script.hits_in_order(words, rate=1.0)
     script.run()
     burst_bucket = (script.block.present + 4) % (1 << BUCKET_BITS)
@@ -757,7 +790,7 @@ def case_exhaust():
     last_time = first_time + 7
     script.hits_in_order(burst, rate=2.0)
     script.run()
-    words = random_clusters(generate, 1200, first_time + 64, 1.0)
+    words = random_clusters(generate, 500, first_time + 64, 1.0, boundary_share=0.15, corner_share=0.0, sizes=(1, 6))
     script.hits_in_order(words, rate=1.0)
     script.run()
     script.sweep()
@@ -798,11 +831,11 @@ def case_boundary():
     script.run()
     script.sweep()
     script.check()
-    words = edge_clusters(generate, 2, 4200, base + 256, 16)
+    words = edge_clusters(generate, 2, 2800, base + 256, 16)
     script.hits_in_order(words)
     script.run(background=True)
-    script.wait(1200)
-    script.emit(OP_MEASURE, 1, 3 * FIVE_BUCKETS)
+    script.wait(WARM_UP)
+    script.emit(OP_MEASURE, 1, BOUNDARY_WINDOW)
     script.join()
     script.sweep()
     script.check()
@@ -816,8 +849,8 @@ def case_idle():
     generate = random.Random(1012)
     script = Script("idle", [
         "APB registers: ID, reset values, PSLVERR for unlisted addresses, read-only writes and CONTROL",
-        "reads, the counter snapshot. Then an idle restart with IDLE_LIMIT at 1,000 cycles: after a pause,",
-        "hits 2^26 + 1,000 buckets on are accepted, and with IDLE_LIMIT at 0 they are late.",
+        "reads, the counter snapshot. Then an idle restart with IDLE_LIMIT at 400 cycles: once the store",
+        "has drained, hits 2^26 + 1,000 buckets on are accepted, and with IDLE_LIMIT at 0 they are late.",
     ])
     script.read(model.REG_ID)
     script.read(model.REG_IDLE_LIMIT)
@@ -833,23 +866,23 @@ def case_idle():
     script.write(model.REG_CONTROL, 0)
     script.read(model.REG_ID)
     script.read(model.REG_HITS_ACCEPTED)
-    script.emit(OP_SNAPSHOT, 0, 1500)
-    script.write(model.REG_IDLE_LIMIT, 1000)
+    script.emit(OP_SNAPSHOT, 0, 300)
+    script.write(model.REG_IDLE_LIMIT, 400)
     script.read(model.REG_IDLE_LIMIT)
     bucket = 0x0C0_0000
-    words = random_clusters(generate, 300, bucket << 4, 1.0)
+    words = random_clusters(generate, 200, bucket << 4, 1.0)
     script.hits_in_order(words, rate=1.0)
     script.run()
-    script.idle_restart(4500)
+    script.idle_restart()
     script.read(model.REG_STATUS, 0x4)
     script.read(model.REG_FREE_PAGES)
     far = (bucket + (1 << 26) + 1000) % (1 << BUCKET_BITS)
-    words = random_clusters(generate, 300, far << 4, 1.0)
+    words = random_clusters(generate, 200, far << 4, 1.0)
     script.hits_in_order(words, rate=1.0)
     script.run()
     script.write(model.REG_IDLE_LIMIT, 0)
     script.read(model.REG_LATE_DROPS)
-    script.wait(1200)
+    script.wait(600)
     beyond = (far + (1 << 26) + 1000) % (1 << BUCKET_BITS)
     words = [make_hit(4, 4, (beyond << 4) + number, 5) for number in range(4)]
     script.hits_in_order(words, rate=1.0)

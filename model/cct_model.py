@@ -22,8 +22,7 @@ TS_BITS = 31
 BUCKET_BITS = 27
 SLICE_BITS = 29
 
-LABEL_ENTRIES = 64
-SUM_ENTRIES = 32
+LABEL_ENTRIES = 32
 MERGE_IDENTIFIERS = 16
 IDLE_LIMIT_RESET = 104_000_000
 STORE_PAGES = 256
@@ -199,33 +198,27 @@ def describe_record(record):
 # ----------------------------------------------------------------------------
 
 class Labeler:
-    """Label and sum-entry use of one quadrant under the abstract labeler.
+    """Label use of one quadrant under the abstract labeler.
 
-    A hit with no linked root takes a label and a sum entry. A join keeps the
-    absorbed labels until their class closes and frees the absorbed sum
-    entries. A class closes at the marker after the slice of its last hit.
+    A hit with no linked root takes a label, which owns its sum entry. An
+    absorbed root keeps its label until its class closes. A class closes at
+    the marker after the slice of its last hit.
     """
 
     def __init__(self):
         self.labels = 0
-        self.sums = 0
         self.peak_labels = 0
-        self.peak_sums = 0
         self.drops = 0
         self.open_roots = {}
 
     def take(self, hit, roots, limited):
         if not roots:
-            if limited and (self.labels >= LABEL_ENTRIES or self.sums >= SUM_ENTRIES):
+            if limited and self.labels >= LABEL_ENTRIES:
                 self.drops += 1
                 return False
             self.labels += 1
-            self.sums += 1
             self.open_roots[id(hit)] = [hit, 1]
-        else:
-            self.sums -= len(roots) - 1
         self.peak_labels = max(self.peak_labels, self.labels)
-        self.peak_sums = max(self.peak_sums, self.sums)
         return True
 
     def join(self, survivor, absorbed):
@@ -237,7 +230,6 @@ class Labeler:
             if last_group_of[id(root)] <= group - 1:
                 del self.open_roots[key]
                 self.labels -= labels
-                self.sums -= 1
 
 
 # ----------------------------------------------------------------------------
@@ -250,7 +242,6 @@ class Block:
     def __init__(self, table_limits=True):
         self.table_limits = table_limits
         self.peak_labels = [0] * 4
-        self.peak_sums = [0] * 4
         self.peak_pages = 0
         self.peak_identifiers = 0
         self.reset_core()
@@ -383,7 +374,6 @@ class Block:
             kept.append(hit)
         for quadrant in range(4):
             self.peak_labels[quadrant] = max(self.peak_labels[quadrant], self.labelers[quadrant].peak_labels)
-            self.peak_sums[quadrant] = max(self.peak_sums[quadrant], self.labelers[quadrant].peak_sums)
         self.previous_slice = slice_number
         self.previous_hits = kept
 
@@ -526,12 +516,12 @@ def self_test():
     expect("saturation", len(records) == 2 and records[1]["count"] == 31 and records[1]["charge"] == 2047 and records[1]["row"] == 16)
     expect("zero charge", len(records) == 2 and records[0]["row"] == 0 and records[0]["charge"] == 0)
 
-    # Abstract labeler: unordered track takes two labels, then one sum entry
+    # Abstract labeler: an unordered track holds every label it took until it closes
     block = Block()
     for column in (0, 2, 4, 6, 1, 3, 5):
         block.hit(make_hit(4, column, base, 5))
     block.flush()
-    expect("unordered track labels", block.peak_labels[0] == 4 and block.peak_sums[0] == 4 and block.labelers[0].labels == 0)
+    expect("unordered track labels", block.peak_labels[0] == 4 and block.labelers[0].labels == 0)
 
     return len(checks), failures
 
