@@ -79,9 +79,9 @@ tests: mbist_fault reset_x
 
 MBIST_FAULT_CASES ?= tests/mbist_fault/cases.txt
 
-mbist_fault: $(TB_MODEL_FILES)
+mbist_fault:
 	BUILD_DIR=$(TB_BUILD)/mbist_fault CELL_FILES="$(TB_CELL_FILES)" \
-	SRAM_256="$(TB_BUILD)/models/sky130_sram_1kbyte_1rw1r_32x256_8.v" RTL_FILES="$(TB_RTL)" \
+	RTL_FILES="$(TB_RTL)" \
 	VERILATE="$(VERILATE)" \
 	  bash tests/mbist_fault/run.sh $(MBIST_FAULT_CASES)
 

@@ -10,7 +10,7 @@ mkdir -p "$BUILD_DIR"
 
 # Build
 $VERILATE --top-module mbist_fault_tb -o bench --Mdir "$BUILD_DIR/obj" \
-  $CELL_FILES "$SRAM_256" tests/mbist_fault/sky130_sram_2kbyte_1rw1r_32x512_8.sv \
+  $CELL_FILES tests/mbist_fault/sky130_sram_1kbyte_1rw1r_32x256_8.sv tests/mbist_fault/sky130_sram_2kbyte_1rw1r_32x512_8.sv \
   $RTL_FILES tests/mbist_fault/mbist_fault_tb.sv > "$BUILD_DIR/build.log" 2>&1 || {
   tail -20 "$BUILD_DIR/build.log"
   exit 1
