@@ -44,6 +44,7 @@ OP_RESET_IN_ACCESS = 0x33
 OP_ACCESS_IN_RESET = 0x34
 OP_APB_RESET_SWEEP = 0x35
 OP_CORE_RESET_SWEEP = 0x36
+OP_BOTH_RESET_SWEEP = 0x37
 OP_READY = 0x40
 OP_STALL = 0x41
 OP_MEASURE = 0x50
@@ -685,7 +686,8 @@ def case_reset_both():
     script = Script("reset_both", [
         "Both resets together in mid-traffic, each released after its own minimum length, then both",
         "held for the APB minimum during an APB transfer. Each is followed by a hit and an APB write in",
-        "the first cycle after the resets end.",
+        "the first cycle after the resets end. Then both resets in each clk_core cycle of an APB read",
+        "in turn, and traffic after them that is checked exactly.",
     ])
     words = random_clusters(generate, 1100, 0x0700_0000, 1.6)
     script.hits_in_order(words)
@@ -700,6 +702,8 @@ def case_reset_both():
     script.emit(OP_READ_BACKGROUND, model.REG_HITS_ACCEPTED)
     script.reset_both(edges=4, access_after=True)
     script.discard()
+    script.emit(OP_BOTH_RESET_SWEEP, 0, SWEEP_LIMIT)
+    script.after_core_reset()
     words = random_clusters(generate, 500, 0x0011_0000, 1.6)
     script.hits_in_order(words)
     script.run()

@@ -33,6 +33,7 @@ module cct_tb;
   localparam logic [7:0] OP_ACCESS_IN_RESET  = 8'h34;
   localparam logic [7:0] OP_APB_RESET_SWEEP  = 8'h35;
   localparam logic [7:0] OP_CORE_RESET_SWEEP = 8'h36;
+  localparam logic [7:0] OP_BOTH_RESET_SWEEP = 8'h37;
   localparam logic [7:0] OP_READY            = 8'h40;
   localparam logic [7:0] OP_STALL            = 8'h41;
   localparam logic [7:0] OP_MEASURE          = 8'h50;
@@ -323,10 +324,12 @@ module cct_tb;
 
   logic apb_busy;
   int   apb_completions;
+  logic probing;
 
   initial begin
     apb_busy = 1'b0;
     apb_completions = 0;
+    probing = 1'b0;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
@@ -397,6 +400,8 @@ module cct_tb;
 
   // A write of IDLE_LIMIT just after a core reset may meet the core still in
   // reset. Either outcome is legal, so the value read back must match it.
+  // The reset sweeps wait while probing is set, which the caller sets before
+  // it forks this task.
   task automatic probe_after_core_reset();
     logic [31:0] value;
     logic        error;
@@ -405,6 +410,7 @@ module cct_tb;
     apb_access(1'b1, 1'b1, REG_IDLE_LIMIT, PROBE_LIMIT, value, first_error, done);
     if (!done) begin
       fail("APB write in the first cycle after the reset did not complete");
+      probing = 1'b0;
       return;
     end
     for (int attempt = 0; attempt < 8; attempt++) begin
@@ -417,6 +423,7 @@ module cct_tb;
     else if (value != (first_error ? IDLE_LIMIT_RESET : PROBE_LIMIT))
       fail($sformatf("IDLE_LIMIT reads %h after a write in the first cycle with pslverr %b", value, first_error));
     apb_write(REG_IDLE_LIMIT, IDLE_LIMIT_RESET, 1'b0);
+    probing = 1'b0;
   endtask
 
   // ==========================================================================
@@ -708,6 +715,7 @@ module cct_tb;
     int          steps_done;
     beyond = 1'b0;
     steps_done = 0;
+    wait (!probing);
     for (int step = 0; step < steps && !beyond; step++) begin
       steps_done++;
       pclk_edges(2);
@@ -781,6 +789,7 @@ module cct_tb;
     int          steps_done;
     beyond = 1'b0;
     steps_done = 0;
+    wait (!probing);
     for (int step = 0; step < steps && !beyond; step++) begin
       steps_done++;
       pclk_edges(2);
@@ -805,6 +814,53 @@ module cct_tb;
     $display("APB reset sweep: %0d steps", steps_done);
     if (!beyond)
       fail($sformatf("%0d APB reset steps did not reach the end of the transfer", steps));
+  endtask
+
+  // Both resets in each clk_core cycle of an APB read in turn, each released
+  // after its own minimum, with a write in the first pclk cycle after them
+  task automatic both_reset_sweep(input int steps);
+    logic [31:0] value;
+    logic        error;
+    logic        done;
+    logic        beyond;
+    int          completions;
+    int          steps_done;
+    beyond = 1'b0;
+    steps_done = 0;
+    wait (!probing);
+    for (int step = 0; step < steps && !beyond; step++) begin
+      steps_done++;
+      pclk_edges(2);
+      fork
+        apb_access(1'b0, 1'b0, REG_IDLE_LIMIT, '0, value, error, done);
+        begin
+          wait (apb_psel);
+          completions = apb_completions;
+          repeat (step) @(posedge clk_core);
+          #1;
+          beyond = apb_completions != completions;
+          rst_core_n = 1'b0;
+          presetn = 1'b0;
+          record_hits = 0;
+          fork
+            begin
+              core_edges(4);
+              rst_core_n = 1'b1;
+            end
+            begin
+              pclk_edges(4);
+              presetn = 1'b1;
+            end
+          join
+        end
+      join
+      if (beyond && (!done || error || value != IDLE_LIMIT_RESET))
+        fail($sformatf("read before both resets: done %b pslverr %b value %h", done, error, value));
+      probe_after_core_reset();
+    end
+    $display("reset sweep of both: %0d steps", steps_done);
+    if (!beyond)
+      fail($sformatf("%0d steps of both resets did not reach the end of the APB read", steps));
   endtask
 
   // ==========================================================================
@@ -857,11 +913,17 @@ module cct_tb;
       $finish;
     end
 
-    // Both resets from the start
-    pclk_edges(4);
-    core_edges(4);
-    rst_core_n = 1'b1;
-    presetn = 1'b1;
+    // Both resets from the start, each for its own minimum
+    fork
+      begin
+        core_edges(4);
+        rst_core_n = 1'b1;
+      end
+      begin
+        pclk_edges(4);
+        presetn = 1'b1;
+      end
+    join
     core_edges(8);
 
     line = 0;
@@ -936,10 +998,12 @@ module cct_tb;
         end
         OP_RESET_CORE: begin
           reset_core(value, line + 1);
-          if (address[0])
+          if (address[0]) begin
+            probing = 1'b1;
             fork
               probe_after_core_reset();
             join_none
+          end
         end
         OP_RESET_APB: begin
           reset_apb(value);
@@ -951,15 +1015,18 @@ module cct_tb;
         end
         OP_RESET_BOTH: begin
           reset_both(value, line + 1, address[1]);
-          if (address[0])
+          if (address[0]) begin
+            probing = 1'b1;
             fork
               probe_after_core_reset();
             join_none
+          end
         end
         OP_RESET_IN_ACCESS: reset_in_access(value, 1'b0, '0);
         OP_ACCESS_IN_RESET: access_in_reset(value);
         OP_APB_RESET_SWEEP: apb_reset_sweep(value);
         OP_CORE_RESET_SWEEP: reset_in_access(value, 1'b1, data);
+        OP_BOTH_RESET_SWEEP: both_reset_sweep(value);
         OP_READY: ready_mode = value;
         OP_STALL: begin
           for (int cycle = 0; cycle < STUCK_CYCLES && stream0_waited < value && stream1_waited < value; cycle++)
