@@ -62,6 +62,7 @@ READ_ERROR = 1 << 12
 READ_ANY = 1 << 13
 READ_AT_LEAST = 1 << 14
 READ_AT_MOST = 1 << 15
+RECORD_FREE_CENTROID = 1
 RUN_BACKGROUND = 1
 RESET_ACCESS_AFTER = 1
 RESET_SEPARATE = 2
@@ -88,6 +89,7 @@ HITS_PER_TICK = 20.8
 TABLE_MARGIN = 0.8
 
 
+
 class CaseError(Exception):
     pass
 
@@ -108,6 +110,7 @@ class Script:
         self.pending_records = []
         self.all_records = []
         self.reset_records = []
+        self.large_records = []
         self.peaks = None
         self.background = False
         self.unmodeled = False
@@ -186,6 +189,7 @@ class Script:
         self.pending_records += records
         self.all_records += records
         self.reset_records += records
+        self.large_records += self.block.take_large_records()
 
     # Register actions
 
@@ -233,20 +237,29 @@ class Script:
 
     # Records and counters
 
+    def emit_record(self, record):
+        if record in self.large_records:
+            self.large_records.remove(record)
+            self.emit(OP_RECORD, RECORD_FREE_CENTROID, 0, record)
+        else:
+            self.emit(OP_RECORD, 0, 0, record)
+
     def check(self, timeout=4000):
         for record in self.pending_records:
-            self.emit(OP_RECORD, 0, 0, record)
+            self.emit_record(record)
         self.emit(OP_CHECK, 0, timeout)
         self.pending_records = []
+        self.large_records = []
 
     def loose_check(self, first_time, last_time, timeout=4000):
         """Records that start inside the window are unchecked; all others must match."""
         for record in self.pending_records:
             start = record & 0x7FFFFFFF
             if not (is_later(start, first_time, 31) or start == first_time) or is_later(start, last_time, 31):
-                self.emit(OP_RECORD, 0, 0, record)
+                self.emit_record(record)
         self.emit(OP_LOOSE_CHECK, 0, timeout, last_time << 32 | first_time)
         self.pending_records = []
+        self.large_records = []
 
     def conserve(self):
         """Hits in records plus label drops against hits accepted since the last core reset."""
@@ -258,6 +271,7 @@ class Script:
     def discard(self):
         self.emit(OP_DISCARD)
         self.pending_records = []
+        self.large_records = []
 
     def counters(self, label_drops=True, free_pages=True):
         """Every counter against the model. Without exact label drops, the cluster count is free too."""
@@ -287,6 +301,7 @@ class Script:
     def after_core_reset(self):
         self.block.reset_core()
         self.pending_records = []
+        self.large_records = []
         self.reset_records = []
         self.unmodeled = False
         self.background = False
@@ -459,7 +474,7 @@ def permute_buckets(generate, words):
 
 def peaks_line(block):
     labels = " ".join(str(value) for value in block.peak_labels)
-    return (f"model peaks per quadrant 0 to 3: labels {labels}; "
+    return (f"model peaks per quadrant 0 to 3: labels {labels}; largest cluster {block.largest_cluster} hits; "
             f"merge identifiers {block.peak_identifiers}, pages {block.peak_pages}")
 
 

@@ -34,6 +34,8 @@ WEIGHTED_MAX = (1 << 20) - 1
 RECORD_DURATION_MAX = 31
 RECORD_CHARGE_MAX = 2047
 RECORD_COUNT_MAX = 31
+EXACT_CLUSTER_HITS = 255
+CENTROID_MASK = (1 << 48) - (1 << 36)
 LINK_TICKS = 3
 
 REG_ID = 0x000
@@ -244,6 +246,8 @@ class Block:
         self.peak_labels = [0] * 4
         self.peak_pages = 0
         self.peak_identifiers = 0
+        self.largest_cluster = 0
+        self.large_records = []
         self.reset_core()
 
     # Reset and register actions
@@ -417,11 +421,19 @@ class Block:
         for key, (root, members, last) in list(self.open_clusters.items()):
             if last <= self.group - 1:
                 del self.open_clusters[key]
+                self.largest_cluster = max(self.largest_cluster, len(members))
                 self.records.append(cluster_record(members))
+                if len(members) > EXACT_CLUSTER_HITS:
+                    self.large_records.append(self.records[-1])
                 self.counters["clusters"] += 1
 
     def take_records(self):
         records, self.records = self.records, []
+        return records
+
+    def take_large_records(self):
+        """Records of clusters beyond the exact size, whose centroid the interface leaves free."""
+        records, self.large_records = self.large_records, []
         return records
 
 

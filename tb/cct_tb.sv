@@ -59,6 +59,10 @@ module cct_tb;
   localparam logic [31:0] IDLE_LIMIT_RESET = 32'd104_000_000;
   localparam logic [31:0] PROBE_LIMIT      = 32'h00AB_CDE0;
 
+  // Clusters of more than 255 hits have saturated sums, so the generator
+  // marks their records, and only their centroid fields go unchecked.
+  localparam logic [63:0] CENTROID_MASK = 64'h0000_FFF0_0000_0000;
+
   localparam int SCRIPT_LINES    = 65536;
   localparam int WATCHDOG_CYCLES = 400_000;
   localparam int APB_TIMEOUT     = 2000;
@@ -433,6 +437,7 @@ module cct_tb;
   logic [127:0] script [SCRIPT_LINES];
   string        test_name;
   logic [63:0]  expected [$];
+  logic [63:0]  expected_free [$];
   logic         prestarted;
   int           group_first;
 
@@ -550,6 +555,7 @@ module cct_tb;
     int          shown;
     int          seen;
     logic [63:0] record;
+    logic        matched;
 
     // Wait for the expected count, giving up after timeout cycles without a new record
     waited = 0;
@@ -559,7 +565,7 @@ module cct_tb;
       foreach (received[index])
         if (!loose || 31'(received[index][30:0] - first_time) > 31'(last_time - first_time))
           exact++;
-      if (exact >= expected.size() || waited >= timeout)
+      if (exact >= expected.size() + expected_free.size() || waited >= timeout)
         break;
       core_edges(16);
       waited = received.size() == seen ? waited + 16 : 0;
@@ -573,6 +579,16 @@ module cct_tb;
       if (loose && 31'(record[30:0] - first_time) <= 31'(last_time - first_time))
         continue;
       counts[record] = counts.exists(record) ? counts[record] - 1 : -1;
+    end
+    foreach (expected_free[index]) begin
+      matched = 1'b0;
+      foreach (counts[key])
+        if (!matched && counts[key] < 0 && (key & ~CENTROID_MASK) == (expected_free[index] & ~CENTROID_MASK)) begin
+          counts[key]++;
+          matched = 1'b1;
+        end
+      if (!matched)
+        counts[expected_free[index]] = counts.exists(expected_free[index]) ? counts[expected_free[index]] + 1 : 1;
     end
     if ($test$plusargs("show_records")) begin
       foreach (expected[index])
@@ -591,8 +607,10 @@ module cct_tb;
       end
     end
     if (shown > 0)
-      $display("records: %0d expected, %0d received, %0d differ", expected.size(), received.size(), shown);
+      $display("records: %0d expected, %0d received, %0d differ", expected.size() + expected_free.size(), received.size(),
+               shown);
     expected.delete();
+    expected_free.delete();
     received.delete();
   endtask
 
@@ -980,7 +998,12 @@ module cct_tb;
             fail($sformatf("read of %h still gave %h, pslverr %b, after %0d cycles, expected %h under mask %h",
                            address[11:0], read_value, error, data[63:32], value, data[31:0]));
         end
-        OP_RECORD: expected.push_back(data);
+        OP_RECORD: begin
+          if (address[0])
+            expected_free.push_back(data);
+          else
+            expected.push_back(data);
+        end
         OP_CHECK: compare_records(1'b0, '0, '0, value);
         OP_LOOSE_CHECK: compare_records(1'b1, data[30:0], data[62:32], value);
         OP_CONSERVE: begin
@@ -994,6 +1017,7 @@ module cct_tb;
         end
         OP_DISCARD: begin
           expected.delete();
+          expected_free.delete();
           received.delete();
         end
         OP_RESET_CORE: begin
