@@ -20,6 +20,7 @@ module cct_tb;
   localparam logic [7:0] OP_WRITE            = 8'h10;
   localparam logic [7:0] OP_READ             = 8'h11;
   localparam logic [7:0] OP_READ_BACKGROUND  = 8'h12;
+  localparam logic [7:0] OP_POLL             = 8'h13;
   localparam logic [7:0] OP_RECORD           = 8'h20;
   localparam logic [7:0] OP_CHECK            = 8'h21;
   localparam logic [7:0] OP_LOOSE_CHECK      = 8'h22;
@@ -32,6 +33,7 @@ module cct_tb;
   localparam logic [7:0] OP_ACCESS_IN_RESET  = 8'h34;
   localparam logic [7:0] OP_APB_RESET_SWEEP  = 8'h35;
   localparam logic [7:0] OP_CORE_RESET_SWEEP = 8'h36;
+  localparam logic [7:0] OP_BOTH_RESET_SWEEP = 8'h37;
   localparam logic [7:0] OP_READY            = 8'h40;
   localparam logic [7:0] OP_STALL            = 8'h41;
   localparam logic [7:0] OP_MEASURE          = 8'h50;
@@ -57,11 +59,16 @@ module cct_tb;
   localparam logic [31:0] IDLE_LIMIT_RESET = 32'd104_000_000;
   localparam logic [31:0] PROBE_LIMIT      = 32'h00AB_CDE0;
 
+  // Clusters of more than 255 hits have saturated sums, so the generator
+  // marks their records, and only their centroid fields go unchecked.
+  localparam logic [63:0] CENTROID_MASK = 64'h0000_FFF0_0000_0000;
+
   localparam int SCRIPT_LINES    = 65536;
   localparam int WATCHDOG_CYCLES = 400_000;
   localparam int APB_TIMEOUT     = 2000;
   localparam int STUCK_CYCLES    = 10_000;
-  localparam int QUIET_CYCLES    = 200;
+  localparam int QUIET_CYCLES    = 100;
+  localparam int HITS_RATE       = 2000;
   localparam int BOUNDARY_RATE   = 1990;
 
   // ==========================================================================
@@ -251,6 +258,7 @@ module cct_tb;
   // Cluster port
   // ==========================================================================
 
+  logic        trace;
   int          ready_mode;
   logic [63:0] received [$];
   int unsigned received_total;
@@ -258,6 +266,7 @@ module cct_tb;
   logic        count_saturated;
 
   initial begin
+    trace = $test$plusargs("trace");
     ready_mode = READY_HIGH;
     cluster_ready = 1'b1;
     received_total = 0;
@@ -278,6 +287,8 @@ module cct_tb;
     if (rst_core_n && cluster_valid && cluster_ready) begin
       received.push_back(cluster_data);
       received_total++;
+      if (trace)
+        $display("record %0d at cycle %0d", received_total, core_cycle);
       record_hits += 32'(cluster_data[63:59]);
       if (cluster_data[63:59] == 5'd31)
         count_saturated = 1'b1;
@@ -316,9 +327,13 @@ module cct_tb;
   // ==========================================================================
 
   logic apb_busy;
+  int   apb_completions;
+  logic probing;
 
   initial begin
     apb_busy = 1'b0;
+    apb_completions = 0;
+    probing = 1'b0;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
@@ -355,6 +370,7 @@ module cct_tb;
         read_data = apb_prdata;
         error = apb_pslverr;
         done = 1'b1;
+        apb_completions++;
       end
       pclk_edges(1);
       waits++;
@@ -388,6 +404,8 @@ module cct_tb;
 
   // A write of IDLE_LIMIT just after a core reset may meet the core still in
   // reset. Either outcome is legal, so the value read back must match it.
+  // The reset sweeps wait while probing is set, which the caller sets before
+  // it forks this task.
   task automatic probe_after_core_reset();
     logic [31:0] value;
     logic        error;
@@ -396,6 +414,7 @@ module cct_tb;
     apb_access(1'b1, 1'b1, REG_IDLE_LIMIT, PROBE_LIMIT, value, first_error, done);
     if (!done) begin
       fail("APB write in the first cycle after the reset did not complete");
+      probing = 1'b0;
       return;
     end
     for (int attempt = 0; attempt < 8; attempt++) begin
@@ -408,6 +427,7 @@ module cct_tb;
     else if (value != (first_error ? IDLE_LIMIT_RESET : PROBE_LIMIT))
       fail($sformatf("IDLE_LIMIT reads %h after a write in the first cycle with pslverr %b", value, first_error));
     apb_write(REG_IDLE_LIMIT, IDLE_LIMIT_RESET, 1'b0);
+    probing = 1'b0;
   endtask
 
   // ==========================================================================
@@ -417,6 +437,7 @@ module cct_tb;
   logic [127:0] script [SCRIPT_LINES];
   string        test_name;
   logic [63:0]  expected [$];
+  logic [63:0]  expected_free [$];
   logic         prestarted;
   int           group_first;
 
@@ -495,7 +516,9 @@ module cct_tb;
     presetn = 1'b1;
   endtask
 
-  task automatic reset_both(input int edges, input int from);
+  // With separate set, each reset is released after its own minimum count of
+  // its own clock, so the core leaves reset while the APB side is still in it.
+  task automatic reset_both(input int edges, input int from, input logic separate);
     @(posedge pclk);
     #1;
     rst_core_n = 1'b0;
@@ -505,9 +528,22 @@ module cct_tb;
     fork
       hold_streams(from);
     join_none
-    pclk_edges(edges);
-    rst_core_n = 1'b1;
-    presetn = 1'b1;
+    if (separate) begin
+      fork
+        begin
+          core_edges(edges);
+          rst_core_n = 1'b1;
+        end
+        begin
+          pclk_edges(edges);
+          presetn = 1'b1;
+        end
+      join
+    end else begin
+      pclk_edges(edges);
+      rst_core_n = 1'b1;
+      presetn = 1'b1;
+    end
   endtask
 
   // Records since the last check against the expected multiset
@@ -519,6 +555,7 @@ module cct_tb;
     int          shown;
     int          seen;
     logic [63:0] record;
+    logic        matched;
 
     // Wait for the expected count, giving up after timeout cycles without a new record
     waited = 0;
@@ -528,7 +565,7 @@ module cct_tb;
       foreach (received[index])
         if (!loose || 31'(received[index][30:0] - first_time) > 31'(last_time - first_time))
           exact++;
-      if (exact >= expected.size() || waited >= timeout)
+      if (exact >= expected.size() + expected_free.size() || waited >= timeout)
         break;
       core_edges(16);
       waited = received.size() == seen ? waited + 16 : 0;
@@ -542,6 +579,16 @@ module cct_tb;
       if (loose && 31'(record[30:0] - first_time) <= 31'(last_time - first_time))
         continue;
       counts[record] = counts.exists(record) ? counts[record] - 1 : -1;
+    end
+    foreach (expected_free[index]) begin
+      matched = 1'b0;
+      foreach (counts[key])
+        if (!matched && counts[key] < 0 && (key & ~CENTROID_MASK) == (expected_free[index] & ~CENTROID_MASK)) begin
+          counts[key]++;
+          matched = 1'b1;
+        end
+      if (!matched)
+        counts[expected_free[index]] = counts.exists(expected_free[index]) ? counts[expected_free[index]] + 1 : 1;
     end
     if ($test$plusargs("show_records")) begin
       foreach (expected[index])
@@ -560,8 +607,10 @@ module cct_tb;
       end
     end
     if (shown > 0)
-      $display("records: %0d expected, %0d received, %0d differ", expected.size(), received.size(), shown);
+      $display("records: %0d expected, %0d received, %0d differ", expected.size() + expected_free.size(), received.size(),
+               shown);
     expected.delete();
+    expected_free.delete();
     received.delete();
   endtask
 
@@ -599,6 +648,8 @@ module cct_tb;
         fail($sformatf("boundary hits at %0.1f per 1,000 cycles, under %0d", rate, BOUNDARY_RATE));
     end else begin
       $display("FIGURE hits_per_kcycle %0.1f", rate);
+      if (rate < HITS_RATE)
+        fail($sformatf("hits dispatched at %0.1f per 1,000 cycles, under %0d", rate, HITS_RATE));
     end
   endtask
 
@@ -639,9 +690,11 @@ module cct_tb;
         apb_read(REG_ID, value, error);
         if (error || value != ID_VALUE)
           fail($sformatf("ID reads %h, pslverr %b during the memory test", value, error));
+        apb_write(REG_IDLE_LIMIT, PROBE_LIMIT, 1'b0);
         apb_read(REG_IDLE_LIMIT, value, error);
-        if (error || value != IDLE_LIMIT_RESET)
-          fail($sformatf("IDLE_LIMIT reads %h, pslverr %b during the memory test", value, error));
+        if (error || value != PROBE_LIMIT)
+          fail($sformatf("IDLE_LIMIT reads %h, pslverr %b after a write during the memory test", value, error));
+        apb_write(REG_IDLE_LIMIT, IDLE_LIMIT_RESET, 1'b0);
       end
     join_none
     while (!mbist_done && cycles < 3 * limit) begin
@@ -664,21 +717,35 @@ module cct_tb;
       fail($sformatf("STATUS reads %h after the memory test, expected 5", value));
     mbist_en = 1'b0;
     core_edges(4);
+    if (!mbist_done)
+      fail("mbist_done fell when mbist_en fell");
   endtask
 
+  // Core reset in each clk_core cycle of an APB read in turn. The sweep ends
+  // at the first step whose reset starts after the read has completed, and
+  // fails if steps runs out before that.
   task automatic reset_in_access(input int steps, input logic offer_hit, input logic [63:0] word);
     logic [31:0] value;
     logic        error;
     logic        done;
-    for (int step = 0; step < steps; step++) begin
-      pclk_edges(8);
+    logic        beyond;
+    int          completions;
+    int          steps_done;
+    beyond = 1'b0;
+    steps_done = 0;
+    wait (!probing);
+    for (int step = 0; step < steps && !beyond; step++) begin
+      steps_done++;
+      pclk_edges(2);
       apb_write(REG_IDLE_LIMIT, PROBE_LIMIT + step, 1'b0);
       fork
         apb_access(1'b0, 1'b0, REG_IDLE_LIMIT, '0, value, error, done);
         begin
           wait (apb_psel);
+          completions = apb_completions;
           repeat (step) @(posedge clk_core);
           #1;
+          beyond = apb_completions != completions;
           rst_core_n = 1'b0;
           record_hits = 0;
           if (offer_hit) begin
@@ -701,6 +768,9 @@ module cct_tb;
       if (offer_hit)
         wait_streams();
     end
+    $display("core reset sweep: %0d steps", steps_done);
+    if (!beyond)
+      fail($sformatf("%0d core reset steps did not reach the end of the APB read", steps));
   endtask
 
   task automatic access_in_reset(input int edges);
@@ -723,6 +793,8 @@ module cct_tb;
       fail($sformatf("IDLE_LIMIT reads %h, pslverr %b after a write during the core reset", value, error));
   endtask
 
+  // APB reset in each pclk cycle of a transfer in turn, ending as the core
+  // reset sweep does
   task automatic apb_reset_sweep(input int steps);
     logic [31:0] value;
     logic [31:0] probe;
@@ -730,14 +802,23 @@ module cct_tb;
     logic        done;
     logic        probe_error;
     logic        probe_done;
-    for (int step = 0; step < steps; step++) begin
-      pclk_edges(8);
+    logic        beyond;
+    int          completions;
+    int          steps_done;
+    beyond = 1'b0;
+    steps_done = 0;
+    wait (!probing);
+    for (int step = 0; step < steps && !beyond; step++) begin
+      steps_done++;
+      pclk_edges(2);
       fork
         apb_access(1'b0, step % 3 == 1, step % 3 == 2 ? REG_HITS_ACCEPTED : (step % 3 == 1 ? REG_CONTROL : REG_IDLE_LIMIT),
                    '0, value, error, done);
         begin
           wait (apb_psel);
+          completions = apb_completions;
           pclk_edges(step);
+          beyond = apb_completions != completions;
           presetn = 1'b0;
           pclk_edges(4);
           presetn = 1'b1;
@@ -748,6 +829,56 @@ module cct_tb;
         fail($sformatf("read in the first cycle after an APB reset %0d cycles into a transfer: done %b pslverr %b value %h",
                        step, probe_done, probe_error, probe));
     end
+    $display("APB reset sweep: %0d steps", steps_done);
+    if (!beyond)
+      fail($sformatf("%0d APB reset steps did not reach the end of the transfer", steps));
+  endtask
+
+  // Both resets in each clk_core cycle of an APB read in turn, each released
+  // after its own minimum, with a write in the first pclk cycle after them
+  task automatic both_reset_sweep(input int steps);
+    logic [31:0] value;
+    logic        error;
+    logic        done;
+    logic        beyond;
+    int          completions;
+    int          steps_done;
+    beyond = 1'b0;
+    steps_done = 0;
+    wait (!probing);
+    for (int step = 0; step < steps && !beyond; step++) begin
+      steps_done++;
+      pclk_edges(2);
+      fork
+        apb_access(1'b0, 1'b0, REG_IDLE_LIMIT, '0, value, error, done);
+        begin
+          wait (apb_psel);
+          completions = apb_completions;
+          repeat (step) @(posedge clk_core);
+          #1;
+          beyond = apb_completions != completions;
+          rst_core_n = 1'b0;
+          presetn = 1'b0;
+          record_hits = 0;
+          fork
+            begin
+              core_edges(4);
+              rst_core_n = 1'b1;
+            end
+            begin
+              pclk_edges(4);
+              presetn = 1'b1;
+            end
+          join
+        end
+      join
+      if (beyond && (!done || error || value != IDLE_LIMIT_RESET))
+        fail($sformatf("read before both resets: done %b pslverr %b value %h", done, error, value));
+      probe_after_core_reset();
+    end
+    $display("reset sweep of both: %0d steps", steps_done);
+    if (!beyond)
+      fail($sformatf("%0d steps of both resets did not reach the end of the APB read", steps));
   endtask
 
   // ==========================================================================
@@ -768,6 +899,7 @@ module cct_tb;
     logic [31:0]  dropped;
     int           line;
     logic         finished;
+    int unsigned  poll_start;
 
     $timeformat(-9, 0, " ns", 0);
     errors = 0;
@@ -799,11 +931,17 @@ module cct_tb;
       $finish;
     end
 
-    // Both resets from the start
-    pclk_edges(4);
-    core_edges(4);
-    rst_core_n = 1'b1;
-    presetn = 1'b1;
+    // Both resets from the start, each for its own minimum
+    fork
+      begin
+        core_edges(4);
+        rst_core_n = 1'b1;
+      end
+      begin
+        pclk_edges(4);
+        presetn = 1'b1;
+      end
+    join
     core_edges(8);
 
     line = 0;
@@ -814,6 +952,8 @@ module cct_tb;
       address = word[111:96];
       value = word[95:64];
       data = word[63:0];
+      if (trace && operation != OP_HIT && operation != OP_RECORD)
+        $display("step %0d: operation %h value %0d at cycle %0d", line, operation, value, core_cycle);
       case (operation)
         OP_HIT: begin
           if (group_first < 0)
@@ -849,7 +989,21 @@ module cct_tb;
           join_none
           wait (apb_psel);
         end
-        OP_RECORD: expected.push_back(data);
+        OP_POLL: begin
+          poll_start = core_cycle;
+          do
+            apb_read(address[11:0], read_value, error);
+          while ((error || (read_value & data[31:0]) != value) && core_cycle - poll_start < data[63:32]);
+          if (error || (read_value & data[31:0]) != value)
+            fail($sformatf("read of %h still gave %h, pslverr %b, after %0d cycles, expected %h under mask %h",
+                           address[11:0], read_value, error, data[63:32], value, data[31:0]));
+        end
+        OP_RECORD: begin
+          if (address[0])
+            expected_free.push_back(data);
+          else
+            expected.push_back(data);
+        end
         OP_CHECK: compare_records(1'b0, '0, '0, value);
         OP_LOOSE_CHECK: compare_records(1'b1, data[30:0], data[62:32], value);
         OP_CONSERVE: begin
@@ -863,14 +1017,17 @@ module cct_tb;
         end
         OP_DISCARD: begin
           expected.delete();
+          expected_free.delete();
           received.delete();
         end
         OP_RESET_CORE: begin
           reset_core(value, line + 1);
-          if (address[0])
+          if (address[0]) begin
+            probing = 1'b1;
             fork
               probe_after_core_reset();
             join_none
+          end
         end
         OP_RESET_APB: begin
           reset_apb(value);
@@ -881,16 +1038,19 @@ module cct_tb;
           end
         end
         OP_RESET_BOTH: begin
-          reset_both(value, line + 1);
-          if (address[0])
+          reset_both(value, line + 1, address[1]);
+          if (address[0]) begin
+            probing = 1'b1;
             fork
               probe_after_core_reset();
             join_none
+          end
         end
         OP_RESET_IN_ACCESS: reset_in_access(value, 1'b0, '0);
         OP_ACCESS_IN_RESET: access_in_reset(value);
         OP_APB_RESET_SWEEP: apb_reset_sweep(value);
         OP_CORE_RESET_SWEEP: reset_in_access(value, 1'b1, data);
+        OP_BOTH_RESET_SWEEP: both_reset_sweep(value);
         OP_READY: ready_mode = value;
         OP_STALL: begin
           for (int cycle = 0; cycle < STUCK_CYCLES && stream0_waited < value && stream1_waited < value; cycle++)
