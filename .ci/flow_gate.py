@@ -13,6 +13,18 @@ import sys
 CHECKS = [
     ("setup_wns_ns", "setup_wns", lambda value: value >= 0.0),
     ("hold_wns_ns", "hold_wns", lambda value: value >= 0.0),
+    ("sdc_warnings", "sdc_warnings", lambda value: value == 0),
+    ("unconstrained", "unconstrained", lambda value: value == 0),
+    ("unconnected_supply", "unconnected_supply", lambda value: value == 0),
+    ("illegal_macros", "illegal_macros", lambda value: value == 0),
+]
+
+# Routed stages add the router's figures
+ROUTED_STAGES = ("route", "eco")
+ROUTED_CHECKS = [
+    ("unrouted_nets", "unrouted_nets", lambda value: value == 0),
+    ("drc_violations", "drc_violations", lambda value: value == 0),
+    ("antenna_violations", "antenna_violations", lambda value: value == 0),
 ]
 
 
@@ -56,7 +68,8 @@ def main():
             failures.append(f"{summary}: missing")
             continue
         figures = read_summary(summary)
-        for field, name, passes in CHECKS:
+        checks = CHECKS + (ROUTED_CHECKS if stage in ROUTED_STAGES else [])
+        for field, name, passes in checks:
             key = f"{block}_{stage}_{name}"
             if field not in figures:
                 failures.append(f"{summary}: no {field} line")

@@ -41,6 +41,11 @@ global_route -end_incremental
 # Detailed routing
 # ----------------------------------------------------------------------------
 
+# A stage without new wires keeps the router's report of the route stage.
+file delete -force $report_dir/eco.drc.rpt
+if {[llength $touched] == 0} {
+    file copy -force $report_dir/route.drc.rpt $report_dir/eco.drc.rpt
+}
 if {[llength $touched] > 0} {
     detailed_route -or_seed $::env(SEED) -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
         -output_drc $report_dir/eco.drc.rpt -verbose 0

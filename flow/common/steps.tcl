@@ -25,8 +25,17 @@ proc load_stage {previous} {
     read_db [need_file $::block_dir/$previous.odb]
 }
 
+# Every warning while the SDC is read (an object not found, a constraint that
+# does nothing) is counted, so that the flow gate fails on it.
 proc read_constraints {{mode func}} {
-    read_sdc [need_file constraints/$::block_name/$mode.sdc]
+    sta::redirect_string_begin
+    set failed [catch {read_sdc [need_file constraints/$::block_name/$mode.sdc]} message]
+    set text [sta::redirect_string_end]
+    puts -nonewline $text
+    if {$failed} {
+        error $message
+    }
+    set ::sdc_warnings [regexp -all -line {^\[WARNING STA-[0-9]+\]} $text]
 }
 
 # The database is written last, so that a stage that stops early leaves no
@@ -176,6 +185,7 @@ proc report_stage {} {
     puts $summary "hold_wns_ns      [format %.3f [sta::worst_slack -min]]"
     puts $summary "hold_tns_ns      [format %.3f [sta::total_negative_slack -min]]"
     puts $summary "[report_cell_area]"
+    puts $summary "[report_design_checks]"
     close $summary
     puts [read [open $base.summary.rpt]]
 }
@@ -210,4 +220,69 @@ proc report_cell_area {} {
         [format "die_um           %.2f x %.2f" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]] \
         [format "core_area_um2    %.1f" $core_area] \
         [format "utilization_pct  %.1f" [expr {100.0 * ($cell_area + $tap_area) / $core_area}]]] "\n"
+}
+
+# ----------------------------------------------------------------------------
+# Design checks of the flow gate
+# ----------------------------------------------------------------------------
+
+proc report_design_checks {} {
+    set lines [list [format "sdc_warnings     %s" [expr {[info exists ::sdc_warnings] ? $::sdc_warnings : "unread"}]]]
+
+    # Endpoints are judged as the functional SDC has them, with scan off.
+    set scan [expr {[info exists ::scan_chains] && $::scan_chains > 0}]
+    if {$scan} {
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    sta::redirect_string_begin
+    set clean [check_setup -verbose -unconstrained_endpoints]
+    set text [sta::redirect_string_end]
+    if {$scan} {
+        unset_case_analysis [get_ports scan_en]
+    }
+    set unconstrained [expr {$clean ? 0 : [regexp -all -line {^  \S} $text]}]
+    if {!$clean && $unconstrained == 0} {
+        set unconstrained "unparsed"
+    }
+    lappend lines [format "unconstrained    %s" $unconstrained]
+
+    set block [ord::get_db_block]
+    set unconnected_supply 0
+    set illegal_macros 0
+    set core [$block getCoreArea]
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+                incr unconnected_supply
+            }
+        }
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            if {![$inst isFixed] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
+                    || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] \
+                    || [$inst getOrient] ni {R0 MX MY R180}} {
+                incr illegal_macros
+            }
+        }
+    }
+    lappend lines [format "unconnected_supply %d" $unconnected_supply]
+    lappend lines [format "illegal_macros   %d" $illegal_macros]
+
+    # Routed stages only
+    if {[file exists $::report_dir/$::stage.drc.rpt]} {
+        set unrouted 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+            if {[$net getWire] eq "NULL"} {
+                incr unrouted
+            }
+        }
+        set drc [regexp -all -line {^\s*violation type} [read [open $::report_dir/$::stage.drc.rpt]]]
+        lappend lines [format "unrouted_nets    %d" $unrouted]
+        lappend lines [format "drc_violations   %d" $drc]
+        lappend lines [format "antenna_violations %d" [check_antennas -report_file $::report_dir/$::stage.antenna.rpt]]
+    }
+    join $lines "\n"
 }
