@@ -20,7 +20,7 @@ module quad_closure
   output logic [INDEX_W-1:0]     close_root,
   input  logic [LABELS-1:0]      close_members,
   output logic                   close_free,
-  output logic [INDEX_W-1:0]     close_entry,
+  output logic [LABELS-1:0]      close_entry,
   input  quad_sum_t              close_value,
 
   // Fragment port
@@ -123,7 +123,7 @@ module quad_closure
 
   always_ff @(posedge clk_core) begin
     if (issue) begin
-      close_entry <= label_index(pick);
+      close_entry <= pick;
     end
     if (reading) begin
       total <= have_sum ? merged : close_value;

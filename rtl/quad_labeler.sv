@@ -227,7 +227,7 @@ module quad_labeler
   // Sums
   // ==========================================================================
 
-  logic [INDEX_W-1:0] close_entry;
+  logic [LABELS-1:0]  close_entry;
   quad_sum_t          close_value;
   logic               marker_passed;
 

@@ -23,7 +23,7 @@ module quad_sum_table
   input  logic                          union_marker,
 
   // Closure read
-  input  logic [INDEX_W-1:0]            close_entry,
+  input  logic [LABELS-1:0]             close_entry,
   output quad_sum_t                     close_value,
   output logic                          marker_passed
 );
@@ -67,7 +67,7 @@ module quad_sum_table
   end
 
   logic [LANES-1:0]              update_valid;
-  logic [LANES-1:0][INDEX_W-1:0] update_entry;
+  logic [LANES-1:0][LABELS-1:0]  update_select;
   logic [LANES-1:0]              update_fresh;
   quad_sum_t [LANES-1:0]         update_delta;
   logic                          update_marker;
@@ -87,7 +87,9 @@ module quad_sum_table
 
   always_ff @(posedge clk_core) begin
     if (advance) begin
-      update_entry <= union_image;
+      for (int lane = 0; lane < LANES; lane++) begin
+        update_select[lane] <= label_onehot(union_image[lane]);
+      end
       update_fresh <= union_fresh;
       for (int lane = 0; lane < LANES; lane++) begin
         update_delta[lane] <= gathered[lane][LANES-1];
@@ -102,14 +104,27 @@ module quad_sum_table
   // ==========================================================================
 
   // Each entry is read, merged and written back in one cycle, so the next
-  // group's update of the same entry needs no forwarding.
+  // group's update of the same entry needs no forwarding. The entry select
+  // is registered one-hot to keep the decode out of that cycle.
   quad_sum_t [LABELS-1:0] store;
   quad_sum_t [LANES-1:0]  update_result;
+  quad_sum_t [LANES-1:0]  update_stored;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      update_stored[lane] = '0;
+      for (int entry = 0; entry < LABELS; entry++) begin
+        if (update_select[lane][entry]) begin
+          update_stored[lane] = update_stored[lane] | store[entry];
+        end
+      end
+    end
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_update
     quad_sum_t merged;
     quad_sum_merge u_merge (
-      .left   (store[update_entry[lane]]),
+      .left   (update_stored[lane]),
       .right  (update_delta[lane]),
       .merged (merged)
     );
@@ -126,7 +141,7 @@ module quad_sum_table
       enable = 1'b0;
       value  = update_result[0];
       for (int lane = 0; lane < LANES; lane++) begin
-        if (update_valid[lane] && update_entry[lane] == INDEX_W'(entry)) begin
+        if (update_valid[lane] && update_select[lane][entry]) begin
           enable = 1'b1;
           value  = update_result[lane];
         end
@@ -147,6 +162,14 @@ module quad_sum_table
     assign store[entry] = held;
   end
 
-  assign close_value = store[close_entry];
+  // The closure names its entry one-hot
+  always_comb begin
+    close_value = '0;
+    for (int entry = 0; entry < LABELS; entry++) begin
+      if (close_entry[entry]) begin
+        close_value = close_value | store[entry];
+      end
+    end
+  end
 
 endmodule
