@@ -186,18 +186,34 @@ module quad_label_map
         .gated_clk   (gated_clk)
       );
 
-      // The highest lane on a pixel carries the newest tick
-      always_ff @(posedge gated_clk) begin
+      // The highest lane on a pixel carries the newest tick. The selects are
+      // one-hot with the hold term, so each bit is one AND-OR gate.
+      logic [15:0][LANES-1:0]  take;
+      logic [15:0]             hold;
+      logic [15:0]             valid_next;
+      logic [15:0][WORD_W-1:0] word_next;
+
+      always_comb begin
         for (int col = 0; col < 16; col++) begin
+          hold[col] = 1'b1;
+          for (int lane = LANES - 1; lane >= 0; lane--) begin
+            take[col][lane] = hold[col] && write_row[lane][bank][row] && write_col[lane][col];
+            hold[col]       = hold[col] && !(write_row[lane][bank][row] && write_col[lane][col]);
+          end
+          word_next[col] = hold[col] ? store_word[bank][row][col] : '0;
           for (int lane = 0; lane < LANES; lane++) begin
-            if (write_row[lane][bank][row] && write_col[lane][col]) begin
-              store_valid[bank][row][col] <= 1'b1;
-              store_word[bank][row][col]  <= write_word[lane];
+            if (take[col][lane]) begin
+              word_next[col] = word_next[col] | write_word[lane];
             end
           end
-          if (bank_clear[bank]) begin
-            store_valid[bank][row][col] <= 1'b0;
-          end
+          valid_next[col] = !bank_clear[bank] && (!hold[col] || store_valid[bank][row][col]);
+        end
+      end
+
+      always_ff @(posedge gated_clk) begin
+        for (int col = 0; col < 16; col++) begin
+          store_valid[bank][row][col] <= valid_next[col];
+          store_word[bank][row][col]  <= word_next[col];
         end
       end
 
