@@ -70,7 +70,7 @@ proc halo_area {w h count} {
 proc outline {quad_w quad_h} {
     global south_band north_band quad_channel queue_south queue_h queue_north store_h store_w queue_w
     global store_edge_min row_h site_w west_w store_gap east_w logic_area top_utilization
-    global die_area_max margin_x margin_y spine_min_w
+    global die_area_max margin_x margin_y spine_min_w east_corridor
 
     set core_h [expr {$south_band + 2 * $quad_h + $quad_channel + $north_band \
                       + $queue_south + $queue_h + $queue_north}]
@@ -81,8 +81,9 @@ proc outline {quad_w quad_h} {
     set fixed_w      [expr {$west_w + 2 * $store_w + $store_gap + $quad_block_w + $east_w}]
     set closed [expr {[halo_area $store_w $store_h 8] + [halo_area $queue_w $queue_h 2] \
                       + [halo_area $quad_w $quad_h 4] \
-                      + $quad_block_w * ($south_band + $north_band + $quad_channel) \
-                      + $quad_channel * 2 * $quad_h}]
+                      + ($quad_block_w + $east_w) * ($south_band + $north_band) \
+                      + $quad_block_w * $quad_channel + $quad_channel * 2 * $quad_h \
+                      + $east_corridor * (2 * $quad_h + $quad_channel)}]
     set spine_w [expr {($logic_area / $top_utilization - ($fixed_w * $core_h - $closed)) / $core_h}]
 
     set spine_max_w [expr {$die_area_max / ($core_h + 2 * $margin_y) - 2 * $margin_x - $fixed_w - $site_w}]
@@ -240,9 +241,15 @@ foreach inst [concat $store_srams $queue_srams $partitions] {
 
 # The bands and the channels between partitions carry only wires. They get
 # no rows and a hard blockage, which also takes them out of the utilization.
+# Both bands run on across the east strip to the core edge, with a corridor
+# beside the partitions' east edges. With cells up to the partitions'
+# corners, the wires that turned out of the bands into the strip left 177
+# shorts and spacing faults there, all within 250 um of the two corners.
+set core_x1 [expr {$core_x0 + $core_w}]
 set keepouts [list \
-    [list $quad_west_x $core_y0 $quad_x1 $quad_south_y] \
-    [list $quad_west_x $north_band_y $quad_x1 [expr {$north_band_y + $north_band}]] \
+    [list $quad_west_x $core_y0 $core_x1 $quad_south_y] \
+    [list $quad_west_x $north_band_y $core_x1 [expr {$north_band_y + $north_band}]] \
+    [list $quad_x1 $quad_south_y [expr {$quad_x1 + $east_corridor}] $north_band_y] \
     [list $quad_west_x [expr {$quad_south_y + $quad_h}] $quad_x1 $quad_north_y] \
     [list [expr {$quad_west_x + $quad_w}] $quad_south_y $quad_east_x $north_band_y]]
 

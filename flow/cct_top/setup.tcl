@@ -33,6 +33,7 @@ set west_w           100.0
 set store_gap        100.0
 set spine_min_w      450.0
 set east_w           120.0
+set east_corridor    15.0
 set quad_channel     25.0
 set south_band       230.0
 set north_band       230.0
