@@ -52,12 +52,15 @@ module cct_skid_buffer #(
     end
   end
 
-  // Data
+  // Data. The consumer's ready only enables the output register, and the
+  // source of its word follows from the skid entry alone.
+  logic main_load;
+
+  assign main_load = main_free & (skid_valid | accept);
+
   always_ff @(posedge clk) begin
-    if (main_free & skid_valid) begin
-      out_data <= skid_data;
-    end else if (main_free & accept) begin
-      out_data <= in_data;
+    if (main_load) begin
+      out_data <= skid_valid ? skid_data : in_data;
     end
     if (~main_free & accept) begin
       skid_data <= in_data;
