@@ -20,22 +20,22 @@ module cct_divider #(
   output logic [SIDE_W-1:0] out_side
 );
 
-  // Each stage settles two quotient bits, most significant first. The
+  // Each stage settles one quotient bit, most significant first. The
   // dividend is 2 x sum, and while it stays below 64 x charge the remainder
   // after the step for bit k is below charge x 2^k, so it needs 16 + k bits.
   // A larger dividend only arises from saturated sums and gives 63.
-  localparam int STAGES = 3;
+  localparam int STEPS = 6;
 
-  logic              stage_valid        [STAGES+1];
-  logic [21:0]       stage_row          [STAGES];
-  logic [21:0]       stage_col          [STAGES];
-  logic [15:0]       stage_divisor      [STAGES];
-  logic [5:0]        stage_row_bits     [STAGES+1];
-  logic [5:0]        stage_col_bits     [STAGES+1];
-  logic              stage_row_overflow [STAGES+1];
-  logic              stage_col_overflow [STAGES+1];
-  logic              stage_zero         [STAGES+1];
-  logic [SIDE_W-1:0] stage_side         [STAGES+1];
+  logic              stage_valid        [STEPS+1];
+  logic [21:0]       stage_row          [STEPS];
+  logic [21:0]       stage_col          [STEPS];
+  logic [15:0]       stage_divisor      [STEPS];
+  logic [5:0]        stage_row_bits     [STEPS+1];
+  logic [5:0]        stage_col_bits     [STEPS+1];
+  logic              stage_row_overflow [STEPS+1];
+  logic              stage_col_overflow [STEPS+1];
+  logic              stage_zero         [STEPS+1];
+  logic [SIDE_W-1:0] stage_side         [STEPS+1];
 
   assign stage_valid[0]        = in_valid;
   assign stage_row[0]          = {in_row_sum, 1'b0};
@@ -48,57 +48,31 @@ module cct_divider #(
   assign stage_zero[0]         = in_charge == 16'd0;
   assign stage_side[0]         = in_side;
 
-  for (genvar i = 0; i < STAGES; i++) begin : g_stage
-    localparam int K = 5 - 2 * i;
+  for (genvar i = 0; i < STEPS; i++) begin : g_step
+    localparam int K = STEPS - 1 - i;
 
-    // First step, quotient bit K
-    logic [16+K:0] row_in;
-    logic [16+K:0] col_in;
-    logic [15+K:0] shifted_high;
-    logic [17+K:0] row_trial_high;
-    logic [17+K:0] col_trial_high;
-    logic          row_bit_high;
-    logic          col_bit_high;
-    logic [15+K:0] row_middle;
-    logic [15+K:0] col_middle;
-
-    assign row_in         = stage_row[i][16+K:0];
-    assign col_in         = stage_col[i][16+K:0];
-    assign shifted_high   = (16+K)'(stage_divisor[i]) << K;
-    assign row_trial_high = (18+K)'(row_in) - (18+K)'(shifted_high);
-    assign col_trial_high = (18+K)'(col_in) - (18+K)'(shifted_high);
-    assign row_bit_high   = !row_trial_high[17+K];
-    assign col_bit_high   = !col_trial_high[17+K];
-    assign row_middle     = row_bit_high ? row_trial_high[15+K:0] : row_in[15+K:0];
-    assign col_middle     = col_bit_high ? col_trial_high[15+K:0] : col_in[15+K:0];
-
-    // Second step, quotient bit K - 1
-    logic [14+K:0] shifted_low;
-    logic [16+K:0] row_trial_low;
-    logic [16+K:0] col_trial_low;
-    logic          row_bit_low;
-    logic          col_bit_low;
-
-    assign shifted_low   = (15+K)'(stage_divisor[i]) << (K - 1);
-    assign row_trial_low = (17+K)'(row_middle) - (17+K)'(shifted_low);
-    assign col_trial_low = (17+K)'(col_middle) - (17+K)'(shifted_low);
-    assign row_bit_low   = !row_trial_low[16+K];
-    assign col_bit_low   = !col_trial_low[16+K];
-
-    // Stage register
+    logic [16+K:0]     row_in;
+    logic [16+K:0]     col_in;
+    logic [15+K:0]     shifted;
+    logic [17+K:0]     row_trial;
+    logic [17+K:0]     col_trial;
+    logic              row_bit;
+    logic              col_bit;
     logic              valid;
-    logic [6-K:0]      row_bits;
-    logic [6-K:0]      col_bits;
-    logic [5:0]        row_upper;
-    logic [5:0]        col_upper;
-
-    // Quotient bits above this stage's two, right-aligned
-    assign row_upper = stage_row_bits[i] >> (K + 1);
-    assign col_upper = stage_col_bits[i] >> (K + 1);
+    logic [5-K:0]      row_bits;
+    logic [5-K:0]      col_bits;
     logic              row_overflow;
     logic              col_overflow;
     logic              zero;
     logic [SIDE_W-1:0] side;
+
+    assign row_in    = stage_row[i][16+K:0];
+    assign col_in    = stage_col[i][16+K:0];
+    assign shifted   = (16+K)'(stage_divisor[i]) << K;
+    assign row_trial = (18+K)'(row_in) - (18+K)'(shifted);
+    assign col_trial = (18+K)'(col_in) - (18+K)'(shifted);
+    assign row_bit   = !row_trial[17+K];
+    assign col_bit   = !col_trial[17+K];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -109,8 +83,8 @@ module cct_divider #(
     end
 
     always_ff @(posedge clk) begin
-      row_bits     <= (7-K)'({row_upper, row_bit_high, row_bit_low});
-      col_bits     <= (7-K)'({col_upper, col_bit_high, col_bit_low});
+      row_bits     <= (6-K)'(stage_row_bits[i] >> K) | (6-K)'(row_bit);
+      col_bits     <= (6-K)'(stage_col_bits[i] >> K) | (6-K)'(col_bit);
       row_overflow <= stage_row_overflow[i];
       col_overflow <= stage_col_overflow[i];
       zero         <= stage_zero[i];
@@ -118,22 +92,22 @@ module cct_divider #(
     end
 
     assign stage_valid[i+1]        = valid;
-    assign stage_row_bits[i+1]     = 6'(row_bits) << (K - 1);
-    assign stage_col_bits[i+1]     = 6'(col_bits) << (K - 1);
+    assign stage_row_bits[i+1]     = 6'(row_bits) << K;
+    assign stage_col_bits[i+1]     = 6'(col_bits) << K;
     assign stage_row_overflow[i+1] = row_overflow;
     assign stage_col_overflow[i+1] = col_overflow;
     assign stage_zero[i+1]         = zero;
     assign stage_side[i+1]         = side;
 
-    // The last stage needs no remainder
-    if (K > 1) begin : g_remainder
-      logic [14+K:0] row_remainder;
-      logic [14+K:0] col_remainder;
+    // The last step needs no remainder.
+    if (K > 0) begin : g_remainder
+      logic [15+K:0] row_remainder;
+      logic [15+K:0] col_remainder;
       logic [15:0]   divisor;
 
       always_ff @(posedge clk) begin
-        row_remainder <= row_bit_low ? row_trial_low[14+K:0] : row_middle[14+K:0];
-        col_remainder <= col_bit_low ? col_trial_low[14+K:0] : col_middle[14+K:0];
+        row_remainder <= row_bit ? row_trial[15+K:0] : row_in[15+K:0];
+        col_remainder <= col_bit ? col_trial[15+K:0] : col_in[15+K:0];
         divisor       <= stage_divisor[i];
       end
 
@@ -143,14 +117,14 @@ module cct_divider #(
     end
   end
 
-  assign out_valid = stage_valid[STAGES];
-  assign out_side  = stage_side[STAGES];
+  assign out_valid = stage_valid[STEPS];
+  assign out_side  = stage_side[STEPS];
 
-  // A charge of 0 gives centroid 0 by definition
+  // A charge of 0 gives centroid 0 by definition.
   always_comb begin
-    out_row = stage_row_overflow[STAGES] ? 6'd63 : stage_row_bits[STAGES];
-    out_col = stage_col_overflow[STAGES] ? 6'd63 : stage_col_bits[STAGES];
-    if (stage_zero[STAGES]) begin
+    out_row = stage_row_overflow[STEPS] ? 6'd63 : stage_row_bits[STEPS];
+    out_col = stage_col_overflow[STEPS] ? 6'd63 : stage_col_bits[STEPS];
+    if (stage_zero[STEPS]) begin
       out_row = 6'd0;
       out_col = 6'd0;
     end
