@@ -80,6 +80,34 @@ module cct_top
     );
   end
 
+  // Merge, the output stage and the collars have reset registers of their own
+  // as well. None of them drives a port that must rise at a fixed edge
+  // after the reset, so the edge of delay costs nothing.
+  logic merge_rst_n;
+  logic output_rst_n;
+  logic store_collar_rst_n;
+
+  cct_reset_stage u_merge_reset_stage (
+    .clk       (clk_core),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (merge_rst_n)
+  );
+
+  cct_reset_stage u_output_reset_stage (
+    .clk       (clk_core),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (output_rst_n)
+  );
+
+  cct_reset_stage u_store_collar_reset_stage (
+    .clk       (clk_core),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (store_collar_rst_n)
+  );
+
   cct_reset_sync u_apb_reset_sync (
     .clk       (pclk),
     .rst_in_n  (presetn),
@@ -298,7 +326,7 @@ module cct_top
 
   cct_merge u_merge (
     .clk            (clk_core),
-    .rst_n          (core_rst_n),
+    .rst_n          (merge_rst_n),
     .scan_en        (scan_en),
     .frag_valid     (frag_valid),
     .frag_ready     (frag_ready),
@@ -334,7 +362,7 @@ module cct_top
 
   cct_output u_output (
     .clk            (clk_core),
-    .rst_n          (core_rst_n),
+    .rst_n          (output_rst_n),
     .func_enable    (func_enable),
     .cl_valid       (cl_valid),
     .cl_ready       (cl_ready),
@@ -392,7 +420,7 @@ module cct_top
     .DEPTH (512)
   ) u_collar_bank0_lo (
     .clk        (clk_core),
-    .rst_n      (core_rst_n),
+    .rst_n      (store_collar_rst_n),
     .func_csb0  (store_csb0[0]),
     .func_web0  (store_web0[0]),
     .func_addr0 (store_addr0[8:0]),
@@ -412,7 +440,7 @@ module cct_top
     .DEPTH (512)
   ) u_collar_bank0_hi (
     .clk        (clk_core),
-    .rst_n      (core_rst_n),
+    .rst_n      (store_collar_rst_n),
     .func_csb0  (store_csb0[0]),
     .func_web0  (store_web0[0]),
     .func_addr0 (store_addr0[8:0]),
@@ -432,7 +460,7 @@ module cct_top
     .DEPTH (512)
   ) u_collar_bank1_lo (
     .clk        (clk_core),
-    .rst_n      (core_rst_n),
+    .rst_n      (store_collar_rst_n),
     .func_csb0  (store_csb0[1]),
     .func_web0  (store_web0[1]),
     .func_addr0 (store_addr0[17:9]),
@@ -452,7 +480,7 @@ module cct_top
     .DEPTH (512)
   ) u_collar_bank1_hi (
     .clk        (clk_core),
-    .rst_n      (core_rst_n),
+    .rst_n      (store_collar_rst_n),
     .func_csb0  (store_csb0[1]),
     .func_web0  (store_web0[1]),
     .func_addr0 (store_addr0[17:9]),
@@ -472,7 +500,7 @@ module cct_top
     .DEPTH (512)
   ) u_collar_bank2_lo (
     .clk        (clk_core),
-    .rst_n      (core_rst_n),
+    .rst_n      (store_collar_rst_n),
     .func_csb0  (store_csb0[2]),
     .func_web0  (store_web0[2]),
     .func_addr0 (store_addr0[26:18]),
@@ -492,7 +520,7 @@ module cct_top
     .DEPTH (512)
   ) u_collar_bank2_hi (
     .clk        (clk_core),
-    .rst_n      (core_rst_n),
+    .rst_n      (store_collar_rst_n),
     .func_csb0  (store_csb0[2]),
     .func_web0  (store_web0[2]),
     .func_addr0 (store_addr0[26:18]),
@@ -512,7 +540,7 @@ module cct_top
     .DEPTH (512)
   ) u_collar_bank3_lo (
     .clk        (clk_core),
-    .rst_n      (core_rst_n),
+    .rst_n      (store_collar_rst_n),
     .func_csb0  (store_csb0[3]),
     .func_web0  (store_web0[3]),
     .func_addr0 (store_addr0[35:27]),
@@ -532,7 +560,7 @@ module cct_top
     .DEPTH (512)
   ) u_collar_bank3_hi (
     .clk        (clk_core),
-    .rst_n      (core_rst_n),
+    .rst_n      (store_collar_rst_n),
     .func_csb0  (store_csb0[3]),
     .func_web0  (store_web0[3]),
     .func_addr0 (store_addr0[35:27]),
@@ -552,7 +580,7 @@ module cct_top
     .DEPTH (256)
   ) u_collar_queue_lo (
     .clk        (clk_core),
-    .rst_n      (core_rst_n),
+    .rst_n      (output_rst_n),
     .func_csb0  (queue_csb0),
     .func_web0  (queue_web0),
     .func_addr0 (queue_addr0),
@@ -572,7 +600,7 @@ module cct_top
     .DEPTH (256)
   ) u_collar_queue_hi (
     .clk        (clk_core),
-    .rst_n      (core_rst_n),
+    .rst_n      (output_rst_n),
     .func_csb0  (queue_csb0),
     .func_web0  (queue_web0),
     .func_addr0 (queue_addr0),
