@@ -48,6 +48,7 @@
       "rtl/cct_output.sv",
       "rtl/cct_quad_queue.sv",
       "rtl/cct_regs.sv",
+      "rtl/cct_reset_stage.sv",
       "rtl/cct_reset_sync.sv",
       "rtl/cct_skid_buffer.sv",
       "rtl/cct_sram_256x32.sv",
