@@ -236,7 +236,7 @@ partition's ready inputs feed only the enables of its output registers.
 Port                                  Dir    Description
 ====================================  =====  =======================================
 ``clk_core``                          in     core clock
-``rst_n``                             in     the top's synchronized core reset
+``rst_n``                             in     the top's synchronized core reset, through a reset register of the top
 ``scan_en``                           in     1 in scan shift, test enable of the clock gates
 ``scan_in[SCAN_QUAD_CHAINS-1:0]``     in     scan chain inputs
 ``scan_out[SCAN_QUAD_CHAINS-1:0]``    out    scan chain outputs

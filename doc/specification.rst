@@ -64,8 +64,12 @@ passed to ``pclk`` by a third synchronizer. Each crossing is bounded by
 
 ``rst_core_n`` resets the core domain and ``presetn`` the ``pclk`` domain.
 Each is asserted asynchronously and released through a two-flop reset
-synchronizer of its own domain. Every partition takes the top's synchronized
-core reset on its ``rst_n`` pin. In scan test (``test_mode`` high) both
+synchronizer of its own domain. The core synchronizer drives the hit store,
+the register file, the core side of the APB interface and the memory test.
+Each partition, merge, the output stage and the collars take the synchronized
+reset through a reset register of their own, which releases it one
+``clk_core`` edge later and keeps its wire short. Assertion stays
+asynchronous, so the minimum lengths below are unchanged. In scan test (``test_mode`` high) both
 synchronized resets are held inactive so that scan controls every flop.
 
 While a domain is in reset, every ready and valid output that it drives is
