@@ -58,6 +58,9 @@ READY_PATTERN = 3
 
 STATUS_STORE_EMPTY = 1 << 2
 
+# FREE_PAGES under 8: the store is full but for the pages kept ready
+STORE_NEARLY_FULL = 0x1F8
+
 READ_ERROR = 1 << 12
 READ_ANY = 1 << 13
 READ_AT_LEAST = 1 << 14
@@ -760,6 +763,7 @@ def case_backpressure():
     words, first_late = delay_some(generate, words, 0.02, 333)
     script.hits_in_order(words)
     script.run()
+    script.sweep()
     script.check()
     script.ready(READY_LOW)
     words = random_clusters(generate, 2000, 0x0900_8000, 2.0, sizes=(2, 4), boundary_share=0.2)
@@ -768,8 +772,8 @@ def case_backpressure():
                           f"({second_late[3]} three buckets late).")
     script.hits_in_order(words)
     script.run(background=True)
-    script.emit(OP_STALL, 0, 200)
-    script.read(model.REG_FREE_PAGES, at_most=8)
+    script.emit(OP_STALL, 0, 50)
+    script.poll(model.REG_FREE_PAGES, 0, STORE_NEARLY_FULL, 6000)
     script.ready(READY_PATTERN)
     script.join()
     script.ready(READY_HIGH)
