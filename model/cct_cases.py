@@ -603,6 +603,18 @@ def case_directed():
     single([make_hit(25, 25 + number % 2, at(bucket, 2 * number), 17) for number in range(23)])
     script.check()
 
+    # A store full of open buckets closes the oldest, and no hit is late
+    generate = random.Random(1013)
+    bucket += 6
+    words = []
+    for quadrant in (0, 3):
+        words += block_clusters(generate, quadrant, 650, at(bucket), (9, 12), (2, 5, 8, 11, 14))[0]
+    words.sort(key=lambda word: serial_difference(word >> 10 & 0x7FFFFFFF, at(bucket), 31))
+    script.hits_in_order(words)
+    script.run()
+    script.check()
+    bucket += 8
+
     # Flush, then hits of the present and an older bucket are late
     bucket += 6
     single([make_hit(11, 27, at(bucket, 3), 55), make_hit(11, 28, at(bucket, 4), 56)])

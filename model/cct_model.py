@@ -314,9 +314,11 @@ class Block:
         elif not is_later(hit.bucket, self.closed_through, BUCKET_BITS):
             self.counters["late"] += 1
             return "late"
+        chain = (hit.bucket, hit.slice & 3)
+        if self.chain_counts.get(chain, 0) % 8 == 0 and self.pages >= STORE_PAGES:
+            self.close_oldest_open()
         self.counters["accepted"] += 1
         self.store.setdefault(hit.bucket, []).append(hit)
-        chain = (hit.bucket, hit.slice & 3)
         if self.chain_counts.get(chain, 0) % 8 == 0:
             self.pages += 1
         self.chain_counts[chain] = self.chain_counts.get(chain, 0) + 1
@@ -327,6 +329,11 @@ class Block:
             if is_later(oldest_open, self.closed_through, BUCKET_BITS):
                 self.close_through(oldest_open)
         return "accepted"
+
+    def close_oldest_open(self):
+        """A full store closes its oldest open bucket, since closed buckets are dispatched at once here."""
+        oldest = min(self.store, key=lambda number: serial_difference(number, self.present, BUCKET_BITS))
+        self.close_through(oldest)
 
     def close_through(self, bucket):
         self.closed_through = bucket
