@@ -59,7 +59,10 @@ module quad_intake
   // Lane word bits 63:47 carry no information and are not registered
   always_ff @(posedge clk_core) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      in_hits[lane] <= lane_data[64*lane +: HIT_W];
+      in_hits[lane].row <= lane_data[64*lane +: 4];
+      in_hits[lane].col <= lane_data[64*lane+4 +: 4];
+      in_hits[lane].ts  <= lane_data[64*lane+8 +: TS_W];
+      in_hits[lane].adc <= lane_data[64*lane+8+TS_W +: 8];
     end
     in_slice <= slice_number;
     in_split <= slice_split;
@@ -128,28 +131,58 @@ module quad_intake
     end
   end
 
+  // ==========================================================================
+  // Front register
+  // ==========================================================================
+
+  // The neighborhood read starts from a register, so the skid buffer's
+  // select is not in its path.
+  logic [LANES-1:0]      next_lanes;
+  quad_hit_t [LANES-1:0] next_hits;
+  logic                  next_marker;
+  logic [SLICE_W-1:0]    next_slice;
+  logic [1:0]            next_split;
+
   always_comb begin
     if (skid_count != 2'd0) begin
-      front_lanes  = skid_lanes[0];
-      front_hits   = skid_hits[0];
-      front_marker = skid_marker[0];
-      front_slice  = skid_slice[0];
-      front_split  = skid_split[0];
+      next_lanes  = skid_lanes[0];
+      next_hits   = skid_hits[0];
+      next_marker = skid_marker[0];
+      next_slice  = skid_slice[0];
+      next_split  = skid_split[0];
       for (int slot = 1; slot < SKID_DEPTH; slot++) begin
         if (int'(skid_head) == slot) begin
-          front_lanes  = skid_lanes[slot];
-          front_hits   = skid_hits[slot];
-          front_marker = skid_marker[slot];
-          front_slice  = skid_slice[slot];
-          front_split  = skid_split[slot];
+          next_lanes  = skid_lanes[slot];
+          next_hits   = skid_hits[slot];
+          next_marker = skid_marker[slot];
+          next_slice  = skid_slice[slot];
+          next_split  = skid_split[slot];
         end
       end
     end else begin
-      front_lanes  = in_lanes;
-      front_hits   = in_hits;
-      front_marker = in_marker;
-      front_slice  = in_slice;
-      front_split  = in_split;
+      next_lanes  = in_lanes;
+      next_hits   = in_hits;
+      next_marker = in_marker;
+      next_slice  = in_slice;
+      next_split  = in_split;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      front_lanes  <= '0;
+      front_marker <= 1'b0;
+    end else if (advance) begin
+      front_lanes  <= next_lanes;
+      front_marker <= next_marker;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (advance) begin
+      front_hits  <= next_hits;
+      front_slice <= next_slice;
+      front_split <= next_split;
     end
   end
 
@@ -160,34 +193,34 @@ module quad_intake
   // The top sees ready one cycle late, so a group may still be shown in each
   // of the two cycles after ready was last high. Ready stays high only while
   // the skid buffer could hold those groups and one more.
-  logic       lane_ready_seen;
-  logic       slice_ready_seen;
-  logic       lane_ready_next;
-  logic [1:0] markers_open;
-  logic [1:0] markers_open_next;
-  logic       slice_ready_next;
+  logic                   lane_ready_seen;
+  logic                   lane_ready_next;
+  logic [MARKER_W-1:0]    markers_open;
+  logic [MARKER_W-1:0]    markers_open_next;
+  logic                   slice_ready_next;
 
+  // Once raised, slice_ready stays high until a marker arrives, and two more
+  // markers may follow before its fall is seen. It therefore rises only with
+  // room for three, and falls early only together with lane_ready.
   always_comb begin
     lane_ready_next   = {1'b0, skid_count_next} + {2'b0, lane_ready_seen} + {2'b0, lane_ready} <= 3'(SKID_DEPTH - 1) && !hold_lanes;
-    markers_open_next = markers_open + {1'b0, in_marker} - {1'b0, marker_retired};
-    slice_ready_next  = lane_ready_next && {1'b0, markers_open_next} + {2'b0, slice_ready_seen} + {2'b0, slice_ready} <= 3'(JOB_DEPTH - 1);
+    markers_open_next = markers_open + MARKER_W'(in_marker) - MARKER_W'(marker_retired);
+    slice_ready_next  = lane_ready_next && ((slice_ready && !in_marker) || int'(markers_open_next) + 3 <= JOB_DEPTH);
   end
 
-  assign markers_pending = markers_open != 2'd0 || in_marker;
+  assign markers_pending = markers_open != '0 || in_marker;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      lane_ready       <= 1'b0;
-      lane_ready_seen  <= 1'b0;
-      slice_ready      <= 1'b0;
-      slice_ready_seen <= 1'b0;
-      markers_open     <= 2'd0;
+      lane_ready      <= 1'b0;
+      lane_ready_seen <= 1'b0;
+      slice_ready     <= 1'b0;
+      markers_open    <= '0;
     end else begin
-      lane_ready       <= lane_ready_next;
-      lane_ready_seen  <= lane_ready;
-      slice_ready      <= slice_ready_next;
-      slice_ready_seen <= slice_ready;
-      markers_open     <= markers_open_next;
+      lane_ready      <= lane_ready_next;
+      lane_ready_seen <= lane_ready;
+      slice_ready     <= slice_ready_next;
+      markers_open    <= markers_open_next;
     end
   end
 
