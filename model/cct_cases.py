@@ -58,6 +58,9 @@ READY_PATTERN = 3
 
 STATUS_STORE_EMPTY = 1 << 2
 
+# FREE_PAGES under 8: the store is full but for the pages kept ready
+STORE_NEARLY_FULL = 0x1F8
+
 READ_ERROR = 1 << 12
 READ_ANY = 1 << 13
 READ_AT_LEAST = 1 << 14
@@ -600,6 +603,18 @@ def case_directed():
     single([make_hit(25, 25 + number % 2, at(bucket, 2 * number), 17) for number in range(23)])
     script.check()
 
+    # A store full of open buckets closes the oldest, and no hit is late
+    generate = random.Random(1013)
+    bucket += 6
+    words = []
+    for quadrant in (0, 3):
+        words += block_clusters(generate, quadrant, 650, at(bucket), (9, 12), (2, 5, 8, 11, 14))[0]
+    words.sort(key=lambda word: serial_difference(word >> 10 & 0x7FFFFFFF, at(bucket), 31))
+    script.hits_in_order(words)
+    script.run()
+    script.check()
+    bucket += 8
+
     # Flush, then hits of the present and an older bucket are late
     bucket += 6
     single([make_hit(11, 27, at(bucket, 3), 55), make_hit(11, 28, at(bucket, 4), 56)])
@@ -760,6 +775,7 @@ def case_backpressure():
     words, first_late = delay_some(generate, words, 0.02, 333)
     script.hits_in_order(words)
     script.run()
+    script.sweep()
     script.check()
     script.ready(READY_LOW)
     words = random_clusters(generate, 2000, 0x0900_8000, 2.0, sizes=(2, 4), boundary_share=0.2)
@@ -768,8 +784,8 @@ def case_backpressure():
                           f"({second_late[3]} three buckets late).")
     script.hits_in_order(words)
     script.run(background=True)
-    script.emit(OP_STALL, 0, 200)
-    script.read(model.REG_FREE_PAGES, at_most=8)
+    script.emit(OP_STALL, 0, 50)
+    script.poll(model.REG_FREE_PAGES, 0, STORE_NEARLY_FULL, 6000)
     script.ready(READY_PATTERN)
     script.join()
     script.ready(READY_HIGH)
