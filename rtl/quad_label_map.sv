@@ -260,39 +260,32 @@ module quad_label_map
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_read
 
-    logic [2:0]                       row_ok;
-    logic [2:0][2:0]                  row_step;
-    logic [2:0]                       col_ok;
-    logic [2:0][2:0]                  col_step;
-    logic [1:0]                       row_residue;
-    logic [1:0]                       col_residue;
+    logic [2:0][5:0]                  row_pick;
+    logic [2:0][5:0]                  col_pick;
+    logic [2:0][2:0]                  row_class;
+    logic [2:0][2:0]                  col_class;
     quad_entry_t [1:0][2:0][15:0]     class_row;
     quad_entry_t [1:0][2:0][2:0]      class_entry;
+    quad_entry_t [1:0][2:0][2:0]      column_order;
     quad_entry_t [1:0][NEIGHBORS-1:0] window;
     quad_entry_t [NEIGHBORS-1:0]      current;
     quad_entry_t [NEIGHBORS-1:0]      previous;
 
-    // Class of each neighbor row and column
+    // Each select is decoded from the hit's row or column, so every array
+    // index below is a loop constant. A residue index computed modulo 3 never
+    // passes 2, but synthesis could not prove it and took the read as open.
     always_comb begin
-      row_ok      = '0;
-      row_step    = '0;
-      col_ok      = '0;
-      col_step    = '0;
-      row_residue = 2'(int'(front_hits[lane].row) % 3);
-      col_residue = 2'(int'(front_hits[lane].col) % 3);
+      for (int residue = 0; residue < 3; residue++) begin
+        for (int step = 0; step < 6; step++) begin
+          row_pick[residue][step] = 3 * step + residue < 16 && int'(front_hits[lane].row) + 1 >= 3 * step + residue && int'(front_hits[lane].row) <= 3 * step + residue + 1;
+          col_pick[residue][step] = 3 * step + residue < 16 && int'(front_hits[lane].col) + 1 >= 3 * step + residue && int'(front_hits[lane].col) <= 3 * step + residue + 1;
+        end
+      end
       for (int offset = 0; offset < 3; offset++) begin
-        int row_index;
-        int col_index;
-        int row_class;
-        int col_class;
-        row_index = int'(front_hits[lane].row) + offset - 1;
-        col_index = int'(front_hits[lane].col) + offset - 1;
-        row_class = (int'(front_hits[lane].row) + offset + 2) % 3;
-        col_class = (int'(front_hits[lane].col) + offset + 2) % 3;
-        row_ok[row_class]   = row_index >= 0 && row_index < 16;
-        row_step[row_class] = 3'((row_index + 3) / 3 - 1);
-        col_ok[col_class]   = col_index >= 0 && col_index < 16;
-        col_step[col_class] = 3'((col_index + 3) / 3 - 1);
+        for (int residue = 0; residue < 3; residue++) begin
+          row_class[offset][residue] = (int'(front_hits[lane].row) + offset + 2) % 3 == residue;
+          col_class[offset][residue] = (int'(front_hits[lane].col) + offset + 2) % 3 == residue;
+        end
       end
     end
 
@@ -302,31 +295,43 @@ module quad_label_map
         for (int residue = 0; residue < 3; residue++) begin
           class_row[bank][residue] = '0;
           for (int step = 0; step < 6; step++) begin
-            if (int'(row_step[residue]) == step) begin
-              class_row[bank][residue] = class_rows[bank][residue][step];
+            if (row_pick[residue][step]) begin
+              class_row[bank][residue] = class_row[bank][residue] | class_rows[bank][residue][step];
             end
           end
-          for (int col_class = 0; col_class < 3; col_class++) begin
-            class_entry[bank][residue][col_class] = '0;
+          for (int col_residue = 0; col_residue < 3; col_residue++) begin
+            class_entry[bank][residue][col_residue] = '0;
             for (int step = 0; step < 6; step++) begin
-              if (3 * step + col_class < 16 && int'(col_step[col_class]) == step) begin
-                class_entry[bank][residue][col_class] = class_row[bank][residue][3*step+col_class];
+              if (3 * step + col_residue < 16 && col_pick[col_residue][step]) begin
+                class_entry[bank][residue][col_residue] = class_entry[bank][residue][col_residue] | class_row[bank][residue][3*step+col_residue];
               end
-            end
-            if (!row_ok[residue] || !col_ok[col_class]) begin
-              class_entry[bank][residue][col_class].valid = 1'b0;
             end
           end
         end
       end
     end
 
-    // Back to neighbor order
+    // Back to neighbor order, columns first
     always_comb begin
       for (int bank = 0; bank < 2; bank++) begin
+        for (int row_residue = 0; row_residue < 3; row_residue++) begin
+          for (int col_offset = 0; col_offset < 3; col_offset++) begin
+            column_order[bank][row_residue][col_offset] = '0;
+            for (int col_residue = 0; col_residue < 3; col_residue++) begin
+              if (col_class[col_offset][col_residue]) begin
+                column_order[bank][row_residue][col_offset] = column_order[bank][row_residue][col_offset] | class_entry[bank][row_residue][col_residue];
+              end
+            end
+          end
+        end
         for (int row_offset = 0; row_offset < 3; row_offset++) begin
           for (int col_offset = 0; col_offset < 3; col_offset++) begin
-            window[bank][3*row_offset+col_offset] = class_entry[bank][(int'(row_residue) + row_offset + 2) % 3][(int'(col_residue) + col_offset + 2) % 3];
+            window[bank][3*row_offset+col_offset] = '0;
+            for (int row_residue = 0; row_residue < 3; row_residue++) begin
+              if (row_class[row_offset][row_residue]) begin
+                window[bank][3*row_offset+col_offset] = window[bank][3*row_offset+col_offset] | column_order[bank][row_residue][col_offset];
+              end
+            end
           end
         end
       end
