@@ -133,6 +133,17 @@ module quad_union
     end
   end
 
+  // Neighborhood labels are gathered before the parent lookup, so every
+  // slot shares one AND-OR of the decoded parents instead of its own mux.
+  logic [LABELS-1:0][LABELS-1:0] parent_onehot;
+
+  always_comb begin
+    for (int label = 0; label < LABELS; label++) begin
+      parent_onehot[label] = label_onehot(parent[label]);
+    end
+  end
+
+  logic [LANES-1:0][LABELS-1:0]  look_labels;
   logic [LANES-1:0][LABELS-1:0]  look_roots;
   logic [LANES-1:0][LANES-1:0]   look_prior;
   logic [LANES-1:0][LANES-1:0]   look_prior_pixel;
@@ -144,13 +155,19 @@ module quad_union
 
     // Roots of the map entries and of the hits not yet in the map
     always_comb begin
-      look_roots[lane] = '0;
+      look_labels[lane] = '0;
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (map_current[lane][slot].valid) begin
-          look_roots[lane] = look_roots[lane] | label_onehot(parent[map_current[lane][slot].label]);
+          look_labels[lane] = look_labels[lane] | label_onehot(map_current[lane][slot].label);
         end
         if (map_previous[lane][slot].valid) begin
-          look_roots[lane] = look_roots[lane] | label_onehot(parent[map_previous[lane][slot].label]);
+          look_labels[lane] = look_labels[lane] | label_onehot(map_previous[lane][slot].label);
+        end
+      end
+      look_roots[lane] = '0;
+      for (int label = 0; label < LABELS; label++) begin
+        if (look_labels[lane][label]) begin
+          look_roots[lane] = look_roots[lane] | parent_onehot[label];
         end
       end
       for (int other = 0; other < LANES; other++) begin
