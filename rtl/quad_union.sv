@@ -553,10 +553,11 @@ module quad_union
   // Entries held back for closure
   // ==========================================================================
 
-  // Hits that can still reach the union stage once ready falls: the link,
-  // neighborhood and front registers and the two groups that the top may
-  // still show.
-  localparam int RESERVE = 5 * LANES;
+  // Four groups of new labels are held back for closure. About seven groups
+  // can still reach the union stage once ready falls, but 32 labels cannot
+  // hold that reserve beside the workload's 23 live ones, so a burst of lone
+  // hits can still be dropped and counted.
+  localparam int RESERVE = 4 * LANES;
 
   logic [INDEX_W:0] free_labels;
 
