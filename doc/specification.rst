@@ -230,12 +230,13 @@ change the clusters, and the newest tick per pixel is enough. Hits that have
 read the map but not yet written it are compared with each hit in flight by
 pixel and full timestamp.
 
-The pipeline has five stages.
+The pipeline has a front register and five stages.
 
 ======  ==============================================================
 Stage   Work
 ======  ==============================================================
-S1      read the 3x3 neighborhood of both banks
+S1      read the 3x3 neighborhood of both banks and keep, for each
+        bank, the four link slots and the center tick
 S2      link tests against the map and the hits in flight
 S3      root lookup, label choice, union and closure decision
 S4      map write, record queue and merge of one group's hits per class
@@ -251,8 +252,9 @@ top bit is 0.
 
 The table is sized from the reference model's peak use of labels, which is 22
 on the workload and 25 on random traffic over all quadrants. A label is held
-a few cycles beyond the model's release, until its class has been read out, so
-32 entries leave a margin of about a quarter over the higher peak.
+a few cycles beyond the model's release, until its class has been read out,
+and the RTL reaches 23 live labels on the workload. The 32 entries then leave
+the reserve below and no more.
 
 In S3, the labels that a hit links to are resolved to their roots. With no
 root, the hit takes a new label. Lanes of one group that link to each other or
@@ -279,12 +281,18 @@ at its marker.
 Every hit on local row 15 or local column 15 produces a boundary record, which
 carries the survivor of its group. A join of a reported label produces a local
 join record from the absorbed label to the survivor, and the survivor becomes
-reported. Records wait in an equivalence queue of eight entries. ``lane_ready``
-falls when the skid buffer could not hold the groups that the top may still
-show, or when a marker is pending while fewer than 4 x ``LANES`` labels are
-free. A partition then waits for the closure instead of dropping hits. Hits
-already past the port when the table fills are still dropped, for example in
-the cycle of a closing marker.
+reported. Records wait in an equivalence queue of 32 entries, and a transfer with one
+record waits one cycle for a second. ``lane_ready`` falls when the skid buffer
+could not hold the groups that the top may still show, or when a marker is
+pending while fewer than 4 x ``LANES`` labels are free. A partition then
+waits for the closure instead of dropping hits. About seven groups can still
+reach the union stage after ready falls, so hits already past the port when
+the table fills are still dropped, for example in a burst of lone hits just
+before a closing marker.
+
+The closure job queue holds 4 markers, and ``slice_ready`` rises only with
+room for three more. The label map has one clock gate per bank row, and each
+sum entry has its own gate.
 
 3.5 Merge
 ---------
@@ -298,12 +306,13 @@ label's cluster with the record's.
 
 Merge gives joined clusters its own identifiers. A table maps each quadrant
 and label to an identifier while that label is open. The identifier table has
-16 entries, each with a parent identifier, a count of open local roots, and
-the sums in global coordinates. The sums are updated by one read-modify-write
+16 entries, each with a count of open local roots and the sums in global
+coordinates. The sums are updated by one read-modify-write
 in each cycle, which serves both the fold of a fragment and the join of two
 identifiers. A local join record renames the absorbed label to the surviving
 one in the boundary map and moves its mapping. Joining two identifiers adds
-their open counts and sums.
+their open counts and sums, renames every mapping of the absorbed identifier
+to the survivor at once, and frees the absorbed identifier.
 
 A link that needs a new identifier when none is free is not made. The
 clusters on either side then leave as separate records, and MERGE_SPLITS
@@ -319,8 +328,10 @@ A fragment whose label has no identifier is converted to global coordinates
 and passed to the output at once. Otherwise its sums are added into its
 identifier, its mappings are removed, and the open count falls by one. When
 the count reaches zero, the identifier's record goes to the output and the
-identifier is freed. Merge takes up to two boundary records in a cycle when
-neither links across the boundary, and one when either does.
+identifier is freed. Merge takes up to two boundary records of one quadrant in
+a cycle, whether or not they link. While the fragments of a marker are folded,
+boundary records of the next slice still write the boundary map, and only
+their links wait.
 
 Conversion to global coordinates uses the quadrant's mirroring. The north
 and east halves are mirrored, so for the row sum of a north quadrant and the
