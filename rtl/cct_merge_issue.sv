@@ -89,16 +89,18 @@ module cct_merge_issue
     end
   end
 
-  // The epoch advances as the last records of the slice leave the stage.
-  // Their links may still wait, and the fragment phase waits for them.
-  assign equiv_barrier = at_slice == 4'hf && stage_ready && !frag_wait && !frag_phase;
-  assign load          = found && stage_ready;
-  assign advance_epoch = equiv_barrier;
+  logic issue;
+  logic barrier_held;
+  logic occupied;
 
-  assign load_quadrant  = chosen;
-  assign load_record[0] = equiv_head[chosen];
-  assign load_record[1] = equiv_second[chosen];
-  assign load_valid     = {pairable[chosen], 1'b1};
+  // The slice records leave their queues as soon as the issue register is
+  // free, and the epoch advances when the last records of the slice leave
+  // the stage. Their links may still wait, and the fragment phase waits for
+  // them.
+  assign occupied      = load || barrier_held;
+  assign equiv_barrier = at_slice == 4'hf && (!load || stage_ready) && !barrier_held && !frag_wait && !frag_phase;
+  assign issue         = found && (!occupied || stage_ready);
+  assign advance_epoch = barrier_held && stage_ready;
 
   always_comb begin
     equiv_take = '0;
@@ -106,7 +108,7 @@ module cct_merge_issue
       for (int q = 0; q < 4; q++) begin
         equiv_take[q] = 2'd1;
       end
-    end else if (load) begin
+    end else if (issue) begin
       equiv_take[chosen] = pairable[chosen] ? 2'd2 : 2'd1;
     end
   end
@@ -114,8 +116,35 @@ module cct_merge_issue
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       equiv_pointer <= '0;
-    end else if (load) begin
+    end else if (issue) begin
       equiv_pointer <= chosen + 2'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Issue register
+  // ---------------------------------------------------------------------------
+
+  // The chosen records, or the slice barrier, wait here for one cycle, so
+  // the queue heads and the round-robin choice do not reach the boundary
+  // stage in the same cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load         <= 1'b0;
+      load_valid   <= '0;
+      barrier_held <= 1'b0;
+    end else if (!occupied || stage_ready) begin
+      load         <= found;
+      load_valid   <= found ? {pairable[chosen], 1'b1} : 2'b00;
+      barrier_held <= equiv_barrier;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      load_quadrant  <= chosen;
+      load_record[0] <= equiv_head[chosen];
+      load_record[1] <= equiv_second[chosen];
     end
   end
 
@@ -193,7 +222,7 @@ module cct_merge_issue
       drops_valid    <= 1'b0;
       ev_label_drops <= '0;
     end else begin
-      if (equiv_barrier) begin
+      if (advance_epoch) begin
         frag_wait <= 1'b1;
       end else if (frag_start) begin
         frag_wait <= 1'b0;
