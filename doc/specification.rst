@@ -331,7 +331,10 @@ the count reaches zero, the identifier's record goes to the output and the
 identifier is freed. Merge takes up to two boundary records of one quadrant in
 a cycle, whether or not they link. While the fragments of a marker are folded,
 boundary records of the next slice still write the boundary map, and only
-their links wait.
+their links wait. Issued records wait one cycle in an issue register before the
+boundary stage. The slice barrier passes through the same register, so the
+epoch advances in the cycle that the last records of the slice leave the
+boundary stage.
 
 Conversion to global coordinates uses the quadrant's mirroring. The north
 and east halves are mirrored, so for the row sum of a north quadrant and the
