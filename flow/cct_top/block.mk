@@ -58,9 +58,11 @@ $(BUILD)/cct_top/floorplan.odb: $(CCT_TOP_VIEWS) $(CCT_TOP_QUAD)
 # ----------------------------------------------------------------------------
 
 # The partition's GDS comes from its own flow, with its pin shapes already on
-# the drawing layers.
+# the drawing layers. The DEF reader takes relative LEF paths from the DEF's
+# folder and drops a LEF it does not find there with a warning only, which
+# placed every mirrored macro one height too low, so the paths are absolute.
 cct_top_MODES     := func shift mbist
-cct_top_GDS_LEFS  := $(filter %.lef,$(CCT_TOP_VIEWS)) $(CCT_TOP_QUAD_LEF)
+cct_top_GDS_LEFS  := $(abspath $(filter %.lef,$(CCT_TOP_VIEWS)) $(CCT_TOP_QUAD_LEF))
 cct_top_GDS_CELLS := $(foreach sram,$(CCT_TOP_SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds) \
                      $(BUILD)/quad_labeler/final.gds
 
