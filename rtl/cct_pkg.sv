@@ -7,7 +7,7 @@ package cct_pkg;
   // Sizing
   localparam int QUAD_LANES       = 2;
   localparam int SCAN_QUAD_CHAINS = 8;
-  localparam int SCAN_TOP_CHAINS  = 8;
+  localparam int SCAN_TOP_CHAINS  = 12;
   localparam int SCAN_CHAINS      = SCAN_TOP_CHAINS + 4 * SCAN_QUAD_CHAINS;
 
   // Hit word fields
