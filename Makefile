@@ -192,7 +192,7 @@ final_stage = $(or $($(1)_FINAL_FROM),eco)
 $(BUILD)/%/final.gds: $(BUILD)/%/$$(call final_stage,$$*).def $(call stamp,flow/common/gds.py) \
                       $$($$*_GDS_LEFS) $$($$*_GDS_CELLS)
 	$(call need_files,$(TECH_LEF) $(CELL_LEF) $(CELL_GDS))
-	GDS_DEF=$< GDS_OUT=$@.part GDS_LEFS="$(TECH_LEF) $(CELL_LEF) $($*_GDS_LEFS)" \
+	GDS_DEF=$< GDS_OUT=$@.part GDS_LEFS="$(TECH_LEF) $(CELL_LEF) $(abspath $($*_GDS_LEFS))" \
 	GDS_CELLS="$(CELL_GDS) $($*_GDS_CELLS)" GDS_PIN_DRAWING=$(or $($*_GDS_PIN_DRAWING),0) \
 	  $(PYTHON_EXE) flow/common/gds.py 2>&1 | tee $(BUILD)/$*/logs/gds.log
 	mv $@.part $@
@@ -223,11 +223,13 @@ $(BUILD)/%/handoff/done: $(BUILD)/%/final.gds $(BUILD)/%/abstract/done $(call st
 EQUIV_IGNORE := sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 \
                 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
-$(BUILD)/%/equiv/done: $(BUILD)/%/$$($$*_EQUIV_FROM).odb $(BUILD)/%/synth.v $(call stamp,tools/equiv.tcl)
+$(BUILD)/%/equiv/done: $(BUILD)/%/$$($$*_EQUIV_FROM).odb $(BUILD)/%/synth.v $(call stamp,tools/equiv.tcl) \
+                       $$($$*_EQUIV_LIBS)
 	$(call need_tools,$(SYNTH_EXE) $(EQUIV_EXE))
 	EQUIV_TOP=$* EQUIV_NETLIST=$(BUILD)/$*/$($*_EQUIV_FROM).v EQUIV_DIR=$(@D) \
 	EQUIV_RTL="$($*_RTL_READ)" EQUIV_RTL_DIR=rtl EQUIV_CLOCKS="$($*_CLOCKS)" \
 	EQUIV_REMOVE="$($*_EQUIV_REMOVE)" EQUIV_HOLD="$($*_EQUIV_HOLD)" EQUIV_IGNORE="$(EQUIV_IGNORE)" \
+	EQUIV_LIBS="$($*_EQUIV_LIBS)" EQUIV_BLACKBOX="$($*_EQUIV_BLACKBOX)" \
 	  $(EQUIV_CHECK) 2>&1 | tee $(BUILD)/$*/logs/equiv.log
 	touch $@
 

@@ -60,9 +60,10 @@ $(BUILD)/cct_top/floorplan.odb: $(CCT_TOP_VIEWS) $(CCT_TOP_QUAD)
 # The partition's GDS comes from its own flow, with its pin shapes already on
 # the drawing layers. The DEF reader takes relative LEF paths from the DEF's
 # folder and drops a LEF it does not find there with a warning only, which
-# placed every mirrored macro one height too low, so the paths are absolute.
+# placed every mirrored macro one height too low, so the GDS rule passes
+# these paths to the merge as absolute ones.
 cct_top_MODES     := func shift mbist
-cct_top_GDS_LEFS  := $(abspath $(filter %.lef,$(CCT_TOP_VIEWS)) $(CCT_TOP_QUAD_LEF))
+cct_top_GDS_LEFS  := $(filter %.lef,$(CCT_TOP_VIEWS)) $(CCT_TOP_QUAD_LEF)
 cct_top_GDS_CELLS := $(foreach sram,$(CCT_TOP_SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds) \
                      $(BUILD)/quad_labeler/final.gds
 
@@ -76,3 +77,15 @@ cct_top_CHECK_WITH := $(BUILD)/quad_labeler/reports/chains.txt
 $(BUILD)/cct_top/reports/floorplan_check.rpt: $(BUILD)/quad_labeler/reports/floorplan_check.rpt
 
 include flow/checks/checks.mk
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The SRAMs and the partitions are compared at their pins.
+cct_top_EQUIV_FROM     := eco
+cct_top_CLOCKS         := clk_core pclk
+cct_top_EQUIV_REMOVE   := scan_out
+cct_top_EQUIV_HOLD     := scan_en=0 test_mode=0
+cct_top_EQUIV_LIBS     := $(cct_top_SYNTH_LIBS)
+cct_top_EQUIV_BLACKBOX := quad_labeler $(CCT_TOP_SRAMS)
