@@ -24,8 +24,8 @@ ci-function:
 # ----------------------------------------------------------------------------
 
 ci-flow:
-	$(MAKE) quad_labeler-place quad_labeler-abstract quad_labeler-equiv cct_top-place
-	python3 .ci/flow_gate.py --build $(BUILD) quad_labeler:place cct_top:place
+	$(MAKE) quad_labeler-handoff quad_labeler-equiv cct_top-gds cct_top-equiv
+	python3 .ci/flow_gate.py --build $(BUILD) quad_labeler:place quad_labeler:eco cct_top:place cct_top:eco
 
 # ----------------------------------------------------------------------------
 # Constraints and taps of the placed levels
@@ -43,11 +43,17 @@ ci-early:
 # pending list.
 ci-checks: ci-gate-case
 	-$(MAKE) quad_labeler-check cct_top-check
-	python3 .ci/flow_gate.py --build $(BUILD) --floorplan quad_labeler cct_top
-	$(MAKE) cct_top-check-case
+	$(MAKE) netlist-check-cases routed-layers-case cct_top-check-case
+	$(MAKE) scan-shift netlist-mbist netlist-reset
+	-$(MAKE) flat-timing
+	python3 .ci/flow_gate.py --build $(BUILD) --floorplan quad_labeler cct_top \
+	  --flat $(BUILD)/checks/flat_timing/flat_timing.rpt
 
-# The gate must fail on a placement with negative slack that nothing lists
+# The gate must fail on a placement with negative slack and on a routed
+# stage with router violations, when nothing lists them
 ci-gate-case:
-	if python3 .ci/flow_gate.py --build tests/cases/flow_gate/build \
-	     --pending tests/cases/flow_gate/pending bad_block:place; then \
-	  echo "error: the flow gate passed its failing case" >&2; exit 1; fi
+	for stage in place eco; do \
+	  if python3 .ci/flow_gate.py --build tests/cases/flow_gate/build \
+	       --pending tests/cases/flow_gate/pending bad_block:$$stage; then \
+	    echo "error: the flow gate passed its failing case bad_block:$$stage" >&2; exit 1; fi; \
+	done

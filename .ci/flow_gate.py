@@ -54,6 +54,7 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--floorplan", nargs="*", default=[], help="blocks whose floorplan check to read")
+    parser.add_argument("--flat", help="table of the flat timing check, kept as .part while it fails")
     parser.add_argument("stages", nargs="*", help="BLOCK:STAGE, for example quad_labeler:place")
     arguments = parser.parse_args()
 
@@ -114,6 +115,31 @@ def main():
                 failures.append(f"{key} is met, so its row in {pending_path} must go")
         if items == 0:
             failures.append(f"{report}: no PASS or FAIL line")
+
+    # Flat timing: one row for each mode and corner
+    if arguments.flat:
+        report = pathlib.Path(arguments.flat)
+        if not report.exists():
+            report = pathlib.Path(arguments.flat + ".part")
+        rows = 0
+        if not report.exists():
+            failures.append(f"{arguments.flat}: no flat timing table")
+        else:
+            for line in report.read_text().splitlines():
+                parts = line.split()
+                if len(parts) != 7 or parts[6] not in ("PASS", "FAIL"):
+                    continue
+                rows += 1
+                key = f"flat_timing_{parts[0]}_{parts[1]}"
+                listed = key in pending
+                state = "met" if parts[6] == "PASS" else ("pending" if listed else "FAIL")
+                print(f"{key:40s} setup {parts[2]:>9s} hold {parts[4]:>9s}  {state}")
+                if parts[6] == "FAIL" and not listed:
+                    failures.append(f"{key} fails (setup {parts[2]}, hold {parts[4]} ns) and is not listed in {pending_path}")
+                if parts[6] == "PASS" and listed:
+                    failures.append(f"{key} is met, so its row in {pending_path} must go")
+            if rows == 0:
+                failures.append(f"{report}: no mode and corner rows")
 
     for failure in failures:
         print(f"flow gate: {failure}", file=sys.stderr)

@@ -2,9 +2,9 @@
 # netlist.mk : flat timing and netlist simulations of both levels
 # ============================================================================
 
-# Every check takes a level's files from its CHECK_STAGE. The partition is
-# checked at its last stage, the top at placement until its routing lands.
-cct_top_CHECK_STAGE      ?= place
+# Every check takes a level's files from its CHECK_STAGE, the last routed
+# stage of each level.
+cct_top_CHECK_STAGE      ?= eco
 quad_labeler_CHECK_STAGE ?= $(call final_stage,quad_labeler)
 
 CHECK_OUT   := $(BUILD)/checks
