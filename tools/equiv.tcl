@@ -9,13 +9,18 @@ set removed    $::env(EQUIV_REMOVE)
 set held       $::env(EQUIV_HOLD)
 set clocks     $::env(EQUIV_CLOCKS)
 
+# Macros and hardened partitions are compared at their pins, as black boxes
+# whose ports come from their Liberty views or RTL.
+set block_libs [expr {[info exists ::env(EQUIV_LIBS)] ? $::env(EQUIV_LIBS) : ""}]
+set boxes      [expr {[info exists ::env(EQUIV_BLACKBOX)] ? $::env(EQUIV_BLACKBOX) : ""}]
+
 # The checker refuses paths through a symbolic link and inputs in its own
 # folder, so it runs in the real folder with its inputs one level below.
 file mkdir $::env(EQUIV_DIR)/in
 set work [exec realpath $::env(EQUIV_DIR)]
 set stages $work/in/stages
 
-foreach input [list $netlist $lib $stages/hints.lec {*}$::env(EQUIV_RTL)] {
+foreach input [list $netlist $lib $stages/hints.lec {*}$::env(EQUIV_RTL) {*}$block_libs] {
     if {![file exists $input]} {
         puts stderr "error: equivalence input $input is missing"
         exit 1
@@ -30,7 +35,12 @@ set removals {}
 foreach port $removed {
     lappend removals --remove-port $port
 }
-exec gatesyn ref --top $top --lib $lib -o $work/in/ref.v --findings $work/findings.txt \
+set lib_args {}
+foreach block_lib $block_libs {
+    lappend lib_args --lib $block_lib
+}
+set box_args [expr {[llength $boxes] ? [list --blackbox {*}$boxes] : {}}]
+exec gatesyn ref --top $top --lib $lib {*}$lib_args {*}$box_args -o $work/in/ref.v --findings $work/findings.txt \
     {*}$removals -y $::env(EQUIV_RTL_DIR) {*}$::env(EQUIV_RTL) >@ stdout 2>@ stderr
 
 # ----------------------------------------------------------------------------
@@ -66,12 +76,18 @@ puts $job "  - \['in/ref.v', 'in/ref.v.boxes'\]"
 puts $job "  - \['in/net.v', 'in/ref.v.boxes'\]"
 puts $job "verilog_design1_top: '$top'"
 puts $job "verilog_design2_top: '$top'"
-puts $job "liberty_files: \['$lib'\]"
+puts $job "liberty_files: \[[join [lmap file [list $lib {*}$block_libs] { string cat "'$file'" }] {, }]\]"
 puts $job "mode: replace"
 puts $job "golden_x: dont_care"
 puts $job "coarse_cells: true"
 puts $job "clock: \[[join [lmap clock $clocks { string cat "'$clock'" }] {, }]\]"
 puts $job "constants: {$constants}"
+
+# With two clocks the checker's control rule cannot hold, so it is turned
+# off, and glitches and crossings are left to the crossing checks.
+if {[llength $clocks] > 1} {
+    puts $job "control_rule: off"
+}
 puts $job "ignored_cells: \[[join [lmap cell $::env(EQUIV_IGNORE) { string cat "'$cell'" }] {, }]\]"
 puts $job "hints: \['in/stages'\]"
 puts $job "threads: $::env(THREADS)"
