@@ -69,7 +69,10 @@ the register file, the core side of the APB interface and the memory test.
 Each partition, merge, the output stage and the collars take the synchronized
 reset through a reset register of their own, which releases it one
 ``clk_core`` edge later and keeps its wire short. Assertion stays
-asynchronous, so the minimum lengths below are unchanged. In scan test (``test_mode`` high) both
+asynchronous, so the minimum lengths below are unchanged. A clock gate in
+front of flops with a reset is open while its unit is in reset, so that those
+flops see clock edges during the reset as well as the reset itself. In scan
+test (``test_mode`` high) both
 synchronized resets are held inactive so that scan controls every flop.
 
 While a domain is in reset, every ready and valid output that it drives is

@@ -288,7 +288,7 @@ module cct_merge_boundary
 
         cct_clock_gate u_valid_gate (
           .clk         (clk),
-          .enable      (written || clear),
+          .enable      (written || clear || !rst_n),
           .test_enable (scan_en),
           .gated_clk   (valid_clk)
         );

@@ -94,7 +94,7 @@ module cct_merge_union
 
     cct_clock_gate u_gate (
       .clk         (clk),
-      .enable      (written || moved),
+      .enable      (written || moved || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (map_clk)
     );
