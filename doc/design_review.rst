@@ -145,7 +145,53 @@ the requirements.
        next hit sets the present again.
      - ``idle`` (small ``IDLE_LIMIT``)
 
-3 Open points
+   * - S7
+     - A burst of lone hits just before a closing marker: about seven groups
+       of new labels still reach the union stage after ``lane_ready`` falls,
+       against a reserve of four groups, so u_quad0 drops three hits in the
+       boundary run.
+     - breaks function
+     - None within 32 labels. A reserve of ten held ``lane_ready`` low for 26
+       cycles of the workload (1,987.9 hits per 1,000 cycles), and a
+       drop-free reserve of about fourteen cannot stand beside the
+       workload's 23 live labels. The reserve stays at the specification's
+       four groups, and the drops are counted (LABEL_DROPS).
+     - ``boundary`` (fails, listed as a miss)
+
+3 Status of the covering runs
+=============================
+
+The table below gives the state of each item's covering runs on the
+testbench of commit ``65991ae`` (11 of 12 runs pass) and on the layout runs
+named in the runs folder.
+
+======  ==========================================================  ==========
+Item    Covering runs and result                                    State
+======  ==========================================================  ==========
+R1      ``workload`` (2,000.0 hits per 1,000 cycles),               passes
+        ``backpressure``, ``directed`` (store full of open
+        buckets)
+R2      ``directed``, ``random``                                    passes
+R3      ``exhaust``, ``reset_both``, model peaks                    passes
+R4      ``directed``, ``random``                                    passes
+R5      ``directed``                                                passes
+R6      ``reset_core``                                              passes
+R7      ``backpressure`` passes; the top's port and placed timing   miss
+        fail (README, table of results)
+R8      floorplan check, capture-flop distance                      passes
+R9      synthesis size (69,265 logic cells against 60,000) and the  miss
+        outline (section 7 of the specification)
+S1      ``boundary``                                                miss
+S2      ``backpressure``                                            passes
+S3      ``exhaust`` passes; ``boundary`` drops three hits (S7)      miss
+S4      ``backpressure``, ``directed``                              passes
+S5      ``workload`` passes; ``boundary`` reaches 1,936 of its      miss
+        1,990 hits per 1,000 cycles
+S6      ``idle``                                                    passes
+S7      ``boundary``                                                miss
+======  ==========================================================  ==========
+
+4 Open points
 =============
 
 The requirements ask the labeler to keep a bounding box for each label. The
