@@ -25,7 +25,7 @@ ci-function:
 
 ci-flow:
 	$(MAKE) quad_labeler-handoff quad_labeler-equiv cct_top-gds cct_top-equiv
-	python3 .ci/flow_gate.py --build $(BUILD) quad_labeler:place quad_labeler:eco cct_top:place cct_top:eco
+	python3 .ci/flow_gate.py --build $(BUILD) quad_labeler:place quad_labeler:eco cct_top:place cct_top:route
 
 # ----------------------------------------------------------------------------
 # Constraints and taps of the placed levels

@@ -78,3 +78,7 @@ set clock_tree_args  {-max_sink_slew 0.2}
 
 set modes            {func shift mbist}
 set scan_chains      [package_value SCAN_TOP_CHAINS]
+
+# The ECO stage's second detailed route left 45 shorts at the top, which
+# extraction refuses, so the routed stage is the top's last one.
+set fill_after_route 1

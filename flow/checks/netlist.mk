@@ -4,7 +4,7 @@
 
 # Every check takes a level's files from its CHECK_STAGE, the last routed
 # stage of each level.
-cct_top_CHECK_STAGE      ?= eco
+cct_top_CHECK_STAGE      ?= $(call final_stage,cct_top)
 quad_labeler_CHECK_STAGE ?= $(call final_stage,quad_labeler)
 
 CHECK_OUT   := $(BUILD)/checks

@@ -48,6 +48,12 @@ for {set round 1} {$round <= 3 && [check_antennas -report_file $report_dir/route
         -output_drc $report_dir/route.drc.rpt -verbose 0
 }
 
+# A level whose last stage is this one gets its fill and supplies here.
+if {[info exists fill_after_route] && $fill_after_route} {
+    filler_placement $fill_cells
+    global_connect
+}
+
 check_placement -verbose
 save_stage
 
