@@ -39,7 +39,10 @@ set lib_args {}
 foreach block_lib $block_libs {
     lappend lib_args --lib $block_lib
 }
-set box_args [expr {[llength $boxes] ? [list --blackbox {*}$boxes] : {}}]
+set box_args {}
+foreach box $boxes {
+    lappend box_args --blackbox $box
+}
 exec gatesyn ref --top $top --lib $lib {*}$lib_args {*}$box_args -o $work/in/ref.v --findings $work/findings.txt \
     {*}$removals -y $::env(EQUIV_RTL_DIR) {*}$::env(EQUIV_RTL) >@ stdout 2>@ stderr
 
