@@ -11,7 +11,7 @@ set clocks     $::env(EQUIV_CLOCKS)
 
 # Macros and hardened partitions are compared at their pins, as black boxes
 # whose ports come from their Liberty views or RTL.
-set block_libs [expr {[info exists ::env(EQUIV_LIBS)] ? $::env(EQUIV_LIBS) : ""}]
+set block_libs [lmap file [expr {[info exists ::env(EQUIV_LIBS)] ? $::env(EQUIV_LIBS) : ""}] { exec realpath $file }]
 set boxes      [expr {[info exists ::env(EQUIV_BLACKBOX)] ? $::env(EQUIV_BLACKBOX) : ""}]
 
 # The checker refuses paths through a symbolic link and inputs in its own
