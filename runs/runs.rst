@@ -28,12 +28,17 @@ quad_labeler_place_1   place       -2.598    -11,337    +0.267   29,927     --  
 cct_top_place_1        place       -7.198    -557.1     +0.270   --         --     13.72 mm2 die
 quad_labeler_place_2   place       -0.332    -115.9     +0.263   --         --     1.08 mm2, 65.5%
 cct_top_place_2        place       -8.449    -1,076.5   +0.272   --         --     11.09 mm2 die
+quad_labeler_route_1   eco         -0.195    --         +0.161   0          0      1.18 mm2, 67.9%
+(sign-off, ec86c12)
+quad_labeler (CI)      eco         -0.495    -863.4     +0.095   0          0      1.14 mm2, 68.1%
+cct_top_route_1        route       -2.411    -515.5     +0.082   0          0      13.67 mm2 die
 =====================  ==========  ========  =========  =======  =========  =====  ====================
 
 Each record is the file of the same name in this folder. The partition's
 third run was repeated by the content-stamped flow with the same figures,
-and its placement is the one that the top's first run used. No run has been
-routed, so no level has a DRC count.
+and its placement is the one that the top's first run used. Routed rows give
+extracted timing with propagated clocks; the partition's CI row and the top's
+route come from ``make ci`` on commit ``5875cd7`` at six threads.
 
 2 Pictures
 ==========
@@ -47,4 +52,7 @@ Level               Picture                           Placement
 ``quad_labeler``    ``runs/quad_labeler_place.png``   quad_labeler_place_1,
                                                       third run
 ``cct_top``         ``runs/cct_top_place.png``        cct_top_place_2
+``quad_labeler``    ``runs/quad_labeler_route.png``   quad_labeler_route_1
+                                                      layout, ECO stage
+``cct_top``         ``runs/cct_top_route.png``        cct_top_route_1
 ==================  ================================  =====================
