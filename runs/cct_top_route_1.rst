@@ -58,3 +58,31 @@ Flat timing of both levels (``make flat-timing``) gives -2.354 ns in func and
 -2.504 ns in mbist at the slow corner, and positive slack in every other mode
 and corner. The whole sign-off run of the top had not completed when this
 record was written.
+
+4 Whole sign-off run
+====================
+
+The whole sign-off command then ran on this layout, built again in a build
+folder of its own at seven threads from the same RTL, in 33 minutes, with
+``--record`` (runs/signoff.csv). The verdict is SIGNOFF FAIL. Placement,
+routing, grid, equivalence, macros, parasitics, corners, clocks,
+constraints, exceptions and the RTL check pass. The failing lines are below.
+
+::
+
+    FAIL  slack        setup/func/ss_100C_1v60: -2.6462 ns, u_quad0/equiv_data[0] to
+                       u_merge.g_quadrant[0].u_equiv_queue; 879 of 34251 endpoints miss
+                       recovery/func/ss_100C_1v60: -0.49607 ns, rst_core_n to u_core_reset_sync.stage1
+    FAIL  electrical   666 pins over slew (worst 6.304 ns), 167 over capacitance (u_quad0/equiv_data[0] 346.5 fF)
+    FAIL  antenna      44 nets break an antenna rule, at the partitions' pins (ratio up to 581.36)
+    FAIL  crossings    1319 crossings with no [[crossing]] entry
+    FAIL  structure    3 latches not listed under [[allow]] (the scan lockup latches)
+    FAIL  gatesim      22 of 24 items passed; boundary fails on both netlists
+    ERROR drc, lvs, power, ir, levels: no report of the partition's own run of this layout
+    ERROR coverage     the boundary run fails
+    ERROR mutants      the base run on the RTL as the mutant tool reads it stalls the hit ports
+
+Each item is in signoff/pending. The lockup latches and the crossings need
+entries in the top's configuration, the antenna faults need antenna values
+in the partition's abstract, and the partition's run must be repeated on the
+same layout before DRC, LVS, power and IR drop can be judged at the top.
