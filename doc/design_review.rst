@@ -147,23 +147,15 @@ the requirements.
 
    * - S7
      - A burst of lone hits just before a closing marker: about seven groups
-       of new labels still reach the union stage after ``lane_ready`` falls,
-       against a reserve of four groups, so u_quad0 drops three hits in the
+       of new labels still reached the union stage after ``lane_ready`` fell,
+       against a reserve of four groups, so u_quad0 dropped three hits in the
        boundary run.
      - breaks function
-     - None within 32 labels. A reserve of ten held ``lane_ready`` low for 26
-       cycles of the workload (1,987.9 hits per 1,000 cycles), and a
-       drop-free reserve of about fourteen cannot stand beside the
-       workload's 23 live labels. The reserve stays at the specification's
-       four groups, and the drops are counted (LABEL_DROPS).
-     - ``boundary`` (fails, listed as a miss)
-
-3 Status of the covering runs
-=============================
-
-The table below gives the state of each item's covering runs on the
-testbench of commit ``65991ae`` (11 of 12 runs pass) and on the layout runs
-named in the runs folder.
+     - The front register holds the groups behind a marker that is being
+       closed while the free labels, less one for each hit on its way to the
+       union stage, would not cover one more group. The count is exact, so
+       the hold never engages on the workload, and no reserve is kept.
+     - ``boundary`` (no hit dropped; u_quad0 holds its front for 274 cycles)
 
 ======  ==========================================================  ==========
 Item    Covering runs and result                                    State
@@ -181,14 +173,15 @@ R7      ``backpressure`` passes; the top's port and placed timing   miss
 R8      floorplan check, capture-flop distance                      passes
 R9      synthesis size (69,265 logic cells against 60,000) and the  miss
         outline (section 7 of the specification)
-S1      ``boundary``                                                miss
+S1      ``boundary``: every record matches the model; the run       passes
+        fails on its rate alone (S5)
 S2      ``backpressure``                                            passes
-S3      ``exhaust`` passes; ``boundary`` drops three hits (S7)      miss
+S3      ``exhaust``, and ``boundary`` drops no hit                  passes
 S4      ``backpressure``, ``directed``                              passes
 S5      ``workload`` passes; ``boundary`` reaches 1,936 of its      miss
-        1,990 hits per 1,000 cycles
+        1,990 hits per 1,000 cycles (section 4)
 S6      ``idle``                                                    passes
-S7      ``boundary``                                                miss
+S7      ``boundary`` drops no hit                                   passes
 ======  ==========================================================  ==========
 
 4 Open points
@@ -199,3 +192,14 @@ The requirements ask the labeler to keep a bounding box for each label. The
 keeps none, and no cell computes a value that no port shows. Adding it needs
 a wider record or a second record word, which is a change to the north
 interface.
+
+Merge falls short of two boundary records per cycle from one quadrant. In the
+``boundary`` run a slice lasts about 42 cycles, and in each slice merge loses
+two record slots: the cycle whose second record is the slice-done record
+issues one boundary record, and the barrier cycle issues none. Over 1,000
+cycles that is 23 barrier cycles and 23 single issues, which gives 1,936 hits
+per 1,000 cycles. Even with the barrier free, a slice with an odd count of
+records leaves one slot empty unless a pair may hold records of two slices,
+so 1,990 needs the boundary stage to take two records of different epochs in
+one cycle, with the barrier between them. That is a change to merge's record
+stage, which has not been made.

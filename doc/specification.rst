@@ -256,8 +256,9 @@ top bit is 0.
 The table is sized from the reference model's peak use of labels, which is 22
 on the workload and 25 on random traffic over all quadrants. A label is held
 a few cycles beyond the model's release, until its class has been read out,
-and the RTL reaches 23 live labels on the workload. The 32 entries then leave
-the reserve below and no more.
+and the RTL reaches 23 live labels on the workload. The 32 entries then also
+cover the eight hits that can be on their way to the union stage, so the front
+hold described below never engages on the workload.
 
 In S3, the labels that a hit links to are resolved to their roots. With no
 root, the hit takes a new label. Lanes of one group that link to each other or
@@ -286,12 +287,16 @@ carries the survivor of its group. A join of a reported label produces a local
 join record from the absorbed label to the survivor, and the survivor becomes
 reported. Records wait in an equivalence queue of 32 entries, and a transfer with one
 record waits one cycle for a second. ``lane_ready`` falls when the skid buffer
-could not hold the groups that the top may still show, or when a marker is
-pending while fewer than 4 x ``LANES`` labels are free. A partition then
-waits for the closure instead of dropping hits. About seven groups can still
-reach the union stage after ready falls, so hits already past the port when
-the table fills are still dropped, for example in a burst of lone hits just
-before a closing marker.
+could not hold the groups that the top may still show.
+
+The front register takes no group while a marker that it has already passed
+is still being closed and the free labels, less one for each hit between the
+front register and the union stage, would not cover one more group. That
+marker's closure frees labels, so the hits wait in the skid buffer instead of
+being dropped, and the skid buffer lowers ``lane_ready``. The free count is
+registered, so the union register's new labels are counted against it as well.
+Hits ahead of a marker are never held, because the marker waits behind them,
+so a slice that needs more labels than are free still drops hits.
 
 The closure job queue holds 4 markers, and ``slice_ready`` rises only with
 room for three more. The label map has one clock gate per bank row, and each

@@ -22,9 +22,8 @@ module quad_intake
 
   // Flow control
   input  logic                  advance,
-  input  logic                  hold_lanes,
+  input  logic                  labels_short,
   input  logic                  marker_retired,
-  output logic                  markers_pending,
 
   // Oldest group not yet taken by the pipeline
   output logic [LANES-1:0]      front_lanes,
@@ -90,8 +89,23 @@ module quad_intake
     return (int'(index) == SKID_DEPTH - 1) ? 2'd0 : index + 2'd1;
   endfunction
 
-  assign skid_pop  = advance && skid_count != 2'd0;
-  assign skid_push = arrived && !(advance && skid_count == 2'd0);
+  // ==========================================================================
+  // Front hold
+  // ==========================================================================
+
+  // While labels run short behind a marker that the pipeline has taken, the
+  // front takes nothing, because that marker's closure will free labels.
+  // Ahead of such a marker the hits must pass, since their own marker would
+  // wait behind them.
+  logic                take;
+  logic                hold_front;
+  logic [MARKER_W-1:0] markers_inside;
+
+  assign hold_front = labels_short && markers_inside != '0;
+  assign take       = advance && !hold_front;
+
+  assign skid_pop  = take && skid_count != 2'd0;
+  assign skid_push = arrived && !(take && skid_count == 2'd0);
 
   always_comb begin
     skid_count_next = skid_count;
@@ -173,13 +187,21 @@ module quad_intake
       front_lanes  <= '0;
       front_marker <= 1'b0;
     end else if (advance) begin
-      front_lanes  <= next_lanes;
-      front_marker <= next_marker;
+      front_lanes  <= take ? next_lanes : '0;
+      front_marker <= take && next_marker;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      markers_inside <= '0;
+    end else begin
+      markers_inside <= markers_inside + MARKER_W'(take && next_marker) - MARKER_W'(marker_retired);
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (advance) begin
+    if (take) begin
       front_hits  <= next_hits;
       front_slice <= next_slice;
       front_split <= next_split;
@@ -203,12 +225,10 @@ module quad_intake
   // markers may follow before its fall is seen. It therefore rises only with
   // room for three, and falls early only together with lane_ready.
   always_comb begin
-    lane_ready_next   = {1'b0, skid_count_next} + {2'b0, lane_ready_seen} + {2'b0, lane_ready} <= 3'(SKID_DEPTH - 1) && !hold_lanes;
+    lane_ready_next   = {1'b0, skid_count_next} + {2'b0, lane_ready_seen} + {2'b0, lane_ready} <= 3'(SKID_DEPTH - 1);
     markers_open_next = markers_open + MARKER_W'(in_marker) - MARKER_W'(marker_retired);
     slice_ready_next  = lane_ready_next && ((slice_ready && !in_marker) || int'(markers_open_next) + 3 <= JOB_DEPTH);
   end
-
-  assign markers_pending = markers_open != '0 || in_marker;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin

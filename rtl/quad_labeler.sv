@@ -51,14 +51,8 @@ module quad_labeler
   // ==========================================================================
 
   logic advance;
-  logic hold_lanes;
-  logic entries_low;
-  logic markers_pending;
+  logic labels_short;
   logic job_done;
-
-  // Classes that a pending marker closes will free entries, so the lanes wait
-  // for them rather than drop hits for want of a label.
-  assign hold_lanes = markers_pending && entries_low;
 
   // ==========================================================================
   // Intake
@@ -83,9 +77,8 @@ module quad_labeler
     .slice_number    (slice_number),
     .slice_split     (slice_split),
     .advance         (advance),
-    .hold_lanes      (hold_lanes),
+    .labels_short    (labels_short),
     .marker_retired  (job_done),
-    .markers_pending (markers_pending),
     .front_lanes     (front_lanes),
     .front_hits      (front_hits),
     .front_marker    (front_marker),
@@ -197,7 +190,8 @@ module quad_labeler
     .close_root        (close_root),
     .close_members     (close_members),
     .close_free        (close_free),
-    .entries_low       (entries_low)
+    .front_lanes       (front_lanes),
+    .labels_short      (labels_short)
   );
 
   // ==========================================================================

@@ -47,7 +47,9 @@ module quad_union
   output logic [LABELS-1:0]                      close_members,
   input  logic                                   close_free,
 
-  output logic                                   entries_low
+  // Front register's lanes, and the labels left for the group behind them
+  input  logic [LANES-1:0]                       front_lanes,
+  output logic                                   labels_short
 );
 
   // ==========================================================================
@@ -550,16 +552,17 @@ module quad_union
   end
 
   // ==========================================================================
-  // Entries held back for closure
+  // Labels left for the front group
   // ==========================================================================
 
-  // Four groups of new labels are held back for closure. About seven groups
-  // can still reach the union stage once ready falls, but 32 labels cannot
-  // hold that reserve beside the workload's 23 live ones, so a burst of lone
-  // hits can still be dropped and counted.
-  localparam int RESERVE = 4 * LANES;
-
+  // The front register's group reaches the union stage three cycles after it
+  // is taken. Every hit still ahead of it may take a new label on the way, so
+  // the group is taken only while the free count, less one label for each of
+  // those hits, still leaves one for each of its own lanes. The free count is
+  // a cycle old, so the union register's new labels count against it as well.
   logic [INDEX_W:0] free_labels;
+  logic [INDEX_W:0] free_count;
+  logic [INDEX_W:0] ahead;
 
   always_comb begin
     free_labels = '0;
@@ -570,10 +573,19 @@ module quad_union
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      entries_low <= 1'b0;
+      free_count <= '0;
     end else begin
-      entries_low <= int'(free_labels) < RESERVE;
+      free_count <= free_labels;
     end
+  end
+
+  always_comb begin
+    ahead = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      ahead = ahead + (INDEX_W+1)'(union_lanes[lane] && union_fresh[lane]) + (INDEX_W+1)'(link_lanes[lane])
+                    + (INDEX_W+1)'(map_lanes[lane]) + (INDEX_W+1)'(front_lanes[lane]);
+    end
+    labels_short = {1'b0, free_count} < {1'b0, ahead} + (INDEX_W+2)'(LANES);
   end
 
 endmodule
