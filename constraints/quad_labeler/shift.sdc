@@ -21,9 +21,18 @@ set_timing_derate -late  1.05 -net_delay
 # ----------------------------------------------------------------------------
 
 # Every port faces a flop of the top across one band, so a buffer drives each
-# input and a band wire with one flop loads each output.
+# input.
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
-set_load 0.020 [all_outputs]
+
+# The bands carry no cells, so each output drives its whole band wire to the
+# spine. The longest runs about 2.4 mm, from u_quad1's east-most record pins
+# to the spine west of u_quad0 and across the 230 um band, and a routed band
+# wire of about 1 mm measured 0.34 pF, which gives every output 0.82 pF.
+set_load 0.82 [all_outputs]
+
+# The top's cell at the far end allows the kit's 1.5 ns at the slow corner,
+# and the band wire's own resistance adds about a tenth to the edge there.
+set_max_transition 1.35 [all_outputs]
 
 # ----------------------------------------------------------------------------
 # Partition budgets
