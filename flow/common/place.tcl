@@ -52,6 +52,23 @@ repair_design
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Repair behind the clock tree may place a crowded die again, which once
+# carried output buffers up to 270 um from their pins and put that wire
+# ahead of the band. Each port buffer is locked where it stands, at its pin.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[string match "*__buf_*" [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
 check_placement -verbose
 
 estimate_parasitics -placement
