@@ -52,10 +52,11 @@ names  = [
 reason = "bits 63:47 of every lane word are zero by the interface and the partition does not read them"
 
 # Partition budgets, one set for all four instances: the top reaches an input
-# 5.0 ns after its clock edge and needs an output 5.5 ns before the next one
+# 5.0 ns after its clock edge and needs an output 5.5 ns before the next one.
+# Each output drives its band wire to the spine, 0.82 pF for the longest.
 [[timing.port]]
 name      = "*"
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.5]
 driver    = "sky130_fd_sc_hd__buf_4"
-load_ff   = 20
+load_ff   = 820
