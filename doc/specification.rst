@@ -300,7 +300,9 @@ so a slice that needs more labels than are free still drops hits.
 
 The closure job queue holds 4 markers, and ``slice_ready`` rises only with
 room for three more. The label map has one clock gate per bank row, and each
-sum entry has its own gate.
+sum entry has its own gate. A row gate opens on a write or a bank clear that
+is waiting, even while the pipeline is held, so its enable does not wait for
+the group's advance, and a held row takes its own values again.
 
 3.5 Merge
 ---------

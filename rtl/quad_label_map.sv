@@ -101,20 +101,24 @@ module quad_label_map
   // same cycle already miss on the old tag.
   logic [1:0][SLICE_W-1:0] tag_next;
   logic [1:0]              tag_valid_next;
+  logic [1:0]              bank_claim;
   logic [1:0]              bank_clear;
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       tag_next[bank]       = tag[bank];
       tag_valid_next[bank] = tag_valid[bank];
-      bank_clear[bank]     = 1'b0;
+      bank_claim[bank]     = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (advance && front_lanes[lane] && lane_bank[lane] == bank[0] && !lane_current_ok[lane]) begin
-          tag_next[bank]       = lane_slice[lane];
-          tag_valid_next[bank] = 1'b1;
-          bank_clear[bank]     = 1'b1;
+        if (front_lanes[lane] && lane_bank[lane] == bank[0] && !lane_current_ok[lane]) begin
+          bank_claim[bank] = 1'b1;
+          if (advance) begin
+            tag_next[bank]       = lane_slice[lane];
+            tag_valid_next[bank] = 1'b1;
+          end
         end
       end
+      bank_clear[bank] = advance && bank_claim[bank];
     end
   end
 
@@ -136,20 +140,22 @@ module quad_label_map
   // the read stage clears in the same cycle has passed to a newer slice.
   // Only written lanes decode, since an idle lane may still hold a stale hit
   // on the same pixel.
-  logic [LANES-1:0]              write_ok;
+  logic [LANES-1:0]              write_owned;
+  logic [LANES-1:0][1:0][15:0]   write_claim;
   logic [LANES-1:0][1:0][15:0]   write_row;
   logic [LANES-1:0][15:0]        write_col;
   logic [LANES-1:0][WORD_W-1:0]  write_word;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      write_ok[lane]   = advance && write_valid[lane] && tag_valid[write_hits[lane].ts[2]] && tag[write_hits[lane].ts[2]] == write_hits[lane].ts[TS_W-1:2];
-      write_row[lane]  = '0;
-      write_col[lane]  = '0;
-      if (write_ok[lane]) begin
-        write_row[lane][write_hits[lane].ts[2]][write_hits[lane].row] = 1'b1;
+      write_owned[lane] = write_valid[lane] && tag_valid[write_hits[lane].ts[2]] && tag[write_hits[lane].ts[2]] == write_hits[lane].ts[TS_W-1:2];
+      write_claim[lane] = '0;
+      write_col[lane]   = '0;
+      if (write_owned[lane]) begin
+        write_claim[lane][write_hits[lane].ts[2]][write_hits[lane].row] = 1'b1;
         write_col[lane][write_hits[lane].col] = 1'b1;
       end
+      write_row[lane]  = advance ? write_claim[lane] : '0;
       write_word[lane] = {write_label[lane], write_tick[lane]};
     end
   end
@@ -164,6 +170,9 @@ module quad_label_map
   // One clock gate serves a row of one bank, which keeps the gate count and
   // the simulator's clock events low. A bank clear opens every row gate of
   // the bank and drops the valid bits alone.
+  // The gates open on the requests alone, without advance, which settles
+  // late and would have to reach a gate that is clocked about 1.5 ns ahead
+  // of its registers. A row opened while the group is held keeps its values.
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     for (genvar row = 0; row < 16; row++) begin : g_row
 
@@ -171,9 +180,9 @@ module quad_label_map
       logic gated_clk;
 
       always_comb begin
-        row_written = bank_clear[bank];
+        row_written = bank_claim[bank];
         for (int lane = 0; lane < LANES; lane++) begin
-          if (write_row[lane][bank][row]) begin
+          if (write_claim[lane][bank][row]) begin
             row_written = 1'b1;
           end
         end
