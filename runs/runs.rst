@@ -32,13 +32,17 @@ quad_labeler_route_1   eco         -0.195    --         +0.161   0          0   
 (sign-off, ec86c12)
 quad_labeler (CI)      eco         -0.495    -863.4     +0.095   0          0      1.14 mm2, 68.1%
 cct_top_route_1        route       -2.411    -515.5     +0.082   0          0      13.67 mm2 die
+quad_labeler_route_2   eco         +0.117    0          +0.144   --         0      1.14 mm2, 69.0%
+quad_labeler_route_2   eco         +0.215    --         +0.144   --         0      1.14 mm2, 69.0%
+(sign-off)
 =====================  ==========  ========  =========  =======  =========  =====  ====================
 
 Each record is the file of the same name in this folder. The partition's
 third run was repeated by the content-stamped flow with the same figures,
 and its placement is the one that the top's first run used. Routed rows give
 extracted timing with propagated clocks; the partition's CI row and the top's
-route come from ``make ci`` on commit ``5875cd7`` at six threads.
+route come from ``make ci`` on commit ``5875cd7`` at six threads. The
+partition's second route was built at four threads.
 
 2 Pictures
 ==========
