@@ -58,14 +58,17 @@ detailed_placement
 # ----------------------------------------------------------------------------
 
 # Repair behind the clock tree may place a crowded die again, which once
-# carried output buffers up to 270 um from their pins and put that wire
-# ahead of the band. Each port buffer is locked where it stands, at its pin.
-foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] != 1} continue
-    set inst [[lindex [$net getITerms] 0] getInst]
-    if {[string match "*__buf_*" [[$inst getMaster] getName]]} {
-        $inst setPlacementStatus LOCKED
+# carried a partition's output buffers up to 270 um from their pins and put
+# that wire ahead of the band. A block that sets lock_port_buffers keeps each
+# port buffer where it stands, at its pin.
+if {$lock_port_buffers} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] != 1} continue
+        set inst [[lindex [$net getITerms] 0] getInst]
+        if {[string match "*__buf_*" [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus LOCKED
+        }
     }
 }
 

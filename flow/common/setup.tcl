@@ -33,6 +33,7 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_tree_args {}
 set route_adjustment  {met1 0.60 met2 0.45 met3 0.20 met4 0.15 met5 0.15}
 set scan_chains       0
+set lock_port_buffers 0
 set scan_no_end       {*.stage1 *.stage1$*}
 set block_lefs        {}
 
