@@ -31,7 +31,10 @@ kit's 1.5 ns. With the load alone the drivers became ``buf_8`` with a 2.2 ns
 edge, and the repair behind the clock tree carried them 200 to 270 um from
 their pins when it placed the die again. With the edge limit, and the port
 buffers locked at their pins once placement is legal, every output is driven
-by ``buf_16`` or ``clkbuf_16`` within 53 um of its pin.
+by ``buf_16`` or ``clkbuf_16`` within 53 um of its pin. A trial of the final
+RTL without the lock kept every driver within 39 um as well, so the edge
+limit is what holds the strong drivers at their pins, and the lock only
+guards them against a later placement.
 
 The table below gives the slow view's clock-to-output, which includes the
 partition's clock insertion of about 3.2 ns.
@@ -94,6 +97,8 @@ Edge limit, locked ports   +0.037    0        +0.121   82,619  0      0        7
                                                                                 69.4%
 Row gates on requests      +0.117    0        +0.144   85,052  0      0        750,585 um2,
                                                                                 69.0%
+Trial without the lock     +0.042    0        +0.154   85,722  0      0        747,538 um2,
+                                                                                68.8%
 =========================  ========  =======  =======  ======  =====  =======  ============
 
 Sign-off's checks on the last layout gave the lines below.
