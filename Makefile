@@ -15,7 +15,7 @@ SHELL         := /bin/bash
 
 # Thread count and seed are pinned so that a rerun gives the same layout.
 BUILD   ?= build
-THREADS ?= 6
+THREADS ?= 4
 SEED    ?= 17
 export THREADS SEED
 
