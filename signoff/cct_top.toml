@@ -60,6 +60,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched on the placed database, after synthesis"
 
+# Lockup latches
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan stitching puts a lockup latch where a chain passes from one clock to another, so that the next flop cannot capture the bit early in shift"
+
 # Clock and port settings that the specification leaves to the project
 [[timing.clock]]
 name           = "pclk"
