@@ -66,6 +66,55 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "scan stitching puts a lockup latch where a chain passes from one clock to another, so that the next flop cannot capture the bit early in shift"
 
+# Clock-domain crossings
+
+# Shift holds both synchronized resets inactive through test_mode and is not
+# searched, so the resets' entries name the two modes that use them.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes  = ["func", "mbist"]
+reason = "the core reset asserts both flops of its own two-flop synchronizer asynchronously, and their release is taken on clk_core"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
+modes  = ["func", "mbist"]
+reason = "the APB reset asserts both flops of its own two-flop synchronizer asynchronously, and their release is taken on pclk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.stage2"]
+to     = ["u_apb.u_core_ready_sync.stage1", "u_apb.u_core_ready_sync.q"]
+modes  = ["func", "mbist"]
+reason = "the synchronized core reset clears the core-ready synchronizer on the pclk side at once, and its release passes that synchronizer's two pclk flops, whose input is tied high"
+
+# The scan outputs are timed against clk_core in every mode, so a chain that
+# ends on a pclk flop shows as a crossing where nothing samples the port.
+[[crossing]]
+scheme = "other"
+from   = ["u_apb.prdata", "u_apb.hold_wdata"]
+to     = ["scan_out"]
+modes  = ["func", "mbist"]
+reason = "scan_out is read by the tester in shift mode only, and in the functional and memory-test modes it follows the last flop of its chain with no receiver"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request", "u_apb.acknowledge"]
+reason = "request and acknowledge are the levels of a four-phase handshake, each held until the other side's answer returns, and each passes a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.hold_write", "u_apb.hold_addr", "u_apb.hold_wdata"]
+reason = "the access is held in pclk registers from the start of the handshake until the synchronized acknowledge returns, and the core reads it only on reg_strobe, which follows the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.core_rdata", "u_apb.core_error"]
+reason = "the answer is taken in core registers on reg_strobe and held until the next access, and the APB side reads it only once the synchronized acknowledge is seen"
+
 # Clock and port settings that the specification leaves to the project
 [[timing.clock]]
 name           = "pclk"
