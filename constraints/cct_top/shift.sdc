@@ -102,12 +102,17 @@ set_output_delay {*}$apb_outside -min 0.0  $apb_outputs
 # Resets
 # ----------------------------------------------------------------------------
 
-set_input_delay {*}$core_outside 0.0 [get_ports rst_core_n]
-set_input_delay {*}$apb_outside  0.0 [get_ports presetn]
-
 # Both resets assert asynchronously and are released through a two-flop
-# synchronizer of their own domain. The core reset is bounded by one core
-# period to its synchronizer.
+# synchronizer of their own domain, whose first stage may go metastable on
+# the release and is resolved by the second. Both stages must only see the
+# release within one period of each other, so the delay is bounded from the
+# pin itself. The input delays are therefore taken from the ideal clock edge,
+# because one taken at the registers' mean arrival would charge the whole
+# tree latency to a path that set_max_delay times without it.
+set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
+set_input_delay -clock pclk     0.0 [get_ports presetn]
+
+# The core reset is bounded by one core period to its synchronizer.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 # The APB reset is bounded by one pclk period in the same way.
 set_max_delay $apb_period  -ignore_clock_latency -from [get_ports presetn]
