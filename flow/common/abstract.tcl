@@ -14,9 +14,8 @@ write_abstract_lef -bloat_occupied_layers $lef_path.part
 # Antenna areas of the pins
 # ----------------------------------------------------------------------------
 
-# The abstract states no antenna areas, so the top's antenna check would take
-# a wire into the partition as harmless. Each pin is given the gate and
-# diffusion area of the cell pins on its net inside the partition.
+# Each pin is given the gate and diffusion area of the cell pins on its net
+# inside the partition.
 proc area_sum {pairs} {
     set total 0.0
     foreach pair $pairs {
@@ -42,13 +41,32 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     dict set antenna [$bterm getName] [list $gate $diffusion]
 }
 
-# A pin that already states an area keeps it.
+# The writer gives a pin's gate area only on the layer where the wire inside
+# reaches the gate. The router's check then takes a top-level wire on a lower
+# layer as harmless, and sign-off counts the gate on every layer, so 44 nets
+# into the partitions failed sign-off alone. The gate area is therefore
+# restated with no layer. A diffusion area that the writer gave is kept.
 proc pin_section {lines name} {
     set gate [lindex [dict get $::antenna $name] 0]
     set diffusion [lindex [dict get $::antenna $name] 1]
+
+    set stated 0.0
+    set kept {}
+    foreach line $lines {
+        if {[regexp {^\s*ANTENNAGATEAREA\s+([0-9.eE+-]+)} $line -> area]} {
+            set stated [expr {$stated + $area}]
+        } else {
+            lappend kept $line
+        }
+    }
+    set lines $kept
+    if {$gate == 0} {
+        set gate $stated
+    }
+
     set text [join $lines "\n"]
     set extra {}
-    if {$gate > 0 && ![string match "*ANTENNAGATEAREA*" $text]} {
+    if {$gate > 0} {
         lappend extra [format "    ANTENNAGATEAREA %.4f ;" $gate]
     }
     if {$diffusion > 0 && ![string match "*ANTENNADIFFAREA*" $text]} {
