@@ -426,6 +426,33 @@ of the north band. Hit and waveform inputs are on the west edge, waveform
 outputs on the east edge, cluster records on the north edge, and APB, test,
 clock and reset on the south edge.
 
+The table below gives the columns of the core from west to east and the rows
+of the quadrant column from south to north, as the floorplan script sizes
+them. The store's rows are spread over the core's height, so about 186 um of
+channel lies above and below each bank for its collars and capture rows.
+
+==========================  =============  ===================================
+Column or row               Size (um)      Contents
+==========================  =============  ===================================
+West column                 100            hit and waveform input registers
+Store                       1,466.2        two 683.1 um SRAMs and a 100 um gap
+                                           in each of four bank rows
+Spine                       450            dispatch, merge, APB, memory test
+Quadrant column             2,164          two partitions and a 25 um channel
+East column                 120            waveform output registers, with a
+                                           15 um corridor beside the partitions
+South band                  230            partition wiring, no cells
+Partitions                  2,163          two partitions and a 25 um channel
+North band                  230            partition wiring, no cells
+Output corner               527.5          30 um, two 397.5 um SRAMs, 100 um
+==========================  =============  ===================================
+
+The spine would need less than 450 um for the top's cells at 55%, but global
+routing of a 180 um spine overflowed, with about 3,000 nets crossing the
+middle of the die on 2,100 tracks, so the spine keeps a minimum of 450 um.
+The bands are 230 um high for the same reason, against the plan's 130 and
+105 um.
+
 The partition routes on met1 to met4 with met4 straps as its supply pins. The
 top routes on met1 to met5, and its met5 straps join the partitions' met4
 straps and the macros' met4 rings. The static IR-drop limit of 3% per rail is
