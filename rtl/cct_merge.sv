@@ -105,6 +105,8 @@ module cct_merge
   logic                    union_idle;
   logic                    load;
   logic [1:0]              load_valid;
+  logic                    load_barrier;
+  logic                    load_late;
   logic [1:0]              load_quadrant;
   logic [1:0][EQUIV_W-1:0] load_record;
   logic                    advance_epoch;
@@ -134,6 +136,8 @@ module cct_merge
     .union_idle         (union_idle),
     .load               (load),
     .load_valid         (load_valid),
+    .load_barrier       (load_barrier),
+    .load_late          (load_late),
     .load_quadrant      (load_quadrant),
     .load_record        (load_record),
     .advance_epoch      (advance_epoch),
@@ -163,6 +167,11 @@ module cct_merge
   logic [7:0] op_x;
   logic [7:0] op_y;
   logic       op_ready;
+  logic       link_hold;
+
+  // Links of the next slice wait from the barrier until its fragments are
+  // folded.
+  assign link_hold = frag_wait || frag_phase;
 
   cct_merge_boundary u_boundary (
     .clk           (clk),
@@ -170,11 +179,12 @@ module cct_merge
     .scan_en       (scan_en),
     .load          (load),
     .load_valid    (load_valid),
+    .load_barrier  (load_barrier),
+    .load_late     (load_late),
     .load_quadrant (load_quadrant),
     .load_record   (load_record),
     .advance_epoch (advance_epoch),
-    .fire_hold     (frag_wait),
-    .link_hold     (frag_phase),
+    .link_hold     (link_hold),
     .stage_ready   (stage_ready),
     .links_idle    (links_idle),
     .op_valid      (op_valid),

@@ -12,10 +12,11 @@ module cct_merge_boundary
   // Issued records, both of one quadrant
   input  logic                    load,
   input  logic [1:0]              load_valid,
+  input  logic                    load_barrier,
+  input  logic                    load_late,
   input  logic [1:0]              load_quadrant,
   input  logic [1:0][EQUIV_W-1:0] load_record,
-  input  logic                    advance_epoch,
-  input  logic                    fire_hold,
+  output logic                    advance_epoch,
   input  logic                    link_hold,
   output logic                    stage_ready,
   output logic                    links_idle,
@@ -39,12 +40,16 @@ module cct_merge_boundary
   logic [1:0]         map_tick  [2][4][31];
   logic [LABEL_W-1:0] map_label [2][4][31];
   logic               bank;
+  logic               record_bank;
 
   // ---------------------------------------------------------------------------
   // Record stage
   // ---------------------------------------------------------------------------
 
+  logic                    stage_full;
   logic [1:0]              stage_valid;
+  logic                    stage_barrier;
+  logic                    stage_late;
   logic [1:0]              stage_quadrant;
   logic [1:0][EQUIV_W-1:0] stage_record;
   logic                    fire;
@@ -53,14 +58,23 @@ module cct_merge_boundary
 
   // The stage writes the map and hands its links on only when the link
   // sequencer is empty, so links reach the label tables in record order.
-  assign fire        = stage_valid[0] && !link_busy && !pick_valid && !fire_hold;
-  assign stage_ready = !stage_valid[0] || fire;
+  // A barrier in the stage advances the epoch as it fires, after its
+  // records, or before them when they are marked late.
+  assign fire          = stage_full && !link_busy && !pick_valid;
+  assign stage_ready   = !stage_full || fire;
+  assign advance_epoch = fire && stage_barrier;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid <= '0;
+      stage_full    <= 1'b0;
+      stage_valid   <= '0;
+      stage_barrier <= 1'b0;
+      stage_late    <= 1'b0;
     end else if (stage_ready) begin
-      stage_valid <= load ? load_valid : 2'b00;
+      stage_full    <= load;
+      stage_valid   <= load ? load_valid : 2'b00;
+      stage_barrier <= load_barrier;
+      stage_late    <= load_late;
     end
   end
 
@@ -101,6 +115,12 @@ module cct_merge_boundary
 
   assign is_join = stage_valid[0] && stage_record[0][15:14] == EQUIV_TYPE_JOIN;
 
+  // Late records already belong to the next epoch. They write the bank that
+  // the barrier clears in this cycle and see the current bank as their
+  // previous one. The bank they write still holds the epoch before last, so
+  // its entries are neither linked nor kept as the pixel's own.
+  assign record_bank = bank ^ stage_late;
+
   // ---------------------------------------------------------------------------
   // Facing edges
   // ---------------------------------------------------------------------------
@@ -125,15 +145,15 @@ module cct_merge_boundary
   always_comb begin
     for (int k = 0; k < 16; k++) begin
       face_current[0][k]  = map_valid[bank][row_quadrant][k];
-      face_previous[0][k] = map_valid[!bank][row_quadrant][k];
-      face_tick[0][k]     = map_tick[!bank][row_quadrant][k];
+      face_previous[0][k] = map_valid[!record_bank][row_quadrant][k];
+      face_tick[0][k]     = map_tick[!record_bank][row_quadrant][k];
       face_current[1][k]  = map_valid[bank][column_quadrant][(k == 15) ? 15 : 16 + k];
-      face_previous[1][k] = map_valid[!bank][column_quadrant][(k == 15) ? 15 : 16 + k];
-      face_tick[1][k]     = map_tick[!bank][column_quadrant][(k == 15) ? 15 : 16 + k];
+      face_previous[1][k] = map_valid[!record_bank][column_quadrant][(k == 15) ? 15 : 16 + k];
+      face_tick[1][k]     = map_tick[!record_bank][column_quadrant][(k == 15) ? 15 : 16 + k];
     end
     diagonal_current  = map_valid[bank][diagonal_quadrant][15];
-    diagonal_previous = map_valid[!bank][diagonal_quadrant][15];
-    diagonal_tick     = map_tick[!bank][diagonal_quadrant][15];
+    diagonal_previous = map_valid[!record_bank][diagonal_quadrant][15];
+    diagonal_tick     = map_tick[!record_bank][diagonal_quadrant][15];
   end
 
   // ---------------------------------------------------------------------------
@@ -178,7 +198,7 @@ module cct_merge_boundary
       slot_tick[r][5]     = diagonal_tick;
 
       for (int s = 0; s < 6; s++) begin
-        links[12*r + 2*s]     = is_boundary[r] && slot_ok[r][s] && slot_current[r][s];
+        links[12*r + 2*s]     = is_boundary[r] && slot_ok[r][s] && slot_current[r][s] && !stage_late;
         links[12*r + 2*s + 1] = is_boundary[r] && slot_ok[r][s] && adjacent[r]
                              && slot_previous[r][s] && slot_tick[r][s] > tick[r];
       end
@@ -211,7 +231,7 @@ module cct_merge_boundary
   logic            same_pixel;
   logic [1:0][1:0] new_tick;
 
-  assign same_pixel = is_boundary[1] && position[0] == position[1];
+  assign same_pixel = is_boundary[0] && is_boundary[1] && position[0] == position[1];
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
@@ -219,7 +239,7 @@ module cct_merge_boundary
       logic [1:0] own_tick;
       logic [1:0] record_tick;
 
-      own_valid   = view_valid[bank][position[r]];
+      own_valid   = view_valid[bank][position[r]] && !stage_late;
       own_tick    = view_tick[bank][position[r]];
       record_tick = tick[r];
       if (same_pixel && tick[r ^ 1] > tick[r]) begin
@@ -267,13 +287,14 @@ module cct_merge_boundary
   for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar q = 0; q < 4; q++) begin : g_quadrant
       for (genvar p = 0; p < 31; p++) begin : g_pixel
+        logic filled;
         logic written;
         logic clear;
         logic entry_clk;
         logic valid_clk;
 
-        assign written = (bank == 1'(b) && stage_quadrant == 2'(q) && (write_first[p] || write_second[p]))
-                      || (rename[b][p] && stage_quadrant == 2'(q));
+        assign filled  = record_bank == 1'(b) && stage_quadrant == 2'(q) && (write_first[p] || write_second[p]);
+        assign written = filled || (rename[b][p] && stage_quadrant == 2'(q));
         assign clear   = advance_epoch && bank != 1'(b);
 
         // A join renames the absorbed label in both banks of its quadrant,
@@ -306,7 +327,7 @@ module cct_merge_boundary
           if (!rst_n) begin
             stored_valid <= 1'b0;
           end else begin
-            stored_valid <= !clear;
+            stored_valid <= filled || !clear;
           end
         end
 
@@ -342,11 +363,17 @@ module cct_merge_boundary
   logic [2:0]               pick_slot;
   logic                     send_join;
   logic                     op_load;
+  logic                     links_late;
+  logic                     links_held;
 
-  assign link_busy = link_left != '0 || join_left;
-  assign op_load   = !op_valid || op_ready;
-  assign pick      = link_left != '0 && (!pick_valid || op_load) && !link_hold;
-  assign send_join = join_left && !pick_valid && op_load && !link_hold;
+  // Links of records after a barrier wait until the fragments of that
+  // barrier are folded. They are the only links in the sequencer then,
+  // because the stage fires only into an empty one.
+  assign links_held = link_hold && links_late;
+  assign link_busy  = link_left != '0 || join_left;
+  assign op_load    = !op_valid || op_ready;
+  assign pick       = link_left != '0 && (!pick_valid || op_load) && !links_held;
+  assign send_join  = join_left && !pick_valid && op_load && !links_held;
 
   always_comb begin
     pick_index = '0;
@@ -361,11 +388,13 @@ module cct_merge_boundary
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      link_left <= '0;
-      join_left <= 1'b0;
+      link_left  <= '0;
+      join_left  <= 1'b0;
+      links_late <= 1'b0;
     end else if (fire) begin
-      link_left <= links;
-      join_left <= is_join;
+      link_left  <= links;
+      join_left  <= is_join;
+      links_late <= link_hold || stage_late;
     end else begin
       if (pick) begin
         link_left[pick_index] <= 1'b0;
@@ -382,7 +411,7 @@ module cct_merge_boundary
       link_label       <= label;
       link_position    <= position;
       join_survivor    <= stage_record[0][5:0];
-      link_bank        <= bank;
+      link_bank        <= record_bank;
     end
   end
 
@@ -468,6 +497,6 @@ module cct_merge_boundary
     end
   end
 
-  assign links_idle = !link_busy && !pick_valid && !op_valid;
+  assign links_idle = (!link_busy || links_late) && !pick_valid && !op_valid;
 
 endmodule

@@ -21,9 +21,11 @@ module cct_merge_issue
   input  logic                    union_idle,
   output logic                    load,
   output logic [1:0]              load_valid,
+  output logic                    load_barrier,
+  output logic                    load_late,
   output logic [1:0]              load_quadrant,
   output logic [1:0][EQUIV_W-1:0] load_record,
-  output logic                    advance_epoch,
+  input  logic                    advance_epoch,
 
   // Fragment queues
   input  logic [3:0]              frag_available,
@@ -48,25 +50,58 @@ module cct_merge_issue
 );
 
   // ---------------------------------------------------------------------------
+  // Slice-done records
+  // ---------------------------------------------------------------------------
+
+  // A slice-done record is taken as soon as it reaches the head of its
+  // queue, and seen remembers it until the barrier issues. The quadrant's
+  // later records wait for the barrier. The record that completes the four
+  // is issued with the records beside it, so the barrier takes no cycle of
+  // its own. Only one barrier is in flight, and only after the fragments of
+  // the previous one are folded.
+  logic [3:0] seen;
+  logic       barrier_pending;
+  logic       barrier_open;
+  logic [3:0] can_close;
+
+  assign barrier_open = !barrier_pending && !frag_wait && !frag_phase;
+
+  for (genvar q = 0; q < 4; q++) begin : g_close
+    assign can_close[q] = barrier_open && (seen | 4'(1 << q)) == 4'hf;
+  end
+
+  // ---------------------------------------------------------------------------
   // Equivalence record classes
   // ---------------------------------------------------------------------------
 
-  logic [3:0] at_slice;
   logic [3:0] eligible;
+  logic [3:0] paired;
   logic [3:0] pairable;
+  logic [3:0] closing;
+  logic [3:0] late;
+  logic [3:0] absorb;
 
   for (genvar q = 0; q < 4; q++) begin : g_class
     logic head_boundary;
+    logic head_slice;
     logic second_boundary;
+    logic second_slice;
 
     assign head_boundary   = equiv_head[q][15:14] == EQUIV_TYPE_BOUNDARY;
-    assign second_boundary = equiv_second[q][15:14] == EQUIV_TYPE_BOUNDARY;
+    assign head_slice      = equiv_head[q][15:14] == EQUIV_TYPE_SLICE;
+    assign second_boundary = equiv_second_valid[q] && equiv_second[q][15:14] == EQUIV_TYPE_BOUNDARY;
+    assign second_slice    = equiv_second_valid[q] && equiv_second[q][15:14] == EQUIV_TYPE_SLICE;
 
-    assign at_slice[q] = equiv_head_valid[q] && equiv_head[q][15:14] == EQUIV_TYPE_SLICE;
-    assign eligible[q] = equiv_head_valid[q] && equiv_head[q][15:14] != EQUIV_TYPE_SLICE;
+    assign eligible[q] = equiv_head_valid[q] && !seen[q] && (!head_slice || can_close[q]);
+    assign absorb[q]   = equiv_head_valid[q] && !seen[q] && head_slice && !can_close[q];
 
-    // Two boundary records of one quadrant share a cycle.
-    assign pairable[q] = head_boundary && equiv_second_valid[q] && second_boundary;
+    // A boundary record shares a cycle with the next boundary record, and
+    // the slice-done record that closes the barrier goes with the record on
+    // either side of it.
+    assign paired[q]   = (head_boundary || head_slice) && second_boundary;
+    assign pairable[q] = paired[q] || !head_slice && second_slice && can_close[q];
+    assign closing[q]  = head_slice || second_slice && can_close[q];
+    assign late[q]     = head_slice;
   end
 
   // ---------------------------------------------------------------------------
@@ -76,7 +111,6 @@ module cct_merge_issue
   logic [1:0] equiv_pointer;
   logic       found;
   logic [1:0] chosen;
-  logic       equiv_barrier;
 
   always_comb begin
     found  = 1'b0;
@@ -89,35 +123,46 @@ module cct_merge_issue
     end
   end
 
+  // With every slice-done record already taken, no quadrant is eligible and
+  // the barrier issues alone.
+  logic issue_free;
   logic issue;
-  logic barrier_held;
-  logic occupied;
+  logic barrier_alone;
+  logic barrier_issue;
 
-  // The slice records leave their queues as soon as the issue register is
-  // free, and the epoch advances when the last records of the slice leave
-  // the stage. Their links may still wait, and the fragment phase waits for
-  // them.
-  assign occupied      = load || barrier_held;
-  assign equiv_barrier = at_slice == 4'hf && (!load || stage_ready) && !barrier_held && !frag_wait && !frag_phase;
-  assign issue         = found && (!occupied || stage_ready);
-  assign advance_epoch = barrier_held && stage_ready;
+  assign issue_free    = !load || stage_ready;
+  assign issue         = found && issue_free;
+  assign barrier_alone = seen == 4'hf && barrier_open && issue_free;
+  assign barrier_issue = issue && closing[chosen] || barrier_alone;
 
   always_comb begin
-    equiv_take = '0;
-    if (equiv_barrier) begin
-      for (int q = 0; q < 4; q++) begin
-        equiv_take[q] = 2'd1;
-      end
-    end else if (issue) begin
+    for (int q = 0; q < 4; q++) begin
+      equiv_take[q] = absorb[q] ? 2'd1 : 2'd0;
+    end
+    if (issue) begin
       equiv_take[chosen] = pairable[chosen] ? 2'd2 : 2'd1;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      equiv_pointer <= '0;
-    end else if (issue) begin
-      equiv_pointer <= chosen + 2'd1;
+      equiv_pointer   <= '0;
+      seen            <= '0;
+      barrier_pending <= 1'b0;
+    end else begin
+      if (issue) begin
+        equiv_pointer <= chosen + 2'd1;
+      end
+      if (barrier_issue) begin
+        seen <= '0;
+      end else begin
+        seen <= seen | absorb;
+      end
+      if (barrier_issue) begin
+        barrier_pending <= 1'b1;
+      end else if (advance_epoch) begin
+        barrier_pending <= 1'b0;
+      end
     end
   end
 
@@ -125,18 +170,21 @@ module cct_merge_issue
   // Issue register
   // ---------------------------------------------------------------------------
 
-  // The chosen records, or the slice barrier, wait here for one cycle, so
-  // the queue heads and the round-robin choice do not reach the boundary
-  // stage in the same cycle.
+  // The chosen records wait here for one cycle, so the queue heads and the
+  // round-robin choice do not reach the boundary stage in the same cycle. A
+  // slice-done record goes with them as an invalid slot, and load_late
+  // marks the records after it, which belong to the next epoch.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load         <= 1'b0;
       load_valid   <= '0;
-      barrier_held <= 1'b0;
-    end else if (!occupied || stage_ready) begin
-      load         <= found;
-      load_valid   <= found ? {pairable[chosen], 1'b1} : 2'b00;
-      barrier_held <= equiv_barrier;
+      load_barrier <= 1'b0;
+      load_late    <= 1'b0;
+    end else if (issue_free) begin
+      load         <= found || barrier_alone;
+      load_valid   <= found ? {paired[chosen], !late[chosen]} : 2'b00;
+      load_barrier <= barrier_issue;
+      load_late    <= found && late[chosen];
     end
   end
 
