@@ -60,6 +60,8 @@ module cct_merge_issue
   // its own. Only one barrier is in flight, and only after the fragments of
   // the previous one are folded.
   logic [3:0] seen;
+  logic [3:0] slice_head;
+  logic [3:0] counted;
   logic       barrier_pending;
   logic       barrier_open;
   logic [3:0] can_close;
@@ -67,7 +69,9 @@ module cct_merge_issue
   assign barrier_open = !barrier_pending && !frag_wait && !frag_phase;
 
   for (genvar q = 0; q < 4; q++) begin : g_close
-    assign can_close[q] = barrier_open && (seen | 4'(1 << q)) == 4'hf;
+    assign slice_head[q] = equiv_head_valid[q] && !seen[q] && equiv_head[q][15:14] == EQUIV_TYPE_SLICE;
+    assign counted[q]    = seen[q] || slice_head[q];
+    assign can_close[q]  = barrier_open && (counted | 4'(1 << q)) == 4'hf;
   end
 
   // ---------------------------------------------------------------------------
@@ -75,6 +79,7 @@ module cct_merge_issue
   // ---------------------------------------------------------------------------
 
   logic [3:0] eligible;
+  logic [3:0] blocked;
   logic [3:0] paired;
   logic [3:0] pairable;
   logic [3:0] closing;
@@ -92,8 +97,13 @@ module cct_merge_issue
     assign second_boundary = equiv_second_valid[q] && equiv_second[q][15:14] == EQUIV_TYPE_BOUNDARY;
     assign second_slice    = equiv_second_valid[q] && equiv_second[q][15:14] == EQUIV_TYPE_SLICE;
 
-    assign eligible[q] = equiv_head_valid[q] && !seen[q] && (!head_slice || can_close[q]);
-    assign absorb[q]   = equiv_head_valid[q] && !seen[q] && head_slice && !can_close[q];
+    // A slice-done record at the head competes only with a record behind
+    // it, so that a quadrant whose next record waits wins the barrier. The
+    // choice does not wait for the barrier test, which is too deep for it.
+    // A chosen slice-done record that cannot close the barrier is taken on
+    // its own, and nothing issues in that cycle.
+    assign eligible[q] = equiv_head_valid[q] && !seen[q] && (!head_slice || equiv_second_valid[q]);
+    assign blocked[q]  = head_slice && !can_close[q];
 
     // A boundary record shares a cycle with the next boundary record, and
     // the slice-done record that closes the barrier goes with the record on
@@ -125,22 +135,31 @@ module cct_merge_issue
 
   // With every slice-done record already taken, no quadrant is eligible and
   // the barrier issues alone.
-  logic issue_free;
-  logic issue;
-  logic barrier_alone;
-  logic barrier_issue;
+  logic       issue_free;
+  logic       issue;
+  logic       barrier_alone;
+  logic       barrier_issue;
+  logic [1:0] chosen_take [4];
 
   assign issue_free    = !load || stage_ready;
-  assign issue         = found && issue_free;
+  assign issue         = found && issue_free && !blocked[chosen];
   assign barrier_alone = seen == 4'hf && barrier_open && issue_free;
   assign barrier_issue = issue && closing[chosen] || barrier_alone;
 
+  // Every slice-done record at a head that does not issue is taken at once,
+  // and counts for the barrier that issues in this cycle, if any. The take
+  // of each quadrant, if chosen, is formed beside the choice.
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      equiv_take[q] = absorb[q] ? 2'd1 : 2'd0;
-    end
-    if (issue) begin
-      equiv_take[chosen] = pairable[chosen] ? 2'd2 : 2'd1;
+      absorb[q] = slice_head[q] && !(found && chosen == 2'(q) && !blocked[q]);
+      if (blocked[q]) begin
+        chosen_take[q] = 2'd1;
+      end else if (!issue_free) begin
+        chosen_take[q] = 2'd0;
+      end else begin
+        chosen_take[q] = pairable[q] ? 2'd2 : 2'd1;
+      end
+      equiv_take[q] = (found && chosen == 2'(q)) ? chosen_take[q] : {1'b0, slice_head[q]};
     end
   end
 
@@ -181,10 +200,10 @@ module cct_merge_issue
       load_barrier <= 1'b0;
       load_late    <= 1'b0;
     end else if (issue_free) begin
-      load         <= found || barrier_alone;
-      load_valid   <= found ? {paired[chosen], !late[chosen]} : 2'b00;
+      load         <= issue || barrier_alone;
+      load_valid   <= issue ? {paired[chosen], !late[chosen]} : 2'b00;
       load_barrier <= barrier_issue;
-      load_late    <= found && late[chosen];
+      load_late    <= issue && late[chosen];
     end
   end
 
