@@ -336,13 +336,25 @@ A fragment whose label has no identifier is converted to global coordinates
 and passed to the output at once. Otherwise its sums are added into its
 identifier, its mappings are removed, and the open count falls by one. When
 the count reaches zero, the identifier's record goes to the output and the
-identifier is freed. Merge takes up to two boundary records of one quadrant in
-a cycle, whether or not they link. While the fragments of a marker are folded,
-boundary records of the next slice still write the boundary map, and only
-their links wait. Issued records wait one cycle in an issue register before the
-boundary stage. The slice barrier passes through the same register, so the
-epoch advances in the cycle that the last records of the slice leave the
-boundary stage.
+identifier is freed.
+
+Each quadrant's equivalence records wait in a queue of three port transfers,
+which shows merge its two oldest records. In each cycle merge issues up to two
+records of one quadrant, chosen round-robin, and two boundary records go
+together whether or not they link. A slice-done record is taken as soon as it
+reaches the head of its queue, and the quadrant's later records then wait for
+the slice barrier. The barrier issues with the slice-done record that
+completes the four, together with the record on either side of it, so the
+barrier takes no issue slot. Only one barrier is in flight, and the next one
+waits until the fragments of the previous one are folded.
+
+Issued records and the barrier wait one cycle in an issue register before the
+boundary stage. The stage advances the epoch as it takes the barrier. A record
+that follows the slice-done record in the same issue belongs to the new slice,
+so it writes the new slice's bank and links only to the previous one. Records
+of the new slice go on writing the boundary map while the previous slice's
+links drain and its fragments are folded, and their own links wait until the
+fold is done.
 
 Conversion to global coordinates uses the quadrant's mirroring. The north
 and east halves are mirrored, so for the row sum of a north quadrant and the
