@@ -236,11 +236,12 @@ module cct_store
   logic [31:0] chain_write0;
   logic [31:0] chain_write1;
 
+  // Write the done mask as a shift, not as a variable part-select on the
+  // left. Yosys writes that select out from a negative base, which Verilator
+  // reads as zero for every slot but the first, so those chains never close.
+  assign done_chains = bucket_done ? 32'hf << {done_slot, 2'd0} : '0;
+
   always_comb begin
-    done_chains = '0;
-    if (bucket_done) begin
-      done_chains[{done_slot, 2'd0} +: 4] = 4'hf;
-    end
     for (int k = 0; k < 32; k++) begin
       chain_write0[k] = write[0] & (chain0 == 5'(k));
       chain_write1[k] = write[1] & (chain1 == 5'(k));
