@@ -49,12 +49,23 @@ module cct_intake
 
   localparam int BUCKET_LSB = HIT_TS_LSB + 4;
 
-  function automatic logic later(input logic [BUCKET_W-1:0] diff);
-    return ~diff[BUCKET_W-1] & (diff != '0);
+  // Serial a > b, with the inequality taken from the operands so that it
+  // runs beside the subtraction rather than after it
+  function automatic logic later_than(input logic [BUCKET_W-1:0] a, input logic [BUCKET_W-1:0] b);
+    logic [BUCKET_W-1:0] diff;
+    diff = a - b;
+    return ~diff[BUCKET_W-1] & (a != b);
   endfunction
 
-  function automatic logic [3:0] saturate8(input logic [BUCKET_W-1:0] diff);
-    return (diff[BUCKET_W-1:3] != '0) ? 4'd8 : {1'b0, diff[2:0]};
+  // Ring distance within an advance of diff buckets, which saturates at 8
+  function automatic logic in_advance(input logic [2:0] distance, input logic [BUCKET_W-1:0] diff);
+    return (diff[BUCKET_W-1:3] != '0) | (distance <= diff[2:0]);
+  endfunction
+
+  function automatic logic [3:0] quarter_parity(input logic [63:0] word);
+    for (int q = 0; q < 4; q++) begin
+      quarter_parity[q] = ^word[16*q +: 16];
+    end
   endfunction
 
   // ==========================================================================
@@ -83,31 +94,32 @@ module cct_intake
   logic        port_enable;
   logic [1:0]  consume;
   logic [1:0]  head_valid;
-  logic [49:0] head0_data;
-  logic [49:0] head1_data;
+  logic [52:0] head0_data;
+  logic [52:0] head1_data;
 
   assign port_enable = func_enable & ~hold & ~restart_pending;
 
-  // Parity is checked on entry, so the buffers keep the used fields alone
-  cct_skid_buffer #(.WIDTH(50)) u_skid0 (
+  // The buffers keep the used fields and the parity of each 16-bit quarter,
+  // which are joined behind the buffer to keep the port's path short
+  cct_skid_buffer #(.WIDTH(53)) u_skid0 (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (port_enable),
     .in_valid  (hit0_valid),
     .in_ready  (hit0_ready),
-    .in_data   ({^hit0_data, hit0_data[48:0]}),
+    .in_data   ({quarter_parity(hit0_data), hit0_data[48:0]}),
     .out_valid (head_valid[0]),
     .out_ready (consume[0]),
     .out_data  (head0_data)
   );
 
-  cct_skid_buffer #(.WIDTH(50)) u_skid1 (
+  cct_skid_buffer #(.WIDTH(53)) u_skid1 (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (port_enable),
     .in_valid  (hit1_valid),
     .in_ready  (hit1_ready),
-    .in_data   ({^hit1_data, hit1_data[48:0]}),
+    .in_data   ({quarter_parity(hit1_data), hit1_data[48:0]}),
     .out_valid (head_valid[1]),
     .out_ready (consume[1]),
     .out_data  (head1_data)
@@ -132,35 +144,50 @@ module cct_intake
   assign bucket1       = head1_data[BUCKET_LSB +: BUCKET_W];
   assign slot0         = bucket0[2:0];
   assign slot1         = bucket1[2:0];
-  assign parity_error0 = head0_data[49];
-  assign parity_error1 = head1_data[49];
+  assign parity_error0 = ^head0_data[52:49];
+  assign parity_error1 = ^head1_data[52:49];
 
-  // Differences against present, closed-through and each other
-  logic [BUCKET_W-1:0] diff0_present;
+  // Differences that size the group of buckets to close
   logic [BUCKET_W-1:0] diff0_present_m4;
-  logic [BUCKET_W-1:0] diff0_closed;
   logic [BUCKET_W-1:0] diff0_closed_m4;
-  logic [BUCKET_W-1:0] diff1_present;
   logic [BUCKET_W-1:0] diff1_present_m4;
-  logic [BUCKET_W-1:0] diff1_closed;
   logic [BUCKET_W-1:0] diff1_closed_m4;
   logic [BUCKET_W-1:0] diff10;
-  logic [BUCKET_W-1:0] diff10_p4;
   logic [BUCKET_W-1:0] bucket0_m4;
   logic [BUCKET_W-1:0] bucket1_m4;
 
-  assign diff0_present    = bucket0 - present;
   assign diff0_present_m4 = bucket0 - present - BUCKET_W'(4);
-  assign diff0_closed     = bucket0 - closed;
   assign diff0_closed_m4  = bucket0 - closed - BUCKET_W'(4);
-  assign diff1_present    = bucket1 - present;
   assign diff1_present_m4 = bucket1 - present - BUCKET_W'(4);
-  assign diff1_closed     = bucket1 - closed;
   assign diff1_closed_m4  = bucket1 - closed - BUCKET_W'(4);
   assign diff10           = bucket1 - bucket0;
-  assign diff10_p4        = bucket1 - bucket0 + BUCKET_W'(4);
   assign bucket0_m4       = bucket0 - BUCKET_W'(4);
   assign bucket1_m4       = bucket1 - BUCKET_W'(4);
+
+  // Order of each head against present, closed-through and the other head.
+  // Every decision below is a function of these flags, so the compares run
+  // side by side and only single bits are selected after them.
+  logic after_present0;
+  logic after_closed0;
+  logic beyond_present0;
+  logic beyond_closed0;
+  logic after_present1;
+  logic after_closed1;
+  logic beyond_present1;
+  logic beyond_closed1;
+  logic after10;
+  logic after10_m4;
+
+  assign after_present0  = later_than(bucket0, present);
+  assign after_closed0   = later_than(bucket0, closed);
+  assign beyond_present0 = later_than(bucket0, present + BUCKET_W'(4));
+  assign beyond_closed0  = later_than(bucket0, closed + BUCKET_W'(4));
+  assign after_present1  = later_than(bucket1, present);
+  assign after_closed1   = later_than(bucket1, closed);
+  assign beyond_present1 = later_than(bucket1, present + BUCKET_W'(4));
+  assign beyond_closed1  = later_than(bucket1, closed + BUCKET_W'(4));
+  assign after10         = later_than(bucket1, bucket0);
+  assign after10_m4      = later_than(bucket1, bucket0_m4);
 
   // ==========================================================================
   // Cycle kind
@@ -205,8 +232,6 @@ module cct_intake
   logic                newer0;
   logic                update0;
   logic                advance0;
-  logic [BUCKET_W-1:0] diff0_start;
-  logic [BUCKET_W-1:0] diff0_start_m4;
   logic [BUCKET_W-1:0] closed_start;
   logic [BUCKET_W-1:0] closed_after0;
   logic                slot_free0;
@@ -220,16 +245,14 @@ module cct_intake
   // written. Applied at once, the flush would drop it as late.
   assign flush_apply = flush_pending & ~waiting;
 
-  assign closed_start   = flush_apply ? present : closed;
-  assign diff0_start    = flush_apply ? diff0_present : diff0_closed;
-  assign diff0_start_m4 = flush_apply ? diff0_present_m4 : diff0_closed_m4;
+  assign closed_start = flush_apply ? present : closed;
 
   assign judge0     = judge & head_valid[0] & ~parity_error0;
   assign first0     = judge0 & ~present_valid;
-  assign late0      = judge0 & present_valid & ~later(diff0_start);
-  assign newer0     = judge0 & present_valid & ~late0 & later(diff0_present);
+  assign late0      = judge0 & present_valid & ~(flush_apply ? after_present0 : after_closed0);
+  assign newer0     = judge0 & present_valid & ~late0 & after_present0;
   assign update0    = first0 | newer0;
-  assign advance0   = first0 | (newer0 & later(diff0_start_m4));
+  assign advance0   = first0 | (newer0 & (flush_apply ? beyond_present0 : beyond_closed0));
   assign closed_after0 = advance0 ? bucket0_m4 : closed_start;
 
   assign slot_free0 = ~slot_used[slot0] | (tag[slot0] == bucket0);
@@ -241,37 +264,39 @@ module cct_intake
   // Stream 1, after stream 0
   // ==========================================================================
 
-  logic                judge1_try;
-  logic                judge1;
-  logic                valid_after0;
-  logic [BUCKET_W-1:0] diff1_new;
-  logic [BUCKET_W-1:0] diff1_start;
-  logic [BUCKET_W-1:0] diff1_start_m4;
-  logic                first1;
-  logic                late1;
-  logic                newer1;
-  logic                moves1;
-  logic                group0;
-  logic                stall1;
-  logic                update1;
-  logic                advance1;
-  logic                slot_free1;
-  logic                room1;
-  logic                write1;
-  logic                parity_drop1;
-  logic                drop1;
-  logic                wait1;
+  logic judge1_try;
+  logic judge1;
+  logic valid_after0;
+  logic after_new1;
+  logic after_start1;
+  logic beyond_start1;
+  logic first1;
+  logic late1;
+  logic newer1;
+  logic moves1;
+  logic group0;
+  logic stall1;
+  logic update1;
+  logic advance1;
+  logic slot_free1;
+  logic room1;
+  logic write1;
+  logic parity_drop1;
+  logic drop1;
+  logic wait1;
 
-  assign valid_after0   = present_valid | first0;
-  assign diff1_new      = update0 ? diff10 : diff1_present;
-  assign diff1_start    = advance0 ? diff10_p4 : (flush_apply ? diff1_present : diff1_closed);
-  assign diff1_start_m4 = advance0 ? diff10 : (flush_apply ? diff1_present_m4 : diff1_closed_m4);
+  // Stream 1 is judged against present and closed-through as stream 0
+  // leaves them
+  assign valid_after0  = present_valid | first0;
+  assign after_new1    = update0 ? after10 : after_present1;
+  assign after_start1  = advance0 ? after10_m4 : (flush_apply ? after_present1 : after_closed1);
+  assign beyond_start1 = advance0 ? after10 : (flush_apply ? beyond_present1 : beyond_closed1);
 
   assign judge1_try = judge & head_valid[1] & ~parity_error1;
   assign first1     = judge1_try & ~valid_after0;
-  assign late1      = judge1_try & valid_after0 & ~later(diff1_start);
-  assign newer1     = judge1_try & valid_after0 & ~late1 & later(diff1_new);
-  assign moves1     = newer1 & later(diff1_start_m4);
+  assign late1      = judge1_try & valid_after0 & ~after_start1;
+  assign newer1     = judge1_try & valid_after0 & ~late1 & after_new1;
+  assign moves1     = newer1 & beyond_start1;
 
   // One group of buckets closes per cycle, so stream 1 waits when it would
   // close a second one.  This needs two new present buckets in one cycle.
@@ -300,9 +325,12 @@ module cct_intake
   logic [7:0] opened0;
   logic [7:0] opened1;
   logic [7:0] open_after0;
+  logic [7:0] reach0;
+  logic [7:0] reach1;
+  logic [7:0] reach1_moved;
+  logic [7:0] reach1_kept;
+  logic       grows_after0;
   logic [7:0] closing;
-  logic [3:0] advance_size0;
-  logic [3:0] advance_size1;
   logic       any_write;
   logic       restart_now;
 
@@ -310,40 +338,59 @@ module cct_intake
   assign opened1     = (write1 & ~slot_used[slot1] & ~opened0[slot1]) ? (8'd1 << slot1) : 8'd0;
   assign open_after0 = slot_open | opened0;
 
-  assign advance_size0 = saturate8(diff0_start_m4);
-  assign advance_size1 = saturate8(diff1_start_m4);
-
+  // Slots within each stream's advance, for either outcome of stream 0
   always_comb begin
-    closing = '0;
     for (int s = 0; s < 8; s++) begin
-      if (restart_pending) begin
-        closing[s] = slot_open[s];
-      end else if (force_close) begin
-        closing[s] = slot_open[s] & (3'(s) == oldest_slot);
-      end else if (judge & flush_apply) begin
-        closing[s] = slot_open[s];
-      end else if (advance0 & present_valid) begin
-        closing[s] = slot_open[s] & ({1'b0, ring_distance[s]} <= advance_size0);
-      end else if (advance1 & valid_after0) begin
-        closing[s] = open_after0[s] & ({1'b0, ring_distance[s]} <= advance_size1);
-      end
+      reach0[s]       = in_advance(ring_distance[s], flush_apply ? diff0_present_m4 : diff0_closed_m4);
+      reach1_moved[s] = in_advance(ring_distance[s], diff10);
+      reach1_kept[s]  = in_advance(ring_distance[s], flush_apply ? diff1_present_m4 : diff1_closed_m4);
     end
   end
 
-  // Dispatch order: ring order from the old closed-through bucket
-  logic [3:0] closing_rank [8];
-  logic [3:0] closing_total;
+  assign reach1 = advance0 ? reach1_moved : reach1_kept;
 
   always_comb begin
-    closing_total = '0;
+    closing      = '0;
+    grows_after0 = 1'b0;
+    if (restart_pending) begin
+      closing = slot_open;
+    end else if (force_close) begin
+      closing = slot_open & (8'd1 << oldest_slot);
+    end else if (judge & flush_apply) begin
+      closing = slot_open;
+    end else if (advance0 & present_valid) begin
+      closing = slot_open & reach0;
+    end else if (advance1 & valid_after0) begin
+      closing      = open_after0 & reach1;
+      grows_after0 = 1'b1;
+    end
+  end
+
+  // Dispatch order is ring order from the old closed-through bucket. Every
+  // open slot nearer than a closing one closes with it, so a slot's rank is
+  // the count of open slots before it, taken from registers, plus one where
+  // stream 0 opens a nearer slot in the same cycle. The closing count is
+  // brought up to date a cycle late for the same reason.
+  logic [7:0] ahead       [8];
+  logic [3:0] rank_open   [8];
+  logic [3:0] closed_last_total;
+  logic [3:0] count_now;
+  logic [3:0] seq_base    [8];
+  logic [7:0] closed_last;
+
+  always_comb begin
+    closed_last_total = '0;
+    for (int t = 0; t < 8; t++) begin
+      closed_last_total = closed_last_total + 4'(closed_last[t]);
+    end
+    count_now = close_count + closed_last_total;
     for (int s = 0; s < 8; s++) begin
-      closing_rank[s] = '0;
+      rank_open[s] = '0;
       for (int t = 0; t < 8; t++) begin
-        if (closing[t] & (ring_distance[t] < ring_distance[s])) begin
-          closing_rank[s] = closing_rank[s] + 4'd1;
-        end
+        ahead[s][t]  = ring_distance[t] < ring_distance[s];
+        rank_open[s] = rank_open[s] + 4'(slot_open[t] & ahead[s][t]);
       end
-      closing_total = closing_total + 4'(closing[s]);
+      seq_base[s] = force_close ? count_now : count_now + rank_open[s];
     end
   end
 
@@ -438,10 +485,12 @@ module cct_intake
       slot_used   <= '0;
       slot_open   <= '0;
       close_count <= '0;
+      closed_last <= '0;
     end else begin
       slot_used   <= (slot_used | opened0 | opened1) & ~done_mask;
       slot_open   <= (slot_open | opened0 | opened1) & ~closing;
-      close_count <= close_count + closing_total;
+      close_count <= count_now;
+      closed_last <= closing;
     end
   end
 
@@ -453,7 +502,7 @@ module cct_intake
         tag[s] <= bucket1;
       end
       if (closing[s]) begin
-        seq[s] <= close_count + closing_rank[s];
+        seq[s] <= (grows_after0 & ((opened0 & ahead[s]) != '0)) ? seq_base[s] + 4'd1 : seq_base[s];
       end
     end
   end
