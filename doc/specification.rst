@@ -151,9 +151,14 @@ stay far below 2^26 buckets (107 s) while hits flow.
 3.2 Bucket store
 ----------------
 
-The store has four banks of 512 words of 64 bits. Each bank is built from
-two ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, for the low and high word.
-Intake writes through port 0 and dispatch reads through port 1.
+The store has four banks of 512 words of 64 bits. Each bank is built from two
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, for the low and high word.
+Intake writes through port 0 and dispatch reads through port 1. Each stream's
+write is registered once ahead of the banks' own input registers, so a hit
+reaches its macro two clock edges after the edge at which intake takes it. The
+chain descriptors and the page lists change at that edge itself. Dispatch
+reads the first word of a closed bucket five edges after the bucket closes at
+the earliest, so every word of the bucket is in place by then.
 
 The 2,048 words form 256 pages of 8 slots. Slot j of page p is word 2p + j/4
 of bank j mod 4, so every page is striped across all four banks. Pages come

@@ -49,6 +49,7 @@ module cct_hit_store
   output logic [4*2-1:0]        slice_split
 );
 
+  logic                  head0_valid;
   logic                  head1_valid;
   logic [48:0]           head0_word;
   logic [48:0]           head1_word;
@@ -87,6 +88,7 @@ module cct_hit_store
     .hit1_data      (hit1_data),
     .flush_req      (flush_req),
     .idle_limit     (idle_limit),
+    .head0_valid    (head0_valid),
     .head1_valid    (head1_valid),
     .head0_word     (head0_word),
     .head1_word     (head1_word),
@@ -112,6 +114,7 @@ module cct_hit_store
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
+    .head0_valid      (head0_valid),
     .head1_valid      (head1_valid),
     .head0_data       (head0_word),
     .head1_data       (head1_word),

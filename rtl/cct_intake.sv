@@ -22,6 +22,7 @@ module cct_intake
   input  logic [31:0]           idle_limit,
 
   // Store requests
+  output logic                  head0_valid,
   output logic                  head1_valid,
   output logic [48:0]           head0_word,
   output logic [48:0]           head1_word,
@@ -129,6 +130,7 @@ module cct_intake
   // Head fields
   // ==========================================================================
 
+  assign head0_valid = head_valid[0];
   assign head1_valid = head_valid[1];
   assign head0_word  = head0_data[48:0];
   assign head1_word  = head1_data[48:0];

@@ -10,6 +10,7 @@ module cct_store
   input  logic            scan_en,
 
   // Intake
+  input  logic            head0_valid,
   input  logic            head1_valid,
   input  logic [48:0]     head0_data,
   input  logic [48:0]     head1_data,
@@ -118,6 +119,7 @@ module cct_store
   logic [2:0] slot0;
   logic [7:0] page0;
   logic [7:0] head_after0;
+  logic [7:0] kept0;
   logic [7:0] mask_after0;
 
   assign chain0 = head0_data[CHAIN_LSB +: 5];
@@ -144,7 +146,8 @@ module cct_store
   assign room0    = ~new0 | (spare_count != '0);
 
   assign head_after0 = valid0 ? chain_head[chain0] : page0;
-  assign mask_after0 = (new0 ? 8'd0 : mask0) | (8'd1 << slot0);
+  assign kept0       = new0 ? 8'd0 : mask0;
+  assign mask_after0 = kept0 | (8'd1 << slot0);
 
   // ==========================================================================
   // Stream 1 after stream 0
@@ -168,7 +171,7 @@ module cct_store
   assign base_head  = same ? head_after0 : chain_head[chain1];
   assign base_tail  = same ? page0 : tail1;
   assign base_mask  = same ? mask_after0 : mask1;
-  assign base_new   = ~base_valid | (base_mask == 8'hff);
+  assign base_new   = new_base;
   assign base_free  = base_new ? 8'hff : ~base_mask;
   assign allowed1   = ~(4'd1 << slot0[1:0]);
 
@@ -194,7 +197,18 @@ module cct_store
   assign link_wait  = (link_count == 2'd2) & new0 & valid0 & new_base & base_valid;
   assign conflict1  = bank_wait | link_wait;
 
-  assign slot1_after0 = choose(base_free, allowed1, page1_after0[1:0]);
+  // Stream 1's slot for each slot that stream 0 may take, so that stream 0's
+  // choice only selects among them
+  logic [2:0] slot1_for [8];
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      slot1_for[s] = choose(base_new ? 8'hff : ~(same ? (kept0 | (8'd1 << s)) : mask1),
+                            ~(4'd1 << s[1:0]), page1_after0[1:0]);
+    end
+  end
+
+  assign slot1_after0 = slot1_for[slot0];
   assign page1_after0 = base_new ? (new0 ? spare[1] : spare[0]) : base_tail;
   assign room1_after0 = ~new_base | (spare_count > (new0 ? 3'd1 : 3'd0));
   assign room1_alone  = ~new1 | (spare_count != '0);
@@ -219,8 +233,8 @@ module cct_store
       mask_after1 = (base_new ? 8'd0 : base_mask) | (8'd1 << slot1_after0);
     end else begin
       new1_final  = new1;
-      slot1       = choose(free_slots1, 4'hf, page1[1:0]);
       page1       = new1 ? spare[0] : tail1;
+      slot1       = choose(free_slots1, 4'hf, page1[1:0]);
       link_valid1 = valid1;
       link_tail1  = tail1;
       head_after1 = valid1 ? chain_head[chain1] : page1;
@@ -255,12 +269,23 @@ module cct_store
     end
   end
 
+  // A chain's clock runs whenever a waiting hit names it, and the write
+  // itself only selects the data. This keeps the intake's decision off the
+  // clock gates, whose clock arrives early.
+  logic [31:0] chain_named;
+
+  always_comb begin
+    for (int k = 0; k < 32; k++) begin
+      chain_named[k] = (head0_valid & (chain0 == 5'(k))) | (head1_valid & (chain1 == 5'(k)));
+    end
+  end
+
   for (genvar k = 0; k < 32; k++) begin : g_chain
     logic chain_clk;
 
     cct_clock_gate u_gate (
       .clk         (clk),
-      .enable      (chain_write0[k] | chain_write1[k]),
+      .enable      (chain_named[k]),
       .test_enable (scan_en),
       .gated_clk   (chain_clk)
     );
@@ -274,7 +299,7 @@ module cct_store
         head <= head_after1;
         tail <= page1;
         mask <= mask_after1;
-      end else begin
+      end else if (chain_write0[k]) begin
         head <= head_after0;
         tail <= page0;
         mask <= mask_after0;
@@ -455,6 +480,36 @@ module cct_store
   // Memory port 0
   // ==========================================================================
 
+  // Each stream's write is registered once before the banks, so that the
+  // banks' clock gates are enabled from flops. A word then reaches its macro
+  // two edges after the decision, and dispatch reads a closed bucket no
+  // earlier than five edges after it closes.
+  logic [1:0]          store_valid;
+  logic [2:0]          store_slot [2];
+  logic [7:0]          store_page [2];
+  logic [STORED_W-1:0] store_word [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_valid <= '0;
+    end else begin
+      store_valid <= write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write[0]) begin
+      store_slot[0] <= slot0;
+      store_page[0] <= page0;
+      store_word[0] <= head0_data;
+    end
+    if (write[1]) begin
+      store_slot[1] <= slot1;
+      store_page[1] <= page1;
+      store_word[1] <= head1_data;
+    end
+  end
+
   logic [3:0]          bank_write;
   logic [3:0]          bank_stream0;
   logic [3:0]          bank_stream1;
@@ -463,8 +518,8 @@ module cct_store
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_stream0[b] = write[0] & (slot0[1:0] == 2'(b));
-      bank_stream1[b] = write[1] & (slot1[1:0] == 2'(b));
+      bank_stream0[b] = store_valid[0] & (store_slot[0][1:0] == 2'(b));
+      bank_stream1[b] = store_valid[1] & (store_slot[1][1:0] == 2'(b));
       bank_write[b]   = bank_stream0[b] | bank_stream1[b];
     end
   end
@@ -490,16 +545,15 @@ module cct_store
     logic [8:0]          held_address;
     logic [STORED_W-1:0] held_word;
 
+    // The streams never share a bank in one cycle, so a written bank that
+    // stream 0 does not take is stream 1's
     always_ff @(posedge bank_clk) begin
-      // The streams never share a bank in one cycle, so a written bank that
-      // stream 0 does not take is stream 1's, and the late write of stream 1
-      // only enables the clock
       if (~bank_stream0[b]) begin
-        held_address <= {page1, slot1[2]};
-        held_word    <= head1_data;
+        held_address <= {store_page[1], store_slot[1][2]};
+        held_word    <= store_word[1];
       end else begin
-        held_address <= {page0, slot0[2]};
-        held_word    <= head0_data;
+        held_address <= {store_page[0], store_slot[0][2]};
+        held_word    <= store_word[0];
       end
     end
 
