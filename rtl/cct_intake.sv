@@ -76,9 +76,13 @@ module cct_intake
   logic                present_valid;
   logic [BUCKET_W-1:0] present;
   logic [BUCKET_W-1:0] closed;
+  logic [BUCKET_W-1:0] present_p4;
+  logic [BUCKET_W-1:0] closed_p4;
   logic                flush_pending;
   logic                flush_apply;
   logic                waiting;
+  logic                flush_pending_next;
+  logic                waiting_next;
   logic                restart_pending;
   logic                hold;
   logic                page_wait;
@@ -182,12 +186,12 @@ module cct_intake
 
   assign after_present0  = later_than(bucket0, present);
   assign after_closed0   = later_than(bucket0, closed);
-  assign beyond_present0 = later_than(bucket0, present + BUCKET_W'(4));
-  assign beyond_closed0  = later_than(bucket0, closed + BUCKET_W'(4));
+  assign beyond_present0 = later_than(bucket0, present_p4);
+  assign beyond_closed0  = later_than(bucket0, closed_p4);
   assign after_present1  = later_than(bucket1, present);
   assign after_closed1   = later_than(bucket1, closed);
-  assign beyond_present1 = later_than(bucket1, present + BUCKET_W'(4));
-  assign beyond_closed1  = later_than(bucket1, closed + BUCKET_W'(4));
+  assign beyond_present1 = later_than(bucket1, present_p4);
+  assign beyond_closed1  = later_than(bucket1, closed_p4);
   assign after10         = later_than(bucket1, bucket0);
   assign after10_m4      = later_than(bucket1, bucket0_m4);
 
@@ -235,17 +239,11 @@ module cct_intake
   logic                update0;
   logic                advance0;
   logic [BUCKET_W-1:0] closed_start;
-  logic [BUCKET_W-1:0] closed_after0;
   logic                slot_free0;
   logic                write0;
   logic                parity_drop0;
   logic                drop0;
   logic                wait0;
-
-  // A hit that waits for a page or a bucket slot has already been judged
-  // against the old closed-through bucket, so a flush waits until it is
-  // written. Applied at once, the flush would drop it as late.
-  assign flush_apply = flush_pending & ~waiting;
 
   assign closed_start = flush_apply ? present : closed;
 
@@ -255,7 +253,6 @@ module cct_intake
   assign newer0     = judge0 & present_valid & ~late0 & after_present0;
   assign update0    = first0 | newer0;
   assign advance0   = first0 | (newer0 & (flush_apply ? beyond_present0 : beyond_closed0));
-  assign closed_after0 = advance0 ? bucket0_m4 : closed_start;
 
   assign slot_free0 = ~slot_used[slot0] | (tag[slot0] == bucket0);
   assign write0     = judge0 & ~late0 & slot_free0 & room0;
@@ -404,61 +401,90 @@ module cct_intake
   assign restart_now = present_valid & ~hold & ~restart_pending & (idle_limit != '0) &
                        ~any_write & idle_due;
 
+  // A hit that waits for a page or a bucket slot has already been judged
+  // against the old closed-through bucket, so a flush waits until it is
+  // written. Applied at once, the flush would drop it as late. Whether the
+  // flush applies is registered, since it selects every compare of the cycle.
+  always_comb begin
+    flush_pending_next = flush_pending;
+    waiting_next       = waiting;
+    if (restart_pending) begin
+      flush_pending_next = 1'b0;
+      waiting_next       = 1'b0;
+    end else if (hold) begin
+      flush_pending_next = 1'b0;
+    end else if (judge) begin
+      if (flush_apply) begin
+        flush_pending_next = 1'b0;
+      end
+      waiting_next = (judge0 & ~late0 & ~write0) | (judge1 & ~late1 & ~write1);
+    end
+    if (flush_req) begin
+      flush_pending_next = 1'b1;
+    end
+  end
+
+  // Present and closed-through are also kept plus four, for the compares
+  // against P + 4 and C + 4
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       present_valid   <= 1'b0;
       present         <= '0;
       closed          <= '0;
+      present_p4      <= BUCKET_W'(4);
+      closed_p4       <= BUCKET_W'(4);
       flush_pending   <= 1'b0;
       waiting         <= 1'b0;
+      flush_apply     <= 1'b0;
       restart_pending <= 1'b0;
       hold            <= 1'b0;
       page_wait       <= 1'b0;
       idle_left       <= '0;
       idle_due        <= 1'b0;
     end else begin
-      page_wait <= wait0 | wait1;
+      page_wait     <= wait0 | wait1;
+      flush_pending <= flush_pending_next;
+      waiting       <= waiting_next;
+      flush_apply   <= flush_pending_next & ~waiting_next;
 
       if (restart_pending) begin
         closed          <= present;
+        closed_p4       <= present_p4;
         hold            <= 1'b1;
         restart_pending <= 1'b0;
-        flush_pending   <= 1'b0;
-        waiting         <= 1'b0;
       end else if (hold) begin
-        flush_pending <= 1'b0;
         if (slot_used == '0) begin
           present_valid <= 1'b0;
           hold          <= 1'b0;
         end
       end else if (force_close) begin
         closed          <= tag[oldest_slot];
+        closed_p4       <= tag[oldest_slot] + BUCKET_W'(4);
         restart_pending <= restart_now;
       end else if (judge) begin
         if (update1) begin
-          present <= bucket1;
+          present    <= bucket1;
+          present_p4 <= bucket1 + BUCKET_W'(4);
         end else if (update0) begin
-          present <= bucket0;
+          present    <= bucket0;
+          present_p4 <= bucket0 + BUCKET_W'(4);
         end
         if (advance1) begin
-          closed <= bucket1_m4;
+          closed    <= bucket1_m4;
+          closed_p4 <= bucket1;
+        end else if (advance0) begin
+          closed    <= bucket0_m4;
+          closed_p4 <= bucket0;
         end else begin
-          closed <= closed_after0;
+          closed    <= closed_start;
+          closed_p4 <= flush_apply ? present_p4 : closed_p4;
         end
         if (update0 | update1) begin
           present_valid <= 1'b1;
         end
-        if (flush_apply) begin
-          flush_pending <= 1'b0;
-        end
-        waiting         <= (judge0 & ~late0 & ~write0) | (judge1 & ~late1 & ~write1);
         restart_pending <= restart_now;
       end else begin
         restart_pending <= restart_now;
-      end
-
-      if (flush_req) begin
-        flush_pending <= 1'b1;
       end
 
       // The limit test is made a cycle early for both outcomes of this cycle,
