@@ -53,6 +53,8 @@ module cct_hit_store
   logic                  head1_valid;
   logic [48:0]           head0_word;
   logic [48:0]           head1_word;
+  logic [31:0]           head0_chain;
+  logic [31:0]           head1_chain;
   logic                  room0;
   logic                  room1_after0;
   logic                  room1_alone;
@@ -92,6 +94,8 @@ module cct_hit_store
     .head1_valid    (head1_valid),
     .head0_word     (head0_word),
     .head1_word     (head1_word),
+    .head0_chain    (head0_chain),
+    .head1_chain    (head1_chain),
     .room0          (room0),
     .room1_after0   (room1_after0),
     .room1_alone    (room1_alone),
@@ -118,6 +122,8 @@ module cct_hit_store
     .head1_valid      (head1_valid),
     .head0_data       (head0_word),
     .head1_data       (head1_word),
+    .head0_chain      (head0_chain),
+    .head1_chain      (head1_chain),
     .write            (write),
     .room0            (room0),
     .room1_after0     (room1_after0),

@@ -26,6 +26,8 @@ module cct_intake
   output logic                  head1_valid,
   output logic [48:0]           head0_word,
   output logic [48:0]           head1_word,
+  output logic [31:0]           head0_chain,
+  output logic [31:0]           head1_chain,
   input  logic                  room0,
   input  logic                  room1_after0,
   input  logic                  room1_alone,
@@ -49,6 +51,7 @@ module cct_intake
 );
 
   localparam int BUCKET_LSB = HIT_TS_LSB + 4;
+  localparam int CHAIN_LSB  = HIT_TS_LSB + 2;
 
   // Serial a > b, with the inequality taken from the operands so that it
   // runs beside the subtraction rather than after it
@@ -61,6 +64,10 @@ module cct_intake
   // Ring distance within an advance of diff buckets, which saturates at 8
   function automatic logic in_advance(input logic [2:0] distance, input logic [BUCKET_W-1:0] diff);
     return (diff[BUCKET_W-1:3] != '0) | (distance <= diff[2:0]);
+  endfunction
+
+  function automatic logic [31:0] chain_select(input logic [63:0] word);
+    return 32'd1 << word[CHAIN_LSB +: 5];
   endfunction
 
   function automatic logic [3:0] quarter_parity(input logic [63:0] word);
@@ -99,32 +106,34 @@ module cct_intake
   logic        port_enable;
   logic [1:0]  consume;
   logic [1:0]  head_valid;
-  logic [52:0] head0_data;
-  logic [52:0] head1_data;
+  logic [84:0] head0_data;
+  logic [84:0] head1_data;
 
   assign port_enable = func_enable & ~hold & ~restart_pending;
 
-  // The buffers keep the used fields and the parity of each 16-bit quarter,
-  // which are joined behind the buffer to keep the port's path short
-  cct_skid_buffer #(.WIDTH(53)) u_skid0 (
+  // The buffers keep the used fields, the parity of each 16-bit quarter and
+  // the slice chain as one-hot. The quarters are joined behind the buffer to
+  // keep the port's path short, and the store selects chains by the one-hot
+  // field.
+  cct_skid_buffer #(.WIDTH(85)) u_skid0 (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (port_enable),
     .in_valid  (hit0_valid),
     .in_ready  (hit0_ready),
-    .in_data   ({quarter_parity(hit0_data), hit0_data[48:0]}),
+    .in_data   ({chain_select(hit0_data), quarter_parity(hit0_data), hit0_data[48:0]}),
     .out_valid (head_valid[0]),
     .out_ready (consume[0]),
     .out_data  (head0_data)
   );
 
-  cct_skid_buffer #(.WIDTH(53)) u_skid1 (
+  cct_skid_buffer #(.WIDTH(85)) u_skid1 (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (port_enable),
     .in_valid  (hit1_valid),
     .in_ready  (hit1_ready),
-    .in_data   ({quarter_parity(hit1_data), hit1_data[48:0]}),
+    .in_data   ({chain_select(hit1_data), quarter_parity(hit1_data), hit1_data[48:0]}),
     .out_valid (head_valid[1]),
     .out_ready (consume[1]),
     .out_data  (head1_data)
@@ -138,6 +147,8 @@ module cct_intake
   assign head1_valid = head_valid[1];
   assign head0_word  = head0_data[48:0];
   assign head1_word  = head1_data[48:0];
+  assign head0_chain = head0_data[84:53];
+  assign head1_chain = head1_data[84:53];
 
   logic [BUCKET_W-1:0] bucket0;
   logic [BUCKET_W-1:0] bucket1;

@@ -14,6 +14,8 @@ module cct_store
   input  logic            head1_valid,
   input  logic [48:0]     head0_data,
   input  logic [48:0]     head1_data,
+  input  logic [31:0]     head0_chain,
+  input  logic [31:0]     head1_chain,
   input  logic [1:0]      write,
   output logic            room0,
   output logic            room1_after0,
@@ -125,15 +127,32 @@ module cct_store
   assign chain0 = head0_data[CHAIN_LSB +: 5];
   assign chain1 = head1_data[CHAIN_LSB +: 5];
 
-  assign valid0      = chain_valid[chain0];
-  assign tail0       = chain_tail[chain0];
-  assign mask0       = chain_mask[chain0];
+  // The heads' chains arrive one-hot, so each lookup is a single AND-OR
+  logic [7:0] listed_head0;
+  logic [7:0] listed_head1;
+
+  always_comb begin
+    tail0        = '0;
+    mask0        = '0;
+    listed_head0 = '0;
+    tail1        = '0;
+    mask1        = '0;
+    listed_head1 = '0;
+    for (int k = 0; k < 32; k++) begin
+      tail0        = tail0 | (chain_tail[k] & {8{head0_chain[k]}});
+      mask0        = mask0 | (chain_mask[k] & {8{head0_chain[k]}});
+      listed_head0 = listed_head0 | (chain_head[k] & {8{head0_chain[k]}});
+      tail1        = tail1 | (chain_tail[k] & {8{head1_chain[k]}});
+      mask1        = mask1 | (chain_mask[k] & {8{head1_chain[k]}});
+      listed_head1 = listed_head1 | (chain_head[k] & {8{head1_chain[k]}});
+    end
+  end
+
+  assign valid0      = (chain_valid & head0_chain) != '0;
   assign new0        = ~valid0 | (mask0 == 8'hff);
   assign free_slots0 = new0 ? 8'hff : ~mask0;
 
-  assign valid1      = chain_valid[chain1];
-  assign tail1       = chain_tail[chain1];
-  assign mask1       = chain_mask[chain1];
+  assign valid1      = (chain_valid & head1_chain) != '0;
   assign new1        = ~valid1 | (mask1 == 8'hff);
   assign free_slots1 = new1 ? 8'hff : ~mask1;
 
@@ -145,7 +164,7 @@ module cct_store
   assign page0    = new0 ? spare[0] : tail0;
   assign room0    = ~new0 | (spare_count != '0);
 
-  assign head_after0 = valid0 ? chain_head[chain0] : page0;
+  assign head_after0 = valid0 ? listed_head0 : page0;
   assign kept0       = new0 ? 8'd0 : mask0;
   assign mask_after0 = kept0 | (8'd1 << slot0);
 
@@ -168,7 +187,7 @@ module cct_store
 
   assign same       = (chain1 == chain0);
   assign base_valid = same | valid1;
-  assign base_head  = same ? head_after0 : chain_head[chain1];
+  assign base_head  = same ? head_after0 : listed_head1;
   assign base_tail  = same ? page0 : tail1;
   assign base_mask  = same ? mask_after0 : mask1;
   assign base_new   = new_base;
@@ -237,7 +256,7 @@ module cct_store
       slot1       = choose(free_slots1, 4'hf, page1[1:0]);
       link_valid1 = valid1;
       link_tail1  = tail1;
-      head_after1 = valid1 ? chain_head[chain1] : page1;
+      head_after1 = valid1 ? listed_head1 : page1;
       mask_after1 = (new1 ? 8'd0 : mask1) | (8'd1 << slot1);
     end
   end
@@ -276,7 +295,7 @@ module cct_store
 
   always_comb begin
     for (int k = 0; k < 32; k++) begin
-      chain_named[k] = (head0_valid & (chain0 == 5'(k))) | (head1_valid & (chain1 == 5'(k)));
+      chain_named[k] = (head0_valid & head0_chain[k]) | (head1_valid & head1_chain[k]);
     end
   end
 
