@@ -481,26 +481,44 @@ shared as 2% for the top and 1% inside a partition.
 ``LANES`` is 2. At 1 lane the partition is about half its size, but a
 quadrant then takes one hit per cycle, so the single-quadrant throughput of
 2,000 hits per 1,000 cycles cannot be reached. The table below gives the
-planned sizes against those measured by synthesis at the slow corner.
+planned sizes against those measured by synthesis at the slow corner on the
+frozen RTL (section 8). The row for one lane was measured on the RTL of
+commit ``980194f`` and is not repeated.
 
 ==================  ===============  ===============  ======================
 Level               Planned cells    Measured cells   Measured cell area
 ==================  ===============  ===============  ======================
-``quad_labeler``    20,000           62,644           568,176 um2
+``quad_labeler``    20,000           70,653           600,699 um2
 ``quad_labeler``    (LANES 1)        31,683           341,534 um2
-``cct_top``         25,000           52,581           standard cells only
-Whole block         105,000          303,157          four partitions + top
+``cct_top``         25,000           61,061           standard cells only
+Whole block         105,000          343,673          four partitions + top
 ==================  ===============  ===============  ======================
 
 The planned sizes of the partition and of the top are corrected here to the
 measured ones, because the function that the specification asks for does not
-fit the plan's estimates. At 60% utilization the partition is 1,040 um
-square, and four of them beside the ten SRAMs give a die of 11.1 mm2, which
-misses the limit of 7 mm2. The partition's state is 10,220 flops against the
+fit the plan's estimates. The partition holds 10,783 registers against the
 plan's 8,100, and the excess is the logic of the two lanes' neighborhood
-reads, map writes and sum updates. A die of 7 mm2 needs a partition of about
-700 um, which means about 300,000 um2 of cells.
+reads, map writes and sum updates.
+
+The outline follows from the measured areas. The partition's core holds its
+cells, counted as scan flops (668,157 um2), at 60%, which gives a partition
+of 1,066.7 x 1,066.2 um. The top's columns and rows are those of section 6,
+and its own cells (755,556 um2 as scan flops) fill the spine, the west and
+east columns and the store's channels to 15.2% at the floorplan, so the
+spine stays at its minimum of 450 um and 55% cannot be reached at this die.
+The die is then 4,314.8 x 3,157.9 um, 13.63 mm2, at an aspect ratio of 1.37,
+which misses the limit of 7 mm2. A die of 7 mm2 at these columns and bands
+needs partitions of at most 553 um, which means about 183,000 um2 of cells.
 
 The memory test takes 10 x 512 = 5,120 operations on the 512-word macros and
 8 cycles of pipeline, 5,128 cycles in all, against the limit of 12,000. The
 partition has 8 scan chains of 1,277 or 1,278 flops.
+
+8 RTL freeze
+============
+
+The RTL is frozen at commit ``339a384``, the last commit that changed rtl/.
+All twelve testbench runs pass on it, coverage is 99.8% of lines and 98.9%
+of branches at the top, and the outline of section 7 is the one that the
+limits can take. From here on an RTL change needs a reason from a report, a
+review or a failing test, and its commit message gives that reason.
