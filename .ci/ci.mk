@@ -13,10 +13,11 @@ ci: ci-function ci-flow ci-early ci-checks
 # Function: model, testbench and own simulation tests
 # ----------------------------------------------------------------------------
 
+# Coverage joined at RTL freeze.
 ci-function:
 	$(MAKE) model
-	$(SIGNOFF) run signoff/quad_labeler.toml --only lock,design,bench --out $(CI_OUT)/function_quad
-	$(SIGNOFF) run signoff/cct_top.toml --only lock,design,bench --out $(CI_OUT)/function_top
+	$(SIGNOFF) run signoff/quad_labeler.toml --only lock,design,bench,coverage --out $(CI_OUT)/function_quad
+	$(SIGNOFF) run signoff/cct_top.toml --only lock,design,bench,coverage --out $(CI_OUT)/function_top
 	$(MAKE) tests
 
 # ----------------------------------------------------------------------------
