@@ -1,0 +1,78 @@
+..
+   ===========================================================================
+   cct_top_route_2.rst : routed top on the frozen RTL
+   ===========================================================================
+
+==================================
+Top, routed layout on frozen RTL
+==================================
+
+1 Run
+=====
+
+Both levels were built by ``make ci`` on commit ``b4ef67e`` at four threads
+with the fixed seed, from the RTL that section 8 of the specification
+freezes. The partition is the layout of ``quad_labeler_route_2``, rebuilt
+with the same figures.
+
+2 Changes since the first routed top
+====================================
+
+Five changes reached the top at once. The partition's outputs drive the
+band wires through ``buf_16`` cells at their pins (``quad_labeler_route_2``).
+The abstract now gives each partition pin's gate area on every layer, so the
+flow's antenna check sees what sign-off sees. The reset ports' input delays
+count from the ideal clock edge. Intake compares each hit's bucket with all
+candidates at once, and the store registers each bank write before the banks,
+so no clock gate enable comes from the intake's logic. Merge takes slice-done
+records with its boundary records.
+
+A route of the top with the new partition views but before the intake, store
+and merge changes overflowed in global routing, with 3,646 nets to cross the
+middle of the die on 3,222 tracks and merge logic spread into the east column
+and the store's channels. The run with all five changes routed without
+overflow. No single cause was isolated, so the routing margin there is thin.
+
+3 Figures
+=========
+
+The table below compares the first routed top with this one.
+
+==============================  =====================  ====================
+Figure                          ``cct_top_route_1``    This run
+==============================  =====================  ====================
+Placed setup WNS                -1.388 ns              -1.139 ns
+Routed setup WNS                -2.411 ns              -1.321 ns
+Routed setup TNS                -515.5 ns              -461.9 ns
+Routed hold WNS (fast)          +0.082 ns              +0.090 ns
+Router DRC, antenna nets        0, 1                   0, 3
+Flat timing, func slow          -2.354 ns              -1.321 ns
+Cells, cell area                87,853, 8.17 mm2       87,454, 8.15 mm2
+Die                             13.667 mm2             13.626 mm2
+Top utilization                 20.3%                  20.5%
+Scan chains                     12 of 1,335-1,347      12 of 1,347-1,364
+==============================  =====================  ====================
+
+The worst paths of the routed stage are below. The first is the recovery
+check from merge's reset register to the boundary map's flops. The others
+are a hit input through the hold buffers that the fast corner asked for, the
+skid registers into the store's chain masks, and merge's boundary stage into
+its union stage. All of them sit under a clock tree of about 9 ns
+(``cct_top_clock_1``).
+
+::
+
+    -1.321  u_merge_reset_stage.held -> u_merge.u_boundary.g_bank[1].g_quadrant[3].g_pixel[22].stored_valid
+    -1.198  hit0_data[13] -> u_hit_store.u_intake.u_skid0.out_data[49]
+    -1.154  u_hit_store.u_intake.u_skid1.out_data[84] -> u_hit_store.u_store.g_chain[4].mask[3]
+    -1.030  u_merge.u_boundary.op_y[3] -> u_merge.u_union.y_root[1]
+
+At placement, the worst path runs from dispatch's lane registers to
+``u_quad1``'s inputs across about 2 mm of band wire (-1.139 ns), followed by
+the scan inputs into ``u_quad1`` in functional mode (-0.594 ns).
+
+4 Not done
+==========
+
+No ECO ran on this layout. The three antenna nets are met5 wires into the
+partitions that the repair rounds do not cure.
