@@ -5,7 +5,7 @@
 SIGNOFF ?= signoff
 CI_OUT  := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-flow ci-early ci-checks ci-gate-case
+.PHONY: ci ci-function ci-function-quad ci-function-top ci-flow ci-early ci-checks ci-gate-case
 
 ci: ci-function ci-flow ci-early ci-checks
 
@@ -13,12 +13,21 @@ ci: ci-function ci-flow ci-early ci-checks
 # Function: model, testbench and own simulation tests
 # ----------------------------------------------------------------------------
 
-# Coverage joined at RTL freeze.
+# Mutants joined once every testbench run passed, and coverage at RTL
+# freeze. The two levels' mutant checks take about 25 minutes each, so they
+# run side by side.
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
 ci-function:
 	$(MAKE) model
-	$(SIGNOFF) run signoff/quad_labeler.toml --only lock,design,bench,coverage --out $(CI_OUT)/function_quad
-	$(SIGNOFF) run signoff/cct_top.toml --only lock,design,bench,coverage --out $(CI_OUT)/function_top
+	$(MAKE) -j 2 ci-function-quad ci-function-top
 	$(MAKE) tests
+
+ci-function-quad:
+	$(SIGNOFF) run signoff/quad_labeler.toml --only $(FUNCTION_CHECKS) -j 6 --out $(CI_OUT)/function_quad
+
+ci-function-top:
+	$(SIGNOFF) run signoff/cct_top.toml --only $(FUNCTION_CHECKS) -j 6 --out $(CI_OUT)/function_top
 
 # ----------------------------------------------------------------------------
 # Flow at full size, as far as each level goes, and its gate

@@ -512,7 +512,8 @@ needs partitions of at most 553 um, which means about 183,000 um2 of cells.
 
 The memory test takes 10 x 512 = 5,120 operations on the 512-word macros and
 8 cycles of pipeline, 5,128 cycles in all, against the limit of 12,000. The
-partition has 8 scan chains of 1,277 or 1,278 flops.
+partition has 8 scan chains of 1,347 or 1,348 flops, and the top 12 chains
+of 1,347 to 1,364 flops, a spread of 1.2% against the limit of 10%.
 
 8 RTL freeze
 ============
