@@ -169,11 +169,11 @@ R3      ``exhaust``, ``reset_both``, model peaks                    passes
 R4      ``directed``, ``random``                                    passes
 R5      ``directed``                                                passes
 R6      ``reset_core``                                              passes
-R7      ``backpressure`` passes; the top's port and placed timing   miss
-        fail (README, table of results)
+R7      ``backpressure`` passes; the top's placed (-1.139 ns) and   miss
+        routed (-1.321 ns) setup fail (README, table of results)
 R8      floorplan check, capture-flop distance                      passes
-R9      synthesis size (69,265 logic cells against 60,000) and the  miss
-        outline (section 7 of the specification)
+R9      synthesis size (69,399 logic cells against 60,000) and the  miss
+        outline, 13.63 mm2 (specification, section 7)
 S1      ``boundary``, every record matches the model                passes
 S2      ``backpressure``                                            passes
 S3      ``exhaust``, and ``boundary`` drops no hit                  passes
