@@ -93,9 +93,11 @@ reason = "the synchronized core reset clears the core-ready synchronizer on the 
 
 # The scan outputs are timed against clk_core in every mode, so a chain that
 # ends on a pclk flop shows as a crossing where nothing samples the port.
+# Chains are stitched by location, so the pclk flops that end chains follow
+# the layout, and this entry names those of the current one.
 [[crossing]]
 scheme = "other"
-from   = ["u_apb.prdata", "u_apb.hold_wdata"]
+from   = ["u_apb.hold_addr", "u_apb.prdata"]
 to     = ["scan_out"]
 modes  = ["func", "mbist"]
 reason = "scan_out is read by the tester in shift mode only, and in the functional and memory-test modes it follows the last flop of its chain with no receiver"
