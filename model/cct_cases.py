@@ -45,6 +45,7 @@ OP_ACCESS_IN_RESET = 0x34
 OP_APB_RESET_SWEEP = 0x35
 OP_CORE_RESET_SWEEP = 0x36
 OP_BOTH_RESET_SWEEP = 0x37
+OP_TEST_MODE_RESETS = 0x38
 OP_READY = 0x40
 OP_STALL = 0x41
 OP_MEASURE = 0x50
@@ -697,13 +698,15 @@ def case_reset_apb():
     script = Script("reset_apb", [
         "APB reset alone at its minimum length in each pclk cycle of a transfer in turn, while traffic",
         "runs in the core; an access follows in the first pclk cycle after each reset. Every record of",
-        "the traffic is checked, since an APB reset leaves the core running.",
+        "the traffic is checked, since an APB reset leaves the core running. Then both resets are held",
+        "in test mode, and a core register must still read back.",
     ])
     words = random_clusters(generate, 1500, 0x0600_0000, 1.6)
     script.hits_in_order(words)
     script.run(background=True)
     script.emit(OP_APB_RESET_SWEEP, 0, SWEEP_LIMIT // 4)
     script.join()
+    script.emit(OP_TEST_MODE_RESETS, 0, 4, script.block.register(model.REG_IDLE_LIMIT))
     script.sweep()
     script.check()
     script.counters()

@@ -34,6 +34,7 @@ module cct_tb;
   localparam logic [7:0] OP_APB_RESET_SWEEP  = 8'h35;
   localparam logic [7:0] OP_CORE_RESET_SWEEP = 8'h36;
   localparam logic [7:0] OP_BOTH_RESET_SWEEP = 8'h37;
+  localparam logic [7:0] OP_TEST_MODE_RESETS = 8'h38;
   localparam logic [7:0] OP_READY            = 8'h40;
   localparam logic [7:0] OP_STALL            = 8'h41;
   localparam logic [7:0] OP_MEASURE          = 8'h50;
@@ -242,6 +243,7 @@ module cct_tb;
     .rst_core_n    (rst_core_n),
     .pclk          (pclk),
     .presetn       (presetn),
+    .test_mode     (test_mode),
     .mbist_en      (mbist_en),
     .hit0_ready    (hit0_ready),
     .hit1_ready    (hit1_ready),
@@ -284,7 +286,7 @@ module cct_tb;
   end
 
   always @(posedge clk_core) begin
-    if (rst_core_n && cluster_valid && cluster_ready) begin
+    if ((rst_core_n || test_mode) && cluster_valid && cluster_ready) begin
       received.push_back(cluster_data);
       received_total++;
       if (trace)
@@ -341,9 +343,10 @@ module cct_tb;
     apb_pwdata = '0;
   end
 
-  // A transfer is abandoned when presetn falls during it. With now set the
-  // setup phase starts at once, which the reset steps use right after a
-  // release; otherwise it starts just after the next pclk edge.
+  // A transfer is abandoned when presetn falls during it, except in test
+  // mode, where presetn has no effect. With now set the setup phase starts at
+  // once, which the reset steps use right after a release; otherwise it
+  // starts just after the next pclk edge.
   task automatic apb_access(input logic now, input logic write, input logic [11:0] address,
                             input logic [31:0] write_data, output logic [31:0] read_data,
                             output logic error, output logic done);
@@ -364,9 +367,9 @@ module cct_tb;
     waits = 0;
     pclk_edges(1);
     apb_penable = 1'b1;
-    while (!done && presetn) begin
+    while (!done && (presetn || test_mode)) begin
       @(negedge pclk);
-      if (presetn && apb_pready) begin
+      if ((presetn || test_mode) && apb_pready) begin
         read_data = apb_prdata;
         error = apb_pslverr;
         done = 1'b1;
@@ -881,6 +884,31 @@ module cct_tb;
       fail($sformatf("%0d steps of both resets did not reach the end of the APB read", steps));
   endtask
 
+  // Test mode holds both synchronized resets inactive, so a read of a core
+  // register completes while both reset inputs are low. Test mode falls only
+  // after both synchronizers have released.
+  task automatic resets_in_test_mode(input int edges, input logic [31:0] expected);
+    logic [31:0] value;
+    logic        error;
+    logic        done;
+    wait (!probing);
+    pclk_edges(1);
+    test_mode = 1'b1;
+    pclk_edges(2);
+    rst_core_n = 1'b0;
+    presetn = 1'b0;
+    pclk_edges(edges);
+    apb_access(1'b1, 1'b0, REG_IDLE_LIMIT, '0, value, error, done);
+    if (!done || error || value != expected)
+      fail($sformatf("IDLE_LIMIT read with both resets low in test mode: done %b pslverr %b value %h, expected %h",
+                     done, error, value, expected));
+    rst_core_n = 1'b1;
+    presetn = 1'b1;
+    pclk_edges(4);
+    test_mode = 1'b0;
+    pclk_edges(2);
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -1051,6 +1079,7 @@ module cct_tb;
         OP_APB_RESET_SWEEP: apb_reset_sweep(value);
         OP_CORE_RESET_SWEEP: reset_in_access(value, 1'b1, data);
         OP_BOTH_RESET_SWEEP: both_reset_sweep(value);
+        OP_TEST_MODE_RESETS: resets_in_test_mode(value, data[31:0]);
         OP_READY: ready_mode = value;
         OP_STALL: begin
           for (int cycle = 0; cycle < STUCK_CYCLES && stream0_waited < value && stream1_waited < value; cycle++)

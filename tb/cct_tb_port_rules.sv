@@ -7,6 +7,7 @@ module cct_tb_port_rules (
   input  logic        rst_core_n,
   input  logic        pclk,
   input  logic        presetn,
+  input  logic        test_mode,
   input  logic        mbist_en,
   input  logic        hit0_ready,
   input  logic        hit1_ready,
@@ -67,9 +68,10 @@ module cct_tb_port_rules (
     apb_started <= 1'b1;
   end
 
-  // Core reset, memory test and cluster port
+  // Core reset, memory test and cluster port. Test mode holds the
+  // synchronized resets inactive, so the reset inputs then change nothing.
   always @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!rst_core_n && !test_mode) begin
       edges_since_release = 0;
       held = 1'b0;
       if (core_started && core_reset_settled && (hit0_ready || hit1_ready || cluster_valid || mbist_done))
@@ -88,9 +90,9 @@ module cct_tb_port_rules (
       held = cluster_valid && !cluster_ready;
       held_data = cluster_data;
     end
-    if (rst_core_n && done_seen && !mbist_done)
+    if ((rst_core_n || test_mode) && done_seen && !mbist_done)
       complain("mbist_done fell without a core reset");
-    done_seen = rst_core_n && mbist_done;
+    done_seen = (rst_core_n || test_mode) && mbist_done;
     mbist_edges = mbist_en ? mbist_edges + 1 : 0;
     if (mbist_edges > 2 && (hit0_ready || hit1_ready || cluster_valid))
       complain($sformatf("memory test on, but ready %b%b, cluster_valid %b", hit0_ready, hit1_ready, cluster_valid));
@@ -98,7 +100,7 @@ module cct_tb_port_rules (
 
   // APB reset
   always @(posedge pclk) begin
-    if (!presetn && apb_started && apb_reset_settled && (apb_pready || apb_pslverr))
+    if (!presetn && !test_mode && apb_started && apb_reset_settled && (apb_pready || apb_pslverr))
       complain($sformatf("APB reset asserted, but pready %b, pslverr %b", apb_pready, apb_pslverr));
   end
 
