@@ -51,6 +51,7 @@ OP_STALL = 0x41
 OP_MEASURE = 0x50
 OP_SNAPSHOT = 0x51
 OP_MBIST = 0x60
+OP_MBIST_FAULT = 0x61
 
 READY_HIGH = 0
 READY_LOW = 1
@@ -82,6 +83,14 @@ BOUNDARY_WINDOW = 1500
 # Cycles after the first hit before dispatch runs at the full rate: four
 # buckets of 166 cycles, the 63-cycle settling time and some margin
 WARM_UP = 1000
+
+# clk_core period of the memory test that every macro must fail, in ps. The
+# kit's SRAM model gives read data 3 ns after the falling edge, which misses
+# the next rising edge at any period under 6 ns. The fail bits are read once
+# the third March element, the first to expect 1, has read 256 words, with a
+# few cycles for the pipeline.
+MBIST_FAULT_PERIOD = 5000
+MBIST_FAULT_CYCLES = 10 + 3 * 512 + 2 * 256
 
 # Limit of every sweep of a reset through the cycles of an APB transfer. The
 # testbench stops each sweep once the reset lands after the transfer.
@@ -514,8 +523,12 @@ def case_workload():
 
 def case_mbist():
     generate = random.Random(1002)
-    script = Script("mbist", ["Memory test from a core reset, then a core reset and traffic over all quadrants."])
+    script = Script("mbist", [
+        "Memory test from a core reset, then again at a clk_core period of 5 ns, under the macros' read",
+        "access, until every macro has failed. Then a core reset and traffic over all quadrants.",
+    ])
     script.emit(OP_MBIST, 0, 12000)
+    script.emit(OP_MBIST_FAULT, 0, MBIST_FAULT_CYCLES, MBIST_FAULT_PERIOD)
     script.reset_core()
     words = random_clusters(generate, 300, 0x0200_0000, 1.0)
     script.hits_in_order(words, rate=1.0)

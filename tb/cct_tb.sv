@@ -40,6 +40,7 @@ module cct_tb;
   localparam logic [7:0] OP_MEASURE          = 8'h50;
   localparam logic [7:0] OP_SNAPSHOT         = 8'h51;
   localparam logic [7:0] OP_MBIST            = 8'h60;
+  localparam logic [7:0] OP_MBIST_FAULT      = 8'h61;
 
   localparam int READY_HIGH    = 0;
   localparam int READY_LOW     = 1;
@@ -57,6 +58,7 @@ module cct_tb;
   localparam logic [11:0] REG_CYCLE_SNAPSHOT  = 12'h03C;
 
   localparam logic [31:0] ID_VALUE         = 32'h4343_5401;
+  localparam logic [31:0] ALL_MACROS       = 32'h0000_03FF;
   localparam logic [31:0] IDLE_LIMIT_RESET = 32'd104_000_000;
   localparam logic [31:0] PROBE_LIMIT      = 32'h00AB_CDE0;
 
@@ -724,6 +726,41 @@ module cct_tb;
       fail("mbist_done fell when mbist_en fell");
   endtask
 
+  // The memory test at a clk_core period shorter than the macros' read
+  // access. The kit's model drives read data 3 ns after the falling edge, too
+  // late for the next rising edge below 6 ns, so every read captures a wrong
+  // word. By the given cycle count each macro has been read at every address
+  // with both 0 and 1 expected, so every sticky fail bit must be set,
+  // whatever the late read returns. A core reset then ends the test.
+  task automatic mbist_fault(input int cycles, input real fault_period_ns);
+    logic [31:0] value;
+    logic        error;
+    real         normal_period_ns;
+    normal_period_ns = period_ns;
+    @(posedge pclk);
+    #1;
+    rst_core_n = 1'b0;
+    presetn = 1'b0;
+    mbist_en = 1'b1;
+    period_ns = fault_period_ns;
+    pclk_edges(4);
+    rst_core_n = 1'b1;
+    presetn = 1'b1;
+    core_edges(cycles);
+    apb_read(REG_MBIST_FAIL, value, error);
+    if (error || value != ALL_MACROS)
+      fail($sformatf("MBIST_FAIL reads %h, pslverr %b, after %0d cycles of the memory test at %0.3f ns, expected %h",
+                     value, error, cycles, fault_period_ns, ALL_MACROS));
+    @(posedge clk_core);
+    #1;
+    rst_core_n = 1'b0;
+    core_edges(4);
+    mbist_en = 1'b0;
+    period_ns = normal_period_ns;
+    core_edges(4);
+    rst_core_n = 1'b1;
+  endtask
+
   // Core reset in each clk_core cycle of an APB read in turn. The sweep ends
   // at the first step whose reset starts after the read has completed, and
   // fails if steps runs out before that.
@@ -1090,6 +1127,7 @@ module cct_tb;
         OP_MEASURE: measure(address[0], value);
         OP_SNAPSHOT: snapshot(value);
         OP_MBIST: mbist(value);
+        OP_MBIST_FAULT: mbist_fault(value, real'(data) / 1000.0);
         OP_END: finished = 1'b1;
         default: begin
           fail($sformatf("unknown operation %h in line %0d", operation, line));
