@@ -67,7 +67,8 @@ the requirements.
      - breaks function
      - Closed-through bucket, serial comparison, first hit sets the present,
        empty buckets skipped, slice numbers on the sideband.
-     - ``directed`` (flush then late, wrap, gap, first hit after each reset)
+     - ``directed`` (flush then late, flush as stream 1 moves the present
+       bucket, wrap, gap, first hit after each reset)
    * - R6
      - Waveform words in the pass-through were lost during ``rst_core_n``.
      - breaks a rule of the requirements

@@ -564,8 +564,9 @@ def case_random():
 def case_directed():
     script = Script("directed", [
         "Directed cases: first hit after reset, parity, R2, R4, one pixel and tick, saturation, zero",
-        "charge, a long track, flush then late, a gap of many buckets, the timestamp wrap, and a core",
-        "reset followed by a hit that the old present would have called late.",
+        "charge, a long track, flush then late, a flush that applies as stream 1 moves the present",
+        "bucket far ahead, a gap of many buckets, the timestamp wrap, and a core reset followed by a hit",
+        "that the old present would have called late.",
     ])
     bucket = (1 << BUCKET_BITS) - 12000
 
@@ -637,6 +638,23 @@ def case_directed():
     single([make_hit(11, 29, at(bucket + 1, 5), 59)])
     script.write(model.REG_CONTROL, 0)
     script.check()
+
+    # Flush held back by a stream 1 hit that waits for the slot of a bucket
+    # still in the store. It applies as the next stream 1 hit, ten buckets
+    # past the present one, reaches the intake. Closed-through must end four
+    # buckets behind that hit and not at the old present, so a hit between
+    # the two is late.
+    base = bucket + 3
+    single([make_hit(11, 20, at(base, 2), 63), make_hit(11, 21, at(base, 3), 64)])
+    single([make_hit(11, 24, at(base + 4, 2), 65)])
+    script.hit(1, 0, make_hit(11, 27, at(base + 8, 2), 66))
+    script.run(background=True)
+    script.flush()
+    script.hit(1, 0, make_hit(11, 30, at(base + 18, 2), 67))
+    script.run(after=200)
+    single([make_hit(14, 20, at(base + 11, 2), 68)])
+    script.check()
+    bucket = base + 18
 
     # A gap of many buckets, then a bucket that reuses the slot of one still in the store
     bucket += 5000
