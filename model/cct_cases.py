@@ -408,6 +408,38 @@ def edge_clusters(generate, quadrant, cycles, base_tick, size):
     return [word for _, word in hits[:total]]
 
 
+def corner_stalls(generate, quadrant, first_tick, repetitions):
+    """Joins of three reported labels at the quadrant's inner corner, each followed by tick probes.
+
+    The hit at the corner absorbs two reported labels, so its lane sends two
+    join records and the labeler's pipeline stops for a cycle behind it. Two
+    hits on one pixel at ticks 3 and 0 follow, then two hits on two pixels at
+    ticks 3 and 0. In the next slice a hit at tick 0 on each pixel that had a
+    hit at tick 0 links only where the map kept that pixel's newest tick. The
+    store decides which group stands behind the stop, so the number of hits
+    ahead of the corner hit varies from one repetition to the next.
+    """
+    corner = [(15, 13), (15, 15), (13, 15)]
+    center = (14, 14)
+    grid = [(row, column) for row in range(0, 12, 2) for column in range(0, 12, 2)]
+    words = []
+    for repetition in range(repetitions):
+        tick = first_tick + 8 * repetition
+        pixels = generate.sample(grid, 9)
+        single, first, second, pair, last = pixels[:5]
+        fillers = pixels[5:5 + repetition % 4]
+        this_slice = [make_hit(*global_pixel(quadrant, *pixel), tick + 1, generate.randint(1, 255)) for pixel in corner]
+        generate.shuffle(this_slice)
+        this_slice += [make_hit(*global_pixel(quadrant, *pixel), tick + 2, generate.randint(1, 255)) for pixel in fillers]
+        this_slice.append(make_hit(*global_pixel(quadrant, *center), tick + 2, generate.randint(1, 255)))
+        for pixel, offset in ((pair, 3), (pair, 0), (first, 3), (second, 0), (last, 1)):
+            this_slice.append(make_hit(*global_pixel(quadrant, *pixel), tick + offset, generate.randint(1, 255)))
+        next_slice = [make_hit(*global_pixel(quadrant, *pixel), tick + 4, generate.randint(1, 255))
+                      for pixel in (second, pair, single)]
+        words += this_slice + next_slice
+    return words
+
+
 def delay_some(generate, words, share, bucket_hits, window=REORDER_WINDOW):
     """Move a share of the hits later in the order by up to three buckets' worth of hits.
 
@@ -878,7 +910,9 @@ def case_boundary():
     script = Script("boundary", [
         "A track that leaves quadrant 0 for quadrant 1 and runs on there while quadrant 0 closes its part",
         "and labels many new clusters; likewise from quadrant 0 into quadrant 2. Then two boundary hits",
-        "per cycle on the inner edges of quadrant 2 at full rate, with the throughput measured.",
+        "per cycle on the inner edges of quadrant 2 at full rate, with the throughput measured. Last,",
+        "joins at the inner corner of quadrant 3 that stop its pipeline for a cycle, each followed by",
+        "hits whose map ticks decide links into the next slice.",
     ])
     base = 0x0B00_0000
 
@@ -906,6 +940,12 @@ def case_boundary():
     script.wait(WARM_UP)
     script.emit(OP_MEASURE, 1, BOUNDARY_WINDOW)
     script.join()
+    script.sweep()
+    script.check()
+    first_tick = ((script.block.present + 1) % (1 << BUCKET_BITS)) << 4
+    words = corner_stalls(generate, 3, first_tick, 24)
+    script.hits_in_order(words)
+    script.run()
     script.sweep()
     script.check()
     script.counters()
