@@ -729,9 +729,9 @@ module cct_tb;
   // The memory test at a clk_core period shorter than the macros' read
   // access. The kit's model drives read data 3 ns after the falling edge, too
   // late for the next rising edge below 6 ns, so every read captures a wrong
-  // word. By the given cycle count each macro has been read at every address
-  // with both 0 and 1 expected, so every sticky fail bit must be set,
-  // whatever the late read returns. A core reset then ends the test.
+  // word. By the given cycle count every macro has had reads that expect 0
+  // and reads that expect 1, so every sticky fail bit must be set, whatever
+  // the late read returns. A core reset then ends the test.
   task automatic mbist_fault(input int cycles, input real fault_period_ns);
     logic [31:0] value;
     logic        error;
