@@ -45,11 +45,13 @@ OP_ACCESS_IN_RESET = 0x34
 OP_APB_RESET_SWEEP = 0x35
 OP_CORE_RESET_SWEEP = 0x36
 OP_BOTH_RESET_SWEEP = 0x37
+OP_TEST_MODE_RESETS = 0x38
 OP_READY = 0x40
 OP_STALL = 0x41
 OP_MEASURE = 0x50
 OP_SNAPSHOT = 0x51
 OP_MBIST = 0x60
+OP_MBIST_FAULT = 0x61
 
 READY_HIGH = 0
 READY_LOW = 1
@@ -81,6 +83,14 @@ BOUNDARY_WINDOW = 1500
 # Cycles after the first hit before dispatch runs at the full rate: four
 # buckets of 166 cycles, the 63-cycle settling time and some margin
 WARM_UP = 1000
+
+# clk_core period of the memory test that every macro must fail, in ps. The
+# kit's SRAM model gives read data 3 ns after the falling edge, which misses
+# the next rising edge at any period under 6 ns. The fail bits are read once
+# the third March element, the first to expect 1, has read 256 words, with a
+# few cycles for the pipeline.
+MBIST_FAULT_PERIOD = 5000
+MBIST_FAULT_CYCLES = 10 + 3 * 512 + 2 * 256
 
 # Limit of every sweep of a reset through the cycles of an APB transfer. The
 # testbench stops each sweep once the reset lands after the transfer.
@@ -398,6 +408,38 @@ def edge_clusters(generate, quadrant, cycles, base_tick, size):
     return [word for _, word in hits[:total]]
 
 
+def corner_stalls(generate, quadrant, first_tick, repetitions):
+    """Joins of three reported labels at the quadrant's inner corner, each followed by tick probes.
+
+    The hit at the corner absorbs two reported labels, so its lane sends two
+    join records and the labeler's pipeline stops for a cycle behind it. Two
+    hits on one pixel at ticks 3 and 0 follow, then two hits on two pixels at
+    ticks 3 and 0. In the next slice a hit at tick 0 on each pixel that had a
+    hit at tick 0 links only where the map kept that pixel's newest tick. The
+    store decides which group stands behind the stop, so the number of hits
+    ahead of the corner hit varies from one repetition to the next.
+    """
+    corner = [(15, 13), (15, 15), (13, 15)]
+    center = (14, 14)
+    grid = [(row, column) for row in range(0, 12, 2) for column in range(0, 12, 2)]
+    words = []
+    for repetition in range(repetitions):
+        tick = first_tick + 8 * repetition
+        pixels = generate.sample(grid, 9)
+        single, first, second, pair, last = pixels[:5]
+        fillers = pixels[5:5 + repetition % 4]
+        this_slice = [make_hit(*global_pixel(quadrant, *pixel), tick + 1, generate.randint(1, 255)) for pixel in corner]
+        generate.shuffle(this_slice)
+        this_slice += [make_hit(*global_pixel(quadrant, *pixel), tick + 2, generate.randint(1, 255)) for pixel in fillers]
+        this_slice.append(make_hit(*global_pixel(quadrant, *center), tick + 2, generate.randint(1, 255)))
+        for pixel, offset in ((pair, 3), (pair, 0), (first, 3), (second, 0), (last, 1)):
+            this_slice.append(make_hit(*global_pixel(quadrant, *pixel), tick + offset, generate.randint(1, 255)))
+        next_slice = [make_hit(*global_pixel(quadrant, *pixel), tick + 4, generate.randint(1, 255))
+                      for pixel in (second, pair, single)]
+        words += this_slice + next_slice
+    return words
+
+
 def delay_some(generate, words, share, bucket_hits, window=REORDER_WINDOW):
     """Move a share of the hits later in the order by up to three buckets' worth of hits.
 
@@ -513,8 +555,12 @@ def case_workload():
 
 def case_mbist():
     generate = random.Random(1002)
-    script = Script("mbist", ["Memory test from a core reset, then a core reset and traffic over all quadrants."])
+    script = Script("mbist", [
+        "Memory test from a core reset, then again at a clk_core period of 5 ns, under the macros' read",
+        "access, until every macro has failed. Then a core reset and traffic over all quadrants.",
+    ])
     script.emit(OP_MBIST, 0, 12000)
+    script.emit(OP_MBIST_FAULT, 0, MBIST_FAULT_CYCLES, MBIST_FAULT_PERIOD)
     script.reset_core()
     words = random_clusters(generate, 300, 0x0200_0000, 1.0)
     script.hits_in_order(words, rate=1.0)
@@ -550,8 +596,9 @@ def case_random():
 def case_directed():
     script = Script("directed", [
         "Directed cases: first hit after reset, parity, R2, R4, one pixel and tick, saturation, zero",
-        "charge, a long track, flush then late, a gap of many buckets, the timestamp wrap, and a core",
-        "reset followed by a hit that the old present would have called late.",
+        "charge, a long track, flush then late, a flush that applies as stream 1 moves the present",
+        "bucket far ahead, a gap of many buckets, the timestamp wrap, and a core reset followed by a hit",
+        "that the old present would have called late.",
     ])
     bucket = (1 << BUCKET_BITS) - 12000
 
@@ -623,6 +670,23 @@ def case_directed():
     single([make_hit(11, 29, at(bucket + 1, 5), 59)])
     script.write(model.REG_CONTROL, 0)
     script.check()
+
+    # Flush held back by a stream 1 hit that waits for the slot of a bucket
+    # still in the store. It applies as the next stream 1 hit, ten buckets
+    # past the present one, reaches the intake. Closed-through must end four
+    # buckets behind that hit and not at the old present, so a hit between
+    # the two is late.
+    base = bucket + 3
+    single([make_hit(11, 20, at(base, 2), 63), make_hit(11, 21, at(base, 3), 64)])
+    single([make_hit(11, 24, at(base + 4, 2), 65)])
+    script.hit(1, 0, make_hit(11, 27, at(base + 8, 2), 66))
+    script.run(background=True)
+    script.flush()
+    script.hit(1, 0, make_hit(11, 30, at(base + 18, 2), 67))
+    script.run(after=200)
+    single([make_hit(14, 20, at(base + 11, 2), 68)])
+    script.check()
+    bucket = base + 18
 
     # A gap of many buckets, then a bucket that reuses the slot of one still in the store
     bucket += 5000
@@ -697,13 +761,15 @@ def case_reset_apb():
     script = Script("reset_apb", [
         "APB reset alone at its minimum length in each pclk cycle of a transfer in turn, while traffic",
         "runs in the core; an access follows in the first pclk cycle after each reset. Every record of",
-        "the traffic is checked, since an APB reset leaves the core running.",
+        "the traffic is checked, since an APB reset leaves the core running. Then both resets are held",
+        "in test mode, and a core register must still read back.",
     ])
     words = random_clusters(generate, 1500, 0x0600_0000, 1.6)
     script.hits_in_order(words)
     script.run(background=True)
     script.emit(OP_APB_RESET_SWEEP, 0, SWEEP_LIMIT // 4)
     script.join()
+    script.emit(OP_TEST_MODE_RESETS, 0, 4, script.block.register(model.REG_IDLE_LIMIT))
     script.sweep()
     script.check()
     script.counters()
@@ -844,7 +910,9 @@ def case_boundary():
     script = Script("boundary", [
         "A track that leaves quadrant 0 for quadrant 1 and runs on there while quadrant 0 closes its part",
         "and labels many new clusters; likewise from quadrant 0 into quadrant 2. Then two boundary hits",
-        "per cycle on the inner edges of quadrant 2 at full rate, with the throughput measured.",
+        "per cycle on the inner edges of quadrant 2 at full rate, with the throughput measured. Last,",
+        "joins at the inner corner of quadrant 3 that stop its pipeline for a cycle, each followed by",
+        "hits whose map ticks decide links into the next slice.",
     ])
     base = 0x0B00_0000
 
@@ -872,6 +940,12 @@ def case_boundary():
     script.wait(WARM_UP)
     script.emit(OP_MEASURE, 1, BOUNDARY_WINDOW)
     script.join()
+    script.sweep()
+    script.check()
+    first_tick = ((script.block.present + 1) % (1 << BUCKET_BITS)) << 4
+    words = corner_stalls(generate, 3, first_tick, 24)
+    script.hits_in_order(words)
+    script.run()
     script.sweep()
     script.check()
     script.counters()

@@ -34,11 +34,13 @@ module cct_tb;
   localparam logic [7:0] OP_APB_RESET_SWEEP  = 8'h35;
   localparam logic [7:0] OP_CORE_RESET_SWEEP = 8'h36;
   localparam logic [7:0] OP_BOTH_RESET_SWEEP = 8'h37;
+  localparam logic [7:0] OP_TEST_MODE_RESETS = 8'h38;
   localparam logic [7:0] OP_READY            = 8'h40;
   localparam logic [7:0] OP_STALL            = 8'h41;
   localparam logic [7:0] OP_MEASURE          = 8'h50;
   localparam logic [7:0] OP_SNAPSHOT         = 8'h51;
   localparam logic [7:0] OP_MBIST            = 8'h60;
+  localparam logic [7:0] OP_MBIST_FAULT      = 8'h61;
 
   localparam int READY_HIGH    = 0;
   localparam int READY_LOW     = 1;
@@ -56,6 +58,7 @@ module cct_tb;
   localparam logic [11:0] REG_CYCLE_SNAPSHOT  = 12'h03C;
 
   localparam logic [31:0] ID_VALUE         = 32'h4343_5401;
+  localparam logic [31:0] ALL_MACROS       = 32'h0000_03FF;
   localparam logic [31:0] IDLE_LIMIT_RESET = 32'd104_000_000;
   localparam logic [31:0] PROBE_LIMIT      = 32'h00AB_CDE0;
 
@@ -242,6 +245,7 @@ module cct_tb;
     .rst_core_n    (rst_core_n),
     .pclk          (pclk),
     .presetn       (presetn),
+    .test_mode     (test_mode),
     .mbist_en      (mbist_en),
     .hit0_ready    (hit0_ready),
     .hit1_ready    (hit1_ready),
@@ -284,7 +288,7 @@ module cct_tb;
   end
 
   always @(posedge clk_core) begin
-    if (rst_core_n && cluster_valid && cluster_ready) begin
+    if ((rst_core_n || test_mode) && cluster_valid && cluster_ready) begin
       received.push_back(cluster_data);
       received_total++;
       if (trace)
@@ -341,9 +345,10 @@ module cct_tb;
     apb_pwdata = '0;
   end
 
-  // A transfer is abandoned when presetn falls during it. With now set the
-  // setup phase starts at once, which the reset steps use right after a
-  // release; otherwise it starts just after the next pclk edge.
+  // A transfer is abandoned when presetn falls during it, except in test
+  // mode, where presetn has no effect. With now set the setup phase starts at
+  // once, which the reset steps use right after a release; otherwise it
+  // starts just after the next pclk edge.
   task automatic apb_access(input logic now, input logic write, input logic [11:0] address,
                             input logic [31:0] write_data, output logic [31:0] read_data,
                             output logic error, output logic done);
@@ -364,9 +369,9 @@ module cct_tb;
     waits = 0;
     pclk_edges(1);
     apb_penable = 1'b1;
-    while (!done && presetn) begin
+    while (!done && (presetn || test_mode)) begin
       @(negedge pclk);
-      if (presetn && apb_pready) begin
+      if ((presetn || test_mode) && apb_pready) begin
         read_data = apb_prdata;
         error = apb_pslverr;
         done = 1'b1;
@@ -721,6 +726,41 @@ module cct_tb;
       fail("mbist_done fell when mbist_en fell");
   endtask
 
+  // The memory test at a clk_core period shorter than the macros' read
+  // access. The kit's model drives read data 3 ns after the falling edge, too
+  // late for the next rising edge below 6 ns, so every read captures a wrong
+  // word. By the given cycle count every macro has had reads that expect 0
+  // and reads that expect 1, so every sticky fail bit must be set, whatever
+  // the late read returns. A core reset then ends the test.
+  task automatic mbist_fault(input int cycles, input real fault_period_ns);
+    logic [31:0] value;
+    logic        error;
+    real         normal_period_ns;
+    normal_period_ns = period_ns;
+    @(posedge pclk);
+    #1;
+    rst_core_n = 1'b0;
+    presetn = 1'b0;
+    mbist_en = 1'b1;
+    period_ns = fault_period_ns;
+    pclk_edges(4);
+    rst_core_n = 1'b1;
+    presetn = 1'b1;
+    core_edges(cycles);
+    apb_read(REG_MBIST_FAIL, value, error);
+    if (error || value != ALL_MACROS)
+      fail($sformatf("MBIST_FAIL reads %h, pslverr %b, after %0d cycles of the memory test at %0.3f ns, expected %h",
+                     value, error, cycles, fault_period_ns, ALL_MACROS));
+    @(posedge clk_core);
+    #1;
+    rst_core_n = 1'b0;
+    core_edges(4);
+    mbist_en = 1'b0;
+    period_ns = normal_period_ns;
+    core_edges(4);
+    rst_core_n = 1'b1;
+  endtask
+
   // Core reset in each clk_core cycle of an APB read in turn. The sweep ends
   // at the first step whose reset starts after the read has completed, and
   // fails if steps runs out before that.
@@ -879,6 +919,31 @@ module cct_tb;
     $display("reset sweep of both: %0d steps", steps_done);
     if (!beyond)
       fail($sformatf("%0d steps of both resets did not reach the end of the APB read", steps));
+  endtask
+
+  // Test mode holds both synchronized resets inactive, so a read of a core
+  // register completes while both reset inputs are low. Test mode falls only
+  // after both synchronizers have released.
+  task automatic resets_in_test_mode(input int edges, input logic [31:0] expected);
+    logic [31:0] value;
+    logic        error;
+    logic        done;
+    wait (!probing);
+    pclk_edges(1);
+    test_mode = 1'b1;
+    pclk_edges(2);
+    rst_core_n = 1'b0;
+    presetn = 1'b0;
+    pclk_edges(edges);
+    apb_access(1'b1, 1'b0, REG_IDLE_LIMIT, '0, value, error, done);
+    if (!done || error || value != expected)
+      fail($sformatf("IDLE_LIMIT read with both resets low in test mode: done %b pslverr %b value %h, expected %h",
+                     done, error, value, expected));
+    rst_core_n = 1'b1;
+    presetn = 1'b1;
+    pclk_edges(4);
+    test_mode = 1'b0;
+    pclk_edges(2);
   endtask
 
   // ==========================================================================
@@ -1051,6 +1116,7 @@ module cct_tb;
         OP_APB_RESET_SWEEP: apb_reset_sweep(value);
         OP_CORE_RESET_SWEEP: reset_in_access(value, 1'b1, data);
         OP_BOTH_RESET_SWEEP: both_reset_sweep(value);
+        OP_TEST_MODE_RESETS: resets_in_test_mode(value, data[31:0]);
         OP_READY: ready_mode = value;
         OP_STALL: begin
           for (int cycle = 0; cycle < STUCK_CYCLES && stream0_waited < value && stream1_waited < value; cycle++)
@@ -1061,6 +1127,7 @@ module cct_tb;
         OP_MEASURE: measure(address[0], value);
         OP_SNAPSHOT: snapshot(value);
         OP_MBIST: mbist(value);
+        OP_MBIST_FAULT: mbist_fault(value, real'(data) / 1000.0);
         OP_END: finished = 1'b1;
         default: begin
           fail($sformatf("unknown operation %h in line %0d", operation, line));
