@@ -833,10 +833,35 @@ def case_exhaust():
     script.conserve()
     script.read(model.REG_LABEL_DROPS, at_least=1)
     script.counters(label_drops=False)
+    burst_drops = script.block.counters["label"]
+    table_overflows(script)
     script.finish(exact_tables=False)
     script.summary.append(f"The burst has {len(burst)} hits in 56 clusters; the abstract labeler drops "
-                          f"{script.block.counters['label']} of them.")
+                          f"{burst_drops} of them.")
+    script.summary.append(f"Then four bursts of 37 to 39 lone hits, in slices 0 to 3 of four buckets, drop "
+                          f"{script.block.counters['label'] - burst_drops} hits for labels.")
     return script
+
+
+def table_overflows(script):
+    """Lone hits past the 32 labels in one slice of each of four buckets, slices 0 to 3 in turn."""
+    # Each burst finds every label free and drops 5 to 7 hits, so the
+    # slice-done count of every closure job slot has bit 2 set, and the odd
+    # and even counts end on either lane. Conservation reads them.
+    first_bucket = (script.block.present + 8) % (1 << BUCKET_BITS)
+    first_time = first_bucket << 4
+    pixels = [(row, column) for row in range(0, 14, 2) for column in range(0, 12, 2)]
+    words = []
+    for part, size in enumerate((37, 38, 37, 39)):
+        tick = first_time + 16 * part + 4 * part + 1
+        words += [make_hit(*global_pixel(1, row, column), tick, 40 + part) for row, column in pixels[:size]]
+    last_time = first_time + 16 * 3 + 4 * 3 + 3
+    script.hits_in_order(words, rate=2.0)
+    script.run()
+    script.sweep()
+    script.loose_check(first_time, last_time)
+    script.conserve()
+    script.counters(label_drops=False)
 
 
 def case_boundary():
