@@ -688,8 +688,28 @@ def case_reset_core():
     script.sweep()
     script.check()
     script.counters()
+    stale_map_after_reset(script)
     script.finish()
     return script
+
+
+def stale_map_after_reset(script):
+    """A map entry left from before a core reset must not link the first slice after it."""
+    # The map's valid bits have no reset. Slice 0 (ticks 0 to 3) matches the
+    # reset value of the bank tag, so only the tag's valid bit keeps the
+    # first hit from reading the old entry at (5,5).
+    bucket = (script.block.present + 1) % (1 << BUCKET_BITS)
+    script.hit(0, 0, make_hit(5, 5, bucket << 4 | 1, 35))
+    script.run()
+    script.sweep()
+    script.check()
+    script.reset_core()
+    script.hit(0, 0, make_hit(10, 10, 0, 36))
+    script.hit(0, 6, make_hit(5, 6, 2, 37))
+    script.run()
+    script.sweep()
+    script.check()
+    script.counters()
 
 
 def case_reset_apb():
