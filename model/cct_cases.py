@@ -654,8 +654,27 @@ def case_directed():
     script.sweep()
     script.check()
     script.counters()
+    map_row_writes(script, single, at, old_bucket + 2)
     script.finish()
     return script
+
+
+def map_row_writes(script, single, at, bucket):
+    """Lane 0 writes row 5 while lane 1 writes row 10, and a later hit reads row 10."""
+    # (10,3) must keep its own label when row 10 is clocked for (10,8), so
+    # that (10,4) joins it and not the cluster at (5,3). Dispatch reads four
+    # banks at a time, so zero to three hits ahead of the pair vary the lane
+    # pairing. The hits sit in slice 1, map bank 1.
+    for leading in range(4):
+        far = [make_hit(row, column, at(bucket, 5), 12) for row in (0, 2, 4) for column in (12, 14)]
+        words = [make_hit(10, 3, at(bucket, 5), 60)] + far[:3]
+        words += [make_hit(13, 13, at(bucket, 5), 61)] * leading
+        words += [make_hit(5, 3, at(bucket, 5), 62), make_hit(10, 8, at(bucket, 5), 63)]
+        words += far + [make_hit(10, 4, at(bucket, 6), 64)]
+        single(words)
+        bucket += 2
+    script.sweep()
+    script.check()
 
 
 def case_reset_core():
