@@ -655,6 +655,7 @@ def case_directed():
     script.check()
     script.counters()
     map_row_writes(script, single, at, old_bucket + 2)
+    stall_at_marker(script, single, at, old_bucket + 16)
     script.finish()
     return script
 
@@ -675,6 +676,31 @@ def map_row_writes(script, single, at, bucket):
         bucket += 2
     script.sweep()
     script.check()
+
+
+def stall_at_marker(script, single, at, bucket):
+    """A hit that joins three reported clusters holds the pipeline near a marker."""
+    # The two join records take two cycles, and the cluster runs on at
+    # (14,14) through the next three slices, so it must not close at any of
+    # their markers. Up to
+    # five hits behind the join place the marker's group right behind it;
+    # ten to seventeen bring the marker's group while the held groups still
+    # pass the intake's skid buffer. Dispatch reads four banks at a time, so
+    # hits ahead of the join vary the lane pairing.
+    shapes = [(leading, trailing) for leading in range(4) for trailing in range(6)]
+    shapes += [(leading, trailing) for leading in range(2) for trailing in range(10, 18)]
+    for leading, trailing in shapes:
+        words = [make_hit(15, 13, at(bucket, 1), 70), make_hit(13, 15, at(bucket, 1), 71),
+                 make_hit(15, 15, at(bucket, 1), 72)]
+        words += [make_hit(2 * number, 0, at(bucket, 1), 73) for number in range(leading)]
+        words += [make_hit(14, 14, at(bucket, 3), 74)]
+        words += [make_hit(2 * (number % 6), 4 + 2 * (number // 6), at(bucket, 2), 75) for number in range(trailing)]
+        words += [make_hit(14, 14, at(bucket, tick), 76) for tick in (4, 7, 8, 11, 12)]
+        single(words)
+        bucket += 2
+    script.sweep()
+    script.check()
+    script.counters()
 
 
 def case_reset_core():
