@@ -900,6 +900,7 @@ def case_exhaust():
     script.counters(label_drops=False)
     burst_drops = script.block.counters["label"]
     table_overflows(script)
+    root_lookups(script)
     script.finish(exact_tables=False)
     script.summary.append(f"The burst has {len(burst)} hits in 56 clusters; the abstract labeler drops "
                           f"{burst_drops} of them.")
@@ -927,6 +928,38 @@ def table_overflows(script):
     script.loose_check(first_time, last_time)
     script.conserve()
     script.counters(label_drops=False)
+
+
+def root_lookups(script):
+    """Hits that join the class of label 12 to each of labels 13 to 31, all through lane 0."""
+    # Twelve lone hits take labels 0 to 11 and a band of 2x2 blocks takes 12.
+    # Lone hits then take 13 to 31, and each is joined to the band by a hit
+    # next to both (rows 9 and 6), or next to an already joined hit (row 11).
+    # Dispatch reads four banks at a time, so each joining hit shares its
+    # four with three lone hits of other quadrants and reaches quadrant 2 on
+    # its own, which puts it on lane 0. The class passes the record's count
+    # limit, so no conservation follows in this case.
+    bucket = (script.block.present + 8) % (1 << BUCKET_BITS)
+    tick = bucket << 4 | 1
+    columns = range(0, 14, 2)
+    pixels = [(0, column) for column in range(0, 16, 2)] + [(2, column) for column in range(0, 8, 2)]
+    for column in columns:
+        pixels += [(7, column), (7, column + 1), (8, column), (8, column + 1)]
+    pixels += [(10, column) for column in columns] + [(5, column) for column in columns]
+    pixels += [(12, column) for column in range(0, 10, 2)]
+    words = [make_hit(*global_pixel(2, row, column), tick, 90) for row, column in pixels]
+    others = [make_hit(*global_pixel(quadrant, row, column), tick, 91)
+              for row in range(0, 16, 2) for column in range(0, 16, 2) for quadrant in (0, 1, 3)]
+    words.append(others.pop())
+    joins = [(9, column) for column in columns] + [(6, column) for column in columns]
+    joins += [(11, column) for column in range(0, 10, 2)]
+    for row, column in joins:
+        words += [make_hit(*global_pixel(2, row, column), tick + 1, 92)] + [others.pop() for _ in range(3)]
+    for index, word in enumerate(words):
+        script.hit(0, index, word)
+    script.run()
+    script.sweep()
+    script.check()
 
 
 def case_boundary():
