@@ -656,6 +656,7 @@ def case_directed():
     script.counters()
     map_row_writes(script, single, at, old_bucket + 2)
     stall_at_marker(script, single, at, old_bucket + 16)
+    map_row_sweep(script, single, at, old_bucket + 120)
     script.finish()
     return script
 
@@ -672,6 +673,28 @@ def map_row_writes(script, single, at, bucket):
         words += [make_hit(13, 13, at(bucket, 5), 61)] * leading
         words += [make_hit(5, 3, at(bucket, 5), 62), make_hit(10, 8, at(bucket, 5), 63)]
         words += far + [make_hit(10, 4, at(bucket, 6), 64)]
+        single(words)
+        bucket += 2
+    script.sweep()
+    script.check()
+
+
+def map_row_sweep(script, single, at, bucket):
+    """As map_row_writes, for every column of row 10 in bank 1."""
+    # Row 10 is full, and for each column in turn lane 0 writes (5,c) while
+    # lane 1 writes (10,15), or (10,0) in the second half, which no tested
+    # column shares. Each pair is sent in both orders within one page, and
+    # hits of other quadrants fill each four, so that one order puts (5,c)
+    # on lane 0 whatever bank the page starts at. Hits on row 11 then read
+    # every tested column, and must not join the cluster of row 5.
+    for tested, spare in ((range(0, 8), 15), (range(8, 16), 0)):
+        others = [make_hit(*global_pixel(quadrant, 3, 3), at(bucket, 5), 14) for quadrant in (1, 2, 3)]
+        words = [make_hit(10, column, at(bucket, 5), 65) for column in range(16)]
+        for column in tested:
+            first = make_hit(5, column, at(bucket, 5), 66)
+            second = make_hit(10, spare, at(bucket, 5), 67)
+            words += [first, second] + others[:2] + [second, first] + others[1:]
+        words += [make_hit(11, column, at(bucket, 6), 68) for column in tested]
         single(words)
         bucket += 2
     script.sweep()
