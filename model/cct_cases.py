@@ -718,8 +718,76 @@ def case_directed():
     script.sweep()
     script.check()
     script.counters()
+    map_row_writes(script, single, at, old_bucket + 2)
+    stall_at_marker(script, single, at, old_bucket + 16)
+    map_row_sweep(script, single, at, old_bucket + 120)
     script.finish()
     return script
+
+
+def map_row_writes(script, single, at, bucket):
+    """Lane 0 writes row 5 while lane 1 writes row 10, and a later hit reads row 10."""
+    # (10,3) must keep its own label when row 10 is clocked for (10,8), so
+    # that (10,4) joins it and not the cluster at (5,3). Dispatch reads four
+    # banks at a time, so zero to three hits ahead of the pair vary the lane
+    # pairing. The hits sit in slice 1, map bank 1.
+    for leading in range(4):
+        far = [make_hit(row, column, at(bucket, 5), 12) for row in (0, 2, 4) for column in (12, 14)]
+        words = [make_hit(10, 3, at(bucket, 5), 60)] + far[:3]
+        words += [make_hit(13, 13, at(bucket, 5), 61)] * leading
+        words += [make_hit(5, 3, at(bucket, 5), 62), make_hit(10, 8, at(bucket, 5), 63)]
+        words += far + [make_hit(10, 4, at(bucket, 6), 64)]
+        single(words)
+        bucket += 2
+    script.sweep()
+    script.check()
+
+
+def map_row_sweep(script, single, at, bucket):
+    """As map_row_writes, for every column of row 10 in bank 1."""
+    # Row 10 is full, and for each column in turn lane 0 writes (5,c) while
+    # lane 1 writes (10,15), or (10,0) in the second half, which no tested
+    # column shares. Each pair is sent in both orders within one page, and
+    # hits of other quadrants fill each four, so that one order puts (5,c)
+    # on lane 0 whatever bank the page starts at. Hits on row 11 then read
+    # every tested column, and must not join the cluster of row 5.
+    for tested, spare in ((range(0, 8), 15), (range(8, 16), 0)):
+        others = [make_hit(*global_pixel(quadrant, 3, 3), at(bucket, 5), 14) for quadrant in (1, 2, 3)]
+        words = [make_hit(10, column, at(bucket, 5), 65) for column in range(16)]
+        for column in tested:
+            first = make_hit(5, column, at(bucket, 5), 66)
+            second = make_hit(10, spare, at(bucket, 5), 67)
+            words += [first, second] + others[:2] + [second, first] + others[1:]
+        words += [make_hit(11, column, at(bucket, 6), 68) for column in tested]
+        single(words)
+        bucket += 2
+    script.sweep()
+    script.check()
+
+
+def stall_at_marker(script, single, at, bucket):
+    """A hit that joins three reported clusters holds the pipeline near a marker."""
+    # The two join records take two cycles, and the cluster runs on at
+    # (14,14) through the next three slices, so it must not close at any of
+    # their markers. Up to
+    # five hits behind the join place the marker's group right behind it;
+    # ten to seventeen bring the marker's group while the held groups still
+    # pass the intake's skid buffer. Dispatch reads four banks at a time, so
+    # hits ahead of the join vary the lane pairing.
+    shapes = [(leading, trailing) for leading in range(4) for trailing in range(6)]
+    shapes += [(leading, trailing) for leading in range(2) for trailing in range(10, 18)]
+    for leading, trailing in shapes:
+        words = [make_hit(15, 13, at(bucket, 1), 70), make_hit(13, 15, at(bucket, 1), 71),
+                 make_hit(15, 15, at(bucket, 1), 72)]
+        words += [make_hit(2 * number, 0, at(bucket, 1), 73) for number in range(leading)]
+        words += [make_hit(14, 14, at(bucket, 3), 74)]
+        words += [make_hit(2 * (number % 6), 4 + 2 * (number // 6), at(bucket, 2), 75) for number in range(trailing)]
+        words += [make_hit(14, 14, at(bucket, tick), 76) for tick in (4, 7, 8, 11, 12)]
+        single(words)
+        bucket += 2
+    script.sweep()
+    script.check()
+    script.counters()
 
 
 def case_reset_core():
@@ -752,8 +820,28 @@ def case_reset_core():
     script.sweep()
     script.check()
     script.counters()
+    stale_map_after_reset(script)
     script.finish()
     return script
+
+
+def stale_map_after_reset(script):
+    """A map entry left from before a core reset must not link the first slice after it."""
+    # The map's valid bits have no reset. Slice 0 (ticks 0 to 3) matches the
+    # reset value of the bank tag, so only the tag's valid bit keeps the
+    # first hit from reading the old entry at (5,5).
+    bucket = (script.block.present + 1) % (1 << BUCKET_BITS)
+    script.hit(0, 0, make_hit(5, 5, bucket << 4 | 1, 35))
+    script.run()
+    script.sweep()
+    script.check()
+    script.reset_core()
+    script.hit(0, 0, make_hit(10, 10, 0, 36))
+    script.hit(0, 6, make_hit(5, 6, 2, 37))
+    script.run()
+    script.sweep()
+    script.check()
+    script.counters()
 
 
 def case_reset_apb():
@@ -899,10 +987,68 @@ def case_exhaust():
     script.conserve()
     script.read(model.REG_LABEL_DROPS, at_least=1)
     script.counters(label_drops=False)
+    burst_drops = script.block.counters["label"]
+    table_overflows(script)
+    root_lookups(script)
     script.finish(exact_tables=False)
     script.summary.append(f"The burst has {len(burst)} hits in 56 clusters; the abstract labeler drops "
-                          f"{script.block.counters['label']} of them.")
+                          f"{burst_drops} of them.")
+    script.summary.append(f"Then four bursts of 37 to 39 lone hits, in slices 0 to 3 of four buckets, drop "
+                          f"{script.block.counters['label'] - burst_drops} hits for labels.")
     return script
+
+
+def table_overflows(script):
+    """Lone hits past the 32 labels in one slice of each of four buckets, slices 0 to 3 in turn."""
+    # Each burst finds every label free and drops 5 to 7 hits, so the
+    # slice-done count of every closure job slot has bit 2 set, and the odd
+    # and even counts end on either lane. Conservation reads them.
+    first_bucket = (script.block.present + 8) % (1 << BUCKET_BITS)
+    first_time = first_bucket << 4
+    pixels = [(row, column) for row in range(0, 14, 2) for column in range(0, 12, 2)]
+    words = []
+    for part, size in enumerate((37, 38, 37, 39)):
+        tick = first_time + 16 * part + 4 * part + 1
+        words += [make_hit(*global_pixel(1, row, column), tick, 40 + part) for row, column in pixels[:size]]
+    last_time = first_time + 16 * 3 + 4 * 3 + 3
+    script.hits_in_order(words, rate=2.0)
+    script.run()
+    script.sweep()
+    script.loose_check(first_time, last_time)
+    script.conserve()
+    script.counters(label_drops=False)
+
+
+def root_lookups(script):
+    """Hits that join the class of label 12 to each of labels 13 to 31, all through lane 0."""
+    # Twelve lone hits take labels 0 to 11 and a band of 2x2 blocks takes 12.
+    # Lone hits then take 13 to 31, and each is joined to the band by a hit
+    # next to both (rows 9 and 6), or next to an already joined hit (row 11).
+    # Dispatch reads four banks at a time, so each joining hit shares its
+    # four with three lone hits of other quadrants and reaches quadrant 2 on
+    # its own, which puts it on lane 0. The class passes the record's count
+    # limit, so no conservation follows in this case.
+    bucket = (script.block.present + 8) % (1 << BUCKET_BITS)
+    tick = bucket << 4 | 1
+    columns = range(0, 14, 2)
+    pixels = [(0, column) for column in range(0, 16, 2)] + [(2, column) for column in range(0, 8, 2)]
+    for column in columns:
+        pixels += [(7, column), (7, column + 1), (8, column), (8, column + 1)]
+    pixels += [(10, column) for column in columns] + [(5, column) for column in columns]
+    pixels += [(12, column) for column in range(0, 10, 2)]
+    words = [make_hit(*global_pixel(2, row, column), tick, 90) for row, column in pixels]
+    others = [make_hit(*global_pixel(quadrant, row, column), tick, 91)
+              for row in range(0, 16, 2) for column in range(0, 16, 2) for quadrant in (0, 1, 3)]
+    words.append(others.pop())
+    joins = [(9, column) for column in columns] + [(6, column) for column in columns]
+    joins += [(11, column) for column in range(0, 10, 2)]
+    for row, column in joins:
+        words += [make_hit(*global_pixel(2, row, column), tick + 1, 92)] + [others.pop() for _ in range(3)]
+    for index, word in enumerate(words):
+        script.hit(0, index, word)
+    script.run()
+    script.sweep()
+    script.check()
 
 
 def case_boundary():
