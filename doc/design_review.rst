@@ -208,3 +208,18 @@ opens and is full after about 750 cycles, and from then on the rate is
 1,976 to 1,979. Two edge hits per cycle for an unbounded time need a third
 slot on the port, or the slice-done record carried as a flag of another
 record, and either is a change to the partition's interface.
+
+A trial test, which was not committed, joined every label above a root to
+that root's class and then looked each one up, with all 32 labels free at the
+start. With roots 2 and 6 the partition dropped nothing, as the reference
+model does, but with roots 3 and 7 it dropped 8 and 6 hits for want of a
+label, and the cluster's record then differed in its centroid. Whether the
+test or the label table is at fault has not been found.
+
+The mutant checks leave survivors that no port shows. At the top, merge's
+boundary-map entries 57 and 62 are never addressed, because every label that
+merge receives has a zero top bit, and the partition's marker port register
+is cleared by the same reset that holds its input low. In the partition, a
+high bit of the sum entry that the select gathers is always zero, since the
+select holds one entry per lane. One bit of a parent index in one label's
+encoder survives as well, and it has no test yet.

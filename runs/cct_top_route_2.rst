@@ -71,8 +71,50 @@ At placement, the worst path runs from dispatch's lane registers to
 ``u_quad1``'s inputs across about 2 mm of band wire (-1.139 ns), followed by
 the scan inputs into ``u_quad1`` in functional mode (-0.594 ns).
 
-4 Not done
+4 Whole sign-off run
+====================
+
+The whole sign-off command ran on this layout from commit ``181024b`` with
+``--record`` (runs/signoff.csv), in 51 minutes at six threads, after the
+partition's own run of the same layout. The verdict is SIGNOFF FAIL. The
+testbench, coverage, mutants, gate-level simulation, equivalence, LVS,
+routing, power, static IR drop, placement, grid and constraints pass. The
+failing and open lines are below.
+
+::
+
+    FAIL  crossings    9 of 11 items passed
+            fail qualified/u_apb.hold_write: scan_out[4] takes u_apb.hold_addr with no select, enable or clock gate ...
+    FAIL  antenna      1 of 2 items passed
+            fail pending/*: nothing fails under the pending row cct_top:antenna: remove the row
+    FAIL  drc          3 of 4 items passed
+            fail rule/ct.1_b: 12 of 'ct.1_b : maximum length of mcon : 0.17um' at (1451.19, 1551.85) ...
+    FAIL  levels       0 of 1 items passed
+            fail quad_labeler: build/signoff/quad_labeler/report.json says FAIL
+    OPEN  electrical   16 of 28 items passed
+            fail slew/func/ss_100C_1v60: 111 pins over; worst rebuffer901/A 2.055 ns (at most 1)
+    OPEN  slack        63 of 69 items passed
+            fail recovery/func/ss_100C_1v60: -1.4209 ns, u_merge_reset_stage.held to u_merge.u_boundary...
+            fail setup/func/ss_100C_1v60: -1.3587 ns, hit0_data[13] to u_hit_store.u_intake.u_skid0.out_data[49]
+            fail output_setup/func/ss_100C_1v60: -0.11721 ns, u_quad3/scan_out[4] to scan_out[40]
+    PASS  mutants      2 of 2 items passed
+    figures: synth_cells=61061 power_mw=238.24 setup_slack_ns=-1.4209 hold_slack_ns=0.086014
+
+The crossing entry for the scan outputs named the APB flops that ended two
+chains in an earlier layout. It now names those of this one, and the check
+then passed 11 of 11 on its own. The antenna check passed, and only the
+stale pending row failed it, which is gone. The twelve DRC faults lie 6.79 um
+into an ``sdfstp_1`` flop of the store's free map in every case, so at one
+place of that cell; their cause is not yet found. The levels check fails
+because the partition's run ended FAIL on its mutant check, which later
+testbench checks closed (28 of 30 caught in a mutant-only run); neither whole
+run has been repeated since. The mutant check's proofs of its survivors were
+stopped by the machine's memory limit, so its survivors were not tried for
+equivalence.
+
+5 Not done
 ==========
 
-No ECO ran on this layout. The three antenna nets are met5 wires into the
-partitions that the repair rounds do not cure.
+No ECO ran on this layout. The three antenna nets of the flow's own check are
+met5 wires into the partitions that the repair rounds do not cure, and
+sign-off counts none of them.
