@@ -468,6 +468,7 @@ proc next_in_chain {net end} {
 
 set lengths {}
 set broken {}
+set ends {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set bterm [$db_block findBTerm "scan_in\[$chain\]"]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -476,10 +477,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     set net   [$bterm getNet]
     set count 0
+    set first -
+    set last  -
     while 1 {
         lassign [next_in_chain $net "scan_out\[$chain\]"] kind object
         if {$kind ne "flop"} break
         incr count
+        if {$count == 1} {
+            set first [$object getName]
+        }
+        set last [$object getName]
         set net [[$object findITerm Q] getNet]
         if {$net eq "NULL" || $count > 100000} {
             set kind broken
@@ -490,11 +497,21 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         lappend broken $chain
     }
     lappend lengths $count
+    lappend ends [list $chain $count $first $last]
 }
 
 set chains [open $chain_file w]
 puts $chains "$block $lengths"
 close $chains
+
+# Chain map for the hand-off: chain, length, first and last flop
+if {[info exists ::env(CHECK_CHAIN_MAP)]} {
+    set map [open $::env(CHECK_CHAIN_MAP) w]
+    foreach entry $ends {
+        puts $map [join [list $block {*}$entry] "  "]
+    }
+    close $map
+}
 
 set all_lengths $lengths
 foreach other [split [string trim [expr {[info exists ::env(CHECK_CHAINS_WITH)] ? $::env(CHECK_CHAINS_WITH) : ""}]]] {
