@@ -327,16 +327,19 @@ The test starts at the first ``clk_core`` edge at which ``mbist_en`` is high
 and the core domain is out of reset, and runs once. ``mbist_done`` then rises
 and holds, with ``mbist_fail`` high if any macro failed, until the next core
 reset. The test overwrites the memories, so functional use after it needs a
-core reset. The macros are numbered as below for the fail bits.
+core reset. The macros are numbered as below for the fail bits, and the table is
+also the collar map: each macro's collar instance holds its wrapper and the
+macro itself.
 
-=======  ==========================================
-Number   Macro
-=======  ==========================================
-2b       bucket store bank b (0 to 3), low word
-2b+1     bucket store bank b, high word
-8        output queue, low word
-9        output queue, high word
-=======  ==========================================
+=======  ====================================  ==============================
+Number   Macro                                 Collar instance
+=======  ====================================  ==============================
+2b       bucket store bank b (0 to 3), low     ``u_collar_bank<b>_lo``
+         word
+2b+1     bucket store bank b, high word        ``u_collar_bank<b>_hi``
+8        output queue, low word                ``u_collar_queue_lo``
+9        output queue, high word               ``u_collar_queue_hi``
+=======  ====================================  ==============================
 
 6 APB registers
 ===============
