@@ -104,8 +104,10 @@ The crossing entry for the scan outputs named the APB flops that ended two
 chains in an earlier layout. It now names those of this one, and the check
 then passed 11 of 11 on its own. The antenna check passed, and only the
 stale pending row failed it, which is gone. The twelve DRC faults lie 6.79 um
-into an ``sdfstp_1`` flop of the store's free map in every case, so at one
-place of that cell; their cause is not yet found. The levels check fails
+into an ``sdfstp_1`` flop of the store's free map in every case, on the li1
+shape of its ``SET_B`` pin, where a second contact overlaps the cell's own
+at (6.64, 1.445) um. The router's access to that pin is the likely source,
+which has not been confirmed. The levels check fails
 because the partition's run ended FAIL on its mutant check, which later
 testbench checks closed (28 of 30 caught in a mutant-only run); neither whole
 run has been repeated since. The mutant check's proofs of its survivors were
