@@ -145,3 +145,17 @@ four survivors in control logic pass their own bar. Each survivor needs a
 better test, and the quad_labeler:mutants row lists the miss until then.
 The DRC run did not check density, and the IR drop was taken with ideal
 supplies at the partition's 26 met4 pin shapes of each rail.
+
+After the testbench's new checks for the survivors, the whole run was
+repeated on the same layout from commit ``05da76a`` with ``--record``, in 29
+minutes at six threads. The verdict is SIGNOFF OPEN: 26 checks pass, the
+mutant check with 28 of 30 caught (20 of 20 in control logic), and only the
+size stays open.
+
+::
+
+    OPEN  size         1 of 2 items passed
+            fail cells: 69399 cells (at most 60000), buffers and ties aside; 40000 planned
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF OPEN quad_labeler (not signed off): 26 passed; open: size
+
