@@ -114,6 +114,23 @@ run has been repeated since. The mutant check's proofs of its survivors were
 stopped by the machine's memory limit, so its survivors were not tried for
 equivalence.
 
+After the mended crossing entry, the partition's repeated run (SIGNOFF OPEN)
+and the removal of the stale rows, the whole run was repeated on the same
+layout from commit ``932415a`` with ``--record``, in 43 minutes at six
+threads. The verdict is SIGNOFF OPEN: 26 checks pass, crossings and antenna
+among them, and every open item is listed in signoff/pending.
+
+::
+
+    OPEN  electrical   16 of 28 items passed
+    OPEN  slack        63 of 69 items passed
+    OPEN  drc          3 of 4 items passed
+            fail rule/ct.1_b: 12 of 'ct.1_b : maximum length of mcon : 0.17um'
+    OPEN  levels       0 of 1 items passed
+            fail quad_labeler: build/signoff/quad_labeler/report.json says OPEN [open: listed at the block's level]
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF OPEN cct_top (not signed off): 26 passed; open: drc, slack, electrical, levels
+
 5 Not done
 ==========
 
