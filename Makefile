@@ -128,7 +128,7 @@ $(BUILD)/%/synth.v: $$(call stamp,$$($$*_RTL) constraints/$$*/func.sdc tools/syn
 
 # Every stage reads the database of the one before and writes its own
 # STAGE.odb, .def, .v and .sdc, so a change reruns only the stages after it.
-FLOW_LIBRARY := $(call stamp,flow/common/setup.tcl flow/common/steps.tcl $(KIT_FILES))
+FLOW_LIBRARY := $(call stamp,flow/common/setup.tcl flow/common/steps.tcl flow/common/sites.tcl $(KIT_FILES))
 
 define run_stage
 $(call need_tools,$(PNR_EXE))
@@ -148,7 +148,7 @@ $(BUILD)/%/pdn.odb: $(BUILD)/%/floorplan.odb $(call stamp,flow/common/pdn.tcl) \
                     $(FLOW_LIBRARY) $$(call block_files,$$*,pdn)
 	$(call run_stage,$*,pdn)
 
-$(BUILD)/%/place.odb: $(BUILD)/%/pdn.odb $(call stamp,flow/common/place.tcl flow/common/scan.tcl) \
+$(BUILD)/%/place.odb: $(BUILD)/%/pdn.odb $(call stamp,flow/common/place.tcl flow/common/scan.tcl flow/common/trees.tcl) \
                       $(FLOW_LIBRARY) $$(call block_files,$$*,place)
 	$(call run_stage,$*,place)
 

@@ -5,77 +5,7 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# ----------------------------------------------------------------------------
-# Free sites
-# ----------------------------------------------------------------------------
-
-# The flops below are put by hand before global placement and stay FIRM, so
-# the placer and the legalizer work around them. Each row is kept as a list
-# of taken intervals, filled from the cells already placed there.
-set taken [dict create]
-
-proc taken_in_row {row} {
-    if {[dict exists $::taken $row]} {
-        return [dict get $::taken $row]
-    }
-    set bounds [$row getBBox]
-    set intervals {}
-    foreach inst [$::block getInsts] {
-        if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
-        set box [$inst getBBox]
-        if {[$box yMin] >= [$bounds yMax] || [$box yMax] <= [$bounds yMin]} continue
-        if {[$box xMin] >= [$bounds xMax] || [$box xMax] <= [$bounds xMin]} continue
-        lappend intervals [list [$box xMin] [$box xMax]]
-    }
-    dict set ::taken $row $intervals
-    return $intervals
-}
-
-proc is_free {intervals x0 x1} {
-    foreach interval $intervals {
-        lassign $interval a b
-        if {$x0 < $b && $a < $x1} {
-            return 0
-        }
-    }
-    return 1
-}
-
-# Puts a flop into the first of the rows, nearest first, that has room for it
-# within reach of x.
-proc place_near {inst rows x reach} {
-    set width [[$inst getMaster] getWidth]
-    foreach row $rows {
-        set bounds [$row getBBox]
-        set pitch  [[$row getSite] getWidth]
-        set start  [expr {[$bounds xMin] + (($x - $width / 2 - [$bounds xMin]) / $pitch) * $pitch}]
-        for {set step 0} {$step * $pitch <= $reach} {incr step} {
-            foreach left [list [expr {$start + $step * $pitch}] [expr {$start - $step * $pitch}]] {
-                if {$left < [$bounds xMin] || $left + $width > [$bounds xMax]} continue
-                if {![is_free [taken_in_row $row] $left [expr {$left + $width}]]} continue
-                $inst setOrient [$row getOrient]
-                $inst setLocation $left [$bounds yMin]
-                $inst setPlacementStatus FIRM
-                dict lappend ::taken $row [list $left [expr {$left + $width}]]
-                return
-            }
-        }
-    }
-    error "no room for [$inst getName] within [expr {$reach / $::dbu}] um of its place"
-}
-
-# Rows that overlap the x range, ordered by their distance from y
-proc rows_by_distance {x0 x1 y {side both}} {
-    set found {}
-    foreach row [$::block getRows] {
-        set bounds [$row getBBox]
-        if {[$bounds xMax] <= $x0 || [$bounds xMin] >= $x1} continue
-        if {$side eq "above" && [$bounds yMin] < $y} continue
-        if {$side eq "below" && [$bounds yMax] > $y} continue
-        lappend found [list [expr {abs(([$bounds yMin] + [$bounds yMax]) / 2 - $y)}] $row]
-    }
-    lmap pair [lsort -integer -index 0 $found] { lindex $pair 1 }
-}
+source $flow_dir/sites.tcl
 
 # ----------------------------------------------------------------------------
 # Capture rows
@@ -138,3 +68,57 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts "place: $staged pass-through flops beside their ports"
+
+# ----------------------------------------------------------------------------
+# Band drivers
+# ----------------------------------------------------------------------------
+
+# The bands carry no cells, so a buffer that repair puts on a band wire is
+# legalized out of the band, up to 600 um beyond the pin it was meant for,
+# and the wire runs there and back from a small cell (-1.7 ns into u_quad1
+# in cct_top_place_2). Every partition input therefore gets its own driver
+# at the band's mouth on the spine's edge, sized for the wire's length, and
+# its band wire is kept from repair until antenna repair after global
+# routing. Repair still works on the spine side of each driver.
+# A constant input keeps its tie cell, which repair puts beside the pin.
+proc net_is_constant {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $::tie_cell} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set quads       [lsearch -all -inline -exact -index 1 \
+                     [lmap inst [$block getInsts] { list $inst [[$inst getMaster] getName] }] quad_labeler]
+set quads       [lmap pair $quads { lindex $pair 0 }]
+set quad_west   [tcl::mathfunc::min {*}[lmap inst $quads { [$inst getBBox] xMin }]]
+set reach       [expr {round($band_driver_reach * $dbu)}]
+set long_band   [expr {round($band_driver_long * $dbu)}]
+set driven      0
+foreach quad [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $quads] {
+    foreach iterm [$quad getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} continue
+        if {[$mterm getName] in $band_undriven} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [net_is_constant $net]} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set master [expr {$pin_x - $quad_west > $long_band ? $band_driver_far : $band_driver_near}]
+        set name   "band_[$quad getName]_[regsub -all {[][]} [$mterm getName] _]"
+        set driver [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        set wire   [odb::dbNet_create $block $name]
+        $iterm disconnect
+        $iterm connect $wire
+        [$driver findITerm A] connect $net
+        [$driver findITerm X] connect $wire
+        $wire setDoNotTouch 1
+        $driver setDoNotTouch 1
+        place_near $driver [lrange [rows_by_distance [expr {$quad_west - $reach}] $quad_west $pin_y] 0 79] \
+            [expr {$quad_west - [[$driver getMaster] getWidth]}] $reach
+        incr driven
+    }
+}
+global_connect
+puts "place: $driven band drivers at the spine's edge"

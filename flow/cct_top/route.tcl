@@ -7,16 +7,8 @@
 # each partition's internal latency taken from its timing view, so that a
 # tree that clocks the macros apart shows before the long routing steps.
 
-proc view_latency {corner} {
-    set lib [lindex [block_libs $corner] end]
-    set text [read [open $lib]]
-    # The first entry of the table is the latency at the sharpest clock edge.
-    if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;[^\}]*?values\(\s*"\s*([0-9.eE+-]+)} \
-              $text -> latency]} {
-        error "$lib has no max_clock_tree_path on its clock pin"
-    }
-    return $latency
-}
+# Arrivals with placement wires; with none, they read 4 ns short.
+estimate_parasitics -placement
 
 proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}

@@ -18,6 +18,18 @@ proc block_libs {corner} {
     list $::macro_dir/$::store_sram.lib $::macro_dir/$::queue_sram.lib $::quad_dir/quad_labeler_$corner.lib
 }
 
+# Clock latency inside the partition, from its timing view at one corner
+proc view_latency {corner} {
+    set lib [lindex [block_libs $corner] end]
+    set text [read [open $lib]]
+    # The first entry of the table is the latency at the sharpest clock edge.
+    if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;[^\}]*?values\(\s*"\s*([0-9.eE+-]+)} \
+              $text -> latency]} {
+        error "$lib has no max_clock_tree_path on its clock pin"
+    }
+    return $latency
+}
+
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
@@ -63,6 +75,7 @@ set pin_layer_v      met2
 set pin_layer_h      met3
 set pin_corner       20.0
 set place_density    0.60
+set place_repair_rounds 3
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -78,7 +91,33 @@ set clock_tree_args  {-max_sink_slew 0.2}
 
 set modes            {func shift mbist}
 set scan_chains      [package_value SCAN_TOP_CHAINS]
+set quad_scan_chains [package_value SCAN_QUAD_CHAINS]
 
 # The ECO stage's second detailed route left 45 shorts at the top, which
 # extraction refuses, so the routed stage is the top's last one.
 set fill_after_route 1
+
+# Band drivers: the cells for band wires shorter and longer than the given
+# length from the quadrant block's west edge, how far from that edge they
+# may stand (um), and the partition inputs that keep their own tree
+set band_driver_near sky130_fd_sc_hd__buf_8
+set band_driver_far  sky130_fd_sc_hd__buf_16
+set band_driver_long 1000.0
+set band_driver_reach 80.0
+set band_undriven    {clk_core}
+set held_nets        {band_* reset_tree_*}
+
+# Reset nets with this many reset and set pins get a balanced tree
+set reset_tree_sinks 200
+
+# Partition clock branches: buffer and delay cell, the longest step between
+# buffers and how far from the quadrant block's west edge the mouth buffer
+# stands (um), how far a cell may stand from its place (um), and how close to
+# the target the partitions' registers must come (ns)
+set quad_clock_buffer    sky130_fd_sc_hd__clkbuf_16
+set quad_clock_delay     sky130_fd_sc_hd__clkbuf_2
+set quad_clock_step      700.0
+set quad_clock_inset     100.0
+set quad_clock_reach     100.0
+set quad_clock_tolerance 0.05
+set quad_clock_delays_max 40

@@ -28,6 +28,16 @@ read_constraints
 free_scan_enable
 set_propagated_clock [all_clocks]
 
+# A block may finish the tree by hand, with branches that the tree builder
+# was not given.
+if {[info procs finish_clock_tree] ne ""} {
+    estimate_parasitics -placement
+    finish_clock_tree
+    read_constraints
+    free_scan_enable
+    set_propagated_clock [all_clocks]
+}
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------

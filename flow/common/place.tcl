@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
+source $flow_dir/trees.tcl
 
 load_stage pdn
 read_constraints
@@ -23,11 +24,16 @@ if {[file exists flow/$block_name/place.tcl]} {
 # First placement and scan chains
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -density $place_density -random_seed $::env(SEED)
+# Timing-driven placement buffers nets as it goes, so a block that builds
+# reset trees places the first time for wire length alone, with its reset
+# nets still whole.
+set first_timing [expr {$reset_tree_sinks > 0 ? {} : {-timing_driven}}]
+global_placement {*}$first_timing -density $place_density -random_seed $::env(SEED)
 
 if {$scan_chains > 0} {
     scan_stitch $scan_chains scan_in scan_out
 }
+build_reset_trees
 
 # ----------------------------------------------------------------------------
 # Timing-driven placement
@@ -52,6 +58,16 @@ repair_design
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+
+# Legalization moves the buffers that repair put where there is no room, such
+# as over a band or a partition, up to a millimetre away. A block with long
+# wires across such areas repairs again from the legal placement, where each
+# round moves fewer cells.
+for {set round 2} {$round <= $place_repair_rounds} {incr round} {
+    estimate_parasitics -placement
+    repair_timing -setup
+    detailed_placement
+}
 
 # ----------------------------------------------------------------------------
 # Port buffers

@@ -31,6 +31,15 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 
+# Nets that placement kept from repair get antenna repair like any other.
+foreach net [[ord::get_db_block] getNets] {
+    foreach pattern $held_nets {
+        if {[string match $pattern [$net getName]]} {
+            $net setDoNotTouch 0
+        }
+    }
+}
+
 repair_antennas -ratio_margin 30
 check_placement -verbose
 

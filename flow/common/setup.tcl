@@ -25,6 +25,12 @@ set clock_min_layer   met3
 set pin_layer_h       met3
 set pin_layer_v       met2
 set place_density     0.70
+set place_repair_rounds 1
+set reset_tree_sinks  0
+set reset_tree_fanout 24
+set reset_tree_buffer sky130_fd_sc_hd__buf_8
+set reset_tree_trunk  sky130_fd_sc_hd__buf_16
+set held_nets         {}
 set corners           [list $::env(CORNER_SLOW)]
 set hold_corners      [list $::env(CORNER_SLOW) $::env(CORNER_FAST)]
 set hold_margin       0.10
