@@ -441,7 +441,9 @@ which all sit on its north edge, face a band. The north and south bands carry
 the partitions' wires and hold no cells. The output queue's macros lie north
 of the north band. Hit and waveform inputs are on the west edge, waveform
 outputs on the east edge, cluster records on the north edge, and APB, test,
-clock and reset on the south edge.
+clock and reset on the south edge. The scan inputs and outputs of the north
+partitions' chains leave the north edge above the spine instead, 2.4 mm
+nearer their band.
 
 The table below gives the columns of the core from west to east and the rows
 of the quadrant column from south to north, as the floorplan script sizes
@@ -469,6 +471,28 @@ routing of a 180 um spine overflowed, with about 3,000 nets crossing the
 middle of the die on 2,100 tracks, so the spine keeps a minimum of 450 um.
 The bands are 230 um high for the same reason, against the plan's 130 and
 105 um.
+
+Since the bands hold no cells, each partition input has a driver of its own
+on the spine's edge at the band's mouth, sized for the length of its band
+wire, and no buffer on the wire itself. A buffer that repair put on a band
+wire was legalized out of the band, up to 600 um beyond its pin.
+
+The top's clock tree is built without the partitions. Each band then gets a
+branch of its own from the clock port, a chain of buffers up the spine to
+the band's mouth, whose last buffer drives both partitions' clock pins
+across the band, and delay cells at the branch's head bring the partitions'
+registers (the pin's arrival plus the 3.2 ns of the partition's own tree)
+to the mean arrival of the top's registers. Built together with the
+partitions, the tree reached their pins through its trunk after about 6.5 ns
+and delayed every register to about 9.5 ns to meet them; built apart, the
+top's registers are clocked about 5 to 6 ns after the port at the slow
+corner.
+
+The core reset and merge's reset each reach about 900 reset and set pins.
+Each gets a balanced tree of buffers, groups of at most 24 loads under a
+buffer at their centre, which repair leaves as it is. Buffered along its
+Steiner tree instead, merge's reset became a chain of 42 buffers and about
+9 ns, and missed recovery after routing.
 
 The partition routes on met1 to met4 with met4 straps as its supply pins. The
 top routes on met1 to met5, and its met5 straps join the partitions' met4
