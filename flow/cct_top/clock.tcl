@@ -39,8 +39,10 @@ proc clock_cell {master name x y} {
     return $inst
 }
 
+# A net takes its driver's name with _net, since a netlist may not give a
+# cell and a wire one name.
 proc clock_net {name} {
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block ${name}_net]
     $net setSigType CLOCK
     return $net
 }

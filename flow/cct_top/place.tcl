@@ -108,7 +108,7 @@ foreach quad [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
         set master [expr {$pin_x - $quad_west > $long_band ? $band_driver_far : $band_driver_near}]
         set name   "band_[$quad getName]_[regsub -all {[][]} [$mterm getName] _]"
         set driver [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-        set wire   [odb::dbNet_create $block $name]
+        set wire   [odb::dbNet_create $block ${name}_net]
         $iterm disconnect
         $iterm connect $wire
         [$driver findITerm A] connect $net

@@ -55,7 +55,7 @@ proc load_point {iterm} {
 proc reset_tree_buffer {net loads master name} {
     set block  [ord::get_db_block]
     set buffer [odb::dbInst_create $block $master $name]
-    set branch [odb::dbNet_create $block $name]
+    set branch [odb::dbNet_create $block ${name}_net]
     set sum_x 0
     set sum_y 0
     foreach load $loads {
