@@ -2,19 +2,19 @@ name,figure,value
 cct_top,bench_boundary_hits_per_kcycle,1990.7
 cct_top,bench_hits_per_kcycle,2000
 cct_top,bench_mbist_cycles,5128
-cct_top,cell_area_um2,946693
+cct_top,cell_area_um2,964611
 cct_top,core_area_um2,1.35152e+07
 cct_top,die_area_um2,1.36258e+07
 cct_top,excepted_endpoints,854
 cct_top,exceptions,30
-cct_top,hold_slack_ns,0.086014
+cct_top,hold_slack_ns,0.045826
 cct_top,max_delays_ns,49.615
 cct_top,period_ns,9.615
-cct_top,power_mw,238.236
-cct_top,setup_slack_ns,-1.42093
+cct_top,power_mw,145.89
+cct_top,setup_slack_ns,-0.66184
 cct_top,synth_cells,61061
 cct_top,timed_endpoints,108118
-cct_top,wire_length_um,8.7666e+06
+cct_top,wire_length_um,9.03812e+06
 quad_labeler,bench_boundary_hits_per_kcycle,1990.7
 quad_labeler,bench_hits_per_kcycle,2000
 quad_labeler,bench_mbist_cycles,5128
