@@ -485,14 +485,14 @@ registers (the pin's arrival plus the 3.2 ns of the partition's own tree)
 to the mean arrival of the top's registers. Built together with the
 partitions, the tree reached their pins through its trunk after about 6.5 ns
 and delayed every register to about 9.5 ns to meet them; built apart, the
-top's registers are clocked about 5 to 6 ns after the port at the slow
-corner.
+top's registers are clocked about 4.4 to 6.4 ns after the port at the slow
+corner (run ``cct_top_route_3``).
 
 The core reset and merge's reset each reach about 900 reset and set pins.
 Each gets a balanced tree of buffers, groups of at most 24 loads under a
 buffer at their centre, which repair leaves as it is. Buffered along its
 Steiner tree instead, merge's reset became a chain of 42 buffers and about
-9 ns, and missed recovery after routing.
+9 ns, and missed recovery after routing (run ``cct_top_route_3``).
 
 The partition routes on met1 to met4 with met4 straps as its supply pins. The
 top routes on met1 to met5, and its met5 straps join the partitions' met4

@@ -39,6 +39,8 @@ cct_top_clock_1        cts         -4.72     -770.3     --       --         --  
 (no repair)
 cct_top_route_2        place       -1.139    -4.1       +0.198   --         --     13.63 mm2 die
 cct_top_route_2        route       -1.321    -461.9     +0.090   0          0      13.63 mm2 die
+cct_top_route_3        place       +0.158    0          +0.195   --         --     13.63 mm2 die
+cct_top_route_3        route       -0.522    -5.2       +0.068   0          0      13.63 mm2 die
 =====================  ==========  ========  =========  =======  =========  =====  ====================
 
 Each record is the file of the same name in this folder. The partition's
@@ -47,7 +49,8 @@ and its placement is the one that the top's first run used. Routed rows give
 extracted timing with propagated clocks; the partition's CI row and the top's
 route come from ``make ci`` on commit ``5875cd7`` at six threads. The
 partition's second route was built at four threads, and the top's second
-route by ``make ci`` on commit ``b4ef67e`` at four threads. The clock tree
+route by ``make ci`` on commit ``b4ef67e`` at four threads, and its third by
+``make ci`` on commit ``72bdf24`` at four threads. The clock tree
 study's row is the stage's own settings before timing repair, with placement
 estimates.
 
@@ -62,8 +65,8 @@ Level               Picture                           Placement
 ==================  ================================  =====================
 ``quad_labeler``    ``runs/quad_labeler_place.png``   quad_labeler_place_1,
                                                       third run
-``cct_top``         ``runs/cct_top_place.png``        cct_top_place_2
+``cct_top``         ``runs/cct_top_place.png``        cct_top_route_3
 ``quad_labeler``    ``runs/quad_labeler_route.png``   quad_labeler_route_2
                                                       layout, ECO stage
-``cct_top``         ``runs/cct_top_route.png``        cct_top_route_2
+``cct_top``         ``runs/cct_top_route.png``        cct_top_route_3
 ==================  ================================  =====================
