@@ -144,7 +144,59 @@ extracted wires, after taking the fill out) inserted 3,155 hold buffers,
 routed 14,065 nets again and ended at -2.225 ns, so the routed stage stays
 the top's last.
 
-5 Not done
+5 Whole sign-off run
+====================
+
+The whole sign-off command ran on this layout from commit ``d42f09e`` with
+``--record`` (runs/signoff.csv), in 67 minutes at eight threads. The verdict
+is SIGNOFF FAIL: 23 checks pass, among them parasitics, gate-level
+simulation, equivalence, power, static IR drop, routing, clocks, constraints
+and mutants. Hold, recovery and removal are met at every corner.
+
+::
+
+    FAIL  crossings    10 of 11 items passed
+            fail other/u_apb.hold_addr: matches no crossing that an earlier entry has not taken
+    FAIL  antenna      0 of 1 items passed
+            fail nets: 3 nets break an antenna rule: band_u_quad0_lane_data_70__net on met5 at antload3/A
+            (ratio 3596.65, at most 3312.80), band_u_quad2_scan_in_6__net (5310.11), band_u_quad2_scan_in_7__net
+    FAIL  drc          3 of 4 items passed
+            fail pending/*: nothing fails under the pending row cct_top:drc: remove the row
+    ERROR lvs          12 of 13 items passed
+            error inside/quad_labeler: nothing shows that this macro is clean
+    FAIL  levels       0 of 1 items passed
+            fail quad_labeler: no run of its own has judged this GDS
+    OPEN  electrical   13 of 28 items passed
+            fail slew/func/ss_100C_1v60: 537 pins over; worst antload203/A 4.249 ns (at most 1)
+            fail capacitance/func/ss_100C_1v60: 20 pins over; worst rebuffer22958/Y 695.2 fF (at most 360.7)
+    OPEN  slack        67 of 69 items passed
+            fail setup/func/ss_100C_1v60: -0.66184 ns, u_merge.g_quadrant[0].u_equiv_queue.read_pointer[2]
+            to u_merge.u_issue.load_record[27]; 17 of 34920 endpoints miss
+    SIGNOFF FAIL cct_top (not signed off): 23 passed; failed: crossings, antenna, drc, lvs, levels; open: slack, electrical
+
+The twelve ``ct.1_b`` faults of the last layout are gone, so the DRC row was
+stale and is removed. The chains of this layout end on ``u_apb.prdata``
+flops alone, so the crossing entry for the scan outputs named a flop that no
+longer ends a chain; it now names ``u_apb.prdata`` alone. The partition's GDS
+was rebuilt by the flow with unchanged figures, but its own sign-off run had
+judged the earlier file, which stopped the LVS and levels checks. The three
+band wires into the partitions are listed under ``cct_top:antenna``. Of the
+slew misses, 130 lie on repair buffers of merge's long nets, 44 on the
+antenna repair's load gates and 68 on the reset trees' leaf buffers, whose
+upper levels drive up to 24 buffers across the spine and are held from
+repair. An earlier run of this command on the layout of ``72bdf24``, before the nets
+were named apart from their cells stopped in gate-level simulation and
+found 647 nets without parasitics; it was ended during its DRC step.
+
+The partition's whole run was then repeated on its rebuilt GDS from commit
+``3a19583`` with ``--record``, in 26 minutes: SIGNOFF OPEN, 26 checks pass,
+size open, as in ``quad_labeler_route_2``. The top's crossings, LVS, levels
+and antenna checks were run again alone (``--only``) from the same commit,
+with the mended crossing entry and the new pending rows: crossings passed 11
+of 11 and LVS 12 of 12, and antenna and levels are open and listed. The
+whole top run was not repeated.
+
+6 Not done
 ==========
 
 The branches are balanced before the clock-tree stage's repair and are not
