@@ -33,7 +33,6 @@
       "rtl/quad_pkg.sv",
       "rtl/cct_apb_bridge.sv",
       "rtl/cct_dispatch.sv",
-      "rtl/cct_divider.sv",
       "rtl/cct_hit_store.sv",
       "rtl/cct_intake.sv",
       "rtl/cct_mbist_ctrl.sv",

@@ -50,6 +50,7 @@ OP_READY = 0x40
 OP_STALL = 0x41
 OP_MEASURE = 0x50
 OP_SNAPSHOT = 0x51
+OP_COVER = 0x52
 OP_MBIST = 0x60
 OP_MBIST_FAULT = 0x61
 
@@ -67,17 +68,32 @@ READ_ERROR = 1 << 12
 READ_ANY = 1 << 13
 READ_AT_LEAST = 1 << 14
 READ_AT_MOST = 1 << 15
-RECORD_FREE_CENTROID = 1
 RUN_BACKGROUND = 1
+MEASURE_WORKLOAD = 0
+MEASURE_BOUNDARY = 1
+MEASURE_QUADRANT = 2
 RESET_ACCESS_AFTER = 1
 RESET_SEPARATE = 2
 
 # Hits within this many places of each other may be handled in either order.
 REORDER_WINDOW = 24
 
-# Steady windows of the throughput figures, in cycles. The workload's must
-# give at least 4,096 cycles between its two counter snapshots.
-WORKLOAD_WINDOW = 4300
+# Queues that the stall run must see full: the output queue (bit 0), and at
+# every partition's ports merge's fragment (1) and equivalence (2) queues,
+# the partition's boundary records waiting (3), and lane_ready (4) and
+# slice_ready (5) held low
+COVER_STALL = 0x01
+
+# Cycles the stall run holds cluster_ready low once the hit ports wait
+STALL_HOLD = 2000
+
+# Steady windows of the throughput figures, in cycles. Each must give at
+# least 4,096 cycles between its two counter snapshots. Dispatch delivers
+# spread traffic a bucket at a time, so a delivered rate over 4,300 cycles
+# read 1,978 to 2,013 in the model by the window's phase alone; the
+# workload's window is three times as long.
+WORKLOAD_WINDOW = 12300
+QUADRANT_WINDOW = 4300
 BOUNDARY_WINDOW = 1500
 
 # Cycles after the first hit before dispatch runs at the full rate: four
@@ -123,7 +139,6 @@ class Script:
         self.pending_records = []
         self.all_records = []
         self.reset_records = []
-        self.large_records = []
         self.peaks = None
         self.background = False
         self.unmodeled = False
@@ -202,7 +217,6 @@ class Script:
         self.pending_records += records
         self.all_records += records
         self.reset_records += records
-        self.large_records += self.block.take_large_records()
 
     # Register actions
 
@@ -251,18 +265,13 @@ class Script:
     # Records and counters
 
     def emit_record(self, record):
-        if record in self.large_records:
-            self.large_records.remove(record)
-            self.emit(OP_RECORD, RECORD_FREE_CENTROID, 0, record)
-        else:
-            self.emit(OP_RECORD, 0, 0, record)
+        self.emit(OP_RECORD, 0, 0, record)
 
     def check(self, timeout=4000):
         for record in self.pending_records:
             self.emit_record(record)
         self.emit(OP_CHECK, 0, timeout)
         self.pending_records = []
-        self.large_records = []
 
     def loose_check(self, first_time, last_time, timeout=4000):
         """Records that start inside the window are unchecked; all others must match."""
@@ -272,7 +281,6 @@ class Script:
                 self.emit_record(record)
         self.emit(OP_LOOSE_CHECK, 0, timeout, last_time << 32 | first_time)
         self.pending_records = []
-        self.large_records = []
 
     def conserve(self):
         """Hits in records plus label drops against hits accepted since the last core reset."""
@@ -284,7 +292,6 @@ class Script:
     def discard(self):
         self.emit(OP_DISCARD)
         self.pending_records = []
-        self.large_records = []
 
     def counters(self, label_drops=True, free_pages=True):
         """Every counter against the model. Without exact label drops, the cluster count is free too."""
@@ -314,7 +321,6 @@ class Script:
     def after_core_reset(self):
         self.block.reset_core()
         self.pending_records = []
-        self.large_records = []
         self.reset_records = []
         self.unmodeled = False
         self.background = False
@@ -404,6 +410,103 @@ def edge_clusters(generate, quadrant, cycles, base_tick, size):
             hits.append((stamp + generate.random(), make_hit(row, column, stamp, generate.randint(1, 255))))
         time += size / HITS_PER_TICK
         index += 1
+    hits.sort()
+    return [word for _, word in hits[:total]]
+
+
+def spread_clusters(generate, cycles, base_tick, sizes, track_share):
+    """Compact clusters in random quadrants and short tracks across the inner edges, at 2 hits per cycle.
+
+    Blocks of 2x2 pixels sit on a grid of pitch 3 in local rows and columns 1
+    to 11 of each quadrant. Tracks lie in the band of rows or columns 12 to
+    19 around a boundary, so they meet blocks only at their ends, and each
+    crosses the boundary with an uneven share on either side.
+    """
+    starts = (1, 4, 7, 10)
+    positions = [(row, column) for row in starts for column in starts]
+    next_position = [generate.randrange(len(positions)) for _ in range(4)]
+    hits = []
+    time = 0.0
+    clusters = tracks = 0
+    total = 2 * cycles
+    while len(hits) < total:
+        tick = int(time)
+        cluster = []
+        if generate.random() < track_share:
+            length = generate.randint(5, 8)
+            first = generate.randint(max(12, 18 - length), min(14, 20 - length))
+            across = generate.randint(0, 31)
+            shape = generate.random()
+            stamp = base_tick + tick
+            for step in range(length):
+                along = first + step
+                if shape < 0.4:
+                    pixel = (across, along)
+                elif shape < 0.8:
+                    pixel = (along, across)
+                else:
+                    pixel = (along, along if shape < 0.9 else 31 - along)
+                for _ in range(generate.randint(1, 2)):
+                    cluster.append((pixel, stamp + generate.randint(0, 1)))
+                stamp += generate.randint(0, 1)
+            tracks += 1
+        else:
+            quadrant = generate.randrange(4)
+            local_row, local_column = positions[next_position[quadrant] % len(positions)]
+            next_position[quadrant] += 1
+            for _ in range(generate.randint(*sizes)):
+                pixel = global_pixel(quadrant, local_row + generate.randint(0, 1), local_column + generate.randint(0, 1))
+                cluster.append((pixel, base_tick + tick + generate.randint(0, 2)))
+            clusters += 1
+        for (row, column), stamp in cluster:
+            hits.append((stamp + generate.random(), make_hit(row, column, stamp, generate.randint(1, 255))))
+        time += len(cluster) / HITS_PER_TICK
+    hits.sort()
+    return [word for _, word in hits[:total]], clusters, tracks
+
+
+def edge_pairs():
+    """Pairs of neighboring pixels on each quadrant's inner edges that no other quadrant's pair touches."""
+    edge = [(15, column) for column in range(15)] + [(row, 15) for row in range(14, -1, -1)]
+    pairs = {quadrant: [] for quadrant in range(4)}
+    for quadrant, phase in ((0, 0), (1, 3), (2, 3), (3, 0)):
+        for index in range(phase, len(edge) - 1, 6):
+            pairs[quadrant].append((global_pixel(quadrant, *edge[index]), global_pixel(quadrant, *edge[index + 1])))
+    kept = {}
+    for quadrant in range(4):
+        others = [pixel for other in range(4) if other != quadrant for pair in pairs[other] for pixel in pair]
+        kept[quadrant] = [pair for pair in pairs[quadrant]
+                          if all(max(abs(pixel[0] - row), abs(pixel[1] - column)) > 1
+                                 for pixel in pair for row, column in others)]
+    return kept
+
+
+def edge_traffic(generate, cycles, base_tick, edge_share, sizes):
+    """Clusters at 2 hits per cycle in random quadrants, a share of them on inner-edge pixel pairs.
+
+    No cluster crosses a boundary, so merge identifiers stay free, and every
+    edge hit still sends a boundary record.
+    """
+    pairs = edge_pairs()
+    starts = (1, 4, 7, 10)
+    positions = [(row, column) for row in starts for column in starts]
+    hits = []
+    time = 0.0
+    total = 2 * cycles
+    while len(hits) < total:
+        quadrant = generate.randrange(4)
+        size = generate.randint(*sizes)
+        tick = base_tick + int(time)
+        if generate.random() < edge_share:
+            pixels = generate.choice(pairs[quadrant])
+        else:
+            local_row, local_column = generate.choice(positions)
+            pixels = [global_pixel(quadrant, local_row + row, local_column + column) for row in (0, 1) for column in (0, 1)]
+        for _ in range(size):
+            row, column = generate.choice(pixels)
+            stamp = tick + generate.randint(0, 2)
+            hits.append((stamp + generate.random(), make_hit(row, column, stamp, generate.randint(1, 255))))
+        time += size / HITS_PER_TICK
     hits.sort()
     return [word for _, word in hits[:total]]
 
@@ -523,35 +626,69 @@ def peaks_line(block):
             f"merge identifiers {block.peak_identifiers}, pages {block.peak_pages}")
 
 
+def queue_lines(words):
+    """The model's quadrant-queue estimate for the throughput window."""
+    peaks, _ = model.quadrant_queues(words, 1, len(words))
+    lines = [f"model quadrant queues at one lane, unbounded: peak entries {' '.join(str(peak) for peak in peaks)}"]
+    rates = []
+    for depth in (16, 32, 64):
+        _, leave = model.quadrant_queues(words, 1, depth)
+        window = [model.steady_rate(leave, first, WORKLOAD_WINDOW) for first in range(WARM_UP, WARM_UP + 400)]
+        rates.append(f"{depth} entries {sum(window) / len(window):.1f} ({min(window):.1f} to {max(window):.1f})")
+    lines.append("model hits per 1,000 cycles over windows starting 0 to 400 cycles after the warm-up: " + ", ".join(rates))
+    return lines
+
+
 # ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
 
 def case_workload():
     generate = random.Random(1001)
-    quadrant = 3
-    cycles = 5200
+    cycles = 15000
     base_tick = 0x0123_4560
-    words, clusters = block_clusters(generate, quadrant, cycles, base_tick, (9, 12), (2, 5, 8, 11, 14))
+    words, clusters, tracks = spread_clusters(generate, cycles, base_tick, (9, 12), 0.25)
     words, lateness = delay_some(generate, words, 0.015, 333)
-    edge = sum(1 for word in words if (word & 0x1F) == 16 or (word >> 5 & 0x1F) == 16)
+    crossing = sum(1 for word in words if (word & 0x1F) in (15, 16) or (word >> 5 & 0x1F) in (15, 16))
     script = Script("workload", [
-        f"Quadrant {quadrant} only, {len(words)} hits at 2 per cycle, timestamps at 10 MHz against 104 MHz.",
-        f"{clusters} clusters of 9 to 12 hits on 2x2 pixels within 3 ticks, {edge} hits on the inner edges.",
+        f"{len(words)} hits at 2 per cycle over all quadrants, timestamps at 10 MHz against 104 MHz: {clusters} clusters",
+        f"of 9 to 12 hits on 2x2 pixels within 3 ticks in random quadrants, and {tracks} tracks of 5 to 8 pixels",
+        f"across a quadrant boundary or the corner; {crossing} hits on the inner edges.",
         f"Hits moved late: {lateness[1]} one bucket, {lateness[2]} two buckets, {lateness[3]} three buckets.",
     ])
     script.hits_in_order(words)
     script.run(background=True)
     script.wait(WARM_UP)
-    script.emit(OP_MEASURE, 0, WORKLOAD_WINDOW)
+    script.emit(OP_MEASURE, MEASURE_WORKLOAD, WORKLOAD_WINDOW)
     script.join()
-    script.sweep(pixel=global_pixel(quadrant, 0, 0))
+    script.sweep()
     script.check()
     script.counters()
     script.finish()
     script.summary.append(peaks_line(script.block))
+    script.summary += queue_lines(words)
     return script
 
+
+def quadrant_rate(script, generate):
+    """Every hit in quadrant 3 at 2 per cycle, with the quadrant's lane rate measured."""
+    # The hit ports wait once the store is full and the quadrant's lane sets
+    # the rate. No hit is moved late, because with the store full one stream
+    # can run ahead of the other by more than the reordering window.
+    quadrant = 3
+    cycles = 5200
+    base_tick = 0x0133_4560
+    words, clusters = block_clusters(generate, quadrant, cycles, base_tick, (9, 12), (2, 5, 8, 11, 14))
+    edge = sum(1 for word in words if (word & 0x1F) == 16 or (word >> 5 & 0x1F) == 16)
+    script.summary.append(f"Quadrant {quadrant} alone: {len(words)} hits offered at 2 per cycle, {clusters} clusters of 9 to 12 "
+                          f"hits on 2x2 pixels, {edge} hits on the inner edges.")
+    script.hits_in_order(words)
+    script.run(background=True)
+    script.wait(WARM_UP)
+    script.emit(OP_MEASURE, MEASURE_QUADRANT, QUADRANT_WINDOW)
+    script.join()
+    script.sweep(pixel=global_pixel(quadrant, 0, 0))
+    script.check(timeout=8000)
 
 def case_mbist():
     generate = random.Random(1002)
@@ -598,7 +735,9 @@ def case_directed():
         "Directed cases: first hit after reset, parity, R2, R4, one pixel and tick, saturation, zero",
         "charge, a long track, flush then late, a flush that applies as stream 1 moves the present",
         "bucket far ahead, a gap of many buckets, the timestamp wrap, and a core reset followed by a hit",
-        "that the old present would have called late.",
+        "that the old present would have called late. Clusters over the quadrant corner, boxes from row 0",
+        "to row 31 and from column 0 to column 31, and an empty bucket between two buckets with hits on",
+        "one pixel pair.",
     ])
     bucket = (1 << BUCKET_BITS) - 12000
 
@@ -642,6 +781,20 @@ def case_directed():
     script.hit(1, 0, make_hit(9, 20, at(bucket, 6), 101))
     script.hit(0, 1, make_hit(9, 21, at(bucket, 6), 102))
     script.run()
+
+    # Clusters over the quadrant corner: one in all four quadrants, then two
+    # that touch the corner only diagonally
+    bucket += 2
+    corner = [(14, 15), (15, 14), (15, 15), (15, 16), (16, 15), (16, 16), (17, 16), (16, 17), (13, 15)]
+    single([make_hit(row, column, at(bucket, index % 3), 20 + 7 * index) for index, (row, column) in enumerate(corner)])
+    single([make_hit(15, 16, at(bucket, 8), 21), make_hit(16, 15, at(bucket, 9), 22),
+            make_hit(15, 15, at(bucket, 14), 23), make_hit(16, 16, at(bucket, 14), 24)])
+
+    # Boxes from row 0 to row 31 in the east half, and from column 0 to
+    # column 31 in the north half
+    bucket += 2
+    single([make_hit(row, 20 + row // 3 % 2, at(bucket, row // 8), 30 + row) for row in range(32)])
+    single([make_hit(25 + column // 5 % 2, column, at(bucket, 8 + column // 8), 40 + column) for column in range(32)])
 
     # Saturating count and charge, a zero charge, a track longer than 31 ticks
     bucket += 2
@@ -721,8 +874,20 @@ def case_directed():
     map_row_writes(script, single, at, old_bucket + 2)
     stall_at_marker(script, single, at, old_bucket + 16)
     map_row_sweep(script, single, at, old_bucket + 120)
+    empty_bucket_between(script, single)
     script.finish()
     return script
+
+
+def empty_bucket_between(script, single):
+    """Hits on a pixel pair in buckets 10 and 12 with bucket 11 empty must stay apart."""
+    # Hit B (slice 48, tick 0) follows marker 43. Taken as slice 44, it
+    # would link through the previous slice's bank to hit A, 17 ticks away.
+    script.reset_core()
+    single([make_hit(5, 5, 175, 52), make_hit(5, 6, 192, 53)])
+    script.sweep()
+    script.check()
+    script.counters()
 
 
 def map_row_writes(script, single, at, bucket):
@@ -921,7 +1086,9 @@ def case_backpressure():
     script = Script("backpressure", [
         "cluster_ready toggling under traffic at 2 hits per cycle, then held low until the output queue",
         "and the store fill and the hit ports wait, with late hits that must not be dropped; then",
-        "released. No hit, marker or record may be lost.",
+        "released. Then cluster_ready held low under edge traffic in all quadrants until every queue",
+        "between the hit ports and the north port is full, and released. No hit, marker or record may",
+        "be lost.",
     ])
     script.ready(READY_RANDOM)
     words = random_clusters(generate, 900, 0x0900_0000, 2.0, sizes=(2, 10))
@@ -945,10 +1112,32 @@ def case_backpressure():
     script.ready(READY_HIGH)
     script.sweep()
     script.check(timeout=8000)
+    queue_stall(script, random.Random(1015))
     script.counters()
     script.finish()
     script.summary.append(peaks_line(script.block))
     return script
+
+
+def queue_stall(script, generate):
+    """cluster_ready held low under edge traffic in all quadrants until every queue is full."""
+    # Two thirds of the clusters sit on inner-edge pixel pairs, so that the
+    # output queue, merge's fragment and equivalence queues, each partition's
+    # closure jobs, equivalence queue and skid buffer, the quadrant queues and
+    # the store fill and the hit ports wait. The bench sees the output queue
+    # full and draining; the rest shows only as waiting hit ports.
+    script.ready(READY_LOW)
+    words = edge_traffic(generate, 4000, 0x0E00_0000, 0.65, (2, 5))
+    script.hits_in_order(words)
+    script.run(background=True)
+    script.emit(OP_STALL, 0, 200)
+    script.wait(STALL_HOLD)
+    script.ready(READY_HIGH)
+    script.wait(400)
+    script.emit(OP_COVER, 0, COVER_STALL)
+    script.join()
+    script.sweep()
+    script.check(timeout=8000)
 
 
 def case_exhaust():
@@ -957,7 +1146,9 @@ def case_exhaust():
         "A burst of unordered three-hit clusters in quadrant 1 over two slices needs more labels than",
         "the table holds. LABEL_DROPS must count, records that start in the burst are checked only for",
         "conservation of hits, and clusters before and after must be exact. Clusters stay below the",
-        "record's count limit of 31, so that every hit can be counted through the records.",
+        "record's count limit of 31, so that every hit can be counted through the records. Last, every",
+        "label above each root from 0 to 31 is joined to the root's class and looked up, with all 32",
+        "labels free, and no hit may be dropped.",
     ])
     words = random_clusters(generate, 500, 0x0A00_0000, 1.0, boundary_share=0.15, corner_share=0.0, sizes=(1, 6))
     script.hits_in_order(words, rate=1.0)
@@ -990,6 +1181,10 @@ def case_exhaust():
     burst_drops = script.block.counters["label"]
     table_overflows(script)
     root_lookups(script)
+    # The burst's drops differ from the abstract labeler's, so the counters
+    # and the label table start again from a core reset.
+    script.reset_core()
+    label_lookups(script)
     script.finish(exact_tables=False)
     script.summary.append(f"The burst has {len(burst)} hits in 56 clusters; the abstract labeler drops "
                           f"{burst_drops} of them.")
@@ -1051,15 +1246,59 @@ def root_lookups(script):
     script.check()
 
 
+def label_lookups(script):
+    """Every label above a root joined to the root's class and looked up, for each root 0 to 31."""
+    # All 32 labels are free at the start of each root's step in quadrant 2.
+    # Lone hits take the labels below the root, a band on local row 7 takes
+    # the root, and lone hits on the rows beside it take the rest. A hit
+    # between the band and each lone hit joins it, directly or through the
+    # lone hit nearer the band, and a second hit on each lone pixel looks its
+    # label up. Each quadrant hit shares a four-hit store word with three hits
+    # of the other quadrants, so the hits reach the lane in the order sent.
+    # The 32 labels suffice, so no hit may be dropped.
+    quadrant = 2
+    band = [(7, column) for column in range(15)]
+    slots = []
+    for rows in ((5, 9), (3, 11), (1, 13)):
+        slots += [(row, column) for row in rows for column in range(0, 16, 2)]
+    toward_band = {1: 2, 3: 4, 5: 6, 9: 8, 11: 10, 13: 12}
+    fillers = [global_pixel(other, 8, 8) for other in range(4) if other != quadrant]
+    bucket = 0x0D0_0000
+
+    for root in range(32):
+        above = slots[:31 - root]
+        below = slots[len(slots) - root:]
+        sequence = [(pixel, 0, 60) for pixel in below]
+        sequence += [(pixel, 0, 61) for pixel in band]
+        sequence += [(pixel, 1, 62) for pixel in above]
+        sequence += [((toward_band[row], column), 2, 63) for row, column in above]
+        sequence += [(pixel, 3, 64) for pixel in above]
+        words = []
+        for (row, column), tick, adc in sequence:
+            words.append(make_hit(*global_pixel(quadrant, row, column), bucket << 4 | tick, adc))
+            words += [make_hit(*pixel, bucket << 4 | tick, 65) for pixel in fillers]
+        for index, word in enumerate(words):
+            script.hit(0, index, word)
+        script.run()
+        script.flush()
+        script.check()
+        script.read(model.REG_LABEL_DROPS)
+        bucket += 2
+    script.sweep()
+    script.check()
+
+
 def case_boundary():
     generate = random.Random(1011)
     script = Script("boundary", [
-        "A track that leaves quadrant 0 for quadrant 1 and runs on there while quadrant 0 closes its part",
+        "Every hit in quadrant 3 at 2 per cycle, with the quadrant's rate measured. Then a track that",
+        "leaves quadrant 0 for quadrant 1 and runs on there while quadrant 0 closes its part",
         "and labels many new clusters; likewise from quadrant 0 into quadrant 2. Then two boundary hits",
         "per cycle on the inner edges of quadrant 2 at full rate, with the throughput measured. Last,",
         "joins at the inner corner of quadrant 3 that stop its pipeline for a cycle, each followed by",
         "hits whose map ticks decide links into the next slice.",
     ])
+    quadrant_rate(script, random.Random(1014))
     base = 0x0B00_0000
 
     def track(points, first_tick):
@@ -1084,7 +1323,7 @@ def case_boundary():
     script.hits_in_order(words)
     script.run(background=True)
     script.wait(WARM_UP)
-    script.emit(OP_MEASURE, 1, BOUNDARY_WINDOW)
+    script.emit(OP_MEASURE, MEASURE_BOUNDARY, BOUNDARY_WINDOW)
     script.join()
     script.sweep()
     script.check()
@@ -1170,7 +1409,7 @@ def main():
         counters = script.block.counters
         print(f"{name:13s} {len(script.words):6d} words, {len(script.all_records):5d} records, "
               f"{counters['accepted']:6d} hits accepted, {counters['late']} late, {counters['label']} label drops")
-        if name in ("workload", "random", "backpressure", "boundary"):
+        if name in ("workload", "quadrant", "random", "backpressure", "stall", "boundary"):
             print(f"{'':13s} {peaks_line(script.block)}")
     return 0
 

@@ -27,15 +27,9 @@ MERGE_IDENTIFIERS = 16
 IDLE_LIMIT_RESET = 104_000_000
 STORE_PAGES = 256
 
-CHARGE_MAX = (1 << 16) - 1
-COUNT_MAX = (1 << 8) - 1
-WEIGHTED_MAX = (1 << 20) - 1
-
 RECORD_DURATION_MAX = 31
 RECORD_CHARGE_MAX = 2047
 RECORD_COUNT_MAX = 31
-EXACT_CLUSTER_HITS = 255
-CENTROID_MASK = (1 << 48) - (1 << 36)
 LINK_TICKS = 3
 
 REG_ID = 0x000
@@ -140,21 +134,26 @@ def is_linked(new, old, adjacent_slice):
 # Records
 # ----------------------------------------------------------------------------
 
-def fragment_sums(hits):
-    """Saturating sums of one local class in local coordinates."""
-    charge = min(CHARGE_MAX, sum(hit.adc for hit in hits))
-    count = min(COUNT_MAX, len(hits))
-    row_sum = min(WEIGHTED_MAX, sum(hit.adc * hit.local_row for hit in hits))
-    column_sum = min(WEIGHTED_MAX, sum(hit.adc * hit.local_column for hit in hits))
-    return charge, count, row_sum, column_sum
+def fragment_box(hits):
+    """Saturating sums and bounding box of one local class in local coordinates."""
+    charge = min(RECORD_CHARGE_MAX, sum(hit.adc for hit in hits))
+    count = min(RECORD_COUNT_MAX, len(hits))
+    rows = [hit.local_row for hit in hits]
+    columns = [hit.local_column for hit in hits]
+    return charge, count, (min(rows), max(rows)), (min(columns), max(columns))
 
 
-def to_global(quadrant, charge, row_sum, column_sum):
-    """Merge's conversion of local sums to global coordinates."""
+def to_global(quadrant, rows, columns):
+    """Merge's conversion of a local box to global coordinates.
+
+    A mirrored axis swaps minimum and maximum, since global = 31 - local.
+    """
     north, east = quadrant >> 1, quadrant & 1
-    global_row = 31 * charge - row_sum if north else row_sum
-    global_column = 31 * charge - column_sum if east else column_sum
-    return global_row, global_column
+    if north:
+        rows = (31 - rows[1], 31 - rows[0])
+    if east:
+        columns = (31 - columns[1], 31 - columns[0])
+    return rows, columns
 
 
 def cluster_record(hits):
@@ -162,14 +161,16 @@ def cluster_record(hits):
     classes = {}
     for hit in hits:
         classes.setdefault(id(find(hit, "local_parent")), []).append(hit)
-    charge = count = row_sum = column_sum = 0
+    charge = count = 0
+    row_low = column_low = 31
+    row_high = column_high = 0
     for members in classes.values():
-        local_charge, local_count, local_row, local_column = fragment_sums(members)
-        global_row, global_column = to_global(members[0].quadrant, local_charge, local_row, local_column)
-        charge += local_charge
-        count += local_count
-        row_sum += global_row
-        column_sum += global_column
+        local_charge, local_count, local_rows, local_columns = fragment_box(members)
+        rows, columns = to_global(members[0].quadrant, local_rows, local_columns)
+        charge = min(RECORD_CHARGE_MAX, charge + local_charge)
+        count = min(RECORD_COUNT_MAX, count + local_count)
+        row_low, row_high = min(row_low, rows[0]), max(row_high, rows[1])
+        column_low, column_high = min(column_low, columns[0]), max(column_high, columns[1])
     first = hits[0].timestamp
     last = hits[0].timestamp
     for hit in hits[1:]:
@@ -178,14 +179,12 @@ def cluster_record(hits):
         if is_later(hit.timestamp, last, TS_BITS):
             last = hit.timestamp
     duration = min(RECORD_DURATION_MAX, (last - first) % (1 << TS_BITS))
-    centroid_row = min(63, 2 * row_sum // charge) if charge else 0
-    centroid_column = min(63, 2 * column_sum // charge) if charge else 0
     record = first
     record |= duration << 31
-    record |= centroid_row << 36
-    record |= centroid_column << 42
-    record |= min(RECORD_CHARGE_MAX, charge) << 48
-    record |= min(RECORD_COUNT_MAX, count) << 59
+    record |= (row_low + row_high) << 36
+    record |= (column_low + column_high) << 42
+    record |= charge << 48
+    record |= count << 59
     return record
 
 
@@ -247,7 +246,6 @@ class Block:
         self.peak_pages = 0
         self.peak_identifiers = 0
         self.largest_cluster = 0
-        self.large_records = []
         self.reset_core()
 
     # Reset and register actions
@@ -430,18 +428,91 @@ class Block:
                 del self.open_clusters[key]
                 self.largest_cluster = max(self.largest_cluster, len(members))
                 self.records.append(cluster_record(members))
-                if len(members) > EXACT_CLUSTER_HITS:
-                    self.large_records.append(self.records[-1])
                 self.counters["clusters"] += 1
 
     def take_records(self):
         records, self.records = self.records, []
         return records
 
-    def take_large_records(self):
-        """Records of clusters beyond the exact size, whose centroid the interface leaves free."""
-        records, self.large_records = self.large_records, []
-        return records
+
+# ----------------------------------------------------------------------------
+# Quadrant queues under dispatch
+# ----------------------------------------------------------------------------
+
+DISPATCH_WORD_HITS = 4
+DISPATCH_SETTLE = 63
+
+
+def quadrant_queues(words, lanes, depth, hits_per_cycle=2.0):
+    """Cycle estimate of the quadrant queues for hits offered in order at a steady rate.
+
+    A bucket can be dispatched DISPATCH_SETTLE cycles after the first hit four
+    buckets newer arrives. Dispatch moves up to one store word (four hits) a
+    cycle into the queues in store order, and after each slice one marker
+    into every queue, and waits while a queue it must write has no room. Each
+    queue issues up to `lanes` hits a cycle, and the marker behind them in the
+    same cycle, and the partitions are taken to keep up. Returns the peak
+    occupancy of each queue and the cycle at which each hit left its queue.
+    """
+    arrivals = []
+    close_cycle = {}
+    newest = None
+    for index, word in enumerate(words):
+        hit = Hit(word)
+        cycle = int(index / hits_per_cycle)
+        arrivals.append(hit)
+        if newest is None or is_later(hit.bucket, newest, BUCKET_BITS):
+            for bucket in range((newest - 3) if newest is not None else hit.bucket - 4, hit.bucket - 3):
+                close_cycle.setdefault(bucket % (1 << BUCKET_BITS), cycle)
+            newest = hit.bucket
+    last_cycle = int(len(words) / hits_per_cycle)
+    by_bucket = {}
+    for hit in arrivals:
+        by_bucket.setdefault(hit.bucket, []).append(hit)
+    order = sorted(by_bucket, key=lambda bucket: serial_difference(bucket, arrivals[0].bucket, BUCKET_BITS))
+
+    entries = []
+    for bucket in order:
+        ready = close_cycle.get(bucket, last_cycle) + DISPATCH_SETTLE
+        for part in range(4):
+            members = [hit for hit in by_bucket[bucket] if hit.slice & 3 == part]
+            for start in range(0, len(members), DISPATCH_WORD_HITS):
+                entries.append((ready, [hit.quadrant for hit in members[start:start + DISPATCH_WORD_HITS]]))
+            entries.append((ready, None))
+
+    queues = [[] for _ in range(4)]
+    peaks = [0] * 4
+    leave = []
+    cycle = 0
+    position = 0
+    while position < len(entries) or any(queues):
+        if position < len(entries) and entries[position][0] <= cycle:
+            ready, quadrants = entries[position]
+            targets = range(4) if quadrants is None else quadrants
+            needed = [0] * 4
+            for quadrant in targets:
+                needed[quadrant] += 1
+            if all(len(queues[quadrant]) + needed[quadrant] <= depth for quadrant in range(4)):
+                for quadrant in targets:
+                    queues[quadrant].append("marker" if quadrants is None else "hit")
+                position += 1
+        for quadrant in range(4):
+            peaks[quadrant] = max(peaks[quadrant], len(queues[quadrant]))
+            issued = 0
+            while queues[quadrant] and queues[quadrant][0] == "hit" and issued < lanes:
+                queues[quadrant].pop(0)
+                issued += 1
+                leave.append(cycle)
+            if queues[quadrant] and queues[quadrant][0] == "marker":
+                queues[quadrant].pop(0)
+        cycle += 1
+    return peaks, leave
+
+
+def steady_rate(leave, first, window):
+    """Hits that left the queues per 1,000 cycles in a window."""
+    count = sum(1 for cycle in leave if first <= cycle < first + window)
+    return 1000.0 * count / window
 
 
 # ----------------------------------------------------------------------------
@@ -533,7 +604,31 @@ def self_test():
     block.hit(make_hit(1, 30, base + 16 * 6, 1))
     records = sorted((fields(record) for record in block.take_records()), key=lambda record: record["count"])
     expect("saturation", len(records) == 2 and records[1]["count"] == 31 and records[1]["charge"] == 2047 and records[1]["row"] == 16)
-    expect("zero charge", len(records) == 2 and records[0]["row"] == 0 and records[0]["charge"] == 0)
+    expect("zero charge", len(records) == 2 and records[0]["row"] == 6 and records[0]["charge"] == 0)
+
+    # D1: an empty bucket between two buckets with hits on one pixel pair
+    block = Block()
+    block.hit(make_hit(5, 5, 175, 30))
+    block.hit(make_hit(5, 6, 192, 31))
+    block.hit(make_hit(30, 30, 16 * 18, 1))
+    records = sorted(fields(record)["start"] for record in block.take_records())
+    expect("D1 two records", records == [175, 192])
+
+    # D3: box centre, not a charge-weighted centroid
+    block = Block()
+    for column in range(10):
+        block.hit(make_hit(3, column, base + column // 4, 200 if column == 9 else 20))
+    block.hit(make_hit(30, 30, base + 16 * 6, 1))
+    records = [fields(record) for record in block.take_records() if fields(record)["count"] == 10]
+    expect("D3 box centre", len(records) == 1 and records[0]["column"] == 9 and records[0]["row"] == 6)
+
+    # Box from row 0 to row 31 across both row halves, mirrored in the north
+    block = Block()
+    for row in range(32):
+        block.hit(make_hit(row, 20 + row % 2, base + row // 8, 10))
+    block.hit(make_hit(1, 1, base + 16 * 6, 1))
+    records = [fields(record) for record in block.take_records() if fields(record)["count"] == 31]
+    expect("full height box", len(records) == 1 and records[0]["row"] == 31 and records[0]["column"] == 41)
 
     # Abstract labeler: an unordered track holds every label it took until it closes
     block = Block()

@@ -7,46 +7,46 @@ module cct_hit_store
 #(
   parameter int LANES = QUAD_LANES
 ) (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  scan_en,
-  input  logic                  func_enable,
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic                        func_enable,
 
   // Hit streams
-  input  logic                  hit0_valid,
-  output logic                  hit0_ready,
-  input  logic [63:0]           hit0_data,
-  input  logic                  hit1_valid,
-  output logic                  hit1_ready,
-  input  logic [63:0]           hit1_data,
+  input  logic                        hit0_valid,
+  output logic                        hit0_ready,
+  input  logic [63:0]                 hit0_data,
+  input  logic                        hit1_valid,
+  output logic                        hit1_ready,
+  input  logic [63:0]                 hit1_data,
 
   // Registers
-  input  logic                  flush_req,
-  input  logic [31:0]           idle_limit,
-  output logic [1:0]            ev_accepted,
-  output logic [1:0]            ev_parity_drop,
-  output logic [1:0]            ev_late_drop,
-  output logic                  store_empty,
-  output logic [8:0]            free_pages,
-  output logic [3:0]            ev_dispatched,
+  input  logic                        flush_req,
+  input  logic [31:0]                 idle_limit,
+  output logic [1:0]                  ev_accepted,
+  output logic [1:0]                  ev_parity_drop,
+  output logic [1:0]                  ev_late_drop,
+  output logic                        store_empty,
+  output logic [8:0]                  free_pages,
+  output logic [3:0]                  ev_dispatched,
 
   // Bucket store banks
-  output logic [3:0]            mem_csb0,
-  output logic [3:0]            mem_web0,
-  output logic [4*9-1:0]        mem_addr0,
-  output logic [4*64-1:0]       mem_din0,
-  output logic [3:0]            mem_csb1,
-  output logic [4*9-1:0]        mem_addr1,
-  input  logic [4*64-1:0]       mem_dout1,
+  output logic [3:0]                  mem_csb0,
+  output logic [3:0]                  mem_web0,
+  output logic [4*9-1:0]              mem_addr0,
+  output logic [4*64-1:0]             mem_din0,
+  output logic [3:0]                  mem_csb1,
+  output logic [4*9-1:0]              mem_addr1,
+  input  logic [4*64-1:0]             mem_dout1,
 
   // Quadrants
-  output logic [4*LANES-1:0]    lane_valid,
-  output logic [4*64*LANES-1:0] lane_data,
-  input  logic [3:0]            lane_ready,
-  output logic                  slice_valid,
-  input  logic [3:0]            slice_ready,
-  output logic [SLICE_W-1:0]    slice_number,
-  output logic [4*2-1:0]        slice_split
+  output logic [4*LANES-1:0]          lane_valid,
+  output logic [4*LANE_W*LANES-1:0]   lane_data,
+  input  logic [3:0]                  lane_ready,
+  output logic [3:0]                  slice_valid,
+  input  logic [3:0]                  slice_ready,
+  output logic [4*SLICE_W-1:0]        slice_number,
+  output logic [4*SPLIT_W-1:0]        slice_split
 );
 
   logic                  head0_valid;

@@ -258,7 +258,7 @@ module cct_intake
 
   assign closed_start = flush_apply ? present : closed;
 
-  assign judge0     = judge & head_valid[0] & ~parity_error0;
+  assign judge0     = judge & head_valid[0] & ~parity_error0 & ~yield0;
   assign first0     = judge0 & ~present_valid;
   assign late0      = judge0 & present_valid & ~(flush_apply ? after_present0 : after_closed0);
   assign newer0     = judge0 & present_valid & ~late0 & after_present0;
@@ -312,7 +312,7 @@ module cct_intake
   // close a second one.  This needs two new present buckets in one cycle.
   assign group0   = flush_apply | advance0;
   assign stall1   = moves1 & group0;
-  assign judge1   = judge1_try & ~stall1;
+  assign judge1   = judge1_try & ~stall1 & ~yield1;
   assign update1  = judge1 & (first1 | newer1);
   assign advance1 = judge1 & (first1 | moves1);
 
@@ -322,6 +322,32 @@ module cct_intake
   assign write1 = judge1 & ~late1 & slot_free1 & room1 & ~(write0 & conflict1);
   assign drop1  = parity_drop1 | (judge1 & late1);
   assign wait1  = judge1 & ~late1 & slot_free1 & ~room1;
+
+  // Turns under contention. A stream whose hit waited while the other
+  // stream's hit was taken goes alone from the next cycle until its hit is
+  // taken, as long as its hit is not the later one. Otherwise stream 0 would win every contended cycle
+  // while the store is full, run ahead in time, and make the hits that reach
+  // stream 1 three buckets late arrive four buckets late.
+  logic yield0;
+  logic yield1;
+  logic after01;
+
+  assign after01 = later_than(bucket0, bucket1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      yield0 <= 1'b0;
+      yield1 <= 1'b0;
+    end else begin
+      if (restart_pending) begin
+        yield0 <= 1'b0;
+        yield1 <= 1'b0;
+      end else if (judge) begin
+        yield0 <= head_valid[1] & ~consume[1] & ~after10 & (yield0 | consume[0]);
+        yield1 <= head_valid[0] & ~consume[0] & ~after01 & (yield1 | consume[1]);
+      end
+    end
+  end
 
   assign parity_drop0 = judge & head_valid[0] & parity_error0;
   assign parity_drop1 = judge & head_valid[1] & parity_error1;

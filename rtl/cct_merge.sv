@@ -7,38 +7,40 @@ module cct_merge
 #(
   parameter int LANES = QUAD_LANES
 ) (
-  input  logic                         clk,
-  input  logic                         rst_n,
-  input  logic                         scan_en,
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
 
   // Fragment records
-  input  logic [3:0]                   frag_valid,
-  output logic [3:0]                   frag_ready,
-  input  logic [3:0]                   frag_last,
-  // Bits 62:58 of every beat are zero in all record types and not stored.
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [4*64-1:0]              frag_data,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [3:0]                 frag_valid,
+  output logic [3:0]                 frag_ready,
+  input  logic [3:0]                 frag_last,
+  input  logic [4*FRAG_W-1:0]        frag_data,
 
   // Equivalence records
-  input  logic [4*LANES-1:0]           equiv_valid,
-  output logic [3:0]                   equiv_ready,
-  input  logic [4*EQUIV_W*LANES-1:0]   equiv_data,
+  input  logic [4*LANES-1:0]         equiv_valid,
+  output logic [3:0]                 equiv_ready,
+  input  logic [4*EQUIV_W*LANES-1:0] equiv_data,
 
   // Clusters in global coordinates
-  output logic                         cl_valid,
-  input  logic                         cl_ready,
-  output logic [15:0]                  cl_charge,
-  output logic [7:0]                   cl_count,
-  output logic [TS_W-1:0]              cl_first,
-  output logic [7:0]                   cl_duration,
-  output logic [20:0]                  cl_row_sum,
-  output logic [20:0]                  cl_col_sum,
+  output logic                       cl_valid,
+  input  logic                       cl_ready,
+  output logic [CHARGE_W-1:0]        cl_charge,
+  output logic [COUNT_W-1:0]         cl_count,
+  output logic [TS_W-1:0]            cl_first,
+  output logic [DURATION_W-1:0]      cl_duration,
+  output logic [4:0]                 cl_row_min,
+  output logic [4:0]                 cl_row_max,
+  output logic [4:0]                 cl_col_min,
+  output logic [4:0]                 cl_col_max,
 
   // Events
-  output logic [17:0]                  ev_label_drops,
-  output logic                         ev_merge_split
+  output logic [17:0]                ev_label_drops,
+  output logic                       ev_merge_split
 );
+
+  // First beat fields up to the column maximum
+  localparam int FIRST_W = FRAG_COL_MAX_LSB + 4;
 
   // ---------------------------------------------------------------------------
   // Input queues
@@ -54,8 +56,8 @@ module cct_merge
   logic [3:0]                      frag_pick;
   logic [3:0]                      frag_complete;
   logic [3:0]                      frag_slice;
-  logic [3:0][57:6]                frag_first;
-  logic [3:0][50:0]                frag_second;
+  logic [3:0][FIRST_W-1:LABEL_W]   frag_first;
+  logic [3:0][FRAG_W-1:0]          frag_second;
   logic [3:0]                      frag_barrier_pop;
   logic [3:0]                      frag_fold_pop;
 
@@ -76,15 +78,16 @@ module cct_merge
       .take          (equiv_take[q])
     );
 
-    cct_merge_frag_queue u_frag_queue (
+    cct_merge_frag_queue #(
+      .FIRST_W (FIRST_W)
+    ) u_frag_queue (
       .clk            (clk),
       .rst_n          (rst_n),
       .scan_en        (scan_en),
       .in_valid       (frag_valid[q]),
       .in_ready       (frag_ready[q]),
       .in_last        (frag_last[q]),
-      .in_first       (frag_data[64*q +: 58]),
-      .in_last_beat   ({frag_data[64*q+63], frag_data[64*q +: 51]}),
+      .in_data        (frag_data[FRAG_W*q +: FRAG_W]),
       .pick_available (frag_available[q]),
       .pick_label     (frag_label[q]),
       .pick           (frag_pick[q]),
@@ -164,8 +167,8 @@ module cct_merge
 
   logic       op_valid;
   logic       op_join;
-  logic [7:0] op_x;
-  logic [7:0] op_y;
+  logic [LABEL_W+1:0] op_x;
+  logic [LABEL_W+1:0] op_y;
   logic       op_ready;
   logic       link_hold;
 
@@ -206,12 +209,14 @@ module cct_merge
   logic            sum_owned;
   logic [3:0]      sum_target;
   logic            sum_hold;
-  logic [15:0]     fold_charge;
-  logic [7:0]      fold_count;
-  logic [7:0]      fold_duration;
-  logic [TS_W-1:0] fold_first;
-  logic [20:0]     fold_row_sum;
-  logic [20:0]     fold_col_sum;
+  logic [CHARGE_W-1:0]   fold_charge;
+  logic [COUNT_W-1:0]    fold_count;
+  logic [DURATION_W-1:0] fold_duration;
+  logic [TS_W-1:0]       fold_first;
+  logic [4:0]            fold_row_min;
+  logic [4:0]            fold_row_max;
+  logic [4:0]            fold_col_min;
+  logic [4:0]            fold_col_max;
   logic            allocate;
   logic [3:0]      allocate_id;
   logic            release_valid;
@@ -249,8 +254,10 @@ module cct_merge
     .fold_count      (fold_count),
     .fold_duration   (fold_duration),
     .fold_first      (fold_first),
-    .fold_row_sum    (fold_row_sum),
-    .fold_col_sum    (fold_col_sum),
+    .fold_row_min    (fold_row_min),
+    .fold_row_max    (fold_row_max),
+    .fold_col_min    (fold_col_min),
+    .fold_col_max    (fold_col_max),
     .allocate        (allocate),
     .allocate_id     (allocate_id),
     .release_valid   (release_valid),
@@ -282,16 +289,20 @@ module cct_merge
     .frag_count     (fold_count),
     .frag_duration  (fold_duration),
     .frag_first     (fold_first),
-    .frag_row_sum   (fold_row_sum),
-    .frag_col_sum   (fold_col_sum),
+    .frag_row_min   (fold_row_min),
+    .frag_row_max   (fold_row_max),
+    .frag_col_min   (fold_col_min),
+    .frag_col_max   (fold_col_max),
     .cl_valid       (cl_valid),
     .cl_ready       (cl_ready),
     .cl_charge      (cl_charge),
     .cl_count       (cl_count),
     .cl_first       (cl_first),
     .cl_duration    (cl_duration),
-    .cl_row_sum     (cl_row_sum),
-    .cl_col_sum     (cl_col_sum)
+    .cl_row_min     (cl_row_min),
+    .cl_row_max     (cl_row_max),
+    .cl_col_min     (cl_col_min),
+    .cl_col_max     (cl_col_max)
   );
 
 endmodule

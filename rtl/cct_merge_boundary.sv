@@ -24,8 +24,8 @@ module cct_merge_boundary
   // Label operations
   output logic                    op_valid,
   output logic                    op_join,
-  output logic [7:0]              op_x,
-  output logic [7:0]              op_y,
+  output logic [LABEL_W+1:0]      op_x,
+  output logic [LABEL_W+1:0]      op_y,
   input  logic                    op_ready
 );
 
@@ -94,6 +94,7 @@ module cct_merge_boundary
   logic [1:0][LABEL_W-1:0]  label;
   logic [1:0][4:0]          position;
   logic [1:0][1:0]          tick;
+  logic [LABEL_W-1:0]       survivor;
   logic [1:0]               adjacent;
   logic [1:0]               on_column;
   logic [1:0][3:0]          index;
@@ -102,18 +103,20 @@ module cct_merge_boundary
   for (genvar r = 0; r < 2; r++) begin : g_field
     // Position 31 is not a pixel, so such a record writes and links nothing.
     assign is_boundary[r] = stage_valid[r]
-                         && stage_record[r][15:14] == EQUIV_TYPE_BOUNDARY
-                         && stage_record[r][7:3] != 5'd31;
-    assign label[r]       = stage_record[r][13:8];
-    assign position[r]    = stage_record[r][7:3];
-    assign tick[r]        = stage_record[r][2:1];
+                         && stage_record[r][EQUIV_TYPE_LSB +: 2] == EQUIV_TYPE_BOUNDARY
+                         && stage_record[r][EQUIV_POS_LSB +: 5] != 5'd31;
+    assign label[r]       = stage_record[r][EQUIV_LABEL_LSB +: LABEL_W];
+    assign position[r]    = stage_record[r][EQUIV_POS_LSB +: 5];
+    assign tick[r]        = stage_record[r][EQUIV_TICK_LSB +: 2];
     assign adjacent[r]    = stage_record[r][0];
     assign on_column[r]   = position[r][4];
     assign index[r]       = position[r][3:0];
     assign corner[r]      = position[r] == 5'd15;
   end
 
-  assign is_join = stage_valid[0] && stage_record[0][15:14] == EQUIV_TYPE_JOIN;
+  // A join record's absorbed label sits in the label field
+  assign survivor = stage_record[0][LABEL_W-1:0];
+  assign is_join  = stage_valid[0] && stage_record[0][EQUIV_TYPE_LSB +: 2] == EQUIV_TYPE_JOIN;
 
   // Late records already belong to the next epoch. They write the bank that
   // the barrier clears in this cycle and see the current bank as their
@@ -267,7 +270,7 @@ module cct_merge_boundary
       write_first[p]  = fire && is_boundary[0] && position[0] == 5'(p);
       write_second[p] = fire && is_boundary[1] && position[1] == 5'(p);
       if (is_join) begin
-        label_bus[p] = stage_record[0][5:0];
+        label_bus[p] = survivor;
       end else if (write_second[p]) begin
         label_bus[p] = label[1];
       end else begin
@@ -279,7 +282,7 @@ module cct_merge_boundary
         end else begin
           tick_bus[b][p] = write_second[p] ? new_tick[1] : new_tick[0];
         end
-        rename[b][p] = fire && is_join && view_valid[b][p] && view_label[b][p] == stage_record[0][13:8];
+        rename[b][p] = fire && is_join && view_valid[b][p] && view_label[b][p] == label[0];
       end
     end
   end
@@ -410,7 +413,7 @@ module cct_merge_boundary
       link_quadrant    <= stage_quadrant;
       link_label       <= label;
       link_position    <= position;
-      join_survivor    <= stage_record[0][5:0];
+      join_survivor    <= survivor;
       link_bank        <= record_bank;
     end
   end
@@ -419,12 +422,12 @@ module cct_merge_boundary
   // Pick register
   // ---------------------------------------------------------------------------
 
-  logic [7:0]  pick_x;
-  logic [1:0]  pick_quadrant;
-  logic [4:0]  pick_position;
-  logic        pick_bank;
-  logic [1:0]  target_quadrant;
-  logic [4:0]  target_position;
+  logic [LABEL_W+1:0] pick_x;
+  logic [1:0]         pick_quadrant;
+  logic [30:0]        pick_position;
+  logic               pick_bank;
+  logic [1:0]         target_quadrant;
+  logic [4:0]         target_position;
 
   // The facing pixel of the picked slot, as in the link test
   always_comb begin
@@ -468,7 +471,7 @@ module cct_merge_boundary
     if (pick) begin
       pick_x        <= {link_quadrant, link_label[pick_record]};
       pick_quadrant <= target_quadrant;
-      pick_position <= target_position;
+      pick_position <= 31'(1) << target_position;
       pick_bank     <= link_bank ^ pick_index[0];
     end
   end
@@ -476,6 +479,24 @@ module cct_merge_boundary
   // ---------------------------------------------------------------------------
   // Operation register
   // ---------------------------------------------------------------------------
+
+  // The pick register holds its position one-hot, so the facing label is
+  // read through an AND-OR level per bank and quadrant and a small 8:1
+  // choice, without a binary select that fans out over the whole map.
+  logic [LABEL_W-1:0] facing_label [2][4];
+  logic [LABEL_W-1:0] pick_label;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      for (int q = 0; q < 4; q++) begin
+        facing_label[b][q] = '0;
+        for (int p = 0; p < 31; p++) begin
+          facing_label[b][q] = facing_label[b][q] | (map_label[b][q][p] & {LABEL_W{pick_position[p]}});
+        end
+      end
+    end
+    pick_label = facing_label[pick_bank][pick_quadrant];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -489,7 +510,7 @@ module cct_merge_boundary
     if (op_load && pick_valid) begin
       op_join <= 1'b0;
       op_x    <= pick_x;
-      op_y    <= {pick_quadrant, map_label[pick_bank][pick_quadrant][pick_position]};
+      op_y    <= {pick_quadrant, pick_label};
     end else if (op_load && send_join) begin
       op_join <= 1'b1;
       op_x    <= {link_quadrant, link_label[0]};

@@ -4,29 +4,31 @@
 
 module cct_merge_frag_queue
   import cct_pkg::*;
-(
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic               scan_en,
+#(
+  // First beat up to the column maximum, the rest being zero and type
+  parameter int FIRST_W = FRAG_COL_MAX_LSB + 4
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
 
   // Partition side
-  input  logic               in_valid,
-  output logic               in_ready,
-  input  logic               in_last,
-  input  logic [57:0]        in_first,
-  input  logic [51:0]        in_last_beat,
+  input  logic                     in_valid,
+  output logic                     in_ready,
+  input  logic                     in_last,
+  input  logic [FRAG_W-1:0]        in_data,
 
   // Label of the oldest record not yet picked
-  output logic               pick_available,
-  output logic [LABEL_W-1:0] pick_label,
-  input  logic               pick,
+  output logic                     pick_available,
+  output logic [LABEL_W-1:0]       pick_label,
+  input  logic                     pick,
 
   // Head record
-  output logic               head_complete,
-  output logic               head_slice,
-  output logic [57:6]        head_first,
-  output logic [50:0]        head_last,
-  input  logic               pop
+  output logic                     head_complete,
+  output logic                     head_slice,
+  output logic [FIRST_W-1:LABEL_W] head_first,
+  output logic [FRAG_W-1:0]        head_last,
+  input  logic                     pop
 );
 
   // ---------------------------------------------------------------------------
@@ -34,7 +36,9 @@ module cct_merge_frag_queue
   // ---------------------------------------------------------------------------
 
   // A first beat goes into the first half of the slot at the write pointer,
-  // and a last beat or a slice-done record completes that slot.
+  // and a last beat or a slice-done record completes that slot. A last beat
+  // without a first beat before it is a slice-done record, which keeps the
+  // type bits out of the second beat.
   logic       write_pointer;
   logic       read_pointer;
   logic [1:0] picked;
@@ -47,9 +51,9 @@ module cct_merge_frag_queue
   assign push_first = in_valid && in_ready && !in_last;
   assign push_last  = in_valid && in_ready && in_last;
 
-  logic [57:0] slot_first [2];
-  logic [50:0] slot_last  [2];
-  logic [1:0]  slot_slice;
+  logic [FIRST_W-1:0] slot_first [2];
+  logic [FRAG_W-1:0]  slot_last  [2];
+  logic [1:0]         slot_slice;
 
   for (genvar s = 0; s < 2; s++) begin : g_slot
     logic first_clk;
@@ -69,16 +73,17 @@ module cct_merge_frag_queue
       .gated_clk   (last_clk)
     );
 
-    logic [57:0] stored_first;
-    logic [50:0] stored_last;
-    logic        stored_slice;
+    logic [FIRST_W-1:0] stored_first;
+    logic [FRAG_W-1:0]  stored_last;
+    logic               stored_slice;
 
     always_ff @(posedge first_clk) begin
-      stored_first <= in_first;
+      stored_first <= in_data[FIRST_W-1:0];
     end
 
     always_ff @(posedge last_clk) begin
-      {stored_slice, stored_last} <= in_last_beat;
+      stored_last  <= in_data;
+      stored_slice <= !half;
     end
 
     assign slot_first[s] = stored_first;
@@ -98,7 +103,7 @@ module cct_merge_frag_queue
 
   assign head_complete = count != 2'd0;
   assign head_slice    = slot_slice[read_pointer];
-  assign head_first    = slot_first[read_pointer][57:6];
+  assign head_first    = slot_first[read_pointer][FIRST_W-1:LABEL_W];
   assign head_last     = slot_last[read_pointer];
 
   // ---------------------------------------------------------------------------

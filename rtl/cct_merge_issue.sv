@@ -69,7 +69,7 @@ module cct_merge_issue
   assign barrier_open = !barrier_pending && !frag_wait && !frag_phase;
 
   for (genvar q = 0; q < 4; q++) begin : g_close
-    assign slice_head[q] = equiv_head_valid[q] && !seen[q] && equiv_head[q][15:14] == EQUIV_TYPE_SLICE;
+    assign slice_head[q] = equiv_head_valid[q] && !seen[q] && equiv_head[q][EQUIV_TYPE_LSB +: 2] == EQUIV_TYPE_SLICE;
     assign counted[q]    = seen[q] || slice_head[q];
     assign can_close[q]  = barrier_open && (counted | 4'(1 << q)) == 4'hf;
   end
@@ -92,10 +92,10 @@ module cct_merge_issue
     logic second_boundary;
     logic second_slice;
 
-    assign head_boundary   = equiv_head[q][15:14] == EQUIV_TYPE_BOUNDARY;
-    assign head_slice      = equiv_head[q][15:14] == EQUIV_TYPE_SLICE;
-    assign second_boundary = equiv_second_valid[q] && equiv_second[q][15:14] == EQUIV_TYPE_BOUNDARY;
-    assign second_slice    = equiv_second_valid[q] && equiv_second[q][15:14] == EQUIV_TYPE_SLICE;
+    assign head_boundary   = equiv_head[q][EQUIV_TYPE_LSB +: 2] == EQUIV_TYPE_BOUNDARY;
+    assign head_slice      = equiv_head[q][EQUIV_TYPE_LSB +: 2] == EQUIV_TYPE_SLICE;
+    assign second_boundary = equiv_second_valid[q] && equiv_second[q][EQUIV_TYPE_LSB +: 2] == EQUIV_TYPE_BOUNDARY;
+    assign second_slice    = equiv_second_valid[q] && equiv_second[q][EQUIV_TYPE_LSB +: 2] == EQUIV_TYPE_SLICE;
 
     // A slice-done record at the head competes only with a record behind
     // it, so that a quadrant whose next record waits wins the barrier. The

@@ -4,53 +4,57 @@
 
 module cct_merge_union
   import cct_pkg::*;
-(
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              scan_en,
+#(
+  parameter int FIRST_W = FRAG_COL_MAX_LSB + 4
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // Links of labels x and y, and local joins of x into y
-  input  logic              op_valid,
-  input  logic              op_join,
-  input  logic [7:0]        op_x,
-  input  logic [7:0]        op_y,
-  output logic              op_ready,
-  output logic              idle,
+  input  logic                          op_valid,
+  input  logic                          op_join,
+  input  logic [LABEL_W+1:0]            op_x,
+  input  logic [LABEL_W+1:0]            op_y,
+  output logic                          op_ready,
+  output logic                          idle,
 
   // Fragments
-  input  logic               frag_phase,
-  input  logic               pick_valid,
-  input  logic [1:0]         pick_quadrant,
-  input  logic [LABEL_W-1:0] pick_label,
-  output logic               pick_taken,
-  input  logic [3:0]         head_complete,
-  input  logic [3:0][57:6]   head_first,
-  input  logic [3:0][50:0]   head_last,
-  output logic [3:0]         frag_pop,
-  output logic               frag_idle,
+  input  logic                          frag_phase,
+  input  logic                          pick_valid,
+  input  logic [1:0]                    pick_quadrant,
+  input  logic [LABEL_W-1:0]            pick_label,
+  output logic                          pick_taken,
+  input  logic [3:0]                    head_complete,
+  input  logic [3:0][FIRST_W-1:LABEL_W] head_first,
+  input  logic [3:0][FRAG_W-1:0]        head_last,
+  output logic [3:0]                    frag_pop,
+  output logic                          frag_idle,
 
   // Sum operations
-  output logic              sum_valid,
-  output logic              sum_load,
-  output logic              sum_join,
-  output logic              sum_fresh,
-  output logic              sum_emit,
-  output logic              sum_owned,
-  output logic [3:0]        sum_target,
-  input  logic              sum_hold,
-  output logic [15:0]       fold_charge,
-  output logic [7:0]        fold_count,
-  output logic [7:0]        fold_duration,
-  output logic [TS_W-1:0]   fold_first,
-  output logic [20:0]       fold_row_sum,
-  output logic [20:0]       fold_col_sum,
-  output logic              allocate,
-  output logic [3:0]        allocate_id,
-  input  logic              release_valid,
-  input  logic [3:0]        release_id,
+  output logic                          sum_valid,
+  output logic                          sum_load,
+  output logic                          sum_join,
+  output logic                          sum_fresh,
+  output logic                          sum_emit,
+  output logic                          sum_owned,
+  output logic [3:0]                    sum_target,
+  input  logic                          sum_hold,
+  output logic [CHARGE_W-1:0]           fold_charge,
+  output logic [COUNT_W-1:0]            fold_count,
+  output logic [DURATION_W-1:0]         fold_duration,
+  output logic [TS_W-1:0]               fold_first,
+  output logic [4:0]                    fold_row_min,
+  output logic [4:0]                    fold_row_max,
+  output logic [4:0]                    fold_col_min,
+  output logic [4:0]                    fold_col_max,
+  output logic                          allocate,
+  output logic [3:0]                    allocate_id,
+  input  logic                          release_valid,
+  input  logic [3:0]                    release_id,
 
   // Events
-  output logic              ev_merge_split
+  output logic                          ev_merge_split
 );
 
   // ---------------------------------------------------------------------------
@@ -61,15 +65,18 @@ module cct_merge_union
   // identifier of its cluster. When two clusters meet, every entry of the
   // absorbed identifier is moved to the surviving one in the same cycle, so
   // the absorbed identifier is free at once.
-  logic       map_valid [256];
-  logic [3:0] map_id    [256];
-  logic [7:0] read_address;
+  localparam int ENTRIES = 4 << LABEL_W;
+  localparam int AW      = LABEL_W + 2;
+
+  logic       map_valid [ENTRIES];
+  logic [3:0] map_id    [ENTRIES];
+  logic [AW-1:0] read_address;
   logic       read_mapped;
   logic [3:0] read_id;
   logic       y_read_mapped;
   logic [3:0] y_read_id;
   logic       write_valid;
-  logic [7:0] write_address;
+  logic [AW-1:0] write_address;
   logic       write_mapped;
   logic [3:0] write_id;
   logic       merge;
@@ -82,14 +89,14 @@ module cct_merge_union
   assign y_read_mapped = map_valid[op_y];
   assign y_read_id     = map_id[op_y];
 
-  for (genvar a = 0; a < 256; a++) begin : g_map
+  for (genvar a = 0; a < ENTRIES; a++) begin : g_map
     logic       written;
     logic       moved;
     logic       map_clk;
     logic       stored_valid;
     logic [3:0] stored_id;
 
-    assign written = write_valid && write_address == 8'(a);
+    assign written = write_valid && write_address == AW'(a);
     assign moved   = merge && stored_valid && stored_id == x_root;
 
     cct_clock_gate u_gate (
@@ -129,8 +136,8 @@ module cct_merge_union
   state_t     state;
   logic [3:0] link_target;
   logic       link_join;
-  logic [7:0] link_x;
-  logic [7:0] link_y;
+  logic [AW-1:0] link_x;
+  logic [AW-1:0] link_y;
   logic       x_mapped;
   logic       y_mapped;
 
@@ -146,11 +153,11 @@ module cct_merge_union
   // cycle.
   logic       first_valid;
   logic [1:0] first_quadrant;
-  logic [7:0] first_address;
+  logic [AW-1:0] first_address;
   logic       first_mapped;
   logic [3:0] first_id;
   logic       fold_valid;
-  logic [7:0] fold_address;
+  logic [AW-1:0] fold_address;
   logic       fold_mapped;
   logic [3:0] fold_root;
   logic       capture;
@@ -193,29 +200,40 @@ module cct_merge_union
     end
   end
 
-  // Sums in global coordinates. The north and east halves are mirrored, so
-  // a mirrored sum is 31 x charge minus the local sum.
-  logic [57:6] beat_first;
-  logic [50:0] beat_last;
-  logic [15:0] beat_charge;
-  logic [20:0] charge_x31;
+  // Box in global coordinates. The north and east halves are mirrored, and
+  // a mirrored coordinate is 31 minus the local one, so the local maximum
+  // gives the global minimum there.
+  logic [FIRST_W-1:LABEL_W] beat_first;
+  logic [FRAG_W-1:0]        beat_last;
+  logic [3:0]               local_row_min;
+  logic [3:0]               local_row_max;
+  logic [3:0]               local_col_min;
+  logic [3:0]               local_col_max;
+  logic                     north;
+  logic                     east;
 
-  assign beat_first  = head_first[first_quadrant];
-  assign beat_last   = head_last[first_quadrant];
-  assign beat_charge = beat_first[21:6];
-  assign charge_x31  = {beat_charge, 5'd0} - 21'(beat_charge);
+  assign beat_first    = head_first[first_quadrant];
+  assign beat_last     = head_last[first_quadrant];
+  assign local_row_min = beat_last[FRAG_ROW_MIN_LSB +: 4];
+  assign local_row_max = beat_last[FRAG_ROW_MAX_LSB +: 4];
+  assign local_col_min = beat_first[FRAG_COL_MIN_LSB +: 4];
+  assign local_col_max = beat_first[FRAG_COL_MAX_LSB +: 4];
+  assign north         = first_quadrant[1];
+  assign east          = first_quadrant[0];
 
   always_ff @(posedge clk) begin
     if (capture) begin
       fold_address  <= first_address;
       fold_mapped   <= first_mapped;
       fold_root     <= first_id;
-      fold_charge   <= beat_charge;
-      fold_count    <= beat_first[29:22];
-      fold_duration <= beat_first[37:30];
-      fold_first    <= beat_last[30:0];
-      fold_row_sum  <= first_quadrant[1] ? charge_x31 - 21'(beat_last[50:31]) : 21'(beat_last[50:31]);
-      fold_col_sum  <= first_quadrant[0] ? charge_x31 - 21'(beat_first[57:38]) : 21'(beat_first[57:38]);
+      fold_charge   <= beat_first[FRAG_CHARGE_LSB +: CHARGE_W];
+      fold_count    <= beat_first[FRAG_COUNT_LSB +: COUNT_W];
+      fold_duration <= beat_first[FRAG_DURATION_LSB +: DURATION_W];
+      fold_first    <= beat_last[FRAG_FIRST_LSB +: TS_W];
+      fold_row_min  <= north ? {1'b1, ~local_row_max} : {1'b0, local_row_min};
+      fold_row_max  <= north ? {1'b1, ~local_row_min} : {1'b0, local_row_max};
+      fold_col_min  <= east ? {1'b1, ~local_col_max} : {1'b0, local_col_min};
+      fold_col_max  <= east ? {1'b1, ~local_col_min} : {1'b0, local_col_max};
     end
   end
 

@@ -5,121 +5,73 @@
 module cct_output
   import cct_pkg::*;
 (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              func_enable,
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  func_enable,
 
   // Clusters from merge
-  input  logic              cl_valid,
-  output logic              cl_ready,
-  input  logic [15:0]       cl_charge,
-  input  logic [7:0]        cl_count,
-  input  logic [TS_W-1:0]   cl_first,
-  input  logic [7:0]        cl_duration,
-  input  logic [20:0]       cl_row_sum,
-  input  logic [20:0]       cl_col_sum,
+  input  logic                  cl_valid,
+  output logic                  cl_ready,
+  input  logic [CHARGE_W-1:0]   cl_charge,
+  input  logic [COUNT_W-1:0]    cl_count,
+  input  logic [TS_W-1:0]       cl_first,
+  input  logic [DURATION_W-1:0] cl_duration,
+  input  logic [4:0]            cl_row_min,
+  input  logic [4:0]            cl_row_max,
+  input  logic [4:0]            cl_col_min,
+  input  logic [4:0]            cl_col_max,
 
   // Queue memory, bits 31:0 in the low macro
-  output logic              mem_csb0,
-  output logic              mem_web0,
-  output logic [7:0]        mem_addr0,
-  output logic [63:0]       mem_din0,
-  output logic              mem_csb1,
-  output logic [7:0]        mem_addr1,
-  input  logic [63:0]       mem_dout1,
+  output logic                  mem_csb0,
+  output logic                  mem_web0,
+  output logic [7:0]            mem_addr0,
+  output logic [63:0]           mem_din0,
+  output logic                  mem_csb1,
+  output logic [7:0]            mem_addr1,
+  input  logic [63:0]           mem_dout1,
 
   // Cluster port
-  output logic              cluster_valid,
-  input  logic              cluster_ready,
-  output logic [63:0]       cluster_data,
+  output logic                  cluster_valid,
+  input  logic                  cluster_ready,
+  output logic [63:0]           cluster_data,
 
   // Events
-  output logic              ev_cluster_out
+  output logic                  ev_cluster_out
 );
 
   // ---------------------------------------------------------------------------
-  // Input register
+  // Record and queue write
   // ---------------------------------------------------------------------------
 
-  logic              accept;
-  logic              input_valid;
-  logic [20:0]       input_row_sum;
-  logic [20:0]       input_col_sum;
-  logic [15:0]       input_charge;
-  logic [51:0]       input_side;
-
-  assign accept = cl_valid && cl_ready;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      input_valid <= 1'b0;
-    end else begin
-      input_valid <= accept;
-    end
-  end
-
-  // Fields that need no division are saturated here and travel alongside.
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      input_row_sum <= cl_row_sum;
-      input_col_sum <= cl_col_sum;
-      input_charge  <= cl_charge;
-      input_side    <= {(cl_count > 8'd31) ? 5'd31 : cl_count[4:0],
-                        (cl_charge > 16'd2047) ? 11'd2047 : cl_charge[10:0],
-                        (cl_duration > 8'd31) ? 5'd31 : cl_duration[4:0],
-                        cl_first};
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Centroid
-  // ---------------------------------------------------------------------------
-
-  logic        record_valid;
+  // The record is formed on the way into the write registers. The centroid
+  // is the box centre in half pixels, the sum of its minimum and maximum.
+  logic        accept;
   logic [5:0]  centroid_row;
   logic [5:0]  centroid_col;
-  logic [51:0] record_side;
+  logic [8:0]  write_pointer;
+  logic [8:0]  read_pointer;
+  logic        read_issue;
 
-  cct_divider #(
-    .SIDE_W (52)
-  ) u_divider (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .in_valid   (input_valid),
-    .in_row_sum (input_row_sum),
-    .in_col_sum (input_col_sum),
-    .in_charge  (input_charge),
-    .in_side    (input_side),
-    .out_valid  (record_valid),
-    .out_row    (centroid_row),
-    .out_col    (centroid_col),
-    .out_side   (record_side)
-  );
-
-  // ---------------------------------------------------------------------------
-  // Queue write
-  // ---------------------------------------------------------------------------
-
-  logic [8:0] write_pointer;
-  logic [8:0] read_pointer;
-  logic       read_issue;
+  assign accept       = cl_valid && cl_ready;
+  assign centroid_row = 6'(cl_row_min) + 6'(cl_row_max);
+  assign centroid_col = 6'(cl_col_min) + 6'(cl_col_max);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_csb0      <= 1'b1;
       write_pointer <= '0;
     end else begin
-      mem_csb0 <= !record_valid;
-      if (record_valid) begin
+      mem_csb0 <= !accept;
+      if (accept) begin
         write_pointer <= write_pointer + 9'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (record_valid) begin
+    if (accept) begin
       mem_addr0 <= write_pointer[7:0];
-      mem_din0  <= {record_side[51:36], centroid_col, centroid_row, record_side[35:0]};
+      mem_din0  <= {cl_count, cl_charge, centroid_col, centroid_row, cl_duration, cl_first};
     end
   end
 
@@ -130,8 +82,8 @@ module cct_output
   // Occupancy
   // ---------------------------------------------------------------------------
 
-  // Every record from acceptance until its read is counted, so the divider
-  // never waits and the queue never overflows.
+  // Every record from acceptance until its read is counted, so the queue
+  // never overflows.
   logic [8:0] occupancy;
   logic [8:0] occupancy_next;
 

@@ -1,221 +1,304 @@
 // ============================================================================
-// cct_quad_queue.sv : lane queue and issue registers of one quadrant
+// cct_quad_queue.sv : hit and marker queue of one quadrant
 // ============================================================================
 
 module cct_quad_queue
   import cct_pkg::*;
 #(
   parameter int LANES = QUAD_LANES,
-  parameter int DEPTH = 8
+  parameter int DEPTH = 32
 ) (
-  input  logic                 clk,
-  input  logic                 rst_n,
-  input  logic                 scan_en,
-  input  logic                 enable,
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic                    enable,
 
-  // Steering
-  input  logic [3:0]           write_select,
-  input  logic [4*20-1:0]      write_data,
-  output logic [3:0]           free_count,
+  // Steering: entries booked in this cycle, written from the steering
+  // register in the next
+  input  logic [2:0]              book,
+  input  logic [3:0]              write_select,
+  input  logic [4*18-1:0]         write_hits,
+  input  logic                    write_marker,
+  input  logic [2:0]              write_epoch,
+  output logic [3:0]              room,
 
-  // Slice order
-  input  logic [1:0]           epoch,
-  input  logic [4*SLICE_W-1:0] epoch_slices,
-  input  logic                 marker_due,
-  input  logic [3:0]           slice_ready,
-  output logic                 near_end,
-  output logic [1:0]           split,
+  // Bucket of each epoch half
+  input  logic [2*BUCKET_W-1:0]   bucket_tags,
 
-  // Lanes
-  input  logic                 lane_ready,
-  output logic [LANES-1:0]     lane_valid,
-  output logic [64*LANES-1:0]  lane_data
+  // Partition
+  input  logic                    lane_ready,
+  output logic [LANES-1:0]        lane_valid,
+  output logic [LANE_W*LANES-1:0] lane_data,
+  input  logic                    slice_ready,
+  output logic                    slice_valid,
+  output logic [SLICE_W-1:0]      slice_number,
+  output logic [SPLIT_W-1:0]      slice_split
 );
 
-  localparam int PW = $clog2(DEPTH);
+  localparam int PW      = $clog2(DEPTH);
+  localparam int ROWS    = DEPTH / 4;
+  localparam int RW      = $clog2(ROWS);
+  localparam int HIT_W   = 18;
+  localparam int ENTRY_W = 1 + 3 + HIT_W;
+  localparam int CW      = $clog2(LANES + 2);
 
-  // Entry: epoch, adc, tick, local column, local row
-  localparam int ENTRY_W = 20;
+  // Entry: marker flag, epoch, then adc, tick, local column, local row
+  localparam int EPOCH_LSB  = HIT_W;
+  localparam int MARKER_BIT = HIT_W + 3;
 
-  function automatic logic [PW-1:0] advance(input logic [PW-1:0] pointer, input logic [PW:0] step);
-    logic [PW+1:0] sum;
-    sum = (PW+2)'(pointer) + (PW+2)'(step);
-    if (sum >= (PW+2)'(DEPTH)) begin
-      sum = sum - (PW+2)'(DEPTH);
-    end
-    return sum[PW-1:0];
-  endfunction
-
-  logic [ENTRY_W-1:0] entry [DEPTH];
-  logic [PW-1:0]      read_pointer;
-  logic [PW:0]        count;
-  logic [46:0]        issue_data [LANES];
-
-  // ==========================================================================
-  // Entries issued in the last cycle leave now
-  // ==========================================================================
-
-  logic [PW:0]   issued;
-  logic [PW-1:0] read_now;
-  logic [PW:0]   count_now;
-
-  always_comb begin
-    issued = '0;
-    for (int k = 0; k < LANES; k++) begin
-      issued = issued + (PW+1)'(lane_valid[k]);
-    end
-  end
-
-  assign read_now   = advance(read_pointer, issued);
-  assign count_now  = count - issued;
-  assign free_count = 4'(DEPTH) - 4'(count_now);
-
-  // ==========================================================================
-  // Head entries
-  // ==========================================================================
-
-  logic [ENTRY_W-1:0] head       [LANES];
-  logic [1:0]         head_epoch [LANES+1];
-  logic [LANES:0]     current;
-  logic [LANES:0]     following;
-  logic [LANES:0]     go;
-  logic [LANES-1:0]   go_marker;
-  logic [LANES-1:0]   go_lane;
-
-  // The entry behind the lanes is read for its slice tag alone
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      head[k] = entry[advance(read_now, (PW+1)'(k))];
-    end
-    for (int k = 0; k <= LANES; k++) begin
-      head_epoch[k] = entry[advance(read_now, (PW+1)'(k))][19:18];
-      current[k]    = (count_now > (PW+1)'(k)) & (head_epoch[k] == epoch);
-      following[k]  = (count_now > (PW+1)'(k)) & (head_epoch[k] == epoch + 2'd1);
-    end
-  end
-
-  // Hits of the next slice go only behind the marker of this one
-  always_comb begin
-    logic open_lanes;
-    open_lanes = enable;
-    for (int k = 0; k <= LANES; k++) begin
-      open_lanes = open_lanes & (current[k] | (marker_due & following[k]));
-      go[k]      = open_lanes;
-    end
-  end
-
-  always_comb begin
-    split = '0;
-    for (int k = 0; k < LANES; k++) begin
-      split = split + 2'(go[k] & current[k]);
-    end
-  end
-
-  assign near_end = ~current[LANES];
-
-  // A marker cycle waits for every quadrant so that its lanes and marker load
-  // together. The partitions' readies arrive late over long wires, so they
-  // meet the lanes already chosen in the last gate before the flops.
-  assign go_marker = marker_due ? go[LANES-1:0] : '0;
-  assign go_lane   = marker_due ? '0 : go[LANES-1:0];
-
-  // ==========================================================================
-  // Issue registers
-  // ==========================================================================
-
-  // A lane word is shown for one cycle after lane_ready was seen high, and the
-  // partition takes every valid word.  Its entries leave the queue in the next
-  // cycle, counted from lane_valid, so lane_ready reaches nothing but this load.
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lane_valid <= '0;
-    end else begin
-      lane_valid <= (go_marker & {LANES{&slice_ready}}) | (go_lane & {LANES{lane_ready}});
-    end
-  end
-
-  // The timestamp is the slice number of the entry's epoch and its tick
-  logic [46:0] issue_word [LANES];
-
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      issue_word[k]                        = '0;
-      issue_word[k][LANE_ROW_LSB +: 4]     = head[k][3:0];
-      issue_word[k][LANE_COL_LSB +: 4]     = head[k][7:4];
-      issue_word[k][LANE_TS_LSB +: TS_W]   = {epoch_slices[SLICE_W*head[k][19:18] +: SLICE_W], head[k][9:8]};
-      issue_word[k][LANE_ADC_LSB +: 8]     = head[k][17:10];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < LANES; k++) begin
-      issue_data[k] <= issue_word[k];
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      lane_data[64*k +: 64] = {17'd0, issue_data[k]};
-    end
-  end
-
-  // ==========================================================================
-  // Writes
-  // ==========================================================================
-
-  logic [2:0]    written;
-  logic [1:0]    source [4];
   logic [PW-1:0] write_pointer;
+  logic [PW:0]   count;
+  logic [PW:0]   booked;
 
-  // Source of the k-th write
+  // ==========================================================================
+  // Room
+  // ==========================================================================
+
+  // Room counts the entries booked by steering and not yet written as well
+  for (genvar k = 0; k < 4; k++) begin : g_room
+    assign room[k] = booked < (PW+1)'(DEPTH - k);
+  end
+
+  // ==========================================================================
+  // Storage in four banks
+  // ==========================================================================
+
+  // Up to four entries are written in a cycle, one in each bank, so that
+  // every entry has a single write source and the steering crossbar is
+  // built once per queue rather than once per entry. Steering has already
+  // booked them under the function enable, so writes are not gated again.
+  logic [2:0]         written;
+  logic [2:0]         hits_written;
+  logic [1:0]         source [4];
+  logic [ENTRY_W-1:0] bank_data  [4];
+  logic [3:0]         bank_write;
+  logic [RW-1:0]      bank_row   [4];
+  logic [ENTRY_W-1:0] stored     [4][ROWS];
+
+  // Source slot of the k-th hit written in this cycle. A marker is never
+  // written with hits, so it stays out of the ranking.
   always_comb begin
-    written = '0;
+    hits_written = '0;
     for (int k = 0; k < 4; k++) begin
       source[k] = '0;
     end
     for (int j = 0; j < 4; j++) begin
       if (write_select[j]) begin
-        source[written[1:0]] = 2'(j);
+        source[hits_written[1:0]] = 2'(j);
       end
-      written = written + 3'(write_select[j]);
+      hits_written = hits_written + 3'(write_select[j]);
+    end
+    written = hits_written | 3'(write_marker);
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic [1:0] offset;
+      offset        = 2'(b) - write_pointer[1:0];
+      bank_write[b] = 3'(offset) < written;
+      bank_row[b]   = RW'(write_pointer[PW-1:2] + RW'(2'(b) < write_pointer[1:0]));
+      if (write_marker) begin
+        bank_data[b] = {1'b1, write_epoch, HIT_W'(0)};
+      end else begin
+        bank_data[b] = {1'b0, write_epoch, write_hits[HIT_W*source[offset] +: HIT_W]};
+      end
     end
   end
 
-  assign write_pointer = advance(read_now, count_now);
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    for (genvar r = 0; r < ROWS; r++) begin : g_row
+      logic               entry_clk;
+      logic [ENTRY_W-1:0] held;
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic [PW-1:0] offset;
-    logic          entry_write;
-    logic          entry_clk;
+      cct_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (bank_write[b] && bank_row[b] == RW'(r)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
 
-    assign offset      = advance(PW'(i), (PW+1)'(DEPTH) - (PW+1)'(write_pointer));
-    assign entry_write = (3'(offset) < written);
+      always_ff @(posedge entry_clk) begin
+        held <= bank_data[b];
+      end
 
-    cct_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (entry_write),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    logic [ENTRY_W-1:0] held;
-
-    always_ff @(posedge entry_clk) begin
-      held <= write_data[ENTRY_W*source[2'(offset)] +: ENTRY_W];
+      assign stored[b][r] = held;
     end
-
-    assign entry[i] = held;
   end
+
+  // ==========================================================================
+  // Head entries
+  // ==========================================================================
+
+  // The read place of each head entry is a register of its own, so that no
+  // adder precedes the entry reads.
+  logic [ENTRY_W-1:0] head  [LANES+1];
+  logic [PW-1:0]      place [LANES+1];
+  logic [LANES:0]     present;
+
+  always_comb begin
+    for (int k = 0; k <= LANES; k++) begin
+      head[k]    = stored[place[k][1:0]][place[k][PW-1:2]];
+      present[k] = count > (PW+1)'(k);
+    end
+  end
+
+  // ==========================================================================
+  // Issue choice
+  // ==========================================================================
+
+  // Two choices are formed before the partition's readies arrive. With
+  // slice_ready, up to LANES hits and one marker leave in queue order, and
+  // the marker's place among the lanes is its split. With lane_ready alone,
+  // hits leave up to the first marker.
+  logic [LANES-1:0]   marker_lanes;
+  logic [LANES-1:0]   hit_lanes;
+  logic               marker_found;
+  logic [SPLIT_W-1:0] marker_split;
+  logic [2:0]         marker_epoch;
+  logic [CW-1:0]      marker_taken;
+  logic [CW-1:0]      hit_taken;
+  logic [HIT_W+2:0]   lane_entry [LANES];
+
+  always_comb begin
+    logic [CW-1:0] hits;
+    logic          open;
+
+    marker_lanes = '0;
+    marker_found = 1'b0;
+    marker_split = '0;
+    marker_epoch = head[0][EPOCH_LSB +: 3];
+    marker_taken = '0;
+    hits         = '0;
+    open         = enable;
+    for (int k = 0; k < LANES; k++) begin
+      lane_entry[k] = head[k][HIT_W+2:0];
+    end
+    for (int k = 0; k <= LANES; k++) begin
+      open = open && present[k];
+      if (head[k][MARKER_BIT]) begin
+        open = open && !marker_found;
+        if (open) begin
+          marker_found = 1'b1;
+          marker_split = SPLIT_W'(hits);
+          marker_epoch = head[k][EPOCH_LSB +: 3];
+        end
+      end else begin
+        open = open && hits < CW'(LANES);
+        if (open) begin
+          marker_lanes[hits[$clog2(LANES+1)-1:0]] = 1'b1;
+          lane_entry[hits[$clog2(LANES+1)-1:0]]   = head[k][HIT_W+2:0];
+          hits                                     = hits + CW'(1);
+        end
+      end
+      if (open) begin
+        marker_taken = marker_taken + CW'(1);
+      end
+    end
+  end
+
+  always_comb begin
+    logic open;
+
+    hit_lanes = '0;
+    hit_taken = '0;
+    open      = enable;
+    for (int k = 0; k < LANES; k++) begin
+      open = open && present[k] && !head[k][MARKER_BIT];
+      hit_lanes[k] = open;
+      if (open) begin
+        hit_taken = hit_taken + CW'(1);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Pointers
+  // ==========================================================================
+
+  // The readies meet the two choices only in the last gate before the flops
+  logic [PW:0]   count_written;
+  logic [PW:0]   count_after_marker;
+  logic [PW:0]   count_after_hits;
+  logic [PW:0]   booked_new;
+  logic [PW:0]   booked_after_marker;
+  logic [PW:0]   booked_after_hits;
+
+  assign count_written       = count + (PW+1)'(written);
+  assign count_after_marker  = count_written - (PW+1)'(marker_taken);
+  assign count_after_hits    = count_written - (PW+1)'(hit_taken);
+  assign booked_new          = booked + (PW+1)'(book);
+  assign booked_after_marker = booked_new - (PW+1)'(marker_taken);
+  assign booked_after_hits   = booked_new - (PW+1)'(hit_taken);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pointer <= '0;
-      count        <= '0;
+      write_pointer <= '0;
+      count         <= '0;
+      booked        <= '0;
+      for (int k = 0; k <= LANES; k++) begin
+        place[k] <= PW'(k);
+      end
     end else begin
-      read_pointer <= read_now;
-      count        <= count_now + (PW+1)'(written);
+      write_pointer <= write_pointer + PW'(written);
+      for (int k = 0; k <= LANES; k++) begin
+        if (slice_ready) begin
+          place[k] <= place[k] + PW'(marker_taken);
+        end else if (lane_ready) begin
+          place[k] <= place[k] + PW'(hit_taken);
+        end
+      end
+      if (slice_ready) begin
+        count        <= count_after_marker;
+        booked       <= booked_after_marker;
+      end else if (lane_ready) begin
+        count        <= count_after_hits;
+        booked       <= booked_after_hits;
+      end else begin
+        count        <= count_written;
+        booked       <= booked_new;
+      end
     end
+  end
+
+  // ==========================================================================
+  // Issue registers
+  // ==========================================================================
+
+  // A lane word or marker is shown for one cycle after its ready was seen
+  // high, and the partition takes every valid one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_valid  <= '0;
+      slice_valid <= 1'b0;
+    end else begin
+      lane_valid  <= slice_ready ? marker_lanes : (lane_ready ? hit_lanes : '0);
+      slice_valid <= slice_ready && marker_found;
+    end
+  end
+
+  // Where lane_ready alone issues a lane, no marker is ahead of it, so the
+  // marker choice's lane words serve both choices.
+  logic [LANE_W-1:0] issue_word [LANES];
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      logic [2:0] epoch;
+      epoch                                  = lane_entry[k][EPOCH_LSB +: 3];
+      issue_word[k]                          = '0;
+      issue_word[k][LANE_ROW_LSB +: 4]       = lane_entry[k][3:0];
+      issue_word[k][LANE_COL_LSB +: 4]       = lane_entry[k][7:4];
+      issue_word[k][LANE_TS_LSB +: TS_W]     = {bucket_tags[BUCKET_W*epoch[2] +: BUCKET_W], epoch[1:0],
+                                                lane_entry[k][9:8]};
+      issue_word[k][LANE_ADC_LSB +: 8]       = lane_entry[k][17:10];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      lane_data[LANE_W*k +: LANE_W] <= issue_word[k];
+    end
+    slice_number <= {bucket_tags[BUCKET_W*marker_epoch[2] +: BUCKET_W], marker_epoch[1:0]};
+    slice_split  <= marker_split;
   end
 
 endmodule

@@ -142,31 +142,31 @@ module cct_top
   // Hit store
   // ==========================================================================
 
-  logic                    func_enable;
-  logic                    flush_req;
-  logic [31:0]             idle_limit;
-  logic [1:0]              ev_accepted;
-  logic [1:0]              ev_parity_drop;
-  logic [1:0]              ev_late_drop;
-  logic                    store_empty;
-  logic [8:0]              free_pages;
-  logic [3:0]              ev_dispatched;
+  logic                      func_enable;
+  logic                      flush_req;
+  logic [31:0]               idle_limit;
+  logic [1:0]                ev_accepted;
+  logic [1:0]                ev_parity_drop;
+  logic [1:0]                ev_late_drop;
+  logic                      store_empty;
+  logic [8:0]                free_pages;
+  logic [3:0]                ev_dispatched;
 
-  logic [3:0]              store_csb0;
-  logic [3:0]              store_web0;
-  logic [4*9-1:0]          store_addr0;
-  logic [4*64-1:0]         store_din0;
-  logic [3:0]              store_csb1;
-  logic [4*9-1:0]          store_addr1;
-  logic [4*64-1:0]         store_dout1;
+  logic [3:0]                store_csb0;
+  logic [3:0]                store_web0;
+  logic [4*9-1:0]            store_addr0;
+  logic [4*64-1:0]           store_din0;
+  logic [3:0]                store_csb1;
+  logic [4*9-1:0]            store_addr1;
+  logic [4*64-1:0]           store_dout1;
 
-  logic [4*LANES-1:0]      lane_valid;
-  logic [4*64*LANES-1:0]   lane_data;
-  logic [3:0]              lane_ready;
-  logic                    slice_valid;
-  logic [3:0]              slice_ready;
-  logic [SLICE_W-1:0]      slice_number;
-  logic [4*2-1:0]          slice_split;
+  logic [4*LANES-1:0]        lane_valid;
+  logic [4*LANE_W*LANES-1:0] lane_data;
+  logic [3:0]                lane_ready;
+  logic [3:0]                slice_valid;
+  logic [3:0]                slice_ready;
+  logic [4*SLICE_W-1:0]      slice_number;
+  logic [4*SPLIT_W-1:0]      slice_split;
 
   // The functional units stand still while the memory test owns the macros
   assign func_enable = !mbist_en;
@@ -213,7 +213,7 @@ module cct_top
   logic [3:0]                 frag_valid;
   logic [3:0]                 frag_ready;
   logic [3:0]                 frag_last;
-  logic [4*64-1:0]            frag_data;
+  logic [4*FRAG_W-1:0]        frag_data;
   logic [4*LANES-1:0]         equiv_valid;
   logic [3:0]                 equiv_ready;
   logic [4*EQUIV_W*LANES-1:0] equiv_data;
@@ -225,16 +225,16 @@ module cct_top
     .scan_in      (scan_in[SCAN_TOP_CHAINS+0*SCAN_QUAD_CHAINS +: SCAN_QUAD_CHAINS]),
     .scan_out     (scan_out[SCAN_TOP_CHAINS+0*SCAN_QUAD_CHAINS +: SCAN_QUAD_CHAINS]),
     .lane_valid   (lane_valid[0*LANES +: LANES]),
-    .lane_data    (lane_data[0*64*LANES +: 64*LANES]),
+    .lane_data    (lane_data[0*LANE_W*LANES +: LANE_W*LANES]),
     .lane_ready   (lane_ready[0]),
-    .slice_valid  (slice_valid),
+    .slice_valid  (slice_valid[0]),
     .slice_ready  (slice_ready[0]),
-    .slice_number (slice_number),
-    .slice_split  (slice_split[0*2 +: 2]),
+    .slice_number (slice_number[0*SLICE_W +: SLICE_W]),
+    .slice_split  (slice_split[0*SPLIT_W +: SPLIT_W]),
     .frag_valid   (frag_valid[0]),
     .frag_ready   (frag_ready[0]),
     .frag_last    (frag_last[0]),
-    .frag_data    (frag_data[0*64 +: 64]),
+    .frag_data    (frag_data[0*FRAG_W +: FRAG_W]),
     .equiv_valid  (equiv_valid[0*LANES +: LANES]),
     .equiv_ready  (equiv_ready[0]),
     .equiv_data   (equiv_data[0*EQUIV_W*LANES +: EQUIV_W*LANES])
@@ -247,16 +247,16 @@ module cct_top
     .scan_in      (scan_in[SCAN_TOP_CHAINS+1*SCAN_QUAD_CHAINS +: SCAN_QUAD_CHAINS]),
     .scan_out     (scan_out[SCAN_TOP_CHAINS+1*SCAN_QUAD_CHAINS +: SCAN_QUAD_CHAINS]),
     .lane_valid   (lane_valid[1*LANES +: LANES]),
-    .lane_data    (lane_data[1*64*LANES +: 64*LANES]),
+    .lane_data    (lane_data[1*LANE_W*LANES +: LANE_W*LANES]),
     .lane_ready   (lane_ready[1]),
-    .slice_valid  (slice_valid),
+    .slice_valid  (slice_valid[1]),
     .slice_ready  (slice_ready[1]),
-    .slice_number (slice_number),
-    .slice_split  (slice_split[1*2 +: 2]),
+    .slice_number (slice_number[1*SLICE_W +: SLICE_W]),
+    .slice_split  (slice_split[1*SPLIT_W +: SPLIT_W]),
     .frag_valid   (frag_valid[1]),
     .frag_ready   (frag_ready[1]),
     .frag_last    (frag_last[1]),
-    .frag_data    (frag_data[1*64 +: 64]),
+    .frag_data    (frag_data[1*FRAG_W +: FRAG_W]),
     .equiv_valid  (equiv_valid[1*LANES +: LANES]),
     .equiv_ready  (equiv_ready[1]),
     .equiv_data   (equiv_data[1*EQUIV_W*LANES +: EQUIV_W*LANES])
@@ -269,16 +269,16 @@ module cct_top
     .scan_in      (scan_in[SCAN_TOP_CHAINS+2*SCAN_QUAD_CHAINS +: SCAN_QUAD_CHAINS]),
     .scan_out     (scan_out[SCAN_TOP_CHAINS+2*SCAN_QUAD_CHAINS +: SCAN_QUAD_CHAINS]),
     .lane_valid   (lane_valid[2*LANES +: LANES]),
-    .lane_data    (lane_data[2*64*LANES +: 64*LANES]),
+    .lane_data    (lane_data[2*LANE_W*LANES +: LANE_W*LANES]),
     .lane_ready   (lane_ready[2]),
-    .slice_valid  (slice_valid),
+    .slice_valid  (slice_valid[2]),
     .slice_ready  (slice_ready[2]),
-    .slice_number (slice_number),
-    .slice_split  (slice_split[2*2 +: 2]),
+    .slice_number (slice_number[2*SLICE_W +: SLICE_W]),
+    .slice_split  (slice_split[2*SPLIT_W +: SPLIT_W]),
     .frag_valid   (frag_valid[2]),
     .frag_ready   (frag_ready[2]),
     .frag_last    (frag_last[2]),
-    .frag_data    (frag_data[2*64 +: 64]),
+    .frag_data    (frag_data[2*FRAG_W +: FRAG_W]),
     .equiv_valid  (equiv_valid[2*LANES +: LANES]),
     .equiv_ready  (equiv_ready[2]),
     .equiv_data   (equiv_data[2*EQUIV_W*LANES +: EQUIV_W*LANES])
@@ -291,16 +291,16 @@ module cct_top
     .scan_in      (scan_in[SCAN_TOP_CHAINS+3*SCAN_QUAD_CHAINS +: SCAN_QUAD_CHAINS]),
     .scan_out     (scan_out[SCAN_TOP_CHAINS+3*SCAN_QUAD_CHAINS +: SCAN_QUAD_CHAINS]),
     .lane_valid   (lane_valid[3*LANES +: LANES]),
-    .lane_data    (lane_data[3*64*LANES +: 64*LANES]),
+    .lane_data    (lane_data[3*LANE_W*LANES +: LANE_W*LANES]),
     .lane_ready   (lane_ready[3]),
-    .slice_valid  (slice_valid),
+    .slice_valid  (slice_valid[3]),
     .slice_ready  (slice_ready[3]),
-    .slice_number (slice_number),
-    .slice_split  (slice_split[3*2 +: 2]),
+    .slice_number (slice_number[3*SLICE_W +: SLICE_W]),
+    .slice_split  (slice_split[3*SPLIT_W +: SPLIT_W]),
     .frag_valid   (frag_valid[3]),
     .frag_ready   (frag_ready[3]),
     .frag_last    (frag_last[3]),
-    .frag_data    (frag_data[3*64 +: 64]),
+    .frag_data    (frag_data[3*FRAG_W +: FRAG_W]),
     .equiv_valid  (equiv_valid[3*LANES +: LANES]),
     .equiv_ready  (equiv_ready[3]),
     .equiv_data   (equiv_data[3*EQUIV_W*LANES +: EQUIV_W*LANES])
@@ -313,16 +313,18 @@ module cct_top
   // Merge
   // ==========================================================================
 
-  logic        cl_valid;
-  logic        cl_ready;
-  logic [15:0] cl_charge;
-  logic [7:0]  cl_count;
-  logic [30:0] cl_first;
-  logic [7:0]  cl_duration;
-  logic [20:0] cl_row_sum;
-  logic [20:0] cl_col_sum;
-  logic [17:0] ev_label_drops;
-  logic        ev_merge_split;
+  logic                  cl_valid;
+  logic                  cl_ready;
+  logic [CHARGE_W-1:0]   cl_charge;
+  logic [COUNT_W-1:0]    cl_count;
+  logic [TS_W-1:0]       cl_first;
+  logic [DURATION_W-1:0] cl_duration;
+  logic [4:0]            cl_row_min;
+  logic [4:0]            cl_row_max;
+  logic [4:0]            cl_col_min;
+  logic [4:0]            cl_col_max;
+  logic [17:0]           ev_label_drops;
+  logic                  ev_merge_split;
 
   cct_merge u_merge (
     .clk            (clk_core),
@@ -341,8 +343,10 @@ module cct_top
     .cl_count       (cl_count),
     .cl_first       (cl_first),
     .cl_duration    (cl_duration),
-    .cl_row_sum     (cl_row_sum),
-    .cl_col_sum     (cl_col_sum),
+    .cl_row_min     (cl_row_min),
+    .cl_row_max     (cl_row_max),
+    .cl_col_min     (cl_col_min),
+    .cl_col_max     (cl_col_max),
     .ev_label_drops (ev_label_drops),
     .ev_merge_split (ev_merge_split)
   );
@@ -370,8 +374,10 @@ module cct_top
     .cl_count       (cl_count),
     .cl_first       (cl_first),
     .cl_duration    (cl_duration),
-    .cl_row_sum     (cl_row_sum),
-    .cl_col_sum     (cl_col_sum),
+    .cl_row_min     (cl_row_min),
+    .cl_row_max     (cl_row_max),
+    .cl_col_min     (cl_col_min),
+    .cl_col_max     (cl_col_max),
     .mem_csb0       (queue_csb0),
     .mem_web0       (queue_web0),
     .mem_addr0      (queue_addr0),

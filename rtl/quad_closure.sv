@@ -27,7 +27,7 @@ module quad_closure
   output logic                   frag_valid,
   input  logic                   frag_ready,
   output logic                   frag_last,
-  output logic [63:0]            frag_data
+  output logic [FRAG_W-1:0]      frag_data
 );
 
   // ==========================================================================
@@ -168,9 +168,32 @@ module quad_closure
   // Record buffer and output register
   // ==========================================================================
 
-  logic [1:0][63:0] beat;
-  logic [1:0]       beats_left;
-  logic             load;
+  logic [1:0][FRAG_W-1:0] beat;
+  logic [FRAG_W-1:0]      fragment_head;
+  logic [FRAG_W-1:0]      fragment_tail;
+  logic [FRAG_W-1:0]      slice_done;
+  logic [1:0]             beats_left;
+  logic                   load;
+
+  always_comb begin
+    fragment_head = '0;
+    fragment_head[FRAG_LABEL_LSB +: LABEL_W]       = close_root;
+    fragment_head[FRAG_CHARGE_LSB +: CHARGE_W]     = total.charge;
+    fragment_head[FRAG_COUNT_LSB +: COUNT_W]       = total.count;
+    fragment_head[FRAG_DURATION_LSB +: DURATION_W] = total.duration;
+    fragment_head[FRAG_COL_MIN_LSB +: 4]           = total.col_min;
+    fragment_head[FRAG_COL_MAX_LSB +: 4]           = total.col_max;
+    fragment_head[FRAG_TYPE_LSB +: 2]              = FRAG_TYPE_FRAGMENT;
+
+    fragment_tail = '0;
+    fragment_tail[FRAG_FIRST_LSB +: TS_W]          = total.first;
+    fragment_tail[FRAG_ROW_MIN_LSB +: 4]           = total.row_min;
+    fragment_tail[FRAG_ROW_MAX_LSB +: 4]           = total.row_max;
+
+    slice_done = '0;
+    slice_done[DROP_W-1:0]                         = job_drop_count[job_head];
+    slice_done[FRAG_TYPE_LSB +: 2]                 = FRAG_TYPE_SLICE;
+  end
 
   assign buffer_empty = beats_left == 2'd0;
   assign load         = frag_ready || !frag_valid;
@@ -195,10 +218,10 @@ module quad_closure
 
   always_ff @(posedge clk_core) begin
     if (send_fragment) begin
-      beat[1] <= {FRAG_TYPE_FRAGMENT, 4'd0, total.col_sum, total.duration, total.count, total.charge, {(LABEL_W-INDEX_W){1'b0}}, close_root};
-      beat[0] <= {13'd0, total.row_sum, total.first};
+      beat[1] <= fragment_head;
+      beat[0] <= fragment_tail;
     end else if (send_done) begin
-      beat[0] <= {FRAG_TYPE_SLICE, 46'd0, job_drop_count[job_head]};
+      beat[0] <= slice_done;
     end
     if (load && !buffer_empty) begin
       frag_data <= beats_left[1] ? beat[1] : beat[0];

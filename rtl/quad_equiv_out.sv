@@ -15,11 +15,13 @@ module quad_equiv_out
   input  logic [LANES-1:0]              union_lanes,
   input  quad_hit_t [LANES-1:0]         union_hits,
   input  logic [LANES-1:0][INDEX_W-1:0] union_image,
-  input  logic [LANES-1:0][LABELS-1:0]  union_joins,
   input  logic [LANES-1:0]              union_boundary,
   input  logic [LANES-1:0]              union_adjacent,
   input  logic                          union_marker,
-  input  logic [1:0]                    union_split,
+  input  logic [SPLIT_W-1:0]            union_split,
+
+  // Joins of the group entering the union register
+  input  logic [LANES-1:0][LABELS-1:0]  group_joins,
 
   // The whole pipeline moves only when the group's records are queued
   output logic                          advance,
@@ -36,10 +38,10 @@ module quad_equiv_out
   // Records of the group in order
   // ==========================================================================
 
-  logic [LANES-1:0][LABELS-1:0]  sent_joins;
+  logic [LANES-1:0][LABELS-1:0]  joins_left;
   logic [LANES-1:0]              sent_boundary;
   logic                          sent_marker;
-  logic [LANES-1:0][LABELS-1:0]  sent_joins_next;
+  logic [LANES-1:0][LABELS-1:0]  joins_left_next;
   logic [LANES-1:0]              sent_boundary_next;
   logic                          sent_marker_next;
   logic [MOST-1:0][EQUIV_W-1:0]  record;
@@ -57,8 +59,20 @@ module quad_equiv_out
     end else begin
       position = 5'd16 + {1'b0, hit.row};
     end
-    return {EQUIV_TYPE_BOUNDARY, {(LABEL_W-INDEX_W){1'b0}}, label, position, hit.ts[1:0], adjacent};
+    return {EQUIV_TYPE_BOUNDARY, label, position, hit.ts[1:0], adjacent};
   endfunction
+
+  function automatic logic [EQUIV_W-1:0] join_record(input logic [INDEX_W-1:0] absorbed,
+                                                     input logic [INDEX_W-1:0] survivor);
+    logic [EQUIV_W-1:0] value;
+    value = '0;
+    value[EQUIV_TYPE_LSB +: 2]        = EQUIV_TYPE_JOIN;
+    value[EQUIV_LABEL_LSB +: LABEL_W] = absorbed;
+    value[LABEL_W-1:0]                = survivor;
+    return value;
+  endfunction
+
+  localparam logic [EQUIV_W-1:0] SLICE_RECORD = {EQUIV_TYPE_SLICE, {(EQUIV_W-2){1'b0}}};
 
   // A lane with more than one join left sends one and holds the rest of the
   // group back to the next cycle.
@@ -72,23 +86,23 @@ module quad_equiv_out
     pick               = '0;
     record             = '0;
     record_count       = '0;
-    sent_joins_next    = sent_joins;
+    joins_left_next    = joins_left;
     sent_boundary_next = sent_boundary;
     sent_marker_next   = sent_marker;
 
     for (int lane = 0; lane < LANES; lane++) begin
       if (union_marker && int'(union_split) == lane && !sent_marker && !blocked) begin
-        record[record_count] = {EQUIV_TYPE_SLICE, 14'd0};
+        record[record_count] = SLICE_RECORD;
         record_count         = record_count + 1'b1;
         sent_marker_next     = 1'b1;
       end
       if (union_lanes[lane] && !blocked) begin
-        remaining = union_joins[lane] & ~sent_joins[lane];
+        remaining = joins_left[lane];
         if (remaining != '0) begin
           pick                  = lowest_label(remaining);
-          record[record_count]  = {EQUIV_TYPE_JOIN, {(LABEL_W-INDEX_W){1'b0}}, label_index(pick), 2'b00, {(LABEL_W-INDEX_W){1'b0}}, union_image[lane]};
+          record[record_count]  = join_record(label_index(pick), union_image[lane]);
           record_count          = record_count + 1'b1;
-          sent_joins_next[lane] = sent_joins_next[lane] | pick;
+          joins_left_next[lane] = remaining & ~pick;
           remaining             = remaining & ~pick;
         end
         if (remaining != '0) begin
@@ -101,7 +115,7 @@ module quad_equiv_out
       end
     end
     if (union_marker && int'(union_split) >= LANES && !sent_marker && !blocked) begin
-      record[record_count] = {EQUIV_TYPE_SLICE, 14'd0};
+      record[record_count] = SLICE_RECORD;
       record_count         = record_count + 1'b1;
       sent_marker_next     = 1'b1;
     end
@@ -111,17 +125,18 @@ module quad_equiv_out
     advance    = queue_room && group_done;
   end
 
+  // The union register's joins are kept here and cleared as they are sent
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      sent_joins    <= '0;
+      joins_left    <= '0;
       sent_boundary <= '0;
       sent_marker   <= 1'b0;
     end else if (advance) begin
-      sent_joins    <= '0;
+      joins_left    <= group_joins;
       sent_boundary <= '0;
       sent_marker   <= 1'b0;
     end else if (queue_room) begin
-      sent_joins    <= sent_joins_next;
+      joins_left    <= joins_left_next;
       sent_boundary <= sent_boundary_next;
       sent_marker   <= sent_marker_next;
     end

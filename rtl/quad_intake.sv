@@ -8,29 +8,29 @@ module quad_intake
 #(
   parameter int LANES = QUAD_LANES
 ) (
-  input  logic                  clk_core,
-  input  logic                  rst_n,
+  input  logic                     clk_core,
+  input  logic                     rst_n,
 
   // Lane and marker ports
-  input  logic [LANES-1:0]      lane_valid,
-  input  logic [64*LANES-1:0]   lane_data,
-  output logic                  lane_ready,
-  input  logic                  slice_valid,
-  output logic                  slice_ready,
-  input  logic [SLICE_W-1:0]    slice_number,
-  input  logic [1:0]            slice_split,
+  input  logic [LANES-1:0]         lane_valid,
+  input  logic [LANE_W*LANES-1:0]  lane_data,
+  output logic                     lane_ready,
+  input  logic                     slice_valid,
+  output logic                     slice_ready,
+  input  logic [SLICE_W-1:0]       slice_number,
+  input  logic [SPLIT_W-1:0]       slice_split,
 
   // Flow control
-  input  logic                  advance,
-  input  logic                  labels_short,
-  input  logic                  marker_retired,
+  input  logic                     advance,
+  input  logic                     labels_short,
+  input  logic                     marker_retired,
 
   // Oldest group not yet taken by the pipeline
-  output logic [LANES-1:0]      front_lanes,
-  output quad_hit_t [LANES-1:0] front_hits,
-  output logic                  front_marker,
-  output logic [SLICE_W-1:0]    front_slice,
-  output logic [1:0]            front_split
+  output logic [LANES-1:0]         front_lanes,
+  output quad_hit_t [LANES-1:0]    front_hits,
+  output logic                     front_marker,
+  output logic [SLICE_W-1:0]       front_slice,
+  output logic [SPLIT_W-1:0]       front_split
 );
 
   // ==========================================================================
@@ -42,7 +42,7 @@ module quad_intake
   quad_hit_t [LANES-1:0] in_hits;
   logic                  in_marker;
   logic [SLICE_W-1:0]    in_slice;
-  logic [1:0]            in_split;
+  logic [SPLIT_W-1:0]    in_split;
   logic                  arrived;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -55,13 +55,12 @@ module quad_intake
     end
   end
 
-  // Lane word bits 63:47 carry no information and are not registered
   always_ff @(posedge clk_core) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      in_hits[lane].row <= lane_data[64*lane +: 4];
-      in_hits[lane].col <= lane_data[64*lane+4 +: 4];
-      in_hits[lane].ts  <= lane_data[64*lane+8 +: TS_W];
-      in_hits[lane].adc <= lane_data[64*lane+8+TS_W +: 8];
+      in_hits[lane].row <= lane_data[LANE_W*lane+LANE_ROW_LSB +: 4];
+      in_hits[lane].col <= lane_data[LANE_W*lane+LANE_COL_LSB +: 4];
+      in_hits[lane].ts  <= lane_data[LANE_W*lane+LANE_TS_LSB +: TS_W];
+      in_hits[lane].adc <= lane_data[LANE_W*lane+LANE_ADC_LSB +: 8];
     end
     in_slice <= slice_number;
     in_split <= slice_split;
@@ -77,7 +76,7 @@ module quad_intake
   quad_hit_t [SKID_DEPTH-1:0][LANES-1:0] skid_hits;
   logic [SKID_DEPTH-1:0]                 skid_marker;
   logic [SKID_DEPTH-1:0][SLICE_W-1:0]    skid_slice;
-  logic [SKID_DEPTH-1:0][1:0]            skid_split;
+  logic [SKID_DEPTH-1:0][SPLIT_W-1:0]    skid_split;
   logic [1:0]                            skid_head;
   logic [1:0]                            skid_tail;
   logic [1:0]                            skid_count;
@@ -155,7 +154,7 @@ module quad_intake
   quad_hit_t [LANES-1:0] next_hits;
   logic                  next_marker;
   logic [SLICE_W-1:0]    next_slice;
-  logic [1:0]            next_split;
+  logic [SPLIT_W-1:0]    next_split;
 
   always_comb begin
     if (skid_count != 2'd0) begin

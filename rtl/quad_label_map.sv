@@ -18,7 +18,7 @@ module quad_label_map
   input  quad_hit_t [LANES-1:0]                  front_hits,
   input  logic                                   front_marker,
   input  logic [SLICE_W-1:0]                     front_slice,
-  input  logic [1:0]                             front_split,
+  input  logic [SPLIT_W-1:0]                     front_split,
 
   // Write port of the hits leaving the union stage
   input  logic [LANES-1:0]                       write_valid,
@@ -36,7 +36,7 @@ module quad_label_map
   output logic [LANES-1:0]                       map_center_valid,
   output logic [LANES-1:0][1:0]                  map_center_tick,
   output logic                                   map_marker,
-  output logic [1:0]                             map_split,
+  output logic [SPLIT_W-1:0]                     map_split,
   output logic                                   map_marker_parity
 );
 

@@ -18,20 +18,20 @@ module quad_labeler
 
   // Hit lanes
   input  logic [LANES-1:0]            lane_valid,
-  input  logic [64*LANES-1:0]         lane_data,
+  input  logic [LANE_W*LANES-1:0]     lane_data,
   output logic                        lane_ready,
 
   // Slice markers
   input  logic                        slice_valid,
   output logic                        slice_ready,
   input  logic [SLICE_W-1:0]          slice_number,
-  input  logic [1:0]                  slice_split,
+  input  logic [SPLIT_W-1:0]          slice_split,
 
   // Fragment records
   output logic                        frag_valid,
   input  logic                        frag_ready,
   output logic                        frag_last,
-  output logic [63:0]                 frag_data,
+  output logic [FRAG_W-1:0]           frag_data,
 
   // Equivalence records
   output logic [LANES-1:0]            equiv_valid,
@@ -62,7 +62,7 @@ module quad_labeler
   quad_hit_t [LANES-1:0] front_hits;
   logic                  front_marker;
   logic [SLICE_W-1:0]    front_slice;
-  logic [1:0]            front_split;
+  logic [SPLIT_W-1:0]    front_split;
 
   quad_intake #(
     .LANES (LANES)
@@ -99,21 +99,19 @@ module quad_labeler
   logic [LANES-1:0]                       map_center_valid;
   logic [LANES-1:0][1:0]                  map_center_tick;
   logic                                   map_marker;
-  logic [1:0]                             map_split;
+  logic [SPLIT_W-1:0]                     map_split;
   logic                                   map_marker_parity;
 
   logic [LANES-1:0]                       union_lanes;
   quad_hit_t [LANES-1:0]                  union_hits;
   logic [LANES-1:0][INDEX_W-1:0]          union_image;
-  logic [LANES-1:0][LABELS-1:0]           union_joins;
+  logic [LANES-1:0][LABELS-1:0]           group_joins;
   logic [LANES-1:0]                       union_boundary;
   logic [LANES-1:0]                       union_adjacent;
   logic [LANES-1:0][1:0]                  union_tick;
   logic [LANES-1:0]                       union_fresh;
-  logic [LANES-1:0][11:0]                 union_row_weight;
-  logic [LANES-1:0][11:0]                 union_col_weight;
   logic                                   union_marker;
-  logic [1:0]                             union_split;
+  logic [SPLIT_W-1:0]                     union_split;
 
   quad_label_map #(
     .LANES (LANES)
@@ -175,13 +173,11 @@ module quad_labeler
     .union_lanes       (union_lanes),
     .union_hits        (union_hits),
     .union_image       (union_image),
-    .union_joins       (union_joins),
+    .group_joins       (group_joins),
     .union_boundary    (union_boundary),
     .union_adjacent    (union_adjacent),
     .union_tick        (union_tick),
     .union_fresh       (union_fresh),
-    .union_row_weight  (union_row_weight),
-    .union_col_weight  (union_col_weight),
     .union_marker      (union_marker),
     .union_split       (union_split),
     .job_push          (job_push),
@@ -206,7 +202,7 @@ module quad_labeler
     .union_lanes    (union_lanes),
     .union_hits     (union_hits),
     .union_image    (union_image),
-    .union_joins    (union_joins),
+    .group_joins    (group_joins),
     .union_boundary (union_boundary),
     .union_adjacent (union_adjacent),
     .union_marker   (union_marker),
@@ -236,8 +232,6 @@ module quad_labeler
     .union_hits       (union_hits),
     .union_image      (union_image),
     .union_fresh      (union_fresh),
-    .union_row_weight (union_row_weight),
-    .union_col_weight (union_col_weight),
     .union_marker     (union_marker),
     .close_entry      (close_entry),
     .close_value      (close_value),

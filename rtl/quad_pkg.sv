@@ -46,13 +46,16 @@ package quad_pkg;
     logic [7:0]      adc;
   } quad_hit_t;
 
+  // Fields saturate at the cluster record's limits
   typedef struct packed {
-    logic [15:0]     charge;
-    logic [7:0]      count;
-    logic [TS_W-1:0] first;
-    logic [7:0]      duration;
-    logic [19:0]     row_sum;
-    logic [19:0]     col_sum;
+    logic [CHARGE_W-1:0]   charge;
+    logic [COUNT_W-1:0]    count;
+    logic [TS_W-1:0]       first;
+    logic [DURATION_W-1:0] duration;
+    logic [3:0]            row_min;
+    logic [3:0]            row_max;
+    logic [3:0]            col_min;
+    logic [3:0]            col_max;
   } quad_sum_t;
 
   typedef struct packed {
@@ -103,16 +106,16 @@ package quad_pkg;
   endfunction
 
   // One hit as a class sum
-  function automatic quad_sum_t hit_sum(input quad_hit_t hit,
-                                        input logic [11:0] row_weight,
-                                        input logic [11:0] col_weight);
+  function automatic quad_sum_t hit_sum(input quad_hit_t hit);
     quad_sum_t sum;
-    sum.charge   = {8'd0, hit.adc};
-    sum.count    = 8'd1;
+    sum.charge   = CHARGE_W'(hit.adc);
+    sum.count    = COUNT_W'(1);
     sum.first    = hit.ts;
-    sum.duration = 8'd0;
-    sum.row_sum  = {8'd0, row_weight};
-    sum.col_sum  = {8'd0, col_weight};
+    sum.duration = '0;
+    sum.row_min  = hit.row;
+    sum.row_max  = hit.row;
+    sum.col_min  = hit.col;
+    sum.col_max  = hit.col;
     return sum;
   endfunction
 

@@ -11,28 +11,30 @@ module quad_sum_merge
   output quad_sum_t merged
 );
 
-  logic [16:0]     charge_total;
-  logic [8:0]      count_total;
-  logic [20:0]     row_total;
-  logic [20:0]     col_total;
-  logic [TS_W-1:0] right_offset;
-  logic [TS_W-1:0] left_offset;
-  logic            left_earlier;
-  logic [8:0]      right_reach;
-  logic [8:0]      left_reach;
-  logic [7:0]      right_span;
-  logic [7:0]      left_span;
+  logic [CHARGE_W:0]     charge_total;
+  logic [COUNT_W:0]      count_total;
+  logic [TS_W-1:0]       right_offset;
+  logic [TS_W-1:0]       left_offset;
+  logic                  left_earlier;
+  logic [DURATION_W:0]   right_reach;
+  logic [DURATION_W:0]   left_reach;
+  logic [DURATION_W-1:0] right_span;
+  logic [DURATION_W-1:0] left_span;
 
   // Plain sums
   always_comb begin
-    charge_total = {1'b0, left.charge} + {1'b0, right.charge};
-    count_total  = {1'b0, left.count} + {1'b0, right.count};
-    row_total    = {1'b0, left.row_sum} + {1'b0, right.row_sum};
-    col_total    = {1'b0, left.col_sum} + {1'b0, right.col_sum};
-    merged.charge  = charge_total[16] ? '1 : charge_total[15:0];
-    merged.count   = count_total[8] ? '1 : count_total[7:0];
-    merged.row_sum = row_total[20] ? '1 : row_total[19:0];
-    merged.col_sum = col_total[20] ? '1 : col_total[19:0];
+    charge_total  = {1'b0, left.charge} + {1'b0, right.charge};
+    count_total   = {1'b0, left.count} + {1'b0, right.count};
+    merged.charge = charge_total[CHARGE_W] ? '1 : charge_total[CHARGE_W-1:0];
+    merged.count  = count_total[COUNT_W] ? '1 : count_total[COUNT_W-1:0];
+  end
+
+  // Bounding box
+  always_comb begin
+    merged.row_min = (right.row_min < left.row_min) ? right.row_min : left.row_min;
+    merged.row_max = (right.row_max > left.row_max) ? right.row_max : left.row_max;
+    merged.col_min = (right.col_min < left.col_min) ? right.col_min : left.col_min;
+    merged.col_max = (right.col_max > left.col_max) ? right.col_max : left.col_max;
   end
 
   // First time and duration
@@ -43,19 +45,19 @@ module quad_sum_merge
     left_offset  = left.first - right.first;
     left_earlier = ~right_offset[TS_W-1];
 
-    right_reach = {1'b0, right_offset[7:0]} + {1'b0, right.duration};
-    left_reach  = {1'b0, left_offset[7:0]} + {1'b0, left.duration};
+    right_reach = {1'b0, right_offset[DURATION_W-1:0]} + {1'b0, right.duration};
+    left_reach  = {1'b0, left_offset[DURATION_W-1:0]} + {1'b0, left.duration};
 
-    if (right_offset[TS_W-1:8] != '0 || right_reach[8]) begin
+    if (right_offset[TS_W-1:DURATION_W] != '0 || right_reach[DURATION_W]) begin
       right_span = '1;
     end else begin
-      right_span = right_reach[7:0];
+      right_span = right_reach[DURATION_W-1:0];
     end
 
-    if (left_offset[TS_W-1:8] != '0 || left_reach[8]) begin
+    if (left_offset[TS_W-1:DURATION_W] != '0 || left_reach[DURATION_W]) begin
       left_span = '1;
     end else begin
-      left_span = left_reach[7:0];
+      left_span = left_reach[DURATION_W-1:0];
     end
 
     if (left_earlier) begin

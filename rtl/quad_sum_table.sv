@@ -18,8 +18,6 @@ module quad_sum_table
   input  quad_hit_t [LANES-1:0]         union_hits,
   input  logic [LANES-1:0][INDEX_W-1:0] union_image,
   input  logic [LANES-1:0]              union_fresh,
-  input  logic [LANES-1:0][11:0]        union_row_weight,
-  input  logic [LANES-1:0][11:0]        union_col_weight,
   input  logic                          union_marker,
 
   // Closure read
@@ -38,7 +36,7 @@ module quad_sum_table
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      single[lane] = hit_sum(union_hits[lane], union_row_weight[lane], union_col_weight[lane]);
+      single[lane] = hit_sum(union_hits[lane]);
       lead[lane]   = union_lanes[lane];
       for (int other = 0; other < lane; other++) begin
         if (union_lanes[other] && union_image[other] == union_image[lane]) begin
@@ -91,8 +89,27 @@ module quad_sum_table
         update_select[lane] <= label_onehot(union_image[lane]);
       end
       update_fresh <= union_fresh;
-      for (int lane = 0; lane < LANES; lane++) begin
-        update_delta[lane] <= gathered[lane][LANES-1];
+    end
+  end
+
+  // A single lane's group is one hit, so its word is kept in place of a sum
+  // whose count, duration and box follow from it.
+  if (LANES == 1) begin : g_hit_delta
+    quad_hit_t update_hit;
+
+    always_ff @(posedge clk_core) begin
+      if (advance) begin
+        update_hit <= union_hits[0];
+      end
+    end
+
+    assign update_delta[0] = hit_sum(update_hit);
+  end else begin : g_sum_delta
+    always_ff @(posedge clk_core) begin
+      if (advance) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          update_delta[lane] <= gathered[lane][LANES-1];
+        end
       end
     end
   end

@@ -22,22 +22,22 @@ module quad_union
   input  logic [LANES-1:0]                       map_center_valid,
   input  logic [LANES-1:0][1:0]                  map_center_tick,
   input  logic                                   map_marker,
-  input  logic [1:0]                             map_split,
+  input  logic [SPLIT_W-1:0]                     map_split,
   input  logic                                   map_marker_parity,
 
   // Union register, read by the sum, map and record stages
   output logic [LANES-1:0]                       union_lanes,
   output quad_hit_t [LANES-1:0]                  union_hits,
   output logic [LANES-1:0][INDEX_W-1:0]          union_image,
-  output logic [LANES-1:0][LABELS-1:0]           union_joins,
   output logic [LANES-1:0]                       union_boundary,
   output logic [LANES-1:0]                       union_adjacent,
   output logic [LANES-1:0][1:0]                  union_tick,
   output logic [LANES-1:0]                       union_fresh,
-  output logic [LANES-1:0][11:0]                 union_row_weight,
-  output logic [LANES-1:0][11:0]                 union_col_weight,
   output logic                                   union_marker,
-  output logic [1:0]                             union_split,
+  output logic [SPLIT_W-1:0]                     union_split,
+
+  // Joins of the group entering the union register
+  output logic [LANES-1:0][LABELS-1:0]           group_joins,
 
   // Closure
   output logic                                   job_push,
@@ -104,10 +104,8 @@ module quad_union
   logic [LANES-1:0][LANES-1:0]   link_group;
   logic [LANES-1:0][LANES-1:0]   link_group_pixel;
   logic [LANES-1:0][1:0]         link_tick;
-  logic [LANES-1:0][11:0]        link_row_weight;
-  logic [LANES-1:0][11:0]        link_col_weight;
   logic                          link_marker;
-  logic [1:0]                    link_split;
+  logic [SPLIT_W-1:0]            link_split;
   logic                          link_marker_parity;
 
   // Union register extras for the hits behind it
@@ -230,10 +228,6 @@ module quad_union
       link_tick          <= look_tick;
       link_split         <= map_split;
       link_marker_parity <= map_marker_parity;
-      for (int lane = 0; lane < LANES; lane++) begin
-        link_row_weight[lane] <= map_hits[lane].adc * map_hits[lane].row;
-        link_col_weight[lane] <= map_hits[lane].adc * map_hits[lane].col;
-      end
     end
   end
 
@@ -377,6 +371,8 @@ module quad_union
       joins[lane] = first[lane] ? (members[lane] & reported & ~image[lane]) : '0;
     end
   end
+
+  assign group_joins = joins;
 
   // A new label that a lower root absorbs in its own group is never used, so
   // it holds no sums for the closure to gather.
@@ -536,12 +532,9 @@ module quad_union
       union_adjacent     <= link_adjacent;
       union_tick         <= write_tick;
       union_fresh        <= fresh;
-      union_row_weight   <= link_row_weight;
-      union_col_weight   <= link_col_weight;
       union_split        <= link_split;
       union_members      <= members;
       union_image_onehot <= image;
-      union_joins        <= joins;
       for (int lane = 0; lane < LANES; lane++) begin
         union_image[lane] <= label_index(image[lane]);
       end

@@ -39,6 +39,7 @@ module cct_tb;
   localparam logic [7:0] OP_STALL            = 8'h41;
   localparam logic [7:0] OP_MEASURE          = 8'h50;
   localparam logic [7:0] OP_SNAPSHOT         = 8'h51;
+  localparam logic [7:0] OP_COVER            = 8'h52;
   localparam logic [7:0] OP_MBIST            = 8'h60;
   localparam logic [7:0] OP_MBIST_FAULT      = 8'h61;
 
@@ -62,17 +63,24 @@ module cct_tb;
   localparam logic [31:0] IDLE_LIMIT_RESET = 32'd104_000_000;
   localparam logic [31:0] PROBE_LIMIT      = 32'h00AB_CDE0;
 
-  // Clusters of more than 255 hits have saturated sums, so the generator
-  // marks their records, and only their centroid fields go unchecked.
-  localparam logic [63:0] CENTROID_MASK = 64'h0000_FFF0_0000_0000;
-
   localparam int SCRIPT_LINES    = 65536;
   localparam int WATCHDOG_CYCLES = 400_000;
   localparam int APB_TIMEOUT     = 2000;
   localparam int STUCK_CYCLES    = 10_000;
   localparam int QUIET_CYCLES    = 100;
   localparam int HITS_RATE       = 2000;
-  localparam int BOUNDARY_RATE   = 1990;
+  localparam int QUADRANT_RATE   = 1000 * QUAD_LANES;
+  // The equivalence port's LANES slots carry every edge hit's record and
+  // one slice-done record a slice, so a quadrant whose hits all lie on its
+  // inner edges is held to 41.6 x LANES hits per 41.6 x LANES + 1 records.
+  localparam real BOUNDARY_RATE  = 1000.0 * QUAD_LANES * (41.6 * QUAD_LANES) / (41.6 * QUAD_LANES + 1.0);
+
+  localparam int MEASURE_WORKLOAD = 0;
+  localparam int MEASURE_BOUNDARY = 1;
+  localparam int MEASURE_QUADRANT = 2;
+
+  // Queue depths that the stall run must reach
+  localparam int OUTPUT_QUEUE_DEPTH = 256;
 
   // ==========================================================================
   // Clocks
@@ -97,14 +105,17 @@ module cct_tb;
 
   int unsigned core_cycle;
   int unsigned pclk_cycle;
+  int unsigned port_waits;
 
   initial begin
     core_cycle = 0;
     pclk_cycle = 0;
+    port_waits = 0;
   end
 
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
   always @(posedge pclk) pclk_cycle <= pclk_cycle + 1;
+  always @(posedge clk_core) port_waits <= port_waits + int'((hit0_valid && !hit0_ready) || (hit1_valid && !hit1_ready));
 
   // ==========================================================================
   // Design under test
@@ -287,6 +298,40 @@ module cct_tb;
     endcase
   end
 
+  // The output queue was full if, once cluster_ready rises after a long
+  // hold, at least its depth of records leave in about as many cycles.
+  int   ready_low_cycles;
+  int   release_cycles;
+  int   release_records;
+  logic output_full_seen;
+
+  initial begin
+    ready_low_cycles = 0;
+    release_cycles = -1;
+    release_records = 0;
+    output_full_seen = 1'b0;
+  end
+
+  always @(posedge clk_core) begin
+    if (release_cycles >= 0) begin
+      release_records += int'(cluster_valid && cluster_ready);
+      release_cycles++;
+      if (release_records >= OUTPUT_QUEUE_DEPTH)
+        output_full_seen = 1'b1;
+      if (release_cycles > OUTPUT_QUEUE_DEPTH + 32)
+        release_cycles = -1;
+    end
+    if (!cluster_ready) begin
+      ready_low_cycles++;
+    end else begin
+      if (ready_low_cycles > 4 * OUTPUT_QUEUE_DEPTH) begin
+        release_cycles = 0;
+        release_records = 0;
+      end
+      ready_low_cycles = 0;
+    end
+  end
+
   always @(posedge clk_core) begin
     if ((rst_core_n || test_mode) && cluster_valid && cluster_ready) begin
       received.push_back(cluster_data);
@@ -442,7 +487,6 @@ module cct_tb;
   logic [127:0] script [SCRIPT_LINES];
   string        test_name;
   logic [63:0]  expected [$];
-  logic [63:0]  expected_free [$];
   logic         prestarted;
   int           group_first;
 
@@ -560,7 +604,6 @@ module cct_tb;
     int          shown;
     int          seen;
     logic [63:0] record;
-    logic        matched;
 
     // Wait for the expected count, giving up after timeout cycles without a new record
     waited = 0;
@@ -570,7 +613,7 @@ module cct_tb;
       foreach (received[index])
         if (!loose || 31'(received[index][30:0] - first_time) > 31'(last_time - first_time))
           exact++;
-      if (exact >= expected.size() + expected_free.size() || waited >= timeout)
+      if (exact >= expected.size() || waited >= timeout)
         break;
       core_edges(16);
       waited = received.size() == seen ? waited + 16 : 0;
@@ -584,16 +627,6 @@ module cct_tb;
       if (loose && 31'(record[30:0] - first_time) <= 31'(last_time - first_time))
         continue;
       counts[record] = counts.exists(record) ? counts[record] - 1 : -1;
-    end
-    foreach (expected_free[index]) begin
-      matched = 1'b0;
-      foreach (counts[key])
-        if (!matched && counts[key] < 0 && (key & ~CENTROID_MASK) == (expected_free[index] & ~CENTROID_MASK)) begin
-          counts[key]++;
-          matched = 1'b1;
-        end
-      if (!matched)
-        counts[expected_free[index]] = counts.exists(expected_free[index]) ? counts[expected_free[index]] + 1 : 1;
     end
     if ($test$plusargs("show_records")) begin
       foreach (expected[index])
@@ -612,10 +645,9 @@ module cct_tb;
       end
     end
     if (shown > 0)
-      $display("records: %0d expected, %0d received, %0d differ", expected.size() + expected_free.size(), received.size(),
+      $display("records: %0d expected, %0d received, %0d differ", expected.size(), received.size(),
                shown);
     expected.delete();
-    expected_free.delete();
     received.delete();
   endtask
 
@@ -623,13 +655,14 @@ module cct_tb;
   // Special steps
   // ==========================================================================
 
-  task automatic measure(input logic boundary, input int window);
+  task automatic measure(input int kind, input int window);
     logic [31:0] hits_first;
     logic [31:0] hits_last;
     logic [31:0] cycles_first;
     logic [31:0] cycles_last;
     logic        error;
     int unsigned start_edge;
+    int unsigned waits_first;
     int          window_edges;
     real         rate;
     // The second sample is taken a whole number of pclk cycles after the
@@ -637,25 +670,35 @@ module cct_tb;
     window_edges = int'(window * period_ns / 40.0);
     pclk_edges(1);
     start_edge = pclk_cycle;
+    waits_first = port_waits;
     apb_read(REG_HITS_DISPATCHED, hits_first, error);
     apb_read(REG_CYCLE_SNAPSHOT, cycles_first, error);
     while (pclk_cycle < start_edge + window_edges)
       pclk_edges(1);
     apb_read(REG_HITS_DISPATCHED, hits_last, error);
     apb_read(REG_CYCLE_SNAPSHOT, cycles_last, error);
-    if (!boundary && cycles_last - cycles_first < 4096)
+    if (kind != MEASURE_BOUNDARY && cycles_last - cycles_first < 4096)
       fail($sformatf("throughput window of %0d cycles is under 4,096", cycles_last - cycles_first));
     rate = 1000.0 * real'(hits_last - hits_first) / real'(cycles_last - cycles_first);
-    $display("throughput: %0d hits dispatched in %0d cycles", hits_last - hits_first, cycles_last - cycles_first);
-    if (boundary) begin
-      $display("FIGURE boundary_hits_per_kcycle %0.1f", rate);
-      if (rate < BOUNDARY_RATE)
-        fail($sformatf("boundary hits at %0.1f per 1,000 cycles, under %0d", rate, BOUNDARY_RATE));
-    end else begin
-      $display("FIGURE hits_per_kcycle %0.1f", rate);
-      if (rate < HITS_RATE)
-        fail($sformatf("hits dispatched at %0.1f per 1,000 cycles, under %0d", rate, HITS_RATE));
-    end
+    $display("throughput: %0d hits dispatched in %0d cycles, hit ports waiting in %0d cycles", hits_last - hits_first,
+             cycles_last - cycles_first, port_waits - waits_first);
+    case (kind)
+      MEASURE_BOUNDARY: begin
+        $display("FIGURE boundary_hits_per_kcycle %0.1f", rate);
+        if (rate < BOUNDARY_RATE)
+          fail($sformatf("boundary_hits_per_kcycle %0.1f under %0.1f", rate, BOUNDARY_RATE));
+      end
+      MEASURE_QUADRANT: begin
+        $display("FIGURE quadrant_hits_per_kcycle %0.1f", rate);
+        if (rate < QUADRANT_RATE)
+          fail($sformatf("quadrant_hits_per_kcycle %0.1f under %0d", rate, QUADRANT_RATE));
+      end
+      default: begin
+        $display("FIGURE hits_per_kcycle %0.1f", rate);
+        if (rate < HITS_RATE)
+          fail($sformatf("hits_per_kcycle %0.1f under %0d", rate, HITS_RATE));
+      end
+    endcase
   endtask
 
   task automatic snapshot(input int gap);
@@ -946,6 +989,15 @@ module cct_tb;
     pclk_edges(2);
   endtask
 
+  // The bench sees only the top's ports, so the stall run's only point is a
+  // full output queue that drains
+  task automatic check_cover(input logic [5:0] required);
+    $display("coverage: output queue %s, %0d records in the first %0d cycles after release", output_full_seen ? "full" : "not full",
+             release_records, OUTPUT_QUEUE_DEPTH + 32);
+    if (required[0] && !output_full_seen)
+      fail($sformatf("the output queue was never seen full (%0d records)", OUTPUT_QUEUE_DEPTH));
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -1063,12 +1115,7 @@ module cct_tb;
             fail($sformatf("read of %h still gave %h, pslverr %b, after %0d cycles, expected %h under mask %h",
                            address[11:0], read_value, error, data[63:32], value, data[31:0]));
         end
-        OP_RECORD: begin
-          if (address[0])
-            expected_free.push_back(data);
-          else
-            expected.push_back(data);
-        end
+        OP_RECORD: expected.push_back(data);
         OP_CHECK: compare_records(1'b0, '0, '0, value);
         OP_LOOSE_CHECK: compare_records(1'b1, data[30:0], data[62:32], value);
         OP_CONSERVE: begin
@@ -1082,7 +1129,6 @@ module cct_tb;
         end
         OP_DISCARD: begin
           expected.delete();
-          expected_free.delete();
           received.delete();
         end
         OP_RESET_CORE: begin
@@ -1124,8 +1170,9 @@ module cct_tb;
           if (stream0_waited < value && stream1_waited < value)
             fail($sformatf("the hit ports never waited %0d cycles", value));
         end
-        OP_MEASURE: measure(address[0], value);
+        OP_MEASURE: measure(int'(address), value);
         OP_SNAPSHOT: snapshot(value);
+        OP_COVER: check_cover(value[5:0]);
         OP_MBIST: mbist(value);
         OP_MBIST_FAULT: mbist_fault(value, real'(data) / 1000.0);
         OP_END: finished = 1'b1;
