@@ -23,8 +23,9 @@ fi
 
 mkdir -p "$(dirname "$log")"
 start=$SECONDS
+threads=${SIM_THREADS:-4}
 timeout "${SIM_TIMEOUT:-1800}" "${SIM_EXE:-poppy}" sim -f "$files" -DFUNCTIONAL -DUNIT_DELAY= -nospecify \
-  --top "$top" --seed "${SIM_SEED:-1}" "$@" > "$log" 2>&1
+  --threads "$threads" --build-threads "$threads" --top "$top" --seed "${SIM_SEED:-1}" "$@" > "$log" 2>&1
 status=$?
 seconds=$((SECONDS - start))
 verdict=$(grep -E "^$marker (PASS|FAIL)" "$log" | tail -1 | cut -d ' ' -f 2)
