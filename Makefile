@@ -248,6 +248,11 @@ $(BUILD)/%/reports/place.png: $(BUILD)/%/place.def $(call stamp,flow/common/pict
 	test -s $@
 	$(if $(filter 0,$($*_PICTURE_CONGESTION)),,test -s $(@D)/place_congestion.png)
 
+# Placed cells coloured by unit, brighter where denser
+$(BUILD)/%/reports/place_units.png: $(BUILD)/%/place.def $(call stamp,flow/common/unit_map.py) $$($$*_PICTURE_LEFS)
+	python3 flow/common/unit_map.py --def $< --out $@ --legend $(@D)/place_units.txt \
+	  --units "$($*_PICTURE_UNITS)" $(foreach lef,$(CELL_LEF) $($*_PICTURE_LEFS),--lef $(lef))
+
 $(BUILD)/%/reports/place.congestion.rpt: $(BUILD)/%/place.odb $(call stamp,flow/common/congestion.tcl) $(FLOW_LIBRARY)
 	$(call need_tools,$(PNR_EXE))
 	CONGESTION_FROM=place BLOCK=$* STAGE=congestion BLOCK_DIR=$(BUILD)/$* \
@@ -272,7 +277,7 @@ $(1)-gds:       $(BUILD)/$(1)/final.gds
 $(1)-handoff:   $(BUILD)/$(1)/handoff/done
 $(1)-abstract:  $(BUILD)/$(1)/abstract/done
 $(1)-equiv:     $(BUILD)/$(1)/equiv/done
-$(1)-picture:   $(BUILD)/$(1)/reports/place.png
+$(1)-picture:   $(BUILD)/$(1)/reports/place.png $(BUILD)/$(1)/reports/place_units.png
 $(1)-congestion: $(BUILD)/$(1)/reports/place.congestion.rpt
 $(1)-early: $(BUILD)/$(1)/place.def
 	$$(call need_tools,signoff)
@@ -289,3 +294,120 @@ all: $(BLOCKS)
 
 .PRECIOUS: $(BUILD)/%/synth.v $(BUILD)/%.odb $(BUILD)/%.def
 .NOTINTERMEDIATE: $(STAMPS)/%.sha256 $(STAMPS)/list/%_RTL.txt
+
+# ----------------------------------------------------------------------------
+# Hand-off of both levels
+# ----------------------------------------------------------------------------
+
+# Every level hands off GDS, LEF, netlist, Liberty and SPEF of each corner
+# and one SDC a mode, from its final stage, into $(BUILD)/<block>/handoff.
+# Each Liberty view is written from a session with its corner alone, and the
+# views are then held to corner order, which a view written with the slow
+# corner loaded as well breaks.
+$(foreach block,$(BLOCKS),$(eval $(block)_ABSTRACT_FROM ?= $$(call final_stage,$(block))))
+
+handoff_views = $(foreach corner,$(CORNER_SLOW) $(CORNER_TYPICAL) $(CORNER_FAST),$(BUILD)/$(1)/handoff/$(1)_$(corner).lib)
+
+.PHONY: handoff handoff-case
+handoff: $(BLOCKS:%=%-handoff) flow/checks/view_corners.tcl
+	@failed=0; \
+	for block in $(BLOCKS); do \
+	  echo "$$block: $$(cd $(BUILD)/$$block/handoff && ls | grep -v '^done$$' | tr '\n' ' ')"; \
+	  tclsh flow/checks/view_corners.tcl $(BUILD)/$$block/handoff/$${block}_{$(CORNER_SLOW),$(CORNER_TYPICAL),$(CORNER_FAST)}.lib \
+	    || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# The partition's slow view given as its fast one must fail the order.
+handoff-case: $(BUILD)/quad_labeler/abstract/done flow/checks/view_corners.tcl
+	if tclsh flow/checks/view_corners.tcl $(BUILD)/quad_labeler/abstract/quad_labeler_{$(CORNER_SLOW),$(CORNER_TYPICAL),$(CORNER_SLOW)}.lib; then \
+	  echo "error: the view order passed a slow view as the fast one" >&2; exit 1; fi
+	@echo "view order case: failed as expected"
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level
+# ----------------------------------------------------------------------------
+
+# Both levels are built to GDS from their final stages, judged by the
+# sign-off command, partition first, and checked by the project's own
+# scripts. A failing step does not stop the ones after it. The table at the
+# end fails on any step that failed or left no result; OPEN is a miss that
+# signoff/pending lists. RECORD=1 writes the sign-off figures to runs/.
+SIGNOFF_OUT     := $(BUILD)/signoff
+SIGNOFF_RESULTS := $(SIGNOFF_OUT)/results
+SIGNOFF_ALL     := build_quad_labeler build_cct_top signoff_quad_labeler signoff_cct_top \
+                   flat_timing scan_shift netlist_reset netlist_mbist floorplan_check failing_cases
+SIGNOFF_STEPS   ?= $(SIGNOFF_ALL)
+signoff_record   = $(if $(filter 1,$(RECORD)),--record)
+signoff_log      = $(SIGNOFF_RESULTS)/$(1).log
+
+# Steps reach make through this name, so that make -n prints them and runs
+# none of them.
+SIGNOFF_MAKE     = $(MAKE) --no-print-directory
+
+# $(1) step, $(2) command, $(3) command that prints the figure, $(4) command
+# that passes when every miss of a failed step is listed as pending. A step
+# left out of SIGNOFF_STEPS is not run, and the run is then no sign-off.
+define signoff_step
+$(if $(filter $(1),$(SIGNOFF_STEPS)),-@echo "signoff: $(1)"
+-@status=FAIL; \
+if { $(2); } > $(call signoff_log,$(1)) 2>&1; then status=PASS; \
+elif $(if $(4),{ $(4); } >> $(call signoff_log,$(1)) 2>&1,false); then status=OPEN; fi; \
+figure=$$({ $(3); } 2>/dev/null | head -1 || true); \
+echo "$$status $${figure:-no figure in $(call signoff_log,$(1))}" > $(SIGNOFF_RESULTS)/$(1).result)
+endef
+
+# Figures
+stage_figure   = echo "$$(grep -E '^(stage|cells|setup_wns_ns|hold_wns_ns|drc_violations) ' \
+                   $(BUILD)/$(1)/reports/$(call final_stage,$(1)).summary.rpt | tr -s ' ' | paste -sd ' ')"
+verdict_figure = grep -E '^SIGNOFF ' $(call signoff_log,signoff_$(1)) | tail -1
+flat_figure    = cat $(FLAT_DIR)/flat_timing.rpt $(FLAT_DIR)/flat_timing.rpt.part 2>/dev/null | \
+                 awk '$$7 ~ /^(PASS|FAIL)$$/ && $$2 == "slow" && (setup == "" || $$3 < setup) { setup = $$3; at = $$1 } \
+                      $$7 ~ /^(PASS|FAIL)$$/ && $$2 == "fast" && (hold == "" || $$5 < hold) { hold = $$5; hold_at = $$1 } \
+                      END { if (setup != "") print "setup " setup " ns (" at " slow) hold " hold " ns (" hold_at " fast)" }'
+cases_figure   = grep -hoE '^[^ ]+: [0-9]+ passed. [0-9]+ failed' $(call signoff_log,$(1)) | sed 's|^.*/||' | paste -sd ' '
+mbist_figure   = cycles=$$(sed -n 's/.*FIGURE mbist_cycles \([0-9]*\).*/\1/p' $(MBIST_DIR)/clean.log) && test -n "$$cycles" && \
+                 echo "$$cycles cycles (at most 12000) $$($(call cases_figure,netlist_mbist))"
+plan_figure    = reports=$$(ls $(BUILD)/quad_labeler/reports/floorplan_check.rpt* $(BUILD)/cct_top/reports/floorplan_check.rpt*) && \
+                 echo "$$(cat $$reports | grep -cE '^PASS ') items pass, failing: $$(cat $$reports | awk '$$1 == "FAIL" { print $$2 }' | paste -sd ' ')"
+
+# Pending misses
+flat_pending = test $$(grep -cE '^(func|shift|mbist) +(slow|fast) .*(PASS|FAIL)$$' $(FLAT_DIR)/flat_timing.rpt.part) -eq 6 && \
+               python3 .ci/flow_gate.py --build $(BUILD) --flat $(FLAT_DIR)/flat_timing.rpt
+plan_pending = python3 .ci/flow_gate.py --build $(BUILD) --floorplan quad_labeler cct_top
+
+.PHONY: signoff
+signoff:
+	@rm -rf $(SIGNOFF_RESULTS)
+	@mkdir -p $(SIGNOFF_RESULTS)
+	$(call signoff_step,build_quad_labeler,$(SIGNOFF_MAKE) quad_labeler-gds quad_labeler-abstract,$(call stage_figure,quad_labeler))
+	$(call signoff_step,build_cct_top,$(SIGNOFF_MAKE) cct_top-gds,$(call stage_figure,cct_top))
+	$(call signoff_step,signoff_quad_labeler,\
+	  $(SIGNOFF) run signoff/quad_labeler.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/quad_labeler $(signoff_record) \
+	  && grep -q '^SIGNOFF PASS' $(call signoff_log,signoff_quad_labeler),\
+	  $(call verdict_figure,quad_labeler),grep -q '^SIGNOFF OPEN' $(call signoff_log,signoff_quad_labeler))
+	$(call signoff_step,signoff_cct_top,\
+	  $(SIGNOFF) run signoff/cct_top.toml -D build=$(BUILD) -D quad_report=$(SIGNOFF_OUT)/quad_labeler/report.json \
+	  -j $(THREADS) --out $(SIGNOFF_OUT)/cct_top $(signoff_record) && grep -q '^SIGNOFF PASS' $(call signoff_log,signoff_cct_top),\
+	  $(call verdict_figure,cct_top),grep -q '^SIGNOFF OPEN' $(call signoff_log,signoff_cct_top))
+	$(call signoff_step,flat_timing,rm -f $(FLAT_DIR)/flat_timing.rpt $(FLAT_DIR)/flat_timing.rpt.part && $(SIGNOFF_MAKE) flat-timing,\
+	  $(flat_figure),$(flat_pending))
+	$(call signoff_step,scan_shift,$(SIGNOFF_MAKE) scan-shift,grep -E '^(PASS|FAIL)  spread ' $(call signoff_log,scan_shift) | tail -1 | cut -c 22-)
+	$(call signoff_step,netlist_reset,$(SIGNOFF_MAKE) netlist-reset,$(call cases_figure,netlist_reset))
+	$(call signoff_step,netlist_mbist,rm -rf $(MBIST_DIR) && $(SIGNOFF_MAKE) netlist-mbist,$(mbist_figure))
+	$(call signoff_step,floorplan_check,\
+	  rm -f $(BUILD)/quad_labeler/reports/floorplan_check.rpt* $(BUILD)/cct_top/reports/floorplan_check.rpt* \
+	  && $(SIGNOFF_MAKE) quad_labeler-check cct_top-check,$(plan_figure),$(plan_pending))
+	$(call signoff_step,failing_cases,$(SIGNOFF_MAKE) netlist-check-cases handoff-case,\
+	  echo "$$(grep -c 'failed as expected' $(call signoff_log,failing_cases)) cases failed as expected")
+	@passed=0; open=0; failed=0; \
+	printf '\n%-22s %-6s %s\n' check result figure; \
+	for step in $(SIGNOFF_STEPS); do \
+	  result=$$(cat $(SIGNOFF_RESULTS)/$$step.result 2>/dev/null || echo "FAIL did not run"); \
+	  verdict=$${result%% *}; \
+	  printf '%-22s %-6s %s\n' $$step $$verdict "$${result#* }"; \
+	  case $$verdict in PASS) passed=$$((passed + 1)) ;; OPEN) open=$$((open + 1)) ;; *) failed=$$((failed + 1)) ;; esac; \
+	done; \
+	echo "signoff: $$passed passed, $$open open, $$failed failed$(if $(filter-out $(SIGNOFF_STEPS),$(SIGNOFF_ALL)), with steps left out)"; \
+	$(if $(filter-out $(SIGNOFF_STEPS),$(SIGNOFF_ALL)),true,test $$passed -eq $(words $(SIGNOFF_ALL)) && echo "signoff: signed off" || echo "signoff: not signed off"); \
+	test $$failed -eq 0

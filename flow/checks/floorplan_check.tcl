@@ -178,14 +178,15 @@ if {$block eq "cct_top"} {
         $widest [llength $partitions] $channel_max]
 
     # Bands: the strips between the partitions' pin edges and the core or the
-    # output corner, and the channels between partitions.
+    # output corner, and the channels between partitions. The floorplan sizes
+    # both bands alike, so the north band is as high as the south one.
     set qx0 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]]
     set qy0 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]]
     set qx1 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]]
     set qy1 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]
     set bands [list \
         south   [list $qx0 $cy0 $qx1 $qy0] \
-        north   [list $qx0 $qy1 $qx1 [expr {$qy1 + round($north_band * $dbu)}]]]
+        north   [list $qx0 $qy1 $qx1 [expr {$qy1 + $qy0 - $cy0}]]]
     foreach a $boxes {
         foreach b $boxes {
             lassign $a ax0 ay0 ax1 ay1

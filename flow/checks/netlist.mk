@@ -8,7 +8,7 @@ cct_top_CHECK_STAGE      ?= $(call final_stage,cct_top)
 quad_labeler_CHECK_STAGE ?= $(call final_stage,quad_labeler)
 
 CHECK_OUT   := $(BUILD)/checks
-NETLIST_SIM := bash tools/sim/netlist_sim.sh
+NETLIST_SIM  = SIM_THREADS=$(TB_THREADS) bash tools/sim/netlist_sim.sh
 
 # A routed stage has the flow's own extraction beside its database. A stage
 # without wires gets an estimate from its placement here.
@@ -22,10 +22,10 @@ check_source  = $(1) $($(1)_CHECK_STAGE): $(if $(call check_routed,$(1)),extract
 estimate_spef = $(if $(call check_routed,$(1)),,$(call check_spef,$(1),$(2)))
 
 .PHONY: netlist-checks netlist-check-cases flat-timing flat-timing-case scan-shift scan-shift-case \
-        netlist-mbist netlist-mbist-case netlist-reset netlist-reset-case
+        chain-cover-case netlist-mbist netlist-mbist-case netlist-reset netlist-reset-case
 
 netlist-checks:      flat-timing scan-shift netlist-mbist netlist-reset
-netlist-check-cases: flat-timing-case scan-shift-case netlist-mbist-case netlist-reset-case
+netlist-check-cases: flat-timing-case scan-shift-case chain-cover-case netlist-mbist-case netlist-reset-case
 
 # ----------------------------------------------------------------------------
 # Parasitics of an unrouted stage
@@ -183,13 +183,21 @@ SCAN_MAP_QUAD        := $(BUILD)/quad_labeler/reports/chain_map.txt
 SCAN_MAP_TOP         := $(BUILD)/cct_top/reports/chain_map.txt
 SCAN_CASES           := tests/scan_shift/bad_maps.txt
 
-scan-shift: $(CHECK_OUT)/lists/quad_labeler.f $(CHECK_OUT)/lists/cct_top.f $(SCAN_MAP_QUAD) $(SCAN_MAP_TOP)
+scan-shift: $(CHECK_OUT)/lists/quad_labeler.f $(CHECK_OUT)/lists/cct_top.f $(SCAN_MAP_QUAD) $(SCAN_MAP_TOP) \
+            flow/checks/chain_cover.tcl
 	@failed=0; \
 	$(NETLIST_SIM) $(SCAN_DIR)/quad_labeler.log $(CHECK_OUT)/lists/quad_labeler.f SCAN_SHIFT pass \
 	  $(SCAN_TB_quad_labeler) $(SCAN_TB) +chains=$(SCAN_MAP_QUAD) || failed=1; \
 	$(NETLIST_SIM) $(SCAN_DIR)/cct_top.log $(CHECK_OUT)/lists/cct_top.f SCAN_SHIFT pass \
 	  $(SCAN_TB_cct_top) $(SCAN_TB) +chains=$(SCAN_MAP_TOP) +quad_chains=$(SCAN_MAP_QUAD) || failed=1; \
+	$(call chain_cover,quad_labeler,$(call check_netlist,quad_labeler),$(SCAN_MAP_QUAD)) || failed=1; \
+	$(call chain_cover,cct_top,$(call check_netlist,cct_top),$(SCAN_MAP_TOP) $(SCAN_MAP_QUAD)) || failed=1; \
 	test $$failed -eq 0
+
+# Every flop of a level, collars and pass-through stages included, must be
+# a scan flop, and the chain map must hold them all, with chain lengths of
+# both levels within 10% of each other. $(1) level, $(2) netlist, $(3) maps.
+chain_cover = tclsh flow/checks/chain_cover.tcl $(1) $(2) $(3)
 
 # Each case adds flops to one chain of the flow's map, and the check must
 # then fail on that chain.
@@ -211,39 +219,83 @@ scan-shift-case: $(CHECK_OUT)/lists/quad_labeler.f $(CHECK_OUT)/lists/cct_top.f 
 	done < $(SCAN_CASES); \
 	test $$failed -eq 0
 
+# The chain cover must fail on a copy of the top's netlist where one collar
+# flop and one pass-through flop are plain flops, and on a partition map
+# whose first chain is 200 flops short.
+CHAIN_CASE_DIR := $(SCAN_DIR)/chain_cover_case
+
+chain-cover-case: $$(call check_db,cct_top) $(SCAN_MAP_QUAD) $(SCAN_MAP_TOP) flow/checks/chain_cover.tcl \
+                  tests/scan_shift/cover_faults.sed
+	@mkdir -p $(CHAIN_CASE_DIR)
+	sed -f tests/scan_shift/cover_faults.sed $(call check_netlist,cct_top) > $(CHAIN_CASE_DIR)/cct_top.v
+	if $(call chain_cover,cct_top,$(CHAIN_CASE_DIR)/cct_top.v,$(SCAN_MAP_TOP) $(SCAN_MAP_QUAD)) \
+	     > $(CHAIN_CASE_DIR)/plain_flops.log; then \
+	  echo "error: the chain cover passed a top with two plain flops" >&2; exit 1; fi
+	for item in scan_flops on_chains collar pass_through; do \
+	  grep "^FAIL  $$item " $(CHAIN_CASE_DIR)/plain_flops.log || \
+	    { echo "error: the chain cover missed the plain flops in $$item" >&2; exit 1; }; \
+	done
+	awk '{ $$2 = $$2 - 200; print }' $(SCAN_MAP_QUAD) > $(CHAIN_CASE_DIR)/short_chain.txt
+	if $(call chain_cover,quad_labeler,$(call check_netlist,quad_labeler),$(CHAIN_CASE_DIR)/short_chain.txt) \
+	     > $(CHAIN_CASE_DIR)/short_chain.log; then \
+	  echo "error: the chain cover passed a chain 200 flops short" >&2; exit 1; fi
+	grep -E '^FAIL  (on_chains|spread) ' $(CHAIN_CASE_DIR)/short_chain.log
+	@echo "chain cover case: failed as expected"
+
 # ----------------------------------------------------------------------------
 # Memory test
 # ----------------------------------------------------------------------------
 
-# March C- on the top's netlist within 12,000 cycles, with every fail bit
-# read over APB. The cases inject a macro with stuck read data.
+# March C- on the top's netlist within 12,000 cycles, with the done bit and
+# every fail bit read over APB. The cases hold one macro's read data at zero
+# on either port with the kit's models, or put a stuck bit into one macro
+# through the faulty models.
 MBIST_DIR := $(CHECK_OUT)/netlist_mbist
 
 # Each case line gives a name, the level, the expectation and options.
 # $(1) cases, $(2) log folder, $(3) marker, $(4) and $(5) the testbench top
-# and file of the partition and of the top.
+# and file of the partition and of the top, $(6) a suffix of the file list.
 define sim_cases
-@failed=0; \
+passed=0; failed=0; \
 while read -r name level expect options; do \
   case "$$name" in ''|\#*) continue ;; esac; \
   case "$$level" in \
     quad_labeler) bench="$(4)" ;; \
     cct_top)      bench="$(5)" ;; \
-    *) echo "error: $(1): unknown level $$level" >&2; failed=1; continue ;; \
+    *) echo "error: $(1): unknown level $$level" >&2; failed=$$((failed + 1)); continue ;; \
   esac; \
-  if [ -z "$$bench" ]; then echo "error: $(1): no testbench for $$level" >&2; failed=1; continue; fi; \
-  $(NETLIST_SIM) $(2)/$$name.log $(CHECK_OUT)/lists/$$level.f $(3) $$expect $$bench $$options || failed=1; \
+  if [ -z "$$bench" ]; then echo "error: $(1): no testbench for $$level" >&2; failed=$$((failed + 1)); continue; fi; \
+  if $(NETLIST_SIM) $(2)/$$name.log $(CHECK_OUT)/lists/$${level}$(6).f $(3) $$expect $$bench $$options; then \
+    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 done < $(1); \
-test $$failed -eq 0
+echo "$(1): $$passed passed, $$failed failed"; \
+test $$failed -eq 0 -a $$passed -gt 0
 endef
 
-MBIST_TB := mbist_netlist_tb tests/netlist_mbist/mbist_netlist_tb.sv
+MBIST_TB            := mbist_netlist_tb tests/netlist_mbist/mbist_netlist_tb.sv
+MBIST_FAULTY_MODELS := tests/mbist_fault/sky130_sram_2kbyte_1rw1r_32x512_8.sv \
+                       tests/mbist_fault/sky130_sram_1kbyte_1rw1r_32x256_8.sv
 
-netlist-mbist: $(CHECK_OUT)/lists/cct_top.f tests/netlist_mbist/cases.txt
-	$(call sim_cases,tests/netlist_mbist/cases.txt,$(MBIST_DIR),MBIST_NETLIST,,$(MBIST_TB))
+# The top's list with the faulty macro models in place of the kit's
+$(CHECK_OUT)/lists/cct_top_faulty.f: $$(call check_db,cct_top) $$(call check_db,quad_labeler) $(MBIST_FAULTY_MODELS) FORCE
+	$(call need_files,$(call check_netlist,cct_top) $(call check_netlist,quad_labeler))
+	@mkdir -p $(@D)
+	@printf '%s\n' rtl/cct_pkg.sv $(NETLIST_CELL_MODELS) $(MBIST_FAULTY_MODELS) \
+	  $(call check_netlist,quad_labeler) $(call check_netlist,cct_top) > $@
 
-netlist-mbist-case: $(CHECK_OUT)/lists/cct_top.f tests/netlist_mbist/bad_cases.txt
-	$(call sim_cases,tests/netlist_mbist/bad_cases.txt,$(MBIST_DIR)/cases,MBIST_NETLIST,,$(MBIST_TB))
+netlist-mbist: $(CHECK_OUT)/lists/cct_top.f $(CHECK_OUT)/lists/cct_top_faulty.f \
+               tests/netlist_mbist/cases.txt tests/mbist_fault/netlist_cases.txt
+	@status=0; \
+	$(call sim_cases,tests/netlist_mbist/cases.txt,$(MBIST_DIR),MBIST_NETLIST,,$(MBIST_TB)) || status=1; \
+	$(call sim_cases,tests/mbist_fault/netlist_cases.txt,$(MBIST_DIR)/faulty,MBIST_NETLIST,,$(MBIST_TB),_faulty) || status=1; \
+	test $$status -eq 0
+
+netlist-mbist-case: $(CHECK_OUT)/lists/cct_top.f $(CHECK_OUT)/lists/cct_top_faulty.f \
+                    tests/netlist_mbist/bad_cases.txt tests/mbist_fault/netlist_bad_cases.txt
+	@status=0; \
+	$(call sim_cases,tests/netlist_mbist/bad_cases.txt,$(MBIST_DIR)/cases,MBIST_NETLIST,,$(MBIST_TB)) || status=1; \
+	$(call sim_cases,tests/mbist_fault/netlist_bad_cases.txt,$(MBIST_DIR)/cases,MBIST_NETLIST,,$(MBIST_TB),_faulty) || status=1; \
+	test $$status -eq 0
 
 # ----------------------------------------------------------------------------
 # Control outputs after reset
@@ -256,7 +308,7 @@ RESET_TB_QUAD  := quad_reset_tb tests/netlist_reset/quad_reset_tb.sv
 RESET_TB_TOP   := reset_x_tb tests/reset_x/reset_x_tb.sv
 
 netlist-reset: $(CHECK_OUT)/lists/quad_labeler.f $(CHECK_OUT)/lists/cct_top.f tests/netlist_reset/cases.txt
-	$(call sim_cases,tests/netlist_reset/cases.txt,$(RESET_DIR),RESET_X,$(RESET_TB_QUAD),$(RESET_TB_TOP))
+	@$(call sim_cases,tests/netlist_reset/cases.txt,$(RESET_DIR),RESET_X,$(RESET_TB_QUAD),$(RESET_TB_TOP))
 
 netlist-reset-case: $(CHECK_OUT)/lists/quad_labeler.f $(CHECK_OUT)/lists/cct_top.f tests/netlist_reset/bad_cases.txt
-	$(call sim_cases,tests/netlist_reset/bad_cases.txt,$(RESET_DIR)/cases,RESET_X,$(RESET_TB_QUAD),$(RESET_TB_TOP))
+	@$(call sim_cases,tests/netlist_reset/bad_cases.txt,$(RESET_DIR)/cases,RESET_X,$(RESET_TB_QUAD),$(RESET_TB_TOP))

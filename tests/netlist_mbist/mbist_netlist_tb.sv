@@ -81,31 +81,47 @@ module mbist_netlist_tb;
   end
 
   // ----------------------------------------------------------------------------
-  // Fault
+  // Stuck read data
   // ----------------------------------------------------------------------------
 
-  // +fault=N holds the port-0 read data of macro N (numbered as for the fail
-  // bits) at zero, which March C- must find in its first r1 element. The
-  // test expects every fail bit low unless +expect_fault=N names the macro.
-  int fault;
+  // +stuck=N holds the read data of macro N (numbered as for the fail bits)
+  // at zero on port 0, or on port 1 with +stuck_port=1, which March C- must
+  // find in its first r1 element. A faulty macro model (+fault=TEXT) is the
+  // other way in. The test expects every fail bit low unless +expect_fault=N
+  // names the macro.
+  int stuck;
+  int stuck_port;
   int expect_fault;
 
   initial begin
-    if (!$value$plusargs("fault=%d", fault))
-      fault = -1;
-    case (fault)
-      -1: ;
-      0: force dut.\u_collar_bank0_lo.g_sram512.u_sram.u_macro .dout0 = '0;
-      1: force dut.\u_collar_bank0_hi.g_sram512.u_sram.u_macro .dout0 = '0;
-      2: force dut.\u_collar_bank1_lo.g_sram512.u_sram.u_macro .dout0 = '0;
-      3: force dut.\u_collar_bank1_hi.g_sram512.u_sram.u_macro .dout0 = '0;
-      4: force dut.\u_collar_bank2_lo.g_sram512.u_sram.u_macro .dout0 = '0;
-      5: force dut.\u_collar_bank2_hi.g_sram512.u_sram.u_macro .dout0 = '0;
-      6: force dut.\u_collar_bank3_lo.g_sram512.u_sram.u_macro .dout0 = '0;
-      7: force dut.\u_collar_bank3_hi.g_sram512.u_sram.u_macro .dout0 = '0;
-      8: force dut.\u_collar_queue_lo.g_sram256.u_sram.u_macro .dout0 = '0;
-      9: force dut.\u_collar_queue_hi.g_sram256.u_sram.u_macro .dout0 = '0;
-      default: $fatal(1, "no macro %0d", fault);
+    if (!$value$plusargs("stuck=%d", stuck))
+      stuck = -1;
+    if (!$value$plusargs("stuck_port=%d", stuck_port))
+      stuck_port = 0;
+    if (stuck < -1 || stuck >= MACROS || !(stuck_port inside {0, 1}))
+      $fatal(1, "no macro %0d on port %0d", stuck, stuck_port);
+    case ({stuck_port[0], 4'(stuck)})
+      {1'b0, 4'd0}: force dut.\u_collar_bank0_lo.g_sram512.u_sram.u_macro .dout0 = '0;
+      {1'b0, 4'd1}: force dut.\u_collar_bank0_hi.g_sram512.u_sram.u_macro .dout0 = '0;
+      {1'b0, 4'd2}: force dut.\u_collar_bank1_lo.g_sram512.u_sram.u_macro .dout0 = '0;
+      {1'b0, 4'd3}: force dut.\u_collar_bank1_hi.g_sram512.u_sram.u_macro .dout0 = '0;
+      {1'b0, 4'd4}: force dut.\u_collar_bank2_lo.g_sram512.u_sram.u_macro .dout0 = '0;
+      {1'b0, 4'd5}: force dut.\u_collar_bank2_hi.g_sram512.u_sram.u_macro .dout0 = '0;
+      {1'b0, 4'd6}: force dut.\u_collar_bank3_lo.g_sram512.u_sram.u_macro .dout0 = '0;
+      {1'b0, 4'd7}: force dut.\u_collar_bank3_hi.g_sram512.u_sram.u_macro .dout0 = '0;
+      {1'b0, 4'd8}: force dut.\u_collar_queue_lo.g_sram256.u_sram.u_macro .dout0 = '0;
+      {1'b0, 4'd9}: force dut.\u_collar_queue_hi.g_sram256.u_sram.u_macro .dout0 = '0;
+      {1'b1, 4'd0}: force dut.\u_collar_bank0_lo.g_sram512.u_sram.u_macro .dout1 = '0;
+      {1'b1, 4'd1}: force dut.\u_collar_bank0_hi.g_sram512.u_sram.u_macro .dout1 = '0;
+      {1'b1, 4'd2}: force dut.\u_collar_bank1_lo.g_sram512.u_sram.u_macro .dout1 = '0;
+      {1'b1, 4'd3}: force dut.\u_collar_bank1_hi.g_sram512.u_sram.u_macro .dout1 = '0;
+      {1'b1, 4'd4}: force dut.\u_collar_bank2_lo.g_sram512.u_sram.u_macro .dout1 = '0;
+      {1'b1, 4'd5}: force dut.\u_collar_bank2_hi.g_sram512.u_sram.u_macro .dout1 = '0;
+      {1'b1, 4'd6}: force dut.\u_collar_bank3_lo.g_sram512.u_sram.u_macro .dout1 = '0;
+      {1'b1, 4'd7}: force dut.\u_collar_bank3_hi.g_sram512.u_sram.u_macro .dout1 = '0;
+      {1'b1, 4'd8}: force dut.\u_collar_queue_lo.g_sram256.u_sram.u_macro .dout1 = '0;
+      {1'b1, 4'd9}: force dut.\u_collar_queue_hi.g_sram256.u_sram.u_macro .dout1 = '0;
+      default: ;
     endcase
   end
 
@@ -150,8 +166,11 @@ module mbist_netlist_tb;
     logic [31:0]       fail_bits;
     logic [MACROS-1:0] expected;
     int                cycles;
+    int                limit;
 
     errors      = 0;
+    if (!$value$plusargs("limit=%d", limit))
+      limit = LIMIT;
     if (!$value$plusargs("expect_fault=%d", expect_fault))
       expect_fault = -1;
     expected    = expect_fault < 0 ? '0 : MACROS'(1) << expect_fault;
@@ -180,9 +199,9 @@ module mbist_netlist_tb;
     if (mbist_done !== 1'b1) begin
       errors++;
       $error("mbist_done not seen in %0d cycles", cycles);
-    end else if (cycles > LIMIT) begin
+    end else if (cycles > limit) begin
       errors++;
-      $error("the memory test took %0d cycles, over the limit of %0d", cycles, LIMIT);
+      $error("the memory test took %0d cycles, over the limit of %0d", cycles, limit);
     end
     if (mbist_fail !== |expected) begin
       errors++;
