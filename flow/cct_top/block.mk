@@ -44,6 +44,7 @@ cct_top_SYNTH_LIBS    := $(filter %.lib,$(CCT_TOP_VIEWS)) \
                          $(BUILD)/quad_labeler/abstract/quad_labeler_$(CORNER_SLOW).lib
 cct_top_SYNTH_LEFS    := $(filter %.lef,$(CCT_TOP_VIEWS)) $(CCT_TOP_QUAD_LEF)
 cct_top_PICTURE_LEFS  := $(cct_top_SYNTH_LEFS)
+cct_top_PICTURE_UNITS := u_hit_store.u_intake,u_hit_store.u_store,u_hit_store.u_dispatch,u_merge,u_output,u_collar,u_wave_stage,u_apb,u_regs,u_mbist,band_,reset_tree_,quad_clock
 
 # The viewer's own trial route stops on the top (GRT-0228, an edge usage past
 # its 16-bit count), and with the flow's layer adjustments it ran for over

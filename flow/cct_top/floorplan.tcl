@@ -56,21 +56,43 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Bands
+# ----------------------------------------------------------------------------
+
+# Each band carries the signal pins of two partitions to the spine's mouth.
+# Its height is the wire count over the horizontal tracks of met1, met3 and
+# met5 that the band may fill (band_track_share), plus a margin for the
+# straps and the turns out of the partitions' pin edge.
+set quad_pins 0
+foreach mterm [[[lindex $partitions 0] getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    incr quad_pins
+}
+set tech [ord::get_db_tech]
+set band_tracks 0.0
+foreach layer_name $band_layers {
+    set pitch [microns [[$tech findLayer $layer_name] getPitchY]]
+    set band_tracks [expr {$band_tracks + 1.0 / $pitch}]
+}
+set band_wires [expr {2 * $quad_pins}]
+set band_h [expr {$band_wires / ($band_track_share * $band_tracks) + $band_margin}]
+set south_band [snap [expr {$band_h + $row_h - 1e-6}] $row_h]
+set north_band $south_band
+puts [format "floorplan: %d signal pins a partition, %d wires a band over %.2f tracks/um at %.0f%%, bands of %.2f um" \
+    $quad_pins $band_wires $band_tracks [expr {100 * $band_track_share}] $south_band]
+
+# ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
 
-# Every column but the spine has a fixed width, so the spine takes the area
-# that the utilization target leaves over from the others. The outline limit
-# binds before the utilization target, so a larger netlist fills the spine
-# beyond the target instead of growing the die.
-proc halo_area {w h count} {
-    expr {$count * ($w + 2 * $::macro_halo) * ($h + 2 * $::macro_halo)}
-}
-
+# The height is the quadrant column's sum: south band, two partitions and
+# their channel, north band, and the output corner with a collar strip on
+# each long edge of its macros. The store's four rows must fit it with their
+# channels. The width is the sum of the columns, with a spine of fixed width.
 proc outline {quad_w quad_h} {
-    global south_band north_band quad_channel queue_south queue_h queue_north store_h store_w queue_w
-    global store_edge_min row_h site_w west_w store_gap east_w logic_area top_utilization
-    global die_area_max margin_x margin_y spine_min_w east_corridor
+    global south_band north_band quad_channel queue_south queue_h queue_north store_h store_w
+    global store_edge_min row_h site_w west_w store_gap east_w spine_w
+    global margin_x margin_y
 
     set core_h [expr {$south_band + 2 * $quad_h + $quad_channel + $north_band \
                       + $queue_south + $queue_h + $queue_north}]
@@ -78,31 +100,22 @@ proc outline {quad_w quad_h} {
     set core_h [snap [expr {$core_h + $row_h - 1e-6}] $row_h]
 
     set quad_block_w [expr {2 * $quad_w + $quad_channel}]
-    set fixed_w      [expr {$west_w + 2 * $store_w + $store_gap + $quad_block_w + $east_w}]
-    set closed [expr {[halo_area $store_w $store_h 8] + [halo_area $queue_w $queue_h 2] \
-                      + [halo_area $quad_w $quad_h 4] \
-                      + ($quad_block_w + $east_w) * ($south_band + $north_band) \
-                      + $quad_block_w * $quad_channel + $quad_channel * 2 * $quad_h \
-                      + $east_corridor * (2 * $quad_h + $quad_channel)}]
-    set spine_w [expr {($logic_area / $top_utilization - ($fixed_w * $core_h - $closed)) / $core_h}]
+    set core_w [expr {$west_w + 2 * $store_w + $store_gap + $spine_w + $quad_block_w + $east_w}]
+    set core_w [snap [expr {$core_w + $site_w - 1e-6}] $site_w]
 
-    set spine_max_w [expr {$die_area_max / ($core_h + 2 * $margin_y) - 2 * $margin_x - $fixed_w - $site_w}]
-    if {$spine_w > $spine_max_w && $spine_max_w >= $spine_min_w} {
-        set spine_w $spine_max_w
-    }
-    set spine_w [snap [expr {max($spine_w, $spine_min_w)}] $site_w]
-    set core_w  [snap [expr {$fixed_w + $spine_w + $site_w - 1e-6}] $site_w]
-    set free    [expr {$core_w * $core_h - $closed}]
-
-    dict create core_w $core_w core_h $core_h spine_w $spine_w \
-        die_w [expr {$core_w + 2 * $margin_x}] die_h [expr {$core_h + 2 * $margin_y}] \
-        utilization [expr {100.0 * $logic_area / $free}]
+    dict create core_w $core_w core_h $core_h \
+        die_w [expr {$core_w + 2 * $margin_x}] die_h [expr {$core_h + 2 * $margin_y}]
 }
 
 set fitted [outline $quad_w $quad_h]
 dict with fitted {}
 set store_row_w [expr {2 * $store_w + $store_gap}]
 set die_area    [expr {$die_w * $die_h}]
+
+puts [format "floorplan: height %.2f = %.2f + 2 x %.2f + %.2f + %.2f + %.2f + %.2f + %.2f + 2 x %.2f um" \
+    $die_h $south_band $quad_h $quad_channel $north_band $queue_south $queue_h $queue_north $margin_y]
+puts [format "floorplan: width %.2f = %.2f + %.2f + %.2f + 2 x %.2f + %.2f + %.2f + 2 x %.2f um" \
+    $die_w $west_w $store_row_w $spine_w $quad_w $quad_channel $east_w $margin_x]
 
 # The largest square partition for which the outline keeps to the limit.
 # Partitions and macros too large for it are placed at their own size all the
@@ -132,8 +145,8 @@ initialize_floorplan -site $site \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_w}] [expr {$margin_y + $core_h}]]
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 
-puts [format "floorplan: cell area %.0f um2 as scan flops, spine %.2f um, core %.2f x %.2f um, die %.2f x %.2f um (%.3f mm2, aspect %.2f), top utilization %.1f%%" \
-    $logic_area $spine_w $core_w $core_h $die_w $die_h [expr {$die_w * $die_h / 1e6}] [expr {$die_w / $die_h}] $utilization]
+puts [format "floorplan: cell area %.0f um2 as scan flops, spine %.2f um, core %.2f x %.2f um, die %.2f x %.2f um (%.3f mm2, aspect %.2f)" \
+    $logic_area $spine_w $core_w $core_h $die_w $die_h [expr {$die_w * $die_h / 1e6}] [expr {$die_w / $die_h}]]
 
 # Column and row edges. Partition origins sit on the met4 pitch and the row
 # grid, so that their pins stay on the top's tracks in both orientations.
@@ -253,10 +266,41 @@ set keepouts [list \
     [list $quad_west_x [expr {$quad_south_y + $quad_h}] $quad_x1 $quad_north_y] \
     [list [expr {$quad_west_x + $quad_w}] $quad_south_y $quad_east_x $north_band_y]]
 
+# The output corner east of the queue holds no cells. Merge's record
+# registers, drawn there by the east partitions' record pins, sent their
+# wires west along the die's north edge over the queue macros and overflowed
+# there; their wires run west in the north band instead.
+set queue_x1 [expr {$quad_west_x + 2 * $queue_w + $queue_gap + $macro_halo}]
+lappend keepouts [list [snap [expr {$queue_x1 + $queue_strip}] $site_w] [expr {$north_band_y + $north_band}] \
+                       $core_x1 [expr {$core_y0 + $core_h}]]
+
+# The middle of each channel between store rows carries only the macros'
+# wires to the spine. Cells keep a strip along each macro edge for the
+# collars and the capture rows, and the rest is a routing-only blockage, so
+# that the top's cells gather in the spine instead of spreading thin over
+# the channels.
+foreach row_index {1 2 3} {
+    set below_top [expr {$core_y0 + $store_edge + $row_index * ($store_h + 2 * $store_edge) - 2 * $store_edge}]
+    set above_bottom [expr {$below_top + 2 * $store_edge}]
+    set y0 [expr {$below_top + $macro_halo + $store_strip}]
+    set y1 [expr {$above_bottom - $macro_halo - $store_strip}]
+    if {$y1 - $y0 < $row_h} continue
+    lappend keepouts [list $store_x0 [snap $y0 $row_h] $spine_x0 [snap $y1 $row_h]]
+}
+
 foreach box $keepouts {
     cut_rows_under $box
     odb::dbBlockage_create $block {*}[to_dbu $box]
 }
+
+# Free area as the rows now give it
+set free_area 0.0
+foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    set free_area [expr {$free_area + [microns [$bounds dx]] * [microns [$bounds dy]]}]
+}
+puts [format "floorplan: %.0f um2 of rows for %.0f um2 of cells, top utilization %.1f%%" \
+    $free_area $logic_area [expr {100.0 * $logic_area / $free_area}]]
 
 # ----------------------------------------------------------------------------
 # Pins by edge

@@ -35,25 +35,35 @@ proc view_latency {corner} {
 # ----------------------------------------------------------------------------
 
 # Column widths west to east and band heights south to north, in um. The
-# spine's width follows from the cell area and the utilization target, up to
-# the die area limit (in um2).
+# bands are sized in the floorplan from the partitions' pin count over the
+# share of met1, met3 and met5 tracks they may fill. The die area limit is in
+# um2. Vertical wires pass the SRAMs and partitions only in the columns
+# between them: with a 250 um spine, 2,769 nets had to cross the die's middle
+# on 1,790 tracks, and with a 350 um spine and a 40 um west column, 1,602
+# crossed the store's west half on 1,123 (run cct_top_outline_1). With
+# 100 um and a 4 um halo, the SRAMs' port-0 pin edges in the store gap ran
+# to 302% in the trial route, so the west column and the gap are 140 um and
+# the halo keeps 12 um free of cells along every macro edge.
 set margin_x         10.12
 set margin_y         5.44
 set site_w           0.46
 set row_h            2.72
-set west_w           100.0
-set store_gap        100.0
-set spine_min_w      450.0
-set east_w           120.0
-set east_corridor    15.0
+set west_w           140.0
+set store_gap        140.0
+set spine_w          450.0
+set east_w           80.0
+set east_corridor    10.0
 set quad_channel     25.0
-set south_band       230.0
-set north_band       230.0
+set band_layers      {met1 met3 met5}
+set band_track_share 0.55
+set band_margin      5.0
 set queue_south      30.0
-set queue_gap        100.0
-set queue_north      100.0
+set queue_gap        60.0
+set queue_strip      60.0
+set queue_north      30.0
 set store_edge_min   40.0
-set macro_halo       4.0
+set store_strip      40.0
+set macro_halo       12.0
 set top_utilization  0.55
 set die_area_max     7.0e6
 
@@ -107,8 +117,10 @@ set band_driver_reach 80.0
 set band_undriven    {clk_core}
 set held_nets        {band_* reset_tree_*}
 
-# Reset nets with this many reset and set pins get a balanced tree
-set reset_tree_sinks 200
+# Reset nets with this many reset and set pins get a balanced tree. The
+# store collars' reset, below 200 pins, was buffered into a chain of 45
+# buffers across the store and missed recovery by 0.28 ns (cct_top_outline_1).
+set reset_tree_sinks 100
 
 # Partition clock branches: buffer and delay cell, the longest step between
 # buffers and how far from the quadrant block's west edge the mouth buffer

@@ -32,15 +32,30 @@ detailed_placement
 global_route -end_incremental
 
 # Nets that placement kept from repair get antenna repair like any other.
-foreach net [[ord::get_db_block] getNets] {
-    foreach pattern $held_nets {
-        if {[string match $pattern [$net getName]]} {
-            $net setDoNotTouch 0
+proc hold_nets {held} {
+    foreach net [[ord::get_db_block] getNets] {
+        foreach pattern $::held_nets {
+            if {[string match $pattern [$net getName]]} {
+                $net setDoNotTouch $held
+            }
         }
     }
 }
 
+hold_nets 0
 repair_antennas -ratio_margin 30
+
+# The antenna repair's cells load nets after their last repair, which left
+# 537 pins over the slew limit at the slow corner (cct_top_route_3). One more
+# round of design repair on the global routes mends them, with the held nets
+# kept as placement left them.
+hold_nets 1
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+detailed_placement
+global_route -end_incremental
+hold_nets 0
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

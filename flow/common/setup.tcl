@@ -28,6 +28,7 @@ set place_density     0.70
 set place_repair_rounds 1
 set reset_tree_sinks  0
 set reset_tree_fanout 24
+set reset_tree_trunk_fanout 6
 set reset_tree_buffer sky130_fd_sc_hd__buf_8
 set reset_tree_trunk  sky130_fd_sc_hd__buf_16
 set held_nets         {}

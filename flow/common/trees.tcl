@@ -8,8 +8,11 @@
 # A net with at least $reset_tree_sinks reset or set pins gets a balanced
 # tree here instead: its loads are split in halves along the longer side of
 # their box until each group holds at most $reset_tree_fanout, each group
-# gets a buffer at its centre, and the buffers are grouped in turn until one
-# root buffer at their centre drives the last level. The tree's own nets and
+# gets a buffer at its centre, and the buffers are grouped in turn, at most
+# $reset_tree_trunk_fanout a buffer, until one root buffer at their centre
+# drives the last level. Trunk buffers with 24 leaves spread over the die
+# drove 1 to 4 ns slews at the slow corner (cct_top_route_3), so the trunk's
+# fanout is smaller. The tree's own nets and
 # buffers are kept from repair, which else strings buffers along them again
 # (cct_top's first trial: 40 stages after repair); placement moves the
 # buffers with the rest, and the net from the driver to the root stays open
@@ -86,10 +89,11 @@ proc build_reset_tree {net} {
     set base  [regsub -all {[^A-Za-z0-9_]} [$net getName] _]
     set level 0
     set added 0
-    while {[llength $loads] > $::reset_tree_fanout} {
+    set fanout $::reset_tree_fanout
+    while {[llength $loads] > $fanout} {
         set next {}
         set index 0
-        foreach group [split_loads $loads $::reset_tree_fanout] {
+        foreach group [split_loads $loads $fanout] {
             set master [expr {$level == 0 ? $leaf : $trunk}]
             set buffer [reset_tree_buffer $net $group $master "reset_tree_${base}_${level}_$index"]
             lappend next [load_point [$buffer findITerm A]]
@@ -98,6 +102,7 @@ proc build_reset_tree {net} {
         }
         set loads $next
         incr level
+        set fanout $::reset_tree_trunk_fanout
     }
     if {$added > 0} {
         reset_tree_buffer $net $loads $trunk "reset_tree_${base}_root"

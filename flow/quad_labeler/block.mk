@@ -16,6 +16,7 @@ quad_labeler_GDS_PIN_DRAWING   := 1
 quad_labeler_EARLY_OUT         := $(BUILD)/signoff_early_quad
 quad_labeler_MAX_LAYER         := met4
 quad_labeler_PICTURE_LEFS      :=
+quad_labeler_PICTURE_UNITS     := u_intake,u_map,u_union,u_equiv,u_sums,u_closure
 quad_labeler_CLOCKS            := clk_core
 quad_labeler_EQUIV_FROM        := eco
 quad_labeler_EQUIV_REMOVE      := scan_out
