@@ -77,8 +77,16 @@ output_ns = [0.0, 16.0]
 # Goals
 
 [[goal]]
-figure = "bench_hits_per_kcycle"   # FIGURE hits_per_kcycle of the workload run, every hit in one quadrant
+figure = "bench_hits_per_kcycle"   # FIGURE hits_per_kcycle of the workload run, both streams at full rate, hits spread over all four quadrants
 min = 2000
+
+[[goal]]
+figure = "bench_quadrant_hits_per_kcycle"   # FIGURE quadrant_hits_per_kcycle, every hit in one quadrant: one hit per cycle per lane, LANES = 1
+min = 1000
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: at most 7 mm2 including macros
+max = 7000000
 
 [[goal]]
 figure = "bench_mbist_cycles"      # FIGURE mbist_cycles of the MBIST run
