@@ -12,7 +12,10 @@ Athyrium-CCT design review
 
 The plan was read against the requirements by reviewers who had no part in
 it, working concrete cases through it step by step. A second reading of the
-plan after the first fixes found six more cases. Each finding below gives the
+plan after the first fixes found six more cases. The revision at RTL freeze,
+which set ``LANES`` to 1 and changed the boundary words and the record's
+centroid, was read again against the requirements and its own budgets, and
+gave items D1 to D5. Each finding below gives the
 failing case, its severity, the fix now in the specification or the reason
 for none, and the testbench run or flow run that covers it. Testbench runs
 are named by their ``+test=`` argument.
@@ -21,8 +24,8 @@ are named by their ``+test=`` argument.
 ==========
 
 The table below lists every finding. Severity is one of: breaks function,
-blocks throughput, blocks timing, blocks the floorplan, or breaks a rule of
-the requirements.
+changes a record field, blocks throughput, blocks timing, blocks the
+floorplan, or breaks a rule of the requirements.
 
 .. list-table::
    :header-rows: 1
@@ -158,63 +161,142 @@ the requirements.
        union stage, would not cover one more group. The count is exact, so
        the hold never engages on the workload, and no reserve is kept.
      - ``boundary`` (no hit dropped; u_quad0 holds its front for 274 cycles)
+   * - D1
+     - Bucket 11 holds no hits. After marker 43, hit B at (5,6) with
+       timestamp 192 (slice 48, tick 0) arrived as a tick alone, was taken
+       as slice 44 and linked through the previous-slice bank to hit A at
+       (5,5) with timestamp 175, 17 ticks earlier. One record left instead
+       of two.
+     - breaks function
+     - The lane word carries the hit's full timestamp, so the partition
+       never infers a slice from the last marker.
+     - ``directed`` (that pixel pair with the empty bucket between)
+   * - D2
+     - At one lane the partition is about 392,000 um2 after scan swap, and
+       the revision's cuts leave about 340,000 um2, a 764 um partition and a
+       die of about 7.5 mm2, against about 300,000 um2 (715 um) for 7 mm2.
+     - blocks the floorplan
+     - About 40,000 um2 more per partition from registers checked against
+       their function, each cut given in um2 with a stated margin, and
+       synthesis at one lane before the outline is fixed. Queues are sized
+       from the model's peak occupancy, and each is filled to its depth in
+       a test.
+     - synthesis area at one lane with scan swap, floorplan check (die
+       area), ``backpressure`` (every queue full)
+   * - D3
+     - A track on columns 0 to 9 with an ADC value of 20 per hit and 200 on
+       column 9 has a charge-weighted centroid of 13 half pixels, while the
+       box centre is 9.
+     - changes a record field
+     - None. The partition keeps the charge, count and bounding box of each
+       label, as the requirements give its state, and the record's centroid
+       is defined as the box centre in half pixels.
+     - ``directed`` (cluster over all four quadrants at the corner, boxes
+       from row 0 to row 31 and column 0 to column 31), model self-test
+   * - D4
+     - The quadrant block (1,465 um), two bands with their scan, clock and
+       reset wires (2 x 133 um), the output-queue macros (397.5 um) with a
+       collar strip on each long edge, and the die margins need about
+       2,204 um of height against 2,160 um. The queue macros do not fit a
+       250 um spine.
+     - blocks the floorplan
+     - The height is summed explicitly, part of the band wires cross the
+       partitions on met5 between the straps, and the queue macros stay in
+       the output corner.
+     - global routing of the top without overflow, floorplan check (die
+       area)
+   * - D5
+     - With one lane and a slice barrier, each slice lasts as long as its
+       busiest quadrant's share. Clusters of 24 hits in random quadrants run
+       at about 1,830 hits per 1,000 cycles, and a track split 60/40 across
+       two quadrants at about 1,660.
+     - blocks throughput
+     - Each quadrant advances to its next slice on its own, with its
+       markers in its own queue, and merge still waits for all four
+       slice-done records of a marker.
+     - ``workload`` (random quadrants with tracks across the boundaries,
+       against 2,000), ``boundary`` (one quadrant, against
+       1,000 x ``LANES``)
 
 ======  ==========================================================  ==========
 Item    Covering runs and result                                    State
 ======  ==========================================================  ==========
-R1      ``workload`` (2,000.0 hits per 1,000 cycles),               passes
-        ``backpressure``, ``directed`` (store full of open
-        buckets)
+R1      ``workload`` reads 2,003.3 hits per 1,000 cycles over       passes
+        12,300 cycles with the hit ports never waiting;
+        ``backpressure`` and ``directed`` (store full of open
+        buckets) pass
 R2      ``directed``, ``random``                                    passes
-R3      ``exhaust``, ``reset_both``, model peaks                    passes
+R3      ``exhaust`` (with the label lookup for every root),         passes
+        ``reset_both``, model peaks
 R4      ``directed``, ``random``                                    passes
 R5      ``directed``                                                passes
 R6      ``reset_core``                                              passes
-R7      ``backpressure`` passes; the top's placed (-1.139 ns) and   miss
-        routed (-1.321 ns) setup fail (README, table of results)
-R8      floorplan check, capture-flop distance                      passes
-R9      synthesis size (69,399 logic cells against 60,000) and the  miss
-        outline, 13.63 mm2 (specification, section 7)
+R7      ``backpressure`` passes; the routed top misses setup by     miss
+        4.383 ns (README, table of results)
+R8      floorplan check, capture-flop distance 44.0 um              passes
+R9      synthesis size 35,966 cells against 40,000; the outline is  miss
+        9.34 mm2 (run ``cct_top_outline_1``)
 S1      ``boundary``, every record matches the model                passes
-S2      ``backpressure``                                            passes
+S2      ``backpressure``, with every queue filled by a held north   passes
+        port
 S3      ``exhaust``, and ``boundary`` drops no hit                  passes
 S4      ``backpressure``, ``directed``                              passes
-S5      ``workload`` passes; ``boundary`` reaches 1,990.7 hits per  passes
-        1,000 cycles against 1,990, and its steady rate is 1,976
+S5      ``boundary`` reaches 992.7 hits per 1,000 cycles against    passes
+        the port's 976.5 at one lane, and its steady rate is 976.4
         (section 4)
 S6      ``idle``                                                    passes
 S7      ``boundary`` drops no hit                                   passes
+D1      ``directed``, two records for the pixel pair                passes
+D2      synthesis at one lane, 398,706 um2 after scan swap against  miss
+        about 300,000 (specification, section 7); the floorplan
+        check's die area, 9.34 mm2
+D3      ``directed`` (corner, rows 0 to 31, columns 0 to 31),       passes
+        model self-test
+D4      global routing of the top routes without overflow at 9.34   miss
+        mm2; the height is summed in specification section 6 (run
+        ``cct_top_outline_1``)
+D5      ``boundary`` reads 1,000.0 in one quadrant against 1,000;   passes
+        ``workload`` reads 2,003.3 against 2,000
 ======  ==========================================================  ==========
 
 4 Open points
 =============
 
-The requirements ask the labeler to keep a bounding box for each label. The
-64-bit cluster record that they define has no field for it, so the labeler
-keeps none, and no cell computes a value that no port shows. Adding it needs
-a wider record or a second record word, which is a change to the north
-interface.
+The workload offers exactly two hits per cycle over all quadrants, and with
+one lane per quadrant dispatch delivers each bucket in a burst once it
+closes. Delivered hits per window then follow the window's phase against the
+bursts: over a 4,301-cycle window the run read 1,990.7 hits per 1,000 cycles
+while the hit ports waited in none of its cycles and no hit was dropped, and
+the reference model gives 1,978 to 2,013 as the window's start moves. The
+window is therefore 12,300 cycles of a 30,000-hit run, over which the run
+reads 2,003.3.
 
-Merge takes two records of one quadrant in every cycle, slice-done
-records included, and in the ``boundary`` run it takes everything that the
-partition sends. The limit is then the partition's equivalence port, whose two
-slots per cycle also carry each slice's slice-done record and every local join
-record. A slice of 41.6 cycles at two hits per cycle holds 83.2 hits, so a
-quadrant whose hits all lie on its inner edges sustains at most
-2,000 x 83.2 / 84.2 = 1,976 hits per 1,000 cycles. The run measures 1,990.7
-because the partition's equivalence queue of 32 records is still filling
-during the 1,501-cycle window. The queue holds 9 records when the window
-opens and is full after about 750 cycles, and from then on the rate is
-1,976 to 1,979. Two edge hits per cycle for an unbounded time need a third
-slot on the port, or the slice-done record carried as a flag of another
-record, and either is a change to the partition's interface.
+At one lane the partition's equivalence port has one record slot per cycle,
+which also carries each slice's slice-done record and every local join
+record. A slice of 41.6 cycles then holds 41.6 hits, so a quadrant whose hits
+all lie on its inner edges sustains at most 1,000 x 41.6 / 42.6 = 976.5 hits
+per 1,000 cycles. The ``boundary`` run measures 992.7 because the
+partition's equivalence queue is still filling during the 1,501-cycle
+window, and a window of 2,500 cycles that opens 1,500 cycles later reads
+976.4.
 
 A trial test, which was not committed, joined every label above a root to
-that root's class and then looked each one up, with all 32 labels free at the
-start. With roots 2 and 6 the partition dropped nothing, as the reference
-model does, but with roots 3 and 7 it dropped 8 and 6 hits for want of a
-label, and the cluster's record then differed in its centroid. Whether the
-test or the label table is at fault has not been found.
+that root's class and then looked each one up, with all 32 labels free, and
+saw the partition drop hits for want of a label with roots 3 and 7. The fault
+lies in the test. A page's hits fill its banks from bank p mod 4 of page p,
+and dispatch reads four of them at once and passes them on in bank order, so
+the four hits of one store word can reach a partition rotated against the
+order in which they were sent (hits 8 to 11 of the first root came as 9, 10,
+11, 8). Parts of the band then
+took labels of their own before they joined, and more than 32 classes were
+live. The reference model takes hits in the order sent, so it saw no drops.
+Sent without padding, the same stimulus drops one or two hits per root on the
+one-lane RTL, and the model fed with the order observed at the lane drops the
+same number for every root. The label lookup of the ``exhaust`` run gives
+each of the quadrant's hits a store word of its own, shared with three hits
+of other quadrants, and the RTL then completes every root without a drop, as
+the model does. Note
+that the model's label peaks are likewise taken in the order sent.
 
 The mutant checks leave survivors that no port shows. At the top, merge's
 boundary-map entries 57 and 62 are never addressed, because every label that

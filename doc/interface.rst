@@ -69,39 +69,44 @@ Local coordinates mirror each quadrant so that its inner edges are local row
 2.2 Lane word
 -------------
 
-Dispatch sends each hit to its quadrant as the lane word below.
+Dispatch sends each hit to its quadrant as the 47-bit lane word below. The
+word keeps the hit's full timestamp, because buckets without hits are skipped
+and the partition cannot infer a hit's slice from the last marker.
 
 =========  ==============  ==============================================
 Bits       Field           Meaning
 =========  ==============  ==============================================
 3:0        local row       see 2.1
 7:4        local column    see 2.1
-38:8       timestamp       as in the hit word
+38:8       timestamp       as in the hit word, slice in 38:10, tick in 9:8
 46:39      adc             as in the hit word
-63:47      zero            driven as 0 and not read by the partition
 =========  ==============  ==============================================
 
 2.3 Fragment record
 -------------------
 
-A partition sends each closed local cluster as a fragment record of two beats
-on ``frag_data``, the second marked by ``frag_last``. It also sends a one-beat
-slice-done record after each slice marker. Bits 63:62 of the first beat give
-the type. Sums use local coordinates and saturate at their width.
+A partition sends each closed local cluster as a fragment record of two
+39-bit beats on ``frag_data``, the second marked by ``frag_last``. It also
+sends a one-beat slice-done record after each slice marker. Bits 38:37 of the
+first beat give the type. The bounding box is in local coordinates. Charge,
+count and duration saturate at the limits of the cluster record, which keeps
+every cluster record exact, because all three are sums or spans of
+non-negative parts.
 
 Fragment, first beat (``frag_last`` = 0):
 
 =========  ==============  ==============================================
 Bits       Field           Meaning
 =========  ==============  ==============================================
-5:0        label           the class's root label
-21:6       charge          sum of adc, saturating at 65,535
-29:22      count           number of hits, saturating at 255
-37:30      duration        last minus first timestamp in ticks, saturating
-                           at 255
-57:38      column sum      sum of adc x local column, saturating at 2^20 - 1
-61:58      zero
-63:62      type            2'b01
+4:0        label           the class's root label
+15:5       charge          sum of adc, saturating at 2,047
+20:16      count           number of hits, saturating at 31
+25:21      duration        last minus first timestamp in ticks, saturating
+                           at 31
+29:26      column minimum  lowest local column of the class
+33:30      column maximum  highest local column of the class
+36:34      zero
+38:37      type            2'b01
 =========  ==============  ==============================================
 
 Fragment, second beat (``frag_last`` = 1):
@@ -110,8 +115,8 @@ Fragment, second beat (``frag_last`` = 1):
 Bits       Field           Meaning
 =========  ==============  ==============================================
 30:0       first time      the earliest timestamp of the class
-50:31      row sum         sum of adc x local row, saturating at 2^20 - 1
-63:51      zero
+34:31      row minimum     lowest local row of the class
+38:35      row maximum     highest local row of the class
 =========  ==============  ==============================================
 
 Slice done (one beat, ``frag_last`` = 1):
@@ -121,24 +126,24 @@ Bits       Field           Meaning
 =========  ==============  ==============================================
 15:0       label drops     hits dropped for a full label table since the
                            previous slice-done record, saturating
-61:16      zero
-63:62      type            2'b10
+36:16      zero
+38:37      type            2'b10
 =========  ==============  ==============================================
 
 2.4 Equivalence record
 ----------------------
 
-A partition sends up to ``LANES`` equivalence records in a cycle, 16 bits
-each, in slots of ``equiv_data``. Slot k lies in bits 16k+15 to 16k. Slot 0 is
-the oldest, and slot k is valid only if every lower slot is valid. Bits 15:14
-give the type.
+A partition sends up to ``LANES`` equivalence records in a cycle, 15 bits
+each, in slots of ``equiv_data``. Slot k lies in bits 15k+14 to 15k. Slot 0 is
+the oldest, and slot k is valid only if every lower slot is valid. Bits 14:13
+give the type, and labels are 5 bits wide.
 
 ================  =======  ==================================================
-Type              15:14    Fields
+Type              14:13    Fields
 ================  =======  ==================================================
-boundary hit      2'b00    13:8 label, 7:3 position, 2:1 tick, 0 adjacent
-local join        2'b01    13:8 absorbed label, 7:6 zero, 5:0 surviving label
-slice done        2'b10    13:0 zero
+boundary hit      2'b00    12:8 label, 7:3 position, 2:1 tick, 0 adjacent
+local join        2'b01    12:8 absorbed label, 7:5 zero, 4:0 surviving label
+slice done        2'b10    12:0 zero
 ================  =======  ==================================================
 
 A boundary hit record is sent for every hit on local row 15 or local
@@ -168,15 +173,17 @@ Bits       Field             Meaning
 30:0       start time        the earliest timestamp of the cluster
 35:31      duration          last minus first timestamp in ticks,
                              saturating at 31
-41:36      centroid row      floor(2 x row sum / charge), in half pixels
-47:42      centroid column   floor(2 x column sum / charge), in half pixels
+41:36      centroid row      row minimum plus row maximum, in half pixels
+47:42      centroid column   column minimum plus column maximum, in half
+                             pixels
 58:48      charge            sum of adc, saturating at 2,047
 63:59      count             number of hits, saturating at 31
 =========  ================  ============================================
 
-Row sum and column sum are the sums of adc x row and adc x column over the
-cluster in global coordinates. Both centroid fields are 0 when the charge is
-0. The centroid, charge and count are exact for clusters of up to 255 hits.
+The centroid is the centre of the cluster's bounding box in global
+coordinates, counted in half pixels, so a cluster on rows 4 to 7 has a
+centroid row of 11. It is not weighted by charge. Charge and count are exact
+for clusters of up to 2,047 and 31, and saturate beyond.
 
 3 Top ports
 ===========
@@ -247,19 +254,19 @@ Port                                  Dir    Description
 ``scan_in[SCAN_QUAD_CHAINS-1:0]``     in     scan chain inputs
 ``scan_out[SCAN_QUAD_CHAINS-1:0]``    out    scan chain outputs
 ``lane_valid[LANES-1:0]``             in     lane k carries a hit
-``lane_data[64*LANES-1:0]``           in     lane k's lane word in bits 64k+63:64k
+``lane_data[47*LANES-1:0]``           in     lane k's lane word in bits 47k+46:47k
 ``lane_ready``                        out    every lane can accept
 ``slice_valid``                       in     slice marker offered
 ``slice_ready``                       out    marker can be accepted
 ``slice_number[28:0]``                in     the slice that ends
-``slice_split[1:0]``                  in     lanes of this cycle ahead of the marker
+``slice_split[SPLIT_W-1:0]``          in     lanes of this cycle ahead of the marker
 ``frag_valid``                        out    fragment beat offered
 ``frag_ready``                        in     top can accept
 ``frag_last``                         out    last beat of a record
-``frag_data[63:0]``                   out    fragment beat
+``frag_data[38:0]``                   out    fragment beat
 ``equiv_valid[LANES-1:0]``            out    slot k holds a record
 ``equiv_ready``                       in     top can accept every valid slot
-``equiv_data[16*LANES-1:0]``          out    equivalence records
+``equiv_data[15*LANES-1:0]``          out    equivalence records
 ====================================  =====  =======================================
 
 5 Transfer rules
@@ -286,20 +293,23 @@ lower lane is valid. A marker with ``slice_split`` = k is placed after the
 first k lanes of the same cycle: those lanes belong to the ending slice or
 earlier, and the later lanes of that cycle to later slices. Every hit of slice
 s comes before the marker of s, and no hit of a slice after the next marked
-slice comes before it. A marker is sent for each of the four slices of every
-bucket that holds a hit, to all four quadrants in the same cycle, and buckets
-without hits are skipped. ``slice_ready`` high implies ``lane_ready`` high.
+slice comes before it. A marker is sent to every quadrant for each of the
+four slices of every bucket that holds a hit, in slice order, and buckets
+without hits are skipped. Each quadrant has its own marker port and advances
+on its own, so one quadrant may receive the markers of later slices while
+another still takes the hits of an earlier one. ``slice_ready`` high implies
+``lane_ready`` high.
 
-Lanes and markers do not use the transfer rule of section 1, because one
-``slice_valid`` serves all four partitions and both sides are registered. The
-top shows a lane word or a marker for exactly one cycle, and only in a cycle
-that follows a cycle in which the partition's ready was high. The partition
-takes every valid lane word and marker that it is shown, whatever its ready
-in that cycle. A partition that lowers its ready must therefore still have
-room for one more cycle of lane words and one marker. Because the top sends a
-marker only after a cycle in which all four ``slice_ready`` were high, a
-partition that has raised ``slice_ready`` holds it high until it is shown a
-marker, and may lower it before then only while it also lowers ``lane_ready``.
+Lanes and markers do not use the transfer rule of section 1, because both
+sides are registered. The top shows a lane word or a marker for exactly one
+cycle, and only in a cycle that follows a cycle in which that partition's
+ready was high. The partition takes every valid lane word and marker that it
+is shown, whatever its ready in that cycle. A partition that lowers its ready
+must therefore still have room for one more cycle of lane words and one
+marker. Because the top sends a marker only after a cycle in which that
+partition's ``slice_ready`` was high, a partition that has raised
+``slice_ready`` holds it high until it is shown a marker, and may lower it
+before then only while it also lowers ``lane_ready``.
 
 5.3 Records from the partitions
 -------------------------------

@@ -142,6 +142,13 @@ intake stage, even if that hit then waits for a page or a bucket slot. Stream
 moved it. A FLUSH sets C to P after the hits of that cycle and after any hit
 that waits at its port for a page or a bucket slot.
 
+When the store is full and both streams wait, the stream whose hit waited
+while the other stream's hit was taken goes alone from the next cycle until
+its own hit is taken, unless its hit is of a later bucket than the other's.
+Without these turns stream 0 would win every contended cycle, run ahead in
+time, and make hits that reach stream 1 three buckets late arrive four
+buckets late.
+
 When ``IDLE_LIMIT`` cycles pass without a hit written, intake sets C to P,
 holds both streams until the store is empty, and then forgets P, so that the
 next hit sets P and C as after a reset. This keeps the serial comparison of
@@ -199,20 +206,59 @@ Dispatch takes closed buckets in bucket order, oldest first, and skips
 buckets without hits. For each bucket it reads slices 0 to 3 in turn. For each
 slice it follows the chain, reads each page in two steps (words 2p and
 2p + 1 of all four banks through port 1, skipping a word with no occupied
-slot), and returns the page to the free list once both words are read. It
-steers each hit by quadrant into that quadrant's queue, converting to the
-lane word. After the last hit of a slice it sends the slice marker to all four
-quadrants, and sends markers for all four slices of each bucket that holds a
-hit.
+slot), and returns the page to the free list once both words are read. After
+the last page of a slice, or alone for a slice without hits, it issues the
+slice's marker. The marker takes one read slot and follows the slice's words
+through the read pipeline, so it reaches the quadrant queues behind every hit
+of its slice. Each hit is steered by quadrant into that quadrant's queue, and
+each marker into all four queues. Markers for all four slices of every bucket
+that holds a hit therefore reach every quadrant, in slice order, and a
+quadrant's marker of slice s follows its hits of slice s.
 
-Each quadrant queue holds at least eight lane words and issues the oldest on
-lane 0 and the next on lane 1 in each cycle that ``lane_ready`` is high. A
-queue holds back hits of the next slice until the marker of the current slice
-is sent. The marker is sent in the first cycle in which every quadrant has at
-most ``LANES`` hits of the ending slice left, with ``slice_split`` giving each
-quadrant's count, and all four ``slice_ready`` are high. A lane is never left
-idle while a hit for it waits, so with every hit in one quadrant two hits
-reach that quadrant in every cycle.
+Each quadrant advances through its queue on its own, so a busy quadrant does
+not hold the other three at the end of a slice. A queue entry holds one hit
+or one marker in the format below. The lane word and the marker's
+``slice_number`` are formed at issue from the entry's epoch.
+
+=========  ============  ===================================================
+Bits       Field         Meaning
+=========  ============  ===================================================
+3:0        local row     see the interface, section 2.1
+7:4        local column  see the interface, section 2.1
+9:8        tick          timestamp bits 1:0
+17:10      adc           charge of the hit
+20:18      epoch         slice walked, modulo 8
+21         marker        1 for a slice marker, whose bits 17:0 are unused
+=========  ============  ===================================================
+
+Every slice walked is one epoch, four to a bucket, so epoch bits 1:0 are the
+slice within its bucket and bit 2 selects one of two bucket tags, which hold
+the rest of the slice number. A bucket starts only when every quadrant has
+been shown every marker of the bucket before the previous one, so the tag
+that it overwrites is no longer read. A quadrant can thus fall four slices
+behind the walker at the start of a bucket, and seven within it, before
+dispatch waits for it.
+
+A queue shows its partition at most ``LANES`` hits and one marker in a cycle,
+in queue order. After a cycle with ``slice_ready`` high it may show a marker,
+and ``slice_split`` gives the number of lanes ahead of it. After a cycle with
+only ``lane_ready`` high it shows the hits ahead of the next marker. With one
+lane, a hit and the marker that ends its slice, or a marker and the first hit
+of the next slice, share a cycle, so a marker costs a lane cycle only when
+the quadrant has no hit between two markers. Both choices are formed before
+the readies arrive, which select one of them in front of the issue
+registers.
+
+Each queue holds 32 entries in four banks and takes up to four entries in a
+cycle, one per bank. The steering choice is registered in front of the banks,
+and each queue books its entries in the cycle of the choice, so that its
+room counts entries still on their way. A return word leaves once every
+queue has taken its hits of it. While a queue has no room for its hits of the head word, or for a
+marker, the return FIFO fills and dispatch stops its store reads until the
+queue drains. Section 5 derives the depth. A queue fills whenever its
+partition holds ``lane_ready`` low, and in any run with every hit in one
+quadrant, because dispatch reads that quadrant's hits four at a time and the
+lane takes one.
 
 When dispatch has caught up with closing, it starts the next closed bucket
 63 cycles after that bucket closed. The lanes then keep that much work in
@@ -222,12 +268,14 @@ arrival, does not leave a lane idle.
 3.4 Quadrant labeler
 --------------------
 
-Each labeler handles one hit per lane per cycle. Its label map holds, for
-each of its 256 pixels and for two slices, a valid bit, a 5-bit label and the
-newest tick. The two map banks are chosen by the slice's lowest bit and carry
-the slice number as a tag. The first hit of a new slice clears the valid bits
-of its bank. A map write whose slice no longer matches its bank's tag is
-dropped.
+Each labeler handles one hit per lane per cycle, and ``LANES`` is 1. Its
+label map holds, for each of its 256 pixels and for two slices, a valid bit,
+a 5-bit label and the newest tick. The two map banks are chosen by the
+slice's lowest bit and carry the full slice number as a tag. Every hit's
+slice is taken from its own lane word, which keeps the full timestamp, and
+never from the last marker, because buckets without hits are skipped. The
+first hit of a new slice clears the valid bits of its bank. A map write
+whose slice no longer matches its bank's tag is dropped.
 
 A hit is linked to a map entry of its own slice at any of the nine pixels of
 its neighborhood, and to an entry of the previous slice when that slice
@@ -236,7 +284,7 @@ and the stored tick is greater than the hit's tick. Any two hits of one slice
 are within 3 ticks of each other, so the order of hits inside a slice does not
 change the clusters, and the newest tick per pixel is enough. Hits that have
 read the map but not yet written it are compared with each hit in flight by
-pixel and full timestamp.
+pixel, epoch and tick.
 
 The pipeline has a front register and five stages.
 
@@ -252,31 +300,47 @@ S5      sum entry read, merge and write
 ======  ==============================================================
 
 The label table has 32 entries, and each label owns the sum entry of the same
-index. A label entry holds its parent label, which is always the root of its
-class, a last-epoch bit and a reported bit. A sum entry holds charge (16 bits),
-count (8), first timestamp (31), duration (8) and the row and column sums (20
-each), all saturating. Label fields of the records are 6 bits wide, and their
-top bit is 0.
+index. The table below gives the state kept for each label. The sum fields
+saturate at the limits of the cluster record, and the bounding box is in
+local coordinates.
 
-The table is sized from the reference model's peak use of labels, which is 22
-on the workload and 25 on random traffic over all quadrants. A label is held
-a few cycles beyond the model's release, until its class has been read out,
-and the RTL reaches 23 live labels on the workload. The 32 entries then also
-cover the eight hits that can be on their way to the union stage, so the front
-hold described below never engages on the workload.
+================  =====  ========================================================
+Field             Bits   Use
+================  =====  ========================================================
+parent            5      the root of the label's class
+used              1      the label belongs to a class that has not been sent
+root              1      the label is the root of its class
+last epoch        1      lowest epoch bit of the class's newest hit, for closing
+reported          1      the label has appeared in a boundary or join record
+charge            11     sum of adc while the label was a root, up to 2,047
+count             5      hits while the label was a root, up to 31
+first time        31     earliest timestamp while the label was a root
+duration          5      last minus first timestamp in ticks, up to 31
+row min, max      4, 4   lowest and highest local row
+column min, max   4, 4   lowest and highest local column
+================  =====  ========================================================
+
+The first time keeps all 31 bits, because a class stays open for as long as
+every slice brings it a hit, so no slice known to the partition bounds its
+age. The table is sized from the reference model's peak use of labels at one
+lane: 12 to 13 per quadrant on the workload, 21 when every hit lands in one
+quadrant, 24 on the boundary run and 25 under back-pressure. A label is held
+beyond the model's release until its class has been read out and its
+fragment accepted, and the RTL reaches 32 live labels on the boundary,
+back-pressure and label runs, where the front hold described below keeps
+the hits waiting.
 
 In S3, the labels that a hit links to are resolved to their roots. With no
 root, the hit takes a new label. Lanes of one group that link to each other or
 share a root form one class with the roots of all of them, and the lowest of
 these labels survives. Every parent that points to another of the roots is set
-to the survivor. This gives the same classes as taking the lanes in order
-(lane 1 sees the roots and labels that lane 0 chose in that cycle). A new label
-that a lower root absorbs in its own group is not kept. In S4 the hits of one
-class in a group are merged, and each class's sum entry is then read, merged
-and written back in one cycle. An absorbed root keeps its sum entry, which
-later hits no longer update. When no label is free for a hit that needs a new
-label, the hit is dropped and counted, so a lane never stalls on a full table
-of live classes.
+to the survivor. This gives the same classes as taking the lanes in order. A
+new label that a lower root absorbs in its own group is not kept. In S4 the
+hits of one class in a group are merged, and each class's sum entry is then
+read, merged and written back in one cycle. An absorbed root keeps its sum
+entry, which later hits no longer update. When no label is free for a hit
+that needs a new label, the hit is dropped and counted, so a lane never
+stalls on a full table of live classes.
 
 Each marker starts a new epoch. At marker m, every class whose last hit is in
 epoch m - 1 or earlier closes, because no later hit can be within 3 ticks of
@@ -290,9 +354,11 @@ at its marker.
 Every hit on local row 15 or local column 15 produces a boundary record, which
 carries the survivor of its group. A join of a reported label produces a local
 join record from the absorbed label to the survivor, and the survivor becomes
-reported. Records wait in an equivalence queue of 32 entries, and a transfer with one
-record waits one cycle for a second. ``lane_ready`` falls when the skid buffer
-could not hold the groups that the top may still show.
+reported. A group with several such joins sends one per cycle and holds the
+pipeline meanwhile. Records wait in the equivalence queue. A transfer that
+would fill fewer than ``LANES`` slots waits one cycle for another record, so
+at one lane every record leaves as soon as it is queued. ``lane_ready`` falls
+when the skid buffer could not hold the groups that the top may still show.
 
 The front register takes no group while a marker that it has already passed
 is still being closed and the free labels, less one for each hit between the
@@ -303,11 +369,34 @@ registered, so the union register's new labels are counted against it as well.
 Hits ahead of a marker are never held, because the marker waits behind them,
 so a slice that needs more labels than are free still drops hits.
 
-The closure job queue holds 4 markers, and ``slice_ready`` rises only with
-room for three more. The label map has one clock gate per bank row, and each
-sum entry has its own gate. A row gate opens on a write or a bank clear that
-is waiting, even while the pipeline is held, so its enable does not wait for
-the group's advance, and a held row takes its own values again.
+The partition's queues are listed below with the reason for each depth and
+the testbench runs in which it is full. A directed run that holds the record
+readies low while hits and markers arrive fills each of them.
+
+==================  ==========  ==========================================  ======================
+Queue               Depth       Reason                                      Full in runs
+==================  ==========  ==========================================  ======================
+skid buffer         3 groups    ``lane_ready`` is registered and the top    stall, back-pressure,
+                                shows a group in the cycle after it sees    random, boundary
+                                ready, so the group in the port register
+                                and two more may arrive after ready falls
+equivalence queue   32 records  merge takes a quadrant's records only       stall, back-pressure,
+                                after its slice barrier, and boundary       random, boundary
+                                records come in bursts along the inner
+                                edges
+closure job queue   4 markers   one job per marker until its fragments      workload, quadrant,
+                                and slice-done record are sent, and         stall, back-pressure
+                                ``slice_ready`` rises only with room for
+                                three more
+record buffer       2 beats     the next class is gathered while the two    every run with
+                                beats of the last one wait for              fragments
+                                ``frag_ready``
+==================  ==========  ==========================================  ======================
+
+The label map has one clock gate per bank row, and each sum entry has its own
+gate. A row gate opens on a write or a bank clear that is waiting, even while
+the pipeline is held, so its enable does not wait for the group's advance,
+and a held row takes its own values again.
 
 3.5 Merge
 ---------
@@ -319,15 +408,34 @@ boundary record it looks up the pixels across the boundary in the other
 quadrants, applies the same link test as the labeler, and joins every linked
 label's cluster with the record's.
 
-Merge gives joined clusters its own identifiers. A table maps each quadrant
-and label to an identifier while that label is open. The identifier table has
-16 entries, each with a count of open local roots and the sums in global
-coordinates. The sums are updated by one read-modify-write
-in each cycle, which serves both the fold of a fragment and the join of two
-identifiers. A local join record renames the absorbed label to the surviving
-one in the boundary map and moves its mapping. Joining two identifiers adds
-their open counts and sums, renames every mapping of the absorbed identifier
-to the survivor at once, and frees the absorbed identifier.
+Merge gives joined clusters its own identifiers. A label table maps each of
+the 128 pairs of quadrant and 5-bit label to an identifier while that label
+is open. The identifier table has 16 entries. Each holds a count of open
+local roots and the cluster's totals in global coordinates, listed below.
+
+============  =====  ====================================================
+Field         Bits   Join of two sides
+============  =====  ====================================================
+charge        11     sum, saturating at 2,047
+count         5      sum, saturating at 31
+first time    31     the earlier of the two
+duration      5      from the earlier first time to the later last time,
+                     where last time is first time plus duration,
+                     saturating at 31
+row minimum   5      the lower of the two
+row maximum   5      the higher of the two
+col minimum   5      the lower of the two
+col maximum   5      the higher of the two
+============  =====  ====================================================
+
+The table is updated by one read-modify-write in each cycle, which serves
+both the fold of a fragment and the join of two identifiers. An empty side
+of a fold counts as charge and count 0 and a box of minimum 31 and maximum 0,
+which leaves the other side unchanged. A local join record renames the
+absorbed label to the surviving one in the boundary map and moves its
+mapping. Joining two identifiers adds their open counts and totals, renames
+every mapping of the absorbed identifier to the survivor at once, and frees
+the absorbed identifier.
 
 A link that needs a new identifier when none is free is not made. The
 clusters on either side then leave as separate records, and MERGE_SPLITS
@@ -337,11 +445,14 @@ link. Sixteen identifiers hold the clusters that cross a boundary in two
 slices at the full rate spread over all quadrants, with a margin of about
 three.
 
-Merge takes fragments closed at marker m only after it has taken the
-slice-done records of m from the equivalence streams of all four quadrants.
-A fragment whose label has no identifier is converted to global coordinates
-and passed to the output at once. Otherwise its sums are added into its
-identifier, its mappings are removed, and the open count falls by one. When
+Each quadrant's fragment records wait in a queue of two records, which takes
+the two beats of a fragment into one entry. A last beat with no first beat
+before it is a slice-done record. Merge takes fragments closed at marker m
+only after it has taken the slice-done records of m from the equivalence
+streams of all four quadrants, whichever quadrant sent its own first. A
+fragment whose label has no identifier is converted to global coordinates
+and passed to the output at once. Otherwise it is folded into its
+identifier, its mapping is removed, and the open count falls by one. When
 the count reaches zero, the identifier's record goes to the output and the
 identifier is freed.
 
@@ -361,20 +472,25 @@ that follows the slice-done record in the same issue belongs to the new slice,
 so it writes the new slice's bank and links only to the previous one. Records
 of the new slice go on writing the boundary map while the previous slice's
 links drain and its fragments are folded, and their own links wait until the
-fold is done.
+fold is done. The link sequencer holds the pixel of each link one-hot, so the
+label across the boundary is read from the map without a binary select.
 
-Conversion to global coordinates uses the quadrant's mirroring. The north
-and east halves are mirrored, so for the row sum of a north quadrant and the
-column sum of an east quadrant the global sum is 31 x charge minus the local
-sum. Every other global sum equals the local sum.
+Conversion to global coordinates uses the quadrant's mirroring. North
+quadrants mirror rows and east quadrants mirror columns, and a mirrored
+coordinate is 31 minus the local one. On a mirrored axis the global minimum
+is therefore 31 minus the local maximum, and the global maximum 31 minus the
+local minimum. On the other axis the global box equals the local box.
 
 3.6 Output
 ----------
 
-The output stage divides the row and column sums by the charge in a pipelined
-restoring divider with a 6-bit quotient, formats the record, and writes it
-into a 256-deep queue of two ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros
-(port 0 writes, port 1 reads). The queue drives ``cluster_valid`` and
+The output stage forms each record as it writes it into a 256-deep queue of
+two ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros (port 0 writes, port 1
+reads). The centroid row is the row minimum plus the row maximum and the
+centroid column the column minimum plus the column maximum, so both are the
+centre of the global box in half pixels. The other fields are taken from the
+identifier table as they are, since charge, count and duration already
+saturate at the record's limits. The queue drives ``cluster_valid`` and
 ``cluster_data`` from a two-entry register stage and follows
 ``cluster_ready``. A full queue stops merge.
 
@@ -414,12 +530,43 @@ declared in the RTL, with outputs tied low until the chains are stitched.
 5 Throughput
 ============
 
-With every hit in one quadrant, dispatch delivers two hits per cycle, one to
-each lane. The testbench's workload prints ``FIGURE hits_per_kcycle N``, the
-hits delivered to the quadrant lanes per 1,000 cycles over a steady window of
-at least 4,096 cycles, and the target is 2,000. In that run every hit lands in
-one quadrant, timestamps advance at 10 MHz against the 104 MHz clock, some
-hits lie on the quadrant's inner edges, and no hit is dropped.
+Each quadrant takes one hit per lane per cycle, so with every hit in one
+quadrant dispatch delivers ``LANES`` hits per cycle. The testbench's
+single-quadrant run prints ``FIGURE quadrant_hits_per_kcycle N`` with a
+target of 1,000 x ``LANES``, with some hits on the quadrant's inner edges.
+Its workload prints ``FIGURE hits_per_kcycle N``, the hits delivered to the
+quadrant lanes per 1,000 cycles over a steady window of at least 4,096
+cycles, with a target of 2,000. In that run both streams run at the full
+rate, clustered hits land in random quadrants, tracks cross quadrant
+boundaries, timestamps advance at 10 MHz against the 104 MHz clock, and no
+hit is dropped.
+
+At the full rate each quadrant receives on average half a hit per cycle,
+which its lane takes with room to spare, but the load is uneven within a
+slice. A slice of 4 ticks holds about 83 hits, a quadrant can receive three
+clusters of 24 of them, and dispatch reads them at up to four hits per cycle
+while the quadrant's lane takes one. The queue holds the part of such a burst
+that the lane has not yet taken, so that reads go on for the other quadrants.
+When a queue is full, dispatch stops its reads for all four quadrants and the
+bucket store takes up the delay, which dispatch recovers later at up to four
+hits per cycle. The depth therefore trades queue flops against the store's
+free pages. It was chosen by simulating the RTL on 100,000 hits at the full
+rate in events of 24 hits, seven in ten a cluster in a random quadrant and
+three in ten a track split 60/40 across a quadrant boundary. The partitions
+were replaced by a model that takes every lane word, or one that lowers
+``lane_ready`` in one cycle of ten, which stands for the partition's own
+holds. The table below gives the results.
+
+=======  ================  ================  =============================
+Depth    Partition ready   hits_per_kcycle   Least free store pages
+=======  ================  ================  =============================
+8        always            1,776             0
+8        9 cycles of 10    1,609             0
+16       always            1,998             37
+16       9 cycles of 10    1,935             0
+32       always            1,999             54
+32       9 cycles of 10    1,998             54
+=======  ================  ================  =============================
 
 A 1.6 us bucket is 166.4 cycles, so two hits per cycle put 333 hits in a
 bucket. Four open buckets and one draining bucket then hold 1,665 hits, and
@@ -447,30 +594,54 @@ nearer their band.
 
 The table below gives the columns of the core from west to east and the rows
 of the quadrant column from south to north, as the floorplan script sizes
-them. The store's rows are spread over the core's height, so about 186 um of
-channel lies above and below each bank for its collars and capture rows.
+them from the macros' and the partition's measured sizes. The die's width and
+height are the sums of the columns and rows and the die margins (10.12 um at
+the west and east, 5.44 um at the south and north).
 
 ==========================  =============  ===================================
 Column or row               Size (um)      Contents
 ==========================  =============  ===================================
-West column                 100            hit and waveform input registers
-Store                       1,466.2        two 683.1 um SRAMs and a 100 um gap
+West column                 140            hit and waveform input registers,
+                                           the low macros' port-0 wiring
+Store                       1,506.2        two 683.1 um SRAMs and a 140 um gap
                                            in each of four bank rows
 Spine                       450            dispatch, merge, APB, memory test
-Quadrant column             2,164          two partitions and a 25 um channel
-East column                 120            waveform output registers, with a
-                                           15 um corridor beside the partitions
-South band                  230            partition wiring, no cells
-Partitions                  2,163          two partitions and a 25 um channel
-North band                  230            partition wiring, no cells
-Output corner               527.5          30 um, two 397.5 um SRAMs, 100 um
+Quadrant column             1,679.2        two partitions of 827.1 um and a
+                                           25 um channel
+East column                 80             waveform output registers, with a
+                                           10 um corridor beside the partitions
+South band                  130.56         partition wiring, no cells
+Partitions                  1,678.8        two partitions of 826.9 um and a
+                                           25 um channel
+North band                  130.56         partition wiring, no cells
+Output corner               457.5          30 um strip, two 397.5 um SRAMs,
+                                           30 um strip
 ==========================  =============  ===================================
 
-The spine would need less than 450 um for the top's cells at 55%, but global
-routing of a 180 um spine overflowed, with about 3,000 nets crossing the
-middle of the die on 2,100 tracks, so the spine keeps a minimum of 450 um.
-The bands are 230 um high for the same reason, against the plan's 130 and
-105 um.
+Each band carries the 159 signal pins of each of its two partitions, 318
+wires, to the spine's mouth. Horizontal wires run on met1 (0.34 um pitch),
+met3 (0.68 um) and met5 (3.4 um), 4.71 tracks per um, and the band may fill
+55% of them, the density at which the bands of the two-lane layout routed.
+That gives 122.8 um, and with 5 um for the turns out of the pin edge the band
+is 130.56 um, a whole number of rows. The output corner has a collar and
+capture strip of 30 um on each long edge of its macros, because the macros'
+pins sit on both. The height is therefore 130.56 + 2 x 826.88 + 25 + 130.56 +
+30 + 397.5 + 30 + 2 x 5.44 = 2,409.92 um, and the store's four rows of
+416.54 um leave 92 um of channel above and below each bank. The middle of
+each channel between banks, beyond a 40 um strip along each macro edge for
+the collars and capture rows, is a routing-only blockage, and so is the
+output corner east of the queue, beyond a 60 um strip for the output stage.
+
+The columns between the macros carry every vertical wire, since the SRAMs
+and the partitions take met1 to met4 and met5 runs horizontally. Global
+routing set their widths (run ``cct_top_outline_1``). With a 250 um spine,
+2,769 nets had to cross the die's middle on 1,790 tracks, and with a 350 um
+spine and a 40 um west column 1,602 nets had to cross the store's west half
+on 1,123 tracks. The spine is therefore 450 um wide. With a 100 um west
+column and store gap and a 4 um halo, the SRAMs' port-0 pin edges in the
+store gap ran to 302% of their tracks, so the west column and the gap are
+140 um and a 12 um halo keeps cells off every macro edge. The die is then
+3,876.0 x 2,409.9 um, 9.34 mm2, at an aspect ratio of 1.61.
 
 Since the bands hold no cells, each partition input has a driver of its own
 on the spine's edge at the band's mouth, sized for the length of its band
@@ -488,11 +659,13 @@ and delayed every register to about 9.5 ns to meet them; built apart, the
 top's registers are clocked about 4.4 to 6.4 ns after the port at the slow
 corner (run ``cct_top_route_3``).
 
-The core reset and merge's reset each reach about 900 reset and set pins.
-Each gets a balanced tree of buffers, groups of at most 24 loads under a
-buffer at their centre, which repair leaves as it is. Buffered along its
-Steiner tree instead, merge's reset became a chain of 42 buffers and about
-9 ns, and missed recovery after routing (run ``cct_top_route_3``).
+Every reset net of 100 or more reset and set pins (the core reset, merge's
+reset and the store collars' reset) gets a balanced tree of buffers, groups
+of at most 24 loads under a buffer at their centre and at most 6 buffers
+under each buffer of the levels above, which repair leaves as it is.
+Buffered along its Steiner tree instead, merge's reset became a chain of 42
+buffers and about 9 ns, and missed recovery after routing (run
+``cct_top_route_3``), and trunk buffers of 24 leaves drove slews of 1 to 4 ns.
 
 The partition routes on met1 to met4 with met4 straps as its supply pins. The
 top routes on met1 to met5, and its met5 straps join the partitions' met4
@@ -502,48 +675,82 @@ shared as 2% for the top and 1% inside a partition.
 7 Sizes and margins
 ===================
 
-``LANES`` is 2. At 1 lane the partition is about half its size, but a
-quadrant then takes one hit per cycle, so the single-quadrant throughput of
-2,000 hits per 1,000 cycles cannot be reached. The table below gives the
-planned sizes against those measured by synthesis at the slow corner on the
-frozen RTL (section 8). The row for one lane was measured on the RTL of
-commit ``980194f`` and is not repeated.
+``LANES`` is 1, the value within its accepted range that comes nearest the
+planned size. A quadrant then takes one hit per cycle, which is the stated
+throughput of one hit per cycle per lane, and the block takes two hits per
+cycle from its two streams when the hits are spread over the quadrants
+(section 5). The table below gives the planned sizes against those measured
+by synthesis at the slow corner on the frozen RTL (section 8), with the
+two-lane partition of the earlier RTL for comparison. Cell area is counted
+before scan swap.
 
 ==================  ===============  ===============  ======================
 Level               Planned cells    Measured cells   Measured cell area
 ==================  ===============  ===============  ======================
-``quad_labeler``    20,000           70,653           600,699 um2
-``quad_labeler``    (LANES 1)        31,683           341,534 um2
-``cct_top``         25,000           61,061           standard cells only
-Whole block         105,000          343,673          four partitions + top
+``quad_labeler``    20,000           35,966           345,340 um2
+(LANES 2, earlier)  --               70,653           600,699 um2
+``cct_top``         25,000           55,745           standard cells only
+Whole block         105,000          199,609          four partitions + top
 ==================  ===============  ===============  ======================
 
 The planned sizes of the partition and of the top are corrected here to the
 measured ones, because the function that the specification asks for does not
-fit the plan's estimates. The partition holds 10,783 registers against the
-plan's 8,100, and the excess is the logic of the two lanes' neighborhood
-reads, map writes and sum updates.
+fit the plan's estimates.
+
+At one lane the partition holds 8,525 registers, of which the label map's
+4,096, the sum entries' 2,176 and the label table's 288 hold the state that
+section 3.4 describes. After scan swap, at 6.26 um2 a register, its cells
+take 398,706 um2. The table below gives each unit's registers and cell area.
+The logic of a unit is the logic whose outputs reach that unit's registers.
+
+==================  =========  ==============  ==============  ==============
+Unit                Registers  Register area   Logic area      After swap
+==================  =========  ==============  ==============  ==============
+``quad_intake``     410        8,357 um2       4,801 um2       15,724 um2
+``quad_label_map``  4,295      86,458 um2      77,675 um2      191,019 um2
+``quad_union``      548        11,804 um2      32,300 um2      47,535 um2
+``quad_sum_table``  2,258      45,238 um2      18,462 um2      77,836 um2
+``quad_closure``    468        9,866 um2       24,596 um2      37,391 um2
+``quad_equiv_out``  546        11,252 um2      14,425 um2      29,095 um2
+``quad_labeler``    8,525      172,975 um2     172,365 um2     398,706 um2
+==================  =========  ==============  ==============  ==============
+
+A partition of at most 715 um square at 60% holds about 300,000 um2, so the
+one-lane partition misses that outline by about 99,000 um2. Its queues reach
+their full depths in the testbench runs of section 3.4, and its remaining
+registers are pipeline and port registers of one hit or record each.
+
+Per-pixel clock gates on the label map's words in place of their hold
+multiplexers took another 24,629 um2 off in a trial synthesis (374,077 um2
+after swap), at 512 more clock gates and twice the testbench's run time, and
+were not adopted, since the partition would still miss the outline by about
+74,000 um2.
 
 The outline follows from the measured areas. The partition's core holds its
-cells, counted as scan flops (668,157 um2), at 60%, which gives a partition
-of 1,066.7 x 1,066.2 um. The top's columns and rows are those of section 6,
-and its own cells (755,556 um2 as scan flops) fill the spine, the west and
-east columns and the store's channels to 15.2% at the floorplan, so the
-spine stays at its minimum of 450 um and 55% cannot be reached at this die.
-The die is then 4,314.8 x 3,157.9 um, 13.63 mm2, at an aspect ratio of 1.37,
-which misses the limit of 7 mm2. A die of 7 mm2 at these columns and bands
-needs partitions of at most 553 um, which means about 183,000 um2 of cells.
+cells, counted as scan flops, at 60%, which gives a partition of about 830 um
+square. With the columns and rows of section 6, the die is 3,876.0 x
+2,409.9 um, 9.34 mm2, at an aspect ratio of 1.61, which misses the limit of
+7 mm2 and the aspect of 1.5:1 (run ``cct_top_outline_1``). At these columns and rows, 7 mm2 needs
+partitions of at most 643 um, which hold about 248,000 um2 of cells after
+scan swap. The top's own cells take 708,180 um2 as scan flops, 30.5% of its
+free rows at the floorplan and 41.1% after routing against 55%, because the
+columns that global routing needs are wider than the top's cells fill.
 
 The memory test takes 10 x 512 = 5,120 operations on the 512-word macros and
 8 cycles of pipeline, 5,128 cycles in all, against the limit of 12,000. The
-partition has 8 scan chains of 1,347 or 1,348 flops, and the top 12 chains
-of 1,347 to 1,364 flops, a spread of 1.2% against the limit of 10%.
+partition has 8 scan chains of 1,065 or 1,066 flops and the top 12 chains of
+up to 1,320 flops, a spread of 19.3% against the limit of 10% (floorplan
+check of ``make ci-flow`` on ``c73ba7f``). The top needs about 15 chains to
+come within 10%, which changes its scan ports, so the miss is listed.
 
 8 RTL freeze
 ============
 
-The RTL is frozen at commit ``339a384``, the last commit that changed rtl/.
-All twelve testbench runs pass on it, coverage is 99.8% of lines and 98.9%
-of branches at the top, and the outline of section 7 is the one that the
-limits can take. From here on an RTL change needs a reason from a report, a
-review or a failing test, and its commit message gives that reason.
+The RTL was first frozen at commit ``339a384``. The revision of the one-lane
+partition, the bounding box, the narrower boundary words and the
+independent slice advance of section 3.3 followed from the size report and
+the partition's required bounding box, and the RTL is frozen again at
+commit ``1165c52``, the last commit that changed rtl/, on which all twelve
+testbench runs pass. From here on an RTL change needs a reason from a
+report, a review or a failing test, and its commit message gives that
+reason.

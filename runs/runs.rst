@@ -41,6 +41,12 @@ cct_top_route_2        place       -1.139    -4.1       +0.198   --         --  
 cct_top_route_2        route       -1.321    -461.9     +0.090   0          0      13.63 mm2 die
 cct_top_route_3        place       +0.158    0          +0.195   --         --     13.63 mm2 die
 cct_top_route_3        route       -0.522    -5.2       +0.068   0          0      13.63 mm2 die
+cct_top_outline_1      place       +0.353    0          +0.275   failed     --     8.47 mm2 die
+(attempt 1)
+cct_top_outline_1      route       -1.546    -183.3     +0.043   0          0      9.18 mm2 die
+(attempt 3)
+cct_top_outline_1      route       -4.383    -929.3     +0.063   0          0      9.34 mm2 die
+(frozen RTL, CI)
 =====================  ==========  ========  =========  =======  =========  =====  ====================
 
 Each record is the file of the same name in this folder. The partition's
