@@ -22,10 +22,12 @@ check_source  = $(1) $($(1)_CHECK_STAGE): $(if $(call check_routed,$(1)),extract
 estimate_spef = $(if $(call check_routed,$(1)),,$(call check_spef,$(1),$(2)))
 
 .PHONY: netlist-checks netlist-check-cases flat-timing flat-timing-case scan-shift scan-shift-case \
-        chain-cover-case netlist-mbist netlist-mbist-case netlist-reset netlist-reset-case
+        chain-cover-case netlist-mbist netlist-mbist-case netlist-reset netlist-reset-case \
+        clock-report clock-report-case
 
 netlist-checks:      flat-timing scan-shift netlist-mbist netlist-reset
-netlist-check-cases: flat-timing-case scan-shift-case chain-cover-case netlist-mbist-case netlist-reset-case
+netlist-check-cases: flat-timing-case scan-shift-case chain-cover-case netlist-mbist-case netlist-reset-case \
+                     clock-report-case
 
 # ----------------------------------------------------------------------------
 # Parasitics of an unrouted stage
@@ -120,6 +122,65 @@ flat-timing-case: flow/checks/flat_timing.tcl flow/checks/slack_table.tcl
 	  echo "error: flat timing ran with an instance that has no parasitics" >&2; exit 1; fi
 	grep 'loaded drivers have no parasitics' $(FLAT_CASE_DIR)/relaxed_unread.log
 	@echo "flat timing case: failed as expected"
+
+# ----------------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------------
+
+# Latency and skew of both clocks at the registers, at the registers of each
+# port group of the top and inside each partition instance, and the branch
+# from the clock port to each partition, on the routed stages of both levels
+# with their extracted parasitics.
+CLOCK_DIR     := $(CHECK_OUT)/clock_report
+CLOCK_REPORTS := $(CLOCK_DIR)/func.slow.rpt $(CLOCK_DIR)/func.fast.rpt
+CLOCK_NAMES   := clk_core pclk
+CLOCK_SKIP    := *__sdlclkp_* sky130_sram_*
+CLOCK_GROUPS  := hit_in {hit0_valid hit0_data[*] hit1_valid hit1_data[*]} hit_ready {hit0_ready hit1_ready} \
+                 wave_in {wave_in_*} wave_out {wave_out_*} cluster_in {cluster_ready} \
+                 cluster_out {cluster_valid cluster_data[*]} apb_in {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]} \
+                 apb_out {apb_prdata[*] apb_pready apb_pslverr} mbist_out {mbist_done mbist_fail}
+
+$(CLOCK_DIR)/%.rpt: $$(call check_db,cct_top) $$(call check_db,quad_labeler) $$(FLAT_SRAM_LIBS) \
+                    constraints/cct_top/$$(basename $$*).sdc flow/checks/clock_report.tcl
+	$(call need_tools,$(PNR_EXE))
+	@test -n "$(call check_routed,cct_top)" -a -n "$(call check_routed,quad_labeler)" || \
+	  { echo "error: the clock report needs routed stages, not $(cct_top_CHECK_STAGE) and $(quad_labeler_CHECK_STAGE)" >&2; exit 1; }
+	@mkdir -p $(@D)
+	CLOCK_TOP=cct_top CLOCK_MODE=$(basename $*) CLOCK_CORNER=$(call flat_corner,$*) CLOCK_OUT=$@ \
+	CLOCK_LIBS="$(LIB_DIR)/sky130_fd_sc_hd__$(call flat_corner,$*).lib $(FLAT_SRAM_LIBS)" \
+	CLOCK_NETLISTS="$(call check_netlist,cct_top) $(call check_netlist,quad_labeler)" \
+	CLOCK_INSTANCES="$(FLAT_INSTANCES)" CLOCK_SPEFS="$(call flat_spefs,$(call flat_corner,$*))" \
+	CLOCK_SDC=constraints/cct_top/$(basename $*).sdc CLOCK_NAMES="$(CLOCK_NAMES)" \
+	CLOCK_GROUPS="$(CLOCK_GROUPS)" CLOCK_SKIP="$(CLOCK_SKIP)" \
+	  $(PLACE_ROUTE) flow/checks/clock_report.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
+	sed -n '/^clocks/,/^$$/p' $@
+
+clock-report: $(CLOCK_REPORTS)
+
+# The flat timing case's design, with a clock that does not exist and with
+# a parasitics file that is missing. Both runs must stop without a report.
+CLOCK_CASE_DIR := $(CHECK_OUT)/clock_report_case
+clock_case_run  = CLOCK_TOP=case_top CLOCK_MODE=relaxed CLOCK_CORNER=slow CLOCK_OUT=$(CLOCK_CASE_DIR)/$(1).rpt \
+	CLOCK_LIBS=$(LIB_DIR)/sky130_fd_sc_hd__$(CORNER_SLOW).lib CLOCK_NETLISTS="$(FLAT_CASE)/case_top.v $(FLAT_CASE)/case_part.v" \
+	CLOCK_INSTANCES="u_part0 u_part1" CLOCK_NAMES="$(2)" CLOCK_GROUPS="in {in} out {out}" CLOCK_SKIP= \
+	CLOCK_SPEFS="- $(FLAT_CASE)/case_top.spef u_part0 $(FLAT_CASE)/case_part.spef u_part1 $(3)" \
+	CLOCK_SDC=$(FLAT_CASE)/relaxed.sdc \
+	  $(PLACE_ROUTE) flow/checks/clock_report.tcl > $(CLOCK_CASE_DIR)/$(1).log 2>&1
+
+clock-report-case: flow/checks/clock_report.tcl
+	$(call need_tools,$(PNR_EXE))
+	@rm -rf $(CLOCK_CASE_DIR)
+	@mkdir -p $(CLOCK_CASE_DIR)
+	$(call clock_case_run,good,clk,$(FLAT_CASE)/case_part.spef)
+	grep -E '^branch +u_part1 ' $(CLOCK_CASE_DIR)/good.rpt
+	if $(call clock_case_run,no_clock,clk clk_core,$(FLAT_CASE)/case_part.spef); then \
+	  echo "error: the clock report ran with a clock that does not exist" >&2; exit 1; fi
+	grep 'clock clk_core does not exist' $(CLOCK_CASE_DIR)/no_clock.log
+	if $(call clock_case_run,no_spef,clk,$(CLOCK_CASE_DIR)/missing.spef); then \
+	  echo "error: the clock report ran without one instance's parasitics" >&2; exit 1; fi
+	grep 'missing.spef is missing' $(CLOCK_CASE_DIR)/no_spef.log
+	test ! -e $(CLOCK_CASE_DIR)/no_clock.rpt -a ! -e $(CLOCK_CASE_DIR)/no_spef.rpt
+	@echo "clock report case: failed as expected"
 
 # ----------------------------------------------------------------------------
 # Netlists for simulation
