@@ -102,6 +102,92 @@ foreach value [list $setup_wns $setup_tns $hold_wns $hold_tns] {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Partition port groups
+# ----------------------------------------------------------------------------
+
+# FLAT_PORT_GROUPS holds pairs of group name and partition pin patterns. For
+# each instance and group, the worst setup and hold slack through its pins,
+# and the latest arrival at the pins after the mean clock arrival at that
+# instance's registers: at the first cells inside for inputs, which the top
+# delivers, and at the last cells inside for outputs, which the partition
+# drives. The budgets of the partition's own constraints compare with these.
+proc worst_slack_through {pins delay} {
+    set worst ""
+    foreach end [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $end slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst eq ""} {
+        return none
+    }
+    format %.3f $worst
+}
+
+proc latest_arrival {pins} {
+    set latest ""
+    foreach pin $pins {
+        foreach property {arrival_max_rise arrival_max_fall} {
+            set time [get_property $pin $property]
+            if {$time eq ""} continue
+            if {$latest eq "" || $time > $latest} {
+                set latest $time
+            }
+        }
+    }
+    return $latest
+}
+
+if {[info exists ::env(FLAT_PORT_GROUPS)] && [llength $::env(FLAT_PORT_GROUPS)]} {
+    set ports [open $out_base.ports.txt.part w]
+    puts $ports [format "%-9s %-12s %-4s %5s %10s %10s %10s" instance group dir pins setup hold arrival]
+    foreach instance $::env(FLAT_INSTANCES) {
+        set clock_pins {}
+        foreach pin [all_registers -clock_pins -edge_triggered] {
+            if {[string match $instance/* [get_full_name $pin]]} {
+                lappend clock_pins $pin
+            }
+        }
+        if {[llength $clock_pins] == 0} {
+            error "flat timing: $instance has no registers"
+        }
+        set mean [expr {[tcl::mathop::+ {*}[lmap pin $clock_pins { get_property $pin arrival_max_rise }]] / [llength $clock_pins]}]
+
+        foreach {group patterns} $::env(FLAT_PORT_GROUPS) {
+            set pins [get_pins -quiet [lmap pattern $patterns { string cat $instance/ $pattern }]]
+            if {[llength $pins] == 0} {
+                error "flat timing: port group $group ($patterns) matches no pin of $instance"
+            }
+            set directions [lsort -unique [lmap pin $pins { get_property $pin direction }]]
+            if {[llength $directions] != 1} {
+                error "flat timing: port group $group mixes $directions pins"
+            }
+            if {$directions eq "input"} {
+                set cells [get_fanout -from $pins -pin_levels 1 -flat]
+            } else {
+                set cells [get_fanin -to $pins -pin_levels 1 -flat]
+            }
+            set inside {}
+            foreach pin $cells {
+                if {[string match $instance/* [get_full_name $pin]] && [get_property $pin direction] eq $directions} {
+                    lappend inside $pin
+                }
+            }
+            set latest [latest_arrival $inside]
+            set arrival none
+            if {$latest ne ""} {
+                set arrival [format %.3f [expr {$latest - $mean}]]
+            }
+            puts $ports [format "%-9s %-12s %-4s %5d %10s %10s %10s" $instance $group [string range $directions 0 2] \
+                [llength $pins] [worst_slack_through $pins max] [worst_slack_through $pins min] $arrival]
+        }
+    }
+    close $ports
+    file rename -force $out_base.ports.txt.part $out_base.ports.txt
+}
+
 set summary [open $out_base.summary.txt w]
 puts $summary [format "%-6s %-5s %10.3f %12.3f %10.3f %12.3f" $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
 close $summary

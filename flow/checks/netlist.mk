@@ -59,6 +59,12 @@ FLAT_SUMMARIES := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),
 corner_slow    := $(CORNER_SLOW)
 corner_fast    := $(CORNER_FAST)
 
+# Partition port groups of the budgets, each timed at every instance
+FLAT_PORT_GROUPS := reset {rst_n} lanes {lane_valid* lane_data*} slices {slice_valid slice_number* slice_split*} \
+                    readies {frag_ready equiv_ready} scan_en {scan_en} scan_in {scan_in*} lane_ready {lane_ready slice_ready} \
+                    fragments {frag_valid frag_last frag_data*} equivalence {equiv_valid* equiv_data*} \
+                    scan_out {scan_out*}
+
 # Clocks are ideal until the top has a clock tree.
 flat_propagated = $(if $(filter floorplan pdn place,$(cct_top_CHECK_STAGE)),0,1)
 
@@ -80,6 +86,7 @@ $(FLAT_DIR)/%.summary.txt: $$(call check_db,cct_top) $$(call check_db,quad_label
 	FLAT_NETLISTS="$(call check_netlist,cct_top) $(call check_netlist,quad_labeler)" \
 	FLAT_INSTANCES="$(FLAT_INSTANCES)" FLAT_SPEFS="$(call flat_spefs,$(call flat_corner,$*))" \
 	FLAT_SDC=constraints/cct_top/$(basename $*).sdc FLAT_PROPAGATED=$(flat_propagated) \
+	FLAT_PORT_GROUPS="$(FLAT_PORT_GROUPS)" \
 	  $(PLACE_ROUTE) flow/checks/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 || { tail -5 $(FLAT_DIR)/$*.log; exit 1; }
 
 # The table is kept as .part while any mode or corner has negative slack.
@@ -90,7 +97,19 @@ $(FLAT_DIR)/flat_timing.rpt: $(FLAT_SUMMARIES) flow/checks/slack_table.tcl
 	cat $@.part
 	mv $@.part $@
 
-flat-timing: $(FLAT_DIR)/flat_timing.rpt
+# Slack and arrival at every partition port group of every instance, in
+# each mode and corner
+$(FLAT_DIR)/flat_ports.rpt: $(FLAT_SUMMARIES)
+	@rm -f $@
+	for summary in $(FLAT_SUMMARIES); do \
+	  ports=$${summary%.summary.txt}.ports.txt; \
+	  test -s $$ports || { echo "error: $$ports is missing" >&2; exit 1; }; \
+	  awk -v run=$$(basename $$summary .summary.txt) 'NR > 1 { printf "%-12s %s\n", run, $$0 }' $$ports; \
+	done > $@.part
+	{ printf '%-12s %s\n' run "$$(head -1 $(patsubst %.summary.txt,%.ports.txt,$(firstword $(FLAT_SUMMARIES))))"; cat $@.part; } > $@
+	rm $@.part
+
+flat-timing: $(FLAT_DIR)/flat_ports.rpt $(FLAT_DIR)/flat_timing.rpt
 
 # ----------------------------------------------------------------------------
 # Flat timing case
@@ -98,13 +117,15 @@ flat-timing: $(FLAT_DIR)/flat_timing.rpt
 
 # Two instances of a small partition, timed at a relaxed and a tight clock.
 # The relaxed mode must pass, the tight one must fail the table, and a run
-# that lacks one instance's parasitics must stop.
+# that lacks one instance's parasitics must stop, as must one whose port
+# group matches no partition pin.
 FLAT_CASE     := tests/flat_timing/cases
 FLAT_CASE_DIR := $(CHECK_OUT)/flat_timing_case
 flat_case_run = FLAT_TOP=case_top FLAT_MODE=$(1) FLAT_CORNER=slow FLAT_OUT=$(FLAT_CASE_DIR)/$(1).slow \
 	FLAT_LIBS=$(LIB_DIR)/sky130_fd_sc_hd__$(CORNER_SLOW).lib FLAT_NETLISTS="$(FLAT_CASE)/case_top.v $(FLAT_CASE)/case_part.v" \
 	FLAT_INSTANCES="u_part0 u_part1" FLAT_SDC=$(FLAT_CASE)/$(1).sdc FLAT_PROPAGATED=0 \
 	FLAT_SPEFS="- $(FLAT_CASE)/case_top.spef u_part0 $(FLAT_CASE)/case_part.spef $(2)" \
+	FLAT_PORT_GROUPS="$(or $(4),data {d} result {q})" \
 	  $(PLACE_ROUTE) flow/checks/flat_timing.tcl > $(FLAT_CASE_DIR)/$(1)$(3).log 2>&1
 
 flat-timing-case: flow/checks/flat_timing.tcl flow/checks/slack_table.tcl
@@ -121,6 +142,10 @@ flat-timing-case: flow/checks/flat_timing.tcl flow/checks/slack_table.tcl
 	if $(call flat_case_run,relaxed,,_unread); then \
 	  echo "error: flat timing ran with an instance that has no parasitics" >&2; exit 1; fi
 	grep 'loaded drivers have no parasitics' $(FLAT_CASE_DIR)/relaxed_unread.log
+	grep -E '^u_part1 +result +out +1 +[0-9.]+ +[0-9.]+ +[0-9.]+$$' $(FLAT_CASE_DIR)/relaxed.slow.ports.txt
+	if $(call flat_case_run,relaxed,u_part1 $(FLAT_CASE)/case_part.spef,_no_group,data {d} enable {enable*}); then \
+	  echo "error: flat timing ran with a port group that matches no pin" >&2; exit 1; fi
+	grep 'port group enable (enable\*) matches no pin of u_part0' $(FLAT_CASE_DIR)/relaxed_no_group.log
 	@echo "flat timing case: failed as expected"
 
 # ----------------------------------------------------------------------------
