@@ -21,6 +21,22 @@ cct_top-check:      $(BUILD)/cct_top/reports/floorplan_check.rpt
 quad_labeler-check: $(BUILD)/quad_labeler/reports/floorplan_check.rpt
 
 # ----------------------------------------------------------------------------
+# Layout map
+# ----------------------------------------------------------------------------
+
+# Outline, pins by bus and edge, macros with their orientation, the macros'
+# supply pins and the supply straps of each level's checked layout
+$(BUILD)/%/reports/layout_map.txt: $(BUILD)/$$*/$$($$*_CHECK_STAGE).def flow/checks/layout_map.tcl
+	$(call need_tools,openroad)
+	@mkdir -p $(@D)
+	MAP_BLOCK=$* MAP_DEF=$< MAP_LEFS="$($*_CHECK_LEFS)" MAP_OUT=$@ \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/checks/layout_map.tcl \
+	  > $(@D)/layout_map.log 2>&1 || { tail -5 $(@D)/layout_map.log; exit 1; }
+
+.PHONY: layout-map
+layout-map: $(BUILD)/quad_labeler/reports/layout_map.txt $(BUILD)/cct_top/reports/layout_map.txt
+
+# ----------------------------------------------------------------------------
 # Failing case
 # ----------------------------------------------------------------------------
 
