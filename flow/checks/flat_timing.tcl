@@ -131,7 +131,8 @@ proc latest_arrival {pins} {
     foreach pin $pins {
         foreach property {arrival_max_rise arrival_max_fall} {
             set time [get_property $pin $property]
-            if {$time eq ""} continue
+            # A pin that no timed path reaches has an infinite arrival.
+            if {![string is double -strict $time] || abs($time) > 1e6} continue
             if {$latest eq "" || $time > $latest} {
                 set latest $time
             }
