@@ -559,16 +559,20 @@ below that includes an SRAM is an estimate:
 - setup and hold of every path into or out of an SRAM pin, at both corners,
   the half-cycle read paths from the data-out pins to the capture rows among
   them;
-- the memory-test mode's flat setup of -1.230 ns, and every slack of
-  sections 5 and 6 that a path through an SRAM sets;
+- the slack of every other path that passes an SRAM, at either level;
 - slew at the SRAMs' address and mask pins, held to 1.0 ns by the SDC
   instead of the view's 0.04 ns, which no cell meets;
 - the SRAMs' share of power, and so of static IR drop, which the sign-off
-  command takes from the same typical view. The specification's assumption
-  of 3 mW per SRAM for IR is not applied by the present configuration.
+  command takes from the same typical view. The assumption of 3 mW per
+  SRAM for IR in the Athyrium-CCT partition hand-off sheet is not applied
+  by the present sign-off configuration.
 
-The clock latencies of section 5 leave the SRAMs out and do not rest on
-these models. The memory test's cycle count (5,128) and the collar and
+The 20 worst setup paths of each path group in the functional and
+memory-test modes at the slow corner, and the 20 worst hold paths at the
+fast corner, pass no SRAM (``build/checks/flat_timing/*.setup.rpt`` and
+``*.hold.rpt``). The failing setup paths, from the intake's skid buffers to
+the store's chain registers, are therefore no estimates, and neither are
+the clock latencies of section 5, which leave the SRAMs out. The memory test's cycle count (5,128) and the collar and
 capture-flop placement are exact.
 
 11 Regenerating the figures
