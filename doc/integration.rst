@@ -238,14 +238,30 @@ Level             Share     How it is measured
 ``quad_labeler``  1%        drop inside the partition, fed ideally at its met4
                             supply pins
 ``cct_top``       2%        drop of the top's grid down to the partition pins
-                            and SRAM rings, with each partition drawing the
-                            power of its own sign-off run
+                            and SRAM rings
 Sum               3%        the specification's limit per rail
 ================  ========  =====================================================
 
-The partition's drop must stay below 1% in every instance, which holds since
-each instance is the same layout fed at the same pins. The one-lane layout's
-drop has not yet been measured by a sign-off run at either level.
+The drops below were measured on the layout of section 1 by the sign-off
+command's power and IR checks alone (``--only power,ir``, output in
+``build/signoff_ir/<block>``), at the typical corner with the testbench's
+workload run on the routed netlists. Each level is fed ideally at its own
+supply pins, the partition at its 20 met4 shapes and the top at its 88 met5
+straps of each rail.
+
+================  ==========  ==============  ==========  =======
+Level             Power       Drop (mV)       Drop (%)    Share
+================  ==========  ==============  ==========  =======
+``quad_labeler``  20.555 mW   0.241           0.013       1%
+``cct_top``       142.977 mW  0.563           0.031       2%
+================  ==========  ==============  ==========  =======
+
+The top's run counted each 512-word SRAM at 5.78 mW and each 256-word SRAM
+at 4.00 mW, from their typical Liberty view, but gave the four partitions no
+power, because its configuration states none for them. Its figure therefore
+leaves out about 82 mW (4 x 20.555 mW) drawn through the partitions' pins
+and is an estimate. Every instance of the partition is the same layout fed
+at the same pins, so the partition's figure holds for all four.
 
 5 Clocks
 ========
@@ -579,25 +595,28 @@ capture-flop placement are exact.
 ===========================
 
 The tables are written by the commands below from the layouts in
-``build/``. Each command rebuilds only its report when the layout has not
-changed.
+``build/``. Each make command rebuilds only its report when the layout has
+not changed, and the sign-off command is run on each level with
+``--out build/signoff_ir/<block>``.
 
-=====================  ================================================  ===================
-Command                Report                                            Sections
-=====================  ================================================  ===================
-``make layout-map``    ``build/<block>/reports/layout_map.txt``          2.1 to 2.3, 3, 4.1,
-                                                                         4.2
-``make clock-report``  ``build/checks/clock_report/func.slow.rpt``,      5
-                       ``func.fast.rpt``
-``make flat-timing``   ``build/checks/flat_timing/flat_ports.rpt``,      6.2
-                       ``flat_timing.rpt``
-``make chain-map``     ``runs/chain_map.txt``                            8
-=====================  ================================================  ===================
+==============================  ================================================  ============
+Command                         Report                                            Sections
+==============================  ================================================  ============
+``make layout-map``             ``build/<block>/reports/layout_map.txt``          2, 3, 4.1,
+                                                                                  4.2
+``make clock-report``           ``build/checks/clock_report/func.slow.rpt``,      5
+                                ``func.fast.rpt``
+``make flat-timing``            ``build/checks/flat_timing/flat_ports.rpt``,      6.2
+                                ``flat_timing.rpt``
+``make chain-map``              ``runs/chain_map.txt``                            8
+sign-off, ``--only power,ir``   ``build/signoff_ir/<block>/report.json``          4.3
+==============================  ================================================  ============
 
 The next layout has 15 top chains in place of 12 and a new placement of the
 store's logic. It changes the scan ports (47 chains, with the partitions'
 chains at 15 + 8q + i and the north ports from 31), and with them the pin
 table of section 2.2, the chain tables and port numbers of section 8, the
-clock figures of section 5 and the slack figures of section 6.2, which must
-then be written again. The outline, macro placement, grid, budgets and
-collar map stay as they are unless the floorplan changes.
+clock figures of section 5, the slack figures of section 6.2 and the drops
+of section 4.3, which must then be written again. The outline, macro
+placement, grid, budgets and collar map stay as they are unless the
+floorplan changes.
