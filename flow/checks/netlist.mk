@@ -22,10 +22,12 @@ check_source  = $(1) $($(1)_CHECK_STAGE): $(if $(call check_routed,$(1)),extract
 estimate_spef = $(if $(call check_routed,$(1)),,$(call check_spef,$(1),$(2)))
 
 .PHONY: netlist-checks netlist-check-cases flat-timing flat-timing-case scan-shift scan-shift-case \
-        chain-cover-case netlist-mbist netlist-mbist-case netlist-reset netlist-reset-case
+        chain-cover-case netlist-mbist netlist-mbist-case netlist-reset netlist-reset-case \
+        clock-report clock-report-case
 
 netlist-checks:      flat-timing scan-shift netlist-mbist netlist-reset
-netlist-check-cases: flat-timing-case scan-shift-case chain-cover-case netlist-mbist-case netlist-reset-case
+netlist-check-cases: flat-timing-case scan-shift-case chain-cover-case netlist-mbist-case netlist-reset-case \
+                     clock-report-case
 
 # ----------------------------------------------------------------------------
 # Parasitics of an unrouted stage
@@ -57,6 +59,12 @@ FLAT_SUMMARIES := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),
 corner_slow    := $(CORNER_SLOW)
 corner_fast    := $(CORNER_FAST)
 
+# Partition port groups of the budgets, each timed at every instance
+FLAT_PORT_GROUPS := reset {rst_n} lanes {lane_valid* lane_data*} slices {slice_valid slice_number* slice_split*} \
+                    readies {frag_ready equiv_ready} scan_en {scan_en} scan_in {scan_in*} lane_ready {lane_ready slice_ready} \
+                    fragments {frag_valid frag_last frag_data*} equivalence {equiv_valid* equiv_data*} \
+                    scan_out {scan_out*}
+
 # Clocks are ideal until the top has a clock tree.
 flat_propagated = $(if $(filter floorplan pdn place,$(cct_top_CHECK_STAGE)),0,1)
 
@@ -78,6 +86,7 @@ $(FLAT_DIR)/%.summary.txt: $$(call check_db,cct_top) $$(call check_db,quad_label
 	FLAT_NETLISTS="$(call check_netlist,cct_top) $(call check_netlist,quad_labeler)" \
 	FLAT_INSTANCES="$(FLAT_INSTANCES)" FLAT_SPEFS="$(call flat_spefs,$(call flat_corner,$*))" \
 	FLAT_SDC=constraints/cct_top/$(basename $*).sdc FLAT_PROPAGATED=$(flat_propagated) \
+	FLAT_PORT_GROUPS="$(FLAT_PORT_GROUPS)" \
 	  $(PLACE_ROUTE) flow/checks/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 || { tail -5 $(FLAT_DIR)/$*.log; exit 1; }
 
 # The table is kept as .part while any mode or corner has negative slack.
@@ -88,7 +97,19 @@ $(FLAT_DIR)/flat_timing.rpt: $(FLAT_SUMMARIES) flow/checks/slack_table.tcl
 	cat $@.part
 	mv $@.part $@
 
-flat-timing: $(FLAT_DIR)/flat_timing.rpt
+# Slack and arrival at every partition port group of every instance, in
+# each mode and corner
+$(FLAT_DIR)/flat_ports.rpt: $(FLAT_SUMMARIES)
+	@rm -f $@
+	for summary in $(FLAT_SUMMARIES); do \
+	  ports=$${summary%.summary.txt}.ports.txt; \
+	  test -s $$ports || { echo "error: $$ports is missing" >&2; exit 1; }; \
+	  awk -v run=$$(basename $$summary .summary.txt) 'NR > 1 { printf "%-12s %s\n", run, $$0 }' $$ports; \
+	done > $@.part
+	{ printf '%-12s %s\n' run "$$(head -1 $(patsubst %.summary.txt,%.ports.txt,$(firstword $(FLAT_SUMMARIES))))"; cat $@.part; } > $@
+	rm $@.part
+
+flat-timing: $(FLAT_DIR)/flat_ports.rpt $(FLAT_DIR)/flat_timing.rpt
 
 # ----------------------------------------------------------------------------
 # Flat timing case
@@ -96,13 +117,15 @@ flat-timing: $(FLAT_DIR)/flat_timing.rpt
 
 # Two instances of a small partition, timed at a relaxed and a tight clock.
 # The relaxed mode must pass, the tight one must fail the table, and a run
-# that lacks one instance's parasitics must stop.
+# that lacks one instance's parasitics must stop, as must one whose port
+# group matches no partition pin.
 FLAT_CASE     := tests/flat_timing/cases
 FLAT_CASE_DIR := $(CHECK_OUT)/flat_timing_case
 flat_case_run = FLAT_TOP=case_top FLAT_MODE=$(1) FLAT_CORNER=slow FLAT_OUT=$(FLAT_CASE_DIR)/$(1).slow \
 	FLAT_LIBS=$(LIB_DIR)/sky130_fd_sc_hd__$(CORNER_SLOW).lib FLAT_NETLISTS="$(FLAT_CASE)/case_top.v $(FLAT_CASE)/case_part.v" \
 	FLAT_INSTANCES="u_part0 u_part1" FLAT_SDC=$(FLAT_CASE)/$(1).sdc FLAT_PROPAGATED=0 \
 	FLAT_SPEFS="- $(FLAT_CASE)/case_top.spef u_part0 $(FLAT_CASE)/case_part.spef $(2)" \
+	FLAT_PORT_GROUPS="$(or $(4),data {d} result {q})" \
 	  $(PLACE_ROUTE) flow/checks/flat_timing.tcl > $(FLAT_CASE_DIR)/$(1)$(3).log 2>&1
 
 flat-timing-case: flow/checks/flat_timing.tcl flow/checks/slack_table.tcl
@@ -119,7 +142,70 @@ flat-timing-case: flow/checks/flat_timing.tcl flow/checks/slack_table.tcl
 	if $(call flat_case_run,relaxed,,_unread); then \
 	  echo "error: flat timing ran with an instance that has no parasitics" >&2; exit 1; fi
 	grep 'loaded drivers have no parasitics' $(FLAT_CASE_DIR)/relaxed_unread.log
+	grep -E '^u_part1 +result +out +1 +[0-9.]+ +[0-9.]+ +[0-9.]+$$' $(FLAT_CASE_DIR)/relaxed.slow.ports.txt
+	if $(call flat_case_run,relaxed,u_part1 $(FLAT_CASE)/case_part.spef,_no_group,data {d} enable {enable*}); then \
+	  echo "error: flat timing ran with a port group that matches no pin" >&2; exit 1; fi
+	grep 'port group enable (enable\*) matches no pin of u_part0' $(FLAT_CASE_DIR)/relaxed_no_group.log
 	@echo "flat timing case: failed as expected"
+
+# ----------------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------------
+
+# Latency and skew of both clocks at the registers, at the registers of each
+# port group of the top and inside each partition instance, and the branch
+# from the clock port to each partition, on the routed stages of both levels
+# with their extracted parasitics.
+CLOCK_DIR     := $(CHECK_OUT)/clock_report
+CLOCK_REPORTS := $(CLOCK_DIR)/func.slow.rpt $(CLOCK_DIR)/func.fast.rpt
+CLOCK_NAMES   := clk_core pclk
+CLOCK_SKIP    := *__sdlclkp_* sky130_sram_*
+CLOCK_GROUPS  := hit_in {hit0_valid hit0_data[*] hit1_valid hit1_data[*]} hit_ready {hit0_ready hit1_ready} \
+                 wave_in {wave_in_*} wave_out {wave_out_*} cluster_in {cluster_ready} \
+                 cluster_out {cluster_valid cluster_data[*]} apb_in {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]} \
+                 apb_out {apb_prdata[*] apb_pready apb_pslverr} mbist_out {mbist_done mbist_fail}
+
+$(CLOCK_DIR)/%.rpt: $$(call check_db,cct_top) $$(call check_db,quad_labeler) $$(FLAT_SRAM_LIBS) \
+                    constraints/cct_top/$$(basename $$*).sdc flow/checks/clock_report.tcl
+	$(call need_tools,$(PNR_EXE))
+	@test -n "$(call check_routed,cct_top)" -a -n "$(call check_routed,quad_labeler)" || \
+	  { echo "error: the clock report needs routed stages, not $(cct_top_CHECK_STAGE) and $(quad_labeler_CHECK_STAGE)" >&2; exit 1; }
+	@mkdir -p $(@D)
+	CLOCK_TOP=cct_top CLOCK_MODE=$(basename $*) CLOCK_CORNER=$(call flat_corner,$*) CLOCK_OUT=$@ \
+	CLOCK_LIBS="$(LIB_DIR)/sky130_fd_sc_hd__$(call flat_corner,$*).lib $(FLAT_SRAM_LIBS)" \
+	CLOCK_NETLISTS="$(call check_netlist,cct_top) $(call check_netlist,quad_labeler)" \
+	CLOCK_INSTANCES="$(FLAT_INSTANCES)" CLOCK_SPEFS="$(call flat_spefs,$(call flat_corner,$*))" \
+	CLOCK_SDC=constraints/cct_top/$(basename $*).sdc CLOCK_NAMES="$(CLOCK_NAMES)" \
+	CLOCK_GROUPS="$(CLOCK_GROUPS)" CLOCK_SKIP="$(CLOCK_SKIP)" \
+	  $(PLACE_ROUTE) flow/checks/clock_report.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
+	sed -n '/^clocks/,/^$$/p' $@
+
+clock-report: $(CLOCK_REPORTS)
+
+# The flat timing case's design, with a clock that does not exist and with
+# a parasitics file that is missing. Both runs must stop without a report.
+CLOCK_CASE_DIR := $(CHECK_OUT)/clock_report_case
+clock_case_run  = CLOCK_TOP=case_top CLOCK_MODE=relaxed CLOCK_CORNER=slow CLOCK_OUT=$(CLOCK_CASE_DIR)/$(1).rpt \
+	CLOCK_LIBS=$(LIB_DIR)/sky130_fd_sc_hd__$(CORNER_SLOW).lib CLOCK_NETLISTS="$(FLAT_CASE)/case_top.v $(FLAT_CASE)/case_part.v" \
+	CLOCK_INSTANCES="u_part0 u_part1" CLOCK_NAMES="$(2)" CLOCK_GROUPS="in {in} out {out}" CLOCK_SKIP= \
+	CLOCK_SPEFS="- $(FLAT_CASE)/case_top.spef u_part0 $(FLAT_CASE)/case_part.spef u_part1 $(3)" \
+	CLOCK_SDC=$(FLAT_CASE)/relaxed.sdc \
+	  $(PLACE_ROUTE) flow/checks/clock_report.tcl > $(CLOCK_CASE_DIR)/$(1).log 2>&1
+
+clock-report-case: flow/checks/clock_report.tcl
+	$(call need_tools,$(PNR_EXE))
+	@rm -rf $(CLOCK_CASE_DIR)
+	@mkdir -p $(CLOCK_CASE_DIR)
+	$(call clock_case_run,good,clk,$(FLAT_CASE)/case_part.spef)
+	grep -E '^branch +u_part1 ' $(CLOCK_CASE_DIR)/good.rpt
+	if $(call clock_case_run,no_clock,clk clk_core,$(FLAT_CASE)/case_part.spef); then \
+	  echo "error: the clock report ran with a clock that does not exist" >&2; exit 1; fi
+	grep 'clock clk_core does not exist' $(CLOCK_CASE_DIR)/no_clock.log
+	if $(call clock_case_run,no_spef,clk,$(CLOCK_CASE_DIR)/missing.spef); then \
+	  echo "error: the clock report ran without one instance's parasitics" >&2; exit 1; fi
+	grep 'missing.spef is missing' $(CLOCK_CASE_DIR)/no_spef.log
+	test ! -e $(CLOCK_CASE_DIR)/no_clock.rpt -a ! -e $(CLOCK_CASE_DIR)/no_spef.rpt
+	@echo "clock report case: failed as expected"
 
 # ----------------------------------------------------------------------------
 # Netlists for simulation
