@@ -38,19 +38,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched on the placed database, after synthesis"
 
-# Unread lane bits
-[[allow]]
-what   = "unread_input"
-names  = [
-          "lane_data[47]", "lane_data[48]", "lane_data[49]", "lane_data[50]", "lane_data[51]", "lane_data[52]",
-          "lane_data[53]", "lane_data[54]", "lane_data[55]", "lane_data[56]", "lane_data[57]", "lane_data[58]",
-          "lane_data[59]", "lane_data[60]", "lane_data[61]", "lane_data[62]", "lane_data[63]", "lane_data[111]",
-          "lane_data[112]", "lane_data[113]", "lane_data[114]", "lane_data[115]", "lane_data[116]", "lane_data[117]",
-          "lane_data[118]", "lane_data[119]", "lane_data[120]", "lane_data[121]", "lane_data[122]", "lane_data[123]",
-          "lane_data[124]", "lane_data[125]", "lane_data[126]", "lane_data[127]",
-]
-reason = "bits 63:47 of every lane word are zero by the interface and the partition does not read them"
-
 # Partition budgets, one set for all four instances: the top reaches an input
 # 5.0 ns after its clock edge and needs an output 5.5 ns before the next one.
 # Each output drives its band wire to the spine, 0.82 pF for the longest.
