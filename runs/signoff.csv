@@ -15,18 +15,19 @@ cct_top,setup_slack_ns,-0.66184
 cct_top,synth_cells,61061
 cct_top,timed_endpoints,108118
 cct_top,wire_length_um,9.03812e+06
-quad_labeler,bench_boundary_hits_per_kcycle,1990.7
-quad_labeler,bench_hits_per_kcycle,2000
+quad_labeler,bench_boundary_hits_per_kcycle,992.7
+quad_labeler,bench_hits_per_kcycle,2003.3
 quad_labeler,bench_mbist_cycles,5128
-quad_labeler,cell_area_um2,750585
-quad_labeler,core_area_um2,1.11414e+06
-quad_labeler,die_area_um2,1.1374e+06
+quad_labeler,bench_quadrant_hits_per_kcycle,1000
+quad_labeler,cell_area_um2,436591
+quad_labeler,core_area_um2,665889
+quad_labeler,die_area_um2,683896
 quad_labeler,excepted_endpoints,0
 quad_labeler,exceptions,1
-quad_labeler,hold_slack_ns,0.144157
+quad_labeler,hold_slack_ns,0.138179
 quad_labeler,period_ns,9.615
-quad_labeler,power_mw,23.4538
-quad_labeler,setup_slack_ns,0.215252
-quad_labeler,synth_cells,70653
-quad_labeler,timed_endpoints,55189
-quad_labeler,wire_length_um,3.53103e+06
+quad_labeler,power_mw,20.5547
+quad_labeler,setup_slack_ns,0.608376
+quad_labeler,synth_cells,35966
+quad_labeler,timed_endpoints,43723
+quad_labeler,wire_length_um,1.61477e+06
