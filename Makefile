@@ -109,7 +109,9 @@ KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(LIB_DIR)/sky130_fd_sc_hd__$(CORNER_SLOW).
 SYNTH_KIT := $(TECH_LEF) $(CELL_LEF) $(LIB_DIR)/sky130_fd_sc_hd__$(CORNER_SLOW).lib
 
 # A level's macros and partitions are read as Liberty cells with their LEF,
-# in <block>_SYNTH_LIBS and <block>_SYNTH_LEFS, and keep their instances.
+# in <block>_SYNTH_LIBS and <block>_SYNTH_LEFS, and keep their instances. A
+# netlist equal to the last one keeps its date, so that an RTL change that
+# leaves a level's logic alone does not rerun its layout.
 $(BUILD)/%/synth.v: $$(call stamp,$$($$*_RTL) constraints/$$*/func.sdc tools/synth.tcl tools/tools.mk $(SYNTH_KIT)) \
                     $(STAMPS)/list/%_RTL.txt $$($$*_SYNTH_LIBS) $$($$*_SYNTH_LEFS)
 	$(call need_tools,$(SYNTH_EXE))
@@ -120,7 +122,7 @@ $(BUILD)/%/synth.v: $$(call stamp,$$($$*_RTL) constraints/$$*/func.sdc tools/syn
 	SYNTH_SDC=constraints/$*/func.sdc SYNTH_NETLIST=$@.part SYNTH_STAGES=$(@D)/equiv/in/stages \
 	SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	  $(SYNTHESIZE) 2>&1 | tee $(@D)/logs/synth.log
-	mv $@.part $@
+	if cmp -s $@.part $@; then rm $@.part; else mv $@.part $@; fi
 
 # ----------------------------------------------------------------------------
 # Layout stages
