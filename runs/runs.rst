@@ -47,6 +47,20 @@ cct_top_outline_1      route       -1.546    -183.3     +0.043   0          0   
 (attempt 3)
 cct_top_outline_1      route       -4.383    -929.3     +0.063   0          0      9.34 mm2 die
 (frozen RTL, CI)
+quad_labeler_signoff_1 eco         +0.608    0          +0.138   --         0      0.68 mm2 die
+(sign-off)
+cct_top_store_1        cts         -0.480    -79.2      +0.030   failed     --     9.34 mm2 die
+(V1, region)
+cct_top_store_1        cts         -0.310    -72.1      --       failed     --     9.34 mm2 die
+(E2, region)
+cct_top_store_1        cts         -0.776    -368.6     --       failed     --     9.63 mm2 die
+(E3, wide gap)
+cct_top_store_1        eco         -2.747    -560.5     +0.139   0          0      9.34 mm2 die
+(E4, ECO)
+cct_top_store_1        cts         -0.872    -280.8     --       89 edges   --     9.34 mm2 die
+(E5, density)
+cct_top_store_1        cts         -0.501    -87.1      --       failed     --     9.34 mm2 die
+(T1, 15 chains)
 =====================  ==========  ========  =========  =======  =========  =====  ====================
 
 Each record is the file of the same name in this folder. The partition's
@@ -56,7 +70,11 @@ extracted timing with propagated clocks; the partition's CI row and the top's
 route come from ``make ci`` on commit ``5875cd7`` at six threads. The
 partition's second route was built at four threads, and the top's second
 route by ``make ci`` on commit ``b4ef67e`` at four threads, and its third by
-``make ci`` on commit ``72bdf24`` at four threads. The clock tree
+``make ci`` on commit ``72bdf24`` at four threads. The rows of
+cct_top_store_1 are scratch runs at four threads from the layout of
+``make ci`` on commit ``1a21d3a``, judged at the clock tree and by global
+routing, and the partition's sign-off row is the sign-off command's own
+extraction. The clock tree
 study's row is the stage's own settings before timing repair, with placement
 estimates.
 
