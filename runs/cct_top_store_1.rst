@@ -94,6 +94,12 @@ after the clock tree, but its global route failed::
     (0.0, 1104.0) to (1138.5, 1607.7) um, but at these settings the router
     counts 1653 tracks across it, so the route can't finish.
 
+Fifteen top chains alone (T2). With 15 top chains and the reset trees of
+``1a21d3a``, placement met setup (+0.136 ns), the clock tree left -0.542 ns,
+and global routing failed again, up to 248% near (800.4, 1945.8) um, with
+1,943 nets to cross the edge of the area from (821.1, 696.9) to (1138.5,
+1704.3) um on 1,637 tracks.
+
 3 Result
 ========
 
@@ -109,13 +115,15 @@ E3          +0.113     -0.776    fails, up to 1795%             --
 E4 (ECO)    --         --        --                             -2.747
 E5          -0.214     -0.872    passes, 89 edges short         --
 T1          +0.087     -0.501    fails, up to 262%              --
+T2          +0.136     -0.542    fails, up to 248%              --
 ==========  =========  ========  =============================  ==============
 
 The store's control logic is bound by its wires. Held in one place, it asks
 for more tracks at the region's edge than any column or channel holds, and
 spread thinner its wires grow longer than repair can make up. The layout of
-``1a21d3a`` routes only narrowly: the change of scan chains and reset trees
-in T1 was enough to make its global route fail in the store's west half.
+``1a21d3a`` routes only narrowly: the three more scan chains of T2, which
+change the stitching by location and the repair that follows, were enough
+to make its global route fail in the store's west half.
 None of the attempts was adopted, so the flow stays as it was, with the top's
 setup, the collars' recovery and the chain-length spread listed as open.
 The store's page table (2,048 registers with a 256-to-1 read multiplexer)

@@ -60,7 +60,10 @@ cct_top_store_1        eco         -2.747    -560.5     +0.139   0          0   
 cct_top_store_1        cts         -0.872    -280.8     --       89 edges   --     9.34 mm2 die
 (E5, density)
 cct_top_store_1        cts         -0.501    -87.1      --       failed     --     9.34 mm2 die
-(T1, 15 chains)
+(T1, 15 chains,
+reset trees)
+cct_top_store_1        cts         -0.542    --         +0.100   failed     --     9.34 mm2 die
+(T2, 15 chains)
 =====================  ==========  ========  =========  =======  =========  =====  ====================
 
 Each record is the file of the same name in this folder. The partition's
