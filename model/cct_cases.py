@@ -737,7 +737,8 @@ def case_directed():
         "bucket far ahead, a gap of many buckets, the timestamp wrap, and a core reset followed by a hit",
         "that the old present would have called late. Clusters over the quadrant corner, boxes from row 0",
         "to row 31 and from column 0 to column 31, and an empty bucket between two buckets with hits on",
-        "one pixel pair.",
+        "one pixel pair. Last, map rows written on one pixel, and written while a join holds the pipeline,",
+        "must keep their other pixels.",
     ])
     bucket = (1 << BUCKET_BITS) - 12000
 
@@ -875,8 +876,62 @@ def case_directed():
     stall_at_marker(script, single, at, old_bucket + 16)
     map_row_sweep(script, single, at, old_bucket + 120)
     empty_bucket_between(script, single)
+    map_row_keeps_words(script, single, at)
+    map_row_held_write(script, single, at)
     script.finish()
     return script
+
+
+def in_lane_order(quadrant, hits, at, bucket):
+    """Hits of one quadrant, each in a store word with one hit of each other quadrant."""
+    # Dispatch reads a store word of four hits at a time and may rotate it,
+    # so the quadrant's hits reach its lane in the order given only when no
+    # two of them share a word.
+    fillers = [global_pixel(other, 8, 8) for other in range(4) if other != quadrant]
+    words = []
+    for (row, column), tick, adc in hits:
+        words.append(make_hit(*global_pixel(quadrant, row, column), at(bucket, tick), adc))
+        words += [make_hit(*pixel, at(bucket, tick), 65) for pixel in fillers]
+    return words
+
+
+def map_row_keeps_words(script, single, at):
+    """A write on one pixel of a map row must leave the row's other words alone."""
+    # In quadrant 0, (11,13) takes label 0 at tick 3 of slice 0 (map bank 0),
+    # then (11,2) on the same row takes label 1. Eight hits on (2,8) put the
+    # next slice's (12,14) well behind both writes. It links to (11,13)
+    # through the previous slice's tick and must join label 0's cluster, not
+    # label 1's.
+    bucket = (script.block.present + 2) % (1 << BUCKET_BITS)
+    hits = [((11, 13), 3, 80), ((11, 2), 0, 81)] + [((2, 8), 0, 82)] * 8 + [((12, 14), 4, 83)]
+    single(in_lane_order(0, hits, at, bucket))
+    script.sweep()
+    script.check()
+
+
+def map_row_held_write(script, single, at):
+    """A map row clocked while its write waits on a join must keep its other pixels' valid bits."""
+    # A lone hit leaves label 0 in the word of (14,14) in map bank 1. In a
+    # later bucket, (2,2) takes label 0 in slice 0, and in slice 1, whose
+    # first hit clears bank 1, (14,14) joins three reported labels, so the
+    # pipeline holds it for a cycle with its row's clock open. Sixteen hits
+    # on (4,4) keep the lane busy, so that a hit next to (14,14) stands in
+    # the front register when the held write goes in. These hits must join
+    # the cluster of (14,14) alone, and never read the old word of (14,14)
+    # as valid, which would join the cluster of (2,2).
+    bucket = (script.block.present + 2) % (1 << BUCKET_BITS)
+    single(in_lane_order(0, [((14, 14), 5, 84)], at, bucket))
+    script.sweep()
+    script.check()
+    bucket = (script.block.present + 2) % (1 << BUCKET_BITS)
+    words = in_lane_order(0, [((2, 2), 0, 85)], at, bucket)
+    words += [make_hit(4, 4, at(bucket, 0), 86)] * 16
+    words += in_lane_order(0, [(pixel, 5, 87) for pixel in ((15, 13), (13, 15), (15, 15))] + [((14, 14), 6, 88)], at, bucket)
+    words += [make_hit(row, column, at(bucket, 6), 89) for row, column in ((13, 13), (14, 13), (13, 14), (15, 14), (14, 15))] * 2
+    single(words)
+    script.sweep()
+    script.check()
+    script.counters()
 
 
 def empty_bucket_between(script, single):
