@@ -1016,7 +1016,8 @@ def case_reset_core():
         "Core reset alone at its minimum length in mid-traffic, with the pass-through checked every",
         "cycle. A hit and an APB write are offered in the first cycle after the reset ends. The traffic",
         "after it is checked exactly. Then a core reset in each cycle of an APB read, and an APB read",
-        "during a long core reset.",
+        "during a long core reset. Last, a core reset while quadrant 0 sends boundary records, which",
+        "must leave none of them for merge.",
     ])
     words = random_clusters(generate, 1100, 0x0500_0000, 1.6)
     script.hits_in_order(words)
@@ -1041,6 +1042,7 @@ def case_reset_core():
     script.check()
     script.counters()
     stale_map_after_reset(script)
+    equivalence_port_reset(script)
     script.finish()
     return script
 
@@ -1058,6 +1060,37 @@ def stale_map_after_reset(script):
     script.reset_core()
     script.hit(0, 0, make_hit(10, 10, 0, 36))
     script.hit(0, 6, make_hit(5, 6, 2, 37))
+    script.run()
+    script.sweep()
+    script.check()
+    script.counters()
+
+
+# Cycles from the end of the flush to the core reset. Quadrant 0 sends its
+# stream of boundary records from about 70 to 185 cycles after the flush, so
+# the reset falls in the middle of it.
+EQUIVALENCE_BURST_WAIT = 125
+
+
+def equivalence_port_reset(script):
+    """A core reset while quadrant 0 sends boundary records must leave no record at its port."""
+    # With every label free, 120 hits on (15,0) give quadrant 0 a stream of
+    # boundary records of label 0 at position 0, one a cycle, and the core
+    # reset falls in it. After the reset, (2,2) takes label 0 of quadrant 0,
+    # and (16,0) of quadrant 2 sits across the boundary from (15,0) in the
+    # same slice. A record of the stream left at the partition's port would
+    # reach merge after the reset and join the two.
+    bucket = (script.block.present + 2) % (1 << BUCKET_BITS)
+    words = [make_hit(15, 0, bucket << 4 | number % 4, 45) for number in range(120)]
+    script.hits_in_order(words)
+    script.run(modeled=False)
+    script.flush()
+    script.wait(EQUIVALENCE_BURST_WAIT)
+    script.reset_core()
+    script.discard()
+    bucket = 0x0000_0100
+    script.hit(0, 0, make_hit(2, 2, bucket << 4 | 1, 46))
+    script.hit(0, 1, make_hit(16, 0, bucket << 4 | 1, 47))
     script.run()
     script.sweep()
     script.check()
