@@ -1236,7 +1236,8 @@ def case_exhaust():
         "conservation of hits, and clusters before and after must be exact. Clusters stay below the",
         "record's count limit of 31, so that every hit can be counted through the records. Last, every",
         "label above each root from 0 to 31 is joined to the root's class and looked up, with all 32",
-        "labels free, and no hit may be dropped.",
+        "labels free, and no hit may be dropped. Then label 25 of quadrant 1 is mapped by merge across",
+        "a boundary, and used again away from the edges once its fragment is folded.",
     ])
     words = random_clusters(generate, 500, 0x0A00_0000, 1.0, boundary_share=0.15, corner_share=0.0, sizes=(1, 6))
     script.hits_in_order(words, rate=1.0)
@@ -1273,6 +1274,7 @@ def case_exhaust():
     # and the label table start again from a core reset.
     script.reset_core()
     label_lookups(script)
+    merge_mapping_release(script)
     script.finish(exact_tables=False)
     script.summary.append(f"The burst has {len(burst)} hits in 56 clusters; the abstract labeler drops "
                           f"{burst_drops} of them.")
@@ -1365,6 +1367,35 @@ def label_lookups(script):
         for (row, column), tick, adc in sequence:
             words.append(make_hit(*global_pixel(quadrant, row, column), bucket << 4 | tick, adc))
             words += [make_hit(*pixel, bucket << 4 | tick, 65) for pixel in fillers]
+        for index, word in enumerate(words):
+            script.hit(0, index, word)
+        script.run()
+        script.flush()
+        script.check()
+        script.read(model.REG_LABEL_DROPS)
+        bucket += 2
+    script.sweep()
+    script.check()
+
+
+def merge_mapping_release(script):
+    """Merge's mapping of quadrant 1's label 25 must go once its fragment is folded."""
+    # Lone hits take labels 0 to 24 of quadrant 1, and the next hit, on
+    # local column 15, takes label 25 and links across the boundary to a
+    # hit of quadrant 0, so that merge maps both to one identifier. In a
+    # later bucket label 25 goes to a hit away from the edges, whose
+    # fragment must leave as its own record.
+    lone = [(row, column) for row in range(0, 14, 2) for column in range(0, 14, 2)][:25]
+    bucket = (script.block.present + 2) % (1 << BUCKET_BITS)
+
+    def at(bucket_number, tick=0):
+        return ((bucket_number % (1 << BUCKET_BITS)) << 4) + tick
+
+    for last, partner in (((5, 15), (5, 15)), ((14, 14), None)):
+        hits = [(pixel, 1, 93) for pixel in lone] + [(last, 1, 94)]
+        words = in_lane_order(1, hits, at, bucket)
+        if partner:
+            words.append(make_hit(*global_pixel(0, *partner), at(bucket, 1), 95))
         for index, word in enumerate(words):
             script.hit(0, index, word)
         script.run()
