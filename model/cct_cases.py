@@ -911,23 +911,23 @@ def map_row_keeps_words(script, single, at):
 
 def map_row_held_write(script, single, at):
     """A map row clocked while its write waits on a join must keep its other pixels' valid bits."""
-    # A lone hit leaves label 0 in the word of (14,14) in map bank 1. In a
-    # later bucket, (2,2) takes label 0 in slice 0, and in slice 1, whose
-    # first hit clears bank 1, (14,14) joins three reported labels, so the
-    # pipeline holds it for a cycle with its row's clock open. Sixteen hits
-    # on (4,4) keep the lane busy, so that a hit next to (14,14) stands in
-    # the front register when the held write goes in. These hits must join
-    # the cluster of (14,14) alone, and never read the old word of (14,14)
-    # as valid, which would join the cluster of (2,2).
+    # A lone hit leaves label 0 in the word of (14,7) in map bank 1. In a
+    # later bucket, (2,2) takes label 0 in slice 0. In slice 1, whose first
+    # hit clears bank 1, (14,7) joins (13,6) and the reported labels of
+    # (15,6) and (15,8), so the pipeline holds it for a cycle with its row's
+    # clock open. Sixteen hits on (4,4) keep the lane busy, so that a hit
+    # next to (14,7) stands in the front register when the held write goes
+    # in. These hits must join the cluster of (14,7) alone, and never read
+    # the old word of (14,7) as valid, which would join the cluster of (2,2).
     bucket = (script.block.present + 2) % (1 << BUCKET_BITS)
-    single(in_lane_order(0, [((14, 14), 5, 84)], at, bucket))
+    single(in_lane_order(0, [((14, 7), 5, 84)], at, bucket))
     script.sweep()
     script.check()
     bucket = (script.block.present + 2) % (1 << BUCKET_BITS)
     words = in_lane_order(0, [((2, 2), 0, 85)], at, bucket)
     words += [make_hit(4, 4, at(bucket, 0), 86)] * 16
-    words += in_lane_order(0, [(pixel, 5, 87) for pixel in ((15, 13), (13, 15), (15, 15))] + [((14, 14), 6, 88)], at, bucket)
-    words += [make_hit(row, column, at(bucket, 6), 89) for row, column in ((13, 13), (14, 13), (13, 14), (15, 14), (14, 15))] * 2
+    words += in_lane_order(0, [(pixel, 5, 87) for pixel in ((13, 6), (15, 8), (15, 6))] + [((14, 7), 6, 88)], at, bucket)
+    words += [make_hit(row, column, at(bucket, 6), 89) for row, column in ((13, 7), (13, 8), (14, 8), (14, 6), (15, 7))] * 2
     single(words)
     script.sweep()
     script.check()
