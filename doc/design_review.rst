@@ -298,10 +298,13 @@ of other quadrants, and the RTL then completes every root without a drop, as
 the model does. Note
 that the model's label peaks are likewise taken in the order sent.
 
-The mutant checks leave survivors that no port shows. At the top, merge's
-boundary-map entries 57 and 62 are never addressed, because every label that
-merge receives has a zero top bit, and the partition's marker port register
-is cleared by the same reset that holds its input low. In the partition, a
-high bit of the sum entry that the select gathers is always zero, since the
-select holds one entry per lane. One bit of a parent index in one label's
-encoder survives as well, and it has no test yet.
+The mutant checks leave survivors that no port shows. In the partition,
+bit 4 of the stored duration in the sum that gives the span from an earlier
+hit is always zero, because such an entry holds hits of the map's two newest
+slices only. At the top, the partition's marker port register is cleared by
+the same reset that holds its input low, and the compare of the equivalence
+output's queue count with ``LANES`` gates only slots that also need a
+queued record, so at one lane it never reaches a port. Merge's boundary-map
+entry 57, which no run addressed before, is now reached by the ``exhaust``
+run, where quadrant 1's label 25 is mapped across a boundary and then used
+again away from the edges.

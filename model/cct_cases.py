@@ -737,7 +737,8 @@ def case_directed():
         "bucket far ahead, a gap of many buckets, the timestamp wrap, and a core reset followed by a hit",
         "that the old present would have called late. Clusters over the quadrant corner, boxes from row 0",
         "to row 31 and from column 0 to column 31, and an empty bucket between two buckets with hits on",
-        "one pixel pair.",
+        "one pixel pair. Last, map rows written on one pixel, and written while a join holds the pipeline,",
+        "must keep their other pixels.",
     ])
     bucket = (1 << BUCKET_BITS) - 12000
 
@@ -875,8 +876,62 @@ def case_directed():
     stall_at_marker(script, single, at, old_bucket + 16)
     map_row_sweep(script, single, at, old_bucket + 120)
     empty_bucket_between(script, single)
+    map_row_keeps_words(script, single, at)
+    map_row_held_write(script, single, at)
     script.finish()
     return script
+
+
+def in_lane_order(quadrant, hits, at, bucket):
+    """Hits of one quadrant, each in a store word with one hit of each other quadrant."""
+    # Dispatch reads a store word of four hits at a time and may rotate it,
+    # so the quadrant's hits reach its lane in the order given only when no
+    # two of them share a word.
+    fillers = [global_pixel(other, 8, 8) for other in range(4) if other != quadrant]
+    words = []
+    for (row, column), tick, adc in hits:
+        words.append(make_hit(*global_pixel(quadrant, row, column), at(bucket, tick), adc))
+        words += [make_hit(*pixel, at(bucket, tick), 65) for pixel in fillers]
+    return words
+
+
+def map_row_keeps_words(script, single, at):
+    """A write on one pixel of a map row must leave the row's other words alone."""
+    # In quadrant 0, (11,13) takes label 0 at tick 3 of slice 0 (map bank 0),
+    # then (11,2) on the same row takes label 1. Eight hits on (2,8) put the
+    # next slice's (12,14) well behind both writes. It links to (11,13)
+    # through the previous slice's tick and must join label 0's cluster, not
+    # label 1's.
+    bucket = (script.block.present + 2) % (1 << BUCKET_BITS)
+    hits = [((11, 13), 3, 80), ((11, 2), 0, 81)] + [((2, 8), 0, 82)] * 8 + [((12, 14), 4, 83)]
+    single(in_lane_order(0, hits, at, bucket))
+    script.sweep()
+    script.check()
+
+
+def map_row_held_write(script, single, at):
+    """A map row clocked while its write waits on a join must keep its other pixels' valid bits."""
+    # A lone hit leaves label 0 in the word of (14,7) in map bank 1. In a
+    # later bucket, (2,2) takes label 0 in slice 0. In slice 1, whose first
+    # hit clears bank 1, (14,7) joins (13,6) and the reported labels of
+    # (15,6) and (15,8), so the pipeline holds it for a cycle with its row's
+    # clock open. Sixteen hits on (4,4) keep the lane busy, so that a hit
+    # next to (14,7) stands in the front register when the held write goes
+    # in. These hits must join the cluster of (14,7) alone, and never read
+    # the old word of (14,7) as valid, which would join the cluster of (2,2).
+    bucket = (script.block.present + 2) % (1 << BUCKET_BITS)
+    single(in_lane_order(0, [((14, 7), 5, 84)], at, bucket))
+    script.sweep()
+    script.check()
+    bucket = (script.block.present + 2) % (1 << BUCKET_BITS)
+    words = in_lane_order(0, [((2, 2), 0, 85)], at, bucket)
+    words += [make_hit(4, 4, at(bucket, 0), 86)] * 16
+    words += in_lane_order(0, [(pixel, 5, 87) for pixel in ((13, 6), (15, 8), (15, 6))] + [((14, 7), 6, 88)], at, bucket)
+    words += [make_hit(row, column, at(bucket, 6), 89) for row, column in ((13, 7), (13, 8), (14, 8), (14, 6), (15, 7))] * 2
+    single(words)
+    script.sweep()
+    script.check()
+    script.counters()
 
 
 def empty_bucket_between(script, single):
@@ -961,7 +1016,8 @@ def case_reset_core():
         "Core reset alone at its minimum length in mid-traffic, with the pass-through checked every",
         "cycle. A hit and an APB write are offered in the first cycle after the reset ends. The traffic",
         "after it is checked exactly. Then a core reset in each cycle of an APB read, and an APB read",
-        "during a long core reset.",
+        "during a long core reset. Last, a core reset while quadrant 0 sends boundary records, which",
+        "must leave none of them for merge.",
     ])
     words = random_clusters(generate, 1100, 0x0500_0000, 1.6)
     script.hits_in_order(words)
@@ -986,6 +1042,7 @@ def case_reset_core():
     script.check()
     script.counters()
     stale_map_after_reset(script)
+    equivalence_port_reset(script)
     script.finish()
     return script
 
@@ -1003,6 +1060,37 @@ def stale_map_after_reset(script):
     script.reset_core()
     script.hit(0, 0, make_hit(10, 10, 0, 36))
     script.hit(0, 6, make_hit(5, 6, 2, 37))
+    script.run()
+    script.sweep()
+    script.check()
+    script.counters()
+
+
+# Cycles from the end of the flush to the core reset. Quadrant 0 sends its
+# stream of boundary records from about 70 to 185 cycles after the flush, so
+# the reset falls in the middle of it.
+EQUIVALENCE_BURST_WAIT = 125
+
+
+def equivalence_port_reset(script):
+    """A core reset while quadrant 0 sends boundary records must leave no record at its port."""
+    # With every label free, 120 hits on (15,0) give quadrant 0 a stream of
+    # boundary records of label 0 at position 0, one a cycle, and the core
+    # reset falls in it. After the reset, (2,2) takes label 0 of quadrant 0,
+    # and (16,0) of quadrant 2 sits across the boundary from (15,0) in the
+    # same slice. A record of the stream left at the partition's port would
+    # reach merge after the reset and join the two.
+    bucket = (script.block.present + 2) % (1 << BUCKET_BITS)
+    words = [make_hit(15, 0, bucket << 4 | number % 4, 45) for number in range(120)]
+    script.hits_in_order(words)
+    script.run(modeled=False)
+    script.flush()
+    script.wait(EQUIVALENCE_BURST_WAIT)
+    script.reset_core()
+    script.discard()
+    bucket = 0x0000_0100
+    script.hit(0, 0, make_hit(2, 2, bucket << 4 | 1, 46))
+    script.hit(0, 1, make_hit(16, 0, bucket << 4 | 1, 47))
     script.run()
     script.sweep()
     script.check()
@@ -1148,7 +1236,8 @@ def case_exhaust():
         "conservation of hits, and clusters before and after must be exact. Clusters stay below the",
         "record's count limit of 31, so that every hit can be counted through the records. Last, every",
         "label above each root from 0 to 31 is joined to the root's class and looked up, with all 32",
-        "labels free, and no hit may be dropped.",
+        "labels free, and no hit may be dropped. Then label 25 of quadrant 1 is mapped by merge across",
+        "a boundary, and used again away from the edges once its fragment is folded.",
     ])
     words = random_clusters(generate, 500, 0x0A00_0000, 1.0, boundary_share=0.15, corner_share=0.0, sizes=(1, 6))
     script.hits_in_order(words, rate=1.0)
@@ -1185,6 +1274,7 @@ def case_exhaust():
     # and the label table start again from a core reset.
     script.reset_core()
     label_lookups(script)
+    merge_mapping_release(script)
     script.finish(exact_tables=False)
     script.summary.append(f"The burst has {len(burst)} hits in 56 clusters; the abstract labeler drops "
                           f"{burst_drops} of them.")
@@ -1277,6 +1367,35 @@ def label_lookups(script):
         for (row, column), tick, adc in sequence:
             words.append(make_hit(*global_pixel(quadrant, row, column), bucket << 4 | tick, adc))
             words += [make_hit(*pixel, bucket << 4 | tick, 65) for pixel in fillers]
+        for index, word in enumerate(words):
+            script.hit(0, index, word)
+        script.run()
+        script.flush()
+        script.check()
+        script.read(model.REG_LABEL_DROPS)
+        bucket += 2
+    script.sweep()
+    script.check()
+
+
+def merge_mapping_release(script):
+    """Merge's mapping of quadrant 1's label 25 must go once its fragment is folded."""
+    # Lone hits take labels 0 to 24 of quadrant 1, and the next hit, on
+    # local column 15, takes label 25 and links across the boundary to a
+    # hit of quadrant 0, so that merge maps both to one identifier. In a
+    # later bucket label 25 goes to a hit away from the edges, whose
+    # fragment must leave as its own record.
+    lone = [(row, column) for row in range(0, 14, 2) for column in range(0, 14, 2)][:25]
+    bucket = (script.block.present + 2) % (1 << BUCKET_BITS)
+
+    def at(bucket_number, tick=0):
+        return ((bucket_number % (1 << BUCKET_BITS)) << 4) + tick
+
+    for last, partner in (((5, 15), (5, 15)), ((14, 14), None)):
+        hits = [(pixel, 1, 93) for pixel in lone] + [(last, 1, 94)]
+        words = in_lane_order(1, hits, at, bucket)
+        if partner:
+            words.append(make_hit(*global_pixel(0, *partner), at(bucket, 1), 95))
         for index, word in enumerate(words):
             script.hit(0, index, word)
         script.run()
