@@ -64,6 +64,8 @@ cct_top_store_1        cts         -0.501    -87.1      --       failed     --  
 reset trees)
 cct_top_store_1        cts         -0.542    --         +0.100   failed     --     9.34 mm2 die
 (T2, 15 chains)
+cct_top_signoff_1      route       -4.711    -861.5     +0.035   --         16     9.34 mm2 die
+(sign-off)
 =====================  ==========  ========  =========  =======  =========  =====  ====================
 
 Each record is the file of the same name in this folder. The partition's

@@ -97,7 +97,7 @@ reason = "the synchronized core reset clears the core-ready synchronizer on the 
 # the layout, and this entry names those of the current one.
 [[crossing]]
 scheme = "other"
-from   = ["u_apb.prdata"]
+from   = ["u_apb.prdata", "u_apb.core_wait"]
 to     = ["scan_out"]
 modes  = ["func", "mbist"]
 reason = "scan_out is read by the tester in shift mode only, and in the functional and memory-test modes it follows the last flop of its chain with no receiver"
