@@ -86,6 +86,18 @@ slack         Setup -4.711 ns in func and -1.087 ns in mbist, recovery -0.134
 goals         Die area 9.341 mm2 against 7 mm2 (listed).
 ============  ======================================================================
 
+3 Crossings again
+=================
+
+With the scan-output entry naming ``u_apb.core_wait`` (commit ``296ca21``),
+the crossings check ran alone on the same layout at eight threads and
+passed::
+
+    PASS  crossings    11 of 11 items passed, 76 s
+
+4 Estimates
+===========
+
 Power (4 of 4) and static drop (2 of 2) passed with the partitions counted at
 their own run's power and the SRAMs at their typical Liberty power, so both
 are estimates.
