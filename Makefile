@@ -163,7 +163,7 @@ $(BUILD)/%/route.odb: $(BUILD)/%/cts.odb $(call stamp,flow/common/route.tcl) \
 	$(call run_stage,$*,route)
 
 $(BUILD)/%/eco.odb: $(BUILD)/%/route.odb $(call stamp,flow/common/eco.tcl) \
-                    $(FLOW_LIBRARY) $$(call block_files,$$*,none)
+                    $(FLOW_LIBRARY) $$(call block_files,$$*,eco)
 	$(call run_stage,$*,eco)
 
 $(BUILD)/%/abstract/done: $(BUILD)/%/$$($$*_ABSTRACT_FROM).odb $(call stamp,flow/common/abstract.tcl flow/common/view.tcl) \

@@ -35,7 +35,7 @@ ci-function-top:
 
 ci-flow:
 	$(MAKE) quad_labeler-handoff quad_labeler-equiv cct_top-gds cct_top-equiv
-	python3 .ci/flow_gate.py --build $(BUILD) quad_labeler:place quad_labeler:eco cct_top:place cct_top:route
+	python3 .ci/flow_gate.py --build $(BUILD) quad_labeler:place quad_labeler:eco cct_top:place cct_top:eco
 
 # ----------------------------------------------------------------------------
 # Constraints and taps of the placed levels

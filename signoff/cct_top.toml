@@ -14,7 +14,7 @@ quad_report = "build/signoff/quad_labeler/report.json"
 
 [files]
 synth = "$build/cct_top/synth.v"
-def   = "$build/cct_top/route.def"
+def   = "$build/cct_top/eco.def"
 gds   = "$build/cct_top/final.gds"
 
 # Modes

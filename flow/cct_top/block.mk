@@ -62,9 +62,9 @@ $(BUILD)/cct_top/floorplan.odb: $(CCT_TOP_VIEWS) $(CCT_TOP_QUAD)
 # the drawing layers. The DEF reader takes relative LEF paths from the DEF's
 # folder and drops a LEF it does not find there with a warning only, which
 # placed every mirrored macro one height too low, so the GDS rule passes
-# these paths to the merge as absolute ones.
+# these paths to the merge as absolute ones. The GDS, the hand-off views and
+# the checks take the ECO stage's layout, as the partition's do.
 cct_top_MODES     := func shift mbist
-cct_top_FINAL_FROM := route
 cct_top_GDS_LEFS  := $(filter %.lef,$(CCT_TOP_VIEWS)) $(CCT_TOP_QUAD_LEF)
 cct_top_GDS_CELLS := $(foreach sram,$(CCT_TOP_SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds) \
                      $(BUILD)/quad_labeler/final.gds
@@ -85,7 +85,7 @@ include flow/checks/checks.mk
 # ----------------------------------------------------------------------------
 
 # The SRAMs and the partitions are compared at their pins.
-cct_top_EQUIV_FROM     := route
+cct_top_EQUIV_FROM     := eco
 cct_top_CLOCKS         := clk_core pclk
 cct_top_EQUIV_REMOVE   := scan_out
 cct_top_EQUIV_HOLD     := scan_en=0 test_mode=0

@@ -103,8 +103,11 @@ set modes            {func shift mbist}
 set scan_chains      [package_value SCAN_TOP_CHAINS]
 set quad_scan_chains [package_value SCAN_QUAD_CHAINS]
 
-# The ECO stage's second detailed route left 45 shorts at the top, which
-# extraction refuses, so the routed stage is the top's last one.
+# The routed stage is filled, so that its figures are those of a finished
+# layout. The ECO stage, the top's last, takes the fill out before its
+# repair and fills again. An earlier ECO stage had left 45 shorts at the
+# top, which extraction refuses; the trials of record cct_top_eco_1 ended
+# with none.
 set fill_after_route 1
 
 # Band drivers: the cells for band wires shorter and longer than the given

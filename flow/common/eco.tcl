@@ -14,6 +14,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -masters $tie_cell -left 1 -right 1
 read_stage_parasitics route
 
+# A level that was filled at its route stage gives the rows back to repair,
+# and a block may add hooks of its own.
+if {[info exists fill_after_route] && $fill_after_route} {
+    remove_fillers
+}
+set eco_setup_args {}
+if {[file exists flow/$block_name/eco.tcl]} {
+    source flow/$block_name/eco.tcl
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -21,9 +31,12 @@ read_stage_parasitics route
 set before [layout_snapshot]
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup {*}$eco_setup_args
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+if {[info procs after_eco_repair] ne ""} {
+    after_eco_repair
+}
 check_placement -verbose
 
 # Every net whose pins changed or moved loses its wires and is routed again.

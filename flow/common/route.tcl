@@ -72,7 +72,8 @@ for {set round 1} {$round <= 3 && [check_antennas -report_file $report_dir/route
         -output_drc $report_dir/route.drc.rpt -verbose 0
 }
 
-# A level whose last stage is this one gets its fill and supplies here.
+# A level may get its fill and supplies here already; its ECO stage then
+# takes the fill out before its repair.
 if {[info exists fill_after_route] && $fill_after_route} {
     filler_placement $fill_cells
     global_connect
