@@ -80,6 +80,22 @@ release_1_0             eco         +0.608    0          +0.138   --         0  
 (partition sign-off)
 release_1_0             route       -3.277    -763.4     +0.016   --         0      9.34 mm2 die
 (top sign-off)
+cct_top_eco_1           eco         -2.153    -797.6     +0.065   --         0      9.34 mm2 die
+(E1, first ECO)
+cct_top_eco_1           eco         -2.356    -909.2     +0.054   --         0      9.34 mm2 die
+(E2, resets held)
+cct_top_eco_1           eco         -2.443    -1,136.7   +0.093   --         --     9.34 mm2 die
+(E3, area price)
+cct_top_eco_1           eco         -2.356    -909.2     +0.054   --         0      9.34 mm2 die
+(E4, layers)
+cct_top_eco_1           eco         -2.174    -872.6     +0.058   --         0      9.34 mm2 die
+(E5, hold 0.05)
+cct_top_eco_1           eco         -1.825    -917.3     +0.069   --         0      9.34 mm2 die
+(E6, adopted)
+cct_top_eco_1           eco         -1.937    -811.7     +0.062   --         --     9.34 mm2 die
+(E6, sign-off)
+cct_top_eco_1           eco         -1.673    -894.2     +0.109   --         0      9.34 mm2 die
+(E7, 2nd round)
 ======================  ==========  ========  =========  =======  =========  =====  ====================
 
 Each record is the file of the same name in this folder. The partition's
@@ -98,7 +114,10 @@ threads, routed to the end of the route stage: A, B, C and E from the
 floorplan, and D from A's clock tree database, which B and E reproduced
 with the same figures. The rows of release_1_0 are the sign-off command's
 own extraction in the release run, ``make signoff`` on a clean checkout of
-``2298659``, whose layout equals D's. The clock tree
+``2298659``, whose layout equals D's. The rows of cct_top_eco_1 are scratch
+runs at four threads of the ECO stage on the release's routed database,
+and E6's sign-off row is the sign-off command's own extraction
+(``--only slack,electrical``). The clock tree
 study's row is the stage's own settings before timing repair, with placement
 estimates.
 
