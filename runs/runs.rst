@@ -96,6 +96,16 @@ cct_top_eco_1           eco         -1.937    -811.7     +0.062   --         -- 
 (E6, sign-off)
 cct_top_eco_1           eco         -1.673    -894.2     +0.109   --         0      9.34 mm2 die
 (E7, 2nd round)
+cct_top_place_3         place       -0.051    -0.138     +0.270   --         --     9.34 mm2 die
+(A1, margin)
+cct_top_place_3         place       +0.036    0          +0.269   --         --     9.34 mm2 die
+(A2, price)
+cct_top_place_3         eco         -1.582    -431.0     +0.111   --         0      9.34 mm2 die
+(A2, ECO stage)
+cct_top_place_3         eco         -1.632    -402.4     +0.028   --         --     9.34 mm2 die
+(A2, sign-off)
+cct_top_chains_1        cts         -0.390    --         +0.101   failed     --     9.34 mm2 die
+(T3, 7 chains)
 ======================  ==========  ========  =========  =======  =========  =====  ====================
 
 Each record is the file of the same name in this folder. The partition's
@@ -117,7 +127,9 @@ own extraction in the release run, ``make signoff`` on a clean checkout of
 ``2298659``, whose layout equals D's. The rows of cct_top_eco_1 are scratch
 runs at four threads of the ECO stage on the release's routed database,
 and E6's sign-off row is the sign-off command's own extraction
-(``--only slack,electrical``). The clock tree
+(``--only slack,electrical``). The rows of cct_top_place_3 and
+cct_top_chains_1 are scratch runs at four threads on commit ``a7baa40``,
+from its power-grid database (A1, A2) or from synthesis (T3). The clock tree
 study's row is the stage's own settings before timing repair, with placement
 estimates.
 
