@@ -647,9 +647,10 @@ Command                         Report                                          
 While any mode misses setup, ``make flat-timing`` fails and leaves its
 summary as ``flat_timing.rpt.part``, but it still writes the other reports.
 
-Fifteen top chains and a separate placement of the store's logic were tried
-and not adopted, because the top's global route failed with them (run
-``cct_top_store_1``, "Top setup at the store's chain registers", section 2).
+Fifteen top chains, seven partition chains and a separate placement of the
+store's logic were tried and not adopted, because the top's global route
+failed with them (runs ``cct_top_store_1``, "Top setup at the store's chain
+registers", section 2, and ``cct_top_chains_1``).
 The top keeps its 12 chains, and the scan ports stay as in sections 2.2
 and 8.
 

@@ -85,8 +85,8 @@ the router's repair, no router violation. Sign-off on its layout:
   +0.062 ns; recovery passes. The equivalence-queue ready is no longer
   among the worst paths.
 - ``electrical``: 39 pins over the slew limit at the slow corner, 8 at
-  typical and 3 at fast (worst ``rebuffer115408/A`` 2.469 ns, a buffer of
-  the ECO's setup repair); capacitance passes.
+  typical and 3 at fast (worst ``rebuffer115408/A`` 2.469 ns, a buffer that
+  the ECO added on ``u_quad3``'s ``frag_data[23]``); capacitance passes.
 - ``antenna``: 27 nets, 19 SRAM address and select nets on met5 and 8 band
   nets at the antenna repair's load gates.
 

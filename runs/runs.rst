@@ -106,6 +106,10 @@ cct_top_place_3         eco         -1.632    -402.4     +0.028   --         -- 
 (A2, sign-off)
 cct_top_chains_1        cts         -0.390    --         +0.101   failed     --     9.34 mm2 die
 (T3, 7 chains)
+release_1_1             eco         +0.608    0          +0.138   --         0      0.68 mm2 die
+(partition sign-off)
+release_1_1             eco         -1.937    -811.7     +0.062   --         0      9.34 mm2 die
+(top sign-off)
 ======================  ==========  ========  =========  =======  =========  =====  ====================
 
 Each record is the file of the same name in this folder. The partition's
@@ -129,7 +133,10 @@ runs at four threads of the ECO stage on the release's routed database,
 and E6's sign-off row is the sign-off command's own extraction
 (``--only slack,electrical``). The rows of cct_top_place_3 and
 cct_top_chains_1 are scratch runs at four threads on commit ``a7baa40``,
-from its power-grid database (A1, A2) or from synthesis (T3). The clock tree
+from its power-grid database (A1, A2) or from synthesis (T3). The rows of release_1_1 are the sign-off
+command's own extraction in ``make signoff`` on a clean checkout of
+``a7baa40``, whose route stages equal those of release 1.0 and whose top
+ECO stage equals E6's. The clock tree
 study's row is the stage's own settings before timing repair, with placement
 estimates.
 
