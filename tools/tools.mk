@@ -23,6 +23,11 @@ SYNTHESIZE  = $(SYNTH_EXE) tools/synth.tcl
 PLACE_ROUTE = $(PNR_EXE) -exit -no_init -no_splash -threads $(THREADS)
 EQUIV_CHECK = tclsh tools/equiv.tcl
 
+# Procedures of the layout steps that laypnr takes with its own commands,
+# which the layout scripts call where they are defined
+PNR_HOOKS  ?= tools/pnr_hooks.tcl
+export PNR_HOOKS
+
 # ----------------------------------------------------------------------------
 # Versions
 # ----------------------------------------------------------------------------
