@@ -130,7 +130,7 @@ $(BUILD)/%/synth.v: $$(call stamp,$$($$*_RTL) constraints/$$*/func.sdc tools/syn
 
 # Every stage reads the database of the one before and writes its own
 # STAGE.odb, .def, .v and .sdc, so a change reruns only the stages after it.
-FLOW_LIBRARY := $(call stamp,flow/common/setup.tcl flow/common/steps.tcl flow/common/sites.tcl $(KIT_FILES))
+FLOW_LIBRARY := $(call stamp,flow/common/setup.tcl flow/common/steps.tcl flow/common/sites.tcl $(PNR_HOOKS) $(KIT_FILES))
 
 define run_stage
 $(call need_tools,$(PNR_EXE))

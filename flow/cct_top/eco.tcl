@@ -100,15 +100,19 @@ proc after_eco_repair {} {
 # Repair settings
 # ----------------------------------------------------------------------------
 
-# Each cell that the repair sizes down or adds moves its neighbours, and every
-# net so touched is routed again round the crowded store, where its new wire
-# came out longer than the one it replaced (record cct_top_eco_1). Hold
-# repair to the flow's margin of 0.10 ns added 1,917 buffers on the extracted
-# wires, where the routed layout met hold at +0.049 ns; at 0.05 ns it added
-# 347, and setup ended at -2.174 ns in place of -2.356 ns, with 12,614 nets
-# routed again in place of 15,521. Setup repair without sizing down then
-# ended at -1.825 ns, with 6,852 nets routed again. The route stage's own
-# extraction read hold 0.033 ns above the sign-off command's in the release
-# run, so a margin of 0.05 ns leaves the sign-off reading above 0.
-set hold_margin     0.05
-set eco_setup_args  {-skip_size_down}
+# A single repair on the route stage's extraction left setup at -1.825 ns,
+# because every net that it touched was routed again round the crowded
+# store, longer than the estimate had it (record cct_top_eco_1). The top
+# therefore hands the repair to the router's own loop, which extracts each
+# round again and undoes the rounds that lose: -0.987 ns at sign-off on the
+# layout of release 1.1 (record cct_top_eco_2). The loop read hold about
+# 0.03 ns and slew up to a fifth under the sign-off command, so it aims at
+# 0.08 ns of hold and repairs slew with a margin of 20%. Neither margin
+# moved the sign-off reading in that record (hold +0.005 ns, 19 slew pins),
+# since hold repair stopped short of its margin and slew repair runs only
+# where the loop's own reading breaks the limit. Setup repair sizes no cell
+# down, which had moved neighbours and lengthened their routes again.
+set eco_routed_repair 1
+set hold_margin       0.08
+set eco_setup_args    {-skip_size_down}
+set eco_design_args   {-slew_margin 20}

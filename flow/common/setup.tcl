@@ -10,6 +10,13 @@ set flow_dir   [file normalize [file dirname [info script]]]
 
 source $flow_dir/steps.tcl
 
+# Steps that the place-and-route tool takes with commands of its own, from
+# the file that the make variable PNR_HOOKS names (tools/). Without it the
+# stages take their own steps.
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source [need_file $::env(PNR_HOOKS)]
+}
+
 # ----------------------------------------------------------------------------
 # Defaults, which a block's setup.tcl may override
 # ----------------------------------------------------------------------------
