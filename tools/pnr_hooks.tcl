@@ -7,13 +7,6 @@
 # A flow run with another place-and-route tool leaves PNR_HOOKS empty, and
 # the scripts then take their own OpenROAD steps.
 
-# Price of period against area in the repairs of placement and of the stages
-# after it: percent of area that one percent of period is worth where the
-# clock is missed by far. The setting is kept in the database.
-proc tool_placement_price {percent} {
-    set_opt_config -area_per_period $percent
-}
-
 # Repair of a routed database on its extracted wires, in rounds: each round
 # repairs setup, hold and the slew and capacitance limits, routes the changed
 # nets, repairs their antennas, extracts again and is undone where it lost
