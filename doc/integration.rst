@@ -18,11 +18,13 @@ and the partition on met1 to met4. Function, ports and registers are given in
 the Athyrium-CCT specification and the Athyrium-CCT interface document. The
 block is not signed off, and its open items are listed in the README.
 
-Every figure below comes from the layout of commit ``a7baa40`` (RTL frozen
-at ``1165c52``), with the top's ECO stage and the partition's ECO stage.
-Placement, clock tree and routing of both levels are those of commit
-``2298659``, and the top's ECO stage repairs that routed layout. The tables
-were written from the layout by the make targets named with each table.
+Every figure below comes from the layout of commit ``b39b6e2`` (RTL frozen
+at ``1165c52``). Synthesis, floorplan, placement, clock tree and routing of
+both levels are those of commits ``a7baa40`` and ``2298659``, and the
+partition's ECO stage is unchanged. The top's ECO stage hands the repair of
+that routed layout to the router's own repair loop on extracted wires,
+which repairs, routes and extracts again in rounds. The tables were written
+from the layout by the make targets named with each table.
 Timing is flat across both levels with the flow's extracted parasitics
 (maximum RC at the slow corner ss_100C_1v60, minimum RC at the fast corner
 ff_n40C_1v95). Section 11 says which tables changed with this layout and
@@ -244,7 +246,7 @@ Sum               3%        the specification's limit per rail
 ================  ========  =====================================================
 
 The drops below come from the sign-off command's power and IR checks in
-the run of ``make signoff`` on commit ``a7baa40`` (record ``release_1_1``),
+the run of ``make signoff`` on commit ``b39b6e2`` (record ``release_1_2``),
 on the layout above, at the typical corner with the testbench's workload run
 on the routed netlists. Each level is fed ideally at its own supply pins,
 the partition at its 20 met4 shapes and the top at its 88 met5 straps of
@@ -254,15 +256,15 @@ each rail.
 Level             Power       Drop (mV)       Drop (%)    Share
 ================  ==========  ==============  ==========  =======
 ``quad_labeler``  20.555 mW   0.241           0.013       1%
-``cct_top``       230.671 mW  0.518           0.029       2%
+``cct_top``       230.218 mW  0.518           0.029       2%
 ================  ==========  ==============  ==========  =======
 
-The top's figure holds 136.456 mW in its macros: each 512-word SRAM at
-5.77 to 5.78 mW and each 256-word SRAM at 4.00 mW, from their typical
-Liberty view, and each partition at the 20.555 mW of the partition's own
-run. The SRAM figures are therefore estimates. Every instance of the
-partition is the same layout fed at the same pins, so the partition's drop
-holds for all four.
+The top's figure holds 136.456 mW in its macros: each 512-word SRAM at 5.77
+to 5.78 mW and each 256-word SRAM at 4.00 mW, from their typical Liberty
+view as the run lists them by instance, and each partition at the 20.555 mW
+of the partition's own run. The SRAM figures are therefore estimates. Every
+instance of the partition is the same layout fed at the same pins, so the
+partition's drop holds for all four.
 
 5 Clocks
 ========
@@ -283,18 +285,18 @@ smallest latency of the group.
 ============  ===========  =========  =======================  =======================
 Clock         Registers    Count      Slow min/mean/max (ns)   Fast min/mean/max (ns)
 ============  ===========  =========  =======================  =======================
-clk_core      top          15,749     6.812 / 7.154 / 7.755    2.369 / 2.511 / 2.690
-clk_core      ``u_quad0``  8,525      6.245 / 6.374 / 6.524    2.157 / 2.209 / 2.254
-clk_core      ``u_quad1``  8,525      6.248 / 6.377 / 6.527    2.158 / 2.210 / 2.255
-clk_core      ``u_quad2``  8,525      6.392 / 6.521 / 6.672    2.232 / 2.284 / 2.329
-clk_core      ``u_quad3``  8,525      6.410 / 6.539 / 6.690    2.240 / 2.292 / 2.337
-clk_core      all          49,849     6.245 / 6.674 / 7.755    2.157 / 2.332 / 2.690
+clk_core      top          15,749     6.813 / 7.151 / 7.680    2.369 / 2.510 / 2.674
+clk_core      ``u_quad0``  8,525      6.246 / 6.375 / 6.526    2.157 / 2.209 / 2.254
+clk_core      ``u_quad1``  8,525      6.249 / 6.378 / 6.529    2.158 / 2.210 / 2.255
+clk_core      ``u_quad2``  8,525      6.390 / 6.519 / 6.669    2.230 / 2.283 / 2.328
+clk_core      ``u_quad3``  8,525      6.407 / 6.536 / 6.686    2.238 / 2.290 / 2.335
+clk_core      all          49,849     6.246 / 6.673 / 7.680    2.157 / 2.331 / 2.674
 pclk          top          89         0.980 / 0.985 / 0.990    0.357 / 0.358 / 0.360
 ============  ===========  =========  =======================  =======================
 
-The skew of ``clk_core`` over the whole block is 1.510 ns at the slow corner
-and 0.533 ns at the fast corner. Inside each partition it is 0.279 to
-0.280 ns and 0.097 ns. The partitions' registers are clocked 0.62 to
+The skew of ``clk_core`` over the whole block is 1.434 ns at the slow corner
+and 0.517 ns at the fast corner. Inside each partition it is 0.279 to
+0.280 ns and 0.097 to 0.098 ns. The partitions' registers are clocked 0.62 to
 0.78 ns before the mean of the top's registers at the slow corner, and
 0.22 to 0.30 ns before it at the fast corner, although their branches
 were balanced to that mean when the clock tree was built (section 5.3).
@@ -303,8 +305,8 @@ were balanced to that mean when the clock tree was built (section 5.3).
 --------------------------------
 
 Every port budget of the top counts from the edge at its clock's mean
-arrival at the top's registers, 7.154 ns after the ``clk_core`` pin at the
-slow corner and 2.511 ns at the fast corner. The chip's clock must therefore
+arrival at the top's registers, 7.151 ns after the ``clk_core`` pin at the
+slow corner and 2.510 ns at the fast corner. The chip's clock must therefore
 reach the registers of the neighboring blocks at that mean, so the chip's
 tree must see the block's ``clk_core`` pin as a sink with that insertion
 delay. The table below gives the mean latency of the first registers behind
@@ -314,19 +316,19 @@ its offset from the mean of all the top's registers.
 =================  ==========  =========  =================  =================
 Port group         Clock       Count      Slow mean, offset  Fast mean, offset
 =================  ==========  =========  =================  =================
-hit inputs         clk_core    346        7.355, +0.201      2.588, +0.077
-hit readies        clk_core    2          7.352, +0.198      2.585, +0.074
-waveform in        clk_core    129        7.318, +0.164      2.579, +0.068
-waveform out       clk_core    129        7.125, -0.029      2.503, -0.008
-``cluster_ready``  clk_core    394        7.110, -0.044      2.510, -0.001
-cluster out        clk_core    66         7.089, -0.065      2.504, -0.007
+hit inputs         clk_core    346        7.345, +0.194      2.586, +0.076
+hit readies        clk_core    2          7.341, +0.190      2.581, +0.071
+waveform in        clk_core    129        7.312, +0.161      2.578, +0.068
+waveform out       clk_core    129        7.134, -0.017      2.507, -0.003
+``cluster_ready``  clk_core    394        7.117, -0.034      2.512, +0.002
+cluster out        clk_core    66         7.098, -0.053      2.506, -0.004
 APB in             pclk        83         0.985, +0.000      0.358, +0.000
 APB out            pclk        34         0.986, +0.001      0.358, +0.000
-memory test out    clk_core    2          7.161, +0.007      2.522, +0.011
+memory test out    clk_core    2          7.162, +0.011      2.522, +0.012
 =================  ==========  =========  =================  =================
 
 Counts are registers, since one register can serve several ports. The
-largest offset, 0.201 ns at the hit inputs, is charged to the hit streams'
+largest offset, 0.194 ns at the hit inputs, is charged to the hit streams'
 budget of 4.3 ns.
 
 5.3 Partition clock branches
@@ -342,10 +344,10 @@ the partition's first clock cell to the port.
 ===========  ======================  ===================================  ===============  ===============
 Instance     Branch cells            Kinds                                Slow pin, inner  Fast pin, inner
 ===========  ======================  ===================================  ===============  ===============
-``u_quad0``  ``quad_clock_0_*``      1 x clkbuf_16, 10 x clkbuf_2 delay   3.356, 3.018     1.152, 1.057
-``u_quad1``  ``quad_clock_0_*``      1 x clkbuf_16, 10 x clkbuf_2 delay   3.359, 3.018     1.154, 1.056
-``u_quad2``  ``quad_clock_1_*``      4 x clkbuf_16, 4 x clkbuf_2 delay    3.524, 2.997     1.229, 1.055
-``u_quad3``  ``quad_clock_1_*``      4 x clkbuf_16, 4 x clkbuf_2 delay    3.541, 2.998     1.237, 1.055
+``u_quad0``  ``quad_clock_0_*``      1 x clkbuf_16, 10 x clkbuf_2 delay   3.357, 3.018     1.153, 1.056
+``u_quad1``  ``quad_clock_0_*``      1 x clkbuf_16, 10 x clkbuf_2 delay   3.360, 3.018     1.154, 1.056
+``u_quad2``  ``quad_clock_1_*``      4 x clkbuf_16, 4 x clkbuf_2 delay    3.524, 2.995     1.228, 1.055
+``u_quad3``  ``quad_clock_1_*``      4 x clkbuf_16, 4 x clkbuf_2 delay    3.540, 2.996     1.236, 1.054
 ===========  ======================  ===================================  ===============  ===============
 
 The pin figure is the arrival at the partition's first clock cell in ns,
@@ -404,50 +406,77 @@ drives against 9.615 - 5.5 = 4.115 ns.
 =============  ======================================  ======================================  =========
 Group          Setup slow (ns) u_quad0 / 1 / 2 / 3     Hold fast (ns) u_quad0 / 1 / 2 / 3      Arrival
 =============  ======================================  ======================================  =========
-reset          2.736 / 2.755 / 2.636 / 2.692           0.893 / 0.921 / 0.894 / 0.896           2.826
-lanes          3.479 / 3.392 / 5.088 / 4.368           0.562 / 0.675 / 0.533 / 0.622           4.011
-slices         4.228 / 3.181 / 5.073 / 4.599           0.609 / 0.733 / 0.541 / 0.611           4.082
-readies        1.198 / 0.761 / -0.195 / -0.082         1.003 / 1.309 / 0.662 / 0.764           5.444
-scan in        1.525 / 1.264 / 1.152 / 0.987           0.332 / 0.434 / 0.321 / 0.431           6.242
-lane readies   1.797 / 0.657 / 2.481 / 1.250           0.532 / 0.614 / 0.475 / 0.445           2.119
-fragments      1.359 / 1.814 / 1.738 / 1.051           0.414 / 0.278 / 0.298 / 0.313           1.527
-equivalences   4.245 / 2.730 / 3.174 / 3.939           0.256 / 0.329 / 0.486 / 0.329           1.677
-scan out       -0.208 / -0.160 / 0.390 / 0.590         0.437 / 0.385 / 0.493 / 0.547           2.509
+reset          2.735 / 2.738 / 2.615 / 2.634           0.893 / 0.924 / 0.900 / 0.911           2.845
+lanes          3.483 / 3.400 / 5.083 / 3.517           0.562 / 0.674 / 0.534 / 0.625           4.002
+slices         4.232 / 3.179 / 5.102 / 4.119           0.609 / 0.732 / 0.542 / 0.613           4.084
+readies        1.182 / 0.742 / -0.217 / -0.512         1.003 / 1.309 / 0.662 / 0.758           5.534
+scan in        1.529 / 1.268 / 1.150 / 0.983           0.331 / 0.433 / 0.323 / 0.434           6.246
+lane readies   1.797 / 0.655 / 2.487 / 1.267           0.533 / 0.614 / 0.473 / 0.440           2.122
+fragments      1.836 / 1.837 / 1.758 / 1.611           0.416 / 0.275 / 0.286 / 0.309           1.528
+equivalences   4.262 / 2.747 / 3.173 / 4.011           0.252 / 0.323 / 0.474 / 0.208           1.679
+scan out       -0.239 / -0.195 / 0.392 / 0.588         0.882 / 0.387 / 0.493 / 0.546           2.510
 =============  ======================================  ======================================  =========
 
 Every output group keeps within its budget at every instance. Two input
 groups arrive later than their budget. The scan inputs reach every instance
-at up to 6.242 ns, because the top takes them straight from its own scan
+at up to 6.246 ns, because the top takes them straight from its own scan
 ports with the 4.8 ns budget of those ports, but they keep positive slack,
 because the partition's paths behind them are short. The record readies
-reach ``u_quad2`` at 5.444 ns and ``u_quad3`` at 5.368 ns and miss setup
-there by 0.195 ns and 0.082 ns. The worst of them runs from the merge unit's
-equivalence queue for quadrant 2
-(``u_merge.g_quadrant[2].u_equiv_queue.in_ready``) to ``equiv_ready`` of
-``u_quad2``, through eight repair buffers and inverters on the top that
-take 3.60 ns before the band's buffer. Delivered within the 5.0 ns budget,
+reach ``u_quad2`` at 5.466 ns and ``u_quad3`` at 5.534 ns and miss setup
+there by 0.217 ns and 0.512 ns. The worst of them runs from the merge unit's
+equivalence queue for quadrant 3
+(``u_merge.g_quadrant[3].u_equiv_queue.in_ready``) to ``equiv_ready`` of
+``u_quad3``, through seven repair buffers and inverters on the top that
+take 3.78 ns before the band's buffer. Delivered within the 5.0 ns budget,
 both would pass, so the misses lie on the top's side. Note that the paths
 from the scan outputs of ``u_quad0`` and ``u_quad1`` to the top's
-``scan_out`` ports miss setup by 0.208 ns and 0.160 ns in functional mode,
+``scan_out`` ports miss setup by 0.239 ns and 0.195 ns in functional mode,
 where no receiver samples those ports, as do the top's own chains at
-``scan_out[0]`` to ``scan_out[3]`` and ``scan_out[10]`` by up to 0.734 ns.
-In shift mode every group has at least 18.977 ns of setup slack and, apart
-from the reset, which shift mode holds inactive, the same hold slack as
-above.
+``scan_out[0]`` to ``scan_out[3]``, ``scan_out[10]`` and ``scan_out[11]`` by
+up to 0.993 ns. In shift mode every group has at least 18.946 ns of setup
+slack and, apart from the reset, which shift mode holds inactive, the same
+hold slack as above.
 
-Flat timing over the whole block fails setup at -1.825 ns in functional mode
-(-920.126 ns in total) and -1.406 ns in memory-test mode (-43.883 ns), at
-the slow corner, and meets hold at +0.069 ns at the fast corner. Both
-figures lie on the top's store paths. In functional mode they run from the
-intake's skid buffers, and from the chains' mask registers, to the store's
-chain registers. In memory-test mode, where the hit ports are idle, the
-worst paths run between the chains' mask registers
-(``u_hit_store.u_store.g_chain[20].mask[1]`` to ``g_chain[8].mask[0]``).
-Listed endpoint by endpoint in the same timing sessions, the misses outside
-the store are the same 27 in both modes: the record readies and scan
-outputs above, two collar registers (``u_collar_bank1_lo.bist_fail`` and
-``u_collar_bank0_lo.test_web0``, by at most 0.198 ns) and five registers of
-the merge unit (by at most 0.110 ns). The README lists these misses.
+Flat timing over the whole block fails setup at -0.993 ns in functional mode
+(-378.185 ns in total) and at -0.993 ns in memory-test mode (-33.972 ns), at
+the slow corner, and meets hold at +0.037 ns at the fast corner. In both
+modes the worst path runs from the last flop of the top's chain 1
+(``u_hit_store.u_store.g_page[214].next[5]``) to ``scan_out[1]``, through
+seven repair buffers and inverters, and so binds only the unsampled scan
+output above. Listed endpoint by endpoint in the same timing sessions, 972
+endpoints miss in functional mode and 122 in memory-test mode. The table
+below counts them by unit, with the worst slack of each.
+
+=========================================  ======  ==========  ======  ==========
+Endpoints                                  Func    Worst (ns)  Mbist   Worst (ns)
+=========================================  ======  ==========  ======  ==========
+store (``u_hit_store.u_store``)            782     -0.909      54      -0.631
+intake and dispatch                        124     -0.770      4       -0.233
+merge unit's union (``u_merge.u_union``)   20      -0.810      20      -0.810
+other merge registers                      11      -0.306      11      -0.306
+readies in ``u_quad2`` and ``u_quad3``     12      -0.512      12      -0.512
+``scan_out`` ports                         17      -0.993      17      -0.993
+pass-through bus, second stage             1       -0.311      1       -0.311
+output stage behind ``cluster_ready``      2       -0.101      0       none
+collars and memory test                    3       -0.097      3       -0.097
+all                                        972     -0.993      122     -0.993
+=========================================  ======  ==========  ======  ==========
+
+In functional mode the store's misses run from the intake's skid buffers to
+the store's chain registers (``u_hit_store.u_intake.u_skid0.out_data[16]``
+to ``u_hit_store.u_store.g_chain[8].head[6]`` at -0.909 ns). In memory-test
+mode, where the hit ports are idle, the worst paths after the scan output
+run from the fragment queue of quadrant 0 to the union registers
+(``u_merge.g_quadrant[0].u_frag_queue.read_pointer`` to
+``u_merge.u_union.fold_col_min[3]``), through fifteen repair buffers and
+inverters. Outside ``u_hit_store`` the misses of the two modes are the same,
+with the same slack, apart from the two output registers behind
+``cluster_ready``, which is idle in memory-test mode. Among them are a
+register of the pass-through bus's second stage
+(``u_wave_stage1.out_data[74]`` to ``u_wave_stage2.out_data[74]``), the
+collar register ``u_collar_bank1_lo.bist_fail`` (0.097 ns), the memory
+test's fail register ``u_mbist.fail`` (0.054 ns) and the scan input of
+``u_collar_bank3_hi.test_addr1[5]`` (below 0.001 ns).
 
 7 Memory test collars
 =====================
@@ -557,9 +586,9 @@ each reset pin to its synchronizer is held to one period of its clock
 (9.615 ns and 40 ns) and has no hold check. Behind the synchronizers every
 reset net of 40 pins or more is driven by a buffer tree, the store collars'
 reset (64 pins) among them, and recovery and removal are timed flat with the
-other paths. The worst recovery slack is +0.016 ns at the slow corner, from
+other paths. The worst recovery slack is +0.006 ns at the slow corner, from
 ``u_store_collar_reset_stage`` to the collar of bank 2, and the worst
-removal slack +0.235 ns at the fast corner, from ``u_output_reset_stage`` to
+removal slack +0.238 ns at the fast corner, from ``u_output_reset_stage`` to
 the collar of the queue's high word. The core clock must run during a
 core reset, because flops behind clock gates are cleared through gates that
 open while their unit is in reset. The pass-through bus is not reset. After
@@ -615,13 +644,11 @@ below that includes an SRAM is an estimate:
 The 20 worst setup paths of each path group in the functional and
 memory-test modes at the slow corner, and the 20 worst hold paths at the
 fast corner, pass no SRAM (``build/checks/flat_timing/*.setup.rpt`` and
-``*.hold.rpt``). The failing setup paths among them are therefore no
-estimates. In functional mode they run from the intake's skid buffers and
-the chains' mask registers to the store's chain registers, and in
-memory-test mode mostly between the chains' mask registers. Neither are
-the clock latencies of section 5, which leave the SRAMs out. The memory
-test's cycle count (5,128) and the collar and capture-flop placement are
-exact.
+``*.hold.rpt``). Listed endpoint by endpoint (section 6.2), no failing setup
+path of either mode starts or ends at an SRAM, so the setup misses are no
+estimates. Neither are the clock latencies of section 5, which leave the
+SRAMs out. The memory test's cycle count (5,128) and the collar and
+capture-flop placement are exact.
 
 11 Regenerating the figures
 ===========================
@@ -646,6 +673,10 @@ Command                         Report                                          
 
 While any mode misses setup, ``make flat-timing`` fails and leaves its
 summary as ``flat_timing.rpt.part``, but it still writes the other reports.
+No make target writes the endpoint counts of section 6.2. They were listed
+in sessions that load the same netlists, parasitics and constraints as
+``make flat-timing``, and report every endpoint of negative setup slack in
+the functional and memory-test modes at the slow corner.
 
 Fifteen top chains, seven partition chains and a separate placement of the
 store's logic were tried and not adopted, because the top's global route
@@ -654,17 +685,33 @@ registers", section 2, and ``cct_top_chains_1``).
 The top keeps its 12 chains, and the scan ports stay as in sections 2.2
 and 8.
 
-With the layout of commit ``a7baa40`` the top ends in an ECO stage that
-repairs the routed layout of commit ``2298659`` in place, while the
-partition's layout is unchanged. The stage inserted 1,616 buffers and 346
-hold buffers, resized 1,747 cells and routed 6,852 nets again. The latency,
-skew and branch figures of section 5 moved by at most 0.075 ns with it. The
-slack figures of sections 6.2 and 9.1 changed. The worst paths of both
-modes now lie in the store (sections 6.2 and 10), and the miss at the
-readies of ``u_quad3`` fell from 1.768 to 0.082 ns. The outline, pins, macro
-placement, grid and chain tables of sections 2, 3, 4.1, 4.2 and 8 came out
-as before. The power and drops of section 4.3 were measured again in the
-sign-off run on this layout, where the top's power rose from 230.108 to
-230.671 mW and the drops of both levels stayed the same. Any later change
-of either level's layout again requires every table of this section to be
-written again.
+With the layout of commit ``b39b6e2`` the top's ECO stage hands the repair
+of the routed layout of commit ``2298659`` to the router's own repair loop
+on extracted wires, which repairs, routes and extracts again in rounds and
+undoes the rounds that lose. The partition's layout, its ECO stage
+included, is unchanged. The stage's log gives the readings and changes of
+each round but no totals for the layout that it kept, so the counts of
+buffers, hold buffers and resized cells are not given there. Compared cell
+by cell with the route stage's DEF, the ECO stage's DEF holds 42 more
+buffers and inverters (one of them a hold buffer, 18 for slew, 9 wire
+repeaters and 14 at antennas), 13 antenna diodes, 10 tie cells and 381
+cells of another master, and lacks none of the route stage's cells.
+
+The latency, skew and branch figures of section 5 moved by at most 0.075 ns
+with this layout, and the block's skew fell from 1.510 to 1.434 ns at the
+slow corner. The slack figures of sections 6.2 and 9.1 changed. Flat setup
+slack went from -1.825 to -0.993 ns in functional mode and from -1.406 to
+-0.993 ns in memory-test mode, and the store's worst miss from 1.825 to
+0.909 ns. The worst path of both modes now ends at ``scan_out[1]``, whose
+miss grew from at most 0.734 to 0.993 ns. Misses also grew at the merge unit
+(0.810 ns at its union registers, from at most 0.110 ns) and at the readies
+of ``u_quad3`` (0.512 ns, from 0.082 ns), and new ones appeared at the
+pass-through bus's second stage (0.311 ns), the output stage behind
+``cluster_ready`` (0.101 ns) and the memory test's fail register (0.054 ns).
+Hold slack went from +0.069 to +0.037 ns and recovery slack from +0.016 to
++0.006 ns. The outline, pins, macro placement, grid and chain tables of
+sections 2, 3, 4.1, 4.2 and 8 came out as before. The power and drops of
+section 4.3 were measured again in the sign-off run on this layout, where
+the top's power fell from 230.671 to 230.218 mW and the drops of both levels
+stayed the same. Any later change of either level's layout again requires
+every table of this section to be written again.
