@@ -110,6 +110,34 @@ release_1_1             eco         +0.608    0          +0.138   --         0  
 (partition sign-off)
 release_1_1             eco         -1.937    -811.7     +0.062   --         0      9.34 mm2 die
 (top sign-off)
+cct_top_eco_2           eco         -1.673    -894.2     +0.109   --         0      9.34 mm2 die
+(E8, 2nd round)
+cct_top_eco_2           eco         -0.930    -381.5     +0.039   --         0      9.34 mm2 die
+(E9, repair loop)
+cct_top_eco_2           eco         -0.988    -343.7     +0.007   --         --     9.34 mm2 die
+(E9, sign-off)
+cct_top_eco_2           eco         -0.729    -323.1     +0.050   --         0      9.34 mm2 die
+(A2R, price)
+cct_top_eco_2           eco         -0.758    -292.6     +0.031   --         --     9.34 mm2 die
+(A2R, sign-off)
+cct_top_eco_2           eco         -0.909    -374.3     +0.037   --         0      9.34 mm2 die
+(E12, adopted)
+cct_top_eco_2           eco         -0.987    -333.0     +0.005   --         --     9.34 mm2 die
+(E12, sign-off)
+cct_top_eco_2           eco         -1.371    -420.4     +0.025   --         0      9.34 mm2 die
+(E13, slew repair)
+cct_top_eco_2           eco         -1.345    -389.0     +0.006   --         --     9.34 mm2 die
+(E13, sign-off)
+cct_top_antenna_1       cts         +0.001    0          +0.100   failed     --     9.34 mm2 die
+(P1, held)
+cct_top_antenna_1       route       -2.582    -1,135.4   +0.018   --         0      9.34 mm2 die
+(P1b, moved)
+cct_top_antenna_1       cts         -0.247    -31.0      +0.082   failed     --     9.34 mm2 die
+(P1c, chains)
+release_1_2             eco         +0.608    0          +0.138   --         0      0.68 mm2 die
+(partition sign-off)
+release_1_2             eco         -0.987    -333.0     +0.005   --         0      9.34 mm2 die
+(top sign-off)
 ======================  ==========  ========  =========  =======  =========  =====  ====================
 
 Each record is the file of the same name in this folder. The partition's

@@ -3,19 +3,19 @@ cct_top,bench_boundary_hits_per_kcycle,992.7
 cct_top,bench_hits_per_kcycle,2003.3
 cct_top,bench_mbist_cycles,5128
 cct_top,bench_quadrant_hits_per_kcycle,1000
-cct_top,cell_area_um2,966219
+cct_top,cell_area_um2,948911
 cct_top,core_area_um2,9.25003e+06
 cct_top,die_area_um2,9.34075e+06
 cct_top,excepted_endpoints,866
 cct_top,exceptions,30
-cct_top,hold_slack_ns,0.061618
+cct_top,hold_slack_ns,0.004833
 cct_top,max_delays_ns,49.615
 cct_top,period_ns,9.615
-cct_top,power_mw,230.671
-cct_top,setup_slack_ns,-1.93711
+cct_top,power_mw,230.218
+cct_top,setup_slack_ns,-0.986836
 cct_top,synth_cells,55731
 cct_top,timed_endpoints,105572
-cct_top,wire_length_um,8.47779e+06
+cct_top,wire_length_um,8.43239e+06
 quad_labeler,bench_boundary_hits_per_kcycle,992.7
 quad_labeler,bench_hits_per_kcycle,2003.3
 quad_labeler,bench_mbist_cycles,5128
