@@ -97,6 +97,28 @@ SRAMs, at their typical Liberty power), 0.518 mV of static drop, 99.8% of
 lines and 99.2% of branches covered, 30 of 30 mutants and 18 of 20 in
 control logic caught.
 
+The sign-off command's timing table of this run
+(``timing/<mode>/ss_100C_1v60/sta.tsv``) lists every endpoint with negative
+setup slack. The table below counts them
+by unit, with the worst slack of each, at the slow corner.
+
+================================  ================  ================
+Unit                              func              mbist
+================================  ================  ================
+store (``u_hit_store.u_store``)   758, -0.987 ns    48, -0.612 ns
+merge, union                      20, -0.852 ns     20, -0.852 ns
+``equiv_ready`` of ``u_quad3``    1, -0.822 ns      1, -0.822 ns
+collar of bank 3, high word       1, -0.704 ns      1, -0.704 ns
+dispatch                          20, -0.635 ns     none
+output stage                      24, -0.634 ns     none
+intake                            77, -0.510 ns     9, -0.165 ns
+merge, sums                       2, -0.509 ns      2, -0.509 ns
+pass-through, second stage        3, -0.382 ns      3, -0.382 ns
+``equiv_ready`` of ``u_quad2``    1, -0.270 ns      1, -0.270 ns
+registers, boundary, memory test  4, -0.227 ns      4, -0.227 ns
+and a collar of bank 1
+================================  ================  ================
+
 The table below compares the top with release 1.1.
 
 =====================  ==================  ==================
