@@ -588,9 +588,7 @@ which all sit on its north edge, face a band. The north and south bands carry
 the partitions' wires and hold no cells. The output queue's macros lie north
 of the north band. Hit and waveform inputs are on the west edge, waveform
 outputs on the east edge, cluster records on the north edge, and APB, test,
-clock and reset on the south edge. The scan inputs and outputs of the north
-partitions' chains leave the north edge above the spine instead, 2.4 mm
-nearer their band.
+clock and reset on the south edge.
 
 The table below gives the columns of the core from west to east and the rows
 of the quadrant column from south to north, as the floorplan script sizes

@@ -254,11 +254,6 @@ foreach bterm [$db_block getBTerms] {
             break
         }
     }
-    # The north partitions' scan chains leave the north edge.
-    if {$block eq "cct_top" && [regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction chain] \
-            && $chain >= $scan_chains + 2 * $quad_scan_chains} {
-        set expected north
-    }
     set found [expr {[llength [$bterm getBPins]] ? [edge_of [box_of [lindex [$bterm getBPins] 0]] $die] : "none"}]
     incr counted
     if {$found ne $expected} {
