@@ -33,6 +33,7 @@ module cct_apb_bridge (
   logic        request_seen;
   logic        acknowledge;
   logic        acknowledge_seen;
+  logic        core_ready_synced;
   logic        core_ready_seen;
   logic        hold_write;
   logic [11:0] hold_addr;
@@ -54,10 +55,10 @@ module cct_apb_bridge (
   logic       give_up;
   logic [2:0] core_wait;
 
-  // A shortest core reset that begins in the setup phase, with the two
-  // synchronizers behind it, can hide the core for five pclk edges of the
-  // access phase. An access waits one edge more than that before it fails as
-  // one made during a core reset.
+  // A shortest core reset, with its release synchronizer and the three pclk
+  // flops of the ready level behind it, can hide the core for five pclk
+  // edges of an access phase. An access waits one edge more than that before
+  // it fails as one made during a core reset.
   localparam logic [2:0] CORE_WAIT_LAST = 3'd5;
 
   assign idle      = psel && !pready && !request;
@@ -112,14 +113,26 @@ module cct_apb_bridge (
   );
 
   // The core reset clears this synchronizer directly, so that the level falls
-  // as the core enters reset and an APB reset alone does not hide a running
-  // core.
+  // as the core enters reset and an APB reset alone leaves it high.
   cct_sync2 u_core_ready_sync (
     .clk   (pclk),
     .rst_n (rst_n),
     .d     (1'b1),
-    .q     (core_ready_seen)
+    .q     (core_ready_synced)
   );
+
+  // The synchronizer's output falls at any point of a pclk cycle. One more
+  // flop, cleared only by the APB reset, gives the APB logic a level that
+  // changes at a pclk edge, so that request, the held access and the ID
+  // answer all take the same side of the fall. A fall that meets its edge
+  // has the rest of the pclk period to settle.
+  always_ff @(posedge pclk or negedge prst_n) begin
+    if (!prst_n) begin
+      core_ready_seen <= 1'b0;
+    end else begin
+      core_ready_seen <= core_ready_synced;
+    end
+  end
 
   // ==========================================================================
   // Core side
