@@ -452,9 +452,23 @@ Counter read while it counts                     All 32 bits come from one
 APB during the memory test                       Reads and writes complete
                                                  normally
 APB while the core domain is in reset            ``apb_pslverr`` high, no
-                                                 effect
-``rst_core_n`` during an APB access              The access completes after
-                                                 the core domain leaves reset
+                                                 effect, unless the core
+                                                 domain leaves reset within
+                                                 the wait of section 6. The
+                                                 same holds when
+                                                 ``rst_core_n`` asserts
+                                                 before the access's
+                                                 handshake starts
+``rst_core_n`` during an APB access              Once the handshake has
+                                                 started (specification,
+                                                 section 2.2), the reset does
+                                                 not fail the access. It
+                                                 takes the core's answer
+                                                 from before the reset if
+                                                 that answer had reached
+                                                 ``pclk``, or else one given
+                                                 after the core domain
+                                                 leaves reset
 ``presetn`` during an APB access                 The access is abandoned; the
                                                  next one starts once the
                                                  core domain has answered

@@ -56,8 +56,9 @@ Every APB access is carried to the core domain by a four-phase request and
 acknowledge handshake. The request and acknowledge bits each pass a two-flop
 synchronizer, and the address, write data and read data are held stable in
 registers while the handshake is in progress. The core domain's ready state is
-passed to ``pclk`` by a third synchronizer. Each crossing is bounded by
-``set_max_delay -ignore_clock_latency`` of one ``clk_core`` period.
+passed to ``pclk`` by a third synchronizer and one more ``pclk`` register, so
+that the APB side sees it change only at a ``pclk`` edge. Each crossing is
+bounded by ``set_max_delay -ignore_clock_latency`` of one ``clk_core`` period.
 
 2.2 Resets
 ----------
@@ -79,11 +80,22 @@ While a domain is in reset, every ready and valid output that it drives is
 low, except the pass-through's, which is not reset. A core reset alone clears
 the hit path, the store's page lists, the partitions, merge, the output queue
 pointers, the counters and the memory test. It leaves the pass-through
-running. An APB access that is waiting on the core completes after the core
-leaves reset, because the request stays high and the core answers it then. A
-``pclk`` reset alone clears the APB interface. The core drops its acknowledge
-once it sees the request fall, and the interface starts no new access until
-that acknowledge has fallen.
+running. The synchronized core reset clears the ready synchronizer on the
+``pclk`` side at once, and only the ``pclk`` reset clears the register behind
+it. The APB side therefore sees the core enter reset at a ``pclk`` edge, and
+the request, the held address and data and the ``ID`` answer all act on the
+same value. The APB side starts an access's handshake at the first ``pclk``
+edge from the end of the setup phase on at which the previous acknowledge has
+fallen and the core was seen ready. A core reset that asserts after the
+``pclk`` edge before that one does not stop the start. A core reset never
+fails an access whose handshake has started. If the core's acknowledge had
+entered the ``pclk`` synchronizer before the reset, the access completes with
+the answer given then. Otherwise the request stays high and the core answers
+it after leaving reset. An access that cannot start waits for the core up to
+the time given in the interface document, section 6, and fails if the core has
+not been seen ready by then. A ``pclk`` reset alone clears the APB interface.
+The core drops its acknowledge once it sees the request fall, and the
+interface starts no new access until that acknowledge has fallen.
 
 The minimum length of each reset follows from the synchronizers. The table
 below gives the derivation.
@@ -99,11 +111,15 @@ Reset           Derivation                                            Minimum
 Both together   each domain's own minimum, counted on its own clock   4 and 4
 ==============  ====================================================  =========
 
-The acknowledge synchronizer in ``pclk`` needs two ``pclk`` edges to see the
-core's acknowledge fall after a core reset, and the request synchronizer in
-the core needs two ``clk_core`` edges to see the request fall after an APB
-reset. Both fall within the minimum lengths above, so no handshake survives a
-reset in a half state.
+A core reset needs no ``pclk`` edge of its own. It clears the ready
+synchronizer asynchronously whatever its phase to ``pclk``, and the ready
+level seen by the APB side then stays low until the third ``pclk`` edge after
+the core's synchronized release. An acknowledge already in the ``pclk``
+synchronizer completes its access as above, and any other handshake starts
+again from the request. The request synchronizer in the core needs two
+``clk_core`` edges to see the request fall after an APB reset, which fall
+within that reset's minimum length, so no handshake survives a reset in a half
+state.
 
 2.3 Modes
 ---------
