@@ -56,8 +56,8 @@ Every APB access is carried to the core domain by a four-phase request and
 acknowledge handshake. The request and acknowledge bits each pass a two-flop
 synchronizer, and the address, write data and read data are held stable in
 registers while the handshake is in progress. The core domain's ready state is
-passed to ``pclk`` by a third synchronizer and one more ``pclk`` register, so
-that the APB side sees it change only at a ``pclk`` edge. Each crossing is
+passed to ``pclk`` by a third synchronizer and a fourth behind it, so that
+the APB side sees it change only at a ``pclk`` edge. Each crossing is
 bounded by ``set_max_delay -ignore_clock_latency`` of one ``clk_core`` period.
 
 2.2 Resets
@@ -81,8 +81,8 @@ low, except the pass-through's, which is not reset. A core reset alone clears
 the hit path, the store's page lists, the partitions, merge, the output queue
 pointers, the counters and the memory test. It leaves the pass-through
 running. The synchronized core reset clears the ready synchronizer on the
-``pclk`` side at once, and only the ``pclk`` reset clears the register behind
-it. The APB side therefore sees the core enter reset at a ``pclk`` edge, and
+``pclk`` side at once, and only the ``pclk`` reset clears the synchronizer
+behind it. The APB side therefore sees the core enter reset at a ``pclk`` edge, and
 the request, the held address and data and the ``ID`` answer all act on the
 same value. The APB side starts an access's handshake at the first ``pclk``
 edge from the end of the setup phase on at which the previous acknowledge has

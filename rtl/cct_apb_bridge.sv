@@ -55,7 +55,7 @@ module cct_apb_bridge (
   logic       give_up;
   logic [2:0] core_wait;
 
-  // A shortest core reset, with its release synchronizer and the three pclk
+  // A shortest core reset, with its release synchronizer and the four pclk
   // flops of the ready level behind it, can hide the core for five pclk
   // edges of an access phase. An access waits one edge more than that before
   // it fails as one made during a core reset.
@@ -121,18 +121,17 @@ module cct_apb_bridge (
     .q     (core_ready_synced)
   );
 
-  // The synchronizer's output falls at any point of a pclk cycle. One more
-  // flop, cleared only by the APB reset, gives the APB logic a level that
-  // changes at a pclk edge, so that request, the held access and the ID
-  // answer all take the same side of the fall. A fall that meets its edge
-  // has the rest of the pclk period to settle.
-  always_ff @(posedge pclk or negedge prst_n) begin
-    if (!prst_n) begin
-      core_ready_seen <= 1'b0;
-    end else begin
-      core_ready_seen <= core_ready_synced;
-    end
-  end
+  // The synchronizer's output falls at any point of a pclk cycle, as the
+  // core reset clears it. A second synchronizer, cleared only by the APB
+  // reset, gives the APB logic a level that changes at a pclk edge, so that
+  // request, the held access and the ID answer all take the same side of the
+  // fall.
+  cct_sync2 u_core_ready_hold (
+    .clk   (pclk),
+    .rst_n (prst_n),
+    .d     (core_ready_synced),
+    .q     (core_ready_seen)
+  );
 
   // ==========================================================================
   // Core side

@@ -89,7 +89,7 @@ scheme = "reset"
 from   = ["u_core_reset_sync.stage2"]
 to     = ["u_apb.u_core_ready_sync.stage1", "u_apb.u_core_ready_sync.q"]
 modes  = ["func", "mbist"]
-reason = "the synchronized core reset clears both pclk flops of the core-ready synchronizer at once, and its release passes through them from their input, which is tied high. The APB logic reads the level only through u_apb.core_ready_seen, a further pclk flop that only the APB reset clears, so it sees the assertion at a pclk edge as well as the release. That flop may go metastable when the assertion meets its edge and has the rest of the 40 ns pclk period to settle before any other flop samples it"
+reason = "the synchronized core reset clears both pclk flops of the core-ready synchronizer at once, and its release passes through them from their input, which is tied high. The APB logic reads the level only through u_apb.u_core_ready_hold, a second two-flop synchronizer that only the APB reset clears, so it sees the assertion at a pclk edge as well as the release"
 
 # The scan outputs are timed against clk_core in every mode, so a chain that
 # ends on a pclk flop shows as a crossing where nothing samples the port.
