@@ -8,8 +8,10 @@
 The model takes hits in the order in which intake handles them, together with
 flushes, idle restarts and core resets, and gives the cluster records and the
 APB counters that the block must produce. Dispatch is modeled at the level of
-slice markers, which is the level at which clusters close. Label usage is
-modeled by an abstract labeler per quadrant, which sizes the label table.
+slice markers, which is the level at which clusters close. A flush and an idle
+restart end every cluster, so no later hit links to a hit before them. Label
+usage is modeled by an abstract labeler per quadrant, which sizes the label
+table.
 """
 
 import sys
@@ -232,6 +234,10 @@ class Labeler:
                 del self.open_roots[key]
                 self.labels -= labels
 
+    def end(self):
+        self.open_roots = {}
+        self.labels = 0
+
 
 # ----------------------------------------------------------------------------
 # Block model
@@ -267,13 +273,28 @@ class Block:
         self.records = []
 
     def flush(self):
+        """Closes every bucket up to the present one, then ends every cluster."""
         if self.present is not None:
             self.close_through(self.present)
+        self.end_clusters()
 
     def idle_restart(self):
         self.flush()
         self.present = None
         self.closed_through = None
+
+    def end_clusters(self):
+        """Every open cluster closes, and the next hit links to no hit before the end."""
+        for root, members, last in self.open_clusters.values():
+            self.largest_cluster = max(self.largest_cluster, len(members))
+            self.records.append(cluster_record(members))
+            self.counters["clusters"] += 1
+        self.open_clusters = {}
+        self.last_group = {}
+        for labeler in self.labelers:
+            labeler.end()
+        self.previous_slice = None
+        self.previous_hits = []
 
     def write_register(self, address, value):
         if address == REG_CONTROL and value & 1:
@@ -577,6 +598,55 @@ def self_test():
     block.flush()
     expect("late after flush", block.hit(make_hit(1, 1, 100 * 16 + 3, 1)) == "late")
     expect("after flush", block.hit(make_hit(1, 1, 101 * 16, 1)) == "accepted")
+
+    # End rule: a flush sends the clusters of the last walked slice
+    block = Block()
+    bucket = 30_000
+    for row, column, tick in ((6, 6, 1), (20, 9, 12), (20, 10, 12)):
+        block.hit(make_hit(row, column, 16 * bucket + tick, 1))
+    expect("no record before the flush", block.take_records() == [])
+    block.flush()
+    records = sorted((fields(record) for record in block.take_records()), key=lambda record: record["count"])
+    expect("flush sends the last slice", len(records) == 2 and records[1] == {
+        "start": 16 * bucket + 12, "duration": 0, "row": 40, "column": 19, "charge": 2, "count": 2})
+    expect("flush empties the labelers", all(labeler.labels == 0 for labeler in block.labelers))
+
+    # End rule: no link across a flush, although the ticks would link
+    for flushed in (False, True):
+        block = Block()
+        block.hit(make_hit(4, 4, 16 * 100 + 15, 1))
+        if flushed:
+            block.flush()
+        block.hit(make_hit(4, 5, 16 * 101, 1))
+        block.flush()
+        counts = sorted(fields(record)["count"] for record in block.take_records())
+        expect(f"link {'across' if flushed else 'without'} a flush", counts == ([1, 1] if flushed else [2]))
+
+    # End rule: an idle restart ends every cluster, and the walk may go back
+    # to the bucket before it
+    block = Block()
+    bucket = 10_000
+    block.hit(make_hit(4, 4, 16 * bucket + 14, 1))
+    block.idle_restart()
+    for row, column, timestamp in ((4, 3, 16 * bucket + 14), (20, 1, 16 * (bucket + 2) + 14),
+                                   (13, 31, 16 * (bucket + 1) + 15), (27, 29, 16 * (bucket + 3) + 1)):
+        block.hit(make_hit(row, column, timestamp, 1))
+    block.idle_restart()
+    counts = [fields(record)["count"] for record in block.take_records()]
+    expect("restart ends clusters", counts == [1] * 5 and block.counters["dispatched"] == 5)
+
+    # End rule: a flush closes the buckets up to P as it stood at the write
+    block = Block()
+    bucket = 100_000
+    for number in range(12):
+        if number == 9:
+            block.flush()
+        block.hit(make_hit(2 * (number % 8), 2 * (number // 8) + 20, 16 * (bucket + number) + 5, 1))
+    for row, column in ((26, 3), (27, 3), (26, 4), (27, 4)) * 2:
+        block.hit(make_hit(row, column, 16 * (bucket + 40) + 2, 1))
+    block.flush()
+    counts = sorted(fields(record)["count"] for record in block.take_records())
+    expect("flush keeps later buckets", counts == [1] * 12 + [8] and block.counters["late"] == 0)
 
     # Timestamp wrap
     block = Block()
