@@ -33,8 +33,11 @@ Athyrium-CCT interface document.
 Two accepted hits are linked when their pixels are equal or 8-neighbors
 (row and column each differ by at most 1) and their timestamps differ by at
 most 3 ticks. A cluster is a connected set of linked hits. The block sends one
-record for each cluster once no later hit can join it. Hits dropped for
-parity, as late, or for a full label table are in no cluster.
+record for each cluster once no later hit can join it. A FLUSH and an idle
+restart end every cluster: the record of each open cluster is sent, and a hit
+accepted after them starts new clusters and never joins a hit accepted before
+them. Hits dropped for parity, as late, or for a full label table are in no
+cluster.
 
 2 Clocks, resets and modes
 ==========================
