@@ -326,8 +326,8 @@ column min, max   4, 4   lowest and highest local column
 The first time keeps all 31 bits, because a class stays open for as long as
 every slice brings it a hit, so no slice known to the partition bounds its
 age. The table is sized from the reference model's peak use of labels at one
-lane: 12 to 13 per quadrant on the workload, 21 when every hit lands in one
-quadrant, 24 on the boundary run and 25 under back-pressure. A label is held
+lane: 11 to 13 per quadrant on the workload, 19 when every hit lands in one
+quadrant, 19 on the boundary run and 21 under back-pressure. A label is held
 beyond the model's release until its class has been read out and its
 fragment accepted, and the RTL reaches 32 live labels on the boundary,
 back-pressure and label runs, where the front hold described below keeps

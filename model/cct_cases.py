@@ -1269,6 +1269,7 @@ def case_exhaust():
     script.counters(label_drops=False)
     burst_drops = script.block.counters["label"]
     table_overflows(script)
+    overflow_drops = script.block.counters["label"] - burst_drops
     root_lookups(script)
     # The burst's drops differ from the abstract labeler's, so the counters
     # and the label table start again from a core reset.
@@ -1279,7 +1280,7 @@ def case_exhaust():
     script.summary.append(f"The burst has {len(burst)} hits in 56 clusters; the abstract labeler drops "
                           f"{burst_drops} of them.")
     script.summary.append(f"Then four bursts of 37 to 39 lone hits, in slices 0 to 3 of four buckets, drop "
-                          f"{script.block.counters['label'] - burst_drops} hits for labels.")
+                          f"{overflow_drops} hits for labels.")
     return script
 
 

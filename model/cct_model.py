@@ -200,19 +200,42 @@ def describe_record(record):
 # Abstract labeler of one quadrant
 # ----------------------------------------------------------------------------
 
+class LabelClass:
+    """One open local class: its newest slice, the highest tick there, and its absorbed labels."""
+
+    __slots__ = ("last_group", "last_tick", "absorbed")
+
+    def __init__(self, hit):
+        self.last_group = hit.group
+        self.last_tick = hit.tick
+        self.absorbed = []
+
+    def take_hit(self, group, tick):
+        if group > self.last_group:
+            self.last_group, self.last_tick = group, tick
+        elif group == self.last_group:
+            self.last_tick = max(self.last_tick, tick)
+
+    def closes_at(self, group):
+        """A marker closes the class after the slice of its last hit, or at once when no tick there exceeds 0."""
+        return self.last_group <= group - 1 or (self.last_group == group and self.last_tick == 0)
+
+
 class Labeler:
     """Label use of one quadrant under the abstract labeler.
 
-    A hit with no linked root takes a label, which owns its sum entry. An
-    absorbed root keeps its label until its class closes. A class closes at
-    the marker after the slice of its last hit.
+    A hit with no linked root takes a label. A class holds its root's label
+    and the labels that it absorbed. An absorbed label is freed at the marker
+    at which a class whose last hit is in the absorption's slice would close,
+    since the map can name it until then. A closing class frees every label
+    that it holds.
     """
 
     def __init__(self):
         self.labels = 0
         self.peak_labels = 0
         self.drops = 0
-        self.open_roots = {}
+        self.classes = {}
 
     def take(self, hit, roots, limited):
         if not roots:
@@ -220,22 +243,31 @@ class Labeler:
                 self.drops += 1
                 return False
             self.labels += 1
-            self.open_roots[id(hit)] = [hit, 1]
         self.peak_labels = max(self.peak_labels, self.labels)
         return True
 
-    def join(self, survivor, absorbed):
-        entry = self.open_roots.pop(id(absorbed))
-        self.open_roots[id(survivor)][1] += entry[1]
+    def join(self, hit, roots):
+        if not roots:
+            self.classes[id(hit)] = LabelClass(hit)
+            return
+        survivor = self.classes[id(roots[0])]
+        for root in roots[1:]:
+            absorbed = self.classes.pop(id(root))
+            survivor.absorbed += absorbed.absorbed + [hit.group]
+            survivor.take_hit(absorbed.last_group, absorbed.last_tick)
+        survivor.take_hit(hit.group, hit.tick)
 
-    def close(self, last_group_of, group):
-        for key, (root, labels) in list(self.open_roots.items()):
-            if last_group_of[id(root)] <= group - 1:
-                del self.open_roots[key]
-                self.labels -= labels
+    def marker(self, group):
+        for key, entry in list(self.classes.items()):
+            kept = [absorbed for absorbed in entry.absorbed if absorbed > group - 1]
+            self.labels -= len(entry.absorbed) - len(kept)
+            entry.absorbed = kept
+            if entry.closes_at(group):
+                del self.classes[key]
+                self.labels -= 1 + len(kept)
 
     def end(self):
-        self.open_roots = {}
+        self.classes = {}
         self.labels = 0
 
 
@@ -269,7 +301,6 @@ class Block:
         self.previous_hits = []
         self.labelers = [Labeler() for _ in range(4)]
         self.open_clusters = {}
-        self.last_group = {}
         self.records = []
 
     def flush(self):
@@ -290,7 +321,6 @@ class Block:
             self.records.append(cluster_record(members))
             self.counters["clusters"] += 1
         self.open_clusters = {}
-        self.last_group = {}
         for labeler in self.labelers:
             labeler.end()
         self.previous_slice = None
@@ -408,17 +438,11 @@ class Block:
         self.previous_hits = kept
 
     def join_local(self, hit, roots):
-        labeler = self.labelers[hit.quadrant]
-        if not roots:
-            self.last_group[id(hit)] = hit.group
-            return
-        survivor = roots[0]
-        for root in roots[1:]:
-            root.local_parent = survivor
-            labeler.join(survivor, root)
-            self.last_group[id(survivor)] = max(self.last_group[id(survivor)], self.last_group.pop(id(root)))
-        hit.local_parent = survivor
-        self.last_group[id(survivor)] = hit.group
+        self.labelers[hit.quadrant].join(hit, roots)
+        if roots:
+            for root in roots[1:]:
+                root.local_parent = roots[0]
+            hit.local_parent = roots[0]
 
     def join_global(self, hit, linked):
         roots = []
@@ -427,25 +451,26 @@ class Block:
             if all(root is not other for other in roots):
                 roots.append(root)
         if not roots:
-            self.open_clusters[id(hit)] = [hit, [hit], hit.group]
+            self.open_clusters[id(hit)] = [hit, [hit], LabelClass(hit)]
             return
         survivor = self.open_clusters[id(roots[0])]
         for root in roots[1:]:
             root.global_parent = roots[0]
             absorbed = self.open_clusters.pop(id(root))
             survivor[1] += absorbed[1]
+            survivor[2].take_hit(absorbed[2].last_group, absorbed[2].last_tick)
         hit.global_parent = roots[0]
         survivor[1].append(hit)
-        survivor[2] = hit.group
+        survivor[2].take_hit(hit.group, hit.tick)
 
     def marker(self):
         crossing = sum(1 for _, members, _ in self.open_clusters.values()
                        if any(member.quadrant != members[0].quadrant for member in members))
         self.peak_identifiers = max(self.peak_identifiers, crossing)
         for labeler in self.labelers:
-            labeler.close(self.last_group, self.group)
-        for key, (root, members, last) in list(self.open_clusters.items()):
-            if last <= self.group - 1:
+            labeler.marker(self.group)
+        for key, (root, members, newest) in list(self.open_clusters.items()):
+            if newest.closes_at(self.group):
                 del self.open_clusters[key]
                 self.largest_cluster = max(self.largest_cluster, len(members))
                 self.records.append(cluster_record(members))
@@ -706,6 +731,38 @@ def self_test():
         block.hit(make_hit(4, column, base, 5))
     block.flush()
     expect("unordered track labels", block.peak_labels[0] == 4 and block.labelers[0].labels == 0)
+
+    # Abstract labeler: a cluster over 24 slices, each slice bringing two new
+    # labels that its third hit joins to the class, holds its root and the
+    # absorbed labels of its last two slices
+    block = Block()
+    for number in range(24):
+        for column, tick in ((4, 3), (6, 3), (5, 0)):
+            block.hit(make_hit(4, column, base + 4 * number + tick, 1))
+    block.flush()
+    records = [fields(record) for record in block.take_records()]
+    expect("long cluster labels", block.peak_labels[0] == 5 and block.counters["label"] == 0)
+    expect("long cluster record", len(records) == 1 and records[0]["charge"] == 72 and records[0]["count"] == 31)
+
+    # Abstract labeler: classes whose hits all have tick 0 close at their own
+    # slice's marker, so unordered tracks in alternate slices reuse labels
+    block = Block()
+    for number in range(4):
+        columns = range(8 * (number % 2), 8 * (number % 2) + 8)
+        for row in (0, 3, 6, 9, 12):
+            for pixel in (1, 3, 5, 7, 2, 4, 6, 8):
+                block.hit(make_hit(row, columns[pixel - 1], base + 16 + 4 * number, 1))
+    block.flush()
+    counts = [fields(record)["count"] for record in block.take_records()]
+    expect("tick 0 tracks labels", block.peak_labels[0] == 20 and counts == [8] * 20)
+
+    # Early close: a class with only tick-0 hits in the last slice of a bucket
+    # is sent at that slice's marker, one with a later tick waits
+    for tick, sent in ((0, 1), (1, 0)):
+        block = Block()
+        block.hit(make_hit(5, 5, 16 * 50 + 12 + tick, 1))
+        block.hit(make_hit(25, 25, 16 * 54, 1))
+        expect(f"close at marker with tick {tick}", len(block.take_records()) == sent)
 
     return len(checks), failures
 
