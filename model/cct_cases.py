@@ -46,6 +46,7 @@ OP_APB_RESET_SWEEP = 0x35
 OP_CORE_RESET_SWEEP = 0x36
 OP_BOTH_RESET_SWEEP = 0x37
 OP_TEST_MODE_RESETS = 0x38
+OP_RESET_IN_SETUP = 0x39
 OP_READY = 0x40
 OP_STALL = 0x41
 OP_MEASURE = 0x50
@@ -112,7 +113,26 @@ MBIST_FAULT_CYCLES = 10 + 3 * 512 + 2 * 256
 # testbench stops each sweep once the reset lands after the transfer.
 SWEEP_LIMIT = 48
 
+# Steps of the core reset just before the pclk edge that ends an APB setup
+# phase: a write and a read at each of four lead times
+SETUP_RESET_STEPS = 8
+
+# Cycles that a check waits for the record of a cluster that a flush ends
+FLUSH_RECORD_WAIT = 20000
+
+# Cycles from the first hit to the start of the flush write, while the hit
+# of bucket B + 8 still waits for the slot of bucket B, and to stream 1's
+# first hit, after the write has completed and while that hit still waits
+FLUSH_BEHIND_WAIT = 18
+FLUSH_BEHIND_LATER = 60
+
 HITS_PER_TICK = 20.8
+
+# Events of 24 hits on 3x3-pixel squares in one quadrant. This seed gives
+# label drops on a labeler that keeps every label until its class closes.
+SQUARE_QUADRANT = 1
+SQUARE_SEED = 53
+SQUARE_EVENTS = 120
 
 # Share of the label and merge-identifier tables that an exact case may use
 TABLE_MARGIN = 0.8
@@ -162,15 +182,18 @@ class Script:
             self.emit(OP_HIT, stream, cycle, word)
         self.emit(OP_RUN, RUN_BACKGROUND if background else 0, after)
         if modeled:
-            words = [word for _, _, _, word in ordered]
-            self.check_order(words)
-            for word in words:
-                self.block.hit(word)
-            self.collect()
+            self.model_hits([word for _, _, _, word in ordered])
         else:
             self.unmodeled = True
         self.background = background
         self.phase = []
+
+    def model_hits(self, words):
+        """The model takes hits in intake order, for a phase that run() left unmodeled."""
+        self.check_order(words)
+        for word in words:
+            self.block.hit(word)
+        self.collect()
 
     def join(self, after=0):
         self.emit(OP_JOIN, 0, after)
@@ -737,8 +760,9 @@ def case_directed():
         "bucket far ahead, a gap of many buckets, the timestamp wrap, and a core reset followed by a hit",
         "that the old present would have called late. Clusters over the quadrant corner, boxes from row 0",
         "to row 31 and from column 0 to column 31, and an empty bucket between two buckets with hits on",
-        "one pixel pair. Last, map rows written on one pixel, and written while a join holds the pipeline,",
-        "must keep their other pixels.",
+        "one pixel pair. Then map rows written on one pixel, and written while a join holds the pipeline,",
+        "must keep their other pixels. Last, a flush must send the clusters of the last walked slice, and a",
+        "flush written while a hit waits for its ring slot must close no bucket opened after the write.",
     ])
     bucket = (1 << BUCKET_BITS) - 12000
 
@@ -878,8 +902,74 @@ def case_directed():
     empty_bucket_between(script, single)
     map_row_keeps_words(script, single, at)
     map_row_held_write(script, single, at)
+    flush_ends_last_slice(script, single)
+    flush_behind_waiting_hit(script)
     script.finish()
     return script
+
+
+def flush_ends_last_slice(script, single):
+    """A flush must send the clusters of the last slice that dispatch walks."""
+    # (6,6) lies in slice 0 of bucket B and the pair on (20,9) and (20,10) in
+    # slice 3, the last one walked. No later bucket is walked, so only the
+    # flush's end of every cluster sends the pair's record (start 16B + 12,
+    # row 40/2, column 19/2, count 2). The pair is sent at tick 0 of that
+    # slice, and again in a later bucket at tick 3, where its class stays
+    # open past the slice's own marker.
+    script.reset_core()
+    for bucket, tick, timeout in ((30_000, 12, FLUSH_RECORD_WAIT), (30_010, 15, 4000)):
+        single([make_hit(6, 6, bucket << 4 | 1, 21), make_hit(20, 9, bucket << 4 | tick, 22),
+                make_hit(20, 10, bucket << 4 | tick, 23)])
+        script.flush()
+        script.check(timeout=timeout)
+        script.counters()
+
+
+def flush_behind_waiting_hit(script):
+    """A flush written while a hit waits for its ring slot closes the buckets up to P at the write."""
+    # Stream 0 sends one hit in each of buckets B to B + 11. The hit of
+    # B + 8 waits at its port for the slot of bucket B, which dispatch has
+    # not yet read, and the flush is written meanwhile, so it closes the
+    # buckets up to B + 8. Stream 1 then sends eight hits of a bucket that
+    # opened after the write, which are all kept as one cluster. In the first
+    # pass they are in bucket B + 40 and follow once stream 0's hits are
+    # taken. In the second they are in bucket B + 11 and come while the hit
+    # of B + 8 still waits. A later bucket would close B + 8 under that hit,
+    # and stream 0's later hits would be late or not by which stream intake
+    # takes first.
+    for later_bucket, while_waiting in ((40, False), (11, True)):
+        script.reset_core()
+        bucket = 100_345
+        first = [make_hit(2 * (number % 8), 2 * (number // 8) + 20, (bucket + number) << 4 | 5, 30 + number)
+                 for number in range(12)]
+        square = ((26, 3), (27, 3), (26, 4), (27, 4)) * 2
+        later = [make_hit(row, column, (bucket + later_bucket) << 4 | 2, 50 + index)
+                 for index, (row, column) in enumerate(square)]
+        for number, word in enumerate(first):
+            script.hit(0, number, word)
+        if while_waiting:
+            for number, word in enumerate(later):
+                script.hit(1, FLUSH_BEHIND_LATER + number, word)
+        script.run(background=True, modeled=False)
+        script.wait(FLUSH_BEHIND_WAIT)
+        script.emit(OP_WRITE, model.REG_CONTROL, 1)
+        script.join()
+        # Stream 0 alone carries these hits, so intake handles them in the
+        # order sent, and the flush comes after the hit of bucket B + 8.
+        for number, word in enumerate(first):
+            if number == 9:
+                script.block.flush()
+            script.model_hits([word])
+        if while_waiting:
+            script.model_hits(later)
+        else:
+            for number, word in enumerate(later):
+                script.hit(1, number, word)
+            script.run()
+        script.read(model.REG_LATE_DROPS)
+        script.sweep()
+        script.check()
+        script.counters()
 
 
 def in_lane_order(quadrant, hits, at, bucket):
@@ -1154,7 +1244,9 @@ def case_reset_both():
 def case_reset_cdc():
     script = Script("reset_cdc", [
         "Core reset at its minimum length in each clk_core cycle of an APB transfer in turn; each",
-        "transfer must complete, and a hit is offered in the first cycle after each reset.",
+        "transfer must complete, and a hit is offered in the first cycle after each reset. Then a core",
+        "reset 0.5 to 4 ns before the pclk edge that ends the setup phase of a write and of a read; each",
+        "completes once the core leaves reset, the write takes effect and the read gives the reset value.",
     ])
     word = make_hit(17, 3, 0x0000_4440, 77)
     script.emit(OP_CORE_RESET_SWEEP, 0, SWEEP_LIMIT, word)
@@ -1162,6 +1254,13 @@ def case_reset_cdc():
     # that the testbench reaches does not change what follows.
     script.after_core_reset()
     script.block.hit(word)
+    script.sweep()
+    script.check()
+    script.counters()
+    script.emit(OP_RESET_IN_SETUP, 0, SETUP_RESET_STEPS)
+    script.after_core_reset()
+    script.hit(0, 0, make_hit(17, 4, 0x0000_5550, 78))
+    script.run()
     script.sweep()
     script.check()
     script.counters()
@@ -1237,7 +1336,10 @@ def case_exhaust():
         "record's count limit of 31, so that every hit can be counted through the records. Last, every",
         "label above each root from 0 to 31 is joined to the root's class and looked up, with all 32",
         "labels free, and no hit may be dropped. Then label 25 of quadrant 1 is mapped by merge across",
-        "a boundary, and used again away from the edges once its fragment is folded.",
+        "a boundary, and used again away from the edges once its fragment is folded. Last, loads whose",
+        "classes live long or take many labels, with no hit dropped: one cluster over 24 slices that takes",
+        "two new labels in each, 24 slices of five unordered tracks at tick 0, and events of 24 hits on",
+        "3x3-pixel squares at random places in one quadrant at the full rate.",
     ])
     words = random_clusters(generate, 500, 0x0A00_0000, 1.0, boundary_share=0.15, corner_share=0.0, sizes=(1, 6))
     script.hits_in_order(words, rate=1.0)
@@ -1276,12 +1378,81 @@ def case_exhaust():
     script.reset_core()
     label_lookups(script)
     merge_mapping_release(script)
+    long_cluster(script)
+    unordered_tracks(script)
+    square_events(script, random.Random(SQUARE_SEED))
     script.finish(exact_tables=False)
     script.summary.append(f"The burst has {len(burst)} hits in 56 clusters; the abstract labeler drops "
                           f"{burst_drops} of them.")
     script.summary.append(f"Then four bursts of 37 to 39 lone hits, in slices 0 to 3 of four buckets, drop "
                           f"{overflow_drops} hits for labels.")
     return script
+
+
+def long_cluster(script):
+    """One cluster over 24 slices, each slice taking two new labels that its third hit absorbs."""
+    # In each slice of quadrant 1, (4,4) and (4,6) at tick 3 find no earlier
+    # neighbour and take new labels, and (4,5) at tick 0, sent last, joins
+    # both and the previous slice's class. The hits go three cycles apart.
+    script.reset_core()
+    first_slice = 0x0E0_0000 << 2
+    number = 0
+    for part in range(24):
+        for column, tick in ((4, 3), (6, 3), (5, 0)):
+            timestamp = (first_slice + part) << 2 | tick
+            script.hit(0, 3 * number, make_hit(*global_pixel(1, 4, column), timestamp, 1))
+            number += 1
+    script.run()
+    script.sweep()
+    script.check()
+    script.counters()
+
+
+def unordered_tracks(script):
+    """Five tracks of eight pixels in each of 24 slices, every hit at tick 0, pixels sent out of order."""
+    # The tracks lie on local rows 0, 3, 6, 9 and 12 of quadrant 2, on
+    # columns 0 to 7 in even slices and 8 to 15 in odd ones. Pixels 1, 3, 5
+    # and 7 of each track take new labels, which 2, 4, 6 and 8 join, so a
+    # slice needs 20 labels. No tick exceeds 0, so no track links to the next
+    # slice. One hit a cycle over both streams gives 40 hits a slice.
+    script.reset_core()
+    first_slice = 0x0E1_0000 << 2
+    words = []
+    for part in range(24):
+        columns = range(8 * (part % 2), 8 * (part % 2) + 8)
+        for row in (0, 3, 6, 9, 12):
+            for pixel in (1, 3, 5, 7, 2, 4, 6, 8):
+                words.append(make_hit(*global_pixel(2, row, columns[pixel - 1]), (first_slice + part) << 2, 40 + pixel))
+    script.hits_in_order(words, rate=1.0)
+    script.run()
+    script.sweep()
+    script.check()
+    script.counters()
+
+
+def square_events(script, generate):
+    """Events of 24 hits on 3x3-pixel squares at random places in one quadrant, at 2 hits per cycle."""
+    # Squares overlap often, so clusters grow long and take many labels.
+    # Events follow each other at 20.8 hits per tick. The quadrant's lane
+    # sets the rate, and the hit ports wait once the store is full.
+    script.reset_core()
+    base_tick = 0x0E2_0000 << 4
+    hits = []
+    time = 0.0
+    for _ in range(SQUARE_EVENTS):
+        local_row, local_column = generate.randint(0, 13), generate.randint(0, 13)
+        tick = base_tick + int(time)
+        for _ in range(24):
+            pixel = global_pixel(SQUARE_QUADRANT, local_row + generate.randint(0, 2), local_column + generate.randint(0, 2))
+            stamp = tick + generate.randint(0, 2)
+            hits.append((stamp + generate.random(), make_hit(*pixel, stamp, generate.randint(1, 255))))
+        time += 24 / HITS_PER_TICK
+    hits.sort()
+    script.hits_in_order([word for _, word in hits])
+    script.run()
+    script.sweep()
+    script.check()
+    script.counters()
 
 
 def table_overflows(script):
@@ -1465,6 +1636,8 @@ def case_idle():
         "APB registers: ID, reset values, PSLVERR for unlisted addresses, read-only writes and CONTROL",
         "reads, the counter snapshot. Then an idle restart with IDLE_LIMIT at 400 cycles: once the store",
         "has drained, hits 2^26 + 1,000 buckets on are accepted, and with IDLE_LIMIT at 0 they are late.",
+        "Last, after a core reset, a restart with IDLE_LIMIT at 157 cycles ends the cluster of a hit in",
+        "slice 3 of bucket B, and the hits that follow in buckets B to B + 3 are dispatched and sent.",
     ])
     script.read(model.REG_ID)
     script.read(model.REG_IDLE_LIMIT)
@@ -1505,8 +1678,39 @@ def case_idle():
     script.sweep()
     script.check()
     script.counters()
+    restart_in_walked_bucket(script)
     script.finish()
     return script
+
+
+def restart_in_walked_bucket(script):
+    """Hits after a restart in the bucket that the restart walked must be dispatched."""
+    # (4,4) lies at tick 2 of slice 3 of bucket B, and the restart 157
+    # cycles later walks bucket B and ends its cluster. After the restart,
+    # (4,3) in the same slice is a first hit, so dispatch walks bucket B
+    # again, and it must start a new cluster. Hits of buckets B + 1 to
+    # B + 3 follow, and a second restart must walk all of them, so that
+    # the store empties and the hit ports take hits again.
+    script.reset_core()
+    script.write(model.REG_IDLE_LIMIT, 157)
+    bucket = 10_000 + 77_777
+    script.hit(0, 0, make_hit(4, 4, bucket << 4 | 14, 61))
+    script.run(after=399)
+    script.idle_restart()
+    script.hit(0, 0, make_hit(4, 3, bucket << 4 | 14, 62))
+    script.hit(0, 29, make_hit(20, 1, (bucket + 2) << 4 | 14, 63))
+    script.hit(1, 29, make_hit(13, 31, (bucket + 1) << 4 | 15, 64))
+    script.hit(0, 30, make_hit(27, 29, (bucket + 3) << 4 | 1, 65))
+    script.run()
+    script.idle_restart()
+    script.check()
+    script.counters()
+    script.hit(0, 0, make_hit(4, 4, (bucket + 100) << 4 | 2, 66))
+    script.run()
+    script.write(model.REG_IDLE_LIMIT, model.IDLE_LIMIT_RESET)
+    script.sweep()
+    script.check()
+    script.counters()
 
 
 CASES = [case_workload, case_mbist, case_random, case_directed, case_reset_core, case_reset_apb,

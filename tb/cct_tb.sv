@@ -35,6 +35,7 @@ module cct_tb;
   localparam logic [7:0] OP_CORE_RESET_SWEEP = 8'h36;
   localparam logic [7:0] OP_BOTH_RESET_SWEEP = 8'h37;
   localparam logic [7:0] OP_TEST_MODE_RESETS = 8'h38;
+  localparam logic [7:0] OP_RESET_IN_SETUP   = 8'h39;
   localparam logic [7:0] OP_READY            = 8'h40;
   localparam logic [7:0] OP_STALL            = 8'h41;
   localparam logic [7:0] OP_MEASURE          = 8'h50;
@@ -964,6 +965,55 @@ module cct_tb;
       fail($sformatf("%0d steps of both resets did not reach the end of the APB read", steps));
   endtask
 
+  // Core reset a little before the pclk edge that ends the setup phase of
+  // an access, a write and a read at each lead time in turn. The setup phase
+  // starts 1 ns after a pclk edge, so that edge comes 39 ns later. Each
+  // access completes once the core leaves reset, so the write takes effect
+  // and the read gives the register's reset value.
+  task automatic reset_in_setup(input int steps);
+    logic [31:0] value;
+    logic [31:0] written;
+    logic [31:0] check_value;
+    logic        error;
+    logic        check_error;
+    logic        done;
+    logic        write;
+    real         lead_ns;
+    wait (!probing);
+    for (int step = 0; step < steps; step++) begin
+      write = step % 2 == 0;
+      lead_ns = 0.5 * real'(1 << (step / 2));
+      written = PROBE_LIMIT + step;
+      pclk_edges(2);
+      fork
+        apb_access(1'b0, write, REG_IDLE_LIMIT, written, value, error, done);
+        begin
+          wait (apb_psel);
+          #(39.0 - lead_ns);
+          if (!apb_psel || apb_penable)
+            fail($sformatf("core reset %0.1f ns before the edge is not in the setup phase", lead_ns));
+          rst_core_n = 1'b0;
+          record_hits = 0;
+          core_edges(4);
+          rst_core_n = 1'b1;
+        end
+      join
+      if (!done || error)
+        fail($sformatf("%s with a core reset %0.1f ns before the end of its setup phase: done %b pslverr %b",
+                       write ? "write" : "read", lead_ns, done, error));
+      else if (!write && value != IDLE_LIMIT_RESET)
+        fail($sformatf("read with a core reset %0.1f ns before the end of its setup phase gave %h, expected %h",
+                       lead_ns, value, IDLE_LIMIT_RESET));
+      if (write) begin
+        apb_read(REG_IDLE_LIMIT, check_value, check_error);
+        if (check_error || check_value != written)
+          fail($sformatf("IDLE_LIMIT reads %h, pslverr %b, after a write with a core reset %0.1f ns before the end of its setup phase, expected %h",
+                         check_value, check_error, lead_ns, written));
+      end
+    end
+    apb_write(REG_IDLE_LIMIT, IDLE_LIMIT_RESET, 1'b0);
+  endtask
+
   // Test mode holds both synchronized resets inactive, so a read of a core
   // register completes while both reset inputs are low. Test mode falls only
   // after both synchronizers have released.
@@ -1163,6 +1213,7 @@ module cct_tb;
         OP_CORE_RESET_SWEEP: reset_in_access(value, 1'b1, data);
         OP_BOTH_RESET_SWEEP: both_reset_sweep(value);
         OP_TEST_MODE_RESETS: resets_in_test_mode(value, data[31:0]);
+        OP_RESET_IN_SETUP: reset_in_setup(value);
         OP_READY: ready_mode = value;
         OP_STALL: begin
           for (int cycle = 0; cycle < STUCK_CYCLES && stream0_waited < value && stream1_waited < value; cycle++)

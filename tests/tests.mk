@@ -9,6 +9,11 @@ TB_THREADS  ?= 4
 
 TB_RTL      := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 TB_FILES    := tb/cct_tb_stream.sv tb/cct_tb_wave.sv tb/cct_tb_port_rules.sv tb/cct_tb.sv
+
+# The probe is bound inside the APB bridge. The sign-off bench may not reach
+# inside the design, so it builds without the probe, and only make bench
+# checks the bridge's core-ready flag.
+TB_PROBES   := tb/cct_tb_apb_probe.sv
 TB_MACROS   := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
 # Runs of the testbench, one per line of the design description; commas
@@ -50,8 +55,8 @@ VERILATE = verilator --binary --timing --timescale 1ns/1ps -j $(TB_THREADS) \
 # Testbench
 # ----------------------------------------------------------------------------
 
-$(TB_BUILD)/obj/bench: $(TB_RTL) $(TB_FILES) $(TB_MODEL_FILES)
-	$(VERILATE) --top-module cct_tb -o bench --Mdir $(@D) $(TB_CELL_FILES) $(TB_MODEL_FILES) $(TB_RTL) $(TB_FILES) \
+$(TB_BUILD)/obj/bench: $(TB_RTL) $(TB_FILES) $(TB_PROBES) $(TB_MODEL_FILES)
+	$(VERILATE) --top-module cct_tb -o bench --Mdir $(@D) $(TB_CELL_FILES) $(TB_MODEL_FILES) $(TB_RTL) $(TB_FILES) $(TB_PROBES) \
 	  > $(TB_BUILD)/build.log 2>&1 || { tail -20 $(TB_BUILD)/build.log; exit 1; }
 
 # Every run from the project's root, as the sign-off runs them; TEST=name
