@@ -544,6 +544,23 @@ rate, clustered hits land in random quadrants, tracks cross quadrant
 boundaries, timestamps advance at 10 MHz against the 104 MHz clock, and no
 hit is dropped.
 
+A quadrant whose hits all lie on its inner edges (local row 15 or column 15)
+misses the requirement of one hit per cycle per lane. At one lane its
+equivalence port has one record slot per cycle, which carries the boundary
+record of every hit as well as each slice's slice-done record and the local
+join records of edge clusters. The boundary run measures this with both
+streams at the full rate, every hit on the inner edges of quadrant 2, in
+events of 24 hits with timestamps t to t + 2, over a window of 5,142 cycles.
+The table below gives the two loads and their rates.
+
+==================================  ================================  ==================
+Load                                Figure                            Hits per kcycle
+==================================  ================================  ==================
+Events on three neighbouring edge   ``edge_cluster_hits_per_kcycle``  947.7
+pixels, which need join records
+Events on one edge pixel            ``edge_pixel_hits_per_kcycle``    980.5
+==================================  ================================  ==================
+
 At the full rate each quadrant receives on average half a hit per cycle,
 which its lane takes with room to spare, but the load is uneven within a
 slice. A slice of 4 ticks holds about 83 hits, a quadrant can receive three

@@ -73,6 +73,8 @@ RUN_BACKGROUND = 1
 MEASURE_WORKLOAD = 0
 MEASURE_BOUNDARY = 1
 MEASURE_QUADRANT = 2
+MEASURE_EDGE_CLUSTERS = 3
+MEASURE_EDGE_PIXELS = 4
 RESET_ACCESS_AFTER = 1
 RESET_SEPARATE = 2
 
@@ -96,10 +98,15 @@ STALL_HOLD = 2000
 WORKLOAD_WINDOW = 12300
 QUADRANT_WINDOW = 4300
 BOUNDARY_WINDOW = 1500
+EDGE_WINDOW = 5142
 
 # Cycles after the first hit before dispatch runs at the full rate: four
 # buckets of 166 cycles, the 63-cycle settling time and some margin
 WARM_UP = 1000
+
+# Hits of each inner-edge load, which the quadrant's lane takes at under one
+# a cycle, so that it is still busy when the window ends
+EDGE_HITS = 6600
 
 # clk_core period of the memory test that every macro must fail, in ps. The
 # kit's SRAM model gives read data 3 ns after the falling edge, which misses
@@ -435,6 +442,24 @@ def edge_clusters(generate, quadrant, cycles, base_tick, size):
         index += 1
     hits.sort()
     return [word for _, word in hits[:total]]
+
+
+def edge_events(generate, quadrant, hits_wanted, base_tick, width):
+    """Events of 24 hits on width neighbouring pixels of the quadrant's inner edges, timestamps t to t + 2."""
+    edge = [(15, column) for column in range(15)] + [(row, 15) for row in range(15, -1, -1)]
+    hits = []
+    time = 0.0
+    while len(hits) < hits_wanted:
+        first = generate.randrange(len(edge) - width + 1)
+        pixels = edge[first:first + width]
+        tick = base_tick + int(time)
+        for number in range(24):
+            pixel = global_pixel(quadrant, *pixels[number % width])
+            stamp = tick + generate.randint(0, 2)
+            hits.append((stamp + generate.random(), make_hit(*pixel, stamp, generate.randint(1, 255))))
+        time += 24 / HITS_PER_TICK
+    hits.sort()
+    return [word for _, word in hits[:hits_wanted]]
 
 
 def spread_clusters(generate, cycles, base_tick, sizes, track_share):
@@ -1587,7 +1612,9 @@ def case_boundary():
         "and labels many new clusters; likewise from quadrant 0 into quadrant 2. Then two boundary hits",
         "per cycle on the inner edges of quadrant 2 at full rate, with the throughput measured. Last,",
         "joins at the inner corner of quadrant 3 that stop its pipeline for a cycle, each followed by",
-        "hits whose map ticks decide links into the next slice.",
+        "hits whose map ticks decide links into the next slice. Last, the rate over 5,142 cycles with",
+        "every hit on the inner edges of quadrant 2 in events of 24 hits with timestamps t to t + 2, on",
+        "three neighbouring edge pixels and then on one pixel, at 2 hits per cycle.",
     ])
     quadrant_rate(script, random.Random(1014))
     base = 0x0B00_0000
@@ -1624,6 +1651,16 @@ def case_boundary():
     script.run()
     script.sweep()
     script.check()
+    for width, kind in ((3, MEASURE_EDGE_CLUSTERS), (1, MEASURE_EDGE_PIXELS)):
+        first_tick = ((script.block.present + 1) % (1 << BUCKET_BITS)) << 4
+        words = edge_events(generate, 2, EDGE_HITS, first_tick, width)
+        script.hits_in_order(words)
+        script.run(background=True)
+        script.wait(WARM_UP)
+        script.emit(OP_MEASURE, kind, EDGE_WINDOW)
+        script.join()
+        script.sweep()
+        script.check()
     script.counters()
     script.finish()
     script.summary.append(peaks_line(script.block))

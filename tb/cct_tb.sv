@@ -76,9 +76,11 @@ module cct_tb;
   // inner edges is held to 41.6 x LANES hits per 41.6 x LANES + 1 records.
   localparam real BOUNDARY_RATE  = 1000.0 * QUAD_LANES * (41.6 * QUAD_LANES) / (41.6 * QUAD_LANES + 1.0);
 
-  localparam int MEASURE_WORKLOAD = 0;
-  localparam int MEASURE_BOUNDARY = 1;
-  localparam int MEASURE_QUADRANT = 2;
+  localparam int MEASURE_WORKLOAD      = 0;
+  localparam int MEASURE_BOUNDARY      = 1;
+  localparam int MEASURE_QUADRANT      = 2;
+  localparam int MEASURE_EDGE_CLUSTERS = 3;
+  localparam int MEASURE_EDGE_PIXELS   = 4;
 
   // Queue depths that the stall run must reach
   localparam int OUTPUT_QUEUE_DEPTH = 256;
@@ -694,6 +696,9 @@ module cct_tb;
         if (rate < QUADRANT_RATE)
           fail($sformatf("quadrant_hits_per_kcycle %0.1f under %0d", rate, QUADRANT_RATE));
       end
+      // Inner-edge loads are measured and listed, with no limit
+      MEASURE_EDGE_CLUSTERS: $display("FIGURE edge_cluster_hits_per_kcycle %0.1f", rate);
+      MEASURE_EDGE_PIXELS: $display("FIGURE edge_pixel_hits_per_kcycle %0.1f", rate);
       default: begin
         $display("FIGURE hits_per_kcycle %0.1f", rate);
         if (rate < HITS_RATE)
