@@ -1012,7 +1012,7 @@ module cct_tb;
       if (write) begin
         apb_read(REG_IDLE_LIMIT, check_value, check_error);
         if (check_error || check_value != written)
-          fail($sformatf("IDLE_LIMIT reads %h, pslverr %b, after a write with a core reset %0.1f ns before the end of its setup phase, expected %h",
+          fail($sformatf("IDLE_LIMIT reads %h, pslverr %b, after a write with a core reset %0.1f ns before its setup edge, expected %h",
                          check_value, check_error, lead_ns, written));
       end
     end
