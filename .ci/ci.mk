@@ -15,11 +15,13 @@ ci: ci-function ci-flow ci-early ci-checks
 
 # Mutants joined once every testbench run passed, and coverage at RTL
 # freeze. The two levels' mutant checks take about 25 minutes each, so they
-# run side by side.
+# run side by side. make bench adds the probes that the sign-off's bench may
+# not hold, such as the APB bridge's core-ready check.
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 ci-function:
 	$(MAKE) model
+	$(MAKE) bench
 	$(MAKE) -j 2 ci-function-quad ci-function-top
 	$(MAKE) tests
 
