@@ -47,7 +47,7 @@ set output_max 5.5
 
 set reset_inputs   [get_ports rst_n]
 set lane_inputs    [get_ports {lane_valid[*] lane_data[*]}]
-set slice_inputs   [get_ports {slice_valid slice_number[*] slice_split[*]}]
+set slice_inputs   [get_ports {slice_valid slice_end slice_number[*] slice_split[*]}]
 set record_readies [get_ports {frag_ready equiv_ready}]
 set scan_inputs    [get_ports {scan_en scan_in[*]}]
 

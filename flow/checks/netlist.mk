@@ -60,7 +60,7 @@ corner_slow    := $(CORNER_SLOW)
 corner_fast    := $(CORNER_FAST)
 
 # Partition port groups of the budgets, each timed at every instance
-FLAT_PORT_GROUPS := reset {rst_n} lanes {lane_valid* lane_data*} slices {slice_valid slice_number* slice_split*} \
+FLAT_PORT_GROUPS := reset {rst_n} lanes {lane_valid* lane_data*} slices {slice_valid slice_end slice_number* slice_split*} \
                     readies {frag_ready equiv_ready} scan_en {scan_en} scan_in {scan_in*} lane_ready {lane_ready slice_ready} \
                     fragments {frag_valid frag_last frag_data*} equivalence {equiv_valid* equiv_data*} \
                     scan_out {scan_out*}
