@@ -19,6 +19,7 @@ module quad_equiv_out
   input  logic [LANES-1:0]              union_adjacent,
   input  logic                          union_marker,
   input  logic [SPLIT_W-1:0]            union_split,
+  input  logic                          union_end,
 
   // Joins of the group entering the union register
   input  logic [LANES-1:0][LABELS-1:0]  group_joins,
@@ -72,7 +73,10 @@ module quad_equiv_out
     return value;
   endfunction
 
-  localparam logic [EQUIV_W-1:0] SLICE_RECORD = {EQUIV_TYPE_SLICE, {(EQUIV_W-2){1'b0}}};
+  // Bit 0 marks the slice-done record of an end marker
+  logic [EQUIV_W-1:0] slice_record;
+
+  assign slice_record = {EQUIV_TYPE_SLICE, {(EQUIV_W-3){1'b0}}, union_end};
 
   // A lane with more than one join left sends one and holds the rest of the
   // group back to the next cycle.
@@ -92,7 +96,7 @@ module quad_equiv_out
 
     for (int lane = 0; lane < LANES; lane++) begin
       if (union_marker && int'(union_split) == lane && !sent_marker && !blocked) begin
-        record[record_count] = SLICE_RECORD;
+        record[record_count] = slice_record;
         record_count         = record_count + 1'b1;
         sent_marker_next     = 1'b1;
       end
@@ -115,7 +119,7 @@ module quad_equiv_out
       end
     end
     if (union_marker && int'(union_split) >= LANES && !sent_marker && !blocked) begin
-      record[record_count] = SLICE_RECORD;
+      record[record_count] = slice_record;
       record_count         = record_count + 1'b1;
       sent_marker_next     = 1'b1;
     end

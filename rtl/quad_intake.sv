@@ -19,6 +19,7 @@ module quad_intake
   output logic                     slice_ready,
   input  logic [SLICE_W-1:0]       slice_number,
   input  logic [SPLIT_W-1:0]       slice_split,
+  input  logic                     slice_end,
 
   // Flow control
   input  logic                     advance,
@@ -30,7 +31,8 @@ module quad_intake
   output quad_hit_t [LANES-1:0]    front_hits,
   output logic                     front_marker,
   output logic [SLICE_W-1:0]       front_slice,
-  output logic [SPLIT_W-1:0]       front_split
+  output logic [SPLIT_W-1:0]       front_split,
+  output logic                     front_end
 );
 
   // ==========================================================================
@@ -43,6 +45,7 @@ module quad_intake
   logic                  in_marker;
   logic [SLICE_W-1:0]    in_slice;
   logic [SPLIT_W-1:0]    in_split;
+  logic                  in_end;
   logic                  arrived;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -64,6 +67,7 @@ module quad_intake
     end
     in_slice <= slice_number;
     in_split <= slice_split;
+    in_end   <= slice_end;
   end
 
   assign arrived = (|in_lanes) | in_marker;
@@ -77,6 +81,7 @@ module quad_intake
   logic [SKID_DEPTH-1:0]                 skid_marker;
   logic [SKID_DEPTH-1:0][SLICE_W-1:0]    skid_slice;
   logic [SKID_DEPTH-1:0][SPLIT_W-1:0]    skid_split;
+  logic [SKID_DEPTH-1:0]                 skid_end;
   logic [1:0]                            skid_head;
   logic [1:0]                            skid_tail;
   logic [1:0]                            skid_count;
@@ -141,6 +146,7 @@ module quad_intake
       skid_hits[skid_tail]  <= in_hits;
       skid_slice[skid_tail] <= in_slice;
       skid_split[skid_tail] <= in_split;
+      skid_end[skid_tail]   <= in_end;
     end
   end
 
@@ -155,6 +161,7 @@ module quad_intake
   logic                  next_marker;
   logic [SLICE_W-1:0]    next_slice;
   logic [SPLIT_W-1:0]    next_split;
+  logic                  next_end;
 
   always_comb begin
     if (skid_count != 2'd0) begin
@@ -163,6 +170,7 @@ module quad_intake
       next_marker = skid_marker[0];
       next_slice  = skid_slice[0];
       next_split  = skid_split[0];
+      next_end    = skid_end[0];
       for (int slot = 1; slot < SKID_DEPTH; slot++) begin
         if (int'(skid_head) == slot) begin
           next_lanes  = skid_lanes[slot];
@@ -170,6 +178,7 @@ module quad_intake
           next_marker = skid_marker[slot];
           next_slice  = skid_slice[slot];
           next_split  = skid_split[slot];
+          next_end    = skid_end[slot];
         end
       end
     end else begin
@@ -178,6 +187,7 @@ module quad_intake
       next_marker = in_marker;
       next_slice  = in_slice;
       next_split  = in_split;
+      next_end    = in_end;
     end
   end
 
@@ -204,6 +214,7 @@ module quad_intake
       front_hits  <= next_hits;
       front_slice <= next_slice;
       front_split <= next_split;
+      front_end   <= next_end;
     end
   end
 

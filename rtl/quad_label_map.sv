@@ -19,12 +19,14 @@ module quad_label_map
   input  logic                                   front_marker,
   input  logic [SLICE_W-1:0]                     front_slice,
   input  logic [SPLIT_W-1:0]                     front_split,
+  input  logic                                   front_end,
 
   // Write port of the hits leaving the union stage
   input  logic [LANES-1:0]                       write_valid,
   input  quad_hit_t [LANES-1:0]                  write_hits,
   input  logic [LANES-1:0][INDEX_W-1:0]          write_label,
   input  logic [LANES-1:0][1:0]                  write_tick,
+  input  logic [LANES-1:0][EPOCH_W-1:0]          write_epoch,
 
   // Neighborhood register
   output logic [LANES-1:0]                       map_lanes,
@@ -37,6 +39,7 @@ module quad_label_map
   output logic [LANES-1:0][1:0]                  map_center_tick,
   output logic                                   map_marker,
   output logic [SPLIT_W-1:0]                     map_split,
+  output logic                                   map_end,
   output logic                                   map_marker_parity
 );
 
@@ -47,6 +50,7 @@ module quad_label_map
   // ==========================================================================
 
   logic [1:0][SLICE_W-1:0]       tag;
+  logic [1:0][EPOCH_W-1:0]       tag_epoch;
   logic [1:0]                    tag_valid;
   logic [EPOCH_W-1:0]            epoch;
   logic [SLICE_W-1:0]            last_marker;
@@ -64,6 +68,8 @@ module quad_label_map
   assign last_marker_next = last_marker + 1'b1;
   assign front_slice_next = front_slice + 1'b1;
 
+  // A lane behind an end marker finds both banks empty and no previous
+  // slice, whatever their tags still hold.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_slice[lane] = front_hits[lane].ts[TS_W-1:2];
@@ -71,13 +77,13 @@ module quad_label_map
       lane_post[lane]  = front_marker && (lane >= int'(front_split));
       lane_epoch[lane] = epoch + {{(EPOCH_W-1){1'b0}}, lane_post[lane]};
       if (lane_post[lane]) begin
-        lane_adjacent[lane] = lane_slice[lane] == front_slice_next;
+        lane_adjacent[lane] = !front_end && lane_slice[lane] == front_slice_next;
         lane_previous_ok[lane] = lane_adjacent[lane] && tag_valid[~lane_bank[lane]] && tag[~lane_bank[lane]] == front_slice;
       end else begin
         lane_adjacent[lane] = marker_seen && lane_slice[lane] == last_marker_next;
         lane_previous_ok[lane] = lane_adjacent[lane] && tag_valid[~lane_bank[lane]] && tag[~lane_bank[lane]] == last_marker;
       end
-      lane_current_ok[lane] = tag_valid[lane_bank[lane]] && tag[lane_bank[lane]] == lane_slice[lane];
+      lane_current_ok[lane] = !(lane_post[lane] && front_end) && tag_valid[lane_bank[lane]] && tag[lane_bank[lane]] == lane_slice[lane];
     end
   end
 
@@ -89,7 +95,7 @@ module quad_label_map
     end else if (advance && front_marker) begin
       epoch       <= epoch + 1'b1;
       last_marker <= front_slice;
-      marker_seen <= 1'b1;
+      marker_seen <= !front_end;
     end
   end
 
@@ -98,23 +104,30 @@ module quad_label_map
   // ==========================================================================
 
   // The first hit of a new slice clears its bank; reads of that bank in the
-  // same cycle already miss on the old tag.
+  // same cycle already miss on the old tag. An end marker empties both
+  // banks, so only a lane behind it leaves its bank's tag valid.
+  logic                    end_taken;
   logic [1:0][SLICE_W-1:0] tag_next;
+  logic [1:0][EPOCH_W-1:0] tag_epoch_next;
   logic [1:0]              tag_valid_next;
   logic [1:0]              bank_claim;
   logic [1:0]              bank_clear;
 
+  assign end_taken = advance && front_marker && front_end;
+
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       tag_next[bank]       = tag[bank];
-      tag_valid_next[bank] = tag_valid[bank];
+      tag_epoch_next[bank] = tag_epoch[bank];
+      tag_valid_next[bank] = tag_valid[bank] && !end_taken;
       bank_claim[bank]     = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
         if (front_lanes[lane] && lane_bank[lane] == bank[0] && !lane_current_ok[lane]) begin
           bank_claim[bank] = 1'b1;
           if (advance) begin
             tag_next[bank]       = lane_slice[lane];
-            tag_valid_next[bank] = 1'b1;
+            tag_epoch_next[bank] = lane_epoch[lane];
+            tag_valid_next[bank] = !end_taken || lane_post[lane];
           end
         end
       end
@@ -125,9 +138,11 @@ module quad_label_map
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       tag       <= '0;
+      tag_epoch <= '0;
       tag_valid <= '0;
     end else begin
       tag       <= tag_next;
+      tag_epoch <= tag_epoch_next;
       tag_valid <= tag_valid_next;
     end
   end
@@ -138,6 +153,7 @@ module quad_label_map
 
   // A hit whose slice no longer owns its bank is not written. A bank that
   // the read stage clears in the same cycle has passed to a newer slice.
+  // Slices can repeat after an end marker, so the epoch must match as well.
   // Only written lanes decode, since an idle lane may still hold a stale hit
   // on the same pixel.
   logic [LANES-1:0]              write_owned;
@@ -148,7 +164,8 @@ module quad_label_map
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      write_owned[lane] = write_valid[lane] && tag_valid[write_hits[lane].ts[2]] && tag[write_hits[lane].ts[2]] == write_hits[lane].ts[TS_W-1:2];
+      write_owned[lane] = write_valid[lane] && tag_valid[write_hits[lane].ts[2]] && tag[write_hits[lane].ts[2]] == write_hits[lane].ts[TS_W-1:2]
+                          && tag_epoch[write_hits[lane].ts[2]] == write_epoch[lane];
       write_claim[lane] = '0;
       write_col[lane]   = '0;
       if (write_owned[lane]) begin
@@ -396,6 +413,7 @@ module quad_label_map
       map_center_valid  <= center_valid;
       map_center_tick   <= center_tick;
       map_split         <= front_split;
+      map_end           <= front_end;
       map_marker_parity <= epoch[0];
     end
   end

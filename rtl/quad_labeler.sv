@@ -26,6 +26,7 @@ module quad_labeler
   output logic                        slice_ready,
   input  logic [SLICE_W-1:0]          slice_number,
   input  logic [SPLIT_W-1:0]          slice_split,
+  input  logic                        slice_end,
 
   // Fragment records
   output logic                        frag_valid,
@@ -63,6 +64,7 @@ module quad_labeler
   logic                  front_marker;
   logic [SLICE_W-1:0]    front_slice;
   logic [SPLIT_W-1:0]    front_split;
+  logic                  front_end;
 
   quad_intake #(
     .LANES (LANES)
@@ -76,6 +78,7 @@ module quad_labeler
     .slice_ready     (slice_ready),
     .slice_number    (slice_number),
     .slice_split     (slice_split),
+    .slice_end       (slice_end),
     .advance         (advance),
     .labels_short    (labels_short),
     .marker_retired  (job_done),
@@ -83,7 +86,8 @@ module quad_labeler
     .front_hits      (front_hits),
     .front_marker    (front_marker),
     .front_slice     (front_slice),
-    .front_split     (front_split)
+    .front_split     (front_split),
+    .front_end       (front_end)
   );
 
   // ==========================================================================
@@ -100,6 +104,7 @@ module quad_labeler
   logic [LANES-1:0][1:0]                  map_center_tick;
   logic                                   map_marker;
   logic [SPLIT_W-1:0]                     map_split;
+  logic                                   map_end;
   logic                                   map_marker_parity;
 
   logic [LANES-1:0]                       union_lanes;
@@ -109,9 +114,11 @@ module quad_labeler
   logic [LANES-1:0]                       union_boundary;
   logic [LANES-1:0]                       union_adjacent;
   logic [LANES-1:0][1:0]                  union_tick;
+  logic [LANES-1:0][EPOCH_W-1:0]          union_epoch;
   logic [LANES-1:0]                       union_fresh;
   logic                                   union_marker;
   logic [SPLIT_W-1:0]                     union_split;
+  logic                                   union_end;
 
   quad_label_map #(
     .LANES (LANES)
@@ -125,10 +132,12 @@ module quad_labeler
     .front_marker      (front_marker),
     .front_slice       (front_slice),
     .front_split       (front_split),
+    .front_end         (front_end),
     .write_valid       (union_lanes),
     .write_hits        (union_hits),
     .write_label       (union_image),
     .write_tick        (union_tick),
+    .write_epoch       (union_epoch),
     .map_lanes         (map_lanes),
     .map_hits          (map_hits),
     .map_epoch         (map_epoch),
@@ -139,6 +148,7 @@ module quad_labeler
     .map_center_tick   (map_center_tick),
     .map_marker        (map_marker),
     .map_split         (map_split),
+    .map_end           (map_end),
     .map_marker_parity (map_marker_parity)
   );
 
@@ -169,6 +179,7 @@ module quad_labeler
     .map_center_tick   (map_center_tick),
     .map_marker        (map_marker),
     .map_split         (map_split),
+    .map_end           (map_end),
     .map_marker_parity (map_marker_parity),
     .union_lanes       (union_lanes),
     .union_hits        (union_hits),
@@ -177,9 +188,11 @@ module quad_labeler
     .union_boundary    (union_boundary),
     .union_adjacent    (union_adjacent),
     .union_tick        (union_tick),
+    .union_epoch       (union_epoch),
     .union_fresh       (union_fresh),
     .union_marker      (union_marker),
     .union_split       (union_split),
+    .union_end         (union_end),
     .job_push          (job_push),
     .job_mask          (job_mask),
     .job_drops         (job_drops),
@@ -207,6 +220,7 @@ module quad_labeler
     .union_adjacent (union_adjacent),
     .union_marker   (union_marker),
     .union_split    (union_split),
+    .union_end      (union_end),
     .advance        (advance),
     .equiv_valid    (equiv_valid),
     .equiv_ready    (equiv_ready),

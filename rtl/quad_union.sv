@@ -23,6 +23,7 @@ module quad_union
   input  logic [LANES-1:0][1:0]                  map_center_tick,
   input  logic                                   map_marker,
   input  logic [SPLIT_W-1:0]                     map_split,
+  input  logic                                   map_end,
   input  logic                                   map_marker_parity,
 
   // Union register, read by the sum, map and record stages
@@ -32,9 +33,11 @@ module quad_union
   output logic [LANES-1:0]                       union_boundary,
   output logic [LANES-1:0]                       union_adjacent,
   output logic [LANES-1:0][1:0]                  union_tick,
+  output logic [LANES-1:0][EPOCH_W-1:0]          union_epoch,
   output logic [LANES-1:0]                       union_fresh,
   output logic                                   union_marker,
   output logic [SPLIT_W-1:0]                     union_split,
+  output logic                                   union_end,
 
   // Joins of the group entering the union register
   output logic [LANES-1:0][LABELS-1:0]           group_joins,
@@ -106,10 +109,10 @@ module quad_union
   logic [LANES-1:0][1:0]         link_tick;
   logic                          link_marker;
   logic [SPLIT_W-1:0]            link_split;
+  logic                          link_end;
   logic                          link_marker_parity;
 
   // Union register extras for the hits behind it
-  logic [LANES-1:0][EPOCH_W-1:0] union_epoch;
   logic [LANES-1:0][LABELS-1:0]  union_members;
   logic [LANES-1:0][LABELS-1:0]  union_image_onehot;
 
@@ -227,6 +230,7 @@ module quad_union
       link_group_pixel   <= look_group_pixel;
       link_tick          <= look_tick;
       link_split         <= map_split;
+      link_end           <= map_end;
       link_marker_parity <= map_marker_parity;
     end
   end
@@ -269,6 +273,8 @@ module quad_union
   logic [LABELS-1:0]            images;
   logic [LABELS-1:0]            reported_next;
   logic [LABELS-1:0]            parity_next;
+  logic [LABELS-1:0]            staying;
+  logic                         ending;
   logic [LABELS-1:0]            closing;
 
   // Joins of the union register's group have not reached the label table
@@ -382,12 +388,16 @@ module quad_union
     logic reports;
     touched       = '0;
     images        = '0;
+    staying       = '0;
     reported_next = reported;
     parity_next   = parity;
     for (int lane = 0; lane < LANES; lane++) begin
       boundary[lane] = link_hits[lane].row == 4'd15 || link_hits[lane].col == 4'd15;
       touched        = touched | members[lane];
       images         = images | image[lane];
+      if (live[lane] && link_marker && lane >= int'(link_split)) begin
+        staying = staying | image[lane];
+      end
     end
     reported_next = reported & ~touched;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -404,7 +414,19 @@ module quad_union
         parity_next = (parity_next & ~image[lane]) | (link_epoch[lane][0] ? image[lane] : '0);
       end
     end
+  end
+
+  // Closing set at a marker
+  // An end marker closes every class but those of the lanes behind it.
+  always_comb begin
+    ending  = link_marker && link_end;
     closing = root & ~touched & (parity ^ {LABELS{link_marker_parity}});
+    if (ending) begin
+      closing = ((root & ~touched) | images) & ~staying;
+    end
+    if (!link_marker) begin
+      closing = '0;
+    end
   end
 
   // Newest tick of the pixel for the map write
@@ -499,7 +521,7 @@ module quad_union
       reported <= '0;
     end else if (advance) begin
       used     <= (used & ~freed) | (allocated & images);
-      root     <= ((root & ~touched) | images) & ~(link_marker ? closing : '0);
+      root     <= ((root & ~touched) | images) & ~closing;
       parity   <= parity_next;
       reported <= reported_next & ~freed;
     end else begin
@@ -533,6 +555,7 @@ module quad_union
       union_tick         <= write_tick;
       union_fresh        <= fresh;
       union_split        <= link_split;
+      union_end          <= link_end;
       union_members      <= members;
       union_image_onehot <= image;
       for (int lane = 0; lane < LANES; lane++) begin
