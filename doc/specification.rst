@@ -33,8 +33,11 @@ Athyrium-CCT interface document.
 Two accepted hits are linked when their pixels are equal or 8-neighbors
 (row and column each differ by at most 1) and their timestamps differ by at
 most 3 ticks. A cluster is a connected set of linked hits. The block sends one
-record for each cluster once no later hit can join it. Hits dropped for
-parity, as late, or for a full label table are in no cluster.
+record for each cluster once no later hit can join it. A FLUSH and an idle
+restart end every cluster: the record of each open cluster is sent, and a hit
+accepted after them starts new clusters and never joins a hit accepted before
+them. Hits dropped for parity, as late, or for a full label table are in no
+cluster.
 
 2 Clocks, resets and modes
 ==========================
@@ -323,8 +326,8 @@ column min, max   4, 4   lowest and highest local column
 The first time keeps all 31 bits, because a class stays open for as long as
 every slice brings it a hit, so no slice known to the partition bounds its
 age. The table is sized from the reference model's peak use of labels at one
-lane: 12 to 13 per quadrant on the workload, 21 when every hit lands in one
-quadrant, 24 on the boundary run and 25 under back-pressure. A label is held
+lane: 11 to 13 per quadrant on the workload, 19 when every hit lands in one
+quadrant, 19 on the boundary run and 21 under back-pressure. A label is held
 beyond the model's release until its class has been read out and its
 fragment accepted, and the RTL reaches 32 live labels on the boundary,
 back-pressure and label runs, where the front hold described below keeps
@@ -540,6 +543,23 @@ cycles, with a target of 2,000. In that run both streams run at the full
 rate, clustered hits land in random quadrants, tracks cross quadrant
 boundaries, timestamps advance at 10 MHz against the 104 MHz clock, and no
 hit is dropped.
+
+A quadrant whose hits all lie on its inner edges (local row 15 or column 15)
+misses the requirement of one hit per cycle per lane. At one lane its
+equivalence port has one record slot per cycle, which carries the boundary
+record of every hit as well as each slice's slice-done record and the local
+join records of edge clusters. The boundary run measures this with both
+streams at the full rate, every hit on the inner edges of quadrant 2, in
+events of 24 hits with timestamps t to t + 2, over a window of 5,142 cycles.
+The table below gives the two loads and their rates.
+
+==================================  ================================  ==================
+Load                                Figure                            Hits per kcycle
+==================================  ================================  ==================
+Events on three neighbouring edge   ``edge_cluster_hits_per_kcycle``  947.7
+pixels, which need join records
+Events on one edge pixel            ``edge_pixel_hits_per_kcycle``    980.5
+==================================  ================================  ==================
 
 At the full rate each quadrant receives on average half a hit per cycle,
 which its lane takes with room to spare, but the load is uneven within a
