@@ -21,6 +21,13 @@ module cct_dispatch
   output logic                        bucket_done,
   output logic [2:0]                  done_slot,
 
+  // End markers
+  input  logic                        end_limit,
+  input  logic                        end_request,
+  input  logic [BUCKET_W-1:0]         end_bucket,
+  input  logic                        end_known,
+  output logic                        end_sent,
+
   // Store tables
   output logic [2:0]                  read_slot,
   output logic [1:0]                  read_slice,
@@ -52,6 +59,13 @@ module cct_dispatch
   localparam logic [5:0] SETTLE = 6'd63;
   localparam int         RETURN_DEPTH = 4;
   localparam int         RW = $clog2(RETURN_DEPTH);
+
+  // Serial a > b
+  function automatic logic later_than(input logic [BUCKET_W-1:0] a, input logic [BUCKET_W-1:0] b);
+    logic [BUCKET_W-1:0] diff;
+    diff = a - b;
+    return ~diff[BUCKET_W-1] & (a != b);
+  endfunction
 
   // ==========================================================================
   // Epochs
@@ -170,7 +184,32 @@ module cct_dispatch
     end
   end
 
-  assign start = func_enable & ~walk_active & (ready_slots != '0) & (settle == '0) & bucket_room;
+  // End. While an end is due after bucket F, no later bucket starts, and
+  // the end is taken once the next closed bucket is later than F or none is
+  // left. Both decisions are registered from the next bucket's tag. They
+  // cannot go stale, because the next bucket stays the same until it
+  // starts, F only moves later, and no bucket up to F closes once the end
+  // is requested.
+  logic end_beyond;
+  logic end_fit;
+  logic end_clear;
+
+  assign end_beyond = ~end_known | later_than(slot_tag[BUCKET_W*found_slot +: BUCKET_W], end_bucket);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_fit   <= 1'b0;
+      end_clear <= 1'b0;
+    end else begin
+      end_fit   <= end_limit & (ready_slots != '0) & ~end_beyond;
+      end_clear <= end_request & ((ready_slots == '0) | end_beyond);
+    end
+  end
+
+  assign end_sent = func_enable & ~walk_active & end_request & end_clear;
+
+  assign start = func_enable & ~walk_active & (ready_slots != '0) & (settle == '0) & bucket_room &
+                 (~end_limit | end_fit);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -77,6 +77,11 @@ module cct_hit_store
   logic [7:0]            table_next;
   logic                  free_valid;
   logic [7:0]            free_page;
+  logic                  end_limit;
+  logic                  end_request;
+  logic [BUCKET_W-1:0]   end_bucket;
+  logic                  end_known;
+  logic                  end_sent;
 
   cct_intake u_intake (
     .clk            (clk),
@@ -102,6 +107,11 @@ module cct_hit_store
     .conflict1      (conflict1),
     .store_full     (store_full),
     .write          (write),
+    .end_limit      (end_limit),
+    .end_request    (end_request),
+    .end_bucket     (end_bucket),
+    .end_known      (end_known),
+    .end_sent       (end_sent),
     .slot_used      (slot_used),
     .slot_open      (slot_open),
     .slot_tag       (slot_tag),
@@ -162,6 +172,11 @@ module cct_hit_store
     .slot_seq         (slot_seq),
     .bucket_done      (bucket_done),
     .done_slot        (done_slot),
+    .end_limit        (end_limit),
+    .end_request      (end_request),
+    .end_bucket       (end_bucket),
+    .end_known        (end_known),
+    .end_sent         (end_sent),
     .read_slot        (read_slot),
     .read_slice       (read_slice),
     .read_chain_valid (read_chain_valid),

@@ -35,6 +35,13 @@ module cct_intake
   input  logic                  store_full,
   output logic [1:0]            write,
 
+  // End markers
+  output logic                  end_limit,
+  output logic                  end_request,
+  output logic [BUCKET_W-1:0]   end_bucket,
+  output logic                  end_known,
+  input  logic                  end_sent,
+
   // Bucket ring
   output logic [7:0]            slot_used,
   output logic [7:0]            slot_open,
@@ -83,13 +90,12 @@ module cct_intake
   logic                present_valid;
   logic [BUCKET_W-1:0] present;
   logic [BUCKET_W-1:0] closed;
-  logic [BUCKET_W-1:0] present_p4;
   logic [BUCKET_W-1:0] closed_p4;
-  logic                flush_pending;
+  logic                flush_asked;
+  logic                flush_valid;
   logic                flush_apply;
-  logic                waiting;
-  logic                flush_pending_next;
-  logic                waiting_next;
+  logic                end_busy;
+  logic                frozen;
   logic                restart_pending;
   logic                hold;
   logic                page_wait;
@@ -109,7 +115,7 @@ module cct_intake
   logic [84:0] head0_data;
   logic [84:0] head1_data;
 
-  assign port_enable = func_enable & ~hold & ~restart_pending;
+  assign port_enable = func_enable & ~hold & ~restart_pending & ~frozen;
 
   // The buffers keep the used fields, the parity of each 16-bit quarter and
   // the slice chain as one-hot. The quarters are joined behind the buffer to
@@ -165,46 +171,38 @@ module cct_intake
   assign parity_error1 = ^head1_data[52:49];
 
   // Differences that size the group of buckets to close
-  logic [BUCKET_W-1:0] diff0_present_m4;
   logic [BUCKET_W-1:0] diff0_closed_m4;
-  logic [BUCKET_W-1:0] diff1_present_m4;
   logic [BUCKET_W-1:0] diff1_closed_m4;
   logic [BUCKET_W-1:0] diff10;
   logic [BUCKET_W-1:0] bucket0_m4;
   logic [BUCKET_W-1:0] bucket1_m4;
 
-  assign diff0_present_m4 = bucket0 - present - BUCKET_W'(4);
-  assign diff0_closed_m4  = bucket0 - closed - BUCKET_W'(4);
-  assign diff1_present_m4 = bucket1 - present - BUCKET_W'(4);
-  assign diff1_closed_m4  = bucket1 - closed - BUCKET_W'(4);
-  assign diff10           = bucket1 - bucket0;
-  assign bucket0_m4       = bucket0 - BUCKET_W'(4);
-  assign bucket1_m4       = bucket1 - BUCKET_W'(4);
+  assign diff0_closed_m4 = bucket0 - closed - BUCKET_W'(4);
+  assign diff1_closed_m4 = bucket1 - closed - BUCKET_W'(4);
+  assign diff10          = bucket1 - bucket0;
+  assign bucket0_m4      = bucket0 - BUCKET_W'(4);
+  assign bucket1_m4      = bucket1 - BUCKET_W'(4);
 
   // Order of each head against present, closed-through and the other head.
   // Every decision below is a function of these flags, so the compares run
   // side by side and only single bits are selected after them.
   logic after_present0;
   logic after_closed0;
-  logic beyond_present0;
   logic beyond_closed0;
   logic after_present1;
   logic after_closed1;
-  logic beyond_present1;
   logic beyond_closed1;
   logic after10;
   logic after10_m4;
 
-  assign after_present0  = later_than(bucket0, present);
-  assign after_closed0   = later_than(bucket0, closed);
-  assign beyond_present0 = later_than(bucket0, present_p4);
-  assign beyond_closed0  = later_than(bucket0, closed_p4);
-  assign after_present1  = later_than(bucket1, present);
-  assign after_closed1   = later_than(bucket1, closed);
-  assign beyond_present1 = later_than(bucket1, present_p4);
-  assign beyond_closed1  = later_than(bucket1, closed_p4);
-  assign after10         = later_than(bucket1, bucket0);
-  assign after10_m4      = later_than(bucket1, bucket0_m4);
+  assign after_present0 = later_than(bucket0, present);
+  assign after_closed0  = later_than(bucket0, closed);
+  assign beyond_closed0 = later_than(bucket0, closed_p4);
+  assign after_present1 = later_than(bucket1, present);
+  assign after_closed1  = later_than(bucket1, closed);
+  assign beyond_closed1 = later_than(bucket1, closed_p4);
+  assign after10        = later_than(bucket1, bucket0);
+  assign after10_m4     = later_than(bucket1, bucket0_m4);
 
   // ==========================================================================
   // Cycle kind
@@ -234,10 +232,12 @@ module cct_intake
     end
   end
 
-  // A full store with nothing left to drain closes its oldest open bucket
-  assign force_close = func_enable & ~hold & ~restart_pending & page_wait & store_full &
+  // A full store with nothing left to drain closes its oldest open bucket.
+  // A flush applies in a cycle of its own, so that no hit compare depends on
+  // it.
+  assign force_close = func_enable & ~hold & ~restart_pending & ~flush_apply & page_wait & store_full &
                        (closed_used == '0) & (slot_open != '0);
-  assign judge       = func_enable & ~hold & ~restart_pending & ~force_close;
+  assign judge       = func_enable & ~hold & ~restart_pending & ~flush_apply & ~frozen & ~force_close;
 
   // ==========================================================================
   // Stream 0
@@ -249,21 +249,18 @@ module cct_intake
   logic                newer0;
   logic                update0;
   logic                advance0;
-  logic [BUCKET_W-1:0] closed_start;
   logic                slot_free0;
   logic                write0;
   logic                parity_drop0;
   logic                drop0;
   logic                wait0;
 
-  assign closed_start = flush_apply ? present : closed;
-
   assign judge0     = judge & head_valid[0] & ~parity_error0 & ~yield0;
   assign first0     = judge0 & ~present_valid;
-  assign late0      = judge0 & present_valid & ~(flush_apply ? after_present0 : after_closed0);
+  assign late0      = judge0 & present_valid & ~after_closed0;
   assign newer0     = judge0 & present_valid & ~late0 & after_present0;
   assign update0    = first0 | newer0;
-  assign advance0   = first0 | (newer0 & (flush_apply ? beyond_present0 : beyond_closed0));
+  assign advance0   = first0 | (newer0 & beyond_closed0);
 
   assign slot_free0 = ~slot_used[slot0] | (tag[slot0] == bucket0);
   assign write0     = judge0 & ~late0 & slot_free0 & room0;
@@ -284,7 +281,6 @@ module cct_intake
   logic late1;
   logic newer1;
   logic moves1;
-  logic group0;
   logic stall1;
   logic update1;
   logic advance1;
@@ -299,8 +295,8 @@ module cct_intake
   // leaves them
   assign valid_after0  = present_valid | first0;
   assign after_new1    = update0 ? after10 : after_present1;
-  assign after_start1  = advance0 ? after10_m4 : (flush_apply ? after_present1 : after_closed1);
-  assign beyond_start1 = advance0 ? after10 : (flush_apply ? beyond_present1 : beyond_closed1);
+  assign after_start1  = advance0 ? after10_m4 : after_closed1;
+  assign beyond_start1 = advance0 ? after10 : beyond_closed1;
 
   assign judge1_try = judge & head_valid[1] & ~parity_error1;
   assign first1     = judge1_try & ~valid_after0;
@@ -310,8 +306,7 @@ module cct_intake
 
   // One group of buckets closes per cycle, so stream 1 waits when it would
   // close a second one.  This needs two new present buckets in one cycle.
-  assign group0   = flush_apply | advance0;
-  assign stall1   = moves1 & group0;
+  assign stall1   = moves1 & advance0;
   assign judge1   = judge1_try & ~stall1 & ~yield1;
   assign update1  = judge1 & (first1 | newer1);
   assign advance1 = judge1 & (first1 | moves1);
@@ -365,6 +360,7 @@ module cct_intake
   logic [7:0] reach1;
   logic [7:0] reach1_moved;
   logic [7:0] reach1_kept;
+  logic [7:0] reach_flush;
   logic       grows_after0;
   logic [7:0] closing;
   logic       any_write;
@@ -377,9 +373,24 @@ module cct_intake
   // Slots within each stream's advance, for either outcome of stream 0
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      reach0[s]       = in_advance(ring_distance[s], flush_apply ? diff0_present_m4 : diff0_closed_m4);
+      reach0[s]       = in_advance(ring_distance[s], diff0_closed_m4);
       reach1_moved[s] = in_advance(ring_distance[s], diff10);
-      reach1_kept[s]  = in_advance(ring_distance[s], flush_apply ? diff1_present_m4 : diff1_closed_m4);
+      reach1_kept[s]  = in_advance(ring_distance[s], diff1_closed_m4);
+    end
+  end
+
+  // A flush closes the open buckets up to its own bucket F and none opened
+  // after its write with a later number. Open buckets lie within four of C,
+  // so F - C ranks them as a hit's advance does.
+  logic [BUCKET_W-1:0] diff_flush;
+  logic                flush_after_closed;
+
+  assign diff_flush         = end_bucket - closed;
+  assign flush_after_closed = end_known & ~diff_flush[BUCKET_W-1] & (diff_flush != '0);
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      reach_flush[s] = flush_after_closed & in_advance(ring_distance[s], diff_flush);
     end
   end
 
@@ -392,8 +403,8 @@ module cct_intake
       closing = slot_open;
     end else if (force_close) begin
       closing = slot_open & (8'd1 << oldest_slot);
-    end else if (judge & flush_apply) begin
-      closing = slot_open;
+    end else if (flush_apply) begin
+      closing = slot_open & reach_flush;
     end else if (advance0 & present_valid) begin
       closing = slot_open & reach0;
     end else if (advance1 & valid_after0) begin
@@ -431,68 +442,120 @@ module cct_intake
   end
 
   // ==========================================================================
-  // Present and closed-through
+  // Flush and idle restart
   // ==========================================================================
 
+  // A flush takes F, the present bucket after the hits of its write's cycle.
+  // It applies once no hit of bucket F or earlier waits at its port, because
+  // such a hit was judged against the old closed-through bucket and would
+  // otherwise be dropped as late. A flush written while an end is still to
+  // be sent holds both streams until it has gone, so that F stays the
+  // present bucket of the write. A second flush written before the first
+  // applies takes a new F for both.
+  logic after_flush0;
+  logic after_flush1;
+  logic flush_held;
+  logic flush_take;
+  logic capture;
+  logic apply_next;
+
+  assign after_flush0 = later_than(bucket0, end_bucket);
+  assign after_flush1 = later_than(bucket1, end_bucket);
+  assign flush_held   = end_known & ((judge0 & ~late0 & ~write0 & ~after_flush0) |
+                                     (judge1 & ~late1 & ~write1 & ~after_flush1));
+
+  // F is loaded at the end of the capture cycle, so the compares above are
+  // valid from the next one. A waiting hit is judged in every judge cycle.
+  assign flush_take = flush_req & ~restart_pending & ~hold;
+  assign capture    = flush_asked & ~end_busy;
+  assign apply_next = flush_valid & ~flush_apply & ~flush_take & ~capture & judge & ~flush_held;
+
+  // A restart waits for every flush and end to finish
   assign any_write   = write0 | write1;
   assign restart_now = present_valid & ~hold & ~restart_pending & (idle_limit != '0) &
-                       ~any_write & idle_due;
+                       ~any_write & idle_due &
+                       ~flush_req & ~flush_asked & ~flush_valid & ~end_busy;
 
-  // A hit that waits for a page or a bucket slot has already been judged
-  // against the old closed-through bucket, so a flush waits until it is
-  // written. Applied at once, the flush would drop it as late. Whether the
-  // flush applies is registered, since it selects every compare of the cycle.
-  always_comb begin
-    flush_pending_next = flush_pending;
-    waiting_next       = waiting;
-    if (restart_pending) begin
-      flush_pending_next = 1'b0;
-      waiting_next       = 1'b0;
-    end else if (hold) begin
-      flush_pending_next = 1'b0;
-    end else if (judge) begin
-      if (flush_apply) begin
-        flush_pending_next = 1'b0;
+  assign frozen      = flush_asked & end_busy;
+  assign end_limit   = flush_valid | end_busy;
+  assign end_request = end_busy;
+
+  logic [BUCKET_W-1:0] bound_p4;
+
+  assign bound_p4 = (restart_pending ? present : end_bucket) + BUCKET_W'(4);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_asked <= 1'b0;
+      flush_valid <= 1'b0;
+      flush_apply <= 1'b0;
+      end_busy    <= 1'b0;
+      end_known   <= 1'b0;
+    end else begin
+      if (flush_take) begin
+        flush_asked <= 1'b1;
+      end else if (capture) begin
+        flush_asked <= 1'b0;
       end
-      waiting_next = (judge0 & ~late0 & ~write0) | (judge1 & ~late1 & ~write1);
-    end
-    if (flush_req) begin
-      flush_pending_next = 1'b1;
+      if (capture) begin
+        flush_valid <= 1'b1;
+      end else if (flush_apply) begin
+        flush_valid <= 1'b0;
+      end
+      flush_apply <= apply_next;
+
+      if (restart_pending | flush_apply) begin
+        end_busy <= 1'b1;
+      end else if (end_sent) begin
+        end_busy <= 1'b0;
+      end
+      if (restart_pending) begin
+        end_known <= 1'b1;
+      end else if (capture) begin
+        end_known <= present_valid;
+      end
     end
   end
 
-  // Present and closed-through are also kept plus four, for the compares
-  // against P + 4 and C + 4
+  always_ff @(posedge clk) begin
+    if (restart_pending | capture) begin
+      end_bucket <= present;
+    end
+  end
+
+  // ==========================================================================
+  // Present and closed-through
+  // ==========================================================================
+
+  // Closed-through is also kept plus four, for the compares against C + 4
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       present_valid   <= 1'b0;
       present         <= '0;
       closed          <= '0;
-      present_p4      <= BUCKET_W'(4);
       closed_p4       <= BUCKET_W'(4);
-      flush_pending   <= 1'b0;
-      waiting         <= 1'b0;
-      flush_apply     <= 1'b0;
       restart_pending <= 1'b0;
       hold            <= 1'b0;
       page_wait       <= 1'b0;
       idle_left       <= '0;
       idle_due        <= 1'b0;
     end else begin
-      page_wait     <= wait0 | wait1;
-      flush_pending <= flush_pending_next;
-      waiting       <= waiting_next;
-      flush_apply   <= flush_pending_next & ~waiting_next;
+      page_wait <= wait0 | wait1;
 
       if (restart_pending) begin
         closed          <= present;
-        closed_p4       <= present_p4;
+        closed_p4       <= bound_p4;
         hold            <= 1'b1;
         restart_pending <= 1'b0;
       end else if (hold) begin
-        if (slot_used == '0) begin
+        if ((slot_used == '0) & ~end_busy) begin
           present_valid <= 1'b0;
           hold          <= 1'b0;
+        end
+      end else if (flush_apply) begin
+        if (flush_after_closed) begin
+          closed    <= end_bucket;
+          closed_p4 <= bound_p4;
         end
       end else if (force_close) begin
         closed          <= tag[oldest_slot];
@@ -500,11 +563,9 @@ module cct_intake
         restart_pending <= restart_now;
       end else if (judge) begin
         if (update1) begin
-          present    <= bucket1;
-          present_p4 <= bucket1 + BUCKET_W'(4);
+          present <= bucket1;
         end else if (update0) begin
-          present    <= bucket0;
-          present_p4 <= bucket0 + BUCKET_W'(4);
+          present <= bucket0;
         end
         if (advance1) begin
           closed    <= bucket1_m4;
@@ -512,9 +573,6 @@ module cct_intake
         end else if (advance0) begin
           closed    <= bucket0_m4;
           closed_p4 <= bucket0;
-        end else begin
-          closed    <= closed_start;
-          closed_p4 <= flush_apply ? present_p4 : closed_p4;
         end
         if (update0 | update1) begin
           present_valid <= 1'b1;
