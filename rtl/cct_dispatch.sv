@@ -53,6 +53,7 @@ module cct_dispatch
   input  logic [3:0]                  slice_ready,
   output logic [4*SLICE_W-1:0]        slice_number,
   output logic [4*SPLIT_W-1:0]        slice_split,
+  output logic [3:0]                  slice_end,
   output logic [3:0]                  ev_dispatched
 );
 
@@ -73,11 +74,12 @@ module cct_dispatch
 
   // Every slice walked is an epoch, four to a bucket, so epoch[1:0] is the
   // slice within its bucket and epoch[2] picks one of two bucket tags. Each
-  // quadrant counts the markers it has been shown. A bucket starts only
-  // when every quadrant has been shown all markers of the bucket before the
-  // last, so the tag it overwrites is no longer read.
+  // quadrant counts the slice markers it has been shown, end markers aside.
+  // A bucket starts only when every quadrant has been shown all markers of
+  // the bucket before the last, so the tag it overwrites is no longer read.
   logic [3:0]          walk_epoch;
   logic [3:0]          shown [4];
+  logic [3:0]          slice_counted;
   logic [BUCKET_W-1:0] bucket_tag [2];
   logic                bucket_room;
 
@@ -90,6 +92,8 @@ module cct_dispatch
     end
   end
 
+  assign slice_counted = slice_valid & ~slice_end;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int q = 0; q < 4; q++) begin
@@ -97,7 +101,7 @@ module cct_dispatch
       end
     end else begin
       for (int q = 0; q < 4; q++) begin
-        shown[q] <= shown[q] + 4'(slice_valid[q]);
+        shown[q] <= shown[q] + 4'(slice_counted[q]);
       end
     end
   end
@@ -118,6 +122,7 @@ module cct_dispatch
   logic [7:0] item_tail_mask;
   logic [2:0] item_epoch;
   logic       item_marker;
+  logic       item_end;
   logic       item_final_slice;
   logic [2:0] item_slot;
   logic       item_last;
@@ -126,6 +131,7 @@ module cct_dispatch
   logic [7:0] page_fifo_mask        [4];
   logic [2:0] page_fifo_epoch       [4];
   logic       page_fifo_marker      [4];
+  logic       page_fifo_end         [4];
   logic       page_fifo_bucket_last [4];
   logic [2:0] page_fifo_slot        [4];
   logic [1:0] page_fifo_read;
@@ -184,15 +190,16 @@ module cct_dispatch
     end
   end
 
-  // End. While an end is due after bucket F, no later bucket starts, and
-  // the end is taken once the next closed bucket is later than F or none is
-  // left. Both decisions are registered from the next bucket's tag. They
+  // End marker. While an end is due after bucket F, no later bucket starts,
+  // and the end leaves once the next closed bucket is later than F or none
+  // is left. Both decisions are registered from the next bucket's tag. They
   // cannot go stale, because the next bucket stays the same until it
   // starts, F only moves later, and no bucket up to F closes once the end
   // is requested.
   logic end_beyond;
   logic end_fit;
   logic end_clear;
+  logic end_emit;
 
   assign end_beyond = ~end_known | later_than(slot_tag[BUCKET_W*found_slot +: BUCKET_W], end_bucket);
 
@@ -206,7 +213,8 @@ module cct_dispatch
     end
   end
 
-  assign end_sent = func_enable & ~walk_active & end_request & end_clear;
+  assign end_emit = func_enable & ~walk_active & end_request & end_clear & room;
+  assign end_sent = end_emit;
 
   assign start = func_enable & ~walk_active & (ready_slots != '0) & (settle == '0) & bucket_room &
                  (~end_limit | end_fit);
@@ -221,7 +229,7 @@ module cct_dispatch
       walk_epoch    <= '0;
       item_valid    <= 1'b0;
     end else begin
-      item_valid <= emit;
+      item_valid <= emit | end_emit;
       if (start) begin
         walk_active <= 1'b1;
         walk_slot   <= found_slot;
@@ -244,14 +252,21 @@ module cct_dispatch
     if (start) begin
       bucket_tag[walk_epoch[2]] <= slot_tag[BUCKET_W*found_slot +: BUCKET_W];
     end
-    if (emit) begin
+    if (emit | end_emit) begin
       item_page        <= emit_page;
       item_tail        <= read_chain_tail;
       item_tail_mask   <= read_chain_mask;
-      item_epoch       <= walk_epoch[2:0];
-      item_marker      <= emit_marker;
-      item_final_slice <= (walk_slice == 2'd3);
+      item_marker      <= emit_marker | end_emit;
+      item_end         <= end_emit;
+      item_final_slice <= (walk_slice == 2'd3) & ~end_emit;
       item_slot        <= walk_slot;
+    end
+
+    // An end marker names the last slice walked
+    if (emit) begin
+      item_epoch <= walk_epoch[2:0];
+    end else if (end_emit) begin
+      item_epoch <= walk_epoch[2:0] - 3'd1;
     end
   end
 
@@ -285,6 +300,7 @@ module cct_dispatch
       page_fifo_mask[page_fifo_write]        <= item_last ? item_tail_mask : 8'hff;
       page_fifo_epoch[page_fifo_write]       <= item_epoch;
       page_fifo_marker[page_fifo_write]      <= item_marker;
+      page_fifo_end[page_fifo_write]         <= item_end;
       page_fifo_bucket_last[page_fifo_write] <= item_marker & item_final_slice;
       page_fifo_slot[page_fifo_write]        <= item_slot;
     end
@@ -296,6 +312,7 @@ module cct_dispatch
 
   logic          stage_valid  [3];
   logic          stage_marker [3];
+  logic          stage_end    [3];
   logic [3:0]    stage_slots  [3];
   logic [2:0]    stage_epoch  [3];
   logic [RW:0]   return_count;
@@ -357,11 +374,13 @@ module cct_dispatch
     if (issue_read | issue_marker) begin
       stage_slots[0]  <= issue_marker ? 4'd0 : head_mask[4*word +: 4];
       stage_marker[0] <= issue_marker;
+      stage_end[0]    <= issue_marker & page_fifo_end[page_fifo_read];
       stage_epoch[0]  <= page_fifo_epoch[page_fifo_read];
     end
     for (int k = 1; k < 3; k++) begin
       stage_slots[k]  <= stage_slots[k-1];
       stage_marker[k] <= stage_marker[k-1];
+      stage_end[k]    <= stage_end[k-1];
       stage_epoch[k]  <= stage_epoch[k-1];
     end
   end
@@ -383,6 +402,7 @@ module cct_dispatch
   logic [3:0]    return_slots  [RETURN_DEPTH];
   logic [2:0]    return_epoch  [RETURN_DEPTH];
   logic          return_marker [RETURN_DEPTH];
+  logic          return_end    [RETURN_DEPTH];
   logic [RW-1:0] return_write;
   logic [1:0]    read_quad [4];
   logic [17:0]   read_hit  [4];
@@ -410,6 +430,7 @@ module cct_dispatch
       return_slots[return_write]  <= stage_slots[2];
       return_epoch[return_write]  <= stage_epoch[2];
       return_marker[return_write] <= stage_marker[2];
+      return_end[return_write]    <= stage_end[2];
     end
   end
 
@@ -484,6 +505,7 @@ module cct_dispatch
   logic [3:0]      steer_marker;
   logic [4*18-1:0] steer_hits;
   logic [2:0]      steer_epoch;
+  logic            steer_end;
   logic [2:0]      book [4];
 
   always_comb begin
@@ -510,6 +532,7 @@ module cct_dispatch
     if (return_head) begin
       steer_hits  <= queue_hits;
       steer_epoch <= return_epoch[return_read];
+      steer_end   <= return_end[return_read];
     end
   end
 
@@ -535,6 +558,7 @@ module cct_dispatch
       .write_hits   (steer_hits),
       .write_marker (steer_marker[q]),
       .write_epoch  (steer_epoch),
+      .write_end    (steer_end),
       .room         (queue_room[q]),
       .bucket_tags  (bucket_tags),
       .lane_ready   (lane_ready[q]),
@@ -543,7 +567,8 @@ module cct_dispatch
       .slice_ready  (slice_ready[q]),
       .slice_valid  (slice_valid[q]),
       .slice_number (slice_number[SLICE_W*q +: SLICE_W]),
-      .slice_split  (slice_split[SPLIT_W*q +: SPLIT_W])
+      .slice_split  (slice_split[SPLIT_W*q +: SPLIT_W]),
+      .slice_end    (slice_end[q])
     );
   end
 

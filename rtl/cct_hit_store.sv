@@ -46,7 +46,8 @@ module cct_hit_store
   output logic [3:0]                  slice_valid,
   input  logic [3:0]                  slice_ready,
   output logic [4*SLICE_W-1:0]        slice_number,
-  output logic [4*SPLIT_W-1:0]        slice_split
+  output logic [4*SPLIT_W-1:0]        slice_split,
+  output logic [3:0]                  slice_end
 );
 
   logic                  head0_valid;
@@ -197,6 +198,7 @@ module cct_hit_store
     .slice_ready      (slice_ready),
     .slice_number     (slice_number),
     .slice_split      (slice_split),
+    .slice_end        (slice_end),
     .ev_dispatched    (ev_dispatched)
   );
 

@@ -20,6 +20,7 @@ module cct_quad_queue
   input  logic [4*18-1:0]         write_hits,
   input  logic                    write_marker,
   input  logic [2:0]              write_epoch,
+  input  logic                    write_end,
   output logic [3:0]              room,
 
   // Bucket of each epoch half
@@ -32,7 +33,8 @@ module cct_quad_queue
   input  logic                    slice_ready,
   output logic                    slice_valid,
   output logic [SLICE_W-1:0]      slice_number,
-  output logic [SPLIT_W-1:0]      slice_split
+  output logic [SPLIT_W-1:0]      slice_split,
+  output logic                    slice_end
 );
 
   localparam int PW      = $clog2(DEPTH);
@@ -42,7 +44,8 @@ module cct_quad_queue
   localparam int ENTRY_W = 1 + 3 + HIT_W;
   localparam int CW      = $clog2(LANES + 2);
 
-  // Entry: marker flag, epoch, then adc, tick, local column, local row
+  // Entry: marker flag, epoch, then adc, tick, local column, local row. A
+  // marker keeps its end flag in bit 0.
   localparam int EPOCH_LSB  = HIT_W;
   localparam int MARKER_BIT = HIT_W + 3;
 
@@ -98,7 +101,7 @@ module cct_quad_queue
       bank_write[b] = 3'(offset) < written;
       bank_row[b]   = RW'(write_pointer[PW-1:2] + RW'(2'(b) < write_pointer[1:0]));
       if (write_marker) begin
-        bank_data[b] = {1'b1, write_epoch, HIT_W'(0)};
+        bank_data[b] = {1'b1, write_epoch, HIT_W'(write_end)};
       end else begin
         bank_data[b] = {1'b0, write_epoch, write_hits[HIT_W*source[offset] +: HIT_W]};
       end
@@ -155,6 +158,7 @@ module cct_quad_queue
   logic               marker_found;
   logic [SPLIT_W-1:0] marker_split;
   logic [2:0]         marker_epoch;
+  logic               marker_end;
   logic [CW-1:0]      marker_taken;
   logic [CW-1:0]      hit_taken;
   logic [HIT_W+2:0]   lane_entry [LANES];
@@ -167,6 +171,7 @@ module cct_quad_queue
     marker_found = 1'b0;
     marker_split = '0;
     marker_epoch = head[0][EPOCH_LSB +: 3];
+    marker_end   = 1'b0;
     marker_taken = '0;
     hits         = '0;
     open         = enable;
@@ -181,6 +186,7 @@ module cct_quad_queue
           marker_found = 1'b1;
           marker_split = SPLIT_W'(hits);
           marker_epoch = head[k][EPOCH_LSB +: 3];
+          marker_end   = head[k][0];
         end
       end else begin
         open = open && hits < CW'(LANES);
@@ -270,9 +276,11 @@ module cct_quad_queue
     if (!rst_n) begin
       lane_valid  <= '0;
       slice_valid <= 1'b0;
+      slice_end   <= 1'b0;
     end else begin
       lane_valid  <= slice_ready ? marker_lanes : (lane_ready ? hit_lanes : '0);
       slice_valid <= slice_ready && marker_found;
+      slice_end   <= slice_ready && marker_found && marker_end;
     end
   end
 

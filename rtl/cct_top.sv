@@ -167,6 +167,7 @@ module cct_top
   logic [3:0]                slice_ready;
   logic [4*SLICE_W-1:0]      slice_number;
   logic [4*SPLIT_W-1:0]      slice_split;
+  logic [3:0]                slice_end;
 
   // The functional units stand still while the memory test owns the macros
   assign func_enable = !mbist_en;
@@ -203,7 +204,8 @@ module cct_top
     .slice_valid    (slice_valid),
     .slice_ready    (slice_ready),
     .slice_number   (slice_number),
-    .slice_split    (slice_split)
+    .slice_split    (slice_split),
+    .slice_end      (slice_end)
   );
 
   // ==========================================================================
@@ -231,6 +233,7 @@ module cct_top
     .slice_ready  (slice_ready[0]),
     .slice_number (slice_number[0*SLICE_W +: SLICE_W]),
     .slice_split  (slice_split[0*SPLIT_W +: SPLIT_W]),
+    .slice_end    (slice_end[0]),
     .frag_valid   (frag_valid[0]),
     .frag_ready   (frag_ready[0]),
     .frag_last    (frag_last[0]),
@@ -253,6 +256,7 @@ module cct_top
     .slice_ready  (slice_ready[1]),
     .slice_number (slice_number[1*SLICE_W +: SLICE_W]),
     .slice_split  (slice_split[1*SPLIT_W +: SPLIT_W]),
+    .slice_end    (slice_end[1]),
     .frag_valid   (frag_valid[1]),
     .frag_ready   (frag_ready[1]),
     .frag_last    (frag_last[1]),
@@ -275,6 +279,7 @@ module cct_top
     .slice_ready  (slice_ready[2]),
     .slice_number (slice_number[2*SLICE_W +: SLICE_W]),
     .slice_split  (slice_split[2*SPLIT_W +: SPLIT_W]),
+    .slice_end    (slice_end[2]),
     .frag_valid   (frag_valid[2]),
     .frag_ready   (frag_ready[2]),
     .frag_last    (frag_last[2]),
@@ -297,6 +302,7 @@ module cct_top
     .slice_ready  (slice_ready[3]),
     .slice_number (slice_number[3*SLICE_W +: SLICE_W]),
     .slice_split  (slice_split[3*SPLIT_W +: SPLIT_W]),
+    .slice_end    (slice_end[3]),
     .frag_valid   (frag_valid[3]),
     .frag_ready   (frag_ready[3]),
     .frag_last    (frag_last[3]),
