@@ -271,28 +271,42 @@ Port                                  Dir    Description
 
 Each stream accepts at most one hit per cycle. ``hitN_ready`` is low while
 ``rst_core_n`` is asserted, until the third ``clk_core`` edge after its
-release, and while ``mbist_en`` is high. Hits taken in one cycle are handled
-stream 0 first. A hit with a parity error is dropped and counted. A hit whose
-bucket is at or before the closed-through bucket is dropped as late and
-counted. The first hit after a reset or a restart sets the present bucket and
-the closed-through bucket to its bucket minus 4, so a hit up to three buckets
-older than the first is accepted.
+release, and while ``mbist_en`` is high. Both readies are also low while
+intake holds the streams after an idle restart, until the store is empty and
+the restart's end marker has been sent, and while a flush waits for the end
+marker of an earlier flush or restart (specification, section 3.1). Hits taken
+in one cycle are handled stream 0 first. A hit with a parity error is dropped
+and counted. A hit whose bucket is at or before the closed-through bucket is
+dropped as late and counted. The first hit after a reset or a restart sets the
+present bucket to its bucket and the closed-through bucket to its bucket minus
+4, so a hit up to three buckets older than the first is accepted.
 
 5.2 Lanes and slice markers
 ---------------------------
 
-Within a quadrant, hits are delivered in non-decreasing slice order, lane 0
-before lane 1 before lane 2 in a cycle, and lane k is valid only if every
-lower lane is valid. A marker with ``slice_split`` = k is placed after the
-first k lanes of the same cycle: those lanes belong to the ending slice or
-earlier, and the later lanes of that cycle to later slices. Every hit of slice
-s comes before the marker of s, and no hit of a slice after the next marked
-slice comes before it. A marker is sent to every quadrant for each of the
-four slices of every bucket that holds a hit, in slice order, and buckets
-without hits are skipped. Each quadrant has its own marker port and advances
-on its own, so one quadrant may receive the markers of later slices while
-another still takes the hits of an earlier one. ``slice_ready`` high implies
-``lane_ready`` high.
+Within a quadrant, lane 0 comes before lane 1 and lane 2 in a cycle, and lane
+k is valid only if every lower lane is valid. Between two end markers, hits
+and slice markers are delivered in non-decreasing slice order. A marker with
+``slice_split`` = k is placed after the first k lanes of the same cycle: those
+lanes belong to the ending slice or earlier, and the later lanes of that cycle
+to later slices. Every hit of slice s comes before the marker of s, and no hit
+of a slice after the next marked slice comes before it. A marker is sent to
+every quadrant for each of the four slices of every bucket that holds a hit,
+in slice order, and buckets without hits are skipped. Each quadrant has its
+own marker port and advances on its own, so one quadrant may receive the
+markers of later slices while another still takes the hits of an earlier one.
+``slice_ready`` high implies ``lane_ready`` high.
+
+An end marker is a marker with ``slice_end`` high. It is sent to every
+quadrant after a flush or an idle restart (specification, section 3.1), behind
+every hit and marker of the buckets before it and ahead of every hit and
+marker after it. It follows every transfer rule of a marker, and with
+``slice_split`` = k the lanes after the first k of its cycle come after it.
+Its ``slice_number`` repeats that of the last slice marker, and is undefined
+before the first slice marker after a core reset. The slice after an end
+marker may be of any number, including one already marked, and two end markers
+may follow each other with nothing between them. ``slice_end`` is 0 whenever
+``slice_valid`` is 0.
 
 Lanes and markers do not use the transfer rule of section 1, because both
 sides are registered. The top shows a lane word or a marker for exactly one
@@ -367,14 +381,16 @@ Offset  Name             Access  Reset           Contents
 ======  ===============  ======  ==============  ==============================
 0x000   ID               RO      0x4343_5401     block identifier
 0x004   CONTROL          WO      0               bit 0 FLUSH: 1 closes every
-                                                 open bucket
+                                                 open bucket up to the present
+                                                 one and ends every cluster
 0x008   STATUS           RO      0x4             bit 0 MBIST_DONE, bit 1
                                                  MBIST_FAIL, bit 2 STORE_EMPTY
 0x00C   MBIST_FAIL       RO      0               bits 9:0, sticky fail bit of
                                                  each macro (section 5.6)
-0x010   IDLE_LIMIT       RW      104,000,000     cycles without a hit after
-                                                 which the store restarts, or
-                                                 0 for never
+0x010   IDLE_LIMIT       RW      104,000,000     cycles without a hit written
+                                                 after which intake restarts
+                                                 and ends every cluster, or 0
+                                                 for never
 0x020   HITS_ACCEPTED    RO      0               hits written to the store
 0x024   PARITY_DROPS     RO      0               hits dropped for parity
 0x028   LATE_DROPS       RO      0               hits dropped as late
@@ -437,9 +453,22 @@ Both streams to one bank                         Stream 1 takes a free slot of
                                                  only in stream 0's bank,
                                                  stream 1 waits one cycle
 Two hits on one pixel and tick                   Both are kept and counted
-FLUSH while hits arrive                          The flush takes effect after
-                                                 the hits handled in the same
-                                                 cycle
+FLUSH while hits arrive                          The flush takes the present
+                                                 bucket F after the hits
+                                                 handled in the same cycle,
+                                                 and hits of later buckets
+                                                 come after it
+FLUSH while a hit waits at its port              The flush applies once no
+                                                 hit of bucket F or earlier
+                                                 waits, and hits meanwhile
+                                                 are judged against the old
+                                                 closed-through bucket
+FLUSH before the previous flush has applied      Both take the later F
+FLUSH while an end marker is still to be sent    Both streams are held until
+                                                 it has been sent
+FLUSH during an idle restart                     No effect; the restart has
+                                                 closed every bucket and ends
+                                                 every cluster
 Store full                                       Hits wait at the ports; if no
                                                  closed bucket holds pages,
                                                  the oldest open bucket closes
@@ -447,6 +476,8 @@ Hit for a bucket whose slot still holds an       The hit waits at its port
 undispatched bucket
 Hit in the cycle the idle limit is reached       The hit counts as activity
                                                  and no restart follows
+Idle limit reached while a flush or an end       The restart waits until the
+marker is pending                                end marker has been sent
 Counter read while it counts                     All 32 bits come from one
                                                  ``clk_core`` cycle
 APB during the memory test                       Reads and writes complete

@@ -137,10 +137,11 @@ Every other hit is written to the store.
 The first hit after a reset or a restart sets P to its bucket and C to P - 4.
 A hit after P sets P to its bucket and C to the later of C and P - 4, so
 bucket k closes once a hit of bucket k + 4 or later has been taken by the
-intake stage, even if that hit then waits for a page or a bucket slot. Stream
-1 waits one cycle when its hit would move P again in the cycle that stream 0
-moved it. A FLUSH sets C to P after the hits of that cycle and after any hit
-that waits at its port for a page or a bucket slot.
+intake stage, even if that hit then waits for a page or a bucket slot. A hit
+that waits is judged again until it leaves, so it is dropped as late if its
+bucket closes meanwhile. Hits behind it in its skid buffer are judged only
+after it has left. Stream 1 waits one cycle when its hit would move P again in
+the cycle that stream 0 moved it.
 
 When the store is full and both streams wait, the stream whose hit waited
 while the other stream's hit was taken goes alone from the next cycle until
@@ -149,11 +150,37 @@ Without these turns stream 0 would win every contended cycle, run ahead in
 time, and make hits that reach stream 1 three buckets late arrive four
 buckets late.
 
-When ``IDLE_LIMIT`` cycles pass without a hit written, intake sets C to P,
-holds both streams until the store is empty, and then forgets P, so that the
-next hit sets P and C as after a reset. This keeps the serial comparison of
-27-bit bucket numbers valid after a pause of any length, since differences
-stay far below 2^26 buckets (107 s) while hits flow.
+A FLUSH takes F, the value of P after the hits of the cycle in which
+``CONTROL`` is written, and applies once no hit of bucket F or earlier waits
+at its port. It applies in the cycle after the first cycle, from the second
+after the write on, that leaves no such hit waiting, and until then every hit
+is judged against the old C. A hit of bucket F or earlier that is written
+before the flush applies comes before it, and one judged later is dropped as
+late. Every hit of a later bucket comes after the flush, even one written
+while the flush waits. A hit in a skid buffer behind a waiting hit is judged
+only after the waiting hit has left, so it comes after the flush unless a hit
+of bucket F or earlier still waits at the other port. When the flush applies,
+C becomes the later of C and F, so the open buckets up to F close and a bucket
+of a later number stays open. Intake then asks dispatch for an end marker
+after bucket F (section 3.3). Every cluster that is open when the end marker
+reaches its quadrants closes, so a hit after the flush never joins a cluster
+of hits before it. Without a present bucket, a flush closes nothing and every
+later hit comes after it.
+
+A flush written before the previous one has applied takes the new F for both.
+A flush written while an end marker is still to be sent holds both streams
+until it has been sent, so that its F is still the P of its write.
+
+When ``IDLE_LIMIT`` cycles pass without a hit written, and no flush or end
+marker is pending, intake restarts. It sets C to P, which closes every open
+bucket, and asks dispatch for an end marker after P. Every open cluster closes
+at that marker, and a hit after the restart never joins a cluster of hits
+before it, even when it falls in the same bucket and dispatch walks that
+bucket a second time. Intake holds both streams until the store is empty and
+the end marker has been sent, and then forgets P, so that the next hit sets P
+and C as after a reset. This keeps the serial comparison of 27-bit bucket
+numbers valid after a pause of any length, since differences stay far below
+2^26 buckets (107 s) while hits flow.
 
 3.2 Bucket store
 ----------------
@@ -228,7 +255,8 @@ Bits       Field         Meaning
 9:8        tick          timestamp bits 1:0
 17:10      adc           charge of the hit
 20:18      epoch         slice walked, modulo 8
-21         marker        1 for a slice marker, whose bits 17:0 are unused
+21         marker        1 for a marker, whose bit 0 is 1 for an end marker
+                         and whose bits 17:1 are unused
 =========  ============  ===================================================
 
 Every slice walked is one epoch, four to a bucket, so epoch bits 1:0 are the
@@ -264,6 +292,18 @@ When dispatch has caught up with closing, it starts the next closed bucket
 63 cycles after that bucket closed. The lanes then keep that much work in
 hand, and the jitter in closing times, which follows the jitter of the hits'
 arrival, does not leave a lane idle.
+
+A flush or an idle restart asks for an end marker after its bucket F (section
+3.1). From the cycle after a flush's write, dispatch starts no bucket later
+than F. Once every closed bucket up to F has been walked, it issues the end
+marker in place of the next bucket, and only then starts later buckets. The
+end marker takes a read slot and goes into every quadrant queue as a slice
+marker does, so each quadrant receives it behind every hit and marker of the
+buckets up to F and ahead of every hit and marker of a later bucket. Its
+``slice_number`` is that of the last slice walked. It starts no epoch and is
+not counted among the markers shown to a quadrant. Whether the next closed
+bucket is later than F is compared one cycle ahead and registered, and the
+next closed bucket stays the same until it starts.
 
 3.4 Quadrant labeler
 --------------------
