@@ -58,75 +58,43 @@ module quad_closure
   // Class sums
   // ==========================================================================
 
-  // Every label of a closing class holds the sums it gathered while it was a
-  // root, so the class's sums are the merge of all its labels' entries.
-  logic [LABELS-1:0]  pending;
-  logic               gathering;
-  logic               reading;
-  logic               have_sum;
-  logic [LABELS-1:0]  left;
-  logic [LABELS-1:0]  pick;
-  logic               issue;
-  logic               send_fragment;
-  logic               send_done;
-  quad_sum_t          total;
-  quad_sum_t          merged;
+  // Absorbed roots are folded into their survivor before the marker passes,
+  // so a closing class's sums are its root's entry alone.
+  logic      gathering;
+  logic      issue;
+  logic      send_fragment;
+  logic      send_done;
+  quad_sum_t total;
 
-  quad_sum_merge u_merge (
-    .left   (total),
-    .right  (close_value),
-    .merged (merged)
-  );
-
-  // Entries are picked one cycle and read and merged the next
   always_comb begin
-    left          = gathering ? pending : close_members;
-    pick          = lowest_label(left);
-    issue         = head_go && root_settled && head_roots != '0 && left != '0;
-    send_fragment = gathering && pending == '0 && !reading && buffer_empty;
+    issue         = head_go && root_settled && head_roots != '0 && !gathering;
+    send_fragment = gathering && buffer_empty;
     send_done     = head_go && head_roots == '0 && !gathering && buffer_empty;
     close_free    = send_fragment;
     job_done      = send_done;
+    close_entry   = label_onehot(close_root);
   end
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       close_root   <= '0;
       root_settled <= 1'b0;
+      gathering    <= 1'b0;
     end else begin
       close_root   <= label_index(lowest_label(head_roots));
       root_settled <= !(job_push || send_fragment || send_done);
-    end
-  end
-
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
-      gathering <= 1'b0;
-      reading   <= 1'b0;
-      have_sum  <= 1'b0;
-      pending   <= '0;
-    end else begin
-      reading <= issue;
       if (issue) begin
         gathering <= 1'b1;
-        pending   <= left & ~pick;
-      end
-      if (reading) begin
-        have_sum <= 1'b1;
       end
       if (send_fragment) begin
         gathering <= 1'b0;
-        have_sum  <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (issue) begin
-      close_entry <= pick;
-    end
-    if (reading) begin
-      total <= have_sum ? merged : close_value;
+      total <= close_value;
     end
   end
 

@@ -24,7 +24,9 @@ module quad_equiv_out
   // Joins of the group entering the union register
   input  logic [LANES-1:0][LABELS-1:0]  group_joins,
 
-  // The whole pipeline moves only when the group's records are queued
+  // The whole pipeline moves only when the group's records are queued and
+  // its sums are folded
+  input  logic                          fold_hold,
   output logic                          advance,
 
   // Output slots
@@ -126,7 +128,7 @@ module quad_equiv_out
 
     group_done = !blocked;
     queue_room = 6'(record_count) + 6'(queue_count) <= 6'(EQUIV_DEPTH);
-    advance    = queue_room && group_done;
+    advance    = queue_room && group_done && !fold_hold;
   end
 
   // The union register's joins are kept here and cleared as they are sent

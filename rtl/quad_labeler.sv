@@ -54,6 +54,7 @@ module quad_labeler
   logic advance;
   logic labels_short;
   logic job_done;
+  logic fold_hold;
 
   // ==========================================================================
   // Intake
@@ -119,6 +120,7 @@ module quad_labeler
   logic                                   union_marker;
   logic [SPLIT_W-1:0]                     union_split;
   logic                                   union_end;
+  logic [LANES-1:0][LABELS-1:0]           group_absorbed;
 
   quad_label_map #(
     .LANES (LANES)
@@ -185,6 +187,7 @@ module quad_labeler
     .union_hits        (union_hits),
     .union_image       (union_image),
     .group_joins       (group_joins),
+    .group_absorbed    (group_absorbed),
     .union_boundary    (union_boundary),
     .union_adjacent    (union_adjacent),
     .union_tick        (union_tick),
@@ -221,6 +224,7 @@ module quad_labeler
     .union_marker   (union_marker),
     .union_split    (union_split),
     .union_end      (union_end),
+    .fold_hold      (fold_hold),
     .advance        (advance),
     .equiv_valid    (equiv_valid),
     .equiv_ready    (equiv_ready),
@@ -247,6 +251,8 @@ module quad_labeler
     .union_image      (union_image),
     .union_fresh      (union_fresh),
     .union_marker     (union_marker),
+    .group_absorbed   (group_absorbed),
+    .fold_hold        (fold_hold),
     .close_entry      (close_entry),
     .close_value      (close_value),
     .marker_passed    (marker_passed)

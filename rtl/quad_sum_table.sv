@@ -20,6 +20,10 @@ module quad_sum_table
   input  logic [LANES-1:0]              union_fresh,
   input  logic                          union_marker,
 
+  // Absorbed roots of the group entering the union register
+  input  logic [LANES-1:0][LABELS-1:0]  group_absorbed,
+  output logic                          fold_hold,
+
   // Closure read
   input  logic [LABELS-1:0]             close_entry,
   output quad_sum_t                     close_value,
@@ -64,11 +68,110 @@ module quad_sum_table
     assign gathered[lane][LANES] = '0;
   end
 
+  quad_sum_t [LABELS-1:0]        store;
   logic [LANES-1:0]              update_valid;
   logic [LANES-1:0][LABELS-1:0]  update_select;
   logic [LANES-1:0]              update_fresh;
   quad_sum_t [LANES-1:0]         update_delta;
   logic                          update_marker;
+
+  // ==========================================================================
+  // Fold of absorbed roots
+  // ==========================================================================
+
+  // The union register's group folds one absorbed root per class into the
+  // survivor's update. A class with more holds the pipeline and folds one
+  // alone in each extra cycle, ahead of its hits. Each fold reads the
+  // absorbed entry here, a stage ahead of the update, so the update's own
+  // read, merge and write stays one merge deep. An entry written by the
+  // update in the same cycle is read as the update leaves it: its stored
+  // value and that update's delta both join the fold, or the delta alone
+  // when the update started the entry.
+  logic [LANES-1:0][LABELS-1:0] fold_left;
+  logic [LANES-1:0][LABELS-1:0] fold_pick;
+  logic [LANES-1:0]             fold_more;
+  logic [LANES-1:0]             fold_now;
+  logic [LANES-1:0]             fold_started;
+  quad_sum_t [LANES-1:0]        fold_stored;
+  logic [LANES-1:0]             fold_clash;
+  logic [LANES-1:0]             fold_clash_fresh;
+  quad_sum_t [LANES-1:0]        fold_clash_delta;
+  quad_sum_t [LANES-1:0]        fold_hits;
+  quad_sum_t [LANES-1:0]        fold_result;
+  logic                         load;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      fold_pick[lane] = lowest_label(fold_left[lane]);
+      fold_more[lane] = (fold_left[lane] & ~fold_pick[lane]) != '0;
+    end
+    fold_hold = fold_more != '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      fold_now[lane] = fold_hold ? fold_more[lane] : fold_left[lane] != '0;
+    end
+    load = advance || fold_hold;
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      fold_stored[lane] = '0;
+      for (int entry = 0; entry < LABELS; entry++) begin
+        if (fold_pick[lane][entry]) begin
+          fold_stored[lane] = fold_stored[lane] | store[entry];
+        end
+      end
+      fold_clash[lane]       = 1'b0;
+      fold_clash_fresh[lane] = 1'b0;
+      fold_clash_delta[lane] = update_delta[0];
+      for (int other = 0; other < LANES; other++) begin
+        if (update_valid[other] && (update_select[other] & fold_pick[lane]) != '0) begin
+          fold_clash[lane]       = 1'b1;
+          fold_clash_fresh[lane] = update_fresh[other];
+          fold_clash_delta[lane] = update_delta[other];
+        end
+      end
+    end
+  end
+
+  // A single lane's group is one hit
+  if (LANES == 1) begin : g_hit_sum
+    assign fold_hits[0] = single[0];
+  end else begin : g_group_sum
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign fold_hits[lane] = gathered[lane][LANES-1];
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_fold
+    quad_sum_fold u_fold (
+      .part    ({fold_clash_delta[lane], fold_stored[lane], fold_hits[lane]}),
+      .present ({fold_now[lane] && fold_clash[lane],
+                 fold_now[lane] && !(fold_clash[lane] && fold_clash_fresh[lane]),
+                 !fold_hold}),
+      .merged  (fold_result[lane])
+    );
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      fold_left    <= '0;
+      fold_started <= '0;
+    end else if (advance) begin
+      fold_left    <= group_absorbed;
+      fold_started <= '0;
+    end else if (fold_hold) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (fold_more[lane]) begin
+          fold_left[lane]    <= fold_left[lane] & ~fold_pick[lane];
+          fold_started[lane] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Update register
+  // ==========================================================================
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -77,39 +180,23 @@ module quad_sum_table
     end else if (advance) begin
       update_valid  <= lead;
       update_marker <= union_marker;
+    end else if (fold_hold) begin
+      update_valid  <= fold_more;
+      update_marker <= 1'b0;
     end else begin
       update_valid  <= '0;
       update_marker <= 1'b0;
     end
   end
 
+  // A survivor that an earlier fold of its group has written is no longer
+  // new to its entry.
   always_ff @(posedge clk_core) begin
-    if (advance) begin
+    if (load) begin
       for (int lane = 0; lane < LANES; lane++) begin
         update_select[lane] <= label_onehot(union_image[lane]);
-      end
-      update_fresh <= union_fresh;
-    end
-  end
-
-  // A single lane's group is one hit, so its word is kept in place of a sum
-  // whose count, duration and box follow from it.
-  if (LANES == 1) begin : g_hit_delta
-    quad_hit_t update_hit;
-
-    always_ff @(posedge clk_core) begin
-      if (advance) begin
-        update_hit <= union_hits[0];
-      end
-    end
-
-    assign update_delta[0] = hit_sum(update_hit);
-  end else begin : g_sum_delta
-    always_ff @(posedge clk_core) begin
-      if (advance) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          update_delta[lane] <= gathered[lane][LANES-1];
-        end
+        update_fresh[lane]  <= union_fresh[lane] && !fold_started[lane];
+        update_delta[lane]  <= fold_result[lane];
       end
     end
   end
@@ -123,7 +210,6 @@ module quad_sum_table
   // Each entry is read, merged and written back in one cycle, so the next
   // group's update of the same entry needs no forwarding. The entry select
   // is registered one-hot to keep the decode out of that cycle.
-  quad_sum_t [LABELS-1:0] store;
   quad_sum_t [LANES-1:0]  update_result;
   quad_sum_t [LANES-1:0]  update_stored;
 
@@ -179,7 +265,7 @@ module quad_sum_table
     assign store[entry] = held;
   end
 
-  // The closure names its entry one-hot
+  // The closure reads a closing root's entry, named one-hot
   always_comb begin
     close_value = '0;
     for (int entry = 0; entry < LABELS; entry++) begin

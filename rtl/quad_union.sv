@@ -39,8 +39,9 @@ module quad_union
   output logic [SPLIT_W-1:0]                     union_split,
   output logic                                   union_end,
 
-  // Joins of the group entering the union register
+  // Joins and absorbed roots of the group entering the union register
   output logic [LANES-1:0][LABELS-1:0]           group_joins,
+  output logic [LANES-1:0][LABELS-1:0]           group_absorbed,
 
   // Closure
   output logic                                   job_push,
@@ -59,12 +60,21 @@ module quad_union
   // Label table
   // ==========================================================================
 
-  // Every used label points straight at the root of its class
+  // Every used label points straight at the root of its class. A used
+  // label that is not its own parent has been absorbed.
   logic [LABELS-1:0][INDEX_W-1:0] parent;
   logic [LABELS-1:0]              used;
   logic [LABELS-1:0]              root;
   logic [LABELS-1:0]              parity;
+  logic [LABELS-1:0]              late_tick;
   logic [LABELS-1:0]              reported;
+  logic [LABELS-1:0]              absorbed;
+
+  always_comb begin
+    for (int label = 0; label < LABELS; label++) begin
+      absorbed[label] = used[label] && int'(parent[label]) != label;
+    end
+  end
 
   // ==========================================================================
   // Link rule
@@ -273,9 +283,13 @@ module quad_union
   logic [LABELS-1:0]            images;
   logic [LABELS-1:0]            reported_next;
   logic [LABELS-1:0]            parity_next;
+  logic [LABELS-1:0]            late_tick_next;
+  logic [LANES-1:0]             class_parity;
+  logic [LANES-1:0]             class_late_tick;
   logic [LABELS-1:0]            staying;
   logic                         ending;
   logic [LABELS-1:0]            closing;
+  logic [LABELS-1:0]            released;
 
   // Joins of the union register's group have not reached the label table
   // when the link register's roots were looked up.
@@ -375,22 +389,44 @@ module quad_union
       image[lane] = lowest_label(gathered);
       fresh[lane] = (image[lane] & allocated) != '0;
       joins[lane] = first[lane] ? (members[lane] & reported & ~image[lane]) : '0;
+      group_absorbed[lane] = first[lane] ? (members[lane] & ~image[lane]) : '0;
     end
   end
 
   assign group_joins = joins;
 
   // A new label that a lower root absorbs in its own group is never used, so
-  // it holds no sums for the closure to gather.
+  // it holds no sums to fold.
 
-  // Label flags after the group
+  // Newest epoch of each class and whether a hit of that epoch has a tick
+  // above 0. Lanes of a later epoch come later in the group.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      class_parity[lane] = link_epoch[lane][0];
+      for (int other = 0; other < LANES; other++) begin
+        if (reach[lane][other]) begin
+          class_parity[lane] = link_epoch[other][0];
+        end
+      end
+      class_late_tick[lane] = (members[lane] & late_tick & ~(parity ^ {LABELS{class_parity[lane]}})) != '0;
+      for (int other = 0; other < LANES; other++) begin
+        if (reach[lane][other] && link_epoch[other][0] == class_parity[lane] && link_hits[other].ts[1:0] != 2'd0) begin
+          class_late_tick[lane] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Label flags after the group. An absorbed label takes the epoch of its
+  // absorption, which times its release.
   always_comb begin
     logic reports;
-    touched       = '0;
-    images        = '0;
-    staying       = '0;
-    reported_next = reported;
-    parity_next   = parity;
+    touched        = '0;
+    images         = '0;
+    staying        = '0;
+    reported_next  = reported;
+    parity_next    = parity;
+    late_tick_next = late_tick;
     for (int lane = 0; lane < LANES; lane++) begin
       boundary[lane] = link_hits[lane].row == 4'd15 || link_hits[lane].col == 4'd15;
       touched        = touched | members[lane];
@@ -411,21 +447,26 @@ module quad_union
         reported_next = reported_next | image[lane];
       end
       if (live[lane]) begin
-        parity_next = (parity_next & ~image[lane]) | (link_epoch[lane][0] ? image[lane] : '0);
+        parity_next    = (parity_next & ~(image[lane] | members[lane])) | (class_parity[lane] ? (image[lane] | members[lane]) : '0);
+        late_tick_next = (late_tick_next & ~image[lane]) | (class_late_tick[lane] ? image[lane] : '0);
       end
     end
   end
 
-  // Closing set at a marker
+  // Closing and released labels at a marker
+  // A class closes once its newest slice has ended, and already at the
+  // marker that ends it when none of its hits there has a tick above 0,
+  // since a later slice links only to a greater tick. An absorbed label is
+  // released a marker after its absorption, when no map read can name it.
   // An end marker closes every class but those of the lanes behind it.
   always_comb begin
-    ending  = link_marker && link_end;
-    closing = root & ~touched & (parity ^ {LABELS{link_marker_parity}});
-    if (ending) begin
-      closing = ((root & ~touched) | images) & ~staying;
-    end
+    ending   = link_marker && link_end;
+    closing  = ((root & ~touched) | images) & ~staying;
+    closing  = closing & ({LABELS{ending}} | (parity_next ^ {LABELS{link_marker_parity}}) | ~late_tick_next);
+    released = absorbed & ({LABELS{ending}} | (parity ^ {LABELS{link_marker_parity}}));
     if (!link_marker) begin
-      closing = '0;
+      closing  = '0;
+      released = '0;
     end
   end
 
@@ -515,18 +556,20 @@ module quad_union
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      used     <= '0;
-      root     <= '0;
-      parity   <= '0;
-      reported <= '0;
+      used      <= '0;
+      root      <= '0;
+      parity    <= '0;
+      late_tick <= '0;
+      reported  <= '0;
     end else if (advance) begin
-      used     <= (used & ~freed) | (allocated & images);
-      root     <= ((root & ~touched) | images) & ~closing;
-      parity   <= parity_next;
-      reported <= reported_next & ~freed;
+      used      <= (used & ~freed & ~released) | (allocated & images);
+      root      <= ((root & ~touched) | images) & ~closing;
+      parity    <= parity_next;
+      late_tick <= late_tick_next;
+      reported  <= reported_next & ~freed;
     end else begin
-      used     <= used & ~freed;
-      reported <= reported & ~freed;
+      used      <= used & ~freed;
+      reported  <= reported & ~freed;
     end
   end
 
