@@ -142,14 +142,48 @@ module quad_sum_table
     end
   end
 
+  // The update's delta joins the group's hits beside the entry read, so
+  // the absorbed entry meets a single merge.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_fold
-    quad_sum_fold u_fold (
-      .part    ({fold_clash_delta[lane], fold_stored[lane], fold_hits[lane]}),
-      .present ({fold_now[lane] && fold_clash[lane],
-                 fold_now[lane] && !(fold_clash[lane] && fold_clash_fresh[lane]),
-                 !fold_hold}),
-      .merged  (fold_result[lane])
+    quad_sum_t with_clash;
+    quad_sum_t ahead;
+    quad_sum_t folded;
+    logic      ahead_valid;
+    logic      stored_valid;
+
+    quad_sum_merge u_clash (
+      .left   (fold_hits[lane]),
+      .right  (fold_clash_delta[lane]),
+      .merged (with_clash)
     );
+
+    always_comb begin
+      if (!fold_clash[lane]) begin
+        ahead = fold_hits[lane];
+      end else if (fold_hold) begin
+        ahead = fold_clash_delta[lane];
+      end else begin
+        ahead = with_clash;
+      end
+      ahead_valid  = fold_clash[lane] || !fold_hold;
+      stored_valid = !(fold_clash[lane] && fold_clash_fresh[lane]);
+    end
+
+    quad_sum_merge u_fold (
+      .left   (ahead),
+      .right  (fold_stored[lane]),
+      .merged (folded)
+    );
+
+    always_comb begin
+      if (!fold_now[lane] || !stored_valid) begin
+        fold_result[lane] = ahead;
+      end else if (!ahead_valid) begin
+        fold_result[lane] = fold_stored[lane];
+      end else begin
+        fold_result[lane] = folded;
+      end
+    end
   end
 
   always_ff @(posedge clk_core or negedge rst_n) begin
