@@ -143,7 +143,7 @@ Type              14:13    Fields
 ================  =======  ==================================================
 boundary hit      2'b00    12:8 label, 7:3 position, 2:1 tick, 0 adjacent
 local join        2'b01    12:8 absorbed label, 7:5 zero, 4:0 surviving label
-slice done        2'b10    12:0 zero
+slice done        2'b10    12:1 zero, 0 end
 ================  =======  ==================================================
 
 A boundary hit record is sent for every hit on local row 15 or local
@@ -151,7 +151,8 @@ column 15, with the label that the hit was given. Position is the local
 column (0 to 15) for a hit on local row 15, and 16 plus the local row (16 to
 30) for a hit on local column 15 below row 15. Adjacent is 1 when the hit's
 slice directly follows the slice of the last marker that the partition
-received, and 0 otherwise and before the first marker after reset.
+received, and 0 otherwise, before the first marker after reset and after an
+end marker until the next marker.
 
 A local join record is sent when a label that has appeared in a boundary hit
 record, or as the surviving label of an earlier join, is absorbed into
@@ -159,7 +160,8 @@ another class. From then on the absorbed label belongs to the surviving
 label's class and gets no fragment record of its own.
 
 A slice-done record is sent after the records of every hit that came before
-the slice marker.
+the slice marker. End is 1 in the slice-done record of an end marker
+(section 5.2) and 0 in every other.
 
 2.5 Cluster record
 ------------------
@@ -254,6 +256,7 @@ Port                                  Dir    Description
 ``slice_ready``                       out    marker can be accepted
 ``slice_number[28:0]``                in     the slice that ends
 ``slice_split[SPLIT_W-1:0]``          in     lanes of this cycle ahead of the marker
+``slice_end``                         in     the marker is an end marker
 ``frag_valid``                        out    fragment beat offered
 ``frag_ready``                        in     top can accept
 ``frag_last``                         out    last beat of a record

@@ -314,11 +314,11 @@ next closed bucket stays the same until it starts.
 Each labeler handles one hit per lane per cycle, and ``LANES`` is 1. Its
 label map holds, for each of its 256 pixels and for two slices, a valid bit,
 a 5-bit label and the newest tick. The two map banks are chosen by the
-slice's lowest bit and carry the full slice number as a tag. Every hit's
-slice is taken from its own lane word, which keeps the full timestamp, and
-never from the last marker, because buckets without hits are skipped. The
-first hit of a new slice clears the valid bits of its bank. A map write
-whose slice no longer matches its bank's tag is dropped.
+slice's lowest bit and carry the full slice number and the slice's epoch as a
+tag. Every hit's slice is taken from its own lane word, which keeps the full
+timestamp, and never from the last marker, because buckets without hits are
+skipped. The first hit of a new slice clears the valid bits of its bank. A
+map write whose slice or epoch no longer matches its bank's tag is dropped.
 
 A hit is linked to a map entry of its own slice at any of the nine pixels of
 its neighborhood, and to an entry of the previous slice when that slice
@@ -338,7 +338,8 @@ S1      read the 3x3 neighborhood of both banks and keep, for each
         bank, the four link slots and the center tick
 S2      link tests against the map and the hits in flight
 S3      root lookup, label choice, union and closure decision
-S4      map write, record queue and merge of one group's hits per class
+S4      map write, record queue, merge of one group's hits per class
+        and read of one absorbed root's sum entry per class
 S5      sum entry read, merge and write
 ======  ==============================================================
 
@@ -351,13 +352,16 @@ local coordinates.
 Field             Bits   Use
 ================  =====  ========================================================
 parent            5      the root of the label's class
-used              1      the label belongs to a class that has not been sent
-root              1      the label is the root of its class
-last epoch        1      lowest epoch bit of the class's newest hit, for closing
+used              1      the label is taken, by an open or closing class or as
+                         an absorbed label that the map may still name
+root              1      the label is the root of an open class
+last epoch        1      lowest epoch bit of the class's newest hit, or of an
+                         absorbed label's absorption
+late tick         1      a hit of the class's newest slice has a tick above 0
 reported          1      the label has appeared in a boundary or join record
-charge            11     sum of adc while the label was a root, up to 2,047
-count             5      hits while the label was a root, up to 31
-first time        31     earliest timestamp while the label was a root
+charge            11     sum of adc of the class, up to 2,047
+count             5      hits of the class, up to 31
+first time        31     earliest timestamp of the class
 duration          5      last minus first timestamp in ticks, up to 31
 row min, max      4, 4   lowest and highest local row
 column min, max   4, 4   lowest and highest local column
@@ -369,9 +373,8 @@ age. The table is sized from the reference model's peak use of labels at one
 lane: 11 to 13 per quadrant on the workload, 19 when every hit lands in one
 quadrant, 19 on the boundary run and 21 under back-pressure. A label is held
 beyond the model's release until its class has been read out and its
-fragment accepted, and the RTL reaches 32 live labels on the boundary,
-back-pressure and label runs, where the front hold described below keeps
-the hits waiting.
+fragment accepted. The RTL's peak is 30 live labels on the boundary run and
+26 under back-pressure, and the label runs fill all 32 on purpose.
 
 In S3, the labels that a hit links to are resolved to their roots. With no
 root, the hit takes a new label. Lanes of one group that link to each other or
@@ -380,19 +383,46 @@ these labels survives. Every parent that points to another of the roots is set
 to the survivor. This gives the same classes as taking the lanes in order. A
 new label that a lower root absorbs in its own group is not kept. In S4 the
 hits of one class in a group are merged, and each class's sum entry is then
-read, merged and written back in one cycle. An absorbed root keeps its sum
-entry, which later hits no longer update. When no label is free for a hit
+read, merged and written back in one cycle. When no label is free for a hit
 that needs a new label, the hit is dropped and counted, so a lane never
 stalls on a full table of live classes.
 
+The sums of an absorbed root are folded into the survivor, so a class's sums
+are always its root's entry alone. In S4 the entry of one absorbed root per
+class is read and merged with the group's hits, and the result is merged into
+the survivor's entry in S5. An entry that S5 writes in the same cycle is read
+as S5 leaves it, so the fold takes that update's delta as well. A class that
+absorbs more roots holds the pipeline for one cycle per extra root, folding
+one alone in each, before its hits. The absorbed entry is no longer read, and
+its next owner overwrites it.
+
+An absorbed label stays used, with its parent pointing at the survivor, while
+the map may still hold entries that name it. It is freed at the second marker
+after its absorption, when a class whose last hit is in the absorption's
+slice closes at the latest, or with its class if that closes first. A
+reported label that is absorbed sends its join record at the absorption, so
+merge renames it before the label is used again.
+
 Each marker starts a new epoch. At marker m, every class whose last hit is in
 epoch m - 1 or earlier closes, because no later hit can be within 3 ticks of
-it. Once the marker's sum updates are written, the closure engine takes the
-closing roots one at a time, merges the sum entries of every label whose parent
-is that root, one entry per cycle, sends the fragment record, and frees those
-labels. A slice that follows its predecessor by more than one leaves no
+it. A class whose last hit is in epoch m closes at marker m as well when none
+of its hits in that epoch has a tick above 0, because a hit of the next slice
+links to an earlier-slice entry only when the stored tick is greater than its
+own. A hit ahead of the marker in the marker's own group is of epoch m, and
+its class can close at that marker. Once the marker's sum updates are written,
+the closure engine takes the closing roots one at a time, reads each root's
+entry, sends the fragment record, and frees every label whose parent is that
+root. A slice that follows its predecessor by more than one leaves no
 previous-slice entries, so every class without a hit in the new slice closes
 at its marker.
+
+At an end marker (``slice_end``) every open class closes, except those of the
+lanes behind it in its own group, and every absorbed label is freed. Both map
+banks are emptied and the last marker is forgotten, so the next hit is not
+adjacent. Lanes behind the end marker in its group find both banks empty.
+Slices may repeat after an end marker, so hits in flight are told apart by
+epoch, and a map write of a hit from before the end marker misses the bank
+tag's epoch. No hit after an end marker links to a hit before it.
 
 Every hit on local row 15 or local column 15 produces a boundary record, which
 carries the survivor of its group. A join of a reported label produces a local
@@ -406,8 +436,9 @@ when the skid buffer could not hold the groups that the top may still show.
 The front register takes no group while a marker that it has already passed
 is still being closed and the free labels, less one for each hit between the
 front register and the union stage, would not cover one more group. That
-marker's closure frees labels, so the hits wait in the skid buffer instead of
-being dropped, and the skid buffer lowers ``lane_ready``. The free count is
+marker frees absorbed labels in S3 and its closure frees the labels of the
+closing classes, so the hits wait in the skid buffer instead of being
+dropped, and the skid buffer lowers ``lane_ready``. The free count is
 registered, so the union register's new labels are counted against it as well.
 Hits ahead of a marker are never held, because the marker waits behind them,
 so a slice that needs more labels than are free still drops hits.
@@ -431,7 +462,7 @@ closure job queue   4 markers   one job per marker until its fragments      work
                                 and slice-done record are sent, and         stall, back-pressure
                                 ``slice_ready`` rises only with room for
                                 three more
-record buffer       2 beats     the next class is gathered while the two    every run with
+record buffer       2 beats     the next class is read while the two        every run with
                                 beats of the last one wait for              fragments
                                 ``frag_ready``
 ==================  ==========  ==========================================  ======================
