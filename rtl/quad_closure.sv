@@ -21,6 +21,8 @@ module quad_closure
   input  logic [LABELS-1:0]      close_members,
   output logic                   close_free,
   output logic [LABELS-1:0]      close_entry,
+  output logic                   close_read,
+  input  logic                   close_granted,
   input  quad_sum_t              close_value,
 
   // Fragment port
@@ -53,13 +55,15 @@ module quad_closure
   // starts from a flop. It is one cycle behind the head job, and a cycle
   // that changes the jobs holds off the next class until it has caught up.
   logic root_settled;
+  logic root_left;
 
   // ==========================================================================
   // Class sums
   // ==========================================================================
 
   // Absorbed roots are folded into their survivor before the marker passes,
-  // so a closing class's sums are its root's entry alone.
+  // so a closing class's sums are its root's entry alone. The entry is read
+  // through the fold's port once the sum table grants it.
   logic      gathering;
   logic      issue;
   logic      send_fragment;
@@ -67,7 +71,8 @@ module quad_closure
   quad_sum_t total;
 
   always_comb begin
-    issue         = head_go && root_settled && head_roots != '0 && !gathering;
+    close_read    = head_go && root_settled && root_left && !gathering;
+    issue         = close_granted;
     send_fragment = gathering && buffer_empty;
     send_done     = head_go && head_roots == '0 && !gathering && buffer_empty;
     close_free    = send_fragment;
@@ -78,10 +83,12 @@ module quad_closure
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       close_root   <= '0;
+      root_left    <= 1'b0;
       root_settled <= 1'b0;
       gathering    <= 1'b0;
     end else begin
       close_root   <= label_index(lowest_label(head_roots));
+      root_left    <= head_roots != '0;
       root_settled <= !(job_push || send_fragment || send_done);
       if (issue) begin
         gathering <= 1'b1;

@@ -26,7 +26,7 @@ module quad_equiv_out
 
   // The whole pipeline moves only when the group's records are queued and
   // its sums are folded
-  input  logic                          fold_hold,
+  input  logic                          sums_hold,
   output logic                          advance,
 
   // Output slots
@@ -128,7 +128,7 @@ module quad_equiv_out
 
     group_done = !blocked;
     queue_room = 6'(record_count) + 6'(queue_count) <= 6'(EQUIV_DEPTH);
-    advance    = queue_room && group_done && !fold_hold;
+    advance    = queue_room && group_done && !sums_hold;
   end
 
   // The union register's joins are kept here and cleared as they are sent

@@ -54,7 +54,7 @@ module quad_labeler
   logic advance;
   logic labels_short;
   logic job_done;
-  logic fold_hold;
+  logic sums_hold;
 
   // ==========================================================================
   // Intake
@@ -224,7 +224,7 @@ module quad_labeler
     .union_marker   (union_marker),
     .union_split    (union_split),
     .union_end      (union_end),
-    .fold_hold      (fold_hold),
+    .sums_hold      (sums_hold),
     .advance        (advance),
     .equiv_valid    (equiv_valid),
     .equiv_ready    (equiv_ready),
@@ -236,6 +236,8 @@ module quad_labeler
   // ==========================================================================
 
   logic [LABELS-1:0]  close_entry;
+  logic               close_read;
+  logic               close_granted;
   quad_sum_t          close_value;
   logic               marker_passed;
 
@@ -252,8 +254,10 @@ module quad_labeler
     .union_fresh      (union_fresh),
     .union_marker     (union_marker),
     .group_absorbed   (group_absorbed),
-    .fold_hold        (fold_hold),
+    .sums_hold        (sums_hold),
     .close_entry      (close_entry),
+    .close_read       (close_read),
+    .close_granted    (close_granted),
     .close_value      (close_value),
     .marker_passed    (marker_passed)
   );
@@ -274,6 +278,8 @@ module quad_labeler
     .close_members (close_members),
     .close_free    (close_free),
     .close_entry   (close_entry),
+    .close_read    (close_read),
+    .close_granted (close_granted),
     .close_value   (close_value),
     .frag_valid    (frag_valid),
     .frag_ready    (frag_ready),

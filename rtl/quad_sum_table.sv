@@ -22,10 +22,12 @@ module quad_sum_table
 
   // Absorbed roots of the group entering the union register
   input  logic [LANES-1:0][LABELS-1:0]  group_absorbed,
-  output logic                          fold_hold,
+  output logic                          sums_hold,
 
   // Closure read
   input  logic [LABELS-1:0]             close_entry,
+  input  logic                          close_read,
+  output logic                          close_granted,
   output quad_sum_t                     close_value,
   output logic                          marker_passed
 );
@@ -87,8 +89,10 @@ module quad_sum_table
   // update in the same cycle is read as the update leaves it: its stored
   // value and that update's delta both join the fold, or the delta alone
   // when the update started the entry.
+  logic                         fold_hold;
   logic [LANES-1:0][LABELS-1:0] fold_left;
   logic [LANES-1:0][LABELS-1:0] fold_pick;
+  logic [LANES-1:0][LABELS-1:0] fold_select;
   logic [LANES-1:0]             fold_more;
   logic [LANES-1:0]             fold_now;
   logic [LANES-1:0]             fold_started;
@@ -112,11 +116,37 @@ module quad_sum_table
     load = advance || fold_hold;
   end
 
+  // Read port of lane 0, shared with the closure
+  // The fold has the port while its group moves on. The closure gets it
+  // once the group has waited a cycle, because merge may wait for the
+  // closure's fragments before it drains the record queue that holds the
+  // group. The group then waits one more cycle.
+  logic fold_stalled;
+  logic fold_blocked;
+
+  always_comb begin
+    close_granted = close_read && (fold_left[0] == '0 || fold_stalled);
+    fold_blocked  = close_granted && fold_left[0] != '0;
+    sums_hold     = fold_hold || fold_blocked;
+    fold_select   = fold_pick;
+    if (close_granted) begin
+      fold_select[0] = close_entry;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      fold_stalled <= 1'b0;
+    end else begin
+      fold_stalled <= fold_left[0] != '0 && !advance && !fold_hold;
+    end
+  end
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       fold_stored[lane] = '0;
       for (int entry = 0; entry < LABELS; entry++) begin
-        if (fold_pick[lane][entry]) begin
+        if (fold_select[lane][entry]) begin
           fold_stored[lane] = fold_stored[lane] | store[entry];
         end
       end
@@ -299,14 +329,6 @@ module quad_sum_table
     assign store[entry] = held;
   end
 
-  // The closure reads a closing root's entry, named one-hot
-  always_comb begin
-    close_value = '0;
-    for (int entry = 0; entry < LABELS; entry++) begin
-      if (close_entry[entry]) begin
-        close_value = close_value | store[entry];
-      end
-    end
-  end
+  assign close_value = fold_stored[0];
 
 endmodule
