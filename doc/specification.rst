@@ -394,7 +394,11 @@ the survivor's entry in S5. An entry that S5 writes in the same cycle is read
 as S5 leaves it, so the fold takes that update's delta as well. A class that
 absorbs more roots holds the pipeline for one cycle per extra root, folding
 one alone in each, before its hits. The absorbed entry is no longer read, and
-its next owner overwrites it.
+its next owner overwrites it. The closure engine reads through the same port.
+The fold keeps the port while its group moves on, and the closure engine takes
+it once the group has waited a cycle, which then waits one cycle more, because
+merge may wait for the closure's fragments before it drains the equivalence
+queue that holds the group.
 
 An absorbed label stays used, with its parent pointing at the survivor, while
 the map may still hold entries that name it. It is freed at the second marker
