@@ -152,8 +152,8 @@ buckets late.
 
 A FLUSH takes F, the value of P after the hits of the cycle in which
 ``CONTROL`` is written, and applies once no hit of bucket F or earlier waits
-at its port. It applies in the cycle after the first cycle, from the second
-after the write on, that leaves no such hit waiting, and until then every hit
+at its port. It then takes two cycles in which no hit is judged, the first of
+them no earlier than the third cycle after the write, and until then every hit
 is judged against the old C. A hit of bucket F or earlier that is written
 before the flush applies comes before it, and one judged later is dropped as
 late. Every hit of a later bucket comes after the flush, even one written
@@ -172,15 +172,15 @@ A flush written while an end marker is still to be sent holds both streams
 until it has been sent, so that its F is still the P of its write.
 
 When ``IDLE_LIMIT`` cycles pass without a hit written, and no flush or end
-marker is pending, intake restarts. It sets C to P, which closes every open
-bucket, and asks dispatch for an end marker after P. Every open cluster closes
-at that marker, and a hit after the restart never joins a cluster of hits
-before it, even when it falls in the same bucket and dispatch walks that
-bucket a second time. Intake holds both streams until the store is empty and
-the end marker has been sent, and then forgets P, so that the next hit sets P
-and C as after a reset. This keeps the serial comparison of 27-bit bucket
-numbers valid after a pause of any length, since differences stay far below
-2^26 buckets (107 s) while hits flow.
+marker is pending, intake restarts. It closes every open bucket and asks
+dispatch for an end marker after P. Every open cluster closes at that marker,
+and a hit after the restart never joins a cluster of hits before it, even when
+it falls in the same bucket and dispatch walks that bucket a second time.
+Intake holds both streams until the store is empty and the end marker has been
+sent, and then forgets P, so that the next hit sets P and C as after a reset.
+This keeps the serial comparison of 27-bit bucket numbers valid after a pause
+of any length, since differences stay far below 2^26 buckets (107 s) while
+hits flow.
 
 3.2 Bucket store
 ----------------
@@ -301,9 +301,10 @@ end marker takes a read slot and goes into every quadrant queue as a slice
 marker does, so each quadrant receives it behind every hit and marker of the
 buckets up to F and ahead of every hit and marker of a later bucket. Its
 ``slice_number`` is that of the last slice walked. It starts no epoch and is
-not counted among the markers shown to a quadrant. Whether the next closed
-bucket is later than F is compared one cycle ahead and registered, and the
-next closed bucket stays the same until it starts.
+not counted among the markers shown to a quadrant. The next closed bucket's
+tag is registered and compared with F in the following cycle, and both
+decisions are registered again. This is exact, because the next closed bucket
+stays the same until it starts.
 
 3.4 Quadrant labeler
 --------------------

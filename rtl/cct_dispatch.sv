@@ -192,24 +192,46 @@ module cct_dispatch
 
   // End marker. While an end is due after bucket F, no later bucket starts,
   // and the end leaves once the next closed bucket is later than F or none
-  // is left. Both decisions are registered from the next bucket's tag. They
-  // cannot go stale, because the next bucket stays the same until it
-  // starts, F only moves later, and no bucket up to F closes once the end
-  // is requested.
-  logic end_beyond;
-  logic end_fit;
-  logic end_clear;
-  logic end_emit;
+  // is left. The next bucket's tag is registered and compared with F in the
+  // following cycle, and both decisions are registered again. They cannot go
+  // stale, because the next bucket stays the same until it starts, a walk
+  // lasts longer than the two cycles, F only moves later, and no bucket up
+  // to F closes once the end is requested. A decision counts only from a
+  // tag taken while the end was already due.
+  logic [BUCKET_W-1:0] next_tag;
+  logic                next_found;
+  logic                next_limit;
+  logic                next_request;
+  logic                end_beyond;
+  logic                end_fit;
+  logic                end_clear;
+  logic                end_emit;
 
-  assign end_beyond = ~end_known | later_than(slot_tag[BUCKET_W*found_slot +: BUCKET_W], end_bucket);
+  always_ff @(posedge clk) begin
+    next_tag <= slot_tag[BUCKET_W*found_slot +: BUCKET_W];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_found   <= 1'b0;
+      next_limit   <= 1'b0;
+      next_request <= 1'b0;
+    end else begin
+      next_found   <= (ready_slots != '0);
+      next_limit   <= end_limit;
+      next_request <= end_request;
+    end
+  end
+
+  assign end_beyond = ~end_known | later_than(next_tag, end_bucket);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       end_fit   <= 1'b0;
       end_clear <= 1'b0;
     end else begin
-      end_fit   <= end_limit & (ready_slots != '0) & ~end_beyond;
-      end_clear <= end_request & ((ready_slots == '0) | end_beyond);
+      end_fit   <= end_limit & next_limit & next_found & ~end_beyond;
+      end_clear <= end_request & next_request & (~next_found | end_beyond);
     end
   end
 

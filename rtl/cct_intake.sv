@@ -94,6 +94,10 @@ module cct_intake
   logic                flush_asked;
   logic                flush_valid;
   logic                flush_apply;
+  logic                flush_close;
+  logic                flush_raise;
+  logic [2:0]          flush_near;
+  logic [12:0]         end_low_p4;
   logic                end_busy;
   logic                frozen;
   logic                restart_pending;
@@ -233,11 +237,14 @@ module cct_intake
   end
 
   // A full store with nothing left to drain closes its oldest open bucket.
-  // A flush applies in a cycle of its own, so that no hit compare depends on
-  // it.
-  assign force_close = func_enable & ~hold & ~restart_pending & ~flush_apply & page_wait & store_full &
+  // A flush applies in two cycles of its own, so that no hit compare depends
+  // on it.
+  logic flush_cycle;
+
+  assign flush_cycle = flush_apply | flush_close;
+  assign force_close = func_enable & ~hold & ~restart_pending & ~flush_cycle & page_wait & store_full &
                        (closed_used == '0) & (slot_open != '0);
-  assign judge       = func_enable & ~hold & ~restart_pending & ~flush_apply & ~frozen & ~force_close;
+  assign judge       = func_enable & ~hold & ~restart_pending & ~flush_cycle & ~frozen & ~force_close;
 
   // ==========================================================================
   // Stream 0
@@ -362,6 +369,8 @@ module cct_intake
   logic [7:0] reach1_kept;
   logic [7:0] reach_flush;
   logic       grows_after0;
+  logic [7:0] closing_other;
+  logic [7:0] closing_hit;
   logic [7:0] closing;
   logic       any_write;
   logic       restart_now;
@@ -380,38 +389,54 @@ module cct_intake
   end
 
   // A flush closes the open buckets up to its own bucket F and none opened
-  // after its write with a later number. Open buckets lie within four of C,
-  // so F - C ranks them as a hit's advance does.
-  logic [BUCKET_W-1:0] diff_flush;
-  logic                flush_after_closed;
-
-  assign diff_flush         = end_bucket - closed;
-  assign flush_after_closed = end_known & ~diff_flush[BUCKET_W-1] & (diff_flush != '0);
+  // after its write with a later number. F is at most C + 4, since C was at
+  // least P - 4 at the write and only grows. C is before F exactly when F's
+  // own bucket is open, because every hit of F that was judged has then been
+  // written and a closed F would have moved C to F or beyond. That takes an
+  // equality test in place of a serial compare, and F - C fits in three
+  // bits and ranks the open buckets as a hit's advance does. Both are taken
+  // in the flush's first cycle and used in its second, when C and the open
+  // buckets are still the same.
+  always_ff @(posedge clk) begin
+    if (flush_apply) begin
+      flush_raise <= end_known & slot_open[end_bucket[2:0]] & (tag[end_bucket[2:0]] == end_bucket);
+      flush_near  <= end_bucket[2:0] - closed[2:0];
+    end
+  end
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      reach_flush[s] = flush_after_closed & in_advance(ring_distance[s], diff_flush);
+      reach_flush[s] = flush_raise & in_advance(ring_distance[s], BUCKET_W'(flush_near));
     end
   end
 
   assign reach1 = advance0 ? reach1_moved : reach1_kept;
 
+  // No hit is judged in a cycle that closes for another reason, so the two
+  // sets are simply joined and the hit decisions meet no priority chain.
   always_comb begin
-    closing      = '0;
-    grows_after0 = 1'b0;
+    closing_other = '0;
     if (restart_pending) begin
-      closing = slot_open;
+      closing_other = slot_open;
     end else if (force_close) begin
-      closing = slot_open & (8'd1 << oldest_slot);
-    end else if (flush_apply) begin
-      closing = slot_open & reach_flush;
-    end else if (advance0 & present_valid) begin
-      closing = slot_open & reach0;
+      closing_other = slot_open & (8'd1 << oldest_slot);
+    end else if (flush_close) begin
+      closing_other = slot_open & reach_flush;
+    end
+  end
+
+  always_comb begin
+    closing_hit  = '0;
+    grows_after0 = 1'b0;
+    if (advance0 & present_valid) begin
+      closing_hit = slot_open & reach0;
     end else if (advance1 & valid_after0) begin
-      closing      = open_after0 & reach1;
+      closing_hit  = open_after0 & reach1;
       grows_after0 = 1'b1;
     end
   end
+
+  assign closing = closing_other | closing_hit;
 
   // Dispatch order is ring order from the old closed-through bucket. Every
   // open slot nearer than a closing one closes with it, so a slot's rank is
@@ -468,7 +493,7 @@ module cct_intake
   // valid from the next one. A waiting hit is judged in every judge cycle.
   assign flush_take = flush_req & ~restart_pending & ~hold;
   assign capture    = flush_asked & ~end_busy;
-  assign apply_next = flush_valid & ~flush_apply & ~flush_take & ~capture & judge & ~flush_held;
+  assign apply_next = flush_valid & ~flush_cycle & ~flush_take & ~capture & judge & ~flush_held;
 
   // A restart waits for every flush and end to finish
   assign any_write   = write0 | write1;
@@ -480,15 +505,12 @@ module cct_intake
   assign end_limit   = flush_valid | end_busy;
   assign end_request = end_busy;
 
-  logic [BUCKET_W-1:0] bound_p4;
-
-  assign bound_p4 = (restart_pending ? present : end_bucket) + BUCKET_W'(4);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush_asked <= 1'b0;
       flush_valid <= 1'b0;
       flush_apply <= 1'b0;
+      flush_close <= 1'b0;
       end_busy    <= 1'b0;
       end_known   <= 1'b0;
     end else begin
@@ -499,12 +521,13 @@ module cct_intake
       end
       if (capture) begin
         flush_valid <= 1'b1;
-      end else if (flush_apply) begin
+      end else if (flush_close) begin
         flush_valid <= 1'b0;
       end
       flush_apply <= apply_next;
+      flush_close <= flush_apply;
 
-      if (restart_pending | flush_apply) begin
+      if (restart_pending | flush_close) begin
         end_busy <= 1'b1;
       end else if (end_sent) begin
         end_busy <= 1'b0;
@@ -517,10 +540,14 @@ module cct_intake
     end
   end
 
+  // F + 4 is formed in two halves around a registered carry, so that no
+  // 25-bit carry chain ends in C + 4. F is taken at least three cycles
+  // before the flush closes, so the low half has settled by then.
   always_ff @(posedge clk) begin
     if (restart_pending | capture) begin
       end_bucket <= present;
     end
+    end_low_p4 <= {1'b0, end_bucket[13:2]} + 13'd1;
   end
 
   // ==========================================================================
@@ -543,8 +570,6 @@ module cct_intake
       page_wait <= wait0 | wait1;
 
       if (restart_pending) begin
-        closed          <= present;
-        closed_p4       <= bound_p4;
         hold            <= 1'b1;
         restart_pending <= 1'b0;
       end else if (hold) begin
@@ -552,10 +577,11 @@ module cct_intake
           present_valid <= 1'b0;
           hold          <= 1'b0;
         end
-      end else if (flush_apply) begin
-        if (flush_after_closed) begin
+      end else if (flush_close) begin
+        if (flush_raise) begin
           closed    <= end_bucket;
-          closed_p4 <= bound_p4;
+          closed_p4 <= {end_bucket[BUCKET_W-1:14] + (BUCKET_W-14)'(end_low_p4[12]), end_low_p4[11:0],
+                        end_bucket[1:0]};
         end
       end else if (force_close) begin
         closed          <= tag[oldest_slot];
