@@ -274,9 +274,9 @@ Each stream accepts at most one hit per cycle. ``hitN_ready`` is low while
 release, and while ``mbist_en`` is high. Both readies are also low while
 intake holds the streams after an idle restart, until the store is empty and
 the restart's end marker has been sent, and while a flush waits for the end
-marker of an earlier flush or restart (specification, section 3.1). Hits taken
-in one cycle are handled stream 0 first. A hit with a parity error is dropped
-and counted. A hit whose bucket is at or before the closed-through bucket is
+marker of an earlier flush (specification, section 3.1). Hits taken in one
+cycle are handled stream 0 first. A hit with a parity error is dropped and
+counted. A hit whose bucket is at or before the closed-through bucket is
 dropped as late and counted. The first hit after a reset or a restart sets the
 present bucket to its bucket and the closed-through bucket to its bucket minus
 4, so a hit up to three buckets older than the first is accepted.
@@ -464,8 +464,8 @@ FLUSH while a hit waits at its port              The flush applies once no
                                                  are judged against the old
                                                  closed-through bucket
 FLUSH before the previous flush has applied      Both take the later F
-FLUSH while an end marker is still to be sent    Both streams are held until
-                                                 it has been sent
+FLUSH while the end marker of an earlier flush   Both streams are held until
+is still to be sent                              it has been sent
 FLUSH during an idle restart                     No effect; the restart has
                                                  closed every bucket and ends
                                                  every cluster

@@ -168,8 +168,9 @@ of hits before it. Without a present bucket, a flush closes nothing and every
 later hit comes after it.
 
 A flush written before the previous one has applied takes the new F for both.
-A flush written while an end marker is still to be sent holds both streams
-until it has been sent, so that its F is still the P of its write.
+A flush written while the end marker of an earlier flush is still to be sent
+holds both streams until it has been sent, so that its F is still the P of its
+write.
 
 When ``IDLE_LIMIT`` cycles pass without a hit written, and no flush or end
 marker is pending, intake restarts. It closes every open bucket and asks
