@@ -433,9 +433,11 @@ both the fold of a fragment and the join of two identifiers. An empty side
 of a fold counts as charge and count 0 and a box of minimum 31 and maximum 0,
 which leaves the other side unchanged. A local join record renames the
 absorbed label to the surviving one in the boundary map and moves its
-mapping. Joining two identifiers adds their open counts and totals, renames
-every mapping of the absorbed identifier to the survivor at once, and frees
-the absorbed identifier.
+mapping. The absorbed label is then neither mapped nor held by a valid map
+entry, so the partition may free it and give it to a new class. Joining two
+identifiers adds their open counts and totals, renames every mapping of the
+absorbed identifier to the survivor at once, and frees the absorbed
+identifier.
 
 A link that needs a new identifier when none is free is not made. The
 clusters on either side then leave as separate records, and MERGE_SPLITS
@@ -454,7 +456,9 @@ fragment whose label has no identifier is converted to global coordinates
 and passed to the output at once. Otherwise it is folded into its
 identifier, its mapping is removed, and the open count falls by one. When
 the count reaches zero, the identifier's record goes to the output and the
-identifier is freed.
+identifier is freed. A class that closes at the marker ending its newest
+slice has only entries of tick 0 in that slice, which no record of the next
+slice links to, so its label may be given to a new class at once.
 
 Each quadrant's equivalence records wait in a queue of three port transfers,
 which shows merge its two oldest records. In each cycle merge issues up to two
@@ -474,6 +478,17 @@ of the new slice go on writing the boundary map while the previous slice's
 links drain and its fragments are folded, and their own links wait until the
 fold is done. The link sequencer holds the pixel of each link one-hot, so the
 label across the boundary is read from the map without a binary select.
+
+The barrier of an end marker, whose slice-done records carry the end bit
+(section 2.4 of the interface), is issued and folded like any other. Every
+class closes at an end marker, so its fold frees every identifier. As the
+boundary stage takes it, both banks of the map are cleared. A record issued
+with it ahead of its slice-done record is not written to the map, and the
+records after it are written to the new epoch's bank with their adjacent bit
+taken as 0. Merge keeps no slice numbers and reaches an earlier epoch only
+through the adjacent bit and the previous bank, so no record after an end
+links to a record before it, even when the slices after an idle restart
+repeat those before it.
 
 Conversion to global coordinates uses the quadrant's mirroring. North
 quadrants mirror rows and east quadrants mirror columns, and a mirrored

@@ -110,6 +110,7 @@ module cct_merge
   logic [1:0]              load_valid;
   logic                    load_barrier;
   logic                    load_late;
+  logic                    load_end;
   logic [1:0]              load_quadrant;
   logic [1:0][EQUIV_W-1:0] load_record;
   logic                    advance_epoch;
@@ -141,6 +142,7 @@ module cct_merge
     .load_valid         (load_valid),
     .load_barrier       (load_barrier),
     .load_late          (load_late),
+    .load_end           (load_end),
     .load_quadrant      (load_quadrant),
     .load_record        (load_record),
     .advance_epoch      (advance_epoch),
@@ -184,6 +186,7 @@ module cct_merge
     .load_valid    (load_valid),
     .load_barrier  (load_barrier),
     .load_late     (load_late),
+    .load_end      (load_end),
     .load_quadrant (load_quadrant),
     .load_record   (load_record),
     .advance_epoch (advance_epoch),

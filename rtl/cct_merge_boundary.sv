@@ -14,6 +14,7 @@ module cct_merge_boundary
   input  logic [1:0]              load_valid,
   input  logic                    load_barrier,
   input  logic                    load_late,
+  input  logic                    load_end,
   input  logic [1:0]              load_quadrant,
   input  logic [1:0][EQUIV_W-1:0] load_record,
   output logic                    advance_epoch,
@@ -50,11 +51,13 @@ module cct_merge_boundary
   logic [1:0]              stage_valid;
   logic                    stage_barrier;
   logic                    stage_late;
+  logic                    stage_end;
   logic [1:0]              stage_quadrant;
   logic [1:0][EQUIV_W-1:0] stage_record;
   logic                    fire;
   logic                    link_busy;
   logic                    pick_valid;
+  logic                    end_epoch;
 
   // The stage writes the map and hands its links on only when the link
   // sequencer is empty, so links reach the label tables in record order.
@@ -63,6 +66,7 @@ module cct_merge_boundary
   assign fire          = stage_full && !link_busy && !pick_valid;
   assign stage_ready   = !stage_full || fire;
   assign advance_epoch = fire && stage_barrier;
+  assign end_epoch     = fire && stage_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -70,11 +74,13 @@ module cct_merge_boundary
       stage_valid   <= '0;
       stage_barrier <= 1'b0;
       stage_late    <= 1'b0;
+      stage_end     <= 1'b0;
     end else if (stage_ready) begin
       stage_full    <= load;
       stage_valid   <= load ? load_valid : 2'b00;
       stage_barrier <= load_barrier;
       stage_late    <= load_late;
+      stage_end     <= load_end;
     end
   end
 
@@ -100,6 +106,8 @@ module cct_merge_boundary
   logic [1:0][3:0]          index;
   logic [1:0]               corner;
 
+  // Late records of an end barrier follow the end, so their adjacent bit is
+  // ignored.
   for (genvar r = 0; r < 2; r++) begin : g_field
     // Position 31 is not a pixel, so such a record writes and links nothing.
     assign is_boundary[r] = stage_valid[r]
@@ -108,7 +116,7 @@ module cct_merge_boundary
     assign label[r]       = stage_record[r][EQUIV_LABEL_LSB +: LABEL_W];
     assign position[r]    = stage_record[r][EQUIV_POS_LSB +: 5];
     assign tick[r]        = stage_record[r][EQUIV_TICK_LSB +: 2];
-    assign adjacent[r]    = stage_record[r][0];
+    assign adjacent[r]    = stage_record[r][0] && !(stage_end && stage_late);
     assign on_column[r]   = position[r][4];
     assign index[r]       = position[r][3:0];
     assign corner[r]      = position[r] == 5'd15;
@@ -287,6 +295,16 @@ module cct_merge_boundary
     end
   end
 
+  // An end barrier clears both banks. Only the records after it are kept,
+  // so no later record links to an entry from before the end.
+  logic [1:0] bank_write;
+  logic [1:0] bank_clear;
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank_control
+    assign bank_write[b] = record_bank == 1'(b) && (stage_late || !end_epoch);
+    assign bank_clear[b] = advance_epoch && (bank != 1'(b) || stage_end);
+  end
+
   for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar q = 0; q < 4; q++) begin : g_quadrant
       for (genvar p = 0; p < 31; p++) begin : g_pixel
@@ -296,9 +314,9 @@ module cct_merge_boundary
         logic entry_clk;
         logic valid_clk;
 
-        assign filled  = record_bank == 1'(b) && stage_quadrant == 2'(q) && (write_first[p] || write_second[p]);
+        assign filled  = bank_write[b] && stage_quadrant == 2'(q) && (write_first[p] || write_second[p]);
         assign written = filled || (rename[b][p] && stage_quadrant == 2'(q));
-        assign clear   = advance_epoch && bank != 1'(b);
+        assign clear   = bank_clear[b];
 
         // A join renames the absorbed label in both banks of its quadrant,
         // so that the map holds only labels that are still roots. Clearing a

@@ -23,6 +23,7 @@ module cct_merge_issue
   output logic [1:0]              load_valid,
   output logic                    load_barrier,
   output logic                    load_late,
+  output logic                    load_end,
   output logic [1:0]              load_quadrant,
   output logic [1:0][EQUIV_W-1:0] load_record,
   input  logic                    advance_epoch,
@@ -115,6 +116,26 @@ module cct_merge_issue
   end
 
   // ---------------------------------------------------------------------------
+  // End barriers
+  // ---------------------------------------------------------------------------
+
+  // A barrier is an end barrier when any of its slice-done records carries
+  // the end bit. end_seen collects the bits of the records taken before the
+  // barrier issues, and end_taken adds those taken with it.
+  logic       end_seen;
+  logic       end_taken;
+  logic [3:0] head_end;
+  logic [3:0] absorb_end;
+  logic [3:0] second_end;
+
+  for (genvar q = 0; q < 4; q++) begin : g_end
+    assign head_end[q]   = slice_head[q] && equiv_head[q][0];
+    assign absorb_end[q] = absorb[q] && equiv_head[q][0];
+    assign second_end[q] = equiv_second_valid[q] && equiv_second[q][EQUIV_TYPE_LSB +: 2] == EQUIV_TYPE_SLICE
+                        && equiv_second[q][0];
+  end
+
+  // ---------------------------------------------------------------------------
   // Equivalence issue
   // ---------------------------------------------------------------------------
 
@@ -145,6 +166,7 @@ module cct_merge_issue
   assign issue         = found && issue_free && !blocked[chosen];
   assign barrier_alone = seen == 4'hf && barrier_open && issue_free;
   assign barrier_issue = issue && closing[chosen] || barrier_alone;
+  assign end_taken     = end_seen || head_end != '0 || issue && !late[chosen] && second_end[chosen];
 
   // Every slice-done record at a head that does not issue is taken at once,
   // and counts for the barrier that issues in this cycle, if any. The take
@@ -167,15 +189,18 @@ module cct_merge_issue
     if (!rst_n) begin
       equiv_pointer   <= '0;
       seen            <= '0;
+      end_seen        <= 1'b0;
       barrier_pending <= 1'b0;
     end else begin
       if (issue) begin
         equiv_pointer <= chosen + 2'd1;
       end
       if (barrier_issue) begin
-        seen <= '0;
+        seen     <= '0;
+        end_seen <= 1'b0;
       end else begin
-        seen <= seen | absorb;
+        seen     <= seen | absorb;
+        end_seen <= end_seen || absorb_end != '0;
       end
       if (barrier_issue) begin
         barrier_pending <= 1'b1;
@@ -199,11 +224,13 @@ module cct_merge_issue
       load_valid   <= '0;
       load_barrier <= 1'b0;
       load_late    <= 1'b0;
+      load_end     <= 1'b0;
     end else if (issue_free) begin
       load         <= issue || barrier_alone;
       load_valid   <= issue ? {paired[chosen], !late[chosen]} : 2'b00;
       load_barrier <= barrier_issue;
       load_late    <= issue && late[chosen];
+      load_end     <= barrier_issue && end_taken;
     end
   end
 
