@@ -120,19 +120,20 @@ module cct_merge_issue
   // ---------------------------------------------------------------------------
 
   // A barrier is an end barrier when any of its slice-done records carries
-  // the end bit. end_seen collects the bits of the records taken before the
-  // barrier issues, and end_taken adds those taken with it.
+  // the end bit. end_seen collects the bits of the records at the heads before
+  // the barrier issues, and end_taken adds those of its own cycle. A
+  // slice-done record behind the head of a quadrant not yet counted can only
+  // be taken as the one that closes the barrier, so its bit is used without
+  // the issue choice, which is already deep.
   logic       end_seen;
   logic       end_taken;
   logic [3:0] head_end;
-  logic [3:0] absorb_end;
   logic [3:0] second_end;
 
   for (genvar q = 0; q < 4; q++) begin : g_end
     assign head_end[q]   = slice_head[q] && equiv_head[q][0];
-    assign absorb_end[q] = absorb[q] && equiv_head[q][0];
-    assign second_end[q] = equiv_second_valid[q] && equiv_second[q][EQUIV_TYPE_LSB +: 2] == EQUIV_TYPE_SLICE
-                        && equiv_second[q][0];
+    assign second_end[q] = !seen[q] && !late[q] && equiv_second_valid[q]
+                        && equiv_second[q][EQUIV_TYPE_LSB +: 2] == EQUIV_TYPE_SLICE && equiv_second[q][0];
   end
 
   // ---------------------------------------------------------------------------
@@ -166,7 +167,7 @@ module cct_merge_issue
   assign issue         = found && issue_free && !blocked[chosen];
   assign barrier_alone = seen == 4'hf && barrier_open && issue_free;
   assign barrier_issue = issue && closing[chosen] || barrier_alone;
-  assign end_taken     = end_seen || head_end != '0 || issue && !late[chosen] && second_end[chosen];
+  assign end_taken     = end_seen || head_end != '0 || second_end != '0;
 
   // Every slice-done record at a head that does not issue is taken at once,
   // and counts for the barrier that issues in this cycle, if any. The take
@@ -200,7 +201,7 @@ module cct_merge_issue
         end_seen <= 1'b0;
       end else begin
         seen     <= seen | absorb;
-        end_seen <= end_seen || absorb_end != '0;
+        end_seen <= end_seen || head_end != '0;
       end
       if (barrier_issue) begin
         barrier_pending <= 1'b1;
