@@ -52,12 +52,13 @@ module cct_merge_boundary
   logic                    stage_barrier;
   logic                    stage_late;
   logic                    stage_end;
+  logic                    stage_forget;
+  logic                    stage_drop;
   logic [1:0]              stage_quadrant;
   logic [1:0][EQUIV_W-1:0] stage_record;
   logic                    fire;
   logic                    link_busy;
   logic                    pick_valid;
-  logic                    end_epoch;
 
   // The stage writes the map and hands its links on only when the link
   // sequencer is empty, so links reach the label tables in record order.
@@ -66,7 +67,6 @@ module cct_merge_boundary
   assign fire          = stage_full && !link_busy && !pick_valid;
   assign stage_ready   = !stage_full || fire;
   assign advance_epoch = fire && stage_barrier;
-  assign end_epoch     = fire && stage_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -75,12 +75,16 @@ module cct_merge_boundary
       stage_barrier <= 1'b0;
       stage_late    <= 1'b0;
       stage_end     <= 1'b0;
+      stage_forget  <= 1'b0;
+      stage_drop    <= 1'b0;
     end else if (stage_ready) begin
       stage_full    <= load;
       stage_valid   <= load ? load_valid : 2'b00;
       stage_barrier <= load_barrier;
       stage_late    <= load_late;
       stage_end     <= load_end;
+      stage_forget  <= load_end && load_late;
+      stage_drop    <= load_end && !load_late;
     end
   end
 
@@ -116,7 +120,7 @@ module cct_merge_boundary
     assign label[r]       = stage_record[r][EQUIV_LABEL_LSB +: LABEL_W];
     assign position[r]    = stage_record[r][EQUIV_POS_LSB +: 5];
     assign tick[r]        = stage_record[r][EQUIV_TICK_LSB +: 2];
-    assign adjacent[r]    = stage_record[r][0] && !(stage_end && stage_late);
+    assign adjacent[r]    = stage_record[r][0] && !stage_forget;
     assign on_column[r]   = position[r][4];
     assign index[r]       = position[r][3:0];
     assign corner[r]      = position[r] == 5'd15;
@@ -296,12 +300,13 @@ module cct_merge_boundary
   end
 
   // An end barrier clears both banks. Only the records after it are kept,
-  // so no later record links to an entry from before the end.
+  // so no later record links to an entry from before the end. The end flags
+  // have flops of their own, so that they add no logic to the bank select.
   logic [1:0] bank_write;
   logic [1:0] bank_clear;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank_control
-    assign bank_write[b] = record_bank == 1'(b) && (stage_late || !end_epoch);
+    assign bank_write[b] = record_bank == 1'(b) && !stage_drop;
     assign bank_clear[b] = advance_epoch && (bank != 1'(b) || stage_end);
   end
 
