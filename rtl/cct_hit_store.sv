@@ -46,7 +46,8 @@ module cct_hit_store
   output logic [3:0]                  slice_valid,
   input  logic [3:0]                  slice_ready,
   output logic [4*SLICE_W-1:0]        slice_number,
-  output logic [4*SPLIT_W-1:0]        slice_split
+  output logic [4*SPLIT_W-1:0]        slice_split,
+  output logic [3:0]                  slice_end
 );
 
   logic                  head0_valid;
@@ -77,6 +78,11 @@ module cct_hit_store
   logic [7:0]            table_next;
   logic                  free_valid;
   logic [7:0]            free_page;
+  logic                  end_limit;
+  logic                  end_request;
+  logic [BUCKET_W-1:0]   end_bucket;
+  logic                  end_known;
+  logic                  end_sent;
 
   cct_intake u_intake (
     .clk            (clk),
@@ -102,6 +108,11 @@ module cct_hit_store
     .conflict1      (conflict1),
     .store_full     (store_full),
     .write          (write),
+    .end_limit      (end_limit),
+    .end_request    (end_request),
+    .end_bucket     (end_bucket),
+    .end_known      (end_known),
+    .end_sent       (end_sent),
     .slot_used      (slot_used),
     .slot_open      (slot_open),
     .slot_tag       (slot_tag),
@@ -162,6 +173,11 @@ module cct_hit_store
     .slot_seq         (slot_seq),
     .bucket_done      (bucket_done),
     .done_slot        (done_slot),
+    .end_limit        (end_limit),
+    .end_request      (end_request),
+    .end_bucket       (end_bucket),
+    .end_known        (end_known),
+    .end_sent         (end_sent),
     .read_slot        (read_slot),
     .read_slice       (read_slice),
     .read_chain_valid (read_chain_valid),
@@ -182,6 +198,7 @@ module cct_hit_store
     .slice_ready      (slice_ready),
     .slice_number     (slice_number),
     .slice_split      (slice_split),
+    .slice_end        (slice_end),
     .ev_dispatched    (ev_dispatched)
   );
 
