@@ -576,14 +576,14 @@ label across the boundary is read from the map without a binary select.
 
 The barrier of an end marker, whose slice-done records carry the end bit
 (section 2.4 of the interface), is issued and folded like any other. Every
-class closes at an end marker, so its fold frees every identifier. As the
-boundary stage takes it, both banks of the map are cleared. A record issued
-with it ahead of its slice-done record is not written to the map, and the
-records after it are written to the new epoch's bank with their adjacent bit
-taken as 0. Merge keeps no slice numbers and reaches an earlier epoch only
-through the adjacent bit and the previous bank, so no record after an end
-links to a record before it, even when the slices after an idle restart
-repeat those before it.
+class from before an end marker closes at it, so its fold frees every
+identifier taken before it. As the boundary stage takes it, both banks of the
+map are cleared. A record issued with it ahead of its slice-done record is not
+written to the map, and the records after it are written to the new epoch's
+bank with their adjacent bit taken as 0. Merge keeps no slice numbers and
+reaches an earlier epoch only through the adjacent bit and the previous bank,
+so no record after an end links to a record before it, even when the slices
+after an idle restart repeat those before it.
 
 Conversion to global coordinates uses the quadrant's mirroring. North
 quadrants mirror rows and east quadrants mirror columns, and a mirrored
