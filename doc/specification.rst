@@ -171,8 +171,8 @@ buckets late.
 
 A FLUSH takes F, the value of P after the hits of the cycle in which
 ``CONTROL`` is written, and applies once no hit of bucket F or earlier waits
-at its port. It applies in the cycle after the first cycle, from the second
-after the write on, that leaves no such hit waiting, and until then every hit
+at its port. It then takes two cycles in which no hit is judged, the first of
+them no earlier than the third cycle after the write, and until then every hit
 is judged against the old C. A hit of bucket F or earlier that is written
 before the flush applies comes before it, and one judged later is dropped as
 late. Every hit of a later bucket comes after the flush, even one written
@@ -187,19 +187,20 @@ of hits before it. Without a present bucket, a flush closes nothing and every
 later hit comes after it.
 
 A flush written before the previous one has applied takes the new F for both.
-A flush written while an end marker is still to be sent holds both streams
-until it has been sent, so that its F is still the P of its write.
+A flush written while the end marker of an earlier flush is still to be sent
+holds both streams until it has been sent, so that its F is still the P of its
+write.
 
 When ``IDLE_LIMIT`` cycles pass without a hit written, and no flush or end
-marker is pending, intake restarts. It sets C to P, which closes every open
-bucket, and asks dispatch for an end marker after P. Every open cluster closes
-at that marker, and a hit after the restart never joins a cluster of hits
-before it, even when it falls in the same bucket and dispatch walks that
-bucket a second time. Intake holds both streams until the store is empty and
-the end marker has been sent, and then forgets P, so that the next hit sets P
-and C as after a reset. This keeps the serial comparison of 27-bit bucket
-numbers valid after a pause of any length, since differences stay far below
-2^26 buckets (107 s) while hits flow.
+marker is pending, intake restarts. It closes every open bucket and asks
+dispatch for an end marker after P. Every open cluster closes at that marker,
+and a hit after the restart never joins a cluster of hits before it, even when
+it falls in the same bucket and dispatch walks that bucket a second time.
+Intake holds both streams until the store is empty and the end marker has been
+sent, and then forgets P, so that the next hit sets P and C as after a reset.
+This keeps the serial comparison of 27-bit bucket numbers valid after a pause
+of any length, since differences stay far below 2^26 buckets (107 s) while
+hits flow.
 
 3.2 Bucket store
 ----------------
@@ -320,9 +321,10 @@ end marker takes a read slot and goes into every quadrant queue as a slice
 marker does, so each quadrant receives it behind every hit and marker of the
 buckets up to F and ahead of every hit and marker of a later bucket. Its
 ``slice_number`` is that of the last slice walked. It starts no epoch and is
-not counted among the markers shown to a quadrant. Whether the next closed
-bucket is later than F is compared one cycle ahead and registered, and the
-next closed bucket stays the same until it starts.
+not counted among the markers shown to a quadrant. The next closed bucket's
+tag is registered and compared with F in the following cycle, and both
+decisions are registered again. This is exact, because the next closed bucket
+stays the same until it starts.
 
 3.4 Quadrant labeler
 --------------------
@@ -527,9 +529,11 @@ both the fold of a fragment and the join of two identifiers. An empty side
 of a fold counts as charge and count 0 and a box of minimum 31 and maximum 0,
 which leaves the other side unchanged. A local join record renames the
 absorbed label to the surviving one in the boundary map and moves its
-mapping. Joining two identifiers adds their open counts and totals, renames
-every mapping of the absorbed identifier to the survivor at once, and frees
-the absorbed identifier.
+mapping. The absorbed label is then neither mapped nor held by a valid map
+entry, so the partition may free it and give it to a new class. Joining two
+identifiers adds their open counts and totals, renames every mapping of the
+absorbed identifier to the survivor at once, and frees the absorbed
+identifier.
 
 A link that needs a new identifier when none is free is not made. The
 clusters on either side then leave as separate records, and MERGE_SPLITS
@@ -548,7 +552,9 @@ fragment whose label has no identifier is converted to global coordinates
 and passed to the output at once. Otherwise it is folded into its
 identifier, its mapping is removed, and the open count falls by one. When
 the count reaches zero, the identifier's record goes to the output and the
-identifier is freed.
+identifier is freed. A class that closes at the marker ending its newest
+slice has only entries of tick 0 in that slice, which no record of the next
+slice links to, so its label may be given to a new class at once.
 
 Each quadrant's equivalence records wait in a queue of three port transfers,
 which shows merge its two oldest records. In each cycle merge issues up to two
@@ -568,6 +574,17 @@ of the new slice go on writing the boundary map while the previous slice's
 links drain and its fragments are folded, and their own links wait until the
 fold is done. The link sequencer holds the pixel of each link one-hot, so the
 label across the boundary is read from the map without a binary select.
+
+The barrier of an end marker, whose slice-done records carry the end bit
+(section 2.4 of the interface), is issued and folded like any other. Every
+class from before an end marker closes at it, so its fold frees every
+identifier taken before it. As the boundary stage takes it, both banks of the
+map are cleared. A record issued with it ahead of its slice-done record is not
+written to the map, and the records after it are written to the new epoch's
+bank with their adjacent bit taken as 0. Merge keeps no slice numbers and
+reaches an earlier epoch only through the adjacent bit and the previous bank,
+so no record after an end links to a record before it, even when the slices
+after an idle restart repeat those before it.
 
 Conversion to global coordinates uses the quadrant's mirroring. North
 quadrants mirror rows and east quadrants mirror columns, and a mirrored
