@@ -957,16 +957,18 @@ def flush_behind_waiting_hit(script):
     # not yet read, and the flush is written meanwhile, so it closes the
     # buckets up to B + 8. Stream 1 then sends eight hits of a bucket that
     # opened after the write, which are all kept as one cluster. In the first
-    # pass they are in bucket B + 40 and follow once stream 0's hits are
-    # taken. In the second they are in bucket B + 11 and come while the hit
-    # of B + 8 still waits. A later bucket would close B + 8 under that hit,
-    # and stream 0's later hits would be late or not by which stream intake
-    # takes first.
+    # pass they are in bucket B + 40 and come while the hit of B + 8 still
+    # waits. Stream 0 then stops at that hit, since hits behind it in its
+    # skid buffer would be judged after the first hit of B + 40, which
+    # closes their buckets. The waiting hit itself is judged again and is
+    # dropped as late, as specification 3.1 states. In the second pass the
+    # eight hits are in bucket B + 11, so every hit of stream 0 is kept.
     for later_bucket, while_waiting in ((40, False), (11, True)):
         script.reset_core()
         bucket = 100_345
+        count = 12 if while_waiting else 9
         first = [make_hit(2 * (number % 8), 2 * (number // 8) + 20, (bucket + number) << 4 | 5, 30 + number)
-                 for number in range(12)]
+                 for number in range(count)]
         square = ((26, 3), (27, 3), (26, 4), (27, 4)) * 2
         later = [make_hit(row, column, (bucket + later_bucket) << 4 | 2, 50 + index)
                  for index, (row, column) in enumerate(square)]
@@ -979,18 +981,23 @@ def flush_behind_waiting_hit(script):
         script.wait(FLUSH_BEHIND_WAIT)
         script.emit(OP_WRITE, model.REG_CONTROL, 1)
         script.join()
-        # Stream 0 alone carries these hits, so intake handles them in the
-        # order sent, and the flush comes after the hit of bucket B + 8.
-        for number, word in enumerate(first):
-            if number == 9:
-                script.block.flush()
-            script.model_hits([word])
         if while_waiting:
+            # Stream 0 alone carries these hits, so intake handles them in
+            # the order sent, and the flush comes after the hit of B + 8.
+            for number, word in enumerate(first):
+                if number == 9:
+                    script.block.flush()
+                script.model_hits([word])
             script.model_hits(later)
         else:
             for number, word in enumerate(later):
                 script.hit(1, number, word)
-            script.run()
+            script.run(modeled=False)
+            for word in first[:8]:
+                script.model_hits([word])
+            script.block.flush()
+            script.model_hits(later)
+            script.model_hits(first[8:])
         script.read(model.REG_LATE_DROPS)
         script.sweep()
         script.check()
@@ -1311,7 +1318,7 @@ def case_backpressure():
     script.sweep()
     script.check()
     script.ready(READY_LOW)
-    words = random_clusters(generate, 2000, 0x0900_8000, 2.0, sizes=(2, 4), boundary_share=0.2)
+    words = random_clusters(generate, 2200, 0x0900_8000, 2.0, sizes=(2, 4), boundary_share=0.2)
     words, second_late = delay_some(generate, words, 0.02, 333)
     script.summary.append(f"Late hits: {sum(first_late.values())} while toggling, {sum(second_late.values())} while held low "
                           f"({second_late[3]} three buckets late).")
