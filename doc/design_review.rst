@@ -120,12 +120,14 @@ floorplan, or breaks a rule of the requirements.
        entries overflow at the plan's own load, and doubling them breaks the
        die budget.
      - blocks throughput
-     - 32 labels, each owning its sum entry, sized from the reference model's
-       peaks (22 on the workload, 25 on random traffic). A first design of 64
-       labels and 32 folded sum entries came to 103,000 cells and was cut.
-       Small unordered clusters beyond the table are dropped and counted, so
-       the case stays open for loads above the model's peaks.
-     - ``exhaust``, model's live-label and sum-entry peaks
+     - 32 labels, each owning its sum entry. A join folds the absorbed
+       roots' sums into the survivor, an absorbed label is freed once the
+       label map can no longer name it, and a class whose newest slice holds
+       only hits of tick 0 closes one marker early, so label use follows the
+       live classes. The reference model counts labels the same way, and its
+       peaks size the table (specification, section 3.4).
+     - ``exhaust`` (a cluster over 24 slices, five unordered tracks in each
+       of 24 slices, square events), model's live-label peaks
    * - S4
      - A full store with dispatch stalled closed every open bucket, so hits
        at most three buckets late were dropped as late.
@@ -239,7 +241,8 @@ R9      synthesis size 35,966 cells against 40,000; the outline is  miss
 S1      ``boundary``, every record matches the model                passes
 S2      ``backpressure``, with every queue filled by a held north   passes
         port
-S3      ``exhaust``, and ``boundary`` drops no hit                  passes
+S3      ``exhaust`` drops no hit of the long cluster, the unordered  passes
+        tracks or the square events, and ``boundary`` drops none
 S4      ``backpressure``, ``directed``                              passes
 S5      ``boundary`` reaches 992.7 hits per 1,000 cycles against    passes
         the port's 976.5 at one lane, and its steady rate is 976.4

@@ -664,7 +664,7 @@ The table below gives the two loads and their rates.
 ==================================  ================================  ==================
 Load                                Figure                            Hits per kcycle
 ==================================  ================================  ==================
-Events on three neighbouring edge   ``edge_cluster_hits_per_kcycle``  947.7
+Events on three neighbouring edge   ``edge_cluster_hits_per_kcycle``  949.8
 pixels, which need join records
 Events on one edge pixel            ``edge_pixel_hits_per_kcycle``    980.5
 ==================================  ================================  ==================
