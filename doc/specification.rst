@@ -399,11 +399,15 @@ root, the hit takes a new label. Lanes of one group that link to each other or
 share a root form one class with the roots of all of them, and the lowest of
 these labels survives. Every parent that points to another of the roots is set
 to the survivor. This gives the same classes as taking the lanes in order. A
-new label that a lower root absorbs in its own group is not kept. In S4 the
-hits of one class in a group are merged, and each class's sum entry is then
-read, merged and written back in one cycle. When no label is free for a hit
-that needs a new label, the hit is dropped and counted, so a lane never
-stalls on a full table of live classes.
+new label that a lower root absorbs in its own group is not kept. The survivor
+and every absorbed root take the epoch of the class's newest hit in the group
+as their last epoch. The survivor's late tick is set when a hit of the class
+in that epoch has a tick above 0 or when any joined root whose last epoch is
+that epoch has its late tick set, so it takes the late tick of every root that
+it joins in the same slice. In S4 the hits of one class in a group are merged,
+and each class's sum entry is then read, merged and written back in one cycle.
+When no label is free for a hit that needs a new label, the hit is dropped and
+counted, so a lane never stalls on a full table of live classes.
 
 The sums of an absorbed root are folded into the survivor, so a class's sums
 are always its root's entry alone. In S4 the entry of one absorbed root per
@@ -425,18 +429,19 @@ slice closes at the latest, or with its class if that closes first. A
 reported label that is absorbed sends its join record at the absorption, so
 merge renames it before the label is used again.
 
-Each marker starts a new epoch. At marker m, every class whose last hit is in
-epoch m - 1 or earlier closes, because no later hit can be within 3 ticks of
-it. A class whose last hit is in epoch m closes at marker m as well when none
-of its hits in that epoch has a tick above 0, because a hit of the next slice
-links to an earlier-slice entry only when the stored tick is greater than its
-own. A hit ahead of the marker in the marker's own group is of epoch m, and
-its class can close at that marker. Once the marker's sum updates are written,
-the closure engine takes the closing roots one at a time, reads each root's
-entry, sends the fragment record, and frees every label whose parent is that
-root. A slice that follows its predecessor by more than one leaves no
-previous-slice entries, so every class without a hit in the new slice closes
-at its marker.
+The partition counts its own epochs, one per marker, and every marker, an end
+marker included, starts a new one. This count is not the epoch field of the
+dispatch queues. At marker m, every class whose last hit is in epoch m - 1 or
+earlier closes, because no later hit can be within 3 ticks of it. A class
+whose last hit is in epoch m closes at marker m as well when none of its hits
+in that epoch has a tick above 0, because a hit of the next slice links to an
+earlier-slice entry only when the stored tick is greater than its own. A hit
+ahead of the marker in the marker's own group is of epoch m, and its class can
+close at that marker. Once the marker's sum updates are written, the closure
+engine takes the closing roots one at a time, reads each root's entry, sends
+the fragment record, and frees every label whose parent is that root. A slice
+that follows its predecessor by more than one leaves no previous-slice
+entries, so every class without a hit in the new slice closes at its marker.
 
 At an end marker (``slice_end``) every open class closes, except those of the
 lanes behind it in its own group, and every absorbed label is freed. Both map
@@ -449,11 +454,14 @@ tag's epoch. No hit after an end marker links to a hit before it.
 Every hit on local row 15 or local column 15 produces a boundary record, which
 carries the survivor of its group. A join of a reported label produces a local
 join record from the absorbed label to the survivor, and the survivor becomes
-reported. A group with several such joins sends one per cycle and holds the
-pipeline meanwhile. Records wait in the equivalence queue. A transfer that
-would fill fewer than ``LANES`` slots waits one cycle for another record, so
-at one lane every record leaves as soon as it is queued. ``lane_ready`` falls
-when the skid buffer could not hold the groups that the top may still show.
+reported. The reported bit is written to the label table as the group enters
+S4, where its records are queued, so the group behind it, in S3 in the same
+cycle, already sees the bit and sends the join record. A group with several
+such joins sends one per cycle and holds the pipeline meanwhile. Records wait
+in the equivalence queue. A transfer that would fill fewer than ``LANES``
+slots waits one cycle for another record, so at one lane every record leaves
+as soon as it is queued. ``lane_ready`` falls when the skid buffer could not
+hold the groups that the top may still show.
 
 The front register takes no group while a marker that it has already passed
 is still being closed and the free labels, less one for each hit between the
