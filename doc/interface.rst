@@ -375,9 +375,15 @@ The register file is reached over APB3 with 12-bit byte addresses. Every
 access, except a read of ``ID``, is carried to the core domain by a request
 and acknowledge handshake, so ``apb_pready`` stays low for several ``pclk``
 cycles. An access to an address that is not listed, or a write to a read-only
-register, completes with ``apb_pslverr`` high and no effect, and reads 0. An
-access while the core domain is in reset does the same after 6 ``pclk``
-cycles, the time the interface waits for the core to answer.
+register, completes with ``apb_pslverr`` high and no effect, and reads 0.
+
+An access waits until the APB side sees the core domain ready, and then
+starts its handshake, or for a read of ``ID`` is answered. This wait starts
+with the access phase and bounds only the time to that point. If the core has
+not been seen ready before any of the first 6 ``pclk`` edges of the access
+phase, ``apb_pready`` rises at the sixth and the access fails as above, so
+the access phase lasts 7 cycles. A handshake that has started is never
+failed, and its wait for the core's answer has no bound (section 7).
 
 ======  ===============  ======  ==============  ==============================
 Offset  Name             Access  Reset           Contents
@@ -425,8 +431,11 @@ The table below gives what each reset does at the ports while it is asserted.
 Reset           Ports while asserted
 ==============  ===========================================================
 ``rst_core_n``  ``hit0_ready``, ``hit1_ready``, ``cluster_valid`` and
-                ``mbist_done`` low; APB accesses fail; the pass-through runs
-``presetn``     ``apb_pready`` and ``apb_pslverr`` low; the core domain runs
+                ``mbist_done`` low. An APB access whose handshake has not
+                started fails after the wait of section 6. One whose
+                handshake has started holds ``apb_pready`` low for the
+                whole reset. The pass-through runs.
+``presetn``     ``apb_pready`` and ``apb_pslverr`` low. The core domain runs.
 ==============  ===========================================================
 
 Each reset must be held low for at least 4 edges of its own clock with that
@@ -485,27 +494,48 @@ Counter read while it counts                     All 32 bits come from one
                                                  ``clk_core`` cycle
 APB during the memory test                       Reads and writes complete
                                                  normally
-APB while the core domain is in reset            ``apb_pslverr`` high, no
-                                                 effect, unless the core
-                                                 domain leaves reset within
-                                                 the wait of section 6. The
-                                                 same holds when
-                                                 ``rst_core_n`` asserts
-                                                 before the access's
-                                                 handshake starts
+APB while the core domain is in reset            ``apb_pslverr`` high, read
+                                                 data 0 and no effect, a read
+                                                 of ``ID`` included, unless
+                                                 the core's synchronized
+                                                 release comes before the
+                                                 second ``pclk`` edge of the
+                                                 access phase (the first if
+                                                 the ready synchronizer
+                                                 resolves late). The same
+                                                 holds when ``rst_core_n``
+                                                 asserts early enough to stop
+                                                 the handshake's start
+                                                 (specification, section 2.2)
 ``rst_core_n`` during an APB access              Once the handshake has
-                                                 started (specification,
-                                                 section 2.2), the reset does
-                                                 not fail the access. It
-                                                 takes the core's answer
-                                                 from before the reset if
-                                                 that answer had reached
-                                                 ``pclk``, or else one given
-                                                 after the core domain
-                                                 leaves reset
-``presetn`` during an APB access                 The access is abandoned; the
-                                                 next one starts once the
-                                                 core domain has answered
+                                                 started, the reset does not
+                                                 fail the access, and
+                                                 ``apb_pready`` stays low
+                                                 until the core domain has
+                                                 left reset and answered. An
+                                                 access whose request is
+                                                 still high then is performed
+                                                 after the reset, even if it
+                                                 was also performed before
+                                                 it, so a write can take
+                                                 effect on both sides of the
+                                                 reset. The answer is the one
+                                                 given before the reset if
+                                                 the acknowledge had entered
+                                                 the ``pclk`` synchronizer by
+                                                 then, or else the one given
+                                                 after the reset
+``presetn`` during an APB access                 The access is abandoned
+                                                 without an answer. A write
+                                                 takes effect if its request
+                                                 had been high for one
+                                                 ``clk_core`` period, has no
+                                                 effect if its handshake had
+                                                 not started, and may do
+                                                 either in between. The next
+                                                 access starts once any
+                                                 acknowledge of the abandoned
+                                                 one has fallen
 Marker and lane hits in one cycle                Ordered by ``slice_split``
 Output queue full                                Merge stops; every stage up
                                                  to the hit ports waits

@@ -83,22 +83,45 @@ While a domain is in reset, every ready and valid output that it drives is
 low, except the pass-through's, which is not reset. A core reset alone clears
 the hit path, the store's page lists, the partitions, merge, the output queue
 pointers, the counters and the memory test. It leaves the pass-through
-running. The synchronized core reset clears the ready synchronizer on the
-``pclk`` side at once, and only the ``pclk`` reset clears the synchronizer
-behind it. The APB side therefore sees the core enter reset at a ``pclk`` edge, and
-the request, the held address and data and the ``ID`` answer all act on the
-same value. The APB side starts an access's handshake at the first ``pclk``
-edge from the end of the setup phase on at which the previous acknowledge has
-fallen and the core was seen ready. A core reset that asserts after the
-``pclk`` edge before that one does not stop the start. A core reset never
-fails an access whose handshake has started. If the core's acknowledge had
-entered the ``pclk`` synchronizer before the reset, the access completes with
-the answer given then. Otherwise the request stays high and the core answers
-it after leaving reset. An access that cannot start waits for the core up to
-the time given in the interface document, section 6, and fails if the core has
-not been seen ready by then. A ``pclk`` reset alone clears the APB interface.
-The core drops its acknowledge once it sees the request fall, and the
-interface starts no new access until that acknowledge has fallen.
+running.
+
+The APB side sees the core's ready state through two synchronizers in
+series. The synchronized core reset clears the first at once, and only the
+``pclk`` reset clears the second, whose output is the level that the APB logic
+uses. That level falls at the second ``pclk`` edge after the core reset
+asserts. It rises at the fourth ``pclk`` edge after the core's synchronized
+release, or at the fifth if the first flop resolves late, and at the second
+``pclk`` edge after the synchronized release of a ``pclk`` reset alone. It
+changes only at a ``pclk`` edge, so the request, the held address and data and
+the ``ID`` answer all act on the same value.
+
+The APB side starts an access's handshake at the first ``pclk`` edge from the
+end of the setup phase on before which the previous acknowledge has fallen
+and the level shows the core ready. A core reset that asserts after the second
+``pclk`` edge before that one therefore does not stop the start. An access
+that cannot start waits for the core as the interface document gives in
+section 6, and then fails.
+
+A core reset never fails an access whose handshake has started. The request
+stays high through the reset, so ``apb_pready`` stays low for as long as the
+reset is held and the access completes only after the core has left reset.
+The core performs an access each time its request synchronizer, which the core
+reset clears, sees the request high. An access whose request is still high
+when the core leaves reset is therefore performed after the reset, even if it
+was also performed before it. The request falls at the second ``pclk`` edge
+after the core's acknowledge enters the ``pclk`` synchronizer. If the
+acknowledge entered it before the reset, the access completes with the answer
+given before the reset, and otherwise with the answer given after it. The
+core-side answer registers are not reset, so a core reset cannot change an
+answer that has already been given.
+
+A ``pclk`` reset alone clears the APB interface and abandons an access without
+an answer. The core side keeps running, so a write whose request the core's
+request synchronizer had captured before ``presetn`` asserted still takes
+effect. This is certain once the request has been high for one ``clk_core``
+period. A write whose handshake had not started has no effect. The core drops
+its acknowledge once it sees the request fall, and the interface starts no new
+access until that acknowledge has fallen.
 
 The minimum length of each reset follows from the synchronizers. The table
 below gives the derivation.
@@ -114,15 +137,11 @@ Reset           Derivation                                            Minimum
 Both together   each domain's own minimum, counted on its own clock   4 and 4
 ==============  ====================================================  =========
 
-A core reset needs no ``pclk`` edge of its own. It clears the ready
-synchronizer asynchronously whatever its phase to ``pclk``, and the ready
-level seen by the APB side then stays low until the third ``pclk`` edge after
-the core's synchronized release. An acknowledge already in the ``pclk``
-synchronizer completes its access as above, and any other handshake starts
-again from the request. The request synchronizer in the core needs two
-``clk_core`` edges to see the request fall after an APB reset, which fall
-within that reset's minimum length, so no handshake survives a reset in a half
-state.
+A core reset needs no ``pclk`` edge of its own, because it clears the first
+ready synchronizer asynchronously whatever its phase to ``pclk``. The request
+synchronizer in the core needs two ``clk_core`` edges to see the request fall
+after an APB reset, which fall within that reset's minimum length, so no
+handshake survives an APB reset in a half state.
 
 2.3 Modes
 ---------
