@@ -610,8 +610,10 @@ module cct_intake
 
       // The limit test is made a cycle early for both outcomes of this cycle,
       // so the write decision only selects between them. The count runs down
-      // from the limit to keep arithmetic off the register's path.
-      if (any_write | ~present_valid | hold) begin
+      // from the limit to keep arithmetic off the register's path. A hit
+      // offered or held in a skid buffer restarts it, so that a full store
+      // holding the ports never passes for an idle stream.
+      if (any_write | hit0_valid | hit1_valid | (head_valid != '0) | ~present_valid | hold) begin
         idle_left <= idle_limit;
         idle_due  <= (idle_limit == 32'd1);
       end else if (idle_left != '0) begin
