@@ -283,12 +283,8 @@ module cct_dispatch
       item_final_slice <= (walk_slice == 2'd3) & ~end_emit;
       item_slot        <= walk_slot;
     end
-
-    // An end marker names the last slice walked
     if (emit) begin
       item_epoch <= walk_epoch[2:0];
-    end else if (end_emit) begin
-      item_epoch <= walk_epoch[2:0] - 3'd1;
     end
   end
 

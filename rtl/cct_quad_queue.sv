@@ -305,8 +305,14 @@ module cct_quad_queue
     for (int k = 0; k < LANES; k++) begin
       lane_data[LANE_W*k +: LANE_W] <= issue_word[k];
     end
-    slice_number <= {bucket_tags[BUCKET_W*marker_epoch[2] +: BUCKET_W], marker_epoch[1:0]};
     slice_split  <= marker_split;
+
+    // An end marker repeats the number of the quadrant's last slice marker.
+    // Its own epoch's tag may already name a later bucket, since the end
+    // marker is not counted among the markers shown.
+    if (slice_ready && marker_found && !marker_end) begin
+      slice_number <= {bucket_tags[BUCKET_W*marker_epoch[2] +: BUCKET_W], marker_epoch[1:0]};
+    end
   end
 
 endmodule
