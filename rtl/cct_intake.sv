@@ -476,7 +476,10 @@ module cct_intake
   // otherwise be dropped as late. A flush written while an end is still to
   // be sent holds both streams until it has gone, so that F stays the
   // present bucket of the write. A second flush written before the first
-  // applies takes a new F for both.
+  // applies takes a new F for both. One written in the first flush's apply
+  // cycle is not captured in the closing cycle and waits for the end that
+  // the closing raises. Taken there, its F would move that end past buckets
+  // that close only later, against the order dispatch relies on.
   logic after_flush0;
   logic after_flush1;
   logic flush_held;
@@ -492,7 +495,7 @@ module cct_intake
   // F is loaded at the end of the capture cycle, so the compares above are
   // valid from the next one. A waiting hit is judged in every judge cycle.
   assign flush_take = flush_req & ~restart_pending & ~hold;
-  assign capture    = flush_asked & ~end_busy;
+  assign capture    = flush_asked & ~end_busy & ~flush_close;
   assign apply_next = flush_valid & ~flush_cycle & ~flush_take & ~capture & judge & ~flush_held;
 
   // A restart waits for every flush and end to finish
