@@ -274,15 +274,18 @@ Port                                  Dir    Description
 
 Each stream accepts at most one hit per cycle. ``hitN_ready`` is low while
 ``rst_core_n`` is asserted, until the third ``clk_core`` edge after its
-release, and while ``mbist_en`` is high. Both readies are also low while
-intake holds the streams after an idle restart, until the store is empty and
-the restart's end marker has been sent, and while a flush waits for the end
-marker of an earlier flush (specification, section 3.1). Hits taken in one
-cycle are handled stream 0 first. A hit with a parity error is dropped and
-counted. A hit whose bucket is at or before the closed-through bucket is
-dropped as late and counted. The first hit after a reset or a restart sets the
-present bucket to its bucket and the closed-through bucket to its bucket minus
-4, so a hit up to three buckets older than the first is accepted.
+release, and while ``mbist_en`` is high. Both readies are also low from the
+second cycle after an idle restart until the store is empty and the restart's
+end marker has been sent, and while a flush waits for the end marker of an
+earlier flush, from the second or third cycle after its write until that end
+marker has been sent (specification, section 3.1). A hit taken before the
+readies fall waits in its skid buffer and comes after the restart or the
+flush. Hits taken in one cycle are handled stream 0 first. A hit with a parity
+error is dropped and counted. A hit whose bucket is at or before the
+closed-through bucket is dropped as late and counted. The first hit after a
+reset or a restart sets the present bucket to its bucket and the
+closed-through bucket to its bucket minus 4, so a hit up to three buckets
+older than the first is accepted.
 
 5.2 Lanes and slice markers
 ---------------------------
@@ -305,11 +308,12 @@ quadrant after a flush or an idle restart (specification, section 3.1), behind
 every hit and marker of the buckets before it and ahead of every hit and
 marker after it. It follows every transfer rule of a marker, and with
 ``slice_split`` = k the lanes after the first k of its cycle come after it.
-Its ``slice_number`` repeats that of the last slice marker, and is undefined
-before the first slice marker after a core reset. The slice after an end
-marker may be of any number, including one already marked, and two end markers
-may follow each other with nothing between them. ``slice_end`` is 0 whenever
-``slice_valid`` is 0.
+Its ``slice_number`` repeats that of the last slice marker sent to the same
+quadrant, and is undefined before the first slice marker after a core reset. A
+flush without a present bucket also sends an end marker. The slice after an
+end marker may be of any number, including one already marked, and two end
+markers may follow each other with nothing between them. ``slice_end`` is 0
+whenever ``slice_valid`` is 0.
 
 Lanes and markers do not use the transfer rule of section 1, because both
 sides are registered. The top shows a lane word or a marker for exactly one
@@ -390,10 +394,12 @@ Offset  Name             Access  Reset           Contents
                                                  MBIST_FAIL, bit 2 STORE_EMPTY
 0x00C   MBIST_FAIL       RO      0               bits 9:0, sticky fail bit of
                                                  each macro (section 5.6)
-0x010   IDLE_LIMIT       RW      104,000,000     cycles without a hit written
+0x010   IDLE_LIMIT       RW      104,000,000     cycles without a hit at
+                                                 the ports or in intake
                                                  after which intake restarts
                                                  and ends every cluster, or 0
-                                                 for never
+                                                 for never; a running idle
+                                                 count keeps its old limit
 0x020   HITS_ACCEPTED    RO      0               hits written to the store
 0x024   PARITY_DROPS     RO      0               hits dropped for parity
 0x028   LATE_DROPS       RO      0               hits dropped as late
@@ -466,9 +472,14 @@ FLUSH while a hit waits at its port              The flush applies once no
                                                  waits, and hits meanwhile
                                                  are judged against the old
                                                  closed-through bucket
-FLUSH before the previous flush has applied      Both take the later F
-FLUSH while the end marker of an earlier flush   Both streams are held until
-is still to be sent                              it has been sent
+FLUSH before the previous flush has applied      Both take the later F and
+                                                 share one end marker
+FLUSH while the end marker of an earlier flush   No hit is judged until it
+is still to be sent, or in the first of the      has been sent, and the
+previous flush's two cycles                      flush's F is the present
+                                                 bucket of its write
+FLUSH without a present bucket                   Nothing closes, and an end
+                                                 marker is still sent
 FLUSH during an idle restart                     No effect; the restart has
                                                  closed every bucket and ends
                                                  every cluster
@@ -477,10 +488,24 @@ Store full                                       Hits wait at the ports; if no
                                                  the oldest open bucket closes
 Hit for a bucket whose slot still holds an       The hit waits at its port
 undispatched bucket
-Hit in the cycle the idle limit is reached       The hit counts as activity
-                                                 and no restart follows
+Hit written in the cycle the idle limit is       No restart follows
+reached
+Hit offered at a port in the cycle the idle      The restart takes place,
+limit is reached                                 and the hit comes after it
+Hit waiting for the store while the idle count   The count starts again in
+runs                                             every cycle, so no restart
+                                                 follows (except with a
+                                                 limit of 1)
 Idle limit reached while a flush or an end       The restart waits until the
-marker is pending                                end marker has been sent
+marker is pending                                end marker has been sent. A
+                                                 hit offered or written
+                                                 meanwhile starts the count
+                                                 again and cancels it
+``IDLE_LIMIT`` written while the idle count      The count runs on from the
+runs                                             old limit, and the new one
+                                                 is loaded when the count
+                                                 next starts again. A write
+                                                 of 0 stops restarts at once
 Counter read while it counts                     All 32 bits come from one
                                                  ``clk_core`` cycle
 APB during the memory test                       Reads and writes complete

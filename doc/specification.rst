@@ -183,24 +183,42 @@ C becomes the later of C and F, so the open buckets up to F close and a bucket
 of a later number stays open. Intake then asks dispatch for an end marker
 after bucket F (section 3.3). Every cluster that is open when the end marker
 reaches its quadrants closes, so a hit after the flush never joins a cluster
-of hits before it. Without a present bucket, a flush closes nothing and every
-later hit comes after it.
+of hits before it. Without a present bucket, a flush closes nothing, every
+later hit comes after it, and its end marker is still sent.
 
-A flush written before the previous one has applied takes the new F for both.
-A flush written while the end marker of an earlier flush is still to be sent
-holds both streams until it has been sent, so that its F is still the P of its
-write.
+A flush written before the previous one applies takes the new F for both, and
+the two share one end marker. A flush written in the first of the previous
+flush's two cycles, or later while that flush's end marker is still to be
+sent, waits for that end marker. No hit is judged from the cycle after its
+write until the end marker has been sent, so its F is the P of its write. Both
+readies fall in the second or third cycle after the write, and hits taken
+before then wait in the skid buffers.
 
-When ``IDLE_LIMIT`` cycles pass without a hit written, and no flush or end
-marker is pending, intake restarts. It closes every open bucket and asks
-dispatch for an end marker after P. Every open cluster closes at that marker,
-and a hit after the restart never joins a cluster of hits before it, even when
-it falls in the same bucket and dispatch walks that bucket a second time.
-Intake holds both streams until the store is empty and the end marker has been
-sent, and then forgets P, so that the next hit sets P and C as after a reset.
-This keeps the serial comparison of 27-bit bucket numbers valid after a pause
-of any length, since differences stay far below 2^26 buckets (107 s) while
-hits flow.
+While P is valid, intake counts idle cycles. The count starts again from
+``IDLE_LIMIT`` in every cycle in which a hit is offered at either port, held in
+a skid buffer or written, and while intake holds the streams after a restart.
+Hits that a full store holds at the ports therefore never count as idle. Intake
+restarts in the ``IDLE_LIMIT``-th cycle after the last cycle that started the
+count again, unless a hit is written in that cycle. A hit offered in that
+cycle comes after the restart. A written ``IDLE_LIMIT`` is loaded when the
+count next starts again, so a running count keeps its old limit, but 0 stops
+restarts at once. With a limit of 1 every cycle without a hit written is the
+last one, so a hit waiting for the store does not prevent the restart. When
+the limit is reached while a flush or an end marker is pending, the restart
+waits until the end marker has been sent, and takes place in the first later
+cycle without a hit written unless a hit has started the count again
+meanwhile.
+
+A restart closes every open bucket and asks dispatch for an end marker after
+P. Every open cluster closes at that marker, and a hit after the restart never
+joins a cluster of hits before it, even when it falls in the same bucket and
+dispatch walks that bucket a second time. No hit is judged from the cycle
+after the restart, both readies fall in the second cycle after it, and hits
+taken before then wait in the skid buffers. Intake holds both streams until
+the store is empty and the end marker has been sent, and then forgets P, so
+that the next hit sets P and C as after a reset. This keeps the serial
+comparison of 27-bit bucket numbers valid after a pause of any length, since
+differences stay far below 2^26 buckets (107 s) while hits flow.
 
 3.2 Bucket store
 ----------------
@@ -249,22 +267,26 @@ waiting because the store is full while dispatch still has pages to free.
 3.3 Dispatch
 ------------
 
-Dispatch takes closed buckets in bucket order, oldest first, and skips
-buckets without hits. For each bucket it reads slices 0 to 3 in turn. For each
-slice it follows the chain, reads each page in two steps (words 2p and
-2p + 1 of all four banks through port 1, skipping a word with no occupied
-slot), and returns the page to the free list once both words are read. After
-the last page of a slice, or alone for a slice without hits, it issues the
-slice's marker. The marker takes one read slot and follows the slice's words
-through the read pipeline, so it reaches the quadrant queues behind every hit
-of its slice. Each hit is steered by quadrant into that quadrant's queue, and
-each marker into all four queues. Markers for all four slices of every bucket
-that holds a hit therefore reach every quadrant, in slice order, and a
-quadrant's marker of slice s follows its hits of slice s.
+Dispatch takes closed buckets in the order in which they closed, and buckets
+that close in one cycle in bucket order. Intake ranks each bucket as it
+closes, and dispatch compares no bucket numbers to order them. After an idle
+restart the first bucket may therefore have a lower number than the last one
+walked before it. A bucket without hits never opens, so it is skipped. For
+each bucket it reads slices 0 to 3 in turn. For each slice it follows the
+chain, reads each page in two steps (words 2p and 2p + 1 of all four banks
+through port 1, skipping a word with no occupied slot), and returns the page
+to the free list once both words are read. After the last page of a slice, or
+alone for a slice without hits, it issues the slice's marker. The marker takes
+one read slot and follows the slice's words through the read pipeline, so it
+reaches the quadrant queues behind every hit of its slice. Each hit is steered
+by quadrant into that quadrant's queue, and each marker into all four queues.
+Markers for all four slices of every bucket that holds a hit therefore reach
+every quadrant, in slice order, and a quadrant's marker of slice s follows its
+hits of slice s.
 
 Each quadrant advances through its queue on its own, so a busy quadrant does
 not hold the other three at the end of a slice. A queue entry holds one hit
-or one marker in the format below. The lane word and the marker's
+or one marker in the format below. The lane word and the slice marker's
 ``slice_number`` are formed at issue from the entry's epoch.
 
 =========  ============  ===================================================
@@ -276,7 +298,8 @@ Bits       Field         Meaning
 17:10      adc           charge of the hit
 20:18      epoch         slice walked, modulo 8
 21         marker        1 for a marker, whose bit 0 is 1 for an end marker
-                         and whose bits 17:1 are unused
+                         and whose bits 17:1 are unused, as is the
+                         epoch of an end marker
 =========  ============  ===================================================
 
 Every slice walked is one epoch, four to a bucket, so epoch bits 1:0 are the
@@ -319,12 +342,24 @@ than F. Once every closed bucket up to F has been walked, it issues the end
 marker in place of the next bucket, and only then starts later buckets. The
 end marker takes a read slot and goes into every quadrant queue as a slice
 marker does, so each quadrant receives it behind every hit and marker of the
-buckets up to F and ahead of every hit and marker of a later bucket. Its
-``slice_number`` is that of the last slice walked. It starts no epoch and is
-not counted among the markers shown to a quadrant. The next closed bucket's
-tag is registered and compared with F in the following cycle, and both
-decisions are registered again. This is exact, because the next closed bucket
-stays the same until it starts.
+buckets up to F and ahead of every hit and marker of a later bucket. A flush
+without a present bucket has no F. Every hit in the store then came after its
+write, so its end marker goes ahead of every bucket that has not started.
+
+The end marker does not advance the epoch count of dispatch and is not counted
+among the markers shown to a quadrant. Two later buckets can therefore start
+while a quadrant still holds it, and the tag of the last slice walked may then
+name a later bucket. Each queue gives the end marker the ``slice_number`` of
+the last slice marker that it issued. The partitions and merge keep epoch
+counts of their own, in which an end marker starts a new epoch as every marker
+does (sections 3.4 and 3.5).
+
+The next closed bucket's tag is registered and compared with F in the
+following cycle, and both decisions are registered again. This is exact,
+because the next closed bucket stays the same until it starts, and no bucket
+up to F closes once the end marker is requested. Only the F of the flush or
+restart in hand is compared, so no bucket walked before an earlier end marker
+is ever a reference.
 
 3.4 Quadrant labeler
 --------------------
