@@ -527,13 +527,29 @@ col maximum   5      the higher of the two
 The table is updated by one read-modify-write in each cycle, which serves
 both the fold of a fragment and the join of two identifiers. An empty side
 of a fold counts as charge and count 0 and a box of minimum 31 and maximum 0,
-which leaves the other side unchanged. A local join record renames the
-absorbed label to the surviving one in the boundary map and moves its
-mapping. The absorbed label is then neither mapped nor held by a valid map
-entry, so the partition may free it and give it to a new class. Joining two
-identifiers adds their open counts and totals, renames every mapping of the
-absorbed identifier to the survivor at once, and frees the absorbed
-identifier.
+which leaves the other side unchanged. Joining two identifiers adds their
+open counts and totals, renames every mapping of the absorbed identifier to
+the survivor at once, and frees the absorbed identifier.
+
+A local join record renames the absorbed label to the surviving one in both
+banks of the boundary map. Its effect on the label table depends on which of
+the two labels are mapped, as the following table shows. The absorbed label
+sends no fragment of its own, so when both labels are mapped its open root
+leaves the count.
+
+============  ==============  ================================================
+Absorbed      Survivor        Label table
+============  ==============  ================================================
+not mapped    either          unchanged
+mapped        not mapped      mapping moved to the survivor, count unchanged
+mapped        mapped, same    absorbed mapping removed, count less one
+              identifier
+mapped        mapped, other   identifiers joined, count their sum less one
+              identifier
+============  ==============  ================================================
+
+The absorbed label is then neither mapped nor held by a valid map entry, so
+the partition may free it and give it to a new class.
 
 A link that needs a new identifier when none is free is not made. The
 clusters on either side then leave as separate records, and MERGE_SPLITS
@@ -547,14 +563,15 @@ Each quadrant's fragment records wait in a queue of two records, which takes
 the two beats of a fragment into one entry. A last beat with no first beat
 before it is a slice-done record. Merge takes fragments closed at marker m
 only after it has taken the slice-done records of m from the equivalence
-streams of all four quadrants, whichever quadrant sent its own first. A
-fragment whose label has no identifier is converted to global coordinates
-and passed to the output at once. Otherwise it is folded into its
-identifier, its mapping is removed, and the open count falls by one. When
-the count reaches zero, the identifier's record goes to the output and the
-identifier is freed. A class that closes at the marker ending its newest
-slice has only entries of tick 0 in that slice, which no record of the next
-slice links to, so its label may be given to a new class at once.
+streams of all four quadrants, whichever quadrant sent its own first, and
+after every link and local join of the records before them has been applied
+to the label table. A fragment whose label has no identifier is converted to
+global coordinates and passed to the output at once. Otherwise it is folded
+into its identifier, its mapping is removed, and the open count falls by
+one. When the count reaches zero, the identifier's record goes to the output
+and the identifier is freed. A class that closes at the marker ending its
+newest slice has only entries of tick 0 in that slice, which no record of
+the next slice links to, so its label may be given to a new class at once.
 
 Each quadrant's equivalence records wait in a queue of three port transfers,
 which shows merge its two oldest records. In each cycle merge issues up to two
@@ -567,13 +584,21 @@ barrier takes no issue slot. Only one barrier is in flight, and the next one
 waits until the fragments of the previous one are folded.
 
 Issued records and the barrier wait one cycle in an issue register before the
-boundary stage. The stage advances the epoch as it takes the barrier. A record
-that follows the slice-done record in the same issue belongs to the new slice,
-so it writes the new slice's bank and links only to the previous one. Records
-of the new slice go on writing the boundary map while the previous slice's
-links drain and its fragments are folded, and their own links wait until the
-fold is done. The link sequencer holds the pixel of each link one-hot, so the
-label across the boundary is read from the map without a binary select.
+boundary stage. The stage takes a record, makes its link test and writes the
+map only when the link sequencer and its pick register are empty. The label
+across the boundary is therefore read, one link per cycle, before a later
+record or barrier can write or clear the map, and links and local joins
+reach the label table in record order. The link sequencer holds the pixel of
+each link one-hot, so the label is read from the map without a binary select.
+
+The stage advances the epoch as it takes the barrier. A record that follows
+the slice-done record in the same issue belongs to the new slice, so it
+writes the new slice's bank and links only to the previous one. Records of
+the new slice are written to the map during the fold until the first one
+with a link or a local join. Its links and join wait in the sequencer until
+the fold is done, and the records behind it wait in the stage. A label freed
+at the marker, by the close of its class or by an end marker, has therefore
+lost its mapping before a record of the new slice can name it again.
 
 The barrier of an end marker, whose slice-done records carry the end bit
 (section 2.4 of the interface), is issued and folded like any other. Every
