@@ -274,15 +274,18 @@ Port                                  Dir    Description
 
 Each stream accepts at most one hit per cycle. ``hitN_ready`` is low while
 ``rst_core_n`` is asserted, until the third ``clk_core`` edge after its
-release, and while ``mbist_en`` is high. Both readies are also low while
-intake holds the streams after an idle restart, until the store is empty and
-the restart's end marker has been sent, and while a flush waits for the end
-marker of an earlier flush (specification, section 3.1). Hits taken in one
-cycle are handled stream 0 first. A hit with a parity error is dropped and
-counted. A hit whose bucket is at or before the closed-through bucket is
-dropped as late and counted. The first hit after a reset or a restart sets the
-present bucket to its bucket and the closed-through bucket to its bucket minus
-4, so a hit up to three buckets older than the first is accepted.
+release, and while ``mbist_en`` is high. Both readies are also low from the
+second cycle after an idle restart until the store is empty and the restart's
+end marker has been sent, and while a flush waits for the end marker of an
+earlier flush, from the second or third cycle after its write until that end
+marker has been sent (specification, section 3.1). A hit taken before the
+readies fall waits in its skid buffer and comes after the restart or the
+flush. Hits taken in one cycle are handled stream 0 first. A hit with a parity
+error is dropped and counted. A hit whose bucket is at or before the
+closed-through bucket is dropped as late and counted. The first hit after a
+reset or a restart sets the present bucket to its bucket and the
+closed-through bucket to its bucket minus 4, so a hit up to three buckets
+older than the first is accepted.
 
 5.2 Lanes and slice markers
 ---------------------------
@@ -305,11 +308,12 @@ quadrant after a flush or an idle restart (specification, section 3.1), behind
 every hit and marker of the buckets before it and ahead of every hit and
 marker after it. It follows every transfer rule of a marker, and with
 ``slice_split`` = k the lanes after the first k of its cycle come after it.
-Its ``slice_number`` repeats that of the last slice marker, and is undefined
-before the first slice marker after a core reset. The slice after an end
-marker may be of any number, including one already marked, and two end markers
-may follow each other with nothing between them. ``slice_end`` is 0 whenever
-``slice_valid`` is 0.
+Its ``slice_number`` repeats that of the last slice marker sent to the same
+quadrant, and is undefined before the first slice marker after a core reset. A
+flush without a present bucket also sends an end marker. The slice after an
+end marker may be of any number, including one already marked, and two end
+markers may follow each other with nothing between them. ``slice_end`` is 0
+whenever ``slice_valid`` is 0.
 
 Lanes and markers do not use the transfer rule of section 1, because both
 sides are registered. The top shows a lane word or a marker for exactly one
@@ -375,9 +379,15 @@ The register file is reached over APB3 with 12-bit byte addresses. Every
 access, except a read of ``ID``, is carried to the core domain by a request
 and acknowledge handshake, so ``apb_pready`` stays low for several ``pclk``
 cycles. An access to an address that is not listed, or a write to a read-only
-register, completes with ``apb_pslverr`` high and no effect, and reads 0. An
-access while the core domain is in reset does the same after 6 ``pclk``
-cycles, the time the interface waits for the core to answer.
+register, completes with ``apb_pslverr`` high and no effect, and reads 0.
+
+An access waits until the APB side sees the core domain ready, and then
+starts its handshake, or for a read of ``ID`` is answered. This wait starts
+with the access phase and bounds only the time to that point. If the core has
+not been seen ready before any of the first 6 ``pclk`` edges of the access
+phase, ``apb_pready`` rises at the sixth and the access fails as above, so
+the access phase lasts 7 cycles. A handshake that has started is never
+failed, and its wait for the core's answer has no bound (section 7).
 
 ======  ===============  ======  ==============  ==============================
 Offset  Name             Access  Reset           Contents
@@ -390,10 +400,12 @@ Offset  Name             Access  Reset           Contents
                                                  MBIST_FAIL, bit 2 STORE_EMPTY
 0x00C   MBIST_FAIL       RO      0               bits 9:0, sticky fail bit of
                                                  each macro (section 5.6)
-0x010   IDLE_LIMIT       RW      104,000,000     cycles without a hit written
+0x010   IDLE_LIMIT       RW      104,000,000     cycles without a hit at
+                                                 the ports or in intake
                                                  after which intake restarts
                                                  and ends every cluster, or 0
-                                                 for never
+                                                 for never; a running idle
+                                                 count keeps its old limit
 0x020   HITS_ACCEPTED    RO      0               hits written to the store
 0x024   PARITY_DROPS     RO      0               hits dropped for parity
 0x028   LATE_DROPS       RO      0               hits dropped as late
@@ -425,8 +437,11 @@ The table below gives what each reset does at the ports while it is asserted.
 Reset           Ports while asserted
 ==============  ===========================================================
 ``rst_core_n``  ``hit0_ready``, ``hit1_ready``, ``cluster_valid`` and
-                ``mbist_done`` low; APB accesses fail; the pass-through runs
-``presetn``     ``apb_pready`` and ``apb_pslverr`` low; the core domain runs
+                ``mbist_done`` low. An APB access whose handshake has not
+                started fails after the wait of section 6. One whose
+                handshake has started holds ``apb_pready`` low for the
+                whole reset. The pass-through runs.
+``presetn``     ``apb_pready`` and ``apb_pslverr`` low. The core domain runs.
 ==============  ===========================================================
 
 Each reset must be held low for at least 4 edges of its own clock with that
@@ -466,9 +481,14 @@ FLUSH while a hit waits at its port              The flush applies once no
                                                  waits, and hits meanwhile
                                                  are judged against the old
                                                  closed-through bucket
-FLUSH before the previous flush has applied      Both take the later F
-FLUSH while the end marker of an earlier flush   Both streams are held until
-is still to be sent                              it has been sent
+FLUSH before the previous flush has applied      Both take the later F and
+                                                 share one end marker
+FLUSH while the end marker of an earlier flush   No hit is judged until it
+is still to be sent, or in the first of the      has been sent, and the
+previous flush's two cycles                      flush's F is the present
+                                                 bucket of its write
+FLUSH without a present bucket                   Nothing closes, and an end
+                                                 marker is still sent
 FLUSH during an idle restart                     No effect; the restart has
                                                  closed every bucket and ends
                                                  every cluster
@@ -477,35 +497,70 @@ Store full                                       Hits wait at the ports; if no
                                                  the oldest open bucket closes
 Hit for a bucket whose slot still holds an       The hit waits at its port
 undispatched bucket
-Hit in the cycle the idle limit is reached       The hit counts as activity
-                                                 and no restart follows
+Hit written in the cycle the idle limit is       No restart follows
+reached
+Hit offered at a port in the cycle the idle      The restart takes place,
+limit is reached                                 and the hit comes after it
+Hit waiting for the store while the idle count   The count starts again in
+runs                                             every cycle, so no restart
+                                                 follows (except with a
+                                                 limit of 1)
 Idle limit reached while a flush or an end       The restart waits until the
-marker is pending                                end marker has been sent
+marker is pending                                end marker has been sent. A
+                                                 hit offered or written
+                                                 meanwhile starts the count
+                                                 again and cancels it
+``IDLE_LIMIT`` written while the idle count      The count runs on from the
+runs                                             old limit, and the new one
+                                                 is loaded when the count
+                                                 next starts again. A write
+                                                 of 0 stops restarts at once
 Counter read while it counts                     All 32 bits come from one
                                                  ``clk_core`` cycle
 APB during the memory test                       Reads and writes complete
                                                  normally
-APB while the core domain is in reset            ``apb_pslverr`` high, no
-                                                 effect, unless the core
-                                                 domain leaves reset within
-                                                 the wait of section 6. The
-                                                 same holds when
-                                                 ``rst_core_n`` asserts
-                                                 before the access's
-                                                 handshake starts
+APB while the core domain is in reset            ``apb_pslverr`` high, read
+                                                 data 0 and no effect, a read
+                                                 of ``ID`` included, unless
+                                                 the core's synchronized
+                                                 release comes before the
+                                                 second ``pclk`` edge of the
+                                                 access phase (the first if
+                                                 the ready synchronizer
+                                                 resolves late). The same
+                                                 holds when ``rst_core_n``
+                                                 asserts early enough to stop
+                                                 the handshake's start
+                                                 (specification, section 2.2)
 ``rst_core_n`` during an APB access              Once the handshake has
-                                                 started (specification,
-                                                 section 2.2), the reset does
-                                                 not fail the access. It
-                                                 takes the core's answer
-                                                 from before the reset if
-                                                 that answer had reached
-                                                 ``pclk``, or else one given
-                                                 after the core domain
-                                                 leaves reset
-``presetn`` during an APB access                 The access is abandoned; the
-                                                 next one starts once the
-                                                 core domain has answered
+                                                 started, the reset does not
+                                                 fail the access, and
+                                                 ``apb_pready`` stays low
+                                                 until the core domain has
+                                                 left reset and answered. An
+                                                 access whose request is
+                                                 still high then is performed
+                                                 after the reset, even if it
+                                                 was also performed before
+                                                 it, so a write can take
+                                                 effect on both sides of the
+                                                 reset. The answer is the one
+                                                 given before the reset if
+                                                 the acknowledge had entered
+                                                 the ``pclk`` synchronizer by
+                                                 then, or else the one given
+                                                 after the reset
+``presetn`` during an APB access                 The access is abandoned
+                                                 without an answer. A write
+                                                 takes effect if its request
+                                                 had been high for one
+                                                 ``clk_core`` period, has no
+                                                 effect if its handshake had
+                                                 not started, and may do
+                                                 either in between. The next
+                                                 access starts once any
+                                                 acknowledge of the abandoned
+                                                 one has fallen
 Marker and lane hits in one cycle                Ordered by ``slice_split``
 Output queue full                                Merge stops; every stage up
                                                  to the hit ports waits

@@ -83,22 +83,45 @@ While a domain is in reset, every ready and valid output that it drives is
 low, except the pass-through's, which is not reset. A core reset alone clears
 the hit path, the store's page lists, the partitions, merge, the output queue
 pointers, the counters and the memory test. It leaves the pass-through
-running. The synchronized core reset clears the ready synchronizer on the
-``pclk`` side at once, and only the ``pclk`` reset clears the synchronizer
-behind it. The APB side therefore sees the core enter reset at a ``pclk`` edge, and
-the request, the held address and data and the ``ID`` answer all act on the
-same value. The APB side starts an access's handshake at the first ``pclk``
-edge from the end of the setup phase on at which the previous acknowledge has
-fallen and the core was seen ready. A core reset that asserts after the
-``pclk`` edge before that one does not stop the start. A core reset never
-fails an access whose handshake has started. If the core's acknowledge had
-entered the ``pclk`` synchronizer before the reset, the access completes with
-the answer given then. Otherwise the request stays high and the core answers
-it after leaving reset. An access that cannot start waits for the core up to
-the time given in the interface document, section 6, and fails if the core has
-not been seen ready by then. A ``pclk`` reset alone clears the APB interface.
-The core drops its acknowledge once it sees the request fall, and the
-interface starts no new access until that acknowledge has fallen.
+running.
+
+The APB side sees the core's ready state through two synchronizers in
+series. The synchronized core reset clears the first at once, and only the
+``pclk`` reset clears the second, whose output is the level that the APB logic
+uses. That level falls at the second ``pclk`` edge after the core reset
+asserts. It rises at the fourth ``pclk`` edge after the core's synchronized
+release, or at the fifth if the first flop resolves late, and at the second
+``pclk`` edge after the synchronized release of a ``pclk`` reset alone. It
+changes only at a ``pclk`` edge, so the request, the held address and data and
+the ``ID`` answer all act on the same value.
+
+The APB side starts an access's handshake at the first ``pclk`` edge from the
+end of the setup phase on before which the previous acknowledge has fallen
+and the level shows the core ready. A core reset that asserts after the second
+``pclk`` edge before that one therefore does not stop the start. An access
+that cannot start waits for the core as the interface document gives in
+section 6, and then fails.
+
+A core reset never fails an access whose handshake has started. The request
+stays high through the reset, so ``apb_pready`` stays low for as long as the
+reset is held and the access completes only after the core has left reset.
+The core performs an access each time its request synchronizer, which the core
+reset clears, sees the request high. An access whose request is still high
+when the core leaves reset is therefore performed after the reset, even if it
+was also performed before it. The request falls at the second ``pclk`` edge
+after the core's acknowledge enters the ``pclk`` synchronizer. If the
+acknowledge entered it before the reset, the access completes with the answer
+given before the reset, and otherwise with the answer given after it. The
+core-side answer registers are not reset, so a core reset cannot change an
+answer that has already been given.
+
+A ``pclk`` reset alone clears the APB interface and abandons an access without
+an answer. The core side keeps running, so a write whose request the core's
+request synchronizer had captured before ``presetn`` asserted still takes
+effect. This is certain once the request has been high for one ``clk_core``
+period. A write whose handshake had not started has no effect. The core drops
+its acknowledge once it sees the request fall, and the interface starts no new
+access until that acknowledge has fallen.
 
 The minimum length of each reset follows from the synchronizers. The table
 below gives the derivation.
@@ -114,15 +137,11 @@ Reset           Derivation                                            Minimum
 Both together   each domain's own minimum, counted on its own clock   4 and 4
 ==============  ====================================================  =========
 
-A core reset needs no ``pclk`` edge of its own. It clears the ready
-synchronizer asynchronously whatever its phase to ``pclk``, and the ready
-level seen by the APB side then stays low until the third ``pclk`` edge after
-the core's synchronized release. An acknowledge already in the ``pclk``
-synchronizer completes its access as above, and any other handshake starts
-again from the request. The request synchronizer in the core needs two
-``clk_core`` edges to see the request fall after an APB reset, which fall
-within that reset's minimum length, so no handshake survives a reset in a half
-state.
+A core reset needs no ``pclk`` edge of its own, because it clears the first
+ready synchronizer asynchronously whatever its phase to ``pclk``. The request
+synchronizer in the core needs two ``clk_core`` edges to see the request fall
+after an APB reset, which fall within that reset's minimum length, so no
+handshake survives an APB reset in a half state.
 
 2.3 Modes
 ---------
@@ -183,24 +202,42 @@ C becomes the later of C and F, so the open buckets up to F close and a bucket
 of a later number stays open. Intake then asks dispatch for an end marker
 after bucket F (section 3.3). Every cluster that is open when the end marker
 reaches its quadrants closes, so a hit after the flush never joins a cluster
-of hits before it. Without a present bucket, a flush closes nothing and every
-later hit comes after it.
+of hits before it. Without a present bucket, a flush closes nothing, every
+later hit comes after it, and its end marker is still sent.
 
-A flush written before the previous one has applied takes the new F for both.
-A flush written while the end marker of an earlier flush is still to be sent
-holds both streams until it has been sent, so that its F is still the P of its
-write.
+A flush written before the previous one applies takes the new F for both, and
+the two share one end marker. A flush written in the first of the previous
+flush's two cycles, or later while that flush's end marker is still to be
+sent, waits for that end marker. No hit is judged from the cycle after its
+write until the end marker has been sent, so its F is the P of its write. Both
+readies fall in the second or third cycle after the write, and hits taken
+before then wait in the skid buffers.
 
-When ``IDLE_LIMIT`` cycles pass without a hit written, and no flush or end
-marker is pending, intake restarts. It closes every open bucket and asks
-dispatch for an end marker after P. Every open cluster closes at that marker,
-and a hit after the restart never joins a cluster of hits before it, even when
-it falls in the same bucket and dispatch walks that bucket a second time.
-Intake holds both streams until the store is empty and the end marker has been
-sent, and then forgets P, so that the next hit sets P and C as after a reset.
-This keeps the serial comparison of 27-bit bucket numbers valid after a pause
-of any length, since differences stay far below 2^26 buckets (107 s) while
-hits flow.
+While P is valid, intake counts idle cycles. The count starts again from
+``IDLE_LIMIT`` in every cycle in which a hit is offered at either port, held in
+a skid buffer or written, and while intake holds the streams after a restart.
+Hits that a full store holds at the ports therefore never count as idle. Intake
+restarts in the ``IDLE_LIMIT``-th cycle after the last cycle that started the
+count again, unless a hit is written in that cycle. A hit offered in that
+cycle comes after the restart. A written ``IDLE_LIMIT`` is loaded when the
+count next starts again, so a running count keeps its old limit, but 0 stops
+restarts at once. With a limit of 1 every cycle without a hit written is the
+last one, so a hit waiting for the store does not prevent the restart. When
+the limit is reached while a flush or an end marker is pending, the restart
+waits until the end marker has been sent, and takes place in the first later
+cycle without a hit written unless a hit has started the count again
+meanwhile.
+
+A restart closes every open bucket and asks dispatch for an end marker after
+P. Every open cluster closes at that marker, and a hit after the restart never
+joins a cluster of hits before it, even when it falls in the same bucket and
+dispatch walks that bucket a second time. No hit is judged from the cycle
+after the restart, both readies fall in the second cycle after it, and hits
+taken before then wait in the skid buffers. Intake holds both streams until
+the store is empty and the end marker has been sent, and then forgets P, so
+that the next hit sets P and C as after a reset. This keeps the serial
+comparison of 27-bit bucket numbers valid after a pause of any length, since
+differences stay far below 2^26 buckets (107 s) while hits flow.
 
 3.2 Bucket store
 ----------------
@@ -249,22 +286,26 @@ waiting because the store is full while dispatch still has pages to free.
 3.3 Dispatch
 ------------
 
-Dispatch takes closed buckets in bucket order, oldest first, and skips
-buckets without hits. For each bucket it reads slices 0 to 3 in turn. For each
-slice it follows the chain, reads each page in two steps (words 2p and
-2p + 1 of all four banks through port 1, skipping a word with no occupied
-slot), and returns the page to the free list once both words are read. After
-the last page of a slice, or alone for a slice without hits, it issues the
-slice's marker. The marker takes one read slot and follows the slice's words
-through the read pipeline, so it reaches the quadrant queues behind every hit
-of its slice. Each hit is steered by quadrant into that quadrant's queue, and
-each marker into all four queues. Markers for all four slices of every bucket
-that holds a hit therefore reach every quadrant, in slice order, and a
-quadrant's marker of slice s follows its hits of slice s.
+Dispatch takes closed buckets in the order in which they closed, and buckets
+that close in one cycle in bucket order. Intake ranks each bucket as it
+closes, and dispatch compares no bucket numbers to order them. After an idle
+restart the first bucket may therefore have a lower number than the last one
+walked before it. A bucket without hits never opens, so it is skipped. For
+each bucket it reads slices 0 to 3 in turn. For each slice it follows the
+chain, reads each page in two steps (words 2p and 2p + 1 of all four banks
+through port 1, skipping a word with no occupied slot), and returns the page
+to the free list once both words are read. After the last page of a slice, or
+alone for a slice without hits, it issues the slice's marker. The marker takes
+one read slot and follows the slice's words through the read pipeline, so it
+reaches the quadrant queues behind every hit of its slice. Each hit is steered
+by quadrant into that quadrant's queue, and each marker into all four queues.
+Markers for all four slices of every bucket that holds a hit therefore reach
+every quadrant, in slice order, and a quadrant's marker of slice s follows its
+hits of slice s.
 
 Each quadrant advances through its queue on its own, so a busy quadrant does
 not hold the other three at the end of a slice. A queue entry holds one hit
-or one marker in the format below. The lane word and the marker's
+or one marker in the format below. The lane word and the slice marker's
 ``slice_number`` are formed at issue from the entry's epoch.
 
 =========  ============  ===================================================
@@ -276,7 +317,8 @@ Bits       Field         Meaning
 17:10      adc           charge of the hit
 20:18      epoch         slice walked, modulo 8
 21         marker        1 for a marker, whose bit 0 is 1 for an end marker
-                         and whose bits 17:1 are unused
+                         and whose bits 17:1 are unused, as is the
+                         epoch of an end marker
 =========  ============  ===================================================
 
 Every slice walked is one epoch, four to a bucket, so epoch bits 1:0 are the
@@ -319,12 +361,24 @@ than F. Once every closed bucket up to F has been walked, it issues the end
 marker in place of the next bucket, and only then starts later buckets. The
 end marker takes a read slot and goes into every quadrant queue as a slice
 marker does, so each quadrant receives it behind every hit and marker of the
-buckets up to F and ahead of every hit and marker of a later bucket. Its
-``slice_number`` is that of the last slice walked. It starts no epoch and is
-not counted among the markers shown to a quadrant. The next closed bucket's
-tag is registered and compared with F in the following cycle, and both
-decisions are registered again. This is exact, because the next closed bucket
-stays the same until it starts.
+buckets up to F and ahead of every hit and marker of a later bucket. A flush
+without a present bucket has no F. Every hit in the store then came after its
+write, so its end marker goes ahead of every bucket that has not started.
+
+The end marker does not advance the epoch count of dispatch and is not counted
+among the markers shown to a quadrant. Two later buckets can therefore start
+while a quadrant still holds it, and the tag of the last slice walked may then
+name a later bucket. Each queue gives the end marker the ``slice_number`` of
+the last slice marker that it issued. The partitions and merge keep epoch
+counts of their own, in which an end marker starts a new epoch as every marker
+does (sections 3.4 and 3.5).
+
+The next closed bucket's tag is registered and compared with F in the
+following cycle, and both decisions are registered again. This is exact,
+because the next closed bucket stays the same until it starts, and no bucket
+up to F closes once the end marker is requested. Only the F of the flush or
+restart in hand is compared, so no bucket walked before an earlier end marker
+is ever a reference.
 
 3.4 Quadrant labeler
 --------------------
@@ -535,13 +589,29 @@ col maximum   5      the higher of the two
 The table is updated by one read-modify-write in each cycle, which serves
 both the fold of a fragment and the join of two identifiers. An empty side
 of a fold counts as charge and count 0 and a box of minimum 31 and maximum 0,
-which leaves the other side unchanged. A local join record renames the
-absorbed label to the surviving one in the boundary map and moves its
-mapping. The absorbed label is then neither mapped nor held by a valid map
-entry, so the partition may free it and give it to a new class. Joining two
-identifiers adds their open counts and totals, renames every mapping of the
-absorbed identifier to the survivor at once, and frees the absorbed
-identifier.
+which leaves the other side unchanged. Joining two identifiers adds their
+open counts and totals, renames every mapping of the absorbed identifier to
+the survivor at once, and frees the absorbed identifier.
+
+A local join record renames the absorbed label to the surviving one in both
+banks of the boundary map. Its effect on the label table depends on which of
+the two labels are mapped, as the following table shows. The absorbed label
+sends no fragment of its own, so when both labels are mapped its open root
+leaves the count.
+
+============  ==============  ================================================
+Absorbed      Survivor        Label table
+============  ==============  ================================================
+not mapped    either          unchanged
+mapped        not mapped      mapping moved to the survivor, count unchanged
+mapped        mapped, same    absorbed mapping removed, count less one
+              identifier
+mapped        mapped, other   identifiers joined, count their sum less one
+              identifier
+============  ==============  ================================================
+
+The absorbed label is then neither mapped nor held by a valid map entry, so
+the partition may free it and give it to a new class.
 
 A link that needs a new identifier when none is free is not made. The
 clusters on either side then leave as separate records, and MERGE_SPLITS
@@ -555,14 +625,15 @@ Each quadrant's fragment records wait in a queue of two records, which takes
 the two beats of a fragment into one entry. A last beat with no first beat
 before it is a slice-done record. Merge takes fragments closed at marker m
 only after it has taken the slice-done records of m from the equivalence
-streams of all four quadrants, whichever quadrant sent its own first. A
-fragment whose label has no identifier is converted to global coordinates
-and passed to the output at once. Otherwise it is folded into its
-identifier, its mapping is removed, and the open count falls by one. When
-the count reaches zero, the identifier's record goes to the output and the
-identifier is freed. A class that closes at the marker ending its newest
-slice has only entries of tick 0 in that slice, which no record of the next
-slice links to, so its label may be given to a new class at once.
+streams of all four quadrants, whichever quadrant sent its own first, and
+after every link and local join of the records before them has been applied
+to the label table. A fragment whose label has no identifier is converted to
+global coordinates and passed to the output at once. Otherwise it is folded
+into its identifier, its mapping is removed, and the open count falls by
+one. When the count reaches zero, the identifier's record goes to the output
+and the identifier is freed. A class that closes at the marker ending its
+newest slice has only entries of tick 0 in that slice, which no record of
+the next slice links to, so its label may be given to a new class at once.
 
 Each quadrant's equivalence records wait in a queue of three port transfers,
 which shows merge its two oldest records. In each cycle merge issues up to two
@@ -575,13 +646,21 @@ barrier takes no issue slot. Only one barrier is in flight, and the next one
 waits until the fragments of the previous one are folded.
 
 Issued records and the barrier wait one cycle in an issue register before the
-boundary stage. The stage advances the epoch as it takes the barrier. A record
-that follows the slice-done record in the same issue belongs to the new slice,
-so it writes the new slice's bank and links only to the previous one. Records
-of the new slice go on writing the boundary map while the previous slice's
-links drain and its fragments are folded, and their own links wait until the
-fold is done. The link sequencer holds the pixel of each link one-hot, so the
-label across the boundary is read from the map without a binary select.
+boundary stage. The stage takes a record, makes its link test and writes the
+map only when the link sequencer and its pick register are empty. The label
+across the boundary is therefore read, one link per cycle, before a later
+record or barrier can write or clear the map, and links and local joins
+reach the label table in record order. The link sequencer holds the pixel of
+each link one-hot, so the label is read from the map without a binary select.
+
+The stage advances the epoch as it takes the barrier. A record that follows
+the slice-done record in the same issue belongs to the new slice, so it
+writes the new slice's bank and links only to the previous one. Records of
+the new slice are written to the map during the fold until the first one
+with a link or a local join. Its links and join wait in the sequencer until
+the fold is done, and the records behind it wait in the stage. A label freed
+at the marker, by the close of its class or by an end marker, has therefore
+lost its mapping before a record of the new slice can name it again.
 
 The barrier of an end marker, whose slice-done records carry the end bit
 (section 2.4 of the interface), is issued and folded like any other. Every

@@ -476,7 +476,10 @@ module cct_intake
   // otherwise be dropped as late. A flush written while an end is still to
   // be sent holds both streams until it has gone, so that F stays the
   // present bucket of the write. A second flush written before the first
-  // applies takes a new F for both.
+  // applies takes a new F for both. One written in the first flush's apply
+  // cycle is not captured in the closing cycle and waits for the end that
+  // the closing raises. Taken there, its F would move that end past buckets
+  // that close only later, against the order dispatch relies on.
   logic after_flush0;
   logic after_flush1;
   logic flush_held;
@@ -492,7 +495,7 @@ module cct_intake
   // F is loaded at the end of the capture cycle, so the compares above are
   // valid from the next one. A waiting hit is judged in every judge cycle.
   assign flush_take = flush_req & ~restart_pending & ~hold;
-  assign capture    = flush_asked & ~end_busy;
+  assign capture    = flush_asked & ~end_busy & ~flush_close;
   assign apply_next = flush_valid & ~flush_cycle & ~flush_take & ~capture & judge & ~flush_held;
 
   // A restart waits for every flush and end to finish
@@ -610,8 +613,10 @@ module cct_intake
 
       // The limit test is made a cycle early for both outcomes of this cycle,
       // so the write decision only selects between them. The count runs down
-      // from the limit to keep arithmetic off the register's path.
-      if (any_write | ~present_valid | hold) begin
+      // from the limit to keep arithmetic off the register's path. A hit
+      // offered or held in a skid buffer restarts it, so that a full store
+      // holding the ports never passes for an idle stream.
+      if (any_write | hit0_valid | hit1_valid | (head_valid != '0) | ~present_valid | hold) begin
         idle_left <= idle_limit;
         idle_due  <= (idle_limit == 32'd1);
       end else if (idle_left != '0) begin
