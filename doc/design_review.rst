@@ -15,7 +15,12 @@ it, working concrete cases through it step by step. A second reading of the
 plan after the first fixes found six more cases. The revision at RTL freeze,
 which set ``LANES`` to 1 and changed the boundary words and the record's
 centroid, was read again against the requirements and its own budgets, and
-gave items D1 to D5. Each finding below gives the
+gave items D1 to D5. The revision that ends every cluster at a flush or an
+idle restart, bounds the partition's label use by its live classes and
+passes the core-ready level through a second synchronizer was read from the
+specification and interface alone, and gave items E1 to E10. Each was then
+held against the RTL, and where the RTL already did what the reading asked,
+the documents were corrected to say so. Each finding below gives the
 failing case, its severity, the fix now in the specification or the reason
 for none, and the testbench run or flow run that covers it. Testbench runs
 are named by their ``+test=`` argument.
@@ -219,6 +224,91 @@ floorplan, or breaks a rule of the requirements.
      - ``workload`` (random quadrants with tracks across the boundaries,
        against 2,000), ``boundary`` (one quadrant, against
        1,000 x ``LANES``)
+   * - E1
+     - Merge was read to link a slice's records while the next slice's
+       records rewrite the boundary map, to fold a class before a link to it
+       and to move a reused label's join onto an old mapping.
+     - breaks function
+     - None needed: the boundary stage takes a record only with its link
+       sequencer empty, the fold waits for every link and join of its slice,
+       and the next slice's links and joins wait for the fold. Specification
+       3.5 now states these rules.
+     - every run; a scratch probe, not committed, checked 10,879 folds and
+       86 end barriers over the twelve runs
+   * - E2
+     - The union was read to fold only the sum entry, so that a class whose
+       absorbed root holds the only tick above 0 of the newest slice closes
+       early and frees a label that the next slice still reaches.
+     - breaks function
+     - None needed: the survivor takes the last epoch and the late-tick flag
+       of every joined root. Specification 3.4 now states it.
+     - ``exhaust``, ``workload``, ``directed``, ``backpressure`` (each fails
+       when the fold of the flag is taken out)
+   * - E3
+     - A local join of two labels mapped to one merge identifier was read to
+       leave its open count one too high.
+     - breaks function
+     - None needed: the count falls by one. Specification 3.5 now gives the
+       four cases of a local join.
+     - ``random``, ``workload``, ``backpressure``
+   * - E4
+     - With ``IDLE_LIMIT`` at 1,000 and the north port held low, hits that
+       wait at a full store let the idle count run out, and a restart
+       splits clusters in mid-traffic.
+     - breaks function
+     - A hit offered at a port or held in a skid buffer starts the idle count
+       again (specification 3.1, interface section 6).
+     - ``idle`` and ``backpressure`` as regression; the case itself was run
+       only in a scratch test, and no committed run holds it
+   * - E5
+     - A second flush written while the first's end is due was read to take
+       a hit judged after its write into its bucket F.
+     - breaks a rule
+     - None needed for that case: intake judges no hit from the cycle after
+       the write. A flush written in the cycle in which the previous one
+       applies now also waits for that flush's end marker.
+     - ``directed`` as regression; the apply-cycle case was run only in a
+       scratch test
+   * - E6
+     - An end marker shown to a quadrant that held ``slice_ready`` low
+       carried the slice number of a later bucket.
+     - breaks a rule of the interface
+     - The lane queue keeps the number of the quadrant's last slice marker
+       for its end marker (interface section 5.2).
+     - none in the testbench, which does not read the field; a scratch test
+       showed it
+   * - E7
+     - A shortest core reset right after the acknowledge reaches the
+       ``pclk`` synchronizer makes the core perform the access again once it
+       leaves reset.
+     - breaks function
+     - None in this revision: a guard on the core side would hang without a
+       retry on the APB side. The outcome is stated in specification 2.2
+       and interface section 8.
+     - none
+   * - E8
+     - A core reset held long after an access's handshake started holds
+       ``apb_pready`` low for the whole reset, against the bounded wait of
+       interface section 6.
+     - breaks a rule of the interface
+     - None in this revision, for the reason of E7. Interface sections 6 to
+       8 and specification 2.2 now say so.
+     - none
+   * - E9
+     - The edge counts of the ready path, the start of an access's wait,
+       the ID read during a core reset and a write cut off by ``presetn``
+       were stated wrongly or not at all.
+     - document gap
+     - Specification 2.2 and interface sections 6 to 8 give them as the
+       bridge has them.
+     - ``reset_cdc``, ``reset_core``, ``reset_apb``
+   * - E10
+     - Whether an end marker starts an epoch, the order of buckets after a
+       restart and whether a flush with no present bucket sends an end
+       marker were not stated.
+     - document gap
+     - Specifications 3.1, 3.3 and 3.4 state them.
+     - ``idle``
 
 ======  ==========================================================  ==========
 Item    Covering runs and result                                    State
@@ -241,8 +331,9 @@ R9      synthesis size 35,966 cells against 40,000; the outline is  miss
 S1      ``boundary``, every record matches the model                passes
 S2      ``backpressure``, with every queue filled by a held north   passes
         port
-S3      ``exhaust`` drops no hit of the long cluster, the unordered  passes
-        tracks or the square events, and ``boundary`` drops none
+S3      ``exhaust`` drops no hit of the long cluster, the           passes
+        unordered tracks or the square events, and ``boundary``
+        drops none
 S4      ``backpressure``, ``directed``                              passes
 S5      ``boundary`` reaches 992.7 hits per 1,000 cycles against    passes
         the port's 976.5 at one lane, and its steady rate is 976.4
@@ -260,6 +351,16 @@ D4      global routing of the top routes without overflow at 9.34   miss
         ``cct_top_outline_1``)
 D5      ``boundary`` reads 1,000.0 in one quadrant against 1,000;   passes
         ``workload`` reads 2,003.3 against 2,000
+E1      every run, with merge's order rules in specification 3.5    passes
+E2      ``exhaust``, ``workload``, ``directed``, ``backpressure``   passes
+E3      ``random``, ``workload``, ``backpressure``                  passes
+E4      a scratch test only; ``idle`` and ``backpressure`` pass     untested
+E5      a scratch test only; ``directed`` passes                    untested
+E6      a scratch test only                                         untested
+E7      none                                                        open
+E8      none                                                        open
+E9      ``reset_cdc``, ``reset_core``, ``reset_apb``                passes
+E10     ``idle``                                                    passes
 ======  ==========================================================  ==========
 
 4 Open points
