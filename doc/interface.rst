@@ -191,7 +191,9 @@ for clusters of up to 2,047 and 31, and saturate beyond.
 ===========
 
 The top's ports are listed below by edge. ``N`` is the number of scan chains,
-``SCAN_TOP_CHAINS`` + 4 x ``SCAN_QUAD_CHAINS`` (package ``cct_pkg``).
+``SCAN_TOP_CHAINS`` + 4 x ``SCAN_QUAD_CHAINS`` (package ``cct_pkg``), and
+``M`` is ``SCAN_TOP_CHAINS`` + 2 x ``SCAN_QUAD_CHAINS``: the chains of the
+north partitions leave the north edge above the spine, nearer their band.
 
 =======  ========================  =====  ===================================
 Edge     Port                      Dir    Description
@@ -221,8 +223,12 @@ South    ``apb_pready``            out    APB ready
 South    ``apb_pslverr``           out    APB error
 South    ``test_mode``             in     1 in scan test
 South    ``scan_en``               in     1 in scan shift
-South    ``scan_in[N-1:0]``        in     scan chain inputs
-South    ``scan_out[N-1:0]``       out    scan chain outputs
+South    ``scan_in[M-1:0]``        in     scan chain inputs
+South    ``scan_out[M-1:0]``       out    scan chain outputs
+North    ``scan_in[N-1:M]``        in     scan chain inputs of ``u_quad2``
+                                          and ``u_quad3``
+North    ``scan_out[N-1:M]``       out    scan chain outputs of ``u_quad2``
+                                          and ``u_quad3``
 South    ``mbist_en``              in     1 runs the memory test
 South    ``mbist_done``            out    memory test finished
 South    ``mbist_fail``            out    a macro failed the memory test

@@ -803,7 +803,11 @@ which all sit on its north edge, face a band. The north and south bands carry
 the partitions' wires and hold no cells. The output queue's macros lie north
 of the north band. Hit and waveform inputs are on the west edge, waveform
 outputs on the east edge, cluster records on the north edge, and APB, test,
-clock and reset on the south edge.
+clock and reset on the south edge. The scan inputs and outputs of the north
+partitions' chains leave the north edge above the spine instead, 2.4 mm
+nearer their band. This departs from the requirements, which place every
+scan port on the south edge, because the top's global routing overflowed in
+the store's channels with them there (run ``cct_top_route_5``).
 
 The table below gives the columns of the core from west to east and the rows
 of the quadrant column from south to north, as the floorplan script sizes

@@ -320,7 +320,23 @@ set_io_pin_constraint -pin_names [get_ports {hit1_*}]    -region left:[expr {2 *
 set_io_pin_constraint -pin_names [get_ports {wave_out_*}] -region right:[expr {$third + 10}]-[expr {2 * $third - 10}]
 set_io_pin_constraint -pin_names [get_ports {cluster_*}] \
     -region top:$quad_west_x-[expr {$quad_west_x + 2 * $queue_w + $queue_gap}]
-set_io_pin_constraint -pin_names [get_ports {clk_core rst_core_n pclk presetn apb_* test_mode scan_* mbist_*}] \
+# The scan ports of the north partitions' chains leave the north edge above
+# the spine, 2.4 mm nearer their band than the south edge. With them on the
+# south edge, global routing overflowed in the store's channels in five
+# layouts (run cct_top_route_5), so they stay here against the requirements'
+# south edge, a departure that signoff/pending lists.
+set north_scan {}
+set south_scan {}
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+    regexp {\[([0-9]+)\]} [get_name $port] -> chain
+    if {$chain >= $scan_chains + 2 * $quad_scan_chains} {
+        lappend north_scan $port
+    } else {
+        lappend south_scan $port
+    }
+}
+set_io_pin_constraint -pin_names [concat [get_ports {clk_core rst_core_n pclk presetn apb_* test_mode scan_en mbist_*}] $south_scan] \
     -region bottom:[expr {$store_x0 + $store_w}]-[expr {$quad_west_x - $pin_corner}]
+set_io_pin_constraint -pin_names $north_scan -region top:[expr {$spine_x0 + $pin_corner}]-[expr {$quad_west_x - $pin_corner}]
 
 place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance $pin_corner
