@@ -811,9 +811,10 @@ the store's channels with them there (run ``cct_top_route_5``).
 
 The table below gives the columns of the core from west to east and the rows
 of the quadrant column from south to north, as the floorplan script sizes
-them from the macros' and the partition's measured sizes. The die's width and
-height are the sums of the columns and rows and the die margins (10.12 um at
-the west and east, 5.44 um at the south and north).
+them from the macros' and the partition's measured sizes in the layout of
+release 1.3. The die's width and height are the sums of the columns and rows
+and the die margins (10.12 um at the west and east, 5.44 um at the south and
+north).
 
 ==========================  =============  ===================================
 Column or row               Size (um)      Contents
@@ -823,28 +824,28 @@ West column                 140            hit and waveform input registers,
 Store                       1,506.2        two 683.1 um SRAMs and a 140 um gap
                                            in each of four bank rows
 Spine                       450            dispatch, merge, APB, memory test
-Quadrant column             1,679.2        two partitions of 827.1 um and a
+Quadrant column             1,706.8        two partitions of 840.9 um and a
                                            25 um channel
 East column                 80             waveform output registers, with a
                                            10 um corridor beside the partitions
 South band                  130.56         partition wiring, no cells
-Partitions                  1,678.8        two partitions of 826.9 um and a
+Partitions                  1,706.0        two partitions of 840.5 um and a
                                            25 um channel
 North band                  130.56         partition wiring, no cells
 Output corner               457.5          30 um strip, two 397.5 um SRAMs,
                                            30 um strip
 ==========================  =============  ===================================
 
-Each band carries the 159 signal pins of each of its two partitions, 318
+Each band carries the 160 signal pins of each of its two partitions, 320
 wires, to the spine's mouth. Horizontal wires run on met1 (0.34 um pitch),
 met3 (0.68 um) and met5 (3.4 um), 4.71 tracks per um, and the band may fill
 55% of them, the density at which the bands of the two-lane layout routed.
-That gives 122.8 um, and with 5 um for the turns out of the pin edge the band
+That gives 123.6 um, and with 5 um for the turns out of the pin edge the band
 is 130.56 um, a whole number of rows. The output corner has a collar and
 capture strip of 30 um on each long edge of its macros, because the macros'
-pins sit on both. The height is therefore 130.56 + 2 x 826.88 + 25 + 130.56 +
-30 + 397.5 + 30 + 2 x 5.44 = 2,409.92 um, and the store's four rows of
-416.54 um leave 92 um of channel above and below each bank. The middle of
+pins sit on both. The height is therefore 130.56 + 2 x 840.48 + 25 + 130.56 +
+30 + 397.5 + 30 + 2 x 5.44 = 2,437.12 um, and the store's four rows of
+416.54 um leave 95 um of channel above and below each bank. The middle of
 each channel between banks, beyond a 40 um strip along each macro edge for
 the collars and capture rows, is a routing-only blockage, and so is the
 output corner east of the queue, beyond a 60 um strip for the output stage.
@@ -857,8 +858,10 @@ spine and a 40 um west column 1,602 nets had to cross the store's west half
 on 1,123 tracks. The spine is therefore 450 um wide. With a 100 um west
 column and store gap and a 4 um halo, the SRAMs' port-0 pin edges in the
 store gap ran to 302% of their tracks, so the west column and the gap are
-140 um and a 12 um halo keeps cells off every macro edge. The die is then
-3,876.0 x 2,409.9 um, 9.34 mm2, at an aspect ratio of 1.61.
+140 um and a 12 um halo keeps cells off every macro edge. The width is
+140 + 1,506.2 + 450 + 2 x 840.88 + 25 + 80 + 2 x 10.12 = 3,903.56 um. In the
+layout of release 1.3 the die is therefore 3,903.6 x 2,437.1 um, 9.51 mm2,
+at an aspect ratio of 1.60.
 
 Since the bands hold no cells, each partition input has a driver of its own
 on the spine's edge at the band's mouth, sized for the length of its band
@@ -876,17 +879,17 @@ and delayed every register to about 9.5 ns to meet them; built apart, the
 top's registers are clocked about 4.4 to 6.4 ns after the port at the slow
 corner (run ``cct_top_route_3``).
 
-Every reset net of 40 or more reset and set pins (the core reset, merge's
-reset, the store collars' reset and two nets of 59 and 40 pins) gets a
-balanced tree of buffers, groups of at most 24 loads under a buffer at their
-centre and at most 6 buffers under each buffer of the levels above. Repair
-leaves the trunk as it is and may buffer the leaves on global routes, since
-a leaf whose loads lie round several macros drove 1.2 pF (run
-``cct_top_route_4``). Buffered along its Steiner tree instead, merge's reset
-became a chain of 42 buffers and about 9 ns, and missed recovery after
-routing (run ``cct_top_route_3``), and trunk buffers of 24 leaves drove
-slews of 1 to 4 ns. With trees from 100 pins only, the store collars' reset
-of 64 pins missed recovery by 0.134 ns at sign-off.
+Every reset net of 40 or more reset and set pins gets a balanced tree of
+buffers, groups of at most 24 loads under a buffer at their centre and at
+most 6 buffers under each buffer of the levels above. In the netlist of
+release 1.3 these are the core reset, merge's reset, the store collars' reset
+and two nets of 59 and 42 pins. Repair leaves the trunk as it is and may
+buffer the leaves on global routes, since a leaf whose loads lie round
+several macros drove 1.2 pF (run ``cct_top_route_4``). Buffered along its
+Steiner tree instead, merge's reset became a chain of 42 buffers and about
+9 ns, and missed recovery after routing (run ``cct_top_route_3``), and trunk
+buffers of 24 leaves drove slews of 1 to 4 ns. With trees from 100 pins only,
+the store collars' reset of 64 pins missed recovery by 0.134 ns at sign-off.
 
 The partition routes on met1 to met4 with met4 straps as its supply pins. The
 top routes on met1 to met5, and its met5 straps join the partitions' met4
@@ -901,68 +904,75 @@ planned size. A quadrant then takes one hit per cycle, which is the stated
 throughput of one hit per cycle per lane, and the block takes two hits per
 cycle from its two streams when the hits are spread over the quadrants
 (section 5). The table below gives the planned sizes against those measured
-by synthesis at the slow corner on the frozen RTL (section 8), with the
-two-lane partition of the earlier RTL for comparison. Cell area is counted
-before scan swap.
+by synthesis at the slow corner for the layout of release 1.3, with the
+two-lane partition of an earlier RTL for comparison. Cell area is counted
+before scan swap, and the top's figures leave out its four partitions and
+ten SRAMs.
 
 ==================  ===============  ===============  ======================
 Level               Planned cells    Measured cells   Measured cell area
 ==================  ===============  ===============  ======================
-``quad_labeler``    20,000           35,966           345,340 um2
+``quad_labeler``    20,000           37,656           356,853 um2
 (LANES 2, earlier)  --               70,653           600,699 um2
-``cct_top``         25,000           55,745           standard cells only
-Whole block         105,000          199,609          four partitions + top
+``cct_top``         25,000           56,192           613,037 um2
+Whole block         105,000          206,816          2,040,451 um2
 ==================  ===============  ===============  ======================
 
 The planned sizes of the partition and of the top are corrected here to the
 measured ones, because the function that the specification asks for does not
 fit the plan's estimates.
 
-At one lane the partition holds 8,525 registers, of which the label map's
-4,096, the sum entries' 2,176 and the label table's 288 hold the state that
-section 3.4 describes. After scan swap, at 6.26 um2 a register, its cells
-take 398,706 um2. The table below gives each unit's registers and cell area.
-The logic of a unit is the logic whose outputs reach that unit's registers.
+At one lane the partition holds 8,561 registers, of which the label map's
+4,096, the sum entries' 2,176 and the label table's 320 hold the state that
+section 3.4 describes. Scan swap adds 6.256 um2 a register, so that its
+cells take 410,411 um2. The table below gives each unit's registers and cell
+area in the netlist of release 1.3. The logic of a unit is the logic whose
+outputs reach that unit's registers. Logic that reaches the registers of
+several units is counted with the unit that it reaches through the fewest
+cells, and split evenly on a tie. The 34 um2 of logic that reaches only
+output ports is counted in the partition's total alone.
 
 ==================  =========  ==============  ==============  ==============
 Unit                Registers  Register area   Logic area      After swap
 ==================  =========  ==============  ==============  ==============
-``quad_intake``     410        8,357 um2       4,801 um2       15,724 um2
-``quad_label_map``  4,295      86,458 um2      77,675 um2      191,019 um2
-``quad_union``      548        11,804 um2      32,300 um2      47,535 um2
-``quad_sum_table``  2,258      45,238 um2      18,462 um2      77,836 um2
-``quad_closure``    468        9,866 um2       24,596 um2      37,391 um2
-``quad_equiv_out``  546        11,252 um2      14,425 um2      29,095 um2
-``quad_labeler``    8,525      172,975 um2     172,365 um2     398,706 um2
+``quad_intake``     415        8,443 um2       4,893 um2       15,932 um2
+``quad_label_map``  4,302      86,628 um2      77,586 um2      191,128 um2
+``quad_union``      582        12,642 um2      35,836 um2      52,119 um2
+``quad_sum_table``  2,313      46,500 um2      29,644 um2      90,614 um2
+``quad_closure``    403        8,351 um2       20,894 um2      31,766 um2
+``quad_equiv_out``  546        11,247 um2      14,157 um2      28,820 um2
+``quad_labeler``    8,561      173,810 um2     183,043 um2     410,411 um2
 ==================  =========  ==============  ==============  ==============
 
 A partition of at most 715 um square at 60% holds about 300,000 um2, so the
-one-lane partition misses that outline by about 99,000 um2. Its queues reach
+one-lane partition misses that outline by about 110,000 um2. Its queues reach
 their full depths in the testbench runs of section 3.4, and its remaining
 registers are pipeline and port registers of one hit or record each.
 
 Per-pixel clock gates on the label map's words in place of their hold
-multiplexers took another 24,629 um2 off in a trial synthesis (374,077 um2
-after swap), at 512 more clock gates and twice the testbench's run time, and
-were not adopted, since the partition would still miss the outline by about
-74,000 um2.
+multiplexers took another 24,629 um2 off the partition of an earlier RTL in
+a trial synthesis (374,077 um2 after swap), at 512 more clock gates and twice
+the testbench's run time. They were not adopted, since that partition still
+missed the outline by about 74,000 um2. The trial was not repeated on the
+RTL of release 1.3.
 
 The outline follows from the measured areas. The partition's core holds its
-cells, counted as scan flops, at 60%, which gives a partition of about 830 um
-square. With the columns and rows of section 6, the die is 3,876.0 x
-2,409.9 um, 9.34 mm2, at an aspect ratio of 1.61, which misses the limit of
-7 mm2 and the aspect of 1.5:1 (run ``cct_top_outline_1``). At these columns and rows, 7 mm2 needs
-partitions of at most 643 um, which hold about 248,000 um2 of cells after
-scan swap. The top's own cells take 708,180 um2 as scan flops, 30.5% of its
-free rows at the floorplan and 41.1% after routing against 55%, because the
-columns that global routing needs are wider than the top's cells fill.
+cells, counted as scan flops, at 60%, which gives a partition of about 840 um
+square. With the columns and rows of section 6, the die of the layout of
+release 1.3 is 3,903.6 x 2,437.1 um, 9.51 mm2, at an aspect ratio of 1.60,
+which misses the limit of 7 mm2 and the aspect of 1.5:1. At these columns
+and rows, 7 mm2 needs partitions of at most 628 um, whose cores hold about
+228,000 um2 of cells after scan swap. In that layout the top's own cells take
+713,050 um2 as scan flops, 30.2% of its free rows at the floorplan and 41.7%
+after routing and ECO against 55%, because the columns that global routing
+needs are wider than the top's cells fill.
 
 The memory test takes 10 x 512 = 5,120 operations on the 512-word macros and
-8 cycles of pipeline, 5,128 cycles in all, against the limit of 12,000. The
-partition has 8 scan chains of 1,065 or 1,066 flops and the top 12 chains of
-up to 1,320 flops, a spread of 19.3% against the limit of 10% (floorplan
-check of ``make ci-flow`` on ``c73ba7f``). The top needs about 15 chains to
-come within 10%, which changes its scan ports, so the miss is listed.
+8 cycles of pipeline, 5,128 cycles in all, against the limit of 12,000. In
+the layout of release 1.3 the partition has 8 scan chains of 1,070 or 1,071
+flops and the top 12 chains of 1,326 or 1,327 flops, a spread of 19.4%
+against the limit of 10% (floorplan check). The top needs at least 14 chains
+to come within 10%, which changes its scan ports, so the miss is listed.
 
 8 RTL freeze
 ============
