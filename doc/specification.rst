@@ -981,7 +981,11 @@ The RTL was first frozen at commit ``339a384``. The revision of the one-lane
 partition, the bounding box, the narrower boundary words and the
 independent slice advance of section 3.3 followed from the size report and
 the partition's required bounding box, and the RTL is frozen again at
-commit ``1165c52``, the last commit that changed rtl/, on which all twelve
-testbench runs pass. From here on an RTL change needs a reason from a
-report, a review or a failing test, and its commit message gives that
-reason.
+commit ``1165c52``. From there on an RTL change needed a reason from a
+report, a review or a failing test, given in its commit message. The
+defects of the flush, the idle restart, the label table and the APB
+bridge's core-ready level, found at the top's ports, and three items of the
+review of their mends (E4 to E6 of the design review) changed the RTL again,
+and it is frozen again at commit ``667a35d``, the last commit that changed
+rtl/, on which all twelve testbench runs pass. The same rule holds from
+here on.
