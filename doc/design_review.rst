@@ -326,8 +326,8 @@ R6      ``reset_core``                                              passes
 R7      ``backpressure`` passes; the routed top misses setup by     miss
         4.383 ns (README, table of results)
 R8      floorplan check, capture-flop distance 44.0 um              passes
-R9      synthesis size 35,966 cells against 40,000; the outline is  miss
-        9.34 mm2 (run ``cct_top_outline_1``)
+R9      synthesis size 37,656 cells against 40,000; the outline is  miss
+        9.51 mm2 (layout of release 1.3)
 S1      ``boundary``, every record matches the model                passes
 S2      ``backpressure``, with every queue filled by a held north   passes
         port
@@ -341,14 +341,14 @@ S5      ``boundary`` reaches 992.7 hits per 1,000 cycles against    passes
 S6      ``idle``                                                    passes
 S7      ``boundary`` drops no hit                                   passes
 D1      ``directed``, two records for the pixel pair                passes
-D2      synthesis at one lane, 398,706 um2 after scan swap against  miss
+D2      synthesis at one lane, 410,411 um2 after scan swap against  miss
         about 300,000 (specification, section 7); the floorplan
-        check's die area, 9.34 mm2
+        check's die area, 9.51 mm2
 D3      ``directed`` (corner, rows 0 to 31, columns 0 to 31),       passes
         model self-test
-D4      global routing of the top routes without overflow at 9.34   miss
-        mm2; the height is summed in specification section 6 (run
-        ``cct_top_outline_1``)
+D4      global routing of the top routes without overflow at 9.51   miss
+        mm2; the height is summed in specification section 6 (runs
+        ``cct_top_outline_1``, ``cct_top_route_5``)
 D5      ``boundary`` reads 1,000.0 in one quadrant against 1,000;   passes
         ``workload`` reads 2,003.3 against 2,000
 E1      every run, with merge's order rules in specification 3.5    passes
