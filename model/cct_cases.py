@@ -133,6 +133,10 @@ FLUSH_RECORD_WAIT = 20000
 FLUSH_BEHIND_WAIT = 18
 FLUSH_BEHIND_LATER = 60
 
+# Cycles after the last hit of a phase by which a flush held back by a
+# waiting hit has applied, so that the next flush is not taken as the same
+FLUSH_BEHIND_SETTLE = 400
+
 HITS_PER_TICK = 20.8
 
 # Events of 24 hits on 3x3-pixel squares in one quadrant. This seed gives
@@ -786,8 +790,10 @@ def case_directed():
         "that the old present would have called late. Clusters over the quadrant corner, boxes from row 0",
         "to row 31 and from column 0 to column 31, and an empty bucket between two buckets with hits on",
         "one pixel pair. Then map rows written on one pixel, and written while a join holds the pipeline,",
-        "must keep their other pixels. Last, a flush must send the clusters of the last walked slice, and a",
-        "flush written while a hit waits for its ring slot must close no bucket opened after the write.",
+        "must keep their other pixels, and a root absorbed while the group ahead updates its entry must",
+        "keep that update's span. Last, a flush must send the clusters of the last walked slice, a flush",
+        "written while a hit waits for its ring slot must close no bucket opened after the write, and one",
+        "written while a hit of a bucket before F waits must apply only once that hit is written.",
     ])
     bucket = (1 << BUCKET_BITS) - 12000
 
@@ -927,8 +933,10 @@ def case_directed():
     empty_bucket_between(script, single)
     map_row_keeps_words(script, single, at)
     map_row_held_write(script, single, at)
+    fold_while_updated(script, single, at)
     flush_ends_last_slice(script, single)
     flush_behind_waiting_hit(script)
+    flush_behind_earlier_hit(script)
     script.finish()
     return script
 
@@ -1002,6 +1010,75 @@ def flush_behind_waiting_hit(script):
         script.sweep()
         script.check()
         script.counters()
+
+
+def fold_while_updated(script, single, at):
+    """A root absorbed while the group ahead updates its entry must fold with that update."""
+    # In quadrant 1, (5,7) and (5,5) at tick 2 take labels 0 and 1, and
+    # (4,5) at tick 3 joins label 1. Right behind it on lane 0, (5,6) at
+    # tick 0 joins both, so label 1 is absorbed into label 0 and its entry
+    # is folded in the cycle that the update of (4,5) writes it. The class
+    # spans ticks 0 to 3, and the odd span from the fold's hit to the
+    # update's is what the record's duration must keep. Hits ahead of the
+    # four vary where the store word starts.
+    bucket = (script.block.present + 2) % (1 << BUCKET_BITS)
+    for leading in range(4):
+        hits = [((12, 2 * number), 1, 20) for number in range(leading)]
+        hits += [((5, 7), 2, 96), ((5, 5), 2, 97), ((4, 5), 3, 98), ((5, 6), 0, 99)]
+        single(in_lane_order(1, hits, at, bucket))
+        bucket += 2
+    script.sweep()
+    script.check()
+
+
+def flush_behind_earlier_hit(script):
+    """A flush must wait for a hit that waits at its port with a bucket before F."""
+    # Stream 0 sends one hit in each of buckets B and B + 2 to B + 8, and
+    # the hit of B + 8 waits for the slot of bucket B. Stream 1 then sends a
+    # hit of B + 9 into the free slot of B + 1, so the flush written
+    # meanwhile takes F = B + 9 with the hit of B + 8 still waiting. The
+    # flush must apply only once that hit is written, and no hit is late.
+    script.reset_core()
+    bucket = 100_409
+    first = [make_hit(2 * (number % 8), 2 * (number // 8) + 20, (bucket + offset) << 4 | 5, 30 + number)
+             for number, offset in enumerate((0, 2, 3, 4, 5, 6, 7, 8))]
+    later = make_hit(26, 3, (bucket + 9) << 4 | 2, 50)
+    for number, word in enumerate(first):
+        script.hit(0, number, word)
+    script.hit(1, 12, later)
+    script.run(background=True, modeled=False)
+    script.wait(FLUSH_BEHIND_WAIT)
+    script.emit(OP_WRITE, model.REG_CONTROL, 1)
+    script.join(after=FLUSH_BEHIND_SETTLE)
+    for word in first + [later]:
+        script.model_hits([word])
+    script.block.flush()
+    script.collect()
+    script.read(model.REG_LATE_DROPS)
+    script.sweep()
+    script.check()
+    script.counters()
+
+
+def full_table_slices(script):
+    """Slices of lone hits that take 30 to 32 labels each, one slice behind another."""
+    # Every hit of quadrant 1 is at tick 0, so each class closes at the
+    # marker that ends its slice, and the next slice finds every label free
+    # only once that closure has run. The front holds the next slice's hits
+    # until then, counting the labels that hits ahead of it will take, and
+    # none may be dropped.
+    script.reset_core()
+    bucket = 0x0E3_0000
+    pixels = [(row, column) for row in range(0, 16, 2) for column in range(0, 16, 2)]
+    words = []
+    for part, size in enumerate((32, 31, 32, 30, 32, 32, 31, 32)):
+        timestamp = (bucket << 4) + 4 * part
+        words += [make_hit(*global_pixel(1, row, column), timestamp, 30 + part) for row, column in pixels[:size]]
+    script.hits_in_order(words, rate=2.0)
+    script.run()
+    script.sweep()
+    script.check()
+    script.counters()
 
 
 def in_lane_order(quadrant, hits, at, bucket):
@@ -1370,8 +1447,9 @@ def case_exhaust():
         "labels free, and no hit may be dropped. Then label 25 of quadrant 1 is mapped by merge across",
         "a boundary, and used again away from the edges once its fragment is folded. Last, loads whose",
         "classes live long or take many labels, with no hit dropped: one cluster over 24 slices that takes",
-        "two new labels in each, 24 slices of five unordered tracks at tick 0, and events of 24 hits on",
-        "3x3-pixel squares at random places in one quadrant at the full rate.",
+        "two new labels in each, 24 slices of five unordered tracks at tick 0, eight slices of 30 to 32",
+        "lone hits at tick 0 one behind another, and events of 24 hits on 3x3-pixel squares at random",
+        "places in one quadrant at the full rate.",
     ])
     words = random_clusters(generate, 500, 0x0A00_0000, 1.0, boundary_share=0.15, corner_share=0.0, sizes=(1, 6))
     script.hits_in_order(words, rate=1.0)
@@ -1412,6 +1490,7 @@ def case_exhaust():
     merge_mapping_release(script)
     long_cluster(script)
     unordered_tracks(script)
+    full_table_slices(script)
     square_events(script, random.Random(SQUARE_SEED))
     script.finish(exact_tables=False)
     script.summary.append(f"The burst has {len(burst)} hits in 56 clusters; the abstract labeler drops "
