@@ -1700,7 +1700,9 @@ def case_boundary():
         "joins at the inner corner of quadrant 3 that stop its pipeline for a cycle, each followed by",
         "hits whose map ticks decide links into the next slice. Last, the rate over 5,142 cycles with",
         "every hit on the inner edges of quadrant 2 in events of 24 hits with timestamps t to t + 2, on",
-        "three neighbouring edge pixels and then on one pixel, at 2 hits per cycle.",
+        "three neighbouring edge pixels and then on one pixel, at 2 hits per cycle. Then, after a core",
+        "reset, edge hits of quadrant 1 fill its equivalence queue while merge waits for a closure, and",
+        "the groups that stop there fold absorbed roots on lane 0.",
     ])
     quadrant_rate(script, random.Random(1014))
     base = 0x0B00_0000
@@ -1748,9 +1750,39 @@ def case_boundary():
         script.sweep()
         script.check()
     script.counters()
+    closure_behind_folds(script)
     script.finish()
     script.summary.append(peaks_line(script.block))
     return script
+
+
+def closure_behind_folds(script):
+    """Folds on lane 0 while merge holds the equivalence port for the closure that they starve."""
+    # In quadrant 1, 17 lone hits at tick 0 close at the marker of their
+    # slice, and the closure reads their sums one every third cycle. In the
+    # next slice 15 hits on the inner edges at tick 3 take new labels, and in
+    # the slice after that 16 more edge hits on those pixels fill the
+    # equivalence queue while merge holds its port until the 17 fragments
+    # are folded. The last 14 hits each join two of the edge labels, so
+    # every group on lane 0 folds an absorbed root as the queue fills and
+    # the pipeline stops. The closure must then get the sum port, or merge
+    # and the quadrant wait on each other.
+    script.reset_core()
+    base = 0x0E4_0000 << 4
+    closers = [(row, column) for row in range(0, 14, 2) for column in (0, 4, 8)][:17]
+    roots = [(15, column) for column in range(0, 16, 2)] + [(row, 15) for row in range(1, 15, 2)]
+    joins = [pixel for pair in zip([(15, column) for column in range(1, 15, 2)],
+                                   [(row, 15) for row in range(2, 16, 2)]) for pixel in pair]
+    words = [make_hit(*global_pixel(1, *pixel), base, 40) for pixel in closers]
+    words += [make_hit(*global_pixel(1, *pixel), base + 7, 41) for pixel in roots]
+    words += [make_hit(*global_pixel(1, *pixel), base + 8, 43) for pixel in (roots + roots)[:16]]
+    words += [make_hit(*global_pixel(1, *pixel), base + 9, 42) for pixel in joins]
+    for index, word in enumerate(words):
+        script.hit(0, index, word)
+    script.run()
+    script.sweep()
+    script.check()
+    script.counters()
 
 
 def case_idle():
