@@ -97,7 +97,7 @@ reason = "the synchronized core reset clears both pclk flops of the core-ready s
 # the layout, and this entry names those of the current one.
 [[crossing]]
 scheme = "other"
-from   = ["u_apb.prdata", "u_apb.core_wait"]
+from   = ["u_apb.hold_addr", "u_apb_reset_sync.stage2"]
 to     = ["scan_out"]
 modes  = ["func", "mbist"]
 reason = "scan_out is read by the tester in shift mode only, and in the functional and memory-test modes it follows the last flop of its chain with no receiver"
