@@ -18,17 +18,16 @@ and the partition on met1 to met4. Function, ports and registers are given in
 the Athyrium-CCT specification and the Athyrium-CCT interface document. The
 block is not signed off, and its open items are listed in the README.
 
-Every figure below comes from the layout of commit ``b39b6e2`` (RTL frozen
-at ``1165c52``). Synthesis, floorplan, placement, clock tree and routing of
-both levels are those of commits ``a7baa40`` and ``2298659``, and the
-partition's ECO stage is unchanged. The top's ECO stage hands the repair of
-that routed layout to the router's own repair loop on extracted wires,
-which repairs, routes and extracts again in rounds. The tables were written
-from the layout by the make targets named with each table.
-Timing is flat across both levels with the flow's extracted parasitics
-(maximum RC at the slow corner ss_100C_1v60, minimum RC at the fast corner
-ff_n40C_1v95). Section 11 says which tables changed with this layout and
-when they must be written again.
+Every figure below comes from the layout of release 1.3, built at both
+levels from that release's sources through the ECO stage, except the power
+and static drop of section 4.3, which are still those of the layout of
+release 1.2. The top's ECO stage hands the repair of its routed layout to
+the router's own repair loop on extracted wires, which repairs, routes and
+extracts again in rounds. The tables were written from the layout by the
+make targets named with each table. Timing is flat across both levels with
+the flow's extracted parasitics (maximum RC at the slow corner
+ss_100C_1v60, minimum RC at the fast corner ff_n40C_1v95). Section 11 says
+which tables changed with this layout and when they must be written again.
 
 The hand-off views below are written by ``make handoff`` into
 ``build/<block>/handoff`` for each level.
@@ -50,17 +49,17 @@ SDC             one file for each mode (func, shift, mbist at the top)
 2.1 Outline
 -----------
 
-The outlines below are read from the routed DEF of each level by
-``make layout-map`` (``build/<block>/reports/layout_map.txt``). Coordinates
-are in um from the lower left corner of the die.
+The outlines below are read from the routed DEF of each level of release
+1.3 by ``make layout-map`` (``build/<block>/reports/layout_map.txt``).
+Coordinates are in um from the lower left corner of the die.
 
 ================  ====================  ========================  ===========  ======
 Level             Die (W x H)           Core (x0, y0)-(x1, y1)    Area         Aspect
 ================  ====================  ========================  ===========  ======
-``cct_top``       3,875.96 x 2,409.92   (10.12, 5.44)-            9.341 mm2    1.61
-                                        (3,865.84, 2,404.48)
-``quad_labeler``  827.08 x 826.88       (5.52, 5.44)-             0.684 mm2    1.00
-                                        (821.56, 821.44)
+``cct_top``       3,903.56 x 2,437.12   (10.12, 5.44)-            9.513 mm2    1.60
+                                        (3,893.44, 2,431.68)
+``quad_labeler``  840.88 x 840.48       (5.52, 5.44)-             0.707 mm2    1.00
+                                        (835.36, 835.04)
 ================  ====================  ========================  ===========  ======
 
 The die misses the specification's limit of 7 mm2 at an aspect of 1.5:1,
@@ -73,81 +72,90 @@ Pins are placed by the floorplan script in the regions of the table below,
 each bus in one stretch. Vertical edges carry met3 pins and horizontal
 edges met2 pins. The span runs along the edge between the outermost pin
 centres, in um from the south edge for the west and east edges and from
-the west edge for the north and south edges.
+the west edge for the north and south edges. The table is that of
+``make layout-map`` on the layout of release 1.3, with the scan ports split
+by level from the pin list of the routed DEF.
 
 =====================  =====  ======  ====  =====  ======================
 Bus                    Edge   Layer   Dir   Pins   Span (um)
 =====================  =====  ======  ====  =====  ======================
-``hit0_valid``         west   met3    in    1      704.82
-``hit0_ready``         west   met3    out   1      706.18
-``hit0_data[63:0]``    west   met3    in    64     707.54 to 793.22
-``wave_in_data``       west   met3    in    128    813.62 to 1,595.62
-``wave_in_valid``      west   met3    in    1      832.66
-``hit1_data[63:0]``    west   met3    in    64     1,617.38 to 1,703.06
-``hit1_ready``         west   met3    out   1      1,704.42
-``hit1_valid``         west   met3    in    1      1,705.78
-``wave_out_data``      east   met3    out   128    813.62 to 1,595.62
-``wave_out_valid``     east   met3    out   1      1,228.42
-``cluster_data``       north  met2    out   64     2,106.11 to 2,519.19
-``cluster_ready``      north  met2    in    1      2,130.95
-``cluster_valid``      north  met2    out   1      2,131.87
-``scan_in[43:28]``     north  met2    in    16     2,072.07 to 2,085.87
+``hit0_data[63:0]``    west   met3    in    64     555.22 to 801.38
+``hit0_ready``         west   met3    out   1      666.74
+``hit0_valid``         west   met3    in    1      669.46
+``wave_in_data``       west   met3    in    128    823.14 to 1,614.66
+``wave_in_valid``      west   met3    in    1      1,489.54
+``hit1_data[63:0]``    west   met3    in    64     1,635.06 to 1,720.74
+``hit1_ready``         west   met3    out   1      1,722.10
+``hit1_valid``         west   met3    in    1      1,723.46
+``wave_out_data``      east   met3    out   128    823.14 to 1,614.66
+``wave_out_valid``     east   met3    out   1      1,486.82
 ``scan_out[43:28]``    north  met2    out   16     2,057.35 to 2,071.15
-``scan_in[27:0]``      south  met2    in    28     833.75 to 2,085.87
-``scan_out[27:0]``     south  met2    out   28     1,804.35 to 2,080.35
-``clk_core``           south  met2    in    1      1,587.23
-``scan_en``            south  met2    in    1      1,610.23
-``apb_pwdata[31:0]``   south  met2    in    32     1,647.95 to 1,693.95
-``mbist_fail``         south  met2    out   1      1,687.51
-``mbist_done``         south  met2    out   1      1,688.43
-``apb_paddr[11:0]``    south  met2    in    12     1,696.71 to 1,712.35
-``apb_pwrite``         south  met2    in    1      1,705.91
-``pclk``               south  met2    in    1      1,714.19
-``mbist_en``           south  met2    in    1      1,720.63
-``apb_penable``        south  met2    in    1      1,721.55
-``apb_psel``           south  met2    in    1      1,727.99
-``apb_pready``         south  met2    out   1      1,733.51
-``apb_prdata[31:0]``   south  met2    out   32     1,734.43 to 1,795.15
-``apb_pslverr``        south  met2    out   1      1,738.11
-``presetn``            south  met2    in    1      1,797.91
-``rst_core_n``         south  met2    in    1      1,948.79
-``test_mode``          south  met2    in    1      2,056.43
+``scan_in[43:28]``     north  met2    in    16     2,072.07 to 2,085.87
+``cluster_data``       north  met2    out   64     2,106.11 to 2,980.11
+``cluster_ready``      north  met2    in    1      2,110.71
+``cluster_valid``      north  met2    out   1      2,111.63
+``scan_in[11:0]``      south  met2    in    12     833.75 to 843.87
+``scan_en``            south  met2    in    1      1,410.59
+``clk_core``           south  met2    in    1      1,548.59
+``apb_pwdata[31:0]``   south  met2    in    32     1,620.35 to 1,681.99
+``mbist_done``         south  met2    out   1      1,671.87
+``mbist_fail``         south  met2    out   1      1,672.79
+``apb_paddr[11:0]``    south  met2    in    12     1,685.67 to 1,701.31
+``apb_pwrite``         south  met2    in    1      1,695.79
+``pclk``               south  met2    in    1      1,696.71
+``apb_penable``        south  met2    in    1      1,716.03
+``apb_psel``           south  met2    in    1      1,719.71
+``apb_prdata[31:0]``   south  met2    out   32     1,723.39 to 1,779.51
+``apb_pready``         south  met2    out   1      1,724.31
+``apb_pslverr``        south  met2    out   1      1,731.67
+``presetn``            south  met2    in    1      1,777.67
+``scan_out[11:0]``     south  met2    out   12     1,915.67 to 1,926.71
+``test_mode``          south  met2    in    1      1,935.91
+``mbist_en``           south  met2    in    1      1,945.11
+``rst_core_n``         south  met2    in    1      2,032.51
+``scan_out[27:12]``    south  met2    out   16     2,057.35 to 2,078.51
+``scan_in[27:12]``     south  met2    in    16     2,064.71 to 2,085.87
 =====================  =====  ======  ====  =====  ======================
 
-The waveform bus enters and leaves at the same heights. Scan ports 28 to 43
-serve the chains of ``u_quad2`` and ``u_quad3`` and leave the north edge
-above the spine (section 8).
+The waveform bus enters and leaves over the same span of the west and east
+edges, but not bit for bit. A bit's two pins lie 5.44 um apart in height at
+the median and up to 660.96 um apart. Scan ports 28 to 43 serve the chains
+of ``u_quad2`` and ``u_quad3`` and leave the north edge above the spine
+(section 8), at the same distance from the west edge as the south ports of
+``u_quad0`` and ``u_quad1``.
 
 2.3 Pins of the partition
 -------------------------
 
-All 159 signal pins of ``quad_labeler`` are met2 pins on its north edge, in
-the three stretches below. The span is in um from the partition's west edge.
-In ``u_quad0`` and ``u_quad1``, which are mirrored (MX), the same pins face
+All 160 signal pins of ``quad_labeler`` are met2 pins on its north edge, in
+the stretches below. The span is in um from the partition's west edge, as
+``make layout-map`` reads it from the routed DEF of release 1.3. In
+``u_quad0`` and ``u_quad1``, which are mirrored (MX), the same pins face
 south, towards the south band.
 
 ==================================  ====  =====  ======================
 Pins                                Dir   Pins   Span (um)
 ==================================  ====  =====  ======================
-``slice_number[28:0]``              in    29     25.99 to 160.31
-``lane_data[46:0]``                 in    47     30.59 to 165.83
-``lane_valid``                      in    1      130.87
-``slice_split``                     in    1      149.27
-``slice_valid``                     in    1      159.39
-``lane_ready``                      out   1      177.79
-``slice_ready``                     out   1      193.43
-``scan_in[7:0]``                    in    8      364.55 to 461.15
-``scan_out[7:0]``                   out   8      366.39 to 372.83
-``scan_en``                         in    1      388.47
-``clk_core``                        in    1      462.07
-``rst_n``                           in    1      462.99
-``frag_data[38:0]``                 out   39     551.31 to 620.31
-``frag_last``                       out   1      590.87
-``frag_ready``                      in    1      595.47
-``frag_valid``                      out   1      597.31
-``equiv_valid``                     out   1      670.91
-``equiv_ready``                     in    1      671.83
-``equiv_data[14:0]``                out   15     727.95 to 761.07
+``slice_number[28:0]``              in    29     22.31 to 107.87
+``lane_data[46:0]``                 in    47     26.91 to 206.31
+``slice_split``                     in    1      76.59
+``slice_end``                       in    1      80.27
+``lane_ready``                      out   1      94.07
+``slice_ready``                     out   1      98.67
+``slice_valid``                     in    1      106.95
+``lane_valid``                      in    1      117.99
+``scan_out[7:0]``                   out   8      370.07 to 376.51
+``scan_en``                         in    1      436.31
+``rst_n``                           in    1      456.55
+``clk_core``                        in    1      457.47
+``scan_in[7:0]``                    in    8      460.23 to 470.35
+``frag_data[38:0]``                 out   39     471.27 to 645.15
+``frag_last``                       out   1      552.23
+``frag_ready``                      in    1      564.19
+``frag_valid``                      out   1      569.71
+``equiv_valid``                     out   1      738.99
+``equiv_ready``                     in    1      739.91
+``equiv_data[14:0]``                out   15     740.83 to 761.99
 ==================================  ====  =====  ======================
 
 3 Macro placement
@@ -155,8 +163,8 @@ Pins                                Dir   Pins   Span (um)
 
 The SRAMs and partitions are placed by the floorplan script and held as
 firm. The table below gives each instance's lower left corner and
-orientation from the routed DEF (``make layout-map``). SRAM instances are
-named ``<collar>.g_sram512.u_sram.u_macro`` or
+orientation from the routed DEF of release 1.3 (``make layout-map``). SRAM
+instances are named ``<collar>.g_sram512.u_sram.u_macro`` or
 ``<collar>.g_sram256.u_sram.u_macro``.
 
 ========================  ===================================  =========  =========  ======
@@ -164,27 +172,27 @@ Instance                  Master                               x (um)     y (um)
 ========================  ===================================  =========  =========  ======
 ``u_collar_bank0_lo``     sky130_sram_2kbyte_1rw1r_32x512_8    149.96     94.86      R0
 ``u_collar_bank0_hi``     sky130_sram_2kbyte_1rw1r_32x512_8    972.90     94.86      R0
-``u_collar_bank1_lo``     sky130_sram_2kbyte_1rw1r_32x512_8    149.96     695.16     MX
-``u_collar_bank1_hi``     sky130_sram_2kbyte_1rw1r_32x512_8    972.90     695.16     MX
-``u_collar_bank2_lo``     sky130_sram_2kbyte_1rw1r_32x512_8    149.96     1,295.46   R0
-``u_collar_bank2_hi``     sky130_sram_2kbyte_1rw1r_32x512_8    972.90     1,295.46   R0
-``u_collar_bank3_lo``     sky130_sram_2kbyte_1rw1r_32x512_8    149.96     1,895.76   MX
-``u_collar_bank3_hi``     sky130_sram_2kbyte_1rw1r_32x512_8    972.90     1,895.76   MX
-``u_collar_queue_lo``     sky130_sram_1kbyte_1rw1r_32x256_8    2,105.88   1,970.00   R0
-``u_collar_queue_hi``     sky130_sram_1kbyte_1rw1r_32x256_8    2,645.46   1,970.00   R0
+``u_collar_bank1_lo``     sky130_sram_2kbyte_1rw1r_32x512_8    149.96     702.06     MX
+``u_collar_bank1_hi``     sky130_sram_2kbyte_1rw1r_32x512_8    972.90     702.06     MX
+``u_collar_bank2_lo``     sky130_sram_2kbyte_1rw1r_32x512_8    149.96     1,309.26   R0
+``u_collar_bank2_hi``     sky130_sram_2kbyte_1rw1r_32x512_8    972.90     1,309.26   R0
+``u_collar_bank3_lo``     sky130_sram_2kbyte_1rw1r_32x512_8    149.96     1,916.46   MX
+``u_collar_bank3_hi``     sky130_sram_2kbyte_1rw1r_32x512_8    972.90     1,916.46   MX
+``u_collar_queue_lo``     sky130_sram_1kbyte_1rw1r_32x256_8    2,105.88   1,997.60   R0
+``u_collar_queue_hi``     sky130_sram_1kbyte_1rw1r_32x256_8    2,645.46   1,997.60   R0
 ``u_quad0`` (SW)          quad_labeler                         2,105.88   136.00     MX
-``u_quad1`` (SE)          quad_labeler                         2,957.80   136.00     MX
-``u_quad2`` (NW)          quad_labeler                         2,105.88   987.36     R0
-``u_quad3`` (NE)          quad_labeler                         2,957.80   987.36     R0
+``u_quad1`` (SE)          quad_labeler                         2,971.60   136.00     MX
+``u_quad2`` (NW)          quad_labeler                         2,105.88   1,000.96   R0
+``u_quad3`` (NE)          quad_labeler                         2,971.60   1,000.96   R0
 ========================  ===================================  =========  =========  ======
 
 The 512-word SRAMs are 683.10 x 416.54 um, the 256-word SRAMs 479.78 x
-397.50 um and the partitions 827.08 x 826.88 um. Every SRAM's top edge lies
+397.50 um and the partitions 840.88 x 840.48 um. Every SRAM's top edge lies
 0.8 um above a multiple of 6.9 um, which keeps its pins on the routing grid.
 A halo of 12 um around every SRAM and partition holds no cells. The bands
-south and north of the partitions (130.56 um), the 25 um channels between
-them and the output corner east of the queue's 60 um strip are hard
-blockages.
+south and north of the partitions (130.56 um), the channels between them
+(24.84 um between columns and 24.48 um between rows) and the output corner
+east of the queue's 60 um strip are hard blockages.
 
 4 Power grid
 ============
@@ -192,8 +200,8 @@ blockages.
 4.1 Straps
 ----------
 
-The straps below are read from the routed DEF of each level by
-``make layout-map``. Pitch is from one strap of a net to the next of the
+The straps below are read from the routed DEF of each level of release 1.3
+by ``make layout-map``. Pitch is from one strap of a net to the next of the
 same net, and the first strap's centre is given from the die's west or
 south edge.
 
@@ -207,24 +215,26 @@ Level             Layer    Direction    Width      Pitch       First VDD, VSS (u
 ``quad_labeler``  met4     vertical     1.60 um    40.48 um    46.00, 25.76
 ================  =======  ===========  =========  ==========  ========================
 
-The top's met4 straps stop at every SRAM and partition, and its met5 straps
-run over them. The SRAMs' met4 rings (``vccd1``, ``vssd1``) and the
-partitions' met4 straps are therefore joined to the top's grid only through
-met4 to met5 vias under the met5 straps.
+The top has 143 met4 straps and 89 met5 straps of each net. The top's met4
+straps stop at every SRAM and partition, and its met5 straps run over them.
+The SRAMs' met4 rings (``vccd1``, ``vssd1``) and the partitions' met4 straps
+are therefore joined to the top's grid only through met4 to met5 vias under
+the met5 straps.
 
 4.2 Supply pins of the partition
 --------------------------------
 
 The partition's supply pins are its met4 straps, which run over its whole
-core height (y = 5.20 to 821.68 um). The abstract LEF gives each net the
-pins below, and the top's met5 straps at a 27.20 um pitch cross each of them
-about 30 times.
+core height (y = 5.20 to 835.28 um). The abstract LEF of release 1.3 gives
+each net the pins below, and the top's met5 straps at a 27.20 um pitch cross
+each of them about 30 times. ``VSS`` has one strap more than ``VDD``, the
+last at 835.36 um on the core's east edge.
 
 ======  =========  =======  =========  ==========  =====================
 Net     Layer      Shapes   Width      Pitch       First centre (um)
 ======  =========  =======  =========  ==========  =====================
 VDD     met4       20       1.60 um    40.48 um    46.00
-VSS     met4       20       1.60 um    40.48 um    25.76
+VSS     met4       21       1.60 um    40.48 um    25.76
 ======  =========  =======  =========  ==========  =====================
 
 4.3 Static IR drop
@@ -245,12 +255,15 @@ Level             Share     How it is measured
 Sum               3%        the specification's limit per rail
 ================  ========  =====================================================
 
-The drops below come from the sign-off command's power and IR checks in
-the run of ``make signoff`` on commit ``b39b6e2`` (record ``release_1_2``),
-on the layout above, at the typical corner with the testbench's workload run
-on the routed netlists. Each level is fed ideally at its own supply pins,
-the partition at its 20 met4 shapes and the top at its 88 met5 straps of
-each rail.
+The power and drops of the layout of release 1.3 have not been measured.
+The figures below are those of the layout of release 1.2, from the
+sign-off command's power and IR checks in the run of ``make signoff`` on
+commit ``b39b6e2`` (record ``release_1_2``), at the typical corner with the
+testbench's workload run on the routed netlists. That layout had a die of
+3,875.96 x 2,409.92 um, a partition of 827.08 x 826.88 um with 20 met4
+shapes of each rail, and 88 met5 straps of each rail at the top, with the
+strap widths and pitches of section 4.1. Each level was fed ideally at its
+own supply pins.
 
 ================  ==========  ==============  ==========  =======
 Level             Power       Drop (mV)       Drop (%)    Share
@@ -270,10 +283,11 @@ partition's drop holds for all four.
 ========
 
 The figures of this section come from ``make clock-report``
-(``build/checks/clock_report/func.slow.rpt`` and ``func.fast.rpt``), which
-times both levels flat in functional mode with propagated clocks. Latency is
-the late arrival at a register's clock pin after the edge at the clock port,
-with the 5% late derate. Clock gates and SRAMs are left out.
+(``build/checks/clock_report/func.slow.rpt`` and ``func.fast.rpt``) on the
+layout of release 1.3, which times both levels flat in functional mode with
+propagated clocks. Latency is the late arrival at a register's clock pin
+after the edge at the clock port, with the 5% late derate. Clock gates and
+SRAMs are left out.
 
 5.1 Latency and skew
 --------------------
@@ -285,28 +299,29 @@ smallest latency of the group.
 ============  ===========  =========  =======================  =======================
 Clock         Registers    Count      Slow min/mean/max (ns)   Fast min/mean/max (ns)
 ============  ===========  =========  =======================  =======================
-clk_core      top          15,749     6.813 / 7.151 / 7.680    2.369 / 2.510 / 2.674
-clk_core      ``u_quad0``  8,525      6.246 / 6.375 / 6.526    2.157 / 2.209 / 2.254
-clk_core      ``u_quad1``  8,525      6.249 / 6.378 / 6.529    2.158 / 2.210 / 2.255
-clk_core      ``u_quad2``  8,525      6.390 / 6.519 / 6.669    2.230 / 2.283 / 2.328
-clk_core      ``u_quad3``  8,525      6.407 / 6.536 / 6.686    2.238 / 2.290 / 2.335
-clk_core      all          49,849     6.246 / 6.673 / 7.680    2.157 / 2.331 / 2.674
-pclk          top          89         0.980 / 0.985 / 0.990    0.357 / 0.358 / 0.360
+clk_core      top          15,823     6.995 / 7.232 / 8.060    2.478 / 2.561 / 2.801
+clk_core      ``u_quad0``  8,561      6.379 / 6.495 / 6.711    2.207 / 2.244 / 2.298
+clk_core      ``u_quad1``  8,561      6.388 / 6.504 / 6.721    2.211 / 2.248 / 2.302
+clk_core      ``u_quad2``  8,561      6.525 / 6.641 / 6.858    2.276 / 2.313 / 2.367
+clk_core      ``u_quad3``  8,561      6.530 / 6.646 / 6.862    2.278 / 2.315 / 2.369
+clk_core      all          50,067     6.379 / 6.780 / 8.060    2.207 / 2.369 / 2.801
+pclk          top          91         1.104 / 1.110 / 1.115    0.417 / 0.420 / 0.423
 ============  ===========  =========  =======================  =======================
 
-The skew of ``clk_core`` over the whole block is 1.434 ns at the slow corner
-and 0.517 ns at the fast corner. Inside each partition it is 0.279 to
-0.280 ns and 0.097 to 0.098 ns. The partitions' registers are clocked 0.62 to
-0.78 ns before the mean of the top's registers at the slow corner, and
-0.22 to 0.30 ns before it at the fast corner, although their branches
-were balanced to that mean when the clock tree was built (section 5.3).
+The skew of ``clk_core`` over the whole block is 1.681 ns at the slow corner
+and 0.594 ns at the fast corner. At the top alone it is 1.065 ns and
+0.323 ns, and inside each partition 0.332 to 0.333 ns and 0.091 ns. The
+partitions' registers are clocked 0.59 to 0.74 ns before the mean of the
+top's registers at the slow corner, and 0.25 to 0.32 ns before it at the
+fast corner, although their branches were balanced to that mean when the
+clock tree was built (section 5.3).
 
 5.2 Registers at the top's ports
 --------------------------------
 
 Every port budget of the top counts from the edge at its clock's mean
-arrival at the top's registers, 7.151 ns after the ``clk_core`` pin at the
-slow corner and 2.510 ns at the fast corner. The chip's clock must therefore
+arrival at the top's registers, 7.232 ns after the ``clk_core`` pin at the
+slow corner and 2.561 ns at the fast corner. The chip's clock must therefore
 reach the registers of the neighboring blocks at that mean, so the chip's
 tree must see the block's ``clk_core`` pin as a sink with that insertion
 delay. The table below gives the mean latency of the first registers behind
@@ -316,20 +331,22 @@ its offset from the mean of all the top's registers.
 =================  ==========  =========  =================  =================
 Port group         Clock       Count      Slow mean, offset  Fast mean, offset
 =================  ==========  =========  =================  =================
-hit inputs         clk_core    346        7.345, +0.194      2.586, +0.076
-hit readies        clk_core    2          7.341, +0.190      2.581, +0.071
-waveform in        clk_core    129        7.312, +0.161      2.578, +0.068
-waveform out       clk_core    129        7.134, -0.017      2.507, -0.003
-``cluster_ready``  clk_core    394        7.117, -0.034      2.512, +0.002
-cluster out        clk_core    66         7.098, -0.053      2.506, -0.004
-APB in             pclk        83         0.985, +0.000      0.358, +0.000
-APB out            pclk        34         0.986, +0.001      0.358, +0.000
-memory test out    clk_core    2          7.162, +0.011      2.522, +0.012
+hit inputs         clk_core    379        7.249, +0.017      2.574, +0.013
+hit readies        clk_core    2          7.197, -0.035      2.558, -0.003
+waveform in        clk_core    129        7.276, +0.044      2.581, +0.020
+waveform out       clk_core    129        7.014, -0.218      2.503, -0.058
+``cluster_ready``  clk_core    394        7.180, -0.052      2.549, -0.012
+cluster out        clk_core    66         7.182, -0.050      2.550, -0.011
+APB in             pclk        83         1.110, +0.000      0.420, +0.000
+APB out            pclk        34         1.109, -0.001      0.419, -0.001
+memory test out    clk_core    2          7.222, -0.010      2.575, +0.014
 =================  ==========  =========  =================  =================
 
 Counts are registers, since one register can serve several ports. The
-largest offset, 0.194 ns at the hit inputs, is charged to the hit streams'
-budget of 4.3 ns.
+largest late offset, 0.044 ns at the waveform inputs, is charged to the
+pass-through bus's budget of 4.8 ns. The waveform outputs' registers are
+clocked 0.218 ns before the mean, which the output budget gains. The flat
+runs take their port reference from another register, given in section 6.2.
 
 5.3 Partition clock branches
 ----------------------------
@@ -344,10 +361,10 @@ the partition's first clock cell to the port.
 ===========  ======================  ===================================  ===============  ===============
 Instance     Branch cells            Kinds                                Slow pin, inner  Fast pin, inner
 ===========  ======================  ===================================  ===============  ===============
-``u_quad0``  ``quad_clock_0_*``      1 x clkbuf_16, 10 x clkbuf_2 delay   3.357, 3.018     1.153, 1.056
-``u_quad1``  ``quad_clock_0_*``      1 x clkbuf_16, 10 x clkbuf_2 delay   3.360, 3.018     1.154, 1.056
-``u_quad2``  ``quad_clock_1_*``      4 x clkbuf_16, 4 x clkbuf_2 delay    3.524, 2.995     1.228, 1.055
-``u_quad3``  ``quad_clock_1_*``      4 x clkbuf_16, 4 x clkbuf_2 delay    3.540, 2.996     1.236, 1.054
+``u_quad0``  ``quad_clock_0_*``      1 x clkbuf_16, 11 x clkbuf_2 delay   3.779, 2.716     1.298, 0.946
+``u_quad1``  ``quad_clock_0_*``      1 x clkbuf_16, 11 x clkbuf_2 delay   3.788, 2.716     1.302, 0.946
+``u_quad2``  ``quad_clock_1_*``      4 x clkbuf_16, 5 x clkbuf_2 delay    3.882, 2.759     1.362, 0.951
+``u_quad3``  ``quad_clock_1_*``      4 x clkbuf_16, 5 x clkbuf_2 delay    3.886, 2.760     1.364, 0.951
 ===========  ======================  ===================================  ===============  ===============
 
 The pin figure is the arrival at the partition's first clock cell in ns,
@@ -376,8 +393,8 @@ Group              Pins                                            Dir    Budget
 =================  ==============================================  =====  ==============
 reset              ``rst_n``                                       in     5.0 after edge
 lanes              ``lane_valid``, ``lane_data[46:0]``             in     5.0 after edge
-slices             ``slice_valid``, ``slice_number[28:0]``,        in     5.0 after edge
-                   ``slice_split``
+slices             ``slice_valid``, ``slice_end``,                 in     5.0 after edge
+                   ``slice_number[28:0]``, ``slice_split``
 readies            ``frag_ready``, ``equiv_ready``                 in     5.0 after edge
 scan in            ``scan_in[7:0]``                                in     5.0 after edge
 lane readies       ``lane_ready``, ``slice_ready``                 out    5.5 before edge
@@ -394,89 +411,111 @@ gets the input budget as well. In functional mode ``scan_en`` is held at 0.
 --------------------------
 
 The figures below come from ``make flat-timing``
-(``build/checks/flat_timing/flat_ports.rpt``). For each group and instance it
-gives the worst slack of the paths through the group's pins, setup at the
-slow corner and hold at the fast corner, in functional mode. The last
-column gives the latest arrival at the slow corner, over all four
-instances, after the mean clock arrival at that instance's registers: at
-its first cells inside for inputs, which the top delivers against the 5.0 ns
-budget, and at its last cells inside for outputs, which the partition
-drives against 9.615 - 5.5 = 4.115 ns.
+(``build/checks/flat_timing/flat_ports.rpt``) on the layout of release 1.3.
+For each group and instance it gives the worst slack of the paths through
+the group's pins, setup at the slow corner and hold at the fast corner, in
+functional mode. The last column gives the latest arrival at the slow
+corner, over all four instances, after the mean clock arrival at that
+instance's registers: at its first cells inside for inputs, which the top
+delivers against the 5.0 ns budget, and at its last cells inside for
+outputs, which the partition drives against 9.615 - 5.5 = 4.115 ns.
 
 =============  ======================================  ======================================  =========
 Group          Setup slow (ns) u_quad0 / 1 / 2 / 3     Hold fast (ns) u_quad0 / 1 / 2 / 3      Arrival
 =============  ======================================  ======================================  =========
-reset          2.735 / 2.738 / 2.615 / 2.634           0.893 / 0.924 / 0.900 / 0.911           2.845
-lanes          3.483 / 3.400 / 5.083 / 3.517           0.562 / 0.674 / 0.534 / 0.625           4.002
-slices         4.232 / 3.179 / 5.102 / 4.119           0.609 / 0.732 / 0.542 / 0.613           4.084
-readies        1.182 / 0.742 / -0.217 / -0.512         1.003 / 1.309 / 0.662 / 0.758           5.534
-scan in        1.529 / 1.268 / 1.150 / 0.983           0.331 / 0.433 / 0.323 / 0.434           6.246
-lane readies   1.797 / 0.655 / 2.487 / 1.267           0.533 / 0.614 / 0.473 / 0.440           2.122
-fragments      1.836 / 1.837 / 1.758 / 1.611           0.416 / 0.275 / 0.286 / 0.309           1.528
-equivalences   4.262 / 2.747 / 3.173 / 4.011           0.252 / 0.323 / 0.474 / 0.208           1.679
-scan out       -0.239 / -0.195 / 0.392 / 0.588         0.882 / 0.387 / 0.493 / 0.546           2.510
+reset          2.806 / 2.744 / 3.009 / 2.532           1.054 / 1.114 / 0.977 / 1.120           2.919
+lanes          3.366 / 3.302 / 4.647 / 4.068           0.630 / 0.762 / 0.531 / 0.680           3.945
+slices         4.330 / 3.933 / 4.892 / 4.119           0.650 / 0.755 / 0.568 / 0.636           3.131
+readies        1.006 / 0.933 / 0.903 / 1.270           1.004 / 1.079 / 0.701 / 1.227           4.317
+scan in        1.599 / 1.368 / 1.144 / 0.922           0.344 / 0.434 / 0.362 / 0.463           6.281
+lane readies   0.835 / 0.708 / 1.751 / 1.140           0.557 / 0.633 / 0.445 / 0.581           2.304
+fragments      1.734 / 1.476 / 2.220 / 1.450           0.406 / 0.200 / 0.230 / 0.201           2.433
+equivalences   4.439 / 4.139 / 2.910 / 3.882           0.175 / 0.398 / 0.426 / 0.159           1.783
+scan out       -0.607 / -0.671 / -0.180 / -0.058       0.941 / 0.813 / 1.032 / 0.651           2.546
 =============  ======================================  ======================================  =========
 
-Every output group keeps within its budget at every instance. Two input
-groups arrive later than their budget. The scan inputs reach every instance
-at up to 6.246 ns, because the top takes them straight from its own scan
-ports with the 4.8 ns budget of those ports, but they keep positive slack,
-because the partition's paths behind them are short. The record readies
-reach ``u_quad2`` at 5.466 ns and ``u_quad3`` at 5.534 ns and miss setup
-there by 0.217 ns and 0.512 ns. The worst of them runs from the merge unit's
-equivalence queue for quadrant 3
-(``u_merge.g_quadrant[3].u_equiv_queue.in_ready``) to ``equiv_ready`` of
-``u_quad3``, through seven repair buffers and inverters on the top that
-take 3.78 ns before the band's buffer. Delivered within the 5.0 ns budget,
-both would pass, so the misses lie on the top's side. Note that the paths
-from the scan outputs of ``u_quad0`` and ``u_quad1`` to the top's
-``scan_out`` ports miss setup by 0.239 ns and 0.195 ns in functional mode,
-where no receiver samples those ports, as do the top's own chains at
-``scan_out[0]`` to ``scan_out[3]``, ``scan_out[10]`` and ``scan_out[11]`` by
-up to 0.993 ns. In shift mode every group has at least 18.946 ns of setup
-slack and, apart from the reset, which shift mode holds inactive, the same
-hold slack as above.
+Every output group keeps within its budget at every instance, and every
+input group but one arrives within its 5.0 ns. The scan inputs reach every
+instance at up to 6.281 ns, because the top takes them straight from its
+own scan ports with the 4.8 ns budget of those ports, but they keep
+positive slack, because the partition's paths behind them are short. The
+record readies arrive at 4.317 ns at the latest (``u_quad2``) and meet
+setup at every instance with at least 0.903 ns. The slice group, with
+``slice_end`` in it, keeps 3.933 ns of setup slack or more. Note that the
+paths from the scan outputs of all four instances to the top's
+``scan_out`` ports miss setup in functional mode, by up to 0.671 ns at
+``u_quad1``, where no receiver samples those ports, as do the top's own
+chains at ``scan_out[0]`` to ``scan_out[3]``, ``scan_out[9]`` and
+``scan_out[11]`` by up to 1.402 ns. In shift mode every group has at least
+18.514 ns of setup slack and, apart from the reset, which shift mode holds
+inactive, the same hold slack as above. ``scan_en`` has no timed path into
+any instance in any mode.
 
-Flat timing over the whole block fails setup at -0.993 ns in functional mode
-(-378.185 ns in total) and at -0.993 ns in memory-test mode (-33.972 ns), at
-the slow corner, and meets hold at +0.037 ns at the fast corner. In both
-modes the worst path runs from the last flop of the top's chain 1
-(``u_hit_store.u_store.g_page[214].next[5]``) to ``scan_out[1]``, through
-seven repair buffers and inverters, and so binds only the unsampled scan
-output above. Listed endpoint by endpoint in the same timing sessions, 972
-endpoints miss in functional mode and 122 in memory-test mode. The table
-below counts them by unit, with the worst slack of each.
+The flat sessions take the top's port delays from the register whose clock
+arrival lies nearest the mean of all 50,067 registers, and that register is
+inside a partition (``u_quad2/u_sums.g_entry[7].held[55]`` in functional
+mode at the slow corner). Its early arrival is 6.135 ns at the slow corner
+and 2.143 ns at the fast corner, where the top's own ECO stage report on the
+same layout takes a register of the top at 6.573 ns and 2.333 ns. The top's
+output ports are therefore timed 0.438 ns tighter for setup, and its input
+ports 0.190 ns tighter for hold, in the flat run than in the top's own run.
 
-=========================================  ======  ==========  ======  ==========
-Endpoints                                  Func    Worst (ns)  Mbist   Worst (ns)
-=========================================  ======  ==========  ======  ==========
-store (``u_hit_store.u_store``)            782     -0.909      54      -0.631
-intake and dispatch                        124     -0.770      4       -0.233
-merge unit's union (``u_merge.u_union``)   20      -0.810      20      -0.810
-other merge registers                      11      -0.306      11      -0.306
-readies in ``u_quad2`` and ``u_quad3``     12      -0.512      12      -0.512
-``scan_out`` ports                         17      -0.993      17      -0.993
-pass-through bus, second stage             1       -0.311      1       -0.311
-output stage behind ``cluster_ready``      2       -0.101      0       none
-collars and memory test                    3       -0.097      3       -0.097
-all                                        972     -0.993      122     -0.993
-=========================================  ======  ==========  ======  ==========
+Flat timing over the whole block fails setup at -1.402 ns in functional
+mode (-259.934 ns in total) and at -1.402 ns in memory-test mode
+(-31.749 ns), at the slow corner, and meets it in shift mode with
++16.113 ns. Hold fails in every mode, at -0.127 ns at the fast corner
+(-2.368 ns in total in functional and shift mode, -2.337 ns in memory-test
+mode) and at -0.040 ns at the slow corner. In both modes that fail setup
+the worst path runs from the last flop of the top's chain 11
+(``u_output.stage_data[1][55]``) to ``scan_out[11]``, through nine repair
+buffers and inverters, and so binds only the unsampled scan output above.
+Listed endpoint by endpoint in the same timing sessions, 903 endpoints miss
+setup in functional mode and 124 in memory-test mode. The table below
+counts them by unit, with the worst slack of each.
 
-In functional mode the store's misses run from the intake's skid buffers to
-the store's chain registers (``u_hit_store.u_intake.u_skid0.out_data[16]``
-to ``u_hit_store.u_store.g_chain[8].head[6]`` at -0.909 ns). In memory-test
-mode, where the hit ports are idle, the worst paths after the scan output
-run from the fragment queue of quadrant 0 to the union registers
-(``u_merge.g_quadrant[0].u_frag_queue.read_pointer`` to
-``u_merge.u_union.fold_col_min[3]``), through fifteen repair buffers and
-inverters. Outside ``u_hit_store`` the misses of the two modes are the same,
-with the same slack, apart from the two output registers behind
-``cluster_ready``, which is idle in memory-test mode. Among them are a
-register of the pass-through bus's second stage
-(``u_wave_stage1.out_data[74]`` to ``u_wave_stage2.out_data[74]``), the
-collar register ``u_collar_bank1_lo.bist_fail`` (0.097 ns), the memory
-test's fail register ``u_mbist.fail`` (0.054 ns) and the scan input of
-``u_collar_bank3_hi.test_addr1[5]`` (below 0.001 ns).
+===========================================  ======  ==========  ======  ==========
+Endpoints                                    Func    Worst (ns)  Mbist   Worst (ns)
+===========================================  ======  ==========  ======  ==========
+store (``u_hit_store.u_store``)              645     -0.705      17      -0.700
+intake and dispatch                          150     -0.628      0       none
+merge unit's union (``u_merge.u_union``)     5       -0.544      5       -0.544
+other merge registers                        66      -0.537      66      -0.537
+register block (``u_regs``)                  1       -0.060      1       -0.060
+output stage (``u_output``)                  1       -0.018      0       none
+``scan_out`` ports                           28      -1.402      28      -1.402
+recovery at the store and dispatch           7       -0.835      7       -0.835
+all                                          903     -1.402      124     -1.402
+===========================================  ======  ==========  ======  ==========
+
+In functional mode the store's misses run between its own chain registers
+(``u_hit_store.u_store.g_chain[30].mask[7]`` to
+``u_hit_store.u_store.g_chain[14].mask[6]`` at -0.705 ns) and from the
+intake's skid buffers to the store's chain and link registers
+(``u_hit_store.u_intake.u_skid1.out_data[63]`` to
+``u_hit_store.u_store.link_target[0][3]`` at -0.701 ns). In memory-test mode
+17 of them remain, of both kinds. The intake's worst miss runs between its
+``closed`` registers (-0.550 ns) and the dispatch's worst inside the queue of
+quadrant 1 (``u_hit_store.u_dispatch.g_quad[1].u_queue.place[1][1]`` to
+``lane_data[4]`` at -0.628 ns). The merge unit's misses start at
+``u_merge.u_issue.frag_phase``, which reaches the union and sum registers
+(``u_merge.u_union.fold_col_max[1]`` at -0.544 ns), and at
+``u_merge.u_boundary.bank``, which reaches the boundary links
+(``u_merge.u_boundary.link_left[13]`` at -0.537 ns). Outside
+``u_hit_store`` the misses of the two modes are the same, with the same
+slack, apart from ``u_output.cl_ready``, which is idle in memory-test mode.
+The register block misses at ``u_regs.label_drops[22]``, from
+``u_regs.label_event[0]``. The recovery misses are given in section 9.1.
+No register of a partition, the pass-through bus, a collar or the memory
+test misses setup.
+
+At the fast corner 73 endpoints miss hold in functional mode. Of these, 72
+are registers of the intake's skid buffers behind ``hit0_data``,
+``hit1_data`` and ``hit1_valid`` (``hit0_data[9]`` to
+``u_hit_store.u_intake.u_skid0.skid_data[9]`` at -0.127 ns), and one is
+``u_output.landing_read[0]`` behind ``cluster_ready`` (-0.032 ns). All are
+paths from input ports with a minimum delay of 0 ns, which take the
+0.190 ns of the flat reference above. The top's own ECO stage report gives
+the same layout +0.063 ns of hold slack.
 
 7 Memory test collars
 =====================
@@ -514,9 +553,9 @@ each chain within its own instance. Chain i of ``u_quad<q>`` is reached at
 27 (``u_quad0``, ``u_quad1``) are on the south edge and ports 28 to 43
 (``u_quad2``, ``u_quad3``) on the north edge. The chains are stitched by
 location after placement, so their first and last flops follow the layout.
-The tables below are taken from ``runs/chain_map.txt``, which
-``make chain-map`` writes from the routed layouts of both levels
-(``build/<block>/reports/chain_map.txt``).
+The tables below are those that ``make chain-map`` writes from the routed
+layouts of both levels of release 1.3 (``build/<block>/reports/chain_map.txt``,
+gathered in ``runs/chain_map.txt``).
 
 The partition's chains, the same in all four instances, are listed below,
 with the port numbers of ``u_quad<q>``. Flop names are inside the instance
@@ -525,36 +564,36 @@ and drop the synthesis suffix (``$_DFF_P_`` and its like).
 =====  ==============  ======  ======================================  ======================================
 Chain  Port            Flops   First flop                              Last flop
 =====  ==============  ======  ======================================  ======================================
-0      12 + 8q         1,065   ``u_intake.in_slice[6]``                ``u_intake.in_slice[17]``
-1      13 + 8q         1,066   ``u_intake.in_slice[20]``               ``u_intake.in_slice[24]``
-2      14 + 8q         1,065   ``u_sums.g_entry[31].held[36]``         ``u_sums.g_entry[24].held[13]``
-3      15 + 8q         1,066   ``u_sums.g_entry[30].held[13]``         ``u_sums.g_entry[28].held[2]``
-4      16 + 8q         1,066   ``u_sums.g_entry[29].held[4]``          ``u_sums.g_entry[25].held[3]``
-5      17 + 8q         1,065   ``u_sums.g_entry[28].held[52]``         ``u_closure.frag_data[33]``
-6      18 + 8q         1,066   ``u_closure.frag_data[19]``             ``u_equiv.equiv_data[6]``
-7      19 + 8q         1,066   ``u_equiv.equiv_data[1]``               ``u_equiv.equiv_data[4]``
+0      12 + 8q         1,070   ``u_sums.g_entry[24].held[54]``         ``u_sums.g_entry[25].held[56]``
+1      13 + 8q         1,070   ``u_sums.g_entry[25].held[52]``         ``u_sums.g_entry[25].held[53]``
+2      14 + 8q         1,070   ``u_sums.g_entry[29].held[15]``         ``u_sums.g_entry[25].held[1]``
+3      15 + 8q         1,070   ``u_sums.g_entry[29].held[43]``         ``u_sums.g_entry[29].held[45]``
+4      16 + 8q         1,070   ``u_sums.g_entry[31].held[4]``          ``u_sums.g_entry[31].held[6]``
+5      17 + 8q         1,070   ``u_sums.g_entry[29].held[12]``         ``u_sums.g_entry[31].held[12]``
+6      18 + 8q         1,070   ``u_closure.frag_data[37]``             ``u_equiv.queue[398]``
+7      19 + 8q         1,071   ``u_equiv.queue[443]``                  ``u_equiv.queue[248]``
 =====  ==============  ======  ======================================  ======================================
 
 The top's chains are listed below.
 
-=====  =====  ======  ==============================================  ==============================================
-Chain  Port   Flops   First flop                                      Last flop
-=====  =====  ======  ==============================================  ==============================================
-0      0      1,319   ``u_collar_bank3_lo.capture_dout0[0]``          ``u_hit_store.u_store.g_page[233].next[6]``
-1      1      1,320   ``u_hit_store.u_store.g_page[201].next[5]``     ``u_hit_store.u_store.g_page[214].next[5]``
-2      2      1,320   ``u_hit_store.u_store.g_page[84].next[7]``      ``u_hit_store.u_store.g_page[69].next[2]``
-3      3      1,320   ``u_hit_store.u_store.g_page[69].next[5]``      ``u_collar_bank3_hi.capture_dout0[30]``
-4      4      1,320   ``u_collar_bank3_hi.test_addr1[5]``             ``u_apb.core_wait[1]``
-5      5      1,320   ``u_regs.cluster_event``                        ``u_apb.prdata[20]``
-6      6      1,319   ``u_merge.u_sums.g_entry[0].stored[11]``        ``u_apb.prdata[24]``
-7      7      1,320   ``u_merge.u_sums.g_entry[1].stored[59]``        ``u_merge.u_sums.g_entry[3].stored[59]``
-8      8      1,320   ``u_merge.u_sums.g_entry[3].stored[68]``        ``u_merge.u_sums.g_entry[7].stored[58]``
-9      9      1,320   ``u_merge.u_sums.g_entry[3].stored[67]``        ``u_merge.u_sums.g_entry[7].stored[56]``
-10     10     1,320   ``u_merge.u_sums.g_entry[1].stored[66]``        ``u_output.landing[0][5]``
-11     11     1,320   ``u_output.landing[3][7]``                      ``u_output.landing[3][33]``
-=====  =====  ======  ==============================================  ==============================================
+=====  =====  ======  ==========================================================================  ==============================================
+Chain  Port   Flops   First flop                                                                  Last flop
+=====  =====  ======  ==========================================================================  ==============================================
+0      0      1,326   ``u_collar_bank3_lo.test_web0``                                             ``u_hit_store.u_store.g_page[172].next[7]``
+1      1      1,326   ``u_hit_store.u_store.g_page[166].next[2]``                                 ``u_hit_store.u_store.g_page[72].next[2]``
+2      2      1,326   ``u_hit_store.u_store.g_page[65].next[4]``                                  ``u_hit_store.u_store.g_page[64].next[3]``
+3      3      1,326   ``u_hit_store.u_store.g_page[153].next[2]``                                 ``u_hit_store.u_store.g_page[144].next[5]``
+4      4      1,326   ``u_collar_bank3_hi.capture_dout0[30]``                                     ``u_apb.hold_addr[5]``
+5      5      1,327   ``u_hit_store.u_dispatch.g_quad[3].u_queue.g_bank[0].g_row[7].held[18]``    ``u_apb_reset_sync.stage2``
+6      6      1,326   ``u_merge.u_sums.g_entry[8].stored[24]``                                    ``u_merge.u_sums.g_entry[9].stored[38]``
+7      7      1,326   ``u_merge.u_sums.g_entry[3].stored[26]``                                    ``u_merge.u_sums.g_entry[4].stored[70]``
+8      8      1,326   ``u_merge.u_sums.g_entry[2].stored[29]``                                    ``u_merge.u_sums.g_entry[5].stored[42]``
+9      9      1,326   ``u_merge.u_sums.g_entry[4].stored[44]``                                    ``u_merge.u_sums.g_entry[3].stored[28]``
+10     10     1,326   ``u_merge.u_sums.g_entry[3].stored[51]``                                    ``u_output.stage_data[1][4]``
+11     11     1,327   ``u_output.landing[3][3]``                                                  ``u_output.stage_data[1][55]``
+=====  =====  ======  ==========================================================================  ==============================================
 
-The chains' lengths spread by 19.3% (1,065 to 1,320) against the
+The chains' lengths spread by 19.4% (1,070 to 1,327) against the
 specification's 10%, which the README lists. A chain that passes from
 ``clk_core`` flops to ``pclk`` flops passes a lockup latch
 (``scan_lockup_*``). ``make scan-shift`` shifts a pattern through every chain
@@ -586,13 +625,21 @@ each reset pin to its synchronizer is held to one period of its clock
 (9.615 ns and 40 ns) and has no hold check. Behind the synchronizers every
 reset net of 40 pins or more is driven by a buffer tree, the store collars'
 reset (64 pins) among them, and recovery and removal are timed flat with the
-other paths. The worst recovery slack is +0.006 ns at the slow corner, from
-``u_store_collar_reset_stage`` to the collar of bank 2, and the worst
-removal slack +0.238 ns at the fast corner, from ``u_output_reset_stage`` to
-the collar of the queue's high word. The core clock must run during a
-core reset, because flops behind clock gates are cleared through gates that
-open while their unit is in reset. The pass-through bus is not reset. After
-a memory test the SRAMs hold test data, so a core reset must follow before
+other paths.
+
+In the layout of release 1.3 recovery misses at seven registers
+(``make flat-timing``, slow corner, functional and memory-test mode). The
+worst, at -0.835 ns, runs from ``u_core_reset_sync.stage2`` to the store's
+``u_hit_store.u_store.chain_valid[16]`` through an OR gate, four buffers of
+its reset tree and 24 slew repair buffers. The other misses are at five
+more ``chain_valid`` and ``link_count`` registers of the store (-0.818 to
+-0.419 ns) and at ``u_hit_store.u_dispatch.mem_csb1[3]`` (-0.090 ns). The
+store collars' reset keeps +2.327 ns of recovery slack. The worst removal
+slack is +0.280 ns at the fast corner, from ``u_output_reset_stage`` to the
+collar of the queue's high word. The core clock must run during a core
+reset, because flops behind clock gates are cleared through gates that open
+while their unit is in reset. The pass-through bus is not reset. After a
+memory test the SRAMs hold test data, so a core reset must follow before
 functional use.
 
 9.2 Test modes
@@ -641,14 +688,15 @@ below that includes an SRAM is an estimate:
   SRAM for IR in the Athyrium-CCT partition hand-off sheet is not applied
   by the present sign-off configuration.
 
-The 20 worst setup paths of each path group in the functional and
-memory-test modes at the slow corner, and the 20 worst hold paths at the
-fast corner, pass no SRAM (``build/checks/flat_timing/*.setup.rpt`` and
-``*.hold.rpt``). Listed endpoint by endpoint (section 6.2), no failing setup
-path of either mode starts or ends at an SRAM, so the setup misses are no
-estimates. Neither are the clock latencies of section 5, which leave the
-SRAMs out. The memory test's cycle count (5,128) and the collar and
-capture-flop placement are exact.
+In the layout of release 1.3 the 20 worst setup paths of each path group in
+the functional and memory-test modes at the slow corner, and the 20 worst
+hold paths at both corners, pass no SRAM
+(``build/checks/flat_timing/*.setup.rpt`` and ``*.hold.rpt``). Listed
+endpoint by endpoint (section 6.2), no failing setup or hold path of any
+mode starts or ends at an SRAM, so the misses are no estimates. Neither are
+the clock latencies of section 5, which leave the SRAMs out. The memory
+test's cycle count (5,128) and the collar and capture-flop placement are
+exact.
 
 11 Regenerating the figures
 ===========================
@@ -671,12 +719,15 @@ Command                         Report                                          
 ``make signoff``                ``build/signoff/<block>/report.json``             4.3
 ==============================  ================================================  ============
 
-While any mode misses setup, ``make flat-timing`` fails and leaves its
-summary as ``flat_timing.rpt.part``, but it still writes the other reports.
-No make target writes the endpoint counts of section 6.2. They were listed
-in sessions that load the same netlists, parasitics and constraints as
+While any mode or corner misses setup or hold, ``make flat-timing`` fails
+and leaves its summary as ``flat_timing.rpt.part``, but it still writes the
+other reports. Make stops at that failure, so a target named after it in the
+same command (``make chain-map``) must be run again on its own. No make
+target writes the endpoint counts of section 6.2. They were listed in
+sessions that load the same netlists, parasitics and constraints as
 ``make flat-timing``, and report every endpoint of negative setup slack in
-the functional and memory-test modes at the slow corner.
+the functional and memory-test modes at the slow corner and every endpoint
+of negative hold slack in functional mode at the fast corner.
 
 Fifteen top chains, seven partition chains and a separate placement of the
 store's logic were tried and not adopted, because the top's global route
@@ -685,33 +736,31 @@ registers", section 2, and ``cct_top_chains_1``).
 The top keeps its 12 chains, and the scan ports stay as in sections 2.2
 and 8.
 
-With the layout of commit ``b39b6e2`` the top's ECO stage hands the repair
-of the routed layout of commit ``2298659`` to the router's own repair loop
-on extracted wires, which repairs, routes and extracts again in rounds and
-undoes the rounds that lose. The partition's layout, its ECO stage
-included, is unchanged. The stage's log gives the readings and changes of
-each round but no totals for the layout that it kept, so the counts of
-buffers, hold buffers and resized cells are not given there. Compared cell
-by cell with the route stage's DEF, the ECO stage's DEF holds 42 more
-buffers and inverters (one of them a hold buffer, 18 for slew, 9 wire
-repeaters and 14 at antennas), 13 antenna diodes, 10 tie cells and 381
-cells of another master, and lacks none of the route stage's cells.
+The layout of release 1.3 was built anew at both levels, with the RTL in
+which the partition gained the input ``slice_end``. The partition grew from
+827.08 x 826.88 um to 840.88 x 840.48 um and the die from 3,875.96 x
+2,409.92 um to 3,903.56 x 2,437.12 um, so the east partitions, the store
+rows of banks 1 to 3 and the output queue moved (section 3), and the
+partition's grid gained one ``VSS`` strap. The spans of ``hit0_data`` and
+``cluster_data`` widened (section 2.2). Compared cell by
+cell with the route stage's DEF, the top's ECO stage adds 22 buffers and
+inverters (16 for slew, 5 at antennas and one hold buffer), 6 antenna
+diodes and one tie cell, gives 22 cells another master, and removes none
+of the route stage's cells. The stage leaves 20 antenna violations at the
+top, all on nets that lead into the partitions or SRAMs, where its repair
+finds no rows near the wire.
 
-The latency, skew and branch figures of section 5 moved by at most 0.075 ns
-with this layout, and the block's skew fell from 1.510 to 1.434 ns at the
-slow corner. The slack figures of sections 6.2 and 9.1 changed. Flat setup
-slack went from -1.825 to -0.993 ns in functional mode and from -1.406 to
--0.993 ns in memory-test mode, and the store's worst miss from 1.825 to
-0.909 ns. The worst path of both modes now ends at ``scan_out[1]``, whose
-miss grew from at most 0.734 to 0.993 ns. Misses also grew at the merge unit
-(0.810 ns at its union registers, from at most 0.110 ns) and at the readies
-of ``u_quad3`` (0.512 ns, from 0.082 ns), and new ones appeared at the
-pass-through bus's second stage (0.311 ns), the output stage behind
-``cluster_ready`` (0.101 ns) and the memory test's fail register (0.054 ns).
-Hold slack went from +0.069 to +0.037 ns and recovery slack from +0.016 to
-+0.006 ns. The outline, pins, macro placement, grid and chain tables of
-sections 2, 3, 4.1, 4.2 and 8 came out as before. The power and drops of
-section 4.3 were measured again in the sign-off run on this layout, where
-the top's power fell from 230.671 to 230.218 mW and the drops of both levels
-stayed the same. Any later change of either level's layout again requires
-every table of this section to be written again.
+Against the layout of release 1.2, the block's skew at the slow corner grew
+from 1.434 to 1.681 ns. Flat setup slack went from -0.993 to -1.402 ns in
+both functional and memory-test mode, with the worst path still at a scan
+output, now ``scan_out[11]``. The failing setup endpoints went from 972 to
+903 in functional mode and from 122 to 124 in memory-test mode. The store's
+worst miss fell from 0.909 to 0.705 ns and the merge unit's from 0.810 to
+0.544 ns, and the readies of ``u_quad2`` and ``u_quad3``, the pass-through
+bus's second stage, the collars and the memory test's fail register no
+longer miss. Recovery went from +0.006 to -0.835 ns and flat hold from
++0.037 to -0.127 ns, so both now miss, at the store's chain registers and at
+the intake's skid buffers (sections 6.2 and 9.1). The chains' spread went
+from 19.3% to 19.4%. The power and drops of section 4.3 were not measured
+on this layout. Any later change of either level's layout again requires
+every table of these notes to be written again.
