@@ -19,16 +19,14 @@ the Athyrium-CCT specification and the Athyrium-CCT interface document. The
 block is not signed off, and its open items are listed in the README.
 
 Every figure below comes from the layout of release 1.3, built at both
-levels from that release's sources through the ECO stage, except the power
-and static drop of the top in section 4.3, which are still those of the
-layout of release 1.2. The top's ECO stage hands the repair of its routed
-layout to the router's own repair loop on extracted wires, which repairs,
-routes and extracts again in rounds. The tables were written from the
-layout by the make targets named with each table. Timing is flat across
-both levels with the flow's extracted parasitics (maximum RC at the slow
-corner ss_100C_1v60, minimum RC at the fast corner ff_n40C_1v95). Section
-11 says which tables changed with this layout and when they must be written
-again.
+levels from that release's sources through the ECO stage. The top's ECO
+stage hands the repair of its routed layout to the router's own repair loop
+on extracted wires, which repairs, routes and extracts again in rounds. The
+tables were written from the layout by the make targets named with each
+table. Timing is flat across both levels with the flow's extracted
+parasitics (maximum RC at the slow corner ss_100C_1v60, minimum RC at the
+fast corner ff_n40C_1v95). Section 11 says which tables changed with this
+layout and when they must be written again.
 
 The hand-off views below are written by ``make handoff`` into
 ``build/<block>/handoff`` for each level.
@@ -257,32 +255,30 @@ Sum               3%        the specification's limit per rail
 ================  ========  =====================================================
 
 The drops below come from the sign-off command's power and IR checks in
-the runs of ``make signoff``, at the typical corner with the testbench's
-workload run on the routed netlists, each level fed ideally at its own
-supply pins. The partition's figures come from the sign-off run of
-release 1.3, on the layout above. The top's figures have not been measured
-on this layout yet, and the row below is that of the layout of release 1.2,
-from the run on commit ``b39b6e2`` (record ``release_1_2``). That layout had
-a die of 3,875.96 x 2,409.92 um, a partition of 827.08 x 826.88 um with 20
-met4 shapes of each rail, and 88 met5 straps of each rail at the top, with
-the strap widths and pitches of section 4.1.
+the sign-off run of release 1.3, on the layout above, at the typical corner
+with the testbench's workload run on the routed netlists, each level fed
+ideally at its own supply pins. The partition's figures are those of its
+sign-off report. The top's figures are read from the IR check's logs of the
+same run (``ir/VDD.log`` and ``ir/VSS.log``), which give the power to three
+digits only.
 
-================  ==========  ==============  ==========  =======  ===========
-Level             Power       Drop (mV)       Drop (%)    Share    Layout
-================  ==========  ==============  ==========  =======  ===========
-``quad_labeler``  21.414 mW   0.412           0.023       1%       release 1.3
-``cct_top``       230.218 mW  0.518           0.029       2%       release 1.2
-================  ==========  ==============  ==========  =======  ===========
+================  ==========  ==============  ==========  =======
+Level             Power       Drop (mV)       Drop (%)    Share
+================  ==========  ==============  ==========  =======
+``quad_labeler``  21.414 mW   0.412           0.023       1%
+``cct_top``       234 mW      0.568           0.032       2%
+================  ==========  ==============  ==========  =======
 
-The partition's worst drop is on ``VDD``, at ``u_intake.skid_hits[120]``
-near its west edge, and ``VSS`` drops by at most 0.193 mV (0.011%). Its
-power was 20.555 mW on the layout of release 1.2, with a drop of 0.241 mV.
-The top's figure of release 1.2 holds 136.456 mW in its macros: each
-512-word SRAM at 5.77 to 5.78 mW and each 256-word SRAM at 4.00 mW, from
-their typical Liberty view as the run lists them by instance, and each
-partition at the 20.555 mW of that release's partition run. The SRAM
-figures are therefore estimates. Every instance of the partition is the
-same layout fed at the same pins, so the partition's drop holds for all
+The worst drop of both levels is on ``VDD``. The partition's is at
+``u_intake.skid_hits[120]`` near its west edge, and its ``VSS`` drops by at
+most 0.193 mV (0.011%), the top's ``VSS`` by at most 0.516 mV. The top's
+figure holds its SRAMs at the power of their typical Liberty view, so it is
+an estimate. Its share in the SRAMs was not listed for this layout. On the
+layout of release 1.2 (record ``release_1_2``) it was 136.456 mW, each
+512-word SRAM at 5.77 to 5.78 mW, each 256-word SRAM at 4.00 mW and each
+partition at 20.555 mW, with a total of 230.218 mW and drops of 0.241 mV in
+the partition and 0.518 mV at the top. Every instance of the partition is
+the same layout fed at the same pins, so the partition's drop holds for all
 four.
 
 5 Clocks
@@ -768,6 +764,6 @@ longer miss. Recovery went from +0.006 to -0.835 ns and flat hold from
 +0.037 to -0.127 ns, so both now miss, at the store's chain registers and at
 the intake's skid buffers (sections 6.2 and 9.1). The chains' spread went
 from 19.3% to 19.4%. The partition's power went from 20.555 to 21.414 mW
-and its drop from 0.241 to 0.412 mV (section 4.3), and the top's power and
-drop were not measured on this layout. Any later change of either level's
+and its drop from 0.241 to 0.412 mV, and the top's power from 230.218 to
+234 mW and its drop from 0.518 to 0.568 mV (section 4.3). Any later change of either level's
 layout again requires every table of these notes to be written again.
