@@ -266,18 +266,18 @@ digits only.
 Level             Power       Drop (mV)       Drop (%)    Share
 ================  ==========  ==============  ==========  =======
 ``quad_labeler``  21.414 mW   0.412           0.023       1%
-``cct_top``       234 mW      0.568           0.032       2%
+``cct_top``       234.089 mW  0.568           0.032       2%
 ================  ==========  ==============  ==========  =======
 
 The worst drop of both levels is on ``VDD``. The partition's is at
 ``u_intake.skid_hits[120]`` near its west edge, and its ``VSS`` drops by at
 most 0.193 mV (0.011%), the top's ``VSS`` by at most 0.516 mV. The top's
 figure holds its SRAMs at the power of their typical Liberty view, so it is
-an estimate. Its share in the SRAMs was not listed for this layout. On the
-layout of release 1.2 (record ``release_1_2``) it was 136.456 mW, each
-512-word SRAM at 5.77 to 5.78 mW, each 256-word SRAM at 4.00 mW and each
-partition at 20.555 mW, with a total of 230.218 mW and drops of 0.241 mV in
-the partition and 0.518 mV at the top. Every instance of the partition is
+an estimate. The sign-off run's report gives 139.896 mW of it in the ten
+SRAMs and counts each partition with the 21.414 mW of its own run (record
+``release_1_3``). On the layout of release 1.2 (record ``release_1_2``) the
+total was 230.218 mW, 136.456 mW of it in the SRAMs, with drops of 0.241 mV
+in the partition and 0.518 mV at the top. Every instance of the partition is
 the same layout fed at the same pins, so the partition's drop holds for all
 four.
 
