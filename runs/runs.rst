@@ -138,6 +138,26 @@ release_1_2             eco         +0.608    0          +0.138   --         0  
 (partition sign-off)
 release_1_2             eco         -0.987    -333.0     +0.005   --         0      9.34 mm2 die
 (top sign-off)
+cct_top_route_5         route       --        --         --       44,127     --     9.51 mm2 die
+(ports south, first)
+cct_top_route_5         route       --        --         --       44,382     --     9.51 mm2 die
+(hold margin 0.05 ns)
+cct_top_route_5         route       --        --         --       51,235     --     9.51 mm2 die
+(density 0.55)
+cct_top_route_5         route       --        --         --       failed     --     9.56 mm2 die
+(store gap 160 um)
+cct_top_route_5         route       --        --         --       failed     --     9.51 mm2 die
+(store strips 30 um)
+cct_top_route_5         route       -4.014    -3,466.0   +0.064   --         0      9.51 mm2 die
+(ports north, first)
+cct_top_route_5         route       -1.201    -290.6     +0.092   --         0      9.51 mm2 die
+(ports north, final)
+release_1_3             eco         +0.567    0          +0.140   --         0      0.71 mm2 die
+(partition sign-off)
+release_1_3             eco         -0.835    -255.6     +0.063   --         0      9.51 mm2 die
+(top ECO stage)
+release_1_3             eco         -0.849    -203.9     +0.016   --         0      9.51 mm2 die
+(top sign-off)
 ======================  ==========  ========  =========  =======  =========  =====  ====================
 
 Each record is the file of the same name in this folder. The partition's
@@ -166,7 +186,13 @@ command's own extraction in ``make signoff`` on a clean checkout of
 ``a7baa40``, whose route stages equal those of release 1.0 and whose top
 ECO stage equals E6's. The clock tree
 study's row is the stage's own settings before timing repair, with placement
-estimates.
+estimates. The rows of cct_top_route_5 are scratch runs at four threads from the
+top's synthesis on the RTL of release 1.3 (the first five and the sixth
+from the tree before review items E4 to E6, the last from the release's
+tree), with global routing's overflow where it failed. The rows of
+release_1_3 are the ECO stage of ``make signoff`` on a clean checkout of
+``7f7e6e5`` and the sign-off command's own extraction, whose top layout
+equals the last row of cct_top_route_5 carried through the ECO stage.
 
 2 Pictures
 ==========
@@ -180,7 +206,7 @@ Level               Picture                           Placement
 ``quad_labeler``    ``runs/quad_labeler_place.png``   quad_labeler_place_1,
                                                       third run
 ``cct_top``         ``runs/cct_top_place.png``        release_1_0
-``cct_top``         ``runs/cct_top_place_units.png``  release_1_0, cells
+``cct_top``         ``runs/cct_top_place_units.png``  release_1_3, cells
                                                       by unit
 ``quad_labeler``    ``runs/quad_labeler_route.png``   quad_labeler_route_2
                                                       layout, ECO stage
