@@ -657,15 +657,17 @@ func      ``test_mode`` 0, ``scan_en`` 0, ``mbist_en``   9.615 ns     normal ope
           0
 shift     ``test_mode`` 1, ``scan_en`` 1, ``mbist_en``   40 ns        both synchronized resets held
           0                                                           inactive, scan ports 16.0 ns budget
-mbist     ``test_mode`` 0, ``scan_en`` 0, ``mbist_en``   9.615 ns     March C- on all ten SRAMs, 5,128
-          1                                                           cycles, hit and cluster ports idle
+mbist     ``test_mode`` 0, ``scan_en`` 0, ``mbist_en``   9.615 ns     March C- on all ten SRAMs
+          1                                                           (specification, section 7), hit and
+                                                                      cluster ports idle
 ========  =============================================  ===========  ======================================
 
-``mbist_en`` must rise while the core domain is out of reset, and the test
-runs once from that edge. ``mbist_done`` then rises and holds, with
-``mbist_fail`` high if a macro failed, until the next core reset, and the
-fail bits can be read over APB meanwhile. ``scan_en`` is the test enable of
-every clock gate. Only scan shift is timed; capture at speed is not
+The test starts at the first ``clk_core`` edge at which ``mbist_en`` is high
+and the core domain is out of reset, so ``mbist_en`` may already be high when
+``rst_core_n`` is released, and runs once. ``mbist_done`` then rises and
+holds, with ``mbist_fail`` high if a macro failed, until the next core reset,
+and the fail bits can be read over APB meanwhile. ``scan_en`` is the test
+enable of every clock gate. Only scan shift is timed; capture at speed is not
 constrained, and ``scan_en`` is not timed flat into the partitions, because
 every mode holds it constant. In functional mode the scan outputs follow the
 last flop of their chains and are timed against the 4.8 ns budget, though
@@ -697,7 +699,7 @@ hold paths at both corners, pass no SRAM
 endpoint by endpoint (section 6.2), no failing setup or hold path of any
 mode starts or ends at an SRAM, so the misses are no estimates. Neither are
 the clock latencies of section 5, which leave the SRAMs out. The memory
-test's cycle count (5,128) and the collar and capture-flop placement are
+test's cycle count and the collar and capture-flop placement are
 exact.
 
 11 Regenerating the figures

@@ -279,19 +279,21 @@ Port                                  Dir    Description
 ---------------
 
 Each stream accepts at most one hit per cycle. ``hitN_ready`` is low while
-``rst_core_n`` is asserted, until the third ``clk_core`` edge after its
-release, and while ``mbist_en`` is high. Both readies are also low from the
-second cycle after an idle restart until the store is empty and the restart's
-end marker has been sent, and while a flush waits for the end marker of an
-earlier flush, from the second or third cycle after its write until that end
-marker has been sent (specification, section 3.1). A hit taken before the
-readies fall waits in its skid buffer and comes after the restart or the
-flush. Hits taken in one cycle are handled stream 0 first. A hit with a parity
-error is dropped and counted. A hit whose bucket is at or before the
-closed-through bucket is dropped as late and counted. The first hit after a
-reset or a restart sets the present bucket to its bucket and the
-closed-through bucket to its bucket minus 4, so a hit up to three buckets
-older than the first is accepted.
+``rst_core_n`` is asserted and until the third ``clk_core`` edge after its
+release. ``hitN_ready`` falls at the first ``clk_core`` edge at which
+``mbist_en`` is high, and stays low while ``mbist_en`` is high. Both readies
+are also low from the second cycle after an idle restart until the store is
+empty and the restart's end marker has been sent, and while a flush waits for
+the end marker of an earlier flush, from the second or third cycle after its
+write until that end marker has been sent (specification, section 3.1). A hit
+taken before the readies fall waits in its skid buffer and comes after the
+restart or the flush. Of the hits taken in one cycle, stream 0 is handled
+first, and stream 1 against the present and closed-through buckets that stream
+0's hit leaves. A hit with a parity error is dropped and counted. A hit whose
+bucket is at or before the closed-through bucket is dropped as late and
+counted. The first hit after a reset or a restart sets the present bucket to
+its bucket and the closed-through bucket to its bucket minus 4, so a hit up to
+three buckets older than the first is accepted.
 
 5.2 Lanes and slice markers
 ---------------------------
@@ -344,9 +346,10 @@ sent before the slice-done record of m on ``equiv_data``.
 ----------------
 
 ``cluster_valid`` is low while the core domain is in reset and while
-``mbist_en`` is high. The order of cluster records is free. A full output
-queue stops merge, and the stop reaches the hit ports only through the ready
-of each stage, so no hit, slice marker or record is lost.
+``mbist_en`` is high. It falls with ``mbist_en`` itself, not at a ``clk_core``
+edge. The order of cluster records is free. A full output queue stops merge,
+and the stop reaches the hit ports only through the ready of each stage, so no
+hit, slice marker or record is lost.
 
 5.5 Pass-through
 ----------------
@@ -362,10 +365,13 @@ starts.
 
 The test starts at the first ``clk_core`` edge at which ``mbist_en`` is high
 and the core domain is out of reset, and runs once. ``mbist_done`` then rises
-and holds, with ``mbist_fail`` high if any macro failed, until the next core
-reset. The test overwrites the memories, so functional use after it needs a
-core reset. The macros are numbered as below for the fail bits, and the table is
-also the collar map: each macro's collar instance holds its wrapper and the
+after the cycles that the specification gives in section 7, and holds, with
+``mbist_fail`` high if any macro failed, until the next core reset. Once
+started, the test runs to its end even if ``mbist_en`` falls, and functional
+use then needs a core reset, as after every test, since the test overwrites
+the memories. The memory test changes no STATUS bit but MBIST_DONE and
+MBIST_FAIL. The macros are numbered as below for the fail bits, and the table
+is also the collar map: each macro's collar instance holds its wrapper and the
 macro itself.
 
 =======  ====================================  ==============================
@@ -387,13 +393,15 @@ and acknowledge handshake, so ``apb_pready`` stays low for several ``pclk``
 cycles. An access to an address that is not listed, or a write to a read-only
 register, completes with ``apb_pslverr`` high and no effect, and reads 0.
 
-An access waits until the APB side sees the core domain ready, and then
-starts its handshake, or for a read of ``ID`` is answered. This wait starts
-with the access phase and bounds only the time to that point. If the core has
-not been seen ready before any of the first 6 ``pclk`` edges of the access
-phase, ``apb_pready`` rises at the sixth and the access fails as above, so
-the access phase lasts 7 cycles. A handshake that has started is never
-failed, and its wait for the core's answer has no bound (section 7).
+An access waits until the APB side sees the core domain ready, and then starts
+its handshake, or for a read of ``ID`` is answered. This wait starts with the
+access phase and bounds only the time to that point. If the core has not been
+seen ready before any of the first 6 ``pclk`` edges of the access phase,
+``apb_pready`` rises at the sixth and the access fails as above, so the access
+phase lasts 7 cycles. An access while the core domain is in reset therefore
+completes with six wait states and ``apb_pslverr`` high, a read of ``ID``
+included. A handshake that has started is never failed, and its wait for the
+core's answer has no bound (section 7).
 
 ======  ===============  ======  ==============  ==============================
 Offset  Name             Access  Reset           Contents
@@ -423,16 +431,20 @@ Offset  Name             Access  Reset           Contents
                                                  lanes; a read also copies the
                                                  cycle counter into
                                                  CYCLE_SNAPSHOT
-0x03C   CYCLE_SNAPSHOT   RO      0               ``clk_core`` cycles since the
-                                                 core reset, taken in the cycle
-                                                 that HITS_DISPATCHED was read
+0x03C   CYCLE_SNAPSHOT   RO      0               ``clk_core`` edges since the
+                                                 second edge after
+                                                 ``rst_core_n`` rises, taken
+                                                 in the cycle that
+                                                 HITS_DISPATCHED was read
 0x040   MERGE_SPLITS     RO      0               boundary links not made for
                                                  want of a merge identifier
 ======  ===============  ======  ==============  ==============================
 
-Counters are 32 bits, wrap, and are cleared only by the core reset. A write of
-CONTROL with bit 0 at 0 has no effect. Reads of CONTROL fail as a read of a
-write-only register.
+Counters are 32 bits, wrap, and are cleared only by the core reset. The cycle
+counter behind CYCLE_SNAPSHOT is cleared by the synchronized core reset and
+adds one at every later edge, so it holds k - 2 after the k-th ``clk_core``
+edge that follows the release of ``rst_core_n``. A write of CONTROL with bit 0
+at 0 has no effect. Reads of CONTROL fail as a read of a write-only register.
 
 7 Resets at the ports
 =====================
@@ -464,8 +476,10 @@ address or resource.
 Case                                             Outcome
 ===============================================  ============================
 Both streams in one cycle                        Stream 0 is handled first,
-                                                 against the closed-through
-                                                 bucket before either hit
+                                                 and stream 1 against the
+                                                 present and closed-through
+                                                 buckets that stream 0's hit
+                                                 leaves
 Both streams to one chain in one cycle           Both take slots of the tail
                                                  page in different banks; if
                                                  one slot is left, stream 0
@@ -525,7 +539,8 @@ Counter read while it counts                     All 32 bits come from one
                                                  ``clk_core`` cycle
 APB during the memory test                       Reads and writes complete
                                                  normally
-APB while the core domain is in reset            ``apb_pslverr`` high, read
+APB while the core domain is in reset            Six wait states, then
+                                                 ``apb_pslverr`` high, read
                                                  data 0 and no effect, a read
                                                  of ``ID`` included, unless
                                                  the core's synchronized
@@ -539,23 +554,19 @@ APB while the core domain is in reset            ``apb_pslverr`` high, read
                                                  the handshake's start
                                                  (specification, section 2.2)
 ``rst_core_n`` during an APB access              Once the handshake has
-                                                 started, the reset does not
-                                                 fail the access, and
-                                                 ``apb_pready`` stays low
-                                                 until the core domain has
-                                                 left reset and answered. An
-                                                 access whose request is
-                                                 still high then is performed
-                                                 after the reset, even if it
-                                                 was also performed before
-                                                 it, so a write can take
-                                                 effect on both sides of the
-                                                 reset. The answer is the one
-                                                 given before the reset if
-                                                 the acknowledge had entered
-                                                 the ``pclk`` synchronizer by
-                                                 then, or else the one given
-                                                 after the reset
+                                                 started, the access never
+                                                 fails, and ``apb_pready``
+                                                 stays low until the core
+                                                 domain has left reset and
+                                                 answered. A write takes
+                                                 effect either before the
+                                                 reset, which then clears
+                                                 it, or after it; it can be
+                                                 performed on both sides, so
+                                                 a FLUSH can act twice. A
+                                                 read returns the value from
+                                                 before or after the reset
+                                                 (specification, section 2.2)
 ``presetn`` during an APB access                 The access is abandoned
                                                  without an answer. A write
                                                  takes effect if its request

@@ -967,12 +967,16 @@ and rows, 7 mm2 needs partitions of at most 628 um, whose cores hold about
 after routing and ECO against 55%, because the columns that global routing
 needs are wider than the top's cells fill.
 
-The memory test takes 10 x 512 = 5,120 operations on the 512-word macros and
-8 cycles of pipeline, 5,128 cycles in all, against the limit of 12,000. In
-the layout of release 1.3 the partition has 8 scan chains of 1,070 or 1,071
-flops and the top 12 chains of 1,326 or 1,327 flops, a spread of 19.4%
-against the limit of 10% (floorplan check). The top needs at least 14 chains
-to come within 10%, which changes its scan ports, so the miss is listed.
+The memory test takes 10 x 512 = 5,120 operations on the 512-word macros. From
+the first ``clk_core`` edge at which ``mbist_en`` is high and the core domain
+is out of reset, ``mbist_done`` rises at the 5,125th edge, against the limit
+of 12,000 cycles: the first edge starts the test, the next 5,120 perform the
+operations, and four more bring the last compare through the collar, macro and
+capture registers to the fail bits. In the layout of release 1.3 the partition
+has 8 scan chains of 1,070 or 1,071 flops and the top 12 chains of 1,326 or
+1,327 flops, a spread of 19.4% against the limit of 10% (floorplan check). The
+top needs at least 14 chains to come within 10%, which changes its scan ports,
+so the miss is listed.
 
 8 RTL freeze
 ============
