@@ -10,7 +10,7 @@ CI_OUT  := $(BUILD)/ci
 ci: ci-function ci-flow ci-early ci-checks
 
 # ----------------------------------------------------------------------------
-# Function: model, testbench and own simulation tests
+# Function: model, testbench, rate loads and own simulation tests
 # ----------------------------------------------------------------------------
 
 # Mutants joined once every testbench run passed, and coverage at RTL
@@ -22,6 +22,7 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 ci-function:
 	$(MAKE) model
 	$(MAKE) bench
+	$(MAKE) rates
 	$(MAKE) -j 2 ci-function-quad ci-function-top
 	$(MAKE) tests
 

@@ -81,6 +81,8 @@ module cct_tb;
   localparam int MEASURE_QUADRANT      = 2;
   localparam int MEASURE_EDGE_CLUSTERS = 3;
   localparam int MEASURE_EDGE_PIXELS   = 4;
+  localparam int MEASURE_SQUARES       = 5;
+  localparam int MEASURE_SQUARE_CORNERS = 6;
 
   // Queue depths that the stall run must reach
   localparam int OUTPUT_QUEUE_DEPTH = 256;
@@ -489,6 +491,7 @@ module cct_tb;
 
   logic [127:0] script [SCRIPT_LINES];
   string        test_name;
+  string        cases_folder;
   logic [63:0]  expected [$];
   logic         prestarted;
   int           group_first;
@@ -696,9 +699,12 @@ module cct_tb;
         if (rate < QUADRANT_RATE)
           fail($sformatf("quadrant_hits_per_kcycle %0.1f under %0d", rate, QUADRANT_RATE));
       end
-      // Inner-edge loads are measured and listed, with no limit
+      // The rate loads are measured and listed, with no limit here; make
+      // rates holds their lowest to the listed figures
       MEASURE_EDGE_CLUSTERS: $display("FIGURE edge_cluster_hits_per_kcycle %0.1f", rate);
       MEASURE_EDGE_PIXELS: $display("FIGURE edge_pixel_hits_per_kcycle %0.1f", rate);
+      MEASURE_SQUARES: $display("FIGURE square_hits_per_kcycle %0.1f", rate);
+      MEASURE_SQUARE_CORNERS: $display("FIGURE square_corners_hits_per_kcycle %0.1f", rate);
       default: begin
         $display("FIGURE hits_per_kcycle %0.1f", rate);
         if (rate < HITS_RATE)
@@ -1096,9 +1102,13 @@ module cct_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    $readmemh({"tests/cases/", test_name, ".hex"}, script);
+    // The committed cases, or with +cases=FOLDER the rate loads that make
+    // rates writes
+    if (!$value$plusargs("cases=%s", cases_folder))
+      cases_folder = "tests/cases";
+    $readmemh({cases_folder, "/", test_name, ".hex"}, script);
     if (script[0] == '0) begin
-      $display("ERROR the case tests/cases/%s.hex is missing or empty", test_name);
+      $display("ERROR the case %s/%s.hex is missing or empty", cases_folder, test_name);
       $display("BENCH FAIL");
       $finish;
     end

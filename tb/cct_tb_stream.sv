@@ -25,6 +25,7 @@ module cct_tb_stream #(
 
   logic [127:0] script [SCRIPT_LINES];
   string        test_name;
+  string        cases_folder;
 
   logic [63:0]  pending_word [$];
   int unsigned  pending_cycle [$];
@@ -40,8 +41,10 @@ module cct_tb_stream #(
     cycle = 0;
     for (int line = 0; line < SCRIPT_LINES; line++)
       script[line] = '0;
+    if (!$value$plusargs("cases=%s", cases_folder))
+      cases_folder = "tests/cases";
     if ($value$plusargs("test=%s", test_name))
-      $readmemh({"tests/cases/", test_name, ".hex"}, script);
+      $readmemh({cases_folder, "/", test_name, ".hex"}, script);
   end
 
   // Offer hits in order, each no earlier than its cycle

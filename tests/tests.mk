@@ -33,7 +33,7 @@ BENCH_RUNS  ?= +test=workload \
 
 comma := ,
 
-.PHONY: bench tests mbist_fault reset_x
+.PHONY: bench rates tests mbist_fault reset_x
 
 # ----------------------------------------------------------------------------
 # Kit models
@@ -75,6 +75,30 @@ bench: $(TB_BUILD)/obj/bench
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Rate loads
+# ----------------------------------------------------------------------------
+
+# The single-quadrant rate loads of specification section 5 are written to
+# the build folder by the case generator and run on the testbench, and each
+# kind's lowest rate is held to its figure in tests/rates/figures.txt. Each
+# set of logs under tests/rates/bad must fail that check first.
+RATE_BUILD := $(TB_BUILD)/rates
+RATE_JOBS  ?= 4
+
+rates: $(TB_BUILD)/obj/bench
+	rm -rf $(RATE_BUILD)
+	mkdir -p $(RATE_BUILD)/cases
+	@for bad in tests/rates/bad/*/; do \
+	  if $(PYTHON) tests/rates/rates.py check --logs $$bad --figures $$bad/figures.txt > $(RATE_BUILD)/bad.log 2>&1; then \
+	    echo "ERROR the figure check passed the bad logs of $$bad"; exit 1; \
+	  fi; \
+	  echo "bad logs $$bad: $$(tail -1 $(RATE_BUILD)/bad.log)"; \
+	done
+	$(PYTHON) model/cct_cases.py --out $(RATE_BUILD)/cases --rates > $(RATE_BUILD)/cases.log
+	$(PYTHON) tests/rates/rates.py run --bench $(TB_BUILD)/obj/bench --cases $(RATE_BUILD)/cases \
+	  --logs $(RATE_BUILD)/logs --figures tests/rates/figures.txt --jobs $(RATE_JOBS)
 
 # ----------------------------------------------------------------------------
 # Tests outside the testbench
