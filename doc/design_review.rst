@@ -349,8 +349,11 @@ D3      ``directed`` (corner, rows 0 to 31, columns 0 to 31),       passes
 D4      global routing of the top routes without overflow at 9.51   miss
         mm2; the height is summed in specification section 6 (runs
         ``cct_top_outline_1``, ``cct_top_route_5``)
-D5      ``boundary`` reads 1,000.0 in one quadrant against 1,000;   passes
-        ``workload`` reads 2,003.3 against 2,000
+D5      ``boundary`` reads 1,000.0 in one quadrant against 1,000    passes
+        on 2x2 clusters, and ``workload`` 2,003.3 against 2,000;
+        loads in one quadrant whose hits join several classes or
+        lie on its inner edges miss 1,000 for other causes
+        (specification section 5)
 E1      every run, with merge's order rules in specification 3.5    passes
 E2      ``exhaust``, ``workload``, ``directed``, ``backpressure``   passes
 E3      ``random``, ``workload``, ``backpressure``                  passes

@@ -728,33 +728,59 @@ declared in the RTL, with outputs tied low until the chains are stitched.
 5 Throughput
 ============
 
-Each quadrant takes one hit per lane per cycle, so with every hit in one
-quadrant dispatch delivers ``LANES`` hits per cycle. The testbench's
+Each quadrant takes at most one hit per lane per cycle, and one in every
+cycle in which its pipeline does not hold, so with every hit in one quadrant
+dispatch delivers up to ``LANES`` hits per cycle. The testbench's
 single-quadrant run prints ``FIGURE quadrant_hits_per_kcycle N`` with a
-target of 1,000 x ``LANES``, with some hits on the quadrant's inner edges.
-Its workload prints ``FIGURE hits_per_kcycle N``, the hits delivered to the
-quadrant lanes per 1,000 cycles over a steady window of at least 4,096
-cycles, with a target of 2,000. In that run both streams run at the full
-rate, clustered hits land in random quadrants, tracks cross quadrant
-boundaries, timestamps advance at 10 MHz against the 104 MHz clock, and no
-hit is dropped.
+target of 1,000 x ``LANES``, on clusters of 9 to 12 hits on 2x2 pixels with
+some hits on the quadrant's inner edges. Each pixel of a 2x2 block
+neighbours the other three, so a cluster's hits keep to one class and the
+pipeline does not hold for a fold. Its workload
+prints ``FIGURE hits_per_kcycle N``, the hits delivered to the quadrant
+lanes per 1,000 cycles over a steady window of at least 4,096 cycles, with a
+target of 2,000. In that run both streams run at the full rate, clustered
+hits land in random quadrants, tracks cross quadrant boundaries, timestamps
+advance at 10 MHz against the 104 MHz clock, and no hit is dropped.
 
-A quadrant whose hits all lie on its inner edges (local row 15 or column 15)
-misses the requirement of one hit per cycle per lane. At one lane its
-equivalence port has one record slot per cycle, which carries the boundary
-record of every hit as well as each slice's slice-done record and the local
-join records of edge clusters. The boundary run measures this with both
-streams at the full rate, every hit on the inner edges of quadrant 2, in
-events of 24 hits with timestamps t to t + 2, over a window of 5,142 cycles.
-The table below gives the two loads and their rates.
+Two kinds of load miss the requirement of one hit per cycle per lane, even
+with every hit in one quadrant:
 
-==================================  ================================  ==================
-Load                                Figure                            Hits per kcycle
-==================================  ================================  ==================
-Events on three neighbouring edge   ``edge_cluster_hits_per_kcycle``  949.8
-pixels, which need join records
-Events on one edge pixel            ``edge_pixel_hits_per_kcycle``    980.5
-==================================  ================================  ==================
+- A hit that joins k classes holds the pipeline for k - 2 cycles, because
+  one absorbed root per class is folded with the hit and each further root
+  takes a cycle of its own (section 3.4). In a 3x3-pixel square a hit can
+  join up to four classes that began at the square's corners.
+- A quadrant whose hits all lie on its inner edges (local row 15 or column
+  15) sends a boundary record for every hit. At one lane its equivalence
+  port has one record slot per cycle, which carries these records as well
+  as each slice's slice-done record and the local join records of edge
+  clusters.
+
+``make rates`` measures both on eight random loads of each kind, with fixed
+seeds. Each load puts 19,200 hits into one quadrant in events of 24 hits
+with timestamps t to t + 2, one event every 24 / 20.8 ticks, both streams
+offering a hit in every cycle and the north port always ready. The rate is
+the rise of ``HITS_DISPATCHED`` over that of ``CYCLE_SNAPSHOT`` times 1,000,
+over the 5,141 cycles between two snapshots that start 2,500 cycles after
+the first hit, while hits are still being offered. The table gives the
+lowest and highest rate of the eight loads of each kind; ``make rates``
+fails when a load reads under the lowest. A load of the same kind with
+other seeds can read lower, and no bound over every order of the hits has
+been established.
+
+=================================  ==================================  ========  ========
+Load, every hit in one quadrant    Figure                              Lowest    Highest
+=================================  ==================================  ========  ========
+3x3-pixel squares whose local      ``square_hits_per_kcycle``          997.7     999.6
+rows and columns lie in 0 to 14,
+hits on random pixels
+The same squares, each event's     ``square_corners_hits_per_kcycle``  963.6     971.2
+four corners and then its centre
+first, at tick t
+Three neighbouring pixels of the   ``edge_cluster_hits_per_kcycle``    945.5     952.7
+inner edges, which need join
+records
+One pixel of the inner edges       ``edge_pixel_hits_per_kcycle``      972.6     976.5
+=================================  ==================================  ========  ========
 
 At the full rate each quadrant receives on average half a hit per cycle,
 which its lane takes with room to spare, but the load is uneven within a
@@ -900,10 +926,10 @@ shared as 2% for the top and 1% inside a partition.
 ===================
 
 ``LANES`` is 1, the value within its accepted range that comes nearest the
-planned size. A quadrant then takes one hit per cycle, which is the stated
-throughput of one hit per cycle per lane, and the block takes two hits per
-cycle from its two streams when the hits are spread over the quadrants
-(section 5). The table below gives the planned sizes against those measured
+planned size. A quadrant then takes up to one hit per cycle, the stated
+throughput of one hit per cycle per lane, which section 5 gives the loads
+that miss, and the block takes two hits per cycle from its two streams when
+the hits are spread over the quadrants (section 5). The table below gives the planned sizes against those measured
 by synthesis at the slow corner for the layout of release 1.3, with the
 two-lane partition of an earlier RTL for comparison. Cell area is counted
 before scan swap, and the top's figures leave out its four partitions and

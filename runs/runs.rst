@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   runs.rst : table of layout runs at both levels
+   runs.rst : table of layout runs at both levels and of other runs
    ===========================================================================
 
 =====================
@@ -212,3 +212,11 @@ Level               Picture                           Placement
                                                       layout, ECO stage
 ``cct_top``         ``runs/cct_top_route.png``        cct_top_route_3
 ==================  ================================  =====================
+
+3 Other runs
+============
+
+Record ``rates_1`` gives ``make rates`` on commit ``794285d``: one
+quadrant's sustained rate on eight random loads of each kind of
+specification section 5, the lowest of which are the figures that the
+specification, the README and signoff/pending list.
